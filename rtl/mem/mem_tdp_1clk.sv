@@ -1,0 +1,34 @@
+module mem_tdp_1clk #(
+  parameter int WIDTH = 13,
+  parameter int DEPTH = 128,
+  parameter int ADDR_BITS = $clog2(DEPTH),
+  parameter logic [DEPTH*WIDTH-1:0] INIT = '0
+) (
+  input  logic                 clk,
+
+  input  logic                 a_write,
+  input  logic [ADDR_BITS-1:0] a_addr,
+  input  logic [WIDTH-1:0]     a_wdata,
+  output logic [WIDTH-1:0]     a_rdata,
+
+  input  logic [ADDR_BITS-1:0] b_addr,
+  output logic [WIDTH-1:0]     b_rdata
+);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  initial
+    for (int i = 0; i < DEPTH; i++)
+      storage[i] = INIT[i*WIDTH +: WIDTH];
+
+  // port a write-first is not needed: the host never reads the address it writes in the same cycle
+  always_ff @(posedge clk) begin
+    if (a_write)
+      storage[a_addr] <= a_wdata;
+    a_rdata <= storage[a_addr];
+  end
+
+  always_ff @(posedge clk)
+    b_rdata <= storage[b_addr];
+
+endmodule
