@@ -1,0 +1,734 @@
+#!/usr/bin/env python3
+"""Map generator: bins, budgets, crossbar schedule, field table and map products of a variant."""
+import argparse
+import json
+import math
+import sys
+from pathlib import Path
+
+import yaml
+
+ROOT = Path(__file__).resolve().parent.parent
+SORTNET_PATH = Path(__file__).with_name("sortnet.py")
+
+LANES = 24
+CELLS = 48
+SCHED_CYCLES = 48
+ENERGY_BITS = 7
+ADDRESS_BITS = 13
+KEY_BITS = 14
+MAX_BINS = 32
+MAX_BUDGET = 30
+TOTAL_BUDGET = 280
+CONTAINER_BITS = 5632
+OUT_LANES = 16
+LANE_PAYLOAD_BITS = 352
+PAYLOAD_BITS_PER_CYCLE = 8
+CELL_FIELD_BITS = 20
+SUM_FIELD_BITS = 14
+SUM_CELLS_REMOVED = 20
+EXP_DEPTH = 128
+ETA_BITS = 7
+PHI_BITS = 6
+
+VARIANTS = {
+    "A": {"number": 0, "lanes": list(range(24)), "bins": 24, "size": (8, 120)},
+    "B": {"number": 1, "lanes": list(range(10)) + list(range(12, 22)), "bins": 28, "size": (4, 96)},
+}
+
+
+class GeometryError(Exception):
+    def __init__(self, path, errors):
+        super().__init__("\n".join(f"{path}: {error}" for error in errors))
+        self.errors = errors
+
+
+# geometry input
+
+def merge_patch(data, patch):
+    for key, value in patch.items():
+        if key in ("modules", "bins"):
+            ident = "id" if key == "modules" else "index"
+            entries = {entry.get(ident): entry for entry in data.get(key, [])}
+            for change in value:
+                if change.get(ident) in entries:
+                    entries[change[ident]].update(change)
+                else:
+                    data.setdefault(key, []).append(dict(change))
+        elif key == "cells":
+            rows = {(row[0], row[1]): row for row in data.get("cells", [])}
+            for change in value:
+                if (change[0], change[1]) in rows:
+                    rows[(change[0], change[1])][2:] = change[2:]
+                else:
+                    data.setdefault("cells", []).append(list(change))
+        elif key == "remove_cells":
+            drop = {(row[0], row[1]) for row in value}
+            data["cells"] = [row for row in data.get("cells", []) if (row[0], row[1]) not in drop]
+        else:
+            data[key] = value
+    return data
+
+
+def load_geometry(path):
+    path = Path(path)
+    data = yaml.safe_load(path.read_text())
+    if not isinstance(data, dict):
+        raise GeometryError(path, ["not a mapping"])
+    if "base" in data:
+        base = load_geometry((path.parent / data.pop("base")).resolve())
+        patch = data.pop("patch", {}) or {}
+        data = merge_patch(merge_patch(base, data), patch)
+    return data
+
+
+def number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
+def check_interval(value):
+    return (isinstance(value, list) and len(value) == 2 and all(number(v) for v in value)
+            and value[0] < value[1])
+
+
+def parse_geometry(path, data):
+    """Check a geometry and assign every cell to its bin; raise GeometryError listing every fault."""
+    errors = []
+    variant = data.get("variant")
+    if variant not in VARIANTS:
+        raise GeometryError(path, [f"variant {variant!r} is not one of {sorted(VARIANTS)}"])
+    rules = VARIANTS[variant]
+
+    # modules
+    modules = {}
+    lane_module = {}
+    for entry in data.get("modules") or []:
+        ident, lane = entry.get("id"), entry.get("lane")
+        if not isinstance(ident, int) or ident in modules:
+            errors.append(f"module {ident!r}: missing or repeated id")
+            continue
+        if lane not in rules["lanes"]:
+            errors.append(f"module {ident}: lane {lane!r} has no receiver in variant {variant}")
+            continue
+        if lane in lane_module:
+            errors.append(f"module {ident}: lane {lane} already carries module {lane_module[lane]}")
+            continue
+        if not (check_interval(entry.get("eta")) and check_interval(entry.get("phi"))):
+            errors.append(f"module {ident}: eta and phi must be [low, high] ranges")
+        modules[ident] = entry
+        lane_module[lane] = ident
+    for lane in rules["lanes"]:
+        if lane not in lane_module:
+            errors.append(f"lane {lane} has a receiver in variant {variant} but no module")
+
+    # cells
+    cells = {}
+    for row in data.get("cells") or []:
+        if not (isinstance(row, list) and len(row) == 4 and all(number(v) for v in row)):
+            errors.append(f"cell entry {row!r} is not [module, index, eta, phi]")
+            continue
+        module, index, eta, phi = row
+        if module not in modules:
+            errors.append(f"cell {module}/{index}: no such module")
+        elif not (isinstance(index, int) and 0 <= index < CELLS):
+            errors.append(f"cell {module}/{index}: index outside 0..{CELLS - 1}")
+        elif (module, index) in cells:
+            errors.append(f"cell {module}/{index}: listed twice")
+        else:
+            cells[(module, index)] = (eta, phi)
+    for module in sorted(modules):
+        missing = [index for index in range(CELLS) if (module, index) not in cells]
+        if missing:
+            errors.append(f"module {module}: cells {missing} missing")
+
+    # addresses
+    owner = {}
+    for (module, index), (eta, phi) in sorted(cells.items()):
+        address = global_address(eta, phi)
+        name = f"cell {module}/{index} (lane {modules[module]['lane']})"
+        if address is None:
+            errors.append(f"{name}: eta {eta}, phi {phi} outside the {ADDRESS_BITS}-bit address grid")
+        elif address in owner:
+            errors.append(f"{name}: same grid position as cell {owner[address][0]}/{owner[address][1]}")
+        else:
+            owner[address] = (module, index)
+
+    # bins
+    bins = {}
+    for entry in data.get("bins") or []:
+        index = entry.get("index")
+        if not isinstance(index, int) or index in bins:
+            errors.append(f"bin {index!r}: missing or repeated index")
+            continue
+        if not (check_interval(entry.get("eta")) and check_interval(entry.get("phi"))):
+            errors.append(f"bin {index}: eta and phi must be [low, high] ranges")
+            continue
+        bins[index] = entry
+    if sorted(bins) != list(range(rules["bins"])):
+        errors.append(f"variant {variant} needs bins 0..{rules['bins'] - 1}, found {sorted(bins)}")
+
+    # cells to bins
+    members = {index: [] for index in bins}
+    for (module, index), (eta, phi) in sorted(cells.items()):
+        inside = [b for b in sorted(bins)
+                  if bins[b]["eta"][0] <= eta < bins[b]["eta"][1]
+                  and bins[b]["phi"][0] <= phi < bins[b]["phi"][1]]
+        name = f"cell {module}/{index} (lane {modules[module]['lane']}, eta {eta}, phi {phi})"
+        if not inside:
+            errors.append(f"{name} is in no bin")
+        elif len(inside) > 1:
+            errors.append(f"{name} is in bins {inside}")
+        else:
+            members[inside[0]].append((modules[module]["lane"], index, module, eta, phi))
+
+    # sizes and budgets
+    low, high = rules["size"]
+    total = 0
+    for index in sorted(bins):
+        size = len(members[index])
+        budget = bins[index].get("budget")
+        if not low <= size <= high:
+            errors.append(f"bin {index}: {size} cells, outside {low}..{high} of variant {variant}")
+        if not isinstance(budget, int) or isinstance(budget, bool) or not 1 <= budget <= MAX_BUDGET:
+            errors.append(f"bin {index}: budget {budget!r} outside 1..{MAX_BUDGET}")
+            continue
+        if budget > size:
+            errors.append(f"bin {index}: budget {budget} above its size {size}")
+        total += budget
+    if total > TOTAL_BUDGET:
+        errors.append(f"budgets add up to {total}, above {TOTAL_BUDGET}")
+
+    if errors:
+        raise GeometryError(path, errors)
+    return {
+        "variant": variant,
+        "rules": rules,
+        "lane_module": [lane_module.get(lane) for lane in range(LANES)],
+        "bins": [{"index": b, "budget": bins[b]["budget"],
+                  "cells": sorted(members[b], key=lambda c: (c[1], c[0]))} for b in sorted(bins)],
+    }
+
+
+def global_address(eta, phi):
+    """Synthetic global address: {eta grid index (7 bits), phi grid index (6 bits)}."""
+    eta_index, phi_index = math.floor(eta), math.floor(phi)
+    if not (0 <= eta_index < 1 << ETA_BITS and 0 <= phi_index < 1 << PHI_BITS):
+        return None
+    return eta_index << PHI_BITS | phi_index
+
+
+# crossbar schedule
+
+def min_width(times):
+    """Smallest ports per cycle that can take every cell at or after its cycle and by the last one."""
+    width = 1
+    for start in range(SCHED_CYCLES):
+        later = sum(1 for t in times if t >= start)
+        width = max(width, -(-later // (SCHED_CYCLES - start)))
+    return width
+
+
+def runs(times):
+    """Split sorted link positions into runs of consecutive positions."""
+    pieces = []
+    for t in times:
+        if pieces and pieces[-1][-1] == t - 1:
+            pieces[-1].append(t)
+        else:
+            pieces.append([t])
+    return pieces
+
+
+def pack(pieces, width, node_limit):
+    """Give every piece (lane, positions) one port and one hold so no two cells share a slot.
+
+    Depth-first search for the fewest (port, lane, hold) sources and then the least total hold,
+    which is what the crossbar multiplexers and delay lines cost. Returns None when no packing
+    is found within node_limit search steps.
+    """
+    pieces = sorted(pieces, key=lambda p: (-len(p[1]), p[0], p[1][0]))
+    masks = [sum(1 << t for t in p[1]) for p in pieces]
+    occupied = [0] * width
+    sources = {}
+    chosen = [None] * len(pieces)
+    best = {"cost": None, "placement": None}
+    nodes = 0
+
+    def search(position, cost):
+        nonlocal nodes
+        nodes += 1
+        if nodes > node_limit or (best["cost"] is not None and cost >= best["cost"]):
+            return
+        if position == len(pieces):
+            best["cost"], best["placement"] = cost, list(chosen)
+            return
+        lane, times = pieces[position][:2]
+        tried_empty = False
+        candidates = []
+        for hold in range(SCHED_CYCLES - times[-1]):
+            for port in range(width):
+                if occupied[port] & (masks[position] << hold):
+                    continue
+                if occupied[port] == 0:
+                    if tried_empty:
+                        continue
+                    tried_empty = True
+                merge = (port, lane, hold) in sources
+                candidates.append((0 if merge else 1, hold, port))
+            tried_empty = False
+        candidates.sort()
+        for extra, hold, port in candidates:
+            key = (port, lane, hold)
+            occupied[port] |= masks[position] << hold
+            sources[key] = sources.get(key, 0) + 1
+            chosen[position] = (port, hold)
+            search(position + 1, (cost[0] + extra, cost[1] + (hold if extra else 0)))
+            sources[key] -= 1
+            if not sources[key]:
+                del sources[key]
+            occupied[port] &= ~(masks[position] << hold)
+
+    search(0, (0, 0))
+    if best["placement"] is None:
+        return None
+    placed = []
+    for (lane, times, _), (port, hold), cell_lists in zip(pieces, best["placement"],
+                                                      [p[2] for p in pieces]):
+        for t, cell in zip(times, cell_lists):
+            placed.append((t + hold, port, cell))
+    return placed
+
+
+def fifo_schedule(cells, width):
+    """Oldest cell first, which always succeeds at the smallest width."""
+    waiting = []
+    arrivals = {}
+    for cell in cells:
+        arrivals.setdefault(cell[1], []).append(cell)
+    port_sources = [dict() for _ in range(width)]
+    placed = []
+    for cycle in range(SCHED_CYCLES):
+        waiting.extend(sorted(arrivals.get(cycle, []), key=lambda c: c[0]))
+        taken, waiting = waiting[:width], waiting[width:]
+        free = list(range(width))
+        for cell in taken:
+            source = (cell[0], cycle - cell[1])
+
+            def preference(port):
+                sources = port_sources[port]
+                same_lane = sum(n for (lane, _), n in sources.items() if lane == cell[0])
+                return (-sources.get(source, 0), -same_lane, len(sources), port)
+
+            port = min(free, key=preference)
+            free.remove(port)
+            port_sources[port][source] = port_sources[port].get(source, 0) + 1
+            placed.append((cycle, port, cell))
+    if waiting:
+        raise RuntimeError(f"{len(waiting)} cells left after cycle {SCHED_CYCLES - 1}")
+    return placed
+
+
+def schedule_bin(cells, width, node_limit=20000):
+    """Place every cell (lane, t, ...) at a cycle u >= t and a port below width.
+
+    Whole lanes are tried first, each on one port with one hold, then runs of consecutive link
+    positions, and the oldest-first schedule is the last resort.
+    """
+    by_lane = {}
+    for cell in sorted(cells, key=lambda c: (c[0], c[1])):
+        by_lane.setdefault(cell[0], []).append(cell)
+    whole = [(lane, [c[1] for c in group], group) for lane, group in sorted(by_lane.items())]
+    split = []
+    for lane, times, group in whole:
+        position = 0
+        for run in runs(times):
+            split.append((lane, run, group[position:position + len(run)]))
+            position += len(run)
+    placed = None
+    for pieces in (whole, split):
+        placed = pack(pieces, width, node_limit)
+        if placed is not None:
+            break
+    if placed is None:
+        placed = fifo_schedule(cells, width)
+    placed.sort(key=lambda entry: (entry[0], entry[1]))
+    return placed
+
+
+# sort planning
+
+if SORTNET_PATH.exists():
+    sys.path.insert(0, str(SORTNET_PATH.parent))
+    from sortnet import plan_bin  # noqa: E402
+    PLANNER = "gen/sortnet.py plan_bin"
+else:
+    # LOCAL FALLBACK, to be deleted once gen/sortnet.py lands: rough Batcher counts only
+    PLANNER = "local fallback estimate in gen/mapgen.py (gen/sortnet.py not present)"
+
+    def plan_bin(size, budget, width):
+        for depth in (1, 2, 3, 4, 6, 8, 12, 16, 24, 48):
+            group = depth * width
+            merge_levels = math.ceil(math.log2(budget + group)) if budget + group > 1 else 0
+            if 2 * depth >= merge_levels:
+                break
+        levels = math.ceil(math.log2(group)) if group > 1 else 0
+        sort_cx = group * levels * (levels + 1) // 4
+        merge_cx = (budget + group) * merge_levels // 2
+        single = budget
+        return {"depth": depth, "group_size": group, "cx_full": sort_cx + merge_cx,
+                "cx_single": single, "lut4_estimate": 42 * (sort_cx + merge_cx) + 28 * single}
+
+
+def plan(size, budget, width):
+    result = plan_bin(size, budget, width)
+    for key in ("depth", "group_size", "cx_full", "cx_single", "lut4_estimate"):
+        if key not in result:
+            raise RuntimeError(f"plan_bin({size}, {budget}, {width}) gave no {key}")
+    if SCHED_CYCLES % result["depth"] or result["group_size"] != result["depth"] * width:
+        raise RuntimeError(f"plan_bin({size}, {budget}, {width}) gave depth {result['depth']} "
+                           f"and group size {result['group_size']}")
+    return result
+
+
+# field table
+
+def reduced_budgets(budgets):
+    """Budgets after the later change: 20 cells fewer, always taken from the deepest rank left."""
+    budgets = list(budgets)
+    for _ in range(SUM_CELLS_REMOVED):
+        deepest = max(range(len(budgets)), key=lambda b: (budgets[b], -b))
+        if budgets[deepest] <= 1:
+            raise RuntimeError("no rank left to give up for the sum fields")
+        budgets[deepest] -= 1
+    return budgets
+
+
+def field_table(budgets, sums):
+    fields = []
+    offset = 0
+    for index, budget in enumerate(budgets):
+        for rank in range(budget):
+            fields.append({"offset": offset, "width": CELL_FIELD_BITS, "kind": "cell",
+                           "bin": index, "rank": rank})
+            offset += CELL_FIELD_BITS
+        if sums:
+            fields.append({"offset": offset, "width": SUM_FIELD_BITS, "kind": "sum", "bin": index})
+            offset += SUM_FIELD_BITS
+    if offset > CONTAINER_BITS:
+        raise RuntimeError(f"field table needs {offset} bits, container has {CONTAINER_BITS}")
+    return fields
+
+
+def first_needed(field):
+    """Payload cycle at which the packer sends the field's earliest bit on any lane.
+
+    A field that straddles two lanes is needed from cycle 0 of the second lane, which is
+    earlier than the cycle of its first bit on the first lane.
+    """
+    return min(((field["offset"] + bit) % LANE_PAYLOAD_BITS) // PAYLOAD_BITS_PER_CYCLE
+               for bit in range(field["width"]))
+
+
+def expansion_order(fields, bins):
+    orders = []
+    for index in range(bins):
+        ranks = [f for f in fields if f["kind"] == "cell" and f["bin"] == index]
+        ranks.sort(key=lambda f: (first_needed(f), f["rank"]))
+        orders.append([f["rank"] for f in ranks])
+    return orders
+
+
+# map
+
+def build_map(path, sums=False):
+    geometry = parse_geometry(path, load_geometry(path))
+    bins = []
+    port_base = 0
+    for entry in geometry["bins"]:
+        cells = entry["cells"]
+        times = [cell[1] for cell in cells]
+        width = min_width(times)
+        placed = schedule_bin(cells, width)
+        sort_plan = plan(len(cells), entry["budget"], width)
+        bins.append({
+            "index": entry["index"],
+            "size": len(cells),
+            "budget": entry["budget"],
+            "peak": max(times.count(t) for t in set(times)),
+            "width": width,
+            "port_base": port_base,
+            "plan": sort_plan,
+            "cells": [{"local_id": local_id, "lane": cell[0], "cell": cell[1], "cycle": cycle,
+                       "port": port, "module": cell[2],
+                       "global_address": global_address(cell[3], cell[4])}
+                      for local_id, (cycle, port, cell) in enumerate(placed)],
+        })
+        port_base += width
+
+    budgets = [b["budget"] for b in bins]
+    if sums:
+        budgets = reduced_budgets(budgets)
+        for b, budget in zip(bins, budgets):
+            b["budget"] = budget
+    fields = field_table(budgets, sums)
+    for b, order in zip(bins, expansion_order(fields, len(bins))):
+        b["exp_order"] = order
+    return {"path": Path(path), "variant": geometry["variant"], "rules": geometry["rules"],
+            "lane_module": geometry["lane_module"], "bins": bins, "ports": port_base,
+            "fields": fields, "sums": sums}
+
+
+def crossbar_tables(mapping):
+    """Per port: its list of (lane, hold) sources, and per cycle the source index and local id."""
+    ports = mapping["ports"]
+    select = [[None] * SCHED_CYCLES for _ in range(ports)]
+    local = [[0] * SCHED_CYCLES for _ in range(ports)]
+    sources = [[] for _ in range(ports)]
+    for b in mapping["bins"]:
+        for cell in b["cells"]:
+            port = b["port_base"] + cell["port"]
+            source = (cell["lane"], cell["cycle"] - cell["cell"])
+            if source not in sources[port]:
+                sources[port].append(source)
+            select[port][cell["cycle"]] = sources[port].index(source)
+            local[port][cell["cycle"]] = cell["local_id"]
+    for port in range(ports):
+        order = sorted(sources[port])
+        remap = [order.index(source) for source in sources[port]]
+        select[port] = [None if s is None else remap[s] for s in select[port]]
+        sources[port] = order
+    lane_hold = [0] * LANES
+    for port_list in sources:
+        for lane, hold in port_list:
+            lane_hold[lane] = max(lane_hold[lane], hold)
+    return {"sources": sources, "select": select, "local": local, "lane_hold": lane_hold}
+
+
+# products
+
+def generated_line(mapping, script="gen/mapgen.py"):
+    return f"generated by {script} from {relative(mapping['path'])}; do not edit"
+
+
+def relative(path):
+    path = Path(path).resolve()
+    try:
+        return str(path.relative_to(ROOT))
+    except ValueError:
+        return path.name
+
+
+def sv_table(name, width, values, count_name, per_line=None):
+    per_line = per_line or max(1, 96 // (width + 6))
+    items = [f"{width}'d{value}" for value in reversed(values)]
+    lines = [f"  localparam logic [{count_name}*{width}-1:0] {name} = {{"]
+    for start in range(0, len(items), per_line):
+        chunk = ", ".join(items[start:start + per_line])
+        tail = "," if start + per_line < len(items) else ""
+        lines.append(f"    {chunk}{tail}")
+    lines.append("  };")
+    return lines
+
+
+def render_package(mapping):
+    bins = mapping["bins"]
+    count = len(bins)
+    fields = mapping["fields"]
+    xbar = crossbar_tables(mapping)
+    present = sum(1 << lane for lane in mapping["rules"]["lanes"])
+    out = [f"// {generated_line(mapping)}", "package tpg_map_pkg;", "",
+           "  // a unit uses only some of the tables",
+           "  /* verilator lint_off UNUSEDPARAM */", ""]
+    out += [
+        f"  localparam int VARIANT = {mapping['rules']['number']};",
+        f"  localparam int NUM_LANES = {LANES};",
+        f"  localparam logic [NUM_LANES-1:0] LANE_PRESENT = {LANES}'h{present:06x};",
+        f"  localparam int NUM_BINS = {count};",
+        f"  localparam int MAX_BINS = {MAX_BINS};",
+        f"  localparam int NUM_PORTS = {mapping['ports']};",
+        f"  localparam int NUM_FIELDS = {len(fields)};",
+        f"  localparam int EXP_DEPTH = {EXP_DEPTH};",
+        f"  localparam int EXP_ORDER_SLOTS = {MAX_BUDGET + 2};",
+        "",
+        "  // bins",
+    ]
+    out += sv_table("BIN_SIZE", 8, [b["size"] for b in bins], "NUM_BINS")
+    out += sv_table("BIN_BUDGET", 8, [b["budget"] for b in bins], "NUM_BINS")
+    out += sv_table("BIN_WIDTH", 8, [b["width"] for b in bins], "NUM_BINS")
+    out += sv_table("BIN_DEPTH", 8, [b["plan"]["depth"] for b in bins], "NUM_BINS")
+    out += sv_table("BIN_PORT_BASE", 16, [b["port_base"] for b in bins], "NUM_BINS")
+    field_base = [next(i for i, f in enumerate(fields) if f["bin"] == b["index"]) for b in bins]
+    out += sv_table("BIN_FIELD_BASE", 16, field_base, "NUM_BINS")
+    out += ["", "  // field table"]
+    out += sv_table("FIELD_OFFSET", 16, [f["offset"] for f in fields], "NUM_FIELDS")
+    out += sv_table("FIELD_WIDTH", 8, [f["width"] for f in fields], "NUM_FIELDS")
+    out += sv_table("FIELD_KIND", 2, [0 if f["kind"] == "cell" else 1 for f in fields],
+                    "NUM_FIELDS", per_line=24)
+    out += sv_table("FIELD_BIN", 8, [f["bin"] for f in fields], "NUM_FIELDS")
+    out += sv_table("FIELD_RANK", 8, [f.get("rank", 0) for f in fields], "NUM_FIELDS")
+
+    sources = xbar["sources"]
+    flat = [source for port_list in sources for source in port_list]
+    bases = [sum(len(s) for s in sources[:port]) for port in range(len(sources))]
+    out += ["", "  // crossbar schedule",
+            "  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u,",
+            "  // where a source is lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles;",
+            "  // select 255 marks an unused slot",
+            f"  localparam int SCHED_SLOTS = {SCHED_CYCLES};",
+            f"  localparam int XBAR_HOLD_MAX = {max(xbar['lane_hold'])};",
+            f"  localparam int XBAR_NUM_SOURCES = {len(flat)};",
+            f"  localparam int XBAR_PORT_SOURCES_MAX = {max(len(s) for s in sources)};"]
+    out += sv_table("XBAR_LANE_HOLD", 8, xbar["lane_hold"], "NUM_LANES")
+    out += sv_table("XBAR_SOURCE_LANE", 8, [lane for lane, _ in flat], "XBAR_NUM_SOURCES")
+    out += sv_table("XBAR_SOURCE_HOLD", 8, [hold for _, hold in flat], "XBAR_NUM_SOURCES")
+    out += sv_table("XBAR_PORT_SOURCE_BASE", 16, bases, "NUM_PORTS")
+    out += sv_table("XBAR_PORT_SOURCES", 8, [len(s) for s in sources], "NUM_PORTS")
+    port_bin = [b["index"] for b in bins for _ in range(b["width"])]
+    out += sv_table("XBAR_PORT_BIN", 8, port_bin, "NUM_PORTS")
+    select = [255 if s is None else s for port_list in xbar["select"] for s in port_list]
+    out += sv_table("XBAR_SELECT", 8, select, "NUM_PORTS*SCHED_SLOTS", per_line=16)
+    local = [value for port_list in xbar["local"] for value in port_list]
+    out += sv_table("XBAR_LOCAL_ID", 8, local, "NUM_PORTS*SCHED_SLOTS", per_line=16)
+
+    out += ["", "  // expansion tables"]
+    init = []
+    for b in bins:
+        addresses = [cell["global_address"] for cell in b["cells"]]
+        init += addresses + [0] * (EXP_DEPTH - len(addresses))
+    out += sv_table("EXP_INIT", ADDRESS_BITS, init, "NUM_BINS*EXP_DEPTH", per_line=8)
+    order = []
+    for b in bins:
+        order += b["exp_order"] + [0] * (MAX_BUDGET + 2 - len(b["exp_order"]))
+    out += sv_table("EXP_ORDER", 8, order, "NUM_BINS*EXP_ORDER_SLOTS", per_line=16)
+    out += ["", "  /* verilator lint_on UNUSEDPARAM */", "", "endpackage", ""]
+    return "\n".join(out)
+
+
+def json_value(value):
+    return json.dumps(value, separators=(", ", ": "))
+
+
+def render_json(mapping):
+    rules = mapping["rules"]
+    head = {
+        "variant": mapping["variant"], "lanes": LANES, "cells_per_lane": CELLS,
+        "energy_bits": ENERGY_BITS, "address_bits": ADDRESS_BITS,
+        "lane_present": [lane in rules["lanes"] for lane in range(LANES)],
+        "lane_module": mapping["lane_module"],
+        "sched_cycles": SCHED_CYCLES, "ports": mapping["ports"],
+        "field_layout": "cells_and_sums" if mapping["sums"] else "cells",
+        "planner": PLANNER,
+    }
+    note = generated_line(mapping, "gen/mapgen.py --sums" if mapping["sums"] else "gen/mapgen.py")
+    lines = ["{" + f"\"generated\": {json_value(note[len('generated '):])},"]
+    lines += [f"  \"{key}\": {json_value(value)}," for key, value in head.items()]
+    lines.append("  \"bins\": [")
+    for number, b in enumerate(mapping["bins"]):
+        entry = {"index": b["index"], "size": b["size"], "budget": b["budget"], "width": b["width"],
+                 "depth": b["plan"]["depth"], "group_size": b["plan"]["group_size"],
+                 "port_base": b["port_base"], "peak": b["peak"], "exp_order": b["exp_order"]}
+        text = json_value(entry)[:-1]
+        lines.append(f"    {text}, \"cells\": [")
+        for position, cell in enumerate(b["cells"]):
+            tail = "," if position + 1 < len(b["cells"]) else ""
+            lines.append(f"      {json_value(cell)}{tail}")
+        tail = "," if number + 1 < len(mapping["bins"]) else ""
+        lines.append(f"    ]}}{tail}")
+    lines.append("  ],")
+    tail = {"container_bits": CONTAINER_BITS, "out_lanes": OUT_LANES,
+            "lane_payload_bits": LANE_PAYLOAD_BITS}
+    lines += [f"  \"{key}\": {json_value(value)}," for key, value in tail.items()]
+    lines.append("  \"fields\": [")
+    for position, field in enumerate(mapping["fields"]):
+        tail = "," if position + 1 < len(mapping["fields"]) else ""
+        lines.append(f"    {json_value(field)}{tail}")
+    lines.append("  ]")
+    lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * w for w in widths)
+    fmt = lambda row: "  ".join(str(item).rjust(w) for item, w in zip(row, widths)).rstrip()
+    return [rule, fmt(header), rule] + [fmt(row) for row in rows] + [rule]
+
+
+def render_report(mappings):
+    sources = " and ".join(relative(m["path"]) for m in mappings)
+    out = [f".. generated by gen/mapgen.py from {sources}; do not edit", "",
+           "Map generator report", "====================", "",
+           "Every figure below comes from one run of ``gen/mapgen.py`` on the committed geometry "
+           f"files. The sort figures are taken from {PLANNER}. "
+           "The peak is the largest number of the bin's cells that share one link position, which is "
+           "the width the bin would need if no cell were held. The width is the smallest number of "
+           "ports per cycle for which a schedule exists once cells may be held, and the group size "
+           "is the width times the loop depth.", ""]
+    for mapping in mappings:
+        title = f"Variant {mapping['variant']}"
+        out += [title, "-" * len(title), ""]
+        header = ["Bin", "Size", "Budget", "Peak", "Width", "Group", "Depth", "CX full",
+                  "CX single", "LUT4"]
+        rows = []
+        for b in mapping["bins"]:
+            p = b["plan"]
+            rows.append([b["index"], b["size"], b["budget"], b["peak"], b["width"], p["group_size"],
+                         p["depth"], p["cx_full"], p["cx_single"], p["lut4_estimate"]])
+        totals = ["Total", sum(r[1] for r in rows), sum(r[2] for r in rows), "", mapping["ports"],
+                  "", "", sum(r[7] for r in rows), sum(r[8] for r in rows), sum(r[9] for r in rows)]
+        out += rst_table(header, rows + [totals]) + [""]
+        xbar = crossbar_tables(mapping)
+        held = sum(1 for b in mapping["bins"] for c in b["cells"] if c["cycle"] > c["cell"])
+        longest = max(c["cycle"] - c["cell"] for b in mapping["bins"] for c in b["cells"])
+        counts = [len(s) for s in xbar["sources"]]
+        out += [f"The crossbar of variant {mapping['variant']} has {mapping['ports']} ports. "
+                f"{held} cells are held, the longest for {longest} cycles, so the lanes need "
+                f"{sum(xbar['lane_hold']) * ENERGY_BITS} delay register bits. A port reads from "
+                f"{min(counts)} to {max(counts)} sources ({sum(counts)} in all).", ""]
+    return "\n".join(out)
+
+
+def write(path, text):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("geometry", nargs="+", help="geometry files, one per variant")
+    parser.add_argument("--root", default=str(ROOT), help="folder the products are written under")
+    parser.add_argument("--report", help="write the generator report here")
+    parser.add_argument("--sums", action="store_true",
+                        help="write only the JSON map with the later field layout (cells and sums)")
+    parser.add_argument("--check", action="store_true", help="check the geometry and write nothing")
+    args = parser.parse_args(argv)
+
+    mappings = []
+    try:
+        for path in args.geometry:
+            mappings.append(build_map(path, sums=args.sums))
+    except GeometryError as error:
+        print(f"mapgen: error: {error}", file=sys.stderr)
+        return 1
+    except (OSError, yaml.YAMLError) as error:
+        print(f"mapgen: error: {error}", file=sys.stderr)
+        return 1
+    if args.check:
+        return 0
+
+    root = Path(args.root)
+    for mapping in mappings:
+        letter = mapping["variant"].lower()
+        if args.sums:
+            write(root / "maps" / f"variant_{letter}_sums.json", render_json(mapping))
+        else:
+            write(root / "rtl" / "gen" / letter / "tpg_map_pkg.sv", render_package(mapping))
+            write(root / "maps" / f"variant_{letter}.json", render_json(mapping))
+    if args.report and not args.sums:
+        write(Path(args.report), render_report(mappings))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
