@@ -9,7 +9,6 @@ from pathlib import Path
 import yaml
 
 ROOT = Path(__file__).resolve().parent.parent
-SORTNET_PATH = Path(__file__).with_name("sortnet.py")
 
 LANES = 24
 CELLS = 48
@@ -357,26 +356,10 @@ def schedule_bin(cells, width, node_limit=20000):
 
 # sort planning
 
-if SORTNET_PATH.exists():
-    sys.path.insert(0, str(SORTNET_PATH.parent))
-    from sortnet import plan_bin  # noqa: E402
-    PLANNER = "gen/sortnet.py plan_bin"
-else:
-    # LOCAL FALLBACK, to be deleted once gen/sortnet.py lands: rough Batcher counts only
-    PLANNER = "local fallback estimate in gen/mapgen.py (gen/sortnet.py not present)"
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from sortnet import plan_bin  # noqa: E402
 
-    def plan_bin(size, budget, width):
-        for depth in (1, 2, 3, 4, 6, 8, 12, 16, 24, 48):
-            group = depth * width
-            merge_levels = math.ceil(math.log2(budget + group)) if budget + group > 1 else 0
-            if 2 * depth >= merge_levels:
-                break
-        levels = math.ceil(math.log2(group)) if group > 1 else 0
-        sort_cx = group * levels * (levels + 1) // 4
-        merge_cx = (budget + group) * merge_levels // 2
-        single = budget
-        return {"depth": depth, "group_size": group, "cx_full": sort_cx + merge_cx,
-                "cx_single": single, "lut4_estimate": 42 * (sort_cx + merge_cx) + 28 * single}
+PLANNER = "plan_bin of gen/sortnet.py"
 
 
 def plan(size, budget, width):
