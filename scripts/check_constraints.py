@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+"""Check an LPF file against the pin plan and the Trellis package database."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import yaml
+
+DEFAULT_DB = "/usr/local/share/trellis/database"
+
+SIDE_OF_BANK = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 5: "bottom",
+                6: "left", 7: "left", 8: "bottom"}
+VCCIO_OF_STANDARD = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
+CONFIG_BANK = 8
+
+# lane counts per side that the board fixes
+SIDE_LANES = {"left": {"banks": {6, 7}, "in": 12, "out": 8},
+              "right": {"banks": {2, 3}, "in": 12, "out": 8}}
+
+
+class LpfError(Exception):
+    pass
+
+
+def parse_lpf(text):
+    locate, iobuf, freq, banks = {}, {}, {}, {}
+    statements = []
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].split("//", 1)[0].strip()
+        if not line:
+            continue
+        if not line.endswith(";"):
+            raise LpfError(f"line {number}: statement does not end with ';': {raw.strip()}")
+        for part in line[:-1].split(";"):
+            if part.strip():
+                statements.append((number, part.strip()))
+
+    for number, stmt in statements:
+        m = re.fullmatch(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', stmt)
+        if m:
+            if m.group(1) in locate:
+                raise LpfError(f"line {number}: second LOCATE for {m.group(1)}")
+            locate[m.group(1)] = m.group(2)
+            continue
+        m = re.fullmatch(r'IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\S+)*)', stmt)
+        if m:
+            if m.group(1) in iobuf:
+                raise LpfError(f"line {number}: second IOBUF for {m.group(1)}")
+            iobuf[m.group(1)] = dict(kv.split("=", 1) for kv in m.group(2).split())
+            continue
+        m = re.fullmatch(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+(MHZ|KHZ|HZ)', stmt, re.I)
+        if m:
+            scale = {"MHZ": 1.0, "KHZ": 1e-3, "HZ": 1e-6}[m.group(4).upper()]
+            freq[m.group(2)] = float(m.group(3)) * scale
+            continue
+        m = re.fullmatch(r'BANK\s+(\d+)\s+VCCIO\s+([0-9.]+)(?:\s+V)?', stmt)
+        if m:
+            banks[int(m.group(1))] = float(m.group(2))
+            continue
+        raise LpfError(f"line {number}: statement not understood: {stmt}")
+    return locate, iobuf, freq, banks
+
+
+def load_iodb(db_root, device, package):
+    path = os.path.join(db_root, "ECP5", device, "iodb.json")
+    if not os.path.isfile(path):
+        raise LpfError(f"package database not found: {path}")
+    with open(path) as handle:
+        data = json.load(handle)
+    if package not in data.get("packages", {}):
+        raise LpfError(f"package {package} not in {path}")
+    meta = {(m["row"], m["col"], m["pio"]): m for m in data["pio_metadata"]}
+    pins = {}
+    for site, where in data["packages"][package].items():
+        key = (where["row"], where["col"], where["pio"])
+        info = meta.get(key)
+        if info is None:
+            raise LpfError(f"{path}: pin {site} has no metadata")
+        pins[site] = {"row": key[0], "col": key[1], "pio": key[2], "bank": info["bank"],
+                      "function": info.get("function", "")}
+    return pins
+
+
+def check(plan, lpf_text, pins):
+    errors = []
+    locate, iobuf, freq, banks = parse_lpf(lpf_text)
+    ports = {p["port"]: p for p in plan["ports"]}
+    site_of_pair = {(pin["row"], pin["col"], pin["pio"]): site for site, pin in pins.items()}
+    used = {}
+
+    # plan rules
+    for side, rule in SIDE_LANES.items():
+        for direction in ("in", "out"):
+            lanes = [p for p in plan["ports"] if p["side"] == side and p["dir"] == direction
+                     and p["standard"] == "LVDS"]
+            if len(lanes) != rule[direction]:
+                errors.append(f"plan: {side} side has {len(lanes)} LVDS {direction}puts, "
+                              f"needs {rule[direction]}")
+            for p in lanes:
+                if p["bank"] not in rule["banks"]:
+                    errors.append(f"plan: {p['port']} in bank {p['bank']}, {side} lanes use "
+                                  f"banks {sorted(rule['banks'])}")
+
+    # ports in the lpf
+    for name in sorted(set(locate) | set(iobuf)):
+        if name not in ports:
+            errors.append(f"{name}: constrained in the LPF but not in the pin plan")
+
+    for name, p in ports.items():
+        site = locate.get(name)
+        if site is None:
+            errors.append(f"{name}: no LOCATE in the LPF")
+            continue
+        if site != p["site"]:
+            errors.append(f"{name}: LPF site {site}, pin plan site {p['site']}")
+        pin = pins.get(site)
+        if pin is None:
+            errors.append(f"{name}: site {site} is not a pin of the package")
+            continue
+        if pin["bank"] != p["bank"]:
+            errors.append(f"{name}: site {site} is in bank {pin['bank']}, plan says bank {p['bank']}")
+        if SIDE_OF_BANK[pin["bank"]] != p["side"]:
+            errors.append(f"{name}: site {site} is on the {SIDE_OF_BANK[pin['bank']]} side, "
+                          f"plan says {p['side']}")
+        if pin["bank"] == CONFIG_BANK:
+            errors.append(f"{name}: site {site} is in the configuration bank {CONFIG_BANK}")
+        if "function" in p and not pin["function"].endswith(p["function"]):
+            errors.append(f"{name}: site {site} has function '{pin['function']}', "
+                          f"plan needs {p['function']}")
+
+        # pairs: a differential port takes the true pin and its complement
+        claimed = [site]
+        if p["pair"] in ("AB", "CD"):
+            true_pio = p["pair"][0]
+            if pin["pio"] != true_pio:
+                errors.append(f"{name}: site {site} is PIO {pin['pio']}, a {p['pair']} pair "
+                              f"must be placed on its true pin {true_pio}")
+            complement = chr(ord(pin["pio"]) + 1)
+            partner = site_of_pair.get((pin["row"], pin["col"], complement))
+            if partner is None:
+                errors.append(f"{name}: site {site} has no bonded complement pin")
+            else:
+                claimed.append(partner)
+        elif p["pair"] != "single":
+            errors.append(f"{name}: unknown pair type {p['pair']}")
+        for s in claimed:
+            if s in used:
+                errors.append(f"{name}: pin {s} already used by {used[s]}")
+            used[s] = name
+
+        attributes = iobuf.get(name)
+        if attributes is None:
+            errors.append(f"{name}: no IOBUF in the LPF")
+            continue
+        standard = attributes.get("IO_TYPE")
+        if standard != p["standard"]:
+            errors.append(f"{name}: IO_TYPE {standard}, plan says {p['standard']}")
+
+    # banks
+    for number, bank in plan["banks"].items():
+        in_bank = [p for p in plan["ports"] if p["bank"] == number]
+        if bank["side"] != SIDE_OF_BANK[number]:
+            errors.append(f"plan: bank {number} is on the {SIDE_OF_BANK[number]} side")
+        if not in_bank:
+            continue
+        if number == CONFIG_BANK:
+            errors.append(f"plan: bank {CONFIG_BANK} is left to configuration")
+        for p in in_bank:
+            needed = VCCIO_OF_STANDARD.get(p["standard"])
+            if needed != bank["vccio"]:
+                errors.append(f"{p['port']}: {p['standard']} in bank {number} at VCCIO {bank['vccio']} V")
+        if banks.get(number) != bank["vccio"]:
+            errors.append(f"bank {number}: LPF VCCIO {banks.get(number)}, plan says {bank['vccio']}")
+    for number in banks:
+        if number not in plan["banks"] or plan["banks"][number]["vccio"] is None:
+            errors.append(f"bank {number}: LPF sets VCCIO on a bank the plan leaves open")
+
+    # clocks
+    clock_ports = {c["port"]: c for c in plan["clocks"]}
+    for port, clock in clock_ports.items():
+        if port not in freq:
+            errors.append(f"clock {clock['name']}: no FREQUENCY for {port}")
+        elif abs(freq[port] - clock["mhz"]) > 1e-6:
+            errors.append(f"clock {clock['name']}: FREQUENCY {freq[port]:g} MHz on {port}, "
+                          f"plan says {clock['mhz']} MHz")
+    for name in freq:
+        if name not in clock_ports:
+            errors.append(f"FREQUENCY on {name}, which is not a clock of the plan")
+    return errors
+
+
+def main(argv=None):
+    here = os.path.dirname(os.path.abspath(__file__))
+    root = os.path.dirname(here)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lpf", default=os.path.join(root, "constraints", "tpg.lpf"))
+    parser.add_argument("--plan", default=os.path.join(root, "constraints", "pin_plan.yaml"))
+    parser.add_argument("--db", default=os.environ.get("TRELLIS_DB", DEFAULT_DB))
+    args = parser.parse_args(argv)
+
+    try:
+        with open(args.plan) as handle:
+            plan = yaml.safe_load(handle)
+        with open(args.lpf) as handle:
+            text = handle.read()
+        pins = load_iodb(args.db, plan["device"], plan["package"])
+        errors = check(plan, text, pins)
+    except (OSError, LpfError, KeyError, TypeError, yaml.YAMLError) as exc:
+        print(f"check_constraints: cannot check: {exc}", file=sys.stderr)
+        return 2
+
+    for error in errors:
+        print(f"check_constraints: {error}", file=sys.stderr)
+    if errors:
+        print(f"check_constraints: FAIL, {len(errors)} mismatch(es) in {args.lpf}", file=sys.stderr)
+        return 1
+    print(f"check_constraints: {args.lpf} matches {args.plan} ({len(plan['ports'])} ports, "
+          f"{len(plan['clocks'])} clocks)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,49 @@
+import glob
+import os
+import subprocess
+import sys
+
+import pytest
+import yaml
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "check_constraints.py")
+LPF = os.path.join(ROOT, "constraints", "tpg.lpf")
+CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "constraints", "*.yaml")))
+
+
+def run(*args):
+    return subprocess.run([sys.executable, SCRIPT, *args], capture_output=True, text=True)
+
+
+def test_committed_constraints_pass():
+    result = run()
+    assert result.returncode == 0, result.stderr
+
+
+@pytest.mark.parametrize("case", CASES, ids=[os.path.basename(c)[:-5] for c in CASES])
+def test_bad_constraints_fail(case, tmp_path):
+    with open(case) as handle:
+        spec = yaml.safe_load(handle)
+    with open(LPF) as handle:
+        text = handle.read()
+    for edit in spec["edits"]:
+        assert edit["old"] in text, f"case {case} no longer applies: {edit['old']!r} not in the LPF"
+        text = text.replace(edit["old"], edit["new"].replace("\\n", "\n"), 1)
+    bad = tmp_path / "bad.lpf"
+    bad.write_text(text)
+    result = run("--lpf", str(bad))
+    assert result.returncode == spec["expect_rc"], result.stdout + result.stderr
+    for message in spec["expect"]:
+        assert message in result.stderr
+
+
+def test_missing_database_fails(tmp_path):
+    result = run("--db", str(tmp_path))
+    assert result.returncode == 2
+    assert "package database not found" in result.stderr
+
+
+def test_at_least_three_faults():
+    names = {os.path.basename(c) for c in CASES}
+    assert {"swapped_lvds_pins.yaml", "changed_standard.yaml", "halved_clock.yaml"} <= names
