@@ -1,0 +1,240 @@
+======================
+seafloor-tpg interface
+======================
+
+The device has 24 LVDS input lanes, 16 LVDS output lanes, the 40 MHz crossing reference and a
+four-wire SPI port for the host. Inside, the shell connects to the partition through one module
+boundary (``tpg_partition``) whose ports are the same in both variants. Frame formats, timing rules
+and reset behaviour are given in :doc:`specification`.
+
+
+Top-level ports
+===============
+
+The lanes use true LVDS pairs on the left and right sides at VCCIO 2.5 V. Only the positive pin of
+each pair is listed, and the negative pin is the pair's complement. Bank 8 is left to
+configuration.
+
+================== ====== ======= ======== ============= ======================================
+Port               Dir    Pin     Bank     I/O standard  Notes
+================== ====== ======= ======== ============= ======================================
+``lane_in[0:11]``  in     open    6, 7     LVDS          left, one A/B or C/D pair each
+``lane_out[0:7]``  out    open    6, 7     LVDS25        left, A/B pairs only
+``lane_in[12:23]`` in     open    2, 3     LVDS          right
+``lane_out[8:15]`` out    open    2, 3     LVDS25        right, A/B pairs only
+``ref_clk``        in     open    top      LVCMOS33      40 MHz, PLL input pin
+``spi_sck``        in     open    top      LVCMOS33      clock-capable pin
+``spi_cs_n``       in     open    top      LVCMOS33
+``spi_mosi``       in     open    top      LVCMOS33
+``spi_miso``       out    open    top      LVCMOS33
+================== ====== ======= ======== ============= ======================================
+
+Only A/B pairs have true LVDS output drivers, so every output lane is on an A/B pair. The pins,
+banks and standards are identical in both variants.
+
+
+Partition boundary
+==================
+
+Every port is synchronous to the clock named in its row. A port on a word clock is clocked by that
+word clock at the boundary, and the word clocks are in the planned phase to ``clk_core`` (word
+*w* starts with slot *w* / 2 for even *w*).
+
+==================== ===== ======= ============== ============================================================
+Port                 Dir   Width   Clock          Meaning
+==================== ===== ======= ============== ============================================================
+``clk_core``         in    1                      60 MHz
+``rst_por_core_n``   in    1       core           power-on reset, synchronized (event timing, control)
+``rst_core_n``       in    1       core           core datapath reset (host or power-on)
+``clk_word_left``    in    1                      120 MHz, lanes 0 to 11 in, 0 to 7 out
+``rst_word_left_n``  in    1       word_left      word_left domain reset
+``clk_word_right``   in    1                      120 MHz, lanes 12 to 23 in, 8 to 15 out
+``rst_word_right_n`` in    1       word_right     word_right domain reset
+``rx_word``          in    96      word of side   lane *L* at [4 *L* +: 4], first received bit in [3]
+``delay_tap``        out   168     word of side   lane *L* at [7 *L* +: 7], input delay tap 0 to 127
+``tx_word``          out   64      word of side   lane *j* at [4 *j* +: 4], bit [3] sent first
+``ref_toggle``       in    1       none           shell flop toggled on every falling reference edge
+``reg_req``          in    1       core           one-cycle request, address and data stable
+``reg_write``        in    1       core           1 for a write
+``reg_addr``         in    15      core           word address
+``reg_wdata``        in    16      core           write data
+``reg_ack``          out   1       core           one cycle, 1 to 4 cycles after ``reg_req``
+``reg_error``        out   1       core           with ``reg_ack``, address not decoded
+``reg_rdata``        out   16      core           with ``reg_ack``, read data
+==================== ===== ======= ============== ============================================================
+
+A lane that is not present in the variant ignores its ``rx_word`` and holds its ``delay_tap`` at 0.
+A new ``reg_req`` is issued only after the ``reg_ack`` of the previous one.
+
+
+SPI port
+========
+
+The port works in SPI mode 0 (CPOL 0, CPHA 0). MOSI is sampled on the rising SCK edge, MISO
+changes on the falling edge, and every field is sent most significant bit first. CS_N is active
+low. SCK runs at up to 25 MHz.
+
+A transfer is exactly 56 SCK cycles.
+
+============ ===================================== ==========================================
+SCK cycles   MOSI                                  MISO
+============ ===================================== ==========================================
+0 to 15      read flag (1 = read), address[14:0]   0
+16 to 23     turnaround, ignored                   0
+24 to 39     write data, ignored for a read        read data, zero for a write
+40 to 47     turnaround, ignored                   0
+48 to 55     ignored                               response
+============ ===================================== ==========================================
+
+============ ====================================================================
+Response     Meaning
+============ ====================================================================
+``8'h01``    done
+``8'h02``    error: the target is in reset or in the cycle of its release
+``8'h03``    bad address
+``8'h00``    no answer within the turnaround
+============ ====================================================================
+
+A read is issued to the register bus after cycle 15 and a write after cycle 39. Each request
+crosses to the core as a toggle with the address and data held in registers that CS_N does not
+reset. The turnaround gives 7.5 SCK periods (300 ns at 25 MHz) from the issuing edge to the
+falling edge that drives the first bit of the answer. That covers the toggle synchronizer in the
+core (up to 3 core cycles, 50 ns), the register bus (up to 4 cycles, 67 ns), the return register
+(17 ns) and the synchronizer back to SCK (up to 3 SCK periods, 120 ns), 254 ns in all. A target
+that does not answer in time gives ``8'h00``.
+
+=========================================================== =================
+CS_N timing                                                 Minimum
+=========================================================== =================
+CS_N low to the first rising SCK edge                       one SCK period
+last SCK edge to CS_N high                                  20 ns
+CS_N high time between transfers                            2 SCK periods
+=========================================================== =================
+
+CS_N high clears only the bit counter and the shift register. A transfer cut short before cycle 16
+(read) or cycle 40 (write) issues nothing. A request already issued completes in the core even if
+CS_N rises before its response is shifted out.
+
+
+Register map
+============
+
+Registers are 16 bits wide at word addresses. Bits not listed read as zero and are ignored on
+write. An address that is not listed gives the bad-address response.
+
+====================== ==================== ======= ============= ====================================================
+Address                Name                 Access  Reset         Contents
+====================== ==================== ======= ============= ====================================================
+0x0000                 ``ID``               RO                    {4'hA or 4'hB, 12'h001}
+0x0001                 ``COMMAND``          WO                    commands, write 1 (see below)
+0x0002                 ``STATUS``           RO, W1C 0             see below
+0x0003                 ``REF_LANE``         RW      0             [4:0] reference lane
+0x0004                 ``SLOT_OFFSET``      RW      0             [5:0] two's complement, core cycles
+0x0005                 ``XING_TRIM``        RW      0             [1:0] words, 0 to 2
+0x0006                 ``GOOD_FRAMES``      RW      2             [3:0], 1 to 15
+0x0008                 ``LANE_ENABLE_LO``   RW      present lanes lanes 0 to 15
+0x0009                 ``LANE_ENABLE_HI``   RW      present lanes [7:0] lanes 16 to 23
+0x000A                 ``LANE_RESET_LO``    RW      0             lanes 0 to 15, reset held while 1
+0x000B                 ``LANE_RESET_HI``    RW      0             [7:0] lanes 16 to 23
+0x000C                 ``LANE_LOCKED_LO``   RO                    lanes 0 to 15
+0x000D                 ``LANE_LOCKED_HI``   RO                    [7:0] lanes 16 to 23
+0x000E                 ``SLOT_XING``        RO                    [11:0] slot crossing number
+0x0010                 ``EVENT_COUNT_LO``   RO                    [15:0], reading it latches the high half
+0x0011                 ``EVENT_COUNT_HI``   RO                    [31:16] as latched
+0x0012                 ``SWAP_EVENT_LO``    RO                    event count at the last swap, [15:0]
+0x0013                 ``SWAP_EVENT_HI``    RO                    [31:16]
+0x0020 + *L*           ``ARRIVAL[L]``       RO                    {valid, 7'b0, 1'b0, word[6:0]} from the last measure
+0x0040 + *L*           ``CRC_ERRORS[L]``    RO      0             16-bit saturating
+0x0060 + *L*           ``LOCK_LOSSES[L]``   RO      0             16-bit saturating
+0x0080 + *L*           ``WINDOW_ERRORS[L]`` RO      0             16-bit saturating
+0x00A0 + *L*           ``MASKED_EVENTS[L]`` RO      0             events with at least one masked cell, saturating
+0x1000 + 128 *b* + *i* ``TABLE[b][i]``      RW      ``EXP_INIT``  [12:0] inactive bank of bin *b*, entry *i*
+0x7F00 and up          shell registers                            see `Shell registers`_
+====================== ==================== ======= ============= ====================================================
+
+*L* runs from 0 to 23 and *b* from 0 to ``NUM_BINS`` - 1. A ``TABLE`` address with *b* at or above
+``NUM_BINS`` is a bad address.
+
+===== ==================================================================
+Bit   ``COMMAND``
+===== ==================================================================
+0     resync
+1     measure
+2     bank swap
+3     clear counters
+===== ==================================================================
+
+====== ==================== ======== ===============================================================
+Bit    ``STATUS``           Kind     Meaning
+====== ==================== ======== ===============================================================
+0      ``resync_done``      sticky   a resync completed
+1      ``resync_refused``   sticky   a resync was refused
+2      ``swap_pending``     live     a swap is accepted and not yet in effect
+3      ``swap_refused``     sticky   a swap command came while one was pending
+4      ``xing_valid``       live     the slot crossing number is seeded
+5      ``measure_done``     sticky   a measure completed
+6      ``bank``             live     active bank
+7      ``half``             live     output delayed by one word
+9:8    *p*                  live     crossing phase
+====== ==================== ======== ===============================================================
+
+
+Shell registers
+---------------
+
+================ ===================== ======== ======= ===============================================
+Address          Name                  Access   Reset   Contents
+================ ===================== ======== ======= ===============================================
+open             ``SHELL_ID``          RO
+open             ``RESET``             RW       0       bit 0 core datapath, bit 1 word_left, bit 2
+                                                        word_right, each held while 1
+open             ``PHASE_STATUS``      RO               divider phase check result and tries per side
+open             spy                   RW               capture control and read-out
+================ ===================== ======== ======= ===============================================
+
+
+Concurrent requests
+===================
+
+Where two requests can meet on one address or resource, the outcome is fixed as follows.
+
+============================================ =====================================================================
+Requests                                     Outcome
+============================================ =====================================================================
+table write against bank swap                The write goes to the bank that is inactive in the cycle in which it
+                                             is performed. A write in the cycle in which the swap takes effect
+                                             goes to the bank that has just become inactive.
+swap against pending swap                    The second swap is ignored and sets ``swap_refused``.
+resync against relock of the reference lane  A resync is refused unless the reference lane is LOCKED when the
+                                             command is taken. The lane state after that does not change the
+                                             outcome of the resync.
+measure against resync                       A resync runs its own measure. A measure command during a resync
+                                             sees the same arrivals, and the order between them is free.
+lane mask change against the unpacker read   The mask is sampled once per event at ``READ_START``. A write
+                                             acknowledged before that slot applies to the event, a later one to the
+                                             next event.
+counter clear against increment              The clear wins, and an increment in the same cycle is lost.
+two commands in one ``COMMAND`` write        Each command bit acts as if written alone. The order is free.
+sticky bit set against write-1 clear         The set wins.
+``EVENT_COUNT`` low read against increment   The high half is latched with the low half, so the pair is consistent.
+============================================ =====================================================================
+
+
+Access during and after reset
+=============================
+
+================== =============================================== ===============================================
+Reset              During the reset                                First cycle after release
+================== =============================================== ===============================================
+power-on           no answer (``8'h00``)                           served normally
+core datapath      partition registers answer ``8'h02``, shell     ``8'h02`` in the release cycle, served from the
+                   registers are served                            next cycle
+word_left          registers served, lanes 0 to 11 read not        served, lanes locked only after a new SCAN
+                   locked, their arrivals not valid
+word_right         the same for lanes 12 to 23                     the same
+lane *L*           registers served, lane *L* reads not locked     served
+SPI (CS_N high)    no transfer                                     a transfer may start after 2 SCK periods
+================== =============================================== ===============================================
+
+A table write during a core datapath reset is refused with ``8'h02``, so the table keeps its
+contents.

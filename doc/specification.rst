@@ -1,0 +1,700 @@
+==========================
+seafloor-tpg specification
+==========================
+
+The design is the binning-and-sorting partition of a calorimeter trigger ASIC, built as an FPGA
+prototype on an LFE5U-85F (speed grade 8, CABGA554). Every event, 24 module links each deliver 48
+trigger cells with a 7-bit energy. The partition routes every cell through a fixed map into its
+projective bin, ranks each bin by energy with a truncating Batcher odd-even merge network, keeps a
+per-bin budget, expands the kept local identifiers into 13-bit global addresses and sends the kept
+cells over 16 output lanes. The processing follows the scheme of *Automated Firmware Generation and
+Continuous Testing for the CMS HGCAL TPG*, section 2.
+
+A fixed shell holds the pins, I/O cells, gearing, PLLs, reset sequencing, host port and spy
+buffers. The partition holds everything that belongs to the ASIC and contains no FPGA primitive.
+Two variants are built from one source. Variant A maps 24 modules into 24 bins of 8 to 120 cells,
+and variant B maps 20 modules into 28 bins of 4 to 96 cells. The variant changes only the
+generated map package and the placement region of the partition. The port-level behaviour of the
+design is given in :doc:`interface`.
+
+
+Event grid and clocks
+=====================
+
+All clocks are derived from the 40 MHz crossing reference. One event is 32 crossings (800 ns).
+
+=================== ========== ================================ =============================
+Clock               Frequency  Period per event                 Use
+=================== ========== ================================ =============================
+``ref``             40 MHz     32 crossings                     PLL input, crossing phase
+``clk_core``        60 MHz     48 core cycles (slots 0 to 47)   partition core, register bus
+``clk_word_left``   120 MHz    96 words (word counter 0 to 95)  lanes 0 to 11 in, 0 to 7 out
+``clk_word_right``  120 MHz    96 words                         lanes 12 to 23 in, 8 to 15 out
+``clk_edge_left``   240 MHz    192 cycles, DDR                  left gearing (shell)
+``clk_edge_right``  240 MHz    192 cycles, DDR                  right gearing (shell)
+SCK                 <= 25 MHz  not related                      SPI shift logic (shell)
+=================== ========== ================================ =============================
+
+One crossing is 25 ns, which is 1.5 core cycles, 3 words or 12 bit times. A core cycle is two
+words. In the planned phase, word *w* starts at the same instant as slot *w*/2 for every even *w*,
+and word 0 is the word that starts with slot 0.
+
+The crossing grid meets the core clock only on every second crossing, because three core cycles
+span two crossings. Which core edges coincide with a reference rising edge depends on the phase in
+which the PLL locked. The event timing unit measures that phase at run time (see `Crossing phase`_)
+and never assumes it.
+
+
+Bandwidth
+---------
+
+================================================ ===================================================
+Path                                             Arithmetic
+================================================ ===================================================
+one input lane                                   480 Mb/s x 800 ns = 384 bits per event
+input, all lanes                                 24 x 384 = 9,216 bits per 800 ns (11.52 Gb/s)
+input cell payload                               24 x 48 x 7 = 8,064 bits per event
+gearing                                          240 MHz DDR = 120 MHz x 4 bits = 480 Mb/s
+one input lane in core cycles                    384 bits / 48 cycles = 8 bits per cycle
+unpacker                                         1 cell (7 bits) per lane per core cycle
+output, all lanes                                16 x 384 = 6,144 bits per event (7.68 Gb/s)
+output payload                                   16 x 352 = 5,632 bits per event
+kept cells                                       280 x 20 = 5,600 bits, 32 bits spare
+one output lane in core cycles                   8 bits per cycle, 2 header + 44 payload + 2 CRC
+================================================ ===================================================
+
+A lane delivers 8 bits per core cycle while the unpacker consumes 7, so the data of cell *t* is
+written ahead of its read by a margin that grows by a quarter word per cell. The tightest cell is
+cell 0 of the latest lane (see `Elastic buffer`_).
+
+
+Data formats
+============
+
+Bits are sent most significant first. Energies are unsigned 7-bit values.
+
+
+Input link frame
+----------------
+
+A lane carries one 384-bit frame per event, back to back, as 96 words of 4 bits.
+
+========================= ======== ==================== ===============================
+Field                     Bits     Wire position        Notes
+========================= ======== ==================== ===============================
+marker                    8        0 to 7               ``8'hBC``
+crossing number           12       8 to 19
+cell energies 0 to 47     48 x 7   20 to 355            cell 0 first
+reserved                  12       356 to 367           sent as zero, not checked
+CRC-16                    16       368 to 383
+========================= ======== ==================== ===============================
+
+Energy bit *k* (bit 6 first) of cell *t* is frame bit 20 + 7 *t* + (6 - *k*). Cell 0 is complete
+after frame bit 26 and cell 47 after frame bit 355.
+
+
+Output lane frame
+-----------------
+
+Every output lane sends one 384-bit frame per event, back to back, starting on all 16 lanes at the
+same slot.
+
+=================== ======== ============= =====================================================
+Field               Bits     Wire position Contents
+=================== ======== ============= =====================================================
+crossing number     12       0 to 11       the slot crossing number of the event
+status              4        12 to 15      see below
+payload             352      16 to 367     container bits 352 *j* to 352 *j* + 351 for lane *j*
+CRC-16              16       368 to 383
+=================== ======== ============= =====================================================
+
+The status nibble is the same on all 16 lanes of an event. Bit 3 is sent first.
+
+===== ================ =====================================================================
+Bit   Name             Set when
+===== ================ =====================================================================
+3     ``blank``        the payload is forced to zero because the event was disturbed by a
+                       resync or a core datapath reset, or the slot crossing number is not
+                       yet seeded
+2     ``lane_masked``  a present, host-enabled lane had at least one cell masked in the event
+1     ``crc_error``    a present, host-enabled lane delivered cells from a frame whose CRC failed
+0     ``bank``         expansion table bank used for the event
+===== ================ =====================================================================
+
+
+CRC and crossing number
+-----------------------
+
+Both frames use CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no
+final XOR, check value 0x29B1 over ASCII "123456789"). The register is fed most significant bit
+first. On the input frame the CRC covers bits 8 to 367 (crossing number through reserved) and
+excludes the marker. On the output frame it covers bits 0 to 367.
+
+The crossing number advances by 32 from one event to the next, modulo the orbit of 3,564
+crossings. The successor of *x* is (*x* + 32) mod 3564. Because 3,564 is not a multiple of 32,
+the sequence does not return to the same value after a fixed number of events, so every check
+compares against the successor and never against a count.
+
+
+Cell word
+---------
+
+An output cell word is 20 bits, the 7-bit energy followed by the 13-bit global address, both most
+significant bit first. A kept cell whose energy is zero is sent as 20 zero bits, so its address is
+not sent. Masked cells, empty crossbar slots and missing cells enter the sort with energy zero.
+
+
+Container and field table
+-------------------------
+
+The 16 lane payloads form one 5,632-bit container. Container bit *c* is sent on lane
+floor(*c* / 352) as output frame bit 16 + (*c* mod 352), and leaves the packer in slot
+``PAYLOAD_START`` + floor((*c* mod 352) / 8).
+
+The container is described by a field table that the map generator writes for each variant
+(``maps/variant_a.json``, ``maps/variant_b.json`` and the package ``tpg_map_pkg``). Every field has
+a bit offset, a width and a source. The source is ``cell`` with a bin and a rank, or ``sum`` with a
+bin for the later change. The packer and the model are both built from the table, so a field of
+any width needs no new RTL. Bits that no field covers are zero.
+
+The generator assigns the fields in this order:
+
+1. Bins are taken in bin index order, and inside each bin the ranks 0 to *K_b* - 1 in order.
+2. Each field gets the next free offset, so field *i* starts at bit 20 *i* while every field is a
+   20-bit cell word.
+3. The first field of bin *b* is ``BIN_FIELD_BASE[b]``, the sum of the budgets of bins 0 to
+   *b* - 1.
+
+In both variants the table has 280 cell fields. The first and last rows of each are:
+
+======== ====== ======== ======= ======== ====== ======
+Variant  Field  Offset   Width   Source   Bin    Rank
+======== ====== ======== ======= ======== ====== ======
+A        0      0        20      cell     0      0
+A        279    5,580    20      cell     23     12
+B        0      0        20      cell     0      0
+B        279    5,580    20      cell     27     5
+======== ====== ======== ======= ======== ====== ======
+
+The cell fields cover bits 0 to 5,599, and bits 5,600 to 5,631 are zero. Because 352 is not a
+multiple of 20, a field can straddle two lanes. Of the 15 lane boundaries inside bits 0 to 5,599,
+the three at 1,760, 3,520 and 5,280 fall on a field boundary and the other 12 split a field. The
+bin sizes, budgets and sort figures of both variants are in :doc:`generator_report`, and the
+complete field tables are the ``fields`` lists of the JSON maps.
+
+For the later change the generator writes a second layout (``maps/variant_a_sums.json``,
+``maps/variant_b_sums.json``). It removes 20 ranks one at a time, each from the bin with the
+largest remaining budget (the lowest bin index on a tie), and places a 14-bit ``sum`` field of each
+bin right after that bin's cell fields. The layout then ends at bit 5,535 in variant A and at bit
+5,591 in variant B.
+
+
+Sorting
+=======
+
+Every cell is routed to its bin by a static crossbar schedule that the map generator computes. In
+schedule cycle *u* every unpacker presents its cell *u*. The schedule assigns each of a bin's
+cells to a cycle and to one of the bin's *W_b* sort ports, and may hold a cell to a later cycle
+(up to cycle 47) where that lowers *W_b*. The local identifier of a cell is its position in the
+bin's schedule order (cycle, then port), counting only used slots, so no identifier travels
+through the crossbar.
+
+The sort key is 14 bits, {energy[6:0], ~local_id[6:0]}. A larger key ranks first, so cells are
+ordered by higher energy and then by lower local identifier. Rank 0 holds the largest key. The
+order is total, so the kept set and its order are unique and the model does not need to know the
+network. An unused crossbar slot has key 0 and never displaces a real cell with nonzero energy.
+
+Each sort unit collects the keys of *P_b* consecutive cycles, sorts the group with a Batcher
+odd-even merge sort and merges it into a running list of *K_b* keys. The merge computes only its
+upper *K_b* outputs, so the weakest keys are dropped at every merge. The list loop is cut into
+*P_b* register stages (*P_b* divides 48). Every bin is padded to one common sort latency
+(``SORT_LATENCY``), the same in both variants.
+
+The budget *K_b* of each bin satisfies 1 <= *K_b* <= 30 and *K_b* <= the bin size, and the budgets
+of a variant add up to exactly 280. A bin that receives more than *K_b* cells keeps the *K_b*
+largest keys and drops the rest. A bin that receives fewer nonzero cells still fills its *K_b*
+fields, the missing ones with zero words.
+
+
+Receiver
+========
+
+Each present lane has one receiver in its word domain. The shell gearing delivers 4 bits per word
+with the first received bit in ``rx_word[3]``. Variant A has receivers on all 24 lanes. Variant B
+has them on lanes 0 to 9 and 12 to 21, and lanes 10, 11, 22 and 23 deliver energy zero.
+
+
+Eye centering, bit slip and delineation
+---------------------------------------
+
+The receiver sets the tap of the lane's input delay line (``delay_tap``, 0 to 127) and allows 16
+words for the shell to move the delay before it judges the data. Alignment goes through four
+states.
+
+============= ===================================================================================
+State         Behaviour
+============= ===================================================================================
+SCAN          Steps the tap from 0 to 127 in steps of 8. At each tap it tries to delineate a
+              frame (marker and good CRC) within 4 frames and records the tap as good or bad. It
+              then sets the tap to the centre of the longest run of good taps and enters HUNT.
+HUNT          Searches all four bit positions of every word for the marker (bit slip) and checks
+              the CRC at the frame end. The first frame with a marker and a good CRC enters
+              PROBATION and counts as good frame 1. After 8 frames without success the receiver
+              returns to SCAN.
+PROBATION     Frames are written with valid = 0. After ``GOOD_FRAMES`` consecutive good frames
+              (marker, CRC and crossing sequence all good) the next frame is delivered and the
+              lane is LOCKED.
+LOCKED        Each frame is delivered. Its marker is checked at the expected position.
+============= ===================================================================================
+
+A relock after a loss of lock starts in HUNT at the current tap. Reset (of the lane or of its word
+domain) starts in SCAN.
+
+
+Errors while locked
+-------------------
+
+================================ ======================================= =========================
+Error                            Effect on the frame                     Next state, counter
+================================ ======================================= =========================
+marker missing                   masked at once (all entries valid = 0)  HUNT, ``LOCK_LOSSES``
+CRC failure                      cells already delivered, trailer        PROBATION,
+                                 ``crc_ok`` = 0                          ``CRC_ERRORS``
+crossing number not previous+32  cells already delivered, trailer        PROBATION,
+                                 ``crc_ok`` = 0                          sequence error
+arrival outside the window       written with valid = 0                  LOCKED, ``WINDOW_ERRORS``
+================================ ======================================= =========================
+
+A CRC failure is known only at the end of the frame, after the lane's cells have entered the sort.
+The cells stay in the event, the event carries ``crc_error``, and the lane is masked from the next
+event on until it has sent ``GOOD_FRAMES`` good frames. A missing marker is known before cell 0 is
+read, so that frame is masked at once.
+
+
+Arrival window
+--------------
+
+A frame must start within a window around slot 0 of its event, from ``WINDOW_EARLY`` = 2 core
+cycles before to ``WINDOW_LATE`` = 12 core cycles after. In words of the word counter, the first
+bit must fall in word 92 to 95 or 0 to 24. A frame outside the window is written with valid = 0
+and counted, and the lane keeps its lock.
+
+The receiver reports the word count of the word that held the first bit of its last frame
+(``arrival``, 0 to 95). The value is timestamped in the word domain and held stable between
+frames, so it needs no synchronizer of its own (see `Measure`_).
+
+
+Elastic buffer entries
+----------------------
+
+Each lane writes a dual-clock buffer whose address is the cell index. The entry carries the
+received crossing number of its frame as the event tag.
+
+========= ============================================== =====================================
+Address   Entry (20 bits)                                Written
+========= ============================================== =====================================
+0 to 47   {valid, xing[11:0], energy[6:0]}               as each cell is complete
+48        {valid, xing[11:0], 6'b0, crc_ok}              at the frame end, after the CRC check
+========= ============================================== =====================================
+
+An entry is valid only if the lane was LOCKED when the frame started and the frame arrived inside
+the window. While a lane is not locked or is in reset, the receiver rewrites every address with
+valid = 0 within one event, so no stale entry survives.
+
+The word domains never know the event number. The tag is the crossing number that the frame
+itself carries, and the comparison with the event's crossing number is made in the core by the
+unpacker. A lane that stops in mid-frame therefore leaves entries with the previous tag, and those
+cells are masked.
+
+
+Masking rules
+-------------
+
+The unpacker of lane *L* reads cell *t* in slot ``READ_START`` + *t* and the trailer in slot
+``READ_START`` + 48. It delivers the stored energy only if all of these hold:
+
+* the entry is valid,
+* the entry tag equals the slot crossing number and the slot crossing number is seeded
+  (``xing_valid``),
+* lane *L* is enabled in ``LANE_ENABLE`` as sampled at ``READ_START`` of the event,
+* lane *L* is not in reset.
+
+Otherwise it delivers energy zero. A cell of a present, enabled lane that is not delivered sets
+``lane_masked`` for the event and counts once per event in ``MASKED_EVENTS``. A trailer that is
+valid, carries the slot tag and has ``crc_ok`` = 0 sets ``crc_error`` for the event. A lane that is
+not present or not enabled sets neither bit.
+
+
+Event timing
+============
+
+Slot counter and slot-zero pulse
+--------------------------------
+
+The event timing unit runs a free-running slot counter (0 to 47) that only the power-on reset
+clears. A resync moves its phase and nothing else does. The counter increments ``event_count`` at
+every slot 0.
+
+Every event the unit sends a slot-zero pulse to both word domains. The pulse is a core register
+that is high during slot 47 and is captured by each word domain on a timed fixed-phase path. Each
+word domain reloads its word counter from the pulse every event, so word 0 is the word that starts
+with slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse
+reloads the counter, and the lanes of that domain are masked until then.
+
+
+Pipeline schedule
+-----------------
+
+Every core stage works at a fixed slot, counted in core cycles from slot 0 of the event. The
+numbers exceed 47 because the pipeline overlaps later events. The constants are in
+``tpg_timing_pkg``.
+
+=================== ======= =========================================================================
+Constant            Slot    Meaning
+=================== ======= =========================================================================
+``READ_START``      21      unpackers present the buffer address of cell 0, cell *t* at 21 + *t*
+``SCHED_START``     23      cell *t* leaves the unpackers at schedule cycle *u* = *t* (2 cycles)
+``SORT_START``      24      schedule cycle 0 at the sort inputs, after the crossbar register
+``SORT_DONE``       86      kept list valid in every bin, held for 48 cycles (``SORT_LATENCY`` = 62)
+``OUT_START``       88      first header byte of every output lane at the packer output
+``PAYLOAD_START``   90      first payload byte of every output lane
+=================== ======= =========================================================================
+
+Each stage applies a host change at its own boundary, which is the slot-zero pulse delayed by the
+stage depth. The lane mask is sampled at ``READ_START`` and the bank swap takes effect at the first
+expansion read of an event, so no event is split between two settings.
+
+
+Crossing phase
+--------------
+
+The shell toggles a flop on every falling edge of the reference (``ref_toggle``). The core
+resynchronizes it with two flops and finds which core cycles, counted modulo 3, start on a
+reference rising edge. From this it derives the crossing phase *p* (0 to 2), so that word *w*
+starts on a reference rising edge when *w* = *p* mod 3. *p* is reported in ``STATUS``.
+
+
+Measure
+-------
+
+A measure command makes each word domain copy the ``arrival`` values of its lanes under a
+request and acknowledge handshake. The core publishes them in the ``ARRIVAL`` registers with a
+valid bit and sets ``measure_done``. The host uses the figures once to choose ``REF_LANE``,
+``SLOT_OFFSET`` and ``XING_TRIM``. A measure never moves the slot counter.
+
+
+Resync
+------
+
+Resync sets the phase of the slot counter from three host registers, so the same register values
+give the same latency on every run and in both variants. It depends only on the reference lane
+and never on which other lanes are locked.
+
+1. If ``REF_LANE`` is not a present lane or is not LOCKED, the command is refused
+   (``resync_refused``) and nothing changes.
+2. The arrival *a* of the reference lane is measured (words, modulo 96, relative to word 0).
+3. The arrival is rounded down to the crossing grid after the trim:
+   *b* = *a* - ``XING_TRIM`` - ((*a* - ``XING_TRIM`` - *p*) mod 3).
+4. The new slot zero is word *z* = *b* - 2 ``SLOT_OFFSET`` (modulo 96). If *z* is odd, slot zero is
+   placed at word *z* - 1 and ``half`` is set, otherwise ``half`` is cleared.
+5. The slot counter jumps at its next slot 0. The three events in flight go out ``blank``.
+6. ``xing_valid`` is cleared. The slot crossing number is seeded from the tag of the reference
+   lane's cell-0 entry at the first read after the jump. Until then every lane is masked and
+   every output frame is ``blank``.
+7. ``resync_done`` is set.
+
+The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
+Without correction, an arrival that maps to an odd word would put the output one word earlier on
+one power-up than on another with the other PLL lock phase. With ``half`` = 1 both word domains
+start reading the output buffers one word later, so the output is always at word *z* +
+2 ``OUT_START`` + const. The output keeps a fixed phase to the crossing grid whichever reference
+edge the PLL locked to.
+
+An arrival near a word boundary can be measured one word apart on two runs. Rounding to the
+crossing grid absorbs that jitter unless the arrival also sits at a crossing boundary. The host
+therefore sets ``XING_TRIM`` so that (*a* - ``XING_TRIM`` - *p*) mod 3 = 1 for the measured *a*,
+which leaves one word of margin on either side.
+
+``SLOT_OFFSET`` is the position of the reference lane in the window, in core cycles. The reference
+lane itself lies in the window only for -2 <= ``SLOT_OFFSET`` <= 9. The host chooses it from the
+measured arrivals so that every present lane falls within words 92 to 95 or 0 to 24.
+
+
+Slot crossing number
+--------------------
+
+Once seeded, the slot crossing number advances by 32 modulo 3,564 at every slot 0. It is the
+crossing number of the output frames of the event and the value that every elastic buffer tag is
+compared with. A lane whose frame carries another crossing number, for instance a lane one event
+late, is masked for that event. A lane one whole event late but inside the window in words is
+therefore caught by its tag. The receiver also checks that each frame carries the successor of the
+previous one, which needs no event number either.
+
+
+Fixed latency
+-------------
+
+The latency is a fixed number of word periods, identical in both variants and on every run with
+the same register values. It does not depend on which lanes are present, locked or relocking. The
+terms are:
+
+=========== =============================================================================
+Term        Meaning
+=========== =============================================================================
+*G_in*      words from the input pin to the word that carries the bit on ``rx_word``
+*D_tx*      words from the start of slot ``OUT_START`` to the first ``tx_word``, with
+            ``half`` = 0
+*G_out*     words from ``tx_word`` to the output pin
+=========== =============================================================================
+
+From the first bit of a lane at the early edge of the window to the last output bit:
+
+   *L* = 2 (``WINDOW_EARLY`` + ``OUT_START``) + 96 + ``half`` + *D_tx* + *G_in* + *G_out*
+   = 276 + ``half`` + *D_tx* + *G_in* + *G_out* words
+
+The limit is 96 crossings, which is 288 words, so *D_tx* + *G_in* + *G_out* must not exceed 11
+words.
+
+From the first bit of the reference lane, with *r* = (*a* - ``XING_TRIM`` - *p*) mod 3:
+
+   *L_ref* = 2 (``OUT_START`` - ``SLOT_OFFSET``) + 96 + *D_tx* + *G_in* + *G_out* -
+   ``XING_TRIM`` - *r* words
+
+*L_ref* does not contain ``half`` or *p*, so it is the same on every power-up. The exact figure is
+open until the top-level testbench measures it, and it will be stated here with the run that
+measured it.
+
+
+Output lane skew
+----------------
+
+The packer emits all 16 lanes in the same core cycles, and both word domains read their output
+buffers at the same word count (plus ``half``). The remaining skew between lanes is the skew
+between the two word clocks and their gearing, which is trimmed in the right PLL. The lane-to-lane
+skew at the pins must not exceed one word (8.33 ns), after a resync and after a reset of any one
+domain.
+
+
+Derived sizes
+=============
+
+Elastic buffer
+--------------
+
+Frame bit *k* of a frame whose first bit is in word *a* at bit position *s* (0 for ``rx_word[3]``)
+is in word *a* + floor((*s* + *k*) / 4). The unpacker presents address *t* in slot 21 + *t*, so the
+buffer samples it at the core edge that starts slot 22 + *t*, which is word 44 + 2 *t*.
+
+The latest lane starts in word 24 at *s* = 3. Its cell 0 is complete in word 31 and must be
+written by the word edge 43, one word ahead of the read edge. That leaves 11 words for the
+receiver from the sampled word to the buffer write. Later cells gain a quarter word each, and the
+trailer (CRC complete in word 120, read edge at word 140) has 19 words.
+
+The earliest lane starts in word -4 at *s* = 0, and its next frame starts in word 92. That frame
+rewrites address *t* no earlier than word 93 + floor((26 + 7 *t*) / 4), which is at least 43 words
+after the read of address *t* (the minimum is at *t* = 47). The longest time an entry waits is
+cell 47 of the earliest lane, written in word 85 plus the receiver depth and read at word 138,
+about 26 core cycles.
+
+An address is rewritten only once per event (96 words) and the longest wait is well below that,
+so one event of entries is enough. 49 entries are used and the buffer has 64 (6-bit address),
+which fits one EBR per lane.
+
+
+Latency budget
+--------------
+
+From the first bit of a lane at the early edge of the window, in core cycles:
+
+=================================================================== ================
+Step                                                                Core cycles
+=================================================================== ================
+input pin to ``rx_word`` (*G_in* / 2)                                open
+early edge of the window to slot 0                                  2
+slot 0 to ``READ_START`` (late window 12, cell 0, receiver, margin)  21
+unpacker                                                            2
+crossbar                                                            1
+sort (48 schedule cycles and the merge tail)                        62
+expansion and packer                                                2
+output frame at the packer output                                   48
+``half``                                                            0 or 0.5
+packer output to ``tx_word`` (*D_tx* / 2)                           open
+``tx_word`` to output pin (*G_out* / 2)                             open
+total without the open terms                                        138.5
+limit (96 crossings)                                                144
+=================================================================== ================
+
+The open terms share 5.5 core cycles (11 words). The shell and the output path fix them, and the
+top-level testbench measures the total.
+
+
+Later change
+------------
+
+The customer will replace the 20 lowest-ranked cells of each event's budget with the discarded
+energy sum of every bin. A sum is at most 120 x 127 = 15,240, so it needs 14 bits.
+
+========== ============================= ====================== ============
+Variant    260 cell fields               sums                   total
+========== ============================= ====================== ============
+A          5,200 bits                    24 x 14 = 336 bits     5,536
+B          5,200 bits                    28 x 14 = 392 bits     5,592
+========== ============================= ====================== ============
+
+Both fit the 5,632-bit container (96 and 40 bits spare). As 20-bit words the sums would need
+480 or 560 bits against the 432 left, so they are 14-bit ``sum`` fields of the field table. The
+truncating merge never sees the dropped cells, so each sum is the total energy of the bin less
+its kept energy.
+
+
+Expansion tables and bank swap
+==============================
+
+Each bin has a table of 128 entries of 13 bits in two banks, initialized from ``EXP_INIT``. At
+``SORT_DONE`` the expansion unit reads the local identifiers of the kept cells from the active
+bank, two per cycle, in the order of ``EXP_ORDER``. That order sorts the ranks by the first
+payload cycle in which any bit of the field is sent, so a field that straddles into lane *j* + 1
+is needed in payload cycle 0 of that lane.
+
+The host writes and reads only the inactive bank (``TABLE`` registers). A bank swap follows these
+rules:
+
+* A swap command is accepted only when no swap is pending. Otherwise it is ignored and
+  ``swap_refused`` is set.
+* An accepted swap sets ``swap_pending`` and takes effect for all bins together at the first
+  expansion read of the next event. ``swap_pending`` then clears, the active bank toggles and
+  ``SWAP_EVENT`` records the event count.
+* A table access in the cycle in which the swap takes effect goes to the bank that has just
+  become inactive.
+* After a swap the inactive bank holds the old table. Nothing is copied.
+
+The ``bank`` status bit of every output frame names the bank used for that event.
+
+
+Status, counters and errors
+===========================
+
+``STATUS`` holds sticky bits, cleared by writing 1, and live bits. Four saturating 16-bit counters
+are kept per lane in the core (``CRC_ERRORS``, ``LOCK_LOSSES``, ``WINDOW_ERRORS``,
+``MASKED_EVENTS``). The word domains report each error as a toggle through a two-flop
+synchronizer, so two errors of one lane closer than about three core cycles could merge, which
+cannot happen because each error is at most one per frame. A clear command sets all counters to
+zero. The register map and the host responses are in :doc:`interface`.
+
+
+Resets
+======
+
+Every reset is active low and synchronous to its own clock unless stated. No reset other than
+power-on touches the event timing unit, the PLLs or the dividers, and every domain reloads its
+counters from the next slot-zero pulse.
+
+==================== ======================================== ========================================
+Reset                Clears                                   Keeps
+==================== ======================================== ========================================
+power-on             everything: slot counter phase,          table contents (both banks hold
+                     ``event_count``, slot crossing number,   ``EXP_INIT`` from configuration)
+                     ``half``, registers to reset values,
+                     counters, active bank = 0
+core datapath        unpackers, crossbar, sort units,         event timing, slot crossing number,
+(``RESET`` bit 0)    expansion read pipeline, packer, write   control registers, counters, lane
+                     side of the output buffers, pending      masks, both table banks, active bank,
+                     events (sent ``blank``)                  word domains and receivers
+word_left            word counter (``count_valid`` = 0),      core, word_right, registers, counters,
+(``RESET`` bit 1)    receivers of lanes 0 to 11 (to SCAN),    dividers and PLLs
+                     read side of output lanes 0 to 7
+word_right           the same for lanes 12 to 23 and          core, word_left, registers, counters,
+(``RESET`` bit 2)    output lanes 8 to 15                     dividers and PLLs
+lane *L*             receiver *L* (to SCAN), its buffer is    every other lane, the domain word
+(``LANE_RESET``)     rewritten invalid, its cells masked      counter, all core state
+SPI (CS_N high)      SPI bit counter and shift register       request toggle, held address and data,
+                                                              bridge core-side flops
+==================== ======================================== ========================================
+
+No port accepts a transfer while the logic behind it is in reset. A partition register access
+during a core datapath reset, or in the cycle of its release, gets the error response. A lane in
+reset delivers masked cells. The shell registers, including ``RESET`` itself, stay accessible
+during every reset except power-on. The bridge core-side flops load their last-seen toggle from
+the synchronizer on reset, so a host write of the reset register does not replay after release.
+
+
+Power-on and clock plan
+=======================
+
+PLLs
+----
+
+=========== ============ ========= ========= ========= ============================================
+PLL         Input        VCO       CLKOP     CLKOS     Notes
+=========== ============ ========= ========= ========= ============================================
+left        ref, 40 MHz  480 MHz   240 MHz   60 MHz    edge_left and core from one VCO
+right       ref over the 480 MHz   240 MHz             edge_right, static phase trimmed so that
+            primary                                    both word clocks coincide
+            clock net
+=========== ============ ========= ========= ========= ============================================
+
+Both PLLs feed back from CLKOP with an input divider of 1 and a feedback divider of 6
+(40 MHz x 6 = 240 MHz), CLKOP divides the VCO by 2 and the left CLKOS by 8. On each side the edge
+clock passes ECLKSYNCB and a CLKDIVF divides it by 2 for the word clock. The left edge clocks can
+only come from the left-corner PLLs, the left clock pins or the fabric, and the right side
+likewise, so one PLL cannot clock both sides.
+
+
+Power-on sequence
+-----------------
+
+1. Both PLLs lock.
+2. The dividers are synchronized on each side: ECLKSYNCB stops the edge clock, CLKDIVF is reset
+   and the edge clock restarts.
+3. The divider phase is checked on each side. A core toggle is captured by a word flop, passed
+   through a second word flop and captured back in the core, over bounded paths. The round trip is
+   2 core cycles in the planned phase and 1 if the divider came up one edge cycle (half a word)
+   off. If it is 1, step 2 is repeated, up to a bounded number of tries. The result and the number
+   of tries are reported in ``PHASE_STATUS``.
+4. The event timing unit, the word domains and the core are released, in that order.
+
+A divider that stays off after the last try leaves the design in reset with the failure shown in
+``PHASE_STATUS``. The dividers are never restarted by a domain reset.
+
+
+Clock crossings
+---------------
+
+================================= ============================================= =============================
+Crossing                          Method                                        Bound
+================================= ============================================= =============================
+core to word, slot-zero pulse     core register high for one core cycle,        one word period (8.33 ns)
+                                  captured on a timed fixed-phase path          less clock skew
+word to core, lane data           elastic buffer, written at least one word     one word ahead of the read
+                                  before the fixed read edge                    edge
+core to word, output data         output lane buffer, read from a fixed word    one word ahead of the read
+                                  count                                         edge
+word to core, lock and error      two-flop synchronizers (toggles for events)   one core period
+word to core, arrival             request and acknowledge handshake, value      one core period
+                                  held stable
+core to word, ``GOOD_FRAMES``,    quasi-static, two-flop synchronizer           one word period
+lane reset
+SCK to core and back              toggle request and acknowledge, held          one core period, one SCK
+                                  address and data                              period
+ref to core                       ``ref_toggle`` through two core flops         one core period
+core to word and back,            phase check flops                             one word period
+divider check
+word to core, spy                 dual-clock EBR, handshake control             one core period
+================================= ============================================= =============================
+
+word_right to core is a crossing between two PLLs. Its bound includes the trimmed phase and its
+assumed skew. Every crossing is listed and its routed delay is checked against its bound.
+
+
+Open figures
+============
+
+=============================================== =============================================
+Figure                                          Status
+=============================================== =============================================
+exact latency *L_ref* and *L*                   open, to be measured by the top-level testbench
+*G_in*, *D_tx*, *G_out*                         open, set by the shell and the output path
+right PLL phase trim and residual word skew     open, set from the routed delay
+divider phase check retry limit                 open
+crossing bounds from routed delays              open
+=============================================== =============================================
