@@ -139,7 +139,12 @@ def load_map(source):
             raise ValueError("field at %d names bin %d" % (item.offset, item.bin))
         if item.kind == "cell" and not 0 <= item.rank < bins[item.bin].budget:
             raise ValueError("field at %d names rank %d of bin %d" % (item.offset, item.rank, item.bin))
-        if item.width < 1 or item.offset < 0 or item.offset + item.width > container_bits:
+        if item.kind == "cell" and item.width != CELL_WORD_BITS:
+            raise ValueError("cell field at %d is %d bits, a cell word is %d"
+                             % (item.offset, item.width, CELL_WORD_BITS))
+        if item.kind == "sum" and item.width < SUM_BITS:
+            raise ValueError("sum field at %d is %d bits, a sum needs %d" % (item.offset, item.width, SUM_BITS))
+        if item.offset < 0 or item.offset + item.width > container_bits:
             raise ValueError("field at %d width %d leaves the container" % (item.offset, item.width))
         if any(covered[item.offset:item.offset + item.width]):
             raise ValueError("field at %d overlaps another field" % item.offset)
@@ -349,7 +354,7 @@ class Model:
             cell_words.append(words)
             kept_lists.append(kept_cells)
             total = sum(cell_energy.values())
-            sums.append((total - sum(energy for energy, _ in kept_cells)) & ((1 << SUM_BITS) - 1))
+            sums.append(total - sum(energy for energy, _ in kept_cells))
 
         # container
         container = 0
@@ -360,7 +365,6 @@ class Model:
                     value = cell_words[item.bin][item.rank]
                 else:
                     value = sums[item.bin]
-                value &= (1 << item.width) - 1
                 container |= value << (lane_map.container_bits - item.offset - item.width)
 
         # output frames

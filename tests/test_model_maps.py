@@ -1,0 +1,149 @@
+import os
+import random
+
+import pytest
+
+from model import EventInput, LaneInput, Model, build_input_frame, next_xing
+from test_model import ROOT, check_output, read_json
+
+VARIANTS = {"a": (24, 24, 8, 120), "b": (28, 20, 4, 96)}
+
+
+def map_path(variant, sums=False):
+    return os.path.join(ROOT, "maps", "variant_%s%s.json" % (variant, "_sums" if sums else ""))
+
+
+def run_map(path, energy_of, events=1, seed=0):
+    model = Model(path)
+    map_data = read_json(path)
+    xing = 3400 + seed
+    mask = model.map.present_mask
+    for number in range(2 + events):
+        energies = [[energy_of(lane, cell, number) for cell in range(48)] for lane in range(24)]
+        lanes = [LaneInput(window=build_input_frame(xing, energies[lane])) for lane in range(24)]
+        output = model.step(EventInput(lanes=lanes, slot_xing=xing, host_enable=mask))
+        if number >= 2:
+            delivered = [energies[lane] if model.map.lane_present[lane] else [0] * 48
+                         for lane in range(24)]
+            check_output(map_data, output, delivered, xing, 0)
+        xing = next_xing(xing)
+    return model, output
+
+
+def check_shape(model, bins, present, smallest, largest):
+    sizes = [item.size for item in model.map.bins]
+    assert len(model.map.bins) == bins and sum(model.map.lane_present) == present
+    assert min(sizes) == smallest and max(sizes) == largest
+    assert sum(item.budget for item in model.map.bins) == 280
+    assert [(field.kind, field.width) for field in model.map.fields] == [("cell", 20)] * 280
+    assert sorted(field.offset for field in model.map.fields) == list(range(0, 5600, 20))
+    assert sum(sizes) == 48 * present
+
+
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_map_shape(variant):
+    check_shape(Model(map_path(variant)), *VARIANTS[variant])
+
+
+def test_map_shape_check_fails_on_other_map():
+    with pytest.raises(AssertionError):
+        check_shape(Model(os.path.join(ROOT, "tests", "cases", "model", "synthetic_map.json")),
+                    *VARIANTS["b"])
+
+
+def check_schedule_order(map_data):
+    for item in map_data["bins"]:
+        order = sorted(item["cells"], key=lambda cell: (cell["cycle"], cell["port"]))
+        assert [cell["local_id"] for cell in order] == list(range(item["size"]))
+
+
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_local_id_is_schedule_order(variant):
+    check_schedule_order(read_json(map_path(variant)))
+
+
+def test_schedule_order_check_fails_on_swapped_ids():
+    map_data = read_json(map_path("a"))
+    cells = map_data["bins"][0]["cells"]
+    cells[0]["local_id"], cells[1]["local_id"] = cells[1]["local_id"], cells[0]["local_id"]
+    with pytest.raises(AssertionError):
+        check_schedule_order(map_data)
+
+
+def equal_energy_event(path, key):
+    model = Model(path) if key is None else Model(path, key=key)
+    xing = 0
+    mask = model.map.present_mask
+    for number in range(3):
+        lanes = [LaneInput(window=build_input_frame(xing, [42] * 48)) for lane in range(24)]
+        output = model.step(EventInput(lanes=lanes, slot_xing=xing, host_enable=mask))
+        xing = next_xing(xing)
+    delivered = [[42] * 48 if present else [0] * 48 for present in model.map.lane_present]
+    check_output(read_json(path), output, delivered, next_xing(xing, -1), 0)
+
+
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_reversed_tie_break_is_detected(variant):
+    equal_energy_event(map_path(variant), None)
+    with pytest.raises(AssertionError):
+        equal_energy_event(map_path(variant), lambda energy, local_id: (energy, local_id))
+
+
+def extreme_bins(path):
+    bins = read_json(path)["bins"]
+    return (max(bins, key=lambda item: (item["size"], -item["index"])),
+            min(bins, key=lambda item: (item["size"], item["index"])))
+
+
+@pytest.mark.parametrize("sums", [False, True])
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_largest_and_smallest_bins(variant, sums):
+    path = map_path(variant, sums)
+    largest, smallest = extreme_bins(path)
+    owner = {}
+    for item in (largest, smallest):
+        for cell in item["cells"]:
+            owner[cell["lane"], cell["cell"]] = item["index"]
+    rng = random.Random(variant + str(sums))
+    boundary = largest["budget"]
+
+    def energy_of(lane, cell, number):
+        item = owner.get((lane, cell))
+        if item is None:
+            return rng.randrange(128)
+        if number == 2:
+            return 127 if item == smallest["index"] else rng.choice((0, 1, 127))
+        if number == 3:
+            return 0
+        if number == 4:
+            return 77
+        # ties across the truncation boundary of the largest bin
+        local_id = next(c["local_id"] for c in (largest if item == largest["index"] else smallest)["cells"]
+                        if (c["lane"], c["cell"]) == (lane, cell))
+        return 60 if local_id % 3 == 0 or item == smallest["index"] else rng.randrange(60)
+
+    model, output = run_map(path, energy_of, events=4)
+    kept = output.kept[largest["index"]]
+    assert len(kept) == boundary and all(energy == 60 for energy, _ in kept)
+    assert [local_id for _, local_id in kept] == list(range(0, 3 * boundary, 3))
+    assert output.kept[smallest["index"]] == [(60, lid) for lid in range(smallest["budget"])]
+
+
+@pytest.mark.parametrize("sums", [False, True])
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_random_events(variant, sums):
+    rng = random.Random(variant + str(sums))
+    choices = [list(range(128)), [0, 1], [0, 0, 0, 0, 5, 127]]
+    run_map(map_path(variant, sums), lambda lane, cell, number: rng.choice(choices[number % 3]),
+            events=3)
+
+
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_sums_layout_fields(variant):
+    model = Model(map_path(variant, True))
+    sums = [field for field in model.map.fields if field.kind == "sum"]
+    assert len(sums) == len(model.map.bins) and {field.width for field in sums} == {14}
+    assert sorted(field.bin for field in sums) == list(range(len(model.map.bins)))
+    _, output = run_map(map_path(variant, True), lambda lane, cell, number: 127)
+    for item in model.map.bins:
+        assert output.sums[item.index] == 127 * (item.size - item.budget)
