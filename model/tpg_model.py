@@ -263,8 +263,8 @@ class Receiver:
             self.count("sequence_errors")
         good = frame.crc_ok and sequence_ok
 
-        # a bad CRC leaves the crossing number in doubt, so the expected value free-runs
-        self.expected = next_xing(frame.xing if frame.crc_ok else self.expected)
+        # the successor is taken from every frame, even one that fails its CRC
+        self.expected = next_xing(frame.xing)
 
         if self.state == LOCKED:
             entry = LaneEntry(valid=inside, xing=frame.xing, energies=frame.energies, crc_ok=good)
