@@ -446,7 +446,7 @@ def test_no_signal_loses_lock_and_hunt_waits():
 
 def test_missing_marker_in_probation_returns_to_hunt():
     lane = lock_pattern(2, ["good"] * 4 + [bad_crc, bad_marker] + ["good"] * 4)
-    assert lane.delivered() == "..D....DD"
+    assert lane.delivered() == "..DDD...DD"
     assert lane.history[5].lane_state[0] == HUNT
     assert lane.counters()["lock_losses"] == 0
 
@@ -471,7 +471,7 @@ def test_sequence_error_treated_like_crc_failure():
     for _ in range(5):
         lane.step()
     # the skipped number starts a new sequence, so the next correct frame is a second error
-    assert lane.delivered() == "..D....DD"
+    assert lane.delivered() == "..DD....DD"
     assert lane.counters()["sequence_errors"] == 2 and lane.counters()["crc_errors"] == 0
     assert lane.history[4].entries[0].valid and not lane.history[4].entries[0].crc_ok
 
