@@ -117,7 +117,8 @@ Bit   Name             Set when
                        resync or a core datapath reset, or the slot crossing number is not
                        yet seeded
 2     ``lane_masked``  a present, host-enabled lane had at least one cell masked in the event
-1     ``crc_error``    a present, host-enabled lane delivered cells from a frame whose CRC failed
+1     ``crc_error``    a present, host-enabled lane delivered cells from a frame whose CRC or
+                       crossing sequence failed
 0     ``bank``         expansion table bank used for the event
 ===== ================ =====================================================================
 
@@ -248,7 +249,8 @@ LOCKED        Each frame is delivered. Its marker is checked at the expected pos
 ============= ===================================================================================
 
 A relock after a loss of lock starts in HUNT at the current tap. Reset (of the lane or of its word
-domain) starts in SCAN.
+domain) starts in SCAN. Outside LOCKED, a frame whose marker is missing or whose first bit moved
+to another word returns the lane to HUNT without counting a lock loss.
 
 
 Errors while locked
@@ -268,7 +270,13 @@ arrival outside the window       written with valid = 0                  LOCKED,
 A CRC failure is known only at the end of the frame, after the lane's cells have entered the sort.
 The cells stay in the event, the event carries ``crc_error``, and the lane is masked from the next
 event on until it has sent ``GOOD_FRAMES`` good frames. A missing marker is known before cell 0 is
-read, so that frame is masked at once.
+read, so that frame is masked at once. The receiver expects the marker of each frame exactly one
+frame after the last one, so a frame that starts in another word is treated as a missing marker.
+
+The expected crossing number is the successor of the number carried by the last frame, whether or
+not its CRC was good. A bit error in the crossing number therefore costs one CRC error on the
+damaged frame and one sequence error on the next. The damaged frame's cells carry the wrong tag,
+so the unpacker masks them (``lane_masked``) instead of delivering them with ``crc_error``.
 
 
 Arrival window
@@ -575,11 +583,11 @@ Status, counters and errors
 ===========================
 
 ``STATUS`` holds sticky bits, cleared by writing 1, and live bits. Four saturating 16-bit counters
-are kept per lane in the core (``CRC_ERRORS``, ``LOCK_LOSSES``, ``WINDOW_ERRORS``,
+are kept per lane in the core (``CRC_ERRORS``, ``LOCK_LOSSES``, ``WINDOW_ERRORS`` and
 ``MASKED_EVENTS``). The word domains report each error as a toggle through a two-flop
-synchronizer, so two errors of one lane closer than about three core cycles could merge, which
-cannot happen because each error is at most one per frame. A clear command sets all counters to
-zero. The register map and the host responses are in :doc:`interface`.
+synchronizer. A lane reports at most one error of each kind per frame (96 words), so no toggle is
+lost in the crossing. The clear command sets
+every counter to zero. The register map and the host responses are in :doc:`interface`.
 
 
 Resets
