@@ -493,16 +493,17 @@ Frame bit *k* of a frame whose first bit is in word *a* at bit position *s* (0 f
 is in word *a* + floor((*s* + *k*) / 4). The unpacker presents address *t* in slot 21 + *t*, so the
 buffer samples it at the core edge that starts slot 22 + *t*, which is word 44 + 2 *t*.
 
-The latest lane starts in word 24 at *s* = 3. Its cell 0 is complete in word 31 and must be
-written by the word edge 43, one word ahead of the read edge. That leaves 11 words for the
-receiver from the sampled word to the buffer write. Later cells gain a quarter word each, and the
-trailer (CRC complete in word 120, read edge at word 140) has 19 words.
+The latest lane starts in word 24 at *s* = 3. Its cell 0 is complete in word 31, which is sampled
+at word edge 32, and the entry must be written by word edge 43, one word ahead of the read edge. The
+receiver therefore has 12 word cycles from the word that completes a cell to the write of its
+entry. Every later cell gains a quarter word (cell 47 has 24 words). The CRC of the latest lane is
+complete in word 120 and the trailer is read at edge 140, which leaves 19 words.
 
 The earliest lane starts in word -4 at *s* = 0, and its next frame starts in word 92. That frame
 rewrites address *t* no earlier than word 93 + floor((26 + 7 *t*) / 4), which is at least 43 words
 after the read of address *t* (the minimum is at *t* = 47). The longest time an entry waits is
-cell 47 of the earliest lane, written in word 85 plus the receiver depth and read at word 138,
-about 26 core cycles.
+cell 47 of the earliest lane, complete in word 84 and read at word 138, about 27 core cycles less
+the receiver depth.
 
 An address is rewritten only once per event (96 words) and the longest wait is well below that,
 so one event of entries is enough. 49 entries are used and the buffer has 64 (6-bit address),
