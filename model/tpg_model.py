@@ -9,7 +9,7 @@ from .frames import (ADDRESS_BITS, CELLS, CELL_WORD_BITS, CONTAINER_BITS, ENERGY
 
 __all__ = ["crc16_ccitt_false", "build_input_frame", "load_map", "TpgMap", "Bin", "Field",
            "LaneInput", "EventInput", "EventOutput", "LaneEntry", "Receiver", "Model",
-           "cell_key", "key_energy", "key_local_id", "sort_and_truncate"]
+           "cell_key", "key_energy", "key_local_id"]
 
 NUM_LANES = 24
 TABLE_DEPTH = 128
@@ -39,10 +39,6 @@ def key_energy(key):
 
 def key_local_id(key):
     return ~key & ((1 << LOCAL_ID_BITS) - 1)
-
-
-def sort_and_truncate(keys, budget):
-    return sorted(keys, reverse=True)[:budget]
 
 
 @dataclass

@@ -6,9 +6,9 @@ import sys
 
 import pytest
 
-from model import (EventInput, LaneInput, Model, build_input_frame, build_output_frame,
-                   crc16_bits, crc16_bytes, flip_bits, load_map, next_xing, parse_input_frame,
-                   parse_output_frame, truncate_frame)
+from model import (EventInput, LaneInput, Model, build_input_frame, build_output_frame, cell_key,
+                   crc16_bits, crc16_bytes, flip_bits, key_energy, key_local_id, load_map,
+                   next_xing, parse_input_frame, parse_output_frame, truncate_frame)
 from model.tpg_model import HUNT, LOCKED, PROBATION, Receiver
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -191,6 +191,18 @@ def test_crossing_number_wraps():
 
 
 # sort, truncation and container
+
+def test_key_format():
+    assert cell_key(0x55, 0) == 0x55 << 7 | 0x7F
+    assert cell_key(127, 119) == 0x3FFF ^ 119
+    for energy in (0, 1, 127):
+        for local_id in (0, 1, 119):
+            key = cell_key(energy, local_id)
+            assert key < 1 << 14 and key_energy(key) == energy and key_local_id(key) == local_id
+    assert cell_key(0, 119) > 0
+    assert sorted([cell_key(5, 3), cell_key(5, 2), cell_key(6, 9)], reverse=True) == [
+        cell_key(6, 9), cell_key(5, 2), cell_key(5, 3)]
+
 
 def random_energies(rng, choices):
     return lambda lane: [rng.choice(choices) for _ in range(48)]

@@ -147,3 +147,34 @@ def test_sums_layout_fields(variant):
     _, output = run_map(map_path(variant, True), lambda lane, cell, number: 127)
     for item in model.map.bins:
         assert output.sums[item.index] == 127 * (item.size - item.budget)
+
+
+@pytest.mark.parametrize("variant", sorted(VARIANTS))
+def test_error_scenario_containers(variant):
+    from model.__main__ import generate, run
+
+    path = map_path(variant)
+    map_data = read_json(path)
+    scenario = generate(path, 60, 21, True)
+    outputs = run(path, scenario)
+    tables = [[{cell["local_id"]: cell["global_address"] for cell in item["cells"]}
+               for item in map_data["bins"]] for _ in range(2)]
+    bank = 0
+    seen = set()
+    for item, output in zip(scenario["events"], outputs):
+        if item.get("swap"):
+            bank ^= 1
+        for bin_index, index, value in item.get("table_writes", []):
+            tables[bank ^ 1][bin_index][index] = value
+        delivered = []
+        for lane, value in enumerate(item["lanes"]):
+            window = value["window"] if isinstance(value, dict) else value
+            energies = [0] * 48
+            if output.delivered[lane]:
+                text = format(int(window, 16), "0384b")
+                energies = [int(text[20 + 7 * t:27 + 7 * t], 2) for t in range(48)]
+            delivered.append(energies)
+        check_output(map_data, output, delivered, item["slot_xing"], output.status & 0b0110 | bank,
+                     tables[bank])
+        seen.add(output.status)
+    assert {0b0100, 0b0101} <= seen
