@@ -480,6 +480,9 @@ def crossbar_tables(mapping):
         remap = [order.index(source) for source in sources[port]]
         select[port] = [None if s is None else remap[s] for s in select[port]]
         sources[port] = order
+    for port in range(ports):
+        if not sources[port]:
+            raise RuntimeError(f"crossbar port {port} carries no cell")
     lane_hold = [0] * LANES
     for port_list in sources:
         for lane, hold in port_list:
@@ -554,14 +557,19 @@ def render_package(mapping):
     flat = [source for port_list in sources for source in port_list]
     bases = [sum(len(s) for s in sources[:port]) for port in range(len(sources))]
     out += ["", "  // crossbar schedule",
-            "  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u,",
-            "  // where a source is lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles;",
-            "  // select 255 marks an unused slot",
+            "  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u, a source",
+            "  // being lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles (tap XBAR_LANE_TAP_BASE",
+            "  // of the lane plus the hold); select 255 marks an unused slot",
             f"  localparam int SCHED_SLOTS = {SCHED_CYCLES};",
             f"  localparam int XBAR_HOLD_MAX = {max(xbar['lane_hold'])};",
             f"  localparam int XBAR_NUM_SOURCES = {len(flat)};",
             f"  localparam int XBAR_PORT_SOURCES_MAX = {max(len(s) for s in sources)};"]
+    used = sum(1 << lane for lane in {lane for port_list in sources for lane, _ in port_list})
+    tap_base = [sum(hold + 1 for hold in xbar["lane_hold"][:lane]) for lane in range(LANES)]
+    out += [f"  localparam int XBAR_NUM_TAPS = {sum(hold + 1 for hold in xbar['lane_hold'])};",
+            f"  localparam logic [NUM_LANES-1:0] XBAR_LANE_USED = {LANES}'h{used:06x};"]
     out += sv_table("XBAR_LANE_HOLD", 8, xbar["lane_hold"], "NUM_LANES")
+    out += sv_table("XBAR_LANE_TAP_BASE", 16, tap_base, "NUM_LANES")
     out += sv_table("XBAR_SOURCE_LANE", 8, [lane for lane, _ in flat], "XBAR_NUM_SOURCES")
     out += sv_table("XBAR_SOURCE_HOLD", 8, [hold for _, hold in flat], "XBAR_NUM_SOURCES")
     out += sv_table("XBAR_PORT_SOURCE_BASE", 16, bases, "NUM_PORTS")

@@ -292,18 +292,28 @@ package tpg_map_pkg;
   };
 
   // crossbar schedule
-  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u,
-  // where a source is lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles;
-  // select 255 marks an unused slot
+  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u, a source
+  // being lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles (tap XBAR_LANE_TAP_BASE
+  // of the lane plus the hold); select 255 marks an unused slot
   localparam int SCHED_SLOTS = 48;
   localparam int XBAR_HOLD_MAX = 24;
   localparam int XBAR_NUM_SOURCES = 61;
   localparam int XBAR_PORT_SOURCES_MAX = 3;
+  localparam int XBAR_NUM_TAPS = 95;
+  localparam logic [NUM_LANES-1:0] XBAR_LANE_USED = 24'hffffff;
   localparam logic [NUM_LANES*8-1:0] XBAR_LANE_HOLD = {
     8'd0, 8'd0, 8'd0, 8'd0, 8'd23, 8'd24,
     8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0,
     8'd0, 8'd0, 8'd0, 8'd0, 8'd24, 8'd0,
     8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0
+  };
+  localparam logic [NUM_LANES*16-1:0] XBAR_LANE_TAP_BASE = {
+    16'd94, 16'd93, 16'd92, 16'd91,
+    16'd67, 16'd42, 16'd41, 16'd40,
+    16'd39, 16'd38, 16'd37, 16'd36,
+    16'd35, 16'd34, 16'd33, 16'd32,
+    16'd7, 16'd6, 16'd5, 16'd4,
+    16'd3, 16'd2, 16'd1, 16'd0
   };
   localparam logic [XBAR_NUM_SOURCES*8-1:0] XBAR_SOURCE_LANE = {
     8'd22, 8'd23, 8'd22, 8'd9, 8'd21, 8'd11,

@@ -298,18 +298,28 @@ package tpg_map_pkg;
   };
 
   // crossbar schedule
-  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u,
-  // where a source is lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles;
-  // select 255 marks an unused slot
+  // port p reads source XBAR_PORT_SOURCE_BASE[p] + XBAR_SELECT[p][u] in cycle u, a source
+  // being lane XBAR_SOURCE_LANE delayed by XBAR_SOURCE_HOLD cycles (tap XBAR_LANE_TAP_BASE
+  // of the lane plus the hold); select 255 marks an unused slot
   localparam int SCHED_SLOTS = 48;
   localparam int XBAR_HOLD_MAX = 2;
   localparam int XBAR_NUM_SOURCES = 45;
   localparam int XBAR_PORT_SOURCES_MAX = 2;
+  localparam int XBAR_NUM_TAPS = 26;
+  localparam logic [NUM_LANES-1:0] XBAR_LANE_USED = 24'h3ff3ff;
   localparam logic [NUM_LANES*8-1:0] XBAR_LANE_HOLD = {
     8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0,
     8'd0, 8'd2, 8'd0, 8'd0, 8'd0, 8'd0,
     8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0,
     8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0
+  };
+  localparam logic [NUM_LANES*16-1:0] XBAR_LANE_TAP_BASE = {
+    16'd25, 16'd24, 16'd23, 16'd22,
+    16'd21, 16'd20, 16'd19, 16'd16,
+    16'd15, 16'd14, 16'd13, 16'd12,
+    16'd11, 16'd10, 16'd9, 16'd8,
+    16'd7, 16'd6, 16'd5, 16'd4,
+    16'd3, 16'd2, 16'd1, 16'd0
   };
   localparam logic [XBAR_NUM_SOURCES*8-1:0] XBAR_SOURCE_LANE = {
     8'd21, 8'd21, 8'd20, 8'd20, 8'd9, 8'd9,
