@@ -1,0 +1,179 @@
+module bin_sort
+  import tpg_timing_pkg::*;
+  import tpg_sortnet_pkg::*;
+#(
+  parameter int W = 3,
+  parameter int K = 30,
+  parameter int P = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic [W*KEY_BITS-1:0] key_in,
+  output logic [K*KEY_BITS-1:0] key_out,
+  output logic                  done
+);
+
+  localparam int FOUND = net_index(W, K, P);
+  localparam int NET = FOUND < 0 ? 0 : FOUND;
+  localparam int G = W * P;
+  localparam int KEPT = G < K ? G : K;
+
+  function automatic int count_ones(logic [31:0] value);
+    int total = 0;
+    for (int i = 0; i < 32; i++) total += int'(value[i]);
+    return total;
+  endfunction
+
+  // group sort network
+  localparam int SORT_N = int'(SORT_WIRES[NET*8 +: 8]);
+  localparam int SORT_L = int'(SORT_LEVELS[NET*8 +: 8]);
+  localparam int SORT_C = int'(SORT_COUNT[NET*16 +: 16]);
+  localparam int SORT_T = int'(SORT_OFFSET[NET*16 +: 16]);
+  localparam int SORT_V = int'(SORT_LIVE_OFFSET[NET*16 +: 16]);
+  localparam logic [31:0] SORT_X = SORT_CUTS[NET*32 +: 32];
+  localparam int SORT_STAGES = count_ones(SORT_X) + 1;
+
+  // merge network
+  localparam int MERGE_N = int'(MERGE_WIRES[NET*8 +: 8]);
+  localparam int MERGE_L = int'(MERGE_LEVELS[NET*8 +: 8]);
+  localparam int MERGE_C = int'(MERGE_COUNT[NET*16 +: 16]);
+  localparam int MERGE_T = int'(MERGE_OFFSET[NET*16 +: 16]);
+  localparam int MERGE_V = int'(MERGE_LIVE_OFFSET[NET*16 +: 16]);
+  localparam logic [31:0] MERGE_X = MERGE_CUTS[NET*32 +: 32];
+  localparam int HALF = MERGE_N / 2;
+
+  // the first group reaches the merge LEAD cycles after start, so the last
+  // list leaves the loop exactly at SORT_LATENCY; PAD delay cycles at the
+  // input make up the difference in every bin
+  localparam int LEAD = SORT_LATENCY - SLOT_CYCLES;
+  localparam int PAD = LEAD - P - SORT_STAGES;
+  localparam int CHAIN = PAD + P;
+
+  if (FOUND < 0) begin : no_network
+    $error("bin_sort: tpg_sortnet_pkg has no network for this W, K and P");
+  end
+  if (PAD < 0 || LEAD < 2) begin : no_room
+    $error("bin_sort: group sort and merge loop are longer than SORT_LATENCY allows");
+  end
+  if (count_ones(MERGE_X) != P - 1 || SLOT_CYCLES % P != 0) begin : bad_loop
+    $error("bin_sort: merge register stages do not match P");
+  end
+
+  // input delay and group collection
+  logic [CHAIN*W*KEY_BITS-1:0] chain;
+
+  if (CHAIN > 1) begin : delay
+    always_ff @(posedge clk) chain <= {chain[(CHAIN-1)*W*KEY_BITS-1:0], key_in};
+  end else begin : direct
+    always_ff @(posedge clk) chain <= key_in;
+  end
+
+  wire [SORT_N*KEY_BITS-1:0] group_keys;
+
+  assign group_keys[G*KEY_BITS-1:0] = chain[PAD*W*KEY_BITS +: G*KEY_BITS];
+  if (SORT_N > G) begin : group_pad
+    assign group_keys[SORT_N*KEY_BITS-1:G*KEY_BITS] = '0;
+  end
+
+  wire [KEPT*KEY_BITS-1:0] sort_result;
+
+  sort_network #(
+    .WIRES(SORT_N),
+    .OUTPUTS(KEPT),
+    .LEVELS(SORT_L),
+    .COUNT(SORT_C),
+    .LEVEL_BITS(NET_LEVEL_BITS),
+    .POS_BITS(NET_POS_BITS),
+    .TABLE(SORT_TABLE[SORT_T*NET_ENTRY_BITS +: SORT_C*NET_ENTRY_BITS]),
+    .LIVE(SORT_LIVE[SORT_V +: (SORT_L+1)*SORT_N]),
+    .CUTS(SORT_X)
+  ) group_sort (
+    .clk,
+    .keys_in(group_keys),
+    .keys_out(sort_result)
+  );
+
+  logic [KEPT*KEY_BITS-1:0] sorted_q;
+
+  always_ff @(posedge clk) sorted_q <= sort_result;
+
+  // merge loop, one list pass per group
+  logic [K*KEY_BITS-1:0] list_q;
+  wire [MERGE_N*KEY_BITS-1:0] merge_in;
+
+  assign merge_in[K*KEY_BITS-1:0] = list_q;
+  assign merge_in[HALF*KEY_BITS +: KEPT*KEY_BITS] = sorted_q;
+  if (HALF > K) begin : list_pad
+    assign merge_in[HALF*KEY_BITS-1:K*KEY_BITS] = '0;
+  end
+  if (HALF > KEPT) begin : merge_pad
+    assign merge_in[MERGE_N*KEY_BITS-1:(HALF+KEPT)*KEY_BITS] = '0;
+  end
+
+  wire [K*KEY_BITS-1:0] merged;
+
+  sort_network #(
+    .WIRES(MERGE_N),
+    .OUTPUTS(K),
+    .LEVELS(MERGE_L),
+    .COUNT(MERGE_C),
+    .LEVEL_BITS(NET_LEVEL_BITS),
+    .POS_BITS(NET_POS_BITS),
+    .TABLE(MERGE_TABLE[MERGE_T*NET_ENTRY_BITS +: MERGE_C*NET_ENTRY_BITS]),
+    .LIVE(MERGE_LIVE[MERGE_V +: (MERGE_L+1)*MERGE_N]),
+    .CUTS(MERGE_X)
+  ) list_merge (
+    .clk,
+    .keys_in(merge_in),
+    .keys_out(merged)
+  );
+
+  // event control
+  logic [$clog2(LEAD):0] lead_count;
+  logic [$clog2(SLOT_CYCLES):0] loop_count;
+
+  wire clear_list = lead_count == ($clog2(LEAD)+1)'(LEAD - 1);
+  wire load_bank = loop_count == ($clog2(SLOT_CYCLES)+1)'(SLOT_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_count <= '0;
+      loop_count <= '0;
+      done <= 1'b0;
+    end else begin
+      if (start)
+        lead_count <= 1;
+      else if (clear_list)
+        lead_count <= '0;
+      else if (lead_count != 0)
+        lead_count <= lead_count + 1'b1;
+
+      if (clear_list)
+        loop_count <= 1;
+      else if (load_bank)
+        loop_count <= '0;
+      else if (loop_count != 0)
+        loop_count <= loop_count + 1'b1;
+
+      done <= load_bank;
+    end
+  end
+
+  // the list register is cleared in the cycle before the first group of an
+  // event meets it, which is also the last loop cycle of the previous event
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_list)
+      list_q <= '0;
+    else
+      list_q <= merged;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      key_out <= '0;
+    else if (load_bank)
+      key_out <= merged;
+  end
+
+endmodule
