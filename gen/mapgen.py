@@ -106,6 +106,7 @@ def parse_geometry(path, data):
         if not isinstance(ident, int) or ident in modules:
             errors.append(f"module {ident!r}: missing or repeated id")
             continue
+        modules[ident] = entry
         if lane not in rules["lanes"]:
             errors.append(f"module {ident}: lane {lane!r} has no receiver in variant {variant}")
             continue
@@ -114,7 +115,6 @@ def parse_geometry(path, data):
             continue
         if not (check_interval(entry.get("eta")) and check_interval(entry.get("phi"))):
             errors.append(f"module {ident}: eta and phi must be [low, high] ranges")
-        modules[ident] = entry
         lane_module[lane] = ident
     for lane in rules["lanes"]:
         if lane not in lane_module:
