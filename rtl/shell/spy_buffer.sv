@@ -1,0 +1,74 @@
+module spy_buffer #(
+  parameter int LANES = 12,
+  parameter int DEPTH = 256
+) (
+  input  logic                         clk_word,
+  input  logic                         rst_word_n,
+  input  logic [4*LANES-1:0]           rx_word,
+
+  input  logic                         clk_core,
+  input  logic                         trigger_toggle,
+  output logic                         captured,
+  input  logic                         read_enable,
+  input  logic [$clog2(DEPTH)-1:0]     read_addr,
+  output logic [4*LANES-1:0]           read_data
+);
+
+  localparam int ADDR_BITS = $clog2(DEPTH);
+
+  // capture DEPTH words after each trigger
+  logic trigger_sync, trigger_seen, done_toggle, writing;
+  logic [ADDR_BITS-1:0] write_addr;
+
+  shell_sync trigger_synchronizer (
+    .clk(clk_word),
+    .d(trigger_toggle),
+    .q(trigger_sync)
+  );
+
+  always_ff @(posedge clk_word)
+    if (!rst_word_n) begin
+      trigger_seen <= trigger_sync;
+      done_toggle <= trigger_sync;
+      writing <= 1'b0;
+      write_addr <= '0;
+    end else if (!writing) begin
+      if (trigger_sync != trigger_seen) begin
+        trigger_seen <= trigger_sync;
+        writing <= 1'b1;
+        write_addr <= '0;
+      end
+    end else begin
+      write_addr <= write_addr + 1'b1;
+      if (write_addr == ADDR_BITS'(DEPTH - 1)) begin
+        writing <= 1'b0;
+        done_toggle <= trigger_seen;
+      end
+    end
+
+  mem_sdp_2clk #(
+    .WIDTH(4 * LANES),
+    .DEPTH(DEPTH),
+    .BLOCK(1)
+  ) storage (
+    .write_clk(clk_word),
+    .write_enable(writing),
+    .write_addr(write_addr),
+    .write_data(rx_word),
+    .read_clk(clk_core),
+    .read_enable(read_enable),
+    .read_addr(read_addr),
+    .read_data(read_data)
+  );
+
+  logic done_sync;
+
+  shell_sync done_synchronizer (
+    .clk(clk_core),
+    .d(done_toggle),
+    .q(done_sync)
+  );
+
+  assign captured = done_sync == trigger_toggle;
+
+endmodule
