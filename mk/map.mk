@@ -1,6 +1,6 @@
 MAP_BUILD := $(BUILD)/map
 MAP_GEOMETRY := geometry/variant_a.yaml geometry/variant_b.yaml
-MAP_INPUTS := $(MAP_GEOMETRY) gen/mapgen.py gen/sortnet.py
+MAP_INPUTS := $(MAP_GEOMETRY) gen/mapgen.py gen/sortnet.py rtl/part/tpg_timing_pkg.sv
 MAP_PRODUCTS := rtl/gen/a/tpg_map_pkg.sv rtl/gen/b/tpg_map_pkg.sv \
 	maps/variant_a.json maps/variant_b.json maps/variant_a_sums.json maps/variant_b_sums.json \
 	doc/generator_report.rst

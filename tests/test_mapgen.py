@@ -1,5 +1,6 @@
 import copy
 import json
+import random
 import re
 import subprocess
 import sys
@@ -192,6 +193,37 @@ def test_schedule_check_catches_faults(maps):
         for c in entry["cells"][:entry["width"] + 1]:
             c["cycle"] = 40
     assert any("more than" in f for f in broken(overfull))
+
+
+def as_entry(cells, width, node_limit=20000):
+    placed, method = mapgen.schedule_bin(cells, width, node_limit)
+    entry = {"size": len(cells), "width": width,
+             "cells": [{"local_id": i, "lane": c[0], "cell": c[1], "cycle": u, "port": p}
+                       for i, (u, p, c) in enumerate(placed)]}
+    return entry, method
+
+
+def test_schedule_methods():
+    # lane 0 at 0, 1 and 46 and lane 1 at 0 and 47 fit one port only when lane 0 is split
+    cells = [(0, 0), (0, 1), (0, 46), (1, 0), (1, 47)]
+    entry, method = as_entry(cells, 1)
+    assert method == "runs"
+    assert schedule_faults(entry, cells) == []
+
+    entry, method = as_entry(cells, 1, node_limit=0)
+    assert method == "oldest first"
+    assert schedule_faults(entry, cells) == []
+
+
+def test_random_bins_schedule(tmp_path):
+    generator = random.Random(7)
+    for _ in range(60):
+        lanes = generator.sample(range(24), generator.randint(1, 6))
+        cells = sorted({(lane, t) for lane in lanes for t in range(48) if generator.random() < 0.6})
+        width = mapgen.min_width([t for _, t in cells])
+        for limit in (20000, 0):
+            entry, _ = as_entry(cells, width, limit)
+            assert schedule_faults(entry, cells) == []
 
 
 def test_min_width_meets_the_suffix_bound():
