@@ -1,0 +1,651 @@
+`timescale 1ps/1fs
+
+module tb_top #(
+  parameter int RIGHT_PHASE_STEPS = 0
+);
+
+  localparam int LANES = 24;
+  localparam int OUT_LANES = 16;
+  localparam int FRAME_BITS = 384;
+  localparam int MAX_PERIODS = 1024;
+  localparam int MAX_COMPARED = 1024;
+  localparam int MAX_OUT_BITS = (MAX_PERIODS + 8) * FRAME_BITS;
+
+  localparam real BIT_PS = 1.0e6 / 480.0;
+  localparam real WORD_PS = 4.0 * BIT_PS;
+  localparam real EVENT_PS = 800000.0;
+  localparam real REF_HALF_PS = 12500.0;
+  localparam real SCK_PS = 40000.0;
+  localparam real CS_HOLD_PS = 20000.0;
+
+  localparam logic [15:0] RESET_ADDRESS = 16'h7F01;
+
+  // scenario
+  string dir;
+  string test_name;
+  int periods;
+  int first_event;
+  int event_count;
+  int idle_level;
+  int variant;
+  int expected_latency;
+  real start_ps;
+
+  logic [FRAME_BITS-1:0] frame_mem [LANES*MAX_PERIODS];
+  logic [11:0] nbits_mem [LANES*MAX_PERIODS];
+  logic [FRAME_BITS-1:0] expect_mem [OUT_LANES*MAX_COMPARED];
+  logic [FRAME_BITS-1:0] care_mem [OUT_LANES*MAX_COMPARED];
+
+  real lane_phase [LANES];
+  real drift_amplitude [LANES];
+  real drift_period [LANES];
+  int lane_shift_bits [LANES];
+  real first_bit_ps [LANES][MAX_PERIODS];
+  bit loaded = 0;
+
+  int failures = 0;
+  int warnings = 0;
+
+  task automatic fail(input string text);
+    failures++;
+    if (failures <= 40)
+      $display("[%0.0f ns] ERROR %s", $realtime / 1000.0, text);
+  endtask
+
+  // pins
+  logic ref_clk = 1'b0;
+  logic [LANES-1:0] lane_in;
+  logic [OUT_LANES-1:0] lane_out;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+
+`ifdef TB_STUB
+  tb_stub_top dut (
+`else
+  defparam dut.shell.RIGHT_PHASE_STEPS = RIGHT_PHASE_STEPS;
+
+  tpg_top dut (
+`endif
+    .ref_clk(ref_clk),
+    .rx_p(lane_in),
+    .tx_p(lane_out),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  // 40 MHz crossing reference; a late start makes the PLL model lock to another reference edge
+  initial begin
+    int delay;
+    if (!$value$plusargs("ref_delay=%d", delay))
+      delay = 0;
+    #(2.0 * REF_HALF_PS * delay);
+    forever #(REF_HALF_PS) ref_clk = ~ref_clk;
+  end
+
+  // configuration
+  initial begin
+    int fd;
+    int lane, phase, amplitude, period;
+
+    if (!$value$plusargs("dir=%s", dir))
+      $fatal(1, "no +dir");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = dir;
+    if (!$value$plusargs("periods=%d", periods))
+      $fatal(1, "no +periods");
+    if (!$value$plusargs("first=%d", first_event))
+      $fatal(1, "no +first");
+    if (!$value$plusargs("events=%d", event_count))
+      $fatal(1, "no +events");
+    if (!$value$plusargs("idle=%d", idle_level))
+      idle_level = 0;
+    if (!$value$plusargs("variant=%d", variant))
+      variant = 0;
+    if (!$value$plusargs("latency=%d", expected_latency))
+      expected_latency = 0;
+    begin
+      int value;
+      if (!$value$plusargs("start_ps=%d", value))
+        $fatal(1, "no +start_ps");
+      start_ps = value;
+    end
+    if (periods > MAX_PERIODS || event_count > MAX_COMPARED)
+      $fatal(1, "scenario too long for the testbench arrays");
+
+    $readmemh({dir, "/frames.hex"}, frame_mem, 0, LANES * periods - 1);
+    $readmemh({dir, "/nbits.hex"}, nbits_mem, 0, LANES * periods - 1);
+    $readmemh({dir, "/expect.hex"}, expect_mem, 0, OUT_LANES * event_count - 1);
+    $readmemh({dir, "/care.hex"}, care_mem, 0, OUT_LANES * event_count - 1);
+
+    fd = $fopen({dir, "/lanes.txt"}, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s/lanes.txt", dir);
+    for (int i = 0; i < LANES; i++) begin
+      if ($fscanf(fd, "%d %d %d %d", lane, phase, amplitude, period) != 4)
+        $fatal(1, "lanes.txt line %0d unreadable", i);
+      lane_phase[lane] = phase;
+      drift_amplitude[lane] = amplitude;
+      drift_period[lane] = period;
+      lane_shift_bits[lane] = 0;
+    end
+    $fclose(fd);
+    loaded = 1;
+  end
+
+  // serial lanes
+
+  function automatic real drift_ps(input int lane, input real position);
+    real cycle, fraction;
+    if (drift_amplitude[lane] == 0.0 || drift_period[lane] <= 0.0)
+      return 0.0;
+    cycle = position / drift_period[lane];
+    fraction = cycle - $floor(cycle);
+    return drift_amplitude[lane] * ((fraction < 0.5) ? (4.0 * fraction - 1.0) : (3.0 - 4.0 * fraction));
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_tx
+    initial begin
+      logic [FRAME_BITS-1:0] frame;
+      int count;
+      logic level;
+      real when, base;
+
+      lane_in[lane] = 1'b0;
+      wait (loaded);
+      level = idle_level[0];
+      lane_in[lane] = level;
+      for (int m = 0; m < periods; m++) begin
+        frame = frame_mem[lane * periods + m];
+        count = nbits_mem[lane * periods + m];
+        base = start_ps + m * EVENT_PS + lane_phase[lane];
+        for (int i = 0; i < FRAME_BITS; i++) begin
+          logic value;
+          value = (i < count) ? frame[FRAME_BITS - 1 - i] : idle_level[0];
+          when = base + (lane_shift_bits[lane] + i) * BIT_PS + drift_ps(lane, m + i / real'(FRAME_BITS));
+          if (i == 0)
+            first_bit_ps[lane][m] = when;
+          if (value !== level && when >= $realtime) begin
+            #(when - $realtime);
+            lane_in[lane] = value;
+            level = value;
+          end
+        end
+      end
+      #(2 * BIT_PS);
+      lane_in[lane] = idle_level[0];
+    end
+  end
+
+  // output capture: every lane is sampled on its own bit grid, found from its first edge
+
+  bit out_bits [OUT_LANES][MAX_OUT_BITS];
+  bit out_good [OUT_LANES][MAX_OUT_BITS];
+  real out_phase [OUT_LANES];
+  int out_last [OUT_LANES];
+  logic out_level [OUT_LANES];
+  bit out_clean [OUT_LANES];
+  int off_grid [OUT_LANES];
+  bit capture = 0;
+
+  task automatic fill_bits(input int lane, input int upto);
+    for (int k = out_last[lane]; k < upto && k < MAX_OUT_BITS; k++) begin
+      if (k < 0)
+        continue;
+      out_bits[lane][k] = out_level[lane] === 1'b1;
+      out_good[lane][k] = out_clean[lane] && (out_level[lane] === 1'b0 || out_level[lane] === 1'b1);
+    end
+    if (upto > out_last[lane])
+      out_last[lane] = upto;
+  endtask
+
+  for (genvar j = 0; j < OUT_LANES; j++) begin : lane_rx
+    initial begin
+      real now, position, offset;
+      int k;
+      out_last[j] = -1;
+      out_clean[j] = 1;
+      off_grid[j] = 0;
+      wait (capture);
+      forever begin
+        @(lane_out[j]);
+        now = $realtime;
+        if (out_last[j] < 0) begin
+          out_phase[j] = now - BIT_PS * $floor(now / BIT_PS);
+          out_last[j] = int'($floor((now - out_phase[j]) / BIT_PS + 0.5));
+          out_level[j] = lane_out[j];
+          continue;
+        end
+        position = (now - out_phase[j]) / BIT_PS;
+        k = int'($floor(position + 0.5));
+        offset = (position - k) * BIT_PS;
+        fill_bits(j, k);
+        out_clean[j] = offset < 30.0 && offset > -30.0;
+        if (!out_clean[j])
+          off_grid[j]++;
+        out_level[j] = lane_out[j];
+      end
+    end
+  end
+
+  // spi master, mode 0
+
+  logic [7:0] last_response;
+  logic [15:0] last_data;
+
+  task automatic spi_transfer(input bit read, input logic [14:0] address, input logic [15:0] wdata,
+                              output logic [15:0] rdata, output logic [7:0] response);
+    logic [55:0] out_word;
+    logic [55:0] in_word;
+    out_word = {read, address, 8'h00, read ? 16'h0000 : wdata, 8'h00, 8'h00};
+    spi_cs_n = 1'b0;
+    spi_mosi = out_word[55];
+    for (int c = 0; c < 56; c++) begin
+      #(SCK_PS / 2);
+      if (c > 0)
+        spi_mosi = out_word[55 - c];
+      #(SCK_PS / 2);
+      spi_sck = 1'b1;
+      in_word[55 - c] = spi_miso;
+      #(SCK_PS / 2);
+      spi_sck = 1'b0;
+      #(0);
+    end
+    // CS_N at the earliest legal time after the last edge
+    #(CS_HOLD_PS - SCK_PS / 2);
+    #(SCK_PS / 2);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SCK_PS);
+    if (in_word[55:40] !== 16'h0000 || in_word[15:8] !== 8'h00)
+      fail($sformatf("spi: MISO not zero outside the data and response fields (%014h)", in_word));
+    rdata = in_word[31:16];
+    response = in_word[7:0];
+    last_response = response;
+    last_data = rdata;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [15:0] data,
+                           input logic [7:0] want = 8'h01);
+    logic [15:0] rdata;
+    logic [7:0] response;
+    spi_transfer(1'b0, address[14:0], data, rdata, response);
+    if (response !== want)
+      fail($sformatf("spi write %04h <= %04h: response %02h, expected %02h", address, data, response, want));
+    if (rdata !== 16'h0000)
+      fail($sformatf("spi write %04h: read data %04h, expected zero", address, rdata));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [15:0] data,
+                          input logic [7:0] want = 8'h01);
+    logic [7:0] response;
+    spi_transfer(1'b1, address[14:0], 16'h0000, data, response);
+    if (response !== want)
+      fail($sformatf("spi read %04h: response %02h, expected %02h", address, response, want));
+  endtask
+
+  task automatic reg_poll(input logic [15:0] address, input logic [15:0] mask, input logic [15:0] value,
+                          input real timeout_ps, input string what, output bit ok);
+    logic [15:0] data;
+    logic [7:0] response;
+    real limit;
+    limit = $realtime + timeout_ps;
+    ok = 0;
+    while ($realtime < limit) begin
+      spi_transfer(1'b1, address[14:0], 16'h0000, data, response);
+      if (response === 8'h01 && (data & mask) === value) begin
+        ok = 1;
+        return;
+      end
+    end
+    fail($sformatf("timed out waiting for %s (register %04h = %04h, response %02h)", what, address,
+                   data, response));
+  endtask
+
+  // host sequence
+
+  int arrival [LANES];
+  bit arrival_valid [LANES];
+  bit started = 0;
+  bit done = 0;
+  real startup_done_ps;
+
+  // each register access takes three events, so only the lanes asked for are read back
+  task automatic measure(input logic [23:0] lanes);
+    logic [15:0] data;
+    bit ok;
+    reg_write(16'h0002, 16'h0020);
+    reg_write(16'h0001, 16'h0002);
+    reg_poll(16'h0002, 16'h0020, 16'h0020, 20 * EVENT_PS, "measure_done", ok);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane])
+        continue;
+      reg_read(16'h0020 + lane, data);
+      arrival_valid[lane] = data[15];
+      arrival[lane] = data[6:0];
+    end
+  endtask
+
+  task automatic resync_check();
+    logic [15:0] data;
+    bit ok;
+    reg_poll(16'h0002, 16'h0001, 16'h0001, 20 * EVENT_PS, "resync_done", ok);
+    reg_read(16'h0002, data);
+    if (data[1])
+      fail("resync refused");
+    reg_poll(16'h0002, 16'h0010, 16'h0010, 20 * EVENT_PS, "xing_valid", ok);
+    reg_write(16'h0002, 16'h000B);
+  endtask
+
+  task automatic startup(input int ref_lane, input int slot_offset, input logic [23:0] lanes);
+    logic [15:0] data, low, high;
+    bit ok;
+    int trim, phase;
+
+    // release: the partition registers answer once power-on is over
+    reg_poll(16'h0000, 16'hFFFF, {variant ? 4'hB : 4'hA, 12'h001}, 400000000.0, "ID after power-on", ok);
+    $display("[%0.0f ns] released, ID read", $realtime / 1000.0);
+
+    // lane lock
+    ok = 0;
+    for (int tries = 0; tries < 100000 && !ok; tries++) begin
+      reg_read(16'h000C, low);
+      reg_read(16'h000D, high);
+      ok = (({high[7:0], low} & lanes) == lanes);
+      if ($realtime > start_ps + (first_event - 12) * EVENT_PS)
+        break;
+    end
+    if (!ok)
+      fail($sformatf("lanes %06h not locked in time (locked %02h%04h)", lanes, high[7:0], low));
+    $display("[%0.0f ns] lanes locked %02h%04h", $realtime / 1000.0, high[7:0], low);
+
+    // reference lane and crossing trim from a measure
+    reg_write(16'h0003, ref_lane);
+    reg_write(16'h0004, slot_offset);
+    measure(24'h1 << ref_lane);
+    reg_read(16'h0002, data);
+    phase = data[9:8];
+    if (!arrival_valid[ref_lane])
+      fail("reference lane arrival not valid");
+    trim = (arrival[ref_lane] - phase - 1 + 96) % 3;
+    reg_write(16'h0005, trim);
+    $display("[%0.0f ns] reference lane %0d arrival %0d, crossing phase %0d, XING_TRIM %0d", $realtime / 1000.0,
+             ref_lane, arrival[ref_lane], phase, trim);
+
+    // resync
+    reg_write(16'h0002, 16'h000B);
+    reg_write(16'h0001, 16'h0001);
+    resync_check();
+    reg_read(16'h0002, data);
+    measure(24'h1 << ref_lane);
+    $display("[%0.0f ns] resync done: half %0d, reference lane at word %0d", $realtime / 1000.0, data[7], arrival[ref_lane]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (arrival_valid[lane])
+        $display("  lane %2d arrival word %0d", lane, arrival[lane]);
+    startup_done_ps = $realtime;
+    if ($realtime > start_ps + (first_event - 4) * EVENT_PS)
+      fail($sformatf("start-up finished at event %0d, after the first compared event %0d",
+                     int'(($realtime - start_ps) / EVENT_PS), first_event));
+  endtask
+
+  task automatic retime(input int lane, input int word);
+    int delta;
+    measure(24'h1 << lane);
+    if (!arrival_valid[lane])
+      fail($sformatf("retime: lane %0d arrival not valid", lane));
+    delta = word - arrival[lane];
+    while (delta > 48)
+      delta -= 96;
+    while (delta < -48)
+      delta += 96;
+    lane_shift_bits[lane] += 4 * delta;
+    $display("[%0.0f ns] lane %0d moved by %0d words from word %0d to %0d", $realtime / 1000.0, lane, delta,
+             arrival[lane], word);
+  endtask
+
+  task automatic run_commands();
+    int fd, count;
+    string command;
+    int a, b, c, d;
+    logic [15:0] data;
+
+    fd = $fopen({dir, "/commands.txt"}, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open commands.txt");
+    while (!$feof(fd)) begin
+      count = $fscanf(fd, "%s", command);
+      if (count != 1)
+        break;
+      case (command)
+        "startup": begin
+          void'($fscanf(fd, "%d %d %h %h", a, b, c, d));
+          startup(a, b, {d[7:0], c[15:0]});
+        end
+        "at_ps": begin
+          real when;
+          void'($fscanf(fd, "%d", a));
+          when = a;
+          if (when < $realtime)
+            fail($sformatf("host schedule overrun: command due at %0.0f ps", when));
+          else
+            #(when - $realtime);
+        end
+        "write": begin
+          void'($fscanf(fd, "%h %h %h", a, b, c));
+          reg_write(a[15:0], b[15:0], c[7:0]);
+        end
+        "read": begin
+          void'($fscanf(fd, "%h %h %h %h", a, b, c, d));
+          reg_read(a[15:0], data, d[7:0]);
+          if ((data & c[15:0]) !== (b[15:0] & c[15:0]))
+            fail($sformatf("register %04h = %04h, expected %04h under mask %04h", a[15:0], data,
+                           b[15:0], c[15:0]));
+        end
+        "resync_check":
+          resync_check();
+        "measure": begin
+          void'($fscanf(fd, "%h", a));
+          measure(a[23:0]);
+        end
+        "expect_arrival": begin
+          void'($fscanf(fd, "%d %d", a, b));
+          if (!arrival_valid[a] || arrival[a] != ((b + 96) % 96))
+            fail($sformatf("lane %0d arrival %0d (valid %0d), expected word %0d", a, arrival[a],
+                           arrival_valid[a], (b + 96) % 96));
+        end
+        "retime": begin
+          void'($fscanf(fd, "%d %d", a, b));
+          retime(a, b);
+        end
+        "reset": begin
+          void'($fscanf(fd, "%h", a));
+          reg_write(RESET_ADDRESS, a[15:0]);
+        end
+        "reset_release": begin
+          // release, then a partition register access at the earliest legal time
+          void'($fscanf(fd, "%h", a));
+          reg_write(RESET_ADDRESS, 16'h0000);
+          reg_read(16'h0000, data);
+          if (data !== {variant ? 4'hB : 4'hA, 12'h001})
+            fail($sformatf("ID after reset release reads %04h", data));
+        end
+        "finish":
+          ;
+        default:
+          $fatal(1, "unknown command %s", command);
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  // checks
+
+  function automatic logic [15:0] crc16(input logic [FRAME_BITS-1:0] frame);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 0; i < FRAME_BITS - 16; i++)
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ frame[FRAME_BITS - 1 - i]) ? 16'h1021 : 16'h0000);
+    return crc;
+  endfunction
+
+  function automatic logic [FRAME_BITS-1:0] received(input int lane, input int last_bit, output bit clean);
+    logic [FRAME_BITS-1:0] frame;
+    clean = 1;
+    for (int i = 0; i < FRAME_BITS; i++) begin
+      int k;
+      k = last_bit - (FRAME_BITS - 1) + i;
+      if (k < 0 || k >= MAX_OUT_BITS || k >= out_last[lane]) begin
+        frame[FRAME_BITS - 1 - i] = 1'bx;
+        clean = 0;
+      end else begin
+        frame[FRAME_BITS - 1 - i] = out_bits[lane][k];
+        if (!out_good[lane][k])
+          clean = 0;
+      end
+    end
+    return frame;
+  endfunction
+
+  function automatic bit frame_equal(input logic [FRAME_BITS-1:0] got, input logic [FRAME_BITS-1:0] want,
+                                 input logic [FRAME_BITS-1:0] care);
+    return ((got ^ want) & care) === {FRAME_BITS{1'b0}};
+  endfunction
+
+  real lane_latency [OUT_LANES];
+  int measured_latency;
+
+  task automatic check_frames();
+    real t_in, end_ps, latest, earliest, skew;
+    int last_bit, mismatched_events, compared;
+    bit clean, found, event_bad;
+    logic [FRAME_BITS-1:0] got, want, care;
+
+    // delineation: the first compared event fixes each lane's position, every later event must
+    // follow at exactly one event period
+    t_in = first_bit_ps[0][first_event];
+    for (int j = 0; j < OUT_LANES; j++) begin
+      found = 0;
+      lane_latency[j] = 0.0;
+      for (int bits = 600; bits < 1400 && !found; bits++) begin
+        last_bit = int'($floor((t_in - out_phase[j]) / BIT_PS)) + bits;
+        got = received(j, last_bit, clean);
+        if (frame_equal(got, expect_mem[j], care_mem[j])) begin
+          found = 1;
+          lane_latency[j] = out_phase[j] + (last_bit + 1) * BIT_PS - t_in;
+        end
+      end
+      if (!found)
+        fail($sformatf("output lane %0d: expected frame of event %0d not found within 600..1400 bit times",
+                       j, first_event));
+    end
+
+    latest = -1.0e9;
+    earliest = 1.0e9;
+    for (int j = 0; j < OUT_LANES; j++)
+      if (lane_latency[j] != 0.0) begin
+        if (lane_latency[j] > latest)
+          latest = lane_latency[j];
+        if (lane_latency[j] < earliest)
+          earliest = lane_latency[j];
+      end
+    skew = latest - earliest;
+    measured_latency = int'($floor(latest / BIT_PS + 0.5));
+    $display("LATENCY %0d bit times (%0.3f words, %0.1f ps from the first input bit of the reference lane), lane skew %0.1f ps",
+             measured_latency, latest / WORD_PS, latest, skew);
+    for (int j = 0; j < OUT_LANES; j++)
+      $display("  output lane %2d: last bit ends %0.1f ps after the first input bit", j, lane_latency[j]);
+    if (skew > WORD_PS + 1.0)
+      fail($sformatf("lane-to-lane skew %0.1f ps exceeds one word", skew));
+    if (expected_latency == 0)
+      fail($sformatf("no stated latency to check the measured %0d against", measured_latency));
+    else if (measured_latency != expected_latency)
+      fail($sformatf("latency %0d bit times, stated %0d", measured_latency, expected_latency));
+
+    // every event, every lane at the position fixed above
+    mismatched_events = 0;
+    compared = 0;
+    for (int n = 0; n < event_count; n++) begin
+      event_bad = 0;
+      t_in = first_bit_ps[0][first_event + n];
+      for (int j = 0; j < OUT_LANES; j++) begin
+        want = expect_mem[n * OUT_LANES + j];
+        care = care_mem[n * OUT_LANES + j];
+        if (care === {FRAME_BITS{1'b0}})
+          continue;
+        last_bit = int'($floor((t_in + lane_latency[j] - out_phase[j]) / BIT_PS + 0.5)) - 1;
+        got = received(j, last_bit, clean);
+        compared++;
+        if (!clean) begin
+          event_bad = 1;
+          fail($sformatf("event %0d lane %0d: output bits missing or off the bit grid", first_event + n, j));
+        end else if (crc16(got) !== got[15:0]) begin
+          event_bad = 1;
+          fail($sformatf("event %0d lane %0d: output CRC %04h, frame gives %04h", first_event + n, j,
+                         got[15:0], crc16(got)));
+        end
+        if (!frame_equal(got, want, care)) begin
+          event_bad = 1;
+          if (got[383:372] !== want[383:372])
+            fail($sformatf("event %0d lane %0d: crossing number %0d, expected %0d", first_event + n,
+                           j, got[383:372], want[383:372]));
+          if (((got[371:368] ^ want[371:368]) & care[371:368]) !== 4'h0)
+            fail($sformatf("event %0d lane %0d: status %b, expected %b", first_event + n, j,
+                           got[371:368], want[371:368]));
+          if (got[367:16] !== want[367:16])
+            fail($sformatf("event %0d lane %0d: payload differs, first at frame bit %0d", first_event + n,
+                           j, first_difference(got[367:16], want[367:16])));
+        end
+      end
+      if (event_bad)
+        mismatched_events++;
+    end
+    $display("compared %0d frames of %0d events, %0d events with differences", compared, event_count,
+             mismatched_events);
+  endtask
+
+  function automatic int first_difference(input logic [351:0] got, input logic [351:0] want);
+    for (int i = 0; i < 352; i++)
+      if (got[351 - i] !== want[351 - i])
+        return 16 + i;
+    return -1;
+  endfunction
+
+  // main
+
+  real end_ps;
+
+  initial begin
+    real limit_ps;
+    wait (loaded);
+    end_ps = start_ps + (first_event + event_count + 3.6) * EVENT_PS;
+    fork
+      run_commands();
+      begin
+        #(start_ps + 10.0 * EVENT_PS);
+        capture = 1;
+      end
+    join
+    if ($realtime < end_ps)
+      #(end_ps - $realtime);
+    for (int j = 0; j < OUT_LANES; j++)
+      fill_bits(j, int'(($realtime - out_phase[j]) / BIT_PS) - 1);
+    check_frames();
+    if (failures == 0)
+      $display("TEST %s: PASS", test_name);
+    else
+      $display("TEST %s: FAIL (%0d errors)", test_name, failures);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #(start_ps + (periods + 40) * EVENT_PS);
+    $display("TEST %s: FAIL (time-out at %0.0f ns)", test_name, $realtime / 1000.0);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,517 @@
+#!/usr/bin/env python3
+"""Build one top-level testbench scenario: lane frames, host commands and expected output frames.
+
+    python3 tb/top/top_scenario.py CASE.yaml --variant a|b --length ci|long -o DIR
+
+The lane frames come from the model's frame builder and the expected output frames from the
+model's scenario CLI (python3 -m model run), so the testbench itself knows nothing of the map.
+"""
+import argparse
+import json
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import yaml
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model.frames import (build_input_frame, flip_bits, frame_hex, next_xing,  # noqa: E402
+                          truncate_frame)
+
+LANES = 24
+OUT_LANES = 16
+FRAME_BITS = 384
+CELLS = 48
+
+BIT_PS = 1e6 / 480.0
+WORD_PS = 4 * BIT_PS
+CORE_PS = 8 * BIT_PS
+EVENT_PS = 800000.0
+REF_PS = 25000.0
+
+# first frame of the reference lane starts this long after time zero
+START_PS = 40 * REF_PS
+
+# SPI timing of the bus functional model: CS_N low one period before the first rising edge
+SCK_PS = 40000.0
+WRITE_ISSUE_PS = 40 * SCK_PS
+READ_ISSUE_PS = 16 * SCK_PS
+TRANSFER_PS = 57 * SCK_PS + 20000.0 + 2 * SCK_PS
+
+# status nibble and CRC of the output frame
+STATUS_FLAGS_BITS = (13, 14)
+CRC_BITS = range(368, 384)
+
+# registers
+REG_COMMAND = 0x0001
+REG_STATUS = 0x0002
+REG_GOOD_FRAMES = 0x0006
+REG_LANE_ENABLE_LO = 0x0008
+REG_LANE_ENABLE_HI = 0x0009
+REG_LANE_RESET_LO = 0x000A
+REG_LANE_RESET_HI = 0x000B
+REG_TABLE = 0x1000
+
+CMD_RESYNC = 1
+CMD_MEASURE = 2
+CMD_SWAP = 4
+CMD_CLEAR = 8
+
+# events that a resync and a core datapath reset send blank, relative to the event at whose
+# slot 0 the slot counter jumps (resync) and to the first and last event touched by the reset
+RESYNC_BLANK = (-3, 0)
+CORE_RESET_BLANK_BEFORE = 2
+
+# the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
+# HUNT and probation
+SCAN_SETTLE = 80
+HUNT_SETTLE = 14
+
+# output frame of an event, from the first input bit of the reference lane, about 2.9 events
+OUT_END_PS = 2.95 * EVENT_PS
+
+
+def lane_mask_words(mask):
+    return mask & 0xFFFF, (mask >> 16) & 0xFF
+
+
+class Scenario:
+    def __init__(self, case, variant, length, map_path, seed_extra=0):
+        self.case = case
+        self.variant = variant
+        self.length = length
+        self.map = json.loads(Path(map_path).read_text())
+        self.map_path = map_path
+        self.present = [bool(p) for p in self.map["lane_present"]]
+        self.present_mask = sum(1 << lane for lane in range(LANES) if self.present[lane])
+        self.rng = random.Random(int(case.get("seed", 1)) * 7919 + (ord(variant) << 8) + seed_extra)
+
+        self.first = int(case.get("compare_from", 100))
+        events = case.get("events", 40)
+        if isinstance(events, dict):
+            events = events[length]
+        self.count = int(events)
+        self.periods = self.first + self.count + 4
+        self.first_xing = int(case.get("first_xing", 1000)) % 3564
+
+        self.ref_lane = int(case.get("ref_lane", 0))
+        self.slot_offset = int(case.get("slot_offset", 0))
+        self.good_frames = int(case.get("good_frames", 2))
+        self.idle_level = int(case.get("idle_level", 0))
+
+        # per-event host state for the model
+        self.blank = [n < self.first for n in range(self.periods)]
+        self.enable = [self.present_mask] * self.periods
+        self.swaps = set()
+        self.table_writes = {}
+        self.clears = set()
+        self.good_frames_at = {}
+        self.lane_reset = [[False] * LANES for _ in range(self.periods)]
+
+        # compare masks: 2 = status flags and CRC free, 1 = whole frame free
+        self.free = [[0] * OUT_LANES for _ in range(self.periods)]
+
+        self.commands = []
+        self.lane_setup()
+        self.build_frames()
+
+    # lane timing and contents
+
+    def lane_setup(self):
+        timing = self.case.get("lanes", {})
+        default_phase = timing.get("phase_ps", "random")
+        phases = timing.get("phase", {})
+        drift_ps = float(timing.get("drift_ps", 150))
+        drift_events = int(timing.get("drift_events", 45))
+        low, high = timing.get("random_words", [0, 16])
+        self.phase = []
+        self.drift = []
+        for lane in range(LANES):
+            if lane == self.ref_lane:
+                phase = 0.0
+            elif lane in phases:
+                phase = float(phases[lane])
+            elif default_phase == "random":
+                phase = self.rng.uniform(low * WORD_PS, high * WORD_PS)
+            else:
+                phase = float(default_phase)
+            if timing.get("right_ps") and lane >= 12:
+                phase += float(timing["right_ps"])
+            self.phase.append(phase)
+            amplitude = 0.0 if lane == self.ref_lane else drift_ps
+            self.drift.append((amplitude, drift_events + 3 * lane))
+
+        # frame of period m of a lane lands in event m + shift, at a word offset from the reference
+        self.shift = [int(round(phase / EVENT_PS)) for phase in self.phase]
+        self.arrival = [int(round((phase - shift * EVENT_PS) / WORD_PS)) + 1
+                        for phase, shift in zip(self.phase, self.shift)]
+        self.arrival_at = {}
+
+    def energies(self, lane):
+        profile = self.case.get("energy", "mixed")
+        result = []
+        for _ in range(CELLS):
+            draw = self.rng.random()
+            if profile == "mixed":
+                if draw < 0.25:
+                    result.append(0)
+                elif draw < 0.55:
+                    result.append(self.rng.randrange(1, 8))
+                else:
+                    result.append(self.rng.randrange(128))
+            else:
+                result.append(self.rng.randrange(128))
+        return result
+
+    def build_frames(self):
+        self.nbits = [[FRAME_BITS] * self.periods for _ in range(LANES)]
+        self.quiet = [[False] * self.periods for _ in range(LANES)]
+        self.errors = [[None] * self.periods for _ in range(LANES)]
+        self.frames = [[0] * self.periods for _ in range(LANES)]
+
+    def xing(self, event):
+        return (self.first_xing + 32 * event) % 3564
+
+    def finish_frames(self):
+        for lane in range(LANES):
+            for m in range(self.periods):
+                energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane)
+                frame = build_input_frame(self.xing(m), energies)
+                if self.errors[lane][m]:
+                    frame = flip_bits(frame, self.errors[lane][m])
+                self.frames[lane][m] = frame
+
+    # actions
+
+    def event_time(self, event, slot=0.0):
+        return START_PS + event * EVENT_PS + slot * CORE_PS
+
+    def at(self, time_ps, text):
+        self.commands.append((time_ps, text))
+
+    def write_at(self, land_ps, address, data, response=1):
+        self.at(land_ps - WRITE_ISSUE_PS, "write %04x %04x %02x" % (address, data, response))
+
+    def set_quiet(self, lane, first, last, status_free=True):
+        for m in range(max(first, 0), min(last, self.periods)):
+            self.quiet[lane][m] = True
+            event = m + self.shift[lane]
+            if status_free and 0 <= event < self.periods:
+                for j in range(OUT_LANES):
+                    self.free[event][j] = max(self.free[event][j], 2)
+
+    def action(self, item):
+        kind = item["do"]
+        event = self.first + int(item.get("at", 0))
+        lanes = item.get("lanes", [item["lane"]] if "lane" in item else [])
+        lanes = [lane for lane in lanes if self.present[lane]] if item.get("present_only", True) \
+            else lanes
+
+        if kind == "bit_error":
+            for lane in lanes:
+                m = event - self.shift[lane]
+                self.errors[lane][m] = list(item["bits"])
+            return
+
+        if kind == "truncate":
+            for lane in lanes:
+                self.nbits[lane][event - self.shift[lane]] = int(item["bits"])
+            return
+
+        if kind == "stop":
+            # the lane stops after some bits of one frame, idles and comes back quiet
+            idle = int(item.get("events", 4))
+            settle = int(item.get("settle", HUNT_SETTLE if idle < 7 else SCAN_SETTLE))
+            for lane in lanes:
+                m = event - self.shift[lane]
+                self.nbits[lane][m] = int(item.get("bits", 200))
+                for k in range(m + 1, m + 1 + idle):
+                    self.nbits[lane][k] = 0
+                self.set_quiet(lane, m + 1, m + 1 + idle + settle)
+            return
+
+        if kind == "idle":
+            # lanes carry nothing from event at to event until, then come back quiet
+            until = self.first + int(item["until"]) if "until" in item else self.periods
+            settle = int(item.get("settle", SCAN_SETTLE))
+            for lane in lanes:
+                start = max(event - self.shift[lane], 0)
+                for k in range(start, until - self.shift[lane]):
+                    self.nbits[lane][k] = 0
+                self.set_quiet(lane, start, until - self.shift[lane] + settle)
+            return
+
+        if kind == "quiet":
+            for lane in lanes:
+                m = event - self.shift[lane]
+                self.set_quiet(lane, m, m + int(item["events"]))
+            return
+
+        if kind == "enable":
+            mask = int(str(item["mask"]), 16) & 0xFFFFFF
+            low, high = lane_mask_words(mask)
+            # the mask is sampled at READ_START; the write lands well before slot 21 of the event
+            land = self.event_time(event, -4)
+            self.write_at(land - TRANSFER_PS, REG_LANE_ENABLE_HI, high)
+            self.write_at(land, REG_LANE_ENABLE_LO, low)
+            for n in range(event, self.periods):
+                self.enable[n] = mask
+            return
+
+        if kind == "table_write":
+            land = self.event_time(event, 10)
+            for number, (bin_index, index, value) in enumerate(item["writes"]):
+                self.write_at(land + number * TRANSFER_PS, REG_TABLE + 128 * bin_index + index, value)
+                self.table_writes.setdefault(event, []).append([bin_index, index, value])
+            return
+
+        if kind == "swap":
+            # the swap takes effect at the first expansion read (slot 86) after the command, so
+            # the command lands half way between the reads of event - 1 and event
+            self.write_at(self.event_time(event, 62), REG_COMMAND, CMD_SWAP)
+            self.swaps.add(event)
+            return
+
+        if kind == "resync":
+            # lands at slot 20 of the event before the jump
+            self.write_at(self.event_time(event - 1, 20), REG_COMMAND, CMD_RESYNC)
+            self.at(self.event_time(event - 1, 20) + TRANSFER_PS, "resync_check")
+            for n in range(event + RESYNC_BLANK[0], event + RESYNC_BLANK[1] + 1):
+                self.blank[n] = True
+            return
+
+        if kind == "core_reset":
+            length = int(item.get("events", 3))
+            assert_ps = self.event_time(event, 5)
+            release_ps = self.event_time(event + length, 5)
+            self.write_at(assert_ps, int(item.get("reset_address", 0)), 1, response=1)
+            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % 1)
+            for n in range(event - CORE_RESET_BLANK_BEFORE, event + length):
+                self.blank[n] = True
+            return
+
+        if kind == "word_reset":
+            side = item["side"]
+            bit = 2 if side == "left" else 4
+            length = int(item.get("events", 3))
+            settle = int(item.get("settle", SCAN_SETTLE))
+            assert_ps = self.event_time(event, 5)
+            release_ps = self.event_time(event + length, 5)
+            self.write_at(assert_ps, 0, bit)
+            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % bit)
+            in_lanes = range(0, 12) if side == "left" else range(12, 24)
+            out_lanes = range(0, 8) if side == "left" else range(8, 16)
+            for lane in in_lanes:
+                if self.present[lane]:
+                    first = event - 1 - self.shift[lane]
+                    self.set_quiet(lane, first, event + length + settle - self.shift[lane])
+                    for n in range(event, event + length + 1):
+                        self.lane_reset[n][lane] = True
+            # output lanes of the domain restart from the next slot-zero pulse after release
+            for n in range(self.periods):
+                start = self.event_time(n) + OUT_END_PS - EVENT_PS
+                end = self.event_time(n) + OUT_END_PS
+                if end > assert_ps - EVENT_PS and start < release_ps + 2 * EVENT_PS:
+                    for j in out_lanes:
+                        self.free[n][j] = 1
+            return
+
+        if kind == "lane_reset":
+            length = int(item.get("events", 3))
+            settle = int(item.get("settle", SCAN_SETTLE))
+            mask = sum(1 << lane for lane in lanes)
+            low, high = lane_mask_words(mask)
+            assert_ps = self.event_time(event, 5)
+            self.write_at(assert_ps - TRANSFER_PS, REG_LANE_RESET_HI, high)
+            self.write_at(assert_ps, REG_LANE_RESET_LO, low)
+            release_ps = self.event_time(event + length, 5)
+            self.write_at(release_ps - TRANSFER_PS, REG_LANE_RESET_HI, 0)
+            self.write_at(release_ps, REG_LANE_RESET_LO, 0)
+            for lane in lanes:
+                self.set_quiet(lane, event - 2 - self.shift[lane],
+                               event + length + settle - self.shift[lane])
+                for n in range(event, event + length + 1):
+                    self.lane_reset[n][lane] = True
+            return
+
+        if kind == "retime":
+            # move a lane to an exact word of the window, measured after the start-up resync
+            settle = int(item.get("settle", HUNT_SETTLE))
+            for lane in lanes:
+                word = int(item["word"])
+                self.at(self.event_time(event, 30), "retime %d %d" % (lane, word))
+                m = event - self.shift[lane]
+                self.set_quiet(lane, m - 1, m + settle)
+                self.arrival_at[(lane, event + 1)] = word
+            return
+
+        if kind == "measure":
+            mask = sum(1 << int(lane) for lane in item.get("expect", {}))
+            self.at(self.event_time(event, 30), "measure %06x" % mask)
+            for lane, word in sorted(item.get("expect", {}).items()):
+                self.at(self.event_time(event, 30) + 1, "expect_arrival %d %d" % (int(lane), int(word)))
+            return
+
+        if kind == "good_frames":
+            value = int(item["value"])
+            self.write_at(self.event_time(event, -10), REG_GOOD_FRAMES, value)
+            self.good_frames_at[event] = value
+            return
+
+        if kind == "clear_counters":
+            self.write_at(self.event_time(event, -10), REG_COMMAND, CMD_CLEAR)
+            self.clears.add(event)
+            return
+
+        if kind == "read":
+            self.at(self.event_time(event, float(item.get("slot", 30))),
+                    "read %04x %04x %04x %02x" % (int(item["address"]), int(item.get("value", 0)),
+                                                  int(item.get("mask", 0)), int(item.get("response", 1))))
+            return
+
+        raise ValueError("unknown action %r" % kind)
+
+    # model scenario
+
+    def lane_arrival(self, lane, event):
+        word = self.arrival[lane]
+        for (retimed, start), value in self.arrival_at.items():
+            if retimed == lane and event >= start:
+                word = value
+        return word
+
+    def model_events(self):
+        events = []
+        for n in range(self.periods):
+            lanes = []
+            for lane in range(LANES):
+                m = n - self.shift[lane]
+                if not self.present[lane] or m < 0 or m >= self.periods or self.nbits[lane][m] == 0:
+                    lanes.append({"window": None, "reset": self.lane_reset[n][lane]})
+                    continue
+                frame = self.frames[lane][m]
+                if self.nbits[lane][m] < FRAME_BITS:
+                    frame = truncate_frame(frame, self.nbits[lane][m], self.idle_level)
+                lanes.append({"window": frame_hex(frame), "arrival": self.lane_arrival(lane, n),
+                              "reset": self.lane_reset[n][lane]})
+            item = {"slot_xing": self.xing(n) if n >= 4 else None, "blank": self.blank[n],
+                    "host_enable": "%06x" % self.enable[n], "lanes": lanes}
+            if n in self.swaps:
+                item["swap"] = True
+            if n in self.table_writes:
+                item["table_writes"] = self.table_writes[n]
+            if n in self.clears:
+                item["clear_counters"] = True
+            if n in self.good_frames_at:
+                item["good_frames"] = self.good_frames_at[n]
+            events.append(item)
+        return {"good_frames": self.good_frames, "bank": 0, "events": events}
+
+    def build(self, out):
+        out.mkdir(parents=True, exist_ok=True)
+        for item in self.case.get("actions", []):
+            if item.get("variants") and self.variant not in item["variants"]:
+                continue
+            self.action(item)
+        self.finish_frames()
+
+        scenario = self.model_events()
+        (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
+        subprocess.run([sys.executable, "-m", "model", "run", str(self.map_path),
+                        str(out / "model_scenario.json"), "-o", str(out / "model_frames.txt"),
+                        "--counters", str(out / "model_counters.txt")],
+                       cwd=ROOT, check=True)
+        expected = {}
+        for line in (out / "model_frames.txt").read_text().split("\n"):
+            if line.strip():
+                event, lane, text = line.split()
+                expected[(int(event), int(lane))] = text
+
+        # lane frames, lane-major, one 384-bit frame per line
+        with open(out / "frames.hex", "w") as handle:
+            for lane in range(LANES):
+                for m in range(self.periods):
+                    handle.write(frame_hex(self.frames[lane][m]) + "\n")
+        with open(out / "nbits.hex", "w") as handle:
+            for lane in range(LANES):
+                for m in range(self.periods):
+                    handle.write("%03x\n" % self.nbits[lane][m])
+        with open(out / "lanes.txt", "w") as handle:
+            for lane in range(LANES):
+                amplitude, period = self.drift[lane]
+                handle.write("%d %d %d %d\n" % (lane, int(round(self.phase[lane])),
+                                                int(round(amplitude)), period))
+
+        # expected output frames and their compare masks, event-major from the first compared
+        full = (1 << FRAME_BITS) - 1
+        status_free = 0
+        for position in list(STATUS_FLAGS_BITS) + list(CRC_BITS):
+            status_free |= 1 << (FRAME_BITS - 1 - position)
+        with open(out / "expect.hex", "w") as frames, open(out / "care.hex", "w") as care:
+            for n in range(self.first, self.first + self.count):
+                for j in range(OUT_LANES):
+                    frames.write(expected[(n, j)] + "\n")
+                    mask = {0: full, 2: full & ~status_free, 1: 0}[self.free[n][j]]
+                    care.write(frame_hex(mask) + "\n")
+
+        # host commands in time order after the start-up
+        lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
+                                              + lane_mask_words(self.startup_lanes()))]
+        if self.good_frames != 2:
+            lines.append("write %04x %04x 01" % (REG_GOOD_FRAMES, self.good_frames))
+        lines.append("write %04x %04x 01" % (REG_COMMAND, CMD_CLEAR))
+        previous = None
+        for time_ps, text in sorted(self.commands, key=lambda item: item[0]):
+            if previous is not None and time_ps < previous + TRANSFER_PS and text.startswith("write"):
+                raise ValueError("host commands overlap at %.0f ps: %s" % (time_ps, text))
+            lines.append("at_ps %d" % int(round(time_ps)))
+            lines.append(text)
+            previous = time_ps
+        lines.append("finish")
+        (out / "commands.txt").write_text("\n".join(lines) + "\n")
+
+        plusargs = {
+            "periods": self.periods, "first": self.first, "events": self.count,
+            "start_ps": int(START_PS), "idle": self.idle_level,
+            "variant": 0 if self.variant == "a" else 1,
+            "pll_edge": int(self.case.get("pll_edge", 0)),
+            "right_skew_ps": int(self.case.get("right_skew_ps", 0)),
+        }
+        (out / "plusargs.txt").write_text(" ".join("+%s=%d" % item for item in plusargs.items()) + "\n")
+        info = {"case": self.case.get("name"), "variant": self.variant, "length": self.length,
+                "first": self.first, "events": self.count, "periods": self.periods,
+                "ref_lane": self.ref_lane, "slot_offset": self.slot_offset,
+                "latency_group": self.case.get("latency_group", "ref0")}
+        (out / "info.json").write_text(json.dumps(info, indent=1) + "\n")
+
+    def startup_lanes(self):
+        # lanes that must be locked before the start-up resync: present and sending at the start
+        mask = 0
+        for lane in range(LANES):
+            if self.present[lane] and self.nbits[lane][0] and not self.quiet[lane][0] \
+                    and lane not in self.case.get("unlocked_at_start", []):
+                mask |= 1 << lane
+        return mask
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("case")
+    parser.add_argument("--variant", choices="ab", required=True)
+    parser.add_argument("--length", choices=("ci", "long"), default="ci")
+    parser.add_argument("--map")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args(argv)
+
+    case = yaml.safe_load(Path(args.case).read_text())
+    case.setdefault("name", Path(args.case).stem)
+    map_path = args.map or str(ROOT / "maps" / ("variant_%s.json" % args.variant))
+    Scenario(case, args.variant, args.length, map_path).build(Path(args.output))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
