@@ -1,5 +1,7 @@
 package tpg_timing_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // event grid
   localparam int SLOT_CYCLES = 48;
   localparam int EVENT_WORDS = 96;
@@ -36,5 +38,7 @@ package tpg_timing_pkg;
   localparam int PAYLOAD_START = OUT_START + 2;
 
   localparam int GOOD_FRAMES_DEFAULT = 2;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
