@@ -24,9 +24,9 @@ module spi_slave (
   localparam logic [5:0] FRAME_BITS = 6'd56;
 
   // bit counter and shift registers, the only state that CS_N clears
-  logic [5:0] count;
-  logic [14:0] shift_in;
-  logic [15:0] shift_out;
+  logic [5:0] count = '0;
+  logic [14:0] shift_in = '0;
+  logic [15:0] shift_out = '0;
 
   always_ff @(posedge spi_sck or posedge spi_cs_n)
     if (spi_cs_n) begin
@@ -38,38 +38,47 @@ module spi_slave (
         count <= count + 6'd1;
     end
 
-  // header and request, on the shell power-on reset only
-  logic frame_read;
-  logic [14:0] frame_addr;
+  // header and request, on the shell power-on reset only; the initial values cover the time
+  // before the first reset edge
+  logic frame_read = 1'b0;
+  logic [14:0] frame_addr = '0;
+  logic toggle = 1'b0, write = 1'b0;
+  logic [14:0] addr = '0;
+  logic [15:0] wdata = '0;
+
+  assign request_toggle = toggle;
+  assign request_write = write;
+  assign request_addr = addr;
+  assign request_wdata = wdata;
 
   always_ff @(posedge spi_sck or negedge rst_n)
     if (!rst_n) begin
       frame_read <= 1'b0;
       frame_addr <= '0;
-      request_toggle <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
+      toggle <= 1'b0;
+      write <= 1'b0;
+      addr <= '0;
+      wdata <= '0;
     end else if (!spi_cs_n) begin
       if (count == LAST_HEADER_BIT) begin
         frame_read <= shift_in[14];
         frame_addr <= {shift_in[13:0], spi_mosi};
         if (shift_in[14]) begin
-          request_write <= 1'b0;
-          request_addr <= {shift_in[13:0], spi_mosi};
-          request_toggle <= ~request_toggle;
+          write <= 1'b0;
+          addr <= {shift_in[13:0], spi_mosi};
+          toggle <= ~toggle;
         end
       end
       if (count == LAST_DATA_BIT && !frame_read) begin
-        request_write <= 1'b1;
-        request_addr <= frame_addr;
-        request_wdata <= {shift_in, spi_mosi};
-        request_toggle <= ~request_toggle;
+        write <= 1'b1;
+        addr <= frame_addr;
+        wdata <= {shift_in, spi_mosi};
+        toggle <= ~toggle;
       end
     end
 
   // answer toggle seen through two falling edges
-  (* async_reg = "true" *) logic answer_meta, answer_seen;
+  (* async_reg = "true" *) logic answer_meta = 1'b0, answer_seen = 1'b0;
 
   always_ff @(negedge spi_sck or negedge rst_n)
     if (!rst_n) begin
@@ -82,7 +91,7 @@ module spi_slave (
 
   // miso changes on the falling edge before the rising edge that samples it
   logic answered;
-  assign answered = answer_seen == request_toggle;
+  assign answered = answer_seen == toggle;
 
   always_ff @(negedge spi_sck or posedge spi_cs_n)
     if (spi_cs_n)

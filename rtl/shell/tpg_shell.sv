@@ -1,4 +1,3 @@
-(* keep_hierarchy *)
 module tpg_shell #(
   parameter int RIGHT_PHASE_STEPS = 0
 ) (

@@ -1,0 +1,22 @@
+#!/bin/sh
+# usage: nextpnr.sh netlist.json report.json textcfg|--pack-only [extra nextpnr options]
+set -e
+netlist=$1
+report=$2
+output=$3
+shift 3
+
+flow=$(dirname "$0")
+seed=$(cat "$flow/seed")
+
+if [ "$output" = "--pack-only" ]; then
+  stage="--pack-only"
+else
+  stage="--textcfg $output"
+fi
+
+exec nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$netlist" --lpf "$flow/../constraints/tpg.lpf" \
+  --placer static --seed "$seed" \
+  --report "$report" --detailed-timing-report \
+  $stage "$@"

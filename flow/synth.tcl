@@ -1,0 +1,15 @@
+yosys -import
+
+set datdir [exec yosys-config --datdir]
+
+# partition, shell and top are elaborated apart, so the shell stays one module, the same
+# netlist in both variants
+read_slang --top tpg_partition {*}$::env(PART_SOURCES)
+read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell {*}$::env(SHELL_SOURCES)
+read_slang --top tpg_top rtl/shell/tpg_top.sv
+hierarchy -top tpg_top
+setattr -mod -set keep_hierarchy 1 tpg_shell
+
+synth_ecp5 -nowidelut -top tpg_top -json $::env(JSON)
+
+tee -o $::env(STAT) stat

@@ -1,0 +1,70 @@
+SHELL_BUILD := $(BUILD)/shell
+PNR_BUILD := $(BUILD)/pnr/$(VARIANT)
+ECP5_MODELS := $(wildcard sim/ecp5/*.v)
+SHELL_RTL := $(wildcard rtl/shell/*.sv)
+SHELL_UNIT := $(ECP5_MODELS) rtl/mem/mem_sdp_2clk.sv $(SHELL_RTL) tb/unit/shell/partition_stub.sv
+
+# full design sources; packages first
+PART_TOP := rtl/part/tpg_partition.sv
+PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*.sv)) \
+  $(wildcard rtl/mem/*.sv) $(filter-out rtl/part/tpg_timing_pkg.sv,$(wildcard rtl/part/*.sv)) \
+  $(if $(wildcard $(PART_TOP)),,tb/unit/shell/partition_stub.sv)
+SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
+DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
+
+.PHONY: test-shell lint-shell check-constraints synth pack pnr check-crossings
+
+check-constraints:
+	$(PYTHON) scripts/check_constraints.py
+
+lint-shell:
+	verilator --lint-only -Wall -Wno-ZERODLY --timing --timescale-override 1ps/1fs --top-module tpg_shell \
+	  rtl/shell/lint_waivers.vlt $(ECP5_MODELS) rtl/mem/mem_sdp_2clk.sv $(SHELL_RTL)
+
+# power-on cases: left slips, right slips, pll align edge, expect failure
+POWER_ON_CASES := 3:1:0:0 1:3:1:0 ffffffff:0:0:1
+
+test-shell: check-constraints
+	mkdir -p $(SHELL_BUILD)
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py
+	set -e; for case in $(POWER_ON_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
+	    -Ptb_power_on.LEFT_SLIPS=32\'h$$1 -Ptb_power_on.RIGHT_SLIPS=32\'h$$2 \
+	    -Ptb_power_on.ALIGN_EDGE=$$3 -Ptb_power_on.EXPECT_FAIL=$$4 $(SHELL_UNIT) tb/unit/shell/tb_power_on.sv; \
+	  vvp -n $(SHELL_BUILD)/power_on > $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log; \
+	  grep -q '^PASS tb_power_on' $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log || \
+	    { cat $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log; exit 1; }; \
+	done
+	iverilog -g2012 -o $(SHELL_BUILD)/gearing -s tb_gearing $(ECP5_MODELS) rtl/shell/delay_tap_adapter.sv \
+	  rtl/shell/lane_rx_gearing.sv rtl/shell/lane_tx_gearing.sv tb/unit/shell/tb_gearing.sv
+	vvp -n $(SHELL_BUILD)/gearing > $(SHELL_BUILD)/gearing.log
+	grep -q '^PASS tb_gearing' $(SHELL_BUILD)/gearing.log || { cat $(SHELL_BUILD)/gearing.log; exit 1; }
+	iverilog -g2012 -o $(SHELL_BUILD)/host_port -s tb_host_port $(SHELL_UNIT) tb/unit/shell/tb_host_port.sv
+	vvp -n $(SHELL_BUILD)/host_port > $(SHELL_BUILD)/host_port.log
+	grep -q '^PASS tb_host_port' $(SHELL_BUILD)/host_port.log || { cat $(SHELL_BUILD)/host_port.log; exit 1; }
+	@echo "test-shell: all shell tests passed"
+
+# synthesis and packing; the partition top must exist, SHELL_STUB=1 packs the shell around the test stub
+synth: $(PNR_BUILD)/tpg_top.json
+
+$(PNR_BUILD)/tpg_top.json: $(DESIGN_SOURCES) flow/synth.tcl
+	mkdir -p $(PNR_BUILD)
+	@if [ ! -f $(PART_TOP) ] && [ "$(SHELL_STUB)" != 1 ]; then \
+	  echo "synth: $(PART_TOP) is missing"; exit 1; fi
+	PART_SOURCES="$(PART_SOURCES)" SHELL_SOURCES="$(SHELL_SOURCES)" \
+	  JSON=$@ STAT=$(PNR_BUILD)/synth_stat.txt yosys -q -l $(PNR_BUILD)/synth.log -c flow/synth.tcl
+
+pack: $(PNR_BUILD)/tpg_top.json
+	flow/nextpnr.sh $< $(PNR_BUILD)/pack_report.json --pack-only -l $(PNR_BUILD)/pack.log
+
+pnr: $(PNR_BUILD)/tpg_top.json
+	flow/nextpnr.sh $< $(PNR_BUILD)/report.json $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log
+	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json
+
+check-crossings:
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json
+
+TEST_TARGETS += test-shell
+LINT_TARGETS += lint-shell

@@ -1,0 +1,47 @@
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "check_crossings.py")
+CASES = os.path.join(ROOT, "tests", "cases", "crossings")
+LIST = os.path.join(CASES, "list.yaml")
+
+
+def run(report, crossing_list=LIST):
+    return subprocess.run([sys.executable, SCRIPT, os.path.join(CASES, report), "--list", crossing_list],
+                          capture_output=True, text=True)
+
+
+def test_listed_crossings_within_bounds_pass():
+    result = run("good.json")
+    assert result.returncode == 0, result.stderr
+
+
+@pytest.mark.parametrize("report, code, message", [
+    ("unlisted.json", 1, "unlisted crossing posedge spi_sck -> posedge clk_core"),
+    ("over_bound.json", 1, "crossing posedge clk_core -> posedge clk_word_left: worst path 7.500 ns exceeds"),
+    ("missing_listed.json", 1, "listed crossing posedge clk_word_left -> posedge clk_core not in the report"),
+    ("net_over_bound.json", 1, "net shell.sequencer.probe[0]: routed delay 3.100 ns exceeds"),
+    ("missing_section.json", 2, "report has no 'critical_paths' section"),
+    ("missing_net_section.json", 2, "report has no 'detailed_net_timings' section"),
+])
+def test_bad_reports_fail(report, code, message):
+    result = run(report)
+    assert result.returncode == code, result.stdout + result.stderr
+    assert message in result.stderr
+
+
+def test_missing_report_fails():
+    result = run("no_such_report.json")
+    assert result.returncode == 2
+
+
+def test_committed_list_loads():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_crossings
+    crossings, nets = check_crossings.load_list(os.path.join(ROOT, "flow", "crossings.yaml"))
+    assert ("posedge clk_core", "posedge clk_word_right") in crossings
+    assert nets
