@@ -24,28 +24,24 @@ module sort_network
   localparam int MODE_MOVE = 3;
 
   // table fields
-  function automatic int op_field(int index, int offset, int width);
-    int value = 0;
-    if (index >= 0)
-      for (int i = 0; i < width; i++)
-        value += int'(TABLE[index*ENTRY_BITS + offset + i]) << i;
-    return value;
+  function automatic int base(int index);
+    return (index < 0 ? 0 : index) * ENTRY_BITS;
   endfunction
 
   function automatic int op_level(int index);
-    return op_field(index, 2 + 2*POS_BITS, LEVEL_BITS);
+    return int'(TABLE[base(index) + 2 + 2*POS_BITS +: LEVEL_BITS]);
   endfunction
 
   function automatic int op_mode(int index);
-    return op_field(index, 2*POS_BITS, 2);
+    return int'(TABLE[base(index) + 2*POS_BITS +: 2]);
   endfunction
 
   function automatic int op_upper(int index);
-    return op_field(index, POS_BITS, POS_BITS);
+    return int'(TABLE[base(index) + POS_BITS +: POS_BITS]);
   endfunction
 
   function automatic int op_lower(int index);
-    return op_field(index, 0, POS_BITS);
+    return int'(TABLE[base(index) +: POS_BITS]);
   endfunction
 
   function automatic int find_op(int level, int position);
