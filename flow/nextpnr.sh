@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: nextpnr.sh netlist.json report.json textcfg|--pack-only [extra nextpnr options]
+# a full run also writes the routed netlist next to the textcfg
 set -e
 netlist=$1
 report=$2
@@ -12,7 +13,7 @@ seed=$(cat "$flow/seed")
 if [ "$output" = "--pack-only" ]; then
   stage="--pack-only"
 else
-  stage="--textcfg $output"
+  stage="--textcfg $output --write ${output%.config}_routed.json"
 fi
 
 exec nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
