@@ -71,4 +71,5 @@ two word clocks is not in the report, and the bounds assume 1.5 ns (left) and 2.
 
 ![placement](pnr_shell_stub_seed1.png)
 
-Grey is the shell, black the I/O cells, green the stub.
+Grey is the shell, black the I/O cells, green and blue the stub. Red marks carry chains, which
+nextpnr renames without their hierarchy (318 cells), so they cannot be given to a unit.
