@@ -8,8 +8,8 @@ module delay_tap_adapter (
   output logic [6:0] tap
 );
 
-  // a step is direction set, then move high, then move low with the count updated,
-  // so direction is stable a full cycle before the move edge that samples it
+  // a step is move high, then move low with the count updated, 2 words per tap; a change of
+  // direction takes one more cycle so that direction is stable before the move edge
   typedef enum logic [1:0] {IDLE, SETUP, HIGH, LOW} state_t;
   state_t state;
 
@@ -26,7 +26,11 @@ module delay_tap_adapter (
         IDLE:
           if (loadn && tap_request != tap) begin
             direction <= tap_request < tap;
-            state <= SETUP;
+            if ((tap_request < tap) == direction) begin
+              move <= 1'b1;
+              state <= HIGH;
+            end else
+              state <= SETUP;
           end
         SETUP: begin
           move <= 1'b1;

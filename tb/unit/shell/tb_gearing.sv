@@ -92,7 +92,8 @@ module tb_gearing;
     end
   endtask
 
-  integer tap, errors, failures = 0;
+  integer tap, errors, settle, failures = 0;
+  realtime request_time, settle_words;
   integer good [128];
   integer best_start, best_length, run_start, run_length, center;
   real distance;
@@ -149,6 +150,21 @@ module tb_gearing;
     end
     if (distance < BIT / 2.0 - 150.0 || distance > BIT / 2.0 + 150.0) begin
       $display("FAIL: centre tap does not put the bit centre on the sampling edge");
+      failures = failures + 1;
+    end
+
+    // settling time of an 8-tap step, as the receiver scan makes them
+    delay_tap = 7'd16;
+    repeat (300) @(posedge clk_word);
+    #100.0;
+    delay_tap = 7'd24;
+    request_time = $realtime;
+    wait (rx.delay.tap == 24);
+    settle_words = ($realtime - request_time) / (2.0 * EDGE_PERIOD);
+    settle = $rtoi(settle_words + 0.999);
+    $display("8-tap step: delay line settled %0.2f words after the request", settle_words);
+    if (settle > 16) begin
+      $display("FAIL: an 8-tap step takes more than 16 words");
       failures = failures + 1;
     end
 
