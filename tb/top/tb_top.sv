@@ -332,11 +332,7 @@ module tb_top #(
   task automatic resync_check();
     logic [15:0] data;
     bit ok;
-    reg_poll(16'h0002, 16'h0001, 16'h0001, 20 * EVENT_PS, "resync_done", ok);
-    reg_read(16'h0002, data);
-    if (data[1])
-      fail("resync refused");
-    reg_poll(16'h0002, 16'h0010, 16'h0010, 20 * EVENT_PS, "xing_valid", ok);
+    reg_poll(16'h0002, 16'h0013, 16'h0011, 20 * EVENT_PS, "resync_done and xing_valid", ok);
     reg_write(16'h0002, 16'h000B);
   endtask
 
@@ -391,19 +387,66 @@ module tb_top #(
                      int'(($realtime - start_ps) / EVENT_PS), first_event));
   endtask
 
-  task automatic retime(input int lane, input int word);
+  int retime_lanes [LANES];
+  int retime_words [LANES];
+
+  task automatic retime(input int count);
     int delta;
-    measure(24'h1 << lane);
-    if (!arrival_valid[lane])
-      fail($sformatf("retime: lane %0d arrival not valid", lane));
-    delta = word - arrival[lane];
-    while (delta > 48)
-      delta -= 96;
-    while (delta < -48)
-      delta += 96;
-    lane_shift_bits[lane] += 4 * delta;
-    $display("[%0.0f ns] lane %0d moved by %0d words from word %0d to %0d", $realtime / 1000.0, lane, delta,
-             arrival[lane], word);
+    logic [23:0] mask;
+    mask = '0;
+    for (int i = 0; i < count; i++)
+      mask[retime_lanes[i]] = 1'b1;
+    measure(mask);
+    for (int i = 0; i < count; i++) begin
+      if (!arrival_valid[retime_lanes[i]])
+        fail($sformatf("retime: lane %0d arrival not valid", retime_lanes[i]));
+      delta = retime_words[i] - arrival[retime_lanes[i]];
+      while (delta > 48)
+        delta -= 96;
+      while (delta < -48)
+        delta += 96;
+      lane_shift_bits[retime_lanes[i]] += 4 * delta;
+      $display("[%0.0f ns] lane %0d moved by %0d words from word %0d to %0d", $realtime / 1000.0,
+               retime_lanes[i], delta, arrival[retime_lanes[i]], (retime_words[i] + 96) % 96);
+    end
+  endtask
+
+  // The SPI port cannot place a request in the first core cycle after a reset ends, because the
+  // release itself takes a transfer. The register bus is therefore driven from the testbench for
+  // that one cycle, between the bridge and the partition.
+  task automatic bus_access_after_release(input int which);
+`ifndef TB_STUB
+    int cycles;
+    case (which)
+      1: @(posedge dut.rst_core_n);
+      2: @(posedge dut.rst_word_left_n);
+      default: @(posedge dut.rst_word_right_n);
+    endcase
+    @(posedge dut.clk_core);
+    #1;
+    force dut.reg_req = 1'b1;
+    force dut.reg_write = 1'b0;
+    force dut.reg_addr = 15'h0000;
+    @(posedge dut.clk_core);
+    #1;
+    release dut.reg_req;
+    release dut.reg_write;
+    release dut.reg_addr;
+    cycles = 0;
+    while (dut.reg_ack !== 1'b1 && cycles < 8) begin
+      @(posedge dut.clk_core);
+      #1;
+      cycles++;
+    end
+    if (dut.reg_ack !== 1'b1 || cycles > 3)
+      fail($sformatf("register bus: no acknowledge within 4 cycles of a read in the first cycle after reset %0d ends", which));
+    else if (dut.reg_error !== 1'b0 || dut.reg_rdata !== {variant ? 4'hB : 4'hA, 12'h001})
+      fail($sformatf("register bus: read of ID in the first cycle after reset %0d ends gives error %b data %04h",
+                     which, dut.reg_error, dut.reg_rdata));
+    else
+      $display("[%0.0f ns] register bus read in the first cycle after reset %0d ends: acknowledged after %0d cycles",
+               $realtime / 1000.0, which, cycles + 1);
+`endif
   endtask
 
   task automatic run_commands();
@@ -419,64 +462,73 @@ module tb_top #(
       count = $fscanf(fd, "%s", command);
       if (count != 1)
         break;
-      case (command)
-        "startup": begin
-          void'($fscanf(fd, "%d %d %h %h", a, b, c, d));
-          startup(a, b, {d[7:0], c[15:0]});
-        end
-        "at_ps": begin
-          real when;
-          void'($fscanf(fd, "%d", a));
-          when = a;
-          if (when < $realtime)
-            fail($sformatf("host schedule overrun: command due at %0.0f ps", when));
-          else
-            #(when - $realtime);
-        end
-        "write": begin
-          void'($fscanf(fd, "%h %h %h", a, b, c));
-          reg_write(a[15:0], b[15:0], c[7:0]);
-        end
-        "read": begin
-          void'($fscanf(fd, "%h %h %h %h", a, b, c, d));
-          reg_read(a[15:0], data, d[7:0]);
-          if ((data & c[15:0]) !== (b[15:0] & c[15:0]))
-            fail($sformatf("register %04h = %04h, expected %04h under mask %04h", a[15:0], data,
-                           b[15:0], c[15:0]));
-        end
-        "resync_check":
-          resync_check();
-        "measure": begin
-          void'($fscanf(fd, "%h", a));
-          measure(a[23:0]);
-        end
-        "expect_arrival": begin
-          void'($fscanf(fd, "%d %d", a, b));
-          if (!arrival_valid[a] || arrival[a] != ((b + 96) % 96))
-            fail($sformatf("lane %0d arrival %0d (valid %0d), expected word %0d", a, arrival[a],
-                           arrival_valid[a], (b + 96) % 96));
-        end
-        "retime": begin
-          void'($fscanf(fd, "%d %d", a, b));
-          retime(a, b);
-        end
-        "reset": begin
-          void'($fscanf(fd, "%h", a));
-          reg_write(RESET_ADDRESS, a[15:0]);
-        end
-        "reset_release": begin
-          // release, then a partition register access at the earliest legal time
-          void'($fscanf(fd, "%h", a));
+      if (command == "startup") begin
+        void'($fscanf(fd, "%d %d %h %h", a, b, c, d));
+        startup(a, b, {d[7:0], c[15:0]});
+      end
+      else if (command == "at_ps") begin
+        real when;
+        void'($fscanf(fd, "%d", a));
+        when = a;
+        if (when < $realtime)
+          fail($sformatf("host schedule overrun: command due at %0.0f ps", when));
+        else
+          #(when - $realtime);
+      end
+      else if (command == "write") begin
+        void'($fscanf(fd, "%h %h %h", a, b, c));
+        reg_write(a[15:0], b[15:0], c[7:0]);
+      end
+      else if (command == "read") begin
+        void'($fscanf(fd, "%h %h %h %h", a, b, c, d));
+        reg_read(a[15:0], data, d[7:0]);
+        if ((data & c[15:0]) !== (b[15:0] & c[15:0]))
+          fail($sformatf("register %04h = %04h, expected %04h under mask %04h", a[15:0], data,
+                         b[15:0], c[15:0]));
+      end
+      else if (command == "read_range") begin
+        void'($fscanf(fd, "%h %d %d", a, b, c));
+        reg_read(a[15:0], data);
+        if (data < b || data > c)
+          fail($sformatf("register %04h = %0d, expected %0d to %0d", a[15:0], data, b, c));
+      end
+      else if (command == "resync_check")
+        resync_check();
+      else if (command == "measure") begin
+        void'($fscanf(fd, "%h", a));
+        measure(a[23:0]);
+      end
+      else if (command == "expect_arrival") begin
+        void'($fscanf(fd, "%d %d", a, b));
+        if (!arrival_valid[a] || arrival[a] != ((b + 96) % 96))
+          fail($sformatf("lane %0d arrival %0d (valid %0d), expected word %0d", a, arrival[a],
+                         arrival_valid[a], (b + 96) % 96));
+      end
+      else if (command == "retime") begin
+        void'($fscanf(fd, "%d", a));
+        for (int i = 0; i < a; i++)
+          void'($fscanf(fd, "%d %d", retime_lanes[i], retime_words[i]));
+        retime(a);
+      end
+      else if (command == "reset") begin
+        void'($fscanf(fd, "%h", a));
+        reg_write(RESET_ADDRESS, a[15:0]);
+      end
+      else if (command == "reset_release") begin
+        // release, then a partition register access at the earliest legal time
+        void'($fscanf(fd, "%h", a));
+        fork
           reg_write(RESET_ADDRESS, 16'h0000);
-          reg_read(16'h0000, data);
-          if (data !== {variant ? 4'hB : 4'hA, 12'h001})
-            fail($sformatf("ID after reset release reads %04h", data));
-        end
-        "finish":
-          ;
-        default:
-          $fatal(1, "unknown command %s", command);
-      endcase
+          bus_access_after_release(a);
+        join
+        reg_read(16'h0000, data);
+        if (data !== {variant ? 4'hB : 4'hA, 12'h001})
+          fail($sformatf("ID after reset release reads %04h", data));
+      end
+      else if (command == "finish")
+        ;
+      else
+        $fatal(1, "unknown command %s", command);
     end
     $fclose(fd);
   endtask
@@ -491,8 +543,8 @@ module tb_top #(
     return crc;
   endfunction
 
-  function automatic logic [FRAME_BITS-1:0] received(input int lane, input int last_bit, output bit clean);
-    logic [FRAME_BITS-1:0] frame;
+  task automatic received(input int lane, input int last_bit, output logic [FRAME_BITS-1:0] frame,
+                          output bit clean);
     clean = 1;
     for (int i = 0; i < FRAME_BITS; i++) begin
       int k;
@@ -506,8 +558,7 @@ module tb_top #(
           clean = 0;
       end
     end
-    return frame;
-  endfunction
+  endtask
 
   function automatic bit frame_equal(input logic [FRAME_BITS-1:0] got, input logic [FRAME_BITS-1:0] want,
                                  input logic [FRAME_BITS-1:0] care);
@@ -531,7 +582,7 @@ module tb_top #(
       lane_latency[j] = 0.0;
       for (int bits = 600; bits < 1400 && !found; bits++) begin
         last_bit = int'($floor((t_in - out_phase[j]) / BIT_PS)) + bits;
-        got = received(j, last_bit, clean);
+        received(j, last_bit, got, clean);
         if (frame_equal(got, expect_mem[j], care_mem[j])) begin
           found = 1;
           lane_latency[j] = out_phase[j] + (last_bit + 1) * BIT_PS - t_in;
@@ -576,7 +627,7 @@ module tb_top #(
         if (care === {FRAME_BITS{1'b0}})
           continue;
         last_bit = int'($floor((t_in + lane_latency[j] - out_phase[j]) / BIT_PS + 0.5)) - 1;
-        got = received(j, last_bit, clean);
+        received(j, last_bit, got, clean);
         compared++;
         if (!clean) begin
           event_bad = 1;

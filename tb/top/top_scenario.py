@@ -55,6 +55,9 @@ REG_LANE_RESET_LO = 0x000A
 REG_LANE_RESET_HI = 0x000B
 REG_TABLE = 0x1000
 
+COUNTER_NAMES = ("crc_errors", "lock_losses", "window_errors", "masked_events")
+COUNTER_BASE = {"crc_errors": 0x40, "lock_losses": 0x60, "window_errors": 0x80, "masked_events": 0xA0}
+
 CMD_RESYNC = 1
 CMD_MEASURE = 2
 CMD_SWAP = 4
@@ -72,6 +75,20 @@ HUNT_SETTLE = 14
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
+
+
+def transfers(command):
+    # SPI transfers that a host command takes, polls counted at their usual length
+    words = command.split()
+    if words[0] in ("measure",):
+        return 4 + bin(int(words[1], 16)).count("1")
+    if words[0] == "retime":
+        return 4 + int(words[1])
+    if words[0] == "resync_check":
+        return 3
+    if words[0] == "reset_release":
+        return 2
+    return 1
 
 
 def lane_mask_words(mask):
@@ -171,6 +188,8 @@ class Scenario:
         self.quiet = [[False] * self.periods for _ in range(LANES)]
         self.errors = [[None] * self.periods for _ in range(LANES)]
         self.frames = [[0] * self.periods for _ in range(LANES)]
+        self.xing_skip = [[0] * self.periods for _ in range(LANES)]
+        self.counter_reads = []
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -179,7 +198,7 @@ class Scenario:
         for lane in range(LANES):
             for m in range(self.periods):
                 energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane)
-                frame = build_input_frame(self.xing(m), energies)
+                frame = build_input_frame(self.xing(m + self.xing_skip[lane][m]), energies)
                 if self.errors[lane][m]:
                     frame = flip_bits(frame, self.errors[lane][m])
                 self.frames[lane][m] = frame
@@ -189,8 +208,21 @@ class Scenario:
     def event_time(self, event, slot=0.0):
         return START_PS + event * EVENT_PS + slot * CORE_PS
 
-    def at(self, time_ps, text):
-        self.commands.append((time_ps, text))
+    def read_event(self, land_ps):
+        # first event whose READ_START follows a write issued at land_ps; the acknowledge comes
+        # within 3 + 4 core cycles of the issue and slot 0 sits within 3 words of the reference lane
+        ack_ps = land_ps + 7 * CORE_PS
+        for n in range(self.periods):
+            read_ps = self.event_time(n, 21)
+            if read_ps - 3 * CORE_PS > ack_ps:
+                if read_ps - EVENT_PS + 3 * CORE_PS > land_ps:
+                    raise ValueError("mask write at %.0f ps is too close to a READ_START" % land_ps)
+                return n
+        return self.periods
+
+    def at(self, time_ps, text, attached=False):
+        # an attached command runs right after the one before it, without a time of its own
+        self.commands.append((time_ps, text, attached))
 
     def write_at(self, land_ps, address, data, response=1):
         self.at(land_ps - WRITE_ISSUE_PS, "write %04x %04x %02x" % (address, data, response))
@@ -211,9 +243,28 @@ class Scenario:
             else lanes
 
         if kind == "bit_error":
+            # an error in the marker loses lock, so the relock after it is quiet
             for lane in lanes:
                 m = event - self.shift[lane]
                 self.errors[lane][m] = list(item["bits"])
+                if "settle" in item:
+                    self.set_quiet(lane, m + 1, m + 1 + int(item["settle"]))
+            return
+
+        if kind == "xing_error":
+            # one frame carries a crossing number out of sequence, with a good CRC
+            for lane in lanes:
+                self.xing_skip[lane][event - self.shift[lane]] = int(item.get("skip", 1))
+            return
+
+        if kind == "counters":
+            # read back the error counters once they are stable and compare with the model
+            names = item.get("counters", ["crc_errors", "window_errors"])
+            time_ps = self.event_time(event, 30)
+            for lane in lanes:
+                for name in names:
+                    self.counter_reads.append((time_ps, lane, name))
+                    time_ps += TRANSFER_PS
             return
 
         if kind == "truncate":
@@ -230,7 +281,7 @@ class Scenario:
                 self.nbits[lane][m] = int(item.get("bits", 200))
                 for k in range(m + 1, m + 1 + idle):
                     self.nbits[lane][k] = 0
-                self.set_quiet(lane, m + 1, m + 1 + idle + settle)
+                self.set_quiet(lane, m + 1 + idle, m + 1 + idle + settle)
             return
 
         if kind == "idle":
@@ -241,7 +292,7 @@ class Scenario:
                 start = max(event - self.shift[lane], 0)
                 for k in range(start, until - self.shift[lane]):
                     self.nbits[lane][k] = 0
-                self.set_quiet(lane, start, until - self.shift[lane] + settle)
+                self.set_quiet(lane, until - self.shift[lane], until - self.shift[lane] + settle)
             return
 
         if kind == "quiet":
@@ -251,19 +302,35 @@ class Scenario:
             return
 
         if kind == "enable":
-            mask = int(str(item["mask"]), 16) & 0xFFFFFF
-            low, high = lane_mask_words(mask)
-            # the mask is sampled at READ_START; the write lands well before slot 21 of the event
+            # the mask is sampled at READ_START; each half is written on its own and takes effect
+            # at the first read after its write is acknowledged
+            mask = int(str(item["mask"]), 16) & self.present_mask
+            before = self.enable[event]
             land = self.event_time(event, -4)
-            self.write_at(land - TRANSFER_PS, REG_LANE_ENABLE_HI, high)
-            self.write_at(land, REG_LANE_ENABLE_LO, low)
-            for n in range(event, self.periods):
-                self.enable[n] = mask
+            for address, shift, width in ((REG_LANE_ENABLE_LO, 0, 16), (REG_LANE_ENABLE_HI, 16, 8)):
+                part = (mask >> shift) & ((1 << width) - 1)
+                if part == (before >> shift) & ((1 << width) - 1):
+                    continue
+                self.write_at(land, address, part)
+                effective = self.read_event(land)
+                field = ((1 << width) - 1) << shift
+                for n in range(effective, self.periods):
+                    self.enable[n] = (self.enable[n] & ~field) | (part << shift)
+                land += TRANSFER_PS
             return
 
         if kind == "table_write":
             land = self.event_time(event, 10)
-            for number, (bin_index, index, value) in enumerate(item["writes"]):
+            writes = item.get("writes")
+            if writes is None:
+                # entries of the bins that keep the largest share of their cells show up most
+                bins = sorted(self.map["bins"], key=lambda b: -b["budget"] / b["size"])[:4]
+                writes = []
+                for number in range(int(item.get("count", 4))):
+                    chosen = bins[number % len(bins)]
+                    writes.append([chosen["index"], self.rng.randrange(chosen["size"]),
+                                   self.rng.randrange(1 << 13)])
+            for number, (bin_index, index, value) in enumerate(writes):
                 self.write_at(land + number * TRANSFER_PS, REG_TABLE + 128 * bin_index + index, value)
                 self.table_writes.setdefault(event, []).append([bin_index, index, value])
             return
@@ -277,18 +344,21 @@ class Scenario:
 
         if kind == "resync":
             # lands at slot 20 of the event before the jump
-            self.write_at(self.event_time(event - 1, 20), REG_COMMAND, CMD_RESYNC)
-            self.at(self.event_time(event - 1, 20) + TRANSFER_PS, "resync_check")
+            land = self.event_time(event - 1, 20)
+            self.write_at(land, REG_COMMAND, CMD_RESYNC)
+            self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_check")
             for n in range(event + RESYNC_BLANK[0], event + RESYNC_BLANK[1] + 1):
                 self.blank[n] = True
             return
 
         if kind == "core_reset":
+            # partition registers answer 8'h02 during the reset, shell registers are served
             length = int(item.get("events", 3))
             assert_ps = self.event_time(event, 5)
             release_ps = self.event_time(event + length, 5)
-            self.write_at(assert_ps, int(item.get("reset_address", 0)), 1, response=1)
-            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % 1)
+            self.at(assert_ps - WRITE_ISSUE_PS, "reset 1")
+            self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS, "read 0000 0000 0000 02")
+            self.at(release_ps - WRITE_ISSUE_PS, "reset_release 1")
             for n in range(event - CORE_RESET_BLANK_BEFORE, event + length):
                 self.blank[n] = True
             return
@@ -300,16 +370,19 @@ class Scenario:
             settle = int(item.get("settle", SCAN_SETTLE))
             assert_ps = self.event_time(event, 5)
             release_ps = self.event_time(event + length, 5)
-            self.write_at(assert_ps, 0, bit)
-            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % bit)
-            in_lanes = range(0, 12) if side == "left" else range(12, 24)
+            in_lanes = [lane for lane in (range(0, 12) if side == "left" else range(12, 24))
+                        if self.present[lane]]
             out_lanes = range(0, 8) if side == "left" else range(8, 16)
+            locked = sum(1 << lane for lane in in_lanes)
+            self.at(assert_ps - WRITE_ISSUE_PS, "reset %d" % bit)
+            self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS,
+                    "read 000c 0000 %04x 01" % (locked & 0xFFFF))
+            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % bit)
             for lane in in_lanes:
-                if self.present[lane]:
-                    first = event - 1 - self.shift[lane]
-                    self.set_quiet(lane, first, event + length + settle - self.shift[lane])
-                    for n in range(event, event + length + 1):
-                        self.lane_reset[n][lane] = True
+                first = event - 1 - self.shift[lane]
+                self.set_quiet(lane, first, event + length + settle - self.shift[lane])
+                for n in range(event, event + length + 1):
+                    self.lane_reset[n][lane] = True
             # output lanes of the domain restart from the next slot-zero pulse after release
             for n in range(self.periods):
                 start = self.event_time(n) + OUT_END_PS - EVENT_PS
@@ -325,11 +398,13 @@ class Scenario:
             mask = sum(1 << lane for lane in lanes)
             low, high = lane_mask_words(mask)
             assert_ps = self.event_time(event, 5)
-            self.write_at(assert_ps - TRANSFER_PS, REG_LANE_RESET_HI, high)
-            self.write_at(assert_ps, REG_LANE_RESET_LO, low)
             release_ps = self.event_time(event + length, 5)
-            self.write_at(release_ps - TRANSFER_PS, REG_LANE_RESET_HI, 0)
-            self.write_at(release_ps, REG_LANE_RESET_LO, 0)
+            for address, part in ((REG_LANE_RESET_HI, high), (REG_LANE_RESET_LO, low)):
+                if part:
+                    self.write_at(assert_ps, address, part)
+                    self.write_at(release_ps, address, 0)
+                    assert_ps -= TRANSFER_PS
+                    release_ps -= TRANSFER_PS
             for lane in lanes:
                 self.set_quiet(lane, event - 2 - self.shift[lane],
                                event + length + settle - self.shift[lane])
@@ -338,21 +413,25 @@ class Scenario:
             return
 
         if kind == "retime":
-            # move a lane to an exact word of the window, measured after the start-up resync
+            # move lanes to exact words of the window, from one measure after the start-up resync;
+            # the measure and read-back take about 3 events per register access
+            targets = {int(lane): int(word) for lane, word in item["words"].items()}
             settle = int(item.get("settle", HUNT_SETTLE))
-            for lane in lanes:
-                word = int(item["word"])
-                self.at(self.event_time(event, 30), "retime %d %d" % (lane, word))
+            delay = 3 * (3 + len(targets)) + 2
+            self.at(self.event_time(event, 30), "retime %d %s" % (
+                len(targets), " ".join("%d %d" % pair for pair in sorted(targets.items()))))
+            for lane, word in targets.items():
                 m = event - self.shift[lane]
-                self.set_quiet(lane, m - 1, m + settle)
-                self.arrival_at[(lane, event + 1)] = word
+                self.set_quiet(lane, m, m + delay + settle)
+                self.arrival_at[(lane, event + delay)] = word
             return
 
         if kind == "measure":
             mask = sum(1 << int(lane) for lane in item.get("expect", {}))
             self.at(self.event_time(event, 30), "measure %06x" % mask)
             for lane, word in sorted(item.get("expect", {}).items()):
-                self.at(self.event_time(event, 30) + 1, "expect_arrival %d %d" % (int(lane), int(word)))
+                self.at(self.event_time(event, 30) + 1, "expect_arrival %d %d" % (int(lane), int(word)),
+                        attached=True)
             return
 
         if kind == "good_frames":
@@ -430,6 +509,19 @@ class Scenario:
                 event, lane, text = line.split()
                 expected[(int(event), int(lane))] = text
 
+        # counter reads against the model, taken where the model count has been still for a while
+        counters = {}
+        for line in (out / "model_counters.txt").read_text().split("\n"):
+            if line.strip():
+                fields = [int(x) for x in line.split()]
+                counters[(fields[0], fields[1])] = dict(zip(COUNTER_NAMES, fields[2:6]))
+        for time_ps, lane, name in self.counter_reads:
+            n = int((time_ps - START_PS) // EVENT_PS)
+            # a counter that still moves is checked against the model's range around the read
+            low = counters[(max(n - 3, 0), lane)][name]
+            high = counters[(min(n + 3, self.periods - 1), lane)][name]
+            self.at(time_ps, "read_range %04x %d %d" % (COUNTER_BASE[name] + lane, low, high))
+
         # lane frames, lane-major, one 384-bit frame per line
         with open(out / "frames.hex", "w") as handle:
             for lane in range(LANES):
@@ -444,6 +536,9 @@ class Scenario:
                 amplitude, period = self.drift[lane]
                 handle.write("%d %d %d %d\n" % (lane, int(round(self.phase[lane])),
                                                 int(round(amplitude)), period))
+
+        if any(self.free[self.first]):
+            raise ValueError("the first compared event fixes the delineation and must be compared in full")
 
         # expected output frames and their compare masks, event-major from the first compared
         full = (1 << FRAME_BITS) - 1
@@ -463,13 +558,17 @@ class Scenario:
         if self.good_frames != 2:
             lines.append("write %04x %04x 01" % (REG_GOOD_FRAMES, self.good_frames))
         lines.append("write %04x %04x 01" % (REG_COMMAND, CMD_CLEAR))
-        previous = None
-        for time_ps, text in sorted(self.commands, key=lambda item: item[0]):
-            if previous is not None and time_ps < previous + TRANSFER_PS and text.startswith("write"):
-                raise ValueError("host commands overlap at %.0f ps: %s" % (time_ps, text))
+        busy_until = None
+        for time_ps, text, attached in sorted(self.commands, key=lambda item: item[0]):
+            if attached:
+                lines.append(text)
+                continue
+            if busy_until is not None and time_ps < busy_until - 1:
+                raise ValueError("host command at event %.2f overlaps the one before: %s"
+                                 % ((time_ps - START_PS) / EVENT_PS, text))
             lines.append("at_ps %d" % int(round(time_ps)))
             lines.append(text)
-            previous = time_ps
+            busy_until = time_ps + transfers(text) * TRANSFER_PS
         lines.append("finish")
         (out / "commands.txt").write_text("\n".join(lines) + "\n")
 
