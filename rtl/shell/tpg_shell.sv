@@ -1,4 +1,6 @@
 module tpg_shell #(
+  // right edge clock delay in 260 ps steps; 0 for simulation, where the reference reaches both
+  // plls at once, and set by the synthesis flow from the routed reference delay
   parameter int RIGHT_PHASE_STEPS = 0
 ) (
   // pins

@@ -1,10 +1,13 @@
 `timescale 1ps/1fs
-module DCCA (
+module DCCA #(
+  // model only: routing delay from the input pin to this buffer
+  parameter real ROUTE_PS = 0.0
+) (
   input CLKI,
   input CE,
   output CLKO
 );
 
-  assign CLKO = CLKI & CE;
+  assign #(ROUTE_PS) CLKO = CLKI & CE;
 
 endmodule
