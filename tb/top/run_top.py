@@ -62,6 +62,8 @@ def build(name, variant, build_dir, defines, parameters, jobs, timeout, stub=Fal
         sources = sources + [TB / "tb_top.sv"]
     command = ["verilator"] + VERILATOR_FLAGS + ["-Mdir", str(obj), "-o", "tb", "-j", str(jobs)]
     command += ["-D" + item for item in defines]
+    if "RIGHT_PHASE_STEPS" in parameters:
+        command.append("-DTB_RIGHT_PHASE")
     command += ["-G%s=%s" % item for item in parameters.items()]
     command += [str(p) for p in sources]
     log = build_dir / ("build_%s.log" % name)

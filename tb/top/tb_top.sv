@@ -63,9 +63,9 @@ module tb_top #(
 
 `ifdef TB_STUB
   tb_stub_top dut (
+`elsif TB_RIGHT_PHASE
+  tpg_top #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) dut (
 `else
-  defparam dut.shell.RIGHT_PHASE_STEPS = RIGHT_PHASE_STEPS;
-
   tpg_top dut (
 `endif
     .ref_clk(ref_clk),
@@ -602,6 +602,10 @@ module tb_top #(
         if (lane_latency[j] < earliest)
           earliest = lane_latency[j];
       end
+    if (latest < 0.0) begin
+      fail("no output lane carries the expected frames, nothing compared");
+      return;
+    end
     skew = latest - earliest;
     measured_latency = int'($floor(latest / BIT_PS + 0.5));
     $display("LATENCY %0d bit times (%0.3f words, %0.1f ps from the first input bit of the reference lane), lane skew %0.1f ps",

@@ -32,8 +32,9 @@ CORE_PS = 8 * BIT_PS
 EVENT_PS = 800000.0
 REF_PS = 25000.0
 
-# first frame of the reference lane starts this long after time zero
-START_PS = 40 * REF_PS
+# first frame of the reference lane starts this long after time zero, one and a half bits after a
+# reference rising edge
+START_PS = 40 * REF_PS + 1.5 * BIT_PS
 
 # SPI timing of the bus functional model: CS_N low one period before the first rising edge
 SCK_PS = 40000.0
@@ -63,9 +64,10 @@ CMD_MEASURE = 2
 CMD_SWAP = 4
 CMD_CLEAR = 8
 
-# events that a resync and a core datapath reset send blank, relative to the event at whose
-# slot 0 the slot counter jumps (resync) and to the first and last event touched by the reset
-RESYNC_BLANK = (-3, 0)
+# a resync blanks the three events in flight at the jump, the two before it and the one whose
+# read seeds the slot crossing number; a core datapath reset blanks every event from the two
+# already in the pipeline to the last one read before the release
+RESYNC_BLANK = (-2, 0)
 CORE_RESET_BLANK_BEFORE = 2
 
 # the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
@@ -574,7 +576,7 @@ class Scenario:
 
         plusargs = {
             "periods": self.periods, "first": self.first, "events": self.count,
-            "start_ps": int(START_PS), "idle": self.idle_level,
+            "start_ps": int(round(START_PS)), "idle": self.idle_level,
             "variant": 0 if self.variant == "a" else 1,
             "pll_edge": int(self.case.get("pll_edge", 0)),
             "right_skew_ps": int(self.case.get("right_skew_ps", 0)),
