@@ -46,7 +46,7 @@ module tb_stub_top (
       int last_bit, skew_bits;
       tx_p[j] = 1'b0;
       wait (ready);
-      #(start_ps + 20.0 * EVENT_PS + OUT_PHASE_PS);
+      #(OUT_PHASE_PS + BIT_PS * $ceil((start_ps + 20.0 * EVENT_PS) / BIT_PS));
       for (int i = 0; i < 2000; i++)
         #(BIT_PS) tx_p[j] = ~tx_p[j];
       skew_bits = (fault == 2 && j >= 8) ? 5 : 0;
