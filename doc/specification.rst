@@ -633,77 +633,91 @@ Power-on and clock plan
 PLLs
 ----
 
-=========== ============ ========= ========= ========= ============================================
-PLL         Input        VCO       CLKOP     CLKOS     Notes
-=========== ============ ========= ========= ========= ============================================
-left        ref, 40 MHz  480 MHz   240 MHz   60 MHz    edge_left and core from one VCO
-right       ref over the 480 MHz   240 MHz             edge_right, static phase trimmed so that
-            primary                                    both word clocks coincide
-            clock net
-=========== ============ ========= ========= ========= ============================================
+===== =================== ======== ========= ======= ================ ==================== ==================
+PLL   Input               CLKI_DIV CLKFB_DIV VCO     CLKOP            CLKOS                Feedback
+===== =================== ======== ========= ======= ================ ==================== ==================
+left  ``ref_clk`` pin A2  1        6         480 MHz 240 MHz          60 MHz (divide by 8) CLKOP (``INT_OP``)
+right reference over DCCA 1        6         480 MHz 240 MHz, trimmed 240 MHz              CLKOS (``INT_OS``)
+===== =================== ======== ========= ======= ================ ==================== ==================
 
-Both PLLs feed back from CLKOP with an input divider of 1 and a feedback divider of 6
-(40 MHz x 6 = 240 MHz), CLKOP divides the VCO by 2 and the left CLKOS by 8. On each side the edge
-clock passes ECLKSYNCB and a CLKDIVF divides it by 2 for the word clock. The left edge clocks can
-only come from the left-corner PLLs, the left clock pins or the fabric, and the right side
-likewise, so one PLL cannot clock both sides.
+The left PLL makes ``clk_edge_left`` and ``clk_core`` from one VCO, so the core clock and the left
+word clock keep a fixed phase. The right PLL takes the reference over the primary clock network and
+closes its loop on CLKOS, which runs at the nominal phase. Its CLKOP can then be delayed by a static
+trim (``RIGHT_PHASE_STEPS``, 0 to 127 eighths of a VCO period, 260 ps each) that the loop does not
+cancel, so the right word clock can be moved onto the left one. The trim is set from the routed
+delay of the reference route.
+
+On each side the edge clock passes an ECLKSYNCB, and a CLKDIVF divides it by 2 for the word clock.
+Left edge clocks can only come from the left-corner PLLs, the left clock pins or the fabric, and the
+right side likewise, so one PLL cannot clock both sides.
 
 
 Power-on sequence
 -----------------
 
-1. Both PLLs lock.
-2. The dividers are synchronized on each side: ECLKSYNCB stops the edge clock, CLKDIVF is reset
-   and the edge clock restarts.
-3. The divider phase is checked on each side. A core toggle is captured by a word flop, passed
-   through a second word flop and captured back in the core, over bounded paths. The round trip is
-   2 core cycles in the planned phase and 1 if the divider came up one edge cycle (half a word)
-   off. If it is 1, step 2 is repeated, up to a bounded number of tries. The result and the number
-   of tries are reported in ``PHASE_STATUS``.
-4. The event timing unit, the word domains and the core are released, in that order.
+The reset sequencer runs on ``clk_core``. It is held in reset for 16 reference cycles after
+configuration and whenever the left PLL is not locked, and it restarts from the first step whenever
+the right PLL loses lock.
 
-A divider that stays off after the last try leaves the design in reset with the failure shown in
-``PHASE_STATUS``. The dividers are never restarted by a domain reset.
+1. Both PLLs lock, then 32 core cycles pass.
+2. The dividers of every side still pending are synchronized. ECLKSYNCB stops the edge clock for 8
+   core cycles, CLKDIVF is reset for 8 cycles and released, and 8 cycles later the edge clock
+   restarts. 16 cycles later the gearing leaves reset.
+3. The divider phase is checked on each pending side in 4 rounds. In each round the core toggles a
+   probe, a word flop captures it, a second word flop passes it on and a core flop captures it back.
+   The round trip is 2 core cycles in the planned phase and 1 when the divider came up one edge
+   cycle (half a word) off. A side passes when all 4 rounds show 2.
+4. A side that fails is synchronized and checked again from step 2, up to 8 tries in all. If a side
+   still fails, the sequencer stops and keeps every domain in reset, with the failure shown in
+   ``CLOCK_STATUS`` and ``PHASE_STATUS``.
+5. The event timing unit and the control registers are released (``rst_por_core_n``), the word
+   domains 4 core cycles later and the core datapath 8 cycles after that.
+
+The probe paths must arrive within one edge period (4.17 ns) less skew, or an off phase would read
+as planned, so their routed delays are bounded in the crossing check. The dividers are never
+restarted by a domain reset.
 
 
 Clock crossings
 ---------------
 
-================================= ============================================= =============================
-Crossing                          Method                                        Bound
-================================= ============================================= =============================
-core to word, slot-zero pulse     core register high for one core cycle,        one word period (8.33 ns)
-                                  captured on a timed fixed-phase path          less clock skew
-word to core, lane data           elastic buffer, written at least one word     one word ahead of the read
-                                  before the fixed read edge                    edge
-core to word, output data         output lane buffer, read from a fixed word    one word ahead of the read
-                                  count                                         edge
-word to core, lock and error      two-flop synchronizers (toggles for events)   one core period
-word to core, arrival             request and acknowledge handshake, value      one core period
-                                  held stable
-core to word, ``GOOD_FRAMES``,    quasi-static, two-flop synchronizer           one word period
-lane reset
-SCK to core and back              toggle request and acknowledge, held          one core period, one SCK
-                                  address and data                              period
-ref to core                       ``ref_toggle`` through two core flops         one core period
-core to word and back,            phase check flops                             one word period
-divider check
-word to core, spy                 dual-clock EBR, handshake control             one core period
-================================= ============================================= =============================
+nextpnr treats every clock as unrelated, so every crossing is designed as an explicit one and its
+worst routed path is bounded. A bound includes clock-to-out, routing, logic and setup, and leaves
+out the clock skew. The skew is assumed to be 1.5 ns from core to word_left and 2.0 ns from core to
+word_right until the clock plan measures it.
 
-word_right to core is a crossing between two PLLs. Its bound includes the trimmed phase and its
-assumed skew. Every crossing is listed and its routed delay is checked against its bound.
+============================== =================================================================================================== ==========
+Crossing                       Method                                                                                              Bound (ns)
+============================== =================================================================================================== ==========
+core to word_left              slot-zero pulse on a timed fixed-phase path, output buffer read a word ahead, quasi-static settings 6.8
+core to word_right             as core to word_left, across two PLLs                                                               6.3
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.8
+word_right to core             as word_left to core, across two PLLs                                                               6.3
+SCK to core                    request toggle through two core flops, held address and data                                        15.0
+core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0
+SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0
+reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0
+reference to core              configuration power-on release into a reset synchronizer                                            15.0
+reference to SCK               configuration power-on release, SCK idle                                                            20.0
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, held for 8 core cycles                                                      4.0
+divider probe, left            single nets, routing only                                                                           2.5
+divider probe, right           single nets, routing only                                                                           2.0
+============================== =================================================================================================== ==========
+
+The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
+and fails on a clock pair that is not listed, a path over its bound, a listed crossing missing from
+the report or a missing report section.
 
 
 Open figures
 ============
 
-=============================================== =============================================
-Figure                                          Status
-=============================================== =============================================
-exact latency *L_ref* and *L*                   open, to be measured by the top-level testbench
-*G_in*, *D_tx*, *G_out*                         open, set by the shell and the output path
-right PLL phase trim and residual word skew     open, set from the routed delay
-divider phase check retry limit                 open
-crossing bounds from routed delays              open
-=============================================== =============================================
+===================================================== ====================================================
+Figure                                                Status
+===================================================== ====================================================
+exact latency *L_ref* and *L*                         open until the top-level testbench measures it
+*D_tx*                                                open until the output buffer is built
+*G_in*, *G_out*                                       taken from the primitive models, not from the device
+right PLL phase trim and the residual word clock skew open until the first place-and-route
+routed delays of every crossing against its bound     open until the first place-and-route
+===================================================== ====================================================
