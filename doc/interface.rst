@@ -133,13 +133,26 @@ Response     Meaning
 ``8'h00``    no answer within the turnaround
 ============ ====================================================================
 
-A read is issued to the register bus after cycle 15 and a write after cycle 39. Each request
-crosses to the core as a toggle with the address and data held in registers that CS_N does not
-reset. The turnaround gives 7.5 SCK periods (300 ns at 25 MHz) from the issuing edge to the
-falling edge that drives the first bit of the answer. That covers the toggle synchronizer in the
-core (up to 3 core cycles, 50 ns), the register bus (up to 4 cycles, 67 ns), the return register
-(17 ns) and the synchronizer back to SCK (up to 3 SCK periods, 120 ns), 254 ns in all. A target
-that does not answer in time gives ``8'h00``.
+A read is issued to the register bus on the rising SCK edge of cycle 15 and a write on that of
+cycle 39. Each request crosses to the core as a toggle, with the address and data held in registers
+that CS_N does not reset. The answer comes back as a toggle through two flops on the falling SCK
+edge. The read data is loaded on the falling edge of cycle 23 and the response on that of cycle 47,
+so the answer toggle must reach the first synchronizer flop by the falling edge of cycle 21 (or 45),
+6.5 SCK periods after the issuing edge. At 25 MHz that is 260 ns.
+
+=================================================== ===========================
+Step of a partition access                          Core cycles, worst case
+=================================================== ===========================
+request toggle through two core flops               3
+bridge issues ``reg_req``                           1
+``control_regs`` answers (``reg_ack``)              3
+bridge sets the answer toggle                       1
+total                                               8 (133 ns)
+=================================================== ===========================
+
+A partition target that has not answered 15 core cycles after ``reg_req`` gets ``8'h00``. An answer
+that arrives after the read data was loaded would give zero data with ``8'h01``, which the budget
+above rules out at SCK frequencies up to 25 MHz.
 
 =========================================================== =================
 CS_N timing                                                 Minimum
@@ -191,7 +204,9 @@ Address                Name                 Access  Reset         Contents
 ====================== ==================== ======= ============= ====================================================
 
 *L* runs from 0 to 23 and *b* from 0 to ``NUM_BINS`` - 1. A ``TABLE`` address with *b* at or above
-``NUM_BINS`` is a bad address.
+``NUM_BINS``, or a lane address with *L* above 23, is a bad address. A write to a read-only
+partition register is answered ``8'h01`` and has no effect, and ``COMMAND`` reads as zero. Writing
+0 to ``GOOD_FRAMES`` stores 1.
 
 ===== ==================================================================
 Bit   ``COMMAND``
@@ -220,15 +235,25 @@ Bit    ``STATUS``           Kind     Meaning
 Shell registers
 ---------------
 
-================ ===================== ======== ======= ===============================================
-Address          Name                  Access   Reset   Contents
-================ ===================== ======== ======= ===============================================
-open             ``SHELL_ID``          RO
-open             ``RESET``             RW       0       bit 0 core datapath, bit 1 word_left, bit 2
-                                                        word_right, each held while 1
-open             ``PHASE_STATUS``      RO               divider phase check result and tries per side
-open             spy                   RW               capture control and read-out
-================ ===================== ======== ======= ===============================================
+The shell answers every address from 0x7F00 to 0x7FFF itself. A write to a read-only shell register
+or to an unlisted shell address gives the bad-address response.
+
+======= ================ ====== ===== =========================================================================================
+Address Name             Access Reset Contents
+======= ================ ====== ===== =========================================================================================
+0x7F00  ``SHELL_ID``     RO           16'h5001
+0x7F01  ``RESET``        RW     0     bit 0 core datapath, bit 1 word_left, bit 2 word_right, each held while 1
+0x7F02  ``PHASE_STATUS`` RO           per side {passed, round trip[2:0], tries[3:0]}, left in [7:0], right in [15:8]
+0x7F03  ``CLOCK_STATUS`` RO           bit 0 left PLL locked, bit 1 right PLL locked, bit 2 power-on done, bit 3 power-on failed
+0x7F04  ``SPY_CONTROL``  RW           write bit 0 to start a capture, read [1:0] capture finished (left, right)
+0x7F05  ``SPY_POINTER``  RW     0     [10:8] group, [7:0] word
+0x7F06  ``SPY_DATA``     RO           16 bits of the captured word, the pointer then advances by one
+======= ================ ====== ===== =========================================================================================
+
+A spy capture stores the next 256 words of every input lane (``rx_word``) on both sides. Group 0
+to 2 read lanes 0 to 11 and groups 3 to 5 read lanes 12 to 23, with lane *L* of a group in bits
+4 (*L* mod 4) + 3 to 4 (*L* mod 4). A ``SPY_DATA`` read with a group above 5 gives the
+bad-address response.
 
 
 Concurrent requests
@@ -236,43 +261,80 @@ Concurrent requests
 
 Where two requests can meet on one address or resource, the outcome is fixed as follows.
 
-============================================ =====================================================================
-Requests                                     Outcome
-============================================ =====================================================================
-table write against bank swap                The write goes to the bank that is inactive in the cycle in which it
-                                             is performed. A write in the cycle in which the swap takes effect
-                                             goes to the bank that has just become inactive.
-swap against pending swap                    The second swap is ignored and sets ``swap_refused``.
-resync against relock of the reference lane  A resync is refused unless the reference lane is LOCKED when the
-                                             command is taken. The lane state after that does not change the
-                                             outcome of the resync.
-measure against resync                       A resync runs its own measure. A measure command during a resync
-                                             sees the same arrivals, and the order between them is free.
-lane mask change against the unpacker read   The mask is sampled once per event at ``READ_START``. A write
-                                             acknowledged before that slot applies to the event, a later one to the
-                                             next event.
-counter clear against increment              The clear wins, and an increment in the same cycle is lost.
-two commands in one ``COMMAND`` write        Each command bit acts as if written alone. The order is free.
-sticky bit set against write-1 clear         The set wins.
-``EVENT_COUNT`` low read against increment   The high half is latched with the low half, so the pair is consistent.
-============================================ =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - table access against bank swap
+     - A host access goes to the bank that is inactive in the cycle in which it is performed. An
+       access in the cycle in which the swap takes effect goes to the bank that has just become
+       inactive, so the expansion never reads a half-written table.
+   * - swap against pending swap
+     - A swap command while a swap is pending is ignored and sets ``swap_refused``. A swap command
+       in the very cycle in which the pending swap takes effect is accepted as the next pending
+       swap.
+   * - resync against relock of the reference lane
+     - The reference lane must be LOCKED when the command is taken, and its measured arrival must
+       be valid, or the resync is refused. A lock loss after the arrival is measured does not stop
+       the resync.
+   * - resync against resync or measure
+     - A resync command while a measure or resync runs, or while a computed jump waits for its slot
+       0, is refused.
+   * - measure against resync or measure
+     - A measure command while a measure or resync runs is ignored and sets no ``measure_done``. If
+       one ``COMMAND`` write carries both bits, the resync runs and the measure is ignored. The
+       measure inside a resync updates the ``ARRIVAL`` registers without setting
+       ``measure_done``.
+   * - lane mask change against the unpacker read
+     - ``LANE_ENABLE`` is sampled once per event, in slot ``READ_START``. A write that lands before
+       that slot applies to the event, a later one to the next event.
+   * - lane reset against the unpacker read
+     - A lane is masked from the cycle in which its ``LANE_RESET`` bit is set, and stays masked for
+       every event whose ``READ_START`` falls while the bit is set.
+   * - counter clear against increment
+     - The clear zeroes all counters over the next 128 core cycles, during which counter reads
+       return zero. An event reported in the cycle of the clear command is lost. Events reported
+       during the clear are held, up to 3 per counter, and added afterwards.
+   * - sticky bit set against write-1 clear
+     - The set wins.
+   * - ``EVENT_COUNT`` or ``SWAP_EVENT`` low read against increment
+     - Reading the low half latches the high half, so a low read followed by a high read gives one
+       consistent value.
+   * - swap, clear and commands of one ``COMMAND`` write
+     - The swap and the clear act as if written alone. Resync and measure follow the rule above.
 
 
 Access during and after reset
 =============================
 
-================== =============================================== ===============================================
-Reset              During the reset                                First cycle after release
-================== =============================================== ===============================================
-power-on           no answer (``8'h00``)                           served normally
-core datapath      partition registers answer ``8'h02``, shell     ``8'h02`` in the release cycle, served from the
-                   registers are served                            next cycle
-word_left          registers served, lanes 0 to 11 read not        served, lanes locked only after a new SCAN
-                   locked, their arrivals not valid
-word_right         the same for lanes 12 to 23                     the same
-lane *L*           registers served, lane *L* reads not locked     served
-SPI (CS_N high)    no transfer                                     a transfer may start after 2 SCK periods
-================== =============================================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
-A table write during a core datapath reset is refused with ``8'h02``, so the table keeps its
-contents.
+   * - Reset
+     - During the reset
+     - After its release
+   * - power-on
+     - ``8'h00`` until the SPI slave and the bridge leave reset (16 reference cycles after
+       configuration and the left PLL locked). Shell registers are then served, and partition
+       registers answer ``8'h02`` until the core datapath is released.
+     - Partition registers answer ``8'h02`` in the release cycle and are served from the next
+       cycle. Counter reads return zero for the first 128 core cycles.
+   * - core datapath
+     - Partition registers answer ``8'h02``. Shell registers, including ``RESET``, are served. A
+       partition access already issued when the reset asserts is answered ``8'h02``.
+     - ``8'h02`` in the release cycle, served from the next cycle.
+   * - word_left, word_right
+     - Registers are served. The lanes of the domain read not locked, and a measure reports them
+       as not valid after 255 core cycles.
+     - Served. The lanes lock again after a full SCAN.
+   * - lane *L*
+     - Registers are served. Lane *L* reads not locked and its cells are masked.
+     - Served. The lane locks again after a full SCAN.
+   * - SPI (CS_N high)
+     - No transfer. A request already issued completes in the core.
+     - A new transfer may start once CS_N has been high for 2 SCK periods.
+
+A table write refused with ``8'h02`` leaves the table unchanged.
