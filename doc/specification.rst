@@ -387,8 +387,11 @@ Measure
 
 A measure command makes each word domain copy the ``arrival`` values of its lanes under a
 request and acknowledge handshake. The core publishes them in the ``ARRIVAL`` registers with a
-valid bit and sets ``measure_done``. The host uses the figures once to choose ``REF_LANE``,
-``SLOT_OFFSET`` and ``XING_TRIM``. A measure never moves the slot counter.
+valid bit and sets ``measure_done``. A lane's arrival is valid once it has delineated a frame in
+HUNT while its word counter was valid, and stays valid until it loses lock. A word domain that does
+not answer within 255 core cycles (one in reset, for example) reports all its lanes as not valid.
+The host uses the figures once to choose ``REF_LANE``, ``SLOT_OFFSET`` and ``XING_TRIM``. A measure
+never moves the slot counter.
 
 
 Resync
@@ -398,18 +401,27 @@ Resync sets the phase of the slot counter from three host registers, so the same
 give the same latency on every run and in both variants. It depends only on the reference lane
 and never on which other lanes are locked.
 
-1. If ``REF_LANE`` is not a present lane or is not LOCKED, the command is refused
-   (``resync_refused``) and nothing changes.
-2. The arrival *a* of the reference lane is measured (words, modulo 96, relative to word 0).
+1. If ``REF_LANE`` is not a present lane or is not LOCKED, or a measure or resync is running, or
+   an earlier jump is still waiting, the command is refused (``resync_refused``) and nothing
+   changes.
+2. The arrivals are measured as for a measure command. If the reference lane arrival is not
+   valid, the resync is refused. Otherwise *a* is its word count (0 to 95).
 3. The arrival is rounded down to the crossing grid after the trim:
    *b* = *a* - ``XING_TRIM`` - ((*a* - ``XING_TRIM`` - *p*) mod 3).
-4. The new slot zero is word *z* = *b* - 2 ``SLOT_OFFSET`` (modulo 96). If *z* is odd, slot zero is
-   placed at word *z* - 1 and ``half`` is set, otherwise ``half`` is cleared.
-5. The slot counter jumps at its next slot 0. The three events in flight go out ``blank``.
-6. ``xing_valid`` is cleared. The slot crossing number is seeded from the tag of the reference
-   lane's cell-0 entry at the first read after the jump. Until then every lane is masked and
-   every output frame is ``blank``.
-7. ``resync_done`` is set.
+4. The new slot zero is word *z* = *b* - 2 ``SLOT_OFFSET`` (modulo 96) of the current word count.
+   If *z* is odd, slot zero is placed at word *z* - 1 and ``half`` will be set, otherwise it will be
+   cleared.
+5. At the next slot 47 the counter loads 48 - floor(*z* / 2) instead of 0 (0 when floor(*z* / 2)
+   = 0), so the new slot 0 falls on the even word at or below *z*. The slot-zero pulse of that slot 47 is suppressed when the phase
+   moves, and the word counters run on until the first pulse of the new grid reloads them.
+   ``half`` takes its new value, ``xing_valid`` is cleared and ``resync_done`` is set in the same
+   cycle.
+6. The slot crossing number is seeded from the tag of the reference lane's cell-0 entry as it
+   leaves the unpacker (slot ``SCHED_START``) of the first event whose cell 0 is valid. Until then
+   every lane is masked and every output frame is ``blank``.
+
+The three events in flight at the jump and the first event after it go out ``blank``, the last one
+because its crossing number is seeded only during its own read.
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
