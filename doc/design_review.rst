@@ -25,8 +25,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - The slot phase comes from host registers (``REF_LANE``, ``SLOT_OFFSET``) and needs only the
        reference lane locked. Measure reports every arrival. The window is guarded on both sides
        (2 early, 12 late) and each lane's crossing number is checked against the slot's.
-     - Top-level test, not yet written: resync with different sets of lanes locked gives one
-       latency, a lane one event and 3 cycles late is masked, a lane on each window edge.
+     - Top-level scenarios ``resync_subsets`` (three resyncs with different lanes locked, one latency)
+       and ``window_edges`` (words 92 and 24 delivered, 91 and 25 masked, a lane one event and
+       3 core cycles late masked). Written, not yet run on the design because the partition top
+       is not assembled.
    * - 2
      - Event timing reached the word domains by one power-on strobe. A resync that moves the slot
        leaves the output buffers read at the old word and frames mix two events. A reset of
@@ -37,9 +39,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
        on a timed fixed-phase path. Each domain reloads from it after its own reset, with its lanes
        masked until then. Dividers are synchronized at power-on only. Arrivals are timestamped in
        the word domain, and events disturbed by a resync go out ``blank``.
-     - Top-level tests, not yet written: reset of the core, word_left and word_right each alone in
-       mid-traffic, and a resync, with the latency and lane-skew checks on and a register access
-       in the first cycle after each reset.
+     - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
+       alone in traffic, latency and lane-skew checks on, a register access in the first cycle
+       after the release) and the resyncs of ``resync_subsets``. Written, not yet run on the
+       design.
    * - 3
      - CS_N high reset the whole SPI slave. A write whose CS_N rises 20 ns after the last SCK edge
        loses its held address and data before the core samples them, or the returning toggle is
@@ -49,8 +52,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
        data and the bridge core-side flops are on the shell power-on reset, and the core side loads
        its last-seen toggle on reset. Accesses during a core reset and in its release cycle get the
        error response.
-     - Top-level test, not yet written: CS_N raised at the earliest legal time, back-to-back
-       transfers, an access in the first cycle after the core reset.
+     - ``tb/unit/shell/tb_host_port.sv`` (CS_N raised 20 ns after the last edge and high for two SCK
+       periods, aborted transfers, core and word resets, an access in the release cycle of the
+       core reset), part of ``make test-shell``. Top-level scenario ``core_reset`` for the same
+       through the partition, not yet run on the design.
    * - 4
      - A two-event elastic buffer kept an older frame's cells. A lane that stops after cell 10
        leaves cells 11 to 47 of the previous event, and the fixed-time read sorts them as current,
@@ -60,8 +65,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Every entry carries an event tag and the unpacker masks a cell whose tag is not the slot's.
        A missing marker masks the frame at once. A CRC or sequence error masks the lane from the
        next event until ``GOOD_FRAMES`` good frames.
-     - Top-level test, not yet written: a lane that stops in mid-frame and a truncated frame, the
-       other lanes' bins checked bit-exactly against the model.
+     - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
+       cell and inside the trailer, the other lanes' bins exact against the model). Model test
+       ``test_truncated_frame_then_silence``. The top-level scenario is not yet run on the
+       design.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
        swap at slot 0 expands the first 6 cells of every lane with the old table and the rest with
@@ -70,8 +77,8 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Each stage applies a change at its own boundary, the slot-zero pulse delayed by its depth.
        A swap is accepted only when none is pending, a write in the swap cycle goes to the new
        inactive bank, and the event count of the swap is reported.
-     - Top-level tests, not yet written: a bank swap and a lane-mask change in mid-traffic, every
-       event checked against the model with one table and one mask.
+     - Top-level scenario ``mask_swap`` (mask changes and bank swaps in traffic, every event against
+       the model with one mask and one table). Not yet run on the design.
    * - 6
      - One PLL cannot clock both sides of the die. Left edge clocks come only from the left-corner
        PLLs, the bank 6 and 7 clock pins or the fabric, and the right side likewise, so banks 2 and
@@ -80,8 +87,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Two PLLs. The right PLL takes the reference over the primary clock network, and its static
        phase is set from the routed delay so that both word clocks coincide. word_right to core is
        a crossing between two PLLs with its own bound.
-     - First place-and-route of the full top level and the clock plan arithmetic, not yet run. A
-       testbench case with a left-right phase offset checking lane skew, not yet written.
+     - Shell place-and-route with the register stub (``runs/pnr_shell_stub_seed1.md``) placed both
+       PLLs and both edge clocks on the chosen pins. Top-level scenario ``side_phase`` (right
+       edge clock 3.1 ns behind, lane skew within one word), not yet run on the design. Place-
+       and-route of the full design not yet run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -90,8 +99,9 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - The generator reports compare-exchange and LUT4 counts per bin and picks the cheapest group
        size and loop depth that meets 60 MHz. The partition region is sized for about 60,000
        LUT4s. The largest sort unit is timed out of context before the shell placement is frozen.
-     - Generator report, not yet committed. Out-of-context run of the largest sort unit and the
-       first full place-and-route, not yet run.
+     - Generator report (``doc/generator_report.rst``, 33,822 LUT4s estimated for the sort stage of
+       A). Out-of-context target of the largest sort unit (``make ooc-sort``) and the first
+       full place-and-route, not yet run.
    * - 8
      - The later change does not fit 20-bit slots. 260 cells leave 432 bits, and 24 or 28 sums as
        20-bit words need 480 or 560. The dropped cells, whose energy the sums need, are never
@@ -99,15 +109,18 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - major
      - The container is a generated field table (offset, width, source) from which the packer and
        the model are built. Each sum is the bin total less the kept total.
-     - Model test with a 14-bit sum field table (``tests/cases/model/synthetic_sums.json``). Packer
-       test with the same table, not yet written. Closure of the later change, not yet run.
+     - Model tests with the 14-bit sum layout (``test_sum_fields_hold_discarded_energy``,
+       ``test_sums_layout_fields``). Packer test with the sum layout in ``tb/unit/backend``,
+       not yet committed. Closure of the later change, not yet run.
    * - 9
      - No CI step read the constraints. A planted fault that swaps two LVDS pins, changes an I/O
        standard or halves a clock frequency passes CI.
      - major
      - CI checks the constraint files against the pin, bank and clock tables of the specification,
        and one planted fault is in the constraints.
-     - Constraint check and its planted fault in CI, not yet written.
+     - ``scripts/check_constraints.py`` in ``make test-shell``, with ten bad constraint cases in
+       ``tests/cases/constraints`` that it must reject. The planted-fault table has no
+       constraint row yet.
    * - 10
      - The 60 MHz core can lock in either of two phases to the crossings, because three core cycles
        span two crossings. The slot counter moves in whole core cycles, so on one power-up slot zero
@@ -116,17 +129,20 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Resync puts slot zero on the even word at or below the computed word and sets ``half`` when
        it moved. With ``half`` set both word domains read the output one word later, so the output
        keeps its phase to the crossing grid. The crossing phase *p* and ``half`` are reported.
-     - Top-level test, not yet written: resync with the reference edge on even and on odd core
-       phase gives the same latency count.
+     - Top-level scenario ``powerup_edge`` (reference started one period later, so the PLL locks on
+       the other edge parity, same latency required). Not yet run on the design.
    * - 11
      - The power-on divider restart can bring a word clock up one edge cycle (half a word) off the
        core. Nothing detected it, so the slot-zero capture, the buffer crossings and the latency
        would run with a half-word error.
      - critical
      - A phase check after each divider restart sends a core toggle through two word flops and
-       back. The round trip is 2 core cycles in the planned phase and 1 when off, and the sync is
-       repeated up to a bounded number of tries, with the result in ``PHASE_STATUS``.
-     - Shell testbench with the divider model starting on the wrong edge, not yet written.
+       back. The round trip is 2 core cycles in the planned phase and 1 when off. A side passes
+       after 4 rounds of 2, and the sync is repeated up to 8 times, with the result in
+       ``PHASE_STATUS``. A side that never passes keeps the design in reset.
+     - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``: an off-phase divider on each side is
+       retried until the planned phase, and a divider that never comes up keeps the design in
+       reset.
    * - 12
      - A reference lane arriving close to a word boundary is measured one word apart on two runs.
        When that also crosses a core-cycle boundary, slot zero and every output move by a core
@@ -135,8 +151,8 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - The measured arrival is rounded down to the crossing grid after a host trim
        (``XING_TRIM``). The host sets the trim so that the arrival sits one word inside its
        crossing, and jitter of one word either way gives the same slot zero.
-     - Top-level test, not yet written: two resyncs with the reference arrival one word apart
-       give the same latency count.
+     - No test yet. A scenario with two resyncs whose reference arrivals lie one word apart is still
+       to be written.
    * - 13
      - The crossing-number check and the buffer tags needed the event number in the word domains,
        which never receive it.
@@ -144,5 +160,6 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Each entry is tagged with the crossing number received in its own frame. The unpacker
        compares the tag with the slot crossing number in the core. The slot crossing number is
        seeded from the reference lane's cell-0 tag after a resync.
-     - Top-level test, not yet written: a lane one event late and a lane stopping in mid-frame
-       are masked while the other lanes match the model.
+     - Top-level scenario ``window_edges`` (a lane one event and 3 core cycles late masked by its
+       crossing number) and ``lane_stop``. Model test ``test_lane_one_event_late_is_masked``.
+       The top-level scenarios are not yet run on the design.
