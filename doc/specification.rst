@@ -132,9 +132,9 @@ first. On the input frame the CRC covers bits 8 to 367 (crossing number through 
 excludes the marker. On the output frame it covers bits 0 to 367.
 
 The crossing number advances by 32 from one event to the next, modulo the orbit of 3,564
-crossings. The successor of *x* is (*x* + 32) mod 3564. Because 3,564 is not a multiple of 32,
-the sequence does not return to the same value after a fixed number of events, so every check
-compares against the successor and never against a count.
+crossings. The successor of *x* is (*x* + 32) mod 3564, and a sequence repeats after 891 events
+(3,564 / 4, because the greatest common divisor of 32 and 3,564 is 4). Every check compares a
+number with the successor of the previous one.
 
 
 Cell word
@@ -235,9 +235,10 @@ states.
 ============= ===================================================================================
 State         Behaviour
 ============= ===================================================================================
-SCAN          Steps the tap from 0 to 127 in steps of 8. At each tap it tries to delineate a
-              frame (marker and good CRC) within 4 frames and records the tap as good or bad. It
-              then sets the tap to the centre of the longest run of good taps and enters HUNT.
+SCAN          Steps the tap from 0 to 120 in steps of 8 (16 taps). At each tap it waits 16
+              words, then tries to delineate a frame (marker and good CRC) within 4 frames and
+              records the tap as good or bad. It sets the tap to the centre of the longest run of
+              good taps and enters HUNT, or scans again if no tap was good.
 HUNT          Searches all four bit positions of every word for the marker (bit slip) and checks
               the CRC at the frame end. The first frame with a marker and a good CRC enters
               PROBATION and counts as good frame 1. After 8 frames without success the receiver
