@@ -35,9 +35,10 @@ LEVELS_PER_STAGE = 2
 # multiplexers), from the architecture
 LUT4_FULL = 42
 LUT4_SINGLE = 28
-# list clear and bank load are flip-flop resets and enables, the start delay
-# is a flip-flop chain, so the unit needs only a few LUT4s outside the networks
-LUT4_CONTROL = 4
+# list clear and bank load are flip-flop resets and enables and the start
+# delay is a flip-flop chain, so outside the networks only the two event
+# counters remain (31 LUT4s incl. carry cells in synth_ecp5 of the largest bins)
+LUT4_CONTROL = 31
 
 FULL = 0
 MAX = 1
@@ -242,7 +243,7 @@ def evaluate(size, budget, width, depth):
     live_sort = sum(len(gsort.live[c + 1]) for c in gsort.stage_cuts(stages))
     live_merge = sum(len(merge.live[c + 1]) for c in merge.stage_cuts(depth))
     ff = KEY_BITS * (width * (max(pad, 0) + 1) + width * (depth - 1) + live_sort + kept
-                     + live_merge + 2 * budget) + 8
+                     + live_merge + 2 * budget) + 15
     return {
         "size": size, "budget": budget, "width": width, "depth": depth,
         "group_size": group, "group_kept": kept,

@@ -40,6 +40,7 @@ SORT_OOC_SEEDS := 1 2 3 4
 
 ooc-sort:
 	mkdir -p $(SORT_BUILD)/ooc
+	rm -f $(SORT_BUILD)/ooc/pnr_*
 	for unit in $(SORT_OOC_UNITS); do \
 	  set -- $$(echo $$unit | tr : ' '); \
 	  yosys -q -l $(SORT_BUILD)/ooc/synth_$$1.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/gen/a/tpg_sortnet_pkg.sv $(SORT_RTL) --top bin_sort -G W=$$2 -G K=$$3 -G P=$$4; synth_ecp5 -nowidelut -top bin_sort -json $(SORT_BUILD)/ooc/$$1.json" || exit 1; \
@@ -50,7 +51,13 @@ ooc-sort:
 	  done; \
 	done; \
 	wait
-	grep -H "Max frequency for clock" $(SORT_BUILD)/ooc/pnr_*.log | grep -v "^$$" || exit 1
+	for unit in $(SORT_OOC_UNITS); do \
+	  for seed in $(SORT_OOC_SEEDS); do \
+	    log=$(SORT_BUILD)/ooc/pnr_$${unit%%:*}_s$$seed.log; \
+	    grep -q "Program finished normally" $$log || { echo "$$log: nextpnr did not finish"; exit 1; }; \
+	    echo "$$log: $$(grep "Max frequency for clock 'clk'" $$log | tail -1)"; \
+	  done; \
+	done
 
 TEST_TARGETS += test-sort
 LINT_TARGETS += lint-sort

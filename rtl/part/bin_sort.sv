@@ -53,7 +53,7 @@ module bin_sort
   if (FOUND < 0) begin : no_network
     $error("bin_sort: tpg_sortnet_pkg has no network for this W, K and P");
   end
-  if (PAD < 0 || LEAD < 2) begin : no_room
+  if (PAD < 0 || LEAD < 3) begin : no_room
     $error("bin_sort: group sort and merge loop are longer than SORT_LATENCY allows");
   end
   if (count_ones(MERGE_X) != P - 1 || SLOT_CYCLES % P != 0) begin : bad_loop
@@ -130,32 +130,41 @@ module bin_sort
   );
 
   // event control
-  logic [$clog2(LEAD):0] lead_count;
-  logic [$clog2(SLOT_CYCLES):0] loop_count;
+  localparam int LEAD_BITS = $clog2(LEAD) + 1;
+  localparam int LOOP_BITS = $clog2(SLOT_CYCLES) + 1;
 
-  wire clear_list = lead_count == ($clog2(LEAD)+1)'(LEAD - 1);
-  wire load_bank = loop_count == ($clog2(SLOT_CYCLES)+1)'(SLOT_CYCLES);
+  logic [LEAD_BITS-1:0] lead_count;
+  logic [LOOP_BITS-1:0] loop_count;
+  logic clear_list;
+  logic load_bank;
 
+  // clear_list and load_bank are flip-flops because each drives the reset or
+  // enable of a whole list register, and a decoder in front of that fan-out
+  // set the clock rate in the first placement runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_count <= '0;
       loop_count <= '0;
+      clear_list <= 1'b0;
+      load_bank <= 1'b0;
       done <= 1'b0;
     end else begin
       if (start)
-        lead_count <= 1;
-      else if (clear_list)
+        lead_count <= LEAD_BITS'(1);
+      else if (lead_count == LEAD_BITS'(LEAD - 1))
         lead_count <= '0;
       else if (lead_count != 0)
         lead_count <= lead_count + 1'b1;
 
       if (clear_list)
-        loop_count <= 1;
-      else if (load_bank)
+        loop_count <= LOOP_BITS'(1);
+      else if (loop_count == LOOP_BITS'(SLOT_CYCLES))
         loop_count <= '0;
       else if (loop_count != 0)
         loop_count <= loop_count + 1'b1;
 
+      clear_list <= lead_count == LEAD_BITS'(LEAD - 2);
+      load_bank <= loop_count == LOOP_BITS'(SLOT_CYCLES - 1);
       done <= load_bank;
     end
   end
@@ -163,7 +172,7 @@ module bin_sort
   // the list register is cleared in the cycle before the first group of an
   // event meets it, which is also the last loop cycle of the previous event
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_list)
+    if (clear_list)
       list_q <= '0;
     else
       list_q <= merged;
