@@ -1,0 +1,408 @@
+module link_rx
+  import tpg_timing_pkg::*;
+(
+  input  logic        clk_word,
+  input  logic        rst_n,
+  input  logic [3:0]  rx_word,
+  output logic [6:0]  delay_tap,
+  input  logic [6:0]  word_count,
+  input  logic        count_valid,
+  input  logic [3:0]  good_frames,
+
+  output logic        buf_we,
+  output logic [5:0]  buf_addr,
+  output logic [20:0] buf_wdata,
+
+  output logic        locked,
+  output logic [6:0]  arrival,
+  output logic        arrival_valid,
+
+  output logic        crc_error,
+  output logic        lock_loss,
+  output logic        window_error,
+  output logic        sequence_error
+);
+
+  localparam int SETTLE_WORDS = 16;
+  localparam int SCAN_WORDS = 4 * EVENT_WORDS;
+  localparam int HUNT_WORDS = 8 * EVENT_WORDS;
+  localparam int LAST_WORD = EVENT_WORDS - 1;
+  localparam int SWEEP_START = 20;
+  localparam int WINDOW_FIRST = EVENT_WORDS - 2 * WINDOW_EARLY;
+  localparam int WINDOW_LAST = 2 * WINDOW_LATE;
+
+  typedef enum logic [2:0] {
+    SCAN_SETTLE,
+    SCAN_SEARCH,
+    SCAN_PICK,
+    SCAN_CENTER,
+    HUNT,
+    PROBATION,
+    LOCKED
+  } state_t;
+
+  state_t state;
+
+  // hold a level through reset; the case form also clears an unknown power-up value in
+  // four-state simulation, where a plain hold would keep it
+  function automatic logic hold(input logic level);
+    case (level)
+      1'b1:    return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // input words with their word counts
+  logic [3:0] raw0, raw1, raw2;
+  logic [6:0] count0, count1, count2;
+  logic       counted0, counted1, counted2;
+
+  always_ff @(posedge clk_word) begin
+    raw0 <= rx_word;
+    raw1 <= raw0;
+    raw2 <= raw1;
+    count0 <= word_count;
+    count1 <= count0;
+    count2 <= count1;
+    counted0 <= count_valid;
+    counted1 <= counted0;
+    counted2 <= counted1;
+  end
+
+  // marker search at the four bit positions
+  logic [10:0] recent_bits;
+  logic [3:0]  marker_at;
+  logic [1:0]  marker_offset;
+
+  assign recent_bits = {raw2, raw1, raw0[3:1]};
+
+  for (genvar s = 0; s < 4; s++) begin : search
+    assign marker_at[s] = recent_bits[10-s -: 8] == MARKER;
+  end
+
+  always_comb
+    casez (marker_at)
+      4'b???1: marker_offset = 2'd0;
+      4'b??10: marker_offset = 2'd1;
+      4'b?100: marker_offset = 2'd2;
+      default: marker_offset = 2'd3;
+    endcase
+
+  // bit slip
+  logic [1:0] slip;
+  logic [7:0] raw_pair;
+  logic [3:0] aligned, aligned1, aligned2;
+
+  assign raw_pair = {raw1, raw0};
+  assign aligned = raw_pair[7 - slip -: 4];
+
+  always_ff @(posedge clk_word) begin
+    aligned1 <= aligned;
+    aligned2 <= aligned1;
+  end
+
+  // frame tracking
+  logic       tracking;
+  logic [6:0] frame_word;
+  logic [9:0] timer;
+  logic       searching;
+  logic       found;
+  logic       head;
+  logic       head_ok;
+  logic       frame_start;
+  logic       frame_end;
+
+  assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && timer >= 10'(SETTLE_WORDS)));
+  assign found = searching && |marker_at;
+  assign head = tracking && frame_word == 7'd1;
+  assign head_ok = head && marker_at[slip];
+  assign frame_start = found || head_ok;
+  assign frame_end = tracking && frame_word == 7'(LAST_WORD);
+
+  // crc over the crossing number through the crc field, a good frame leaves zero
+  logic [15:0] crc, crc_next;
+  logic        crc_good;
+
+  crc16 #(.BITS(4)) crc_step (
+    .crc_in  (crc),
+    .data    (aligned),
+    .crc_out (crc_next)
+  );
+
+  assign crc_good = crc_next == 16'h0000;
+
+  always_ff @(posedge clk_word)
+    if (frame_start)
+      crc <= 16'hFFFF;
+    else if (tracking && frame_word >= 7'd2)
+      crc <= crc_next;
+
+  // crossing number, frame words 2 to 4
+  logic [11:0] xing;
+
+  always_ff @(posedge clk_word)
+    if (tracking && frame_word >= 7'd2 && frame_word <= 7'd4)
+      xing <= {xing[7:0], aligned};
+
+  // cell assembly: end_offset is the position of the next cell's last bit relative to the
+  // first bit of the current word, 18 at frame word 2 for the cell ending at frame bit 26
+  logic [11:0] cell_bits;
+  logic [4:0]  end_offset;
+  logic [5:0]  cell_index;
+  logic        cell_done;
+  logic [3:0]  cell_shift;
+  logic [6:0]  cell_energy;
+  logic [6:0]  last_energy;
+
+  assign cell_bits = {aligned2, aligned1, aligned};
+  assign cell_done = tracking && end_offset <= 5'd3 && cell_index != 6'(CELLS);
+  assign cell_shift = 4'd3 - {2'b00, end_offset[1:0]};
+  assign cell_energy = cell_bits[cell_shift +: 7];
+
+  always_ff @(posedge clk_word)
+    if (frame_start) begin
+      end_offset <= 5'd18;
+      cell_index <= '0;
+    end else if (cell_done) begin
+      end_offset <= end_offset + 5'd3;
+      cell_index <= cell_index + 6'd1;
+      if (cell_index == 6'(CELLS - 1))
+        last_energy <= cell_energy;
+    end else if (tracking && cell_index != 6'(CELLS)) begin
+      end_offset <= end_offset - 5'd4;
+    end
+
+  // delivery decision at the frame head
+  logic in_window;
+  logic frame_write;
+  logic frame_valid;
+
+  assign in_window = count2 >= 7'(WINDOW_FIRST) || count2 <= 7'(WINDOW_LAST);
+
+  always_ff @(posedge clk_word)
+    if (frame_start) begin
+      frame_write <= head_ok && state == LOCKED;
+      frame_valid <= head_ok && state == LOCKED && counted2 && in_window;
+    end
+
+  // crossing sequence
+  logic [11:0] xing_expected;
+  logic [11:0] xing_reference;
+  logic [11:0] xing_following;
+  logic        sequence_good;
+
+  assign xing_reference = crc_good ? xing : xing_expected;
+  assign xing_following = xing_reference >= 12'(ORBIT - XING_STEP) ?
+                          xing_reference - 12'(ORBIT - XING_STEP) : xing_reference + 12'(XING_STEP);
+  assign sequence_good = xing == xing_expected;
+
+  // lock state
+  logic [3:0]  scan_index;
+  logic [15:0] good_taps;
+  logic [4:0]  run_length;
+  logic [4:0]  best_length;
+  logic [3:0]  best_end;
+  logic [3:0]  good_count;
+  logic [3:0]  good_needed;
+  logic [4:0]  best_center;
+  logic [6:0]  head_arrival;
+  logic        head_counted;
+
+  assign good_needed = good_frames == 4'd0 ? 4'd1 : good_frames;
+  assign best_center = {best_end, 1'b0} + 5'd1 - best_length;
+  assign locked = state == LOCKED;
+
+  always_ff @(posedge clk_word)
+    if (frame_start) begin
+      head_arrival <= count2;
+      head_counted <= counted2;
+    end
+
+  always_ff @(posedge clk_word)
+    if (!rst_n) begin
+      state <= SCAN_SETTLE;
+      timer <= '0;
+      scan_index <= '0;
+      good_taps <= '0;
+      delay_tap <= '0;
+      tracking <= 1'b0;
+      frame_word <= '0;
+      slip <= '0;
+      good_count <= '0;
+      arrival <= '0;
+      arrival_valid <= 1'b0;
+      run_length <= '0;
+      best_length <= '0;
+      best_end <= '0;
+      xing_expected <= '0;
+      crc_error <= hold(crc_error);
+      lock_loss <= hold(lock_loss);
+      window_error <= hold(window_error);
+      sequence_error <= hold(sequence_error);
+    end else begin
+      if (timer != '1)
+        timer <= timer + 10'd1;
+
+      if (found) begin
+        slip <= marker_offset;
+        tracking <= 1'b1;
+        frame_word <= 7'd2;
+      end else if (tracking) begin
+        frame_word <= frame_word == 7'(LAST_WORD) ? 7'd0 : frame_word + 7'd1;
+      end
+
+      case (state)
+        SCAN_SETTLE:
+          if (timer == 10'(SETTLE_WORDS - 1)) begin
+            state <= SCAN_SEARCH;
+            timer <= '0;
+          end
+
+        SCAN_SEARCH:
+          if ((frame_end && crc_good) || timer == 10'(SCAN_WORDS - 1)) begin
+            good_taps[scan_index] <= frame_end && crc_good;
+            tracking <= 1'b0;
+            timer <= '0;
+            if (scan_index == 4'd15) begin
+              state <= SCAN_PICK;
+              scan_index <= '0;
+              run_length <= '0;
+              best_length <= '0;
+              best_end <= '0;
+            end else begin
+              state <= SCAN_SETTLE;
+              scan_index <= scan_index + 4'd1;
+              delay_tap <= {scan_index + 4'd1, 3'b000};
+            end
+          end else if (frame_end) begin
+            tracking <= 1'b0;
+          end
+
+        // longest run of good taps, one tap per word
+        SCAN_PICK: begin
+          if (good_taps[scan_index]) begin
+            run_length <= run_length + 5'd1;
+            if (run_length + 5'd1 > best_length) begin
+              best_length <= run_length + 5'd1;
+              best_end <= scan_index;
+            end
+          end else begin
+            run_length <= '0;
+          end
+          scan_index <= scan_index + 4'd1;
+          if (scan_index == 4'd15)
+            state <= SCAN_CENTER;
+        end
+
+        SCAN_CENTER: begin
+          timer <= '0;
+          if (best_length == '0) begin
+            state <= SCAN_SETTLE;
+            good_taps <= '0;
+            delay_tap <= '0;
+          end else begin
+            state <= HUNT;
+            delay_tap <= {best_center, 2'b00};
+          end
+        end
+
+        HUNT:
+          if (frame_end && crc_good) begin
+            if (good_needed == 4'd1)
+              state <= LOCKED;
+            else
+              state <= PROBATION;
+            good_count <= 4'd1;
+            xing_expected <= xing_following;
+            arrival <= head_arrival;
+            arrival_valid <= head_counted;
+          end else if (timer == 10'(SETTLE_WORDS + HUNT_WORDS - 1)) begin
+            state <= SCAN_SETTLE;
+            timer <= '0;
+            scan_index <= '0;
+            good_taps <= '0;
+            delay_tap <= '0;
+            tracking <= 1'b0;
+          end else if (frame_end) begin
+            tracking <= 1'b0;
+          end
+
+        PROBATION:
+          if (head && !head_ok) begin
+            state <= HUNT;
+            timer <= 10'(SETTLE_WORDS);
+            tracking <= 1'b0;
+            arrival_valid <= 1'b0;
+            lock_loss <= !lock_loss;
+          end else if (head_ok) begin
+            arrival <= count2;
+            arrival_valid <= counted2;
+          end else if (frame_end) begin
+            xing_expected <= xing_following;
+            if (crc_good && sequence_good) begin
+              if (good_count != 4'd15)
+                good_count <= good_count + 4'd1;
+              if (good_count + 4'd1 >= good_needed)
+                state <= LOCKED;
+            end else begin
+              good_count <= '0;
+            end
+          end
+
+        LOCKED:
+          if (head && !head_ok) begin
+            state <= HUNT;
+            timer <= 10'(SETTLE_WORDS);
+            tracking <= 1'b0;
+            arrival_valid <= 1'b0;
+            lock_loss <= !lock_loss;
+          end else if (head_ok) begin
+            arrival <= count2;
+            arrival_valid <= counted2;
+            if (counted2 && !in_window)
+              window_error <= !window_error;
+          end else if (frame_end) begin
+            xing_expected <= xing_following;
+            if (!crc_good || !sequence_good) begin
+              state <= PROBATION;
+              good_count <= '0;
+            end
+            if (!crc_good)
+              crc_error <= !crc_error;
+            else if (!sequence_good)
+              sequence_error <= !sequence_error;
+          end
+
+        default:
+          state <= SCAN_SETTLE;
+      endcase
+    end
+
+  // buffer writes: cells of delivered frames as they complete, cell 47 with the crc result at
+  // the frame end, and otherwise an invalidating sweep at words 20 to 67. The sweep writes
+  // address t between the reads of cell t of two consecutive events, so it never hides a
+  // delivered cell before the core has read it
+  logic       sweeping;
+  logic       sweep_hit;
+  logic [5:0] sweep_addr;
+
+  assign sweeping = !rst_n || state != LOCKED;
+  assign sweep_addr = 6'(word_count - 7'(SWEEP_START));
+  assign sweep_hit = word_count >= 7'(SWEEP_START) && word_count < 7'(SWEEP_START + CELLS);
+
+  always_ff @(posedge clk_word)
+    if (rst_n && frame_end && frame_write) begin
+      buf_we <= 1'b1;
+      buf_addr <= 6'(CELLS - 1);
+      buf_wdata <= {!crc_good, frame_valid, xing, last_energy};
+    end else if (rst_n && cell_done && frame_write && cell_index != 6'(CELLS - 1)) begin
+      buf_we <= 1'b1;
+      buf_addr <= cell_index;
+      buf_wdata <= {1'b0, frame_valid, xing, cell_energy};
+    end else begin
+      buf_we <= sweeping && sweep_hit;
+      buf_addr <= sweep_addr;
+      buf_wdata <= '0;
+    end
+
+endmodule
