@@ -38,7 +38,8 @@ other bins are not synthesized alone.
 | 2 | list clear and bank load as flip-flops | 131.8, 132.3, 130.7, 128.7 | 135.8, 135.7, 138.1, 138.9 |
 
 Figures are the routed Fmax of the 60 MHz constraint. Every run met 60 MHz. Run 1 missed
-80 MHz on two seeds of bin 21.
+80 MHz on two seeds of bin 21. Run 2 was repeated with `make ooc-sort` at commit e2d0006
+and gave the same figures on every seed.
 
 ### Run 1
 
