@@ -257,16 +257,17 @@ to another word returns the lane to HUNT without counting a lock loss.
 Errors while locked
 -------------------
 
-================================ ======================================= =========================
-Error                            Effect on the frame                     Next state, counter
-================================ ======================================= =========================
-marker missing                   masked at once (all entries valid = 0)  HUNT, ``LOCK_LOSSES``
-CRC failure                      cells already delivered, trailer        PROBATION,
-                                 ``crc_ok`` = 0                          ``CRC_ERRORS``
-crossing number not previous+32  cells already delivered, trailer        PROBATION,
-                                 ``crc_ok`` = 0                          sequence error
-arrival outside the window       written with valid = 0                  LOCKED, ``WINDOW_ERRORS``
-================================ ======================================= =========================
+================================ ========================================== =========================
+Error                            Effect on the frame                        Next state, counter
+================================ ========================================== =========================
+marker missing at the expected   not written, the sweep invalidates it      HUNT, ``LOCK_LOSSES``
+position
+CRC failure                      cells 0 to 46 already delivered, cell 47   PROBATION,
+                                 written with ``crc_bad`` = 1               ``CRC_ERRORS``
+crossing number not the          as a CRC failure                           PROBATION, sequence
+successor of the previous one                                               error
+arrival outside the window       written with valid = 0                     LOCKED, ``WINDOW_ERRORS``
+================================ ========================================== =========================
 
 A CRC failure is known only at the end of the frame, after the lane's cells have entered the sort.
 The cells stay in the event, the event carries ``crc_error``, and the lane is masked from the next
@@ -296,19 +297,26 @@ frames, so it needs no synchronizer of its own (see `Measure`_).
 Elastic buffer entries
 ----------------------
 
-Each lane writes a dual-clock buffer whose address is the cell index. The entry carries the
-received crossing number of its frame as the event tag.
+Each lane writes a dual-clock buffer of 64 entries of 21 bits, addressed by the cell index. Every
+entry carries the received crossing number of its frame as the event tag.
 
-========= ============================================== =====================================
-Address   Entry (20 bits)                                Written
-========= ============================================== =====================================
-0 to 47   {valid, xing[11:0], energy[6:0]}               as each cell is complete
-48        {valid, xing[11:0], 6'b0, crc_ok}              at the frame end, after the CRC check
-========= ============================================== =====================================
+========= ==================================================== ==============================
+Address   Entry                                                Written
+========= ==================================================== ==============================
+0 to 46   {1'b0, valid, xing[11:0], energy[6:0]}               as each cell is complete
+47        {crc_bad, valid, xing[11:0], energy[6:0]}            at the frame end, with the CRC
+                                                               result
+========= ==================================================== ==============================
 
-An entry is valid only if the lane was LOCKED when the frame started and the frame arrived inside
-the window. While a lane is not locked or is in reset, the receiver rewrites every address with
-valid = 0 within one event, so no stale entry survives.
+Cell 47 is held back to the frame end, so the CRC result of the frame travels with it and no
+trailer entry is needed. Addresses 48 to 63 are never used. An entry is valid only if the lane was
+LOCKED when the frame started, its word counter was valid and the frame started inside the window.
+A LOCKED lane writes every frame, valid or not. A lane that is not LOCKED, or is in a lane reset,
+writes no frame and instead sweeps the buffer with zero entries, address *t* in word 20 + *t*. The
+sweep writes each address between the reads of that address for two consecutive events, so it
+never hides a delivered cell before the core has read it, and after a lock loss no stale entry
+survives the next event. While its whole word domain is in reset a receiver writes nothing, and
+its old entries are rejected by their tags.
 
 The word domains never know the event number. The tag is the crossing number that the frame
 itself carries, and the comparison with the event's crossing number is made in the core by the
@@ -319,8 +327,9 @@ cells are masked.
 Masking rules
 -------------
 
-The unpacker of lane *L* reads cell *t* in slot ``READ_START`` + *t* and the trailer in slot
-``READ_START`` + 48. It delivers the stored energy only if all of these hold:
+The unpacker of lane *L* presents the address of cell *t* in slot ``READ_START`` + *t* and
+delivers its energy at schedule cycle *u* = *t*. It delivers the stored energy only if all of these
+hold:
 
 * the entry is valid,
 * the entry tag equals the slot crossing number and the slot crossing number is seeded
@@ -328,10 +337,12 @@ The unpacker of lane *L* reads cell *t* in slot ``READ_START`` + *t* and the tra
 * lane *L* is enabled in ``LANE_ENABLE`` as sampled at ``READ_START`` of the event,
 * lane *L* is not in reset.
 
-Otherwise it delivers energy zero. A cell of a present, enabled lane that is not delivered sets
-``lane_masked`` for the event and counts once per event in ``MASKED_EVENTS``. A trailer that is
-valid, carries the slot tag and has ``crc_ok`` = 0 sets ``crc_error`` for the event. A lane that is
-not present or not enabled sets neither bit.
+Otherwise it delivers energy zero. The enable, the lane reset and the slot crossing number are
+sampled once per event in slot ``READ_START``, and a lane reset also masks from the cycle in which
+it is set. A cell of an enabled lane that is not delivered sets ``lane_masked`` for the event and
+counts once per event in ``MASKED_EVENTS``. A delivered cell 47 with ``crc_bad`` = 1 sets
+``crc_error`` for the event. A lane that is not enabled sets neither bit, and a lane that is not
+present has no unpacker.
 
 
 Event timing
@@ -455,35 +466,42 @@ previous one, which needs no event number either.
 Fixed latency
 -------------
 
-The latency is a fixed number of word periods, identical in both variants and on every run with
-the same register values. It does not depend on which lanes are present, locked or relocking. The
-terms are:
+The latency is a fixed number of bit times, identical in both variants and on every run with the
+same register values. It does not depend on which lanes are present, locked or relocking, because
+every lane is read at the same slot and the output starts at a fixed slot. The terms are:
 
-=========== =============================================================================
-Term        Meaning
-=========== =============================================================================
-*G_in*      words from the input pin to the word that carries the bit on ``rx_word``
-*D_tx*      words from the start of slot ``OUT_START`` to the first ``tx_word``, with
-            ``half`` = 0
-*G_out*     words from ``tx_word`` to the output pin
-=========== =============================================================================
+========== ========== =============================================================================
+Term       Words      Meaning
+========== ========== =============================================================================
+*G_in*     2          from the input pin to the word that carries the bit on ``rx_word``, plus the
+                      delay line (up to 127 taps of about 25 ps)
+*D_tx*     4          from the start of slot ``OUT_START`` to the first ``tx_word`` of the frame,
+                      with ``half`` = 0 (output buffer read at word count 82 + ``half``)
+*G_out*    2.25       from the start of a ``tx_word`` word to its first bit at the output pin
+========== ========== =============================================================================
+
+*D_tx* is set by the output buffer. *G_in* and *G_out* are taken from the behavioural models of
+IDDRX2F, ODDRX2F and DELAYF used in simulation, not from the device.
 
 From the first bit of a lane at the early edge of the window to the last output bit:
 
    *L* = 2 (``WINDOW_EARLY`` + ``OUT_START``) + 96 + ``half`` + *D_tx* + *G_in* + *G_out*
-   = 276 + ``half`` + *D_tx* + *G_in* + *G_out* words
+   = 284.25 + ``half`` words
 
-The limit is 96 crossings, which is 288 words, so *D_tx* + *G_in* + *G_out* must not exceed 11
-words.
+The limit is 96 crossings, 288 words, so *L* leaves 2.75 words (1.75 with ``half`` = 1), of which
+the delay line can take up to 0.4. A first bit later in its word only shortens the latency.
 
-From the first bit of the reference lane, with *r* = (*a* - ``XING_TRIM`` - *p*) mod 3:
+The count that the downstream board relies on is taken from the first bit of the reference lane.
+With *r* = (*a* - ``XING_TRIM`` - *p*) mod 3, and the first bit at position *s* (0 to 3) of word
+*a*:
 
-   *L_ref* = 2 (``OUT_START`` - ``SLOT_OFFSET``) + 96 + *D_tx* + *G_in* + *G_out* -
-   ``XING_TRIM`` - *r* words
+   *L_ref* = 2 (``OUT_START`` - ``SLOT_OFFSET``) + 96 + *D_tx* + *G_in* + *G_out* - ``XING_TRIM``
+   - *r* words - *s* bit times
 
-*L_ref* does not contain ``half`` or *p*, so it is the same on every power-up. The exact figure is
-open until the top-level testbench measures it, and it will be stated here with the run that
-measured it.
+*L_ref* contains neither ``half`` nor *p*, so it is the same on every power-up. The board fixes *a*
+and *s* relative to the crossing grid, and the host chooses ``XING_TRIM`` so that *r* = 1. The
+top-level testbench measures *L_ref* in bit times. The measured figure is still open and will be
+stated here with the run that made it.
 
 
 Output lane skew
@@ -504,23 +522,30 @@ Elastic buffer
 
 Frame bit *k* of a frame whose first bit is in word *a* at bit position *s* (0 for ``rx_word[3]``)
 is in word *a* + floor((*s* + *k*) / 4). The unpacker presents address *t* in slot 21 + *t*, so the
-buffer samples it at the core edge that starts slot 22 + *t*, which is word 44 + 2 *t*.
+buffer samples it at the core edge that starts slot 22 + *t*, which is word 44 + 2 *t*. A write
+must land at least one word before that edge.
 
-The latest lane starts in word 24 at *s* = 3. Its cell 0 is complete in word 31, which is sampled
-at word edge 32, and the entry must be written by word edge 43, one word ahead of the read edge. The
-receiver therefore has 12 word cycles from the word that completes a cell to the write of its
-entry. Every later cell gains a quarter word (cell 47 has 24 words). The CRC of the latest lane is
-complete in word 120 and the trailer is read at edge 140, which leaves 19 words.
+Cell 0 is complete in word *a* + 6 or *a* + 7, and the receiver writes it 9 words after word *a*.
+Cell 47 waits for the CRC and is written 98 words after word *a*. These figures are from the
+receiver testbench (``tb/unit/rx/tb_link_rx.sv`` at the commit that added the receiver), which
+also measures a smallest distance of 10 words from a delivered write to its read.
 
-The earliest lane starts in word -4 at *s* = 0, and its next frame starts in word 92. That frame
-rewrites address *t* no earlier than word 93 + floor((26 + 7 *t*) / 4), which is at least 43 words
-after the read of address *t* (the minimum is at *t* = 47). The longest time an entry waits is
-cell 47 of the earliest lane, complete in word 84 and read at word 138, about 27 core cycles less
-the receiver depth.
+========================================== ========== ============ ==========
+Case                                       Write      Read edge    Margin
+                                           (word)     (word)       (words)
+========================================== ========== ============ ==========
+latest lane (*a* = 24), cell 0             33         44           11
+latest lane, cell 47                       122        138          16
+earliest lane (*a* = -4), next frame
+rewrites cell 0                            101        44           57 after
+earliest lane, next frame rewrites cell 47 190        138          52 after
+========================================== ========== ============ ==========
 
-An address is rewritten only once per event (96 words) and the longest wait is well below that,
-so one event of entries is enough. 49 entries are used and the buffer has 64 (6-bit address),
-which fits one EBR per lane.
+The longest time an entry waits is cell 46 of the earliest lane, written in word 86 and read at
+word 136, 50 words (25 core cycles). An address is rewritten only once per event (96 words), and the
+longest wait is well below that, so one event of entries is enough. 48 entries are used and the
+buffer has 64 (6-bit address, one EBR per lane). Cell 0 of the latest lane sets ``READ_START``,
+which could move about 5 core cycles earlier before that cell loses its one-word margin.
 
 
 Latency budget
@@ -531,23 +556,22 @@ From the first bit of a lane at the early edge of the window, in core cycles:
 =================================================================== ================
 Step                                                                Core cycles
 =================================================================== ================
-input pin to ``rx_word`` (*G_in* / 2)                                open
+input pin to ``rx_word`` (*G_in*)                                   1
 early edge of the window to slot 0                                  2
 slot 0 to ``READ_START`` (late window 12, cell 0, receiver, margin)  21
 unpacker                                                            2
 crossbar                                                            1
 sort (48 schedule cycles and the merge tail)                        62
 expansion and packer                                                2
-output frame at the packer output                                   48
+output buffer to ``tx_word`` (*D_tx*)                               2
+``tx_word`` to the output pin (*G_out*)                             1.125
+output frame                                                        48
 ``half``                                                            0 or 0.5
-packer output to ``tx_word`` (*D_tx* / 2)                           open
-``tx_word`` to output pin (*G_out* / 2)                             open
-total without the open terms                                        138.5
+total                                                               142.125 or 142.625
 limit (96 crossings)                                                144
 =================================================================== ================
 
-The open terms share 5.5 core cycles (11 words). The shell and the output path fix them, and the
-top-level testbench measures the total.
+The delay line adds up to 0.2 core cycles. The top-level testbench measures the total.
 
 
 Later change
