@@ -1,0 +1,82 @@
+BACKEND_BUILD := $(BUILD)/backend
+BACKEND_WAIVERS := tb/unit/backend/waivers.vlt
+BACKEND_UNITS := expansion packer tx_frame control_regs out_buffer
+BACKEND_RTL := rtl/mem/mem_tdp_1clk.sv rtl/mem/mem_sdp_2clk.sv \
+	$(addprefix rtl/part/,$(addsuffix .sv,$(BACKEND_UNITS)))
+BACKEND_VARIANTS := a b
+BACKEND_CASES := a b a_sums b_sums
+
+.PHONY: test-backend lint-backend lint-partition synth-partition
+
+# every case runs in Verilator, then the first one once more against a corrupted expected frame,
+# which must fail
+test-backend:
+	rm -rf $(BACKEND_BUILD)/tb
+	mkdir -p $(BACKEND_BUILD)/tb
+	set -e; for c in $(BACKEND_CASES); do \
+	  rm -rf $(BACKEND_BUILD)/$$c; \
+	  $(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_$$c.json --out $(BACKEND_BUILD)/$$c/vectors \
+	    $$(case $$c in *_sums) echo --sums-package $(BACKEND_BUILD)/$$c/tpg_map_pkg.sv \
+	      --geometry geometry/variant_$${c%_sums}.yaml;; esac); \
+	  case $$c in *_sums) package=$(BACKEND_BUILD)/$$c/tpg_map_pkg.sv;; *) package=rtl/gen/$$c/tpg_map_pkg.sv;; esac; \
+	  verilator --binary --timing -Wall -j 4 $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv $$package \
+	    $(BACKEND_RTL) tb/unit/backend/tb_backend.sv --top-module tb_backend \
+	    -Mdir $(BACKEND_BUILD)/$$c/obj_dir -o tb_backend > $(BACKEND_BUILD)/$$c/build.log 2>&1 \
+	    || { cat $(BACKEND_BUILD)/$$c/build.log; exit 1; }; \
+	  $(BACKEND_BUILD)/$$c/obj_dir/tb_backend +vectors=$(BACKEND_BUILD)/$$c/vectors | tee $(BACKEND_BUILD)/$$c/sim.log; \
+	  grep -q '^PASS' $(BACKEND_BUILD)/$$c/sim.log; \
+	done
+	$(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a.json --out $(BACKEND_BUILD)/bad/vectors --corrupt
+	$(BACKEND_BUILD)/a/obj_dir/tb_backend +vectors=$(BACKEND_BUILD)/bad/vectors > $(BACKEND_BUILD)/bad/sim.log 2>&1 || true
+	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
+	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log
+
+# each back-end unit alone, in all three front ends, against both packages and the later layout
+lint-backend:
+	mkdir -p $(BACKEND_BUILD)/lint
+	$(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a_sums.json --out $(BACKEND_BUILD)/lint/sums \
+	  --sums-package $(BACKEND_BUILD)/lint/sums/tpg_map_pkg.sv --geometry geometry/variant_a.yaml > /dev/null
+	set -e; for package in rtl/gen/a/tpg_map_pkg.sv rtl/gen/b/tpg_map_pkg.sv $(BACKEND_BUILD)/lint/sums/tpg_map_pkg.sv; do \
+	  for unit in $(BACKEND_UNITS); do \
+	    echo "lint-backend: $$unit with $$package"; \
+	    verilator --lint-only -Wall $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv $$package $(BACKEND_RTL) \
+	      --top-module $$unit; \
+	    iverilog -g2012 -s $$unit -o $(BACKEND_BUILD)/lint/$$unit.vvp rtl/part/tpg_timing_pkg.sv $$package \
+	      $(BACKEND_RTL) > $(BACKEND_BUILD)/lint/iverilog.log 2>&1 || { cat $(BACKEND_BUILD)/lint/iverilog.log; exit 1; }; \
+	    if [ -s $(BACKEND_BUILD)/lint/iverilog.log ]; then cat $(BACKEND_BUILD)/lint/iverilog.log; exit 1; fi; \
+	    yosys -q -l $(BACKEND_BUILD)/lint/yosys.log \
+	      -p "read_slang rtl/part/tpg_timing_pkg.sv $$package $(BACKEND_RTL) --top $$unit; hierarchy -check -top $$unit"; \
+	  done; \
+	done
+
+lint-partition:
+	mkdir -p $(BACKEND_BUILD)/lint
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  echo "lint-partition: variant $$v"; \
+	  sources="rtl/part/tpg_timing_pkg.sv $$(ls rtl/gen/$$v/*.sv | sort) $$(ls rtl/mem/*.sv | sort) \
+	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
+	  sources=$$(echo $$sources); \
+	  verilator --lint-only -Wall $(BACKEND_WAIVERS) $$sources --top-module tpg_partition; \
+	  iverilog -g2012 -s tpg_partition -o $(BACKEND_BUILD)/lint/partition_$$v.vvp $$sources \
+	    > $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log 2>&1 || { cat $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log; exit 1; }; \
+	  if [ -s $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log ]; then cat $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log; exit 1; fi; \
+	  yosys -q -l $(BACKEND_BUILD)/lint/partition_yosys_$$v.log \
+	    -p "read_slang $$sources --top tpg_partition; hierarchy -check -top tpg_partition"; \
+	done
+
+# the partition alone, hierarchy kept at unit level, with a per-unit summary
+synth-partition:
+	mkdir -p $(BACKEND_BUILD)/synth
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  sources="rtl/part/tpg_timing_pkg.sv $$(ls rtl/gen/$$v/*.sv | sort) $$(ls rtl/mem/*.sv | sort) \
+	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
+	  sources=$$(echo $$sources); \
+	  yosys -q -l $(BACKEND_BUILD)/synth/partition_$$v.log \
+	    -p "read_slang $$sources --top tpg_partition; script flow/synth_partition.ys; \
+	        tee -q -o $(BACKEND_BUILD)/synth/partition_$$v.json stat -json"; \
+	  $(PYTHON) flow/partition_summary.py $(BACKEND_BUILD)/synth/partition_$$v.json --variant $$v \
+	    | tee $(BACKEND_BUILD)/synth/summary_$$v.txt; \
+	done
+
+TEST_TARGETS += test-backend
+LINT_TARGETS += lint-backend

@@ -1,0 +1,50 @@
+module out_buffer
+  import tpg_timing_pkg::*;
+(
+  input  logic       clk_core,
+  input  logic       write_enable,
+  input  logic [5:0] write_index,
+  input  logic [7:0] write_byte,
+
+  input  logic       clk_word,
+  input  logic       rst_word_n,
+  input  logic [6:0] word_count,
+  input  logic       count_valid,
+  input  logic       half,
+  output logic [3:0] tx_word
+);
+
+  // byte k is written at the core edge that starts word 2 OUT_START + 2 + 2k and read one word
+  // later, so the first word of a frame leaves 4 words after the start of slot OUT_START
+  localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
+
+  logic [6:0] shifted;
+  logic [6:0] position;
+  logic [7:0] read_byte;
+
+  assign shifted = word_count + 7'(EVENT_WORDS - READ_WORD) - 7'(half);
+  assign position = shifted >= 7'(EVENT_WORDS) ? shifted - 7'(EVENT_WORDS) : shifted;
+
+  mem_sdp_2clk #(
+    .WIDTH(8),
+    .DEPTH(64),
+    .BLOCK(1)
+  ) frame_memory (
+    .write_clk(clk_core),
+    .write_enable,
+    .write_addr(write_index),
+    .write_data(write_byte),
+    .read_clk(clk_word),
+    .read_enable(1'b1),
+    .read_addr(position[6:1]),
+    .read_data(read_byte)
+  );
+
+  // high nibble in odd positions, low nibble in even ones
+  always_ff @(posedge clk_word)
+    if (!rst_word_n || !count_valid)
+      tx_word <= '0;
+    else
+      tx_word <= position[0] ? read_byte[7:4] : read_byte[3:0];
+
+endmodule
