@@ -221,7 +221,7 @@ class Receiver:
             self.counters[name] = 0
 
     def _lose(self):
-        if self.state == LOCKED:
+        if self.state in (PROBATION, LOCKED):
             self.count("lock_losses")
         self.reset()
 
@@ -249,14 +249,16 @@ class Receiver:
             self._lose()
             return entry
 
+        # error counters count delivered (LOCKED) frames only
         inside = WINDOW_FIRST <= arrival <= WINDOW_LAST
-        if not inside:
-            self.count("window_errors")
         sequence_ok = frame.xing == self.expected
-        if not frame.crc_ok:
-            self.count("crc_errors")
-        elif not sequence_ok:
-            self.count("sequence_errors")
+        if self.state == LOCKED:
+            if not inside:
+                self.count("window_errors")
+            if not frame.crc_ok:
+                self.count("crc_errors")
+            elif not sequence_ok:
+                self.count("sequence_errors")
         good = frame.crc_ok and sequence_ok
 
         # the successor is taken from every frame, even one that fails its CRC

@@ -440,7 +440,8 @@ def test_crc_error_delivers_then_probation():
 def test_crc_error_in_probation_restarts_count():
     lane = lock_pattern(2, ["good"] * 4 + [bad_crc, "good", bad_crc] + ["good"] * 4)
     assert lane.delivered() == "..DDD....DD"
-    assert lane.counters()["crc_errors"] == 2
+    # only the delivered frame counts; the failure in probation restarts the count silently
+    assert lane.counters()["crc_errors"] == 1
 
 
 def test_missing_marker_loses_lock():
@@ -460,7 +461,7 @@ def test_missing_marker_in_probation_returns_to_hunt():
     lane = lock_pattern(2, ["good"] * 4 + [bad_crc, bad_marker] + ["good"] * 4)
     assert lane.delivered() == "..DDD...DD"
     assert lane.history[5].lane_state[0] == HUNT
-    assert lane.counters()["lock_losses"] == 0
+    assert lane.counters()["lock_losses"] == 1
 
 
 def test_truncated_frame_then_silence():
@@ -470,9 +471,9 @@ def test_truncated_frame_then_silence():
     entry = lane.history[3].entries[0]
     assert entry.valid and not entry.crc_ok and entry.energies == [1] * 10 + [0] * 38
     assert lane.history[3].status & 0b0010
-    # the CRC failure already left LOCKED, so the silence that follows is no lock loss
+    # the silence after the CRC failure is a loss of delineation from probation
     assert lane.history[4].lane_state[0] == HUNT
-    assert lane.counters()["crc_errors"] == 1 and lane.counters()["lock_losses"] == 0
+    assert lane.counters()["crc_errors"] == 1 and lane.counters()["lock_losses"] == 1
 
 
 def test_sequence_error_treated_like_crc_failure():
@@ -482,9 +483,10 @@ def test_sequence_error_treated_like_crc_failure():
     lane.step(lane_xing=next_xing(lane.xing))
     for _ in range(5):
         lane.step()
-    # the skipped number starts a new sequence, so the next correct frame is a second error
+    # the skipped number starts a new sequence, so the next correct frame fails again, in
+    # probation, where it is not counted
     assert lane.delivered() == "..DD....DD"
-    assert lane.counters()["sequence_errors"] == 2 and lane.counters()["crc_errors"] == 0
+    assert lane.counters()["sequence_errors"] == 1 and lane.counters()["crc_errors"] == 0
     assert lane.history[4].entries[0].valid and not lane.history[4].entries[0].crc_ok
 
 
@@ -492,7 +494,7 @@ def test_bit_error_in_crossing_number():
     lane = lock_pattern(2, ["good"] * 3 + [lambda frame: flip_bits(frame, [19])] + ["good"] * 5)
     # the damaged number is taken as the previous one, so the next frame is a sequence error
     assert lane.delivered() == "..D....DD"
-    assert lane.counters()["crc_errors"] == 1 and lane.counters()["sequence_errors"] == 1
+    assert lane.counters()["crc_errors"] == 1 and lane.counters()["sequence_errors"] == 0
     assert lane.history[3].status & 0b0100 and not lane.history[3].status & 0b0010
 
 
@@ -510,7 +512,8 @@ def test_lane_one_event_late_is_masked():
 def test_window_edges(arrival, inside):
     lane = lock_pattern(2, [{"arrival": arrival}] * 4)
     assert lane.delivered() == ("..DD" if inside else "....")
-    assert lane.counters()["window_errors"] == (0 if inside else 3)
+    # counted in the two LOCKED frames only
+    assert lane.counters()["window_errors"] == (0 if inside else 2)
     assert lane.history[-1].locked[0]
 
 
