@@ -39,10 +39,12 @@ names the test or run that shows the fix, and says so where it does not exist ye
        on a timed fixed-phase path. Each domain reloads from it after its own reset, with its lanes
        masked until then. Dividers are synchronized at power-on only. Arrivals are timestamped in
        the word domain, and events disturbed by a resync go out ``blank``.
-     - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
-       alone in traffic, latency and lane-skew checks on, a register access in the first cycle
-       after the release) and the resyncs of ``resync_subsets``. Written, not yet run on the
-       design.
+     - Unit tests in ``make test-rx``: ``tb_rx_chain`` (word-domain reset and relock) and
+       ``tb_event_timing`` (blank requests after a resync and after a core datapath reset).
+       Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each
+       reset alone in traffic, latency and lane-skew checks on, a register access in the first
+       cycle after the release) and the resyncs of ``resync_subsets``, not yet run on the
+       design because the partition top is not assembled.
    * - 3
      - CS_N high reset the whole SPI slave. A write whose CS_N rises 20 ns after the last SCK edge
        loses its held address and data before the core samples them, or the returning toggle is
@@ -65,10 +67,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Every entry carries an event tag and the unpacker masks a cell whose tag is not the slot's.
        A missing marker masks the frame at once. A CRC or sequence error masks the lane from the
        next event until ``GOOD_FRAMES`` good frames.
-     - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
-       cell and inside the trailer, the other lanes' bins exact against the model). Model test
-       ``test_truncated_frame_then_silence``. The top-level scenario is not yet run on the
-       design.
+     - Unit test ``tb_rx_chain`` in ``make test-rx`` and model test
+       ``test_truncated_frame_then_silence``. Top-level scenario ``lane_stop`` (a lane that
+       stops in mid-frame, frames truncated inside a cell and inside the trailer, the other
+       lanes' bins exact against the model), not yet run on the design.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
        swap at slot 0 expands the first 6 cells of every lane with the old table and the rest with
@@ -77,8 +79,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Each stage applies a change at its own boundary, the slot-zero pulse delayed by its depth.
        A swap is accepted only when none is pending, a write in the swap cycle goes to the new
        inactive bank, and the event count of the swap is reported.
-     - Top-level scenario ``mask_swap`` (mask changes and bank swaps in traffic, every event against
-       the model with one mask and one table). Not yet run on the design.
+     - Unit test ``tb_backend`` in ``make test-backend`` (a bank swap in mid-traffic, a refused second
+       swap, a table write in the swap cycle). Top-level scenario ``mask_swap`` (mask changes
+       and bank swaps in traffic, every event against the model with one mask and one table),
+       not yet run on the design.
    * - 6
      - One PLL cannot clock both sides of the die. Left edge clocks come only from the left-corner
        PLLs, the bank 6 and 7 clock pins or the fabric, and the right side likewise, so banks 2 and
@@ -110,8 +114,9 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - The container is a generated field table (offset, width, source) from which the packer and
        the model are built. Each sum is the bin total less the kept total.
      - Model tests with the 14-bit sum layout (``test_sum_fields_hold_discarded_energy``,
-       ``test_sums_layout_fields``). Packer test with the sum layout in ``tb/unit/backend``,
-       not yet committed. Closure of the later change, not yet run.
+       ``test_sums_layout_fields``). ``tb_backend`` in ``make test-backend`` sends the sum
+       layout of both variants through the packer and the frame CRC. The sum accumulators of
+       the sort units are not built yet, and the closure of the later change has not run.
    * - 9
      - No CI step read the constraints. A planted fault that swaps two LVDS pins, changes an I/O
        standard or halves a clock frequency passes CI.
@@ -129,8 +134,10 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Resync puts slot zero on the even word at or below the computed word and sets ``half`` when
        it moved. With ``half`` set both word domains read the output one word later, so the output
        keeps its phase to the crossing grid. The crossing phase *p* and ``half`` are reported.
-     - Top-level scenario ``powerup_edge`` (reference started one period later, so the PLL locks on
-       the other edge parity, same latency required). Not yet run on the design.
+     - Unit test ``tb_event_timing`` in ``make test-rx`` (two reference alignments half a core cycle
+       apart and a later power-up give one output position). Top-level scenario
+       ``powerup_edge`` (reference started one period later, same latency required), not yet
+       run on the design.
    * - 11
      - The power-on divider restart can bring a word clock up one edge cycle (half a word) off the
        core. Nothing detected it, so the slot-zero capture, the buffer crossings and the latency
@@ -151,8 +158,9 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - The measured arrival is rounded down to the crossing grid after a host trim
        (``XING_TRIM``). The host sets the trim so that the arrival sits one word inside its
        crossing, and jitter of one word either way gives the same slot zero.
-     - No test yet. A scenario with two resyncs whose reference arrivals lie one word apart is still
-       to be written.
+     - Unit test ``tb_event_timing`` in ``make test-rx`` (arrivals on both sides of a word boundary
+       give one output position, and a crossing boundary stops moving the output once the trim
+       moves the rounding point). No top-level scenario yet.
    * - 13
      - The crossing-number check and the buffer tags needed the event number in the word domains,
        which never receive it.
@@ -160,6 +168,6 @@ names the test or run that shows the fix, and says so where it does not exist ye
      - Each entry is tagged with the crossing number received in its own frame. The unpacker
        compares the tag with the slot crossing number in the core. The slot crossing number is
        seeded from the reference lane's cell-0 tag after a resync.
-     - Top-level scenario ``window_edges`` (a lane one event and 3 core cycles late masked by its
-       crossing number) and ``lane_stop``. Model test ``test_lane_one_event_late_is_masked``.
-       The top-level scenarios are not yet run on the design.
+     - Unit tests ``tb_rx_chain`` (a lane one event late masked by its tag) and ``tb_event_timing``
+       (seeding and the crossing sequence) in ``make test-rx``. Top-level scenarios
+       ``window_edges`` and ``lane_stop``, not yet run on the design.
