@@ -96,7 +96,7 @@ Port                 Dir   Width   Clock          Meaning
 ``reg_write``        in    1       core           1 for a write
 ``reg_addr``         in    15      core           word address
 ``reg_wdata``        in    16      core           write data
-``reg_ack``          out   1       core           one cycle, 1 to 4 cycles after ``reg_req``
+``reg_ack``          out   1       core           one cycle, 1 to 4 cycles after ``reg_req`` (3 here)
 ``reg_error``        out   1       core           with ``reg_ack``, address not decoded
 ``reg_rdata``        out   16      core           with ``reg_ack``, read data
 ==================== ===== ======= ============== ============================================================
@@ -157,7 +157,7 @@ above rules out at SCK frequencies up to 25 MHz.
 =========================================================== =================
 CS_N timing                                                 Minimum
 =========================================================== =================
-CS_N low to the first rising SCK edge                       one SCK period
+CS_N low to the first rising SCK edge                       half an SCK period
 last SCK edge to CS_N high                                  20 ns
 CS_N high time between transfers                            2 SCK periods
 =========================================================== =================
@@ -180,7 +180,7 @@ Address                Name                 Access  Reset         Contents
 0x0001                 ``COMMAND``          WO                    commands, write 1 (see below)
 0x0002                 ``STATUS``           RO, W1C 0             see below
 0x0003                 ``REF_LANE``         RW      0             [4:0] reference lane
-0x0004                 ``SLOT_OFFSET``      RW      0             [5:0] two's complement, core cycles
+0x0004                 ``SLOT_OFFSET``      RW      0             [5:0] two's complement, -24 to 23 core cycles
 0x0005                 ``XING_TRIM``        RW      0             [1:0] words, 0 to 2
 0x0006                 ``GOOD_FRAMES``      RW      2             [3:0], 1 to 15
 0x0008                 ``LANE_ENABLE_LO``   RW      present lanes lanes 0 to 15
@@ -192,7 +192,7 @@ Address                Name                 Access  Reset         Contents
 0x000E                 ``SLOT_XING``        RO                    [11:0] slot crossing number
 0x0010                 ``EVENT_COUNT_LO``   RO                    [15:0], reading it latches the high half
 0x0011                 ``EVENT_COUNT_HI``   RO                    [31:16] as latched
-0x0012                 ``SWAP_EVENT_LO``    RO                    event count at the last swap, [15:0]
+0x0012                 ``SWAP_EVENT_LO``    RO                    first event on the new bank, [15:0]
 0x0013                 ``SWAP_EVENT_HI``    RO                    [31:16]
 0x0020 + *L*           ``ARRIVAL[L]``       RO                    {valid, 7'b0, 1'b0, word[6:0]} from the last measure
 0x0040 + *L*           ``CRC_ERRORS[L]``    RO      0             16-bit saturating
@@ -206,7 +206,9 @@ Address                Name                 Access  Reset         Contents
 *L* runs from 0 to 23 and *b* from 0 to ``NUM_BINS`` - 1. A ``TABLE`` address with *b* at or above
 ``NUM_BINS``, or a lane address with *L* above 23, is a bad address. A write to a read-only
 partition register is answered ``8'h01`` and has no effect, and ``COMMAND`` reads as zero. Writing
-0 to ``GOOD_FRAMES`` stores 1.
+0 to ``GOOD_FRAMES`` stores 1. ``XING_TRIM`` = 3 acts as a trim of 3 words, which gives the
+same slot zero as 0 one crossing earlier. ``SWAP_EVENT`` holds the ``EVENT_COUNT`` value of the
+first event expanded with the new bank, as counted during that event's slots 0 to 47.
 
 ===== ==================================================================
 Bit   ``COMMAND``
@@ -230,6 +232,9 @@ Bit    ``STATUS``           Kind     Meaning
 7      ``half``             live     output delayed by one word
 9:8    *p*                  live     crossing phase
 ====== ==================== ======== ===============================================================
+
+Writing 1 to bit 0, 1, 3 or 5 of ``STATUS`` clears that sticky bit. A bit that is set in the same
+cycle stays set.
 
 
 Shell registers

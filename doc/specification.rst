@@ -250,8 +250,9 @@ LOCKED        Each frame is delivered. Its marker is checked at the expected pos
 ============= ===================================================================================
 
 A relock after a loss of lock starts in HUNT at the current tap. Reset (of the lane or of its word
-domain) starts in SCAN. Outside LOCKED, a frame whose marker is missing or whose first bit moved
-to another word returns the lane to HUNT without counting a lock loss.
+domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is missing at the
+expected position returns the lane to HUNT and counts a lock loss. CRC, sequence and window
+errors are counted only for frames that arrive while the lane is LOCKED.
 
 
 Errors while locked
@@ -275,10 +276,11 @@ event on until it has sent ``GOOD_FRAMES`` good frames. A missing marker is know
 read, so that frame is masked at once. The receiver expects the marker of each frame exactly one
 frame after the last one, so a frame that starts in another word is treated as a missing marker.
 
-The expected crossing number is the successor of the number carried by the last frame, whether or
-not its CRC was good. A bit error in the crossing number therefore costs one CRC error on the
-damaged frame and one sequence error on the next. The damaged frame's cells carry the wrong tag,
-so the unpacker masks them (``lane_masked``) instead of delivering them with ``crc_error``.
+The expected crossing number is the successor of the number carried by the last frame with a good
+CRC. After a CRC failure the received number is in doubt, so the expected value advances from the
+previous expected value instead. A bit error in the crossing number therefore costs one CRC error
+and no sequence error. The damaged frame's cells carry the wrong tag, so the unpacker masks them
+(``lane_masked``) instead of delivering them with ``crc_error``.
 
 
 Arrival window
