@@ -6,7 +6,7 @@ BACKEND_RTL := rtl/mem/mem_tdp_1clk.sv rtl/mem/mem_sdp_2clk.sv \
 BACKEND_VARIANTS := a b
 BACKEND_CASES := a b a_sums b_sums
 
-.PHONY: test-backend lint-backend lint-partition synth-partition
+.PHONY: test-backend test-partition lint-backend lint-partition synth-partition
 
 # every case runs in Verilator, then the first one once more against a corrupted expected frame,
 # which must fail
@@ -30,6 +30,24 @@ test-backend:
 	$(BACKEND_BUILD)/a/obj_dir/tb_backend +vectors=$(BACKEND_BUILD)/bad/vectors > $(BACKEND_BUILD)/bad/sim.log 2>&1 || true
 	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
 	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log
+
+# the whole partition without input signal (lint warnings are left to lint-partition): blank frames
+# with a good CRC on every lane from the
+# expected word count, and register accesses; a run that expects the frames one word late must fail
+test-partition:
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  rm -rf $(BACKEND_BUILD)/partition_$$v; mkdir -p $(BACKEND_BUILD)/partition_$$v; \
+	  sources="rtl/part/tpg_timing_pkg.sv $$(ls rtl/gen/$$v/*.sv | sort) $$(ls rtl/mem/*.sv | sort) \
+	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
+	  verilator --binary --timing -Wall -Wno-fatal -j 4 $(BACKEND_WAIVERS) $$sources tb/unit/backend/tb_partition.sv \
+	    --top-module tb_partition -Mdir $(BACKEND_BUILD)/partition_$$v/obj_dir -o tb_partition \
+	    > $(BACKEND_BUILD)/partition_$$v/build.log 2>&1 || { cat $(BACKEND_BUILD)/partition_$$v/build.log; exit 1; }; \
+	  $(BACKEND_BUILD)/partition_$$v/obj_dir/tb_partition | tee $(BACKEND_BUILD)/partition_$$v/sim.log; \
+	  grep -q '^PASS' $(BACKEND_BUILD)/partition_$$v/sim.log; \
+	  $(BACKEND_BUILD)/partition_$$v/obj_dir/tb_partition +skew=1 > $(BACKEND_BUILD)/partition_$$v/bad.log 2>&1 || true; \
+	  grep -q '^FAIL' $(BACKEND_BUILD)/partition_$$v/bad.log; \
+	  ! grep -q '^PASS' $(BACKEND_BUILD)/partition_$$v/bad.log; \
+	done
 
 # each back-end unit alone, in all three front ends, against both packages and the later layout
 lint-backend:
@@ -72,11 +90,11 @@ synth-partition:
 	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
 	  sources=$$(echo $$sources); \
 	  yosys -q -l $(BACKEND_BUILD)/synth/partition_$$v.log \
-	    -p "read_slang $$sources --top tpg_partition; script flow/synth_partition.ys; \
+	    -p "read_slang --keep-hierarchy $$sources --top tpg_partition; script flow/synth_partition.ys; \
 	        tee -q -o $(BACKEND_BUILD)/synth/partition_$$v.json stat -json"; \
 	  $(PYTHON) flow/partition_summary.py $(BACKEND_BUILD)/synth/partition_$$v.json --variant $$v \
 	    | tee $(BACKEND_BUILD)/synth/summary_$$v.txt; \
 	done
 
-TEST_TARGETS += test-backend
-LINT_TARGETS += lint-backend
+TEST_TARGETS += test-backend test-partition
+LINT_TARGETS += lint-backend lint-partition
