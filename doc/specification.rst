@@ -434,8 +434,10 @@ and never on which other lanes are locked.
    leaves the unpacker (slot ``SCHED_START``) of the first event whose cell 0 is valid. Until then
    every lane is masked and every output frame is ``blank``.
 
-The three events in flight at the jump and the first event after it go out ``blank``, the last one
-because its crossing number is seeded only during its own read.
+A jump that moves slot zero moves the output frame grid once, by the same number of words. The
+frame being sent at the jump is cut short or stretched and fails its CRC downstream. The last event
+of the old grid, whose header is built after the jump, and the first event of the new grid, whose
+crossing number is seeded only during its own read, are sent ``blank``. No other event is blank.
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
@@ -658,6 +660,15 @@ lane *L*             receiver *L* (to SCAN), its buffer is    every other lane, 
 SPI (CS_N high)      SPI bit counter and shift register       request toggle, held address and data,
                                                               bridge core-side flops
 ==================== ======================================== ========================================
+
+During a core datapath reset the output lanes keep sending frames, each with ``blank`` = 1, a zero
+payload, the slot crossing number and a valid CRC. An event is sent blank when the reset is
+asserted in any cycle from its slot 0 to its slot 87, the cycle before its header leaves the packer.
+A reset that begins while an event's frame is being sent forces the rest of that payload to zero,
+and that frame keeps ``blank`` = 0 because its header has already gone out. During a reset of a word
+domain its output lanes send zeros. They resume in word 0, when the first slot-zero pulse reloads
+the word counter, in the middle of a frame, and the first whole frame starts in word 84 +
+``half``.
 
 No port accepts a transfer while the logic behind it is in reset. A partition register access
 during a core datapath reset, or in the cycle of its release, gets the error response. A lane in
