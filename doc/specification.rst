@@ -639,27 +639,36 @@ Every reset is active low and synchronous to its own clock unless stated. No res
 power-on touches the event timing unit, the PLLs or the dividers, and every domain reloads its
 counters from the next slot-zero pulse.
 
-==================== ======================================== ========================================
-Reset                Clears                                   Keeps
-==================== ======================================== ========================================
-power-on             everything: slot counter phase,          table contents (both banks hold
-                     ``event_count``, slot crossing number,   ``EXP_INIT`` from configuration)
-                     ``half``, registers to reset values,
-                     counters, active bank = 0
-core datapath        unpackers, crossbar, sort units,         event timing, slot crossing number,
-(``RESET`` bit 0)    expansion read pipeline, packer, write   control registers, counters, lane
-                     side of the output buffers, pending      masks, both table banks, active bank,
-                     events (sent ``blank``)                  word domains and receivers
-word_left            word counter (``count_valid`` = 0),      core, word_right, registers, counters,
-(``RESET`` bit 1)    receivers of lanes 0 to 11 (to SCAN),    dividers and PLLs
-                     read side of output lanes 0 to 7
-word_right           the same for lanes 12 to 23 and          core, word_left, registers, counters,
-(``RESET`` bit 2)    output lanes 8 to 15                     dividers and PLLs
-lane *L*             receiver *L* (to SCAN), its buffer is    every other lane, the domain word
-(``LANE_RESET``)     rewritten invalid, its cells masked      counter, all core state
-SPI (CS_N high)      SPI bit counter and shift register       request toggle, held address and data,
-                                                              bridge core-side flops
-==================== ======================================== ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - power-on
+     - Everything: slot counter phase, ``event_count``, slot crossing number, ``half``, crossing
+       phase, registers to their reset values, counters (swept to zero over 128 core cycles),
+       active bank 0.
+     - Table contents (both banks hold ``EXP_INIT`` from configuration).
+   * - core datapath (``RESET`` bit 0)
+     - Unpackers, crossbar, sort units and the expansion read pipeline with its kept cells.
+       Events in the pipeline are sent blank.
+     - Event timing, slot crossing number, ``half``, control registers, counters, lane masks,
+       both table banks, active bank, frame transmission, word domains and receivers.
+   * - word_left (``RESET`` bit 1)
+     - Word counter (``count_valid`` = 0 until the next slot-zero pulse), receivers of lanes 0 to
+       11 (back to SCAN, tap 0, toggles kept), read side of output lanes 0 to 7 (zeros sent).
+     - Core, word_right, registers, counters, buffer contents, dividers and PLLs.
+   * - word_right (``RESET`` bit 2)
+     - The same for lanes 12 to 23 and output lanes 8 to 15.
+     - Core, word_left, registers, counters, buffer contents, dividers and PLLs.
+   * - lane *L* (``LANE_RESET``)
+     - Receiver *L* (back to SCAN). Its buffer is swept invalid and its cells are masked.
+     - Every other lane, the word counter, all core state.
+   * - SPI (CS_N high)
+     - SPI bit counter and shift registers.
+     - Request toggle, held address and data, answer synchronizer, bridge core-side flops.
 
 During a core datapath reset the output lanes keep sending frames, each with ``blank`` = 1, a zero
 payload, the slot crossing number and a valid CRC. An event is sent blank when the reset is
