@@ -195,7 +195,7 @@ Address                Name                 Access  Reset         Contents
 0x0012                 ``SWAP_EVENT_LO``    RO                    first event on the new bank, [15:0]
 0x0013                 ``SWAP_EVENT_HI``    RO                    [31:16]
 0x0020 + *L*           ``ARRIVAL[L]``       RO                    {valid, 7'b0, 1'b0, word[6:0]} from the last measure
-0x0040 + *L*           ``CRC_ERRORS[L]``    RO      0             16-bit saturating
+0x0040 + *L*           ``CRC_ERRORS[L]``    RO      0             CRC and crossing sequence errors, 16-bit saturating
 0x0060 + *L*           ``LOCK_LOSSES[L]``   RO      0             16-bit saturating
 0x0080 + *L*           ``WINDOW_ERRORS[L]`` RO      0             16-bit saturating
 0x00A0 + *L*           ``MASKED_EVENTS[L]`` RO      0             events with at least one masked cell, saturating

@@ -265,8 +265,8 @@ marker missing at the expected   not written, the sweep invalidates it      HUNT
 position
 CRC failure                      cells 0 to 46 already delivered, cell 47   PROBATION,
                                  written with ``crc_bad`` = 1               ``CRC_ERRORS``
-crossing number not the          as a CRC failure                           PROBATION, sequence
-successor of the previous one                                               error
+crossing number not the          as a CRC failure                           PROBATION,
+successor of the previous one                                               ``CRC_ERRORS``
 arrival outside the window       written with valid = 0                     LOCKED, ``WINDOW_ERRORS``
 ================================ ========================================== =========================
 
@@ -628,8 +628,9 @@ Status, counters and errors
 are kept per lane in the core (``CRC_ERRORS``, ``LOCK_LOSSES``, ``WINDOW_ERRORS`` and
 ``MASKED_EVENTS``). The word domains report each error as a toggle through a two-flop
 synchronizer. A lane reports at most one error of each kind per frame (96 words), so no toggle is
-lost in the crossing. The clear command sets
-every counter to zero. The register map and the host responses are in :doc:`interface`.
+lost in the crossing. A crossing sequence error counts in ``CRC_ERRORS``. Errors reported while
+the lane or its word domain is in reset, and for 8 core cycles after, are not counted. The clear
+command sets every counter to zero. The register map and the host responses are in :doc:`interface`.
 
 
 Resets
