@@ -31,9 +31,9 @@ test-backend:
 	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
 	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log
 
-# the whole partition without input signal (lint warnings are left to lint-partition): blank frames
-# with a good CRC on every lane from the
-# expected word count, and register accesses; a run that expects the frames one word late must fail
+# the whole partition without input signal: blank frames with a good CRC on every lane from the
+# expected word count, and register accesses; a run that expects the frames one word late must fail.
+# Lint warnings do not stop this build, lint-partition reports them
 test-partition:
 	set -e; for v in $(BACKEND_VARIANTS); do \
 	  rm -rf $(BACKEND_BUILD)/partition_$$v; mkdir -p $(BACKEND_BUILD)/partition_$$v; \

@@ -100,19 +100,16 @@ module expansion
 
   assign host_rdata = a_rdata[!read_bank_q];
 
-  // cell words, zero for a zero energy
+  // cell words, zero for a zero energy; written so that the clear maps onto the flop reset
   always_ff @(posedge clk)
     for (int s = 0; s < BUDGET; s++) begin
-      if (!rst_n)
+      if (!rst_n || (data_valid && 32'(data_step) == s / 2
+                     && key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS] == '0))
         cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <= '0;
-      else if (data_valid && 32'(data_step) == s / 2) begin
-        if (key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS] == '0)
-          cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <= '0;
-        else
-          cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <=
-            {key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS],
-             (s % 2 == 0) ? a_rdata[read_bank_q] : b_rdata[read_bank_q]};
-      end
+      else if (data_valid && 32'(data_step) == s / 2)
+        cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <=
+          {key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS],
+           (s % 2 == 0) ? a_rdata[read_bank_q] : b_rdata[read_bank_q]};
     end
 
 endmodule
