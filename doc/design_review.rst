@@ -2,11 +2,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (rates, buffer
-depths, clock crossings, resources and pins) and recomputing its budgets. Every fault below was
-shown with a failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 come from
-the review of the architecture, rows 10 to 13 from the review of the revised plan. The last column
-names the test or run that shows the fix, and says so where it does not exist yet.
+Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
+crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
+failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
+architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
+shows the fix, and says where none exists yet or where it has not run on the design.
 
 .. list-table::
    :header-rows: 1
