@@ -371,19 +371,24 @@ Every core stage works at a fixed slot, counted in core cycles from slot 0 of th
 numbers exceed 47 because the pipeline overlaps later events. The constants are in
 ``tpg_timing_pkg``.
 
-=================== ======= =========================================================================
-Constant            Slot    Meaning
-=================== ======= =========================================================================
-``READ_START``      21      unpackers present the buffer address of cell 0, cell *t* at 21 + *t*
-``SCHED_START``     23      cell *t* leaves the unpackers at schedule cycle *u* = *t* (2 cycles)
-``SORT_START``      24      schedule cycle 0 at the sort inputs, after the crossbar register
-``SORT_DONE``       86      kept list valid in every bin, held for 48 cycles (``SORT_LATENCY`` = 62)
-``OUT_START``       88      first header byte of every output lane at the packer output
-``PAYLOAD_START``   90      first payload byte of every output lane
-=================== ======= =========================================================================
+================= ========= =======================================================================================
+Constant          Slot      Meaning
+================= ========= =======================================================================================
+``READ_START``    21        unpackers present the buffer address of cell 0, cell *t* at 21 + *t*, lane mask sampled
+``SCHED_START``   23        cell *t* leaves the unpackers at schedule cycle *u* = *t*, crossbar start
+``SORT_START``    24        schedule cycle 0 at the sort inputs, after the crossbar register
+``SORT_DONE``     86        kept list valid in every bin (``SORT_LATENCY`` = 62), first expansion read, bank swap
+(expansion)       86 to 100 expansion reads, two ranks per cycle in ``EXP_ORDER``, at most 15 cycles
+``OUT_START``     88        first header byte of every output lane at the frame builder output
+``PAYLOAD_START`` 90        first payload byte of every output lane
+(frame end)       135       last CRC byte of every output lane
+================= ========= =======================================================================================
 
-Each stage applies a host change at its own boundary, which is the slot-zero pulse delayed by the
-stage depth. The lane mask is sampled at ``READ_START`` and the bank swap takes effect at the first
+The frame of an event is sent in slots 88 to 135, which are slots 40 to 47 of the next event and
+0 to 39 of the one after. A field is read from the table at least 3 cycles before the payload cycle
+that first needs it (the tightest read of variant A, from the generator report). Each stage
+applies a host change at its own boundary, which is the slot-zero pulse delayed by the stage
+depth. The lane mask is sampled at ``READ_START`` and the bank swap takes effect at the first
 expansion read of an event, so no event is split between two settings.
 
 
