@@ -31,22 +31,29 @@ test-backend:
 	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
 	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log
 
-# the whole partition without input signal: blank frames with a good CRC on every lane from the
-# expected word count, and register accesses; a run that expects the frames one word late must fail.
-# Lint warnings do not stop this build, lint-partition reports them
+# the whole partition, first without input signal (blank frames with a good CRC on every lane
+# from the expected word count, register accesses), then with the same cells on every lane each
+# event, locked and resynchronized, against the expected container. A run that expects the frames
+# one word late and one against a corrupted container must fail. Lint warnings do not stop this
+# build, lint-partition reports them.
 test-partition:
 	set -e; for v in $(BACKEND_VARIANTS); do \
-	  rm -rf $(BACKEND_BUILD)/partition_$$v; mkdir -p $(BACKEND_BUILD)/partition_$$v; \
+	  dir=$(BACKEND_BUILD)/partition_$$v; rm -rf $$dir; mkdir -p $$dir; \
 	  sources="rtl/part/tpg_timing_pkg.sv $$(ls rtl/gen/$$v/*.sv | sort) $$(ls rtl/mem/*.sv | sort) \
 	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
 	  verilator --binary --timing -Wall -Wno-fatal -j 4 $(BACKEND_WAIVERS) $$sources tb/unit/backend/tb_partition.sv \
-	    --top-module tb_partition -Mdir $(BACKEND_BUILD)/partition_$$v/obj_dir -o tb_partition \
-	    > $(BACKEND_BUILD)/partition_$$v/build.log 2>&1 || { cat $(BACKEND_BUILD)/partition_$$v/build.log; exit 1; }; \
-	  $(BACKEND_BUILD)/partition_$$v/obj_dir/tb_partition | tee $(BACKEND_BUILD)/partition_$$v/sim.log; \
-	  grep -q '^PASS' $(BACKEND_BUILD)/partition_$$v/sim.log; \
-	  $(BACKEND_BUILD)/partition_$$v/obj_dir/tb_partition +skew=1 > $(BACKEND_BUILD)/partition_$$v/bad.log 2>&1 || true; \
-	  grep -q '^FAIL' $(BACKEND_BUILD)/partition_$$v/bad.log; \
-	  ! grep -q '^PASS' $(BACKEND_BUILD)/partition_$$v/bad.log; \
+	    --top-module tb_partition -Mdir $$dir/obj_dir -o tb_partition > $$dir/build.log 2>&1 \
+	    || { cat $$dir/build.log; exit 1; }; \
+	  $(PYTHON) tb/unit/backend/partition_vectors.py --map maps/variant_$$v.json --out $$dir/vectors; \
+	  $(PYTHON) tb/unit/backend/partition_vectors.py --map maps/variant_$$v.json --out $$dir/bad --corrupt; \
+	  $$dir/obj_dir/tb_partition | tee $$dir/blank.log; \
+	  grep -q '^PASS' $$dir/blank.log; \
+	  $$dir/obj_dir/tb_partition +vectors=$$dir/vectors | tee $$dir/traffic.log; \
+	  grep -q '^PASS' $$dir/traffic.log; \
+	  $$dir/obj_dir/tb_partition +skew=1 > $$dir/skew_bad.log 2>&1 || true; \
+	  grep -q '^FAIL' $$dir/skew_bad.log; ! grep -q '^PASS' $$dir/skew_bad.log; \
+	  $$dir/obj_dir/tb_partition +vectors=$$dir/bad > $$dir/traffic_bad.log 2>&1 || true; \
+	  grep -q '^FAIL' $$dir/traffic_bad.log; ! grep -q '^PASS' $$dir/traffic_bad.log; \
 	done
 
 # each back-end unit alone, in all three front ends, against both packages and the later layout
