@@ -74,9 +74,9 @@ Port         Dir Pin Complement Pair Bank I/O standard
 Partition boundary
 ==================
 
-Every port is synchronous to the clock named in its row. A port on a word clock is clocked by that
-word clock at the boundary, and the word clocks are in the planned phase to ``clk_core`` (word
-*w* starts with slot *w* / 2 for even *w*).
+Every port is synchronous to the clock named in its row. The divided word clocks enter the
+partition as clocks, so every word-domain port is timed against its own word clock. The word clocks
+are in the planned phase to ``clk_core`` (word *w* starts with slot *w* / 2 for even *w*).
 
 ==================== ===== ======= ============== ============================================================
 Port                 Dir   Width   Clock          Meaning

@@ -108,7 +108,9 @@ payload             352      16 to 367     container bits 352 *j* to 352 *j* + 3
 CRC-16              16       368 to 383
 =================== ======== ============= =====================================================
 
-The status nibble is the same on all 16 lanes of an event. Bit 3 is sent first.
+While the slot crossing number is not valid, the crossing number field repeats the last valid
+value (0 after power-on). The status nibble is the same on all 16 lanes of an event. Bit 3 is sent
+first.
 
 ===== ================ =====================================================================
 Bit   Name             Set when
@@ -777,12 +779,12 @@ the report or a missing report section.
 Open figures
 ============
 
-===================================================== ====================================================
-Figure                                                Status
-===================================================== ====================================================
-exact latency *L_ref* and *L*                         open until the top-level testbench measures it
-*D_tx*                                                open until the output buffer is built
+===================================================== =============================================================================
+Figure or part                                        Status
+===================================================== =============================================================================
+exact latency *L_ref*                                 open until the top-level testbench measures it on the design
 *G_in*, *G_out*                                       taken from the primitive models, not from the device
-right PLL phase trim and the residual word clock skew open until the first place-and-route
-routed delays of every crossing against its bound     open until the first place-and-route
-===================================================== ====================================================
+right PLL phase trim and the residual word clock skew open until the first place-and-route of the full design
+routed delays of every crossing against its bound     measured only for the shell around a register stub
+discarded-energy sums of the later change             carried by the packer and the model, accumulators in the sort units not built
+===================================================== =============================================================================
