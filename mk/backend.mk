@@ -6,7 +6,7 @@ BACKEND_RTL := rtl/mem/mem_tdp_1clk.sv rtl/mem/mem_sdp_2clk.sv \
 BACKEND_VARIANTS := a b
 BACKEND_CASES := a b a_sums b_sums
 
-.PHONY: test-backend test-partition lint-backend lint-partition synth-partition
+.PHONY: test-backend test-partition test-partition-late-lanes lint-backend lint-partition synth-partition
 
 # every case runs in Verilator, then the first one once more against a corrupted expected frame,
 # which must fail
@@ -33,7 +33,8 @@ test-backend:
 
 # the whole partition, first without input signal (blank frames with a good CRC on every lane
 # from the expected word count, register accesses), then with the same cells on every lane each
-# event, locked and resynchronized, against the expected container. A run that expects the frames
+# event, locked and resynchronized, against the expected container, once with half = 0 and once,
+# with the lanes 3 words later, with half = 1. A run that expects the frames
 # one word late and one against a corrupted container must fail. Lint warnings do not stop this
 # build, lint-partition reports them.
 test-partition:
@@ -50,11 +51,20 @@ test-partition:
 	  grep -q '^PASS' $$dir/blank.log; \
 	  $$dir/obj_dir/tb_partition +vectors=$$dir/vectors | tee $$dir/traffic.log; \
 	  grep -q '^PASS' $$dir/traffic.log; \
+	  $$dir/obj_dir/tb_partition +vectors=$$dir/vectors +lane_delay=3 | tee $$dir/traffic_half.log; \
+	  grep -q '^PASS.*half (1)' $$dir/traffic_half.log; \
 	  $$dir/obj_dir/tb_partition +skew=1 > $$dir/skew_bad.log 2>&1 || true; \
 	  grep -q '^FAIL' $$dir/skew_bad.log; ! grep -q '^PASS' $$dir/skew_bad.log; \
 	  $$dir/obj_dir/tb_partition +vectors=$$dir/bad > $$dir/traffic_bad.log 2>&1 || true; \
 	  grep -q '^FAIL' $$dir/traffic_bad.log; ! grep -q '^PASS' $$dir/traffic_bad.log; \
 	done
+
+# lanes 20 words later than in test-partition: lanes 7, 15 and 23 of variant A do not lock within
+# 400 events, a known failure of the receive chain kept as a separate target
+test-partition-late-lanes: test-partition
+	$(BACKEND_BUILD)/partition_a/obj_dir/tb_partition +vectors=$(BACKEND_BUILD)/partition_a/vectors +lane_delay=20 \
+	  | tee $(BACKEND_BUILD)/partition_a/late_lanes.log
+	grep -q '^PASS' $(BACKEND_BUILD)/partition_a/late_lanes.log
 
 # each back-end unit alone, in all three front ends, against both packages and the later layout
 lint-backend:

@@ -11,6 +11,10 @@ module tb_partition;
   int skew = 0;
   initial void'($value$plusargs("skew=%d", skew));
 
+  // +lane_delay=N delays every lane by N words, which moves slot zero and can set half
+  int lane_delay = 0;
+  initial void'($value$plusargs("lane_delay=%d", lane_delay));
+
   // word clocks at twice the core clock, rising together on even words
   logic clk_core = 1'b0;
   logic clk_word = 1'b0;
@@ -96,9 +100,9 @@ module tb_partition;
       int position;
       int number;
       logic [383:0] frame;
-      position = (word_clock + 1 - l % 3) % EVENT_WORDS;
-      number = (word_clock + 1 - l % 3) / EVENT_WORDS;
-      if (traffic && word_clock + 1 >= l % 3) begin
+      position = (word_clock + 1 - l % 3 - lane_delay) % EVENT_WORDS;
+      number = (word_clock + 1 - l % 3 - lane_delay) / EVENT_WORDS;
+      if (traffic && word_clock + 1 >= l % 3 + lane_delay) begin
         frame = input_frame(l, 12'((32'(FIRST_XING) + 32 * number) % ORBIT));
         rx_word[l*4 +: 4] <= frame[383 - 4*position -: 4];
       end else
@@ -123,14 +127,27 @@ module tb_partition;
   logic [383:0] shift [OUT_LANES];
   int words_in = -1;
 
+  // the slot counter jump of a resync cuts the frame in progress short or leaves a gap, so the
+  // frames that end within two events of it are not checked
+  int jump_words = 0;
+  int skipped = 0;
+
+  always @(posedge clk_word)
+    if (dut.resync_done)
+      jump_words <= 2 * EVENT_WORDS;
+    else if (jump_words > 0)
+      jump_words <= jump_words - 1;
+
   always @(posedge clk_word) begin
-    if (dut.side[0].words.count_valid && dut.side[0].words.word_count == 7'((FIRST_WORD + skew) % EVENT_WORDS))
+    if (dut.side[0].words.count_valid && dut.side[0].words.word_count == 7'((FIRST_WORD + skew + int'(dut.half_word[0])) % EVENT_WORDS))
       words_in <= 1;
     else if (words_in > 0)
       words_in <= words_in + 1;
     for (int j = 0; j < OUT_LANES; j++)
       shift[j] <= {shift[j][379:0], tx_word[j*4 +: 4]};
-    if (words_in == EVENT_WORDS) begin
+    if (words_in == EVENT_WORDS && jump_words > 0)
+      skipped++;
+    else if (words_in == EVENT_WORDS) begin
       for (int j = 0; j < OUT_LANES; j++) begin
         if (shift[j][15:0] !== crc16(shift[j])) begin
           $display("FAIL: lane %0d frame %096x", j, shift[j]);
@@ -236,10 +253,10 @@ module tb_partition;
       wait (frames >= EVENTS);
 
     if (errors == 0)
-      $display("PASS: %0d frames on %0d lanes (%0d with data), first word at word count %0d", frames,
-               OUT_LANES, data_frames, FIRST_WORD);
+      $display("PASS: %0d frames on %0d lanes (%0d with data, %0d not checked at the resync), %s %0d + half (%0d)",
+               frames, OUT_LANES, data_frames, skipped, "first word at word count", FIRST_WORD, dut.half);
     else
-      $display("FAIL: %0d errors", errors);
+      $display("FAIL: %0d errors, half %0d", errors, dut.half);
     $finish;
   end
 
