@@ -1,5 +1,8 @@
 TOP_BUILD := $(BUILD)/top
-TOP_LATENCY ?=
+# output bit times from the first input bit of reference lane 0 to the last output bit of the
+# same event, with that bit 1.5 bit times after a reference rising edge; measured by test-top on
+# both variants, to be stated in the specification
+TOP_LATENCY ?= 1118
 
 .PHONY: test-top test-top-long
 

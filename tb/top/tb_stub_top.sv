@@ -79,7 +79,7 @@ module tb_stub_top (
 
   initial
     for (int i = 0; i < 256; i++)
-      registers[i] = 16'h0000;
+      registers[i] = i == 6 ? 16'h0002 : 16'h0000;
 
   function automatic logic [15:0] read_register(input logic [14:0] address);
     if (address == 0)
@@ -103,7 +103,7 @@ module tb_stub_top (
         shift_out[55:32] = 24'h0;
         if (!shift_in[15])
           shift_out[31:16] = 16'h0000;
-        shift_out[15:0] = 16'h0001;
+        shift_out[15:0] = (shift_in[14:0] == 15'h0007 || shift_in[14:0] >= 15'h1000) ? 16'h0003 : 16'h0001;
       end
       if (count == 40 && !shift_in[39]) begin
         logic [14:0] address;

@@ -28,6 +28,7 @@ module tb_top #(
   int event_count;
   int idle_level;
   int variant;
+  int ref_lane;
   int expected_latency;
   real start_ps;
 
@@ -48,7 +49,7 @@ module tb_top #(
 
   task automatic fail(input string text);
     failures++;
-    if (failures <= 40)
+    if (failures <= 60)
       $display("[%0.0f ns] ERROR %s", $realtime / 1000.0, text);
   endtask
 
@@ -103,6 +104,8 @@ module tb_top #(
       $fatal(1, "no +events");
     if (!$value$plusargs("idle=%d", idle_level))
       idle_level = 0;
+    if (!$value$plusargs("ref_lane=%d", ref_lane))
+      ref_lane = 0;
     if (!$value$plusargs("variant=%d", variant))
       variant = 0;
     if (!$value$plusargs("latency=%d", expected_latency))
@@ -243,20 +246,19 @@ module tb_top #(
     out_word = {read, address, 8'h00, read ? 16'h0000 : wdata, 8'h00, 8'h00};
     spi_cs_n = 1'b0;
     spi_mosi = out_word[55];
+    #(SCK_PS);
     for (int c = 0; c < 56; c++) begin
-      #(SCK_PS / 2);
-      if (c > 0)
-        spi_mosi = out_word[55 - c];
-      #(SCK_PS / 2);
-      spi_sck = 1'b1;
       in_word[55 - c] = spi_miso;
+      spi_sck = 1'b1;
       #(SCK_PS / 2);
       spi_sck = 1'b0;
-      #(0);
+      if (c < 55)
+        spi_mosi = out_word[54 - c];
+      #(SCK_PS / 2);
     end
+
     // CS_N at the earliest legal time after the last edge
     #(CS_HOLD_PS - SCK_PS / 2);
-    #(SCK_PS / 2);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(2 * SCK_PS);
@@ -358,29 +360,29 @@ module tb_top #(
       fail($sformatf("lanes %06h not locked in time (locked %02h%04h)", lanes, high[7:0], low));
     $display("[%0.0f ns] lanes locked %02h%04h", $realtime / 1000.0, high[7:0], low);
 
-    // reference lane and crossing trim from a measure
-    reg_write(16'h0003, ref_lane);
-    reg_write(16'h0004, slot_offset);
+    // reference lane and crossing trim from a measure; registers at their reset value are not
+    // written, to keep the start-up short
+    if (ref_lane != 0)
+      reg_write(16'h0003, ref_lane);
+    if (slot_offset != 0)
+      reg_write(16'h0004, slot_offset);
     measure(24'h1 << ref_lane);
     reg_read(16'h0002, data);
     phase = data[9:8];
     if (!arrival_valid[ref_lane])
       fail("reference lane arrival not valid");
     trim = (arrival[ref_lane] - phase - 1 + 96) % 3;
-    reg_write(16'h0005, trim);
-    $display("[%0.0f ns] reference lane %0d arrival %0d, crossing phase %0d, XING_TRIM %0d", $realtime / 1000.0,
-             ref_lane, arrival[ref_lane], phase, trim);
+    if (trim != 0)
+      reg_write(16'h0005, trim);
+    $display("[%0.0f ns] reference lane %0d arrival %0d, crossing phase %0d, XING_TRIM %0d",
+             $realtime / 1000.0, ref_lane, arrival[ref_lane], phase, trim);
 
     // resync
-    reg_write(16'h0002, 16'h000B);
     reg_write(16'h0001, 16'h0001);
     resync_check();
     reg_read(16'h0002, data);
-    measure(24'h1 << ref_lane);
-    $display("[%0.0f ns] resync done: half %0d, reference lane at word %0d", $realtime / 1000.0, data[7], arrival[ref_lane]);
-    for (int lane = 0; lane < LANES; lane++)
-      if (arrival_valid[lane])
-        $display("  lane %2d arrival word %0d", lane, arrival[lane]);
+    $display("[%0.0f ns] resync done: STATUS %04h, half %0d, crossing phase %0d", $realtime / 1000.0,
+             data, data[7], data[9:8]);
     startup_done_ps = $realtime;
     if ($realtime > start_ps + (first_event - 4) * EVENT_PS)
       fail($sformatf("start-up finished at event %0d, after the first compared event %0d",
@@ -571,25 +573,28 @@ module tb_top #(
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
     int last_bit, mismatched_events, compared;
+    string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
 
     // delineation: the first compared event fixes each lane's position, every later event must
     // follow at exactly one event period
-    t_in = first_bit_ps[0][first_event];
+    t_in = first_bit_ps[ref_lane][first_event];
     for (int j = 0; j < OUT_LANES; j++) begin
       found = 0;
       lane_latency[j] = 0.0;
       for (int bits = 600; bits < 1400 && !found; bits++) begin
         last_bit = int'($floor((t_in - out_phase[j]) / BIT_PS)) + bits;
         received(j, last_bit, got, clean);
-        if (frame_equal(got, expect_mem[j], care_mem[j])) begin
+        // the frame is found by its crossing number and a good CRC, so a wrong payload or status
+        // in the first event is reported by the compare below and not as a missing frame
+        if (clean && got[383:372] === expect_mem[j][383:372] && crc16(got) === got[15:0]) begin
           found = 1;
           lane_latency[j] = out_phase[j] + (last_bit + 1) * BIT_PS - t_in;
         end
       end
       if (!found)
-        fail($sformatf("output lane %0d: expected frame of event %0d not found within 600..1400 bit times",
+        fail($sformatf("output lane %0d: no frame of event %0d with a good CRC within 600..1400 bit times",
                        j, first_event));
     end
 
@@ -619,12 +624,19 @@ module tb_top #(
     else if (measured_latency != expected_latency)
       fail($sformatf("latency %0d bit times, stated %0d", measured_latency, expected_latency));
 
-    // every event, every lane at the position fixed above
+    // every event, every lane at the position fixed above; one line per event that differs
     mismatched_events = 0;
     compared = 0;
     for (int n = 0; n < event_count; n++) begin
+      string lanes_xing, lanes_status, lanes_payload, lanes_crc, lanes_missing, status_text;
       event_bad = 0;
-      t_in = first_bit_ps[0][first_event + n];
+      lanes_xing = "";
+      lanes_status = "";
+      lanes_payload = "";
+      lanes_crc = "";
+      lanes_missing = "";
+      status_text = "";
+      t_in = first_bit_ps[ref_lane][first_event + n];
       for (int j = 0; j < OUT_LANES; j++) begin
         want = expect_mem[n * OUT_LANES + j];
         care = care_mem[n * OUT_LANES + j];
@@ -635,28 +647,48 @@ module tb_top #(
         compared++;
         if (!clean) begin
           event_bad = 1;
-          fail($sformatf("event %0d lane %0d: output bits missing or off the bit grid", first_event + n, j));
-        end else if (crc16(got) !== got[15:0]) begin
+          lanes_missing = {lanes_missing, $sformatf(" %0d", j)};
+          continue;
+        end
+        if (crc16(got) !== got[15:0]) begin
           event_bad = 1;
-          fail($sformatf("event %0d lane %0d: output CRC %04h, frame gives %04h", first_event + n, j,
-                         got[15:0], crc16(got)));
+          lanes_crc = {lanes_crc, $sformatf(" %0d", j)};
         end
         if (!frame_equal(got, want, care)) begin
           event_bad = 1;
           if (got[383:372] !== want[383:372])
-            fail($sformatf("event %0d lane %0d: crossing number %0d, expected %0d", first_event + n,
-                           j, got[383:372], want[383:372]));
-          if (((got[371:368] ^ want[371:368]) & care[371:368]) !== 4'h0)
-            fail($sformatf("event %0d lane %0d: status %b, expected %b", first_event + n, j,
-                           got[371:368], want[371:368]));
+            lanes_xing = {lanes_xing, $sformatf(" %0d (%0d, expected %0d)", j, got[383:372], want[383:372])};
+          if (((got[371:368] ^ want[371:368]) & care[371:368]) !== 4'h0) begin
+            lanes_status = {lanes_status, $sformatf(" %0d", j)};
+            status_text = $sformatf(" %b, expected %b", got[371:368], want[371:368]);
+          end
           if (got[367:16] !== want[367:16])
-            fail($sformatf("event %0d lane %0d: payload differs, first at frame bit %0d", first_event + n,
-                           j, first_difference(got[367:16], want[367:16])));
+            lanes_payload = {lanes_payload, $sformatf(" %0d (bit %0d)", j, first_difference(got[367:16], want[367:16]))};
         end
       end
-      if (event_bad)
+      if (event_bad) begin
+        begin
+          string text;
+          text = $sformatf("event %0d differs:", first_event + n);
+          if (lanes_missing != "")
+            text = {text, " missing or off-grid bits on lanes", lanes_missing, ";"};
+          if (lanes_crc != "")
+            text = {text, " output CRC bad on lanes", lanes_crc, ";"};
+          if (lanes_xing != "")
+            text = {text, " crossing number on lanes", lanes_xing, ";"};
+          if (lanes_status != "")
+            text = {text, " status", status_text, " on lanes", lanes_status, ";"};
+          if (lanes_payload != "")
+            text = {text, " payload on lanes", lanes_payload, ";"};
+          fail(text);
+        end
+        if (mismatched_events < 64)
+          bad_list = {bad_list, $sformatf(" %0d", first_event + n)};
         mismatched_events++;
+      end
     end
+    if (mismatched_events > 0)
+      $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events, %0d events with differences", compared, event_count,
              mismatched_events);
   endtask
@@ -667,6 +699,29 @@ module tb_top #(
         return 16 + i;
     return -1;
   endfunction
+
+`ifdef TB_TRACE
+  // reset edges and slot zero against the reference lane frames
+  always @(dut.rst_core_n or dut.rst_word_left_n or dut.rst_word_right_n)
+    $display("[%0.0f ns] resets core %b left %b right %b, slot %0d, %0.2f events after the first bit of reference frame 0",
+             $realtime / 1000.0, dut.rst_core_n, dut.rst_word_left_n, dut.rst_word_right_n,
+             dut.partition.timing.slot, ($realtime - start_ps) / EVENT_PS);
+  always @(posedge dut.clk_core)
+    if (dut.partition.timing.slot == 0 && $test$plusargs("trace_slot"))
+      $display("[%0.0f ns] slot 0 at %0.3f events, slot_xing %0d valid %b", $realtime / 1000.0,
+               ($realtime - start_ps) / EVENT_PS, dut.partition.timing.slot_xing, dut.partition.timing.xing_valid);
+
+  // receiver state changes, for debugging a scenario
+  for (genvar lane = 0; lane < LANES; lane++) begin : trace
+    if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
+      always @(dut.partition.lane[lane].receiver.rx.state)
+        $display("[%0.0f ns] lane %0d receiver %s tap %0d good taps %b", $realtime / 1000.0, lane,
+                 dut.partition.lane[lane].receiver.rx.state.name(),
+                 dut.partition.lane[lane].receiver.rx.delay_tap,
+                 dut.partition.lane[lane].receiver.rx.good_taps);
+    end
+  end
+`endif
 
   // main
 

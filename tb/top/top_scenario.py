@@ -64,15 +64,15 @@ CMD_MEASURE = 2
 CMD_SWAP = 4
 CMD_CLEAR = 8
 
-# a resync blanks the three events in flight at the jump, the two before it and the one whose
-# read seeds the slot crossing number; a core datapath reset blanks every event from the two
+# a resync blanks the three events in flight at the jump and the one after it, whose read seeds
+# the slot crossing number; a core datapath reset blanks every event from the two
 # already in the pipeline to the last one read before the release
-RESYNC_BLANK = (-2, 0)
+RESYNC_BLANK = (-3, 0)
 CORE_RESET_BLANK_BEFORE = 2
 
 # the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
 # HUNT and probation
-SCAN_SETTLE = 80
+SCAN_SETTLE = 90
 HUNT_SETTLE = 14
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
@@ -143,8 +143,8 @@ class Scenario:
         timing = self.case.get("lanes", {})
         default_phase = timing.get("phase_ps", "random")
         phases = timing.get("phase", {})
-        drift_ps = float(timing.get("drift_ps", 150))
-        drift_events = int(timing.get("drift_events", 45))
+        drift_ps = float(timing.get("drift_ps", 0))
+        drift_events = int(timing.get("drift_events", 400))
         low, high = timing.get("random_words", [0, 16])
         self.phase = []
         self.drift = []
@@ -239,7 +239,7 @@ class Scenario:
 
     def action(self, item):
         kind = item["do"]
-        event = self.first + int(item.get("at", 0))
+        event = self.first + int(item["at"]) if "at" in item else 0
         lanes = item.get("lanes", [item["lane"]] if "lane" in item else [])
         lanes = [lane for lane in lanes if self.present[lane]] if item.get("present_only", True) \
             else lanes
@@ -578,8 +578,7 @@ class Scenario:
             "periods": self.periods, "first": self.first, "events": self.count,
             "start_ps": int(round(START_PS)), "idle": self.idle_level,
             "variant": 0 if self.variant == "a" else 1,
-            "pll_edge": int(self.case.get("pll_edge", 0)),
-            "right_skew_ps": int(self.case.get("right_skew_ps", 0)),
+            "ref_lane": self.ref_lane,
         }
         (out / "plusargs.txt").write_text(" ".join("+%s=%d" % item for item in plusargs.items()) + "\n")
         info = {"case": self.case.get("name"), "variant": self.variant, "length": self.length,
@@ -610,7 +609,7 @@ def main(argv=None):
     case = yaml.safe_load(Path(args.case).read_text())
     case.setdefault("name", Path(args.case).stem)
     map_path = args.map or str(ROOT / "maps" / ("variant_%s.json" % args.variant))
-    Scenario(case, args.variant, args.length, map_path).build(Path(args.output))
+    Scenario(case, args.variant, args.length, map_path).build(Path(args.output).resolve())
     return 0
 
 
