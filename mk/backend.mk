@@ -9,7 +9,8 @@ BACKEND_CASES := a b a_sums b_sums
 .PHONY: test-backend test-partition test-partition-late-lanes lint-backend lint-partition synth-partition
 
 # every case runs in Verilator, then the first one once more against a corrupted expected frame,
-# which must fail
+# which must fail; then the control registers alone (settings, status, counters with clear and
+# saturation, decoding), and once more with a wrong expected identification
 test-backend:
 	rm -rf $(BACKEND_BUILD)/tb
 	mkdir -p $(BACKEND_BUILD)/tb
@@ -30,6 +31,16 @@ test-backend:
 	$(BACKEND_BUILD)/a/obj_dir/tb_backend +vectors=$(BACKEND_BUILD)/bad/vectors > $(BACKEND_BUILD)/bad/sim.log 2>&1 || true
 	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
 	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  dir=$(BACKEND_BUILD)/control_$$v; rm -rf $$dir; mkdir -p $$dir; \
+	  verilator --binary --timing -Wall -j 4 $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv rtl/gen/$$v/tpg_map_pkg.sv \
+	    rtl/mem/mem_tdp_1clk.sv rtl/part/control_regs.sv tb/unit/backend/tb_control.sv --top-module tb_control \
+	    -Mdir $$dir/obj_dir -o tb_control > $$dir/build.log 2>&1 || { cat $$dir/build.log; exit 1; }; \
+	  $$dir/obj_dir/tb_control | tee $$dir/sim.log; \
+	  grep -q '^PASS' $$dir/sim.log; \
+	  $$dir/obj_dir/tb_control +bad > $$dir/bad.log 2>&1 || true; \
+	  grep -q '^FAIL' $$dir/bad.log; ! grep -q '^PASS' $$dir/bad.log; \
+	done
 
 # the whole partition, first without input signal (blank frames with a good CRC on every lane
 # from the expected word count, register accesses), then with the same cells on every lane each
