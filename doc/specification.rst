@@ -510,9 +510,20 @@ With *r* = (*a* - ``XING_TRIM`` - *p*) mod 3, and the first bit at position *s* 
    - *r* words - *s* bit times
 
 *L_ref* contains neither ``half`` nor *p*, so it is the same on every power-up. The board fixes *a*
-and *s* relative to the crossing grid, and the host chooses ``XING_TRIM`` so that *r* = 1. The
-top-level testbench measures *L_ref* in bit times. The measured figure is still open and will be
-stated here with the run that made it.
+and *s* relative to the crossing grid, and the host chooses ``XING_TRIM`` so that *r* = 1.
+
+With ``REF_LANE`` = 0, ``SLOT_OFFSET`` = 0 and the first bit of the reference lane 1.5 bit times
+after a reference rising edge, the latency is
+
+   *L_ref* = 1,118 bit times (279.375 words, 93.2 crossings)
+
+from the first input bit of the reference lane to the last output bit of the same event. The figure
+is the top-level testbench measurement (``make test-top``, scenarios ``basic`` and ``powerup_edge``
+of both variants at the commit that set it), identical on all four runs, with ``half`` = 0 in one
+power-up and 1 in the other. It includes the delay line setting that the eye scan chose. The
+reference lane then sits 1 + ``half`` words after slot zero, so a lane at the early edge of the
+window starts 5 + ``half`` words before it and its latency is 1,138 or 1,142 bit times (94.8 or
+95.2 crossings), within the limit of 1,152.
 
 
 Output lane skew
@@ -782,7 +793,7 @@ Open figures
 ===================================================== =============================================================================
 Figure or part                                        Status
 ===================================================== =============================================================================
-exact latency *L_ref*                                 open until the top-level testbench measures it on the design
+latency *L_ref* on the device                         1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                                       taken from the primitive models, not from the device
 right PLL phase trim and the residual word clock skew open until the first place-and-route of the full design
 routed delays of every crossing against its bound     measured only for the shell around a register stub
