@@ -78,7 +78,17 @@ module tx_frame
       next_index = out_index + 6'd1;
   end
 
-  assign payload_index = next_index - 6'(HEADER_BYTES);
+  // the packer select fans out to every lane multiplexer, so it is registered a cycle ahead; the
+  // guess is wrong only in the cycle after a slot counter jump, inside a frame that is cut anyway
+  localparam logic [5:0] PRELOAD_SLOT = 6'((OUT_START - 2) % SLOT_CYCLES);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      payload_index <= '0;
+    else if (slot == PRELOAD_SLOT || !next_valid || next_index == 6'(FRAME_BYTES - 1))
+      payload_index <= -6'(HEADER_BYTES);
+    else
+      payload_index <= next_index + 6'd1 - 6'(HEADER_BYTES);
 
   // header fields of the frame being sent
   logic [3:0]           frame_xing;
