@@ -36,6 +36,7 @@ module tb_top #(
   logic [11:0] nbits_mem [LANES*MAX_PERIODS];
   logic [FRAME_BITS-1:0] expect_mem [OUT_LANES*MAX_COMPARED];
   logic [FRAME_BITS-1:0] care_mem [OUT_LANES*MAX_COMPARED];
+  logic [3:0] mode_mem [OUT_LANES*MAX_COMPARED];
 
   real lane_phase [LANES];
   real drift_amplitude [LANES];
@@ -123,6 +124,7 @@ module tb_top #(
     $readmemh({dir, "/nbits.hex"}, nbits_mem, 0, LANES * periods - 1);
     $readmemh({dir, "/expect.hex"}, expect_mem, 0, OUT_LANES * event_count - 1);
     $readmemh({dir, "/care.hex"}, care_mem, 0, OUT_LANES * event_count - 1);
+    $readmemh({dir, "/mode.hex"}, mode_mem, 0, OUT_LANES * event_count - 1);
 
     fd = $fopen({dir, "/lanes.txt"}, "r");
     if (fd == 0)
@@ -567,6 +569,54 @@ module tb_top #(
     return ((got ^ want) & care) === {FRAME_BITS{1'b0}};
   endfunction
 
+  // frames that a reset cuts or resumes: the expected bits up to a cut and zeros after it, or
+  // zeros up to the resume point and the expected bits after it
+  localparam logic [3:0] MODE_EXACT = 4'h0;
+  localparam logic [3:0] MODE_CUT_CRC = 4'h2;
+  localparam logic [3:0] MODE_CUT = 4'h3;
+  localparam logic [3:0] MODE_ZERO = 4'h4;
+  localparam logic [3:0] MODE_RESUME = 4'h5;
+
+  function automatic string structure_error(input logic [3:0] mode, input logic [FRAME_BITS-1:0] got,
+                                            input logic [FRAME_BITS-1:0] want,
+                                            input logic [FRAME_BITS-1:0] care);
+    int cut;
+    int last;
+    last = (mode == MODE_CUT_CRC) ? FRAME_BITS - 16 : FRAME_BITS;
+    cut = last;
+    case (mode)
+      MODE_ZERO:
+        if (got !== {FRAME_BITS{1'b0}})
+          return "not all zero while its domain is in reset";
+      MODE_CUT, MODE_CUT_CRC: begin
+        for (int i = 0; i < last; i++)
+          if (care[FRAME_BITS - 1 - i] && got[FRAME_BITS - 1 - i] !== want[FRAME_BITS - 1 - i]) begin
+            cut = i;
+            break;
+          end
+        if (mode == MODE_CUT_CRC && cut < 16)
+          return $sformatf("header differs at bit %0d before the reset", cut);
+        for (int i = cut; i < last; i++)
+          if (got[FRAME_BITS - 1 - i] !== 1'b0)
+            return $sformatf("bit %0d not zero after the reset cut at bit %0d", i, cut);
+      end
+      MODE_RESUME: begin
+        cut = 0;
+        for (int i = FRAME_BITS - 1; i >= 0; i--)
+          if (care[FRAME_BITS - 1 - i] && got[FRAME_BITS - 1 - i] !== want[FRAME_BITS - 1 - i]) begin
+            cut = i + 1;
+            break;
+          end
+        for (int i = 0; i < cut; i++)
+          if (got[FRAME_BITS - 1 - i] !== 1'b0)
+            return $sformatf("bit %0d not zero before the resume at bit %0d", i, cut);
+      end
+      default:
+        return "";
+    endcase
+    return "";
+  endfunction
+
   real lane_latency [OUT_LANES];
   int measured_latency;
 
@@ -629,12 +679,14 @@ module tb_top #(
     compared = 0;
     for (int n = 0; n < event_count; n++) begin
       string lanes_xing, lanes_status, lanes_payload, lanes_crc, lanes_missing, status_text;
+      string lanes_structure;
       event_bad = 0;
       lanes_xing = "";
       lanes_status = "";
       lanes_payload = "";
       lanes_crc = "";
       lanes_missing = "";
+      lanes_structure = "";
       status_text = "";
       t_in = first_bit_ps[ref_lane][first_event + n];
       for (int j = 0; j < OUT_LANES; j++) begin
@@ -648,6 +700,19 @@ module tb_top #(
         if (!clean) begin
           event_bad = 1;
           lanes_missing = {lanes_missing, $sformatf(" %0d", j)};
+          continue;
+        end
+        if (mode_mem[n * OUT_LANES + j] != MODE_EXACT) begin
+          string problem;
+          problem = structure_error(mode_mem[n * OUT_LANES + j], got, want, care);
+          if (problem != "") begin
+            event_bad = 1;
+            lanes_structure = {lanes_structure, $sformatf(" %0d (%s)", j, problem)};
+          end
+          if (mode_mem[n * OUT_LANES + j] == MODE_CUT_CRC && crc16(got) !== got[15:0]) begin
+            event_bad = 1;
+            lanes_crc = {lanes_crc, $sformatf(" %0d", j)};
+          end
           continue;
         end
         if (crc16(got) !== got[15:0]) begin
@@ -680,6 +745,8 @@ module tb_top #(
             text = {text, " status", status_text, " on lanes", lanes_status, ";"};
           if (lanes_payload != "")
             text = {text, " payload on lanes", lanes_payload, ";"};
+          if (lanes_structure != "")
+            text = {text, " reset frame on lanes", lanes_structure, ";"};
           fail(text);
         end
         if (mismatched_events < 64)

@@ -9,7 +9,6 @@ model's scenario CLI (python3 -m model run), so the testbench itself knows nothi
 import argparse
 import json
 import random
-import subprocess
 import sys
 from pathlib import Path
 
@@ -18,8 +17,8 @@ import yaml
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.frames import (build_input_frame, flip_bits, frame_hex, next_xing,  # noqa: E402
-                          truncate_frame)
+from model.frames import build_input_frame, flip_bits, frame_hex, truncate_frame  # noqa: E402
+from model.tpg_model import EventInput, LaneInput, Model  # noqa: E402
 
 LANES = 24
 OUT_LANES = 16
@@ -64,11 +63,13 @@ CMD_MEASURE = 2
 CMD_SWAP = 4
 CMD_CLEAR = 8
 
-# a resync blanks the three events in flight at the jump and the one after it, whose read seeds
-# the slot crossing number; a core datapath reset blanks every event from the two
-# already in the pipeline to the last one read before the release
-RESYNC_BLANK = (-3, 0)
-CORE_RESET_BLANK_BEFORE = 2
+# frame structure of an output lane in one event, beyond the bit mask of care.hex
+MODE_EXACT = 0
+MODE_CUT_CRC = 2      # expected bits, then zeros to the CRC, which is good (core reset in the frame)
+MODE_CUT = 3          # expected bits, then zeros to the end (word domain reset in the frame)
+MODE_ZERO = 4         # all zeros (word domain in reset)
+MODE_RESUME = 5       # zeros, then the expected bits to the end (word counter reloaded in the frame)
+MODE_FREE = 15
 
 # the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
 # HUNT and probation
@@ -77,6 +78,31 @@ HUNT_SETTLE = 14
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
+
+
+def run_model(map_path, scenario):
+    # the model's scenario runner, with the slot crossing number given even where it is not yet
+    # seeded, because the output frame carries it from its header on
+    model = Model(map_path)
+    bank = int(scenario.get("bank", 0)) & 1
+    good_frames = int(scenario.get("good_frames", 2))
+    outputs = []
+    for item in scenario["events"]:
+        if item.get("clear_counters"):
+            model.clear_counters()
+        if item.get("swap"):
+            bank ^= 1
+        for bin_index, index, value in item.get("table_writes", []):
+            model.write_table(bank ^ 1, bin_index, index, value)
+        good_frames = int(item.get("good_frames", good_frames))
+        lanes = [LaneInput(window=None if lane["window"] is None else int(lane["window"], 16),
+                           arrival=int(lane.get("arrival", 0)), reset=bool(lane.get("reset", False)))
+                 for lane in item["lanes"]]
+        outputs.append(model.step(EventInput(
+            lanes=lanes, host_enable=int(item["host_enable"], 16), slot_xing=int(item["slot_xing"]),
+            xing_valid=bool(item["xing_valid"]), blank=bool(item["blank"]), bank=bank,
+            good_frames=good_frames)))
+    return outputs
 
 
 def transfers(command):
@@ -130,8 +156,10 @@ class Scenario:
         self.good_frames_at = {}
         self.lane_reset = [[False] * LANES for _ in range(self.periods)]
 
-        # compare masks: 2 = status flags and CRC free, 1 = whole frame free
-        self.free = [[0] * OUT_LANES for _ in range(self.periods)]
+        # status flags and CRC left free while a lane settles, and the frame structure mode
+        self.status_free = [[False] * OUT_LANES for _ in range(self.periods)]
+        self.mode = [[MODE_EXACT] * OUT_LANES for _ in range(self.periods)]
+        self.unseeded = [n < self.first for n in range(self.periods)]
 
         self.commands = []
         self.lane_setup()
@@ -235,7 +263,7 @@ class Scenario:
             event = m + self.shift[lane]
             if status_free and 0 <= event < self.periods:
                 for j in range(OUT_LANES):
-                    self.free[event][j] = max(self.free[event][j], 2)
+                    self.status_free[event][j] = True
 
     def action(self, item):
         kind = item["do"]
@@ -345,24 +373,30 @@ class Scenario:
             return
 
         if kind == "resync":
-            # lands at slot 20 of the event before the jump
+            # lands at slot 20 of the event before the jump; the last event of the old grid and
+            # the first of the new one are blank, and the first is read before it is seeded
             land = self.event_time(event - 1, 20)
             self.write_at(land, REG_COMMAND, CMD_RESYNC)
             self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_check")
-            for n in range(event + RESYNC_BLANK[0], event + RESYNC_BLANK[1] + 1):
-                self.blank[n] = True
+            self.blank[event - 1] = True
+            self.blank[event] = True
+            self.unseeded[event] = True
             return
 
         if kind == "core_reset":
-            # partition registers answer 8'h02 during the reset, shell registers are served
+            # partition registers answer 8'h02 during the reset, shell registers are served; an
+            # event is blank when the reset is asserted in any of its slots 0 to 87, and the frame
+            # on the wire at the assertion keeps its header and has the rest of its payload zeroed
             length = int(item.get("events", 3))
             assert_ps = self.event_time(event, 5)
             release_ps = self.event_time(event + length, 5)
             self.at(assert_ps - WRITE_ISSUE_PS, "reset 1")
             self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS, "read 0000 0000 0000 02")
             self.at(release_ps - WRITE_ISSUE_PS, "reset_release 1")
-            for n in range(event - CORE_RESET_BLANK_BEFORE, event + length):
+            for n in range(event - 1, event + length + 1):
                 self.blank[n] = True
+            for j in range(OUT_LANES):
+                self.mode[event - 2][j] = MODE_CUT_CRC
             return
 
         if kind == "word_reset":
@@ -385,13 +419,13 @@ class Scenario:
                 self.set_quiet(lane, first, event + length + settle - self.shift[lane])
                 for n in range(event, event + length + 1):
                     self.lane_reset[n][lane] = True
-            # output lanes of the domain restart from the next slot-zero pulse after release
-            for n in range(self.periods):
-                start = self.event_time(n) + OUT_END_PS - EVENT_PS
-                end = self.event_time(n) + OUT_END_PS
-                if end > assert_ps - EVENT_PS and start < release_ps + 2 * EVENT_PS:
-                    for j in out_lanes:
-                        self.free[n][j] = 1
+            # output lanes of the domain send zeros from the reset on and resume at word 0 of
+            # the first slot-zero pulse after the release, in the middle of a frame
+            for j in out_lanes:
+                self.mode[event - 2][j] = MODE_CUT
+                for n in range(event - 1, event + length - 1):
+                    self.mode[n][j] = MODE_ZERO
+                self.mode[event + length - 1][j] = MODE_RESUME
             return
 
         if kind == "lane_reset":
@@ -478,7 +512,7 @@ class Scenario:
                     frame = truncate_frame(frame, self.nbits[lane][m], self.idle_level)
                 lanes.append({"window": frame_hex(frame), "arrival": self.lane_arrival(lane, n),
                               "reset": self.lane_reset[n][lane]})
-            item = {"slot_xing": self.xing(n) if n >= 4 else None, "blank": self.blank[n],
+            item = {"slot_xing": self.xing(n), "xing_valid": not self.unseeded[n], "blank": self.blank[n],
                     "host_enable": "%06x" % self.enable[n], "lanes": lanes}
             if n in self.swaps:
                 item["swap"] = True
@@ -501,15 +535,19 @@ class Scenario:
 
         scenario = self.model_events()
         (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
-        subprocess.run([sys.executable, "-m", "model", "run", str(self.map_path),
-                        str(out / "model_scenario.json"), "-o", str(out / "model_frames.txt"),
-                        "--counters", str(out / "model_counters.txt")],
-                       cwd=ROOT, check=True)
+        outputs = run_model(self.map_path, scenario)
         expected = {}
-        for line in (out / "model_frames.txt").read_text().split("\n"):
-            if line.strip():
-                event, lane, text = line.split()
-                expected[(int(event), int(lane))] = text
+        with open(out / "model_frames.txt", "w") as handle:
+            for n, output in enumerate(outputs):
+                for j, frame in enumerate(output.frames):
+                    expected[(n, j)] = frame_hex(frame)
+                    handle.write("%d %d %s\n" % (n, j, expected[(n, j)]))
+        with open(out / "model_counters.txt", "w") as handle:
+            for n, output in enumerate(outputs):
+                for lane, counters in enumerate(output.counters):
+                    handle.write("%d %d %d %d %d %d %d\n" % (
+                        n, lane, counters["crc_errors"], counters["lock_losses"],
+                        counters["window_errors"], counters["masked_events"], int(output.locked[lane])))
 
         # counter reads against the model, taken where the model count has been still for a while
         counters = {}
@@ -539,7 +577,7 @@ class Scenario:
                 handle.write("%d %d %d %d\n" % (lane, int(round(self.phase[lane])),
                                                 int(round(amplitude)), period))
 
-        if any(self.free[self.first]):
+        if any(self.status_free[self.first]) or any(self.mode[self.first]):
             raise ValueError("the first compared event fixes the delineation and must be compared in full")
 
         # expected output frames and their compare masks, event-major from the first compared
@@ -547,12 +585,13 @@ class Scenario:
         status_free = 0
         for position in list(STATUS_FLAGS_BITS) + list(CRC_BITS):
             status_free |= 1 << (FRAME_BITS - 1 - position)
-        with open(out / "expect.hex", "w") as frames, open(out / "care.hex", "w") as care:
+        with open(out / "expect.hex", "w") as frames, open(out / "care.hex", "w") as care, \
+                open(out / "mode.hex", "w") as mode:
             for n in range(self.first, self.first + self.count):
                 for j in range(OUT_LANES):
                     frames.write(expected[(n, j)] + "\n")
-                    mask = {0: full, 2: full & ~status_free, 1: 0}[self.free[n][j]]
-                    care.write(frame_hex(mask) + "\n")
+                    care.write(frame_hex(full & ~status_free if self.status_free[n][j] else full) + "\n")
+                    mode.write("%x\n" % self.mode[n][j])
 
         # host commands in time order after the start-up
         lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
