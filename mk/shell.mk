@@ -58,10 +58,16 @@ $(PNR_BUILD)/tpg_top.json: $(DESIGN_SOURCES) flow/synth.tcl
 pack: $(PNR_BUILD)/tpg_top.json
 	flow/nextpnr.sh $< $(PNR_BUILD)/pack_report.json --pack-only -l $(PNR_BUILD)/pack.log
 
+# a timing failure still leaves the routed design, so the bitstream and the crossing check run
+# and the target fails afterwards
 pnr: $(PNR_BUILD)/tpg_top.json
-	flow/nextpnr.sh $< $(PNR_BUILD)/report.json $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log
-	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit
-	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json
+	status=0; \
+	CLOCK_DELAYS=$(PNR_BUILD)/clock_delays.json flow/nextpnr.sh $< $(PNR_BUILD)/report.json \
+	  $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log --post-route flow/clock_delays.py || status=1; \
+	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit || status=1; \
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json || status=1; \
+	$(PYTHON) scripts/placement_picture.py $(PNR_BUILD)/tpg_top_routed.json $(PNR_BUILD)/placement.png || status=1; \
+	exit $$status
 
 check-crossings:
 	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json

@@ -138,6 +138,22 @@ module tpg_shell #(
     .rst_n(shell_word_right_n)
   );
 
+  // gearing reset released in each word domain, so that its long route to the io cells is timed
+  // inside the domain and not as a core crossing
+  logic gearing_left_n, gearing_right_n;
+
+  shell_reset_sync gearing_left_reset (
+    .clk(clk_word_left),
+    .arst_n(!gearing_reset),
+    .rst_n(gearing_left_n)
+  );
+
+  shell_reset_sync gearing_right_reset (
+    .clk(clk_word_right),
+    .arst_n(!gearing_reset),
+    .rst_n(gearing_right_n)
+  );
+
   // lane gearing
   genvar lane;
 
@@ -147,7 +163,7 @@ module tpg_shell #(
       .clk_edge(lane < 12 ? clk_edge_left : clk_edge_right),
       .clk_word(lane < 12 ? clk_word_left : clk_word_right),
       .rst_word_n(lane < 12 ? shell_word_left_n : shell_word_right_n),
-      .gearing_reset(gearing_reset),
+      .gearing_reset(lane < 12 ? !gearing_left_n : !gearing_right_n),
       .delay_tap(delay_tap[lane*7 +: 7]),
       .rx_word(rx_word[lane*4 +: 4])
     );
@@ -157,7 +173,7 @@ module tpg_shell #(
     lane_tx_gearing gearing (
       .clk_edge(lane < 8 ? clk_edge_left : clk_edge_right),
       .clk_word(lane < 8 ? clk_word_left : clk_word_right),
-      .gearing_reset(gearing_reset),
+      .gearing_reset(lane < 8 ? !gearing_left_n : !gearing_right_n),
       .tx_word(tx_word[lane*4 +: 4]),
       .pad(tx_p[lane])
     );
