@@ -206,7 +206,17 @@ def main():
             return label, "FAIL", note, None, None, case
         out = build_dir / variant / name
         extra = ["+%s=%s" % item for item in case.get("plusargs", {}).items()]
-        verdict, reason, measured, skew, _ = simulate(binary, out, label, extra, timeout, args.latency)
+        verdict, reason, measured, skew, log = simulate(binary, out, label, extra, timeout, args.latency)
+        if case.get("expect") == "fail":
+            # a planted difference must fail the compare on its event and nowhere else
+            text = Path(log).read_text(errors="replace")
+            planted = case["compare_from"] + int(case["plant"]["at"])
+            differing = re.findall(r"ERROR event (\d+) differs", text)
+            caught = verdict == "FAIL" and differing == [str(planted)]
+            reason = "planted difference in event %d %s (events reported: %s)" % (
+                planted, "caught" if caught else "not caught as expected", ", ".join(differing) or "none")
+            verdict = "PASS" if caught else "FAIL"
+            measured = None
         return label, verdict, reason, measured, skew, case
 
     results = []
@@ -220,6 +230,8 @@ def main():
     # latency must be identical on every run with the same register values
     groups = {}
     for label, measured, case in results:
+        if case.get("expect") == "fail":
+            continue
         groups.setdefault(case.get("latency_group", "ref0"), []).append((label, measured))
     for group, members in sorted(groups.items()):
         values = sorted(set(m for _, m in members if m is not None))

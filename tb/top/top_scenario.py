@@ -18,6 +18,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model.frames import build_input_frame, flip_bits, frame_hex, truncate_frame  # noqa: E402
+from model.crc import crc16_bits  # noqa: E402
 from model.tpg_model import EventInput, LaneInput, Model  # noqa: E402
 
 LANES = 24
@@ -534,6 +535,17 @@ class Scenario:
         self.finish_frames()
 
         scenario = self.model_events()
+        plant = self.case.get("plant")
+        if plant:
+            # the model is shown one cell energy bit that the lane never sends, so the compare
+            # must report that event
+            n = self.first + int(plant["at"])
+            lane = int(plant["lane"])
+            window = int(scenario["events"][n]["lanes"][lane]["window"], 16)
+            window = flip_bits(window, [20 + 7 * int(plant["cell"])])
+            body = (window >> 16) & ((1 << 360) - 1)
+            window = (window >> 16) << 16 | crc16_bits(body, 360)
+            scenario["events"][n]["lanes"][lane]["window"] = frame_hex(window)
         (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
         outputs = run_model(self.map_path, scenario)
         expected = {}
