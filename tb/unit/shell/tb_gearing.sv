@@ -93,7 +93,7 @@ module tb_gearing;
   endtask
 
   integer tap, errors, settle, failures = 0;
-  realtime request_time, settle_words;
+  realtime request_time, settle_words, launch_time;
   integer good [128];
   integer best_start, best_length, run_start, run_length, center;
   real distance;
@@ -205,7 +205,15 @@ module tb_gearing;
     for (n = 0; n < 4; n = n + 1)
       sent[n] = 4'h0;
     @(posedge clk_word);
+    launch_time = $realtime;
     tx_word <= 4'hA;
+    fork
+      begin
+        wait (tx_pad === 1'b1);
+        $display("G_out: first bit of tx_word on the pad %0.2f words after the launching word edge",
+                 ($realtime - launch_time) / (2.0 * EDGE_PERIOD));
+      end
+    join_none
     @(posedge clk_word);
     tx_word <= 4'h0;
     tx_bits = 16'h0;
