@@ -104,8 +104,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        size and loop depth that meets 60 MHz. The partition region is sized for about 60,000
        LUT4s. The largest sort unit is timed out of context before the shell placement is frozen.
      - Generator report (``doc/generator_report.rst``, 33,822 LUT4s estimated for the sort stage of
-       A). Out-of-context target of the largest sort unit (``make ooc-sort``) and the first
-       full place-and-route, not yet run.
+       A). Out-of-context runs of the two largest sort units of A (``runs/sort_ooc.md``, ``make
+       ooc-sort``) met 60 MHz on four seeds each, 128.7 to 138.9 MHz routed. Place-and-route of
+       the whole design is not yet recorded.
    * - 8
      - The later change does not fit 20-bit slots. 260 cells leave 432 bits, and 24 or 28 sums as
        20-bit words need 480 or 560. The dropped cells, whose energy the sums need, are never

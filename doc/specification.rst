@@ -777,7 +777,7 @@ SCK rising to falling edge     MISO shift after the rising-edge bit counter     
 reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0
 reference to core              configuration power-on release into a reset synchronizer                                            15.0
 reference to SCK               configuration power-on release, SCK idle                                                            20.0
-core to ECLKSYNCB and CLKDIVF  stop and divider reset, held for 8 core cycles                                                      4.0
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    15.0
 divider probe, left            single nets, routing only                                                                           2.5
 divider probe, right           single nets, routing only                                                                           2.0
 ============================== =================================================================================================== ==========
