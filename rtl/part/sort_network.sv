@@ -44,9 +44,9 @@ module sort_network
     return int'(TABLE[base(index) +: POS_BITS]);
   endfunction
 
-  function automatic int find_op(int level, int position);
+  function automatic int find_op(int stage, int position);
     for (int index = 0; index < COUNT; index++)
-      if (op_level(index) == level &&
+      if (op_level(index) == stage &&
           (op_upper(index) == position || op_lower(index) == position))
         return index;
     return -1;
