@@ -609,7 +609,9 @@ module tb_top #(
           end
         for (int i = 0; i < cut; i++)
           if (got[FRAME_BITS - 1 - i] !== 1'b0)
-            return $sformatf("bit %0d not zero before the resume at bit %0d", i, cut);
+            return $sformatf("bit %0d not zero before the resume at bit %0d, bits %0d to %0d %b, expected %b",
+                             i, cut, i - i % 4, i - i % 4 + 7, got[FRAME_BITS - 1 - (i - i % 4) -: 8],
+                             want[FRAME_BITS - 1 - (i - i % 4) -: 8]);
       end
       default:
         return "";

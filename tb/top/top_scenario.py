@@ -32,9 +32,9 @@ CORE_PS = 8 * BIT_PS
 EVENT_PS = 800000.0
 REF_PS = 25000.0
 
-# first frame of the reference lane starts this long after time zero, one and a half bits after a
-# reference rising edge
-START_PS = 40 * REF_PS + 1.5 * BIT_PS
+# first frame of the reference lane starts this long after time zero, a quarter bit past a bit of
+# the reference grid, so the latency in bit times is never near a rounding edge
+START_PS = 40 * REF_PS + 1.25 * BIT_PS
 
 # SPI timing of the bus functional model: CS_N low one period before the first rising edge
 SCK_PS = 40000.0
@@ -537,15 +537,20 @@ class Scenario:
         scenario = self.model_events()
         plant = self.case.get("plant")
         if plant:
-            # the model is shown one cell energy bit that the lane never sends, so the compare
-            # must report that event
+            # the model is shown a cell energy that the lane never sends, so the compare must
+            # report that event; the energy is pushed to the other end of the range to be kept
             n = self.first + int(plant["at"])
             lane = int(plant["lane"])
+            position = 20 + 7 * int(plant["cell"])
             window = int(scenario["events"][n]["lanes"][lane]["window"], 16)
-            window = flip_bits(window, [20 + 7 * int(plant["cell"])])
+            energy = (window >> (FRAME_BITS - position - 7)) & 0x7F
+            window ^= (energy ^ (0 if energy >= 64 else 127)) << (FRAME_BITS - position - 7)
             body = (window >> 16) & ((1 << 360) - 1)
             window = (window >> 16) << 16 | crc16_bits(body, 360)
+            honest = run_model(self.map_path, scenario)[n].frames
             scenario["events"][n]["lanes"][lane]["window"] = frame_hex(window)
+            if run_model(self.map_path, scenario)[n].frames == honest:
+                raise ValueError("the planted cell does not change the output of event %d" % n)
         (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
         outputs = run_model(self.map_path, scenario)
         expected = {}
