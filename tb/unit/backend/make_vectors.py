@@ -32,6 +32,26 @@ SWAP_EVENT_HI = 0x0013
 ID = 0x0000
 
 
+def read_slack(bins, fields):
+    """Smallest margin, in core cycles, between an expansion read and the first use of its field.
+
+    Read slot s of a bin is addressed in cycle SORT_DONE + s // 2, its cell word is registered two
+    cycles later, and payload cycle c is formed in cycle PAYLOAD_START + c - 1 (the packer select
+    and the tx_frame output register), so the read meets the packer when s // 2 <= c + 1.
+    """
+    slack = None
+    for b in bins:
+        first = {}
+        for f in fields:
+            if f["kind"] == "cell" and f["bin"] == b["index"]:
+                first[f["rank"]] = min(((f["offset"] + bit) % LANE_PAYLOAD_BITS) // 8
+                                       for bit in range(f["width"]))
+        for s, rank in enumerate(b["exp_order"]):
+            margin = OUT_START + 2 - 1 + first[rank] - (SORT_DONE + s // 2 + 2)
+            slack = margin if slack is None else min(slack, margin)
+    return slack
+
+
 def event_start(event):
     return SLOT_CYCLES * (event + FIRST_EVENT_PERIOD)
 
@@ -201,6 +221,10 @@ def main(argv=None):
     events = args.events
     variant_id = 0xA001 if data["variant"] == "A" else 0xB001
 
+    slack = read_slack(bins, fields)
+    if slack < 0:
+        raise SystemExit(f"make_vectors: EXP_ORDER reads a field {-slack} cycles too late for the packer")
+
     ops = plan_ops(rng, bins, events)
     for op in ops:
         if op.addr == ID:
@@ -292,7 +316,8 @@ def main(argv=None):
     dump("ops.hex", 96, op_words)
     dump("meta.hex", 32, [events, len(ops)])
     swaps = sorted({bank_at[event_start(e) + SORT_DONE] for e in range(events)})
-    print(f"{args.out}: {events} events, {len(ops)} register operations, banks used {swaps}")
+    print(f"{args.out}: {events} events, {len(ops)} register operations, banks used {swaps}, "
+          f"expansion read slack {slack} cycles")
     return 0
 
 
