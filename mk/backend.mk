@@ -28,6 +28,7 @@ test-backend:
 	  grep -q '^PASS' $(BACKEND_BUILD)/$$c/sim.log; \
 	done
 	$(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a.json --out $(BACKEND_BUILD)/bad/vectors --corrupt
+	! $(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a.json --out $(BACKEND_BUILD)/bad/late --late-order
 	$(BACKEND_BUILD)/a/obj_dir/tb_backend +vectors=$(BACKEND_BUILD)/bad/vectors > $(BACKEND_BUILD)/bad/sim.log 2>&1 || true
 	grep -q '^FAIL' $(BACKEND_BUILD)/bad/sim.log
 	! grep -q '^PASS' $(BACKEND_BUILD)/bad/sim.log

@@ -203,6 +203,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one bit of one expected frame, to show that the testbench fails")
+    parser.add_argument("--late-order", action="store_true",
+                        help="reverse every EXP_ORDER, to show that the slack check fails")
     parser.add_argument("--sums-package", metavar="PATH",
                         help="write the map package of the later layout (cells and 14-bit sums) here")
     parser.add_argument("--geometry", help="geometry file for --sums-package")
@@ -221,6 +223,9 @@ def main(argv=None):
     events = args.events
     variant_id = 0xA001 if data["variant"] == "A" else 0xB001
 
+    if args.late_order:
+        for b in bins:
+            b["exp_order"].reverse()
     slack = read_slack(bins, fields)
     if slack < 0:
         raise SystemExit(f"make_vectors: EXP_ORDER reads a field {-slack} cycles too late for the packer")
