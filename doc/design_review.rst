@@ -27,8 +27,8 @@ shows the fix, and says where none exists yet or where it has not run on the des
        (2 early, 12 late) and each lane's crossing number is checked against the slot's.
      - Top-level scenarios ``resync_subsets`` (three resyncs with different lanes locked, one latency)
        and ``window_edges`` (words 92 and 24 delivered, 91 and 25 masked, a lane one event and
-       3 core cycles late masked). Written, not yet run on the design because the partition top
-       is not assembled.
+       3 core cycles late masked). Both pass on both variants in the top-level run of every
+       scenario on both variants at commit 295d546, every run at 1,118 bit times.
    * - 2
      - Event timing reached the word domains by one power-on strobe. A resync that moves the slot
        leaves the output buffers read at the old word and frames mix two events. A reset of
@@ -39,12 +39,13 @@ shows the fix, and says where none exists yet or where it has not run on the des
        on a timed fixed-phase path. Each domain reloads from it after its own reset, with its lanes
        masked until then. Dividers are synchronized at power-on only. Arrivals are timestamped in
        the word domain, and events disturbed by a resync go out ``blank``.
-     - Unit tests in ``make test-rx``: ``tb_rx_chain`` (word-domain reset and relock) and
-       ``tb_event_timing`` (blank requests after a resync and after a core datapath reset).
-       Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each
-       reset alone in traffic, latency and lane-skew checks on, a register access in the first
-       cycle after the release) and the resyncs of ``resync_subsets``, not yet run on the
-       design because the partition top is not assembled.
+     - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
+       alone in traffic, latency and lane-skew checks on, a register access in the first cycle
+       after the release) and the resyncs of ``resync_subsets``. In the top-level run of every
+       scenario on both variants at commit 295d546 ``core_reset`` and ``resync_subsets`` pass,
+       and both word-domain resets fail on one word of stale output data before the frame
+       resumes (frame bits 52 to 55). Unit tests ``tb_rx_chain`` and ``tb_event_timing`` in
+       ``make test-rx``.
    * - 3
      - CS_N high reset the whole SPI slave. A write whose CS_N rises 20 ns after the last SCK edge
        loses its held address and data before the core samples them, or the returning toggle is
@@ -54,10 +55,10 @@ shows the fix, and says where none exists yet or where it has not run on the des
        data and the bridge core-side flops are on the shell power-on reset, and the core side loads
        its last-seen toggle on reset. Accesses during a core reset and in its release cycle get the
        error response.
-     - ``tb/unit/shell/tb_host_port.sv`` (CS_N raised 20 ns after the last edge and high for two SCK
-       periods, aborted transfers, core and word resets, an access in the release cycle of the
-       core reset), part of ``make test-shell``. Top-level scenario ``core_reset`` for the same
-       through the partition, not yet run on the design.
+     - ``tb/unit/shell/tb_host_port.sv`` in ``make test-shell`` (CS_N raised 20 ns after the last edge
+       and high for two SCK periods, aborted transfers, core and word resets, an access in the
+       release cycle of the core reset). Top-level scenario ``core_reset`` passes on both
+       variants in the top-level run of every scenario on both variants at commit 295d546.
    * - 4
      - A two-event elastic buffer kept an older frame's cells. A lane that stops after cell 10
        leaves cells 11 to 47 of the previous event, and the fixed-time read sorts them as current,
@@ -67,10 +68,10 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Every entry carries an event tag and the unpacker masks a cell whose tag is not the slot's.
        A missing marker masks the frame at once. A CRC or sequence error masks the lane from the
        next event until ``GOOD_FRAMES`` good frames.
-     - Unit test ``tb_rx_chain`` in ``make test-rx`` and model test
-       ``test_truncated_frame_then_silence``. Top-level scenario ``lane_stop`` (a lane that
-       stops in mid-frame, frames truncated inside a cell and inside the trailer, the other
-       lanes' bins exact against the model), not yet run on the design.
+     - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
+       cell and inside the trailer, the other lanes' bins exact against the model) passes on
+       both variants in the top-level run of every scenario on both variants at commit 295d546.
+       Unit test ``tb_rx_chain`` and model test ``test_truncated_frame_then_silence``.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
        swap at slot 0 expands the first 6 cells of every lane with the old table and the rest with
@@ -79,10 +80,10 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Each stage applies a change at its own boundary, the slot-zero pulse delayed by its depth.
        A swap is accepted only when none is pending, a write in the swap cycle goes to the new
        inactive bank, and the event count of the swap is reported.
-     - Unit test ``tb_backend`` in ``make test-backend`` (a bank swap in mid-traffic, a refused second
-       swap, a table write in the swap cycle). Top-level scenario ``mask_swap`` (mask changes
-       and bank swaps in traffic, every event against the model with one mask and one table),
-       not yet run on the design.
+     - Top-level scenario ``mask_swap`` (mask changes and bank swaps in traffic, every event against
+       the model with one mask and one table) passes on both variants in the top-level run of
+       every scenario on both variants at commit 295d546. Unit test ``tb_backend`` in ``make
+       test-backend``.
    * - 6
      - One PLL cannot clock both sides of the die. Left edge clocks come only from the left-corner
        PLLs, the bank 6 and 7 clock pins or the fabric, and the right side likewise, so banks 2 and
@@ -93,8 +94,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        a crossing between two PLLs with its own bound.
      - Shell place-and-route with the register stub (``runs/pnr_shell_stub_seed1.md``) placed both
        PLLs and both edge clocks on the chosen pins. Top-level scenario ``side_phase`` (right
-       edge clock 3.1 ns behind, lane skew within one word), not yet run on the design. Place-
-       and-route of the full design not yet run.
+       edge clock 3.1 ns behind, lane skew within one word) does not build in the top-level run
+       of every scenario on both variants at commit 295d546, because ``tpg_top`` has no
+       parameter for the right PLL phase. The lane skew was 0 ps on every other run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -135,10 +137,10 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Resync puts slot zero on the even word at or below the computed word and sets ``half`` when
        it moved. With ``half`` set both word domains read the output one word later, so the output
        keeps its phase to the crossing grid. The crossing phase *p* and ``half`` are reported.
-     - Unit test ``tb_event_timing`` in ``make test-rx`` (two reference alignments half a core cycle
-       apart and a later power-up give one output position). Top-level scenario
-       ``powerup_edge`` (reference started one period later, same latency required), not yet
-       run on the design.
+     - Top-level scenario ``powerup_edge`` (reference started one period later, so the PLL locks on
+       the other edge parity) passes on both variants in the top-level run of every scenario on
+       both variants at commit 295d546 at 1,118 bit times, the same as ``basic``, with ``half``
+       = 1 against 0. Unit test ``tb_event_timing`` in ``make test-rx``.
    * - 11
      - The power-on divider restart can bring a word clock up one edge cycle (half a word) off the
        core. Nothing detected it, so the slot-zero capture, the buffer crossings and the latency
@@ -169,6 +171,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Each entry is tagged with the crossing number received in its own frame. The unpacker
        compares the tag with the slot crossing number in the core. The slot crossing number is
        seeded from the reference lane's cell-0 tag after a resync.
-     - Unit tests ``tb_rx_chain`` (a lane one event late masked by its tag) and ``tb_event_timing``
-       (seeding and the crossing sequence) in ``make test-rx``. Top-level scenarios
-       ``window_edges`` and ``lane_stop``, not yet run on the design.
+     - Top-level scenarios ``window_edges`` (a lane one event and 3 core cycles late masked by its
+       crossing number) and ``lane_stop`` pass on both variants in the top-level run of every
+       scenario on both variants at commit 295d546. Unit tests ``tb_rx_chain`` and
+       ``tb_event_timing`` in ``make test-rx``.

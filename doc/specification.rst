@@ -694,9 +694,9 @@ payload, the slot crossing number and a valid CRC. An event is sent blank when t
 asserted in any cycle from its slot 0 to its slot 87, the cycle before its header leaves the packer.
 A reset that begins while an event's frame is being sent forces the rest of that payload to zero,
 and that frame keeps ``blank`` = 0 because its header has already gone out. During a reset of a word
-domain its output lanes send zeros. They resume in word 0, when the first slot-zero pulse reloads
-the word counter, in the middle of a frame, and the first whole frame starts in word 84 +
-``half``.
+domain, and until the first slot-zero pulse after it reloads the word counter, the output lanes of
+that domain send zeros. Sending resumes in the middle of a frame, with frame bit 56 on ``tx_word``
+in word 2 after the reload, and the first whole frame starts in word 84 + ``half``.
 
 No port accepts a transfer while the logic behind it is in reset. A partition register access
 during a core datapath reset, or in the cycle of its release, gets the error response. A lane in
