@@ -111,33 +111,53 @@ def mutate(lines, index, operator):
     return out
 
 
+# operators that fit each kind of file; draw picks one of them when none is named
+KIND_OPERATORS = {
+    ".sv": ["eq-ne", "and-or", "const-inc", "invert-if"],
+    ".lpf": ["io-type", "freq-half", "swap-site"],
+    ".py": ["eq-ne", "and-or", "const-inc", "invert-if"],
+}
+
+
 def is_code(text):
     stripped = text.strip()
     return bool(stripped) and not stripped.startswith(("//", "#"))
 
 
-def read_table():
-    if not TABLE.exists():
+def read_table(table):
+    if not table.exists():
         return []
-    with TABLE.open() as handle:
+    with table.open() as handle:
         return list(csv.DictReader(handle))
 
 
 def draw(args):
-    rows = read_table()
+    table = Path(args.table)
+    rows = read_table(table)
     path = ROOT / args.file
     lines = path.read_text().splitlines(keepends=True)
     rng = random.Random(args.seed)
+    operator = args.operator
+    if operator is None:
+        choices = KIND_OPERATORS.get(path.suffix)
+        if not choices:
+            sys.exit(f"faults: no operators for files like {args.file}")
+        usable = [op for op in choices
+                  if any(is_code(text) and mutate(lines, i, op) is not None
+                         for i, text in enumerate(lines))]
+        if not usable:
+            sys.exit(f"faults: no operator applies to {args.file}")
+        operator = rng.choice(usable)
     candidates = [i for i, text in enumerate(lines)
-                  if is_code(text) and mutate(lines, i, args.operator) is not None]
+                  if is_code(text) and mutate(lines, i, operator) is not None]
     if not candidates:
-        sys.exit(f"faults: no line of {args.file} takes operator {args.operator}")
+        sys.exit(f"faults: no line of {args.file} takes operator {operator}")
     index = rng.choice(candidates)
     row = {"id": str(len(rows) + 1), "file": args.file, "line": str(index + 1),
-           "operator": args.operator, "original": lines[index].strip(), "check": args.check}
+           "operator": operator, "original": lines[index].strip(), "check": args.check}
     rows.append(row)
-    TABLE.parent.mkdir(parents=True, exist_ok=True)
-    with TABLE.open("w", newline="") as handle:
+    table.parent.mkdir(parents=True, exist_ok=True)
+    with table.open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(rows)
@@ -161,7 +181,7 @@ def copy_tree(target):
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(Path(args.table))
     if not rows:
         sys.exit("faults: table is empty")
     if args.only:
@@ -210,7 +230,7 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--file", required=True)
-    p_draw.add_argument("--operator", required=True, choices=sorted(OPERATORS))
+    p_draw.add_argument("--operator", choices=sorted(OPERATORS))
     p_draw.add_argument("--check", required=True)
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.set_defaults(func=draw)
@@ -219,6 +239,8 @@ def main():
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--only", nargs="*")
     p_run.set_defaults(func=run)
+    for sub_parser in (p_draw, p_run):
+        sub_parser.add_argument("--table", default=str(TABLE))
     args = parser.parse_args()
     args.func(args)
 
