@@ -498,6 +498,18 @@ module tb_top #(
       end
       else if (command == "resync_check")
         resync_check();
+      else if (command == "resync_refused_check") begin
+        // the refusal is sticky and the slot crossing number stays valid; REF_LANE goes back
+        void'($fscanf(fd, "%d", a));
+        reg_read(16'h0002, data);
+        if (data[1] !== 1'b1 || data[0] !== 1'b0 || data[4] !== 1'b1)
+          fail($sformatf("resync on an unlocked reference lane: STATUS %04h, expected refused, not done, xing_valid", data));
+        reg_write(16'h0003, a[15:0]);
+        reg_write(16'h0002, 16'h000B);
+        reg_read(16'h0002, data);
+        if (data[1:0] !== 2'b00)
+          fail($sformatf("STATUS %04h after clearing the sticky resync bits", data));
+      end
       else if (command == "measure") begin
         void'($fscanf(fd, "%h", a));
         measure(a[23:0]);

@@ -49,6 +49,7 @@ CRC_BITS = range(368, 384)
 # registers
 REG_COMMAND = 0x0001
 REG_STATUS = 0x0002
+REG_REF_LANE = 0x0003
 REG_GOOD_FRAMES = 0x0006
 REG_LANE_ENABLE_LO = 0x0008
 REG_LANE_ENABLE_HI = 0x0009
@@ -115,6 +116,8 @@ def transfers(command):
         return 4 + int(words[1])
     if words[0] == "resync_check":
         return 3
+    if words[0] == "resync_refused_check":
+        return 4
     if words[0] == "reset_release":
         return 2
     return 1
@@ -382,6 +385,15 @@ class Scenario:
             self.blank[event - 1] = True
             self.blank[event] = True
             self.unseeded[event] = True
+            return
+
+        if kind == "resync_refused":
+            # a resync on a reference lane that is not locked is refused and changes nothing
+            lane = int(item["ref_lane"])
+            land = self.event_time(event - 1, 20)
+            self.write_at(land - TRANSFER_PS, REG_REF_LANE, lane)
+            self.write_at(land, REG_COMMAND, CMD_RESYNC)
+            self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_refused_check %d" % self.ref_lane)
             return
 
         if kind == "core_reset":
