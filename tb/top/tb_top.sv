@@ -419,7 +419,11 @@ module tb_top #(
   // release itself takes a transfer. The register bus is therefore driven from the testbench for
   // that one cycle, between the bridge and the partition.
   task automatic bus_access_after_release(input int which);
-`ifndef TB_STUB
+`ifdef __ICARUS__
+    // Icarus cannot force the logic variables of tpg_top, so this check runs in Verilator only
+    $display("[%0.0f ns] register bus access after reset %0d not made under Icarus", $realtime / 1000.0, which);
+`elsif TB_STUB
+`else
     int cycles;
     case (which)
       1: @(posedge dut.rst_core_n);
