@@ -40,9 +40,18 @@ module out_buffer
     .read_data(read_byte)
   );
 
+  // the byte in hand was addressed a word earlier, so it is used only if the count was valid then
+  logic read_valid;
+
+  always_ff @(posedge clk_word)
+    if (!rst_word_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= count_valid;
+
   // high nibble in odd positions, low nibble in even ones
   always_ff @(posedge clk_word)
-    if (!rst_word_n || !count_valid)
+    if (!rst_word_n || !count_valid || !read_valid)
       tx_word <= '0;
     else
       tx_word <= position[0] ? read_byte[7:4] : read_byte[3:0];
