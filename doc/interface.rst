@@ -275,7 +275,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - table access against bank swap
      - A host access goes to the bank that is inactive in the cycle in which it is performed. An
        access in the cycle in which the swap takes effect goes to the bank that has just become
-       inactive, so the expansion never reads a half-written table.
+       inactive. The swap takes effect in slot ``SORT_DONE`` (slot 38 of the counter) after the
+       command.
    * - swap against pending swap
      - A swap command while a swap is pending is ignored and sets ``swap_refused``. A swap command
        in the very cycle in which the pending swap takes effect is accepted as the next pending
@@ -289,7 +290,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        0, is refused.
    * - measure against resync or measure
      - A measure command while a measure or resync runs is ignored and sets no ``measure_done``. If
-       one ``COMMAND`` write carries both bits, the resync runs and the measure is ignored. The
+       one ``COMMAND`` write carries both bits, the resync is taken and the measure is ignored, even
+       when the resync is refused. The
        measure inside a resync updates the ``ARRIVAL`` registers without setting
        ``measure_done``.
    * - lane mask change against the unpacker read
