@@ -88,7 +88,7 @@ lint-backend:
 	    echo "lint-backend: $$unit with $$package"; \
 	    verilator --lint-only -Wall $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv $$package $(BACKEND_RTL) \
 	      --top-module $$unit; \
-	    iverilog -g2012 -s $$unit -o $(BACKEND_BUILD)/lint/$$unit.vvp rtl/part/tpg_timing_pkg.sv $$package \
+	    iverilog -g2012 -Wall -s $$unit -o $(BACKEND_BUILD)/lint/$$unit.vvp rtl/part/tpg_timing_pkg.sv $$package \
 	      $(BACKEND_RTL) > $(BACKEND_BUILD)/lint/iverilog.log 2>&1 || { cat $(BACKEND_BUILD)/lint/iverilog.log; exit 1; }; \
 	    if [ -s $(BACKEND_BUILD)/lint/iverilog.log ]; then cat $(BACKEND_BUILD)/lint/iverilog.log; exit 1; fi; \
 	    yosys -q -l $(BACKEND_BUILD)/lint/yosys.log \
@@ -104,7 +104,7 @@ lint-partition:
 	    $$(ls rtl/part/*.sv | grep -v tpg_timing_pkg | sort)"; \
 	  sources=$$(echo $$sources); \
 	  verilator --lint-only -Wall $(BACKEND_WAIVERS) $$sources --top-module tpg_partition; \
-	  iverilog -g2012 -s tpg_partition -o $(BACKEND_BUILD)/lint/partition_$$v.vvp $$sources \
+	  iverilog -g2012 -Wall -s tpg_partition -o $(BACKEND_BUILD)/lint/partition_$$v.vvp $$sources \
 	    > $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log 2>&1 || { cat $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log; exit 1; }; \
 	  if [ -s $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log ]; then cat $(BACKEND_BUILD)/lint/partition_iverilog_$$v.log; exit 1; fi; \
 	  yosys -q -l $(BACKEND_BUILD)/lint/partition_yosys_$$v.log \

@@ -193,13 +193,13 @@ module control_regs
       table_write[b] = write_now && hit_table && 32'(addr_bin) == b;
 
   // counters in one memory, address {kind, lane}; a sweep clears them after power-on and on command
-  logic [1:0][NUM_LANES-1:0] pending [COUNTER_KINDS];
-  logic [NUM_LANES-1:0]      event_pulse [COUNTER_KINDS];
+  localparam int COUNTERS = COUNTER_KINDS * NUM_LANES;
 
-  assign event_pulse[0] = crc_error_event;
-  assign event_pulse[1] = lock_loss_event;
-  assign event_pulse[2] = window_error_event;
-  assign event_pulse[3] = masked_event;
+  logic [COUNTERS-1:0] pending_low;
+  logic [COUNTERS-1:0] pending_high;
+  logic [COUNTERS-1:0] event_pulse;
+
+  assign event_pulse = {masked_event, window_error_event, lock_loss_event, crc_error_event};
 
   logic       sweeping;
   logic [6:0] sweep_addr;
@@ -223,6 +223,7 @@ module control_regs
   logic [1:0] scan_kind;
   logic [4:0] scan_lane;
   logic       scan_issue;
+  logic [6:0] scan_index;
   logic [1:0] scan_amount;
   logic       update_valid;
   logic [6:0] update_addr;
@@ -232,7 +233,8 @@ module control_regs
   logic [15:0] counter_sum;
 
   assign host_counter_read = request && !request_write && hit_counter;
-  assign scan_amount = {pending[scan_kind][1][scan_lane], pending[scan_kind][0][scan_lane]};
+  assign scan_index = 7'(scan_kind) * 7'(NUM_LANES) + 7'(scan_lane);
+  assign scan_amount = {pending_high[scan_index], pending_low[scan_index]};
   assign scan_issue = !sweeping && !host_counter_read && scan_amount != 2'd0;
 
   always_ff @(posedge clk)
@@ -248,27 +250,28 @@ module control_regs
     end
 
   // pending increments per counter, saturating at 3
-  logic [1:0][NUM_LANES-1:0] pending_next [COUNTER_KINDS];
+  logic [COUNTERS-1:0] pending_low_next;
+  logic [COUNTERS-1:0] pending_high_next;
 
   always @*
-    for (int k = 0; k < COUNTER_KINDS; k++)
-      for (int l = 0; l < NUM_LANES; l++) begin
-        logic [1:0] count;
-        count = {pending[k][1][l], pending[k][0][l]};
-        if (scan_issue && 32'(scan_kind) == k && 32'(scan_lane) == l)
-          count = 2'd0;
-        if (event_pulse[k][l] && count != 2'd3)
-          count = count + 2'd1;
-        pending_next[k][1][l] = count[1];
-        pending_next[k][0][l] = count[0];
-      end
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [1:0] count;
+      count = {pending_high[i], pending_low[i]};
+      if (scan_issue && 32'(scan_index) == i)
+        count = 2'd0;
+      if (event_pulse[i] && count != 2'd3)
+        count = count + 2'd1;
+      {pending_high_next[i], pending_low_next[i]} = count;
+    end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < COUNTER_KINDS; k++)
-      if (!rst_n || clear_command)
-        pending[k] <= '0;
-      else
-        pending[k] <= pending_next[k];
+    if (!rst_n || clear_command) begin
+      pending_low <= '0;
+      pending_high <= '0;
+    end else begin
+      pending_low <= pending_low_next;
+      pending_high <= pending_high_next;
+    end
 
   always_ff @(posedge clk)
     if (!rst_n || clear_command)
