@@ -28,7 +28,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Top-level scenarios ``resync_subsets`` (three resyncs with different lanes locked, one latency)
        and ``window_edges`` (words 92 and 24 delivered, 91 and 25 masked, a lane one event and
        3 core cycles late masked). Both pass on both variants in the top-level run of every
-       scenario on both variants at commit 295d546, every run at 1,118 bit times.
+       scenario on both variants at commit 1b955b6, every run at 1,118 bit times.
    * - 2
      - Event timing reached the word domains by one power-on strobe. A resync that moves the slot
        leaves the output buffers read at the old word and frames mix two events. A reset of
@@ -41,10 +41,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        the word domain, and events disturbed by a resync go out ``blank``.
      - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
        alone in traffic, latency and lane-skew checks on, a register access in the first cycle
-       after the release) and the resyncs of ``resync_subsets``. In the top-level run of every
-       scenario on both variants at commit 295d546 ``core_reset`` and ``resync_subsets`` pass,
-       and both word-domain resets fail on one word of stale output data before the frame
-       resumes (frame bits 52 to 55). Unit tests ``tb_rx_chain`` and ``tb_event_timing`` in
+       after the release) and the resyncs of ``resync_subsets`` pass on both variants in the
+       top-level run of every scenario on both variants at commit 1b955b6, every run at 1,118
+       bit times with 0 ps lane skew. Unit tests ``tb_rx_chain`` and ``tb_event_timing`` in
        ``make test-rx``.
    * - 3
      - CS_N high reset the whole SPI slave. A write whose CS_N rises 20 ns after the last SCK edge
@@ -58,7 +57,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - ``tb/unit/shell/tb_host_port.sv`` in ``make test-shell`` (CS_N raised 20 ns after the last edge
        and high for two SCK periods, aborted transfers, core and word resets, an access in the
        release cycle of the core reset). Top-level scenario ``core_reset`` passes on both
-       variants in the top-level run of every scenario on both variants at commit 295d546.
+       variants in the top-level run of every scenario on both variants at commit 1b955b6.
    * - 4
      - A two-event elastic buffer kept an older frame's cells. A lane that stops after cell 10
        leaves cells 11 to 47 of the previous event, and the fixed-time read sorts them as current,
@@ -70,7 +69,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
        next event until ``GOOD_FRAMES`` good frames.
      - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
        cell and inside the trailer, the other lanes' bins exact against the model) passes on
-       both variants in the top-level run of every scenario on both variants at commit 295d546.
+       both variants in the top-level run of every scenario on both variants at commit 1b955b6.
        Unit test ``tb_rx_chain`` and model test ``test_truncated_frame_then_silence``.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
@@ -82,7 +81,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
        inactive bank, and the event count of the swap is reported.
      - Top-level scenario ``mask_swap`` (mask changes and bank swaps in traffic, every event against
        the model with one mask and one table) passes on both variants in the top-level run of
-       every scenario on both variants at commit 295d546. Unit test ``tb_backend`` in ``make
+       every scenario on both variants at commit 1b955b6. Unit test ``tb_backend`` in ``make
        test-backend``.
    * - 6
      - One PLL cannot clock both sides of the die. Left edge clocks come only from the left-corner
@@ -95,7 +94,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Shell place-and-route with the register stub (``runs/pnr_shell_stub_seed1.md``) placed both
        PLLs and both edge clocks on the chosen pins. Top-level scenario ``side_phase`` (right
        edge clock 3.1 ns behind, lane skew within one word) does not build in the top-level run
-       of every scenario on both variants at commit 295d546, because ``tpg_top`` has no
+       of every scenario on both variants at commit 1b955b6, because ``tpg_top`` has no
        parameter for the right PLL phase. The lane skew was 0 ps on every other run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
@@ -139,7 +138,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
        keeps its phase to the crossing grid. The crossing phase *p* and ``half`` are reported.
      - Top-level scenario ``powerup_edge`` (reference started one period later, so the PLL locks on
        the other edge parity) passes on both variants in the top-level run of every scenario on
-       both variants at commit 295d546 at 1,118 bit times, the same as ``basic``, with ``half``
+       both variants at commit 1b955b6 at 1,118 bit times, the same as ``basic``, with ``half``
        = 1 against 0. Unit test ``tb_event_timing`` in ``make test-rx``.
    * - 11
      - The power-on divider restart can bring a word clock up one edge cycle (half a word) off the
@@ -173,5 +172,5 @@ shows the fix, and says where none exists yet or where it has not run on the des
        seeded from the reference lane's cell-0 tag after a resync.
      - Top-level scenarios ``window_edges`` (a lane one event and 3 core cycles late masked by its
        crossing number) and ``lane_stop`` pass on both variants in the top-level run of every
-       scenario on both variants at commit 295d546. Unit tests ``tb_rx_chain`` and
+       scenario on both variants at commit 1b955b6. Unit tests ``tb_rx_chain`` and
        ``tb_event_timing`` in ``make test-rx``.
