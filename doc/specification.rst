@@ -533,7 +533,8 @@ The packer emits all 16 lanes in the same core cycles, and both word domains rea
 buffers at the same word count (plus ``half``). The remaining skew between lanes is the skew
 between the two word clocks and their gearing, which is trimmed in the right PLL. The lane-to-lane
 skew at the pins must not exceed one word (8.33 ns), after a resync and after a reset of any one
-domain.
+domain. The top-level testbench measured 0 ps on every run that built at commit 1b955b6, where the
+two sides run in phase. The run with the right side 3.1 ns behind has not run yet.
 
 
 Derived sizes
