@@ -52,10 +52,11 @@ module link_rx
     endcase
   endfunction
 
-  // input words with their word counts
+  // input words with their word counts. The frame logic works on the marker and data
+  // registers below, 2 words behind the input, and the counts follow it through count4
   logic [3:0] raw0, raw1, raw2;
-  logic [6:0] count0, count1, count2;
-  logic       counted0, counted1, counted2;
+  logic [6:0] count0, count1, count2, count3, count4;
+  logic       counted0, counted1, counted2, counted3, counted4;
 
   always_ff @(posedge clk_word) begin
     raw0 <= rx_word;
@@ -64,45 +65,58 @@ module link_rx
     count0 <= word_count;
     count1 <= count0;
     count2 <= count1;
+    count3 <= count2;
+    count4 <= count3;
     counted0 <= count_valid;
     counted1 <= counted0;
     counted2 <= counted1;
+    counted3 <= counted2;
+    counted4 <= counted3;
   end
 
-  // marker search at the four bit positions
+  // marker search at the four bit positions, one word ahead of the frame logic
   logic [10:0] recent_bits;
-  logic [3:0]  marker_at;
-  logic [1:0]  marker_offset;
+  logic [3:0]  marker_ahead;
+  logic [3:0]  marker_early;
 
   assign recent_bits = {raw2, raw1, raw0[3:1]};
 
   for (genvar s = 0; s < 4; s++) begin : search
-    assign marker_at[s] = recent_bits[10-s -: 8] == MARKER;
+    assign marker_ahead[s] = recent_bits[10-s -: 8] == MARKER;
   end
 
-  always_comb
-    casez (marker_at)
-      4'b???1: marker_offset = 2'd0;
-      4'b??10: marker_offset = 2'd1;
-      4'b?100: marker_offset = 2'd2;
-      default: marker_offset = 2'd3;
-    endcase
+  always_ff @(posedge clk_word)
+    marker_early <= marker_ahead;
 
-  // bit slip
-  logic [1:0] slip;
-  logic [7:0] raw_pair;
+  // bit slip. The slip follows the marker offset while not tracking, which only matters once
+  // a marker is found, so the data select does not wait for the search decision
+  logic       tracking;
+  logic [1:0] slip, slip_next;
+  logic       marker_any;
+  logic [1:0] marker_offset;
+  logic       marker_here;
   logic [3:0] aligned, aligned1, aligned2;
+  logic [3:0] aligned_ahead;
 
-  assign raw_pair = {raw1, raw0};
-  assign aligned = raw_pair[7 - slip -: 4];
+  assign slip_next = tracking ? slip : marker_offset;
 
   always_ff @(posedge clk_word) begin
+    slip <= slip_next;
+    marker_any <= |marker_early;
+    casez (marker_early)
+      4'b???1: marker_offset <= 2'd0;
+      4'b??10: marker_offset <= 2'd1;
+      4'b?100: marker_offset <= 2'd2;
+      default: marker_offset <= 2'd3;
+    endcase
+    marker_here <= marker_early[slip_next];
+    aligned <= 4'({raw2, raw1} >> (4 - slip_next));
+    aligned_ahead <= 4'({raw1, raw0} >> (4 - slip_next));
     aligned1 <= aligned;
     aligned2 <= aligned1;
   end
 
   // frame tracking
-  logic       tracking;
   logic [6:0] frame_word;
   logic [9:0] timer;
   logic       searching;
@@ -113,14 +127,15 @@ module link_rx
   logic       frame_end;
 
   assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && timer >= 10'(SETTLE_WORDS)));
-  assign found = searching && |marker_at;
+  assign found = searching && marker_any;
   assign head = tracking && frame_word == 7'd1;
-  assign head_ok = head && marker_at[slip];
+  assign head_ok = head && marker_here;
   assign frame_start = found || head_ok;
   assign frame_end = tracking && frame_word == 7'(LAST_WORD);
 
-  // crc over the crossing number through the crc field, a good frame leaves zero
-  logic [15:0] crc, crc_next;
+  // crc over the crossing number through the crc field, a good frame leaves zero. crc_good
+  // takes the last two words in frame word 94 and is read only at the frame end
+  logic [15:0] crc, crc_next, crc_final;
   logic        crc_good;
 
   crc16 #(.BITS(4)) crc_step (
@@ -129,7 +144,14 @@ module link_rx
     .crc_out (crc_next)
   );
 
-  assign crc_good = crc_next == 16'h0000;
+  crc16 #(.BITS(8)) crc_last (
+    .crc_in  (crc),
+    .data    ({aligned, aligned_ahead}),
+    .crc_out (crc_final)
+  );
+
+  always_ff @(posedge clk_word)
+    crc_good <= crc_final == 16'h0000;
 
   always_ff @(posedge clk_word)
     if (frame_start)
@@ -177,24 +199,33 @@ module link_rx
   logic frame_write;
   logic frame_valid;
 
-  assign in_window = count2 >= 7'(WINDOW_FIRST) || count2 <= 7'(WINDOW_LAST);
+  always_ff @(posedge clk_word)
+    in_window <= count3 >= 7'(WINDOW_FIRST) || count3 <= 7'(WINDOW_LAST);
 
   always_ff @(posedge clk_word)
     if (frame_start) begin
       frame_write <= head_ok && state == LOCKED;
-      frame_valid <= head_ok && state == LOCKED && counted2 && in_window;
+      frame_valid <= head_ok && state == LOCKED && counted4 && in_window;
     end
 
-  // crossing sequence
+  // crossing sequence, both successors and the compare ready before the frame end
   logic [11:0] xing_expected;
-  logic [11:0] xing_reference;
+  logic [11:0] xing_successor;
+  logic [11:0] expected_successor;
   logic [11:0] xing_following;
   logic        sequence_good;
 
-  assign xing_reference = crc_good ? xing : xing_expected;
-  assign xing_following = xing_reference >= 12'(ORBIT - XING_STEP) ?
-                          xing_reference - 12'(ORBIT - XING_STEP) : xing_reference + 12'(XING_STEP);
-  assign sequence_good = xing == xing_expected;
+  function automatic logic [11:0] successor(input logic [11:0] value);
+    return value >= 12'(ORBIT - XING_STEP) ? value - 12'(ORBIT - XING_STEP) : value + 12'(XING_STEP);
+  endfunction
+
+  always_ff @(posedge clk_word) begin
+    xing_successor <= successor(xing);
+    expected_successor <= successor(xing_expected);
+    sequence_good <= xing == xing_expected;
+  end
+
+  assign xing_following = crc_good ? xing_successor : expected_successor;
 
   // lock state
   logic [3:0]  scan_index;
@@ -214,8 +245,8 @@ module link_rx
 
   always_ff @(posedge clk_word)
     if (frame_start) begin
-      head_arrival <= count2;
-      head_counted <= counted2;
+      head_arrival <= count4;
+      head_counted <= counted4;
     end
 
   always_ff @(posedge clk_word)
@@ -227,7 +258,6 @@ module link_rx
       delay_tap <= '0;
       tracking <= 1'b0;
       frame_word <= '0;
-      slip <= '0;
       good_count <= '0;
       arrival <= '0;
       arrival_valid <= 1'b0;
@@ -244,7 +274,6 @@ module link_rx
         timer <= timer + 10'd1;
 
       if (found) begin
-        slip <= marker_offset;
         tracking <= 1'b1;
         frame_word <= 7'd2;
       end else if (tracking) begin
@@ -335,8 +364,8 @@ module link_rx
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
           end else if (head_ok) begin
-            arrival <= count2;
-            arrival_valid <= counted2;
+            arrival <= count4;
+            arrival_valid <= counted4;
           end else if (frame_end) begin
             xing_expected <= xing_following;
             if (crc_good && sequence_good) begin
@@ -357,9 +386,9 @@ module link_rx
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
           end else if (head_ok) begin
-            arrival <= count2;
-            arrival_valid <= counted2;
-            if (counted2 && !in_window)
+            arrival <= count4;
+            arrival_valid <= counted4;
+            if (counted4 && !in_window)
               window_error <= !window_error;
           end else if (frame_end) begin
             xing_expected <= xing_following;
@@ -379,7 +408,7 @@ module link_rx
     end
 
   // buffer writes: cells of delivered frames as they complete, cell 47 with the crc result at
-  // the frame end, and otherwise an invalidating sweep at words 20 to 67. The sweep writes
+  // the frame end, and otherwise an invalidating sweep at words 22 to 69. The sweep writes
   // address t between the reads of cell t of two consecutive events, so it never hides a
   // delivered cell before the core has read it
   logic       sweeping;
@@ -387,8 +416,8 @@ module link_rx
   logic [5:0] sweep_addr;
 
   assign sweeping = !rst_n || state != LOCKED;
-  assign sweep_addr = 6'(word_count - 7'(SWEEP_START));
-  assign sweep_hit = word_count >= 7'(SWEEP_START) && word_count < 7'(SWEEP_START + CELLS);
+  assign sweep_addr = 6'(count1 - 7'(SWEEP_START));
+  assign sweep_hit = count1 >= 7'(SWEEP_START) && count1 < 7'(SWEEP_START + CELLS);
 
   always_ff @(posedge clk_word)
     if (rst_n && frame_end && frame_write) begin
