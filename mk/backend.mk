@@ -122,7 +122,8 @@ synth-partition:
 	    -p "read_slang --keep-hierarchy $$sources --top tpg_partition; script flow/synth_partition.ys; \
 	        tee -q -o $(BACKEND_BUILD)/synth/partition_$$v.json stat -json"; \
 	  $(PYTHON) flow/partition_summary.py $(BACKEND_BUILD)/synth/partition_$$v.json --variant $$v \
-	    | tee $(BACKEND_BUILD)/synth/summary_$$v.txt; \
+	    > $(BACKEND_BUILD)/synth/summary_$$v.txt; \
+	  cat $(BACKEND_BUILD)/synth/summary_$$v.txt; \
 	done
 
 TEST_TARGETS += test-backend test-partition

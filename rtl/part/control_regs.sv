@@ -193,13 +193,15 @@ module control_regs
       table_write[b] = write_now && hit_table && 32'(addr_bin) == b;
 
   // counters in one memory, address {kind, lane}; a sweep clears them after power-on and on command
-  localparam int COUNTERS = COUNTER_KINDS * NUM_LANES;
+  // one flag pair per {kind, lane} address, lanes 24 to 31 unused
+  localparam int COUNTERS = COUNTER_KINDS * 32;
 
   logic [COUNTERS-1:0] pending_low;
   logic [COUNTERS-1:0] pending_high;
   logic [COUNTERS-1:0] event_pulse;
 
-  assign event_pulse = {masked_event, window_error_event, lock_loss_event, crc_error_event};
+  assign event_pulse = {(32 - NUM_LANES)'(0), masked_event, (32 - NUM_LANES)'(0), window_error_event,
+                        (32 - NUM_LANES)'(0), lock_loss_event, (32 - NUM_LANES)'(0), crc_error_event};
 
   logic       sweeping;
   logic [6:0] sweep_addr;
@@ -233,7 +235,7 @@ module control_regs
   logic [15:0] counter_sum;
 
   assign host_counter_read = request && !request_write && hit_counter;
-  assign scan_index = 7'(scan_kind) * 7'(NUM_LANES) + 7'(scan_lane);
+  assign scan_index = {scan_kind, scan_lane};
   assign scan_amount = {pending_high[scan_index], pending_low[scan_index]};
   assign scan_issue = !sweeping && !host_counter_read && scan_amount != 2'd0;
 
