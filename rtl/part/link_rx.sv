@@ -119,19 +119,46 @@ module link_rx
   // frame tracking
   logic [6:0] frame_word;
   logic [9:0] timer;
+  logic       settle_done;
+  logic       scan_timeout;
+  logic       hunt_timeout;
+  logic       settled;
   logic       searching;
   logic       found;
   logic       head;
   logic       head_ok;
   logic       frame_start;
   logic       frame_end;
+  logic       at_head;
+  logic       at_end;
+  logic       in_crc;
+  logic       in_xing;
 
-  assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && timer >= 10'(SETTLE_WORDS)));
+  assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && settled));
   assign found = searching && marker_any;
-  assign head = tracking && frame_word == 7'd1;
+  assign head = tracking && at_head;
   assign head_ok = head && marker_here;
   assign frame_start = found || head_ok;
-  assign frame_end = tracking && frame_word == 7'(LAST_WORD);
+  assign frame_end = tracking && at_end;
+
+  // frame word decode, one word ahead
+  always_ff @(posedge clk_word)
+    if (!rst_n) begin
+      at_head <= 1'b0;
+      at_end <= 1'b0;
+      in_crc <= 1'b0;
+      in_xing <= 1'b0;
+    end else if (found) begin
+      at_head <= 1'b0;
+      at_end <= 1'b0;
+      in_crc <= 1'b1;
+      in_xing <= 1'b1;
+    end else if (tracking) begin
+      at_head <= frame_word == 7'd0;
+      at_end <= frame_word == 7'(LAST_WORD - 1);
+      in_crc <= frame_word != 7'd0 && frame_word != 7'(LAST_WORD);
+      in_xing <= frame_word >= 7'd1 && frame_word <= 7'd3;
+    end
 
   // crc over the crossing number through the crc field, a good frame leaves zero. crc_good
   // takes the last two words in frame word 94 and is read only at the frame end
@@ -156,14 +183,14 @@ module link_rx
   always_ff @(posedge clk_word)
     if (frame_start)
       crc <= 16'hFFFF;
-    else if (tracking && frame_word >= 7'd2)
+    else if (tracking && in_crc)
       crc <= crc_next;
 
   // crossing number, frame words 2 to 4
   logic [11:0] xing;
 
   always_ff @(posedge clk_word)
-    if (tracking && frame_word >= 7'd2 && frame_word <= 7'd4)
+    if (tracking && in_xing)
       xing <= {xing[7:0], aligned};
 
   // cell assembly: end_offset is the position of the next cell's last bit relative to the
@@ -234,12 +261,17 @@ module link_rx
   logic [4:0]  best_length;
   logic [3:0]  best_end;
   logic [3:0]  good_count;
-  logic [3:0]  good_needed;
+  logic        enough_good;
+  logic        single_good;
   logic [4:0]  best_center;
   logic [6:0]  head_arrival;
   logic        head_counted;
 
-  assign good_needed = good_frames == 4'd0 ? 4'd1 : good_frames;
+  // good_count settles at a frame end and is judged at the next one
+  always_ff @(posedge clk_word) begin
+    single_good <= good_frames <= 4'd1;
+    enough_good <= good_count + 4'd1 >= good_frames;
+  end
   assign best_center = {best_end, 1'b0} + 5'd1 - best_length;
   assign locked = state == LOCKED;
 
@@ -253,6 +285,7 @@ module link_rx
     if (!rst_n) begin
       state <= SCAN_SETTLE;
       timer <= '0;
+      {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
       scan_index <= '0;
       good_taps <= '0;
       delay_tap <= '0;
@@ -270,8 +303,13 @@ module link_rx
       window_error <= hold(window_error);
       sequence_error <= hold(sequence_error);
     end else begin
+      // timer compares one word ahead, cleared or set with every load below
       if (timer != '1)
         timer <= timer + 10'd1;
+      settle_done <= timer == 10'(SETTLE_WORDS - 2);
+      scan_timeout <= timer == 10'(SCAN_WORDS - 2);
+      hunt_timeout <= timer == 10'(SETTLE_WORDS + HUNT_WORDS - 2);
+      settled <= settled || timer == 10'(SETTLE_WORDS - 1);
 
       if (found) begin
         tracking <= 1'b1;
@@ -282,16 +320,18 @@ module link_rx
 
       case (state)
         SCAN_SETTLE:
-          if (timer == 10'(SETTLE_WORDS - 1)) begin
+          if (settle_done) begin
             state <= SCAN_SEARCH;
             timer <= '0;
+            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
           end
 
         SCAN_SEARCH:
-          if ((frame_end && crc_good) || timer == 10'(SCAN_WORDS - 1)) begin
+          if ((frame_end && crc_good) || scan_timeout) begin
             good_taps[scan_index] <= frame_end && crc_good;
             tracking <= 1'b0;
             timer <= '0;
+            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
             if (scan_index == 4'd15) begin
               state <= SCAN_PICK;
               scan_index <= '0;
@@ -311,7 +351,7 @@ module link_rx
         SCAN_PICK: begin
           if (good_taps[scan_index]) begin
             run_length <= run_length + 5'd1;
-            if (run_length + 5'd1 > best_length) begin
+            if (run_length >= best_length) begin
               best_length <= run_length + 5'd1;
               best_end <= scan_index;
             end
@@ -325,6 +365,7 @@ module link_rx
 
         SCAN_CENTER: begin
           timer <= '0;
+          {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
           if (best_length == '0) begin
             state <= SCAN_SETTLE;
             good_taps <= '0;
@@ -337,7 +378,7 @@ module link_rx
 
         HUNT:
           if (frame_end && crc_good) begin
-            if (good_needed == 4'd1)
+            if (single_good)
               state <= LOCKED;
             else
               state <= PROBATION;
@@ -345,9 +386,10 @@ module link_rx
             xing_expected <= xing_following;
             arrival <= head_arrival;
             arrival_valid <= head_counted;
-          end else if (timer == 10'(SETTLE_WORDS + HUNT_WORDS - 1)) begin
+          end else if (hunt_timeout) begin
             state <= SCAN_SETTLE;
             timer <= '0;
+            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
             scan_index <= '0;
             good_taps <= '0;
             delay_tap <= '0;
@@ -360,6 +402,7 @@ module link_rx
           if (head && !head_ok) begin
             state <= HUNT;
             timer <= 10'(SETTLE_WORDS);
+            {settled, hunt_timeout, scan_timeout, settle_done} <= 4'b1000;
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
@@ -371,7 +414,7 @@ module link_rx
             if (crc_good && sequence_good) begin
               if (good_count != 4'd15)
                 good_count <= good_count + 4'd1;
-              if (good_count + 4'd1 >= good_needed)
+              if (enough_good)
                 state <= LOCKED;
             end else begin
               good_count <= '0;
@@ -382,6 +425,7 @@ module link_rx
           if (head && !head_ok) begin
             state <= HUNT;
             timer <= 10'(SETTLE_WORDS);
+            {settled, hunt_timeout, scan_timeout, settle_done} <= 4'b1000;
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
