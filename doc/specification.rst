@@ -730,6 +730,11 @@ On each side the edge clock passes an ECLKSYNCB, and a CLKDIVF divides it by 2 f
 Left edge clocks can only come from the left-corner PLLs, the left clock pins or the fabric, and the
 right side likewise, so one PLL cannot clock both sides.
 
+The synthesis flow sets the trim to 5 steps (1.302 ns). In the first full routes the reference
+reached the right PLL 3.310 ns (A) and 3.457 ns (B) after the pin, and the right word clock ended
+0.195 ns and 0.342 ns behind its target. That route moved between 3.14 and 3.46 ns over four runs,
+so the trim holds only once the shell placement is locked.
+
 
 Power-on sequence
 -----------------
@@ -765,25 +770,29 @@ worst routed path is bounded. A bound includes clock-to-out, routing, logic and 
 out the clock skew. The skew is assumed to be 1.5 ns from core to word_left and 2.0 ns from core to
 word_right until the clock plan measures it.
 
-============================== =================================================================================================== ==========
-Crossing                       Method                                                                                              Bound (ns)
-============================== =================================================================================================== ==========
-core to word_left              slot-zero pulse on a timed fixed-phase path, output buffer read a word ahead, quasi-static settings 6.8
-core to word_right             as core to word_left, across two PLLs                                                               6.3
-word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.8
-word_right to core             as word_left to core, across two PLLs                                                               6.3
-SCK to core                    request toggle through two core flops, held address and data                                        15.0
-core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0
-SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0
-reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0
-reference to core              configuration power-on release into a reset synchronizer                                            15.0
-reference to SCK               configuration power-on release, SCK idle                                                            20.0
-core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    15.0
-divider probe, left            single nets, routing only                                                                           2.5
-divider probe, right           single nets, routing only                                                                           2.0
-============================== =================================================================================================== ==========
+============================== =================================================================================================== =================== ============== ==============
+Crossing                       Method                                                                                              Bound               A              B
+============================== =================================================================================================== =================== ============== ==============
+core to word_left              slot-zero pulse on a timed fixed-phase path, output buffer read a word ahead, quasi-static settings 6.8                 2.329          1.943
+core to word_right             as core to word_left, across two PLLs                                                               6.3                 1.965          2.437
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.8                 2.213          1.654
+word_right to core             as word_left to core, across two PLLs                                                               6.3                 2.023          1.960
+SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
+core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037 |
+SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0                |
+SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483 |
+SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302 |
+reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0                0.918          0.941
+reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879 |
+reference to SCK               configuration power-on release, SCK idle                                                            20.0                |
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    15.0                4.827          4.181
+divider probes                 single nets, routing only, one edge period less skew                                                2.5 left, 2.0 right 0.853 to 1.196 0.927 to 1.363
+============================== =================================================================================================== =================== ============== ==============
 
-The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
+Bounds and delays are in ns. Columns A and B give the worst routed path of the first full
+place-and-route of each variant (seed 1, commit 80ae537, ``runs/pnr_a_seed1.md`` and
+``runs/pnr_b_seed1.md``), where the crossing check passed. Blank cells were not reported in those
+records. The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
 and fails on a clock pair that is not listed, a path over its bound, a listed crossing missing from
 the report or a missing report section.
 
@@ -791,12 +800,14 @@ the report or a missing report section.
 Open figures
 ============
 
-===================================================== =============================================================================
-Figure or part                                        Status
-===================================================== =============================================================================
-latency *L_ref* on the device                         1,118 bit times in simulation with the primitive models, not measured on the device
-*G_in*, *G_out*                                       taken from the primitive models, not from the device
-right PLL phase trim and the residual word clock skew open until the first place-and-route of the full design
-routed delays of every crossing against its bound     measured only for the shell around a register stub
-discarded-energy sums of the later change             carried by the packer and the model, accumulators in the sort units not built
-===================================================== =============================================================================
+========================================= =====================================================================================================================
+Figure or part                            Status
+========================================= =====================================================================================================================
+60 MHz core and 120 MHz word clocks       not met on the first full routes (seed 1): core 52.4 MHz (A) and 54.4 MHz (B), word clocks 88.7 to 97.4 MHz
+hold on every clock                       not analysed by nextpnr-ecp5
+latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
+*G_in*, *G_out*                           taken from the primitive models, not from the device
+right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
+lane skew with the right side behind      the top-level case does not build yet
+discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
+========================================= =====================================================================================================================
