@@ -91,11 +91,13 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Two PLLs. The right PLL takes the reference over the primary clock network, and its static
        phase is set from the routed delay so that both word clocks coincide. word_right to core is
        a crossing between two PLLs with its own bound.
-     - Shell place-and-route with the register stub (``runs/pnr_shell_stub_seed1.md``) placed both
-       PLLs and both edge clocks on the chosen pins. Top-level scenario ``side_phase`` (right
-       edge clock 3.1 ns behind, lane skew within one word) does not build in the top-level run
-       of every scenario on both variants at commit 1b955b6, because ``tpg_top`` has no
-       parameter for the right PLL phase. The lane skew was 0 ps on every other run.
+     - First full place-and-route of both variants on seed 1 (``runs/pnr_a_seed1.md``,
+       ``runs/pnr_b_seed1.md``): both PLLs and both edge clocks placed on the chosen pins,
+       every inter-clock path within its bound, the right word clock 0.195 ns (A) and 0.342 ns
+       (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` (right edge
+       clock 3.1 ns behind, lane skew within one word) does not build in the top-level run of
+       every scenario on both variants at commit 1b955b6, because ``tpg_top`` has no parameter
+       for the right PLL phase. The lane skew was 0 ps on every other run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -106,8 +108,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        LUT4s. The largest sort unit is timed out of context before the shell placement is frozen.
      - Generator report (``doc/generator_report.rst``, 33,822 LUT4s estimated for the sort stage of
        A). Out-of-context runs of the two largest sort units of A (``runs/sort_ooc.md``, ``make
-       ooc-sort``) met 60 MHz on four seeds each, 128.7 to 138.9 MHz routed. Place-and-route of
-       the whole design is not yet recorded.
+       ooc-sort``) met 60 MHz on four seeds each, 128.7 to 138.9 MHz routed. The first full
+       place-and-route on seed 1 fits (67,304 of 83,640 logic cells in A, 56,457 in B) but does
+       not meet 60 MHz (core clock 52.4 and 54.4 MHz).
    * - 8
      - The later change does not fit 20-bit slots. 260 cells leave 432 bits, and 24 or 28 sums as
        20-bit words need 480 or 560. The dropped cells, whose energy the sums need, are never
