@@ -548,27 +548,29 @@ is in word *a* + floor((*s* + *k*) / 4). The unpacker presents address *t* in sl
 buffer samples it at the core edge that starts slot 22 + *t*, which is word 44 + 2 *t*. A write
 must land at least one word before that edge.
 
-Cell 0 is complete in word *a* + 6 or *a* + 7, and the receiver writes it 9 words after word *a*.
-Cell 47 waits for the CRC and is written 98 words after word *a*. These figures are from the
-receiver testbench (``tb/unit/rx/tb_link_rx.sv`` at the commit that added the receiver), which
-also measures a smallest distance of 10 words from a delivered write to its read.
+Cell 0 is complete in word *a* + 6 or *a* + 7, and the receiver writes it 11 words after word *a*.
+Cell 47 waits for the CRC and is written 100 words after word *a*. These figures are from the
+receiver testbench (``tb/unit/rx/tb_link_rx.sv`` at commit c50df91, where the frame logic runs two
+words behind the input), which also measures a smallest distance of 8 words from a delivered
+write to its read.
 
 ========================================== ========== ============ ==========
 Case                                       Write      Read edge    Margin
                                            (word)     (word)       (words)
 ========================================== ========== ============ ==========
-latest lane (*a* = 24), cell 0             33         44           11
-latest lane, cell 47                       122        138          16
+latest lane (*a* = 24), cell 0             35         44           9
+latest lane, cell 47                       124        138          14
 earliest lane (*a* = -4), next frame
-rewrites cell 0                            101        44           57 after
-earliest lane, next frame rewrites cell 47 190        138          52 after
+rewrites cell 0                            103        44           59 after
+earliest lane, next frame rewrites cell 47 192        138          54 after
 ========================================== ========== ============ ==========
 
-The longest time an entry waits is cell 46 of the earliest lane, written in word 86 and read at
-word 136, 50 words (25 core cycles). An address is rewritten only once per event (96 words), and the
+The longest time an entry waits is cell 46 of the earliest lane, written in word 88 and read at
+word 136, 48 words (24 core cycles). An address is rewritten only once per event (96 words), and the
 longest wait is well below that, so one event of entries is enough. 48 entries are used and the
 buffer has 64 (6-bit address, one EBR per lane). Cell 0 of the latest lane sets ``READ_START``,
-which could move about 5 core cycles earlier before that cell loses its one-word margin.
+which could move 4 core cycles earlier before that cell loses its one-word margin. The receiver
+may add at most 8 more words of depth before ``READ_START`` has to move later.
 
 
 Latency budget
