@@ -433,10 +433,10 @@ and never on which other lanes are locked.
    If *z* is odd, slot zero is placed at word *z* - 1 and ``half`` will be set, otherwise it will be
    cleared.
 5. At the next slot 47 the counter loads 48 - floor(*z* / 2) instead of 0 (0 when floor(*z* / 2)
-   = 0), so the new slot 0 falls on the even word at or below *z*. The slot-zero pulse of that slot 47 is suppressed when the phase
-   moves, and the word counters run on until the first pulse of the new grid reloads them.
-   ``half`` takes its new value, ``xing_valid`` is cleared and ``resync_done`` is set in the same
-   cycle.
+   = 0), so the new slot 0 falls on the even word at or below *z*. The slot-zero pulse of that
+   slot 47 is suppressed when the phase moves, and the word counters run on until the first pulse
+   of the new grid reloads them. ``half`` takes its new value, ``xing_valid`` is cleared and
+   ``resync_done`` is set in the same cycle.
 6. The slot crossing number is seeded from the tag of the reference lane's cell-0 entry as it
    leaves the unpacker (slot ``SCHED_START``) of the first event whose cell 0 is valid. Until then
    every lane is masked and every output frame is ``blank``.
@@ -469,8 +469,8 @@ Slot crossing number
 Once seeded, the slot crossing number advances by 32 modulo 3,564 at every slot 0. It is the
 crossing number of the output frames of the event and the value that every elastic buffer tag is
 compared with. A lane whose frame carries another crossing number, for instance a lane one event
-late, is masked for that event. A lane one whole event late but inside the window in words is
-therefore caught by its tag. The receiver also checks that each frame carries the successor of the
+late, is masked for that event, even when its frame falls inside the window in words. The
+receiver also checks that each frame carries the successor of the
 previous one, which needs no event number either.
 
 
@@ -518,9 +518,10 @@ after a reference rising edge, the latency is
    *L_ref* = 1,118 bit times (279.375 words, 93.2 crossings)
 
 from the first input bit of the reference lane to the last output bit of the same event. The figure
-is the top-level testbench measurement (``make test-top``, scenarios ``basic`` and ``powerup_edge``
-of both variants at the commit that set it), identical on all four runs, with ``half`` = 0 in one
-power-up and 1 in the other. It includes the delay line setting that the eye scan chose. The
+is the top-level testbench measurement, first at commit c619e1a (scenarios ``basic`` and
+``powerup_edge`` of both variants) and again on every scenario that built on both variants at
+commit 1b955b6. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
+``powerup_edge``. It includes the delay line setting that the eye scan chose. The
 reference lane then sits 1 + ``half`` words after slot zero, so a lane at the early edge of the
 window starts 5 + ``half`` words before it and its latency is 1,138 or 1,142 bit times (94.8 or
 95.2 crossings), within the limit of 1,152.
