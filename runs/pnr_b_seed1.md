@@ -38,4 +38,5 @@ constraint was used and the shell placement was not compared with variant A. The
 
 ![placement](pnr_b_seed1.png)
 
-Colours as in `pnr_a_seed1.md`.
+Colours as in `pnr_a_seed1.md`, except that the event timing is cyan and the crossbar magenta
+(colours follow unit size).
