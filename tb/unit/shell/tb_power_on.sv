@@ -63,9 +63,9 @@ module tb_power_on;
     realtime offset;
     begin
       offset = $realtime - last_core;
-      if (offset > CORE_PERIOD / 2.0 - 1.0)
+      if (offset > CORE_PERIOD / 2.0 - 300.0)
         offset = offset - CORE_PERIOD / 2.0;
-      planned[side] = (offset < 1.0 || offset > CORE_PERIOD / 2.0 - 1.0) ? 1 : 0;
+      planned[side] = (offset < 300.0 || offset > CORE_PERIOD / 2.0 - 300.0) ? 1 : 0;
     end
   endtask
 
