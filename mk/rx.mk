@@ -32,5 +32,34 @@ test-rx:
 	  echo "$$name passed, and failed with +fault"; \
 	done
 
+# receiver alone out of context with the word clock at 120 MHz, four seeds side by side; every
+# seed must leave a third of headroom (160 MHz), because the full device takes that back
+RX_OOC_SOURCE ?= rtl/part/link_rx.sv
+RX_OOC_SEEDS := 1 2 3 4
+RX_OOC_FMAX ?= 160
+
+.PHONY: ooc-rx
+
+ooc-rx:
+	mkdir -p $(RX_BUILD)/ooc
+	rm -f $(RX_BUILD)/ooc/pnr_*
+	yosys -q -l $(RX_BUILD)/ooc/synth.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/part/crc16.sv $(RX_OOC_SOURCE) --top link_rx; synth_ecp5 -nowidelut -top link_rx -json $(RX_BUILD)/ooc/link_rx.json"
+	for seed in $(RX_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
+	    --json $(RX_BUILD)/ooc/link_rx.json --seed $$seed --report $(RX_BUILD)/ooc/pnr_s$$seed.json \
+	    -l $(RX_BUILD)/ooc/pnr_s$$seed.log -q & \
+	done; \
+	wait
+	grep -E "TRELLIS_(COMB|FF):" $(RX_BUILD)/ooc/pnr_s1.log | sed 's/Info: *//'
+	failed=0; for seed in $(RX_OOC_SEEDS); do \
+	  log=$(RX_BUILD)/ooc/pnr_s$$seed.log; \
+	  grep -q "Program finished normally" $$log || { echo "$$log: nextpnr did not finish"; exit 1; }; \
+	  fmax=$$(grep "Max frequency for clock 'clk_word'" $$log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  [ -n "$$fmax" ] || { echo "$$log: no Fmax for clk_word"; exit 1; }; \
+	  if awk "BEGIN { exit !($$fmax >= $(RX_OOC_FMAX)) }"; then echo "seed $$seed: $$fmax MHz"; \
+	  else echo "seed $$seed: $$fmax MHz, below $(RX_OOC_FMAX) MHz"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx

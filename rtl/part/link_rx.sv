@@ -235,24 +235,22 @@ module link_rx
       frame_valid <= head_ok && state == LOCKED && counted4 && in_window;
     end
 
-  // crossing sequence, both successors and the compare ready before the frame end
+  // crossing sequence. The frame end only picks the reference, and the expected number
+  // follows a word later, long before the next frame needs it
+  logic [11:0] xing_reference;
   logic [11:0] xing_expected;
-  logic [11:0] xing_successor;
-  logic [11:0] expected_successor;
-  logic [11:0] xing_following;
+  logic [11:0] xing_picked;
   logic        sequence_good;
 
-  function automatic logic [11:0] successor(input logic [11:0] value);
-    return value >= 12'(ORBIT - XING_STEP) ? value - 12'(ORBIT - XING_STEP) : value + 12'(XING_STEP);
-  endfunction
+  assign xing_picked = crc_good ? xing : xing_expected;
 
   always_ff @(posedge clk_word) begin
-    xing_successor <= successor(xing);
-    expected_successor <= successor(xing_expected);
+    if (xing_reference >= 12'(ORBIT - XING_STEP))
+      xing_expected <= xing_reference - 12'(ORBIT - XING_STEP);
+    else
+      xing_expected <= xing_reference + 12'(XING_STEP);
     sequence_good <= xing == xing_expected;
   end
-
-  assign xing_following = crc_good ? xing_successor : expected_successor;
 
   // lock state
   logic [3:0]  scan_index;
@@ -297,7 +295,7 @@ module link_rx
       run_length <= '0;
       best_length <= '0;
       best_end <= '0;
-      xing_expected <= '0;
+      xing_reference <= 12'(ORBIT - XING_STEP);
       crc_error <= hold(crc_error);
       lock_loss <= hold(lock_loss);
       window_error <= hold(window_error);
@@ -383,7 +381,7 @@ module link_rx
             else
               state <= PROBATION;
             good_count <= 4'd1;
-            xing_expected <= xing_following;
+            xing_reference <= xing_picked;
             arrival <= head_arrival;
             arrival_valid <= head_counted;
           end else if (hunt_timeout) begin
@@ -410,7 +408,7 @@ module link_rx
             arrival <= count4;
             arrival_valid <= counted4;
           end else if (frame_end) begin
-            xing_expected <= xing_following;
+            xing_reference <= xing_picked;
             if (crc_good && sequence_good) begin
               if (good_count != 4'd15)
                 good_count <= good_count + 4'd1;
@@ -435,7 +433,7 @@ module link_rx
             if (counted4 && !in_window)
               window_error <= !window_error;
           end else if (frame_end) begin
-            xing_expected <= xing_following;
+            xing_reference <= xing_picked;
             if (!crc_good || !sequence_good) begin
               state <= PROBATION;
               good_count <= '0;
