@@ -129,8 +129,11 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - CI checks the constraint files against the pin, bank and clock tables of the specification,
        and one planted fault is in the constraints.
      - ``scripts/check_constraints.py`` in ``make test-shell``, with ten bad constraint cases in
-       ``tests/cases/constraints`` that it must reject. The planted-fault table has no
-       constraint row yet.
+       ``tests/cases/constraints`` that it must reject. Row 1 of the planted-fault table
+       (``tests/faults/table.csv``) swaps the site of ``rx_p[22]`` in ``constraints/tpg.lpf``,
+       and ``scripts/faults.py run --only 1`` reports it caught at commit 955ce81. The check
+       compares the LPF with ``constraints/pin_plan.yaml`` and the package database, not with
+       the tables of :doc:`interface`, which are written from the same plan.
    * - 10
      - The 60 MHz core can lock in either of two phases to the crossings, because three core cycles
        span two crossings. The slot counter moves in whole core cycles, so on one power-up slot zero
