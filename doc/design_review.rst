@@ -6,7 +6,10 @@ Before design work, concrete cases were worked through the plan (rates, buffer d
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
-shows the fix, and says where none exists yet or where it has not run on the design.
+shows the fix, and says where none exists yet or where it has not run on the design. "The
+top-level run" is every scenario of ``tests/cases/top`` on both variants at commit 1b955b6
+(``tb/top/run_top.py --latency 1118``), in which every scenario that built passed except
+``drift``.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ shows the fix, and says where none exists yet or where it has not run on the des
        (2 early, 12 late) and each lane's crossing number is checked against the slot's.
      - Top-level scenarios ``resync_subsets`` (three resyncs with different lanes locked, one latency)
        and ``window_edges`` (words 92 and 24 delivered, 91 and 25 masked, a lane one event and
-       3 core cycles late masked). Both pass on both variants in the top-level run of every
-       scenario on both variants at commit 1b955b6, every run at 1,118 bit times.
+       3 core cycles late masked). Both pass on both variants in the top-level run, every run
+       at 1,118 bit times.
    * - 2
      - Event timing reached the word domains by one power-on strobe. A resync that moves the slot
        leaves the output buffers read at the old word and frames mix two events. A reset of
@@ -42,9 +45,8 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
        alone in traffic, latency and lane-skew checks on, a register access in the first cycle
        after the release) and the resyncs of ``resync_subsets`` pass on both variants in the
-       top-level run of every scenario on both variants at commit 1b955b6, every run at 1,118
-       bit times with 0 ps lane skew. Unit tests ``tb_rx_chain`` and ``tb_event_timing`` in
-       ``make test-rx``.
+       top-level run, every run at 1,118 bit times with 0 ps lane skew. Unit tests
+       ``tb_rx_chain`` and ``tb_event_timing`` in ``make test-rx``.
    * - 3
      - CS_N high reset the whole SPI slave. A write whose CS_N rises 20 ns after the last SCK edge
        loses its held address and data before the core samples them, or the returning toggle is
@@ -57,7 +59,7 @@ shows the fix, and says where none exists yet or where it has not run on the des
      - ``tb/unit/shell/tb_host_port.sv`` in ``make test-shell`` (CS_N raised 20 ns after the last edge
        and high for two SCK periods, aborted transfers, core and word resets, an access in the
        release cycle of the core reset). Top-level scenario ``core_reset`` passes on both
-       variants in the top-level run of every scenario on both variants at commit 1b955b6.
+       variants in the top-level run.
    * - 4
      - A two-event elastic buffer kept an older frame's cells. A lane that stops after cell 10
        leaves cells 11 to 47 of the previous event, and the fixed-time read sorts them as current,
@@ -69,8 +71,8 @@ shows the fix, and says where none exists yet or where it has not run on the des
        next event until ``GOOD_FRAMES`` good frames.
      - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
        cell and inside the trailer, the other lanes' bins exact against the model) passes on
-       both variants in the top-level run of every scenario on both variants at commit 1b955b6.
-       Unit test ``tb_rx_chain`` and model test ``test_truncated_frame_then_silence``.
+       both variants in the top-level run. Unit test ``tb_rx_chain`` and model test
+       ``test_truncated_frame_then_silence``.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
        swap at slot 0 expands the first 6 cells of every lane with the old table and the rest with
@@ -80,9 +82,8 @@ shows the fix, and says where none exists yet or where it has not run on the des
        A swap is accepted only when none is pending, a write in the swap cycle goes to the new
        inactive bank, and the event count of the swap is reported.
      - Top-level scenario ``mask_swap`` (mask changes and bank swaps in traffic, every event against
-       the model with one mask and one table) passes on both variants in the top-level run of
-       every scenario on both variants at commit 1b955b6. Unit test ``tb_backend`` in ``make
-       test-backend``.
+       the model with one mask and one table) passes on both variants in the top-level run.
+       Unit test ``tb_backend`` in ``make test-backend``.
    * - 6
      - One PLL cannot clock both sides of the die. Left edge clocks come only from the left-corner
        PLLs, the bank 6 and 7 clock pins or the fabric, and the right side likewise, so banks 2 and
@@ -95,9 +96,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        ``runs/pnr_b_seed1.md``): both PLLs and both edge clocks placed on the chosen pins,
        every inter-clock path within its bound, the right word clock 0.195 ns (A) and 0.342 ns
        (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` (right edge
-       clock 3.1 ns behind, lane skew within one word) does not build in the top-level run of
-       every scenario on both variants at commit 1b955b6, because ``tpg_top`` has no parameter
-       for the right PLL phase. The lane skew was 0 ps on every other run.
+       clock 3.1 ns behind, lane skew within one word) does not build in the top-level run,
+       because ``tpg_top`` has no parameter for the right PLL phase. The lane skew was 0 ps on
+       every other run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -143,9 +144,9 @@ shows the fix, and says where none exists yet or where it has not run on the des
        it moved. With ``half`` set both word domains read the output one word later, so the output
        keeps its phase to the crossing grid. The crossing phase *p* and ``half`` are reported.
      - Top-level scenario ``powerup_edge`` (reference started one period later, so the PLL locks on
-       the other edge parity) passes on both variants in the top-level run of every scenario on
-       both variants at commit 1b955b6 at 1,118 bit times, the same as ``basic``, with ``half``
-       = 1 against 0. Unit test ``tb_event_timing`` in ``make test-rx``.
+       the other edge parity) passes on both variants in the top-level run at 1,118 bit times,
+       the same as ``basic``, with ``half`` = 1 against 0. Unit test ``tb_event_timing`` in
+       ``make test-rx``.
    * - 11
      - The power-on divider restart can bring a word clock up one edge cycle (half a word) off the
        core. Nothing detected it, so the slot-zero capture, the buffer crossings and the latency
@@ -177,6 +178,5 @@ shows the fix, and says where none exists yet or where it has not run on the des
        compares the tag with the slot crossing number in the core. The slot crossing number is
        seeded from the reference lane's cell-0 tag after a resync.
      - Top-level scenarios ``window_edges`` (a lane one event and 3 core cycles late masked by its
-       crossing number) and ``lane_stop`` pass on both variants in the top-level run of every
-       scenario on both variants at commit 1b955b6. Unit tests ``tb_rx_chain`` and
-       ``tb_event_timing`` in ``make test-rx``.
+       crossing number) and ``lane_stop`` pass on both variants in the top-level run. Unit
+       tests ``tb_rx_chain`` and ``tb_event_timing`` in ``make test-rx``.
