@@ -53,8 +53,6 @@ module tx_frame
       if (slot == CAPTURE_SLOT) begin
         event_xing <= slot_xing;
         event_blank <= !xing_valid;
-      end
-      if (slot == CAPTURE_SLOT) begin
         reset_last_period <= reset_this_period || !core_active;
         reset_this_period <= 1'b0;
       end else if (!core_active)
@@ -96,8 +94,8 @@ module tx_frame
   logic                 frame_zero;
   logic [3:0]           header_status;
 
-  assign header_status = {event_blank || blank_request || reset_last_period || reset_this_period || !core_active,
-                          lane_masked, crc_error, bank};
+  assign header_status = {event_blank || blank_request || reset_last_period || reset_this_period
+                          || !core_active, lane_masked, crc_error, bank};
 
   always_ff @(posedge clk)
     if (!rst_n) begin
