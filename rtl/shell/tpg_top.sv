@@ -1,4 +1,7 @@
-module tpg_top (
+module tpg_top #(
+  // right pll trim in 260 ps steps for simulation, where the reference reaches both plls at once
+  parameter int RIGHT_PHASE_STEPS = 0
+) (
   input  logic        ref_clk,
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -18,7 +21,13 @@ module tpg_top (
   logic [14:0] reg_addr;
   logic [15:0] reg_wdata, reg_rdata;
 
+  // the synthesis flow elaborates the shell on its own and sets the trim there (5 steps), so the
+  // shell is an external module without parameters when this file is read
+`ifdef SYNTHESIS
   tpg_shell shell (
+`else
+  tpg_shell #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) shell (
+`endif
     .ref_clk(ref_clk),
     .spi_sck(spi_sck),
     .spi_cs_n(spi_cs_n),
