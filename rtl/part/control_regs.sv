@@ -289,9 +289,11 @@ module control_regs
   assign counter_sum = counter_rdata + 16'(update_amount);
   assign counter_wdata = sweeping ? 16'd0 : (counter_sum < counter_rdata ? 16'hFFFF : counter_sum);
 
+  // a host read can meet the write of the same counter, so the memory keeps its bypass
   mem_tdp_1clk #(
     .WIDTH(16),
-    .DEPTH(128)
+    .DEPTH(128),
+    .COLLISION(1)
   ) counter_memory (
     .clk,
     .a_write(sweeping || update_valid),
