@@ -179,25 +179,51 @@ module event_timing
   assign locked_now = lane_locked & LANE_PRESENT;
 
   // rounding to the crossing grid: b = a - trim - ((a - trim - p) mod 3), then
-  // z = b - 2 * offset, both mod 96; an odd z moves slot zero one word earlier and sets half
-  logic [7:0] reference_arrival;
-  logic [6:0] arrival_word;
-  logic [1:0] grid_error;
-  logic [7:0] rounded_sum;
-  logic [6:0] rounded;
-  logic [8:0] zero_sum;
-  logic [6:0] zero_word;
-  logic [5:0] zero_slot;
+  // z = b - 2 * offset, both mod 96; an odd z moves slot zero one word earlier and sets half.
+  // Resync is rare, so the arithmetic takes one step per cycle and the jump is armed
+  // ROUND_STEPS cycles later than in one step. A jump armed after slot 46 waits one more
+  // event and lands on the same slot phase, because nothing else moves the grid meanwhile.
+  localparam logic [2:0] ROUND_STEPS = 3'd5;
 
-  assign reference_arrival = arrival[seed_lane*8 +: 8];
-  assign arrival_word = reference_arrival[6:0];
-  assign grid_error = mod3(8'(arrival_word) + 8'd9 - 8'(xing_trim) - 8'(xing_phase));
-  assign rounded_sum = 8'(arrival_word) + 8'(EVENT_WORDS) - 8'(xing_trim) - 8'(grid_error);
-  assign rounded = rounded_sum >= 8'(EVENT_WORDS) ? 7'(rounded_sum - 8'(EVENT_WORDS)) : 7'(rounded_sum);
-  assign zero_sum = 9'(rounded) + 9'(EVENT_WORDS) - {{2{slot_offset[5]}}, slot_offset, 1'b0};
-  assign zero_word = zero_sum >= 9'(2 * EVENT_WORDS) ? 7'(zero_sum - 9'(2 * EVENT_WORDS)) :
-                     zero_sum >= 9'(EVENT_WORDS) ? 7'(zero_sum - 9'(EVENT_WORDS)) : 7'(zero_sum);
-  assign zero_slot = zero_word[6:1];
+  logic [2:0]  round_count;
+  logic [7:0]  reference_arrival;
+  logic [1:0]  trim_held;
+  logic [1:0]  phase_held;
+  logic [5:0]  offset_held;
+  logic [7:0]  trimmed;
+  logic [1:0]  grid_error;
+  logic [6:0]  rounded;
+  logic [6:0]  zero_word;
+  logic [5:0]  zero_distance;
+  logic [7:0]  rounded_sum;
+  logic [8:0]  zero_sum;
+
+  assign rounded_sum = trimmed - 8'(grid_error);
+  assign zero_sum = 9'(rounded) + 9'(EVENT_WORDS) - {{2{offset_held[5]}}, offset_held, 1'b0};
+
+  always_ff @(posedge clk_core) begin
+    // step 0: reference lane, and the settings as they stand in that cycle
+    reference_arrival <= arrival[seed_lane*8 +: 8];
+    if (command != COMPUTE || round_count == '0) begin
+      trim_held <= xing_trim;
+      phase_held <= xing_phase;
+      offset_held <= slot_offset;
+    end
+
+    // step 1: a - trim and the grid error
+    trimmed <= 8'(reference_arrival[6:0]) + 8'(EVENT_WORDS) - 8'(trim_held);
+    grid_error <= mod3(8'(reference_arrival[6:0]) + 8'd9 - 8'(trim_held) - 8'(phase_held));
+
+    // step 2: b
+    rounded <= rounded_sum >= 8'(EVENT_WORDS) ? 7'(rounded_sum - 8'(EVENT_WORDS)) : 7'(rounded_sum);
+
+    // step 3: z
+    zero_word <= zero_sum >= 9'(2 * EVENT_WORDS) ? 7'(zero_sum - 9'(2 * EVENT_WORDS)) :
+                 zero_sum >= 9'(EVENT_WORDS) ? 7'(zero_sum - 9'(EVENT_WORDS)) : 7'(zero_sum);
+
+    // step 4: slots from the jump to the new slot zero
+    zero_distance <= zero_word[6:1] == '0 ? '0 : 6'(SLOT_CYCLES) - zero_word[6:1];
+  end
 
   always_ff @(posedge clk_core)
     if (!rst_por_n) begin
@@ -214,6 +240,7 @@ module event_timing
       jump_phase <= '0;
       jump_half <= 1'b0;
       seed_lane <= '0;
+      round_count <= '0;
     end else begin
       measure_done <= 1'b0;
       resync_refused <= 1'b0;
@@ -251,6 +278,7 @@ module event_timing
             arrival <= {right_done ? arrival_right : 96'd0, left_done ? arrival_left : 96'd0};
             if (for_resync) begin
               command <= COMPUTE;
+              round_count <= '0;
             end else begin
               command <= IDLE;
               measure_done <= 1'b1;
@@ -259,14 +287,17 @@ module event_timing
         end
 
         COMPUTE: begin
-          command <= IDLE;
-          if (!reference_arrival[7]) begin
-            resync_refused <= 1'b1;
-          end else begin
-            jump_armed <= 1'b1;
-            jump_half <= zero_word[0];
-            jump_slot <= zero_slot == '0 ? '0 : 6'(SLOT_CYCLES) - zero_slot;
-            jump_phase <= mod3(zero_slot == '0 ? 8'd0 : 8'(SLOT_CYCLES) - 8'(zero_slot));
+          round_count <= round_count + 3'd1;
+          if (round_count == ROUND_STEPS) begin
+            command <= IDLE;
+            if (!reference_arrival[7]) begin
+              resync_refused <= 1'b1;
+            end else begin
+              jump_armed <= 1'b1;
+              jump_half <= zero_word[0];
+              jump_slot <= zero_distance;
+              jump_phase <= mod3(8'(zero_distance));
+            end
           end
         end
 

@@ -427,6 +427,13 @@ module tb_event_timing;
     for (int w = 60; w < 66; w++)
       resync_all($sformatf("arrival word %0d", w), 12 + 12 * w + 6, 0, 3);
 
+    // the rounding takes several cycles, so a resync issued late in an event may jump one event
+    // later; from every issue slot the new slot zero must land where the rule puts it
+    for (int s = 0; s < 48; s++) begin
+      bench_a.wait_slot(s);
+      resync_all($sformatf("issued at slot %0d", s), (s % 2 == 0) ? 12 + 12 * 20 + 4 : 12 + 12 * 71 + 8, 1, -5);
+    end
+
     check("word counters stayed aligned", bench_a.word_errors == 0 && bench_b.word_errors == 0 &&
           bench_c.word_errors == 0);
     if (errors == 0) $display("PASS tb_event_timing");
