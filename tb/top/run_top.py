@@ -62,8 +62,6 @@ def build(name, variant, build_dir, defines, parameters, jobs, timeout, stub=Fal
         sources = sources + [TB / "tb_top.sv"]
     command = ["verilator"] + VERILATOR_FLAGS + ["-Mdir", str(obj), "-o", "tb", "-j", str(jobs)]
     command += ["-D" + item for item in defines]
-    if "RIGHT_PHASE_STEPS" in parameters:
-        command.append("-DTB_RIGHT_PHASE")
     command += ["-G%s=%s" % item for item in parameters.items()]
     command += [str(p) for p in sources]
     log = build_dir / ("build_%s.log" % name)
@@ -73,9 +71,34 @@ def build(name, variant, build_dir, defines, parameters, jobs, timeout, stub=Fal
     return obj / "tb", "built in %.0f s" % seconds
 
 
-def scenario(case_path, variant, length, out):
+def load_cases(names):
+    # a case with a list of runs gives one test per run, named after the case and the run label;
+    # a run's mappings extend the case's, other keys replace them
+    cases = {}
+    for name in names:
+        case = yaml.safe_load((CASES / (name + ".yaml")).read_text())
+        case.setdefault("name", name)
+        runs = case.pop("runs", None)
+        if not runs:
+            cases[name] = case
+            continue
+        for item in runs:
+            merged = dict(case)
+            for key, value in item.items():
+                if isinstance(value, dict) and isinstance(merged.get(key), dict):
+                    merged[key] = {**merged[key], **value}
+                elif key != "label":
+                    merged[key] = value
+            merged["name"] = "%s_%s" % (name, item["label"])
+            cases[merged["name"]] = merged
+    return cases
+
+
+def scenario(case, variant, length, out):
     log = out.with_suffix(".scenario.log")
     out.mkdir(parents=True, exist_ok=True)
+    case_path = out / "case.yaml"
+    case_path.write_text(yaml.safe_dump(case, sort_keys=False))
     code, _ = run([sys.executable, str(TB / "top_scenario.py"), str(case_path), "--variant", variant,
                    "--length", length, "-o", str(out)], log, 600)
     return code == 0, log
@@ -125,7 +148,7 @@ def selftest(args, build_dir):
         print("FAIL top/selftest: " + note)
         return 1
     out = build_dir / "a" / "selftest"
-    ok, log = scenario(CASES / "basic.yaml", "a", "ci", out)
+    ok, log = scenario(load_cases(["basic"])["basic"], "a", "ci", out)
     if not ok:
         print("FAIL top/selftest: scenario build failed, see %s" % log)
         return 1
@@ -163,7 +186,8 @@ def main():
         failed += selftest(args, build_dir)
 
     names = args.tests or sorted(p.stem for p in CASES.glob("*.yaml"))
-    cases = {name: yaml.safe_load((CASES / (name + ".yaml")).read_text()) for name in names}
+    cases = load_cases(names)
+    names = list(cases)
     timeout = args.timeout or (600 if args.length == "ci" else 3600)
 
     # one build per variant and set of model parameters
@@ -182,7 +206,7 @@ def main():
 
     def make_scenario(item):
         variant, name = item
-        return item, scenario(CASES / (name + ".yaml"), variant, args.length, build_dir / variant / name)
+        return item, scenario(cases[name], variant, args.length, build_dir / variant / name)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         build_futures = [pool.submit(make_build, key) for key in builds]

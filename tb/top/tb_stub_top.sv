@@ -84,6 +84,8 @@ module tb_stub_top (
   function automatic logic [15:0] read_register(input logic [14:0] address);
     if (address == 0)
       return {variant_number != 0 ? 4'hB : 4'hA, 12'h001};
+    if (address == 15'h7F03)
+      return 16'h0007;
     if (address == 15'h000C)
       return 16'hFFFF;
     if (address == 15'h000D)
@@ -103,7 +105,8 @@ module tb_stub_top (
         shift_out[55:32] = 24'h0;
         if (!shift_in[15])
           shift_out[31:16] = 16'h0000;
-        shift_out[15:0] = (shift_in[14:0] == 15'h0007 || shift_in[14:0] >= 15'h1000) ? 16'h0003 : 16'h0001;
+        shift_out[15:0] = (shift_in[14:0] == 15'h0007 || (shift_in[14:0] >= 15'h1000 && shift_in[14:0] != 15'h7F03)) ?
+          16'h0003 : 16'h0001;
       end
       if (count == 40 && !shift_in[39]) begin
         logic [14:0] address;

@@ -63,12 +63,11 @@ module tb_top #(
   logic spi_mosi = 1'b0;
   logic spi_miso;
 
+  // both sides in phase unless a scenario trims the right pll
 `ifdef TB_STUB
   tb_stub_top dut (
-`elsif TB_RIGHT_PHASE
-  tpg_top #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) dut (
 `else
-  tpg_top dut (
+  tpg_top #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) dut (
 `endif
     .ref_clk(ref_clk),
     .rx_p(lane_in),
@@ -344,6 +343,22 @@ module tb_top #(
     logic [15:0] data, low, high;
     bit ok;
     int trim, phase;
+
+    // power-on sequence: CLOCK_STATUS answers once the plls lock and shows done or failed
+    ok = 0;
+    while (!ok && $realtime < 400000000.0) begin
+      logic [7:0] response;
+      spi_transfer(1'b1, 15'h7F03, 16'h0000, data, response);
+      ok = response === 8'h01 && data[3:2] != 2'b00;
+    end
+    if (!ok || data[3]) begin
+      reg_read(16'h7F02, low);
+      fail($sformatf("power-on sequence %0s: CLOCK_STATUS %04h, PHASE_STATUS %04h (right ok %b trip %0d tries %0d, left ok %b trip %0d tries %0d)",
+                     ok ? "failed" : "not finished", data, low, low[15], low[14:12], low[11:8], low[7],
+                     low[6:4], low[3:0]));
+      $display("TEST %s: FAIL (%0d errors)", test_name, failures);
+      $finish;
+    end
 
     // release: the partition registers answer once power-on is over
     reg_poll(16'h0000, 16'hFFFF, {variant ? 4'hB : 4'hA, 12'h001}, 400000000.0, "ID after power-on", ok);
