@@ -9,9 +9,11 @@ runs the row's check there; the run fails unless every check fails.
 """
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -206,11 +208,14 @@ def run(args):
         path.write_text("".join(mutated))
         log = target / "fault_check.log"
         with log.open("w") as handle:
+            # own process group, so a timed-out check leaves no simulator behind
+            process = subprocess.Popen(row["check"], shell=True, cwd=target, stdout=handle,
+                                       stderr=subprocess.STDOUT, start_new_session=True)
             try:
-                result = subprocess.run(row["check"], shell=True, cwd=target, stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-                code = result.returncode
+                code = process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 code = None
         if code is None:
             print(f"fault {row['id']}: MISSED (check timed out), {row['file']}:{row['line']} {row['operator']}")
@@ -236,7 +241,7 @@ def main():
     p_draw.set_defaults(func=draw)
     p_run = sub.add_parser("run")
     p_run.add_argument("--work", default=str(ROOT / "build" / "faults"))
-    p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("--timeout", type=int, default=1500)
     p_run.add_argument("--only", nargs="*")
     p_run.set_defaults(func=run)
     for sub_parser in (p_draw, p_run):

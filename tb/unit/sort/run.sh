@@ -10,10 +10,11 @@ python3 "$repo/tb/unit/sort/make_vectors.py" --out "$out/unit" \
 python3 "$repo/tb/unit/sort/make_vectors.py" --out "$out/corrupt" --corrupt \
   --map a="$repo/maps/variant_a.json" > /dev/null
 
-# one verilator build per bin, side by side
+# one verilator build per bin, side by side; a build that hangs in elaboration is stopped and
+# its bin fails, because no simulator binary appears
 build() {
   name=$1
-  verilator --binary --timing --timescale 1ns/1ps -j 2 \
+  timeout 600 verilator --binary --timing --timescale 1ns/1ps -j 2 \
     $(cat "$out/unit/$name/params") --top-module tb_bin_sort \
     -Mdir "$out/obj/$name" -o sim $rtl > "$out/obj/$name.log" 2>&1
 }
