@@ -63,3 +63,17 @@ ooc-rx:
 
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
+
+# eye scan through the shell's tap adapter (2 words per tap) with a setup and hold window narrower
+# than the coarse step; the receiver at HEAD judges frames before the delay has settled, a known
+# failure kept as its own target until the receiver change lands
+.PHONY: test-rx-settle
+
+test-rx-settle:
+	mkdir -p $(RX_BUILD)
+	iverilog -g2012 -o $(RX_BUILD)/tb_link_rx_settle.vvp -s tb_link_rx_settle $(RX_RTL) \
+	  rtl/shell/delay_tap_adapter.sv tb/unit/rx/tb_link_rx_settle.sv
+	vvp -n $(RX_BUILD)/tb_link_rx_settle.vvp > $(RX_BUILD)/tb_link_rx_settle.log
+	vvp -n $(RX_BUILD)/tb_link_rx_settle.vvp +fault > $(RX_BUILD)/tb_link_rx_settle.fault.log
+	grep -q "^FAIL tb_link_rx_settle" $(RX_BUILD)/tb_link_rx_settle.fault.log
+	grep -q "^PASS tb_link_rx_settle" $(RX_BUILD)/tb_link_rx_settle.log || { cat $(RX_BUILD)/tb_link_rx_settle.log; exit 1; }
