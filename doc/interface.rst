@@ -101,7 +101,9 @@ Port                 Dir   Width   Clock          Meaning
 ``reg_rdata``        out   16      core           with ``reg_ack``, read data
 ==================== ===== ======= ============== ============================================================
 
-A lane that is not present in the variant ignores its ``rx_word`` and holds its ``delay_tap`` at 0.
+The shell moves each delay line toward the requested ``delay_tap`` one tap every two word cycles,
+so a step of 8 taps takes 16 words and a move across the whole range about 250 words. A lane that
+is not present in the variant ignores its ``rx_word`` and holds its ``delay_tap`` at 0.
 A new ``reg_req`` is issued only after the ``reg_ack`` of the previous one.
 
 
