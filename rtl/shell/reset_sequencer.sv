@@ -44,6 +44,7 @@ module reset_sequencer #(
   logic probe_left_a = 1'b0, probe_left_b = 1'b0;
   logic probe_right_a = 1'b0, probe_right_b = 1'b0;
 
+`ifdef SYNTHESIS
   always_ff @(posedge clk_word_left) begin
     probe_left_a <= probe[0];
     probe_left_b <= probe_left_a;
@@ -56,6 +57,30 @@ module reset_sequencer #(
 
   always_ff @(posedge clk_core)
     probe_back <= {probe_right_b, probe_left_b};
+`else
+  // the check reads a word clock offset as planned only while it is below the probe path delay,
+  // and the primitive models have none, so each probe net is given the minimum routed delay
+  // that the crossing list allows
+  logic [1:0] probe_routed;
+  logic probe_left_routed, probe_right_routed;
+
+  assign #700ps probe_routed = probe;
+  assign #700ps probe_left_routed = probe_left_b;
+  assign #700ps probe_right_routed = probe_right_b;
+
+  always_ff @(posedge clk_word_left) begin
+    probe_left_a <= probe_routed[0];
+    probe_left_b <= probe_left_a;
+  end
+
+  always_ff @(posedge clk_word_right) begin
+    probe_right_a <= probe_routed[1];
+    probe_right_b <= probe_right_a;
+  end
+
+  always_ff @(posedge clk_core)
+    probe_back <= {probe_right_routed, probe_left_routed};
+`endif
 
   // sequence
   typedef enum logic [3:0] {
