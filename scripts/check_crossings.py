@@ -88,15 +88,28 @@ def check(report, crossings, nets):
             if item is None:
                 errors.append(f"listed net {name} not in the report")
                 continue
-            worst = 0.0
+            # an endpoint delay is a [min, max] pair or one figure
+            if not item["endpoints"]:
+                errors.append(f"listed net {name} has no endpoints in the report")
+                continue
+            worst, least = 0.0, None
             for endpoint in item["endpoints"]:
                 delay = endpoint["delay"]
-                worst = max(worst, max(delay) if isinstance(delay, list) else float(delay))
+                delays = [float(x) for x in delay] if isinstance(delay, list) else [float(delay)]
+                worst = max(worst, max(delays))
+                least = min(delays) if least is None else min(least, min(delays))
             bound = float(listed["bound_ns"])
             status = "ok" if worst <= bound else "OVER"
             lines.append(f"{'net ' + name:>51} {worst:7.3f} ns  bound {bound:6.3f} ns  {status}")
             if worst > bound:
                 errors.append(f"net {name}: routed delay {worst:.3f} ns exceeds its bound {bound:.3f} ns")
+            if "min_ns" in listed:
+                floor = float(listed["min_ns"])
+                status = "ok" if least >= floor else "UNDER"
+                lines.append(f"{'net ' + name + ' (min)':>51} {least:7.3f} ns  floor {floor:6.3f} ns  {status}")
+                if least < floor:
+                    errors.append(f"net {name}: routed minimum delay {least:.3f} ns is below its minimum "
+                                  f"{floor:.3f} ns")
     return errors, lines
 
 

@@ -25,6 +25,7 @@ def test_listed_crossings_within_bounds_pass():
     ("over_bound.json", 1, "crossing posedge clk_core -> posedge clk_word_left: worst path 7.500 ns exceeds"),
     ("missing_listed.json", 1, "listed crossing posedge clk_word_left -> posedge clk_core not in the report"),
     ("net_over_bound.json", 1, "net shell.sequencer.probe[0]: routed delay 3.100 ns exceeds"),
+    ("net_under_min.json", 1, "net shell.sequencer.probe[0]: routed minimum delay 0.650 ns is below"),
     ("missing_section.json", 2, "report has no 'critical_paths' section"),
     ("missing_net_section.json", 2, "report has no 'detailed_net_timings' section"),
 ])
@@ -45,3 +46,4 @@ def test_committed_list_loads():
     crossings, nets = check_crossings.load_list(os.path.join(ROOT, "flow", "crossings.yaml"))
     assert ("posedge clk_core", "posedge clk_word_right") in crossings
     assert nets
+    assert all("min_ns" in entry for entry in nets.values())
