@@ -21,8 +21,10 @@ lint-shell:
 	verilator --lint-only -Wall -Wno-ZERODLY --timing --timescale-override 1ps/1fs --top-module tpg_shell \
 	  rtl/shell/lint_waivers.vlt $(ECP5_MODELS) rtl/mem/mem_sdp_2clk.sv $(SHELL_RTL)
 
-# power-on cases: left slips, right slips, pll align edge, expect failure
-POWER_ON_CASES := 3:1:0:0 1:3:1:0 ffffffff:0:0:1
+# power-on cases: left slips, right slips, pll align edge, expect failure, right trim steps;
+# 2 and 14 steps put the right word clock 521 ps behind and ahead (inside the 700 ps tolerance),
+# 3 and 13 steps 781 ps (outside)
+POWER_ON_CASES := 3:1:0:0:0 1:3:1:0:0 ffffffff:0:0:1:0 1:3:0:0:2 1:3:0:0:14 0:0:0:1:3 0:0:0:1:13
 
 test-shell: check-constraints
 	mkdir -p $(SHELL_BUILD)
@@ -31,10 +33,11 @@ test-shell: check-constraints
 	  set -- $$(echo $$case | tr : ' '); \
 	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
 	    -Ptb_power_on.LEFT_SLIPS=32\'h$$1 -Ptb_power_on.RIGHT_SLIPS=32\'h$$2 \
-	    -Ptb_power_on.ALIGN_EDGE=$$3 -Ptb_power_on.EXPECT_FAIL=$$4 $(SHELL_UNIT) tb/unit/shell/tb_power_on.sv; \
-	  vvp -n $(SHELL_BUILD)/power_on > $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log; \
-	  grep -q '^PASS tb_power_on' $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log || \
-	    { cat $(SHELL_BUILD)/power_on_$$1_$$2_$$3.log; exit 1; }; \
+	    -Ptb_power_on.ALIGN_EDGE=$$3 -Ptb_power_on.EXPECT_FAIL=$$4 -Ptb_power_on.RIGHT_PHASE_STEPS=$$5 \
+	    $(SHELL_UNIT) tb/unit/shell/tb_power_on.sv; \
+	  vvp -n $(SHELL_BUILD)/power_on > $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log; \
+	  grep -q '^PASS tb_power_on' $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log || \
+	    { cat $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log; exit 1; }; \
 	done
 	iverilog -g2012 -o $(SHELL_BUILD)/gearing -s tb_gearing $(ECP5_MODELS) rtl/shell/delay_tap_adapter.sv \
 	  rtl/shell/lane_rx_gearing.sv rtl/shell/lane_tx_gearing.sv tb/unit/shell/tb_gearing.sv

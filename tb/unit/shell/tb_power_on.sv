@@ -5,6 +5,7 @@ module tb_power_on;
   parameter [31:0] RIGHT_SLIPS = 32'h0;
   parameter integer ALIGN_EDGE = 0;
   parameter integer EXPECT_FAIL = 0;
+  parameter integer RIGHT_PHASE_STEPS = 0;
 
   localparam realtime REF_PERIOD = 25000.0;
   localparam realtime CORE_PERIOD = REF_PERIOD * 2.0 / 3.0;
@@ -16,7 +17,7 @@ module tb_power_on;
 
   always #(REF_PERIOD / 2.0) ref_clk = ~ref_clk;
 
-  tpg_top dut (
+  tpg_top #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) dut (
     .ref_clk(ref_clk),
     .spi_sck(spi_sck),
     .spi_cs_n(spi_cs_n),
@@ -59,13 +60,16 @@ module tb_power_on;
       core_on_ref_parity = ref_edges % 2;
   end
 
+  // planned: within the 700 ps tolerance of the divider check, either side of a core edge
+  localparam realtime TOLERANCE = 700.0;
+
   task automatic classify(input integer side);
     realtime offset;
     begin
       offset = $realtime - last_core;
-      if (offset > CORE_PERIOD / 2.0 - 300.0)
+      while (offset > CORE_PERIOD / 4.0)
         offset = offset - CORE_PERIOD / 2.0;
-      planned[side] = (offset < 300.0 || offset > CORE_PERIOD / 2.0 - 300.0) ? 1 : 0;
+      planned[side] = (offset < TOLERANCE && offset > -TOLERANCE) ? 1 : 0;
     end
   endtask
 
