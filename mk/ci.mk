@@ -13,4 +13,4 @@ pack-a:
 pack-b:
 	$(MAKE) --no-print-directory pack VARIANT=b
 
-TEST_TARGETS += test-faults-runner pack-a pack-b
+TEST_TARGETS += test-faults-runner pack-a pack-b faults
