@@ -59,34 +59,52 @@ module tx_frame
         reset_this_period <= 1'b1;
     end
 
-  // byte sequence, reloaded every event
-  logic [5:0] next_index;
-  logic       next_valid;
+  // byte sequence, reloaded every event. The position after the current one and its decodes are
+  // registered a cycle ahead, so the slot compare only picks between the reload and that position.
+  logic                  load;
+  logic [5:0]            following_index;
+  logic                  following_first;
+  logic                  following_second;
+  logic                  following_payload;
+  logic                  following_crc_high;
+  logic [5:0]            next_index;
+  logic                  next_valid;
+  logic                  next_first;
 
-  always_comb begin
-    next_valid = 1'b1;
-    if (slot == LOAD_SLOT)
-      next_index = '0;
-    else if (!out_valid) begin
-      next_index = '0;
-      next_valid = 1'b0;
-    end else if (out_index == 6'(FRAME_BYTES - 1))
-      next_index = '0;
-    else
-      next_index = out_index + 6'd1;
-  end
+  assign load = slot == LOAD_SLOT;
+  assign next_valid = load || out_valid;
+  assign next_index = load || !out_valid ? '0 : following_index;
+  assign next_first = load || following_first;
 
-  // the packer select fans out to every lane multiplexer, so it is registered a cycle ahead; the
-  // guess is wrong only in the cycle after a slot counter jump, inside a frame that is cut anyway
-  localparam logic [5:0] PRELOAD_SLOT = 6'((OUT_START - 2) % SLOT_CYCLES);
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      following_index <= 6'd1;
+      following_first <= 1'b0;
+      following_second <= 1'b1;
+      following_payload <= 1'b0;
+      following_crc_high <= 1'b0;
+    end else if (load) begin
+      following_index <= 6'd1;
+      following_first <= 1'b0;
+      following_second <= 1'b1;
+      following_payload <= 1'b0;
+      following_crc_high <= 1'b0;
+    end else begin
+      following_index <= following_index == 6'(FRAME_BYTES - 1) ? '0 : following_index + 6'd1;
+      following_first <= following_index == 6'(FRAME_BYTES - 1);
+      following_second <= following_index == 6'd0;
+      following_payload <= following_index >= 6'(HEADER_BYTES - 1) && following_index < 6'(CRC_FIRST - 1);
+      following_crc_high <= following_index == 6'(CRC_FIRST - 1);
+    end
 
+  // the packer select fans out to every lane multiplexer, so it is registered: payload byte k is
+  // addressed a cycle ahead of position k + 2. The cells are not registered again, because the
+  // last expansion reads land only just in time.
   always_ff @(posedge clk)
     if (!rst_n)
       payload_index <= '0;
-    else if (slot == PRELOAD_SLOT || !next_valid || next_index == 6'(FRAME_BYTES - 1))
-      payload_index <= -6'(HEADER_BYTES);
     else
-      payload_index <= next_index + 6'd1 - 6'(HEADER_BYTES);
+      payload_index <= next_index - 6'(HEADER_BYTES - 1);
 
   // header fields of the frame being sent
   logic [3:0]           frame_xing;
@@ -102,36 +120,47 @@ module tx_frame
       frame_xing <= '0;
       frame_status <= 4'b1000;
       frame_zero <= 1'b1;
-    end else if (next_valid && next_index == '0) begin
+    end else if (next_valid && next_first) begin
       frame_xing <= event_xing[3:0];
       frame_status <= header_status;
       frame_zero <= header_status[3];
     end else if (!core_active)
       frame_zero <= 1'b1;
 
-  // bytes and CRC per lane
-  logic [OUT_LANES-1:0][15:0] crc;
+  // bytes and CRC per lane. The CRC runs a byte behind, over the byte just sent, so the payload
+  // multiplexer feeds only the byte register; the high CRC byte adds the last payload byte itself.
+  // The first byte and its CRC depend only on the crossing number.
+  logic [15:0] crc_first;
+  logic        payload_kept;
+  logic        crc_update;
+
+  assign crc_first = crc_step(16'hFFFF, event_xing[11:4]);
+  assign payload_kept = !frame_zero && core_active;
+  assign crc_update = following_payload || following_crc_high;
 
   for (genvar j = 0; j < OUT_LANES; j++) begin : lane
-    logic [7:0] next_byte;
-    logic       crc_update;
+    logic [15:0] crc;
+    logic [15:0] crc_sent;
+    logic [7:0]  following_byte;
 
-    assign crc_update = next_index < 6'(CRC_FIRST);
-    assign next_byte = next_index == 6'd0 ? event_xing[11:4]
-                     : next_index == 6'd1 ? {frame_xing, frame_status}
-                     : crc_update ? ((frame_zero || !core_active) ? 8'd0 : payload[j*8 +: 8])
-                     : next_index == 6'(CRC_FIRST) ? crc[j][15:8] : crc[j][7:0];
+    assign crc_sent = crc_step(crc, out_byte[j*8 +: 8]);
+    assign following_byte = following_second ? {frame_xing, frame_status}
+                          : following_payload ? (payload_kept ? payload[j*8 +: 8] : 8'd0)
+                          : following_crc_high ? crc_sent[15:8] : crc[7:0];
 
     always_ff @(posedge clk)
       if (!rst_n) begin
         out_byte[j*8 +: 8] <= '0;
-        crc[j] <= 16'hFFFF;
+        crc <= 16'hFFFF;
       end else if (next_valid) begin
-        out_byte[j*8 +: 8] <= next_byte;
-        if (next_index == 6'd0)
-          crc[j] <= crc_step(16'hFFFF, next_byte);
-        else if (crc_update)
-          crc[j] <= crc_step(crc[j], next_byte);
+        if (next_first) begin
+          out_byte[j*8 +: 8] <= event_xing[11:4];
+          crc <= crc_first;
+        end else begin
+          out_byte[j*8 +: 8] <= following_byte;
+          if (crc_update)
+            crc <= crc_sent;
+        end
       end
   end
 

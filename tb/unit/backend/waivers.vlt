@@ -14,3 +14,6 @@ lint_off -rule UNUSEDSIGNAL -file "*tb/unit/backend/tb_partition.sv"
 lint_off -rule PROCASSINIT -file "*tb/unit/backend/tb_control.sv"
 lint_off -rule BLKSEQ -file "*tb/unit/backend/tb_control.sv"
 lint_off -rule UNUSEDSIGNAL -file "*tb/unit/backend/tb_control.sv"
+lint_off -rule PROCASSINIT -file "*tb/unit/backend/tb_frame_equivalence.sv"
+lint_off -rule BLKSEQ -file "*tb/unit/backend/tb_frame_equivalence.sv"
+lint_off -rule WIDTHCONCAT -file "*tb/unit/backend/tb_frame_equivalence.sv"
