@@ -26,23 +26,18 @@ module expansion
     return int'(EXP_ORDER[(BIN*EXP_ORDER_SLOTS + slot)*8 +: 8]);
   endfunction
 
-  // read steps, two ranks per step, step 0 in the start cycle
-  logic [4:0] step_count;
-  logic       reading_more;
-  logic [4:0] step;
-  logic       reading;
+  // read steps, two ranks per step, step 0 in the start cycle; one-hot, so that no step
+  // count compare sits between the start strobe and the memory addresses
+  logic [STEPS-1:0] step_later;
+  logic [STEPS-1:0] step;
 
-  assign step = start ? 5'd0 : step_count;
-  assign reading = start | reading_more;
+  assign step = start ? STEPS'(1) : step_later;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      step_count <= '0;
-      reading_more <= 1'b0;
-    end else if (reading) begin
-      step_count <= step + 5'd1;
-      reading_more <= 32'(step) + 1 < STEPS;
-    end
+    if (!rst_n)
+      step_later <= '0;
+    else
+      step_later <= step << 1;
 
   // local identifiers in EXP_ORDER
   logic [6:0] read_addr_even;
@@ -52,11 +47,11 @@ module expansion
     read_addr_even = '0;
     read_addr_odd = '0;
     for (int s = 0; s < BUDGET; s++)
-      if (32'(step) == s / 2) begin
+      if (step[s / 2]) begin
         if (s % 2 == 0)
-          read_addr_even = ~key_in[read_rank(s)*KEY_BITS +: 7];
+          read_addr_even = read_addr_even | ~key_in[read_rank(s)*KEY_BITS +: 7];
         else
-          read_addr_odd = ~key_in[read_rank(s)*KEY_BITS +: 7];
+          read_addr_odd = read_addr_odd | ~key_in[read_rank(s)*KEY_BITS +: 7];
       end
   end
 
@@ -83,30 +78,26 @@ module expansion
     );
   end
 
-  logic       read_bank_q;
-  logic       data_valid;
-  logic [4:0] data_step;
+  logic             read_bank_q;
+  logic [STEPS-1:0] data_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     read_bank_q <= read_bank;
-    data_step <= step;
-  end
 
   always_ff @(posedge clk)
     if (!rst_n)
-      data_valid <= 1'b0;
+      data_step <= '0;
     else
-      data_valid <= reading;
+      data_step <= step;
 
   assign host_rdata = a_rdata[!read_bank_q];
 
   // cell words, zero for a zero energy; written so that the clear maps onto the flop reset
   always_ff @(posedge clk)
     for (int s = 0; s < BUDGET; s++) begin
-      if (!rst_n || (data_valid && 32'(data_step) == s / 2
-                     && key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS] == '0))
+      if (!rst_n || (data_step[s / 2] && key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS] == '0))
         cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <= '0;
-      else if (data_valid && 32'(data_step) == s / 2)
+      else if (data_step[s / 2])
         cells[read_rank(s)*CELL_WORD_BITS +: CELL_WORD_BITS] <=
           {key_in[read_rank(s)*KEY_BITS + 7 +: ENERGY_BITS],
            (s % 2 == 0) ? a_rdata[read_bank_q] : b_rdata[read_bank_q]};
