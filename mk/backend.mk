@@ -10,7 +10,8 @@ BACKEND_CASES := a b a_sums b_sums
 
 # every case runs in Verilator, then the first one once more against a corrupted expected frame,
 # which must fail; then the control registers alone (settings, status, counters with clear and
-# saturation, decoding), and once more with a wrong expected identification
+# saturation, decoding), and once more with a wrong expected identification; then the frame
+# builder cycle by cycle against its previous form, and once more with one output bit flipped
 test-backend:
 	rm -rf $(BACKEND_BUILD)/tb
 	mkdir -p $(BACKEND_BUILD)/tb
@@ -41,6 +42,17 @@ test-backend:
 	  grep -q '^PASS' $$dir/sim.log; \
 	  $$dir/obj_dir/tb_control +bad > $$dir/bad.log 2>&1 || true; \
 	  grep -q '^FAIL' $$dir/bad.log; ! grep -q '^PASS' $$dir/bad.log; \
+	done
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  dir=$(BACKEND_BUILD)/frame_$$v; rm -rf $$dir; mkdir -p $$dir; \
+	  verilator --binary --timing -Wall -j 4 $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv rtl/gen/$$v/tpg_map_pkg.sv \
+	    rtl/part/packer.sv rtl/part/tx_frame.sv tb/unit/backend/tx_frame_reference.sv tb/unit/backend/tb_frame_equivalence.sv \
+	    --top-module tb_frame_equivalence -Mdir $$dir/obj_dir -o tb_frame_equivalence > $$dir/build.log 2>&1 \
+	    || { cat $$dir/build.log; exit 1; }; \
+	  $$dir/obj_dir/tb_frame_equivalence | tee $$dir/sim.log; \
+	  grep -q '^PASS' $$dir/sim.log; \
+	  $$dir/obj_dir/tb_frame_equivalence +fault > $$dir/fault.log 2>&1 || true; \
+	  grep -q '^FAIL' $$dir/fault.log; ! grep -q '^PASS' $$dir/fault.log; \
 	done
 
 # the whole partition, first without input signal (blank frames with a good CRC on every lane
@@ -128,3 +140,40 @@ synth-partition:
 
 TEST_TARGETS += test-backend test-partition
 LINT_TARGETS += lint-backend lint-partition
+
+# core timing out of context at 60 MHz, four seeds side by side: the frame builder with the packer and
+# every expansion unit of one variant, and the event timing alone; each seed must reach
+# CORE_OOC_FMAX, a third above the core clock, because the full device takes that back
+CORE_OOC_BUILD ?= $(BUILD)/coretiming/ooc
+CORE_OOC_PART ?= rtl/part
+CORE_OOC_SEEDS := 1 2 3 4
+CORE_OOC_FMAX ?= 80
+CORE_OOC_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 60
+
+.PHONY: ooc-backend ooc-timing
+
+ooc-backend:
+	set -e; for v in $(BACKEND_VARIANTS); do \
+	  dir=$(CORE_OOC_BUILD)/backend_$$v; rm -rf $$dir; mkdir -p $$dir; \
+	  yosys -q -l $$dir/synth.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/gen/$$v/tpg_map_pkg.sv \
+	    rtl/mem/mem_tdp_1clk.sv $(addprefix $(CORE_OOC_PART)/,expansion.sv packer.sv tx_frame.sv) \
+	    tb/unit/backend/ooc_backend.sv --top ooc_backend; synth_ecp5 -nowidelut -top ooc_backend -json $$dir/design.json"; \
+	done
+	for v in $(BACKEND_VARIANTS); do for seed in $(CORE_OOC_SEEDS); do \
+	  $(CORE_OOC_NEXTPNR) --json $(CORE_OOC_BUILD)/backend_$$v/design.json --seed $$seed \
+	    -l $(CORE_OOC_BUILD)/backend_$$v/pnr_s$$seed.log -q & \
+	done; done; wait
+	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk --fmax $(CORE_OOC_FMAX) \
+	  $(foreach v,$(BACKEND_VARIANTS),$(foreach s,$(CORE_OOC_SEEDS),$(CORE_OOC_BUILD)/backend_$(v)/pnr_s$(s).log))
+
+ooc-timing:
+	rm -rf $(CORE_OOC_BUILD)/timing; mkdir -p $(CORE_OOC_BUILD)/timing
+	yosys -q -l $(CORE_OOC_BUILD)/timing/synth.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/part/sync_bit.sv \
+	  $(CORE_OOC_PART)/event_timing.sv tb/unit/timing/ooc_event_timing.sv --top ooc_event_timing; \
+	  synth_ecp5 -nowidelut -top ooc_event_timing -json $(CORE_OOC_BUILD)/timing/design.json"
+	for seed in $(CORE_OOC_SEEDS); do \
+	  $(CORE_OOC_NEXTPNR) --json $(CORE_OOC_BUILD)/timing/design.json --seed $$seed \
+	    -l $(CORE_OOC_BUILD)/timing/pnr_s$$seed.log -q & \
+	done; wait
+	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_core --fmax $(CORE_OOC_FMAX) \
+	  $(foreach s,$(CORE_OOC_SEEDS),$(CORE_OOC_BUILD)/timing/pnr_s$(s).log)
