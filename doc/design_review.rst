@@ -7,9 +7,9 @@ crossings, resources and pins) and its budgets were recomputed. Every fault belo
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
 shows the fix, and says where none exists yet or where it has not run on the design. "The
-top-level run" is every scenario of ``tests/cases/top`` on both variants at commit 277516c
-(``tb/top/run_top.py --latency 1118``), in which every scenario passed except ``drift`` and
-``side_phase``.
+top-level run" is every scenario of ``tests/cases/top`` on both variants at commit b9dd4af
+(``tb/top/run_top.py --latency 1118``), in which every scenario passed except ``drift`` and the
+three ``side_phase`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        ``runs/pnr_b_seed1.md``): both PLLs and both edge clocks placed on the chosen pins,
        every inter-clock path within its bound, the right word clock 0.195 ns (A) and 0.342 ns
        (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` (right edge
-       clock 3.1 ns behind, lane skew within one word) fails in the top-level run: it times out
-       at 204 us without an output frame on either variant. The lane skew was 0 ps on every
-       other run.
+       clock 260 ps, 1.823 ns and 3.125 ns behind, lane skew within one word) fails in the top-
+       level run: the right divider phase check reads off on all 8 tries and power-on stops.
+       The lane skew was 0 ps on every other run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -158,7 +158,8 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        ``PHASE_STATUS``. A side that never passes keeps the design in reset.
      - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``: an off-phase divider on each side is
        retried until the planned phase, and a divider that never comes up keeps the design in
-       reset.
+       reset. The top-level ``side_phase`` runs show that the check also rejects a right word
+       clock that lags by 260 ps or more in simulation.
    * - 12
      - A reference lane arriving close to a word boundary is measured one word apart on two runs.
        When that also crosses a core-cycle boundary, slot zero and every output move by a core

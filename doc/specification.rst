@@ -520,7 +520,7 @@ after a reference rising edge, the latency is
 from the first input bit of the reference lane to the last output bit of the same event. The figure
 is the top-level testbench measurement, first at commit c619e1a (scenarios ``basic`` and
 ``powerup_edge`` of both variants) and again on every scenario of both variants that sent frames
-at commit 277516c. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
+at commit b9dd4af. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
 ``powerup_edge``. It includes the delay line setting that the eye scan chose. The
 reference lane then sits 1 + ``half`` words after slot zero, so a lane at the early edge of the
 window starts 5 + ``half`` words before it and its latency is 1,138 or 1,142 bit times (94.8 or
@@ -534,9 +534,9 @@ The packer emits all 16 lanes in the same core cycles, and both word domains rea
 buffers at the same word count (plus ``half``). The remaining skew between lanes is the skew
 between the two word clocks and their gearing, which is trimmed in the right PLL. The lane-to-lane
 skew at the pins must not exceed one word (8.33 ns), after a resync and after a reset of any one
-domain. The top-level testbench measured 0 ps on every run that sent frames at commit 277516c,
-where the two sides run in phase. The case with the right edge clock 3.1 ns behind times out there
-without an output frame, so the skew across the trim is not yet measured.
+domain. The top-level testbench measured 0 ps on every run that sent frames at commit b9dd4af,
+where the two sides run in phase. The runs with the right edge clock behind stop in power-on (see
+`Power-on sequence`_), so the skew across the trim is not yet measured.
 
 
 Derived sizes
@@ -762,7 +762,12 @@ the right PLL loses lock.
    domains 4 core cycles later and the core datapath 8 cycles after that.
 
 The probe paths must arrive within one edge period (4.17 ns) less skew, or an off phase would read
-as planned, so their routed delays are bounded in the crossing check. The dividers are never
+as planned, so their routed delays are bounded in the crossing check. The check reads the planned
+phase only while the word clock lags the core clock by less than the core-to-word probe delay and
+leads it by less than the word-to-core probe delay (0.85 to 1.36 ns in the first routes). The
+right PLL trim must therefore hold the right word clock that close to the core clock. In
+simulation the paths have no delay, so any lag of the right side reads as off, and the top-level
+runs with the right side 260 ps, 1.823 ns and 3.125 ns behind stop in power-on after 8 tries. The dividers are never
 restarted by a domain reset.
 
 
@@ -812,6 +817,6 @@ hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
-lane skew with the right side behind      the top-level case times out without output
+lane skew with the right side behind      not measured, those runs stop in power-on
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================
