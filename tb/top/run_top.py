@@ -254,7 +254,7 @@ def main():
     # latency must be identical on every run with the same register values
     groups = {}
     for label, measured, case in results:
-        if case.get("expect") == "fail":
+        if case.get("expect") == "fail" or case.get("power_on"):
             continue
         groups.setdefault(case.get("latency_group", "ref0"), []).append((label, measured))
     for group, members in sorted(groups.items()):

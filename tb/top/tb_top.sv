@@ -32,6 +32,11 @@ module tb_top #(
   int expected_latency;
   real start_ps;
 
+  // power-on refused: the status that the sequencer must report instead of releasing
+  bit expect_refused = 0;
+  int refused_clock_status;
+  int refused_phase_status;
+
   logic [FRAME_BITS-1:0] frame_mem [LANES*MAX_PERIODS];
   logic [11:0] nbits_mem [LANES*MAX_PERIODS];
   logic [FRAME_BITS-1:0] expect_mem [OUT_LANES*MAX_COMPARED];
@@ -110,6 +115,11 @@ module tb_top #(
       variant = 0;
     if (!$value$plusargs("latency=%d", expected_latency))
       expected_latency = 0;
+    if ($value$plusargs("refused_clock_status=%d", refused_clock_status)) begin
+      expect_refused = 1;
+      if (!$value$plusargs("refused_phase_status=%d", refused_phase_status))
+        $fatal(1, "+refused_clock_status without +refused_phase_status");
+    end
     begin
       int value;
       if (!$value$plusargs("start_ps=%d", value))
@@ -339,6 +349,47 @@ module tb_top #(
     reg_write(16'h0002, 16'h000B);
   endtask
 
+  // a word clock outside the divider check tolerance: the sequencer must give up, keep every
+  // domain in reset and say so, and the output lanes stay still
+  int out_toggles = 0;
+  always @(lane_out)
+    out_toggles++;
+
+  task automatic power_on_refused(input bit finished, input logic [15:0] clock_status);
+    logic [15:0] phase_status, data;
+    logic [7:0] response;
+    int toggles;
+    toggles = out_toggles;
+    if (!finished) begin
+      fail($sformatf("power-on sequence not finished, CLOCK_STATUS %04h, expected %04h", clock_status,
+                     refused_clock_status[15:0]));
+      return;
+    end
+    if (clock_status[2])
+      fail($sformatf("power-on released a word clock outside the tolerance: CLOCK_STATUS %04h, expected %04h",
+                     clock_status, refused_clock_status[15:0]));
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_read(16'h7F03, data);
+      reg_read(16'h7F02, phase_status);
+      $display("[%0.0f ns] power-on refused: CLOCK_STATUS %04h, PHASE_STATUS %04h (right ok %b trip %0d tries %0d, left ok %b trip %0d tries %0d)",
+               $realtime / 1000.0, data, phase_status, phase_status[15], phase_status[14:12],
+               phase_status[11:8], phase_status[7], phase_status[6:4], phase_status[3:0]);
+      if (data !== refused_clock_status[15:0])
+        fail($sformatf("CLOCK_STATUS %04h, expected %04h", data, refused_clock_status[15:0]));
+      if (phase_status !== refused_phase_status[15:0])
+        fail($sformatf("PHASE_STATUS %04h, expected %04h", phase_status, refused_phase_status[15:0]));
+      spi_transfer(1'b1, 15'h0000, 16'h0000, data, response);
+      if (response !== 8'h02)
+        fail($sformatf("partition register read answers %02h, expected 02 while the core is held in reset",
+                       response));
+      // the refusal must hold
+      if (pass == 0)
+        #(4.0 * EVENT_PS);
+    end
+    if (out_toggles != toggles)
+      fail($sformatf("%0d output lane transitions while the power-on stays refused", out_toggles - toggles));
+  endtask
+
   task automatic startup(input int ref_lane, input int slot_offset, input logic [23:0] lanes);
     logic [15:0] data, low, high;
     bit ok;
@@ -350,6 +401,14 @@ module tb_top #(
       logic [7:0] response;
       spi_transfer(1'b1, 15'h7F03, 16'h0000, data, response);
       ok = response === 8'h01 && data[3:2] != 2'b00;
+    end
+    if (expect_refused) begin
+      power_on_refused(ok, data);
+      if (failures == 0)
+        $display("TEST %s: PASS", test_name);
+      else
+        $display("TEST %s: FAIL (%0d errors)", test_name, failures);
+      $finish;
     end
     if (!ok || data[3]) begin
       reg_read(16'h7F02, low);

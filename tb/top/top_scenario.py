@@ -648,6 +648,12 @@ class Scenario:
             "variant": 0 if self.variant == "a" else 1,
             "ref_lane": self.ref_lane,
         }
+        power_on = self.case.get("power_on")
+        if power_on:
+            if power_on.get("outcome") != "refused":
+                raise ValueError("power_on outcome %r not understood" % power_on.get("outcome"))
+            plusargs["refused_clock_status"] = int(power_on["clock_status"])
+            plusargs["refused_phase_status"] = int(power_on["phase_status"])
         (out / "plusargs.txt").write_text(" ".join("+%s=%d" % item for item in plusargs.items()) + "\n")
         info = {"case": self.case.get("name"), "variant": self.variant, "length": self.length,
                 "first": self.first, "events": self.count, "periods": self.periods,
