@@ -23,7 +23,7 @@ module link_rx
   output logic        sequence_error
 );
 
-  localparam int SETTLE_WORDS = 16;
+  localparam int SETTLE_PIPE = 10;
   localparam int SCAN_WORDS = 4 * EVENT_WORDS;
   localparam int HUNT_WORDS = 8 * EVENT_WORDS;
   localparam int LAST_WORD = EVENT_WORDS - 1;
@@ -34,7 +34,7 @@ module link_rx
   typedef enum logic [2:0] {
     SCAN_SETTLE,
     SCAN_SEARCH,
-    SCAN_PICK,
+    SCAN_NEXT,
     SCAN_CENTER,
     HUNT,
     PROBATION,
@@ -119,7 +119,6 @@ module link_rx
   // frame tracking
   logic [6:0] frame_word;
   logic [9:0] timer;
-  logic       settle_done;
   logic       scan_timeout;
   logic       hunt_timeout;
   logic       settled;
@@ -134,8 +133,24 @@ module link_rx
   logic       in_crc;
   logic       in_xing;
 
+  // frame phase of the last frame with a good crc. While it is known, a marker is accepted
+  // only in the three words around the expected head, where data cannot imitate it because
+  // the marker pattern overlaps no shifted copy of itself
+  logic       phase_known;
+  logic [6:0] phase_word;
+  logic       near_head;
+  logic       window_over;
+  logic       armed;
+  logic       window_open;
+
+  // without a known phase, a candidate that failed its crc is skipped one frame later, because
+  // a marker pattern in cell data that repeats every event would otherwise be taken for good
+  logic       skip_following;
+  logic       skip_marker;
+
   assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && settled));
-  assign found = searching && marker_any;
+  assign window_open = phase_known ? armed && near_head : !skip_marker;
+  assign found = searching && marker_any && window_open;
   assign head = tracking && at_head;
   assign head_ok = head && marker_here;
   assign frame_start = found || head_ok;
@@ -252,26 +267,110 @@ module link_rx
     sequence_good <= xing == xing_expected;
   end
 
-  // lock state
-  logic [3:0]  scan_index;
-  logic [15:0] good_taps;
-  logic [4:0]  run_length;
-  logic [4:0]  best_length;
-  logic [3:0]  best_end;
+  // phase window, armed only by a word outside it so that a search sees a whole window
+  always_ff @(posedge clk_word) begin
+    if (frame_end && crc_good)
+      phase_word <= '0;
+    else
+      phase_word <= phase_word == 7'(LAST_WORD) ? 7'd0 : phase_word + 7'd1;
+    near_head <= (frame_end && crc_good) || phase_word == 7'(LAST_WORD) || phase_word <= 7'd1;
+    window_over <= phase_word == 7'd2 && !(frame_end && crc_good);
+    armed <= (state == SCAN_SEARCH || (state == HUNT && settled)) && (armed || !near_head);
+    skip_following <= frame_end && !crc_good;
+    skip_marker <= skip_following;
+  end
+
+  // replica of the shell's tap adapter: 2 words per tap and one more at a change of direction.
+  // Data at the requested tap reaches the frame logic some words after the replica arrives, and
+  // no frame is judged before that
+  logic [6:0] shell_tap;
+  logic       shell_half;
+  logic       shell_down;
+  logic [3:0] pipe_left;
+
+  always_ff @(posedge clk_word)
+    if (!rst_n) begin
+      // a lane reset leaves the shell delay where it was, so assume the farthest tap
+      shell_tap <= 7'd127;
+      shell_half <= 1'b0;
+      shell_down <= 1'b1;
+      pipe_left <= 4'(SETTLE_PIPE);
+    end else if (shell_tap != delay_tap) begin
+      pipe_left <= 4'(SETTLE_PIPE);
+      if ((delay_tap < shell_tap) != shell_down) begin
+        shell_down <= delay_tap < shell_tap;
+        shell_half <= 1'b0;
+      end else if (shell_half) begin
+        shell_tap <= shell_down ? shell_tap - 7'd1 : shell_tap + 7'd1;
+        shell_half <= 1'b0;
+      end else begin
+        shell_half <= 1'b1;
+      end
+    end else if (pipe_left != '0) begin
+      pipe_left <= pipe_left - 4'd1;
+    end
+
+  // lock state. The scan acquires the frame phase in steps of 8 taps, then judges every eighth
+  // tap from just below the acquired one inside the phase window. A run of good taps ends at a
+  // bad tap or where the marker moves by a bit, which is a closure crossed between two taps. If
+  // no tap failed, the taps halfway between are judged as well, because the range is longer
+  // than a bit and a closure of 5 taps (120 ps) can lie between two steps of 8. Each edge of the
+  // longest run is then moved outwards by 4 and 2 taps (or by 2) where those taps are good
+  typedef enum logic [2:0] {ACQUIRE, SWEEP, MIDDLE, EDGE_HIGH, EDGE_LOW} pass_t;
+
+  pass_t       pass;
+  logic [6:0]  free_word;
+  logic [8:0]  found_place;
+  logic [8:0]  run_place;
+  logic [8:0]  best_place;
+  logic [6:0]  run_low;
+  logic        run_valid;
+  logic [6:0]  best_low;
+  logic [6:0]  best_high;
+  logic        best_valid;
+  logic [6:0]  best_width;
+  logic [6:0]  width_here;
+  logic [6:0]  width_before;
+  logic        longer_here;
+  logic        longer_before;
+  logic        sweep_clear;
+  logic        edge_wide;
+  logic        edge_fine;
+  logic [6:0]  centre;
+  logic        verdict_good;
+  logic        verdict_bad;
+  logic        same_run;
+  logic        same_best;
   logic [3:0]  good_count;
   logic        enough_good;
   logic        single_good;
-  logic [4:0]  best_center;
   logic [6:0]  head_arrival;
   logic        head_counted;
 
-  // good_count settles at a frame end and is judged at the next one
+  // good_count settles at a frame end and is judged at the next one. The run widths are
+  // compared long before the next verdict
   always_ff @(posedge clk_word) begin
     single_good <= good_frames <= 4'd1;
     enough_good <= good_count + 4'd1 >= good_frames;
+    free_word <= !rst_n || free_word == 7'(LAST_WORD) ? 7'd0 : free_word + 7'd1;
+    if (found)
+      found_place <= {free_word, marker_offset};
+    best_width <= best_high - best_low;
+    width_here <= delay_tap - run_low;
+    width_before <= delay_tap - 7'd4 - run_low;
+    longer_here <= !best_valid || width_here >= best_width;
+    longer_before <= !best_valid || width_before >= best_width;
+    same_run <= found_place == run_place;
+    same_best <= found_place == best_place;
   end
-  assign best_center = {best_end, 1'b0} + 5'd1 - best_length;
   assign locked = state == LOCKED;
+  assign centre = 7'((8'(best_low) + 8'(best_high)) >> 1);
+
+  // without a phase a tap is bad after 4 frames with no good one, with a phase as soon as the
+  // frame in the window fails or the window passes without a marker
+  assign verdict_good = frame_end && crc_good;
+  assign verdict_bad = scan_timeout ||
+                       (phase_known && ((frame_end && !crc_good) || (armed && window_over && !tracking)));
 
   always_ff @(posedge clk_word)
     if (frame_start) begin
@@ -282,32 +381,32 @@ module link_rx
   always_ff @(posedge clk_word)
     if (!rst_n) begin
       state <= SCAN_SETTLE;
+      pass <= ACQUIRE;
+      phase_known <= 1'b0;
       timer <= '0;
-      {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
-      scan_index <= '0;
-      good_taps <= '0;
+      {settled, hunt_timeout, scan_timeout} <= '0;
       delay_tap <= '0;
       tracking <= 1'b0;
       frame_word <= '0;
       good_count <= '0;
       arrival <= '0;
       arrival_valid <= 1'b0;
-      run_length <= '0;
-      best_length <= '0;
-      best_end <= '0;
+      run_valid <= 1'b0;
+      best_valid <= 1'b0;
       xing_reference <= 12'(ORBIT - XING_STEP);
       crc_error <= hold(crc_error);
       lock_loss <= hold(lock_loss);
       window_error <= hold(window_error);
       sequence_error <= hold(sequence_error);
     end else begin
-      // timer compares one word ahead, cleared or set with every load below
+      // timer compares one word ahead, cleared with every load below
       if (timer != '1)
         timer <= timer + 10'd1;
-      settle_done <= timer == 10'(SETTLE_WORDS - 2);
       scan_timeout <= timer == 10'(SCAN_WORDS - 2);
-      hunt_timeout <= timer == 10'(SETTLE_WORDS + HUNT_WORDS - 2);
-      settled <= settled || timer == 10'(SETTLE_WORDS - 1);
+      hunt_timeout <= timer == 10'(HUNT_WORDS - 2);
+
+      // cleared again below with every tap change
+      settled <= shell_tap == delay_tap && pipe_left <= 4'd1;
 
       if (found) begin
         tracking <= 1'b1;
@@ -317,65 +416,174 @@ module link_rx
       end
 
       case (state)
-        SCAN_SETTLE:
-          if (settle_done) begin
+        SCAN_SETTLE: begin
+          timer <= '0;
+          {hunt_timeout, scan_timeout} <= '0;
+          if (settled)
             state <= SCAN_SEARCH;
-            timer <= '0;
-            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
-          end
+        end
 
         SCAN_SEARCH:
-          if ((frame_end && crc_good) || scan_timeout) begin
-            good_taps[scan_index] <= frame_end && crc_good;
+          if (verdict_good || verdict_bad) begin
+            state <= SCAN_NEXT;
             tracking <= 1'b0;
-            timer <= '0;
-            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
-            if (scan_index == 4'd15) begin
-              state <= SCAN_PICK;
-              scan_index <= '0;
-              run_length <= '0;
-              best_length <= '0;
-              best_end <= '0;
-            end else begin
-              state <= SCAN_SETTLE;
-              scan_index <= scan_index + 4'd1;
-              delay_tap <= {scan_index + 4'd1, 3'b000};
-            end
+            case (pass)
+              ACQUIRE:
+                phase_known <= verdict_good;
+
+              SWEEP:
+                if (verdict_good && run_valid && same_run) begin
+                  if (longer_here) begin
+                    best_low <= run_low;
+                    best_high <= delay_tap;
+                    best_place <= run_place;
+                    best_valid <= 1'b1;
+                  end
+                end else if (verdict_good) begin
+                  run_low <= delay_tap;
+                  run_place <= found_place;
+                  run_valid <= 1'b1;
+                  if (run_valid)
+                    sweep_clear <= 1'b0;
+                  if (!best_valid) begin
+                    best_low <= delay_tap;
+                    best_high <= delay_tap;
+                    best_place <= found_place;
+                    best_valid <= 1'b1;
+                  end
+                end else begin
+                  run_valid <= 1'b0;
+                  sweep_clear <= 1'b0;
+                end
+
+              // the taps 4 apart on either side are known good
+              MIDDLE:
+                if (verdict_good && same_run) begin
+                  if (longer_here) begin
+                    best_low <= run_low;
+                    best_high <= delay_tap;
+                    best_place <= run_place;
+                    best_valid <= 1'b1;
+                  end
+                end else begin
+                  if (longer_before) begin
+                    best_low <= run_low;
+                    best_high <= delay_tap - 7'd4;
+                    best_place <= run_place;
+                    best_valid <= 1'b1;
+                  end
+                  run_low <= delay_tap + 7'd4;
+                end
+
+              EDGE_HIGH:
+                if (verdict_good && same_best)
+                  best_high <= delay_tap;
+
+              default:
+                if (verdict_good && same_best)
+                  best_low <= delay_tap;
+            endcase
           end else if (frame_end) begin
             tracking <= 1'b0;
           end
 
-        // longest run of good taps, one tap per word
-        SCAN_PICK: begin
-          if (good_taps[scan_index]) begin
-            run_length <= run_length + 5'd1;
-            if (run_length >= best_length) begin
-              best_length <= run_length + 5'd1;
-              best_end <= scan_index;
-            end
-          end else begin
-            run_length <= '0;
-          end
-          scan_index <= scan_index + 4'd1;
-          if (scan_index == 4'd15)
-            state <= SCAN_CENTER;
+        // next tap, one decision per word; the upper edge is tried first because the sweep
+        // ends at the top of the range
+        SCAN_NEXT: begin
+          state <= SCAN_SETTLE;
+          settled <= 1'b0;
+          case (pass)
+            ACQUIRE:
+              if (phase_known) begin
+                pass <= SWEEP;
+                run_valid <= 1'b0;
+                best_valid <= 1'b0;
+                sweep_clear <= delay_tap < 7'd16;
+                delay_tap <= delay_tap < 7'd16 ? 7'd0 : delay_tap - 7'd16;
+              end else if (delay_tap >= 7'd120) begin
+                delay_tap <= '0;
+              end else begin
+                delay_tap <= delay_tap + 7'd8;
+              end
+
+            SWEEP:
+              if (delay_tap < 7'd120) begin
+                delay_tap <= delay_tap + 7'd8;
+              end else if (!best_valid) begin
+                pass <= ACQUIRE;
+                phase_known <= 1'b0;
+                delay_tap <= '0;
+              end else if (sweep_clear) begin
+                pass <= MIDDLE;
+                run_low <= '0;
+                best_valid <= 1'b0;
+                delay_tap <= 7'd4;
+              end else begin
+                edge_wide <= 1'b1;
+                edge_fine <= 1'b0;
+                if (best_high < 7'd120) begin
+                  pass <= EDGE_HIGH;
+                  delay_tap <= best_high + 7'd4;
+                end else if (best_low != '0) begin
+                  pass <= EDGE_LOW;
+                  delay_tap <= best_low - 7'd4;
+                end else begin
+                  state <= SCAN_CENTER;
+                end
+              end
+
+            MIDDLE:
+              if (delay_tap < 7'd124) begin
+                delay_tap <= delay_tap + 7'd8;
+              end else begin
+                edge_wide <= 1'b0;
+                edge_fine <= 1'b1;
+                if (best_high < 7'd120) begin
+                  pass <= EDGE_HIGH;
+                  delay_tap <= best_high + 7'd2;
+                end else if (best_low != '0) begin
+                  pass <= EDGE_LOW;
+                  delay_tap <= best_low - 7'd2;
+                end else begin
+                  state <= SCAN_CENTER;
+                end
+              end
+
+            EDGE_HIGH:
+              if (!edge_fine) begin
+                edge_fine <= 1'b1;
+                delay_tap <= best_high + 7'd2;
+              end else if (best_low != '0) begin
+                pass <= EDGE_LOW;
+                edge_fine <= !edge_wide;
+                delay_tap <= edge_wide ? best_low - 7'd4 : best_low - 7'd2;
+              end else begin
+                state <= SCAN_CENTER;
+              end
+
+            default:
+              if (!edge_fine) begin
+                edge_fine <= 1'b1;
+                delay_tap <= best_low - 7'd2;
+              end else begin
+                state <= SCAN_CENTER;
+              end
+          endcase
         end
 
         SCAN_CENTER: begin
+          state <= HUNT;
           timer <= '0;
-          {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
-          if (best_length == '0) begin
-            state <= SCAN_SETTLE;
-            good_taps <= '0;
-            delay_tap <= '0;
-          end else begin
-            state <= HUNT;
-            delay_tap <= {best_center, 2'b00};
-          end
+          {hunt_timeout, scan_timeout} <= '0;
+          settled <= 1'b0;
+          delay_tap <= centre;
         end
 
         HUNT:
-          if (frame_end && crc_good) begin
+          if (!settled) begin
+            timer <= '0;
+            hunt_timeout <= 1'b0;
+          end else if (frame_end && crc_good) begin
             if (single_good)
               state <= LOCKED;
             else
@@ -386,11 +594,12 @@ module link_rx
             arrival_valid <= head_counted;
           end else if (hunt_timeout) begin
             state <= SCAN_SETTLE;
+            pass <= ACQUIRE;
+            phase_known <= 1'b0;
             timer <= '0;
-            {settled, hunt_timeout, scan_timeout, settle_done} <= '0;
-            scan_index <= '0;
-            good_taps <= '0;
+            {hunt_timeout, scan_timeout} <= '0;
             delay_tap <= '0;
+            settled <= 1'b0;
             tracking <= 1'b0;
           end else if (frame_end) begin
             tracking <= 1'b0;
@@ -399,8 +608,9 @@ module link_rx
         PROBATION:
           if (head && !head_ok) begin
             state <= HUNT;
-            timer <= 10'(SETTLE_WORDS);
-            {settled, hunt_timeout, scan_timeout, settle_done} <= 4'b1000;
+            phase_known <= 1'b0;
+            timer <= '0;
+            {hunt_timeout, scan_timeout} <= '0;
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
@@ -422,8 +632,9 @@ module link_rx
         LOCKED:
           if (head && !head_ok) begin
             state <= HUNT;
-            timer <= 10'(SETTLE_WORDS);
-            {settled, hunt_timeout, scan_timeout, settle_done} <= 4'b1000;
+            phase_known <= 1'b0;
+            timer <= '0;
+            {hunt_timeout, scan_timeout} <= '0;
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;

@@ -361,7 +361,7 @@ module tb_link_rx;
     start_case(1, 3, 0, 29);
     wait_delivery("low eye", 80);
     wait_frames(4);
-    check($sformatf("low eye: tap %0d, expected 12", delay_tap), delay_tap == 7'd12);
+    check($sformatf("low eye: tap %0d, expected 14", delay_tap), delay_tap == 7'd14);
     report_case("low eye");
 
     // window edges

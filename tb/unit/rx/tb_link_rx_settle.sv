@@ -78,8 +78,7 @@ module tb_link_rx_settle;
   endfunction
 
   // eye model: the data reaches rx_word DATA_LAG words after the delay moved, and a tap inside
-  // the setup and hold window (5 taps, narrower than the coarse step) flips a quarter of the bits.
-  // +fault lags the data 12 words more than any receiver allows
+  // the setup and hold window (5 taps, narrower than the coarse step) flips a quarter of the bits
   logic [6:0]   tap_history [32];
   logic [383:0] frame;
   int           frame_number = -1;
@@ -94,15 +93,15 @@ module tb_link_rx_settle;
 
   always @(negedge clk_word) begin
     logic [3:0] word;
-    int position, lag;
+    int position;
     position = (cycle - 6) % WORDS;
     if (cycle >= 6 && position == 0) begin
       frame_number++;
       frame = build_frame(frame_number);
     end
     word = cycle < 6 ? 4'd0 : frame[383 - 4 * position -: 4];
-    lag = fault ? DATA_LAG + 12 : DATA_LAG;
-    if (tap_history[lag] !== 7'bx && int'(tap_history[lag]) >= BAD_LOW && int'(tap_history[lag]) <= BAD_HIGH)
+    if (tap_history[DATA_LAG] !== 7'bx && int'(tap_history[DATA_LAG]) >= BAD_LOW &&
+        int'(tap_history[DATA_LAG]) <= BAD_HIGH)
       for (int i = 0; i < 4; i++)
         if ($urandom % 4 == 0)
           word[i] = !word[i];
@@ -117,7 +116,7 @@ module tb_link_rx_settle;
   always @(posedge clk_word)
     if (rst_n && dut.found && (dut.state == dut.SCAN_SEARCH || dut.state == dut.HUNT)) begin
       judged++;
-      if (shell_tap != delay_tap || stable_words < STABLE_WORDS + (fault ? 12 : 0)) begin
+      if (shell_tap != delay_tap || stable_words < STABLE_WORDS) begin
         errors++;
         if (errors < 6)
           $display("FAIL frame judged at word %0d: requested tap %0d, delay at %0d, stable for %0d words",
@@ -128,6 +127,9 @@ module tb_link_rx_settle;
   initial begin
     int waited;
     fault = $test$plusargs("fault");
+    // +fault holds the receiver's settle flag, so it judges frames while the delay still moves
+    if (fault)
+      force dut.settled = 1'b1;
     repeat (4) @(posedge clk_word);
     rst_n = 1'b1;
     waited = 0;
