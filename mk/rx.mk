@@ -4,8 +4,10 @@ RX_RTL := rtl/part/tpg_timing_pkg.sv rtl/mem/mem_sdp_2clk.sv rtl/part/crc16.sv \
   rtl/part/word_timing.sv rtl/part/link_rx.sv rtl/part/lane_buffer.sv \
   rtl/part/unpacker.sv rtl/part/event_timing.sv
 RX_UNITS := crc16 sync_bit sync_toggle sync_snapshot word_timing link_rx lane_buffer unpacker event_timing
-RX_BENCHES := tb/unit/rx/tb_crc16.sv tb/unit/rx/tb_link_rx.sv tb/unit/rx/tb_rx_chain.sv \
-  tb/unit/timing/tb_event_timing.sv
+RX_BENCHES := tb/unit/rx/tb_crc16.sv tb/unit/rx/tb_link_rx.sv tb/unit/rx/tb_link_rx_settle.sv \
+  tb/unit/rx/tb_rx_chain.sv tb/unit/timing/tb_event_timing.sv
+# the settle bench moves the delay through the shell's own tap adapter
+RX_BENCH_RTL := rtl/shell/delay_tap_adapter.sv
 
 .PHONY: lint-rx test-rx
 
@@ -24,7 +26,7 @@ test-rx:
 	mkdir -p $(RX_BUILD)
 	for bench in $(RX_BENCHES); do \
 	  name=$$(basename $$bench .sv); \
-	  iverilog -g2012 -o $(RX_BUILD)/$$name.vvp -s $$name $(RX_RTL) $$bench || exit 1; \
+	  iverilog -g2012 -o $(RX_BUILD)/$$name.vvp -s $$name $(RX_RTL) $(RX_BENCH_RTL) $$bench || exit 1; \
 	  vvp -n $(RX_BUILD)/$$name.vvp > $(RX_BUILD)/$$name.log || exit 1; \
 	  grep -q "^PASS $$name" $(RX_BUILD)/$$name.log || { cat $(RX_BUILD)/$$name.log; exit 1; }; \
 	  vvp -n $(RX_BUILD)/$$name.vvp +fault > $(RX_BUILD)/$$name.fault.log || exit 1; \
@@ -63,17 +65,3 @@ ooc-rx:
 
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
-
-# eye scan through the shell's tap adapter (2 words per tap) with a setup and hold window narrower
-# than the coarse step; the receiver at HEAD judges frames before the delay has settled, a known
-# failure kept as its own target until the receiver change lands
-.PHONY: test-rx-settle
-
-test-rx-settle:
-	mkdir -p $(RX_BUILD)
-	iverilog -g2012 -o $(RX_BUILD)/tb_link_rx_settle.vvp -s tb_link_rx_settle $(RX_RTL) \
-	  rtl/shell/delay_tap_adapter.sv tb/unit/rx/tb_link_rx_settle.sv
-	vvp -n $(RX_BUILD)/tb_link_rx_settle.vvp > $(RX_BUILD)/tb_link_rx_settle.log
-	vvp -n $(RX_BUILD)/tb_link_rx_settle.vvp +fault > $(RX_BUILD)/tb_link_rx_settle.fault.log
-	grep -q "^FAIL tb_link_rx_settle" $(RX_BUILD)/tb_link_rx_settle.fault.log
-	grep -q "^PASS tb_link_rx_settle" $(RX_BUILD)/tb_link_rx_settle.log || { cat $(RX_BUILD)/tb_link_rx_settle.log; exit 1; }
