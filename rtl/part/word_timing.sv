@@ -8,13 +8,20 @@ module word_timing
   output logic       count_valid
 );
 
+  logic pulse_sampled;
   logic pulse_captured;
   logic pulse_previous;
   logic reload;
 
-  // fixed-phase capture of the core pulse, timed as a one-word path and not synchronized
+  // fixed-phase capture of the core pulse, not synchronized. the falling word edge samples it
+  // half a word after the core edge that launched it, so a word clock up to about 2 ns early or
+  // late still takes it in the same word; a rising-edge capture would take it a word early as
+  // soon as the word clock lags by more than the path's minimum delay
+  always_ff @(negedge clk_word)
+    pulse_sampled <= slot_zero_pulse;
+
   always_ff @(posedge clk_word)
-    pulse_captured <= slot_zero_pulse;
+    pulse_captured <= pulse_sampled;
 
   // the pulse is seen in words 95 and 0, its first word reloads the counter
   assign reload = pulse_captured && !pulse_previous;
