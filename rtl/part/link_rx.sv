@@ -328,9 +328,8 @@ module link_rx
   logic [6:0]  best_low;
   logic [6:0]  best_high;
   logic        best_valid;
-  logic [6:0]  best_width;
-  logic [6:0]  width_here;
-  logic [6:0]  width_before;
+  logic [4:0]  best_width;
+  logic [4:0]  width_here;
   logic        longer_here;
   logic        longer_before;
   logic        sweep_clear;
@@ -355,11 +354,10 @@ module link_rx
     free_word <= !rst_n || free_word == 7'(LAST_WORD) ? 7'd0 : free_word + 7'd1;
     if (found)
       found_place <= {free_word, marker_offset};
-    best_width <= best_high - best_low;
-    width_here <= delay_tap - run_low;
-    width_before <= delay_tap - 7'd4 - run_low;
+    best_width <= best_high[6:2] - best_low[6:2];
+    width_here <= delay_tap[6:2] - run_low[6:2];
     longer_here <= !best_valid || width_here >= best_width;
-    longer_before <= !best_valid || width_before >= best_width;
+    longer_before <= !best_valid || width_here > best_width;
     same_run <= found_place == run_place;
     same_best <= found_place == best_place;
   end
@@ -468,11 +466,11 @@ module link_rx
                 end else begin
                   if (longer_before) begin
                     best_low <= run_low;
-                    best_high <= delay_tap - 7'd4;
+                    best_high <= {delay_tap[6:2] - 5'd1, 2'b00};
                     best_place <= run_place;
                     best_valid <= 1'b1;
                   end
-                  run_low <= delay_tap + 7'd4;
+                  run_low <= {delay_tap[6:2] + 5'd1, 2'b00};
                 end
 
               EDGE_HIGH:
@@ -498,17 +496,17 @@ module link_rx
                 pass <= SWEEP;
                 run_valid <= 1'b0;
                 best_valid <= 1'b0;
-                sweep_clear <= delay_tap < 7'd16;
-                delay_tap <= delay_tap < 7'd16 ? 7'd0 : delay_tap - 7'd16;
-              end else if (delay_tap >= 7'd120) begin
+                sweep_clear <= delay_tap[6:4] == '0;
+                delay_tap <= delay_tap[6:4] == '0 ? 7'd0 : {delay_tap[6:3] - 4'd2, 3'b000};
+              end else if (&delay_tap[6:3]) begin
                 delay_tap <= '0;
               end else begin
-                delay_tap <= delay_tap + 7'd8;
+                delay_tap <= {delay_tap[6:3] + 4'd1, delay_tap[2:0]};
               end
 
             SWEEP:
-              if (delay_tap < 7'd120) begin
-                delay_tap <= delay_tap + 7'd8;
+              if (!(&delay_tap[6:3])) begin
+                delay_tap <= {delay_tap[6:3] + 4'd1, delay_tap[2:0]};
               end else if (!best_valid) begin
                 pass <= ACQUIRE;
                 phase_known <= 1'b0;
@@ -521,29 +519,29 @@ module link_rx
               end else begin
                 edge_wide <= 1'b1;
                 edge_fine <= 1'b0;
-                if (best_high < 7'd120) begin
+                if (!(&best_high[6:3])) begin
                   pass <= EDGE_HIGH;
-                  delay_tap <= best_high + 7'd4;
+                  delay_tap <= {best_high[6:2] + 5'd1, 2'b00};
                 end else if (best_low != '0) begin
                   pass <= EDGE_LOW;
-                  delay_tap <= best_low - 7'd4;
+                  delay_tap <= {best_low[6:2] - 5'd1, 2'b00};
                 end else begin
                   state <= SCAN_CENTER;
                 end
               end
 
             MIDDLE:
-              if (delay_tap < 7'd124) begin
-                delay_tap <= delay_tap + 7'd8;
+              if (!(&delay_tap[6:3])) begin
+                delay_tap <= {delay_tap[6:3] + 4'd1, delay_tap[2:0]};
               end else begin
                 edge_wide <= 1'b0;
                 edge_fine <= 1'b1;
-                if (best_high < 7'd120) begin
+                if (!(&best_high[6:3])) begin
                   pass <= EDGE_HIGH;
-                  delay_tap <= best_high + 7'd2;
+                  delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
                 end else if (best_low != '0) begin
                   pass <= EDGE_LOW;
-                  delay_tap <= best_low - 7'd2;
+                  delay_tap <= {best_low[6:1] - 6'd1, 1'b0};
                 end else begin
                   state <= SCAN_CENTER;
                 end
@@ -552,11 +550,11 @@ module link_rx
             EDGE_HIGH:
               if (!edge_fine) begin
                 edge_fine <= 1'b1;
-                delay_tap <= best_high + 7'd2;
+                delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
               end else if (best_low != '0) begin
                 pass <= EDGE_LOW;
                 edge_fine <= !edge_wide;
-                delay_tap <= edge_wide ? best_low - 7'd4 : best_low - 7'd2;
+                delay_tap <= edge_wide ? {best_low[6:2] - 5'd1, 2'b00} : {best_low[6:1] - 6'd1, 1'b0};
               end else begin
                 state <= SCAN_CENTER;
               end
@@ -564,7 +562,7 @@ module link_rx
             default:
               if (!edge_fine) begin
                 edge_fine <= 1'b1;
-                delay_tap <= best_low - 7'd2;
+                delay_tap <= {best_low[6:1] - 6'd1, 1'b0};
               end else begin
                 state <= SCAN_CENTER;
               end
