@@ -7,9 +7,9 @@ crossings, resources and pins) and its budgets were recomputed. Every fault belo
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
 shows the fix, and says where none exists yet or where it has not run on the design. "The
-top-level run" is every scenario of ``tests/cases/top`` on both variants at commit b9dd4af
-(``tb/top/run_top.py --latency 1118``), in which every scenario passed except ``drift`` and the
-three ``side_phase`` runs.
+top-level run" is every scenario of ``tests/cases/top`` on both variants at commit bf135d5
+(``tb/top/run_top.py --latency 1118``), in which every run passed except the ``side_phase`` run
+with the right side 521 ps ahead.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +95,10 @@ three ``side_phase`` runs.
      - First full place-and-route of both variants on seed 1 (``runs/pnr_a_seed1.md``,
        ``runs/pnr_b_seed1.md``): both PLLs and both edge clocks placed on the chosen pins,
        every inter-clock path within its bound, the right word clock 0.195 ns (A) and 0.342 ns
-       (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` (right edge
-       clock 260 ps, 1.823 ns and 3.125 ns behind, lane skew within one word) fails in the top-
-       level run: the right divider phase check reads off on all 8 tries and power-on stops.
-       The lane skew was 0 ps on every other run.
+       (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` in the top-
+       level run: with the right side 260 ps behind the lane skew was 8,073 ps, within one word
+       only because the right domain slipped by a whole word, and the run 521 ps ahead stopped
+       in power-on. The lane skew was 0 ps on every in-phase run.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -158,8 +158,8 @@ three ``side_phase`` runs.
        ``PHASE_STATUS``. A side that never passes keeps the design in reset.
      - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``: an off-phase divider on each side is
        retried until the planned phase, and a divider that never comes up keeps the design in
-       reset. The top-level ``side_phase`` runs show that the check also rejects a right word
-       clock that lags by 260 ps or more in simulation.
+       reset. In the top-level run the check refuses a right word clock 1.823 ns behind and
+       1.042 ns ahead, as it should, and also one 521 ps ahead, which it should accept.
    * - 12
      - A reference lane arriving close to a word boundary is measured one word apart on two runs.
        When that also crosses a core-cycle boundary, slot zero and every output move by a core

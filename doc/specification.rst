@@ -230,28 +230,39 @@ has them on lanes 0 to 9 and 12 to 21, and lanes 10, 11, 22 and 23 deliver energ
 Eye centering, bit slip and delineation
 ---------------------------------------
 
-The receiver sets the tap of the lane's input delay line (``delay_tap``, 0 to 127) and allows 16
-words for the shell to move the delay before it judges the data. Alignment goes through four
-states.
+The receiver sets the tap of the lane's input delay line (``delay_tap``, 0 to 127). It keeps a
+replica of the shell's stepping (two words per tap, one more at a change of direction) and judges
+no frame until the delay has reached the requested tap and 10 more words have passed. Alignment
+goes through four states.
 
 ============= ===================================================================================
 State         Behaviour
 ============= ===================================================================================
-SCAN          Steps the tap from 0 to 120 in steps of 8 (16 taps). At each tap it waits 16
-              words, then tries to delineate a frame (marker and good CRC) within 4 frames and
-              records the tap as good or bad. It sets the tap to the centre of the longest run of
-              good taps and enters HUNT, or scans again if no tap was good.
-HUNT          Searches all four bit positions of every word for the marker (bit slip) and checks
-              the CRC at the frame end. The first frame with a marker and a good CRC enters
-              PROBATION and counts as good frame 1. After 8 frames without success the receiver
-              returns to SCAN.
+SCAN          First acquires the frame phase at taps 0, 8, 16 and up, each tried for up to 4
+              frames (marker and good CRC). From 16 taps below the acquired tap it then judges
+              every eighth tap, with the marker accepted only in the three words around the
+              expected frame head. A tap without a marker there is bad as soon as that window has
+              passed. A run of good taps ends at a bad tap or where the marker moves by a bit.
+              When no tap failed, the taps halfway between are judged too. Each edge of the
+              longest run is moved outwards by 4 and then 2 taps where those are good, and the
+              tap halfway between the two edges is taken. The lane then enters HUNT, or scans
+              again if no tap was good.
+HUNT          Searches for the marker (bit slip) in the window of the scan and checks the CRC at
+              the frame end. The first frame with a marker and a good CRC enters PROBATION and
+              counts as good frame 1. After 8 frames without success the receiver returns to
+              SCAN.
 PROBATION     Frames are written with valid = 0. After ``GOOD_FRAMES`` consecutive good frames
               (marker, CRC and crossing sequence all good) the next frame is delivered and the
               lane is LOCKED.
 LOCKED        Each frame is delivered. Its marker is checked at the expected position.
 ============= ===================================================================================
 
-A relock after a loss of lock starts in HUNT at the current tap. Reset (of the lane or of its word
+The marker pattern overlaps no shifted copy of itself, so cell data cannot imitate it inside the
+three-word window.
+
+A relock after a loss of lock starts in HUNT at the current tap, searches all four bit positions
+of every word, and skips a candidate that failed its CRC one frame earlier, so a marker pattern
+repeated in the cells of every event cannot hold the lane. Reset (of the lane or of its word
 domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is missing at the
 expected position returns the lane to HUNT and counts a lock loss. CRC, sequence and window
 errors are counted only for frames that arrive while the lane is LOCKED.
@@ -520,7 +531,7 @@ after a reference rising edge, the latency is
 from the first input bit of the reference lane to the last output bit of the same event. The figure
 is the top-level testbench measurement, first at commit c619e1a (scenarios ``basic`` and
 ``powerup_edge`` of both variants) and again on every scenario of both variants that sent frames
-at commit b9dd4af. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
+at commit bf135d5. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
 ``powerup_edge``. It includes the delay line setting that the eye scan chose. The
 reference lane then sits 1 + ``half`` words after slot zero, so a lane at the early edge of the
 window starts 5 + ``half`` words before it and its latency is 1,138 or 1,142 bit times (94.8 or
@@ -534,9 +545,12 @@ The packer emits all 16 lanes in the same core cycles, and both word domains rea
 buffers at the same word count (plus ``half``). The remaining skew between lanes is the skew
 between the two word clocks and their gearing, which is trimmed in the right PLL. The lane-to-lane
 skew at the pins must not exceed one word (8.33 ns), after a resync and after a reset of any one
-domain. The top-level testbench measured 0 ps on every run that sent frames at commit b9dd4af,
-where the two sides run in phase. The runs with the right edge clock behind stop in power-on (see
-`Power-on sequence`_), so the skew across the trim is not yet measured.
+domain. The top-level testbench measured 0 ps on every run at commit bf135d5 in which the two
+sides run in phase. With the right edge clock 260 ps behind it measured 8,073 ps. There the right
+domain took the slot-zero pulse one word early, because the simulation models no delay on that
+path, so its lanes were one word less 260 ps off the left ones and met the limit by 260 ps only.
+On the device the slot-zero pulse path must be slower than the lag of the right word clock, or
+the same word slip occurs.
 
 
 Derived sizes
@@ -766,8 +780,9 @@ as planned, so their routed delays are bounded in the crossing check. The check 
 phase only while the word clock lags the core clock by less than the core-to-word probe delay and
 leads it by less than the word-to-core probe delay (0.85 to 1.36 ns in the first routes). The
 right PLL trim must therefore hold the right word clock that close to the core clock. In
-simulation the paths have no delay, so any lag of the right side reads as off, and the top-level
-runs with the right side 260 ps, 1.823 ns and 3.125 ns behind stop in power-on after 8 tries. The dividers are never
+simulation the probe nets carry a 0.7 ns delay. The top-level runs at commit bf135d5 release with
+the right side 260 ps behind and refuse it at 1.823 ns behind and 1.042 ns ahead, as intended, but
+also refuse it at 521 ps ahead, which lies inside the window. The dividers are never
 restarted by a domain reset.
 
 
@@ -817,6 +832,6 @@ hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
-lane skew with the right side behind      not measured, those runs stop in power-on
+lane skew with the right side behind      8,073 ps at 260 ps behind in simulation, one word slip of the pulse
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================
