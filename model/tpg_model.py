@@ -261,8 +261,9 @@ class Receiver:
                 self.count("sequence_errors")
         good = frame.crc_ok and sequence_ok
 
-        # the successor is taken from every frame, even one that fails its CRC
-        self.expected = next_xing(frame.xing)
+        # a frame that fails its CRC is taken to carry the expected number, so one damaged
+        # crossing number costs one error, not a second one in the next frame
+        self.expected = next_xing(frame.xing if frame.crc_ok else self.expected)
 
         if self.state == LOCKED:
             entry = LaneEntry(valid=inside, xing=frame.xing, energies=frame.energies, crc_ok=good)

@@ -492,8 +492,9 @@ def test_sequence_error_treated_like_crc_failure():
 
 def test_bit_error_in_crossing_number():
     lane = lock_pattern(2, ["good"] * 3 + [lambda frame: flip_bits(frame, [19])] + ["good"] * 5)
-    # the damaged number is taken as the previous one, so the next frame is a sequence error
-    assert lane.delivered() == "..D....DD"
+    # the damaged frame is taken to carry the expected number, so the next frame starts the
+    # probation count with no sequence error
+    assert lane.delivered() == "..D...DDD"
     assert lane.counters()["crc_errors"] == 1 and lane.counters()["sequence_errors"] == 0
     assert lane.history[3].status & 0b0100 and not lane.history[3].status & 0b0010
 
