@@ -17,8 +17,8 @@ pairs have true LVDS output drivers. Those four banks run at VCCIO 2.5 V. The re
 port are on bank 0 at VCCIO 3.3 V, the reference on the dedicated PLL input A2 and SCK on the
 primary clock pin A12. Banks 1 and 4 are unused and bank 8 is left to configuration. A lane port
 names its true pin, and the complement pin is taken with it. The pins, banks and standards are the
-same in both variants, and ``constraints/tpg.lpf`` is checked against the plan in
-``constraints/pin_plan.yaml`` and the package database.
+same in both variants. ``scripts/check_constraints.py`` checks ``constraints/tpg.lpf`` and the table
+below against the plan in ``constraints/pin_plan.yaml`` and the package database.
 
 ============ === === ========== ==== ==== =============
 Port         Dir Pin Complement Pair Bank I/O standard

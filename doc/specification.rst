@@ -32,7 +32,7 @@ Clock               Frequency  Period per event                 Use
 ``clk_word_right``  120 MHz    96 words                         lanes 12 to 23 in, 8 to 15 out
 ``clk_edge_left``   240 MHz    192 cycles, DDR                  left gearing (shell)
 ``clk_edge_right``  240 MHz    192 cycles, DDR                  right gearing (shell)
-SCK                 <= 25 MHz  not related                      SPI shift logic (shell)
+``spi_sck``         <= 25 MHz  not related                      SPI shift logic (shell)
 =================== ========== ================================ =============================
 
 One crossing is 25 ns, which is 1.5 core cycles, 3 words or 12 bit times. A core cycle is two

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check an LPF file against the pin plan and the Trellis package database."""
+"""Check an LPF file and the pin and clock tables of the documents against the pin plan and the
+Trellis package database."""
 
 import argparse
 import json
@@ -22,6 +23,10 @@ SIDE_LANES = {"left": {"banks": {6, 7}, "in": 12, "out": 8},
 
 
 class LpfError(Exception):
+    pass
+
+
+class TableError(LpfError):
     pass
 
 
@@ -192,12 +197,145 @@ def check(plan, lpf_text, pins):
     return errors
 
 
+def section_lines(text, title, path):
+    lines = text.splitlines()
+    for number in range(len(lines) - 1):
+        underline = lines[number + 1]
+        if (lines[number].strip() == title and underline and len(set(underline)) == 1
+                and underline[0] in "=-~^" and len(underline) >= len(title)):
+            return lines[number + 2:], number + 3
+    raise TableError(f"{path}: no section '{title}'")
+
+
+def simple_table(text, title, columns, path):
+    """Rows of the first simple table under a section heading, as lists of cell strings."""
+    lines, first = section_lines(text, title, path)
+    rule = re.compile(r"^=+( +=+)*\s*$")
+    borders = [n for n, line in enumerate(lines) if rule.match(line)]
+    if len(borders) < 3:
+        raise TableError(f"{path}: no simple table under '{title}'")
+    top, head, bottom = borders[:3]
+    starts = [m.start() for m in re.finditer(r"=+", lines[top])]
+    ends = [m.end() for m in re.finditer(r"=+", lines[top])]
+
+    def cells(line, number):
+        for gap in range(len(starts) - 1):
+            if line[ends[gap]:starts[gap + 1]].strip():
+                raise TableError(f"{path}: line {first + number}: text outside the columns: "
+                                 f"{line.strip()}")
+        return [line[start:(starts[i + 1] if i + 1 < len(starts) else None)].strip()
+                for i, start in enumerate(starts)]
+
+    header = cells(lines[top + 1], top + 1) if head == top + 2 else None
+    if header != columns:
+        raise TableError(f"{path}: table under '{title}' has columns {header}, expected {columns}")
+    rows = []
+    for number in range(head + 1, bottom):
+        if lines[number].strip():
+            rows.append((first + number, cells(lines[number], number)))
+    return rows
+
+
+def literal(cell):
+    m = re.fullmatch(r"``([^`]+)``", cell)
+    return m.group(1) if m else cell
+
+
+PORT_COLUMNS = ["Port", "Dir", "Pin", "Complement", "Pair", "Bank", "I/O standard"]
+CLOCK_COLUMNS = ["Clock", "Frequency", "Period per event", "Use"]
+
+
+def check_port_table(plan, lpf_text, pins, text, path):
+    errors = []
+    locate, iobuf, _, _ = parse_lpf(lpf_text)
+    ports = {p["port"]: p for p in plan["ports"]}
+    site_of_pair = {(pin["row"], pin["col"], pin["pio"]): site for site, pin in pins.items()}
+    seen = set()
+    for line, (port, direction, site, complement, pair, bank, standard) in simple_table(
+            text, "Top-level ports", PORT_COLUMNS, path):
+        name = literal(port)
+        m = re.fullmatch(r"(\w+)(?:, (\d+) ohm)?", standard)
+        if not re.fullmatch(r"``[^`]+``", port) or not bank.isdigit() or m is None:
+            raise TableError(f"{path}: line {line}: row not understood")
+        where = f"{path}: line {line}: {name}"
+        if name in seen:
+            errors.append(f"{where}: second row for the port")
+        seen.add(name)
+        p = ports.get(name)
+        if p is None:
+            errors.append(f"{where}: port not in the pin plan")
+            continue
+        standard, termination = m.group(1), m.group(2)
+        pair = pair or "single"
+
+        # against the plan
+        for field, value, planned in (("direction", direction, p["dir"]), ("pin", site, p["site"]),
+                                      ("pair", pair, p["pair"]), ("bank", int(bank), p["bank"]),
+                                      ("standard", standard, p["standard"])):
+            if value != planned:
+                errors.append(f"{where}: {field} {value} in the table, pin plan says {planned}")
+
+        # against the lpf
+        if locate.get(name) != site:
+            errors.append(f"{where}: pin {site} in the table, LPF site {locate.get(name)}")
+        attributes = iobuf.get(name, {})
+        if attributes.get("IO_TYPE") != standard:
+            errors.append(f"{where}: standard {standard} in the table, LPF IO_TYPE "
+                          f"{attributes.get('IO_TYPE')}")
+        if attributes.get("DIFFRESISTOR") != termination:
+            errors.append(f"{where}: termination {termination} in the table, LPF DIFFRESISTOR "
+                          f"{attributes.get('DIFFRESISTOR')}")
+
+        # against the package
+        pin = pins.get(site)
+        if pin is None:
+            errors.append(f"{where}: pin {site} is not a pin of the package")
+            continue
+        if pin["bank"] != int(bank):
+            errors.append(f"{where}: pin {site} is in bank {pin['bank']}, the table says {bank}")
+        partner = ""
+        if pair != "single":
+            partner = site_of_pair.get((pin["row"], pin["col"], chr(ord(pin["pio"]) + 1)), "")
+        if complement != partner:
+            errors.append(f"{where}: complement {complement or 'none'} in the table, the package "
+                          f"pairs {site} with {partner or 'none'}")
+    for name in sorted(set(ports) - seen):
+        errors.append(f"{path}: {name} is in the pin plan but not in the port table")
+    return errors
+
+
+def check_clock_table(plan, lpf_text, text, path):
+    errors = []
+    _, _, freq, _ = parse_lpf(lpf_text)
+    rows = {}
+    for line, (clock, frequency, _, _) in simple_table(text, "Event grid and clocks",
+                                                       CLOCK_COLUMNS, path):
+        m = re.fullmatch(r"(?:<=\s*)?([0-9.]+) MHz", frequency)
+        if m is None:
+            raise TableError(f"{path}: line {line}: frequency not understood: {frequency}")
+        rows[literal(clock)] = (line, float(m.group(1)))
+    for clock in plan["clocks"]:
+        row = rows.get(clock["name"]) or rows.get(clock["port"])
+        if row is None:
+            errors.append(f"{path}: clock {clock['name']} ({clock['port']}) not in the clock table")
+            continue
+        line, mhz = row
+        where = f"{path}: line {line}: clock {clock['name']}"
+        if abs(mhz - clock["mhz"]) > 1e-6:
+            errors.append(f"{where}: {mhz:g} MHz in the table, pin plan says {clock['mhz']} MHz")
+        if clock["port"] in freq and abs(mhz - freq[clock["port"]]) > 1e-6:
+            errors.append(f"{where}: {mhz:g} MHz in the table, LPF FREQUENCY {freq[clock['port']]:g} MHz")
+    return errors
+
+
 def main(argv=None):
     here = os.path.dirname(os.path.abspath(__file__))
     root = os.path.dirname(here)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lpf", default=os.path.join(root, "constraints", "tpg.lpf"))
     parser.add_argument("--plan", default=os.path.join(root, "constraints", "pin_plan.yaml"))
+    parser.add_argument("--interface", default=os.path.join(root, "doc", "interface.rst"))
+    parser.add_argument("--spec", default=os.path.join(root, "doc", "specification.rst"))
     parser.add_argument("--db", default=os.environ.get("TRELLIS_DB", DEFAULT_DB))
     args = parser.parse_args(argv)
 
@@ -208,6 +346,10 @@ def main(argv=None):
             text = handle.read()
         pins = load_iodb(args.db, plan["device"], plan["package"])
         errors = check(plan, text, pins)
+        with open(args.interface) as handle:
+            errors += check_port_table(plan, text, pins, handle.read(), args.interface)
+        with open(args.spec) as handle:
+            errors += check_clock_table(plan, text, handle.read(), args.spec)
     except (OSError, LpfError, KeyError, TypeError, yaml.YAMLError) as exc:
         print(f"check_constraints: cannot check: {exc}", file=sys.stderr)
         return 2
@@ -215,10 +357,10 @@ def main(argv=None):
     for error in errors:
         print(f"check_constraints: {error}", file=sys.stderr)
     if errors:
-        print(f"check_constraints: FAIL, {len(errors)} mismatch(es) in {args.lpf}", file=sys.stderr)
+        print(f"check_constraints: FAIL, {len(errors)} mismatch(es)", file=sys.stderr)
         return 1
-    print(f"check_constraints: {args.lpf} matches {args.plan} ({len(plan['ports'])} ports, "
-          f"{len(plan['clocks'])} clocks)")
+    print(f"check_constraints: {args.lpf}, the port table of {args.interface} and the clock table "
+          f"of {args.spec} match {args.plan} ({len(plan['ports'])} ports, {len(plan['clocks'])} clocks)")
     return 0
 
 

@@ -9,7 +9,22 @@ import yaml
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "check_constraints.py")
 LPF = os.path.join(ROOT, "constraints", "tpg.lpf")
-CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "constraints", "*.yaml")))
+CASE_DIR = os.path.join(ROOT, "tests", "cases", "constraints")
+CASES = sorted(glob.glob(os.path.join(CASE_DIR, "*.yaml")))
+
+# bad copies of the document tables, with the option that reads them
+DOCUMENT_CASES = {
+    "interface_wrong_pin.rst": ("--interface", 1, [
+        "rx_p[5]: pin T4 in the table, pin plan says R6",
+        "rx_p[5]: pin T4 in the table, LPF site R6"]),
+    "interface_wrong_standard.rst": ("--interface", 1, [
+        "tx_p[3]: standard LVCMOS25 in the table, pin plan says LVDS",
+        "tx_p[3]: standard LVCMOS25 in the table, LPF IO_TYPE LVDS"]),
+    "interface_no_table.rst": ("--interface", 2, ["no simple table under 'Top-level ports'"]),
+    "specification_halved_clock.rst": ("--spec", 1, [
+        "clock ref: 20 MHz in the table, pin plan says 40 MHz",
+        "clock ref: 20 MHz in the table, LPF FREQUENCY 40 MHz"]),
+}
 
 
 def run(*args):
@@ -36,6 +51,26 @@ def test_bad_constraints_fail(case, tmp_path):
     assert result.returncode == spec["expect_rc"], result.stdout + result.stderr
     for message in spec["expect"]:
         assert message in result.stderr
+
+
+@pytest.mark.parametrize("case", sorted(DOCUMENT_CASES))
+def test_bad_document_tables_fail(case):
+    option, rc, messages = DOCUMENT_CASES[case]
+    result = run(option, os.path.join(CASE_DIR, case))
+    assert result.returncode == rc, result.stdout + result.stderr
+    for message in messages:
+        assert message in result.stderr
+
+
+def test_every_document_case_is_run():
+    names = {os.path.basename(c) for c in glob.glob(os.path.join(CASE_DIR, "*.rst"))}
+    assert names == set(DOCUMENT_CASES)
+
+
+def test_missing_document_fails(tmp_path):
+    result = run("--interface", str(tmp_path / "interface.rst"))
+    assert result.returncode == 2
+    assert "cannot check" in result.stderr
 
 
 def test_missing_database_fails(tmp_path):
