@@ -29,10 +29,14 @@ limit check is seen to fail.
 | a537057 | marker compare, bit-slip output, CRC verdict and successors registered | 500 (52) | 279 | 187.4, 191.4, 179.7, 190.3 |
 | c50df91 | frame-word and timer compares as flags, good-frame compare registered | 494 (45) | 289 | 212.9, 226.2, 221.5, 202.6 |
 | 955ce81 | one successor adder on the picked reference | 465 (36) | 277 | 226.3, 224.1, 218.4, 220.6 |
+| 8cfa4c8 | eye scan that waits for the delay and finds a 5-tap closure | 772 (89) | 359 | 190.6, 191.6, 178.5, 177.9 |
+| 10f0f4c | scan run widths and tap steps in units of 4 and 8 taps | 732 (77) | 348 | 193.6, 189.8, 186.7, 195.5 |
 
-LUT4 and FF are from `stat` after `synth_ecp5`, with a CCU2C counted as two LUT4s. Fmax is the routed figure for `clk_word` at the 120 MHz constraint. Every seed of
-955ce81 leaves more than 80% above 120 MHz. Variant A has 24 receivers, so the change costs about
-620 LUT4s and 1,370 flip-flops on the device.
+LUT4 and FF are from `stat` after `synth_ecp5`, with a CCU2C counted as two LUT4s (10f0f4c: 578
+LUT4 cells and 77 CCU2C). Fmax is the routed figure for `clk_word` at the 120 MHz constraint. Every
+seed of 955ce81 leaves more than 80% above 120 MHz. Variant A has 24 receivers, so the pipelining
+of a537057 to 955ce81 costs about 620 LUT4s and 1,370 flip-flops on the device, and the eye scan
+of 10f0f4c another 6,400 LUT4s and 1,700 flip-flops against 955ce81.
 
 ## Cause
 
@@ -134,3 +138,25 @@ not change, because the read times are fixed.
 
 Variant B was not run through the top-level testbench, and the full device was not placed and
 routed again for this record.
+
+## Eye scan
+
+At 8cfa4c8 the scan was rebuilt, because the receiver judged frames before the shell's delay line
+had reached the requested tap and a step of 8 taps could pass over a closure of 5 taps. The
+receiver now keeps a copy of the shell's tap adapter (2 words per tap, one more at a change of
+direction) and judges no frame until the copy has reached the requested tap and 10 more words have
+passed, which replaces the fixed 16-word settle time above. After acquiring the frame phase in
+steps of 8 taps it judges every eighth tap with the marker accepted only near its expected place,
+ends a run of good taps where the marker moves by a bit, and moves both edges of the longest run
+outwards by 4 and 2 taps. A relock skips a marker candidate that failed its CRC one frame earlier.
+Lock rules, buffer entries and write depths did not change. 10f0f4c keeps the behaviour and
+compares the run widths in units of 4 taps with one subtractor, and forms the next tap from the
+upper bits.
+
+The worst path at 10f0f4c runs from `best_low` through the run width subtractor into `delay_tap`.
+In the top-level testbench (`python3 tb/top/run_top.py --variants a b --length ci --latency 1118`)
+every lane is first locked at event 59, against event 124 before the new scan. At 10f0f4c
+`make lint-rx test-rx ooc-rx` and `make test-partition-late-lanes` passed. `make test-rx` includes
+the settle bench `tb_link_rx_settle`, which drives the receiver through the shell's tap adapter.
+With `+fault` it holds the receiver's settle flag, so frames are judged while the delay still
+moves, and the bench fails.
