@@ -38,8 +38,8 @@ with the right side 521 ps ahead.
        word_right alone restarts its counter up to 95 words from word_left, and a core reset alone
        shifts the slot.
      - critical
-     - A free-running slot counter, cleared only at power-on, sends a slot-zero pulse every event
-       on a timed fixed-phase path. Each domain reloads from it after its own reset, with its lanes
+     - A free-running slot counter, cleared only at power-on, sends a slot-zero pulse every event,
+       which each word domain samples on its falling edge, half a word after launch. Each domain reloads from it after its own reset, with its lanes
        masked until then. Dividers are synchronized at power-on only. Arrivals are timestamped in
        the word domain, and events disturbed by a resync go out ``blank``.
      - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
@@ -70,7 +70,7 @@ with the right side 521 ps ahead.
        A missing marker masks the frame at once. A CRC or sequence error masks the lane from the
        next event until ``GOOD_FRAMES`` good frames.
      - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
-       cell and inside the trailer, the other lanes' bins exact against the model) passes on
+       cell and inside the CRC field, the other lanes' bins exact against the model) passes on
        both variants in the top-level run. Unit test ``tb_rx_chain`` and model test
        ``test_truncated_frame_then_silence``.
    * - 5
@@ -127,14 +127,16 @@ with the right side 521 ps ahead.
      - No CI step read the constraints. A planted fault that swaps two LVDS pins, changes an I/O
        standard or halves a clock frequency passes CI.
      - major
-     - CI checks the constraint files against the pin, bank and clock tables of the specification,
-       and one planted fault is in the constraints.
+     - CI checks the constraint files and the pin, bank and clock tables of the documents
+       against the pin plan and the package database, and one planted fault is in the
+       constraints.
      - ``scripts/check_constraints.py`` in ``make test-shell``, with ten bad constraint cases in
        ``tests/cases/constraints`` that it must reject. Row 1 of the planted-fault table
        (``tests/faults/table.csv``) swaps the site of ``rx_p[22]`` in ``constraints/tpg.lpf``,
-       and ``scripts/faults.py run --only 1`` reports it caught at commit 955ce81. The check
-       compares the LPF with ``constraints/pin_plan.yaml`` and the package database, not with
-       the tables of :doc:`interface`, which are written from the same plan.
+       and ``scripts/faults.py run --only 1`` reports it caught at commit 955ce81. Since commit
+       e41bb3c the check also reads the port table of :doc:`interface` and the clock table of
+       :doc:`specification`, and four bad table copies (a wrong pin, a wrong standard, a halved
+       clock and a missing table) must fail in ``tests/test_constraints.py``.
    * - 10
      - The 60 MHz core can lock in either of two phases to the crossings, because three core cycles
        span two crossings. The slot counter moves in whole core cycles, so on one power-up slot zero
@@ -156,10 +158,12 @@ with the right side 521 ps ahead.
        back. The round trip is 2 core cycles in the planned phase and 1 when off. A side passes
        after 4 rounds of 2, and the sync is repeated up to 8 times, with the result in
        ``PHASE_STATUS``. A side that never passes keeps the design in reset.
-     - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``: an off-phase divider on each side is
-       retried until the planned phase, and a divider that never comes up keeps the design in
-       reset. In the top-level run the check refuses a right word clock 1.823 ns behind and
-       1.042 ns ahead, as it should, and also one 521 ps ahead, which it should accept.
+     - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``, which passes at commit 76f0eb2: an
+       off-phase divider on each side is retried until the planned phase, a divider that never
+       comes up keeps the design in reset, a right word clock 521 ps behind or ahead is released
+       and one 781 ps behind or ahead is refused. In the top-level run the check refuses a right
+       word clock 1.823 ns behind and 1.042 ns ahead, as it should, with ``CLOCK_STATUS`` and
+       ``PHASE_STATUS`` checked exactly, and also one 521 ps ahead, which it should accept.
    * - 12
      - A reference lane arriving close to a word boundary is measured one word apart on two runs.
        When that also crosses a core-cycle boundary, slot zero and every output move by a core

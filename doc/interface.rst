@@ -96,13 +96,14 @@ Port                 Dir   Width   Clock          Meaning
 ``reg_write``        in    1       core           1 for a write
 ``reg_addr``         in    15      core           word address
 ``reg_wdata``        in    16      core           write data
-``reg_ack``          out   1       core           one cycle, 1 to 4 cycles after ``reg_req`` (3 here)
+``reg_ack``          out   1       core           one cycle, 3 cycles after ``reg_req``
 ``reg_error``        out   1       core           with ``reg_ack``, address not decoded
 ``reg_rdata``        out   16      core           with ``reg_ack``, read data
 ==================== ===== ======= ============== ============================================================
 
 The shell moves each delay line toward the requested ``delay_tap`` one tap every two word cycles,
-so a step of 8 taps takes 16 words and a move across the whole range about 250 words. A lane that
+with one word more when the direction changes, so a step of 8 taps takes 16 words and a move
+across the whole range about 250 words. A lane that
 is not present in the variant ignores its ``rx_word`` and holds its ``delay_tap`` at 0.
 A new ``reg_req`` is issued only after the ``reg_ack`` of the previous one.
 

@@ -119,8 +119,8 @@ Bit   Name             Set when
                        resync or a core datapath reset, or the slot crossing number is not
                        yet seeded
 2     ``lane_masked``  a present, host-enabled lane had at least one cell masked in the event
-1     ``crc_error``    a present, host-enabled lane delivered cells from a frame whose CRC or
-                       crossing sequence failed
+1     ``crc_error``    a present, host-enabled lane delivered cell 47 of a frame whose CRC
+                       failed
 0     ``bank``         expansion table bank used for the event
 ===== ================ =====================================================================
 
@@ -135,8 +135,8 @@ excludes the marker. On the output frame it covers bits 0 to 367.
 
 The crossing number advances by 32 from one event to the next, modulo the orbit of 3,564
 crossings. The successor of *x* is (*x* + 32) mod 3564, and a sequence repeats after 891 events
-(3,564 / 4, because the greatest common divisor of 32 and 3,564 is 4). Every check compares a
-number with the successor of the previous one.
+(3,564 / 4, because the greatest common divisor of 32 and 3,564 is 4). The receiver compares each
+frame's number with an expected number (see `Errors while locked`_).
 
 
 Cell word
@@ -231,9 +231,11 @@ Eye centering, bit slip and delineation
 ---------------------------------------
 
 The receiver sets the tap of the lane's input delay line (``delay_tap``, 0 to 127). It keeps a
-replica of the shell's stepping (two words per tap, one more at a change of direction) and judges
-no frame until the delay has reached the requested tap and 10 more words have passed. Alignment
-goes through four states.
+copy of the shell's stepping (two words per tap, one more at a change of direction) and judges no
+frame until that copy has reached the requested tap and 10 more words have passed. This holds for
+every tap change, the move to the chosen tap included. A lane reset leaves the shell's delay line
+where it was, so after any reset the copy starts from tap 127 and the first judgement waits for a
+full move down. Alignment goes through four states.
 
 ============= ===================================================================================
 State         Behaviour
@@ -244,9 +246,9 @@ SCAN          First acquires the frame phase at taps 0, 8, 16 and up, each tried
               expected frame head. A tap without a marker there is bad as soon as that window has
               passed. A run of good taps ends at a bad tap or where the marker moves by a bit.
               When no tap failed, the taps halfway between are judged too. Each edge of the
-              longest run is moved outwards by 4 and then 2 taps where those are good, and the
-              tap halfway between the two edges is taken. The lane then enters HUNT, or scans
-              again if no tap was good.
+              longest run is then moved outwards by 4 and then 2 taps where those are good (by
+              2 only after the halfway taps), and the tap halfway between the two edges is
+              taken. The lane then enters HUNT, or scans again if no tap was good.
 HUNT          Searches for the marker (bit slip) in the window of the scan and checks the CRC at
               the frame end. The first frame with a marker and a good CRC enters PROBATION and
               counts as good frame 1. After 8 frames without success the receiver returns to
@@ -278,22 +280,26 @@ marker missing at the expected   not written, the sweep invalidates it      HUNT
 position
 CRC failure                      cells 0 to 46 already delivered, cell 47   PROBATION,
                                  written with ``crc_bad`` = 1               ``CRC_ERRORS``
-crossing number not the          as a CRC failure                           PROBATION,
-successor of the previous one                                               ``CRC_ERRORS``
+crossing number not the          cells 0 to 46 already delivered, cell 47   PROBATION,
+expected one, good CRC           written with ``crc_bad`` = 0               ``CRC_ERRORS``
 arrival outside the window       written with valid = 0                     LOCKED, ``WINDOW_ERRORS``
 ================================ ========================================== =========================
 
 A CRC failure is known only at the end of the frame, after the lane's cells have entered the sort.
 The cells stay in the event, the event carries ``crc_error``, and the lane is masked from the next
-event on until it has sent ``GOOD_FRAMES`` good frames. A missing marker is known before cell 0 is
-read, so that frame is masked at once. The receiver expects the marker of each frame exactly one
-frame after the last one, so a frame that starts in another word is treated as a missing marker.
+event on until it has sent ``GOOD_FRAMES`` good frames. A sequence error has the same effect on
+the lane and its counter, but it does not mark cell 47, so its event does not carry ``crc_error``.
+The cells of such a frame normally carry a tag other than the slot crossing number and are masked
+(``lane_masked``). A missing marker is known before cell 0 is read, so that frame is masked at
+once. The receiver expects the marker of each frame exactly one frame after the last one, so a
+frame that starts in another word is treated as a missing marker.
 
-The expected crossing number is the successor of the number carried by the last frame with a good
-CRC. After a CRC failure the received number is in doubt, so the expected value advances from the
-previous expected value instead. A bit error in the crossing number therefore costs one CRC error
-and no sequence error. The damaged frame's cells carry the wrong tag, so the unpacker masks them
-(``lane_masked``) instead of delivering them with ``crc_error``.
+The expected crossing number of the next frame is the successor of the received number when the
+frame's CRC is good, and the successor of the frame's own expected number when it is not, because
+the received number is then in doubt. The model follows the same rule. A bit error in the crossing
+number therefore costs one CRC error and no sequence error. The damaged frame's cells carry the
+wrong tag, so the unpacker masks them (``lane_masked``) instead of delivering them with
+``crc_error``.
 
 
 Arrival window
@@ -327,7 +333,7 @@ Cell 47 is held back to the frame end, so the CRC result of the frame travels wi
 trailer entry is needed. Addresses 48 to 63 are never used. An entry is valid only if the lane was
 LOCKED when the frame started, its word counter was valid and the frame started inside the window.
 A LOCKED lane writes every frame, valid or not. A lane that is not LOCKED, or is in a lane reset,
-writes no frame and instead sweeps the buffer with zero entries, address *t* in word 20 + *t*. The
+writes no frame and instead sweeps the buffer with zero entries, address *t* in word 22 + *t*. The
 sweep writes each address between the reads of that address for two consecutive events, so it
 never hides a delivered cell before the core has read it, and after a lock loss no stale entry
 survives the next event. While its whole word domain is in reset a receiver writes nothing, and
@@ -371,10 +377,13 @@ clears. A resync moves its phase and nothing else does. The counter increments `
 every slot 0.
 
 Every event the unit sends a slot-zero pulse to both word domains. The pulse is a core register
-that is high during slot 47 and is captured by each word domain on a timed fixed-phase path. Each
-word domain reloads its word counter from the pulse every event, so word 0 is the word that starts
-with slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse
-reloads the counter, and the lanes of that domain are masked until then.
+that is high during slot 47. Each word domain samples it on the falling word clock edge, half a word
+after the core edge that launched it, and retimes it on the next rising edge. A word clock up to
+2.0 ns early or late against the core clock therefore takes the pulse in the same word, and the
+pulse reaches the word counter at the same rising edge as a direct capture would. Each word domain
+reloads its word counter from the pulse every event, so word 0 is the word that starts with
+slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse reloads
+the counter, and the lanes of that domain are masked until then.
 
 
 Pipeline schedule
@@ -443,19 +452,23 @@ and never on which other lanes are locked.
 4. The new slot zero is word *z* = *b* - 2 ``SLOT_OFFSET`` (modulo 96) of the current word count.
    If *z* is odd, slot zero is placed at word *z* - 1 and ``half`` will be set, otherwise it will be
    cleared.
-5. At the next slot 47 the counter loads 48 - floor(*z* / 2) instead of 0 (0 when floor(*z* / 2)
-   = 0), so the new slot 0 falls on the even word at or below *z*. The slot-zero pulse of that
-   slot 47 is suppressed when the phase moves, and the word counters run on until the first pulse
-   of the new grid reloads them. ``half`` takes its new value, ``xing_valid`` is cleared and
+5. Steps 3 and 4 run in five registered steps, one per core cycle, and the jump is armed 6 core
+   cycles after the measure ends. At the first slot 47 that finds the jump armed in slot 46, the
+   counter loads 48 - floor(*z* / 2) instead of 0 (0 when floor(*z* / 2) = 0), so the new slot 0
+   falls on the even word at or below *z*. A jump armed later waits one event and lands on the same
+   slot. The slot-zero pulse of the jump's slot 47 is suppressed when the phase moves, and the word
+   counters run on until the first pulse of the new grid reloads them. ``half`` takes its new value, ``xing_valid`` is cleared and
    ``resync_done`` is set in the same cycle.
 6. The slot crossing number is seeded from the tag of the reference lane's cell-0 entry as it
    leaves the unpacker (slot ``SCHED_START``) of the first event whose cell 0 is valid. Until then
    every lane is masked and every output frame is ``blank``.
 
 A jump that moves slot zero moves the output frame grid once, by the same number of words. The
-frame being sent at the jump is cut short or stretched and fails its CRC downstream. The last event
-of the old grid, whose header is built after the jump, and the first event of the new grid, whose
-crossing number is seeded only during its own read, are sent ``blank``. No other event is blank.
+frame being sent at the jump is cut short or stretched and fails its CRC downstream. Every frame
+whose header is built after the jump is sent ``blank``, up to and including that of the first event
+of the new grid, whose crossing number is seeded only during its own read. Headers are built in
+slot 39, so these are two frames, or three when the counter loads a slot from 1 to 39 and a header
+is built once more before the new slot 0. No other frame is blank.
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
@@ -481,8 +494,8 @@ Once seeded, the slot crossing number advances by 32 modulo 3,564 at every slot 
 crossing number of the output frames of the event and the value that every elastic buffer tag is
 compared with. A lane whose frame carries another crossing number, for instance a lane one event
 late, is masked for that event, even when its frame falls inside the window in words. The
-receiver also checks that each frame carries the successor of the
-previous one, which needs no event number either.
+receiver also checks each frame against its expected crossing number, which needs no event number
+either.
 
 
 Fixed latency
@@ -546,11 +559,11 @@ buffers at the same word count (plus ``half``). The remaining skew between lanes
 between the two word clocks and their gearing, which is trimmed in the right PLL. The lane-to-lane
 skew at the pins must not exceed one word (8.33 ns), after a resync and after a reset of any one
 domain. The top-level testbench measured 0 ps on every run at commit bf135d5 in which the two
-sides run in phase. With the right edge clock 260 ps behind it measured 8,073 ps. There the right
-domain took the slot-zero pulse one word early, because the simulation models no delay on that
-path, so its lanes were one word less 260 ps off the left ones and met the limit by 260 ps only.
-On the device the slot-zero pulse path must be slower than the lag of the right word clock, or
-the same word slip occurs.
+sides run in phase. At that commit, before the word domains sampled the slot-zero pulse on the
+falling edge, it measured 8,073 ps with the right edge clock 260 ps behind, because the right
+domain took the pulse one word early and its lanes were one word less 260 ps off the left ones.
+The falling-edge sample keeps the pulse in its word for any offset that the divider check accepts.
+The skew with the right side behind has not been measured since that change.
 
 
 Derived sizes
@@ -665,8 +678,10 @@ Status, counters and errors
 are kept per lane in the core (``CRC_ERRORS``, ``LOCK_LOSSES``, ``WINDOW_ERRORS`` and
 ``MASKED_EVENTS``). The word domains report each error as a toggle through a two-flop
 synchronizer. A lane reports at most one error of each kind per frame (96 words), so no toggle is
-lost in the crossing. A crossing sequence error counts in ``CRC_ERRORS``. Errors reported while
-the lane or its word domain is in reset, and for 8 core cycles after, are not counted. The clear
+lost in the crossing. A crossing sequence error counts in ``CRC_ERRORS``, and a frame with both
+errors counts once. Errors reported while the lane or its word domain is in reset, and for 8 core
+cycles after, are not counted. The counters keep counting in blank events, but the unpackers are
+held in a core datapath reset, so ``MASKED_EVENTS`` does not count the events read during one. The clear
 command sets every counter to zero. The register map and the host responses are in :doc:`interface`.
 
 
@@ -775,15 +790,23 @@ the right PLL loses lock.
 5. The event timing unit and the control registers are released (``rst_por_core_n``), the word
    domains 4 core cycles later and the core datapath 8 cycles after that.
 
-The probe paths must arrive within one edge period (4.17 ns) less skew, or an off phase would read
-as planned, so their routed delays are bounded in the crossing check. The check reads the planned
-phase only while the word clock lags the core clock by less than the core-to-word probe delay and
-leads it by less than the word-to-core probe delay (0.85 to 1.36 ns in the first routes). The
-right PLL trim must therefore hold the right word clock that close to the core clock. In
-simulation the probe nets carry a 0.7 ns delay. The top-level runs at commit bf135d5 release with
-the right side 260 ps behind and refuse it at 1.823 ns behind and 1.042 ns ahead, as intended, but
-also refuse it at 521 ps ahead, which lies inside the window. The dividers are never
-restarted by a domain reset.
+Each probe net is bounded in the crossing check to 0.7 to 1.6 ns of routing. The upper bound is
+half an edge period (2.083 ns) less the clock-to-out delay, so a divider one edge cycle off never
+reads as planned, whatever the clock offset. The check reads the planned phase only while the word
+clock lags the core clock by less than the core-to-word probe delay and leads it by less than the
+word-to-core probe delay. An offset of up to 0.7 ns either way is therefore always accepted, an
+offset of up to 2.0 ns is accepted or refused depending on the routed delays (0.85 to 1.36 ns in
+the first routes), and a larger one is refused. The right PLL trim must hold the right word clock
+within 0.7 ns of the core clock.
+
+In simulation each probe net carries the 0.7 ns minimum delay. The power-on cases of ``make
+test-shell`` expect a right word clock 521 ps behind or ahead to be released in the planned phase
+and one 781 ps behind or ahead to be refused with ``PHASE_STATUS`` = 0x18A1. A top-level run that
+expects a refusal checks ``CLOCK_STATUS`` = 0x000B and ``PHASE_STATUS`` = 0x18A1 exactly, and that
+every partition register answers ``8'h02`` and the output lanes stay still. The top-level runs at
+commit bf135d5 release the right side 260 ps behind and refuse it 1.823 ns behind and 1.042 ns
+ahead, but also refuse it 521 ps ahead (see `Open figures`_). The dividers are never restarted by
+a domain reset.
 
 
 Clock crossings
@@ -791,32 +814,35 @@ Clock crossings
 
 nextpnr treats every clock as unrelated, so every crossing is designed as an explicit one and its
 worst routed path is bounded. A bound includes clock-to-out, routing, logic and setup, and leaves
-out the clock skew. The skew is assumed to be 1.5 ns from core to word_left and 2.0 ns from core to
-word_right until the clock plan measures it.
+out the clock skew. The skew between the core clock and either word clock is taken as 2.0 ns, the
+largest offset that the divider phase check can accept, so one word less skew is 6.33 ns.
 
 ============================== =================================================================================================== =================== ============== ==============
 Crossing                       Method                                                                                              Bound               A              B
 ============================== =================================================================================================== =================== ============== ==============
-core to word_left              slot-zero pulse on a timed fixed-phase path, output buffer read a word ahead, quasi-static settings 6.8                 2.329          1.943
+core to word_left              output buffer read a word ahead, quasi-static settings                                              6.3                 2.329          1.943
 core to word_right             as core to word_left, across two PLLs                                                               6.3                 1.965          2.437
-word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.8                 2.213          1.654
+core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch, half a word less skew                  2.1 (each side)
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.3                 2.213          1.654
 word_right to core             as word_left to core, across two PLLs                                                               6.3                 2.023          1.960
 SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
-core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037 |
-SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0                |
-SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483 |
-SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302 |
+core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037
+SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0
+SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483
+SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302
 reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0                0.918          0.941
-reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879 |
-reference to SCK               configuration power-on release, SCK idle                                                            20.0                |
-core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    15.0                4.827          4.181
-divider probes                 single nets, routing only, one edge period less skew                                                2.5 left, 2.0 right 0.853 to 1.196 0.927 to 1.363
+reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879
+reference to SCK               configuration power-on release, SCK idle                                                            20.0
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    14.6                4.827          4.181
+divider probes                 single nets, routing only, half an edge period less clock-to-out, 0.7 ns minimum                    0.7 to 1.6          0.853 to 1.196 0.927 to 1.363
 ============================== =================================================================================================== =================== ============== ==============
 
 Bounds and delays are in ns. Columns A and B give the worst routed path of the first full
 place-and-route of each variant (seed 1, commit 80ae537, ``runs/pnr_a_seed1.md`` and
-``runs/pnr_b_seed1.md``), where the crossing check passed. Blank cells were not reported in those
-records. The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
+``runs/pnr_b_seed1.md``), where the crossing check passed against the bounds of that commit.
+Blank cells were not reported in those records. At that commit the slot-zero pulse was captured on
+the rising word edge and counted in the core to word rows, so the falling-edge row has no routed
+figure yet. The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
 and fails on a clock pair that is not listed, a path over its bound, a listed crossing missing from
 the report or a missing report section.
 
@@ -831,7 +857,8 @@ Figure or part                            Status
 hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
+right side 521 ps ahead                   refused in power-on by the top-level runs at bf135d5, released by the shell testbench
 right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
-lane skew with the right side behind      8,073 ps at 260 ps behind in simulation, one word slip of the pulse
+lane skew with the right side behind      8,073 ps at 260 ps behind at bf135d5, before the falling-edge pulse sample, not measured since
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================
