@@ -143,12 +143,17 @@ LINT_TARGETS += lint-backend lint-partition
 
 # core timing out of context at 60 MHz, four seeds side by side: the frame builder with the packer and
 # every expansion unit of one variant, and the event timing alone; each seed must reach
-# CORE_OOC_FMAX, a third above the core clock, because the full device takes that back
+# CORE_OOC_FMAX, a third above the core clock, because the full device takes that back. A copy
+# of the first log with its Fmax lowered must fail the check.
 CORE_OOC_BUILD ?= $(BUILD)/coretiming/ooc
 CORE_OOC_PART ?= rtl/part
 CORE_OOC_SEEDS := 1 2 3 4
 CORE_OOC_FMAX ?= 80
-CORE_OOC_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 60
+# the static placer does not converge on the block RAM of the back end out of context (RAM overlap
+# stays at 44%), so the back end is placed with HeAP
+CORE_OOC_PLACER ?= static
+CORE_OOC_BACKEND_PLACER ?= heap
+CORE_OOC_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 60
 
 .PHONY: ooc-backend ooc-timing
 
@@ -160,11 +165,14 @@ ooc-backend:
 	    tb/unit/backend/ooc_backend.sv --top ooc_backend; synth_ecp5 -nowidelut -top ooc_backend -json $$dir/design.json"; \
 	done
 	for v in $(BACKEND_VARIANTS); do for seed in $(CORE_OOC_SEEDS); do \
-	  $(CORE_OOC_NEXTPNR) --json $(CORE_OOC_BUILD)/backend_$$v/design.json --seed $$seed \
+	  $(CORE_OOC_NEXTPNR) --placer $(CORE_OOC_BACKEND_PLACER) --json $(CORE_OOC_BUILD)/backend_$$v/design.json --seed $$seed \
 	    -l $(CORE_OOC_BUILD)/backend_$$v/pnr_s$$seed.log -q & \
 	done; done; wait
 	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk --fmax $(CORE_OOC_FMAX) \
 	  $(foreach v,$(BACKEND_VARIANTS),$(foreach s,$(CORE_OOC_SEEDS),$(CORE_OOC_BUILD)/backend_$(v)/pnr_s$(s).log))
+	sed -E "s/(Max frequency for clock '[^']*': )[0-9.]+/\11.00/" $(CORE_OOC_BUILD)/backend_a/pnr_s1.log \
+	  > $(CORE_OOC_BUILD)/backend_a/slow.log
+	! $(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk --fmax $(CORE_OOC_FMAX) $(CORE_OOC_BUILD)/backend_a/slow.log > /dev/null
 
 ooc-timing:
 	rm -rf $(CORE_OOC_BUILD)/timing; mkdir -p $(CORE_OOC_BUILD)/timing
@@ -172,8 +180,11 @@ ooc-timing:
 	  $(CORE_OOC_PART)/event_timing.sv tb/unit/timing/ooc_event_timing.sv --top ooc_event_timing; \
 	  synth_ecp5 -nowidelut -top ooc_event_timing -json $(CORE_OOC_BUILD)/timing/design.json"
 	for seed in $(CORE_OOC_SEEDS); do \
-	  $(CORE_OOC_NEXTPNR) --json $(CORE_OOC_BUILD)/timing/design.json --seed $$seed \
+	  $(CORE_OOC_NEXTPNR) --placer $(CORE_OOC_PLACER) --json $(CORE_OOC_BUILD)/timing/design.json --seed $$seed \
 	    -l $(CORE_OOC_BUILD)/timing/pnr_s$$seed.log -q & \
 	done; wait
 	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_core --fmax $(CORE_OOC_FMAX) \
 	  $(foreach s,$(CORE_OOC_SEEDS),$(CORE_OOC_BUILD)/timing/pnr_s$(s).log)
+	sed -E "s/(Max frequency for clock '[^']*': )[0-9.]+/\11.00/" $(CORE_OOC_BUILD)/timing/pnr_s1.log \
+	  > $(CORE_OOC_BUILD)/timing/slow.log
+	! $(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_core --fmax $(CORE_OOC_FMAX) $(CORE_OOC_BUILD)/timing/slow.log > /dev/null
