@@ -98,7 +98,10 @@ with the right side 521 ps ahead.
        (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` in the top-
        level run: with the right side 260 ps behind the lane skew was 8,073 ps, within one word
        only because the right domain slipped by a whole word, and the run 521 ps ahead stopped
-       in power-on. The lane skew was 0 ps on every in-phase run.
+       in power-on. The lane skew was 0 ps on every in-phase run. After the word domains moved
+       to a falling-edge sample of the slot-zero pulse, the ``side_phase`` runs at commit
+       76f0eb2 measured 260 ps of skew at 260 ps behind in both variants, and the run 521 ps
+       ahead still stopped in power-on.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of

@@ -563,7 +563,9 @@ sides run in phase. At that commit, before the word domains sampled the slot-zer
 falling edge, it measured 8,073 ps with the right edge clock 260 ps behind, because the right
 domain took the pulse one word early and its lanes were one word less 260 ps off the left ones.
 The falling-edge sample keeps the pulse in its word for any offset that the divider check accepts.
-The skew with the right side behind has not been measured since that change.
+The ``side_phase`` runs at commit 76f0eb2 (``tb/top/run_top.py --variants a b --length ci --tests
+side_phase --latency 1118``) measured 260 ps with the right edge clock 260 ps behind, at 1,118 bit
+times, in both variants.
 
 
 Derived sizes
@@ -805,7 +807,9 @@ and one 781 ps behind or ahead to be refused with ``PHASE_STATUS`` = 0x18A1. A t
 expects a refusal checks ``CLOCK_STATUS`` = 0x000B and ``PHASE_STATUS`` = 0x18A1 exactly, and that
 every partition register answers ``8'h02`` and the output lanes stay still. The top-level runs at
 commit bf135d5 release the right side 260 ps behind and refuse it 1.823 ns behind and 1.042 ns
-ahead, but also refuse it 521 ps ahead (see `Open figures`_). The dividers are never restarted by
+ahead, but also refuse it 521 ps ahead. The ``side_phase`` runs at commit 76f0eb2 give the same
+outcomes in both variants, the run 521 ps ahead with ``PHASE_STATUS`` = 0x18A1 (see `Open
+figures`_). The dividers are never restarted by
 a domain reset.
 
 
@@ -853,12 +857,14 @@ Open figures
 ========================================= =====================================================================================================================
 Figure or part                            Status
 ========================================= =====================================================================================================================
-60 MHz core and 120 MHz word clocks       not met on the first full routes (seed 1): core 52.4 MHz (A) and 54.4 MHz (B), word clocks 88.7 to 97.4 MHz
+60 MHz core and 120 MHz word clocks       not met on the first full routes (seed 1): core 52.4 MHz (A) and 54.4 MHz (B), word clocks 88.7 to 97.4 MHz.
+                                          The two worst core paths, now pipelined, time at 137 to 156 MHz (event timing) and 97 to 120 MHz
+                                          (back end) out of context (``runs/core_timing_ooc.md``). The full route has not been rerun.
 hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
-right side 521 ps ahead                   refused in power-on by the top-level runs at bf135d5, released by the shell testbench
+right side 521 ps ahead                   refused in power-on by the top-level runs at bf135d5 and 76f0eb2, released by the shell testbench
 right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
-lane skew with the right side behind      8,073 ps at 260 ps behind at bf135d5, before the falling-edge pulse sample, not measured since
+lane skew with the right side behind      260 ps at 260 ps behind in simulation at 76f0eb2 (8,073 ps at bf135d5, before the falling-edge pulse sample)
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================
