@@ -266,7 +266,7 @@ class Receiver:
         self.expected = next_xing(frame.xing if frame.crc_ok else self.expected)
 
         if self.state == LOCKED:
-            entry = LaneEntry(valid=inside, xing=frame.xing, energies=frame.energies, crc_ok=good)
+            entry = LaneEntry(valid=inside, xing=frame.xing, energies=frame.energies, crc_ok=frame.crc_ok)
             if not good:
                 self.state = PROBATION
                 self.good = 0

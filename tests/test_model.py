@@ -476,7 +476,7 @@ def test_truncated_frame_then_silence():
     assert lane.counters()["crc_errors"] == 1 and lane.counters()["lock_losses"] == 1
 
 
-def test_sequence_error_treated_like_crc_failure():
+def test_sequence_error_starts_probation_without_crc_flag():
     lane = Lane(2)
     for _ in range(4):
         lane.step()
@@ -487,7 +487,8 @@ def test_sequence_error_treated_like_crc_failure():
     # probation, where it is not counted
     assert lane.delivered() == "..DD....DD"
     assert lane.counters()["sequence_errors"] == 1 and lane.counters()["crc_errors"] == 0
-    assert lane.history[4].entries[0].valid and not lane.history[4].entries[0].crc_ok
+    # the frame's CRC was good, so its entries carry no CRC error and the status bit stays clear
+    assert lane.history[4].entries[0].valid and lane.history[4].entries[0].crc_ok
 
 
 def test_bit_error_in_crossing_number():
