@@ -39,6 +39,15 @@ test-shell: check-constraints
 	  grep -q '^PASS tb_power_on' $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log || \
 	    { cat $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log; exit 1; }; \
 	done
+	iverilog -g2012 -o $(SHELL_BUILD)/pll_phase -s tb_pll_phase sim/ecp5/EHXPLLL.v tb/unit/shell/tb_pll_phase.sv
+	vvp -n $(SHELL_BUILD)/pll_phase > $(SHELL_BUILD)/pll_phase_icarus.log
+	grep -q '^PASS tb_pll_phase' $(SHELL_BUILD)/pll_phase_icarus.log || { cat $(SHELL_BUILD)/pll_phase_icarus.log; exit 1; }
+	# the top-level testbench runs in Verilator, so the pll phase model is checked there as well
+	verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module tb_pll_phase -Mdir $(SHELL_BUILD)/pll_phase_obj -o tb \
+	  sim/ecp5/EHXPLLL.v tb/unit/shell/tb_pll_phase.sv > $(SHELL_BUILD)/pll_phase_build.log
+	$(SHELL_BUILD)/pll_phase_obj/tb > $(SHELL_BUILD)/pll_phase_verilator.log
+	grep -q '^PASS tb_pll_phase' $(SHELL_BUILD)/pll_phase_verilator.log || { cat $(SHELL_BUILD)/pll_phase_verilator.log; exit 1; }
 	iverilog -g2012 -o $(SHELL_BUILD)/gearing -s tb_gearing $(ECP5_MODELS) rtl/shell/delay_tap_adapter.sv \
 	  rtl/shell/lane_rx_gearing.sv rtl/shell/lane_tx_gearing.sv tb/unit/shell/tb_gearing.sv
 	vvp -n $(SHELL_BUILD)/gearing > $(SHELL_BUILD)/gearing.log

@@ -110,43 +110,63 @@ module EHXPLLL #(
         vco = ~vco;
       end
 
+  // static phase relative to the feedback output, in eighths of a vco period, kept positive
+  function integer eighths(input integer cphase, input integer fphase, input integer div);
+    begin
+      eighths = 8 * (cphase - div + 1) + fphase - FB_SHIFT8;
+      while (eighths < 0)
+        eighths = eighths + 8 * div;
+    end
+  endfunction
+
+  localparam integer OP_EIGHTHS = eighths(CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_DIV);
+  localparam integer OS_EIGHTHS = eighths(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV);
+  localparam integer OS2_EIGHTHS = eighths(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV);
+  localparam integer OS3_EIGHTHS = eighths(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV);
+
+  // The whole vco half periods of a shift are counted and only the rest, under half a vco period,
+  // is a delayed assignment. Verilator 5.046 assigns the value found at the end of the delay, so a
+  // delay longer than half the output period inverted the output (14 eighths at 240 MHz came out
+  // 2.083 ns late), while Icarus assigns the value from the start.
+  function reg divided(input integer count, input integer div, input integer shift8);
+    begin
+      if (count < shift8 / 4)
+        divided = 1'b0;
+      else
+        divided = ((count - shift8 / 4) % (2 * div)) < div;
+    end
+  endfunction
+
+  function realtime fraction(input integer shift8);
+    fraction = (shift8 % 4) * (period / (CLKFB_DIV * FB_DIV_OUT)) / 8.0;
+  endfunction
+
   // output dividers, counted in vco half periods from the start edge
   integer ticks = 0;
   reg op_raw = 1'b0, os_raw = 1'b0, os2_raw = 1'b0, os3_raw = 1'b0;
   always @(vco)
     if (running) begin
-      op_raw = (ticks % (2 * CLKOP_DIV)) < CLKOP_DIV;
-      os_raw = (ticks % (2 * CLKOS_DIV)) < CLKOS_DIV;
-      os2_raw = (ticks % (2 * CLKOS2_DIV)) < CLKOS2_DIV;
-      os3_raw = (ticks % (2 * CLKOS3_DIV)) < CLKOS3_DIV;
+      op_raw = divided(ticks, CLKOP_DIV, OP_EIGHTHS);
+      os_raw = divided(ticks, CLKOS_DIV, OS_EIGHTHS);
+      os2_raw = divided(ticks, CLKOS2_DIV, OS2_EIGHTHS);
+      os3_raw = divided(ticks, CLKOS3_DIV, OS3_EIGHTHS);
       ticks = ticks + 1;
     end else begin
       ticks = 0;
       {op_raw, os_raw, os2_raw, os3_raw} = 4'b0;
     end
 
-  // static phase relative to the feedback output, in eighths of a vco period, kept positive
-  function realtime shift(input integer cphase, input integer fphase, input integer div);
-    integer eighths;
-    begin
-      eighths = 8 * (cphase - div + 1) + fphase - FB_SHIFT8;
-      while (eighths < 0)
-        eighths = eighths + 8 * div;
-      shift = eighths * (period / (CLKFB_DIV * FB_DIV_OUT)) / 8.0;
-    end
-  endfunction
-
   always @(op_raw)
     if (CLKOP_ENABLE == "ENABLED")
-      CLKOP <= #(shift(CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_DIV)) op_raw;
+      CLKOP <= #(fraction(OP_EIGHTHS)) op_raw;
   always @(os_raw)
     if (CLKOS_ENABLE == "ENABLED")
-      CLKOS <= #(shift(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV)) os_raw;
+      CLKOS <= #(fraction(OS_EIGHTHS)) os_raw;
   always @(os2_raw)
     if (CLKOS2_ENABLE == "ENABLED")
-      CLKOS2 <= #(shift(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV)) os2_raw;
+      CLKOS2 <= #(fraction(OS2_EIGHTHS)) os2_raw;
   always @(os3_raw)
     if (CLKOS3_ENABLE == "ENABLED")
-      CLKOS3 <= #(shift(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV)) os3_raw;
+      CLKOS3 <= #(fraction(OS3_EIGHTHS)) os3_raw;
 
 endmodule
