@@ -21,10 +21,11 @@ lint-shell:
 	verilator --lint-only -Wall -Wno-ZERODLY --timing --timescale-override 1ps/1fs --top-module tpg_shell \
 	  rtl/shell/lint_waivers.vlt $(ECP5_MODELS) rtl/mem/mem_sdp_2clk.sv $(SHELL_RTL)
 
-# power-on cases: left slips, right slips, pll align edge, expect failure, right trim steps;
-# 2 and 14 steps put the right word clock 521 ps behind and ahead (inside the 700 ps tolerance),
-# 3 and 13 steps 781 ps (outside)
-POWER_ON_CASES := 3:1:0:0:0 1:3:1:0:0 ffffffff:0:0:1:0 1:3:0:0:2 1:3:0:0:14 0:0:0:1:3 0:0:0:1:13
+# power-on cases: left slips, right slips, pll align edge, expect failure, right trim steps,
+# left ALIGNWD ignored; ffffffff restarts off every time; 2 and 14 steps put the right word clock 521 ps behind and ahead (inside
+# the 700 ps tolerance), 3 and 13 steps 781 ps (outside)
+POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0:14:0 0:0:0:1:3:0 \
+  0:0:0:1:13:0 ffffffff:ffffffff:0:0:14:0 ffffffff:ffffffff:0:0:2:0
 
 test-shell: check-constraints
 	mkdir -p $(SHELL_BUILD)
@@ -34,6 +35,7 @@ test-shell: check-constraints
 	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
 	    -Ptb_power_on.LEFT_SLIPS=32\'h$$1 -Ptb_power_on.RIGHT_SLIPS=32\'h$$2 \
 	    -Ptb_power_on.ALIGN_EDGE=$$3 -Ptb_power_on.EXPECT_FAIL=$$4 -Ptb_power_on.RIGHT_PHASE_STEPS=$$5 \
+	    -Ptb_power_on.LEFT_ALIGNWD_IGNORED=$$6 \
 	    $(SHELL_UNIT) tb/unit/shell/tb_power_on.sv; \
 	  vvp -n $(SHELL_BUILD)/power_on > $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log; \
 	  grep -q '^PASS tb_power_on' $(SHELL_BUILD)/power_on_$$1_$$2_$$3_$$5.log || \

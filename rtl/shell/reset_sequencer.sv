@@ -13,6 +13,8 @@ module reset_sequencer #(
   output logic        stop_right,
   output logic        divider_reset_left,
   output logic        divider_reset_right,
+  output logic        align_left,
+  output logic        align_right,
   output logic        gearing_reset,
   output logic        rst_por_core_n,
   output logic        word_release,
@@ -85,7 +87,7 @@ module reset_sequencer #(
   // sequence
   typedef enum logic [3:0] {
     WAIT_LOCK, STOP, DIVIDER_RESET, DIVIDER_RUN, RESTART, PROBE, DECIDE,
-    RELEASE_EVENT, RELEASE_WORD, RELEASE_CORE, DONE, FAILED
+    RELEASE_EVENT, RELEASE_WORD, RELEASE_CORE, DONE, FAILED, SLIP
   } state_t;
 
   state_t state;
@@ -104,6 +106,8 @@ module reset_sequencer #(
       stop_right <= 1'b0;
       divider_reset_left <= 1'b1;
       divider_reset_right <= 1'b1;
+      align_left <= 1'b0;
+      align_right <= 1'b0;
       gearing_reset <= 1'b1;
       rst_por_core_n <= 1'b0;
       word_release <= 1'b0;
@@ -129,6 +133,8 @@ module reset_sequencer #(
         stop_right <= 1'b0;
         divider_reset_left <= 1'b1;
         divider_reset_right <= 1'b1;
+        align_left <= 1'b0;
+        align_right <= 1'b0;
         gearing_reset <= 1'b1;
         rst_por_core_n <= 1'b0;
         word_release <= 1'b0;
@@ -221,7 +227,24 @@ module reset_sequencer #(
               state <= FAILED;
             else begin
               pending <= bad;
-              state <= STOP;
+              state <= SLIP;
+            end
+          end
+
+          // The restart lands on the same edge clock edge every time, because the core clock and
+          // the stop synchronizer in ECLKSYNCB are locked to the edge clock, so a side that reads
+          // the off phase is not synchronized again. Its divider is slipped by one edge cycle
+          // with ALIGNWD instead and checked again.
+          SLIP: begin
+            gearing_reset <= 1'b1;
+            align_left <= pending[0] && timer < 8'd8;
+            align_right <= pending[1] && timer < 8'd8;
+            if (timer == 8'd23) begin
+              gearing_reset <= 1'b0;
+              state <= PROBE;
+              timer <= '0;
+              round <= '0;
+              bad <= '0;
             end
           end
 

@@ -8,6 +8,8 @@ module shell_clocking #(
   input  logic stop_right,
   input  logic divider_reset_left,
   input  logic divider_reset_right,
+  input  logic align_left,
+  input  logic align_right,
 
   output logic clk_ref,
   output logic clk_core,
@@ -119,7 +121,7 @@ module shell_clocking #(
   CLKDIVF #(.DIV("2.0")) divider_left (
     .CLKI(clk_edge_left),
     .RST(divider_reset_left),
-    .ALIGNWD(1'b0),
+    .ALIGNWD(align_left),
     .CDIVX(clk_word_left)
   );
 
@@ -132,7 +134,7 @@ module shell_clocking #(
   CLKDIVF #(.DIV("2.0")) divider_right (
     .CLKI(clk_edge_right),
     .RST(divider_reset_right),
-    .ALIGNWD(1'b0),
+    .ALIGNWD(align_right),
     .CDIVX(clk_word_right)
   );
 

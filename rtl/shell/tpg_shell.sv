@@ -35,7 +35,7 @@ module tpg_shell #(
 
   // clocks
   logic clk_ref, clk_edge_left, clk_edge_right, lock_left, lock_right;
-  logic stop_left, stop_right, divider_reset_left, divider_reset_right;
+  logic stop_left, stop_right, divider_reset_left, divider_reset_right, align_left, align_right;
 
   shell_clocking #(.RIGHT_PHASE_STEPS(RIGHT_PHASE_STEPS)) clocks (
     .ref_clk(ref_clk),
@@ -43,6 +43,8 @@ module tpg_shell #(
     .stop_right(stop_right),
     .divider_reset_left(divider_reset_left),
     .divider_reset_right(divider_reset_right),
+    .align_left(align_left),
+    .align_right(align_right),
     .clk_ref(clk_ref),
     .clk_core(clk_core),
     .clk_edge_left(clk_edge_left),
@@ -85,6 +87,8 @@ module tpg_shell #(
     .stop_right(stop_right),
     .divider_reset_left(divider_reset_left),
     .divider_reset_right(divider_reset_right),
+    .align_left(align_left),
+    .align_right(align_right),
     .gearing_reset(gearing_reset),
     .rst_por_core_n(rst_por_core_n),
     .word_release(word_release),

@@ -6,7 +6,9 @@ module CLKDIVF #(
   // which puts the word clock half a word off; releases past bit 31 use SLIP_SEED if it is
   // not zero, else they start on time
   parameter [31:0] SLIP_PATTERN = 32'h0,
-  parameter integer SLIP_SEED = 0
+  parameter integer SLIP_SEED = 0,
+  // model only: 1 makes ALIGNWD have no effect, for a divider that cannot be corrected
+  parameter integer ALIGNWD_IGNORED = 0
 ) (
   input CLKI,
   input RST,
@@ -23,6 +25,7 @@ module CLKDIVF #(
   integer wait_edges = 0;
   reg running = 1'b0;
   reg slip;
+  reg align_last = 1'b0;
 
   always @(posedge RST)
     running = 1'b0;
@@ -40,15 +43,22 @@ module CLKDIVF #(
   end
 
   // blocking, so the word clock edge falls in the same scheduling region as the core clock edge
-  // of the same vco and flops on both see each other's values from before the edge
+  // of the same vco and flops on both see each other's values from before the edge.
+  // a rising ALIGNWD holds the output for one more input cycle
   always @(posedge CLKI or posedge RST)
-    if (RST)
+    if (RST) begin
       CDIVX = 1'b0;
-    else if (running) begin
-      if (wait_edges > 0)
-        wait_edges = wait_edges - 1;
-      if (wait_edges == 0)
-        CDIVX = ~CDIVX;
+      align_last = ALIGNWD;
+    end else begin
+      if (running && !(ALIGNWD && !align_last && ALIGNWD_IGNORED == 0)) begin
+        if (wait_edges > 1)
+          wait_edges = wait_edges - 1;
+        else begin
+          wait_edges = 0;
+          CDIVX = ~CDIVX;
+        end
+      end
+      align_last = ALIGNWD;
     end
 
 endmodule

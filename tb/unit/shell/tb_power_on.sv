@@ -6,6 +6,7 @@ module tb_power_on;
   parameter integer ALIGN_EDGE = 0;
   parameter integer EXPECT_FAIL = 0;
   parameter integer RIGHT_PHASE_STEPS = 0;
+  parameter integer LEFT_ALIGNWD_IGNORED = 0;
 
   localparam realtime REF_PERIOD = 25000.0;
   localparam realtime CORE_PERIOD = REF_PERIOD * 2.0 / 3.0;
@@ -30,6 +31,7 @@ module tb_power_on;
   defparam dut.shell.clocks.divider_left.SLIP_PATTERN = LEFT_SLIPS;
   defparam dut.shell.clocks.divider_right.SLIP_PATTERN = RIGHT_SLIPS;
   defparam dut.shell.clocks.pll_left.ALIGN_EDGE = ALIGN_EDGE;
+  defparam dut.shell.clocks.divider_left.ALIGNWD_IGNORED = LEFT_ALIGNWD_IGNORED;
 
   // independent phase monitor: offset of each word edge from the last core edge
   realtime last_core = 0.0;
