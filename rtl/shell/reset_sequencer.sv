@@ -40,11 +40,12 @@ module reset_sequencer #(
     .q(lock_right_sync)
   );
 
-  // divider phase probes: core toggle -> word flop -> word flop -> core flop
-  logic [1:0] probe = '0;
+  // divider phase probes: core toggle -> word flop -> word flop -> core flop. kept, so that
+  // synthesis neither merges the two toggles nor renames the nets the crossing list bounds
+  (* keep *) logic [1:0] probe = '0;
   logic [1:0] probe_back = '0;
-  logic probe_left_a = 1'b0, probe_left_b = 1'b0;
-  logic probe_right_a = 1'b0, probe_right_b = 1'b0;
+  (* keep *) logic probe_left_a = 1'b0, probe_left_b = 1'b0;
+  (* keep *) logic probe_right_a = 1'b0, probe_right_b = 1'b0;
 
 `ifdef SYNTHESIS
   always_ff @(posedge clk_word_left) begin
