@@ -8,7 +8,7 @@ module out_buffer
 
   input  logic       clk_word,
   input  logic       rst_word_n,
-  input  logic [6:0] word_count,
+  input  logic [6:0] word_count_next,
   input  logic       count_valid,
   input  logic       half,
   output logic [3:0] tx_word
@@ -22,8 +22,12 @@ module out_buffer
   logic [6:0] position;
   logic [7:0] read_byte;
 
-  assign shifted = word_count + 7'(EVENT_WORDS - READ_WORD) - 7'(half);
-  assign position = shifted >= 7'(EVENT_WORDS) ? shifted - 7'(EVENT_WORDS) : shifted;
+  // position of the current word, registered from the next count to keep the read address off
+  // the counter's carry chain
+  assign shifted = word_count_next + 7'(EVENT_WORDS - READ_WORD) - 7'(half);
+
+  always_ff @(posedge clk_word)
+    position <= shifted >= 7'(EVENT_WORDS) ? shifted - 7'(EVENT_WORDS) : shifted;
 
   mem_sdp_2clk #(
     .WIDTH(8),

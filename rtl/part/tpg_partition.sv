@@ -113,6 +113,7 @@ module tpg_partition
   logic [1:0]       clk_word;
   logic [1:0]       rst_word_n;
   logic [1:0][6:0]  word_count;
+  logic [1:0][6:0]  word_count_next;
   logic [1:0]       count_valid;
   logic [1:0]       half_word;
   logic [1:0][3:0]  good_frames_word;
@@ -136,6 +137,7 @@ module tpg_partition
       .rst_word_n(rst_word_n[s]),
       .slot_zero_pulse,
       .word_count(word_count[s]),
+      .word_count_next(word_count_next[s]),
       .count_valid(count_valid[s])
     );
 
@@ -475,7 +477,7 @@ module tpg_partition
       .write_byte(out_byte[j*8 +: 8]),
       .clk_word(clk_word[SIDE]),
       .rst_word_n(rst_word_n[SIDE]),
-      .word_count(word_count[SIDE]),
+      .word_count_next(word_count_next[SIDE]),
       .count_valid(count_valid[SIDE]),
       .half(half_word[SIDE]),
       .tx_word(tx_word[j*4 +: 4])

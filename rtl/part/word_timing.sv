@@ -5,6 +5,7 @@ module word_timing
   input  logic       rst_word_n,
   input  logic       slot_zero_pulse,
   output logic [6:0] word_count,
+  output logic [6:0] word_count_next,
   output logic       count_valid
 );
 
@@ -26,21 +27,24 @@ module word_timing
   // the pulse is seen in words 95 and 0, its first word reloads the counter
   assign reload = pulse_captured && !pulse_previous;
 
+  // the next count is an output too, so a consumer can register what it derives from the count
+  always_comb
+    if (!rst_word_n || reload || word_count == 7'(EVENT_WORDS - 1))
+      word_count_next = '0;
+    else
+      word_count_next = word_count + 7'd1;
+
   always_ff @(posedge clk_word)
     if (!rst_word_n) begin
       pulse_previous <= 1'b1;
-      word_count <= '0;
       count_valid <= 1'b0;
     end else begin
       pulse_previous <= pulse_captured;
-      if (reload) begin
-        word_count <= '0;
+      if (reload)
         count_valid <= 1'b1;
-      end else if (word_count == 7'(EVENT_WORDS - 1)) begin
-        word_count <= '0;
-      end else begin
-        word_count <= word_count + 7'd1;
-      end
     end
+
+  always_ff @(posedge clk_word)
+    word_count <= word_count_next;
 
 endmodule
