@@ -7,9 +7,8 @@ crossings, resources and pins) and its budgets were recomputed. Every fault belo
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
 shows the fix, and says where none exists yet or where it has not run on the design. "The
-top-level run" is every scenario of ``tests/cases/top`` on both variants at commit bf135d5
-(``tb/top/run_top.py --latency 1118``), in which every run passed except the ``side_phase`` run
-with the right side 521 ps ahead.
+top-level run" is every scenario of ``tests/cases/top`` on both variants at commit d27c6c1
+(``make test-top``, ``tb/top/run_top.py --latency 1118``), in which every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +95,11 @@ with the right side 521 ps ahead.
        ``runs/pnr_b_seed1.md``): both PLLs and both edge clocks placed on the chosen pins,
        every inter-clock path within its bound, the right word clock 0.195 ns (A) and 0.342 ns
        (B) off its target with the 5-step trim. Top-level scenario ``side_phase`` in the top-
-       level run: with the right side 260 ps behind the lane skew was 8,073 ps, within one word
-       only because the right domain slipped by a whole word, and the run 521 ps ahead stopped
-       in power-on. The lane skew was 0 ps on every in-phase run. After the word domains moved
-       to a falling-edge sample of the slot-zero pulse, the ``side_phase`` runs at commit
-       76f0eb2 measured 260 ps of skew at 260 ps behind in both variants, and the run 521 ps
-       ahead still stopped in power-on.
+       level run: 260 ps of lane skew with the right side 260 ps behind and 521 ps with it
+       521 ps ahead, both variants, latency unchanged; 1.823 ns behind and 1.042 ns ahead are
+       refused at power-on as specified. The lane skew was 0 ps on every in-phase run. Before
+       the word domains sampled the slot-zero pulse on the falling edge (0a3d76f) the 260 ps
+       run measured 8,073 ps, because the right domain took the pulse a word early.
    * - 7
      - The sort networks exceed the estimate. A 120-cell bin with a budget of 30 needs about 96
        full and 9 single-output compare-exchanges (about 4,300 LUT4s), and the sort stage of
@@ -157,16 +155,20 @@ with the right side 521 ps ahead.
        core. Nothing detected it, so the slot-zero capture, the buffer crossings and the latency
        would run with a half-word error.
      - critical
-     - A phase check after each divider restart sends a core toggle through two word flops and
-       back. The round trip is 2 core cycles in the planned phase and 1 when off. A side passes
-       after 4 rounds of 2, and the sync is repeated up to 8 times, with the result in
-       ``PHASE_STATUS``. A side that never passes keeps the design in reset.
-     - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``, which passes at commit 76f0eb2: an
-       off-phase divider on each side is retried until the planned phase, a divider that never
-       comes up keeps the design in reset, a right word clock 521 ps behind or ahead is released
-       and one 781 ps behind or ahead is refused. In the top-level run the check refuses a right
-       word clock 1.823 ns behind and 1.042 ns ahead, as it should, with ``CLOCK_STATUS`` and
-       ``PHASE_STATUS`` checked exactly, and also one 521 ps ahead, which it should accept.
+     - A phase check after the divider synchronization sends a core toggle through two word flops
+       and back. The round trip is 2 core cycles in the planned phase and 1 when off. A side
+       passes after 4 rounds of 2. A failing side is slipped by one edge cycle with ``ALIGNWD``
+       and checked again, up to 8 tries, with the result in ``PHASE_STATUS``, because a repeated
+       restart lands on the same edge every time. A side that never passes keeps the design in
+       reset.
+     - ``tb/unit/shell/tb_power_on.sv`` in ``make test-shell``: an off-phase divider on each side
+       is slipped into the planned phase, both sides off on every restart are released after one
+       slip, a divider whose slip has no effect keeps the design in reset, a right word clock
+       521 ps behind or ahead is released and one 781 ps behind or ahead is refused. In the
+       top-level run the check releases the right word clock 260 ps behind and 521 ps ahead and
+       refuses it 1.823 ns behind and 1.042 ns ahead, with ``CLOCK_STATUS`` and ``PHASE_STATUS``
+       checked exactly. That ``ALIGNWD`` slips once per rising edge is taken from the model, not
+       from the device.
    * - 12
      - A reference lane arriving close to a word boundary is measured one word apart on two runs.
        When that also crosses a core-cycle boundary, slot zero and every output move by a core

@@ -779,16 +779,19 @@ configuration and whenever the left PLL is not locked, and it restarts from the 
 the right PLL loses lock.
 
 1. Both PLLs lock, then 32 core cycles pass.
-2. The dividers of every side still pending are synchronized. ECLKSYNCB stops the edge clock for 8
-   core cycles, CLKDIVF is reset for 8 cycles and released, and 8 cycles later the edge clock
-   restarts. 16 cycles later the gearing leaves reset.
+2. The dividers of both sides are synchronized once. ECLKSYNCB stops the edge clock for 8 core
+   cycles, CLKDIVF is reset for 8 cycles and released, and 8 cycles later the edge clock restarts.
+   16 cycles later the gearing leaves reset.
 3. The divider phase is checked on each pending side in 4 rounds. In each round the core toggles a
    probe, a word flop captures it, a second word flop passes it on and a core flop captures it back.
    The round trip is 2 core cycles in the planned phase and 1 when the divider came up one edge
    cycle (half a word) off. A side passes when all 4 rounds show 2.
-4. A side that fails is synchronized and checked again from step 2, up to 8 tries in all. If a side
-   still fails, the sequencer stops and keeps every domain in reset, with the failure shown in
-   ``CLOCK_STATUS`` and ``PHASE_STATUS``.
+4. A side that fails is slipped by one edge cycle. Its gearing is put in reset, ``ALIGNWD`` of its
+   CLKDIVF is held high for 8 core cycles, and the gearing leaves reset 16 cycles after it falls.
+   The side is then checked again from step 3, up to 8 tries in all. Synchronizing again would not
+   help, because the core clock and the stop synchronizer of ECLKSYNCB are locked to the edge
+   clock, so every restart lands on the same edge. If a side still fails, the sequencer stops and
+   keeps every domain in reset, with the failure shown in ``CLOCK_STATUS`` and ``PHASE_STATUS``.
 5. The event timing unit and the control registers are released (``rst_por_core_n``), the word
    domains 4 core cycles later and the core datapath 8 cycles after that.
 
@@ -805,11 +808,10 @@ In simulation each probe net carries the 0.7 ns minimum delay. The power-on case
 test-shell`` expect a right word clock 521 ps behind or ahead to be released in the planned phase
 and one 781 ps behind or ahead to be refused with ``PHASE_STATUS`` = 0x18A1. A top-level run that
 expects a refusal checks ``CLOCK_STATUS`` = 0x000B and ``PHASE_STATUS`` = 0x18A1 exactly, and that
-every partition register answers ``8'h02`` and the output lanes stay still. The top-level runs at
-commit bf135d5 release the right side 260 ps behind and refuse it 1.823 ns behind and 1.042 ns
-ahead, but also refuse it 521 ps ahead. The ``side_phase`` runs at commit 76f0eb2 give the same
-outcomes in both variants, the run 521 ps ahead with ``PHASE_STATUS`` = 0x18A1 (see `Open
-figures`_). The dividers are never restarted by
+every partition register answers ``8'h02`` and the output lanes stay still. The ``side_phase`` runs at commit 7b5ef77 release the right side 260 ps behind and 521 ps ahead
+and refuse it 1.823 ns behind and 1.042 ns ahead, in both variants. An earlier refusal at 521 ps
+ahead came from the PLL model, which in Verilator inverted a CLKOP shifted by more than half its
+period. The dividers are never restarted by
 a domain reset.
 
 
@@ -863,8 +865,8 @@ Figure or part                            Status
 hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
-right side 521 ps ahead                   refused in power-on by the top-level runs at bf135d5 and 76f0eb2, released by the shell testbench
+CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
 right PLL trim                            5 steps, 0.195 ns (A) and 0.342 ns (B) off its target in the first routes, holds only with the shell placement locked
-lane skew with the right side behind      260 ps at 260 ps behind in simulation at 76f0eb2 (8,073 ps at bf135d5, before the falling-edge pulse sample)
+lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================
