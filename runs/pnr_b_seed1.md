@@ -36,7 +36,7 @@ clock 0.342 ns behind one edge period after the left one; 4 steps would leave it
 Hold is not analysed by nextpnr-ecp5, clock skew is assumed as in variant A, no placement
 constraint was used and the shell placement was not compared with variant A. The bitstream packed.
 
-![placement](pnr_b_seed1.png)
+The placement picture of this run was replaced by the one of the later run (`pnr_b_seed1_d27c6c1.md`).
 
 Colours as in `pnr_a_seed1.md`, except that the event timing is cyan and the crossbar magenta
 (colours follow unit size).
