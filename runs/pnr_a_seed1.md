@@ -93,7 +93,7 @@ assume 1.5 ns (left) and 2.0 ns (right). nextpnr reports only the worst path of 
 a pair's bound is checked against that path alone. No placement constraint or region was used, and
 the shell was not locked. The bitstream packed (`ecppack`), and no board was used.
 
-![placement](pnr_a_seed1.png)
+The placement picture of this run was replaced by the one of the later run (`pnr_a_seed1_d27c6c1.md`).
 
 Red is the sort units, green the receivers, blue the frame builder, cyan the crossbar, magenta the
 event timing, purple the control registers, grey the shell and black the I/O cells. Orange marks
