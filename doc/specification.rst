@@ -859,9 +859,9 @@ Open figures
 ========================================= =====================================================================================================================
 Figure or part                            Status
 ========================================= =====================================================================================================================
-60 MHz core and 120 MHz word clocks       not met on the first full routes (seed 1): core 52.4 MHz (A) and 54.4 MHz (B), word clocks 88.7 to 97.4 MHz.
-                                          The two worst core paths, now pipelined, time at 137 to 156 MHz (event timing) and 97 to 120 MHz
-                                          (back end) out of context (``runs/core_timing_ooc.md``). The full route has not been rerun.
+60 MHz core and 120 MHz word clocks       met on seed 1 at d27c6c1 in both variants: A core 75.54 MHz, word 125.33 and 132.22 MHz (HeAP placer, the static
+                                          placer did not converge at 86% of the logic cells), B core 76.10 MHz, word 126.76 and 120.71 MHz
+                                          (``runs/pnr_a_seed1_d27c6c1.md``, ``runs/pnr_b_seed1_d27c6c1.md``). Seeds 2 to 4 not run.
 hold on every clock                       not analysed by nextpnr-ecp5
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
