@@ -11,64 +11,21 @@ and reset behaviour are given in :doc:`specification`.
 Top-level ports
 ===============
 
-Input lanes use the C/D pairs of bank 6 (left) and bank 3 (right) with the 100 ohm differential
-termination on. Output lanes use the A/B pairs of bank 7 (left) and bank 2 (right), because only A/B
-pairs have true LVDS output drivers. Those four banks run at VCCIO 2.5 V. The reference and the SPI
-port are on bank 0 at VCCIO 3.3 V, the reference on the dedicated PLL input A2 and SCK on the
-primary clock pin A12. Banks 1 and 4 are unused and bank 8 is left to configuration. A lane port
-names its true pin, and the complement pin is taken with it. The pins, banks and standards are the
-same in both variants. ``scripts/check_constraints.py`` checks ``constraints/tpg.lpf`` and the table
-below against the plan in ``constraints/pin_plan.yaml`` and the package database.
+============ === ========== ================================================
+Port         Dir Width      Use
+============ === ========== ================================================
+``ref_clk``  in  1          40 MHz crossing reference
+``spi_sck``  in  1          SPI clock, up to 25 MHz
+``spi_cs_n`` in  1          SPI chip select, active low
+``spi_mosi`` in  1          SPI data from the host
+``spi_miso`` out 1          SPI data to the host
+``rx_p``     in  24         input lanes 0 to 23, LVDS, 480 Mb/s
+``tx_p``     out 16         output lanes 0 to 15, LVDS, 480 Mb/s
+============ === ========== ================================================
 
-============ === === ========== ==== ==== =============
-Port         Dir Pin Complement Pair Bank I/O standard
-============ === === ========== ==== ==== =============
-``ref_clk``  in  A2                  0    LVCMOS33
-``spi_sck``  in  A12                 0    LVCMOS33
-``spi_cs_n`` in  A10                 0    LVCMOS33
-``spi_mosi`` in  A11                 0    LVCMOS33
-``spi_miso`` out C10                 0    LVCMOS33
-``rx_p[0]``  in  H2  H1         CD   6    LVDS, 100 ohm
-``rx_p[1]``  in  K3  L3         CD   6    LVDS, 100 ohm
-``rx_p[2]``  in  K1  L1         CD   6    LVDS, 100 ohm
-``rx_p[3]``  in  N3  M3         CD   6    LVDS, 100 ohm
-``rx_p[4]``  in  P6  N4         CD   6    LVDS, 100 ohm
-``rx_p[5]``  in  R6  T4         CD   6    LVDS, 100 ohm
-``rx_p[6]``  in  U6  U4         CD   6    LVDS, 100 ohm
-``rx_p[7]``  in  W5  W6         CD   6    LVDS, 100 ohm
-``rx_p[8]``  in  R3  P3         CD   6    LVDS, 100 ohm
-``rx_p[9]``  in  T2  R1         CD   6    LVDS, 100 ohm
-``rx_p[10]`` in  U1  T1         CD   6    LVDS, 100 ohm
-``rx_p[11]`` in  W2  W3         CD   6    LVDS, 100 ohm
-``rx_p[12]`` in  H25 H26        CD   3    LVDS, 100 ohm
-``rx_p[13]`` in  K24 L24        CD   3    LVDS, 100 ohm
-``rx_p[14]`` in  K26 L26        CD   3    LVDS, 100 ohm
-``rx_p[15]`` in  N24 M24        CD   3    LVDS, 100 ohm
-``rx_p[16]`` in  P21 N23        CD   3    LVDS, 100 ohm
-``rx_p[17]`` in  R21 T23        CD   3    LVDS, 100 ohm
-``rx_p[18]`` in  U21 U23        CD   3    LVDS, 100 ohm
-``rx_p[19]`` in  W22 W21        CD   3    LVDS, 100 ohm
-``rx_p[20]`` in  R24 P24        CD   3    LVDS, 100 ohm
-``rx_p[21]`` in  T25 R26        CD   3    LVDS, 100 ohm
-``rx_p[22]`` in  U26 T26        CD   3    LVDS, 100 ohm
-``rx_p[23]`` in  W25 W24        CD   3    LVDS, 100 ohm
-``tx_p[0]``  out C2  C1         AB   7    LVDS
-``tx_p[1]``  out D4  D3         AB   7    LVDS
-``tx_p[2]``  out D2  E1         AB   7    LVDS
-``tx_p[3]``  out F2  F1         AB   7    LVDS
-``tx_p[4]``  out F5  F4         AB   7    LVDS
-``tx_p[5]``  out J6  K6         AB   7    LVDS
-``tx_p[6]``  out K5  J4         AB   7    LVDS
-``tx_p[7]``  out K4  L4         AB   7    LVDS
-``tx_p[8]``  out C25 C26        AB   2    LVDS
-``tx_p[9]``  out D23 D24        AB   2    LVDS
-``tx_p[10]`` out D25 E26        AB   2    LVDS
-``tx_p[11]`` out F25 F26        AB   2    LVDS
-``tx_p[12]`` out F22 F23        AB   2    LVDS
-``tx_p[13]`` out J21 K21        AB   2    LVDS
-``tx_p[14]`` out K22 J23        AB   2    LVDS
-``tx_p[15]`` out K23 L23        AB   2    LVDS
-============ === === ========== ==== ==== =============
+Lanes 0 to 11 in and 0 to 7 out are on the left side, the others on the right. The pins, banks,
+I/O standards and terminations are given in :doc:`pin_plan`. The timing budget of each port is
+given in :doc:`timing_budgets`.
 
 
 Partition boundary

@@ -241,7 +241,43 @@ def literal(cell):
     return m.group(1) if m else cell
 
 
-PORT_COLUMNS = ["Port", "Dir", "Pin", "Complement", "Pair", "Bank", "I/O standard"]
+PORT_COLUMNS = ["Port", "Dir", "Pin", "Complement", "Pair", "Bank", "VCCIO", "I/O standard",
+                "Termination"]
+BANK_COLUMNS = ["Bank", "Side", "VCCIO", "Use"]
+
+
+def voltage(cell):
+    if cell == "open":
+        return None
+    m = re.fullmatch(r"([0-9.]+) V", cell)
+    if m is None:
+        raise TableError(f"voltage not understood: {cell}")
+    return float(m.group(1))
+
+
+def check_bank_table(plan, lpf_text, text, path):
+    errors = []
+    _, _, _, banks = parse_lpf(lpf_text)
+    seen = set()
+    for line, (bank, side, vccio, _) in simple_table(text, "Banks", BANK_COLUMNS, path):
+        if not bank.isdigit():
+            raise TableError(f"{path}: line {line}: row not understood")
+        number = int(bank)
+        where = f"{path}: line {line}: bank {number}"
+        seen.add(number)
+        planned = plan["banks"].get(number)
+        if planned is None:
+            errors.append(f"{where}: bank not in the pin plan")
+            continue
+        if side != planned["side"]:
+            errors.append(f"{where}: side {side} in the table, pin plan says {planned['side']}")
+        if voltage(vccio) != planned["vccio"]:
+            errors.append(f"{where}: VCCIO {vccio} in the table, pin plan says {planned['vccio']}")
+        if voltage(vccio) != banks.get(number):
+            errors.append(f"{where}: VCCIO {vccio} in the table, LPF VCCIO {banks.get(number)}")
+    for number in sorted(set(plan["banks"]) - seen):
+        errors.append(f"{path}: bank {number} is in the pin plan but not in the bank table")
+    return errors
 CLOCK_COLUMNS = ["Clock", "Frequency", "Period per event", "Use"]
 
 
@@ -251,10 +287,10 @@ def check_port_table(plan, lpf_text, pins, text, path):
     ports = {p["port"]: p for p in plan["ports"]}
     site_of_pair = {(pin["row"], pin["col"], pin["pio"]): site for site, pin in pins.items()}
     seen = set()
-    for line, (port, direction, site, complement, pair, bank, standard) in simple_table(
-            text, "Top-level ports", PORT_COLUMNS, path):
+    for line, (port, direction, site, complement, pair, bank, vccio, standard,
+               termination) in simple_table(text, "Ports", PORT_COLUMNS, path):
         name = literal(port)
-        m = re.fullmatch(r"(\w+)(?:, (\d+) ohm)?", standard)
+        m = re.fullmatch(r"(\d+) ohm differential|none|far end, \d+ ohm", termination)
         if not re.fullmatch(r"``[^`]+``", port) or not bank.isdigit() or m is None:
             raise TableError(f"{path}: line {line}: row not understood")
         where = f"{path}: line {line}: {name}"
@@ -265,8 +301,14 @@ def check_port_table(plan, lpf_text, pins, text, path):
         if p is None:
             errors.append(f"{where}: port not in the pin plan")
             continue
-        standard, termination = m.group(1), m.group(2)
+        termination = m.group(1)
         pair = pair or "single"
+        planned_vccio = plan["banks"].get(int(bank), {}).get("vccio")
+        if voltage(vccio) != planned_vccio:
+            errors.append(f"{where}: VCCIO {vccio} in the table, bank {bank} of the pin plan is "
+                          f"at {planned_vccio}")
+        if m.group(0).startswith("far end") and p["dir"] != "out":
+            errors.append(f"{where}: far-end termination on an input")
 
         # against the plan
         for field, value, planned in (("direction", direction, p["dir"]), ("pin", site, p["site"]),
@@ -283,8 +325,8 @@ def check_port_table(plan, lpf_text, pins, text, path):
             errors.append(f"{where}: standard {standard} in the table, LPF IO_TYPE "
                           f"{attributes.get('IO_TYPE')}")
         if attributes.get("DIFFRESISTOR") != termination:
-            errors.append(f"{where}: termination {termination} in the table, LPF DIFFRESISTOR "
-                          f"{attributes.get('DIFFRESISTOR')}")
+            errors.append(f"{where}: termination {termination or 'none'} in the table, LPF "
+                          f"DIFFRESISTOR {attributes.get('DIFFRESISTOR') or 'none'}")
 
         # against the package
         pin = pins.get(site)
@@ -334,7 +376,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lpf", default=os.path.join(root, "constraints", "tpg.lpf"))
     parser.add_argument("--plan", default=os.path.join(root, "constraints", "pin_plan.yaml"))
-    parser.add_argument("--interface", default=os.path.join(root, "doc", "interface.rst"))
+    parser.add_argument("--pins", default=os.path.join(root, "doc", "pin_plan.rst"))
     parser.add_argument("--spec", default=os.path.join(root, "doc", "specification.rst"))
     parser.add_argument("--db", default=os.environ.get("TRELLIS_DB", DEFAULT_DB))
     args = parser.parse_args(argv)
@@ -346,8 +388,10 @@ def main(argv=None):
             text = handle.read()
         pins = load_iodb(args.db, plan["device"], plan["package"])
         errors = check(plan, text, pins)
-        with open(args.interface) as handle:
-            errors += check_port_table(plan, text, pins, handle.read(), args.interface)
+        with open(args.pins) as handle:
+            document = handle.read()
+        errors += check_bank_table(plan, text, document, args.pins)
+        errors += check_port_table(plan, text, pins, document, args.pins)
         with open(args.spec) as handle:
             errors += check_clock_table(plan, text, handle.read(), args.spec)
     except (OSError, LpfError, KeyError, TypeError, yaml.YAMLError) as exc:
@@ -359,7 +403,7 @@ def main(argv=None):
     if errors:
         print(f"check_constraints: FAIL, {len(errors)} mismatch(es)", file=sys.stderr)
         return 1
-    print(f"check_constraints: {args.lpf}, the port table of {args.interface} and the clock table "
+    print(f"check_constraints: {args.lpf}, the bank and port tables of {args.pins} and the clock table "
           f"of {args.spec} match {args.plan} ({len(plan['ports'])} ports, {len(plan['clocks'])} clocks)")
     return 0
 

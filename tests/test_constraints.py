@@ -14,13 +14,20 @@ CASES = sorted(glob.glob(os.path.join(CASE_DIR, "*.yaml")))
 
 # bad copies of the document tables, with the option that reads them
 DOCUMENT_CASES = {
-    "interface_wrong_pin.rst": ("--interface", 1, [
+    "pin_plan_wrong_pin.rst": ("--pins", 1, [
         "rx_p[5]: pin T4 in the table, pin plan says R6",
         "rx_p[5]: pin T4 in the table, LPF site R6"]),
-    "interface_wrong_standard.rst": ("--interface", 1, [
+    "pin_plan_wrong_standard.rst": ("--pins", 1, [
         "tx_p[3]: standard LVCMOS25 in the table, pin plan says LVDS",
         "tx_p[3]: standard LVCMOS25 in the table, LPF IO_TYPE LVDS"]),
-    "interface_no_table.rst": ("--interface", 2, ["no simple table under 'Top-level ports'"]),
+    "pin_plan_wrong_vccio.rst": ("--pins", 1, [
+        "rx_p[7]: VCCIO 3.3 V in the table, bank 6 of the pin plan is at 2.5"]),
+    "pin_plan_wrong_bank_vccio.rst": ("--pins", 1, [
+        "bank 3: VCCIO 3.3 V in the table, pin plan says 2.5",
+        "bank 3: VCCIO 3.3 V in the table, LPF VCCIO 2.5"]),
+    "pin_plan_no_termination.rst": ("--pins", 1, [
+        "rx_p[9]: termination none in the table, LPF DIFFRESISTOR 100"]),
+    "pin_plan_no_table.rst": ("--pins", 2, ["no simple table under 'Ports'"]),
     "specification_halved_clock.rst": ("--spec", 1, [
         "clock ref: 20 MHz in the table, pin plan says 40 MHz",
         "clock ref: 20 MHz in the table, LPF FREQUENCY 40 MHz"]),
@@ -68,7 +75,7 @@ def test_every_document_case_is_run():
 
 
 def test_missing_document_fails(tmp_path):
-    result = run("--interface", str(tmp_path / "interface.rst"))
+    result = run("--pins", str(tmp_path / "pin_plan.rst"))
     assert result.returncode == 2
     assert "cannot check" in result.stderr
 
