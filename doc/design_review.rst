@@ -135,9 +135,11 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        ``tests/cases/constraints`` that it must reject. Row 1 of the planted-fault table
        (``tests/faults/table.csv``) swaps the site of ``rx_p[22]`` in ``constraints/tpg.lpf``,
        and ``scripts/faults.py run --only 1`` reports it caught at commit 955ce81. Since commit
-       e41bb3c the check also reads the port table of :doc:`interface` and the clock table of
-       :doc:`specification`, and four bad table copies (a wrong pin, a wrong standard, a halved
-       clock and a missing table) must fail in ``tests/test_constraints.py``.
+       e41bb3c the check also reads the clock table of :doc:`specification`, and since commit
+       35ecfed the bank and port tables of :doc:`pin_plan` (pin, pair, bank, VCCIO, standard
+       and termination). Seven bad table copies (a wrong pin, a wrong standard, a wrong port
+       VCCIO, a wrong bank VCCIO, a missing termination, a halved clock and a missing table) must
+       fail in ``tests/test_constraints.py``.
    * - 10
      - The 60 MHz core can lock in either of two phases to the crossings, because three core cycles
        span two crossings. The slot counter moves in whole core cycles, so on one power-up slot zero
