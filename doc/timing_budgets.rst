@@ -1,0 +1,166 @@
+=========================
+Interface timing budgets
+=========================
+
+Each external interface is budgeted from the pin of the device to the register that uses the
+signal. Figures marked *assumed* are not measured here and are not taken from a device data sheet,
+because none is among the project's references. They are the figures that the board and the module
+links must meet, and they are to be replaced by measured ones. Routed figures come from the place
+and route run named under each table. Device-internal figures that only the vendor's timing model
+gives (sampling window of the input register, output skew of the ODDRX2F) are assumed as well.
+
+
+Input lanes
+===========
+
+The 24 input lanes run at 480 Mb/s, so one unit interval (UI) is 2,083 ps. Each lane passes a
+DELAYF delay line of 128 taps into an IDDRX2F clocked by its side's 240 MHz edge clock. The
+receiver scans the taps (see the eye centering section of :doc:`specification`) and samples at
+the tap halfway between the two edges of the longest run of good taps. The scan looks at the
+signal through the same delay line, pad and edge clock tree that sample it afterwards, so every
+static offset between the data and the edge clock (board traces, package, clock insertion delay,
+PLL phase) is removed by the centering and does not enter the budget.
+
+========================================================== =========== ===================
+Term                                                       ps          Source
+========================================================== =========== ===================
+unit interval                                              2,083
+transmitter jitter, peak to peak at 1e-12                  313         assumed, 0.15 UI
+cable and board intersymbol interference and crosstalk     417         assumed, 0.20 UI
+edge clock jitter at the IDDRX2F, peak to peak             100         assumed
+IDDRX2F sampling window (setup plus hold)                  200         assumed
+eye opening at the sampling register                       1,053       UI less the above
+half eye                                                   526
+centering error of the scan                                38          derived below
+random jitter seen beyond the scan, each side              40          derived below
+drift of data against edge clock after the scan            150         assumed
+margin on each side of the sampling point                  298         half eye less the three terms
+========================================================== =========== ===================
+
+The scan locates each edge of the good run to 2 taps, so the true centre lies within 1 tap of
+the midpoint of the two found edges, and the midpoint itself is rounded down to a whole tap. With
+25 ps per tap (assumed) the centering error is at most 1.5 taps, 38 ps. A tap is judged on up to 4
+frames, about 1,500 bits, so the scan sees the eye at a bit error ratio near 1e-3 rather than
+1e-12. For random jitter of 10 ps rms (assumed) the eye seen at 1e-12 is 2 x (7.03 - 3.09) x 10 =
+79 ps narrower, 40 ps on each side. A locked lane does not scan again, so drift with temperature
+and supply after the scan comes out of the margin. A lane that loses lock rescans only after a
+lane or domain reset.
+
+The delay line must span one UI plus the eye opening, so that a complete eye lies inside the tap
+range whatever the phase of the lane. At 25 ps per tap the range is 127 x 25 = 3,175 ps against
+2,083 + 1,053 = 3,136 ps. A tap below 24.7 ps leaves a phase at which only truncated eyes are in
+range. The receiver then takes the middle of the longest run it found, which can be off centre by
+up to half of the missing part.
+
+
+Output lanes
+============
+
+The 16 output lanes run at 480 Mb/s. The downstream board aligns the lanes by count and tolerates
+at most one word (4 bits, 8,333 ps) of skew between lanes. Both word domains read their output
+buffers at the same word count, so the design adds no whole-word skew, and the top-level
+testbench measures the remaining skew between the two sides (see the output lane skew section of
+:doc:`specification`).
+
+========================================================== =========== ===================
+Term                                                       ps          Source
+========================================================== =========== ===================
+allowance of the downstream board                          8,333       requirements
+whole-word skew of the design                              0           by design, measured
+right edge clock against the left, largest released        2,000       divider phase check
+ODDRX2F and output buffer skew between lanes               300         assumed
+package and board trace mismatch between lanes             500         assumed
+cable length mismatch between lanes                        1,000       assumed, 20 cm
+margin                                                     4,533
+========================================================== =========== ===================
+
+The right edge clock is trimmed onto the left one in the right PLL, and in the routed runs it
+ends within a fraction of a trim step (260 ps) of its target. The power-on divider phase check
+releases a side only while its word clock lies within the probe delays of the core clock, at most
+2.0 ns, so that figure bounds the side-to-side offset whatever the routing and temperature do.
+The output eye seen by the downstream board is the board's own budget and is not given here.
+
+
+Reference clock
+===============
+
+The 40 MHz reference enters on A2, the dedicated input of the upper-left PLL, and reaches the
+right PLL over a DCCA and the primary clock network. Both PLLs multiply it by 6 in the VCO and
+must stay locked. The reference also clocks the ``ref_toggle`` flop, which the core samples to
+find the crossing phase.
+
+========================================================== =========== ===================
+Term                                                       ns          Source
+========================================================== =========== ===================
+period                                                     25.0
+jitter at the pin, peak to peak                            0.4         assumed
+pin to the left PLL                                        0.250       routed
+pin to the right PLL, over the DCCA                        3.138       routed
+difference                                                 2.888
+right PLL trim, 5 steps of 0.260 ns                        1.302
+right edge clock against its target, after the trim        0.023       difference plus trim less 4.167
+limit of the divider phase check for a certain release     0.7         specification
+margin                                                     0.677
+========================================================== =========== ===================
+
+Routed figures are from ``runs/pnr_b_seed1_d27c6c1.md``. The target is one edge clock period
+(4.167 ns) behind the left edge clock, which puts the right word clock edges on the left ones.
+The trim is fixed at synthesis, so the margin holds only while the reference route is the same
+from run to run, which the locked shell placement ensures.
+
+The ``ref_toggle`` flop changes on the falling reference edge, 12.5 ns after the rising edge. The
+core edges fall 0, 16.67 and 33.33 ns after a rising edge that starts a crossing pair, so the
+nearest core edge is 4.17 ns from a toggle. The crossing phase is measured the same way on every
+power-up as long as the toggle reaches the first core flop more than its setup time before that
+edge and more than its hold time after the edge before.
+
+========================================================== =========== ===================
+Term                                                       ns          Source
+========================================================== =========== ===================
+toggle to the nearest core edge                            4.17
+toggle flop to the first core flop, routed                 0.941       routed
+core clock insertion delay against the reference route     2.0         assumed
+setup of the first core flop and clock jitter              0.5         assumed
+margin                                                     0.73
+========================================================== =========== ===================
+
+
+SPI port
+========
+
+The host port works in SPI mode 0 at up to 25 MHz (40 ns period). The host launches MOSI and
+CS_N on the falling SCK edge and the device samples them on the rising edge half a period later.
+The device launches MISO on the falling edge and the host samples it on the next rising edge.
+SCK enters on A12, a primary clock pin.
+
+========================================================== =========== ===================
+Term                                                       ns          Source
+========================================================== =========== ===================
+half SCK period                                            20.0
+host clock to MOSI and CS_N                                5.0         assumed
+board skew between SCK and MOSI                            1.0         assumed
+MOSI and CS_N pins to the first register, routed        7.483       routed
+margin of MOSI and CS_N setup                              6.5
+========================================================== =========== ===================
+
+========================================================== =========== ===================
+Term                                                       ns          Source
+========================================================== =========== ===================
+half SCK period                                            20.0
+SCK board delay from the host to the device                1.0         assumed
+falling SCK edge to the MISO pin, routed                   5.302       routed
+MISO board delay back to the host                          1.0         assumed
+host setup                                                 5.0         assumed
+margin of MISO at the host                                 7.7
+========================================================== =========== ===================
+
+The routed figures are the worst paths of the SPI pin rows of the crossing check in
+``runs/pnr_a_seed1.md``. MOSI and CS_N change 20 ns after the rising edge that samples them, so
+their hold margin is close to 20 ns less the SCK insertion delay. nextpnr gives the pin paths
+only as unconstrained input and output paths, so these rows are bounded in the crossing check
+(10 ns each, which leaves 10 ns for the host and board) rather than timed against the clock.
+
+A register access must also complete within the transfer. The bridge loads the read data on the
+falling edge of SCK cycle 23, 6.5 SCK periods (260 ns) after the request is issued, and a
+partition access takes at most 8 core cycles (133 ns) from the issuing edge to the answer
+toggle (see the SPI port section of :doc:`interface`). The margin is 127 ns at 25 MHz.
