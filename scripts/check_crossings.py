@@ -133,6 +133,23 @@ def clock_arrival(delays, net_name):
     return arrival, f"{cell}.{port}", list(reversed(steps)), modulus
 
 
+def pll_references(delays):
+    """Routed delay from the reference source to the clock input of every pll."""
+    tree, result = delays.get("tree") or {}, {}
+    for name, entry in sorted(tree.items()):
+        if entry["type"] != "EHXPLLL":
+            continue
+        cell, total = name, 0.0
+        while cell in tree:
+            source = tree[cell].get("input")
+            if not source:
+                raise ReportError(f"clock tree cell {cell} has no routed clock input")
+            total += float(source["route_ns"])
+            cell = source["driver_cell"]
+        result[name] = (total, cell, entry.get("bel", ""))
+    return result
+
+
 def probe_arrival(by_name, net):
     item = by_name.get(net)
     if item is None or not item.get("endpoints"):

@@ -71,3 +71,18 @@ def test_committed_list_loads():
     assert set(skew["sides"]) == {"word_left", "word_right"}
     assert nets
     assert all("min_ns" in entry for entry in nets.values())
+
+
+def test_stub_list_follows_committed_list():
+    import yaml
+    with open(os.path.join(ROOT, "flow", "crossings.yaml")) as handle:
+        committed = yaml.safe_load(handle)
+    with open(os.path.join(CASES, "stub.yaml")) as handle:
+        stub = yaml.safe_load(handle)
+    kept = [entry for entry in committed["crossings"]
+            if (entry["from"], entry["to"]) not in {("posedge clk_core", "negedge clk_word_left"),
+                                                    ("posedge clk_core", "negedge clk_word_right"),
+                                                    ("negedge clk_ref", "posedge clk_core")}]
+    assert stub["crossings"] == kept, "run tests/cases/crossings/make_cases.py"
+    assert {key: stub[key] for key in ("clocks", "skew", "nets")} == \
+        {key: committed[key] for key in ("clocks", "skew", "nets")}

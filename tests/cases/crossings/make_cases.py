@@ -70,3 +70,17 @@ write("clock_delays.json", delays())
 # 4 steps on the feedback output (CLKOP) move the core clock 1.04 ns ahead of the word clock
 write("clock_delays_trimmed.json", delays(op_fphase=4))
 write("clock_delays_external.json", delays(feedback="CLKOP"))
+
+# crossing list of the shell around the unit-test stub (make pnr-seeds SHELL_STUB=1): the committed
+# list without the crossings that only the partition makes
+import yaml  # noqa: E402
+
+with open(os.path.join(HERE, "..", "..", "..", "flow", "crossings.yaml")) as handle:
+    committed = yaml.safe_load(handle)
+partition_only = {("posedge clk_core", "negedge clk_word_left"), ("posedge clk_core", "negedge clk_word_right"),
+                  ("negedge clk_ref", "posedge clk_core")}
+committed["crossings"] = [entry for entry in committed["crossings"]
+                          if (entry["from"], entry["to"]) not in partition_only]
+with open(os.path.join(HERE, "stub.yaml"), "w") as handle:
+    handle.write(f"# {NOTE} from flow/crossings.yaml\n")
+    yaml.safe_dump(committed, handle, sort_keys=False, width=120)
