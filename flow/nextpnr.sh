@@ -8,7 +8,8 @@ output=$3
 shift 3
 
 flow=$(dirname "$0")
-seed=$(cat "$flow/seed")
+# NEXTPNR_SEED runs another seed of the same flow (make pnr-seeds)
+seed=${NEXTPNR_SEED:-$(cat "$flow/seed")}
 
 if [ "$output" = "--pack-only" ]; then
   stage="--pack-only"

@@ -12,7 +12,7 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell lint-shell check-constraints synth pack pnr check-crossings
+.PHONY: test-shell lint-shell check-constraints synth pack pnr check-timing check-crossings
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
@@ -72,19 +72,23 @@ $(PNR_BUILD)/tpg_top.json: $(DESIGN_SOURCES) flow/synth.tcl
 pack: $(PNR_BUILD)/tpg_top.json
 	flow/nextpnr.sh $< $(PNR_BUILD)/pack_report.json --pack-only -l $(PNR_BUILD)/pack.log
 
-# a timing failure still leaves the routed design, so the bitstream and the crossing check run
-# and the target fails afterwards
+# a timing failure still leaves the routed design, so the bitstream and the checks run and the
+# target fails afterwards
 pnr: $(PNR_BUILD)/tpg_top.json
 	status=0; \
-	CLOCK_DELAYS=$(PNR_BUILD)/clock_delays.json flow/nextpnr.sh $< $(PNR_BUILD)/report.json \
+	NEXTPNR_SEED= CLOCK_DELAYS=$(PNR_BUILD)/clock_delays.json flow/nextpnr.sh $< $(PNR_BUILD)/report.json \
 	  $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log --post-route flow/clock_delays.py || status=1; \
+	$(PYTHON) scripts/check_timing.py $(PNR_BUILD)/pnr.log || status=1; \
 	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit || status=1; \
-	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json || status=1; \
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json || status=1; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_BUILD)/tpg_top_routed.json $(PNR_BUILD)/placement.png || status=1; \
 	exit $$status
 
+check-timing:
+	$(PYTHON) scripts/check_timing.py $(PNR_BUILD)/pnr.log
+
 check-crossings:
-	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json
 
 TEST_TARGETS += test-shell
 LINT_TARGETS += lint-shell

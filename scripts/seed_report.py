@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Check every seed run of make pnr-seeds and write one report; fail unless each variant meets every
+clock, hold too, on the committed seed and on at least one other seed."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+import yaml
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_crossings  # noqa: E402
+import check_timing  # noqa: E402
+
+CLOCKS = ["clk_core", "clk_word_left", "clk_word_right", "spi_sck", "clk_ref"]
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD"]
+
+
+def read(path):
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def timing_of(run, clocks):
+    result, unparsed = check_timing.parse(read(os.path.join(run, "pnr.log")).splitlines())
+    errors, _, missing = check_timing.check(result, unparsed, clocks)
+    hold = {}
+    for _, capture in result["hold"]:
+        clock = capture.split(" ", 1)[-1]
+        hold[clock] = hold.get(clock, 0) + 1
+    return result, errors + [f"cannot check: {problem}" for problem in missing], hold
+
+
+def crossings_of(run, crossing_list):
+    crossings, nets, skew = check_crossings.load_list(crossing_list)
+    with open(os.path.join(run, "report.json")) as handle:
+        report = json.load(handle)
+    with open(os.path.join(run, "clock_delays.json")) as handle:
+        delays = json.load(handle)
+    errors, lines = check_crossings.check(report, crossings, nets, skew, delays)
+    skews = [line for line in lines if line.startswith("skew ")]
+    return report, delays, errors, lines, skews
+
+
+def evaluate(run, crossing_list, clocks):
+    """One run: its figures and the causes of its failure."""
+    figures = {"clocks": {}, "hold": "", "utilization": {}, "crossings": "", "skew": "", "references": {}}
+    causes = []
+
+    status_file = os.path.join(run, "nextpnr.status")
+    if not os.path.exists(status_file):
+        return figures, ["not run"]
+    status = read(status_file).strip()
+    if status != "0":
+        causes.append("nextpnr timed out" if status == "124" else f"nextpnr exit {status}")
+
+    try:
+        result, errors, hold = timing_of(run, clocks)
+        for clock, (achieved, constraint, _) in result["fmax"].items():
+            figures["clocks"][clock] = (achieved, 1000.0 / constraint - 1000.0 / achieved)
+        figures["hold"] = ", ".join(f"{clock} {count}" for clock, count in sorted(hold.items())) or "none reported"
+        if result["hold_count"]:
+            figures["hold"] = f"{result['hold_count']} violations ({figures['hold']})"
+        causes += errors
+    except (OSError, check_crossings.ReportError) as exc:
+        causes.append(f"timing not checked: {exc}")
+
+    try:
+        report, delays, errors, lines, skews = crossings_of(run, crossing_list)
+        with open(os.path.join(run, "check_crossings.txt"), "w") as handle:
+            handle.write("\n".join(lines + [f"check_crossings: {error}" for error in errors]) + "\n")
+        for name in RESOURCES:
+            entry = report.get("utilization", {}).get(name)
+            if entry:
+                figures["utilization"][name] = (entry["used"], entry["available"])
+        figures["crossings"] = "pass" if not errors else f"{len(errors)} problem(s)"
+        figures["skew"] = "; ".join(re.sub(r"^skew (\S+): routed clock offset (\S+) ns.*limit (\S+) ns.*",
+                                           r"\1 \2 (limit \3)", line) for line in skews)
+        for name, (delay, _, bel) in check_crossings.pll_references(delays).items():
+            figures["references"][name.split(".")[-1]] = delay
+        causes += [f"crossings: {error}" for error in errors]
+    except (OSError, ValueError, KeyError, TypeError, check_crossings.ReportError, yaml.YAMLError) as exc:
+        causes.append(f"crossings not checked: {exc}")
+    return figures, causes
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                              check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                               text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown commit"
+    return head + (" with uncommitted changes" if dirty else "")
+
+
+def main(argv=None):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="run folders, <variant>/seed<N>")
+    parser.add_argument("--committed", type=int, required=True, help="the seed in flow/seed")
+    parser.add_argument("--list", default=os.path.join(root, "flow", "crossings.yaml"))
+    parser.add_argument("--out", required=True, help="markdown report to write")
+    parser.add_argument("--command", default="make pnr-seeds")
+    args = parser.parse_args(argv)
+
+    try:
+        clocks = check_timing.load_clocks(args.list)
+    except (OSError, check_crossings.ReportError, yaml.YAMLError) as exc:
+        print(f"seed_report: cannot read {args.list}: {exc}", file=sys.stderr)
+        return 2
+
+    rows, verdicts = [], {}
+    for run in args.runs:
+        match = re.fullmatch(r"seed(\d+)", os.path.basename(os.path.normpath(run)))
+        if not match:
+            print(f"seed_report: {run} is not a seed<N> folder", file=sys.stderr)
+            return 2
+        variant, seed = os.path.basename(os.path.dirname(os.path.normpath(run))), int(match.group(1))
+        figures, causes = evaluate(run, args.list, clocks)
+        rows.append((variant, seed, figures, causes))
+        verdicts.setdefault(variant, {})[seed] = not causes
+
+    # sign-off bar
+    failures = []
+    for variant, seeds in sorted(verdicts.items()):
+        others = [seed for seed in seeds if seed != args.committed]
+        if args.committed not in seeds:
+            failures.append(f"variant {variant}: the committed seed {args.committed} was not run")
+        elif not seeds[args.committed]:
+            failures.append(f"variant {variant}: the committed seed {args.committed} fails")
+        if len(others) < 3:
+            failures.append(f"variant {variant}: {len(others)} other seed(s) run, 3 needed")
+        if not any(seeds[seed] for seed in others):
+            failures.append(f"variant {variant}: none of the other seeds {', '.join(map(str, others))} passes")
+
+    header = ["Variant", "Seed"] + [f"{clock} MHz (slack ns)" for clock in CLOCKS] + [
+        "Hold", "Logic cells", "FF", "DP16KD", "Crossings", "Skew (routed offset, limit)", "Reference to PLL (ns)",
+        "Result"]
+    table = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
+    for variant, seed, figures, causes in rows:
+        cells = [variant, f"{seed}{' (committed)' if seed == args.committed else ''}"]
+        for clock in CLOCKS:
+            if clock in figures["clocks"]:
+                achieved, slack = figures["clocks"][clock]
+                cells.append(f"{achieved:.2f} ({slack:+.3f})")
+            else:
+                cells.append("")
+        cells.append(figures["hold"])
+        for name in RESOURCES:
+            used, available = figures["utilization"].get(name, (None, None))
+            cells.append(f"{used:,} ({100 * used / available:.0f}%)" if used is not None else "")
+        cells += [figures["crossings"], figures["skew"],
+                  ", ".join(f"{name} {delay:.3f}" for name, delay in figures["references"].items()),
+                  "pass" if not causes else "FAIL: " + "; ".join(cause.replace("|", "/") for cause in causes[:3])
+                  + (f"; {len(causes) - 3} more" if len(causes) > 3 else "")]
+        table.append("| " + " | ".join(cells) + " |")
+
+    verdict = "met" if not failures else "not met"
+    text = [
+        "# Place and route on four seeds",
+        "",
+        f"Generated by `scripts/seed_report.py` from `{args.command}` at commit {commit()}, seed "
+        f"{args.committed} (flow/seed) and the others listed, crossing list `{args.list}`.",
+        "",
+        f"Sign-off (every clock met, no hold violation and every crossing inside its bound, on the committed "
+        f"seed and on at least one other seed of each variant): {verdict}.",
+        "",
+    ] + [f"- {failure}" for failure in failures] + ([""] if failures else []) + table + [
+        "",
+        "Slack is the constraint period less the achieved period. nextpnr-ecp5 analyses hold within each clock "
+        "edge and between related clocks; every clock pair of this design is unrelated, so hold across a "
+        "crossing is not analysed. No bitstream is packed for these runs.",
+        "",
+    ]
+    try:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(text))
+    except OSError as exc:
+        print(f"seed_report: cannot write {args.out}: {exc}", file=sys.stderr)
+        return 2
+
+    for variant, seed, _, causes in rows:
+        print(f"{variant} seed {seed}: {'pass' if not causes else 'FAIL: ' + '; '.join(causes[:3])}")
+    for failure in failures:
+        print(f"seed_report: {failure}", file=sys.stderr)
+    print(f"seed_report: sign-off {verdict}, report in {args.out}")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
