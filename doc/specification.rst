@@ -815,32 +815,77 @@ period. The dividers are never restarted by
 a domain reset.
 
 
+Timing analysis
+---------------
+
+nextpnr-ecp5 0.11.1 times every path inside one clock edge against the constraint period and every
+path between the two edges of one clock against half the period. It adds the routed delay of the
+clock net to each register clock pin at both ends of such a path, but its ECP5 model gives the
+global clock network no delay. Every load of the five global clocks reads 0.000 ns in the
+``clock_delays.json`` of the variant B run at d27c6c1, so the skew inside a clock is reported as zero, and the routes ahead of the
+global buffers (reference pin, PLL, ECLKSYNCB, CLKDIVF) belong to no path.
+
+Hold is analysed in the final report after routing, on paths inside one clock edge and between
+related clocks, with the minimum clock-to-out and routing delays. A violation prints ``N Hold/min
+time violations (showing 10 worst paths)`` and an error for each of the ten worst. A clean run
+prints no hold line, as in both runs at d27c6c1. The hold case in ``tests/cases/timing`` makes the
+line appear.
+
+Two clocks are related only when both trace back to one net through combinational cells (LUT4,
+DCCA). EHXPLLL, ECLKSYNCB and CLKDIVF end that trace, so ``clk_core`` and ``clk_word_left`` are
+unrelated although they share one VCO, and so is every other pair of this design. Paths between
+unrelated clocks are reported and not checked, with neither skew nor hold. For related clocks
+nextpnr takes the clock-to-clock delay from the cell delays alone and applies it with the sign that
+credits a later capture clock for hold. In the hold case it flags the path launched by the late
+clock, which is safe, and passes the opposite one. The design relies on no related pair.
+
+The timing check (``scripts/check_timing.py``, run by ``make pnr``) reads the final report of the
+routed log. It fails on a hold violation, on a clock below its constraint or constrained below its
+frequency in ``flow/crossings.yaml``, on a listed clock missing from the report, and on a report it
+cannot read in full (no router line, no critical path or Fmax section, no program end, or a line
+it does not understand). ``make pnr-seeds`` places and routes both variants on the committed seed
+and on three others and writes one report of the eight runs. It fails unless each variant meets
+every clock, hold included, and every crossing bound on the committed seed and on at least one
+other seed.
+
+
 Clock crossings
 ---------------
 
-nextpnr treats every clock as unrelated, so every crossing is designed as an explicit one and its
-worst routed path is bounded. A bound includes clock-to-out, routing, logic and setup, and leaves
-out the clock skew. The skew between the core clock and either word clock is taken as 2.0 ns, the
-largest offset that the divider phase check can accept, so one word less skew is 6.33 ns.
+Every crossing is designed as an explicit one, and its worst routed path (clock-to-out, routing,
+logic and setup) is bounded by its window less the skew of its side. The divider phase check
+releases a side only while its word clock lags ``clk_core`` by less than the core-to-word probe
+arrival and leads it by less than the word-to-core probe arrival, so the larger of the two arrivals
+of a run bounds the skew at the probe flops. The crossing check takes that figure from each run. In
+the variant B run at d27c6c1 it was 1.193 ns on the left and 1.008 ns on the right, where a fixed
+2.0 ns had been assumed. The spread of a global clock tree across the die is not modelled and is
+left out.
+
+The routed clock offset of each word clock against ``clk_core`` is traced in
+``clock_delays.json`` from the reference pin through the PLL phase settings, ECLKSYNCB, CLKDIVF and
+DCCA, modulo one edge period. It must lie inside the window that the phase check always accepts,
+or the side may be refused at power-on. In the runs of ``make pnr-seeds SHELL_STUB=1`` at 8ae1e6f
+it was 0.250 ns (left) and 0.273 to 0.293 ns (right), both word clocks behind. The offset leaves out
+the global trees, including the primary-network route of the reference to the right PLL, and the
+cell delays of the clock tree.
 
 ============================== =================================================================================================== =================== ============== ==============
 Crossing                       Method                                                                                              Bound               A              B
 ============================== =================================================================================================== =================== ============== ==============
-core to word_left              output buffer read a word ahead, quasi-static settings                                              6.3                 2.329          1.943
-core to word_right             as core to word_left, across two PLLs                                                               6.3                 1.965          2.437
-core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch, half a word less skew                  2.1 (each side)
-word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            6.3                 2.213          1.654
-word_right to core             as word_left to core, across two PLLs                                                               6.3                 2.023          1.960
+core to word_left              output buffer read a word ahead, quasi-static settings                                              8.333 less skew     2.329          1.943
+core to word_right             as core to word_left, across two PLLs                                                               8.333 less skew     1.965          2.437
+core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch                                         4.167 less skew
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            8.333 less skew     2.213          1.654
+word_right to core             as word_left to core, across two PLLs                                                               8.333 less skew     2.023          1.960
 SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
 core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037
-SCK rising to falling edge     MISO shift after the rising-edge bit counter                                                        20.0
 SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483
 SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302
 reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0                0.918          0.941
 reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879
 reference to SCK               configuration power-on release, SCK idle                                                            20.0
-core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles, one core period less skew                    14.6                4.827          4.181
-divider probes                 single nets, routing only, half an edge period less clock-to-out, 0.7 ns minimum                    0.7 to 1.6          0.853 to 1.196 0.927 to 1.363
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles                                               16.667 less skew    4.827          4.181
+divider probes                 arrival (clock-to-out and routing), under half an edge period, 0.7 ns minimum                       0.7 to 1.6          0.853 to 1.196 0.927 to 1.363
 ============================== =================================================================================================== =================== ============== ==============
 
 Bounds and delays are in ns. Columns A and B give the worst routed path of the first full
@@ -848,9 +893,20 @@ place-and-route of each variant (seed 1, commit 80ae537, ``runs/pnr_a_seed1.md``
 ``runs/pnr_b_seed1.md``), where the crossing check passed against the bounds of that commit.
 Blank cells were not reported in those records. At that commit the slot-zero pulse was captured on
 the rising word edge and counted in the core to word rows, so the falling-edge row has no routed
-figure yet. The bounds are kept in ``flow/crossings.yaml``. The crossing check reads the routed timing report
-and fails on a clock pair that is not listed, a path over its bound, a listed crossing missing from
-the report or a missing report section.
+figure yet. The skew of a run is the larger probe arrival of its side (of both sides for the core to
+ECLKSYNCB row). The probe figures are arrivals (clock-to-out and routing), not routing alone. Paths
+between the two edges of one clock (the SCK rising to falling edge path of the MISO shift, the
+slot-zero pulse retimed on the rising word edge) are timed by nextpnr against half the period. The
+lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no
+timing arc through them, so their write-ahead margin rests on the design alone.
+
+The list with each synchronizer and its capture cells is kept in ``flow/crossings.yaml``. The
+crossing check reads the routed report and the clock delays of the same run. It fails on a clock
+pair that is not listed, a capture cell outside the listed synchronizers of its pair, a path over
+its bound, a routed clock offset outside the window that the phase check always accepts, a listed
+crossing missing from the report or a missing report section. The worst path of a pair is the one
+that nextpnr reports. The detailed net timings list every capture cell but name one launch clock per
+net, so a cell reached from several clocks is checked against every listed capture of its clock.
 
 
 Open figures
@@ -862,7 +918,7 @@ Figure or part                            Status
 60 MHz core and 120 MHz word clocks       met on seed 1 at d27c6c1 in both variants: A core 75.54 MHz, word 125.33 and 132.22 MHz (HeAP placer, the static
                                           placer did not converge at 86% of the logic cells), B core 76.10 MHz, word 126.76 and 120.71 MHz
                                           (``runs/pnr_a_seed1_d27c6c1.md``, ``runs/pnr_b_seed1_d27c6c1.md``). Seeds 2 to 4 not run.
-hold on every clock                       not analysed by nextpnr-ecp5
+hold on every clock                       no violation reported at d27c6c1 (both variants, seed 1), analysed inside each clock edge only
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
