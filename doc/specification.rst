@@ -864,8 +864,9 @@ left out.
 The routed clock offset of each word clock against ``clk_core`` is traced in
 ``clock_delays.json`` from the reference pin through the PLL phase settings, ECLKSYNCB, CLKDIVF and
 DCCA, modulo one edge period. It must lie inside the window that the phase check always accepts,
-or the side may be refused at power-on. In the runs of ``make pnr-seeds SHELL_STUB=1`` at 8ae1e6f
-it was 0.250 ns (left) and 0.273 to 0.293 ns (right), both word clocks behind. The offset leaves out
+or the side may be refused at power-on. In the runs of ``make pnr-seeds SHELL_STUB=1`` at c45c760
+(``runs/timing_checks_c45c760.md``) it was 0.250 ns (left) and 0.273 to 0.293 ns (right), both word
+clocks behind. The offset leaves out
 the global trees, including the primary-network route of the reference to the right PLL, and the
 cell delays of the clock tree.
 
