@@ -10,6 +10,8 @@ Scenario (JSON):
      "events": [
        {"slot_xing": 32,                  slot crossing number; null = not yet seeded
         "blank": false,                   event disturbed by a resync or core reset
+        "core_reset": [[first, last]],    slots from the event's slot 0 (0 to 135) in which the
+                                          core datapath reset is asserted, default none
         "host_enable": "ffffff",          LANE_ENABLE, hex string or int, default the present lanes
         "swap": false,                    bank swap that takes effect at this event
         "table_writes": [[bin, index, value]],  to the inactive bank, after the swap, before expansion
@@ -67,7 +69,8 @@ def run(map_path, scenario):
                            host_enable=_integer(item.get("host_enable", model.map.present_mask)),
                            slot_xing=0 if slot_xing is None else int(slot_xing),
                            xing_valid=slot_xing is not None, blank=bool(item.get("blank", False)),
-                           bank=bank, good_frames=good_frames)
+                           bank=bank, good_frames=good_frames,
+                           core_reset=[tuple(pair) for pair in item.get("core_reset", [])])
         outputs.append(model.step(event))
     return outputs
 

@@ -91,6 +91,16 @@ def build_output_frame(xing, status, payload, poly=CCITT_POLY):
     return head << 16 | crc16_bits(head, OUT_CRC, poly)
 
 
+def cut_output_frame(frame, cut_bit, poly=CCITT_POLY):
+    # a core datapath reset zeroes the payload from cut_bit to bit 367, and the frame goes out
+    # with the complement of the CRC over the bits as sent
+    if not OUT_PAYLOAD <= cut_bit < OUT_CRC:
+        raise ValueError("a cut starts inside the payload (bits %d to %d), not at bit %d"
+                         % (OUT_PAYLOAD, OUT_CRC - 1, cut_bit))
+    head = (frame >> 16) >> (OUT_CRC - cut_bit) << (OUT_CRC - cut_bit)
+    return head << 16 | (crc16_bits(head, OUT_CRC, poly) ^ 0xFFFF)
+
+
 @dataclass
 class OutputFrame:
     xing: int
@@ -98,14 +108,16 @@ class OutputFrame:
     payload: int
     crc: int
     crc_ok: bool
+    cut: bool
 
 
 def parse_output_frame(frame, poly=CCITT_POLY):
     head = frame >> 16
     crc = frame & 0xFFFF
+    computed = crc16_bits(head, OUT_CRC, poly)
     return OutputFrame(xing=get_bits(frame, 0, XING_BITS), status=get_bits(frame, OUT_STATUS, 4),
                        payload=get_bits(frame, OUT_PAYLOAD, LANE_PAYLOAD_BITS),
-                       crc=crc, crc_ok=crc == crc16_bits(head, OUT_CRC, poly))
+                       crc=crc, crc_ok=crc == computed, cut=crc == computed ^ 0xFFFF)
 
 
 def flip_bits(frame, positions, total=FRAME_BITS):

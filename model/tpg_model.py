@@ -3,13 +3,13 @@ from dataclasses import dataclass, field
 
 from .crc import CCITT_POLY, crc16_ccitt_false
 from .frames import (ADDRESS_BITS, CELLS, CELL_WORD_BITS, CONTAINER_BITS, ENERGY_BITS,
-                     LANE_PAYLOAD_BITS, OUT_LANES, STATUS_BANK, STATUS_BLANK, STATUS_CRC_ERROR,
-                     STATUS_LANE_MASKED, build_input_frame, build_output_frame, next_xing,
-                     parse_input_frame)
+                     LANE_PAYLOAD_BITS, OUT_LANES, OUT_PAYLOAD, STATUS_BANK, STATUS_BLANK,
+                     STATUS_CRC_ERROR, STATUS_LANE_MASKED, build_input_frame, build_output_frame,
+                     cut_output_frame, next_xing, parse_input_frame)
 
 __all__ = ["crc16_ccitt_false", "build_input_frame", "load_map", "TpgMap", "Bin", "Field",
            "LaneInput", "EventInput", "EventOutput", "LaneEntry", "Receiver", "Model",
-           "cell_key", "key_energy", "key_local_id"]
+           "cell_key", "core_reset_effect", "key_energy", "key_local_id"]
 
 NUM_LANES = 24
 TABLE_DEPTH = 128
@@ -23,6 +23,13 @@ GOOD_FRAMES_DEFAULT = 2
 WINDOW_FIRST = -4
 WINDOW_LAST = 24
 EVENT_WORDS = 96
+
+# frame builder slots, counted from slot 0 of the event: the header leaves in slots 88 and 89,
+# payload byte p in slot 90 + p and the CRC in slots 134 and 135
+OUT_START = 88
+PAYLOAD_START = OUT_START + 2
+PAYLOAD_BYTES = LANE_PAYLOAD_BITS // 8
+FRAME_END = OUT_START + 47
 
 HUNT = "HUNT"
 PROBATION = "PROBATION"
@@ -168,6 +175,7 @@ class EventInput:
     bank: int = 0
     xing_valid: bool = True
     good_frames: int = GOOD_FRAMES_DEFAULT
+    core_reset: list = field(default_factory=list)
 
 
 @dataclass
@@ -190,6 +198,28 @@ class EventOutput:
     entries: list
     kept: list
     sums: list
+
+
+def core_reset_effect(ranges):
+    """Blank flag and first zeroed frame bit (or None) of an event's frame, given the slot ranges
+    (first, last), counted from slot 0 of the event, in which the core datapath reset is asserted.
+
+    A reset in slots 0 to 87 blanks the event. Otherwise a reset in slot s from 88 to 132 zeroes
+    every payload byte that leaves the frame builder after slot s, to the end of the payload even
+    when the reset ends first, and the frame is sent with its CRC complemented. A reset only in
+    slots 133 to 135 reaches no payload byte and leaves the frame as it is.
+    """
+    first_cut = None
+    for first, last in ranges:
+        if first > last or first < 0:
+            raise ValueError("core reset range %r is not a slot range from slot 0 on" % ((first, last),))
+        if first < OUT_START:
+            return True, None
+        if first < PAYLOAD_START + PAYLOAD_BYTES - 1:
+            first_cut = first if first_cut is None else min(first_cut, first)
+    if first_cut is None:
+        return False, None
+    return False, OUT_PAYLOAD + 8 * max(first_cut + 1 - PAYLOAD_START, 0)
 
 
 def _normal_arrival(arrival):
@@ -357,7 +387,8 @@ class Model:
 
         # container
         container = 0
-        blank = event.blank or not event.xing_valid
+        reset_blank, cut_bit = core_reset_effect(event.core_reset)
+        blank = event.blank or not event.xing_valid or reset_blank
         if not blank:
             for item in lane_map.fields:
                 if item.kind == "cell":
@@ -373,8 +404,10 @@ class Model:
         frames = []
         for j in range(lane_map.out_lanes):
             payload = container >> (lane_map.container_bits - (j + 1) * lane_map.lane_payload_bits)
-            frames.append(build_output_frame(event.slot_xing, status, payload & payload_mask,
-                                             self.poly))
+            frame = build_output_frame(event.slot_xing, status, payload & payload_mask, self.poly)
+            if cut_bit is not None and not blank:
+                frame = cut_output_frame(frame, cut_bit, self.poly)
+            frames.append(frame)
 
         return EventOutput(frames=frames, container=container, status=status, delivered=delivered,
                            counters=[dict(r.counters) for r in self.receivers],

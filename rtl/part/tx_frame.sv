@@ -124,8 +124,15 @@ module tx_frame
       frame_xing <= event_xing[3:0];
       frame_status <= header_status;
       frame_zero <= header_status[3];
-    end else if (!core_active)
+    end else if (!core_active && (following_second || following_payload))
       frame_zero <= 1'b1;
+
+  // A frame whose header left with blank = 0 and whose payload a core reset then zeroed is sent
+  // with its CRC complemented, so the downstream check rejects it. frame_zero stops following the
+  // reset after the last payload byte, so both CRC bytes take the same decision.
+  logic frame_cut;
+
+  assign frame_cut = frame_zero && !frame_status[3];
 
   // bytes and CRC per lane. The CRC runs a byte behind, over the byte just sent, so the payload
   // multiplexer feeds only the byte register; the high CRC byte adds the last payload byte itself.
@@ -146,7 +153,8 @@ module tx_frame
     assign crc_sent = crc_step(crc, out_byte[j*8 +: 8]);
     assign following_byte = following_second ? {frame_xing, frame_status}
                           : following_payload ? (payload_kept ? payload[j*8 +: 8] : 8'd0)
-                          : following_crc_high ? crc_sent[15:8] : crc[7:0];
+                          : following_crc_high ? crc_sent[15:8] ^ {8{frame_cut}}
+                          : crc[7:0] ^ {8{frame_cut}};
 
     always_ff @(posedge clk)
       if (!rst_n) begin
