@@ -11,7 +11,8 @@ BACKEND_CASES := a b a_sums b_sums
 # every case runs in Verilator, then the first one once more against a corrupted expected frame,
 # which must fail; then the control registers alone (settings, status, counters with clear and
 # saturation, decoding), and once more with a wrong expected identification; then the frame
-# builder cycle by cycle against its previous form, and once more with one output bit flipped
+# builder cycle by cycle against its previous form with the cut marking added, once more with one
+# output bit flipped and once more expecting no marking
 test-backend:
 	rm -rf $(BACKEND_BUILD)/tb
 	mkdir -p $(BACKEND_BUILD)/tb
@@ -53,6 +54,8 @@ test-backend:
 	  grep -q '^PASS' $$dir/sim.log; \
 	  $$dir/obj_dir/tb_frame_equivalence +fault > $$dir/fault.log 2>&1 || true; \
 	  grep -q '^FAIL' $$dir/fault.log; ! grep -q '^PASS' $$dir/fault.log; \
+	  $$dir/obj_dir/tb_frame_equivalence +unmarked > $$dir/unmarked.log 2>&1 || true; \
+	  grep -q '^FAIL' $$dir/unmarked.log; ! grep -q '^PASS' $$dir/unmarked.log; \
 	done
 
 # the whole partition, first without input signal (blank frames with a good CRC on every lane

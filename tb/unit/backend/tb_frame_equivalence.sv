@@ -1,5 +1,7 @@
 // the frame builder against its previous one-step form, cycle by cycle, with slot counter jumps
-// from slot 47, core datapath resets at any cycle and header inputs that change every cycle
+// from slot 47, core datapath resets at any cycle and header inputs that change every cycle. The
+// previous form has no cut marking, so its CRC bytes are complemented here wherever a frame
+// should carry it.
 module tb_frame_equivalence;
   import tpg_timing_pkg::*;
   import tpg_map_pkg::*;
@@ -18,6 +20,7 @@ module tb_frame_equivalence;
   logic [3:0]             status = '0;
   logic [NUM_BINS*EXP_ORDER_SLOTS*CELL_WORD_BITS-1:0] cells = '0;
   bit                     fault;
+  bit                     unmarked;
 
   logic [5:0]             payload_index, reference_index;
   logic [OUT_LANES*8-1:0] payload, reference_payload;
@@ -51,9 +54,11 @@ module tb_frame_equivalence;
   int errors = 0;
   int jumps = 0;
   int frames = 0;
+  int hold = 0;
 
   initial begin
     fault = $test$plusargs("fault");
+    unmarked = $test$plusargs("unmarked");
     for (int i = 0; i < CYCLES; i++) begin
       @(posedge clk);
       #1;
@@ -67,10 +72,15 @@ module tb_frame_equivalence;
           slot = '0;
       end else
         slot = slot + 6'd1;
-      if ($urandom_range(0, 499) == 0)
+      if (hold > 0) begin
+        core_active = 1'b0;
+        hold--;
+      end else if ($urandom_range(0, 499) == 0)
         core_active = !core_active;
       else if (!core_active && $urandom_range(0, 9) == 0)
         core_active = 1'b1;
+      else if ($urandom_range(0, 2999) == 0)
+        hold = $urandom_range(60, 150);
       status = 4'($urandom);
       if (slot == 6'(SORT_DONE % SLOT_CYCLES)) begin
         for (int w = 0; w < NUM_BINS*EXP_ORDER_SLOTS*CELL_WORD_BITS / 32; w++)
@@ -79,25 +89,78 @@ module tb_frame_equivalence;
         xing_valid = $urandom_range(0, 7) != 0;
       end
     end
-    if (errors == 0 && frames > 1000 && jumps > 100)
+    $display("frames: %0d cut and marked (%0d from the header cycle, %0d with the reset ended before the CRC), %0d with a reset in the CRC bytes only, %0d blank inside a reset",
+             cut_frames, header_cuts, released_cuts, crc_only_frames, inside_frames);
+    if (errors == 0 && frames > 1000 && jumps > 100 && cut_frames > 100 && header_cuts > 0
+        && released_cuts > 0 && crc_only_frames > 0 && inside_frames > 0)
       $display("PASS tb_frame_equivalence: %0d cycles, %0d frames, %0d slot jumps", CYCLES, frames, jumps);
     else
       $display("FAIL tb_frame_equivalence: %0d errors, %0d frames, %0d slot jumps", errors, frames, jumps);
     $finish;
   end
 
+  // expected marking, from the byte that the reference registers at each edge: a payload byte
+  // (index 1 to 45 chosen) taken while the core is in reset cuts the frame, and the cut frame is
+  // marked unless its header went out with blank = 0
+  bit zeroed = 0;
+  bit reset_seen = 0;
+  bit reset_ended = 0;
+  bit always_reset = 0;
+  bit expect_cut = 0;
+  int first_zeroed = 0;
+  int cut_frames = 0;
+  int header_cuts = 0;
+  int released_cuts = 0;
+  int crc_only_frames = 0;
+  int inside_frames = 0;
+
+  always @(posedge clk)
+    if (rst_n && reference.next_valid) begin
+      if (reference.next_index == 6'd0) begin
+        zeroed = 0;
+        reset_seen = 0;
+        reset_ended = 0;
+        always_reset = !core_active;
+      end else begin
+        always_reset = always_reset && !core_active;
+        if (reference.next_index <= 6'd45 && !core_active && !zeroed) begin
+          zeroed = 1;
+          first_zeroed = int'(reference.next_index);
+        end else if (zeroed && core_active && reference.next_index <= 6'd46)
+          reset_ended = 1;
+        if (reference.next_index >= 6'd46 && !core_active)
+          reset_seen = 1;
+      end
+      if (reference.next_index == 6'd46) begin
+        expect_cut = zeroed && !reference.frame_status[3];
+        if (expect_cut) begin
+          cut_frames++;
+          header_cuts += int'(first_zeroed == 1);
+          released_cuts += int'(reset_ended);
+        end
+      end
+      if (reference.next_index == 6'd47) begin
+        crc_only_frames += int'(!zeroed && reset_seen && !reference.frame_status[3]);
+        inside_frames += int'(always_reset);
+      end
+    end
+
   // a planted fault flips one bit of one lane's output in the second half of the run
   logic [OUT_LANES*8-1:0] seen_byte;
   assign seen_byte = out_byte ^ ((fault && cycle == CYCLES / 2) ? {{OUT_LANES*8-1{1'b0}}, 1'b1} : '0);
+
+  logic [OUT_LANES*8-1:0] expected_byte;
+  assign expected_byte = reference_byte ^ {OUT_LANES*8{expect_cut && !unmarked && reference_valid
+                                                      && reference_out_index >= 6'd46}};
 
   always @(negedge clk)
     if (rst_n) begin
       if (out_valid && out_index == 6'd47)
         frames++;
-      if ({seen_byte, out_index, out_valid} !== {reference_byte, reference_out_index, reference_valid}) begin
+      if ({seen_byte, out_index, out_valid} !== {expected_byte, reference_out_index, reference_valid}) begin
         if (errors < 10)
-          $display("FAIL cycle %0d slot %0d: byte %032x index %0d valid %0d, reference %032x %0d %0d",
-                   cycle, slot, seen_byte, out_index, out_valid, reference_byte, reference_out_index,
+          $display("FAIL cycle %0d slot %0d: byte %032x index %0d valid %0d, expected %032x %0d %0d",
+                   cycle, slot, seen_byte, out_index, out_valid, expected_byte, reference_out_index,
                    reference_valid);
         errors++;
       end
