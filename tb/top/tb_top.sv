@@ -662,7 +662,6 @@ module tb_top #(
   // frames that a reset cuts or resumes: the expected bits up to a cut and zeros after it, or
   // zeros up to the resume point and the expected bits after it
   localparam logic [3:0] MODE_EXACT = 4'h0;
-  localparam logic [3:0] MODE_CUT_CRC = 4'h2;
   localparam logic [3:0] MODE_CUT = 4'h3;
   localparam logic [3:0] MODE_ZERO = 4'h4;
   localparam logic [3:0] MODE_RESUME = 4'h5;
@@ -671,22 +670,18 @@ module tb_top #(
                                             input logic [FRAME_BITS-1:0] want,
                                             input logic [FRAME_BITS-1:0] care);
     int cut;
-    int last;
-    last = (mode == MODE_CUT_CRC) ? FRAME_BITS - 16 : FRAME_BITS;
-    cut = last;
+    cut = FRAME_BITS;
     case (mode)
       MODE_ZERO:
         if (got !== {FRAME_BITS{1'b0}})
           return "not all zero while its domain is in reset";
-      MODE_CUT, MODE_CUT_CRC: begin
-        for (int i = 0; i < last; i++)
+      MODE_CUT: begin
+        for (int i = 0; i < FRAME_BITS; i++)
           if (care[FRAME_BITS - 1 - i] && got[FRAME_BITS - 1 - i] !== want[FRAME_BITS - 1 - i]) begin
             cut = i;
             break;
           end
-        if (mode == MODE_CUT_CRC && cut < 16)
-          return $sformatf("header differs at bit %0d before the reset", cut);
-        for (int i = cut; i < last; i++)
+        for (int i = cut; i < FRAME_BITS; i++)
           if (got[FRAME_BITS - 1 - i] !== 1'b0)
             return $sformatf("bit %0d not zero after the reset cut at bit %0d", i, cut);
       end
@@ -714,7 +709,7 @@ module tb_top #(
 
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
-    int last_bit, mismatched_events, compared;
+    int last_bit, mismatched_events, compared, cut_frames;
     string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
@@ -769,6 +764,7 @@ module tb_top #(
     // every event, every lane at the position fixed above; one line per event that differs
     mismatched_events = 0;
     compared = 0;
+    cut_frames = 0;
     for (int n = 0; n < event_count; n++) begin
       string lanes_xing, lanes_status, lanes_payload, lanes_crc, lanes_missing, status_text;
       string lanes_structure;
@@ -801,13 +797,11 @@ module tb_top #(
             event_bad = 1;
             lanes_structure = {lanes_structure, $sformatf(" %0d (%s)", j, problem)};
           end
-          if (mode_mem[n * OUT_LANES + j] == MODE_CUT_CRC && crc16(got) !== got[15:0]) begin
-            event_bad = 1;
-            lanes_crc = {lanes_crc, $sformatf(" %0d", j)};
-          end
           continue;
         end
-        if (crc16(got) !== got[15:0]) begin
+        // a frame cut by a core reset is expected with its CRC complemented
+        cut_frames += int'(want[15:0] === ~crc16(want));
+        if ((want[15:0] === ~crc16(want) ? ~crc16(got) : crc16(got)) !== got[15:0]) begin
           event_bad = 1;
           lanes_crc = {lanes_crc, $sformatf(" %0d", j)};
         end
@@ -848,8 +842,8 @@ module tb_top #(
     end
     if (mismatched_events > 0)
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
-    $display("compared %0d frames of %0d events, %0d events with differences", compared, event_count,
-             mismatched_events);
+    $display("compared %0d frames of %0d events (%0d expected cut by a core reset), %0d events with differences",
+             compared, event_count, cut_frames, mismatched_events);
   endtask
 
   function automatic int first_difference(input logic [351:0] got, input logic [351:0] want);

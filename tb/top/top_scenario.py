@@ -67,7 +67,6 @@ CMD_CLEAR = 8
 
 # frame structure of an output lane in one event, beyond the bit mask of care.hex
 MODE_EXACT = 0
-MODE_CUT_CRC = 2      # expected bits, then zeros to the CRC, which is good (core reset in the frame)
 MODE_CUT = 3          # expected bits, then zeros to the end (word domain reset in the frame)
 MODE_ZERO = 4         # all zeros (word domain in reset)
 MODE_RESUME = 5       # zeros, then the expected bits to the end (word counter reloaded in the frame)
@@ -80,6 +79,11 @@ HUNT_SETTLE = 14
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
+
+# a RESET write issued at event_time(n, s) holds the core from slot s + 3 of event n, and its
+# release likewise, as traced in the top-level testbench; the last slot of a frame window
+CORE_RESET_DELAY = 3
+FRAME_LAST_SLOT = 135
 
 
 def run_model(map_path, scenario):
@@ -103,7 +107,8 @@ def run_model(map_path, scenario):
         outputs.append(model.step(EventInput(
             lanes=lanes, host_enable=int(item["host_enable"], 16), slot_xing=int(item["slot_xing"]),
             xing_valid=bool(item["xing_valid"]), blank=bool(item["blank"]), bank=bank,
-            good_frames=good_frames)))
+            good_frames=good_frames,
+            core_reset=[tuple(pair) for pair in item.get("core_reset", [])])))
     return outputs
 
 
@@ -159,6 +164,7 @@ class Scenario:
         self.clears = set()
         self.good_frames_at = {}
         self.lane_reset = [[False] * LANES for _ in range(self.periods)]
+        self.core_reset = [[] for _ in range(self.periods)]
 
         # status flags and CRC left free while a lane settles, and the frame structure mode
         self.status_free = [[False] * OUT_LANES for _ in range(self.periods)]
@@ -397,19 +403,22 @@ class Scenario:
             return
 
         if kind == "core_reset":
-            # partition registers answer 8'h02 during the reset, shell registers are served; an
-            # event is blank when the reset is asserted in any of its slots 0 to 87, and the frame
-            # on the wire at the assertion keeps its header and has the rest of its payload zeroed
+            # partition registers answer 8'h02 during the reset, shell registers are served; the
+            # model takes the reset slots of every frame window it touches and decides which
+            # events are blank and which frame is cut and sent with its CRC complemented
             length = int(item.get("events", 3))
-            assert_ps = self.event_time(event, 5)
+            slot = int(item.get("slot", 5))
+            assert_ps = self.event_time(event, slot)
             release_ps = self.event_time(event + length, 5)
             self.at(assert_ps - WRITE_ISSUE_PS, "reset 1")
             self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS, "read 0000 0000 0000 02")
             self.at(release_ps - WRITE_ISSUE_PS, "reset_release 1")
-            for n in range(event - 1, event + length + 1):
-                self.blank[n] = True
-            for j in range(OUT_LANES):
-                self.mode[event - 2][j] = MODE_CUT_CRC
+            first = slot + CORE_RESET_DELAY
+            last = 48 * length + 5 + CORE_RESET_DELAY - 1
+            for n in range(max(event - 3, 0), min(event + length + 1, self.periods)):
+                shift = 48 * (event - n)
+                if first + shift <= FRAME_LAST_SLOT and last + shift >= 0:
+                    self.core_reset[n].append([max(first + shift, 0), min(last + shift, FRAME_LAST_SLOT)])
             return
 
         if kind == "word_reset":
@@ -535,6 +544,8 @@ class Scenario:
                 item["clear_counters"] = True
             if n in self.good_frames_at:
                 item["good_frames"] = self.good_frames_at[n]
+            if self.core_reset[n]:
+                item["core_reset"] = self.core_reset[n]
             events.append(item)
         return {"good_frames": self.good_frames, "bank": 0, "events": events}
 
