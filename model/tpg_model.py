@@ -29,7 +29,6 @@ EVENT_WORDS = 96
 OUT_START = 88
 PAYLOAD_START = OUT_START + 2
 PAYLOAD_BYTES = LANE_PAYLOAD_BITS // 8
-FRAME_END = OUT_START + 47
 
 HUNT = "HUNT"
 PROBATION = "PROBATION"
@@ -201,25 +200,19 @@ class EventOutput:
 
 
 def core_reset_effect(ranges):
-    """Blank flag and first zeroed frame bit (or None) of an event's frame, given the slot ranges
-    (first, last), counted from slot 0 of the event, in which the core datapath reset is asserted.
-
-    A reset in slots 0 to 87 blanks the event. Otherwise a reset in slot s from 88 to 132 zeroes
-    every payload byte that leaves the frame builder after slot s, to the end of the payload even
-    when the reset ends first, and the frame is sent with its CRC complemented. A reset only in
-    slots 133 to 135 reaches no payload byte and leaves the frame as it is.
-    """
-    first_cut = None
+    # blank flag and first zeroed frame bit (or None) of an event's frame, from the slot ranges
+    # (first, last) of the event in which the core datapath reset is asserted. A reset in slot s
+    # from 88 to 132 zeroes every payload byte that leaves after slot s, to the end of the payload
+    # even when the reset ends first; one only in slots 133 to 135 reaches no payload byte.
     for first, last in ranges:
         if first > last or first < 0:
             raise ValueError("core reset range %r is not a slot range from slot 0 on" % ((first, last),))
-        if first < OUT_START:
-            return True, None
-        if first < PAYLOAD_START + PAYLOAD_BYTES - 1:
-            first_cut = first if first_cut is None else min(first_cut, first)
-    if first_cut is None:
+    if any(first < OUT_START for first, _ in ranges):
+        return True, None
+    cutting = [first for first, _ in ranges if first < PAYLOAD_START + PAYLOAD_BYTES - 1]
+    if not cutting:
         return False, None
-    return False, OUT_PAYLOAD + 8 * max(first_cut + 1 - PAYLOAD_START, 0)
+    return False, OUT_PAYLOAD + 8 * max(min(cutting) + 1 - PAYLOAD_START, 0)
 
 
 def _normal_arrival(arrival):
