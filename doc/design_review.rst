@@ -190,3 +190,25 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
      - Top-level scenarios ``window_edges`` (a lane one event and 3 core cycles late masked by its
        crossing number) and ``lane_stop`` pass on both variants in the top-level run. Unit
        tests ``tb_rx_chain`` and ``tb_event_timing`` in ``make test-rx``.
+   * - 14
+     - A core datapath reset that reaches the partition in slot 104 of an event, after the header
+       left with ``blank`` = 0, zeroes payload bytes 15 to 43 of that frame on all 16 lanes. The
+       frame went out with a CRC computed over the zeroed bits, so the downstream check passed and
+       the board took a corrupted event as good.
+     - major
+     - A frame whose header left with ``blank`` = 0 and whose payload a core reset then zeroed
+       (reset asserted in any of its slots 88 to 132) is sent with the complement of the CRC over
+       bits 0 to 367 as sent, so every check fails on it. A reset only in slots 133 to 135 leaves
+       the frame whole, and a blank frame is never marked. The rule is in the Resets section of
+       :doc:`specification`, and the downstream view in :doc:`interface`.
+     - Model tests in ``tests/test_model_core_reset.py`` (every slot edge, a release in mid-frame,
+       and an unmarked or late cut refused). ``tb_frame_equivalence`` in ``make test-backend``
+       complements the CRC of the frozen previous frame builder wherever a frame is cut (138 cut
+       frames in A and 136 in B, some cut from the header cycle and some released before the CRC)
+       and fails when it expects no marking. Top-level scenario ``core_reset`` at commit 546e54c
+       (``tb/top/run_top.py --variants a b --length ci --latency 1118``), exact against the model
+       on both variants at 1,118 bit times: event 8 cut from frame bit 136 and event 37 from bit
+       16 on all 16 lanes with the CRC complemented, and event 22 with the reset from slot 133
+       sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
+       failed on the two cut events, and with the zeroing following the reset into the CRC bytes
+       it failed on event 22.

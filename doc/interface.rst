@@ -348,3 +348,28 @@ Access during and after reset
      - A new transfer may start once CS_N has been high for 2 SCK periods.
 
 A table write refused with ``8'h02`` leaves the table unchanged.
+
+
+Output lanes across a core datapath reset
+=========================================
+
+The output lanes keep sending one frame per event on the same frame grid and at the same latency
+through a core datapath reset, in the output lane frame format of :doc:`specification`. The slots
+below are those of the event whose frame is sent, and the rule is given in the Resets section of
+:doc:`specification`.
+
+============================================ ========= ========================= =================== ===============
+Core datapath reset asserted                 ``blank`` Payload                   CRC field           CRC check
+============================================ ========= ========================= =================== ===============
+never in slots 0 to 135                      0         the event                 CRC                 passes
+in any of slots 0 to 87                      1         zero                      CRC                 passes
+first in slots 88 to 132 (cut frame)         0         the event up to the cut,  complement of the   fails
+                                                       then zero                 CRC
+only in slots 133 to 135                     0         the event                 CRC                 passes
+============================================ ========= ========================= =================== ===============
+
+The CRC is computed over frame bits 0 to 367 as sent. A cut frame fails the check on all 16 lanes of
+its event, and the event after it is always blank. The downstream board discards a frame that fails
+the check, as it does after a transmission error. It can tell a cut frame from a damaged one,
+because only a cut frame carries exactly the complement of the computed CRC (a damaged frame does
+so by chance once in 65,536 frames).

@@ -105,7 +105,8 @@ Field               Bits     Wire position Contents
 crossing number     12       0 to 11       the slot crossing number of the event
 status              4        12 to 15      see below
 payload             352      16 to 367     container bits 352 *j* to 352 *j* + 351 for lane *j*
-CRC-16              16       368 to 383
+CRC-16              16       368 to 383    the CRC over bits 0 to 367 as sent, complemented in
+                                           a frame cut by a core datapath reset (see `Resets`_)
 =================== ======== ============= =====================================================
 
 While the slot crossing number is not valid, the crossing number field repeats the last valid
@@ -727,12 +728,37 @@ counters from the next slot-zero pulse.
 
 During a core datapath reset the output lanes keep sending frames, each with ``blank`` = 1, a zero
 payload, the slot crossing number and a valid CRC. An event is sent blank when the reset is
-asserted in any cycle from its slot 0 to its slot 87, the cycle before its header leaves the packer.
-A reset that begins while an event's frame is being sent forces the rest of that payload to zero,
-and that frame keeps ``blank`` = 0 because its header has already gone out. During a reset of a word
-domain, and until the first slot-zero pulse after it reloads the word counter, the output lanes of
-that domain send zeros. Sending resumes in the middle of a frame, with frame bit 56 on ``tx_word``
-in word 2 after the reload, and the first whole frame starts in word 84 + ``half``.
+asserted in any cycle from its slot 0 to its slot 87, the cycle in which its header status is
+fixed.
+
+A reset that begins while an event's frame is being sent cuts that frame. The frame builder sends
+the header in slots 88 and 89, payload byte *p* (0 to 43) in slot 90 + *p* and the CRC in slots
+134 and 135, the same on all 16 lanes. A reset asserted in slot *s* forces every payload byte that
+leaves after slot *s* to zero, and the payload stays zero to its end even if the reset is released
+first. A frame is cut when its header went out with ``blank`` = 0 and the reset is asserted in at
+least one of its slots 88 to 132. With *s* the first such slot, a cut frame carries its header
+and payload as without the reset up to frame bit 15 + 8 max(*s* - 89, 0), zeros from there to bit
+367, and the bitwise complement of the CRC computed over bits 0 to 367 as sent. The downstream CRC
+check therefore fails on every cut frame, on all 16 lanes of the event. The marking depends only
+on the slots, so a cut frame is marked even when the bits it zeroed were zero already. A frame
+whose header carries ``blank`` = 1, for any reason, is never marked.
+
+================================================ ===================================================
+Core datapath reset asserted, event slots        Frame of the event
+================================================ ===================================================
+in any of slots 0 to 87                          ``blank`` = 1, zero payload, valid CRC, also when
+                                                 the reset is released during the frame
+first in slot 88 or 89 (header on the wire)      ``blank`` = 0, whole payload zero, CRC complemented
+first in slot *s*, 90 to 132                     ``blank`` = 0, payload bytes *s* - 89 to 43 zero, CRC
+                                                 complemented, also when released before slot 133
+only in slots 133 to 135                         sent as without the reset, valid CRC (the next event
+                                                 is blank)
+================================================ ===================================================
+
+During a reset of a word domain, and until the first slot-zero pulse after it reloads the word
+counter, the output lanes of that domain send zeros. Sending resumes in the middle of a frame, with
+frame bit 56 on ``tx_word`` in word 2 after the reload, and the first whole frame starts in word
+84 + ``half``.
 
 No port accepts a transfer while the logic behind it is in reset. A partition register access
 during a core datapath reset, or in the cycle of its release, gets the error response. A lane in

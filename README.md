@@ -81,7 +81,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 5. **Release runs not done.** Seeds 2 to 4, line coverage, the netlist smoke test, the Icarus four-state run of the whole design (a run reached 7 µs of simulated time in 20 minutes) and the full-length Verilator runs have not been run.
 6. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps); the eye scan works around it by finding the eye below that, but a lane whose eye lies beyond it is not tested.
 7. **Register access in the first cycle after a reset** is made by forcing the partition register bus in `tpg_top` for one cycle (Verilator only), because an SPI transfer cannot start in that cycle.
-8. **Core reset during a frame.** The rest of the payload is zeroed, but the header has already left with `blank` = 0.
+8. **Core reset during a frame.** A frame cut by a core datapath reset keeps `blank` = 0 and is marked only by its complemented CRC, so the downstream board must discard frames that fail the check. The marking is shown in simulation only, and a frame cut by a word domain reset or a resync jump carries no such marking.
 9. **Receiver after a reset** assumes the delay line is at tap 127; after a lane reset it may not be, and up to about 264 words can be lost before the scan is right. Edge refinement is skipped at the ends of the tap range.
 10. **Expansion read margin.** Variant A has no cycle to spare between the expansion reads and the packer; B has one. The expansion table output is the worst core path out of context.
 11. **Later change not built.** The packer and the model carry 14-bit discarded-energy fields (tested with the `--sums` layouts), but the accumulators in the sort units are not built and neither variant has been closed with them.
