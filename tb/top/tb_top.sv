@@ -489,47 +489,432 @@ module tb_top #(
     end
   endtask
 
-  // The SPI port cannot place a request in the first core cycle after a reset ends, because the
-  // release itself takes a transfer. The register bus is therefore driven from the testbench for
-  // that one cycle, between the bridge and the partition.
-  task automatic bus_access_after_release(input int which);
-`ifdef __ICARUS__
-    // Icarus cannot force the logic variables of tpg_top, so this check runs in Verilator only
-    $display("[%0.0f ns] register bus access after reset %0d not made under Icarus", $realtime / 1000.0, which);
-`elsif TB_STUB
-`else
-    int cycles;
-    case (which)
-      1: @(posedge dut.rst_core_n);
-      2: @(posedge dut.rst_word_left_n);
-      default: @(posedge dut.rst_word_right_n);
-    endcase
-    @(posedge dut.clk_core);
-    #1;
-    force dut.reg_req = 1'b1;
-    force dut.reg_write = 1'b0;
-    force dut.reg_addr = 15'h0000;
-    @(posedge dut.clk_core);
-    #1;
-    release dut.reg_req;
-    release dut.reg_write;
-    release dut.reg_addr;
-    cycles = 0;
-    while (dut.reg_ack !== 1'b1 && cycles < 8) begin
-      @(posedge dut.clk_core);
-      #1;
-      cycles++;
+  // reset release timing
+
+  // Path latencies, each checked against the release that the partition sees. Core cycles from
+  // the fall of gearing_reset (start of the divider phase check) to the first core edge that
+  // samples rst_core_n high, when the check passes at the first try. From the first core edge
+  // after the issuing SCK edge of a RESET write to that edge, in core cycles, and of a RESET or
+  // LANE_RESET write to the first word edge at which the receiver samples its reset high, in
+  // word cycles.
+  localparam int POWER_ON_RELEASE_CYCLES = 51;
+  localparam int CORE_RELEASE_CYCLES = 4;
+  localparam int WORD_RELEASE_WORDS = 9;
+  localparam int LANE_RELEASE_WORDS = 11;
+
+  // a request toggle passes two core flops and the bridge takes it at the third core edge
+  localparam int REQUEST_TAKE_EDGES = 3;
+
+  // earliest issue of a read after the issuing edge of a write cut short after its cycle 39: the
+  // falling edge, CS_N hold, CS_N high for two periods, half a period to the first edge, 15 periods
+  localparam real NEXT_READ_PS = SCK_PS / 2 + CS_HOLD_PS + 2 * SCK_PS + SCK_PS / 2 + 15 * SCK_PS;
+
+  // core edges: the values read at an edge are those of the cycle that the edge ends
+  longint core_edges = 0;
+  real core_edge_ps = 0.0;
+  real core_period_ps = 0.0;
+  longint core_run_edge = -1;
+  longint gearing_run_edge = -1;
+  longint take_edge = -1;
+  bit take_blocked;
+  longint request_edge = -1;
+
+`ifndef TB_STUB
+  bit core_low = 1'b1;
+  bit gearing_high = 1'b0;
+
+  always @(posedge dut.clk_core) begin
+    if (core_edges > 0)
+      core_period_ps = $realtime - core_edge_ps;
+    core_edge_ps = $realtime;
+    core_edges++;
+    if (dut.rst_core_n === 1'b1 && core_low)
+      core_run_edge = core_edges;
+    core_low = dut.rst_core_n !== 1'b1;
+    if (dut.shell.gearing_reset === 1'b0 && gearing_high)
+      gearing_run_edge = core_edges;
+    gearing_high = dut.shell.gearing_reset === 1'b1;
+    if (dut.shell.bridge.rst_n === 1'b1 && int'(dut.shell.bridge.state) == 0
+        && dut.shell.bridge.request_sync !== dut.shell.bridge.last_request) begin
+      take_edge = core_edges;
+      take_blocked = dut.shell.bridge.core_blocked;
     end
-    if (dut.reg_ack !== 1'b1 || cycles > 3)
-      fail($sformatf("register bus: no acknowledge within 4 cycles of a read in the first cycle after reset %0d ends", which));
-    else if (dut.reg_error !== 1'b0 || dut.reg_rdata !== {variant ? 4'hB : 4'hA, 12'h001})
-      fail($sformatf("register bus: read of ID in the first cycle after reset %0d ends gives error %b data %04h",
-                     which, dut.reg_error, dut.reg_rdata));
-    else
-      $display("[%0.0f ns] register bus read in the first cycle after reset %0d ends: acknowledged after %0d cycles",
-               $realtime / 1000.0, which, cycles + 1);
+    if (dut.reg_req === 1'b1)
+      request_edge = core_edges;
+  end
 `endif
+
+  function automatic real core_edge_time(input longint index);
+    return core_edge_ps + (index - core_edges) * core_period_ps;
+  endfunction
+
+  // last core edge at or before a time
+  function automatic longint core_edge_at(input real when);
+    return core_edges + longint'($floor((when - core_edge_ps) / core_period_ps + 1.0e-6));
+  endfunction
+
+  // word edges and frame heads of every present lane, at the partition ports
+  longint lane_edges [LANES];
+  real lane_edge_ps [LANES];
+  real word_period_ps [LANES];
+  longint lane_run_edge [LANES];
+  bit lane_search [LANES];
+  longint frame_edge [LANES];
+  int frame_slip [LANES];
+  int frame_index [LANES];
+
+  // The head of frame m is found by its first 32 bits (marker, crossing number, cell 0) in the
+  // words sampled from rx_word, so the edge that samples its first word is known whatever the
+  // delay tap and gearing latency.
+  function automatic int frame_near(input int lane, input real when);
+    real base;
+    base = start_ps + lane_phase[lane] + lane_shift_bits[lane] * BIT_PS;
+    return int'($floor((when - base) / EVENT_PS));
+  endfunction
+
+  // the lanes are watched only from the first timed release on, to keep the other runs fast
+  bit lane_watch = 0;
+  logic [39:0] lane_history [LANES];
+  bit lane_was_reset [LANES];
+
+  task automatic watch_word(input int lane, input logic rx_rst_n, input logic [3:0] word);
+    int m;
+    if (!lane_watch)
+      return;
+    lane_edges[lane]++;
+    if (lane_edges[lane] > 1)
+      word_period_ps[lane] = $realtime - lane_edge_ps[lane];
+    lane_edge_ps[lane] = $realtime;
+    if (rx_rst_n === 1'b1 && lane_was_reset[lane])
+      lane_run_edge[lane] = lane_edges[lane];
+    lane_was_reset[lane] = rx_rst_n !== 1'b1;
+    lane_history[lane] = {lane_history[lane][35:0], word};
+    if (!lane_search[lane])
+      return;
+    for (int back = 0; back < 2; back++) begin
+      m = frame_near(lane, $realtime) - back;
+      if (m < 0 || m >= periods || nbits_mem[lane * periods + m] < 32)
+        continue;
+      for (int slip = 0; slip < 4; slip++)
+        if (lane_history[lane][32 + slip -: 32] === frame_mem[lane * periods + m][FRAME_BITS-1 -: 32]) begin
+          frame_edge[lane] = lane_edges[lane] - 8;
+          frame_slip[lane] = slip;
+          frame_index[lane] = m;
+        end
+    end
   endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : release_watch
+    initial begin
+      lane_edges[lane] = 0;
+      lane_history[lane] = '0;
+      lane_was_reset[lane] = 1'b1;
+      lane_run_edge[lane] = -1;
+      lane_search[lane] = 0;
+      frame_edge[lane] = -1;
+    end
+`ifndef TB_STUB
+    if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
+      if (lane < 12) begin : left
+        always @(posedge dut.clk_word_left)
+          watch_word(lane, dut.partition.lane[lane].receiver.rx_rst_n, dut.rx_word[lane*4 +: 4]);
+      end else begin : right
+        always @(posedge dut.clk_word_right)
+          watch_word(lane, dut.partition.lane[lane].receiver.rx_rst_n, dut.rx_word[lane*4 +: 4]);
+      end
+    end
+`endif
+  end
+
+  // spi minimum timing, seen at the pins
+  real cs_rise_ps = -1.0e12;
+  real cs_fall_ps = 0.0;
+  real cs_high_ps = 0.0;
+  real first_edge_gap_ps = 0.0;
+  int first_edge_count = -1;
+  int first_edge_after = -1;
+  bit first_edge_wait = 0;
+
+  always @(posedge spi_cs_n)
+    cs_rise_ps = $realtime;
+
+  always @(negedge spi_cs_n) begin
+    cs_fall_ps = $realtime;
+    cs_high_ps = $realtime - cs_rise_ps;
+    first_edge_wait = 1;
+  end
+
+`ifndef TB_STUB
+  always @(posedge spi_sck)
+    if (first_edge_wait) begin
+      first_edge_wait = 0;
+      first_edge_gap_ps = $realtime - cs_fall_ps;
+      first_edge_count = dut.shell.spi.count;
+      #1;
+      first_edge_after = dut.shell.spi.count;
+    end
+`endif
+
+  // A transfer whose issuing SCK edge (cycle 15 of a read, 39 of a write) comes at issue_ps, with
+  // CS_N low half an SCK period before the first edge, the least the port allows. A cut transfer
+  // raises CS_N after the issuing cycle, which leaves the request to complete in the core.
+  task automatic spi_timed(input bit read, input logic [14:0] address, input logic [15:0] wdata,
+                           input real issue_ps, input bit cut, output logic [15:0] rdata,
+                           output logic [7:0] response);
+    logic [55:0] out_word;
+    logic [55:0] in_word;
+    int last;
+    real select_ps;
+    out_word = {read, address, 8'h00, read ? 16'h0000 : wdata, 8'h00, 8'h00};
+    in_word = 'x;
+    select_ps = issue_ps - (read ? 15 : 39) * SCK_PS - SCK_PS / 2;
+    if (select_ps < $realtime - 0.5 || select_ps < cs_rise_ps + 2 * SCK_PS - 0.5) begin
+      fail($sformatf("spi: a transfer issued at %0.0f ns would lower CS_N at %0.0f ns, before %0.0f ns",
+                     issue_ps / 1000.0, select_ps / 1000.0,
+                     ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS) / 1000.0));
+      rdata = 'x;
+      response = 'x;
+      return;
+    end
+    if (select_ps > $realtime)
+      #(select_ps - $realtime);
+    spi_cs_n = 1'b0;
+    spi_mosi = out_word[55];
+    #(SCK_PS / 2);
+    last = cut ? (read ? 15 : 39) : 55;
+    for (int c = 0; c <= last; c++) begin
+      in_word[55 - c] = spi_miso;
+      spi_sck = 1'b1;
+      #(SCK_PS / 2);
+      spi_sck = 1'b0;
+      if (c < 55)
+        spi_mosi = out_word[54 - c];
+      #(SCK_PS / 2);
+    end
+    #(CS_HOLD_PS - SCK_PS / 2);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SCK_PS);
+    if (!cut && (in_word[55:40] !== 16'h0000 || in_word[15:8] !== 8'h00))
+      fail($sformatf("spi: MISO not zero outside the data and response fields (%014h)", in_word));
+    rdata = in_word[31:16];
+    response = in_word[7:0];
+  endtask
+
+  // issuing edge a quarter core period after the first core edge at or after a time
+  function automatic real issue_after_core_edge(input real when);
+    return core_edge_time(core_edge_at(when - core_period_ps / 4) + 1) + core_period_ps / 4;
+  endfunction
+
+  // A partition read timed against the power-on release of the core datapath: the bridge takes it
+  // in the release cycle (offset 0, refused) or the cycle after (offset 1, served). The release
+  // is predicted from the start of the phase check, about 50 core cycles ahead, because the read must
+  // start 15.5 SCK periods before it is issued.
+  task automatic power_on_access(input int offset);
+    longint target;
+    real issue_ps;
+    logic [15:0] data;
+    logic [7:0] response;
+    wait (gearing_run_edge > 0);
+    target = gearing_run_edge + POWER_ON_RELEASE_CYCLES + offset;
+    issue_ps = core_edge_time(target - REQUEST_TAKE_EDGES) + core_period_ps / 2;
+    spi_timed(1'b1, 15'h0000, 16'h0000, issue_ps, 1'b0, data, response);
+
+    if (core_run_edge != gearing_run_edge + POWER_ON_RELEASE_CYCLES)
+      fail($sformatf("power-on: rst_core_n released %0d core cycles after the phase check started, POWER_ON_RELEASE_CYCLES is %0d",
+                     core_run_edge - gearing_run_edge, POWER_ON_RELEASE_CYCLES));
+    if (take_edge != target)
+      fail($sformatf("power-on: bridge took the read %0d core cycles after the release cycle, expected %0d",
+                     take_edge - core_run_edge, offset));
+    if (offset == 0) begin
+      if (response !== 8'h02 || take_blocked !== 1'b1 || request_edge >= take_edge)
+        fail($sformatf("power-on: read in the release cycle answers %02h (refused %b, bus request %0d cycles after the take), expected 02 and no bus request",
+                       response, take_blocked, request_edge - take_edge));
+    end else begin
+      if (response !== 8'h01 || data !== {variant ? 4'hB : 4'hA, 12'h001} || take_blocked !== 1'b0)
+        fail($sformatf("power-on: read in the first cycle after the release answers %02h with %04h", response, data));
+      if (request_edge != take_edge + 1)
+        fail($sformatf("power-on: reg_req sampled %0d cycles after the take, expected 1", request_edge - take_edge));
+    end
+    $display("[%0.0f ns] power-on: ID read taken by the bridge %0d core %0s after the release cycle of rst_core_n, answer %02h %04h, reg_req %0s",
+             $realtime / 1000.0, take_edge - core_run_edge, take_edge - core_run_edge == 1 ? "cycle" : "cycles", response, data,
+             request_edge > take_edge ? $sformatf("%0d cycle after the take", request_edge - take_edge) : "not issued");
+  endtask
+
+  // Host release of a reset by a write cut short after its issuing edge, then a partition read at
+  // the earliest time that the CS_N minimums allow. The write is issued early in a core cycle,
+  // which gives the read the nearest core cycle after the release that it can reach.
+  task automatic release_then_read(input int which);
+    real write_ps, read_ps;
+    longint first_core, expected;
+    logic [15:0] data;
+    logic [7:0] response;
+    write_ps = issue_after_core_edge($realtime + SCK_PS / 2 + 39 * SCK_PS);
+    first_core = core_edge_at(write_ps) + 1;
+    read_ps = write_ps + NEXT_READ_PS;
+    expected = core_edge_at(read_ps) + REQUEST_TAKE_EDGES;
+    spi_timed(1'b0, RESET_ADDRESS[14:0], 16'h0000, write_ps, 1'b1, data, response);
+    spi_timed(1'b1, 15'h0000, 16'h0000, read_ps, 1'b0, data, response);
+    if (response !== 8'h01 || data !== {variant ? 4'hB : 4'hA, 12'h001})
+      fail($sformatf("ID read at the earliest time after the release of reset %0d answers %02h with %04h",
+                     which, response, data));
+    if (take_edge != expected)
+      fail($sformatf("ID read after the release of reset %0d taken %0d core cycles after the earliest cycle",
+                     which, take_edge - expected));
+    if (which == 1 && core_run_edge != first_core + CORE_RELEASE_CYCLES)
+      fail($sformatf("rst_core_n released %0d core edges after the first core edge of the write, CORE_RELEASE_CYCLES is %0d",
+                     core_run_edge - first_core, CORE_RELEASE_CYCLES));
+    if (which == 1)
+      $display("[%0.0f ns] ID read issued %0.0f ns after the release write, taken by the bridge %0d core cycles after the release cycle",
+               $realtime / 1000.0, NEXT_READ_PS / 1000.0, take_edge - core_run_edge);
+    else
+      $display("[%0.0f ns] ID read issued %0.0f ns after the release write of reset %0d, served", $realtime / 1000.0,
+               NEXT_READ_PS / 1000.0, which);
+  endtask
+
+  // A RESET or LANE_RESET release timed so that the first word of a frame of one of the lanes is
+  // sampled offset word edges after the first edge at which the receiver runs. The release lands
+  // in slots 4 to 40 of the core event that holds the nominal time, so the rest of the scenario
+  // sees it where it expects it. A lane qualifies only where the release can land on its frame,
+  // because the release follows a core edge and so comes on every other word edge.
+  task automatic release_timed(input bit lane_kind, input logic [14:0] address, input int offset,
+                               input logic [23:0] lanes, input real nominal_ps);
+    int path, chosen, slot_now;
+    longint run, first_core, chosen_first_core, head, event_first;
+    real when, best, window_start, window_end, phase;
+    logic [15:0] data;
+    logic [7:0] response;
+
+    path = lane_kind ? LANE_RELEASE_WORDS : WORD_RELEASE_WORDS;
+    lane_watch = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) begin
+        frame_edge[lane] = -1;
+        lane_search[lane] = 1;
+      end
+    #(EVENT_PS + 12 * WORD_PS);
+
+`ifdef TB_STUB
+    slot_now = 0;
+`else
+    @(posedge dut.clk_core);
+    #1;
+    slot_now = dut.partition.timing.slot;
+`endif
+    event_first = core_edges - slot_now
+                  + 48 * longint'($floor((core_edge_at(nominal_ps) - core_edges + slot_now) / 48.0));
+    window_start = core_edge_time(event_first + 4);
+    window_end = core_edge_time(event_first + 40);
+
+    chosen = -1;
+    best = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane] || frame_edge[lane] < 0)
+        continue;
+      for (int j = 0; j < 6; j++) begin
+        head = frame_edge[lane] + 96 * j;
+        run = head - offset;
+        first_core = run - path;
+        when = lane_edge_ps[lane] + (first_core - lane_edges[lane]) * word_period_ps[lane];
+        phase = (when - core_edge_ps) / core_period_ps;
+        phase = phase - $floor(phase + 0.5);
+        if (phase > 0.05 || phase < -0.05)
+          continue;
+        if (when - core_period_ps / 4 - 39.5 * SCK_PS < $realtime + 1000.0 ||
+            when - core_period_ps / 4 - 39.5 * SCK_PS < cs_rise_ps + 2 * SCK_PS)
+          continue;
+        if (lane_edge_ps[lane] + (run - lane_edges[lane]) * word_period_ps[lane] < window_start ||
+            lane_edge_ps[lane] + (run - lane_edges[lane]) * word_period_ps[lane] > window_end)
+          continue;
+        if (chosen < 0 || when < best) begin
+          chosen = lane;
+          best = when;
+          chosen_first_core = first_core;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("release of %0s %04h: no lane of %06h has a frame head on a word edge that the release can reach in slots 4 to 40",
+                     lane_kind ? "lane reset" : "reset", address, lanes));
+      for (int lane = 0; lane < LANES; lane++)
+        lane_search[lane] = 0;
+      return;
+    end
+
+    first_core = chosen_first_core;
+    run = first_core + path;
+    head = run + offset;
+    spi_timed(1'b0, address, 16'h0000, best - core_period_ps / 4, 1'b0, data, response);
+    if (response !== 8'h01)
+      fail($sformatf("release write %04h answers %02h", address, response));
+    wait (lane_edges[chosen] >= head + 10);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_search[lane] = 0;
+
+    if (lane_run_edge[chosen] != run)
+      fail($sformatf("lane %0d: receiver reset released %0d word edges after the first core edge of the write, %0s is %0d",
+                     chosen, lane_run_edge[chosen] - first_core, lane_kind ? "LANE_RELEASE_WORDS" : "WORD_RELEASE_WORDS",
+                     path));
+    if (frame_edge[chosen] != head)
+      fail($sformatf("lane %0d: frame head sampled %0d word cycles after the release cycle of its receiver, expected %0d",
+                     chosen, frame_edge[chosen] - lane_run_edge[chosen], offset));
+    else
+      $display("[%0.0f ns] lane %0d: first word of frame %0d (bit 0 at [%0d]) sampled %0d word %0s after the receiver's release cycle, release %0d words after the write, in slot %0d",
+               $realtime / 1000.0, chosen, frame_index[chosen], frame_slip[chosen], frame_edge[chosen] - lane_run_edge[chosen],
+               frame_edge[chosen] - lane_run_edge[chosen] == 1 ? "cycle" : "cycles", lane_run_edge[chosen] - first_core,
+               core_edge_at(lane_edge_ps[chosen] + (run - lane_edges[chosen]) * word_period_ps[chosen]) - event_first);
+  endtask
+
+  // transfers at the CS_N minimums: CS_N high for two SCK periods, the first rising edge half a
+  // period after CS_N falls; the SPI slave must count that edge as cycle 0
+  task automatic spi_first_edge();
+    logic [15:0] data;
+    logic [7:0] response;
+    logic [14:0] addresses [5] = '{15'h7F05, 15'h7F05, 15'h0000, 15'h7F05, 15'h7F00};
+    bit reads [5] = '{0, 1, 1, 0, 1};
+    logic [15:0] values [5] = '{16'h0155, 16'h0155, {variant ? 4'hB : 4'hA, 12'h001}, 16'h0000, 16'h5001};
+    real issue_ps;
+    for (int k = 0; k < 5; k++) begin
+      issue_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+                 + SCK_PS / 2 + (reads[k] ? 15 : 39) * SCK_PS;
+      spi_timed(reads[k], addresses[k], values[k], issue_ps, 1'b0, data, response);
+      if (response !== 8'h01 || (reads[k] && data !== values[k]))
+        fail($sformatf("spi at the CS_N minimums: %0s %04h answers %02h with %04h, expected 01 with %04h",
+                       reads[k] ? "read" : "write", addresses[k], response, data, values[k]));
+      if (first_edge_gap_ps > SCK_PS / 2 + 1.0 || first_edge_gap_ps < SCK_PS / 2 - 1.0
+          || (k > 0 && (cs_high_ps > 2 * SCK_PS + 1.0 || cs_high_ps < 2 * SCK_PS - 1.0))
+          || first_edge_count != 0 || first_edge_after != 1)
+        fail($sformatf("spi at the CS_N minimums: first rising edge %0.1f ns after CS_N fell, CS_N high %0.1f ns, bit count %0d then %0d",
+                       first_edge_gap_ps / 1000.0, cs_high_ps / 1000.0, first_edge_count, first_edge_after));
+    end
+    $display("[%0.0f ns] spi: 5 transfers with the first rising edge %0.0f ns after CS_N fell and CS_N high %0.0f ns",
+             $realtime / 1000.0, first_edge_gap_ps / 1000.0, cs_high_ps / 1000.0);
+  endtask
+
+  // The reset release commands run in a process of their own. Inlined into the command loop
+  // they make Verilator split the main process and lose its fork.
+  string release_command = "";
+  int release_args [4];
+
+  task automatic run_release(input string command, input int a, input int b, input int c, input int d);
+    release_args = '{a, b, c, d};
+    release_command = command;
+    wait (release_command == "");
+  endtask
+
+  initial
+    forever begin
+      wait (release_command != "");
+      case (release_command)
+        "reset_release": release_then_read(release_args[0]);
+        "power_on_access": power_on_access(release_args[0]);
+        "release_lane", "release_word":
+          release_timed(release_command == "release_lane", release_args[0][14:0], release_args[1],
+                        release_args[2][23:0], release_args[3]);
+        default: spi_first_edge();
+      endcase
+      release_command = "";
+    end
 
   task automatic run_commands();
     int fd, count;
@@ -611,14 +996,23 @@ module tb_top #(
       else if (command == "reset_release") begin
         // release, then a partition register access at the earliest legal time
         void'($fscanf(fd, "%h", a));
-        fork
-          reg_write(RESET_ADDRESS, 16'h0000);
-          bus_access_after_release(a);
-        join
-        reg_read(16'h0000, data);
-        if (data !== {variant ? 4'hB : 4'hA, 12'h001})
-          fail($sformatf("ID after reset release reads %04h", data));
+`ifdef TB_STUB
+        reg_write(RESET_ADDRESS, 16'h0000);
+`else
+        run_release("reset_release", a, 0, 0, 0);
+`endif
       end
+      else if (command == "power_on_access") begin
+        void'($fscanf(fd, "%d", a));
+        run_release(command, a, 0, 0, 0);
+      end
+      else if (command == "release_timed") begin
+        string kind;
+        void'($fscanf(fd, "%s %h %d %h %d", kind, a, b, c, d));
+        run_release(kind == "lane" ? "release_lane" : "release_word", a, b, c, d);
+      end
+      else if (command == "spi_first_edge")
+        run_release(command, 0, 0, 0, 0);
       else if (command == "finish")
         ;
       else

@@ -81,6 +81,11 @@ HUNT_SETTLE = 14
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
 
+# a timed release starts this long before its nominal time: one event to find the frame heads,
+# up to one event to the frame that the release can reach, and the two events of the write
+RELEASE_TIMED_LEAD_PS = 4 * EVENT_PS
+RELEASE_TIMED_TRANSFERS = 3
+
 
 def run_model(map_path, scenario):
     # the model's scenario runner, with the slot crossing number given even where it is not yet
@@ -120,6 +125,10 @@ def transfers(command):
         return 4
     if words[0] == "reset_release":
         return 2
+    if words[0] == "release_timed":
+        return RELEASE_TIMED_TRANSFERS
+    if words[0] == "spi_first_edge":
+        return 5
     return 1
 
 
@@ -426,7 +435,11 @@ class Scenario:
             self.at(assert_ps - WRITE_ISSUE_PS, "reset %d" % bit)
             self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS,
                     "read 000c 0000 %04x 01" % (locked & 0xFFFF))
-            self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % bit)
+            if "first_word" in item:
+                self.at(release_ps - RELEASE_TIMED_LEAD_PS, "release_timed word 7f01 %d %06x %d" % (
+                    int(item["first_word"]), locked, int(round(release_ps))))
+            else:
+                self.at(release_ps - WRITE_ISSUE_PS, "reset_release %d" % bit)
             for lane in in_lanes:
                 first = event - 1 - self.shift[lane]
                 self.set_quiet(lane, first, event + length + settle - self.shift[lane])
@@ -448,10 +461,16 @@ class Scenario:
             low, high = lane_mask_words(mask)
             assert_ps = self.event_time(event, 5)
             release_ps = self.event_time(event + length, 5)
+            if "first_word" in item and low and high:
+                raise ValueError("a timed lane reset release takes lanes of one LANE_RESET register")
             for address, part in ((REG_LANE_RESET_HI, high), (REG_LANE_RESET_LO, low)):
                 if part:
                     self.write_at(assert_ps, address, part)
-                    self.write_at(release_ps, address, 0)
+                    if "first_word" in item:
+                        self.at(release_ps - RELEASE_TIMED_LEAD_PS, "release_timed lane %04x %d %06x %d" % (
+                            address, int(item["first_word"]), mask, int(round(release_ps))))
+                    else:
+                        self.write_at(release_ps, address, 0)
                     assert_ps -= TRANSFER_PS
                     release_ps -= TRANSFER_PS
             for lane in lanes:
@@ -492,6 +511,10 @@ class Scenario:
         if kind == "clear_counters":
             self.write_at(self.event_time(event, -10), REG_COMMAND, CMD_CLEAR)
             self.clears.add(event)
+            return
+
+        if kind == "spi_first_edge":
+            self.at(self.event_time(event, 30), "spi_first_edge")
             return
 
         if kind == "read":
@@ -625,6 +648,8 @@ class Scenario:
         # host commands in time order after the start-up
         lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
                                               + lane_mask_words(self.startup_lanes()))]
+        if "power_on_access" in self.case:
+            lines.insert(0, "power_on_access %d" % int(self.case["power_on_access"]))
         if self.good_frames != 2:
             lines.append("write %04x %04x 01" % (REG_GOOD_FRAMES, self.good_frames))
         lines.append("write %04x %04x 01" % (REG_COMMAND, CMD_CLEAR))
