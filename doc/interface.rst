@@ -348,3 +348,48 @@ Access during and after reset
      - A new transfer may start once CS_N has been high for 2 SCK periods.
 
 A table write refused with ``8'h02`` leaves the table unchanged.
+
+
+First access after a release
+----------------------------
+
+The release cycle of a reset is the first cycle of its clock in which the reset input is high, and
+the logic behind it runs from the edge that ends that cycle. The bridge takes a partition request
+at the edge that ends the cycle in which it sees the request toggle, and it raises ``reg_req`` in
+the cycle after, so the partition sees a request one cycle after the bridge takes it. A receiver
+samples ``rx_word`` at every edge of its word clock, at the partition boundary, so the word present
+in its release cycle is the first one it takes.
+
+============================ ================================================================== ==========================
+Reset                        Earliest access through the ports                                  Top-level case
+============================ ================================================================== ==========================
+core datapath, power-on      a read taken in the release cycle is refused with ``8'h02`` and    ``core_release_access``
+                             raises no ``reg_req``; one taken in the next cycle is served, with
+                             ``reg_req`` in the cycle after
+core datapath, ``RESET``     a read taken 42 core cycles after the release cycle (see below)    ``core_reset``
+word_left, word_right        a frame whose first word is on ``rx_word`` in the first word cycle ``word_left_first_word``,
+                             after the release cycle of the receivers                           ``word_right_first_word``
+lane *L*                     the same, after the release cycle of receiver *L*                  ``lane_reset_first_word``
+SPI (CS_N high)              a transfer whose first rising SCK edge comes half an SCK period    ``spi_first_edge``
+                             after CS_N falls, CS_N having been high for 2 SCK periods
+============================ ================================================================== ==========================
+
+A host reset of the core datapath ends with a write to ``RESET``, and the same port must carry the
+access. The write is issued on the rising SCK edge of its cycle 39. Cut short there, with SCK at
+25 MHz and every CS_N time at its minimum, the earliest read is issued 0.5 + 2 + 0.5 + 15 SCK
+periods and the 20 ns CS_N hold after the write, which is 740 ns or 44.4 core cycles. The release
+reaches the partition at the fourth core edge after the first core edge that follows the write
+(two synchronizer flops, the bridge and the reset flop), and the bridge takes the read at the
+third core edge after its issuing edge. A write issued less than 0.6 core periods after a core
+edge therefore gives a read taken 42 core cycles after the release cycle of ``rst_core_n``, and a
+later one gives 43. The release cycle itself and the cycle after it can be reached only at the
+power-on release, where the port is free. A host release of a word domain or a lane puts no
+such limit on the lanes, because a frame does not need the SPI port.
+
+Each cycle in the table is asserted from the edges seen at the partition and was met on both
+variants at commit 798da5f (``tb/top/run_top.py --selftest --variants a b --length ci``, the
+command of ``make test-top``). The release latencies measured there are 4 core cycles from the
+first core edge after a ``RESET`` write to the release of ``rst_core_n``, 9 word cycles to the
+release of a word domain receiver, 11 word cycles from a ``LANE_RESET`` write to the release of
+its receiver and 51 core cycles from the start of the divider phase check to the power-on release
+of ``rst_core_n``.

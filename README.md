@@ -80,7 +80,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 4. **Resources above the customer's estimate.** Variant A synthesizes at d27c6c1 to 49,902 LUT4 and 8,244 CCU2C, about 66,400 LUT4 positions (carry cells counted twice) and 86% of the device's logic cells after packing, against the 48,420 LUTs of the estimate: the sort networks about 34,500 (estimate 21,600), the receivers with their eye scan 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit. The sort units keep their lists in registers, so they use no block RAM.
 5. **Release runs not done.** Seeds 2 to 4, line coverage, the netlist smoke test, the Icarus four-state run of the whole design (a run reached 7 µs of simulated time in 20 minutes) and the full-length Verilator runs have not been run.
 6. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps); the eye scan works around it by finding the eye below that, but a lane whose eye lies beyond it is not tested.
-7. **Register access in the first cycle after a reset** is made by forcing the partition register bus in `tpg_top` for one cycle (Verilator only), because an SPI transfer cannot start in that cycle.
+7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached only at the power-on release, where the testbench times the read from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
 8. **Core reset during a frame.** The rest of the payload is zeroed, but the header has already left with `blank` = 0.
 9. **Receiver after a reset** assumes the delay line is at tap 127; after a lane reset it may not be, and up to about 264 words can be lost before the scan is right. Edge refinement is skipped at the ends of the tap range.
 10. **Expansion read margin.** Variant A has no cycle to spare between the expansion reads and the packer; B has one. The expansion table output is the worst core path out of context.
