@@ -713,6 +713,7 @@ module tb_top #(
   task automatic power_on_access(input int offset);
     longint target;
     real issue_ps;
+    string bus;
     logic [15:0] data;
     logic [7:0] response;
     wait (gearing_run_edge > 0);
@@ -736,9 +737,12 @@ module tb_top #(
       if (request_edge != take_edge + 1)
         fail($sformatf("power-on: reg_req sampled %0d cycles after the take, expected 1", request_edge - take_edge));
     end
+    bus = "not issued";
+    if (request_edge > take_edge)
+      bus = $sformatf("%0d cycle after the take", request_edge - take_edge);
     $display("[%0.0f ns] power-on: ID read taken by the bridge %0d core %0s after the release cycle of rst_core_n, answer %02h %04h, reg_req %0s",
              $realtime / 1000.0, take_edge - core_run_edge, take_edge - core_run_edge == 1 ? "cycle" : "cycles", response, data,
-             request_edge > take_edge ? $sformatf("%0d cycle after the take", request_edge - take_edge) : "not issued");
+             bus);
   endtask
 
   // Host release of a reset by a write cut short after its issuing edge, then a partition read at
