@@ -32,6 +32,14 @@ module tb_top #(
   int expected_latency;
   real start_ps;
 
+  // relock of one lane against the specification's bound in words
+  int relock_lane = -1;
+  int relock_bound_words;
+  int relock_first_event = -1;
+  real relock_start_ps = -1.0;
+  real relock_lost_ps = -1.0;
+  real relock_done_ps = -1.0;
+
   // power-on refused: the status that the sequencer must report instead of releasing
   bit expect_refused = 0;
   int refused_clock_status;
@@ -42,11 +50,15 @@ module tb_top #(
   logic [FRAME_BITS-1:0] expect_mem [OUT_LANES*MAX_COMPARED];
   logic [FRAME_BITS-1:0] care_mem [OUT_LANES*MAX_COMPARED];
   logic [3:0] mode_mem [OUT_LANES*MAX_COMPARED];
+  logic [FRAME_BITS-1:0] masked_mem [OUT_LANES*MAX_COMPARED];
 
   real lane_phase [LANES];
   real drift_amplitude [LANES];
   real drift_period [LANES];
   int lane_shift_bits [LANES];
+  real jump_ps [LANES];
+  int jump_period [LANES];
+  real jitter_ps [LANES];
   real first_bit_ps [LANES][MAX_PERIODS];
   bit loaded = 0;
 
@@ -134,6 +146,11 @@ module tb_top #(
     $readmemh({dir, "/expect.hex"}, expect_mem, 0, OUT_LANES * event_count - 1);
     $readmemh({dir, "/care.hex"}, care_mem, 0, OUT_LANES * event_count - 1);
     $readmemh({dir, "/mode.hex"}, mode_mem, 0, OUT_LANES * event_count - 1);
+    if ($value$plusargs("relock_lane=%d", relock_lane)) begin
+      if (!$value$plusargs("relock_bound=%d", relock_bound_words))
+        $fatal(1, "+relock_lane without +relock_bound");
+      $readmemh({dir, "/expect_masked.hex"}, masked_mem, 0, OUT_LANES * event_count - 1);
+    end
 
     fd = $fopen({dir, "/lanes.txt"}, "r");
     if (fd == 0)
@@ -147,10 +164,46 @@ module tb_top #(
       lane_shift_bits[lane] = 0;
     end
     $fclose(fd);
+
+    // phase step and edge jitter of a disturbed lane, where the scenario has one
+    for (int i = 0; i < LANES; i++) begin
+      jump_period[i] = -1;
+      jump_ps[i] = 0.0;
+      jitter_ps[i] = 0.0;
+    end
+    fd = $fopen({dir, "/disturb.txt"}, "r");
+    if (fd != 0) begin
+      int period, step, jitter;
+      while ($fscanf(fd, "%d %d %d %d", lane, period, step, jitter) == 4) begin
+        jump_period[lane] = period;
+        jump_ps[lane] = step;
+        jitter_ps[lane] = jitter;
+      end
+      $fclose(fd);
+    end
     loaded = 1;
   end
 
   // serial lanes
+
+  // a step of jump_ps from the first bit of period jump_period on, and uniform jitter of
+  // +-jitter_ps on every edge, drawn from a hash of lane, period and bit so that every
+  // simulator sends the same edges
+  function automatic real disturbance_ps(input int lane, input int period, input int bit_index);
+    real value;
+    int unsigned hash;
+    value = (jump_period[lane] >= 0 && period >= jump_period[lane]) ? jump_ps[lane] : 0.0;
+    if (jitter_ps[lane] > 0.0) begin
+      hash = 32'(lane) * 32'h9E3779B1 ^ 32'(period) * 32'h85EBCA77 ^ 32'(bit_index) * 32'hC2B2AE3D;
+      hash = hash ^ (hash >> 16);
+      hash = hash * 32'h7FEB352D;
+      hash = hash ^ (hash >> 15);
+      hash = hash * 32'h846CA68B;
+      hash = hash ^ (hash >> 16);
+      value += jitter_ps[lane] * (2.0 * real'(hash) / 4294967296.0 - 1.0);
+    end
+    return value;
+  endfunction
 
   function automatic real drift_ps(input int lane, input real position);
     real cycle, fraction;
@@ -179,9 +232,12 @@ module tb_top #(
         for (int i = 0; i < FRAME_BITS; i++) begin
           logic value;
           value = (i < count) ? frame[FRAME_BITS - 1 - i] : idle_level[0];
-          when = base + (lane_shift_bits[lane] + i) * BIT_PS + drift_ps(lane, m + i / real'(FRAME_BITS));
+          when = base + (lane_shift_bits[lane] + i) * BIT_PS + drift_ps(lane, m + i / real'(FRAME_BITS))
+                 + disturbance_ps(lane, m, i);
           if (i == 0)
             first_bit_ps[lane][m] = when;
+          if (i == 0 && lane == relock_lane && m == jump_period[lane])
+            relock_start_ps = when;
           if (value !== level && when >= $realtime) begin
             #(when - $realtime);
             lane_in[lane] = value;
@@ -666,6 +722,7 @@ module tb_top #(
   localparam logic [3:0] MODE_CUT = 4'h3;
   localparam logic [3:0] MODE_ZERO = 4'h4;
   localparam logic [3:0] MODE_RESUME = 4'h5;
+  localparam logic [3:0] MODE_RELOCK = 4'h8;
 
   function automatic string structure_error(input logic [3:0] mode, input logic [FRAME_BITS-1:0] got,
                                             input logic [FRAME_BITS-1:0] want,
@@ -718,6 +775,8 @@ module tb_top #(
     string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
+    int relock_lanes, relock_delivered, relock_masked;
+    int relock_masked_events, relock_window_events;
 
     // delineation: the first compared event fixes each lane's position, every later event must
     // follow at exactly one event period
@@ -769,10 +828,16 @@ module tb_top #(
     // every event, every lane at the position fixed above; one line per event that differs
     mismatched_events = 0;
     compared = 0;
+    relock_masked_events = 0;
+    relock_window_events = 0;
     for (int n = 0; n < event_count; n++) begin
       string lanes_xing, lanes_status, lanes_payload, lanes_crc, lanes_missing, status_text;
-      string lanes_structure;
+      string lanes_structure, relock_text;
       event_bad = 0;
+      relock_lanes = 0;
+      relock_delivered = 0;
+      relock_masked = 0;
+      relock_text = "";
       lanes_xing = "";
       lanes_status = "";
       lanes_payload = "";
@@ -792,6 +857,14 @@ module tb_top #(
         if (!clean) begin
           event_bad = 1;
           lanes_missing = {lanes_missing, $sformatf(" %0d", j)};
+          continue;
+        end
+        if (mode_mem[n * OUT_LANES + j] == MODE_RELOCK) begin
+          relock_lanes++;
+          if (crc16(got) === got[15:0] && frame_equal(got, want, care))
+            relock_delivered++;
+          if (crc16(got) === got[15:0] && frame_equal(got, masked_mem[n * OUT_LANES + j], care))
+            relock_masked++;
           continue;
         end
         if (mode_mem[n * OUT_LANES + j] != MODE_EXACT) begin
@@ -823,10 +896,34 @@ module tb_top #(
             lanes_payload = {lanes_payload, $sformatf(" %0d (bit %0d)", j, first_difference(got[367:16], want[367:16]))};
         end
       end
+
+      // relock window: the event matches on every lane either the frames with the relocking lane
+      // delivered or those with it masked, and once delivered the lane is not masked again
+      if (relock_lanes > 0) begin
+        relock_window_events++;
+        if (relock_masked == relock_lanes)
+          relock_masked_events++;
+        if (relock_delivered == relock_lanes && relock_masked != relock_lanes) begin
+          if (relock_first_event < 0)
+            relock_first_event = first_event + n;
+        end else if (relock_masked == relock_lanes && relock_delivered != relock_lanes) begin
+          if (relock_first_event >= 0) begin
+            event_bad = 1;
+            relock_text = $sformatf(" relocking lane masked again after its delivery in event %0d;",
+                                    relock_first_event);
+          end
+        end else if (relock_delivered != relock_lanes || relock_masked != relock_lanes) begin
+          event_bad = 1;
+          relock_text = $sformatf(" %0d of %0d lanes match the frames with the relocking lane delivered and %0d those with it masked;",
+                                  relock_delivered, relock_lanes, relock_masked);
+        end
+      end
       if (event_bad) begin
         begin
           string text;
           text = $sformatf("event %0d differs:", first_event + n);
+          if (relock_text != "")
+            text = {text, relock_text};
           if (lanes_missing != "")
             text = {text, " missing or off-grid bits on lanes", lanes_missing, ";"};
           if (lanes_crc != "")
@@ -850,6 +947,14 @@ module tb_top #(
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events, %0d events with differences", compared, event_count,
              mismatched_events);
+    if (relock_window_events > 0) begin
+      $display("RELOCK events: %0d in the window, %0d with the lane masked, first delivered event %0d",
+               relock_window_events, relock_masked_events, relock_first_event);
+      if (relock_masked_events == 0)
+        fail("relocking lane never masked in its window");
+      if (relock_first_event < 0)
+        fail("relocking lane not delivered again within its window");
+    end
   endtask
 
   function automatic int first_difference(input logic [351:0] got, input logic [351:0] want);
@@ -858,6 +963,74 @@ module tb_top #(
         return 16 + i;
     return -1;
   endfunction
+
+  // relock of one lane, from a clean signal to the first valid write into its elastic buffer
+  // after its receiver has left LOCKED. The count starts at the first bit of the frame that
+  // carries the phase step, or at the release of the receiver reset
+`ifndef TB_STUB
+  for (genvar lane = 0; lane < LANES; lane++) begin : relock_watch
+    if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
+      always @(posedge dut.partition.lane[lane].receiver.rx_rst_n)
+        if (lane == relock_lane && startup_done_ps > 0.0) begin
+          relock_start_ps = $realtime;
+          relock_lost_ps = -1.0;
+          relock_done_ps = -1.0;
+        end
+
+      // one line per judged tap and per lock state
+      always @(dut.partition.lane[lane].receiver.rx.state)
+        if (lane == relock_lane && startup_done_ps > 0.0) begin
+          string name;
+          name = dut.partition.lane[lane].receiver.rx.state.name();
+          if (name == "SCAN_NEXT")
+            $display("[%0.0f ns] lane %0d tap %0d judged", $realtime / 1000.0, lane,
+                     dut.partition.lane[lane].receiver.rx.delay_tap);
+          else if (name != "SCAN_SETTLE" && name != "SCAN_SEARCH")
+            $display("[%0.0f ns] lane %0d receiver %s tap %0d", $realtime / 1000.0, lane, name,
+                     dut.partition.lane[lane].receiver.rx.delay_tap);
+        end
+
+      always @(posedge dut.partition.lane[lane].receiver.rx.clk_word)
+        if (lane == relock_lane && relock_start_ps >= 0.0 && $realtime >= relock_start_ps &&
+            relock_done_ps < 0.0) begin
+          if (relock_lost_ps < 0.0) begin
+            if (!dut.partition.lane[lane].receiver.rx.locked)
+              relock_lost_ps = $realtime;
+          end else if (dut.partition.lane[lane].receiver.buffer_write &&
+                       dut.partition.lane[lane].receiver.buffer_write_data[19]) begin
+            relock_done_ps = $realtime;
+          end
+        end
+    end
+  end
+`endif
+
+  task automatic relock_report();
+    real words;
+    if (relock_lane < 0)
+      return;
+    if (relock_start_ps < 0.0) begin
+      fail($sformatf("relock of lane %0d: no phase step or receiver reset release seen", relock_lane));
+      return;
+    end
+    if (relock_lost_ps < 0.0) begin
+      fail($sformatf("relock of lane %0d: the receiver never left LOCKED after %0.0f ns", relock_lane,
+                     relock_start_ps / 1000.0));
+      return;
+    end
+    if (relock_done_ps < 0.0) begin
+      fail($sformatf("relock of lane %0d: no cell delivered after the lock was lost at %0.0f ns",
+                     relock_lane, relock_lost_ps / 1000.0));
+      return;
+    end
+    words = (relock_done_ps - relock_start_ps) / WORD_PS;
+    $display("RELOCK lane %0d: clean signal at %0.1f ns, left LOCKED at %0.1f ns, first delivered cell written at %0.1f ns, %0.1f words (%0.2f events), bound %0d words",
+             relock_lane, relock_start_ps / 1000.0, relock_lost_ps / 1000.0, relock_done_ps / 1000.0,
+             words, words / 96.0, relock_bound_words);
+    if (words > relock_bound_words)
+      fail($sformatf("relock of lane %0d took %0.1f words, over the bound of %0d", relock_lane, words,
+                     relock_bound_words));
+  endtask
 
 `ifdef TB_TRACE
   // reset edges and slot zero against the reference lane frames
@@ -902,6 +1075,7 @@ module tb_top #(
     for (int j = 0; j < OUT_LANES; j++)
       fill_bits(j, int'(($realtime - out_phase[j]) / BIT_PS) - 1);
     check_frames();
+    relock_report();
     if (failures == 0)
       $display("TEST %s: PASS", test_name);
     else

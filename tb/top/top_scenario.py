@@ -7,6 +7,7 @@ The lane frames come from the model's frame builder and the expected output fram
 model's scenario CLI (python3 -m model run), so the testbench itself knows nothing of the map.
 """
 import argparse
+import copy
 import json
 import random
 import sys
@@ -17,7 +18,7 @@ import yaml
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.frames import build_input_frame, flip_bits, frame_hex, truncate_frame  # noqa: E402
+from model.frames import build_input_frame, flip_bits, frame_hex, put_bits, truncate_frame  # noqa: E402
 from model.crc import crc16_bits  # noqa: E402
 from model.tpg_model import EventInput, LaneInput, Model  # noqa: E402
 
@@ -71,12 +72,17 @@ MODE_CUT_CRC = 2      # expected bits, then zeros to the CRC, which is good (cor
 MODE_CUT = 3          # expected bits, then zeros to the end (word domain reset in the frame)
 MODE_ZERO = 4         # all zeros (word domain in reset)
 MODE_RESUME = 5       # zeros, then the expected bits to the end (word counter reloaded in the frame)
+MODE_RELOCK = 8       # the expected frames or those with the relocking lane masked (relock window)
 MODE_FREE = 15
 
 # the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
 # HUNT and probation
 SCAN_SETTLE = 90
 HUNT_SETTLE = 14
+
+# the specification's longest relock time of a lane in words, from a clean signal to its first
+# delivered cell, after a lane reset and after a loss of lock
+RELOCK_BOUND_WORDS = {"lane_reset_relock": 5391, "phase_jump": 6170}
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
@@ -224,6 +230,9 @@ class Scenario:
         self.frames = [[0] * self.periods for _ in range(LANES)]
         self.xing_skip = [[0] * self.periods for _ in range(LANES)]
         self.counter_reads = []
+        self.disturb = {}
+        self.dropouts = {}
+        self.relock = None
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -500,7 +509,65 @@ class Scenario:
                                                   int(item.get("mask", 0)), int(item.get("response", 1))))
             return
 
+        if kind == "phase_jump":
+            # a cable glitch: the line idles for the first bits of a frame and the lane comes back
+            # with its phase moved; the lane can carry edge jitter for the whole run
+            lane = self.relock_lane(lanes, item)
+            step = float(item.get("bits", 0.5))
+            jitter = float(item.get("jitter_ps", 0))
+            # the testbench drops an edge that would come before the one it follows
+            if step < 0 or jitter >= BIT_PS / 4:
+                raise ValueError("phase_jump needs a step of 0 bits or more and jitter below a quarter bit")
+            m = event - self.shift[lane]
+            self.disturb[lane] = (m, step * BIT_PS, jitter)
+            if item.get("dropout"):
+                self.dropouts[(lane, m)] = int(item["dropout"])
+            self.relock_window(lane, event, event, RELOCK_BOUND_WORDS[kind])
+            return
+
+        if kind == "lane_reset_relock":
+            # LANE_RESET of one lane, released at a given word of the lane's own frame; the lane
+            # keeps sending traffic and must come back within the relock bound
+            lane = self.relock_lane(lanes, item)
+            length = int(item.get("events", 3))
+            low, high = lane_mask_words(1 << lane)
+            address, part = (REG_LANE_RESET_LO, low) if low else (REG_LANE_RESET_HI, high)
+            release_event = event + length
+            release_ps = (self.event_time(release_event - self.shift[lane]) + self.phase[lane]
+                          + float(item.get("release_word", 0)) * WORD_PS)
+            self.write_at(self.event_time(event, 5), address, part)
+            self.write_at(release_ps, address, 0)
+            # the reset masks from the cycle it is set, inside the reads of the event before
+            self.set_quiet(lane, event - 1 - self.shift[lane], event - self.shift[lane])
+            for n in range(event, release_event + 1):
+                self.lane_reset[n][lane] = True
+            if item.get("jitter_ps"):
+                self.disturb[lane] = (-1, 0.0, float(item["jitter_ps"]))
+            self.relock_window(lane, event, release_event, RELOCK_BOUND_WORDS[kind])
+            return
+
         raise ValueError("unknown action %r" % kind)
+
+    def relock_lane(self, lanes, item):
+        if len(lanes) != 1:
+            raise ValueError("%s needs one present lane, got %r" % (item["do"], item.get("lane")))
+        return lanes[0]
+
+    def relock_window(self, lane, first, start, bound):
+        # from the disturbance to the bound after the clean signal starts, plus the read of the
+        # first delivered frame
+        if self.relock is not None:
+            raise ValueError("one relocking lane per scenario")
+        if lane == self.ref_lane:
+            raise ValueError("the reference lane cannot relock in traffic")
+        bound = int(self.case.get("relock_bound", bound))
+        last = start + -(-bound // 96) + 3
+        if last >= self.first + self.count:
+            raise ValueError("the relock window ends after the last compared event")
+        self.relock = (lane, first, last, bound)
+        for n in range(first, last + 1):
+            for j in range(OUT_LANES):
+                self.mode[n][j] = MODE_RELOCK
 
     # model scenario
 
@@ -545,6 +612,9 @@ class Scenario:
                 continue
             self.action(item)
         self.finish_frames()
+        for (lane, m), bits in self.dropouts.items():
+            idle = ((1 << bits) - 1) if self.idle_level else 0
+            self.frames[lane][m] = put_bits(self.frames[lane][m], 0, bits, idle)
 
         scenario = self.model_events()
         plant = self.case.get("plant")
@@ -622,6 +692,22 @@ class Scenario:
                     care.write(frame_hex(full & ~status_free if self.status_free[n][j] else full) + "\n")
                     mode.write("%x\n" % self.mode[n][j])
 
+        # frames with the relocking lane masked in its window, and the lane's phase step and jitter
+        if self.relock:
+            lane, first, last, bound = self.relock
+            masked = copy.deepcopy(scenario)
+            for n in range(first, last + 1):
+                masked["events"][n]["lanes"][lane] = {"window": None, "reset": self.lane_reset[n][lane]}
+            masked_outputs = run_model(self.map_path, masked)
+            with open(out / "expect_masked.hex", "w") as handle:
+                for n in range(self.first, self.first + self.count):
+                    for j in range(OUT_LANES):
+                        handle.write(frame_hex(masked_outputs[n].frames[j]) + "\n")
+        if self.disturb:
+            with open(out / "disturb.txt", "w") as handle:
+                for lane, (period, step_ps, jitter) in sorted(self.disturb.items()):
+                    handle.write("%d %d %d %d\n" % (lane, period, int(round(step_ps)), int(round(jitter))))
+
         # host commands in time order after the start-up
         lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
                                               + lane_mask_words(self.startup_lanes()))]
@@ -654,6 +740,9 @@ class Scenario:
                 raise ValueError("power_on outcome %r not understood" % power_on.get("outcome"))
             plusargs["refused_clock_status"] = int(power_on["clock_status"])
             plusargs["refused_phase_status"] = int(power_on["phase_status"])
+        if self.relock:
+            plusargs["relock_lane"] = self.relock[0]
+            plusargs["relock_bound"] = self.relock[3]
         (out / "plusargs.txt").write_text(" ".join("+%s=%d" % item for item in plusargs.items()) + "\n")
         info = {"case": self.case.get("name"), "variant": self.variant, "length": self.length,
                 "first": self.first, "events": self.count, "periods": self.periods,
