@@ -71,7 +71,10 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
      - Top-level scenario ``lane_stop`` (a lane that stops in mid-frame, frames truncated inside a
        cell and inside the CRC field, the other lanes' bins exact against the model) passes on
        both variants in the top-level run. Unit test ``tb_rx_chain`` and model test
-       ``test_truncated_frame_then_silence``.
+       ``test_truncated_frame_then_silence``. Top-level scenarios ``lane_phase_jump`` and
+       ``lane_reset_relock`` (a phase step of half a bit and a lane reset in traffic, the lane
+       masked until it delivers again within the relock time of :doc:`specification`, every other
+       lane exact, the latency unchanged) pass on both variants at commit 7baa39d.
    * - 5
      - Settings changed at "the event boundary", which is a different slot in every stage. A bank
        swap at slot 0 expands the first 6 cells of every lane with the old table and the rest with

@@ -366,6 +366,95 @@ counts once per event in ``MASKED_EVENTS``. A delivered cell 47 with ``crc_bad``
 present has no unpacker.
 
 
+Relock time
+-----------
+
+The relock time of a lane runs from a clean signal to the write of cell 0 of its first delivered
+frame into the elastic buffer. After a lane reset it starts when the receiver leaves reset. After a
+loss of lock it starts at the first bit of the frame whose marker the receiver misses. The lane is
+masked for the whole time, and the other lanes and the latency do not change.
+
+Taps are judged in whole frames. A tap is judged at the end of a frame that started in the phase
+window, or where that window passes without a marker, and the search must be armed before the
+window opens. The copy of the shell's stepping takes 2 words per tap and 13 more before the
+search starts. A judged tap therefore takes two frames when the delay line moves by up to 39 taps
+to reach it, three frames up to 87 taps and four frames beyond. A tap judged before the frame
+phase is known takes at most its 4 frames (384 words).
+
+The longest relock follows an eye whose closure lies at tap 0, and one bit higher at tap 83.
+Acquisition fails at tap 0 and succeeds at tap 8, the sweep judges all 16 taps from 0 to 120, the
+upper edge is refined at taps 84 and 82 and the lower edge at taps 4 and 2, and the centre is tap
+42. With ``GOOD_FRAMES`` = 2 the steps take:
+
+====================================================== ============== ==============
+Step                                                   Lane reset     Loss of lock
+                                                       (words)        (words)
+====================================================== ============== ==============
+missed marker found at the frame head                  0              10
+HUNT at the old tap, 8 frames without a good frame     0              768
+delay line to tap 0 and settling                       265            266
+acquisition fails at tap 0 (4 frames)                  384            384
+move to tap 8 and acquisition within 4 frames          414            414
+sweep of taps 0 to 120 (16 taps of 2 frames)           3,072          3,072
+edges at taps 84, 82, 4 and 2 (2, 2, 3 and 2 frames)   864            864
+move to tap 42 and HUNT (3 frames)                     288            288
+probation (1 frame) and the write of cell 0            104            104
+total                                                  5,391          6,170
+====================================================== ============== ==============
+
+The longest relock time of a lane is 6,170 words (51.4 µs, 64.3 events) after a loss of lock and
+5,391 words (44.9 µs, 56.2 events) after a lane reset. Every further good frame that
+``GOOD_FRAMES`` asks for adds 96 words.
+
+After a reset the copy of the shell's stepping starts from tap 127, whatever the tap was, so the
+first row of a lane reset is always 265 words (127 taps of 2 words and 11 more). The shell moves
+its delay line to tap 0 while the lane is in reset, which takes at most 255 words. A lane reset
+lasts at least one SPI transfer of 56 bits (2.24 µs at 25 MHz, 269 words), so the delay line is at
+tap 0 before the first frame is judged, and a delay line that was not at tap 127 only costs time. A
+reset of the word domain also resets the shell's tap adapter and has the same first row. After a
+loss of lock the copy is exact, and the move from the old tap takes 2 words per tap and at most 12
+more.
+
+The bound holds under these conditions:
+
+* The eye closure is narrower than 8 taps of 25 ps. At most one of the acquisition taps 0, 8 and
+  16 then fails. The sweep spans 3 ns, more than a bit, so a tap fails or the marker moves during
+  it and the halfway taps are not judged.
+* The first good acquisition tap finds the frame within its 4 frames. Before the frame phase is
+  known, a marker pattern in the cell data is taken as a candidate and costs a frame before its
+  CRC fails, and a tap that loses all 4 frames that way is judged bad.
+* After a loss of lock the old tap gives no good frame for 8 frames, as the eye closure does after
+  a phase step of half a bit. An old tap that gives good frames relocks in HUNT and keeps its tap,
+  3 frames after the missed marker and one frame more for every candidate taken from the cell
+  data. An old tap that gives good frames only some of the time can hold the lane in HUNT and
+  probation without limit, because HUNT returns to the scan only after 8 frames without a good
+  one and probation has no time-out.
+
+The top-level scenarios measure the relock of lane 5 with 60 ps of edge jitter at commit 7baa39d
+(``tb/top/run_top.py --variants a b --length ci --latency 1118 --tests lane_phase_jump
+lane_reset_relock``). Each run passed, with the lane masked until its first delivered event,
+every other lane exact and the latency at 1,118 bit times.
+
+=========================== ================================================ ========== ==========
+Scenario                    Case                                             A (words)  B (words)
+=========================== ================================================ ========== ==========
+``lane_reset_relock``       lane reset, closure at tap 0                     4,608      4,416
+``lane_phase_jump_closure`` step of half a bit, old tap in the new closure   4,334      4,430
+``lane_phase_jump_eye``     step of 0.6 bit, relock in HUNT at the old tap   398        302
+=========================== ================================================ ========== ==========
+
+The long forms (``--length long``, 300 events, other cell data) measured 4,608 and 4,704, 4,430
+and 4,526, and 398 and 302 words.
+
+The lane reset follows the path of the table. It stays below the bound because the DELAYF model
+loses edges beyond about 79 taps with this jitter, so tap 80 fails and taps 88 to 120 are judged
+bad in one frame instead of good in two, and because acquisition at tap 8 took 177 words instead of
+384. After the loss of lock the old tap must lie in the new closure, which in simulation puts that
+closure near tap 36. That run moves down from tap 42, acquires at tap 0 and refines the upper edge
+only. The longest case after a loss of lock needs the old tap near 83 and the new closure at tap 0,
+which the simulation cannot reach because taps above 79 fail there.
+
+
 Event timing
 ============
 
