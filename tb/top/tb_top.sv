@@ -318,6 +318,32 @@ module tb_top #(
                    data, response));
   endtask
 
+  // word boundary runs: the inputs move against the reference, XING_TRIM is held at the value
+  // that the scenario calibrated, and the reference arrival must be the one the move aims at
+  int fixed_trim = -1;
+  int expected_ref_arrival = -1;
+  real input_shift_ps = 0.0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("xing_trim=%d", value))
+      fixed_trim = value;
+    if ($value$plusargs("expect_ref_arrival=%d", value))
+      expected_ref_arrival = value;
+    if ($value$plusargs("input_shift_ps=%d", value))
+      input_shift_ps = value;
+  end
+
+  task automatic boundary_check(input int measured, input int phase, input int trim);
+    int rounding;
+    rounding = (measured - trim - phase + 96) % 3;
+    $display("[%0.0f ns] arrival %0d with XING_TRIM %0d and crossing phase %0d rounds down by %0d words to word %0d",
+             $realtime / 1000.0, measured, trim, phase, rounding, (measured - trim - rounding + 96) % 96);
+    if (expected_ref_arrival >= 0 && measured != expected_ref_arrival)
+      fail($sformatf("reference lane arrival %0d, the moved inputs should give %0d", measured,
+                     expected_ref_arrival));
+  endtask
+
   // host sequence
 
   int arrival [LANES];
@@ -448,10 +474,14 @@ module tb_top #(
     if (!arrival_valid[ref_lane])
       fail("reference lane arrival not valid");
     trim = (arrival[ref_lane] - phase - 1 + 96) % 3;
+    if (fixed_trim >= 0)
+      trim = fixed_trim;
     if (trim != 0)
       reg_write(16'h0005, trim);
     $display("[%0.0f ns] reference lane %0d arrival %0d, crossing phase %0d, XING_TRIM %0d",
              $realtime / 1000.0, ref_lane, arrival[ref_lane], phase, trim);
+    if (fixed_trim >= 0 || expected_ref_arrival >= 0)
+      boundary_check(arrival[ref_lane], phase, trim);
 
     // resync
     reg_write(16'h0001, 16'h0001);
@@ -530,6 +560,245 @@ module tb_top #(
                $realtime / 1000.0, which, cycles + 1);
 `endif
   endtask
+
+  // spy capture, read back through SPY_POINTER and SPY_DATA and placed in the serial stream that
+  // each lane was sent
+
+  localparam int SPY_GROUPS = 6;
+  localparam int SPY_WORDS = 256;
+  localparam logic [15:0] SPY_CONTROL = 16'h7F04;
+  localparam logic [15:0] SPY_POINTER = 16'h7F05;
+  localparam logic [15:0] SPY_DATA = 16'h7F06;
+  localparam real TAP_PS = 25.0;
+  localparam int SPY_EARLY_WORDS = 8;
+  localparam int SPY_LATE_WORDS = 64;
+  localparam int SPY_OFFSETS = 4 * (SPY_EARLY_WORDS + SPY_LATE_WORDS);
+  localparam int SPY_BITS = SPY_OFFSETS + 4 * SPY_WORDS;
+
+  logic [15:0] spy_word [SPY_GROUPS * SPY_WORDS];
+  bit spy_read_back [SPY_GROUPS * SPY_WORDS];
+  real spy_issue_ps;
+  int spy_tap [LANES];
+  bit spy_tap_moved [LANES];
+  bit spy_capturing = 0;
+
+`ifndef TB_STUB
+  // delay that the shell applies, to place each lane's first captured bit in time
+  int applied_tap [LANES];
+  for (genvar lane = 0; lane < LANES; lane++) begin : tap_probe
+    assign applied_tap[lane] = dut.shell.rx_lane[lane].gearing.delay.tap;
+    always @(applied_tap[lane])
+      if (spy_capturing)
+        spy_tap_moved[lane] = 1'b1;
+  end
+`else
+  int applied_tap [LANES] = '{default: 0};
+`endif
+
+  function automatic longint frame_of(input longint index);
+    return index >= 0 ? index / FRAME_BITS : -((FRAME_BITS - 1 - index) / FRAME_BITS);
+  endfunction
+
+  function automatic bit sent_bit(input int lane, input longint index);
+    longint m;
+    int i;
+    m = frame_of(index);
+    i = int'(index - m * FRAME_BITS);
+    if (m < 0 || m >= periods || i >= nbits_mem[lane * periods + int'(m)])
+      return idle_level[0];
+    return frame_mem[lane * periods + int'(m)][FRAME_BITS - 1 - i];
+  endfunction
+
+  function automatic real sent_ps(input int lane, input longint index);
+    longint m;
+    int i;
+    m = frame_of(index);
+    i = int'(index - m * FRAME_BITS);
+    return start_ps + m * EVENT_PS + lane_phase[lane] + (lane_shift_bits[lane] + i) * BIT_PS
+           + drift_ps(lane, m + i / real'(FRAME_BITS));
+  endfunction
+
+  task automatic spy_arm(input bit first, input logic [23:0] zero_taps);
+    logic [15:0] data;
+    real transfer_ps;
+    bit ok;
+    if (first) begin
+      reg_read(SPY_POINTER, data);
+      if (data !== 16'h0000)
+        fail($sformatf("SPY_POINTER reads %04h before its first write, reset value 0000", data));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+
+    // the write is issued on the rising SCK edge of cycle 39
+    spy_capturing = 1'b1;
+    transfer_ps = $realtime;
+    reg_write(SPY_CONTROL, 16'h0001);
+    spy_issue_ps = transfer_ps + 40.0 * SCK_PS;
+    reg_read(SPY_CONTROL, data);
+    if (data !== 16'h0000)
+      fail($sformatf("SPY_CONTROL reads %04h while the capture runs, expected 0000", data));
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 4.0 * EVENT_PS, "spy capture finished on both sides", ok);
+    spy_capturing = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (spy_tap_moved[lane])
+        fail($sformatf("lane %0d delay moved during the capture, so its words cannot be placed", lane));
+    $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns, finished on both sides",
+             $realtime / 1000.0, spy_issue_ps / 1000.0);
+  endtask
+
+  task automatic spy_read(input int pointer, input int count);
+    logic [15:0] data;
+    reg_write(SPY_POINTER, pointer[15:0]);
+    for (int k = 0; k < count; k++) begin
+      reg_read(SPY_DATA, data);
+      if (pointer + k < SPY_GROUPS * SPY_WORDS) begin
+        spy_word[pointer + k] = data;
+        spy_read_back[pointer + k] = 1'b1;
+      end
+    end
+    reg_read(SPY_POINTER, data);
+    if (data !== 16'(pointer + count))
+      fail($sformatf("SPY_POINTER reads %04h after %0d SPY_DATA reads from %04h, expected %04h", data, count,
+                     pointer, 16'(pointer + count)));
+  endtask
+
+  // a group above 5 gives the bad-address response; the pointer is taken to stay where it was
+  task automatic spy_refused(input int pointer, input bit write);
+    logic [15:0] data;
+    if (write)
+      reg_write(SPY_POINTER, pointer[15:0]);
+    reg_read(SPY_POINTER, data);
+    if (data !== pointer[15:0])
+      fail($sformatf("SPY_POINTER reads %04h, expected %04h", data, pointer[15:0]));
+    reg_read(SPY_DATA, data, 8'h03);
+    reg_read(SPY_POINTER, data);
+    if (data !== pointer[15:0])
+      fail($sformatf("SPY_POINTER reads %04h after a SPY_DATA read of group %0d, expected %04h", data,
+                     pointer[10:8], pointer[15:0]));
+  endtask
+
+  task automatic spy_check(input logic [23:0] absent);
+    bit stream [SPY_BITS];
+    real placed [LANES];
+    bit found [LANES];
+    int words [SPY_GROUPS];
+
+    for (int group = 0; group < SPY_GROUPS; group++) begin
+      words[group] = 0;
+      for (int k = 0; k < SPY_WORDS; k++)
+        words[group] += spy_read_back[group * SPY_WORDS + k];
+      if (words[group] == 0)
+        fail($sformatf("spy group %0d: no word read back, nothing to compare", group));
+    end
+
+    // every lane: the one offset in its stream at which every word read back matches
+    for (int lane = 0; lane < LANES; lane++) begin
+      int group, nibble, hits, best, best_wrong, wrong;
+      longint origin;
+      group = lane / 4;
+      nibble = 4 * (lane % 4);
+      found[lane] = 1'b0;
+      if (words[group] == 0)
+        continue;
+      origin = longint'($floor((spy_issue_ps - SPY_EARLY_WORDS * WORD_PS - start_ps - lane_phase[lane]) / BIT_PS))
+               - lane_shift_bits[lane];
+      for (int b = 0; b < SPY_BITS; b++)
+        stream[b] = sent_bit(lane, origin + b);
+      hits = 0;
+      best = 0;
+      best_wrong = SPY_WORDS + 1;
+      for (int offset = 0; offset < SPY_OFFSETS; offset++) begin
+        wrong = 0;
+        for (int k = 0; k < SPY_WORDS && wrong <= best_wrong; k++)
+          if (spy_read_back[group * SPY_WORDS + k]
+              && spy_word[group * SPY_WORDS + k][nibble +: 4] !== {stream[offset + 4 * k], stream[offset + 4 * k + 1],
+                                                                    stream[offset + 4 * k + 2], stream[offset + 4 * k + 3]})
+            wrong++;
+        hits += wrong == 0;
+        if (wrong < best_wrong) begin
+          best_wrong = wrong;
+          best = offset;
+        end
+      end
+
+      if (hits == 0) begin
+        int k;
+        for (k = 0; k < SPY_WORDS; k++)
+          if (spy_read_back[group * SPY_WORDS + k]
+              && spy_word[group * SPY_WORDS + k][nibble +: 4] !== {stream[best + 4 * k], stream[best + 4 * k + 1],
+                                                                    stream[best + 4 * k + 2], stream[best + 4 * k + 3]})
+            break;
+        fail($sformatf("spy lane %0d: the words read back match no stretch of the sent stream; the nearest, from bit %0d of frame %0d, differs in %0d of %0d words, first in word %0d (read %b, sent %b)",
+                       lane, (origin + best) - frame_of(origin + best) * FRAME_BITS, frame_of(origin + best),
+                       best_wrong, words[group], k, spy_word[group * SPY_WORDS + k][nibble +: 4],
+                       {stream[best + 4 * k], stream[best + 4 * k + 1], stream[best + 4 * k + 2], stream[best + 4 * k + 3]}));
+      end else if (hits > 1)
+        fail($sformatf("spy lane %0d: %0d stretches of the sent stream match the words read back, so the capture cannot be placed",
+                       lane, hits));
+      else begin
+        found[lane] = 1'b1;
+        placed[lane] = sent_ps(lane, origin + best) + spy_tap[lane] * TAP_PS;
+        $display("  spy lane %2d%0s: %0d words match from bit %0d of frame %0d, tap %0d, first bit at the sampler %0.1f ns after the arming write",
+                 lane, absent[lane] ? string'(" (not present)") : string'(""), words[group],
+                 (origin + best) - frame_of(origin + best) * FRAME_BITS, frame_of(origin + best), spy_tap[lane],
+                 (placed[lane] - spy_issue_ps) / 1000.0);
+      end
+    end
+
+    // one sampled word for every lane of a side, taken after the write was issued and before its
+    // answer was loaded on the falling SCK edge of cycle 47
+    for (int side = 0; side < 2; side++) begin
+      real low, high;
+      int count;
+      low = 1.0e18;
+      high = -1.0e18;
+      count = 0;
+      for (int lane = 12 * side; lane < 12 * side + 12; lane++)
+        if (found[lane]) begin
+          count++;
+          if (placed[lane] < low)
+            low = placed[lane];
+          if (placed[lane] > high)
+            high = placed[lane];
+        end
+      if (count == 0)
+        continue;
+      if (high - low >= BIT_PS)
+        fail($sformatf("spy %s side: first captured bits %0.0f ps apart at the samplers, more than one bit, so the lanes were not captured from one word",
+                       side ? "right" : "left", high - low));
+      if (low + BIT_PS <= spy_issue_ps || high > spy_issue_ps + 8.5 * SCK_PS)
+        fail($sformatf("spy %s side: first captured bits %0.1f to %0.1f ns after the arming write was issued, expected after it and before its answer (340 ns)",
+                       side ? "right" : "left", (low - spy_issue_ps) / 1000.0, (high - spy_issue_ps) / 1000.0));
+      $display("[%0.0f ns] spy %s side: %0d of 12 lanes placed, first captured bits %0.1f to %0.1f ns after the arming write",
+               $realtime / 1000.0, side ? "right" : "left", count, (low - spy_issue_ps) / 1000.0,
+               (high - spy_issue_ps) / 1000.0);
+    end
+  endtask
+
+  // the spy commands run in a process of their own, because inlined into the command loop they
+  // make the 5.046 simulator compiler split the forked main thread and lose its join
+  string spy_command;
+  int spy_a, spy_b;
+  bit spy_busy = 1'b0;
+
+  initial forever begin
+    wait (spy_busy);
+    case (spy_command)
+      "spy_arm": spy_arm(spy_a[0], spy_b[23:0]);
+      "spy_read": spy_read(spy_a, spy_b);
+      "spy_refused": spy_refused(spy_a, spy_b[0]);
+      "spy_check": spy_check(spy_a[23:0]);
+      default: $fatal(1, "unknown command %s", spy_command);
+    endcase
+    spy_busy = 1'b0;
+  end
 
   task automatic run_commands();
     int fd, count;
@@ -618,6 +887,14 @@ module tb_top #(
         reg_read(16'h0000, data);
         if (data !== {variant ? 4'hB : 4'hA, 12'h001})
           fail($sformatf("ID after reset release reads %04h", data));
+      end
+      else if (command.substr(0, 3) == "spy_") begin
+        void'($fscanf(fd, "%h %h", a, b));
+        spy_command = command;
+        spy_a = a;
+        spy_b = b;
+        spy_busy = 1'b1;
+        wait (!spy_busy);
       end
       else if (command == "finish")
         ;
@@ -754,11 +1031,14 @@ module tb_top #(
       return;
     end
     skew = latest - earliest;
-    measured_latency = int'($floor(latest / BIT_PS + 0.5));
+    measured_latency = int'($floor((latest + input_shift_ps) / BIT_PS + 0.5));
     $display("LATENCY %0d bit times (%0.3f words, %0.1f ps from the first input bit of the reference lane), lane skew %0.1f ps",
              measured_latency, latest / WORD_PS, latest, skew);
     for (int j = 0; j < OUT_LANES; j++)
       $display("  output lane %2d: last bit ends %0.1f ps after the first input bit", j, lane_latency[j]);
+    if (input_shift_ps != 0.0)
+      $display("  inputs moved by %0.0f ps: %0.3f bit times from the first input bit itself, %0d from its unmoved position",
+               input_shift_ps, latest / BIT_PS, measured_latency);
     if (skew > WORD_PS + 1.0)
       fail($sformatf("lane-to-lane skew %0.1f ps exceeds one word", skew));
     if (expected_latency == 0)
@@ -909,10 +1189,13 @@ module tb_top #(
     $finish;
   end
 
-  // watchdog
+  // watchdog; a long spy read-back runs on after the last frame
   initial begin
+    int spare;
     wait (loaded);
-    #(start_ps + (periods + 40) * EVENT_PS);
+    if (!$value$plusargs("watchdog_events=%d", spare))
+      spare = 40;
+    #(start_ps + (periods + spare) * EVENT_PS);
     $display("TEST %s: FAIL (time-out at %0.0f ns)", test_name, $realtime / 1000.0);
     $finish;
   end

@@ -81,6 +81,12 @@ HUNT_SETTLE = 14
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
 
+# spy buffer groups of four lanes, and the transfers that arming takes (write, read while the capture
+# runs, polls until both sides finish)
+SPY_GROUPS = 6
+SPY_WORDS = 256
+SPY_ARM_TRANSFERS = 5
+
 
 def run_model(map_path, scenario):
     # the model's scenario runner, with the slot crossing number given even where it is not yet
@@ -120,6 +126,12 @@ def transfers(command):
         return 4
     if words[0] == "reset_release":
         return 2
+    if words[0] == "spy_arm":
+        return SPY_ARM_TRANSFERS
+    if words[0] == "spy_read":
+        return int(words[2], 16) + 2
+    if words[0] == "spy_refused":
+        return 4
     return 1
 
 
@@ -166,6 +178,8 @@ class Scenario:
         self.unseeded = [n < self.first for n in range(self.periods)]
 
         self.commands = []
+        self.spy_armed = False
+        self.spy_end_ps = 0.0
         self.lane_setup()
         self.build_frames()
 
@@ -500,7 +514,74 @@ class Scenario:
                                                   int(item.get("mask", 0)), int(item.get("response", 1))))
             return
 
+        if kind == "spy":
+            self.spy_capture(item, event)
+            return
+
+        if kind == "spy_refused":
+            self.spy_refused(event)
+            return
+
         raise ValueError("unknown action %r" % kind)
+
+    # spy captures
+
+    def spy_chunks(self, item):
+        # (pointer, count) reads; the short form reads the first and last 16 words of every group,
+        # running from the end of one group into the next
+        read = item.get("read", "ends")
+        if isinstance(read, dict):
+            read = read[self.length]
+        if read == "all":
+            return [(0, SPY_GROUPS * SPY_WORDS)]
+        if read != "ends":
+            raise ValueError("spy read %r not understood" % read)
+        chunks = [(0, 16)]
+        for group in range(SPY_GROUPS - 1):
+            chunks.append((group * SPY_WORDS + SPY_WORDS - 16, 32))
+        chunks.append(((SPY_GROUPS - 1) * SPY_WORDS + SPY_WORDS - 16, 16))
+        return chunks
+
+    def spy_capture(self, item, event):
+        # armed at slot 10 in traffic, or inside a word domain reset once the delay lines of the
+        # side have walked to tap 0 (two words a tap, at most 127 taps)
+        absent = sum(1 << lane for lane in range(LANES) if not self.present[lane])
+        zero_taps = absent
+        arm_ps = self.event_time(event, 10)
+        side = item.get("reset")
+        if side:
+            bit = 2 if side == "left" else 4
+            zero_taps |= 0x000FFF if side == "left" else 0xFFF000
+            assert_ps = self.event_time(event, 5)
+            self.at(assert_ps - WRITE_ISSUE_PS, "reset %d" % bit)
+            arm_ps = assert_ps + 3.5 * EVENT_PS
+            # the output frames from the one on the wire at the reset are not compared
+            for n in range(event - 2, self.first + self.count):
+                for j in range(OUT_LANES):
+                    self.mode[n][j] = MODE_FREE
+        time_ps = arm_ps - WRITE_ISSUE_PS
+        self.at(time_ps, "spy_arm %d %06x" % (int(not self.spy_armed), zero_taps))
+        self.spy_armed = True
+        time_ps += SPY_ARM_TRANSFERS * TRANSFER_PS
+        if side:
+            self.at(time_ps, "reset_release %d" % bit)
+            time_ps += 2 * TRANSFER_PS
+        for pointer, count in self.spy_chunks(item):
+            self.at(time_ps, "spy_read %03x %x" % (pointer, count))
+            time_ps += (count + 2) * TRANSFER_PS
+        self.at(time_ps - 1, "spy_check %06x 0" % absent, attached=True)
+        self.spy_end_ps = max(self.spy_end_ps, time_ps)
+
+    def spy_refused(self, event):
+        # the last two words of group 5, then the pointer runs into group 6, and group 7 is written
+        last = SPY_GROUPS * SPY_WORDS
+        time_ps = self.event_time(event, 10) - WRITE_ISSUE_PS
+        self.at(time_ps, "spy_read %03x 2" % (last - 2))
+        time_ps += 4 * TRANSFER_PS
+        self.at(time_ps, "spy_refused %03x 0" % last)
+        time_ps += 4 * TRANSFER_PS
+        self.at(time_ps, "spy_refused 7ff 1")
+        self.spy_end_ps = max(self.spy_end_ps, time_ps + 4 * TRANSFER_PS)
 
     # model scenario
 
@@ -648,6 +729,15 @@ class Scenario:
             "variant": 0 if self.variant == "a" else 1,
             "ref_lane": self.ref_lane,
         }
+        if self.spy_end_ps:
+            spare = int((self.spy_end_ps - START_PS) / EVENT_PS) - self.periods + 20
+            plusargs["watchdog_events"] = max(40, spare)
+        shift = float(self.case.get("input_shift_ps", 0))
+        if shift:
+            # every lane moves against the reference, and the latency is counted from the unmoved
+            # position of the reference lane
+            plusargs["start_ps"] = int(round(START_PS + shift))
+            plusargs["input_shift_ps"] = int(round(shift))
         power_on = self.case.get("power_on")
         if power_on:
             if power_on.get("outcome") != "refused":
