@@ -179,7 +179,15 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        crossing, and jitter of one word either way gives the same slot zero.
      - Unit test ``tb_event_timing`` in ``make test-rx`` (arrivals on both sides of a word boundary
        give one output position, and a crossing boundary stops moving the output once the trim
-       moves the rounding point). No top-level scenario yet.
+       moves the rounding point). Top-level scenario ``word_boundary`` moves every input lane
+       1,620 ps and 1,550 ps earlier than in ``basic``, and the reference lane is measured at
+       arrival 56 and 57 (its receiver moves the sampling by one bit between 1,590 and 1,580 ps).
+       With ``XING_TRIM`` held at 0, the value of the rule for arrival 57 and crossing phase 2,
+       both runs round to word 56 and send the output at the same time as ``basic``, 1,118 bit
+       times from the unmoved first input bit, in both variants at commit 7ef314c (``run_top.py
+       --tests word_boundary``, CI and long forms). A trim taken again from each run's own
+       arrival is 2 for arrival 56 and sends that run's output one crossing earlier (1,106 bit
+       times), so the trim is set once and kept.
    * - 13
      - The crossing-number check and the buffer tags needed the event number in the word domains,
        which never receive it.
