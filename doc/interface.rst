@@ -210,15 +210,23 @@ Address Name             Access Reset Contents
 0x7F01  ``RESET``        RW     0     bit 0 core datapath, bit 1 word_left, bit 2 word_right, each held while 1
 0x7F02  ``PHASE_STATUS`` RO           per side {passed, round trip[2:0], tries[3:0]}, left in [7:0], right in [15:8]
 0x7F03  ``CLOCK_STATUS`` RO           bit 0 left PLL locked, bit 1 right PLL locked, bit 2 power-on done, bit 3 power-on failed
-0x7F04  ``SPY_CONTROL``  RW           write bit 0 to start a capture, read [1:0] capture finished (left, right)
+0x7F04  ``SPY_CONTROL``  RW           write bit 0 to start a capture, read bit 0 left and bit 1 right capture finished
 0x7F05  ``SPY_POINTER``  RW     0     [10:8] group, [7:0] word
 0x7F06  ``SPY_DATA``     RO           16 bits of the captured word, the pointer then advances by one
 ======= ================ ====== ===== =========================================================================================
 
 A spy capture stores the next 256 words of every input lane (``rx_word``) on both sides. Group 0
 to 2 read lanes 0 to 11 and groups 3 to 5 read lanes 12 to 23, with lane *L* of a group in bits
-4 (*L* mod 4) + 3 to 4 (*L* mod 4). A ``SPY_DATA`` read with a group above 5 gives the
-bad-address response.
+4 (*L* mod 4) + 3 to 4 (*L* mod 4). A lane without a receiver in the variant is captured like any
+other. The start command crosses to each word domain through a two-flop synchronizer, so both
+sides start within a few words of the issuing edge of the write and before its answer is loaded,
+each side with all 12 of its lanes from one word, and the two sides not necessarily in the same
+word. A capture runs in a word domain reset as well, because the spy buffers are reset only at
+power-on. Each bit of ``SPY_CONTROL`` reads 0 from the start command until its side has stored
+its 256 words.
+A ``SPY_DATA`` read with a group above 5 gives the bad-address response and leaves the pointer
+where it was. Every other ``SPY_DATA`` read advances the 11-bit pointer by one, from word 255 of a
+group into word 0 of the next.
 
 
 Concurrent requests
@@ -306,45 +314,25 @@ Access during and after reset
 
 A table write refused with ``8'h02`` leaves the table unchanged.
 
-
-
-The output lanes keep sending one frame per event on the same frame grid and at the same latency
-through a core datapath reset, in the output lane frame format of :doc:`specification`. The slots
-below are those of the event whose frame is sent, and the rule is given in the Resets section of
-:doc:`specification`.
-
-============================================ ========= ========================= =================== ===============
-Core datapath reset asserted                 ``blank`` Payload                   CRC field           CRC check
-============================================ ========= ========================= =================== ===============
-never in slots 0 to 135                      0         the event                 CRC                 passes
-in any of slots 0 to 87                      1         zero                      CRC                 passes
-first in slots 88 to 132 (cut frame)         0         the event up to the cut,  complement of the   fails
-                                                       then zero                 CRC
-only in slots 133 to 135                     0         the event                 CRC                 passes
-============================================ ========= ========================= =================== ===============
-
-The CRC is computed over frame bits 0 to 367 as sent. A cut frame fails the check on all 16 lanes of
-its event, and the event after it is always blank. The downstream board discards a frame that fails
-the check, as it does after a transmission error. It can tell a cut frame from a damaged one,
-because only a cut frame carries exactly the complement of the computed CRC (a damaged frame does
-so by chance once in 65,536 frames).
-=======
 First access after a release
 ----------------------------
 
 The release cycle of a reset is the first cycle of its clock in which the reset input is high, and
 the logic behind it runs from the edge that ends that cycle. The bridge takes a partition request
 at the edge that ends the cycle in which it sees the request toggle, and it raises ``reg_req`` in
-the cycle after, so the partition sees a request one cycle after the bridge takes it. A receiver
+the cycle after, so the partition sees a request one cycle after the bridge takes it. The bridge
+refuses a request that it takes while ``rst_core_n`` is low, because that request would reach the
+partition in the release cycle at the earliest. A request taken in the release cycle reaches the
+partition in the first cycle after it. A receiver
 samples ``rx_word`` at every edge of its word clock, at the partition boundary, so the word present
 in its release cycle is the first one it takes.
 
 ============================ ================================================================== ==========================
 Reset                        Earliest access through the ports                                  Top-level case
 ============================ ================================================================== ==========================
-core datapath, power-on      a read taken in the release cycle is refused with ``8'h02`` and    ``core_release_access``
-                             raises no ``reg_req``; one taken in the next cycle is served, with
-                             ``reg_req`` in the cycle after
+core datapath, power-on      a read that would reach the partition in the release cycle is      ``core_release_access``
+                             refused with ``8'h02`` and raises no ``reg_req``; one that reaches
+                             it in the first cycle after the release cycle is served
 core datapath, ``RESET``     a read taken 42 core cycles after the release cycle (see below)    ``core_reset``
 word_left, word_right        a frame whose first word is on ``rx_word`` in the first word cycle ``word_left_first_word``,
                              after the release cycle of the receivers                           ``word_right_first_word``
@@ -375,4 +363,25 @@ of ``rst_core_n``.
 
 
 Output lanes across a core datapath reset
-==================================
+=========================================
+
+The output lanes keep sending one frame per event on the same frame grid and at the same latency
+through a core datapath reset, in the output lane frame format of :doc:`specification`. The slots
+below are those of the event whose frame is sent, and the rule is given in the Resets section of
+:doc:`specification`.
+
+============================================ ========= ========================= =================== ===============
+Core datapath reset asserted                 ``blank`` Payload                   CRC field           CRC check
+============================================ ========= ========================= =================== ===============
+never in slots 0 to 135                      0         the event                 CRC                 passes
+in any of slots 0 to 87                      1         zero                      CRC                 passes
+first in slots 88 to 132 (cut frame)         0         the event up to the cut,  complement of the   fails
+                                                       then zero                 CRC
+only in slots 133 to 135                     0         the event                 CRC                 passes
+============================================ ========= ========================= =================== ===============
+
+The CRC is computed over frame bits 0 to 367 as sent. A cut frame fails the check on all 16 lanes of
+its event, and the event after it is always blank. The downstream board discards a frame that fails
+the check, as it does after a transmission error. It can tell a cut frame from a damaged one,
+because only a cut frame carries exactly the complement of the computed CRC (a damaged frame does
+so by chance once in 65,536 frames).

@@ -570,7 +570,9 @@ edge the PLL locked to.
 An arrival near a word boundary can be measured one word apart on two runs. Rounding to the
 crossing grid absorbs that jitter unless the arrival also sits at a crossing boundary. The host
 therefore sets ``XING_TRIM`` so that (*a* - ``XING_TRIM`` - *p*) mod 3 = 1 for the measured *a*,
-which leaves one word of margin on either side.
+which leaves one word of margin on either side. The host measures once, after the first lock of
+the lanes, and keeps ``XING_TRIM`` for every later resync. A trim taken again from a measurement
+one word away would move the output by a crossing.
 
 ``SLOT_OFFSET`` is the position of the reference lane in the window, in core cycles. The reference
 lane itself lies in the window only for -2 <= ``SLOT_OFFSET`` <= 9. The host chooses it from the

@@ -58,13 +58,11 @@ module reg_bridge (
     .q(request_sync)
   );
 
-  // partition registers refuse access in the core datapath reset and in its release cycle
-  logic core_was_running, core_blocked;
+  // a request taken while the core datapath is in reset would reach the partition in the release
+  // cycle at the earliest, so it is refused; one taken in the release cycle reaches it a cycle later
+  logic core_blocked;
 
-  always_ff @(posedge clk)
-    core_was_running <= rst_core_n;
-
-  assign core_blocked = !rst_core_n || !core_was_running;
+  assign core_blocked = !rst_core_n;
 
   typedef enum logic [1:0] {IDLE, WAIT_PARTITION, WAIT_SPY} state_t;
   state_t state;
@@ -128,7 +126,8 @@ module reg_bridge (
                     if (spy_data_read) begin
                       spy_read <= 1'b1;
                       state <= WAIT_SPY;
-                    end
+                    end else
+                      answer_code <= ANSWER_BAD_ADDRESS;
                   default: answer_code <= ANSWER_BAD_ADDRESS;
                 endcase
             end else if (core_blocked) begin

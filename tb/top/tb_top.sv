@@ -792,9 +792,10 @@ module tb_top #(
     return core_edge_time(core_edge_at(when - core_period_ps / 4) + 1) + core_period_ps / 4;
   endfunction
 
-  // A partition read timed against the power-on release of the core datapath: the bridge takes it
-  // in the release cycle (offset 0, refused) or the cycle after (offset 1, served). The release
-  // is predicted from the start of the phase check, about 50 core cycles ahead, because the read must
+  // A partition read timed against the power-on release of the core datapath: its request would
+  // reach the partition register bus in the release cycle (offset 0, refused by the bridge in the
+  // cycle before) or reaches it in the first cycle after (offset 1, served). The release is
+  // predicted from the start of the phase check, about 50 core cycles ahead, because the read must
   // start 15.5 SCK periods before it is issued.
   task automatic power_on_access(input int offset);
     longint target;
@@ -803,7 +804,7 @@ module tb_top #(
     logic [15:0] data;
     logic [7:0] response;
     wait (gearing_run_edge > 0);
-    target = gearing_run_edge + POWER_ON_RELEASE_CYCLES + offset;
+    target = gearing_run_edge + POWER_ON_RELEASE_CYCLES + offset - 1;
     issue_ps = core_edge_time(target - REQUEST_TAKE_EDGES) + core_period_ps / 2;
     spi_timed(1'b1, 15'h0000, 16'h0000, issue_ps, 1'b0, data, response);
 
@@ -812,23 +813,24 @@ module tb_top #(
                      core_run_edge - gearing_run_edge, POWER_ON_RELEASE_CYCLES));
     if (take_edge != target)
       fail($sformatf("power-on: bridge took the read %0d core cycles after the release cycle, expected %0d",
-                     take_edge - core_run_edge, offset));
+                     take_edge - core_run_edge, offset - 1));
     if (offset == 0) begin
       if (response !== 8'h02 || take_blocked !== 1'b1 || request_edge >= take_edge)
-        fail($sformatf("power-on: read in the release cycle answers %02h (refused %b, bus request %0d cycles after the take), expected 02 and no bus request",
+        fail($sformatf("power-on: read for the release cycle answers %02h (refused %b, bus request %0d cycles after the take), expected 02 and no bus request",
                        response, take_blocked, request_edge - take_edge));
     end else begin
       if (response !== 8'h01 || data !== {variant ? 4'hB : 4'hA, 12'h001} || take_blocked !== 1'b0)
         fail($sformatf("power-on: read in the first cycle after the release answers %02h with %04h", response, data));
-      if (request_edge != take_edge + 1)
-        fail($sformatf("power-on: reg_req sampled %0d cycles after the take, expected 1", request_edge - take_edge));
+      if (request_edge != core_run_edge + 1)
+        fail($sformatf("power-on: reg_req on the partition bus %0d cycles after the release cycle, expected 1",
+                       request_edge - core_run_edge));
     end
     bus = "not issued";
     if (request_edge > take_edge)
-      bus = $sformatf("%0d cycle after the take", request_edge - take_edge);
-    $display("[%0.0f ns] power-on: ID read taken by the bridge %0d core %0s after the release cycle of rst_core_n, answer %02h %04h, reg_req %0s",
-             $realtime / 1000.0, take_edge - core_run_edge, take_edge - core_run_edge == 1 ? "cycle" : "cycles", response, data,
-             bus);
+      bus = $sformatf("on the partition bus %0d %0s after the release cycle", request_edge - core_run_edge,
+                      request_edge - core_run_edge == 1 ? "cycle" : "cycles");
+    $display("[%0.0f ns] power-on: ID read taken by the bridge %0d core cycles after the release cycle of rst_core_n, answer %02h %04h, reg_req %0s",
+             $realtime / 1000.0, take_edge - core_run_edge, response, data, bus);
   endtask
 
   // Host release of a reset by a write cut short after its issuing edge, then a partition read at
@@ -1718,10 +1720,9 @@ module tb_top #(
   for (genvar lane = 0; lane < LANES; lane++) begin : trace
     if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
       always @(dut.partition.lane[lane].receiver.rx.state)
-        $display("[%0.0f ns] lane %0d receiver %s tap %0d good taps %b", $realtime / 1000.0, lane,
+        $display("[%0.0f ns] lane %0d receiver %s tap %0d", $realtime / 1000.0, lane,
                  dut.partition.lane[lane].receiver.rx.state.name(),
-                 dut.partition.lane[lane].receiver.rx.delay_tap,
-                 dut.partition.lane[lane].receiver.rx.good_taps);
+                 dut.partition.lane[lane].receiver.rx.delay_tap);
     end
   end
 `endif
