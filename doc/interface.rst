@@ -96,7 +96,7 @@ Port                 Dir   Width   Clock          Meaning
 ``reg_write``        in    1       core           1 for a write
 ``reg_addr``         in    15      core           word address
 ``reg_wdata``        in    16      core           write data
-``reg_ack``          out   1       core           one cycle, 3 cycles after ``reg_req``
+``reg_ack``          out   1       core           one cycle, 4 cycles after ``reg_req``
 ``reg_error``        out   1       core           with ``reg_ack``, address not decoded
 ``reg_rdata``        out   16      core           with ``reg_ack``, read data
 ==================== ===== ======= ============== ============================================================
@@ -105,7 +105,10 @@ The shell moves each delay line toward the requested ``delay_tap`` one tap every
 with one word more when the direction changes, so a step of 8 taps takes 16 words and a move
 across the whole range about 250 words. A lane that
 is not present in the variant ignores its ``rx_word`` and holds its ``delay_tap`` at 0.
-A new ``reg_req`` is issued only after the ``reg_ack`` of the previous one.
+A new ``reg_req`` is issued only after the ``reg_ack`` of the previous one. Every access is
+answered after the same 4 cycles, table reads included. A read samples its register or memory
+within the first two cycles after ``reg_req``, and the remaining cycles only carry the value to
+``reg_rdata``.
 
 
 SPI port
@@ -148,9 +151,9 @@ Step of a partition access                          Core cycles, worst case
 =================================================== ===========================
 request toggle through two core flops               3
 bridge issues ``reg_req``                           1
-``control_regs`` answers (``reg_ack``)              3
+``control_regs`` answers (``reg_ack``)              4
 bridge sets the answer toggle                       1
-total                                               8 (133 ns)
+total                                               9 (150 ns)
 =================================================== ===========================
 
 A partition target that has not answered 15 core cycles after ``reg_req`` gets ``8'h00``. An answer

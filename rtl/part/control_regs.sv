@@ -338,9 +338,7 @@ module control_regs
 
   always @* begin
     read_value = '0;
-    if (answer_table)
-      read_value = 16'(table_rdata[int'(answer_addr[11:7])*ADDRESS_BITS +: ADDRESS_BITS]);
-    else if (answer_counter)
+    if (answer_counter)
       read_value = answer_sweeping ? 16'd0 : counter_rdata;
     else if (answer_arrival)
       read_value = {arrival_valid[answer_addr[4:0]], 8'd0,
@@ -379,15 +377,38 @@ module control_regs
         swap_high <= swap_event[31:16];
     end
 
+  // reply stage, where the table words arrive from the flops in the expansion units
+  logic        reply;
+  logic        reply_error;
+  logic        reply_table;
+  logic [4:0]  reply_bin;
+  logic [15:0] reply_value;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      reply <= 1'b0;
+      reply_error <= 1'b0;
+      reply_table <= 1'b0;
+      reply_value <= '0;
+    end else begin
+      reply <= answer;
+      reply_error <= answer && !answer_hit;
+      reply_table <= answer && !answer_write && answer_table;
+      reply_value <= (answer && !answer_write && answer_hit && !answer_table) ? read_value : 16'd0;
+    end
+
+  always_ff @(posedge clk)
+    reply_bin <= answer_addr[11:7];
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= answer;
-      reg_error <= answer && !answer_hit;
-      reg_rdata <= (answer && !answer_write && answer_hit) ? read_value : 16'd0;
+      reg_ack <= reply;
+      reg_error <= reply_error;
+      reg_rdata <= reply_table ? 16'(table_rdata[int'(reply_bin)*ADDRESS_BITS +: ADDRESS_BITS]) : reply_value;
     end
 
 endmodule

@@ -90,7 +90,10 @@ module expansion
     else
       data_step <= step;
 
-  assign host_rdata = a_rdata[!read_bank_q];
+  // host read data leaves through a flop next to the tables, because the block RAM output is too
+  // slow to cross the die into the register read mux in the same cycle
+  always_ff @(posedge clk)
+    host_rdata <= a_rdata[!read_bank_q];
 
   // cell words, zero for a zero energy; written so that the clear maps onto the flop reset
   always_ff @(posedge clk)

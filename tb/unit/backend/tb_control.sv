@@ -83,8 +83,8 @@ module tb_control;
       #1;
       waited++;
     end
-    if (!reg_ack || waited > 4) begin
-      $display("FAIL: 0x%04x answered after %0d cycles", addr, waited);
+    if (!reg_ack || waited != 4) begin
+      $display("FAIL: 0x%04x answered after %0d cycles, expected 4", addr, waited);
       errors++;
     end
     value = reg_rdata;

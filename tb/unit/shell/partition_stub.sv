@@ -29,9 +29,9 @@ module tpg_partition (
   always_ff @(posedge clk_word_right)
     tx_word[63:32] <= rst_word_right_n ? rx_word[79:48] : '0;
 
-  // registers 0x0000 to 0x00FF, answered two cycles after the request
+  // registers 0x0000 to 0x00FF, reg_ack 4 cycles after reg_req as in the partition
   logic [15:0] storage [256];
-  logic [1:0] pending;
+  logic [2:0] pending;
   logic write_q;
   logic [14:0] addr_q;
   integer requests = 0;
@@ -42,7 +42,7 @@ module tpg_partition (
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
-      pending <= {pending[0], reg_req};
+      pending <= {pending[1:0], reg_req};
       if (reg_req) begin
         requests <= requests + 1;
         write_q <= reg_write;
@@ -50,7 +50,7 @@ module tpg_partition (
         if (reg_write && reg_addr < 15'h100)
           storage[reg_addr[7:0]] <= reg_wdata;
       end
-      if (pending[1]) begin
+      if (pending[2]) begin
         reg_ack <= 1'b1;
         reg_error <= addr_q >= 15'h100;
         reg_rdata <= write_q || addr_q >= 15'h100 ? 16'h0 : storage[addr_q[7:0]];
