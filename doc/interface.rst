@@ -85,9 +85,9 @@ Port                 Dir   Width   Clock          Meaning
 ``rst_por_core_n``   in    1       core           power-on reset, synchronized (event timing, control)
 ``rst_core_n``       in    1       core           core datapath reset (host or power-on)
 ``clk_word_left``    in    1                      120 MHz, lanes 0 to 11 in, 0 to 7 out
-``rst_word_left_n``  in    1       word_left      word_left domain reset
+``rst_word_left_n``  in    1       word_left      word_left domain reset, acts one word later
 ``clk_word_right``   in    1                      120 MHz, lanes 12 to 23 in, 8 to 15 out
-``rst_word_right_n`` in    1       word_right     word_right domain reset
+``rst_word_right_n`` in    1       word_right     word_right domain reset, acts one word later
 ``rx_word``          in    96      word of side   lane *L* at [4 *L* +: 4], first received bit in [3]
 ``delay_tap``        out   168     word of side   lane *L* at [7 *L* +: 7], input delay tap 0 to 127
 ``tx_word``          out   64      word of side   lane *j* at [4 *j* +: 4], bit [3] sent first

@@ -725,6 +725,15 @@ counters from the next slot-zero pulse.
      - SPI bit counter and shift registers.
      - Request toggle, held address and data, answer synchronizer, bridge core-side flops.
 
+Inside the partition each word domain reset passes one more flop of its word clock before use,
+one per receiver and one for each of two groups, the word counter with the output buffers and the
+arrival snapshot with the core's view of the reset. This keeps the route from the shell flop to a
+receiver short. Every unit of the domain therefore enters and leaves the reset one word after
+``rst_word_left_n`` or ``rst_word_right_n`` changes at the boundary, and a receiver enters and
+leaves a lane reset one word after the synchronized ``LANE_RESET`` bit. The rules below count from
+the reset as the units see it. The core datapath reset and the power-on reset reach their units
+without an added flop.
+
 During a core datapath reset the output lanes keep sending frames, each with ``blank`` = 1, a zero
 payload, the slot crossing number and a valid CRC. An event is sent blank when the reset is
 asserted in any cycle from its slot 0 to its slot 87, the cycle before its header leaves the packer.

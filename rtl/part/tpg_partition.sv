@@ -131,10 +131,30 @@ module tpg_partition
   assign arrival_left = arrival_word[0];
   assign arrival_right = arrival_word[1];
 
+  // Each domain reset passes one more word flop before use, one per lane next to its receiver
+  // and two kept copies for the counter and output side and for the status side, so that no
+  // shell flop drives a whole side. Every unit of the domain sees the reset a word after the port.
+  logic [1:0] rst_timing_n;
+  logic [1:0] rst_status_n;
+
   for (genvar s = 0; s < 2; s++) begin : side
+    logic timing_reset_n;
+    logic status_reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk_word[s])
+      timing_reset_n <= rst_word_n[s];
+
+    (* keep *)
+    always_ff @(posedge clk_word[s])
+      status_reset_n <= rst_word_n[s];
+
+    assign rst_timing_n[s] = timing_reset_n;
+    assign rst_status_n[s] = status_reset_n;
+
     word_timing words (
       .clk_word(clk_word[s]),
-      .rst_word_n(rst_word_n[s]),
+      .rst_word_n(rst_timing_n[s]),
       .slot_zero_pulse,
       .word_count(word_count[s]),
       .word_count_next(word_count_next[s]),
@@ -156,7 +176,7 @@ module tpg_partition
 
     sync_snapshot #(.WIDTH(96)) arrival_snapshot (
       .clk(clk_word[s]),
-      .rst_n(rst_word_n[s]),
+      .rst_n(rst_status_n[s]),
       .request(measure_request_word[s]),
       .data_in(arrival_now),
       .acknowledge(measure_ack_word[s]),
@@ -186,7 +206,8 @@ module tpg_partition
       logic [5:0]  buffer_read_addr;
       logic [20:0] buffer_read_data;
 
-      assign rx_rst_n = rst_word_n[SIDE] && !lane_reset_word[SIDE][l % SIDE_LANES];
+      always_ff @(posedge clk_word[SIDE])
+        rx_rst_n <= rst_word_n[SIDE] && !lane_reset_word[SIDE][l % SIDE_LANES];
 
       link_rx rx (
         .clk_word(clk_word[SIDE]),
@@ -262,7 +283,7 @@ module tpg_partition
 
   sync_bit #(.WIDTH(2)) domain_reset_sync (
     .clk(clk_core),
-    .d(~rst_word_n),
+    .d(~rst_status_n),
     .q(domain_reset_core)
   );
 
@@ -476,7 +497,7 @@ module tpg_partition
       .write_index(out_index),
       .write_byte(out_byte[j*8 +: 8]),
       .clk_word(clk_word[SIDE]),
-      .rst_word_n(rst_word_n[SIDE]),
+      .rst_word_n(rst_timing_n[SIDE]),
       .word_count_next(word_count_next[SIDE]),
       .count_valid(count_valid[SIDE]),
       .half(half_word[SIDE]),
