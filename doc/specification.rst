@@ -725,14 +725,14 @@ counters from the next slot-zero pulse.
      - SPI bit counter and shift registers.
      - Request toggle, held address and data, answer synchronizer, bridge core-side flops.
 
-Inside the partition each word domain reset passes one more flop of its word clock before use,
-one per receiver and one for each of two groups, the word counter with the output buffers and the
-arrival snapshot with the core's view of the reset. This keeps the route from the shell flop to a
-receiver short. Every unit of the domain therefore enters and leaves the reset one word after
+Inside the partition every word domain reset passes one more flop of its word clock before use.
+Each receiver has its own flop, which also takes the synchronized ``LANE_RESET`` bit, and two more
+serve the word counter with the output buffers and the arrival snapshot with the reset flag that
+the core synchronizes for the error counters. This keeps every route from the shell's reset flop
+short. All units of a domain therefore enter and leave the reset one word after
 ``rst_word_left_n`` or ``rst_word_right_n`` changes at the boundary, and a receiver enters and
-leaves a lane reset one word after the synchronized ``LANE_RESET`` bit. The rules below count from
-the reset as the units see it. The core datapath reset and the power-on reset reach their units
-without an added flop.
+leaves a lane reset one word after the synchronizer. The rules below count from the reset as the
+units see it. The core datapath reset and the power-on reset have no added flop.
 
 During a core datapath reset the output lanes keep sending frames, each with ``blank`` = 1, a zero
 payload, the slot crossing number and a valid CRC. An event is sent blank when the reset is
