@@ -139,7 +139,7 @@ Term                                                       ns          Source
 half SCK period                                            20.0
 host clock to MOSI and CS_N                                5.0         assumed
 board skew between SCK and MOSI                            1.0         assumed
-MOSI and CS_N pins to the first register, routed        7.483       routed
+MOSI and CS_N pins to the first register, routed           7.483       routed
 margin of MOSI and CS_N setup                              6.5
 ========================================================== =========== ===================
 
@@ -159,8 +159,11 @@ The routed figures are the worst paths of the SPI pin rows of the crossing check
 their hold margin is close to 20 ns less the SCK insertion delay. nextpnr gives the pin paths
 only as unconstrained input and output paths, so these rows are bounded in the crossing check
 (10 ns each, which leaves 10 ns for the host and board) rather than timed against the clock.
+Its ECP5 model gives the global clock network no delay (see :doc:`clock_reset_plan`), so the
+insertion delay of SCK from pin A12 to the registers is in none of these figures. It delays the
+sampling edge, which adds to the MOSI margin and takes the same amount from the MISO margin.
 
 A register access must also complete within the transfer. The bridge loads the read data on the
 falling edge of SCK cycle 23, 6.5 SCK periods (260 ns) after the request is issued, and a
-partition access takes at most 8 core cycles (133 ns) from the issuing edge to the answer
-toggle (see the SPI port section of :doc:`interface`). The margin is 127 ns at 25 MHz.
+partition access takes at most 9 core cycles (150 ns) from the issuing edge to the answer
+toggle (see the SPI port section of :doc:`interface`). The margin is 110 ns at 25 MHz.

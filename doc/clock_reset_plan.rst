@@ -1,0 +1,227 @@
+====================
+Clock and reset plan
+====================
+
+The device takes one 40 MHz crossing reference and makes every clock from it in two PLLs, one for
+each side, because the edge clocks of a side can only come from a PLL of that side. The host port
+runs on its own SCK. Every clock reaches its loads over the global network, and the edge clocks
+over the edge clock network of their side. What each reset clears and keeps, and the access rules
+around resets, are given in the Resets section of :doc:`specification`.
+
+
+Clock distribution
+==================
+
+================== ============================================= ============ =====================================================
+Clock              Source                                        Frequency    Loads
+================== ============================================= ============ =====================================================
+``clk_ref``        pin A2 through a DCCA                         40 MHz       right PLL input, power-on counter, ``ref_toggle``
+``clk_core``       left PLL CLKOS, VCO divided by 8              60 MHz       partition core, reset sequencer, register bridge,
+                                                                              spy buffer read ports
+``clk_edge_left``  left PLL CLKOP through ECLKSYNCB              240 MHz      IDDRX2F and ODDRX2F of lanes 0 to 11 in, 0 to 7 out
+``clk_word_left``  CLKDIVF of the left edge clock, divided by 2  120 MHz      left receivers, output buffers, gearing, spy writes
+``clk_edge_right`` right PLL CLKOP (trimmed) through ECLKSYNCB   240 MHz      IDDRX2F and ODDRX2F of lanes 12 to 23 in, 8 to 15 out
+``clk_word_right`` CLKDIVF of the right edge clock, divided by 2 120 MHz      right receivers, output buffers, gearing, spy writes
+``spi_sck``        pin A12, a primary clock pin                  up to 25 MHz SPI slave (rising edge in, falling edge out)
+================== ============================================= ============ =====================================================
+
+``clk_core`` and ``clk_edge_left`` come from one VCO, so their phase is fixed at lock. The right
+side follows the same reference through its own PLL, and its phase to the left side is set by the
+trim below and checked at power-on. ``spi_sck`` is not related to any other clock.
+
+
+Reset distribution
+==================
+
+Every reset is generated on its own clock by the shell and released synchronously. The sources
+are the power-on counter (16 reference cycles after configuration), the left PLL lock, the reset
+sequencer and the host ``RESET`` and ``LANE_RESET`` registers.
+
+==================== ================== ========================================== ================================================
+Reset                Clock              Made by                                    Reaches
+==================== ================== ========================================== ================================================
+``power_on_n``       ``clk_ref``        power-on counter                           SPI slave, reset sequencer (with the left lock)
+``rst_shell_n``      ``clk_core``       two-flop synchronizer of power-on and lock register bridge
+``rst_por_core_n``   ``clk_core``       reset sequencer, step 5                    event timing, control registers
+``rst_core_n``       ``clk_core``       sequencer release and ``RESET`` bit 0,     unpackers, crossbar, sort units, expansion
+                                        one flop                                   read pipeline
+``rst_word_left_n``  ``clk_word_left``  sequencer release and ``RESET`` bit 1,     one flop per receiver, one for the word counter
+                                        two-flop synchronizer                      and output buffers, one for the arrival snapshot
+``rst_word_right_n`` ``clk_word_right`` as word_left, ``RESET`` bit 2              as word_left
+shell word resets    word clocks        two-flop synchronizers of the sequencer    spy buffers, delay line adapters
+                                        word release
+gearing resets       word clocks        two-flop synchronizers of the sequencer    IDDRX2F and ODDRX2F of the side
+                                        gearing reset
+lane *L*             word clock         ``LANE_RESET`` bit through a two-flop      receiver *L*, through its own reset flop
+                                        synchronizer
+SPI                  ``spi_sck``        CS_N high                                  bit counter and shift registers
+==================== ================== ========================================== ================================================
+
+The reset flops per receiver and per group keep every reset route short in the word domains, at
+the cost of one word of delay, which the specification counts.
+
+
+PLLs
+====
+
+===== =================== ======== ========= ======= ================ ==================== ==================
+PLL   Input               CLKI_DIV CLKFB_DIV VCO     CLKOP            CLKOS                Feedback
+===== =================== ======== ========= ======= ================ ==================== ==================
+left  ``ref_clk`` pin A2  1        6         480 MHz 240 MHz          60 MHz (divide by 8) CLKOP (``INT_OP``)
+right reference over DCCA 1        6         480 MHz 240 MHz, trimmed 240 MHz              CLKOS (``INT_OS``)
+===== =================== ======== ========= ======= ================ ==================== ==================
+
+The left PLL makes ``clk_edge_left`` and ``clk_core`` from one VCO, so the core clock and the left
+word clock keep a fixed phase. The right PLL takes the reference over the primary clock network and
+closes its loop on CLKOS, which runs at the nominal phase. Its CLKOP can then be delayed by a static
+trim (``RIGHT_PHASE_STEPS``, 0 to 127 eighths of a VCO period, 260 ps each) that the loop does not
+cancel, so the right word clock can be moved onto the left one. The trim is set from the routed
+delay of the reference route.
+
+On each side the edge clock passes an ECLKSYNCB, and a CLKDIVF divides it by 2 for the word clock.
+Left edge clocks can only come from the left-corner PLLs, the left clock pins or the fabric, and the
+right side likewise, so one PLL cannot clock both sides.
+
+The synthesis flow sets the trim to 5 steps (1.302 ns). In the first full routes the reference
+reached the right PLL 3.310 ns (A) and 3.457 ns (B) after the pin, and the right word clock ended
+0.195 ns and 0.342 ns behind its target. That route moved between 3.14 and 3.46 ns over four runs,
+so the trim holds only once the shell placement is locked.
+
+
+Power-on sequence
+=================
+
+The reset sequencer runs on ``clk_core``. It is held in reset for 16 reference cycles after
+configuration and whenever the left PLL is not locked, and it restarts from the first step whenever
+the right PLL loses lock.
+
+1. Both PLLs lock, then 32 core cycles pass.
+2. The dividers of both sides are synchronized once. ECLKSYNCB stops the edge clock for 8 core
+   cycles, CLKDIVF is reset for 8 cycles and released, and 8 cycles later the edge clock restarts.
+   16 cycles later the gearing leaves reset.
+3. The divider phase is checked on each pending side in 4 rounds. In each round the core toggles a
+   probe, a word flop captures it, a second word flop passes it on and a core flop captures it back.
+   The round trip is 2 core cycles in the planned phase and 1 when the divider came up one edge
+   cycle (half a word) off. A side passes when all 4 rounds show 2.
+4. A side that fails is slipped by one edge cycle. Its gearing is put in reset, ``ALIGNWD`` of its
+   CLKDIVF is held high for 8 core cycles, and the gearing leaves reset 16 cycles after it falls.
+   The side is then checked again from step 3, up to 8 tries in all. Synchronizing again would not
+   help, because the core clock and the stop synchronizer of ECLKSYNCB are locked to the edge
+   clock, so every restart lands on the same edge. If a side still fails, the sequencer stops and
+   keeps every domain in reset, with the failure shown in ``CLOCK_STATUS`` and ``PHASE_STATUS``.
+5. The event timing unit and the control registers are released (``rst_por_core_n``), the word
+   domains 4 core cycles later and the core datapath 8 cycles after that.
+
+Each probe net is bounded in the crossing check to 0.7 to 1.6 ns of routing. The upper bound is
+half an edge period (2.083 ns) less the clock-to-out delay, so a divider one edge cycle off never
+reads as planned, whatever the clock offset. The check reads the planned phase only while the word
+clock lags the core clock by less than the core-to-word probe delay and leads it by less than the
+word-to-core probe delay. An offset of up to 0.7 ns either way is therefore always accepted, an
+offset of up to 2.0 ns is accepted or refused depending on the routed delays (0.85 to 1.36 ns in
+the first routes), and a larger one is refused. The right PLL trim must hold the right word clock
+within 0.7 ns of the core clock.
+
+In simulation each probe net carries the 0.7 ns minimum delay. The power-on cases of ``make
+test-shell`` expect a right word clock 521 ps behind or ahead to be released in the planned phase
+and one 781 ps behind or ahead to be refused with ``PHASE_STATUS`` = 0x18A1. A top-level run that
+expects a refusal checks ``CLOCK_STATUS`` = 0x000B and ``PHASE_STATUS`` = 0x18A1 exactly, and that
+every partition register answers ``8'h02`` and the output lanes stay still. The ``side_phase`` runs at commit 7b5ef77 release the right side 260 ps behind and 521 ps ahead
+and refuse it 1.823 ns behind and 1.042 ns ahead, in both variants. An earlier refusal at 521 ps
+ahead came from the PLL model, which in Verilator inverted a CLKOP shifted by more than half its
+period. The dividers are never restarted by
+a domain reset.
+
+
+Timing analysis
+===============
+
+nextpnr-ecp5 0.11.1 times every path inside one clock edge against the constraint period and every
+path between the two edges of one clock against half the period. It adds the routed delay of the
+clock net to each register clock pin at both ends of such a path, but its ECP5 model gives the
+global clock network no delay. Every load of the five global clocks reads 0.000 ns in the
+``clock_delays.json`` of the variant B run at d27c6c1, so the skew inside a clock is reported as zero, and the routes ahead of the
+global buffers (reference pin, PLL, ECLKSYNCB, CLKDIVF) belong to no path.
+
+Hold is analysed in the final report after routing, on paths inside one clock edge and between
+related clocks, with the minimum clock-to-out and routing delays. A violation prints ``N Hold/min
+time violations (showing 10 worst paths)`` and an error for each of the ten worst. A clean run
+prints no hold line, as in both runs at d27c6c1. The hold case in ``tests/cases/timing`` makes the
+line appear.
+
+Two clocks are related only when both trace back to one net through combinational cells (LUT4,
+DCCA). EHXPLLL, ECLKSYNCB and CLKDIVF end that trace, so ``clk_core`` and ``clk_word_left`` are
+unrelated although they share one VCO, and so is every other pair of this design. Paths between
+unrelated clocks are reported and not checked, with neither skew nor hold. For related clocks
+nextpnr takes the clock-to-clock delay from the cell delays alone and applies it with the sign that
+credits a later capture clock for hold. In the hold case it flags the path launched by the late
+clock, which is safe, and passes the opposite one. The design relies on no related pair.
+
+The timing check (``scripts/check_timing.py``, run by ``make pnr``) reads the final report of the
+routed log. It fails on a hold violation, on a clock below its constraint or constrained below its
+frequency in ``flow/crossings.yaml``, on a listed clock missing from the report, and on a report it
+cannot read in full (no router line, no critical path or Fmax section, no program end, or a line
+it does not understand). ``make pnr-seeds`` places and routes both variants on the committed seed
+and on three others and writes one report of the eight runs. It fails unless each variant meets
+every clock, hold included, and every crossing bound on the committed seed and on at least one
+other seed.
+
+
+Clock crossings
+===============
+
+Every crossing is designed as an explicit one, and its worst routed path (clock-to-out, routing,
+logic and setup) is bounded by its window less the skew of its side. The divider phase check
+releases a side only while its word clock lags ``clk_core`` by less than the core-to-word probe
+arrival and leads it by less than the word-to-core probe arrival, so the larger of the two arrivals
+of a run bounds the skew at the probe flops. The crossing check takes that figure from each run. In
+the variant B run at d27c6c1 it was 1.193 ns on the left and 1.008 ns on the right, where a fixed
+2.0 ns had been assumed. The spread of a global clock tree across the die is not modelled and is
+left out.
+
+The routed clock offset of each word clock against ``clk_core`` is traced in
+``clock_delays.json`` from the reference pin through the PLL phase settings, ECLKSYNCB, CLKDIVF and
+DCCA, modulo one edge period. It must lie inside the window that the phase check always accepts,
+or the side may be refused at power-on. In the runs of ``make pnr-seeds SHELL_STUB=1`` at c45c760
+(``runs/timing_checks_c45c760.md``) it was 0.250 ns (left) and 0.273 to 0.293 ns (right), both word
+clocks behind. The offset leaves out
+the global trees, including the primary-network route of the reference to the right PLL, and the
+cell delays of the clock tree.
+
+============================== =================================================================================================== =================== ============== ==============
+Crossing                       Method                                                                                              Bound               A              B
+============================== =================================================================================================== =================== ============== ==============
+core to word_left              output buffer read a word ahead, quasi-static settings                                              8.333 less skew     2.329          1.943
+core to word_right             as core to word_left, across two PLLs                                                               8.333 less skew     1.965          2.437
+core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch                                         4.167 less skew
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            8.333 less skew     2.213          1.654
+word_right to core             as word_left to core, across two PLLs                                                               8.333 less skew     2.023          1.960
+SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
+core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037
+SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483
+SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302
+reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0                0.918          0.941
+reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879
+reference to SCK               configuration power-on release, SCK idle                                                            20.0
+core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles                                               16.667 less skew    4.827          4.181
+divider probes                 arrival (clock-to-out and routing), under half an edge period, 0.7 ns minimum                       0.7 to 1.6          0.853 to 1.196 0.927 to 1.363
+============================== =================================================================================================== =================== ============== ==============
+
+Bounds and delays are in ns. Columns A and B give the worst routed path of the first full
+place-and-route of each variant (seed 1, commit 80ae537, ``runs/pnr_a_seed1.md`` and
+``runs/pnr_b_seed1.md``), where the crossing check passed against the bounds of that commit.
+Blank cells were not reported in those records. At that commit the slot-zero pulse was captured on
+the rising word edge and counted in the core to word rows, so the falling-edge row has no routed
+figure yet. The skew of a run is the larger probe arrival of its side (of both sides for the core to
+ECLKSYNCB row). The probe figures are arrivals (clock-to-out and routing), not routing alone. Paths
+between the two edges of one clock (the SCK rising to falling edge path of the MISO shift, the
+slot-zero pulse retimed on the rising word edge) are timed by nextpnr against half the period. The
+lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no
+timing arc through them, so their write-ahead margin rests on the design alone.
+
+The list with each synchronizer and its capture cells is kept in ``flow/crossings.yaml``. The
+crossing check reads the routed report and the clock delays of the same run. It fails on a clock
+pair that is not listed, a capture cell outside the listed synchronizers of its pair, a path over
+its bound, a routed clock offset outside the window that the phase check always accepts, a listed
+crossing missing from the report or a missing report section. The worst path of a pair is the one
+that nextpnr reports. The detailed net timings list every capture cell but name one launch clock per
+net, so a cell reached from several clocks is checked against every listed capture of its clock.
