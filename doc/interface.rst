@@ -359,9 +359,9 @@ such limit on the lanes, because a frame does not need the SPI port.
 Each cycle in the table is asserted from the edges seen at the partition and was met on both
 variants at commit 798da5f (``tb/top/run_top.py --selftest --variants a b --length ci``, the
 command of ``make test-top``). The release latencies measured there are 4 core cycles from the
-first core edge after a ``RESET`` write to the release of ``rst_core_n``, 9 word cycles to the
-release of a word domain receiver, 11 word cycles from a ``LANE_RESET`` write to the release of
-its receiver and 51 core cycles from the start of the divider phase check to the power-on release
+first core edge after a ``RESET`` write to the release of ``rst_core_n``, 10 word cycles to the
+release of a word domain receiver, 12 word cycles from a ``LANE_RESET`` write to the release of
+its receiver (each including the receiver's own reset flop) and 51 core cycles from the start of the divider phase check to the power-on release
 of ``rst_core_n``.
 
 

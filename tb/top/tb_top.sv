@@ -585,8 +585,8 @@ module tb_top #(
   // word cycles.
   localparam int POWER_ON_RELEASE_CYCLES = 51;
   localparam int CORE_RELEASE_CYCLES = 4;
-  localparam int WORD_RELEASE_WORDS = 9;
-  localparam int LANE_RELEASE_WORDS = 11;
+  localparam int WORD_RELEASE_WORDS = 10;
+  localparam int LANE_RELEASE_WORDS = 12;
 
   // a request toggle passes two core flops and the bridge takes it at the third core edge
   localparam int REQUEST_TAKE_EDGES = 3;
