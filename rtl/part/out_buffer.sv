@@ -8,26 +8,12 @@ module out_buffer
 
   input  logic       clk_word,
   input  logic       rst_word_n,
-  input  logic [6:0] word_count_next,
+  input  logic [6:0] position,
   input  logic       count_valid,
-  input  logic       half,
   output logic [3:0] tx_word
 );
 
-  // byte k is written at the core edge that starts word 2 OUT_START + 2 + 2k and read one word
-  // later, so the first word of a frame leaves 4 words after the start of slot OUT_START
-  localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
-
-  logic [6:0] shifted;
-  logic [6:0] position;
   logic [7:0] read_byte;
-
-  // position of the current word, registered from the next count to keep the read address off
-  // the counter's carry chain
-  assign shifted = word_count_next + 7'(EVENT_WORDS - READ_WORD) - 7'(half);
-
-  always_ff @(posedge clk_word)
-    position <= shifted >= 7'(EVENT_WORDS) ? shifted - 7'(EVENT_WORDS) : shifted;
 
   mem_sdp_2clk #(
     .WIDTH(8),

@@ -114,6 +114,7 @@ module tpg_partition
   logic [1:0]       rst_word_n;
   logic [1:0][6:0]  word_count;
   logic [1:0][6:0]  word_count_next;
+  logic [1:0][6:0]  read_position;
   logic [1:0]       count_valid;
   logic [1:0]       half_word;
   logic [1:0][3:0]  good_frames_word;
@@ -167,6 +168,20 @@ module tpg_partition
       .d({half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
       .q({half_word[s], good_frames_word[s], lane_reset_word[s]})
     );
+
+    // Output buffer read position of the side, registered once next to the word counter. Byte k
+    // is written at the core edge that starts word 2 OUT_START + 2 + 2k and read one word later,
+    // so the first word of a frame leaves 4 words after the start of slot OUT_START. A copy in
+    // every buffer put the counter's reload on a path to eight buffers across the side.
+    localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
+
+    logic [6:0] read_shifted;
+
+    assign read_shifted = word_count_next[s] + 7'(EVENT_WORDS - READ_WORD) - 7'(half_word[s]);
+
+    always_ff @(posedge clk_word[s])
+      read_position[s] <= read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
+                                                          : read_shifted;
 
     logic [95:0] arrival_now;
     for (genvar i = 0; i < SIDE_LANES; i++) begin : arrival_lane_pack
@@ -498,9 +513,8 @@ module tpg_partition
       .write_byte(out_byte[j*8 +: 8]),
       .clk_word(clk_word[SIDE]),
       .rst_word_n(rst_timing_n[SIDE]),
-      .word_count_next(word_count_next[SIDE]),
+      .position(read_position[SIDE]),
       .count_valid(count_valid[SIDE]),
-      .half(half_word[SIDE]),
       .tx_word(tx_word[j*4 +: 4])
     );
   end
