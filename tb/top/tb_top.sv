@@ -306,15 +306,15 @@ module tb_top #(
   logic [7:0] last_response;
   logic [15:0] last_data;
 
-  task automatic spi_transfer(input bit read, input logic [14:0] address, input logic [15:0] wdata,
-                              output logic [15:0] rdata, output logic [7:0] response);
-    logic [55:0] out_word;
-    logic [55:0] in_word;
-    out_word = {read, address, 8'h00, read ? 16'h0000 : wdata, 8'h00, 8'h00};
+  // CS_N low lead_ps before the first rising edge, cycles 0 to last shifted, CS_N high at the
+  // earliest legal time after the last edge and kept high for two SCK periods
+  task automatic spi_shift(input logic [55:0] out_word, input real lead_ps, input int last,
+                           output logic [55:0] in_word);
+    in_word = 'x;
     spi_cs_n = 1'b0;
     spi_mosi = out_word[55];
-    #(SCK_PS);
-    for (int c = 0; c < 56; c++) begin
+    #(lead_ps);
+    for (int c = 0; c <= last; c++) begin
       in_word[55 - c] = spi_miso;
       spi_sck = 1'b1;
       #(SCK_PS / 2);
@@ -323,12 +323,18 @@ module tb_top #(
         spi_mosi = out_word[54 - c];
       #(SCK_PS / 2);
     end
-
-    // CS_N at the earliest legal time after the last edge
     #(CS_HOLD_PS - SCK_PS / 2);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(2 * SCK_PS);
+  endtask
+
+  task automatic spi_transfer(input bit read, input logic [14:0] address, input logic [15:0] wdata,
+                              output logic [15:0] rdata, output logic [7:0] response);
+    logic [55:0] out_word;
+    logic [55:0] in_word;
+    out_word = {read, address, 8'h00, read ? 16'h0000 : wdata, 8'h00, 8'h00};
+    spi_shift(out_word, SCK_PS, 55, in_word);
     if (in_word[55:40] !== 16'h0000 || in_word[15:8] !== 8'h00)
       fail($sformatf("spi: MISO not zero outside the data and response fields (%014h)", in_word));
     rdata = in_word[31:16];
@@ -764,23 +770,8 @@ module tb_top #(
     end
     if (select_ps > $realtime)
       #(select_ps - $realtime);
-    spi_cs_n = 1'b0;
-    spi_mosi = out_word[55];
-    #(SCK_PS / 2);
     last = cut ? (read ? 15 : 39) : 55;
-    for (int c = 0; c <= last; c++) begin
-      in_word[55 - c] = spi_miso;
-      spi_sck = 1'b1;
-      #(SCK_PS / 2);
-      spi_sck = 1'b0;
-      if (c < 55)
-        spi_mosi = out_word[54 - c];
-      #(SCK_PS / 2);
-    end
-    #(CS_HOLD_PS - SCK_PS / 2);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * SCK_PS);
+    spi_shift(out_word, SCK_PS / 2, last, in_word);
     if (!cut && (in_word[55:40] !== 16'h0000 || in_word[15:8] !== 8'h00))
       fail($sformatf("spi: MISO not zero outside the data and response fields (%014h)", in_word));
     rdata = in_word[31:16];
