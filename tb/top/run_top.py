@@ -39,6 +39,23 @@ def design_sources(variant):
     return sources, missing
 
 
+def cell_models():
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    return Path(datdir) / "ecp5"
+
+
+def netlist_sources(pattern, variant):
+    # gate netlist on the installed cell models; the clock and I/O primitives and the block RAM
+    # are black boxes there, so the project's models stand in for them
+    sources = [cell_models() / name for name in ("common_sim.vh", "ccu2c_sim.vh")]
+    sources += sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    sources += [ROOT / "tb" / "netlist" / "DP16KD.v", ROOT / pattern.format(variant=variant)]
+    return sources, [p for p in sources if not p.exists()]
+
+
+NETLIST = []
+
+
 def run(command, log, timeout, cwd=ROOT):
     start = time.monotonic()
     with open(log, "w") as handle:
@@ -56,9 +73,9 @@ def build(name, variant, build_dir, defines, parameters, jobs, timeout, stub=Fal
     if stub:
         sources = [TB / "tb_top.sv", TB / "tb_stub_top.sv"]
     else:
-        sources, missing = design_sources(variant)
+        sources, missing = netlist_sources(NETLIST[0], variant) if NETLIST else design_sources(variant)
         if missing:
-            return None, "missing " + ", ".join(str(p.relative_to(ROOT)) for p in missing)
+            return None, "missing " + ", ".join(os.path.relpath(p, ROOT) for p in missing)
         sources = sources + [TB / "tb_top.sv"]
     command = ["verilator"] + VERILATOR_FLAGS + ["-Mdir", str(obj), "-o", "tb", "-j", str(jobs)]
     command += ["-D" + item for item in defines]
@@ -177,7 +194,15 @@ def main():
     parser.add_argument("--latency", type=int, default=0, help="stated latency in output bit times")
     parser.add_argument("--build", default=str(ROOT / "build" / "top"))
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage, each run writes coverage.dat in its folder")
+    parser.add_argument("--netlist", help="gate netlist in place of the RTL, {variant} in the path")
     args = parser.parse_args()
+    if args.netlist:
+        NETLIST.append(args.netlist)
+        VERILATOR_FLAGS.append("-I%s" % cell_models())
+    if args.coverage:
+        VERILATOR_FLAGS.append("--coverage-line")
 
     build_dir = Path(args.build)
     build_dir.mkdir(parents=True, exist_ok=True)
@@ -230,7 +255,12 @@ def main():
             return label, "FAIL", note, None, None, case
         out = build_dir / variant / name
         extra = ["+%s=%s" % item for item in case.get("plusargs", {}).items()]
+        if args.coverage:
+            extra.append("+verilator+coverage+file+%s" % (out / "coverage.dat"))
         verdict, reason, measured, skew, log = simulate(binary, out, label, extra, timeout, args.latency)
+        rate = re.search(r"^RATE .*, ([\d.]+ events per 48 core cycles)$", Path(log).read_text(errors="replace"), re.M)
+        if rate:
+            reason += "; %s" % rate.group(1)
         if case.get("expect") == "fail":
             # a planted difference must fail the compare on its event and nowhere else
             text = Path(log).read_text(errors="replace")
