@@ -7,7 +7,7 @@ module tb_top #(
   localparam int LANES = 24;
   localparam int OUT_LANES = 16;
   localparam int FRAME_BITS = 384;
-  localparam int MAX_PERIODS = 1024;
+  localparam int MAX_PERIODS = 2048;
   localparam int MAX_COMPARED = 1024;
   localparam int MAX_OUT_BITS = (MAX_PERIODS + 8) * FRAME_BITS;
 
@@ -712,6 +712,24 @@ module tb_top #(
   real lane_latency [OUT_LANES];
   int measured_latency;
 
+  // core clock edges, for the event rate
+  int core_edges = 0;
+  real core_edge_ps [(MAX_PERIODS + 8) * 48];
+`ifndef TB_STUB
+  always @(posedge dut.clk_core)
+    if (core_edges < (MAX_PERIODS + 8) * 48) begin
+      core_edge_ps[core_edges] = $realtime;
+      core_edges++;
+    end
+`endif
+
+  function automatic int core_edge_index(input real when);
+    for (int i = 0; i < core_edges; i++)
+      if (core_edge_ps[i] >= when)
+        return i;
+    return core_edges;
+  endfunction
+
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
     int last_bit, mismatched_events, compared;
@@ -850,6 +868,20 @@ module tb_top #(
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events, %0d events with differences", compared, event_count,
              mismatched_events);
+
+    // event rate: core cycles between the ends of the first and the last compared frame
+`ifndef TB_STUB
+    if (event_count > 1) begin
+      int cycles;
+      cycles = core_edge_index(first_bit_ps[ref_lane][first_event + event_count - 1] + latest) -
+               core_edge_index(first_bit_ps[ref_lane][first_event] + latest);
+      $display("RATE %0d events, %0d without a difference on any lane, %0d core cycles for %0d event periods, %0.4f events per 48 core cycles",
+               event_count, event_count - mismatched_events, cycles, event_count - 1,
+               48.0 * (event_count - 1) / cycles);
+      if (cycles != 48 * (event_count - 1))
+        fail($sformatf("%0d core cycles for %0d event periods, expected 48 each", cycles, event_count - 1));
+    end
+`endif
   endtask
 
   function automatic int first_difference(input logic [351:0] got, input logic [351:0] want);
