@@ -57,6 +57,19 @@ def groups(lines):
     return runs
 
 
+def function_lines(source):
+    # line numbers inside function ... endfunction
+    inside, lines = False, set()
+    for number, text in enumerate(source, 1):
+        if text.strip().startswith("function "):
+            inside = True
+        if inside:
+            lines.add(number)
+        if text.strip().startswith("endfunction"):
+            inside = False
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("info")
@@ -106,7 +119,7 @@ def main():
             first = source[run[0] - 1].strip() if run[0] - 1 < len(source) else ""
             group = (name, run[0], run[-1], len(run), first, reason)
             kind = entry.get("exclude") if entry else None
-            if kind == "elaboration" and first.startswith("function "):
+            if kind == "elaboration" and first.startswith("function ") and set(run) <= function_lines(source):
                 excluded.append(group + ("only elaboration runs it",))
             elif kind == "return" and all("return" in source[line - 1] for line in run):
                 excluded.append(group + ("return in a case item, not counted by Verilator",))
