@@ -197,10 +197,12 @@ def main():
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage, each run writes coverage.dat in its folder")
     parser.add_argument("--netlist", help="gate netlist in place of the RTL, {variant} in the path")
+    parser.add_argument("--build-timeout", type=int, default=3600, help="per build, seconds")
     args = parser.parse_args()
     if args.netlist:
         NETLIST.append(args.netlist)
-        VERILATOR_FLAGS.append("-I%s" % cell_models())
+        # gcc at -O2 took over an hour on the flat netlist's largest file, so it compiles at -O0
+        VERILATOR_FLAGS.extend(["-I%s" % cell_models(), "-CFLAGS", "-O0", "--output-groups", "8"])
     if args.coverage:
         VERILATOR_FLAGS.append("--coverage-line")
 
@@ -227,7 +229,7 @@ def main():
         variant, text = key
         label = "%s_%d" % (variant, sorted(builds).index(key))
         return key, build(label, variant, build_dir, [], builds[key], max(2, args.jobs // len(builds)),
-                          3600)
+                          args.build_timeout)
 
     def make_scenario(item):
         variant, name = item
