@@ -141,8 +141,9 @@ def main():
     out.append("")
     out.append("Lines of %s, from Verilator `--coverage-line` over every top-level scenario of both "
                "variants. The testbench and the primitive models in sim/ecp5 are left out. A line "
-               "counts once for each coverage point that Verilator gives it, and a file that is not "
-               "elaborated in either variant, or that holds only declarations, has no points."
+               "counts when Verilator gives it a coverage point, and is covered when any of its "
+               "points is hit in any instance. Declarations, continuous assignments and instances "
+               "have no points, so a file of those alone shows none."
                % ", ".join(RTL_FOLDERS))
     out.append("")
     out.append("| File | Lines | Covered | Percent |")
