@@ -11,7 +11,7 @@ test-top:
 	  $(if $(TOP_LATENCY),--latency $(TOP_LATENCY))
 
 test-top-long:
-	$(PYTHON) tb/top/run_top.py --variants a b --length long --build $(TOP_BUILD)/long \
+	$(PYTHON) tb/top/run_top.py --variants a b --length long --build $(TOP_BUILD)/long --jobs $(JOBS) \
 	  $(if $(TOP_LATENCY),--latency $(TOP_LATENCY))
 
 TEST_TARGETS += test-top
