@@ -36,6 +36,22 @@ def unit_of(name, depth):
     return re.sub(r"\[\d+\]", "[]", unit)
 
 
+REGION_COLOURS = {
+    "shell_left": (64, 64, 64), "shell_right": (64, 64, 64), "shell_top": (64, 64, 64),
+    "part_left": (200, 0, 0), "part_right": (0, 0, 200), "part_center": (0, 150, 0),
+    "partition": (0, 0, 0),
+}
+
+
+def draw_outline(image, x0, y0, x1, y1, colour):
+    left, top = x0 * SCALE, y0 * SCALE
+    right, bottom = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+    image[top:bottom + 1, left] = colour
+    image[top:bottom + 1, right] = colour
+    image[top, left:right + 1] = colour
+    image[bottom, left:right + 1] = colour
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].astype(np.uint8).tobytes() for row in range(height))
@@ -56,6 +72,8 @@ def main(argv=None):
     parser.add_argument("routed", help="netlist written by nextpnr --write")
     parser.add_argument("png")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
+    parser.add_argument("--floorplan", help="flow/floorplan.json, to outline the regions")
+    parser.add_argument("--variant", help="variant whose partition regions are outlined")
     args = parser.parse_args(argv)
 
     with open(args.routed) as handle:
@@ -97,6 +115,19 @@ def main(argv=None):
         colour = np.array(colours[unit], dtype=float)
         pixel = (255 - weight * (255 - colour)).astype(np.uint8)
         image[y * SCALE:(y + 1) * SCALE, x * SCALE:(x + 1) * SCALE] = pixel
+    if args.floorplan:
+        with open(args.floorplan) as handle:
+            floorplan = json.load(handle)
+        outlines = dict(floorplan["shell"])
+        if args.variant:
+            if args.variant not in floorplan["variants"]:
+                print(f"placement_picture: no variant {args.variant} in {args.floorplan}", file=sys.stderr)
+                return 2
+            outlines.update(floorplan["variants"][args.variant]["regions"])
+        for name, rects in outlines.items():
+            colour = REGION_COLOURS.get(name, (0, 0, 0))
+            for x0, y0, x1, y1 in rects:
+                draw_outline(image, x0, y0, min(x1, COLUMNS - 1), min(y1, ROWS - 1), colour)
     write_png(args.png, image)
 
     for unit, count in units.most_common():
