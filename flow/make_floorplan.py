@@ -30,11 +30,13 @@ LEFT_RX_LANES = 12
 LEFT_TX_LANES = 8
 
 
+# the sides overlap by 47 columns, because HeAP's strict legalisation of variant A did not finish
+# with sides that met in a 15-column band (X 56 to 70)
 def side_regions():
     return {
-        "part_left": [[4, 0, 70, 95]],
-        "part_right": [[56, 0, 122, 95]],
-        "part_center": [[40, 0, 86, 95]],
+        "part_left": [[4, 0, 86, 95]],
+        "part_right": [[40, 0, 122, 95]],
+        "part_center": [[30, 0, 96, 95]],
     }
 
 

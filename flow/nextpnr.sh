@@ -1,23 +1,28 @@
 #!/bin/sh
 # usage: nextpnr.sh netlist.json report.json textcfg|--pack-only [extra nextpnr options]
-# a full run also writes the routed netlist next to the textcfg
+# a full run also writes the routed netlist next to the textcfg; it needs VARIANT (a or b) for
+# the floorplan and SEED overrides flow/seed
 set -e
 netlist=$1
 report=$2
 output=$3
 shift 3
 
-flow=$(dirname "$0")
-seed=$(cat "$flow/seed")
+flow=$(cd "$(dirname "$0")" && pwd)
+seed=${SEED:-$(cat "$flow/seed")}
 
 if [ "$output" = "--pack-only" ]; then
   stage="--pack-only"
 else
-  stage="--textcfg $output --write ${output%.config}_routed.json"
+  : "${VARIANT:?nextpnr.sh: VARIANT must name the floorplan variant}"
+  export VARIANT FLOW_DIR="$flow" FLOORPLAN_REPORT="${report%.json}_floorplan.txt"
+  stage="--pre-place $flow/place_floorplan.py --pre-route $flow/lock_routes.py --textcfg $output --write ${output%.config}_routed.json"
 fi
 
+# HeAP, because the static placer does not start block RAM legalisation while the RAM overlap
+# stays above 15% (variant A), and it keeps region constraints only from legalisation on
 exec nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$flow/../constraints/tpg.lpf" \
-  --placer static --seed "$seed" \
+  --placer heap --seed "$seed" \
   --report "$report" --detailed-timing-report \
   $stage "$@"

@@ -12,7 +12,7 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell lint-shell check-constraints synth pack pnr check-crossings
+.PHONY: test-shell lint-shell check-constraints synth pack pnr check-crossings check-shell-placement
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
@@ -29,7 +29,8 @@ POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0
 
 test-shell: check-constraints
 	mkdir -p $(SHELL_BUILD)
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
+	  tests/test_shell_placement.py
 	set -e; for case in $(POWER_ON_CASES); do \
 	  set -- $$(echo $$case | tr : ' '); \
 	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
@@ -76,15 +77,21 @@ pack: $(PNR_BUILD)/tpg_top.json
 # and the target fails afterwards
 pnr: $(PNR_BUILD)/tpg_top.json
 	status=0; \
-	CLOCK_DELAYS=$(PNR_BUILD)/clock_delays.json flow/nextpnr.sh $< $(PNR_BUILD)/report.json \
+	VARIANT=$(VARIANT) CLOCK_DELAYS=$(PNR_BUILD)/clock_delays.json flow/nextpnr.sh $< $(PNR_BUILD)/report.json \
 	  $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log --post-route flow/clock_delays.py || status=1; \
 	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit || status=1; \
 	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json || status=1; \
+	$(PYTHON) scripts/check_shell_placement.py $(PNR_BUILD)/tpg_top_routed.json --placement flow/shell_placement.json || status=1; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_BUILD)/tpg_top_routed.json $(PNR_BUILD)/placement.png || status=1; \
 	exit $$status
 
 check-crossings:
 	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json
+
+# both variants routed: the shell must sit on the committed sites in each
+check-shell-placement:
+	$(PYTHON) scripts/check_shell_placement.py $(BUILD)/pnr/a/tpg_top_routed.json $(BUILD)/pnr/b/tpg_top_routed.json \
+	  --placement flow/shell_placement.json
 
 TEST_TARGETS += test-shell
 LINT_TARGETS += lint-shell

@@ -63,6 +63,15 @@ def test_generated_placement_matches_its_source(tmp_path):
     assert check("moved_route.json", placement=str(placement)).returncode == 1
 
 
+def test_committed_placement_is_complete():
+    with open(os.path.join(ROOT, "flow", "shell_placement.json")) as handle:
+        record = json.load(handle)
+    assert record["generated"].startswith("by flow/shell_placement.py")
+    assert len(record["cells"]) > 2000
+    assert set(record["routes"]) == {"ref_clk$TRELLIS_IO_IN"}
+    assert any(key.startswith("shell.clocks.pll_right") for key in record["cells"])
+
+
 def test_committed_floorplan_is_up_to_date(tmp_path):
     output = tmp_path / "floorplan.json"
     result = subprocess.run([sys.executable, FLOORPLAN, "--output", str(output)], capture_output=True, text=True)
