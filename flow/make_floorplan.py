@@ -40,7 +40,12 @@ def side_regions():
     }
 
 
-def variant_plan(map_path):
+# variant A keeps its partition in one region: with the shell locked and the side regions on,
+# HeAP's first strict legalisation of A (88% of the region) did not end in 35 minutes
+SIDES = {"a": False, "b": True}
+
+
+def variant_plan(map_path, sides):
     with open(map_path) as handle:
         plan = json.load(handle)
     assign = {}
@@ -65,7 +70,9 @@ def variant_plan(map_path):
         else:
             side = "part_center"
         assign[f"partition.bin[{entry['index']}]."] = side
-        bins.append({"bin": entry["index"], "size": entry["size"], "left_share": round(left, 3), "region": side})
+        bins.append({"bin": entry["index"], "size": entry["size"], "left_share": round(left, 3), "side": side[5:]})
+    if not sides:
+        return {"regions": {"partition": PARTITION}, "assign": {}, "bins": bins}
     return {"regions": dict(side_regions(), partition=PARTITION), "assign": assign, "bins": bins}
 
 
@@ -82,7 +89,8 @@ def main(argv=None):
         "variants": {},
     }
     for variant in ("a", "b"):
-        floorplan["variants"][variant] = variant_plan(pathlib.Path(args.maps) / f"variant_{variant}.json")
+        floorplan["variants"][variant] = variant_plan(pathlib.Path(args.maps) / f"variant_{variant}.json",
+                                                      SIDES[variant])
     with open(args.output, "w") as handle:
         json.dump(floorplan, handle, indent=1)
         handle.write("\n")

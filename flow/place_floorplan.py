@@ -81,17 +81,67 @@ def is_shell(key):
     return key.startswith("shell.") or key.startswith("$gbuf$") or bool(re.search(r"\$tr_io(\$IOL)?$", key))
 
 
-def shell_area(key):
+def clock_side(net):
+    if net is None:
+        return None
+    if "word_left" in net.name:
+        return "shell_left"
+    if "word_right" in net.name:
+        return "shell_right"
+    return "shell_top"
+
+
+def sink_sides(cell, depth=8):
+    # sides of the flip-flops and RAM ports that a LUT feeds, through at most depth LUTs
+    sides, frontier, seen = set(), [cell], set()
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            for item in each(current.ports):
+                net = item.second.net
+                if net is None or item.second.type != PortType.PORT_OUT or net.name in seen:
+                    continue
+                seen.add(net.name)
+                for user in each(net.users):
+                    kind = user.cell.type
+                    if kind == "TRELLIS_FF":
+                        sides.add(clock_side(port_net(user.cell, "CLK")))
+                    elif kind == "DP16KD":
+                        port = re.match(r"(DI|AD|CE|OCE|WE|RST|CS)([AB])", user.port)
+                        if port:
+                            sides.add(clock_side(port_net(user.cell, "CLK" + port.group(2))))
+                    elif kind == "TRELLIS_COMB":
+                        following.append(user.cell)
+        frontier = following
+    sides.discard(None)
+    return sides
+
+
+def shell_area(key, cell):
+    # shell logic goes to the side whose word clock it runs on, and everything else under the host
+    # port; the sequencer keeps its word-clock probe flops beside it, because the probe nets
+    # measure the offset between the clocks and have a routing bound
     token = key.split(".")[1] if key.startswith("shell.") else key
     lane = re.match(r"(rx|tx)_lane\[(\d+)\]", token)
     if lane:
         limit = 12 if lane.group(1) == "rx" else 8
         return "shell_left" if int(lane.group(2)) < limit else "shell_right"
-    if "left" in token:
-        return "shell_left"
-    if "right" in token:
-        return "shell_right"
-    return "shell_top"
+    if token.startswith("sequencer"):
+        return "shell_top"
+    if cell.type == "TRELLIS_FF":
+        return clock_side(port_net(cell, "CLK")) or "shell_top"
+    if cell.type == "DP16KD":
+        return clock_side(port_net(cell, "CLKA")) or "shell_top"
+    sides = sink_sides(cell) - {"shell_top"}
+    return sides.pop() if len(sides) == 1 else "shell_top"
+
+
+def chain_root(cell):
+    while True:
+        previous = chain_step(cell, False)
+        if previous is None:
+            return cell
+        cell = previous
 
 
 def inside(rects, x, y):
@@ -150,14 +200,28 @@ if mode == "locked":
 
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
+chain_area = {}
 for name, cell in ctx.cells:
-    if cell.type not in FABRIC or name.startswith("$PACKER_"):
+    if cell.type not in FABRIC:
         continue
     key = keys[name]
+    if name.startswith("$PACKER_"):
+        # the constant drivers are shared, and are kept out of the shell areas
+        ctx.constrainCellToRegion(name, "partition")
+        continue
     if name in shell_cells:
         if mode == "locked":
             continue
-        region = shell_area(key)
+        root = chain_root(cell) if cell.type == "TRELLIS_COMB" else cell
+        if root.name not in chain_area:
+            chain_area[root.name] = shell_area(keys[root.name], root)
+            current = chain_step(root, True)
+            while current is not None:
+                area = shell_area(keys[current.name], current)
+                if area != "shell_top":
+                    chain_area[root.name] = area
+                current = chain_step(current, True)
+        region = chain_area[root.name]
     else:
         region = "partition"
         for prefix, side in plan["assign"].items():
