@@ -20,8 +20,15 @@ SEED_RUNS := $(foreach variant,$(SEED_VARIANTS),$(foreach seed,$(SEED_LIST),$(SE
 
 pnr-seeds:
 	$(MAKE) --no-print-directory -j$(SEED_JOBS) seed-runs
+	status=0; \
 	$(PYTHON) scripts/seed_report.py --committed $(SEED_COMMITTED) --list $(SEED_CROSSINGS) \
-	  --command "make pnr-seeds$(if $(filter 1,$(SHELL_STUB)), SHELL_STUB=1)" --out $(SEED_ROOT)/seeds.md $(SEED_RUNS)
+	  --command "make pnr-seeds$(if $(filter 1,$(SHELL_STUB)), SHELL_STUB=1)" --out $(SEED_ROOT)/seeds.md \
+	  $(SEED_RUNS) || status=1; \
+	$(PYTHON) scripts/check_shell_placement.py --placement flow/shell_placement.json \
+	  $(foreach run,$(SEED_RUNS),$(run)/tpg_top_routed.json) || status=1; \
+	exit $$status
+
+RELEASE_TARGETS += pnr-seeds
 
 seed-runs: $(foreach run,$(SEED_RUNS),seed-run-$(subst /,-,$(patsubst $(SEED_ROOT)/%,%,$(run))))
 
@@ -44,11 +51,18 @@ define seed_run
 seed-run-$(1)-seed$(2): seed-netlist-$(1)
 	rm -rf $(SEED_ROOT)/$(1)/seed$(2)
 	mkdir -p $(SEED_ROOT)/$(1)/seed$(2)
-	NEXTPNR_SEED=$(2) CLOCK_DELAYS=$(SEED_ROOT)/$(1)/seed$(2)/clock_delays.json timeout $(SEED_TIMEOUT) \
+	NEXTPNR_SEED=$(2) VARIANT=$(1) CLOCK_DELAYS=$(SEED_ROOT)/$(1)/seed$(2)/clock_delays.json timeout $(SEED_TIMEOUT) \
 	  flow/nextpnr.sh $(SEED_ROOT)/$(1)/tpg_top.json $(SEED_ROOT)/$(1)/seed$(2)/report.json \
 	  $(SEED_ROOT)/$(1)/seed$(2)/tpg_top.config -l $(SEED_ROOT)/$(1)/seed$(2)/pnr.log \
 	  --post-route flow/clock_delays.py > $(SEED_ROOT)/$(1)/seed$(2)/nextpnr.out 2>&1; \
 	  echo $$$$? > $(SEED_ROOT)/$(1)/seed$(2)/nextpnr.status
+	ecppack --input $(SEED_ROOT)/$(1)/seed$(2)/tpg_top.config --bit $(SEED_ROOT)/$(1)/seed$(2)/tpg_top.bit \
+	  > $(SEED_ROOT)/$(1)/seed$(2)/pack.out 2>&1; echo $$$$? > $(SEED_ROOT)/$(1)/seed$(2)/pack.status
+	$(PYTHON) scripts/check_shell_placement.py $(SEED_ROOT)/$(1)/seed$(2)/tpg_top_routed.json \
+	  --placement flow/shell_placement.json > $(SEED_ROOT)/$(1)/seed$(2)/shell.out 2>&1; \
+	  echo $$$$? > $(SEED_ROOT)/$(1)/seed$(2)/shell.status
+	$(PYTHON) scripts/placement_picture.py $(SEED_ROOT)/$(1)/seed$(2)/tpg_top_routed.json \
+	  $(SEED_ROOT)/$(1)/seed$(2)/placement.png > $(SEED_ROOT)/$(1)/seed$(2)/picture.out 2>&1 || true
 endef
 $(foreach variant,$(SEED_VARIANTS),$(foreach seed,$(SEED_LIST),$(eval $(call seed_run,$(variant),$(seed)))))
 

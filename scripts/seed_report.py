@@ -57,6 +57,19 @@ def evaluate(run, crossing_list, clocks):
     if status != "0":
         causes.append("nextpnr timed out" if status == "124" else f"nextpnr exit {status}")
 
+    # bitstream and shell placement, each with its exit status beside the run
+    for name, step, failed in (("pack.status", "bitstream", "ecppack failed"),
+                               ("shell.status", "shell placement", "shell placement differs")):
+        path = os.path.join(run, name)
+        if not os.path.exists(path):
+            figures[step] = "not checked"
+            causes.append(f"{step} not checked")
+        elif read(path).strip() != "0":
+            figures[step] = "fail"
+            causes.append(failed)
+        else:
+            figures[step] = "pass"
+
     try:
         result, errors, hold = timing_of(run, clocks)
         for clock, (achieved, constraint, _) in result["fmax"].items():
@@ -140,7 +153,7 @@ def main(argv=None):
 
     header = ["Variant", "Seed"] + [f"{clock} MHz (slack ns)" for clock in CLOCKS] + [
         "Hold", "Logic cells", "FF", "DP16KD", "Crossings", "Skew (routed offset, limit)", "Reference to PLL (ns)",
-        "Result"]
+        "Shell placement", "Bitstream", "Result"]
     table = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
     for variant, seed, figures, causes in rows:
         cells = [variant, f"{seed}{' (committed)' if seed == args.committed else ''}"]
@@ -156,6 +169,7 @@ def main(argv=None):
             cells.append(f"{used:,} ({100 * used / available:.0f}%)" if used is not None else "")
         cells += [figures["crossings"], figures["skew"],
                   ", ".join(f"{name} {delay:.3f}" for name, delay in figures["references"].items()),
+                  figures.get("shell placement", ""), figures.get("bitstream", ""),
                   "pass" if not causes else "FAIL: " + "; ".join(cause.replace("|", "/") for cause in causes[:3])
                   + (f"; {len(causes) - 3} more" if len(causes) > 3 else "")]
         table.append("| " + " | ".join(cells) + " |")
@@ -174,7 +188,8 @@ def main(argv=None):
         "",
         "Slack is the constraint period less the achieved period. nextpnr-ecp5 analyses hold within each clock "
         "edge and between related clocks; every clock pair of this design is unrelated, so hold across a "
-        "crossing is not analysed. No bitstream is packed for these runs.",
+        "crossing is not analysed. Every run packs its bitstream and compares its shell cells with the "
+        "committed placement.",
         "",
     ]
     try:

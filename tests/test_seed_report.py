@@ -29,6 +29,8 @@ def runs(tmp_path):
             shutil.copy(os.path.join(CROSSINGS, "good.json"), folder / "report.json")
             shutil.copy(os.path.join(CROSSINGS, "clock_delays.json"), folder / "clock_delays.json")
             (folder / "nextpnr.status").write_text("0\n")
+            (folder / "pack.status").write_text("0\n")
+            (folder / "shell.status").write_text("0\n")
             folders.append(folder)
     return tmp_path, folders
 
@@ -46,7 +48,7 @@ def test_all_seeds_pass(runs):
     assert "sign-off met" in result.stdout
     assert "| a | 1 (committed) | 76.10 (+3.526) |" in report
     assert sum(line.endswith("| pass |") for line in report.splitlines()) == 8
-    assert "| pll 0.250 | pass |" in report
+    assert "| pll 0.250 | pass | pass | pass |" in report
 
 
 def test_committed_seed_failing_fails(runs):
@@ -93,3 +95,12 @@ def test_missing_run_fails(runs):
     assert result.returncode == 1
     assert "variant b: none of the other seeds 2, 3, 4 passes" in result.stderr
     assert "FAIL: not run" in report and "FAIL: nextpnr timed out" in report
+
+
+def test_unpacked_or_moved_shell_fails(runs):
+    tmp_path, folders = runs
+    (tmp_path / "a" / "seed2" / "pack.status").unlink()
+    (tmp_path / "b" / "seed3" / "shell.status").write_text("1\n")
+    result, report = run(tmp_path, folders)
+    assert "a seed 2: FAIL: bitstream not checked" in result.stdout
+    assert "b seed 3: FAIL: shell placement differs" in result.stdout
