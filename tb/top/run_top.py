@@ -202,7 +202,8 @@ def main():
     if args.netlist:
         NETLIST.append(args.netlist)
         # gcc at -O2 took over an hour on the flat netlist's largest file, so it compiles at -O0
-        VERILATOR_FLAGS.extend(["-I%s" % cell_models(), "-CFLAGS", "-O0", "--output-groups", "8"])
+        VERILATOR_FLAGS.extend(["-I%s" % cell_models(), "-CFLAGS", "-O0", "--output-groups", "8",
+                                "-DTB_NETLIST"])
     if args.coverage:
         VERILATOR_FLAGS.append("--coverage-line")
 

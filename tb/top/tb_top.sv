@@ -1,5 +1,13 @@
 `timescale 1ps/1fs
 
+// the stub and the gate netlist have no design hierarchy to observe
+`ifdef TB_STUB
+`define TB_NO_INTERNALS
+`endif
+`ifdef TB_NETLIST
+`define TB_NO_INTERNALS
+`endif
+
 module tb_top #(
   parameter int RIGHT_PHASE_STEPS = 0
 );
@@ -611,7 +619,7 @@ module tb_top #(
   bit take_blocked;
   longint request_edge = -1;
 
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   bit core_low = 1'b1;
   bit gearing_high = 1'b0;
 
@@ -705,7 +713,7 @@ module tb_top #(
       lane_search[lane] = 0;
       frame_edge[lane] = -1;
     end
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
     if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
       if (lane < 12) begin : left
         always @(posedge dut.clk_word_left)
@@ -736,7 +744,7 @@ module tb_top #(
     first_edge_wait = 1;
   end
 
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   always @(posedge spi_sck)
     if (first_edge_wait) begin
       first_edge_wait = 0;
@@ -877,7 +885,7 @@ module tb_top #(
       end
     #(EVENT_PS + 12 * WORD_PS);
 
-`ifdef TB_STUB
+`ifdef TB_NO_INTERNALS
     slot_now = 0;
 `else
     @(posedge dut.clk_core);
@@ -1019,7 +1027,7 @@ module tb_top #(
   bit spy_tap_moved [LANES];
   bit spy_capturing = 0;
 
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   // delay that the shell applies, to place each lane's first captured bit in time
   int applied_tap [LANES];
   for (genvar lane = 0; lane < LANES; lane++) begin : tap_probe
@@ -1432,21 +1440,21 @@ module tb_top #(
   int measured_latency;
 
   // core clock edges, for the event rate
-  int core_edges = 0;
-  real core_edge_ps [(MAX_PERIODS + 8) * 48];
+  int rate_edges = 0;
+  real rate_edge_ps [(MAX_PERIODS + 8) * 48];
 `ifndef TB_STUB
   always @(posedge dut.clk_core)
-    if (core_edges < (MAX_PERIODS + 8) * 48) begin
-      core_edge_ps[core_edges] = $realtime;
-      core_edges++;
+    if (rate_edges < (MAX_PERIODS + 8) * 48) begin
+      rate_edge_ps[rate_edges] = $realtime;
+      rate_edges++;
     end
 `endif
 
-  function automatic int core_edge_index(input real when);
-    for (int i = 0; i < core_edges; i++)
-      if (core_edge_ps[i] >= when)
+  function automatic int rate_edge_index(input real when);
+    for (int i = 0; i < rate_edges; i++)
+      if (rate_edge_ps[i] >= when)
         return i;
-    return core_edges;
+    return rate_edges;
   endfunction
 
   task automatic check_frames();
@@ -1642,8 +1650,8 @@ module tb_top #(
 `ifndef TB_STUB
     if (event_count > 1) begin
       int cycles;
-      cycles = core_edge_index(first_bit_ps[ref_lane][first_event + event_count - 1] + latest) -
-               core_edge_index(first_bit_ps[ref_lane][first_event] + latest);
+      cycles = rate_edge_index(first_bit_ps[ref_lane][first_event + event_count - 1] + latest) -
+               rate_edge_index(first_bit_ps[ref_lane][first_event] + latest);
       $display("RATE %0d events, %0d without a difference on any lane, %0d core cycles for %0d event periods, %0.4f events per 48 core cycles",
                event_count, event_count - mismatched_events, cycles, event_count - 1,
                48.0 * (event_count - 1) / cycles);
@@ -1663,7 +1671,7 @@ module tb_top #(
   // relock of one lane, from a clean signal to the first valid write into its elastic buffer
   // after its receiver has left LOCKED. The count starts at the first bit of the frame that
   // carries the phase step, or at the release of the receiver reset
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   for (genvar lane = 0; lane < LANES; lane++) begin : relock_watch
     if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
       always @(posedge dut.partition.lane[lane].receiver.rx_rst_n)
