@@ -5,10 +5,11 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture and rows 10 to 13 in the revised plan. The last column names the test or run that
-shows the fix, and says where none exists yet or where it has not run on the design. "The
-top-level run" is every scenario of ``tests/cases/top`` on both variants at commit d27c6c1
-(``make test-top``, ``tb/top/run_top.py --latency 1118``), in which every run passed.
+architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
+column names the test or run that shows the fix, and says where none exists yet or where it has
+not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
+variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
+every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,10 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        masked until then. Dividers are synchronized at power-on only. Arrivals are timestamped in
        the word domain, and events disturbed by a resync go out ``blank``.
      - Top-level scenarios ``core_reset``, ``word_left_reset`` and ``word_right_reset`` (each reset
-       alone in traffic, latency and lane-skew checks on, a register access in the first cycle
-       after the release) and the resyncs of ``resync_subsets`` pass on both variants in the
+       alone in traffic, latency and lane-skew checks on, a register read through the SPI port at
+       the earliest time after the release), ``word_left_first_word``, ``word_right_first_word``
+       and ``lane_reset_first_word`` (a frame whose first word is sampled in the first word cycle
+       after the receivers leave reset) and the resyncs of ``resync_subsets`` pass on both variants in the
        top-level run, every run at 1,118 bit times with 0 ps lane skew. Unit tests
        ``tb_rx_chain`` and ``tb_event_timing`` in ``make test-rx``.
    * - 3
@@ -57,8 +60,10 @@ top-level run" is every scenario of ``tests/cases/top`` on both variants at comm
        error response.
      - ``tb/unit/shell/tb_host_port.sv`` in ``make test-shell`` (CS_N raised 20 ns after the last edge
        and high for two SCK periods, aborted transfers, core and word resets, an access in the
-       release cycle of the core reset). Top-level scenario ``core_reset`` passes on both
-       variants in the top-level run.
+       release cycle of the core reset). Top-level scenarios ``core_reset``, ``spi_first_edge``
+       (transfers at the CS_N minimums) and ``core_release_access`` (a read that would reach the
+       partition in the release cycle is refused, one that reaches it in the first cycle after is
+       served, each cycle asserted) pass on both variants in the top-level run.
    * - 4
      - A two-event elastic buffer kept an older frame's cells. A lane that stops after cell 10
        leaves cells 11 to 47 of the previous event, and the fixed-time read sorts them as current,
