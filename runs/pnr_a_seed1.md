@@ -98,3 +98,11 @@ The placement picture of this run was replaced by the one of the later run (`pnr
 Red is the sort units, green the receivers, blue the frame builder, cyan the crossbar, magenta the
 event timing, purple the control registers, grey the shell and black the I/O cells. Orange marks
 carry chains and other cells that nextpnr renames without their hierarchy.
+
+## Correction
+
+The statement above that nextpnr-ecp5 prints no hold analysis does not hold. nextpnr-ecp5
+0.11.1 analyses hold inside each clock edge and between related clocks, and prints a hold line
+only when it finds a violation (`timing_checks_c45c760.md`). This log has no such line, so no hold
+violation was reported. Hold across the crossings is not analysed, because no pair of clocks of
+this design is related.

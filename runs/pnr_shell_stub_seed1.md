@@ -73,3 +73,11 @@ two word clocks is not in the report, and the bounds assume 1.5 ns (left) and 2.
 
 Grey is the shell, black the I/O cells, green and blue the stub. Red marks carry chains, which
 nextpnr renames without their hierarchy (318 cells), so they cannot be given to a unit.
+
+## Correction
+
+The statement above that nextpnr-ecp5 prints no hold analysis does not hold. nextpnr-ecp5
+0.11.1 analyses hold inside each clock edge and between related clocks, and prints a hold line
+only when it finds a violation (`timing_checks_c45c760.md`). This log has no such line, so no hold
+violation was reported. Hold across the crossings is not analysed, because no pair of clocks of
+this design is related.
