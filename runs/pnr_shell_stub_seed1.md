@@ -78,6 +78,6 @@ nextpnr renames without their hierarchy (318 cells), so they cannot be given to 
 
 The statement above that nextpnr-ecp5 prints no hold analysis does not hold. nextpnr-ecp5
 0.11.1 analyses hold inside each clock edge and between related clocks, and prints a hold line
-only when it finds a violation (`timing_checks_c45c760.md`). This log has no such line, so no hold
-violation was reported. Hold across the crossings is not analysed, because no pair of clocks of
+only when it finds a violation (`timing_checks_c45c760.md`). The log of this run was not searched
+for that line. Hold across the crossings is not analysed, because no pair of clocks of
 this design is related.
