@@ -7,7 +7,7 @@ set datdir [exec yosys-config --datdir]
 read_slang --top tpg_partition {*}$::env(PART_SOURCES)
 # right pll trim: 5 steps of 260 ps, so that the right word clock lags the left one by one
 # edge period less 23 ps after the 2.89 ns reference route to the right pll (seed 1 routing)
-read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=5 {*}$::env(SHELL_SOURCES)
+read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=4 {*}$::env(SHELL_SOURCES)
 read_slang --top tpg_top rtl/shell/tpg_top.sv
 hierarchy -top tpg_top
 setattr -mod -set keep_hierarchy 1 tpg_shell
