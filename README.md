@@ -65,12 +65,70 @@ faults. It ends with a line `ci: N passed, M failed`. `make release` runs `pnr-s
 `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`, `fourstate-b` and
 `test-top-long`.
 
-@@STATUS@@
+## Status
 
-@@RELEASE@@
+Figures name the commit and the run that made them. "CI run" means `.ci/run` on a clean clone
+with an empty HOME.
+
+| Deliverable | State | Evidence |
+|---|---|---|
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name | doc/*.rst |
+| Geometry, map generator, maps, generator report | done for both variants; bad geometry gives a clear error (10 cases) | `make test-map`; doc/generator_report.rst |
+| Bit-exact model | done, 101 tests (CRC check value, brute-force sort with ties, 14-bit fields, lock sequences, every slot edge of a frame cut by a core reset) | `make test-model` |
+| Bin sort unit | done; largest variant-A units 128.7 to 138.9 MHz out of context on four seeds (aim 80 MHz) | runs/sort_ooc.md |
+| Link receiver | done; 186.7 to 195.5 MHz out of context on four seeds at 10f0f4c (aim 160 MHz) | runs/link_rx_ooc.md |
+| Shell, pins, primitive models | done; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database | `make check-constraints`, doc/pin_plan.rst |
+| Top-level testbench | 22 scenarios, 30 runs a variant, every one passing on both variants in the CI run at 2ddf73d, with the stub self-test (4 planted testbench faults caught); spy capture and read-back of every group, resets with an access at the earliest cycle of each port, lost lanes relocking within the stated time, frames cut by a core reset marked | `make test-top` |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 54 latency runs of the CI run at 2ddf73d (both variants, both PLL edges, every resync and reset, the reference lane either side of a word boundary); 1,138 (or 1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
+| Rates | 1,000 events on each variant, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles) at 2ddf73d | `make test-top-long`, runs/release_checks_2ddf73d.md |
+| Line coverage | 90.9% of the RTL line points (93.0% without the 31 that no simulation counts), every uncovered group with its reason, at 2ddf73d | `make coverage`, runs/coverage_2ddf73d.md |
+| Gate netlist | basic passes on the synthesized netlist of both variants at 2ddf73d (latency 1,118 bit times) | `make netlist-smoke-a`, `-b` |
+| Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, at 2ddf73d | `make fourstate-a`, `-b` |
+| Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
+| CI | CI run at 2ddf73d: 19 targets passed, 0 failed, 25 min wall while release checks and two place-and-route runs shared the machine (load 15 to 48 on 15 cores) | `.ci/run` |
+@@PNRROWS@@
+
+## Release 1.0
+
+Release 1.0 is not made yet, because the place-and-route sign-off (every clock met, hold too, on
+the committed seed and on at least one of three others, both variants) has not run on the final
+commit. The other checks of the release ran from a clean clone of 2ddf73d, whose RTL is that of
+the final commit.
+
+| Target of the requirements | Figure | Run |
+|---|---|---|
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants | @@PNRREL@@ | @@PNRRUN@@ |
+| every clock crossing listed, synchronized and bounded in the routed delays | @@XINGREL@@ | @@PNRRUN@@ |
+| identical shell placement in both variants | @@SHELLREL@@ | @@PNRRUN@@ |
+| bitstream packs | @@PACKREL@@ | @@PNRRUN@@ |
+| last output bit within 96 crossings (1,152 bit times) of the first input bit, same count in both variants and on every run | 1,118 bit times from the reference lane, 1,138 or 1,142 from a lane at the early window edge, on all 54 latency runs of both variants | CI run at 2ddf73d (`make test-top`) |
+| at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | CI run at 2ddf73d |
+| one event every 48 core cycles on all lanes, every frame exact | 1,000 events a variant, 16,000 frames exact | `make test-top-long` at 2ddf73d |
+| a lost lane is masked and relocks without disturbing the others or the latency | half-bit phase steps and a lane reset in traffic: lane masked, delivered again within the bound, every other lane exact, 1,118 bit times | `lane_phase_jump`, `lane_reset_relock` in the CI run at 2ddf73d |
+| testbench covers 90% of the RTL lines | 90.9% (93.0% without uncountable points) | `make coverage` at 2ddf73d |
+| smoke test passes on the synthesized netlist | basic passes on both variants | `make netlist-smoke-a`, `-b` at 2ddf73d |
+| no unknown control output after reset (four-state) | none on any output lane or `spi_miso`, both variants | `make fourstate-a`, `-b` at 2ddf73d |
+| every port has its pin and I/O standard | 45 ports, with pair, bank, VCCIO and termination | `make check-constraints` in the CI run |
+| a timing budget for each external interface, assumed figures marked | input lanes, output lanes, reference, SPI port | doc/timing_budgets.rst |
+| about 48,000 LUTs a variant (estimate) | A: 72,575 logic cells of 83,640 after packing, 93 DP16KD at a5656d5 | runs/partition_synth.md, known issue 4 |
+
 
 ## Known issues
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-@@KNOWN@@
+1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. @@PNRKNOWN@@
+2. **Static placer.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with the side regions and the shell locked, so A keeps its whole partition in one region and only B uses side regions (doc/floorplan.rst).
+3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
+4. **Resources above the customer's estimate.** Variant A fills 86% of the logic cells (72,575 TRELLIS_COMB at a5656d5) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit.
+5. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps), so no lane with its eye above that is tested, and the eye-scan paths for a best run at the top of the tap range (and the middle pass, which may be unreachable with 128 taps of 25 ps against a 2.08 ns bit; not proven) are uncovered.
+6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock) holds only for an eye closure under 8 taps and an acquisition within its 4 frames. A marker pattern that drifts through the cell data from frame to frame can make every acquisition attempt time out, so there is no hard bound then. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. A phase step in mid-frame, lanes other than lane 5 and the 39 and 87 tap brackets of the bound are not tested.
+7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
+8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
+9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move, during a word_right reset, or is armed again during a capture.
+10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 1,620 and 1,550 ps). Icarus and Verilator give a different reference-lane arrival (58 against 57) and `half` on the same stimulus; the cause was not found, and only the four-state check runs in Icarus.
+11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset.
+12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
+13. **Later change not built.** The packer and the model carry 14-bit discarded-energy fields (tested with the `--sums` layouts), but the accumulators in the sort units are not built and neither variant has been closed with them.
+14. **CI time.** The CI run at 2ddf73d took 25 min on a machine loaded by release runs; the previous unloaded figure was about 15 min. Synthesis of both variants for the pack check is the longest step.

@@ -36,4 +36,4 @@ its target.
 A run of variant A in the same mode was started beside it and stopped unfinished, with 97,000
 overused wires after 290,000 routing iterations, once the B run had given the file.
 
-Placement and routing took about 50 minutes at a load average of 5 to 45 on 15 cores.
+Placement and routing took 67 minutes at a load average of 5 to 48 on 15 cores.
