@@ -880,10 +880,10 @@ Open figures
 ========================================= =====================================================================================================================
 Figure or part                            Status
 ========================================= =====================================================================================================================
-60 MHz core and 120 MHz word clocks       met on seed 1 at d27c6c1 in both variants: A core 75.54 MHz, word 125.33 and 132.22 MHz (HeAP placer, the static
-                                          placer did not converge at 86% of the logic cells), B core 76.10 MHz, word 126.76 and 120.71 MHz
-                                          (``runs/pnr_a_seed1_d27c6c1.md``, ``runs/pnr_b_seed1_d27c6c1.md``). Seeds 2 to 4 not run.
-hold on every clock                       no violation reported at d27c6c1 (both variants, seed 1), analysed inside each clock edge only
+60 MHz core and 120 MHz word clocks       met on seed 1 with the final RTL and HeAP without floorplan (39d62d9): A core 86.68 MHz, word 129.60 and 141.10
+                                          MHz, B core 84.88 MHz, word 135.37 and 136.93 MHz (``runs/pnr_seed1_39d62d9_heap.md``). Committed flow with the
+                                          shell locked: B met on seeds 1, 3 and 4 at 6b86249, A not shown (``runs/pnr_seeds_6b86249.md``)
+hold on every clock                       no violation reported in those runs, analysed inside each clock edge only (no clock pair is related)
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device

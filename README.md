@@ -87,7 +87,8 @@ with an empty HOME.
 | Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, at 2ddf73d | `make fourstate-a`, `-b` |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | CI run at 2ddf73d: 19 targets passed, 0 failed, 25 min wall while release checks and two place-and-route runs shared the machine (load 15 to 48 on 15 cores) | `.ci/run` |
-@@PNRROWS@@
+| Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json`, partition in its regions; the run of B that wrote the shell placement (netlist of 2ddf73d, shell free in its areas, 5-step trim) met every clock (core 75.96, word_left 138.05, word_right 133.33 MHz), no hold violation, every crossing inside its bound. `make pnr-seeds` at 6b86249: B met every clock with no hold violation, every crossing inside its bound, the shell on the committed sites and the bitstream packed on seeds 1, 3 and 4 (core 77.48, 76.44, 76.45 MHz; word_left 128.19 to 141.42, word_right 124.78 to 137.16 MHz); A and seed 2 of B were still routing when stopped, so A has no figure from the committed flow | runs/shell_placement_b.md, `make pnr-seeds` |
+| Place and route, earlier | B with HeAP and no floorplan at 39d62d9: core 84.88, word 135.37 and 136.93 MHz, no hold violation, crossings inside their bounds (not the committed flow). Both variants met every clock on seed 1 at d27c6c1 with the flow of that time | runs/pnr_b_seed1_1598f6d.md, runs/pnr_a_seed1_d27c6c1.md, runs/pnr_b_seed1_d27c6c1.md |
 
 ## Release 1.0
 
@@ -98,10 +99,10 @@ the final commit.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants | @@PNRREL@@ | @@PNRRUN@@ |
-| every clock crossing listed, synchronized and bounded in the routed delays | @@XINGREL@@ | @@PNRRUN@@ |
-| identical shell placement in both variants | @@SHELLREL@@ | @@PNRRUN@@ |
-| bitstream packs | @@PACKREL@@ | @@PNRRUN@@ |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants | B: met on seeds 1 (committed), 3 and 4, core 77.48 MHz and word 128.19 / 124.78 MHz on seed 1, no hold violation; A: not shown with the committed flow (runs stopped while routing); A met every clock on seed 1 with HeAP and no floorplan at 39d62d9 (core 86.68, word 129.60 / 141.10 MHz) | runs/pnr_seeds_6b86249.md |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing listed with its synchronizer and inside its bound, skew from each run, in B seeds 1, 3, 4 | runs/pnr_seeds_6b86249.md |
+| identical shell placement in both variants | 2,809 shell cells and the reference route on the committed sites in the three B runs and the run that wrote the file; A not routed | runs/pnr_seeds_6b86249.md |
+| bitstream packs | B seeds 1, 3 and 4 packed; A not routed with the committed flow (packed at 39d62d9 without floorplan) | runs/pnr_seeds_6b86249.md |
 | last output bit within 96 crossings (1,152 bit times) of the first input bit, same count in both variants and on every run | 1,118 bit times from the reference lane, 1,138 or 1,142 from a lane at the early window edge, on all 54 latency runs of both variants | CI run at 2ddf73d (`make test-top`) |
 | at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | CI run at 2ddf73d |
 | one event every 48 core cycles on all lanes, every frame exact | 1,000 events a variant, 16,000 frames exact | `make test-top-long` at 2ddf73d |
@@ -118,7 +119,7 @@ the final commit.
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. @@PNRKNOWN@@
+1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. Variant B met the sign-off at 6b86249 (seeds 1, 3 and 4). The four runs of A and seed 2 of B were still routing (50,000 to 100,000 overused wires left in A) when the runs had to end, so A has no figure from the committed flow; with HeAP and no floorplan the same RTL met every clock on seed 1 (runs/pnr_seed1_39d62d9_heap.md). Routing of A inside the region that the locked shell leaves (88.2% of its logic cells) is the open question, and the eye-scan cost of the receivers is the first candidate for reduction.
 2. **Static placer.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with the side regions and the shell locked, so A keeps its whole partition in one region and only B uses side regions (doc/floorplan.rst).
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** Variant A fills 86% of the logic cells (72,575 TRELLIS_COMB at a5656d5) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit.
