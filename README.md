@@ -119,7 +119,7 @@ the final commit.
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. Variant B met the sign-off at 6b86249 (seeds 1, 3 and 4). The four runs of A and seed 2 of B were still routing (50,000 to 100,000 overused wires left in A) when the runs had to end, so A has no figure from the committed flow; with HeAP and no floorplan the same RTL met every clock on seed 1 (runs/pnr_seed1_39d62d9_heap.md). Routing of A inside the region that the locked shell leaves (88.2% of its logic cells) is the open question, and the eye-scan cost of the receivers is the first candidate for reduction.
+1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. Variant B met the sign-off at 6b86249 (seeds 1, 3 and 4). The four runs of A and seed 2 of B were still routing (50,000 to 100,000 overused wires left in A) when the runs had to end, so A has no figure from the committed flow; with HeAP and no floorplan the same RTL met every clock on seed 1 (runs/pnr_seed1_39d62d9_heap.md). Routing of A inside the region that the locked shell leaves (88.2% of its logic cells) is the open question. Runs on the netlists of d27c6c1 showed two further causes to take up: the lock fixes each shell cell's site but not which data input (DI or M) nextpnr gives a shell flip-flop, which once made a locked B run fail routing, and the probe nets of the divider check are not among the kept routes. On those netlists A met every clock with the shell locked and its partition in one region, and B missed a word clock on seeds 1 and 2 on the slot-zero pulse route and the side reset, the two paths that the RTL changes of 1598f6d and 9251675 have since registered.
 2. **Static placer.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with the side regions and the shell locked, so A keeps its whole partition in one region and only B uses side regions (doc/floorplan.rst).
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** Variant A fills 86% of the logic cells (72,575 TRELLIS_COMB at a5656d5) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit.
