@@ -40,9 +40,10 @@ def side_regions():
     }
 
 
-# variant A keeps its partition in one region: with the shell locked and the side regions on,
-# HeAP's first strict legalisation of A (88% of the region) did not end in 35 minutes
-SIDES = {"a": False, "b": True}
+# variant A keeps only its receivers and each side's word timing on their sides: with its bins on
+# their sides too and the shell locked, HeAP's first strict legalisation of A (88% of the region)
+# did not end in 35 minutes, and in one region a receiver spread over 40 rows and missed its clock
+SIDES = {"a": "receivers", "b": "bins"}
 
 
 def variant_plan(map_path, sides):
@@ -71,8 +72,13 @@ def variant_plan(map_path, sides):
             side = "part_center"
         assign[f"partition.bin[{entry['index']}]."] = side
         bins.append({"bin": entry["index"], "size": entry["size"], "left_share": round(left, 3), "side": side[5:]})
-    if not sides:
-        return {"regions": {"partition": PARTITION}, "assign": {}, "bins": bins}
+    if sides == "receivers":
+        kept = {prefix: side for prefix, side in assign.items() if prefix.startswith("partition.lane[")}
+        # word timing of each side, which reloads that side's output buffers
+        kept["partition.side[0]."] = "part_left"
+        kept["partition.side[1]."] = "part_right"
+        regions = {name: rects for name, rects in side_regions().items() if name != "part_center"}
+        return {"regions": dict(regions, partition=PARTITION), "assign": kept, "bins": bins}
     return {"regions": dict(side_regions(), partition=PARTITION), "assign": assign, "bins": bins}
 
 

@@ -10,9 +10,16 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
-# the reference from its pin to the left PLL and to the DCCA that feeds the right PLL; its routed
-# delay sets the right PLL trim, so its route is kept as well
-LOCKED_ROUTES = ["ref_clk$TRELLIS_IO_IN"]
+# the reference from its pin to the left PLL and to the DCCA that feeds the right PLL, whose routed
+# delay sets the right PLL trim, and the probe nets of the divider check, whose routed delays have
+# a floor and a bound; their routes are kept as well
+LOCKED_ROUTES = [
+    "ref_clk$TRELLIS_IO_IN",
+    "shell.sequencer.probe[0]",
+    "shell.sequencer.probe[1]",
+    "shell.sequencer.probe_left_b",
+    "shell.sequencer.probe_right_b",
+]
 
 
 class PlacementError(Exception):
@@ -104,6 +111,24 @@ def shell_sites(netlist):
     return sites
 
 
+def flip_flop_inputs(netlist):
+    """The data input (DI from the LUT beside it, or M from the fabric) of every shell flip-flop.
+    nextpnr pairs a LUT that feeds two flip-flops with either of them, and the choice changes with
+    the rest of the design, so the lock has to restore the pairing of the placed run."""
+    cells = top_cells(netlist)
+    keys = stable_keys(cells)
+    inputs = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF" or not is_shell(keys[name]):
+            continue
+        used = [port for port in ("DI", "M") if cell.get("connections", {}).get(port)]
+        if len(used) > 1:
+            raise PlacementError(f"flip-flop {name} uses both DI and M")
+        if used:
+            inputs[keys[name]] = used[0]
+    return inputs
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="netlist written by nextpnr --write")
@@ -116,6 +141,7 @@ def main(argv=None):
             netlist = json.load(handle)
         sites = shell_sites(netlist)
         routes = locked_routes(netlist)
+        inputs = flip_flop_inputs(netlist)
     except (OSError, ValueError, PlacementError) as error:
         print(f"shell_placement: {error}", file=sys.stderr)
         return 2
@@ -123,6 +149,7 @@ def main(argv=None):
         "generated": f"by flow/shell_placement.py from {args.source or pathlib.Path(args.routed).name}; do not edit",
         "cells": dict(sorted(sites.items())),
         "routes": routes,
+        "flip_flop_inputs": dict(sorted(inputs.items())),
     }
     with open(args.output, "w") as handle:
         json.dump(record, handle, indent=0)
