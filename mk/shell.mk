@@ -63,7 +63,15 @@ test-shell: check-constraints
 # synthesis and packing; the partition top must exist, SHELL_STUB=1 packs the shell around the test stub
 synth: $(PNR_BUILD)/tpg_top.json
 
-$(PNR_BUILD)/tpg_top.json: $(DESIGN_SOURCES) flow/synth.tcl
+# the stamp holds the content hash of the synthesis inputs and the yosys version, and is rewritten
+# only when that changes, so a new checkout of the same files does not synthesize again
+.PHONY: FORCE
+$(PNR_BUILD)/synth_inputs.sha256: FORCE
+	@mkdir -p $(PNR_BUILD)
+	@{ sha256sum $(DESIGN_SOURCES) flow/synth.tcl && yosys -V; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+$(PNR_BUILD)/tpg_top.json: $(PNR_BUILD)/synth_inputs.sha256
 	mkdir -p $(PNR_BUILD)
 	@if [ ! -f $(PART_TOP) ] && [ "$(SHELL_STUB)" != 1 ]; then \
 	  echo "synth: $(PART_TOP) is missing"; exit 1; fi
