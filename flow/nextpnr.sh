@@ -19,8 +19,8 @@ else
   stage="--pre-place $flow/place_floorplan.py --pre-route $flow/lock_routes.py --textcfg $output --write ${output%.config}_routed.json"
 fi
 
-# HeAP, because the static placer does not start block RAM legalisation while the RAM overlap
-# stays above 15% (variant A), and it keeps region constraints only from legalisation on
+# HeAP, because the static placer does not legalise block RAM while the RAM overlap stays above
+# 15%, which two stacked expansion banks per bin can hold forever (variant A at d27c6c1)
 exec nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$flow/../constraints/tpg.lpf" \
   --placer heap --seed "$seed" \

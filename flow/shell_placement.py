@@ -10,9 +10,16 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
-# the reference from its pin to the left PLL and to the DCCA that feeds the right PLL; its routed
-# delay sets the right PLL trim, so its route is kept as well
-LOCKED_ROUTES = ["ref_clk$TRELLIS_IO_IN"]
+# the reference from its pin to the left PLL and to the DCCA that feeds the right PLL, whose routed
+# delay sets the right PLL trim, and the probe nets of the divider check, whose routed delays have
+# a floor and a bound; their routes are kept as well
+LOCKED_ROUTES = [
+    "ref_clk$TRELLIS_IO_IN",
+    "shell.sequencer.probe[0]",
+    "shell.sequencer.probe[1]",
+    "shell.sequencer.probe_left_b",
+    "shell.sequencer.probe_right_b",
+]
 
 
 class PlacementError(Exception):

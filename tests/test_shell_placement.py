@@ -11,6 +11,9 @@ GENERATOR = os.path.join(ROOT, "flow", "shell_placement.py")
 FLOORPLAN = os.path.join(ROOT, "flow", "make_floorplan.py")
 CASES = os.path.join(ROOT, "tests", "cases", "shell_placement")
 
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from shell_placement import LOCKED_ROUTES  # noqa: E402
+
 
 def check(*names, placement=None):
     command = [sys.executable, CHECK] + [os.path.join(CASES, name) for name in names]
@@ -23,7 +26,7 @@ def check(*names, placement=None):
 def test_same_shell_in_both_variants_passes(case):
     result = check("reference.json", case)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "PASS, 11 shell cells on the same sites and 1 routes" in result.stdout
+    assert "PASS, 11 shell cells on the same sites and 5 routes" in result.stdout
 
 
 @pytest.mark.parametrize("case, message", [
@@ -57,7 +60,7 @@ def test_generated_placement_matches_its_source(tmp_path):
     record = json.loads(placement.read_text())
     assert record["generated"].startswith("by flow/shell_placement.py")
     assert "$PACKER_GND" not in record["cells"]
-    assert list(record["routes"]) == ["ref_clk$TRELLIS_IO_IN"]
+    assert sorted(record["routes"]) == sorted(LOCKED_ROUTES)
     assert check("other_variant.json", placement=str(placement)).returncode == 0
     assert check("moved_cell.json", placement=str(placement)).returncode == 1
     assert check("moved_route.json", placement=str(placement)).returncode == 1
@@ -68,7 +71,7 @@ def test_committed_placement_is_complete():
         record = json.load(handle)
     assert record["generated"].startswith("by flow/shell_placement.py")
     assert len(record["cells"]) > 2000
-    assert set(record["routes"]) == {"ref_clk$TRELLIS_IO_IN"}
+    assert sorted(record["routes"]) == sorted(LOCKED_ROUTES)
     assert any(key.startswith("shell.clocks.pll_right") for key in record["cells"])
 
 

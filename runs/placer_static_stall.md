@@ -38,9 +38,9 @@ cannot pull the pairs apart either.
 
 ## Fix
 
-`flow/nextpnr.sh` now names the HeAP placer, which spreads and legalises every cell type together
-and honours region bounds while it solves. The same netlist was placed and routed with HeAP by
-hand at d27c6c1 (`pnr_a_seed1_d27c6c1.md`); the floorplanned runs are in `floorplan_*.md`.
+`flow/nextpnr.sh` now names the HeAP placer, which legalises every cell type in each of its
+iterations and has no such gate. The same netlist was placed and routed with HeAP by
+hand at d27c6c1 (`pnr_a_seed1_d27c6c1.md`); the floorplanned runs are in `floorplan_seed1.md`.
 
 | Variant | Placer | Placement | Result |
 |---|---|---|---|
