@@ -57,6 +57,9 @@ def variant_plan(map_path, sides):
     for index in range(16):
         side = "part_left" if index < LEFT_TX_LANES else "part_right"
         assign[f"partition.out_lane[{index}]."] = side
+    # word timing of each side, which reloads that side's output buffers
+    assign["partition.side[0]."] = "part_left"
+    assign["partition.side[1]."] = "part_right"
     for entry in plan["bins"]:
         cells = entry["cells"]
         if not cells:
