@@ -178,7 +178,8 @@ shell_cells = {name for name, key in keys.items() if is_shell(key)}
 note(f"variant {variant}, shell {mode}")
 if mode == "locked":
     with open(os.path.join(flow, "shell_placement.json")) as handle:
-        placement = json.load(handle)["cells"]
+        record = json.load(handle)
+    placement = record["cells"]
     by_key = {keys[name]: name for name in shell_cells}
     missing = sorted(set(by_key) - set(placement))
     extra = sorted(set(placement) - set(by_key))
@@ -186,6 +187,22 @@ if mode == "locked":
         raise SystemExit(f"place_floorplan: shell differs from flow/shell_placement.json: {len(missing)} cells "
                          f"without a site (first {missing[:3]}), {len(extra)} sites without a cell "
                          f"(first {extra[:3]}); regenerate it with flow/shell_placement.py")
+    # restore the LUT and flip-flop pairs of the placed run
+    rewired = 0
+    for key, wanted in sorted(record["flip_flop_inputs"].items()):
+        cell = ctx.cells[by_key[key]]
+        other = "M" if wanted == "DI" else "DI"
+        net = port_net(cell, other)
+        if net is None:
+            continue
+        ctx.disconnectPort(cell.name, other)
+        if port_net(cell, wanted) is None and wanted not in [item.first for item in each(cell.ports)]:
+            cell.addInput(wanted)
+        ctx.connectPort(net.name, cell.name, wanted)
+        cell.setParam("SD", "1" if wanted == "DI" else "0")
+        rewired += 1
+    note(f"{rewired} shell flip-flops moved to the data input of the placed run")
+
     for key, name in sorted(by_key.items()):
         cell = ctx.cells[name]
         if cell.bel is not None:

@@ -111,6 +111,24 @@ def shell_sites(netlist):
     return sites
 
 
+def flip_flop_inputs(netlist):
+    """The data input (DI from the LUT beside it, or M from the fabric) of every shell flip-flop.
+    nextpnr pairs a LUT that feeds two flip-flops with either of them, and the choice changes with
+    the rest of the design, so the lock has to restore the pairing of the placed run."""
+    cells = top_cells(netlist)
+    keys = stable_keys(cells)
+    inputs = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF" or not is_shell(keys[name]):
+            continue
+        used = [port for port in ("DI", "M") if cell.get("connections", {}).get(port)]
+        if len(used) > 1:
+            raise PlacementError(f"flip-flop {name} uses both DI and M")
+        if used:
+            inputs[keys[name]] = used[0]
+    return inputs
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="netlist written by nextpnr --write")
@@ -123,6 +141,7 @@ def main(argv=None):
             netlist = json.load(handle)
         sites = shell_sites(netlist)
         routes = locked_routes(netlist)
+        inputs = flip_flop_inputs(netlist)
     except (OSError, ValueError, PlacementError) as error:
         print(f"shell_placement: {error}", file=sys.stderr)
         return 2
@@ -130,6 +149,7 @@ def main(argv=None):
         "generated": f"by flow/shell_placement.py from {args.source or pathlib.Path(args.routed).name}; do not edit",
         "cells": dict(sorted(sites.items())),
         "routes": routes,
+        "flip_flop_inputs": dict(sorted(inputs.items())),
     }
     with open(args.output, "w") as handle:
         json.dump(record, handle, indent=0)

@@ -61,9 +61,17 @@ def test_generated_placement_matches_its_source(tmp_path):
     assert record["generated"].startswith("by flow/shell_placement.py")
     assert "$PACKER_GND" not in record["cells"]
     assert sorted(record["routes"]) == sorted(LOCKED_ROUTES)
+    assert record["flip_flop_inputs"] == {"shell.rx_lane[0].gearing.adapter.tap_TRELLIS_FF_Q": "DI"}
     assert check("other_variant.json", placement=str(placement)).returncode == 0
     assert check("moved_cell.json", placement=str(placement)).returncode == 1
     assert check("moved_route.json", placement=str(placement)).returncode == 1
+
+
+def test_flip_flop_with_two_data_inputs_is_refused(tmp_path):
+    result = subprocess.run([sys.executable, GENERATOR, os.path.join(CASES, "both_inputs.json"),
+                             "--output", str(tmp_path / "shell_placement.json")], capture_output=True, text=True)
+    assert result.returncode == 2
+    assert "uses both DI and M" in result.stderr
 
 
 def test_committed_placement_is_complete():
@@ -72,6 +80,7 @@ def test_committed_placement_is_complete():
     assert record["generated"].startswith("by flow/shell_placement.py")
     assert len(record["cells"]) > 2000
     assert sorted(record["routes"]) == sorted(LOCKED_ROUTES)
+    assert set(record["flip_flop_inputs"].values()) == {"DI", "M"}
     assert any(key.startswith("shell.clocks.pll_right") for key in record["cells"])
 
 
