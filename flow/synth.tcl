@@ -5,8 +5,9 @@ set datdir [exec yosys-config --datdir]
 # partition, shell and top are elaborated apart, so the shell stays one module, the same
 # netlist in both variants
 read_slang --top tpg_partition {*}$::env(PART_SOURCES)
-# right pll trim: 5 steps of 260 ps, so that the right word clock lags the left one by one
-# edge period less 23 ps after the 2.89 ns reference route to the right pll (seed 1 routing)
+# right pll trim: 5 steps of 260 ps; the locked reference route reaches the right pll's dcca
+# 3.038 ns after the pin and the left pll 0.250 ns after it, which leaves the right word clock
+# 77 ps ahead of its target
 read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=5 {*}$::env(SHELL_SOURCES)
 read_slang --top tpg_top rtl/shell/tpg_top.sv
 hierarchy -top tpg_top
