@@ -40,9 +40,9 @@ def side_regions():
     }
 
 
-# variant A keeps its partition in one region: with the shell locked and the side regions on,
-# HeAP's first strict legalisation of A (88% of the region) did not end in 35 minutes
-SIDES = {"a": False, "b": True}
+# variant A keeps only its receivers and word timing on their sides: with the bins on their sides
+# too and the shell locked, HeAP's first strict legalisation of A (88% of the region) did not end
+SIDES = {"a": "receivers", "b": "bins"}
 
 
 def variant_plan(map_path, sides):
@@ -74,8 +74,11 @@ def variant_plan(map_path, sides):
             side = "part_center"
         assign[f"partition.bin[{entry['index']}]."] = side
         bins.append({"bin": entry["index"], "size": entry["size"], "left_share": round(left, 3), "side": side[5:]})
-    if not sides:
-        return {"regions": {"partition": PARTITION}, "assign": {}, "bins": bins}
+    if sides == "receivers":
+        kept = {prefix: side for prefix, side in assign.items()
+                if prefix.startswith(("partition.lane[", "partition.side["))}
+        regions = {name: rects for name, rects in side_regions().items() if name != "part_center"}
+        return {"regions": dict(regions, partition=PARTITION), "assign": kept, "bins": bins}
     return {"regions": dict(side_regions(), partition=PARTITION), "assign": assign, "bins": bins}
 
 
