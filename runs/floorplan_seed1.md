@@ -111,22 +111,43 @@ That pulse is sampled from the core clock under a 2.1 ns crossing bound, so the 
 simply move to the output pins of both sides. A pipeline stage between the word timing and the
 output buffers would remove the long route; that is an RTL change and was not made.
 
+## Variant A with its receivers on their sides
+
+Two more runs of variant A with the locked shell followed: seed 2 with the partition in one region
+(the floorplan of 8e6e300), and seed 1 with the receivers and each side's word timing kept on their
+sides (`part_left` X 4-86, `part_right` X 40-122) and everything else in one region. The second
+became the floorplan of A (9254cc9).
+
+| Run | Variant | Partition | Seed | Placement (s) | Routing (s) | clk_core | clk_word_left | clk_word_right | Crossings | Shell check |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 11 | A | one region | 2 | 2,059 | 1,708 | 80.16 | 127.99 | 120.86 | pass | pass |
+| 12 | A | receivers on their sides | 1 | 2,058 | 1,520 | 76.57 | 129.95 | 124.55 | pass | pass |
+
+Run 12 met every clock and its bitstream packed; the bitstream of run 11 was not packed. The
+reference again reached the right PLL's DCCA after 3.038 ns in both. `check_shell_placement.py` on
+run 12, the final run of B and the committed file passed (2,830 cells, 5 routes, 3 placements).
+In run 12, 4 of the 26,060 receiver cells lie outside their side region (for example
+`lane[4].receiver.unpack.crc_error_LUT4_D_Z_LUT4_Z` at X90 in the left region), so nextpnr did not
+hold the region on every move.
+
 ## Before and after
 
 | Variant | Run | Placer | clk_core | clk_word_left | clk_word_right | Shell |
 |---|---|---|---|---|---|---|
 | A | d27c6c1 (`pnr_a_seed1_d27c6c1.md`) | HeAP by hand | 75.54 | 125.33 | 132.22 | free |
-| A | final | HeAP, flow | 78.70 | 130.16 | 110.57 | locked |
+| A | final, one region (run 11 is seed 2) | HeAP, flow | 78.70 | 130.16 | 110.57 | locked |
+| A | run 12, receivers on their sides | HeAP, flow | 76.57 | 129.95 | 124.55 | locked |
 | B | d27c6c1 (`pnr_b_seed1_d27c6c1.md`) | static | 76.10 | 126.76 | 120.71 | free |
 | B | final | HeAP, flow | 76.74 | 111.58 | 126.82 | locked |
 
 ## Not checked
 
-Only seed 1 has been run to the end; the runs on seed 2 are in the next section when they finish.
+Variant A's floorplan of 9254cc9 was run on seed 1 only, and variant B's on seed 1 only; seeds 2
+to 4 of the committed flow are not all run.
 The netlists are those of d27c6c1, not of the head of this branch (ae04a3e changed the
 dual-port memory wrapper of the partition). nextpnr-ecp5 prints no hold analysis. Why HeAP's
 legalisation of variant A never ended with the side regions and the shell locked, while it did with
-the shell free, was not found. The placement pictures are `floorplan_a_seed1.png` and
+the shell free, was not found. The placement pictures are `floorplan_a_seed1.png` (run 12) and
 `floorplan_b_seed1.png`; the regions are outlined, the shell is grey.
 
 ![variant A](floorplan_a_seed1.png)
