@@ -130,6 +130,23 @@ In run 12, 4 of the 26,060 receiver cells lie outside their side region (for exa
 `lane[4].receiver.unpack.crc_error_LUT4_D_Z_LUT4_Z` at X90 in the left region), so nextpnr did not
 hold the region on every move.
 
+## Variant B on seed 2
+
+| Run | Variant | Seed | Placement (s) | Routing (s) | clk_core | clk_word_left | clk_word_right | Crossings | Shell check |
+|---|---|---|---|---|---|---|---|---|---|
+| 13 | B | 2 | 1,939 | 1,229 | 77.71 | 132.82 | 112.68 (fail) | pass | pass |
+
+The flow of 9254cc9 (B's floorplan unchanged since f6b57f9), `SEED=2`. The reference again reached
+the right PLL's DCCA after 3.038 ns. The miss is the word reset, from the locked shell flop in the
+right strip to a receiver 33 rows away:
+
+    routing 2.826 shell.rst_word_right_n_TRELLIS_FF_Q (123,48) -> lane[20].receiver.rx.settled_... (100,81)
+    8.875 ns into lane[20].receiver.rx.state_TRELLIS_FF_Q_5
+
+One flop resets the receivers of a whole side; with the shell locked it sits at row 48 of the
+right strip in every run. A register stage per receiver in the partition would shorten the route;
+that is an RTL change and was not made.
+
 ## Before and after
 
 | Variant | Run | Placer | clk_core | clk_word_left | clk_word_right | Shell |
@@ -142,8 +159,8 @@ hold the region on every move.
 
 ## Not checked
 
-Variant A's floorplan of 9254cc9 was run on seed 1 only, and variant B's on seed 1 only; seeds 2
-to 4 of the committed flow are not all run.
+Variant A's floorplan of 9254cc9 was run on seed 1 only, and variant B's on seeds 1 and 2 (both
+miss a word clock); seeds 3 and 4 were not run.
 The netlists are those of d27c6c1, not of the head of this branch (ae04a3e changed the
 dual-port memory wrapper of the partition). nextpnr-ecp5 prints no hold analysis. Why HeAP's
 legalisation of variant A never ended with the side regions and the shell locked, while it did with
