@@ -70,8 +70,8 @@ timing (`partition.side[s]`) went with that side in the runs below.
 
 Both variants were then placed and routed by the flow of f6b57f9 (variant A with the placement
 file of 2497943, which holds the same sites and routes), through the commands of `make pnr`
-(f6b57f9, 2497943, 9254cc9 and 4a4db26 are commits of a side line of work, merged without its
-files at the commit that added this section; its flow changes came in at 2301863):
+(f6b57f9, 2497943, 9254cc9 and 4a4db26 are commits of a side line of work, merged into the
+history without its files; its flow changes came in at 2301863):
 
     VARIANT=a CLOCK_DELAYS=clock_delays.json flow/nextpnr.sh tpg_top.json report.json \
       tpg_top.config --post-route flow/clock_delays.py
