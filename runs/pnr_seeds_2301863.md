@@ -64,7 +64,10 @@ The same netlist of A ran with the partition in one region (the floorplan of 6b8
 shell lock) on seeds 1 and 2, from a clone of 2301863 whose `flow/make_floorplan.py` had A set back
 to one region. Seed 2 met every clock (clk_core 76.46, word_left 127.28, word_right 127.15 MHz), no
 hold violation, every crossing inside its bound, and its shell matched the committed file and B's
-seed 1. Seed 1 is given below once it has ended.
+seed 1. Seed 1 met clk_core (76.46 MHz) and clk_word_left (131.60 MHz) but missed clk_word_right
+(119.76 MHz) on the same path, lane 15's tap request (2.76 ns from (95,81) into the strip) through
+the same adapter. Keeping the receivers on their sides or not does not move the miss: it is the
+spread of the locked adapter plus a route into it that grows with the receiver's distance.
 
 ## Not checked
 
