@@ -887,7 +887,7 @@ hold on every clock                       no violation reported in those runs, a
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
-right PLL trim                            4 steps, 0.082 ns behind its target with the locked reference route (3.457 ns to the right PLL)
+right PLL trim                            5 steps, 0.043 ns behind its target with the locked reference route (3.158 ns to the right PLL)
 lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
 discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
 ========================================= =====================================================================================================================

@@ -95,16 +95,16 @@ Term                                                       ns          Source
 period                                                     25.0
 jitter at the pin, peak to peak                            0.4         assumed
 pin to the left PLL                                        0.250       routed, locked
-pin to the right PLL, over the DCCA                        3.457       routed, locked
-difference                                                 3.207
-right PLL trim, 4 steps of 0.260 ns                        1.042
-right edge clock against its target, after the trim        0.082       difference plus trim less 4.167
+pin to the right PLL, over the DCCA                        3.158       routed, locked
+difference                                                 2.908
+right PLL trim, 5 steps of 0.260 ns                        1.302
+right edge clock against its target, after the trim        0.043       difference plus trim less 4.167
 limit of the divider phase check for a certain release     0.7         specification
-margin                                                     0.618
+margin                                                     0.657
 ========================================================== =========== ===================
 
 Routed figures are those of the locked reference route in ``flow/shell_placement.json``, from
-the run recorded in ``runs/shell_placement_b.md``. The target is one edge clock period
+the run recorded in ``runs/shell_placement_a.md``. The target is one edge clock period
 (4.167 ns) behind the left edge clock, which puts the right word clock edges on the left ones.
 The trim is fixed at synthesis, and the locked shell placement keeps the reference route, so the
 margin holds in every run of the committed flow.
