@@ -68,8 +68,8 @@ synth: $(PNR_BUILD)/tpg_top.json
 .PHONY: FORCE
 $(PNR_BUILD)/synth_inputs.sha256: FORCE
 	@mkdir -p $(PNR_BUILD)
-	@{ sha256sum $(DESIGN_SOURCES) flow/synth.tcl && yosys -V; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(DESIGN_SOURCES) flow/synth.tcl && yosys -V; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "synth: inputs changed"; fi
 
 $(PNR_BUILD)/tpg_top.json: $(PNR_BUILD)/synth_inputs.sha256
 	mkdir -p $(PNR_BUILD)
