@@ -19,11 +19,12 @@ test:
 	$(PYTHON) scripts/ci_steps.py --jobs $(JOBS) $(LINT_TARGETS) $(TEST_TARGETS)
 
 # both netlists first, so that no two checks synthesize the same variant at once, then every
-# check side by side; a failing check does not stop the others
+# check side by side, the longest (pnr-seeds) first; a failing check does not stop the others
 RELEASE_PARALLEL ?= 4
 release:
 	$(MAKE) --no-print-directory -j2 release-netlist-a release-netlist-b
-	$(MAKE) --no-print-directory -k -j$(RELEASE_PARALLEL) $(RELEASE_TARGETS)
+	$(MAKE) --no-print-directory -k -j$(RELEASE_PARALLEL) $(filter pnr-seeds,$(RELEASE_TARGETS)) \
+	  $(filter-out pnr-seeds,$(RELEASE_TARGETS))
 
 .PHONY: release-netlist-a release-netlist-b
 release-netlist-a release-netlist-b: release-netlist-%:
