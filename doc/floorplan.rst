@@ -67,8 +67,13 @@ Area            TRELLIS_COMB TRELLIS_FF   DP16KD
 ``shell_top``   447 of 896   239 of 896   0
 =============== ============ ============ ======
 
-The fill is that of the run of variant B that wrote ``flow/shell_placement.json``
-(``runs/shell_placement_b.md``).
+The fill is that of the run of variant A that wrote ``flow/shell_placement.json``
+(``runs/shell_placement_a.md``); the shell netlist, and so the fill, is the same in both variants.
+The shell is placed from a run of variant A because A uses all 24 input lanes, so every gearing
+adapter's timing is seen in that run. With the placement from a run of B, the adapter of lane 15
+lay on 18 rows of the two-column strip, and its path from the receiver was the worst
+clk_word_right path of every A run, failing on two seeds of four (``runs/pnr_seeds_2301863.md``).
+The strips are two columns wide, so an adapter's 72 to 78 cells still spread over 6 to 35 rows.
 
 
 Shell lock
@@ -102,9 +107,11 @@ and of the committed file, and fails on any difference. ``make pnr`` runs it aga
 To place the shell again, a variant is run with the shell free in its areas and the file is written
 from the result::
 
-    SHELL_PLACEMENT=regions VARIANT=b flow/nextpnr.sh build/pnr/b/tpg_top.json report.json \
+    SHELL_PLACEMENT=regions VARIANT=a flow/nextpnr.sh build/pnr/a/tpg_top.json report.json \
       tpg_top.config --post-route flow/clock_delays.py
-    flow/shell_placement.py tpg_top_routed.json --source "<commit>, variant B, seed 1"
+    flow/shell_placement.py tpg_top_routed.json --source "<commit>, variant A, seed 1"
+
+The right PLL trim is then set again from the new reference route (see `Right PLL trim`_).
 
 
 Partition regions
