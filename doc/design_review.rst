@@ -120,7 +120,10 @@ every run passed.
        A). Out-of-context runs of the two largest sort units of A (``runs/sort_ooc.md``, ``make
        ooc-sort``) met 60 MHz on four seeds each, 128.7 to 138.9 MHz routed. The first full
        place-and-route on seed 1 fits (67,304 of 83,640 logic cells in A, 56,457 in B) but does
-       not meet 60 MHz (core clock 52.4 and 54.4 MHz).
+       not meet 60 MHz (core clock 52.4 and 54.4 MHz). With the final RTL the committed flow
+       (``make release`` at f059461, ``runs/release_f059461.md``) met 60 MHz on all four seeds of
+       both variants (clk_core 78.66 to 79.81 MHz, A at 72,575 logic cells) and every clock on the
+       committed seed and at least one other of each variant.
    * - 8
      - The later change does not fit 20-bit slots. 260 cells leave 432 bits, and 24 or 28 sums as
        20-bit words need 480 or 560. The dropped cells, whose energy the sums need, are never

@@ -156,8 +156,10 @@ left and 12 from the right, and only bin 21 (76 of 108 cells from the left) from
 11 bins are left-fed, 12 right-fed and 5 mixed. A bin's crossbar ports take inputs from its own
 side only, so with the bins kept on the side of their lanes the crossbar does not pull the
 receivers of both sides into the center. Only the mixed bins draw from both sides, and they sit in
-the center region of variant B. Variant A has no side regions, so there the bins stay beside their
-lanes only as far as the placer's wirelength keeps them, which the placement pictures below show.
+the center region of variant B. Variant A keeps only its receivers on their sides, so there the
+bins stay beside their lanes only as far as the placer's wirelength keeps them, which the placement
+pictures below show: the sort units of A fill the upper half of the die across its width and the
+lower center between the two receiver areas.
 
 **Sort networks of uneven size.** The bins range from 8 to 120 cells (A) and 4 to 96 cells (B), and
 their sort units from 59 to 4,903 LUT4. The two sides carry about the same logic (variant A:
@@ -174,7 +176,9 @@ B         57,850 of 80,024 (72.3%)      38,028 of 80,024 (47.5%)     93 of 204
 ========= ============================= ============================ ==============
 
 The figures are those that the hook writes next to the report (``report_floorplan.txt``) in the
-runs of ``make pnr-seeds`` at 6b86249.
+runs of ``make pnr-seeds`` at f059461 (``runs/release_f059461.md``). Both variants met every clock
+on the committed seed and on at least one other there: A on seeds 1 to 3 at 88.2% (seed 4 missed
+clk_word_left by 0.180 ns), B on all four.
 
 
 Right PLL trim
@@ -202,12 +206,17 @@ also applies region constraints only from its legalisation on.
 Placement pictures
 ==================
 
-The placement of variant B, seed 1, of the committed flow at 6b86249 is
-``runs/pnr_b_seed1_6b86249.png``. No run of variant A with the committed flow finished routing
-(``runs/pnr_seeds_6b86249.md``), so the picture of A is that of its run at d27c6c1 without
-floorplan, ``runs/pnr_a_seed1_d27c6c1.png``. In the picture of B red is the sort units, green the
-receivers, blue the frame builder, magenta the crossbar, cyan the event timing, purple the control
-registers, grey the shell, black the I/O cells and orange the cells that nextpnr renames without
-their hierarchy (carry chains among them).
+The placements of both variants on the committed seed 1, from ``make release`` at f059461
+(``runs/release_f059461.md``), are ``runs/pnr_a_seed1_f059461.png`` and
+``runs/pnr_b_seed1_f059461.png``. Red is the sort and expansion units, green the receivers, blue the
+frame builder, purple the control registers, grey the shell, black the I/O cells and orange the
+cells that nextpnr renames without their hierarchy (carry chains among them). The crossbar is cyan
+in A and magenta in B, and the event timing the reverse.
 
-.. image:: ../runs/pnr_b_seed1_6b86249.png
+Variant A:
+
+.. image:: ../runs/pnr_a_seed1_f059461.png
+
+Variant B:
+
+.. image:: ../runs/pnr_b_seed1_f059461.png

@@ -880,9 +880,9 @@ Open figures
 ========================================= =====================================================================================================================
 Figure or part                            Status
 ========================================= =====================================================================================================================
-60 MHz core and 120 MHz word clocks       met on seed 1 with the final RTL and HeAP without floorplan (39d62d9): A core 86.68 MHz, word 129.60 and 141.10
-                                          MHz, B core 84.88 MHz, word 135.37 and 136.93 MHz (``runs/pnr_seed1_39d62d9_heap.md``). Committed flow with the
-                                          shell locked: B met on seeds 1, 3 and 4 at 6b86249, A not shown (``runs/pnr_seeds_6b86249.md``)
+60 MHz core and 120 MHz word clocks       met by the committed flow with the shell locked (``make release`` at f059461, ``runs/release_f059461.md``): A on
+                                          seeds 1 (committed), 2 and 3, core 79.80 MHz and word 132.82 / 130.11 MHz on seed 1, seed 4 missing clk_word_left
+                                          by 0.180 ns; B on all four seeds, core 79.33 MHz and word 126.90 / 132.12 MHz on seed 1
 hold on every clock                       no violation reported in those runs, analysed inside each clock edge only (no clock pair is related)
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
