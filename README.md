@@ -81,48 +81,49 @@ with an empty HOME.
 | Top-level testbench | 22 scenarios, 30 runs a variant, every one passing on both variants in the CI run at 2ddf73d, with the stub self-test (4 planted testbench faults caught); spy capture and read-back of every group, resets with an access at the earliest cycle of each port, lost lanes relocking within the stated time, frames cut by a core reset marked | `make test-top` |
 | Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 54 latency runs of the CI run at 2ddf73d (both variants, both PLL edges, every resync and reset, the reference lane either side of a word boundary); 1,138 (or 1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
-| Rates | 1,000 events on each variant, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles) at 2ddf73d | `make test-top-long`, runs/release_checks_2ddf73d.md |
-| Line coverage | 90.9% of the RTL line points (93.0% without the 31 that no simulation counts), every uncovered group with its reason, at 2ddf73d | `make coverage`, runs/coverage_2ddf73d.md |
-| Gate netlist | basic passes on the synthesized netlist of both variants at 2ddf73d (latency 1,118 bit times) | `make netlist-smoke-a`, `-b` |
-| Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, at 2ddf73d | `make fourstate-a`, `-b` |
+| Rates | 1,000 events on each variant, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles), in `make release` at f059461 | `make test-top-long`, runs/release_f059461.md |
+| Line coverage | 90.9% of the RTL line points (93.0% without the 31 that no simulation counts), every uncovered group with its reason, in `make release` at f059461 (the same figures as at 2ddf73d, whose RTL and testbench are those of f059461) | `make coverage`, runs/coverage_2ddf73d.md, runs/release_f059461.md |
+| Gate netlist | basic passes on the synthesized netlist of both variants (latency 1,118 bit times) in `make release` at f059461 | `make netlist-smoke-a`, `-b` |
+| Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, in `make release` at f059461 | `make fourstate-a`, `-b` |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | CI run at 2ddf73d: 19 targets passed, 0 failed, 25 min wall while release checks and two place-and-route runs shared the machine (load 15 to 48 on 15 cores) | `.ci/run` |
-| Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json`, partition in its regions; the run of B that wrote the shell placement (netlist of 2ddf73d, shell free in its areas, 5-step trim) met every clock (core 75.96, word_left 138.05, word_right 133.33 MHz), no hold violation, every crossing inside its bound. `make pnr-seeds` at 6b86249: B met every clock with no hold violation, every crossing inside its bound, the shell on the committed sites and the bitstream packed on seeds 1, 3 and 4 (core 77.48, 76.44, 76.45 MHz; word_left 128.19 to 141.42, word_right 124.78 to 137.16 MHz); A and seed 2 of B were still routing when stopped, so A has no figure from the committed flow | runs/shell_placement_b.md, `make pnr-seeds` |
-| Place and route, earlier | B with HeAP and no floorplan at 39d62d9: core 84.88, word 135.37 and 136.93 MHz, no hold violation, crossings inside their bounds (not the committed flow). Both variants met every clock on seed 1 at d27c6c1 with the flow of that time | runs/pnr_b_seed1_1598f6d.md, runs/pnr_a_seed1_d27c6c1.md, runs/pnr_b_seed1_d27c6c1.md |
+| Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json` (placed from a run of A, `runs/shell_placement_a.md`), partition in its regions, right PLL trim 5 steps. `make release` at f059461: every clock met with no hold violation, every crossing inside its bound with the run's skew, the shell on the committed sites in all eight runs and the bitstream packed, on seeds 1 (committed), 2 and 3 of A (core 79.80, 78.66, 79.23 MHz; word_left 121.92 to 132.82, word_right 125.77 to 130.11 MHz) and on all four seeds of B (core 79.33 to 79.77, word_left 126.90 to 132.64, word_right 127.10 to 133.26 MHz); seed 4 of A missed clk_word_left by 0.180 ns (117.48 MHz) | runs/release_f059461.md, `make pnr-seeds` |
+| Place and route, earlier | at 2301863 (shell placed from B, trim 4 steps) A missed clk_word_right on seeds 1 and 3 on lane 15's delay-line adapter; at 6b86249 every A run failed routing on a locked shell flip-flop; B with HeAP and no floorplan at 39d62d9: core 84.88, word 135.37 and 136.93 MHz | runs/pnr_seeds_2301863.md, runs/pnr_seeds_6b86249.md, runs/pnr_b_seed1_1598f6d.md |
 
 ## Release 1.0
 
-Release 1.0 is not made yet, because the place-and-route sign-off (every clock met, hold too, on
-the committed seed and on at least one of three others, both variants) has not run on the final
-commit. The other checks of the release ran from a clean clone of 2ddf73d, whose RTL is that of
-the final commit.
+Release 1.0 is commit f059461 with its documents and run records: `make release` ran once from a
+clean clone of f059461 and passed (exit status 0, 68 min on 15 cores), with every check below
+(runs/release_f059461.md). The RTL, testbench and models are those of 2ddf73d. Later commits
+changed documents and run records only.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants | B: met on seeds 1 (committed), 3 and 4, core 77.48 MHz and word 128.19 / 124.78 MHz on seed 1, no hold violation; A: not shown with the committed flow (runs stopped while routing); A met every clock on seed 1 with HeAP and no floorplan at 39d62d9 (core 86.68, word 129.60 / 141.10 MHz) | runs/pnr_seeds_6b86249.md |
-| every clock crossing listed, synchronized and bounded in the routed delays | every crossing listed with its synchronizer and inside its bound, skew from each run, in B seeds 1, 3, 4 | runs/pnr_seeds_6b86249.md |
-| identical shell placement in both variants | 2,809 shell cells and the reference route on the committed sites in the three B runs and the run that wrote the file; A not routed | runs/pnr_seeds_6b86249.md |
-| bitstream packs | B seeds 1, 3 and 4 packed; A not routed with the committed flow (packed at 39d62d9 without floorplan) | runs/pnr_seeds_6b86249.md |
-| last output bit within 96 crossings (1,152 bit times) of the first input bit, same count in both variants and on every run | 1,118 bit times from the reference lane, 1,138 or 1,142 from a lane at the early window edge, on all 54 latency runs of both variants | CI run at 2ddf73d (`make test-top`) |
-| at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | CI run at 2ddf73d |
-| one event every 48 core cycles on all lanes, every frame exact | 1,000 events a variant, 16,000 frames exact | `make test-top-long` at 2ddf73d |
-| a lost lane is masked and relocks without disturbing the others or the latency | half-bit phase steps and a lane reset in traffic: lane masked, delivered again within the bound, every other lane exact, 1,118 bit times | `lane_phase_jump`, `lane_reset_relock` in the CI run at 2ddf73d |
-| testbench covers 90% of the RTL lines | 90.9% (93.0% without uncountable points) | `make coverage` at 2ddf73d |
-| smoke test passes on the synthesized netlist | basic passes on both variants | `make netlist-smoke-a`, `-b` at 2ddf73d |
-| no unknown control output after reset (four-state) | none on any output lane or `spi_miso`, both variants | `make fourstate-a`, `-b` at 2ddf73d |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | met. A: seeds 1 (committed), 2, 3; core 79.80 MHz, word 132.82 / 130.11 MHz on seed 1; seed 4 fails clk_word_left at 117.48 MHz (-0.180 ns, slot-zero pulse route). B: all four seeds; core 79.33 MHz, word 126.90 / 132.12 MHz on seed 1. No hold violation reported in any run | `make pnr-seeds` in `make release` at f059461 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing listed with its synchronizer and inside its bound in all eight runs, skew from each run's routed clock offsets (word_left +0.250 ns, word_right +0.293 ns) | the same |
+| identical shell placement in both variants | 2,809 shell cells and 5 kept routes on the committed sites in the eight routed runs of both variants | the same |
+| bitstream packs | all eight runs | the same |
+| last output bit within 96 crossings (1,152 bit times) of the first input bit, same count in both variants and on every run | 1,118 bit times from the reference lane, 1,138 or 1,142 from a lane at the early window edge, on all 54 latency runs of both variants | `make test-top-long` at f059461 |
+| at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | the same |
+| one event every 48 core cycles on all lanes, every frame exact | 1,000 events a variant, 16,000 frames exact, 47,952 core cycles for 999 event periods | the same |
+| a lost lane is masked and relocks without disturbing the others or the latency | half-bit phase steps and a lane reset in traffic: lane masked, delivered again within the bound, every other lane exact, 1,118 bit times | `lane_phase_jump`, `lane_reset_relock` in the same run |
+| testbench covers 90% of the RTL lines | 90.9% (93.0% without uncountable points), 26 uncovered groups with their reasons | `make coverage` at f059461, runs/coverage_2ddf73d.md |
+| smoke test passes on the synthesized netlist | basic passes on both variants | `make netlist-smoke-a`, `-b` at f059461 |
+| no unknown control output after reset (four-state) | none on any output lane or `spi_miso`, both variants | `make fourstate-a`, `-b` at f059461 |
 | every port has its pin and I/O standard | 45 ports, with pair, bank, VCCIO and termination | `make check-constraints` in the CI run |
 | a timing budget for each external interface, assumed figures marked | input lanes, output lanes, reference, SPI port | doc/timing_budgets.rst |
-| about 48,000 LUTs a variant (estimate) | A: 72,575 logic cells of 83,640 after packing, 93 DP16KD at a5656d5 | runs/partition_synth.md, known issue 4 |
+| about 48,000 LUTs a variant (estimate) | A: 72,575 logic cells of 83,640 after packing, 93 DP16KD; B: 59,806 and 97 | runs/release_f059461.md, known issue 4 |
 
+Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 ## Known issues
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Place and route sign-off not made on the final commit.** The committed flow (`flow/nextpnr.sh`: HeAP placer, shell locked to `flow/shell_placement.json`, partition in its regions of `flow/floorplan.json`) has not yet met every clock on four seeds of both variants at the final RTL, so release 1.0 is not made. Variant B met the sign-off at 6b86249 (seeds 1, 3 and 4). The four runs of A and seed 2 of B were still routing (50,000 to 100,000 overused wires left in A) when the runs had to end, so A has no figure from the committed flow; with HeAP and no floorplan the same RTL met every clock on seed 1 (runs/pnr_seed1_39d62d9_heap.md). Routing of A inside the region that the locked shell leaves (88.2% of its logic cells) is the open question. Runs on the netlists of d27c6c1 showed two further causes to take up: the lock fixes each shell cell's site but not which data input (DI or M) nextpnr gives a shell flip-flop, which once made a locked B run fail routing, and the probe nets of the divider check are not among the kept routes. On those netlists A met every clock with the shell locked and its partition in one region, and B missed a word clock on seeds 1 and 2 on the slot-zero pulse route and the side reset, the two paths that the RTL changes of 1598f6d and 9251675 have since registered.
-2. **Static placer.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with the side regions and the shell locked, so A keeps its whole partition in one region and only B uses side regions (doc/floorplan.rst).
+1. **Place and route margins.** The sign-off is met (runs/release_f059461.md), but the word clocks of variant A pass with 0.13 to 0.80 ns of slack and seed 4 of A misses clk_word_left by 0.180 ns. Its path is the slot-zero pulse, taken from the core clock on the falling word edge near the center (its crossing bound is half a word less the skew, 3.26 ns) and routed 3.85 ns to the left word timing beside the output buffers; the same path missed on seed 2 of B at 2301863 and 6b86249. A register stage between the word timing and the output buffers would remove the long route; that is an RTL change and was not made. The shell strips are two columns wide, so each lane's delay-line adapter spreads over 6 to 35 rows (lane 11: rows 59 to 93). With the shell placed from a run of B, lane 15's adapter (18 rows) was the worst clk_word_right path of every A run and failed two of four seeds (runs/pnr_seeds_2301863.md); the shell is now placed from a run of A, which uses every lane. Earlier, with the shell lock not restoring each flip-flop's data input, all four A runs failed routing (runs/pnr_seeds_6b86249.md).
+2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
-4. **Resources above the customer's estimate.** Variant A fills 86% of the logic cells (72,575 TRELLIS_COMB at a5656d5) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit.
+4. **Resources above the customer's estimate.** Variant A fills 87% of the logic cells (72,575 of 83,640 at f059461, 88.2% of the partition region) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit; the eye scan was not reduced, since both variants closed without it.
 5. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps), so no lane with its eye above that is tested, and the eye-scan paths for a best run at the top of the tap range (and the middle pass, which may be unreachable with 128 taps of 25 ps against a 2.08 ns bit; not proven) are uncovered.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock) holds only for an eye closure under 8 taps and an acquisition within its 4 frames. A marker pattern that drifts through the cell data from frame to frame can make every acquisition attempt time out, so there is no hard bound then. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. A phase step in mid-frame, lanes other than lane 5 and the 39 and 87 tap brackets of the bound are not tested.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
