@@ -61,9 +61,10 @@ distribution packages and checks that the FPGA tools are present.
 `make test` runs the lint of every unit in Verilator, Icarus and yosys, the generator, model,
 constraint, timing, shell placement and fault-runner tests, every unit testbench, the top-level
 testbench on both variants, synthesis and nextpnr packing of both variants, and the planted
-faults. It ends with a line `ci: N passed, M failed`. `make release` runs `pnr-seeds`,
-`coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`, `fourstate-b` and
-`test-top-long`.
+faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
+then runs `pnr-seeds`, `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`,
+`fourstate-b` and `test-top-long`, four at a time (`RELEASE_PARALLEL`), and fails if any of them
+fails. Synthesis reruns only when the content of its inputs or the yosys version changes.
 
 ## Status
 
