@@ -79,15 +79,15 @@ with an empty HOME.
 | Bin sort unit | done; largest variant-A units 128.7 to 138.9 MHz out of context on four seeds (aim 80 MHz) | runs/sort_ooc.md |
 | Link receiver | done; 186.7 to 195.5 MHz out of context on four seeds at 10f0f4c (aim 160 MHz) | runs/link_rx_ooc.md |
 | Shell, pins, primitive models | done; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database | `make check-constraints`, doc/pin_plan.rst |
-| Top-level testbench | 22 scenarios, 30 runs a variant, every one passing on both variants in the CI run at 2ddf73d, with the stub self-test (4 planted testbench faults caught); spy capture and read-back of every group, resets with an access at the earliest cycle of each port, lost lanes relocking within the stated time, frames cut by a core reset marked | `make test-top` |
-| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 54 latency runs of the CI run at 2ddf73d (both variants, both PLL edges, every resync and reset, the reference lane either side of a word boundary); 1,138 (or 1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Top-level testbench | 22 scenarios, 30 runs a variant, every one passing on both variants in the CI run at 458a0e5, with the stub self-test (4 planted testbench faults caught); spy capture and read-back of every group, resets with an access at the earliest cycle of each port, lost lanes relocking within the stated time, frames cut by a core reset marked | `make test-top` |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 54 latency runs of the CI run at 458a0e5 and of `make test-top-long` at f059461 (both variants, both PLL edges, every resync and reset, the reference lane either side of a word boundary); 1,138 (or 1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Rates | 1,000 events on each variant, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles), in `make release` at f059461 | `make test-top-long`, runs/release_f059461.md |
 | Line coverage | 90.9% of the RTL line points (93.0% without the 31 that no simulation counts), every uncovered group with its reason, in `make release` at f059461 (the same figures as at 2ddf73d, whose RTL and testbench are those of f059461) | `make coverage`, runs/coverage_2ddf73d.md, runs/release_f059461.md |
 | Gate netlist | basic passes on the synthesized netlist of both variants (latency 1,118 bit times) in `make release` at f059461 | `make netlist-smoke-a`, `-b` |
 | Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, in `make release` at f059461 | `make fourstate-a`, `-b` |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 2ddf73d: 19 targets passed, 0 failed, 25 min wall while release checks and two place-and-route runs shared the machine (load 15 to 48 on 15 cores) | `.ci/run` |
+| CI | CI run at 458a0e5: 19 targets passed, 0 failed, 15.7 min wall with the package installation, nothing else running | `.ci/run` |
 | Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json` (placed from a run of A, `runs/shell_placement_a.md`), partition in its regions, right PLL trim 5 steps. `make release` at f059461: every clock met with no hold violation, every crossing inside its bound with the run's skew, the shell on the committed sites in all eight runs and the bitstream packed, on seeds 1 (committed), 2 and 3 of A (core 79.80, 78.66, 79.23 MHz; word_left 121.92 to 132.82, word_right 125.77 to 130.11 MHz) and on all four seeds of B (core 79.33 to 79.77, word_left 126.90 to 132.64, word_right 127.10 to 133.26 MHz); seed 4 of A missed clk_word_left by 0.180 ns (117.48 MHz) | runs/release_f059461.md, `make pnr-seeds` |
 | Place and route, earlier | at 2301863 (shell placed from B, trim 4 steps) A missed clk_word_right on seeds 1 and 3 on lane 15's delay-line adapter; at 6b86249 every A run failed routing on a locked shell flip-flop; B with HeAP and no floorplan at 39d62d9: core 84.88, word 135.37 and 136.93 MHz | runs/pnr_seeds_2301863.md, runs/pnr_seeds_6b86249.md, runs/pnr_b_seed1_1598f6d.md |
 
@@ -134,4 +134,4 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset.
 12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
 13. **Later change not built.** The packer and the model carry 14-bit discarded-energy fields (tested with the `--sums` layouts), but the accumulators in the sort units are not built and neither variant has been closed with them.
-14. **CI time.** The CI run at 2ddf73d took 25 min on a machine loaded by release runs; the previous unloaded figure was about 15 min. Synthesis of both variants for the pack check is the longest step.
+14. **CI time.** The CI run at 458a0e5 took 15.7 min on an unloaded machine (25 min at 2ddf73d beside release runs), inside the 20-minute aim with little room; the top-level testbench (13 min) and the synthesis of both variants for the pack check (about 15 min each, side by side) are the longest steps.
