@@ -196,7 +196,7 @@ if mode == "locked":
         if net is None:
             continue
         ctx.disconnectPort(cell.name, other)
-        if port_net(cell, wanted) is None and wanted not in [item.first for item in each(cell.ports)]:
+        if wanted not in [item.first for item in each(cell.ports)]:
             cell.addInput(wanted)
         ctx.connectPort(net.name, cell.name, wanted)
         cell.setParam("SD", "1" if wanted == "DI" else "0")
