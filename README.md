@@ -96,7 +96,9 @@ with an empty HOME.
 Release 1.0 is commit f059461 with its documents and run records: `make release` ran once from a
 clean clone of f059461 and passed (exit status 0, 68 min on 15 cores), with every check below
 (runs/release_f059461.md). The RTL, testbench and models are those of 2ddf73d. Later commits
-changed documents and run records only.
+changed documents and run records, and f9b02ec two flow details: the synthesis stamp now fails
+when it cannot hash its inputs, and a redundant port test left the shell lock's input restore
+(the hook gave the same 6 moved flip-flops on the netlist of B; the release was not run again).
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
