@@ -87,7 +87,7 @@ with an empty HOME.
 | Gate netlist | basic passes on the synthesized netlist of both variants (latency 1,118 bit times) in `make release` at f059461 | `make netlist-smoke-a`, `-b` |
 | Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, in `make release` at f059461 | `make fourstate-a`, `-b` |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 458a0e5: 19 targets passed, 0 failed, 15.7 min wall with the package installation, nothing else running | `.ci/run` |
+| CI | CI run at 500f4f4: 19 targets passed, 0 failed, 15.6 min wall with the package installation, nothing else running (458a0e5: the same, 15.7 min) | `.ci/run` |
 | Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json` (placed from a run of A, `runs/shell_placement_a.md`), partition in its regions, right PLL trim 5 steps. `make release` at f059461: every clock met with no hold violation, every crossing inside its bound with the run's skew, the shell on the committed sites in all eight runs and the bitstream packed, on seeds 1 (committed), 2 and 3 of A (core 79.80, 78.66, 79.23 MHz; word_left 121.92 to 132.82, word_right 125.77 to 130.11 MHz) and on all four seeds of B (core 79.33 to 79.77, word_left 126.90 to 132.64, word_right 127.10 to 133.26 MHz); seed 4 of A missed clk_word_left by 0.180 ns (117.48 MHz) | runs/release_f059461.md, `make pnr-seeds` |
 | Place and route, earlier | at 2301863 (shell placed from B, trim 4 steps) A missed clk_word_right on seeds 1 and 3 on lane 15's delay-line adapter; at 6b86249 every A run failed routing on a locked shell flip-flop (both with `make pnr-seeds` of those commits) | runs/pnr_seeds_2301863.md, runs/pnr_seeds_6b86249.md |
 
