@@ -11,7 +11,8 @@ module bin_sort
   input  logic                  start,
   input  logic [W*KEY_BITS-1:0] key_in,
   output logic [K*KEY_BITS-1:0] key_out,
-  output logic                  done
+  output logic                  done,
+  output logic [SUM_BITS-1:0]   discarded
 );
 
   localparam int FOUND = net_index(W, K, P);
@@ -184,5 +185,100 @@ module bin_sort
     else if (load_bank)
       key_out <= merged;
   end
+
+  // discarded energy, the total of the input keys less the total of the kept keys. Both totals
+  // wrap at SUM_BITS, which leaves the difference exact, because it never exceeds the bin size
+  // times the largest energy (15,240 in the largest bin)
+  localparam int INPUT_BITS = ENERGY_BITS + $clog2(W);
+  localparam int TREE_STAGES = SUM_LATENCY - 1;
+  localparam int ADD_LEVELS = $clog2(K);
+  localparam int PER_STAGE = ADD_LEVELS <= TREE_STAGES ? 1 : (ADD_LEVELS + TREE_STAGES - 1) / TREE_STAGES;
+
+  if (TREE_STAGES < 1 || PER_STAGE > 2) begin : no_tree_room
+    $error("bin_sort: the kept energy tree needs more than two adder levels per stage in SUM_LATENCY");
+  end
+
+  // input total, one cycle behind key_in, taken into the hold register after its 48 cycles
+  logic [INPUT_BITS-1:0] cycle_sum;
+  logic [INPUT_BITS-1:0] input_sum;
+  logic                  input_first;
+  logic [LOOP_BITS-1:0]  input_count;
+  logic [SUM_BITS-1:0]   input_total;
+  logic [SUM_BITS-1:0]   input_hold;
+
+  always_comb begin
+    cycle_sum = '0;
+    for (int i = 0; i < W; i++)
+      cycle_sum = cycle_sum + INPUT_BITS'(key_in[i*KEY_BITS + KEY_BITS - ENERGY_BITS +: ENERGY_BITS]);
+  end
+
+  always_ff @(posedge clk)
+    input_sum <= cycle_sum;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      input_first <= 1'b0;
+      input_count <= '0;
+    end else begin
+      input_first <= start;
+      if (input_first)
+        input_count <= LOOP_BITS'(1);
+      else if (input_count == LOOP_BITS'(SCHED_CYCLES))
+        input_count <= '0;
+      else if (input_count != 0)
+        input_count <= input_count + 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    input_total <= (input_first ? '0 : input_total) + SUM_BITS'(input_sum);
+    if (input_count == LOOP_BITS'(SCHED_CYCLES))
+      input_hold <= input_total;
+  end
+
+  // kept total, a binary adder tree over the output bank with PER_STAGE levels per register
+  for (genvar level = 0; level <= ADD_LEVELS; level++) begin : kept_level
+    localparam int NODES = (K + (1 << level) - 1) >> level;
+    localparam int BITS = ENERGY_BITS + level;
+
+    logic [NODES*BITS-1:0] node;
+
+    if (level == 0) begin : rank
+      for (genvar n = 0; n < K; n++) begin : energy
+        assign node[n*BITS +: BITS] = key_out[n*KEY_BITS + KEY_BITS - ENERGY_BITS +: ENERGY_BITS];
+      end
+    end else begin : add
+      localparam int BELOW = (K + (1 << (level - 1)) - 1) >> (level - 1);
+
+      logic [NODES*BITS-1:0] pair_sum;
+
+      for (genvar n = 0; n < NODES; n++) begin : pair
+        if (2 * n + 1 < BELOW) begin : both
+          assign pair_sum[n*BITS +: BITS] = BITS'(kept_level[level-1].node[2*n*(BITS-1) +: BITS-1])
+                                            + BITS'(kept_level[level-1].node[(2*n+1)*(BITS-1) +: BITS-1]);
+        end else begin : single
+          assign pair_sum[n*BITS +: BITS] = BITS'(kept_level[level-1].node[2*n*(BITS-1) +: BITS-1]);
+        end
+      end
+
+      if (level % PER_STAGE == 0 || level == ADD_LEVELS) begin : stage
+        always_ff @(posedge clk) node <= pair_sum;
+      end else begin : through
+        assign node = pair_sum;
+      end
+    end
+  end
+
+  // the difference is loaded TREE_STAGES cycles after done, so it is new from SORT_DONE + SUM_LATENCY
+  logic [TREE_STAGES-1:0] sum_step;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      sum_step <= '0;
+      discarded <= '0;
+    end else begin
+      sum_step <= TREE_STAGES'({sum_step, done});
+      if (sum_step[TREE_STAGES-1])
+        discarded <= input_hold - SUM_BITS'(kept_level[ADD_LEVELS].node);
+    end
 
 endmodule

@@ -14,6 +14,7 @@ module tb_bin_sort;
   logic [W*KEY_BITS-1:0] key_in = '0;
   logic [K*KEY_BITS-1:0] key_out;
   logic done;
+  logic [SUM_BITS-1:0] discarded;
 
   bin_sort #(.W(W), .K(K), .P(P)) dut (.*);
 
