@@ -195,7 +195,7 @@ Crossing                       Method                                           
 ============================== =================================================================================================== =================== ============== ==============
 core to word_left              output buffer read a word ahead, quasi-static settings                                              8.333 less skew     2.329          1.943
 core to word_right             as core to word_left, across two PLLs                                                               8.333 less skew     1.965          2.437
-core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch                                         4.167 less skew
+core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch, then two rising-edge word flops        4.167 less skew
 word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            8.333 less skew     2.213          1.654
 word_right to core             as word_left to core, across two PLLs                                                               8.333 less skew     2.023          1.960
 SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
@@ -218,6 +218,10 @@ figure yet. The skew of a run is the larger probe arrival of its side (of both s
 ECLKSYNCB row). The probe figures are arrivals (clock-to-out and routing), not routing alone. Paths
 between the two edges of one clock (the SCK rising to falling edge path of the MISO shift, the
 slot-zero pulse retimed on the rising word edge) are timed by nextpnr against half the period. The
+pulse is retimed next to its falling-edge flop and registered once more by a word flop that is
+placed beside the word counter, so the long route to the side ends in a flop and not in the reload
+and read position logic. The counter reloads from that flop one word later, to 1 instead of 0,
+which leaves the count and every output word as they were. The
 lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no
 timing arc through them, so their write-ahead margin rests on the design alone.
 

@@ -11,6 +11,7 @@ module word_timing
 
   logic pulse_sampled;
   logic pulse_captured;
+  logic pulse_delayed;
   logic pulse_previous;
   logic reload;
 
@@ -24,12 +25,21 @@ module word_timing
   always_ff @(posedge clk_word)
     pulse_captured <= pulse_sampled;
 
-  // the pulse is seen in words 95 and 0, its first word reloads the counter
-  assign reload = pulse_captured && !pulse_previous;
+  // one more word flop, placed beside the counter, takes the long route from the capture near
+  // the core out of the reload and read position logic
+  always_ff @(posedge clk_word)
+    pulse_delayed <= pulse_captured;
+
+  // the delayed pulse is seen in words 0 and 1, so its first word reloads the counter to 1
+  assign reload = pulse_delayed && !pulse_previous;
 
   // the next count is an output too, so a consumer can register what it derives from the count
   always_comb
-    if (!rst_word_n || reload || word_count == 7'(EVENT_WORDS - 1))
+    if (!rst_word_n)
+      word_count_next = '0;
+    else if (reload)
+      word_count_next = 7'd1;
+    else if (word_count == 7'(EVENT_WORDS - 1))
       word_count_next = '0;
     else
       word_count_next = word_count + 7'd1;
@@ -39,7 +49,7 @@ module word_timing
       pulse_previous <= 1'b1;
       count_valid <= 1'b0;
     end else begin
-      pulse_previous <= pulse_captured;
+      pulse_previous <= pulse_delayed;
       if (reload)
         count_valid <= 1'b1;
     end
