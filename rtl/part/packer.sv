@@ -1,9 +1,7 @@
 module packer
   import tpg_timing_pkg::*;
   import tpg_map_pkg::*;
-#(
-  parameter int SUM_BITS = 14
-) (
+(
   // ranks above a budget and sums without a field are not read
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_BINS*EXP_ORDER_SLOTS*CELL_WORD_BITS-1:0] cells,

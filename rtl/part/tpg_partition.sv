@@ -31,7 +31,6 @@ module tpg_partition
 
   localparam int SIDE_LANES = NUM_LANES / 2;
   localparam int SIDE_OUT_LANES = OUT_LANES / 2;
-  localparam int SUM_BITS = 14;
   localparam int QUIET_CYCLES = 8;
 
   // event timing
@@ -430,6 +429,7 @@ module tpg_partition
 
   // sort and expansion, kept cells at a stride of EXP_ORDER_SLOTS ranks per bin
   logic [NUM_BINS*EXP_ORDER_SLOTS*CELL_WORD_BITS-1:0] cells;
+  logic [NUM_BINS*SUM_BITS-1:0]                      sums;
 
   for (genvar b = 0; b < NUM_BINS; b++) begin : bin
     localparam int WIDTH = int'(BIN_WIDTH[b*8 +: 8]);
@@ -451,7 +451,8 @@ module tpg_partition
       .start(bin_start[b]),
       .key_in(port_key[PORT_BASE*KEY_BITS +: WIDTH*KEY_BITS]),
       .key_out(kept_key),
-      .done(sort_done)
+      .done(sort_done),
+      .discarded(sums[b*SUM_BITS +: SUM_BITS])
     );
 
     expansion #(.BIN(b)) expand (
@@ -471,7 +472,7 @@ module tpg_partition
       (EXP_ORDER_SLOTS*CELL_WORD_BITS)'(bin_cells);
   end
 
-  // output frames; the discarded-energy sums are not built yet
+  // output frames
   logic [5:0]             payload_index;
   logic [OUT_LANES*8-1:0] payload;
   logic [OUT_LANES*8-1:0] out_byte;
@@ -480,7 +481,7 @@ module tpg_partition
 
   packer pack (
     .cells,
-    .sums({NUM_BINS*SUM_BITS{1'b0}}),
+    .sums,
     .payload_index,
     .payload
   );

@@ -22,8 +22,6 @@ module ooc_backend
   output logic                                   out_valid
 );
 
-  localparam int SUM_BITS = 14;
-
   logic [5:0]                                   slot_q;
   logic                                         core_active_q;
   logic [XING_BITS-1:0]                         slot_xing_q;

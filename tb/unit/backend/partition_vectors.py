@@ -30,6 +30,7 @@ def main(argv=None):
             energy[lane] = [0] * CELLS
 
     words = []
+    sums = []
     for b in data["bins"]:
         keys = sorted(((energy[c["lane"]][c["cell"]] << 7 | (~c["local_id"] & 0x7F), c["global_address"])
                        for c in b["cells"]), reverse=True)
@@ -37,10 +38,11 @@ def main(argv=None):
         for key, address in keys[:b["budget"]]:
             ranked.append(0 if key >> 7 == 0 else (key >> 7) << ADDRESS_BITS | address)
         words.append(ranked)
+        sums.append(sum(key >> 7 for key, _ in keys[b["budget"]:]))
 
     container = 0
     for f in data["fields"]:
-        value = words[f["bin"]][f["rank"]] if f["kind"] == "cell" else 0
+        value = words[f["bin"]][f["rank"]] if f["kind"] == "cell" else sums[f["bin"]]
         container |= (value & ((1 << f["width"]) - 1)) << (CONTAINER_BITS - f["offset"] - f["width"])
 
     if args.corrupt:

@@ -6,7 +6,6 @@ module tb_backend;
   localparam int MAX_OPS = 512;
   localparam int FIRST_EVENT_PERIOD = 2;
   localparam int RESET_CYCLES = 4;
-  localparam int SUM_BITS = 14;
 
   logic clk = 1'b0;
   always #8 clk = !clk;

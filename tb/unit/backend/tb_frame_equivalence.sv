@@ -7,7 +7,6 @@ module tb_frame_equivalence;
   import tpg_map_pkg::*;
 
   localparam int CYCLES = 200000;
-  localparam int SUM_BITS = 14;
 
   logic clk = 1'b0;
   always #5 clk = !clk;
