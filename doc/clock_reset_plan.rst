@@ -218,10 +218,12 @@ figure yet. The skew of a run is the larger probe arrival of its side (of both s
 ECLKSYNCB row). The probe figures are arrivals (clock-to-out and routing), not routing alone. Paths
 between the two edges of one clock (the SCK rising to falling edge path of the MISO shift, the
 slot-zero pulse retimed on the rising word edge) are timed by nextpnr against half the period. The
-pulse is retimed next to its falling-edge flop and registered once more by a word flop that is
-placed beside the word counter, so the long route to the side ends in a flop and not in the reload
+pulse is retimed next to its falling-edge flop and registered once more by a word flop that feeds
+only the word counter logic, so the long route to the side ends in a flop and not in the reload
 and read position logic. The counter reloads from that flop one word later, to 1 instead of 0,
-which leaves the count and every output word as they were. The
+which leaves the count and every output word of steady operation as they were. After a word
+domain reset the first valid count comes one word later, so the output of that domain resumes
+one nibble later in the frame. The
 lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no
 timing arc through them, so their write-ahead margin rests on the design alone.
 

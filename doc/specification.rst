@@ -468,11 +468,11 @@ every slot 0.
 
 Every event the unit sends a slot-zero pulse to both word domains. The pulse is a core register
 that is high during slot 47. Each word domain samples it on the falling word clock edge, half a word
-after the core edge that launched it, and retimes it on the next rising edge. A word clock up to
-2.0 ns early or late against the core clock therefore takes the pulse in the same word, and the
-pulse reaches the word counter at the same rising edge as a direct capture would. Each word domain
-reloads its word counter from the pulse every event, so word 0 is the word that starts with
-slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse reloads
+after the core edge that launched it, retimes it on the next rising edge and registers it once more
+beside the word counter. A word clock up to 2.0 ns early or late against the core clock therefore
+takes the pulse in the same word. Each word domain reloads its word counter from the pulse every
+event, one word after a direct capture would, and loads 1, so word 0 is still the word that starts
+with slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse reloads
 the counter, and the lanes of that domain are masked until then.
 
 
@@ -857,8 +857,9 @@ only in slots 133 to 135                         sent as without the reset, vali
 
 During a reset of a word domain, and until the first slot-zero pulse after it reloads the word
 counter, the output lanes of that domain send zeros. Sending resumes in the middle of a frame, with
-frame bit 56 on ``tx_word`` in word 2 after the reload, and the first whole frame starts in word
-84 + ``half``.
+frame bit 60 (56 with ``half``) on ``tx_word`` in word 3, and the first whole frame starts in word
+84 + ``half``. The reload from the second pulse flop makes this one nibble later than a direct
+capture would, and every later word is the same.
 
 No port accepts a transfer while the logic behind it is in reset. A partition register access
 during a core datapath reset, or in the cycle of its release, gets the error response. A lane in
