@@ -27,6 +27,8 @@ PAYLOAD_BITS_PER_CYCLE = 8
 CELL_FIELD_BITS = 20
 SUM_FIELD_BITS = 14
 SUM_CELLS_REMOVED = 20
+EXP_READ_LATENCY = 2
+LAYOUTS = ("sums", "cells")
 EXP_DEPTH = 128
 ETA_BITS = 7
 PHI_BITS = 6
@@ -375,41 +377,137 @@ def plan(size, budget, width):
 
 # field table
 
+class LayoutError(Exception):
+    def __init__(self, variant, faults):
+        super().__init__("\n".join(f"variant {variant}: {fault}" for fault in faults))
+        self.faults = faults
+
+
 def reduced_budgets(budgets):
-    """Budgets after the later change: 20 cells fewer, always taken from the deepest rank left."""
+    """Budgets of the sums layout: 20 ranks fewer, one at a time from the largest budget left."""
     budgets = list(budgets)
     for _ in range(SUM_CELLS_REMOVED):
         deepest = max(range(len(budgets)), key=lambda b: (budgets[b], -b))
         if budgets[deepest] <= 1:
-            raise RuntimeError("no rank left to give up for the sum fields")
+            return None
         budgets[deepest] -= 1
     return budgets
 
 
+def payload_bytes(offset, width):
+    """Payload bytes, counted within each lane, that carry bits offset to offset + width - 1."""
+    return [((offset + bit) % LANE_PAYLOAD_BITS) // PAYLOAD_BITS_PER_CYCLE for bit in range(width)]
+
+
+def first_needed(field):
+    """Payload byte at which the packer sends the field's earliest bit on any lane.
+
+    A field that straddles two lanes is needed from byte 0 of the second lane, which is
+    earlier than the byte of its first bit on the first lane.
+    """
+    return min(payload_bytes(field["offset"], field["width"]))
+
+
+def first_sum_byte():
+    """Lowest payload byte that may carry a sum bit (rule 1)."""
+    valid = timing_constant("SORT_DONE") + timing_constant("SUM_LATENCY")
+    return valid + timing_constant("PACK_READ_LEAD") - timing_constant("PAYLOAD_START")
+
+
+def sum_margin(field):
+    """Slots from the sum becoming valid to the packer's first read of any of its bits."""
+    return first_needed(field) - first_sum_byte()
+
+
+def cell_margin(field, slot):
+    """Slots from the cell word of read slot `slot` being registered to its first packer read."""
+    issued = timing_constant("SORT_DONE") + slot // 2
+    needed = timing_constant("PAYLOAD_START") + first_needed(field) - timing_constant("PACK_READ_LEAD")
+    return needed - issued - EXP_READ_LATENCY
+
+
+def sum_faults(field):
+    faults = []
+    name = f"sum of bin {field['bin']} at bits {field['offset']} to {field['offset'] + field['width'] - 1}"
+    if sum_margin(field) < 0:
+        faults.append(f"{name} is read from payload byte {first_needed(field)}, before byte "
+                      f"{first_sum_byte()} (SORT_DONE + SUM_LATENCY + PACK_READ_LEAD)")
+    if field["offset"] // LANE_PAYLOAD_BITS != (field["offset"] + field["width"] - 1) // LANE_PAYLOAD_BITS:
+        faults.append(f"{name} crosses from lane {field['offset'] // LANE_PAYLOAD_BITS} into lane "
+                      f"{(field['offset'] + field['width'] - 1) // LANE_PAYLOAD_BITS}")
+    return faults
+
+
+def layout_faults(fields, bins, sums=True):
+    """Every placement fault of a field table and its expansion read order."""
+    faults = []
+    summed = sorted(f["bin"] for f in fields if f["kind"] == "sum")
+    if summed != (list(range(len(bins))) if sums else []):
+        faults.append(f"sum fields for bins {summed}, expected "
+                      f"{'one per bin' if sums else 'none in the cells layout'}")
+    covered = set()
+    for field in fields:
+        bits = set(range(field["offset"], field["offset"] + field["width"]))
+        if field["offset"] < 0 or field["offset"] + field["width"] > CONTAINER_BITS:
+            faults.append(f"field at bit {field['offset']} leaves the {CONTAINER_BITS}-bit container")
+        if bits & covered:
+            faults.append(f"field at bit {field['offset']} overlaps another field")
+        covered |= bits
+        if field["kind"] == "sum":
+            faults += sum_faults(field)
+    for b in bins:
+        ranks = {f["rank"]: f for f in fields if f["kind"] == "cell" and f["bin"] == b["index"]}
+        if sorted(b["exp_order"]) != sorted(ranks):
+            faults.append(f"bin {b['index']}: read order is not a permutation of its ranks")
+            continue
+        for slot, rank in enumerate(b["exp_order"]):
+            margin = cell_margin(ranks[rank], slot)
+            if margin < 0:
+                faults.append(f"bin {b['index']}: read slot {slot} (rank {rank}) reaches the packer "
+                              f"{-margin} slots late")
+    return faults
+
+
+def check_layout(mapping):
+    faults = layout_faults(mapping["fields"], mapping["bins"], mapping["sums"])
+    if faults:
+        raise LayoutError(mapping["variant"], faults)
+
+
 def field_table(budgets, sums):
+    """Cell fields bin by bin in rank order, each bin's sum after its cells where the rules allow.
+
+    A sum whose place breaks a rule waits, and the cell fields that follow move up; padding is
+    added only when no cell field is left to fill the gap.
+    """
     fields = []
+    waiting = []
     offset = 0
+
+    def place_waiting():
+        nonlocal offset
+        while waiting:
+            field = {"offset": offset, "width": SUM_FIELD_BITS, "kind": "sum", "bin": waiting[0]}
+            if sum_faults(field):
+                return
+            fields.append(field)
+            waiting.pop(0)
+            offset += SUM_FIELD_BITS
+
     for index, budget in enumerate(budgets):
         for rank in range(budget):
+            place_waiting()
             fields.append({"offset": offset, "width": CELL_FIELD_BITS, "kind": "cell",
                            "bin": index, "rank": rank})
             offset += CELL_FIELD_BITS
         if sums:
-            fields.append({"offset": offset, "width": SUM_FIELD_BITS, "kind": "sum", "bin": index})
-            offset += SUM_FIELD_BITS
-    if offset > CONTAINER_BITS:
-        raise RuntimeError(f"field table needs {offset} bits, container has {CONTAINER_BITS}")
+            waiting.append(index)
+            place_waiting()
+    while waiting and offset < CONTAINER_BITS:
+        place_waiting()
+        if waiting:
+            offset += 1
     return fields
-
-
-def first_needed(field):
-    """Payload cycle at which the packer sends the field's earliest bit on any lane.
-
-    A field that straddles two lanes is needed from cycle 0 of the second lane, which is
-    earlier than the cycle of its first bit on the first lane.
-    """
-    return min(((field["offset"] + bit) % LANE_PAYLOAD_BITS) // PAYLOAD_BITS_PER_CYCLE
-               for bit in range(field["width"]))
 
 
 def expansion_order(fields, bins):
@@ -423,25 +521,33 @@ def expansion_order(fields, bins):
 
 # map
 
-def build_map(path, sums=False):
+def build_map(path, layout="sums"):
+    if layout not in LAYOUTS:
+        raise ValueError(f"layout {layout!r} is not one of {LAYOUTS}")
+    sums = layout == "sums"
     geometry = parse_geometry(path, load_geometry(path))
+    full = [entry["budget"] for entry in geometry["bins"]]
+    budgets = reduced_budgets(full) if sums else full
+    if budgets is None:
+        raise GeometryError(path, [f"budgets add up to {sum(full)}, too few to give up "
+                                   f"{SUM_CELLS_REMOVED} ranks and keep one in every bin"])
     bins = []
     port_base = 0
-    for entry in geometry["bins"]:
+    for entry, cells_budget, budget in zip(geometry["bins"], full, budgets):
         cells = entry["cells"]
         times = [cell[1] for cell in cells]
         width = min_width(times)
         placed, method = schedule_bin(cells, width)
-        sort_plan = plan(len(cells), entry["budget"], width)
         bins.append({
             "index": entry["index"],
             "size": len(cells),
-            "budget": entry["budget"],
+            "budget": budget,
+            "cells_budget": cells_budget,
             "peak": max(times.count(t) for t in set(times)),
             "width": width,
             "port_base": port_base,
             "method": method,
-            "plan": sort_plan,
+            "plan": plan(len(cells), budget, width),
             "cells": [{"local_id": local_id, "lane": cell[0], "cell": cell[1], "cycle": cycle,
                        "port": port, "module": cell[2],
                        "global_address": global_address(cell[3], cell[4])}
@@ -449,17 +555,14 @@ def build_map(path, sums=False):
         })
         port_base += width
 
-    budgets = [b["budget"] for b in bins]
-    if sums:
-        budgets = reduced_budgets(budgets)
-        for b, budget in zip(bins, budgets):
-            b["budget"] = budget
     fields = field_table(budgets, sums)
     for b, order in zip(bins, expansion_order(fields, len(bins))):
         b["exp_order"] = order
-    return {"path": Path(path), "variant": geometry["variant"], "rules": geometry["rules"],
-            "lane_module": geometry["lane_module"], "bins": bins, "ports": port_base,
-            "fields": fields, "sums": sums}
+    mapping = {"path": Path(path), "variant": geometry["variant"], "rules": geometry["rules"],
+               "lane_module": geometry["lane_module"], "bins": bins, "ports": port_base,
+               "fields": fields, "sums": sums}
+    check_layout(mapping)
+    return mapping
 
 
 def crossbar_tables(mapping):
@@ -534,6 +637,8 @@ def render_package(mapping):
         f"  localparam int MAX_BINS = {MAX_BINS};",
         f"  localparam int NUM_PORTS = {mapping['ports']};",
         f"  localparam int NUM_FIELDS = {len(fields)};",
+        f"  localparam bit LAYOUT_SUMS = 1'b{int(mapping['sums'])};",
+        f"  localparam int NUM_SUM_FIELDS = {sum(1 for f in fields if f['kind'] == 'sum')};",
         f"  localparam int EXP_DEPTH = {EXP_DEPTH};",
         f"  localparam int EXP_ORDER_SLOTS = {MAX_BUDGET + 2};",
         "",
@@ -611,7 +716,7 @@ def render_json(mapping):
         "field_layout": "cells_and_sums" if mapping["sums"] else "cells",
         "planner": PLANNER,
     }
-    note = generated_line(mapping, "gen/mapgen.py --sums" if mapping["sums"] else "gen/mapgen.py")
+    note = generated_line(mapping, "gen/mapgen.py" if mapping["sums"] else "gen/mapgen.py --layout cells")
     lines = ["{" + f"\"generated\": {json_value(note[len('generated '):])},"]
     lines += [f"  \"{key}\": {json_value(value)}," for key, value in head.items()]
     lines.append("  \"bins\": [")
@@ -663,17 +768,23 @@ def timing_constant(name):
 
 
 def tightest_read(mapping):
-    """Read slot with the fewest core cycles from its issue to its field's first payload cycle."""
-    lead = timing_constant("PAYLOAD_START") - timing_constant("SORT_DONE")
+    """Cell read slot with the fewest slots of margin, as (margin, bin, slot, rank)."""
     worst = None
     for b in mapping["bins"]:
         fields = {f["rank"]: f for f in mapping["fields"]
                   if f["kind"] == "cell" and f["bin"] == b["index"]}
         for slot, rank in enumerate(b["exp_order"]):
-            margin = lead + first_needed(fields[rank]) - slot // 2
+            margin = cell_margin(fields[rank], slot)
             if worst is None or margin < worst[0]:
                 worst = (margin, b["index"], slot, rank)
     return worst
+
+
+def tightest_sum(mapping):
+    """Sum field with the fewest slots of margin, as (margin, field)."""
+    sums = [f for f in mapping["fields"] if f["kind"] == "sum"]
+    return min(((sum_margin(f), f) for f in sums), key=lambda item: (item[0], item[1]["bin"]),
+               default=None)
 
 
 def render_report(mappings):
@@ -696,6 +807,20 @@ def render_report(mappings):
            "every run of consecutive link positions, and takes the schedule with the fewest "
            "(lane, hold) sources per port and then the least hold. Only if neither succeeds does it "
            "fill each cycle with the oldest waiting cells. The method column names the one used.",
+           "",
+           "Field table", "-----------", "",
+           f"The geometry gives the budgets of the cells-only layout of release 1.0. The sums layout "
+           f"removes {SUM_CELLS_REMOVED} ranks, one at a time from the bin with the largest "
+           "remaining budget (the lower bin index on a tie), and the budgets, sort figures and "
+           "read orders below are those of the sums layout. Cell fields follow bin by bin in rank "
+           f"order, and the {SUM_FIELD_BITS}-bit sum field of a bin follows its last cell field. "
+           "A sum field whose bits would fall in a payload byte read before the sum is valid, or "
+           "that would cross a lane boundary, waits while the following cell fields move up, and it "
+           "takes the first place that meets both rules.",
+           "",
+           "Expansion reads start at ``SORT_DONE``, two per cycle in ``EXP_ORDER``, and a cell word "
+           f"is registered {EXP_READ_LATENCY} cycles after its read. The margin of a cell read "
+           "counts the slots from that register to the packer's first read of any bit of the field.",
            ""]
     for mapping in mappings:
         title = f"Variant {mapping['variant']}"
@@ -718,10 +843,7 @@ def render_report(mappings):
         out += [f"The crossbar of variant {mapping['variant']} has {mapping['ports']} ports. The "
                 f"lane delay lines hold {sum(xbar['lane_hold']) * ENERGY_BITS} register bits, and a "
                 f"port reads from {min(counts)} to {max(counts)} sources ({sum(counts)} in all).", ""]
-        margin, index, slot, rank = tightest_read(mapping)
-        out += [f"Expansion reads start at ``SORT_DONE``, two per cycle in ``EXP_ORDER``. The "
-                f"tightest is read slot {slot} of bin {index} (rank {rank}), issued {margin} core "
-                f"cycles before the payload cycle that first needs its field.", ""]
+        out += field_report(mapping)
 
     out += ["Encodings", "---------", "",
             f"The global address of a cell is {ADDRESS_BITS} bits, the integer part of its eta "
@@ -741,13 +863,45 @@ def render_report(mappings):
         ["``XBAR_LOCAL_ID``", "8", "per port and cycle, the local identifier of the cell"],
     ]
     out += rst_table(["Table", "Bits", "Entry"], rows, align_left=True) + [""]
-    out += ["The ``--sums`` option writes the later field layout to ``maps/variant_*_sums.json`` "
-            f"for tests. It removes {SUM_CELLS_REMOVED} cells, one at a time from the bin with the "
-            "largest remaining budget (the lower bin index on a tie), and follows every bin's cell "
-            f"fields with one {SUM_FIELD_BITS}-bit ``sum`` field. The bins of that map carry the "
-            "reduced budgets. In both maps the ``port`` of a cell counts from the bin's "
-            "``port_base``.", ""]
+    out += ["In both layouts the ``port`` of a cell counts from the bin's ``port_base``.", ""]
     return "\n".join(out)
+
+
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def field_report(mapping):
+    sums = {f["bin"]: f for f in mapping["fields"] if f["kind"] == "sum"}
+    used = sum(f["width"] for f in mapping["fields"])
+    end = max(f["offset"] + f["width"] for f in mapping["fields"])
+    deferred = 0
+    rows = []
+    for b in mapping["bins"]:
+        field = sums[b["index"]]
+        last = max(f["offset"] for f in mapping["fields"] if f["kind"] == "cell" and f["bin"] == b["index"])
+        if field["offset"] != last + CELL_FIELD_BITS:
+            deferred += 1
+        first = first_needed(field)
+        last = max(payload_bytes(field["offset"], field["width"]))
+        rows.append([b["index"], b["cells_budget"], b["budget"], field["offset"],
+                     field["offset"] // LANE_PAYLOAD_BITS, f"{first} to {last}", sum_margin(field)])
+    margin, field = tightest_sum(mapping)
+    cell, index, slot, rank = tightest_read(mapping)
+    header = ["Bin", "Budget 1.0", "Budget", "Sum offset", "Lane", "Bytes", "Margin"]
+    out = [f"The field table of variant {mapping['variant']} holds "
+           f"{sum(b['budget'] for b in mapping['bins'])} cell fields and {len(sums)} sum fields, "
+           f"{used} bits of {CONTAINER_BITS}, and its last field ends at bit {end - 1}. "
+           f"{plural(deferred, 'sum field') if deferred else 'No sum field'} "
+           f"{'is' if deferred == 1 else 'are'} placed after cell fields of a later bin. The margin of a sum "
+           "counts the slots from the sum becoming valid to the packer's first read of any of its "
+           "bits, and the bytes are those of its lane that carry it.", ""]
+    out += rst_table(header, rows) + [""]
+    out += [f"The tightest sum is that of bin {field['bin']} (bits {field['offset']} to "
+            f"{field['offset'] + field['width'] - 1}, {plural(margin, 'slot')} of margin). The "
+            f"tightest cell read is read slot {slot} of bin {index} (rank {rank}), whose word "
+            f"reaches the packer with {plural(cell, 'slot')} of margin.", ""]
+    return out
 
 
 def write(path, text):
@@ -760,17 +914,20 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("geometry", nargs="+", help="geometry files, one per variant")
     parser.add_argument("--root", default=str(ROOT), help="folder the products are written under")
-    parser.add_argument("--report", help="write the generator report here")
-    parser.add_argument("--sums", action="store_true",
-                        help="write only the JSON map with the later field layout (cells and sums)")
+    parser.add_argument("--report", help="write the generator report here (sums layout only)")
+    parser.add_argument("--layout", choices=LAYOUTS, default="sums",
+                        help="cells and sums (package and JSON map), or the cells-only layout of "
+                             "release 1.0 (JSON map maps/variant_x_cells.json only)")
     parser.add_argument("--check", action="store_true", help="check the geometry and write nothing")
     args = parser.parse_args(argv)
+    if args.report and args.layout != "sums":
+        parser.error("--report needs the sums layout")
 
     mappings = []
     try:
         for path in args.geometry:
-            mappings.append(build_map(path, sums=args.sums))
-    except GeometryError as error:
+            mappings.append(build_map(path, args.layout))
+    except (GeometryError, LayoutError) as error:
         print(f"mapgen: error: {error}", file=sys.stderr)
         return 1
     except (OSError, yaml.YAMLError) as error:
@@ -782,12 +939,12 @@ def main(argv=None):
     root = Path(args.root)
     for mapping in mappings:
         letter = mapping["variant"].lower()
-        if args.sums:
-            write(root / "maps" / f"variant_{letter}_sums.json", render_json(mapping))
+        if args.layout == "cells":
+            write(root / "maps" / f"variant_{letter}_cells.json", render_json(mapping))
         else:
             write(root / "rtl" / "gen" / letter / "tpg_map_pkg.sv", render_package(mapping))
             write(root / "maps" / f"variant_{letter}.json", render_json(mapping))
-    if args.report and not args.sums:
+    if args.report:
         write(Path(args.report), render_report(mappings))
     return 0
 

@@ -4,7 +4,7 @@ BACKEND_UNITS := expansion packer tx_frame control_regs out_buffer
 BACKEND_RTL := rtl/mem/mem_tdp_1clk.sv rtl/mem/mem_sdp_2clk.sv \
 	$(addprefix rtl/part/,$(addsuffix .sv,$(BACKEND_UNITS)))
 BACKEND_VARIANTS := a b
-BACKEND_CASES := a b a_sums b_sums
+BACKEND_CASES := a b a_cells b_cells
 
 .PHONY: test-backend test-partition test-partition-late-lanes lint-backend lint-partition synth-partition
 
@@ -19,9 +19,9 @@ test-backend:
 	set -e; for c in $(BACKEND_CASES); do \
 	  rm -rf $(BACKEND_BUILD)/$$c; \
 	  $(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_$$c.json --out $(BACKEND_BUILD)/$$c/vectors \
-	    $$(case $$c in *_sums) echo --sums-package $(BACKEND_BUILD)/$$c/tpg_map_pkg.sv \
-	      --geometry geometry/variant_$${c%_sums}.yaml;; esac); \
-	  case $$c in *_sums) package=$(BACKEND_BUILD)/$$c/tpg_map_pkg.sv;; *) package=rtl/gen/$$c/tpg_map_pkg.sv;; esac; \
+	    $$(case $$c in *_cells) echo --cells-package $(BACKEND_BUILD)/$$c/tpg_map_pkg.sv \
+	      --geometry geometry/variant_$${c%_cells}.yaml;; esac); \
+	  case $$c in *_cells) package=$(BACKEND_BUILD)/$$c/tpg_map_pkg.sv;; *) package=rtl/gen/$$c/tpg_map_pkg.sv;; esac; \
 	  verilator --binary --timing -Wall -j 4 $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv $$package \
 	    $(BACKEND_RTL) tb/unit/backend/tb_backend.sv --top-module tb_backend \
 	    -Mdir $(BACKEND_BUILD)/$$c/obj_dir -o tb_backend > $(BACKEND_BUILD)/$$c/build.log 2>&1 \
@@ -92,12 +92,12 @@ test-partition-late-lanes: test-partition
 	  | tee $(BACKEND_BUILD)/partition_a/late_lanes.log
 	grep -q '^PASS' $(BACKEND_BUILD)/partition_a/late_lanes.log
 
-# each back-end unit alone, in all three front ends, against both packages and the later layout
+# each back-end unit alone, in all three front ends, against both packages and the cells-only layout
 lint-backend:
 	mkdir -p $(BACKEND_BUILD)/lint
-	$(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a_sums.json --out $(BACKEND_BUILD)/lint/sums \
-	  --sums-package $(BACKEND_BUILD)/lint/sums/tpg_map_pkg.sv --geometry geometry/variant_a.yaml > /dev/null
-	set -e; for package in rtl/gen/a/tpg_map_pkg.sv rtl/gen/b/tpg_map_pkg.sv $(BACKEND_BUILD)/lint/sums/tpg_map_pkg.sv; do \
+	$(PYTHON) tb/unit/backend/make_vectors.py --map maps/variant_a_cells.json --out $(BACKEND_BUILD)/lint/cells \
+	  --cells-package $(BACKEND_BUILD)/lint/cells/tpg_map_pkg.sv --geometry geometry/variant_a.yaml > /dev/null
+	set -e; for package in rtl/gen/a/tpg_map_pkg.sv rtl/gen/b/tpg_map_pkg.sv $(BACKEND_BUILD)/lint/cells/tpg_map_pkg.sv; do \
 	  for unit in $(BACKEND_UNITS); do \
 	    echo "lint-backend: $$unit with $$package"; \
 	    verilator --lint-only -Wall $(BACKEND_WAIVERS) rtl/part/tpg_timing_pkg.sv $$package $(BACKEND_RTL) \

@@ -3,7 +3,7 @@ MAP_GEOMETRY := geometry/variant_a.yaml geometry/variant_b.yaml
 MAP_INPUTS := $(MAP_GEOMETRY) gen/mapgen.py gen/sortnet.py rtl/part/tpg_timing_pkg.sv
 MAP_PRODUCTS := rtl/gen/a/tpg_map_pkg.sv rtl/gen/b/tpg_map_pkg.sv \
 	rtl/gen/a/tpg_sortnet_pkg.sv rtl/gen/b/tpg_sortnet_pkg.sv \
-	maps/variant_a.json maps/variant_b.json maps/variant_a_sums.json maps/variant_b_sums.json \
+	maps/variant_a.json maps/variant_b.json maps/variant_a_cells.json maps/variant_b_cells.json \
 	doc/generator_report.rst
 MAP_VARIANTS := a b
 XBAR_SOURCES = rtl/part/tpg_timing_pkg.sv rtl/gen/$(1)/tpg_map_pkg.sv rtl/part/xbar.sv
@@ -17,7 +17,7 @@ maps:
 		echo "maps: inputs and products unchanged"; \
 	else \
 		$(PYTHON) gen/mapgen.py $(MAP_GEOMETRY) --report doc/generator_report.rst && \
-		$(PYTHON) gen/mapgen.py --sums $(MAP_GEOMETRY) && \
+		$(PYTHON) gen/mapgen.py --layout cells $(MAP_GEOMETRY) && \
 		$(PYTHON) gen/sortnet.py --map maps/variant_a.json --package rtl/gen/a/tpg_sortnet_pkg.sv && \
 		$(PYTHON) gen/sortnet.py --map maps/variant_b.json --package rtl/gen/b/tpg_sortnet_pkg.sv && \
 		sha256sum $(MAP_INPUTS) $(MAP_PRODUCTS) > $(MAP_BUILD)/maps.sha256 && \

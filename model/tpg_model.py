@@ -16,6 +16,7 @@ TABLE_DEPTH = 128
 LOCAL_ID_BITS = 7
 KEY_BITS = ENERGY_BITS + LOCAL_ID_BITS
 SUM_BITS = 14
+LAYOUTS = ("cells", "cells_and_sums")
 COUNTER_MAX = 0xFFFF
 GOOD_FRAMES_DEFAULT = 2
 
@@ -78,6 +79,7 @@ class TpgMap:
     lane_present: list
     bins: list
     fields: list
+    layout: str = "cells"
     container_bits: int = CONTAINER_BITS
     out_lanes: int = OUT_LANES
     lane_payload_bits: int = LANE_PAYLOAD_BITS
@@ -153,8 +155,18 @@ def load_map(source):
         covered[item.offset:item.offset + item.width] = b"\x01" * item.width
         fields.append(item)
 
+    # a map without the key is a cells-only map of release 1.0 or a hand-made one, named by its fields
+    summed = sorted(item.bin for item in fields if item.kind == "sum")
+    layout = data.get("field_layout", "cells_and_sums" if summed else "cells")
+    if layout not in LAYOUTS:
+        raise ValueError("field layout %r is not one of %s" % (layout, ", ".join(LAYOUTS)))
+    if summed != (list(range(len(bins))) if layout == "cells_and_sums" else []):
+        raise ValueError("a %s map needs %s, sum fields name bins %r"
+                         % (layout, "one sum field per bin" if layout == "cells_and_sums"
+                            else "no sum field", summed))
+
     return TpgMap(variant=data.get("variant", "?"), lane_present=lane_present, bins=bins,
-                  fields=fields, container_bits=container_bits, out_lanes=out_lanes,
+                  fields=fields, layout=layout, container_bits=container_bits, out_lanes=out_lanes,
                   lane_payload_bits=lane_payload_bits)
 
 

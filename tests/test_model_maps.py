@@ -9,8 +9,8 @@ from test_model import ROOT, check_output, read_json
 VARIANTS = {"a": (24, 24, 8, 120), "b": (28, 20, 4, 96)}
 
 
-def map_path(variant, sums=False):
-    return os.path.join(ROOT, "maps", "variant_%s%s.json" % (variant, "_sums" if sums else ""))
+def map_path(variant, sums=True):
+    return os.path.join(ROOT, "maps", "variant_%s%s.json" % (variant, "" if sums else "_cells"))
 
 
 def run_map(path, energy_of, events=1, seed=0):
@@ -30,25 +30,37 @@ def run_map(path, energy_of, events=1, seed=0):
     return model, output
 
 
-def check_shape(model, bins, present, smallest, largest):
+def check_shape(model, bins, present, smallest, largest, sums=True):
     sizes = [item.size for item in model.map.bins]
     assert len(model.map.bins) == bins and sum(model.map.lane_present) == present
     assert min(sizes) == smallest and max(sizes) == largest
-    assert sum(item.budget for item in model.map.bins) == 280
-    assert [(field.kind, field.width) for field in model.map.fields] == [("cell", 20)] * 280
-    assert sorted(field.offset for field in model.map.fields) == list(range(0, 5600, 20))
     assert sum(sizes) == 48 * present
+    cells = [field for field in model.map.fields if field.kind == "cell"]
+    assert {field.width for field in cells} == {20}
+    if sums:
+        assert model.map.layout == "cells_and_sums"
+        assert sum(item.budget for item in model.map.bins) == len(cells) == 260
+        assert sorted(field.bin for field in model.map.fields if field.kind == "sum") == list(range(bins))
+        assert sum(field.width for field in model.map.fields) == 5200 + 14 * bins
+    else:
+        assert model.map.layout == "cells"
+        assert sum(item.budget for item in model.map.bins) == 280
+        assert [(field.kind, field.width) for field in model.map.fields] == [("cell", 20)] * 280
+        assert sorted(field.offset for field in model.map.fields) == list(range(0, 5600, 20))
 
 
+@pytest.mark.parametrize("sums", [False, True])
 @pytest.mark.parametrize("variant", sorted(VARIANTS))
-def test_map_shape(variant):
-    check_shape(Model(map_path(variant)), *VARIANTS[variant])
+def test_map_shape(variant, sums):
+    check_shape(Model(map_path(variant, sums)), *VARIANTS[variant], sums=sums)
 
 
 def test_map_shape_check_fails_on_other_map():
     with pytest.raises(AssertionError):
         check_shape(Model(os.path.join(ROOT, "tests", "cases", "model", "synthetic_map.json")),
-                    *VARIANTS["b"])
+                    *VARIANTS["b"], sums=False)
+    with pytest.raises(AssertionError):
+        check_shape(Model(map_path("a", False)), *VARIANTS["a"], sums=True)
 
 
 def check_schedule_order(map_data):
@@ -140,11 +152,11 @@ def test_random_events(variant, sums):
 
 @pytest.mark.parametrize("variant", sorted(VARIANTS))
 def test_sums_layout_fields(variant):
-    model = Model(map_path(variant, True))
+    model = Model(map_path(variant))
     sums = [field for field in model.map.fields if field.kind == "sum"]
     assert len(sums) == len(model.map.bins) and {field.width for field in sums} == {14}
     assert sorted(field.bin for field in sums) == list(range(len(model.map.bins)))
-    _, output = run_map(map_path(variant, True), lambda lane, cell, number: 127)
+    _, output = run_map(map_path(variant), lambda lane, cell, number: 127)
     for item in model.map.bins:
         assert output.sums[item.index] == 127 * (item.size - item.budget)
 

@@ -37,6 +37,11 @@ package tpg_timing_pkg;
   localparam int OUT_START = 88;
   localparam int PAYLOAD_START = OUT_START + 2;
 
+  // discarded-energy sums
+  localparam int SUM_BITS = 14;
+  localparam int SUM_LATENCY = 4;        // the sum register holds the new sum from slot SORT_DONE + SUM_LATENCY
+  localparam int PACK_READ_LEAD = 1;     // payload byte p is read by the packer in slot PAYLOAD_START + p - 1
+
   localparam int GOOD_FRAMES_DEFAULT = 2;
 
   /* verilator lint_on UNUSEDPARAM */

@@ -205,16 +205,16 @@ def main(argv=None):
                         help="flip one bit of one expected frame, to show that the testbench fails")
     parser.add_argument("--late-order", action="store_true",
                         help="reverse every EXP_ORDER, to show that the slack check fails")
-    parser.add_argument("--sums-package", metavar="PATH",
-                        help="write the map package of the later layout (cells and 14-bit sums) here")
-    parser.add_argument("--geometry", help="geometry file for --sums-package")
+    parser.add_argument("--cells-package", metavar="PATH",
+                        help="write the map package of the cells-only layout of release 1.0 here")
+    parser.add_argument("--geometry", help="geometry file for --cells-package")
     args = parser.parse_args(argv)
 
-    if args.sums_package:
+    if args.cells_package:
         import mapgen
-        package = Path(args.sums_package)
+        package = Path(args.cells_package)
         package.parent.mkdir(parents=True, exist_ok=True)
-        package.write_text(mapgen.render_package(mapgen.build_map(args.geometry, sums=True)))
+        package.write_text(mapgen.render_package(mapgen.build_map(args.geometry, "cells")))
 
     rng = random.Random(args.seed)
     data, bins, tables = load(args)

@@ -17,3 +17,9 @@ lint_off -rule UNUSEDSIGNAL -file "*tb/unit/backend/tb_control.sv"
 lint_off -rule PROCASSINIT -file "*tb/unit/backend/tb_frame_equivalence.sv"
 lint_off -rule BLKSEQ -file "*tb/unit/backend/tb_frame_equivalence.sv"
 lint_off -rule WIDTHCONCAT -file "*tb/unit/backend/tb_frame_equivalence.sv"
+// SUM_BITS of the timing package equals the units' own 14-bit sum width; drop these once the
+// units take it from the package
+lint_off -rule VARHIDDEN -file "*rtl/part/packer.sv" -match "*'SUM_BITS'"
+lint_off -rule VARHIDDEN -file "*rtl/part/tpg_partition.sv" -match "*'SUM_BITS'"
+lint_off -rule VARHIDDEN -file "*tb/unit/backend/tb_backend.sv" -match "*'SUM_BITS'"
+lint_off -rule VARHIDDEN -file "*tb/unit/backend/tb_frame_equivalence.sv" -match "*'SUM_BITS'"
