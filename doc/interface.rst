@@ -146,6 +146,7 @@ Address                Name                 Access  Reset         Contents
 0x0004                 ``SLOT_OFFSET``      RW      0             [5:0] two's complement, -24 to 23 core cycles
 0x0005                 ``XING_TRIM``        RW      0             [1:0] words, 0 to 2
 0x0006                 ``GOOD_FRAMES``      RW      2             [3:0], 1 to 15
+0x0007                 ``LAYOUT``           RO                    bit 0 = 1 when the image carries the sums layout
 0x0008                 ``LANE_ENABLE_LO``   RW      present lanes lanes 0 to 15
 0x0009                 ``LANE_ENABLE_HI``   RW      present lanes [7:0] lanes 16 to 23
 0x000A                 ``LANE_RESET_LO``    RW      0             lanes 0 to 15, reset held while 1
@@ -172,6 +173,8 @@ partition register is answered ``8'h01`` and has no effect, and ``COMMAND`` read
 0 to ``GOOD_FRAMES`` stores 1. ``XING_TRIM`` = 3 acts as a trim of 3 words, which gives the
 same slot zero as 0 one crossing earlier. ``SWAP_EVENT`` holds the ``EVENT_COUNT`` value of the
 first event expanded with the new bank, as counted during that event's slots 0 to 47.
+``LAYOUT`` bit 0 is the ``LAYOUT_SUMS`` constant of the map package the image was built with, so
+it is 1 in both variants as built from the committed maps and never changes at run time.
 
 ===== ==================================================================
 Bit   ``COMMAND``
@@ -363,6 +366,29 @@ first core edge after a ``RESET`` write to the release of ``rst_core_n``, 10 wor
 release of a word domain receiver, 12 word cycles from a ``LANE_RESET`` write to the release of
 its receiver (each including the receiver's own reset flop) and 51 core cycles from the start of the divider phase check to the power-on release
 of ``rst_core_n``.
+
+
+Output frames
+=============
+
+Each output lane *j* sends one 384-bit frame per event: the 12-bit crossing number, the 4-bit
+status, payload bits 352 *j* to 352 *j* + 351 of the event's container and the CRC-16. The frame,
+status bits and CRC are defined in :doc:`specification`. The container holds one 20-bit cell word
+for every kept rank of every bin and one 14-bit sum field for every bin, each at the offset that
+the field table of the variant gives (the ``fields`` list of ``maps/variant_a.json`` or
+``maps/variant_b.json``). Bits that no field covers are zero.
+
+======= ====== ===================== =========== ==========================================================
+Field   Bits   Count                 Used bits   Contents
+======= ====== ===================== =========== ==========================================================
+cell    20     260                   5,200       energy[6:0], global address[12:0], zero for energy zero
+sum     14     24 (A), 28 (B)        336, 392    total energy of the bin's cells less that of its kept cells
+======= ====== ===================== =========== ==========================================================
+
+Every field is sent most significant bit first. A sum field always lies within one lane and never
+in payload byte 0 of a lane. A blank frame carries zero in every field. A frame cut by a core
+datapath reset carries its fields up to the cut, zeros after it and the complemented CRC (see
+`Output lanes across a core datapath reset`_).
 
 
 Output lanes across a core datapath reset

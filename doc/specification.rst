@@ -7,7 +7,7 @@ prototype on an LFE5U-85F (speed grade 8, CABGA554). Every event, 24 module link
 trigger cells with a 7-bit energy. The partition routes every cell through a fixed map into its
 projective bin, ranks each bin by energy with a truncating Batcher odd-even merge network, keeps a
 per-bin budget, expands the kept local identifiers into 13-bit global addresses and sends the kept
-cells over 16 output lanes. The processing follows the scheme of *Automated Firmware Generation and
+cells, with the discarded energy of every bin, over 16 output lanes. The processing follows the scheme of *Automated Firmware Generation and
 Continuous Testing for the CMS HGCAL TPG*, section 2.
 
 A fixed shell holds the pins, I/O cells, gearing, PLLs, reset sequencing, host port and spy
@@ -59,7 +59,8 @@ one input lane in core cycles                    384 bits / 48 cycles = 8 bits p
 unpacker                                         1 cell (7 bits) per lane per core cycle
 output, all lanes                                16 x 384 = 6,144 bits per event (7.68 Gb/s)
 output payload                                   16 x 352 = 5,632 bits per event
-kept cells                                       280 x 20 = 5,600 bits, 32 bits spare
+kept cells and sums, A                           260 x 20 + 24 x 14 = 5,536 bits, 96 bits spare
+kept cells and sums, B                           260 x 20 + 28 x 14 = 5,592 bits, 40 bits spare
 one output lane in core cycles                   8 bits per cycle, 2 header + 44 payload + 2 CRC
 ================================================ ===================================================
 
@@ -152,45 +153,105 @@ Container and field table
 -------------------------
 
 The 16 lane payloads form one 5,632-bit container. Container bit *c* is sent on lane
-floor(*c* / 352) as output frame bit 16 + (*c* mod 352), and leaves the packer in slot
-``PAYLOAD_START`` + floor((*c* mod 352) / 8).
+floor(*c* / 352) as output frame bit 16 + (*c* mod 352), in payload byte *p* = floor((*c* mod 352)
+/ 8) of that lane. The packer reads payload byte *p* of every lane in slot ``PAYLOAD_START`` + *p* -
+``PACK_READ_LEAD`` (slot 89 + *p*), and the frame builder sends it in slot ``PAYLOAD_START`` + *p*.
 
 The container is described by a field table that the map generator writes for each variant
 (``maps/variant_a.json``, ``maps/variant_b.json`` and the package ``tpg_map_pkg``). Every field has
-a bit offset, a width and a source. The source is ``cell`` with a bin and a rank, or ``sum`` with a
-bin for the later change. The packer and the model are both built from the table, so a field of
-any width needs no new RTL. Bits that no field covers are zero.
+a bit offset, a width and a source. The source is ``cell`` with a bin and a rank (a 20-bit cell
+word), or ``sum`` with a bin (the 14-bit discarded-energy sum of that bin). A field is sent most
+significant bit first, from its offset up. The packer and the model are both built from the table,
+so a field of any width needs no new RTL. Bits that no field covers are zero.
 
-The generator assigns the fields in this order:
+The generator keeps the budgets of the geometry file for the cells-only layout and takes 20 ranks
+away for the sums layout, one at a time from the bin with the largest remaining budget (the lower
+bin index on a tie). The budgets of the sums layout add up to 260 in both variants.
+
+=========== ============================== ============================= =========== ===========
+Variant     Cell fields                    Sum fields                    Used bits   Spare bits
+=========== ============================== ============================= =========== ===========
+A           260 x 20 = 5,200               24 x 14 = 336                 5,536       96
+B           260 x 20 = 5,200               28 x 14 = 392                 5,592       40
+=========== ============================== ============================= =========== ===========
+
+As 20-bit words the sums would need 480 or 560 bits against the 432 left by 260 cells, so they
+are 14-bit fields. The generator places the fields as follows:
 
 1. Bins are taken in bin index order, and inside each bin the ranks 0 to *K_b* - 1 in order.
-2. Each field gets the next free offset, so field *i* starts at bit 20 *i* while every field is a
-   20-bit cell word.
-3. The first field of bin *b* is ``BIN_FIELD_BASE[b]``, the sum of the budgets of bins 0 to
-   *b* - 1.
+   Each cell field gets the next free offset.
+2. The sum field of a bin follows the bin's last cell field if it meets both placement rules
+   there (see `Discarded-energy sums`_). Otherwise it waits, the cell fields of the next bin move
+   up, and the sum takes the first field boundary at which it meets both rules.
+3. Padding is inserted only when no cell field is left to move up. The committed maps need none,
+   so the fields of A cover bits 0 to 5,535 and those of B bits 0 to 5,591 without a gap.
+4. ``BIN_FIELD_BASE[b]`` is the index of the first field of bin *b*, with fields numbered in
+   offset order.
 
-In both variants the table has 280 cell fields. The first and last rows of each are:
+In the maps generated by ``make maps`` at commit fd30915, every sum of variant A follows its own
+cells. In variant B the sums of bins 8, 15 and 17 would cross into the next lane, so each follows
+the first cell field of the next bin. Because 352 is not a multiple of 20, cell fields can
+straddle two lanes, and 14 of the 15 lane boundaries split a cell field in both variants. The
+per-bin budgets before and after the reduction, the place and margin of every sum, the tightest
+cell read and the sort figures are in :doc:`generator_report`, and the complete field tables are
+the ``fields`` lists of the JSON maps.
 
-======== ====== ======== ======= ======== ====== ======
-Variant  Field  Offset   Width   Source   Bin    Rank
-======== ====== ======== ======= ======== ====== ======
-A        0      0        20      cell     0      0
-A        279    5,580    20      cell     23     12
-B        0      0        20      cell     0      0
-B        279    5,580    20      cell     27     5
-======== ====== ======== ======= ======== ====== ======
+The generator refuses, with an error and exit status 1, a layout in which a sum field breaks
+either placement rule or an expansion read reaches the packer after its first read of the field.
+The cells-only layout of release 1.0 stays available as ``gen/mapgen.py --layout cells``, which
+writes ``maps/variant_a_cells.json`` and ``maps/variant_b_cells.json`` for the model and the
+field-table tests. It has 280 cell fields of the geometry budgets at bits 0 to 5,599 and no sum
+field, and the design is not built with it.
 
-The cell fields cover bits 0 to 5,599, and bits 5,600 to 5,631 are zero. Because 352 is not a
-multiple of 20, a field can straddle two lanes. Of the 15 lane boundaries inside bits 0 to 5,599,
-the three at 1,760, 3,520 and 5,280 fall on a field boundary and the other 12 split a field. The
-bin sizes, budgets and sort figures of both variants are in :doc:`generator_report`, and the
-complete field tables are the ``fields`` lists of the JSON maps.
 
-For the later change the generator writes a second layout (``maps/variant_a_sums.json``,
-``maps/variant_b_sums.json``). It removes 20 ranks one at a time, each from the bin with the
-largest remaining budget (the lowest bin index on a tie), and places a 14-bit ``sum`` field of each
-bin right after that bin's cell fields. The layout then ends at bit 5,535 in variant A and at bit
-5,591 in variant B.
+Discarded-energy sums
+---------------------
+
+The sum of bin *b* is the total energy of all cells routed to the bin in the event less the energy
+of its kept cells. Cells of masked, absent and host-disabled lanes and unused crossbar slots carry
+energy zero and add nothing. A bin whose budget equals its size has a sum of zero. The total of a
+bin is at most 120 x 127 = 15,240 in variant A and 96 x 127 = 12,192 in variant B, so a 14-bit
+field (up to 16,383) holds every sum without saturation.
+
+Each sort unit adds the energies of its input keys over the 48 schedule cycles from ``start`` and
+takes the total into a hold register at the next ``start``, while the next event accumulates. The
+kept keys are valid in the output bank from slot ``SORT_DONE`` to ``SORT_DONE`` + 47. A pipelined
+adder tree adds their energies from slot ``SORT_DONE`` on, and the sum register holds the new sum
+from slot ``SORT_DONE`` + ``SUM_LATENCY`` until slot ``SORT_DONE`` + 48 + ``SUM_LATENCY`` - 1. No
+stage is added to the event path, so ``SORT_LATENCY``, ``OUT_START`` and ``PAYLOAD_START`` and the
+latency are unchanged.
+
+================== ======= ==============================================================
+Constant           Value   Meaning
+================== ======= ==============================================================
+``SUM_BITS``       14      width of a sum field and of the sum register
+``SORT_DONE``      86      first slot of the output bank
+``SUM_LATENCY``    4       slots from ``SORT_DONE`` to the new sum in the sum register
+``PACK_READ_LEAD`` 1       slots by which the packer reads a payload byte ahead of sending it
+``PAYLOAD_START``  90      slot in which payload byte 0 is sent
+================== ======= ==============================================================
+
+A sum field must meet two placement rules:
+
+1. With *p_min* the lowest payload byte, on any lane, that carries a bit of the field,
+   ``PAYLOAD_START`` + *p_min* - ``PACK_READ_LEAD`` >= ``SORT_DONE`` + ``SUM_LATENCY``. With the
+   values above this is 89 + *p_min* >= 90, so *p_min* >= 1 and byte 0 of a lane never carries a
+   sum bit. The margin of a sum is 89 + *p_min* - 90 slots.
+2. A sum field never crosses a lane boundary, so floor(*o* / 352) = floor((*o* + 13) / 352) for a
+   field at offset *o*. The bits of a crossing field on the next lane would be sent in that lane's
+   first payload bytes, ahead of its bits on the first lane.
+
+The last payload byte is read in slot 89 + 43 = 132, five slots before the sum register takes the
+next event's sum in slot ``SORT_DONE`` + 48 + ``SUM_LATENCY`` = 138. The rule is checked per bit
+because a check on the first bit of a field alone passes a field that crosses into the next lane.
+Placed right after its cells, the sum of bin 8 of variant B would sit at bits 1,752 to 1,765 and
+cross into lane 5, whose byte 0 is read in slot 89, three slots after ``SORT_DONE``. Six bits of
+the previous event's sum would then be sent beside eight bits of the current one under a valid
+CRC.
+
+A blank frame carries a zero payload, sums included. A frame cut by a core datapath reset carries
+its sum bits up to the cut and zeros after it, with the complemented CRC, as every other payload
+bit (see `Resets`_).
 
 
 Sorting
@@ -214,8 +275,9 @@ upper *K_b* outputs, so the weakest keys are dropped at every merge. The list lo
 *P_b* register stages (*P_b* divides 48). Every bin is padded to one common sort latency
 (``SORT_LATENCY``), the same in both variants.
 
-The budget *K_b* of each bin satisfies 1 <= *K_b* <= 30 and *K_b* <= the bin size, and the budgets
-of a variant add up to exactly 280. A bin that receives more than *K_b* cells keeps the *K_b*
+The budget *K_b* of each bin satisfies 1 <= *K_b* <= 30 and *K_b* <= the bin size. The budgets
+of the geometry file add up to exactly 280, and those of the sums layout, which the design is
+built with, to 260 (see `Container and field table`_). A bin that receives more than *K_b* cells keeps the *K_b*
 largest keys and drops the rest. A bin that receives fewer nonzero cells still fills its *K_b*
 fields, the missing ones with zero words.
 
@@ -722,25 +784,6 @@ limit (96 crossings)                                                144
 The delay line adds up to 0.2 core cycles. The top-level testbench measures the total.
 
 
-Later change
-------------
-
-The customer will replace the 20 lowest-ranked cells of each event's budget with the discarded
-energy sum of every bin. A sum is at most 120 x 127 = 15,240, so it needs 14 bits.
-
-========== ============================= ====================== ============
-Variant    260 cell fields               sums                   total
-========== ============================= ====================== ============
-A          5,200 bits                    24 x 14 = 336 bits     5,536
-B          5,200 bits                    28 x 14 = 392 bits     5,592
-========== ============================= ====================== ============
-
-Both fit the 5,632-bit container (96 and 40 bits spare). As 20-bit words the sums would need
-480 or 560 bits against the 432 left, so they are 14-bit ``sum`` fields of the field table. The
-truncating merge never sees the dropped cells, so each sum is the total energy of the bin less
-its kept energy.
-
-
 Expansion tables and bank swap
 ==============================
 
@@ -889,5 +932,5 @@ latency *L_ref* on the device             1,118 bit times in simulation with the
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
 right PLL trim                            5 steps, 0.043 ns behind its target with the locked reference route (3.158 ns to the right PLL)
 lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
-discarded-energy sums of the later change carried by the packer and the model, accumulators in the sort units not built
+sums layout on the device                 not closed yet, the clock figures above were taken with the cells-only layout of release 1.0
 ========================================= =====================================================================================================================

@@ -56,6 +56,7 @@ def cell_fields(bins, ranks):
 
 def main():
     data = build()
+    data["field_layout"] = "cells"
     data["fields"], _ = cell_fields(data["bins"], BUDGETS)
     with open(os.path.join(HERE, "synthetic_map.json"), "w") as handle:
         json.dump(data, handle, indent=1)
@@ -71,6 +72,7 @@ def main():
         fields.append({"offset": offset, "width": 14, "kind": "sum", "bin": item["index"]})
         offset += 14
     data["fields"] = fields
+    data["field_layout"] = "cells_and_sums"
     data["generated"] = "by tests/cases/model/make_synthetic.py (sums layout); do not edit"
     with open(os.path.join(HERE, "synthetic_sums.json"), "w") as handle:
         json.dump(data, handle, indent=1)
