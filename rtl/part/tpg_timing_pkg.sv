@@ -39,7 +39,7 @@ package tpg_timing_pkg;
 
   // discarded-energy sums
   localparam int SUM_BITS = 14;
-  localparam int SUM_LATENCY = 4;        // D: the sum register holds the new sum from slot SORT_DONE + D
+  localparam int SUM_LATENCY = 4;        // the sum register holds the new sum from slot SORT_DONE + SUM_LATENCY
   localparam int PACK_READ_LEAD = 1;     // payload byte p is read by the packer in slot PAYLOAD_START + p - 1
 
   localparam int GOOD_FRAMES_DEFAULT = 2;
