@@ -90,7 +90,7 @@ module control_regs
 
   always_comb
     case (request_addr)
-      15'h0000, 15'h0001, 15'h0002, 15'h0003, 15'h0004, 15'h0005, 15'h0006,
+      15'h0000, 15'h0001, 15'h0002, 15'h0003, 15'h0004, 15'h0005, 15'h0006, 15'h0007,
       15'h0008, 15'h0009, 15'h000A, 15'h000B, 15'h000C, 15'h000D, 15'h000E,
       15'h0010, 15'h0011, 15'h0012, 15'h0013: hit_plain = 1'b1;
       default: hit_plain = 1'b0;
@@ -351,6 +351,7 @@ module control_regs
         15'h0004: read_value = 16'(slot_offset);
         15'h0005: read_value = 16'(xing_trim);
         15'h0006: read_value = 16'(good_frames);
+        15'h0007: read_value = 16'(LAYOUT_SUMS);
         15'h0008: read_value = lane_enable[15:0];
         15'h0009: read_value = 16'(lane_enable[23:16]);
         15'h000A: read_value = lane_reset[15:0];

@@ -268,7 +268,6 @@ module tb_control;
     expect_read(15'h0068, 16'h0000);
 
     // decoding
-    expect_error(1'b0, 15'h0007);
     expect_error(1'b0, 15'h000F);
     expect_error(1'b1, 15'h0014);
     expect_error(1'b0, 15'h0038);
