@@ -143,13 +143,23 @@ module link_rx
   logic       armed;
   logic       window_open;
 
-  // without a known phase, a candidate that failed its crc is skipped one frame later, because
-  // a marker pattern in cell data that repeats every event would otherwise be taken for good
+  // without a known phase, the search resumes after a failed candidate in the word that follows
+  // the candidate's own word, so it moves through the frame in one direction. The word before
+  // and the candidate's word are closed for that one frame, and neither can hold the true marker
+  // because a marker pattern in the data is at least 8 bits from it
   logic       skip_following;
   logic       skip_marker;
 
-  assign searching = !tracking && (state == SCAN_SEARCH || (state == HUNT && settled));
-  assign window_open = phase_known ? armed && near_head : !skip_marker;
+  // words searched since the attempt started. Until every word of the frame has been searched,
+  // the time-out is held while a candidate is tracked, so false candidates cannot use it up
+  logic       search_state;
+  logic [6:0] searched;
+  logic       covered;
+  logic       timer_hold;
+
+  assign search_state = state == SCAN_SEARCH || (state == HUNT && settled);
+  assign searching = !tracking && search_state;
+  assign window_open = phase_known ? armed && near_head : !(skip_following || skip_marker);
   assign found = searching && marker_any && window_open;
   assign head = tracking && at_head;
   assign head_ok = head && marker_here;
@@ -275,9 +285,20 @@ module link_rx
       phase_word <= phase_word == 7'(LAST_WORD) ? 7'd0 : phase_word + 7'd1;
     near_head <= (frame_end && crc_good) || phase_word == 7'(LAST_WORD) || phase_word <= 7'd1;
     window_over <= phase_word == 7'd2 && !(frame_end && crc_good);
-    armed <= (state == SCAN_SEARCH || (state == HUNT && settled)) && (armed || !near_head);
+    armed <= search_state && (armed || !near_head);
     skip_following <= frame_end && !crc_good;
     skip_marker <= skip_following;
+  end
+
+  // search coverage
+  assign covered = searched == 7'(EVENT_WORDS);
+
+  always_ff @(posedge clk_word) begin
+    if (!search_state)
+      searched <= '0;
+    else if (searching && window_open && !covered)
+      searched <= searched + 7'd1;
+    timer_hold <= tracking && !phase_known && !covered;
   end
 
   // replica of the shell's tap adapter: 2 words per tap and one more at a change of direction.
@@ -398,10 +419,10 @@ module link_rx
       sequence_error <= hold(sequence_error);
     end else begin
       // timer compares one word ahead, cleared with every load below
-      if (timer != '1)
+      if (timer != '1 && !timer_hold)
         timer <= timer + 10'd1;
-      scan_timeout <= timer == 10'(SCAN_WORDS - 2);
-      hunt_timeout <= timer == 10'(HUNT_WORDS - 2);
+      scan_timeout <= timer == 10'(SCAN_WORDS - 2) && !timer_hold;
+      hunt_timeout <= timer == 10'(HUNT_WORDS - 2) && !timer_hold;
 
       // cleared again below with every tap change
       settled <= shell_tap == delay_tap && pipe_left <= 4'd1;

@@ -6,6 +6,7 @@ module tb_link_rx;
   localparam int FRAME = 384;
   localparam int LEAD_EVENTS = 4;
   localparam int NONE = -1000;
+  localparam logic [7:0] MARKER_BITS = 8'hBC;
 
   logic        clk_word = 1'b0;
   logic        rst_n = 1'b0;
@@ -89,13 +90,44 @@ module tb_link_rx;
     return value < 0 ? value + 3564 : value;
   endfunction
 
+  // marker pattern in the cells: in every byte from frame bit 20 on (fixed), or once, one word
+  // further on in every frame from bit 20 to bit 348 and then back (drifting)
+  localparam int PLANT_NONE = 0;
+  localparam int PLANT_FIXED = 1;
+  localparam int PLANT_DRIFT = 2;
+  localparam int DRIFT_PLACES = 83;
+
+  int plant_kind = PLANT_NONE;
+  int plant_base;
+  int plant_switch;
+  int plant_base_late;
+
+  function automatic int drift_position(int n);
+    int step;
+    step = (n - (n >= plant_switch ? plant_base_late : plant_base)) % DRIFT_PLACES;
+    return 20 + 4 * (step < 0 ? step + DRIFT_PLACES : step);
+  endfunction
+
   function automatic logic [6:0] energy_of(int n, int c);
     logic [31:0] h;
+    logic [6:0] energy;
+    int position, start;
     h = 32'(n) * 32'd2654435761 + 32'(c) * 32'd40503 + 32'd12345;
     h = h ^ (h >> 13);
     h = h * 32'd2246822519;
     h = h ^ (h >> 16);
-    return h[4:2] < 3'd3 ? h[14:8] : 7'd0;
+    energy = h[4:2] < 3'd3 ? h[14:8] : 7'd0;
+    for (int k = 6; k >= 0; k--) begin
+      position = 20 + 7 * c + (6 - k);
+      if (plant_kind == PLANT_FIXED && position < 356)
+        energy[k] = MARKER_BITS[7 - (position - 20) % 8];
+      if (plant_kind == PLANT_DRIFT) begin
+        start = drift_position(n);
+        if (position >= start && position < start + 8)
+          energy[k] = MARKER_BITS[7 - (position - start)];
+      end
+    end
+    return energy;
   endfunction
 
   function automatic logic [15:0] crc_bits(logic [383:0] frame);
@@ -173,6 +205,16 @@ module tb_link_rx;
   int          write_offset_max [48];
   int          read_margin_min = 1000;
 
+  // relock: first write of a valid cell 0 after the start of the measurement
+  bit relock_case = 1'b0;
+  int relock_start;
+  int relock_done;
+
+  always @(posedge clk_word)
+    if (relock_case && relock_done == NONE && cycle >= relock_start && buf_we === 1'b1 &&
+        buf_addr == 6'd0 && buf_wdata[19] === 1'b1)
+      relock_done = cycle;
+
   always @(posedge clk_word)
     if (buf_we === 1'b1 && buf_addr < 48) begin
       memory[buf_addr] <= buf_wdata;
@@ -191,6 +233,8 @@ module tb_link_rx;
   function automatic bit expect_delivered(int n);
     if (!expect_delivery || first_frame == NONE || n < first_frame)
       return 1'b0;
+    if (relock_case && masked_first != NONE && n >= masked_first)
+      return resume_frame != NONE && n >= resume_frame;
     if (n >= masked_first && n <= masked_last)
       return 1'b0;
     // a false marker in the data can cost hunt one more frame per try, two are allowed
@@ -212,6 +256,9 @@ module tb_link_rx;
         first_frame = n;
       if (first_frame != NONE && resume_frame == NONE && t == 0 && n > masked_last &&
           n <= masked_last + 2 && entry[19] === 1'b1 && int'(entry[18:7]) == xing_of(n))
+        resume_frame = n;
+      if (relock_case && first_frame != NONE && masked_first != NONE && resume_frame == NONE &&
+          t == 0 && n >= masked_first && entry[19] === 1'b1 && int'(entry[18:7]) == xing_of(n))
         resume_frame = n;
       if (first_frame != NONE && n >= first_frame) begin
         last_checked = n;
@@ -281,6 +328,9 @@ module tb_link_rx;
     masked_first = NONE;
     masked_last = NONE;
     resume_frame = NONE;
+    relock_case = 1'b0;
+    relock_start = NONE;
+    relock_done = NONE;
     expected_crc_frame = NONE;
     expect_delivery = arrival_word >= -4 && arrival_word <= 24;
     first_frame = NONE;
@@ -318,6 +368,73 @@ module tb_link_rx;
   endtask
 
   int case_errors;
+
+  // relock bounds of the specification for any cell data, in words
+  localparam int RESET_BOUND = 23251;
+  localparam int LOSS_BOUND = 32960;
+  int relock_worst [2][2];
+
+  task automatic wait_relock(string name, int bound);
+    while (relock_done == NONE && cycle < relock_start + bound + 2 * WORDS)
+      wait_frames(1);
+    check($sformatf("%s: relock in %0d words, bound %0d", name,
+                    relock_done == NONE ? -1 : relock_done - relock_start, bound),
+          relock_done != NONE && relock_done - relock_start <= bound);
+  endtask
+
+  // lane reset with the eye closure at tap 0, so that two acquisitions search without a phase
+  task automatic marker_reset_case(string name, int kind, int base);
+    plant_kind = kind;
+    plant_base = base;
+    plant_switch = 1 << 20;
+    start_case(1, 4, 3, 100);
+    relock_case = 1'b1;
+    relock_start = cycle;
+    wait_relock(name, RESET_BOUND);
+    wait_frames(6);
+    check($sformatf("%s: locked", name), locked);
+    check($sformatf("%s: five frames delivered", name), delivered_frames >= 5);
+    if (relock_done != NONE && relock_done - relock_start > relock_worst[kind - 1][0])
+      relock_worst[kind - 1][0] = relock_done - relock_start;
+    $display("%s: relock after the lane reset in %0d words", name,
+             relock_done == NONE ? -1 : relock_done - relock_start);
+    report_case(name);
+  endtask
+
+  // loss of lock; with move_eye the old tap lies in the new closure, so HUNT and two
+  // acquisitions of the scan search without a phase
+  task automatic marker_loss_case(string name, int kind, int base, bit move_eye);
+    int old_tap;
+    plant_kind = kind;
+    plant_base = base;
+    plant_switch = 1 << 20;
+    start_case(2, 8, 20, 127);
+    wait_delivery(name, RESET_BOUND / WORDS + 8);
+    no_marker_frame = first_frame + 4;
+    masked_first = no_marker_frame;
+    masked_last = no_marker_frame;
+    relock_case = 1'b1;
+    relock_start = stream_start / 4 + WORDS * no_marker_frame;
+    plant_base_late = base + no_marker_frame;
+    plant_switch = no_marker_frame;
+    // the word of the missed marker can still hold the last bits of the frame before
+    wait (cycle >= relock_start + 1);
+    old_tap = delay_tap;
+    if (move_eye) begin
+      eye_low = 3;
+      eye_high = old_tap - 6;
+    end
+    wait_relock(name, LOSS_BOUND);
+    wait_frames(6);
+    check($sformatf("%s: locked", name), locked);
+    check($sformatf("%s: delivery resumed", name), resume_frame != NONE);
+    expect_counts(name, 0, 1, 0, 0);
+    if (relock_done != NONE && relock_done - relock_start > relock_worst[kind - 1][1])
+      relock_worst[kind - 1][1] = relock_done - relock_start;
+    $display("%s: relock after the loss of lock at tap %0d in %0d words, tap now %0d", name, old_tap,
+             relock_done == NONE ? -1 : relock_done - relock_start, delay_tap);
+    report_case(name);
+  endtask
 
   task automatic report_case(string name);
     $display("%s %s: first delivered frame %0d, frames delivered %0d, tap %0d, arrival %0d, relock frames beyond the rule %0d",
@@ -455,6 +572,21 @@ module tb_link_rx;
     expect_counts("stopped lane", 1, 1, 0, 0);
     check("stopped lane: relocked", locked);
     report_case("stopped lane");
+
+    // marker pattern in the cell data
+    relock_worst = '{'{0, 0}, '{0, 0}};
+    marker_reset_case("fixed marker, lane reset", PLANT_FIXED, 0);
+    for (int base = 0; base < 83; base += 41)
+      marker_reset_case($sformatf("drifting marker %0d, lane reset", base), PLANT_DRIFT, base);
+    marker_loss_case("fixed marker, loss at a good tap", PLANT_FIXED, 0, 1'b0);
+    marker_loss_case("fixed marker, loss into the closure", PLANT_FIXED, 0, 1'b1);
+    marker_loss_case("drifting marker, loss at a good tap", PLANT_DRIFT, 0, 1'b0);
+    for (int base = 0; base < 83; base += 41)
+      marker_loss_case($sformatf("drifting marker %0d, loss into the closure", base), PLANT_DRIFT, base, 1'b1);
+    plant_kind = PLANT_NONE;
+    $display("longest relock with the marker pattern in the cells, words: fixed %0d after a lane reset, %0d after a loss of lock; drifting %0d and %0d; bounds %0d and %0d",
+             relock_worst[0][0], relock_worst[0][1], relock_worst[1][0], relock_worst[1][1],
+             RESET_BOUND, LOSS_BOUND);
 
     $display("write delay from the first bit, words: cell 0 %0d..%0d, cell 1 %0d..%0d, cell 46 %0d..%0d, cell 47 %0d..%0d",
              write_offset_min[0], write_offset_max[0], write_offset_min[1], write_offset_max[1],
