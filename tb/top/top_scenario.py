@@ -80,8 +80,15 @@ SCAN_SETTLE = 90
 HUNT_SETTLE = 14
 
 # the specification's longest relock time of a lane in words, from a clean signal to its first
-# delivered cell, after a lane reset and after a loss of lock
+# delivered cell, after a lane reset and after a loss of lock; the second set holds for any cell
+# data, the marker pattern included
 RELOCK_BOUND_WORDS = {"lane_reset_relock": 5391, "phase_jump": 6170}
+RELOCK_BOUND_ANY_DATA_WORDS = {"lane_reset_relock": 23251, "phase_jump": 32960}
+
+# marker pattern in the cells: every byte from frame bit 20 on, or one pattern a word further on in
+# every frame from bit 20 to bit 348
+MARKER_PATTERN = 0xBC
+MARKER_DRIFT_PLACES = 83
 
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
@@ -261,6 +268,8 @@ class Scenario:
         self.disturb = {}
         self.dropouts = {}
         self.relock = None
+        self.marker_cells = {}
+        self.relock_bounds = RELOCK_BOUND_WORDS
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -269,10 +278,28 @@ class Scenario:
         for lane in range(LANES):
             for m in range(self.periods):
                 energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane)
+                if lane in self.marker_cells and m >= self.marker_cells[lane][0]:
+                    first, pattern = self.marker_cells[lane]
+                    energies = self.plant_marker(energies, pattern, m - first)
                 frame = build_input_frame(self.xing(m + self.xing_skip[lane][m]), energies)
                 if self.errors[lane][m]:
                     frame = flip_bits(frame, self.errors[lane][m])
                 self.frames[lane][m] = frame
+
+    def plant_marker(self, energies, pattern, step):
+        cells = 0
+        for energy in energies:
+            cells = (cells << 7) | energy
+        width = 7 * CELLS
+        if pattern == "fixed":
+            starts = range(0, width - 7, 8)
+        elif pattern == "drift":
+            starts = [4 * (step % MARKER_DRIFT_PLACES)]
+        else:
+            raise ValueError("marker pattern %r not understood" % pattern)
+        for start in starts:
+            cells = put_bits(cells, start, 8, MARKER_PATTERN, width)
+        return [(cells >> (7 * (CELLS - 1 - c))) & 0x7F for c in range(CELLS)]
 
     # actions
 
@@ -320,6 +347,14 @@ class Scenario:
                 self.errors[lane][m] = list(item["bits"])
                 if "settle" in item:
                     self.set_quiet(lane, m + 1, m + 1 + int(item["settle"]))
+            return
+
+        if kind == "marker_cells":
+            # the marker pattern in the cells of a lane from event at on, and the relock bound
+            # that holds for any cell data
+            for lane in lanes:
+                self.marker_cells[lane] = (event - self.shift[lane], item["pattern"])
+            self.relock_bounds = RELOCK_BOUND_ANY_DATA_WORDS
             return
 
         if kind == "xing_error":
@@ -567,7 +602,7 @@ class Scenario:
             self.disturb[lane] = (m, step * BIT_PS, jitter)
             if item.get("dropout"):
                 self.dropouts[(lane, m)] = int(item["dropout"])
-            self.relock_window(lane, event, event, RELOCK_BOUND_WORDS[kind])
+            self.relock_window(lane, event, event, self.relock_bounds[kind])
             return
 
         if kind == "lane_reset_relock":
@@ -588,7 +623,7 @@ class Scenario:
                 self.lane_reset[n][lane] = True
             if item.get("jitter_ps"):
                 self.disturb[lane] = (-1, 0.0, float(item["jitter_ps"]))
-            self.relock_window(lane, event, release_event, RELOCK_BOUND_WORDS[kind])
+            self.relock_window(lane, event, release_event, self.relock_bounds[kind])
             return
 
         if kind == "spy":
