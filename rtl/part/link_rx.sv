@@ -150,12 +150,13 @@ module link_rx
   logic       skip_following;
   logic       skip_marker;
 
-  // words searched since the attempt started. Until every word of the frame has been searched,
-  // the time-out is held while a candidate is tracked, so false candidates cannot use it up
+  // words searched since the attempt started. Without a phase the time-out waits until every
+  // word of the frame has been searched and no candidate is tracked, so false candidates cannot
+  // use it up before the true marker is reached
   logic       search_state;
   logic [6:0] searched;
   logic       covered;
-  logic       timer_hold;
+  logic       search_done;
 
   assign search_state = state == SCAN_SEARCH || (state == HUNT && settled);
   assign searching = !tracking && search_state;
@@ -298,7 +299,7 @@ module link_rx
       searched <= '0;
     else if (searching && window_open && !covered)
       searched <= searched + 7'd1;
-    timer_hold <= tracking && !phase_known && !covered;
+    search_done <= phase_known || (covered && !tracking);
   end
 
   // replica of the shell's tap adapter: 2 words per tap and one more at a change of direction.
@@ -419,10 +420,10 @@ module link_rx
       sequence_error <= hold(sequence_error);
     end else begin
       // timer compares one word ahead, cleared with every load below
-      if (timer != '1 && !timer_hold)
+      if (timer != '1)
         timer <= timer + 10'd1;
-      scan_timeout <= timer == 10'(SCAN_WORDS - 2) && !timer_hold;
-      hunt_timeout <= timer == 10'(HUNT_WORDS - 2) && !timer_hold;
+      scan_timeout <= timer >= 10'(SCAN_WORDS - 2) && search_done;
+      hunt_timeout <= timer >= 10'(HUNT_WORDS - 2) && search_done;
 
       // cleared again below with every tap change
       settled <= shell_tap == delay_tap && pipe_left <= 4'd1;
