@@ -150,9 +150,10 @@ module link_rx
   logic       skip_following;
   logic       skip_marker;
 
-  // words searched since the attempt started. Without a phase the time-out waits until every
-  // word of the frame has been searched and no candidate is tracked, so false candidates cannot
-  // use it up before the true marker is reached
+  // words searched since the attempt started. Without a phase the time-out waits until the
+  // search has passed every word of the frame and reached the first one again, so false
+  // candidates cannot use it up before the true marker is reached, and the true marker's own
+  // frame has ended by then
   logic       search_state;
   logic [6:0] searched;
   logic       covered;
@@ -292,14 +293,14 @@ module link_rx
   end
 
   // search coverage
-  assign covered = searched == 7'(EVENT_WORDS);
+  assign covered = searched == 7'(EVENT_WORDS + 1);
 
   always_ff @(posedge clk_word) begin
     if (!search_state)
       searched <= '0;
     else if (searching && window_open && !covered)
       searched <= searched + 7'd1;
-    search_done <= phase_known || (covered && !tracking);
+    search_done <= phase_known || covered;
   end
 
   // replica of the shell's tap adapter: 2 words per tap and one more at a change of direction.

@@ -83,7 +83,7 @@ HUNT_SETTLE = 14
 # delivered cell, after a lane reset and after a loss of lock; the second set holds for any cell
 # data, the marker pattern included
 RELOCK_BOUND_WORDS = {"lane_reset_relock": 5391, "phase_jump": 6170}
-RELOCK_BOUND_ANY_DATA_WORDS = {"lane_reset_relock": 23247, "phase_jump": 32570}
+RELOCK_BOUND_ANY_DATA_WORDS = {"lane_reset_relock": 23255, "phase_jump": 32582}
 
 # marker pattern in the cells: every byte from frame bit 20 on, or one pattern a word further on in
 # every frame from bit 20 to bit 348

@@ -370,8 +370,8 @@ module tb_link_rx;
   int case_errors;
 
   // relock bounds of the specification for any cell data, in words
-  localparam int RESET_BOUND = 23247;
-  localparam int LOSS_BOUND = 32570;
+  localparam int RESET_BOUND = 23255;
+  localparam int LOSS_BOUND = 32582;
   int relock_worst [2][2];
 
   task automatic wait_relock(string name, int bound);
