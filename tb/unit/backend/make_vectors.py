@@ -87,7 +87,7 @@ def plan_ops(rng, bins, events):
 
     # identification and a bad address
     ops.append(Op(10, False, ID, check=True, expect=None))
-    ops.append(Op(16, False, 0x0007, check=True, expect=0, error=True))
+    ops.append(Op(16, False, 0x000F, check=True, expect=0, error=True))
     ops.append(Op(22, False, TABLE_BASE + 128 * nbins, check=True, expect=0, error=True))
 
     # rewrite part of the inactive bank while traffic runs
