@@ -34,30 +34,32 @@ lint-sort:
 	  done < $(SORT_BUILD)/lint/configs_$$v; \
 	done
 
-# largest variant A units out of context, four seeds each side by side
-SORT_OOC_UNITS := bin21:4:28:3 bin0:3:30:3
+# the largest unit of each variant (most cells, with its sum) out of context, four seeds each side
+# by side at 80 MHz, a third above the core clock; a copy of one log with its Fmax lowered must fail
+SORT_OOC_VARIANTS := a b
 SORT_OOC_SEEDS := 1 2 3 4
+SORT_OOC_FMAX ?= 80
+SORT_OOC_MAP ?= maps/variant_%.json
+SORT_OOC_GEN ?= rtl/gen
 
 ooc-sort:
-	mkdir -p $(SORT_BUILD)/ooc
-	rm -f $(SORT_BUILD)/ooc/pnr_*
-	for unit in $(SORT_OOC_UNITS); do \
-	  set -- $$(echo $$unit | tr : ' '); \
-	  yosys -q -l $(SORT_BUILD)/ooc/synth_$$1.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/gen/a/tpg_sortnet_pkg.sv $(SORT_RTL) --top bin_sort -G W=$$2 -G K=$$3 -G P=$$4; synth_ecp5 -nowidelut -top bin_sort -json $(SORT_BUILD)/ooc/$$1.json" || exit 1; \
-	  for seed in $(SORT_OOC_SEEDS); do \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 60 \
-	      --json $(SORT_BUILD)/ooc/$$1.json --seed $$seed --report $(SORT_BUILD)/ooc/pnr_$$1_s$$seed.json \
-	      -l $(SORT_BUILD)/ooc/pnr_$$1_s$$seed.log -q & \
-	  done; \
-	done; \
-	wait
-	for unit in $(SORT_OOC_UNITS); do \
-	  for seed in $(SORT_OOC_SEEDS); do \
-	    log=$(SORT_BUILD)/ooc/pnr_$${unit%%:*}_s$$seed.log; \
-	    grep -q "Program finished normally" $$log || { echo "$$log: nextpnr did not finish"; exit 1; }; \
-	    echo "$$log: $$(grep "Max frequency for clock 'clk'" $$log | tail -1)"; \
-	  done; \
+	rm -rf $(SORT_BUILD)/ooc; mkdir -p $(SORT_BUILD)/ooc
+	for v in $(SORT_OOC_VARIANTS); do \
+	  map=$$(echo $(SORT_OOC_MAP) | sed "s/%/$$v/"); \
+	  unit=$$($(PYTHON) -c "import json; b = max(json.load(open('$$map'))['bins'], key=lambda b: (b['size'], -b['index'])); print(b['index'], b['width'], b['budget'], b['depth'])") || exit 1; \
+	  set -- $$unit; \
+	  echo "ooc-sort: variant $$v bin $$1, W=$$2 K=$$3 P=$$4" | tee $(SORT_BUILD)/ooc/unit_$$v.txt; \
+	  yosys -q -l $(SORT_BUILD)/ooc/synth_$$v.log -p "read_slang rtl/part/tpg_timing_pkg.sv $(SORT_OOC_GEN)/$$v/tpg_sortnet_pkg.sv $(SORT_RTL) --top bin_sort -G W=$$2 -G K=$$3 -G P=$$4; synth_ecp5 -nowidelut -top bin_sort -json $(SORT_BUILD)/ooc/$$v.json; stat" || exit 1; \
 	done
+	for v in $(SORT_OOC_VARIANTS); do for seed in $(SORT_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq $(SORT_OOC_FMAX) \
+	    --json $(SORT_BUILD)/ooc/$$v.json --seed $$seed --report $(SORT_BUILD)/ooc/pnr_$${v}_s$$seed.json \
+	    -l $(SORT_BUILD)/ooc/pnr_$${v}_s$$seed.log -q & \
+	done; done; wait
+	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk --fmax $(SORT_OOC_FMAX) \
+	  $(foreach v,$(SORT_OOC_VARIANTS),$(foreach s,$(SORT_OOC_SEEDS),$(SORT_BUILD)/ooc/pnr_$(v)_s$(s).log))
+	sed -E "s/(Max frequency for clock '[^']*': )[0-9.]+/\11.00/" $(SORT_BUILD)/ooc/pnr_a_s1.log > $(SORT_BUILD)/ooc/slow.log
+	! $(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk --fmax $(SORT_OOC_FMAX) $(SORT_BUILD)/ooc/slow.log > /dev/null
 
 TEST_TARGETS += test-sort
 LINT_TARGETS += lint-sort
