@@ -1,17 +1,25 @@
 yosys -import
 
-set datdir [exec yosys-config --datdir]
+# The shell is synthesized in a process of its own and read back as a netlist, so that it is the
+# same netlist in both variants and after any partition change. Synthesized in one process with
+# the partition, its mapping moved with the partition, because yosys orders cells by a hash state
+# that the partition's names change, and the locked shell placement no longer matched.
+set ::env(SHELL_JSON) [file rootname $::env(JSON)]_shell.json
+exec yosys -q -l [file rootname $::env(JSON)]_shell.log -c [file join [file dirname [info script]] synth_shell.tcl]
 
-# partition, shell and top are elaborated apart, so the shell stays one module, the same
-# netlist in both variants
 read_slang --top tpg_partition {*}$::env(PART_SOURCES)
-# right pll trim: 5 steps of 260 ps, so that the right edge clock ends 43 ps behind its target
-# after the locked reference route (0.250 ns to the left pll, 3.158 ns to the right one)
-read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=5 {*}$::env(SHELL_SOURCES)
+read_json $::env(SHELL_JSON)
+setattr -mod -unset top tpg_shell
 read_slang --top tpg_top rtl/shell/tpg_top.sv
 hierarchy -top tpg_top
-setattr -mod -set keep_hierarchy 1 tpg_shell
 
-synth_ecp5 -nowidelut -top tpg_top -json $::env(JSON)
+# the shell stays a box while the rest is synthesized, then its netlist goes back in unchanged
+blackbox tpg_shell
+synth_ecp5 -nowidelut -top tpg_top
+delete =tpg_shell
+read_json $::env(SHELL_JSON)
+setattr -mod -unset top tpg_shell
+hierarchy -top tpg_top
+write_json $::env(JSON)
 
 tee -o $::env(STAT) stat

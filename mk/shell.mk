@@ -68,7 +68,7 @@ synth: $(PNR_BUILD)/tpg_top.json
 .PHONY: FORCE
 $(PNR_BUILD)/synth_inputs.sha256: FORCE
 	@mkdir -p $(PNR_BUILD)
-	@new=$@.$$$$; { sha256sum $(DESIGN_SOURCES) flow/synth.tcl && yosys -V; } > $$new || { rm -f $$new; exit 1; }; \
+	@new=$@.$$$$; { sha256sum $(DESIGN_SOURCES) flow/synth.tcl flow/synth_shell.tcl && yosys -V; } > $$new || { rm -f $$new; exit 1; }; \
 	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "synth: inputs changed"; fi
 
 $(PNR_BUILD)/tpg_top.json: $(PNR_BUILD)/synth_inputs.sha256

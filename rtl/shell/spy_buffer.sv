@@ -69,6 +69,19 @@ module spy_buffer #(
     .q(done_sync)
   );
 
-  assign captured = done_sync == trigger_toggle;
+  // a start clears the flag at once; a capture end sets it only when no start came after that
+  // capture began, because two starts bring the toggle back to the value of an older capture
+  logic trigger_before = 1'b0, done_before = 1'b0, finished = 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    trigger_before <= trigger_toggle;
+    done_before <= done_sync;
+    if (trigger_toggle != trigger_before)
+      finished <= 1'b0;
+    else if (done_sync != done_before && done_sync == trigger_toggle)
+      finished <= 1'b1;
+  end
+
+  assign captured = finished;
 
 endmodule
