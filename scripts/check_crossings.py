@@ -3,10 +3,12 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
 from collections import defaultdict
+from fractions import Fraction
 
 import yaml
 
@@ -71,6 +73,27 @@ def load_list(path):
     if not crossings:
         raise ReportError(f"{path}: no crossings listed")
     return crossings, nets, data.get("skew")
+
+
+def load_hold(path):
+    """Clocks of one reference that the hold check relates, with their periods and offset sides."""
+    with open(path) as handle:
+        data = yaml.safe_load(handle)
+    hold = data.get("hold")
+    if not hold:
+        return None
+    rates = {entry["clock"]: entry["mhz"] for entry in data.get("clocks") or []}
+    sides = {hold["reference"]: None, **(hold.get("clocks") or {})}
+    if (data.get("skew") or {}).get("sides") is None:
+        raise ReportError(f"{path}: the hold check takes the clock offsets from the skew section, which is missing")
+    periods = {}
+    for clock, side in sides.items():
+        if clock not in rates:
+            raise ReportError(f"{path}: hold clock {clock} has no frequency in the clock list")
+        if side is not None and side not in data["skew"]["sides"]:
+            raise ReportError(f"{path}: hold clock {clock} names the unknown skew side {side!r}")
+        periods[clock] = Fraction(1000) / Fraction(str(rates[clock]))
+    return {"sides": sides, "periods": periods}
 
 
 # routed clock arrival
@@ -160,7 +183,7 @@ def probe_arrival(by_name, net):
 
 def side_skews(skew, delays, by_name):
     """Skew of each word clock against the core clock, bounded by the divider phase check."""
-    sides, errors, lines = {}, [], []
+    sides, errors, lines, offsets = {}, [], [], {}
     core, core_source, core_steps, _ = clock_arrival(delays, skew["core"])
     for side, entry in skew["sides"].items():
         arrival, source, steps, modulus = clock_arrival(delays, entry["clock"])
@@ -169,6 +192,7 @@ def side_skews(skew, delays, by_name):
         offset = arrival - core
         if modulus:
             offset -= modulus * round(offset / modulus)
+        offsets[side] = offset
         lag_floor, lag_limit = probe_arrival(by_name, entry["to_word"])
         lead_floor, lead_limit = probe_arrival(by_name, entry["to_core"])
         sides[side] = max(lag_limit, lead_limit)
@@ -183,7 +207,7 @@ def side_skews(skew, delays, by_name):
                           f"the divider phase check always accepts, so the side may be refused at power-on")
     lines.append(f"    {skew['core']}: {core:.3f} ns from {core_source}: " + ", ".join(core_steps))
     sides["word"] = max(sides.values())
-    return sides, errors, lines
+    return sides, errors, lines, offsets
 
 
 def crossing_endpoints(report):
@@ -209,7 +233,135 @@ def crossing_endpoints(report):
     return pairs, shared
 
 
-def check(report, crossings, nets, skew=None, delays=None):
+# hold between related clocks
+
+def hold_separation(launch, capture, periods):
+    """Least time from a launch edge back to the last capture edge at or before it, in the planned
+    phase, where every rising edge of the slower clock meets a rising edge of the faster one."""
+    def edges(event):
+        edge, clock = event.split(" ")
+        return (periods[clock] / 2 if edge == "negedge" else Fraction(0)), periods[clock]
+
+    launch_first, launch_period = edges(launch)
+    capture_first, capture_period = edges(capture)
+    common = Fraction(math.lcm(launch_period.numerator, capture_period.numerator),
+                      math.gcd(launch_period.denominator, capture_period.denominator))
+    separations = []
+    for step in range(int(common / launch_period)):
+        launch_time = launch_first + step * launch_period
+        hold_edge = capture_first + math.floor((launch_time - capture_first) / capture_period) * capture_period
+        separations.append(launch_time - hold_edge)
+    return float(min(separations))
+
+
+def path_parts(steps):
+    parts = {"clock-to-out": 0, "route": 0, "logic": 0}
+    for step in steps:
+        match = re.search(r" (clock-to-out|route|logic) (-?\d+)$", step)
+        if not match:
+            raise ReportError(f"hold path step not understood: {step!r}")
+        parts[match.group(1)] += int(match.group(2))
+    return parts
+
+
+def report_minimums(report):
+    """Least arrival that nextpnr gives each capture input, and the inter-clock pairs of nets
+    without repeated endpoints."""
+    least, pairs = {}, defaultdict(set)
+    for item in report["detailed_net_timings"]:
+        launch = clock_name(item["event"])
+        seen = defaultdict(int)
+        for endpoint in item["endpoints"]:
+            seen[(endpoint["cell"], endpoint["port"])] += 1
+        for endpoint in item["endpoints"]:
+            key = (endpoint["cell"], endpoint["port"])
+            least[key] = min(least.get(key, math.inf), delay_range(endpoint["delay"])[0])
+            capture = clock_name(endpoint["event"])
+            if max(seen.values()) == 1 and not same_clock(launch, capture):
+                pairs[(launch, capture)].add(key)
+    return least, pairs
+
+
+def hold_margins(report, crossings, delays, hold, offsets):
+    errors, lines = [], []
+    found = delays.get("hold")
+    if not found:
+        raise ReportError("the clock delays have no hold section (run nextpnr with flow/clock_delays.py)")
+    if "error" in found:
+        raise ReportError(f"the hold paths were not traced: {found['error']}")
+    if found.get("route_mismatch_count"):
+        raise ReportError(f"{found['route_mismatch_count']} routed delays summed from the pips differ from "
+                          f"nextpnr's, for example {found['route_mismatches'][0]}")
+    clocks = hold["sides"]
+
+    def offset(clock):
+        return 0.0 if clocks[clock] is None else offsets[clocks[clock]]
+
+    def related(event):
+        return event != "<async>" and event.split(" ")[1] in clocks
+
+    least, pairs = report_minimums(report)
+    worst, covered, asynchronous = {}, defaultdict(set), 0
+    for endpoint in found["endpoints"]:
+        key = (endpoint["cell"], endpoint["port"])
+        capture = clock_name(endpoint["capture"])
+        if key not in least:
+            errors.append(f"hold: {key[0]}.{key[1]} is not in the report's net timings")
+        elif endpoint["nextpnr_min_ns"] > least[key] + 0.002:
+            errors.append(f"hold: {key[0]}.{key[1]} shortest arrival {endpoint['nextpnr_min_ns']:.3f} ns at slow "
+                          f"routing is above nextpnr's {least[key]:.3f} ns, so a shorter path was missed")
+        for launch_event, entry in endpoint["launches"].items():
+            launch = clock_name(launch_event)
+            covered[(launch, capture)].add(key)
+            if not (related(launch) and related(capture)):
+                continue
+            if endpoint.get("asynchronous"):
+                asynchronous += 1
+                continue
+            if (launch, capture) not in crossings:
+                errors.append(f"hold: unlisted crossing {launch} -> {capture} into {key[0]}.{key[1]}")
+                continue
+            separation = hold_separation(launch, capture, hold["periods"])
+            skew = offset(launch.split(" ")[1]) - offset(capture.split(" ")[1])
+            margin = separation + float(entry["min_ns"]) + skew - float(endpoint["hold_ns"])
+            if (launch, capture) not in worst or margin < worst[(launch, capture)][0]:
+                worst[(launch, capture)] = (margin, separation, skew, endpoint, entry)
+
+    for (launch, capture), listed in sorted(crossings.items()):
+        if not (related(launch) and related(capture)):
+            continue
+        if (launch, capture) not in worst:
+            errors.append(f"hold: listed crossing {launch} -> {capture} has no routed minimum path")
+            continue
+        margin, separation, skew, endpoint, entry = worst[(launch, capture)]
+        where = f"{endpoint['cell']}.{endpoint['port']}"
+        shortest = float(entry["min_ns"])
+        parts = {name: value / 1000 for name, value in path_parts(entry["path"]).items()}
+        lines.append(f"hold {launch} -> {capture}: worst margin {margin:+.3f} ns at {where}  "
+                     f"{'ok' if margin >= 0 else 'NEGATIVE'}")
+        lines.append(f"{'':>28}edge separation {separation:.3f}, shortest path {shortest:.3f} (clock-to-out "
+                     f"{parts['clock-to-out']:.3f}, route {parts['route']:.3f}, logic {parts['logic']:.3f}), "
+                     f"clock offset {skew:+.3f} (launch less capture), hold {float(endpoint['hold_ns']):.3f} ns")
+        lines.append(f"{'':>28}from {entry['path'][0].split(' ')[0]}")
+        if margin < 0:
+            errors.append(f"hold: crossing {launch} -> {capture}: margin {margin:+.3f} ns at {where} (path "
+                          f"{shortest:.3f} ns, separation {separation:.3f} ns, offset {skew:+.3f} ns)")
+
+    # every capture input that nextpnr shows for a related pair must have its traced minimum
+    for (launch, capture), keys in sorted(pairs.items()):
+        if not (related(launch) and related(capture)):
+            continue
+        missing = sorted(keys - covered[(launch, capture)])
+        if missing:
+            errors.append(f"hold: {len(missing)} capture input(s) of {launch} -> {capture} have no traced "
+                          f"path: " + ", ".join(f"{cell}.{port}" for cell, port in missing[:5]))
+    if asynchronous:
+        lines.append(f"{'':>28}{asynchronous} asynchronous reset input(s) reached from a related clock, "
+                     f"left out of hold")
+    return errors, lines
+
+
+def check(report, crossings, nets, skew=None, delays=None, hold=None):
     errors, lines = [], []
     for section in ("critical_paths", "fmax", "detailed_net_timings"):
         if section not in report:
@@ -220,7 +372,7 @@ def check(report, crossings, nets, skew=None, delays=None):
     if skew:
         if delays is None:
             raise ReportError("the list bounds skew but no clock delays were given")
-        sides, skew_errors, skew_lines = side_skews(skew, delays, by_name)
+        sides, skew_errors, skew_lines, offsets = side_skews(skew, delays, by_name)
         errors += skew_errors
         lines += skew_lines
 
@@ -285,6 +437,13 @@ def check(report, crossings, nets, skew=None, delays=None):
             errors.append(f"{len(stray)} cell(s) reached from more than one launch clock into {capture} are no "
                           f"listed capture: {', '.join(stray[:5])}")
 
+    if hold:
+        if not skew:
+            raise ReportError("the hold check needs the clock offsets of the skew section")
+        hold_errors, hold_lines = hold_margins(report, crossings, delays, hold, offsets)
+        errors += hold_errors
+        lines += hold_lines
+
     for name, listed in nets.items():
         item = by_name.get(name)
         if item is None:
@@ -318,14 +477,15 @@ def main(argv=None):
 
     try:
         crossings, nets, skew = load_list(args.list)
+        hold = load_hold(args.list)
         with open(args.report) as handle:
             report = json.load(handle)
         delays = None
-        if skew:
+        if skew or hold:
             path = args.clock_delays or os.path.join(os.path.dirname(args.report), "clock_delays.json")
             with open(path) as handle:
                 delays = json.load(handle)
-        errors, lines = check(report, crossings, nets, skew, delays)
+        errors, lines = check(report, crossings, nets, skew, delays, hold)
     except (OSError, ValueError, KeyError, TypeError, AttributeError, ReportError, yaml.YAMLError) as exc:
         print(f"check_crossings: cannot check: {exc}", file=sys.stderr)
         return 2
@@ -338,7 +498,7 @@ def main(argv=None):
         print(f"check_crossings: FAIL, {len(errors)} problem(s) in {args.report}", file=sys.stderr)
         return 1
     print(f"check_crossings: every inter-clock path of {args.report} is listed, captured by its "
-          f"synchronizers and within its bound")
+          f"synchronizers and within its bound" + (", and holds across the related clocks" if hold else ""))
     return 0
 
 

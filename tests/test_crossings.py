@@ -84,5 +84,80 @@ def test_stub_list_follows_committed_list():
                                                     ("posedge clk_core", "negedge clk_word_right"),
                                                     ("negedge clk_ref", "posedge clk_core")}]
     assert stub["crossings"] == kept, "run tests/cases/crossings/make_cases.py"
-    assert {key: stub[key] for key in ("clocks", "skew", "nets")} == \
-        {key: committed[key] for key in ("clocks", "skew", "nets")}
+    assert {key: stub[key] for key in ("clocks", "skew", "nets", "hold")} == \
+        {key: committed[key] for key in ("clocks", "skew", "nets", "hold")}
+
+
+HOLD_LIST = os.path.join(CASES, "list_hold.yaml")
+
+
+def test_hold_margins_from_traced_paths():
+    result = run("hold_good.json", HOLD_LIST, "--clock-delays", os.path.join(CASES, "clock_delays_hold.json"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "hold posedge clk_core -> posedge clk_word_left: worst margin +0.139 ns at b.M  ok" in result.stdout
+    assert "hold posedge clk_core -> negedge clk_word_left: worst margin +4.586 ns" in result.stdout
+    assert "edge separation 4.167, shortest path 0.900" in result.stdout
+    assert "hold posedge clk_word_left -> posedge clk_core: worst margin +0.819 ns" in result.stdout
+
+
+@pytest.mark.parametrize("report, delays, code, message", [
+    ("hold_good.json", "clock_delays_hold_short.json", 1,
+     "crossing posedge clk_core -> posedge clk_word_left: margin -0.081 ns at b.M"),
+    ("hold_good.json", "clock_delays_hold_offset.json", 1,
+     "crossing posedge clk_core -> posedge clk_word_left: margin -0.161 ns at b.M"),
+    ("hold_good.json", "clock_delays_hold_missed.json", 1, "b.M shortest arrival 0.850 ns at slow routing is above"),
+    ("hold_good.json", "clock_delays_hold_no_pulse.json", 1,
+     "listed crossing posedge clk_core -> negedge clk_word_left has no routed minimum path"),
+    ("hold_good.json", "clock_delays_hold_unlisted.json", 1,
+     "unlisted crossing negedge clk_word_left -> posedge clk_core"),
+    ("hold_uncovered.json", "clock_delays_hold.json", 1, "have no traced path: b_setting_TRELLIS_FF_Q.DI"),
+    ("hold_good.json", "clock_delays_hold_mismatch.json", 2, "routed delays summed from the pips differ"),
+    ("hold_good.json", "clock_delays_hold_error.json", 2, "the hold paths were not traced"),
+    ("hold_good.json", "clock_delays.json", 2, "the clock delays have no hold section"),
+])
+def test_bad_hold_fails(report, delays, code, message):
+    result = run(report, HOLD_LIST, "--clock-delays", os.path.join(CASES, delays))
+    assert result.returncode == code, result.stdout + result.stderr
+    assert message in result.stderr
+
+
+def test_hold_separations():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_crossings
+    periods = {"clk_core": check_crossings.Fraction(1000, 60), "clk_word_left": check_crossings.Fraction(1000, 120)}
+    assert check_crossings.hold_separation("posedge clk_core", "posedge clk_word_left", periods) == 0.0
+    assert check_crossings.hold_separation("posedge clk_word_left", "posedge clk_core", periods) == 0.0
+    assert abs(check_crossings.hold_separation("posedge clk_core", "negedge clk_word_left", periods) - 4.1667) < 1e-3
+    assert abs(check_crossings.hold_separation("negedge clk_word_left", "posedge clk_core", periods) - 4.1667) < 1e-3
+
+
+def test_hold_paths_traced_in_nextpnr(tmp_path):
+    """The post-route hook on a small routed design: its slow-routing minimum of every capture input
+    equals nextpnr's, and its fast-routing paths are no longer."""
+    netlist, report, delays = tmp_path / "design.json", tmp_path / "report.json", tmp_path / "clock_delays.json"
+    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top hold_design -json {netlist}",
+                    os.path.join(CASES, "hold_design.v")], check=True, capture_output=True)
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--json", str(netlist),
+                    "--report", str(report), "--detailed-timing-report", "--textcfg", str(tmp_path / "design.config"),
+                    "--post-route", os.path.join(ROOT, "flow", "clock_delays.py"), "-q"],
+                   check=True, capture_output=True, env={**os.environ, "CLOCK_DELAYS": str(delays)})
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_crossings
+    import json
+    with open(delays) as handle:
+        hold = json.load(handle)["hold"]
+    with open(report) as handle:
+        least, _ = check_crossings.report_minimums(json.load(handle))
+    assert "error" not in hold and hold["route_mismatch_count"] == 0
+    found = {(entry["cell"], entry["port"]): entry for entry in hold["endpoints"]}
+    assert set(found) == {("direct_TRELLIS_FF_Q", "M"), ("falling_TRELLIS_FF_Q", "M"), ("gated_TRELLIS_FF_Q", "DI"),
+                          ("back_TRELLIS_FF_Q", "M"), ("cleared_TRELLIS_FF_Q", "LSR")}
+    assert found[("cleared_TRELLIS_FF_Q", "LSR")].get("asynchronous")
+    assert found[("falling_TRELLIS_FF_Q", "M")]["capture"] == "negedge clk_fast"
+    for key, entry in found.items():
+        assert abs(entry["nextpnr_min_ns"] - least[key]) < 0.002, key
+        for launch in entry["launches"].values():
+            parts = check_crossings.path_parts(launch["path"])
+            assert parts["clock-to-out"] == hold["figures"]["clock_to_out_ps"]
+            assert abs(sum(parts.values()) / 1000 - launch["min_ns"]) < 0.002
+    assert check_crossings.path_parts(found[("gated_TRELLIS_FF_Q", "DI")]["launches"]["posedge clk_slow"]["path"])["logic"] > 0

@@ -14,8 +14,8 @@ TIMING = os.path.join(ROOT, "tests", "cases", "timing")
 
 @pytest.fixture
 def runs(tmp_path):
-    """Eight runs that pass: the variant B log with the crossing case that passes."""
-    with open(os.path.join(CROSSINGS, "list.yaml")) as handle:
+    """Eight runs that pass: the variant B log with the crossing and hold case that passes."""
+    with open(os.path.join(CROSSINGS, "list_hold.yaml")) as handle:
         crossing_list = yaml.safe_load(handle)
     with open(os.path.join(ROOT, "flow", "crossings.yaml")) as handle:
         crossing_list["clocks"] = yaml.safe_load(handle)["clocks"]
@@ -26,8 +26,8 @@ def runs(tmp_path):
             folder = tmp_path / variant / f"seed{seed}"
             folder.mkdir(parents=True)
             shutil.copy(os.path.join(TIMING, "routed.log"), folder / "pnr.log")
-            shutil.copy(os.path.join(CROSSINGS, "good.json"), folder / "report.json")
-            shutil.copy(os.path.join(CROSSINGS, "clock_delays.json"), folder / "clock_delays.json")
+            shutil.copy(os.path.join(CROSSINGS, "hold_good.json"), folder / "report.json")
+            shutil.copy(os.path.join(CROSSINGS, "clock_delays_hold.json"), folder / "clock_delays.json")
             (folder / "nextpnr.status").write_text("0\n")
             (folder / "pack.status").write_text("0\n")
             (folder / "shell.status").write_text("0\n")
@@ -49,6 +49,17 @@ def test_all_seeds_pass(runs):
     assert "| a | 1 (committed) | 76.10 (+3.526) |" in report
     assert sum(line.endswith("| pass |") for line in report.splitlines()) == 8
     assert "| pll 0.250 | pass | pass | pass |" in report
+    assert "| core>word_left fall +4.586, core>word_left +0.139, word_left>core +0.819 |" in report
+
+
+def test_short_crossing_path_fails_the_run(runs):
+    tmp_path, folders = runs
+    shutil.copy(os.path.join(CROSSINGS, "clock_delays_hold_short.json"), tmp_path / "b" / "seed1" / "clock_delays.json")
+    result, report = run(tmp_path, folders)
+    assert result.returncode == 1
+    assert "variant b: the committed seed 1 fails" in result.stderr
+    assert "core>word_left -0.081" in report
+    assert "FAIL: crossings: hold: crossing posedge clk_core -> posedge clk_word_left: margin -0.081 ns" in report
 
 
 def test_committed_seed_failing_fails(runs):
