@@ -173,15 +173,26 @@ def pll_references(delays):
     return result
 
 
-def probe_arrival(by_name, net):
+def probe_arrival(by_name, net, traced=None):
+    """Least and greatest arrival of a net. nextpnr's least arrival takes the slow pip delays, so the
+    fast-routing minimum traced by the post-route hook replaces it where there is one."""
     item = by_name.get(net)
     if item is None or not item.get("endpoints"):
         raise ReportError(f"probe net {net} not in the detailed net timings")
     ranges = [delay_range(endpoint["delay"]) for endpoint in item["endpoints"]]
-    return min(low for low, _ in ranges), max(high for _, high in ranges)
+    least = min(low for low, _ in ranges)
+    return min(least, (traced or {}).get(net, least)), max(high for _, high in ranges)
 
 
-def side_skews(skew, delays, by_name):
+def traced_minimums(delays):
+    traced = {}
+    for endpoint in ((delays or {}).get("hold") or {}).get("endpoints") or []:
+        for launch in endpoint["launches"].values():
+            traced[endpoint["net"]] = min(traced.get(endpoint["net"], math.inf), float(launch["min_ns"]))
+    return traced
+
+
+def side_skews(skew, delays, by_name, traced=None):
     """Skew of each word clock against the core clock, bounded by the divider phase check."""
     sides, errors, lines, offsets = {}, [], [], {}
     core, core_source, core_steps, _ = clock_arrival(delays, skew["core"])
@@ -193,8 +204,8 @@ def side_skews(skew, delays, by_name):
         if modulus:
             offset -= modulus * round(offset / modulus)
         offsets[side] = offset
-        lag_floor, lag_limit = probe_arrival(by_name, entry["to_word"])
-        lead_floor, lead_limit = probe_arrival(by_name, entry["to_core"])
+        lag_floor, lag_limit = probe_arrival(by_name, entry["to_word"], traced)
+        lead_floor, lead_limit = probe_arrival(by_name, entry["to_core"], traced)
         sides[side] = max(lag_limit, lead_limit)
         accepted = offset < lag_floor if offset >= 0 else -offset < lead_floor
         lines.append(f"skew {side}: routed clock offset {offset:+.3f} ns against the core clock "
@@ -368,11 +379,11 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
             raise ReportError(f"report has no '{section}' section (run nextpnr with --detailed-timing-report)")
     by_name = {item["net"]: item for item in report["detailed_net_timings"]}
 
-    sides = {}
+    sides, traced = {}, traced_minimums(delays) if hold else {}
     if skew:
         if delays is None:
             raise ReportError("the list bounds skew but no clock delays were given")
-        sides, skew_errors, skew_lines, offsets = side_skews(skew, delays, by_name)
+        sides, skew_errors, skew_lines, offsets = side_skews(skew, delays, by_name, traced)
         errors += skew_errors
         lines += skew_lines
 
@@ -452,7 +463,7 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
         if not item["endpoints"]:
             errors.append(f"listed net {name} has no endpoints in the report")
             continue
-        least, most = probe_arrival(by_name, name)
+        least, most = probe_arrival(by_name, name, traced)
         bound = float(listed["bound_ns"])
         status = "ok" if most <= bound else "OVER"
         lines.append(f"{'net ' + name:>51} {most:7.3f} ns  bound {bound:6.3f} ns  {status}")

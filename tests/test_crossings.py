@@ -94,7 +94,7 @@ HOLD_LIST = os.path.join(CASES, "list_hold.yaml")
 def test_hold_margins_from_traced_paths():
     result = run("hold_good.json", HOLD_LIST, "--clock-delays", os.path.join(CASES, "clock_delays_hold.json"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "hold posedge clk_core -> posedge clk_word_left: worst margin +0.139 ns at b.M  ok" in result.stdout
+    assert "hold posedge clk_core -> posedge clk_word_left: worst margin +0.239 ns at b.M  ok" in result.stdout
     assert "hold posedge clk_core -> negedge clk_word_left: worst margin +4.586 ns" in result.stdout
     assert "edge separation 4.167, shortest path 0.900" in result.stdout
     assert "hold posedge clk_word_left -> posedge clk_core: worst margin +0.819 ns" in result.stdout
@@ -102,9 +102,9 @@ def test_hold_margins_from_traced_paths():
 
 @pytest.mark.parametrize("report, delays, code, message", [
     ("hold_good.json", "clock_delays_hold_short.json", 1,
-     "crossing posedge clk_core -> posedge clk_word_left: margin -0.081 ns at b.M"),
+     "crossing posedge clk_core -> posedge clk_word_left: margin -0.031 ns at b.M"),
     ("hold_good.json", "clock_delays_hold_offset.json", 1,
-     "crossing posedge clk_core -> posedge clk_word_left: margin -0.161 ns at b.M"),
+     "crossing posedge clk_core -> posedge clk_word_left: margin -0.061 ns at b.M"),
     ("hold_good.json", "clock_delays_hold_missed.json", 1, "b.M shortest arrival 0.850 ns at slow routing is above"),
     ("hold_good.json", "clock_delays_hold_no_pulse.json", 1,
      "listed crossing posedge clk_core -> negedge clk_word_left has no routed minimum path"),
@@ -119,6 +119,12 @@ def test_bad_hold_fails(report, delays, code, message):
     result = run(report, HOLD_LIST, "--clock-delays", os.path.join(CASES, delays))
     assert result.returncode == code, result.stdout + result.stderr
     assert message in result.stderr
+
+
+def test_probe_floor_from_traced_minimum():
+    result = run("hold_good.json", HOLD_LIST, "--clock-delays", os.path.join(CASES, "clock_delays_hold_short.json"))
+    assert "always accepted up to 0.450 ns lag" in result.stdout
+    assert "net shell.sequencer.probe[0]: routed minimum delay 0.450 ns is below its minimum 0.700 ns" in result.stderr
 
 
 def test_hold_separations():

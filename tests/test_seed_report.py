@@ -49,7 +49,7 @@ def test_all_seeds_pass(runs):
     assert "| a | 1 (committed) | 76.10 (+3.526) |" in report
     assert sum(line.endswith("| pass |") for line in report.splitlines()) == 8
     assert "| pll 0.250 | pass | pass | pass |" in report
-    assert "| core>word_left fall +4.586, core>word_left +0.139, word_left>core +0.819 |" in report
+    assert "| core>word_left fall +4.586, core>word_left +0.239, word_left>core +0.819 |" in report
 
 
 def test_short_crossing_path_fails_the_run(runs):
@@ -58,8 +58,8 @@ def test_short_crossing_path_fails_the_run(runs):
     result, report = run(tmp_path, folders)
     assert result.returncode == 1
     assert "variant b: the committed seed 1 fails" in result.stderr
-    assert "core>word_left -0.081" in report
-    assert "FAIL: crossings: hold: crossing posedge clk_core -> posedge clk_word_left: margin -0.081 ns" in report
+    assert "core>word_left -0.031" in report
+    assert "FAIL: crossings: hold: crossing posedge clk_core -> posedge clk_word_left: margin -0.031 ns" in report
 
 
 def test_committed_seed_failing_fails(runs):

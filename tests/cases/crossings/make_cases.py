@@ -109,7 +109,7 @@ def endpoint(cell, port, capture, launch, fast_ps, slow_ps, hold_ps, net_name, s
                                   "path": [f"{source}.Q clock-to-out 329", f"{source}.Q -> {cell}.{port} route {route}"]}}}
 
 
-def traced(short=620, shortest_slow=800, pulse=True, related_unlisted=False, **extra):
+def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, **extra):
     core, word, fall = "posedge $glbnet$clk_core", "posedge $glbnet$clk_word_left", "negedge $glbnet$clk_word_left"
     endpoints = [endpoint("b", "M", word, core, short, shortest_slow, 231, "shell.sequencer.probe[0]",
                           "shell.sequencer.probe_TRELLIS_FF_Q"),
@@ -126,8 +126,8 @@ def traced(short=620, shortest_slow=800, pulse=True, related_unlisted=False, **e
 
 
 write("clock_delays_hold.json", {**delays(), "hold": traced()})
-# planted faults: a path 0.22 ns shorter, and the word clock 0.3 ns later behind the divider
-write("clock_delays_hold_short.json", {**delays(), "hold": traced(short=400)})
+# planted faults: a path 0.27 ns shorter, and the word clock 0.3 ns later behind the divider
+write("clock_delays_hold_short.json", {**delays(), "hold": traced(short=450)})
 write("clock_delays_hold_offset.json", {**delays(divider_route=0.4), "hold": traced()})
 write("clock_delays_hold_missed.json", {**delays(), "hold": traced(shortest_slow=850)})
 write("clock_delays_hold_no_pulse.json", {**delays(), "hold": traced(pulse=False)})
