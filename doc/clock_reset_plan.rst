@@ -146,7 +146,8 @@ global clock network no delay. Every load of the five global clocks reads 0.000 
 global buffers (reference pin, PLL, ECLKSYNCB, CLKDIVF) belong to no path.
 
 Hold is analysed in the final report after routing, on paths inside one clock edge and between
-related clocks, with the minimum clock-to-out and routing delays. A violation prints ``N Hold/min
+related clocks, with the minimum clock-to-out and logic delays but every route at its slow pip
+delays, so the routed minimum is overstated. A violation prints ``N Hold/min
 time violations (showing 10 worst paths)`` and an error for each of the ten worst. A clean run
 prints no hold line, as in both runs at d27c6c1. The hold case in ``tests/cases/timing`` makes the
 line appear.
@@ -154,7 +155,8 @@ line appear.
 Two clocks are related only when both trace back to one net through combinational cells (LUT4,
 DCCA). EHXPLLL, ECLKSYNCB and CLKDIVF end that trace, so ``clk_core`` and ``clk_word_left`` are
 unrelated although they share one VCO, and so is every other pair of this design. Paths between
-unrelated clocks are reported and not checked, with neither skew nor hold. For related clocks
+unrelated clocks are reported and not checked, with neither skew nor hold, which the crossing
+check adds for the crossings of ``clk_core`` and the word clocks. For related clocks
 nextpnr takes the clock-to-clock delay from the cell delays alone and applies it with the sign that
 credits a later capture clock for hold. In the hold case it flags the path launched by the late
 clock, which is safe, and passes the opposite one. The design relies on no related pair.
@@ -228,3 +230,93 @@ its bound, a routed clock offset outside the window that the phase check always 
 crossing missing from the report or a missing report section. The worst path of a pair is the one
 that nextpnr reports. The detailed net timings list every capture cell but name one launch clock per
 net, so a cell reached from several clocks is checked against every listed capture of its clock.
+
+
+Hold across crossings
+---------------------
+
+``clk_core`` and the word clocks come from one reference, so every crossing between them has a
+fixed hold edge. In the planned phase, which the divider phase check enforces at power-on, every
+rising edge of ``clk_core`` meets a rising edge of each word clock. The hold edge of a launch is the
+last capture edge at or before it. Data launched on an edge must not reach the capture flop before
+the hold time after that capture edge, or the flop takes it one capture cycle early.
+
+========================= ========================================= ====================================== ==========
+Crossing                  Launch edge                               Hold edge                              Separation
+========================= ========================================= ====================================== ==========
+core to word              ``clk_core`` rising                       word rising edge at the same instant   0
+core to falling word edge ``clk_core`` rising                       word falling edge half a word earlier  4.167
+word to core              word rising edge on a ``clk_core`` edge   that ``clk_core`` edge                 0
+========================= ========================================= ====================================== ==========
+
+The separation is in ns. A word edge half way between two core edges launches 8.333 ns after its
+hold edge, so the word to core row is set by the word edge that meets a core edge. The margin of a
+capture input is the separation plus the shortest routed path into it (clock-to-out, routing and
+logic), less the delay of the capture clock behind the launch clock, less the hold time.
+
+The core to word crossings (quasi-static settings, handshake requests, the ``probe`` flops of the
+phase check) and the word to core crossings (event toggles, lock levels, the acknowledge and the
+arrivals it releases, ``probe_back``) have no separation. Their margin rests on the routed minimum
+alone, and a word clock that lags ``clk_core`` takes it from the core to word paths and gives it to
+the word to core paths. The slot-zero pulse is sampled on the falling word edge, so its hold edge
+lies half a word before the launch. A side is released only with its word clock less than 1.6 ns
+late (the probe bound), so this margin is at least 4.167 - 1.6 - 0.232 = 2.335 ns before any path
+delay. The check still reads its routed minimum. The asynchronous
+reset inputs of the reset synchronizers are left out, because their release is timed in their own
+clock. The crossings from ``clk_ref`` into ``clk_core`` pass two-flop synchronizers and are not in
+the hold check, and ``spi_sck`` is related to no other clock.
+
+The post-route hook ``flow/clock_delays.py`` finds every flop input that a flop of another clock
+reaches through logic, and traces the shortest path from each launching clock over the routed pips.
+It sums each route at the fast pip delays for the margin and at the slow ones for comparison with
+nextpnr. The slow sum of every traced load must equal nextpnr's routed delay, and the slow-routing
+minimum of each capture input must not exceed the minimum that the report gives it, or the check
+cannot run. The probe floors and the offset window that the phase check always accepts are read
+from the same fast-routing minimum. The cell figures below are taken from the speed 8 timing
+database of Project Trellis (``database/ECP5/timing/speed_8/cells.json``), and the pip figures are
+those that nextpnr builds from its interconnect file.
+
+=============================== ========== ==========================================================
+Figure                          ns         Taken from the database
+=============================== ========== ==========================================================
+clock-to-out                    0.329      SLOGICB CLK to Q0, fastest
+hold time, DI and M inputs      0.232      SLOGICB, largest of DI0, DI1, M0 and M1
+hold time, CE input             0.116      SLOGICB
+hold time, LSR input            0          SLOGICB
+LUT input to F                  0.153      SLOGICB and SCCU2C, fastest
+pip                             per pip    nextpnr's fast delay (interconnect minimum times 1.1, fanout)
+=============================== ========== ==========================================================
+
+The crossing check reads the hook's paths from ``clock_delays.json``, the routed clock offset of
+each side (see above) and the report. It fails on a negative margin, on a capture input of a
+related pair in the report that has no traced path, on a listed crossing without a traced path and
+on a traced pair that is not listed. ``tests/cases/crossings`` plants a path 0.27 ns shorter and a
+word clock 0.3 ns later, and each makes the check fail. The margin assumes the database figures, no
+clock jitter, a divided word clock with a 50% duty cycle and no skew inside a global clock tree.
+The clock offset leaves out what is listed above. Paths launched by block RAM or I/O registers are
+not traced (a block RAM clock-to-out is at least 4.07 ns in the database).
+
+In the variant B run of ``make pnr VARIANT=b`` at 159c12d (seed 1, ``clock_delays.json`` and
+``report.json`` of that run) every margin is positive. The hook traced 509 flop inputs reached from
+another clock, 306 of them between ``clk_core`` and a word clock, and left out 12 asynchronous reset
+inputs. Every traced route summed at slow pip delays equals nextpnr's, and at the worst input of
+each crossing below nextpnr's own minimum is 0.068 to 0.096 ns above the fast-routing one.
+
+============================= ================================================= ======== ======== ========
+Crossing                      Worst capture input                               Path     Offset   Margin
+============================= ================================================= ======== ======== ========
+core to word_left             ``shell.sequencer.probe_left_a`` (M)              0.763    0.250    +0.281
+core to word_right            ``partition.side[1].settings_sync.meta`` (M)      0.765    0.293    +0.240
+core to falling word_left     ``partition.side[0].words.pulse_sampled`` (M)     0.817    0.250    +4.502
+core to falling word_right    ``partition.side[1].words.pulse_sampled`` (M)     0.809    0.293    +4.450
+word_left to core             ``partition.lane_events[1].crc_sync`` (M)         0.637    0.250    +0.655
+word_right to core            ``partition.lane_events[21].window_sync`` (M)     0.643    0.293    +0.704
+============================= ================================================= ======== ======== ========
+
+Path is the shortest routed path (clock-to-out 0.329 ns and routing, no logic on any of these),
+offset is the routed delay of the word clock behind ``clk_core``, all in ns. The core to word
+margins are smaller than the offset window that the phase check always accepts (0.763 ns lag on the
+left, 0.786 ns on the right), so a word clock that lags by more than about 0.53 ns on the device,
+through the global trees and clock-tree cells that the offset leaves out, would break hold on those
+crossings while the side is still released. Variant A and the other seeds have not been run with
+the hold check.

@@ -5,7 +5,8 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
+architecture, rows 10 to 13 in the revised plan and row 14 and the later rows in the full-size
+runs and their records. The last
 column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -233,3 +234,24 @@ every run passed.
        sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
+   * - 15
+     - Hold across the clock crossings was never checked, because nextpnr relates no two clocks of
+       the design. The core to word captures (settings, handshake requests, phase probe) and the
+       word to core captures have their hold edge at the launch edge. A routed path of 0.45 ns into
+       the settings synchronizer of a side, with the word clock 0.25 ns behind the core clock and a
+       hold time of 0.232 ns, can be taken one word early, and no check of the release flow looked
+       at it.
+     - major
+     - The post-route hook traces the shortest routed path into every flop input that another
+       clock reaches, at fast pip delays with the database clock-to-out and logic, and checks its
+       slow-routing sum against nextpnr's. The crossing check adds the separation of launch and
+       hold edges and the routed clock offset, subtracts the hold time and fails on a negative
+       margin. Each hold edge is in :doc:`clock_reset_plan`, and the seed report gives the worst
+       margin of each crossing.
+     - ``tests/test_crossings.py`` in ``make test-shell``: a path 0.27 ns shorter and a word clock
+       0.3 ns later each fail the check, and the hook on a small routed design gives nextpnr's
+       minimum at every capture input. ``make pnr VARIANT=b`` at 159c12d: every margin is
+       positive, +0.281 and +0.240 ns core to word_left and word_right, +4.502 and +4.450 ns for
+       the slot-zero pulse, +0.655 and +0.704 ns word to core. The core to word margins are below
+       the lag that the phase check accepts, so they rest on the routed clock offset. Variant A
+       and the other seeds have not been run with the check.
