@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check every inter-clock path of a routed nextpnr report against the list of clock crossings."""
+"""Check every inter-clock path of a routed nextpnr report against the list of clock crossings, and hold
+across the crossings of related clocks."""
 
 import argparse
 import json
