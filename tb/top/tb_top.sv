@@ -66,6 +66,7 @@ module tb_top #(
   int lane_shift_bits [LANES];
   real jump_ps [LANES];
   int jump_period [LANES];
+  int jump_bit [LANES];
   real jitter_ps [LANES];
   real first_bit_ps [LANES][MAX_PERIODS];
   bit loaded = 0;
@@ -173,17 +174,20 @@ module tb_top #(
     end
     $fclose(fd);
 
-    // phase step and edge jitter of a disturbed lane, where the scenario has one
+    // phase step and edge jitter of a disturbed lane, where the scenario has one; a negative
+    // step bit puts the step inside the frame before jump_period
     for (int i = 0; i < LANES; i++) begin
       jump_period[i] = -1;
+      jump_bit[i] = 0;
       jump_ps[i] = 0.0;
       jitter_ps[i] = 0.0;
     end
     fd = $fopen({dir, "/disturb.txt"}, "r");
     if (fd != 0) begin
-      int period, step, jitter;
-      while ($fscanf(fd, "%d %d %d %d", lane, period, step, jitter) == 4) begin
+      int period, step, jitter, step_bit;
+      while ($fscanf(fd, "%d %d %d %d %d", lane, period, step, jitter, step_bit) == 5) begin
         jump_period[lane] = period;
+        jump_bit[lane] = step_bit;
         jump_ps[lane] = step;
         jitter_ps[lane] = jitter;
       end
@@ -194,13 +198,14 @@ module tb_top #(
 
   // serial lanes
 
-  // a step of jump_ps from the first bit of period jump_period on, and uniform jitter of
+  // a step of jump_ps from bit jump_bit of period jump_period on, and uniform jitter of
   // +-jitter_ps on every edge, drawn from a hash of lane, period and bit so that every
   // simulator sends the same edges
   function automatic real disturbance_ps(input int lane, input int period, input int bit_index);
     real value;
     int unsigned hash;
-    value = (jump_period[lane] >= 0 && period >= jump_period[lane]) ? jump_ps[lane] : 0.0;
+    value = (jump_period[lane] >= 0 && (period - jump_period[lane]) * FRAME_BITS + bit_index >= jump_bit[lane])
+            ? jump_ps[lane] : 0.0;
     if (jitter_ps[lane] > 0.0) begin
       hash = 32'(lane) * 32'h9E3779B1 ^ 32'(period) * 32'h85EBCA77 ^ 32'(bit_index) * 32'hC2B2AE3D;
       hash = hash ^ (hash >> 16);
@@ -1023,6 +1028,7 @@ module tb_top #(
   logic [15:0] spy_word [SPY_GROUPS * SPY_WORDS];
   bit spy_read_back [SPY_GROUPS * SPY_WORDS];
   real spy_issue_ps;
+  real spy_defer_ps = 0.0;
   int spy_tap [LANES];
   bit spy_tap_moved [LANES];
   bit spy_capturing = 0;
@@ -1083,6 +1089,7 @@ module tb_top #(
 
     // the write is issued on the rising SCK edge of cycle 39
     spy_capturing = 1'b1;
+    spy_defer_ps = 0.0;
     transfer_ps = $realtime;
     reg_write(SPY_CONTROL, 16'h0001);
     spy_issue_ps = transfer_ps + 40.0 * SCK_PS;
@@ -1096,6 +1103,120 @@ module tb_top #(
         fail($sformatf("lane %0d delay moved during the capture, so its words cannot be placed", lane));
     $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns, finished on both sides",
              $realtime / 1000.0, spy_issue_ps / 1000.0);
+  endtask
+
+  // A second arming write at the earliest time after a first one cut short after its issuing edge
+  // reaches each side while its first capture runs. Each side must finish that capture, start the
+  // next one SPY_REARM_WORDS after the start of the first and keep SPY_CONTROL at 0 until it ends,
+  // so the words read back are those of the second capture.
+  localparam int SPY_REARM_WORDS = 257;
+
+  bit spy_rearm_watch = 1'b0;
+  int spy_starts [2];
+  real spy_start_ps [2][4];
+  bit spy_held [2];
+  int spy_finished [2];
+
+`ifndef TB_NO_INTERNALS
+  logic [1:0] spy_writing, spy_waiting;
+  logic [1:0] spy_captured_before = 2'b00;
+  assign spy_writing = {dut.shell.spy_right.writing, dut.shell.spy_left.writing};
+  assign spy_waiting = {dut.shell.spy_right.trigger_sync != dut.shell.spy_right.trigger_seen,
+                        dut.shell.spy_left.trigger_sync != dut.shell.spy_left.trigger_seen};
+
+  logic [1:0] spy_writing_before = 2'b00;
+
+  function automatic void spy_watch(input int side);
+    if (spy_rearm_watch && spy_writing[side] && !spy_writing_before[side] && spy_starts[side] < 4) begin
+      spy_start_ps[side][spy_starts[side]] = $realtime;
+      spy_starts[side]++;
+    end
+    if (spy_rearm_watch && spy_writing[side] && spy_waiting[side])
+      spy_held[side] = 1'b1;
+    spy_writing_before[side] = spy_writing[side];
+  endfunction
+
+  always @(posedge dut.clk_word_left)
+    spy_watch(0);
+
+  always @(posedge dut.clk_word_right)
+    spy_watch(1);
+
+  always @(posedge dut.clk_core) begin
+    for (int side = 0; side < 2; side++)
+      if (spy_rearm_watch && dut.shell.spy_captured[side] && !spy_captured_before[side])
+        spy_finished[side]++;
+    spy_captured_before = dut.shell.spy_captured;
+  end
+`endif
+
+  task automatic spy_rearm(input bit first, input logic [23:0] zero_taps);
+    logic [15:0] data;
+    logic [7:0] response;
+    real second_ps;
+    bit ok;
+    if (first) begin
+      reg_read(SPY_POINTER, data);
+      if (data !== 16'h0000)
+        fail($sformatf("SPY_POINTER reads %04h before its first write, reset value 0000", data));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      spy_starts[side] = 0;
+      spy_held[side] = 1'b0;
+      spy_finished[side] = 0;
+    end
+
+    spy_capturing = 1'b1;
+    spy_rearm_watch = 1'b1;
+    spy_issue_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+                   + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, spy_issue_ps, 1'b1, data, response);
+    second_ps = $realtime + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, second_ps, 1'b0, data, response);
+    if (response !== 8'h01)
+      fail($sformatf("second arming write of SPY_CONTROL answers %02h, expected 01", response));
+    spy_defer_ps = SPY_REARM_WORDS * WORD_PS;
+    reg_read(SPY_CONTROL, data);
+    if (data !== 16'h0000)
+      fail($sformatf("SPY_CONTROL reads %04h while the second capture runs, expected 0000", data));
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 6.0 * EVENT_PS, "second spy capture finished on both sides", ok);
+    spy_capturing = 1'b0;
+    spy_rearm_watch = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (spy_tap_moved[lane])
+        fail($sformatf("lane %0d delay moved during the capture, so its words cannot be placed", lane));
+
+`ifndef TB_NO_INTERNALS
+    for (int side = 0; side < 2; side++) begin
+      string name;
+      real gap;
+      name = side ? "right" : "left";
+      gap = spy_starts[side] == 2 ? (spy_start_ps[side][1] - spy_start_ps[side][0]) / WORD_PS : -1.0;
+      $display("[%0.0f ns] spy %s side: second arming write issued %0.1f ns after the first, %0d captures started (%0.1f and %0.1f ns after the first write), %0.1f words apart, start held while capturing %0d, SPY_CONTROL set %0d times",
+               $realtime / 1000.0, name, (second_ps - spy_issue_ps) / 1000.0, spy_starts[side],
+               (spy_start_ps[side][0] - spy_issue_ps) / 1000.0, (spy_start_ps[side][1] - spy_issue_ps) / 1000.0,
+               gap, spy_held[side], spy_finished[side]);
+      if (spy_starts[side] != 2 || !spy_held[side])
+        fail($sformatf("spy %s side: %0d captures started, start held while capturing %0d; the second write must reach the side during the first capture and start one more",
+                       name, spy_starts[side], spy_held[side]));
+      else if (gap < SPY_REARM_WORDS - 0.5 || gap > SPY_REARM_WORDS + 0.5)
+        fail($sformatf("spy %s side: second capture started %0.1f words after the first, expected %0d",
+                       name, gap, SPY_REARM_WORDS));
+      if (spy_finished[side] != 1)
+        fail($sformatf("spy %s side: SPY_CONTROL bit set %0d times between the first write and the end of the second capture, expected once",
+                       name, spy_finished[side]));
+    end
+`endif
+    $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns and again at %0.1f ns, finished on both sides",
+             $realtime / 1000.0, spy_issue_ps / 1000.0, second_ps / 1000.0);
   endtask
 
   task automatic spy_read(input int pointer, input int count);
@@ -1152,7 +1273,7 @@ module tb_top #(
       found[lane] = 1'b0;
       if (words[group] == 0)
         continue;
-      origin = longint'($floor((spy_issue_ps - SPY_EARLY_WORDS * WORD_PS - start_ps - lane_phase[lane]) / BIT_PS))
+      origin = longint'($floor((spy_issue_ps + spy_defer_ps - SPY_EARLY_WORDS * WORD_PS - start_ps - lane_phase[lane]) / BIT_PS))
                - lane_shift_bits[lane];
       for (int b = 0; b < SPY_BITS; b++)
         stream[b] = sent_bit(lane, origin + b);
@@ -1193,12 +1314,13 @@ module tb_top #(
         $display("  spy lane %2d%0s: %0d words match from bit %0d of frame %0d, tap %0d, first bit at the sampler %0.1f ns after the arming write",
                  lane, absent[lane] ? string'(" (not present)") : string'(""), words[group],
                  (origin + best) - frame_of(origin + best) * FRAME_BITS, frame_of(origin + best), spy_tap[lane],
-                 (placed[lane] - spy_issue_ps) / 1000.0);
+                 (placed[lane] - spy_issue_ps - spy_defer_ps) / 1000.0);
       end
     end
 
     // one sampled word for every lane of a side, taken after the write was issued and before its
-    // answer was loaded on the falling SCK edge of cycle 47
+    // answer was loaded on the falling SCK edge of cycle 47, or as much later as a capture deferred
+    // by a second arming write
     for (int side = 0; side < 2; side++) begin
       real low, high;
       int count;
@@ -1218,12 +1340,14 @@ module tb_top #(
       if (high - low >= BIT_PS)
         fail($sformatf("spy %s side: first captured bits %0.0f ps apart at the samplers, more than one bit, so the lanes were not captured from one word",
                        side ? "right" : "left", high - low));
-      if (low + BIT_PS <= spy_issue_ps || high > spy_issue_ps + 8.5 * SCK_PS)
-        fail($sformatf("spy %s side: first captured bits %0.1f to %0.1f ns after the arming write was issued, expected after it and before its answer (340 ns)",
-                       side ? "right" : "left", (low - spy_issue_ps) / 1000.0, (high - spy_issue_ps) / 1000.0));
-      $display("[%0.0f ns] spy %s side: %0d of 12 lanes placed, first captured bits %0.1f to %0.1f ns after the arming write",
-               $realtime / 1000.0, side ? "right" : "left", count, (low - spy_issue_ps) / 1000.0,
-               (high - spy_issue_ps) / 1000.0);
+      if (low + BIT_PS <= spy_issue_ps + spy_defer_ps || high > spy_issue_ps + spy_defer_ps + 8.5 * SCK_PS)
+        fail($sformatf("spy %s side: first captured bits %0.1f to %0.1f ns after the arming write was issued, less %0.1f ns of deferral, expected after it and before its answer (340 ns)",
+                       side ? "right" : "left", (low - spy_issue_ps - spy_defer_ps) / 1000.0,
+                       (high - spy_issue_ps - spy_defer_ps) / 1000.0, spy_defer_ps / 1000.0));
+      $display("[%0.0f ns] spy %s side: %0d of 12 lanes placed, first captured bits %0.1f to %0.1f ns after the arming write%0s",
+               $realtime / 1000.0, side ? "right" : "left", count, (low - spy_issue_ps - spy_defer_ps) / 1000.0,
+               (high - spy_issue_ps - spy_defer_ps) / 1000.0,
+               spy_defer_ps > 0.0 ? $sformatf(" and %0.1f ns of deferral", spy_defer_ps / 1000.0) : "");
     end
   endtask
 
@@ -1237,6 +1361,7 @@ module tb_top #(
     wait (spy_busy);
     case (spy_command)
       "spy_arm": spy_arm(spy_a[0], spy_b[23:0]);
+      "spy_rearm": spy_rearm(spy_a[0], spy_b[23:0]);
       "spy_read": spy_read(spy_a, spy_b);
       "spy_refused": spy_refused(spy_a, spy_b[0]);
       "spy_check": spy_check(spy_a[23:0]);

@@ -100,6 +100,9 @@ RELEASE_TIMED_TRANSFERS = 3
 SPY_GROUPS = 6
 SPY_WORDS = 256
 SPY_ARM_TRANSFERS = 5
+# an arming write cut short after its issuing edge, then a second one at the earliest time, which
+# lands while the first capture runs; the second capture runs once the first has ended
+SPY_REARM_TRANSFERS = 2
 
 
 def run_model(map_path, scenario):
@@ -147,6 +150,8 @@ def transfers(command):
         return 5
     if words[0] == "spy_arm":
         return SPY_ARM_TRANSFERS
+    if words[0] == "spy_rearm":
+        return SPY_ARM_TRANSFERS + SPY_REARM_TRANSFERS
     if words[0] == "spy_read":
         return int(words[2], 16) + 2
     if words[0] == "spy_refused":
@@ -260,6 +265,7 @@ class Scenario:
         self.counter_reads = []
         self.disturb = {}
         self.dropouts = {}
+        self.care_clear = {}
         self.relock = None
 
     def xing(self, event):
@@ -564,7 +570,18 @@ class Scenario:
             if step < 0 or jitter >= BIT_PS / 4:
                 raise ValueError("phase_jump needs a step of 0 bits or more and jitter below a quarter bit")
             m = event - self.shift[lane]
-            self.disturb[lane] = (m, step * BIT_PS, jitter)
+            if "step_bit" in item:
+                # a step inside frame m: the lane stays delivered in that event, where only the
+                # bins fed by its cells from the step on are left free, and the relock counts from
+                # the first bit of the next frame, whose marker the receiver misses
+                step_bit = int(item["step_bit"])
+                if item.get("dropout") or not 20 < step_bit < FRAME_BITS:
+                    raise ValueError("a step inside a frame needs a step bit after the marker and no dropout")
+                self.disturb[lane] = (m + 1, step * BIT_PS, jitter, step_bit - FRAME_BITS)
+                self.clear_lane_cells(event, lane, step_bit - 1)
+                self.relock_window(lane, event + 1, event + 1, RELOCK_BOUND_WORDS[kind])
+                return
+            self.disturb[lane] = (m, step * BIT_PS, jitter, 0)
             if item.get("dropout"):
                 self.dropouts[(lane, m)] = int(item["dropout"])
             self.relock_window(lane, event, event, RELOCK_BOUND_WORDS[kind])
@@ -587,7 +604,7 @@ class Scenario:
             for n in range(event, release_event + 1):
                 self.lane_reset[n][lane] = True
             if item.get("jitter_ps"):
-                self.disturb[lane] = (-1, 0.0, float(item["jitter_ps"]))
+                self.disturb[lane] = (-1, 0.0, float(item["jitter_ps"]), 0)
             self.relock_window(lane, event, release_event, RELOCK_BOUND_WORDS[kind])
             return
 
@@ -605,6 +622,22 @@ class Scenario:
         if len(lanes) != 1:
             raise ValueError("%s needs one present lane, got %r" % (item["do"], item.get("lane")))
         return lanes[0]
+
+    def clear_lane_cells(self, event, lane, first_bit):
+        # leave free the fields of every bin that takes a cell of the lane with a bit at or after
+        # first_bit, and the status flags, in the output frames of the event
+        first_cell = max(0, -(-(first_bit - 26) // 7))
+        bins = {entry["index"] for entry in self.map["bins"]
+                for cell in entry["cells"] if cell["lane"] == lane and cell["cell"] >= first_cell}
+        payload = self.map.get("lane_payload_bits", 352)
+        for field in self.map["fields"]:
+            if field["bin"] not in bins:
+                continue
+            for c in range(field["offset"], field["offset"] + field["width"]):
+                j, position = c // payload, 16 + c % payload
+                self.care_clear[(event, j)] = self.care_clear.get((event, j), 0) | 1 << (FRAME_BITS - 1 - position)
+        for j in range(OUT_LANES):
+            self.status_free[event][j] = True
 
     def relock_window(self, lane, first, start, bound):
         # from the disturbance to the bound after the clean signal starts, plus the read of the
@@ -658,9 +691,10 @@ class Scenario:
                 for j in range(OUT_LANES):
                     self.mode[n][j] = MODE_FREE
         time_ps = arm_ps - WRITE_ISSUE_PS
-        self.at(time_ps, "spy_arm %d %06x" % (int(not self.spy_armed), zero_taps))
+        command = "spy_rearm" if item.get("rearm") else "spy_arm"
+        self.at(time_ps, "%s %d %06x" % (command, int(not self.spy_armed), zero_taps))
         self.spy_armed = True
-        time_ps += SPY_ARM_TRANSFERS * TRANSFER_PS
+        time_ps += transfers(command) * TRANSFER_PS
         if side:
             self.at(time_ps, "reset_release %d" % bit)
             time_ps += 2 * TRANSFER_PS
@@ -803,7 +837,8 @@ class Scenario:
             for n in range(self.first, self.first + self.count):
                 for j in range(OUT_LANES):
                     frames.write(expected[(n, j)] + "\n")
-                    care.write(frame_hex(full & ~status_free if self.status_free[n][j] else full) + "\n")
+                    bits = full & ~status_free if self.status_free[n][j] else full
+                    care.write(frame_hex(bits & ~self.care_clear.get((n, j), 0)) + "\n")
                     mode.write("%x\n" % self.mode[n][j])
 
         # frames with the relocking lane masked in its window, and the lane's phase step and jitter
@@ -819,8 +854,9 @@ class Scenario:
                         handle.write(frame_hex(masked_outputs[n].frames[j]) + "\n")
         if self.disturb:
             with open(out / "disturb.txt", "w") as handle:
-                for lane, (period, step_ps, jitter) in sorted(self.disturb.items()):
-                    handle.write("%d %d %d %d\n" % (lane, period, int(round(step_ps)), int(round(jitter))))
+                for lane, (period, step_ps, jitter, step_bit) in sorted(self.disturb.items()):
+                    handle.write("%d %d %d %d %d\n" % (lane, period, int(round(step_ps)), int(round(jitter)),
+                                                         step_bit))
 
         # host commands in time order after the start-up
         lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
