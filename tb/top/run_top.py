@@ -274,14 +274,22 @@ def main():
                 planted, "caught" if caught else "not caught as expected", ", ".join(differing) or "none")
             verdict = "PASS" if caught else "FAIL"
             measured = None
+        if case.get("listed_miss"):
+            # a known fault of the design: it must still fail, and is reported as a miss with its cause
+            if verdict == "FAIL":
+                verdict, reason = "MISS", "listed miss, %s; %s" % (case["listed_miss"].strip(), reason)
+            else:
+                verdict, reason = "FAIL", "listed miss passes, take it off the list; " + reason
         return label, verdict, reason, measured, skew, case
 
     results = []
+    misses = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for label, verdict, reason, measured, skew, case in pool.map(run_one, jobs):
             extra = "" if measured is None else ", latency %d bit times, skew %.0f ps" % (measured, skew)
             print("%s %s (%s%s)" % (verdict, label, reason, extra), flush=True)
-            failed += verdict != "PASS"
+            failed += verdict not in ("PASS", "MISS")
+            misses += verdict == "MISS"
             results.append((label, measured, case))
 
     # latency must be identical on every run with the same register values
@@ -299,7 +307,8 @@ def main():
             failed += 1
             print("FAIL top/latency-%s: values %s, not measured on %s" % (group, values, missing or "none"))
 
-    print("top: %s" % ("all passed" if not failed else "%d failed" % failed))
+    print("top: %s%s" % ("all passed" if not failed else "%d failed" % failed,
+                         ", %d listed misses" % misses if misses else ""))
     return 1 if failed else 0
 
 

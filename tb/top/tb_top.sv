@@ -1105,10 +1105,12 @@ module tb_top #(
              $realtime / 1000.0, spy_issue_ps / 1000.0);
   endtask
 
-  // A second arming write at the earliest time after a first one cut short after its issuing edge
-  // reaches each side while its first capture runs. Each side must finish that capture, start the
-  // next one SPY_REARM_WORDS after the start of the first and keep SPY_CONTROL at 0 until it ends,
-  // so the words read back are those of the second capture.
+  // Arming writes cut short after their issuing edge, each at the earliest time after the one
+  // before, so every later one reaches each side while a capture runs. Each side must finish the
+  // running capture and start the next one SPY_REARM_WORDS after the start of the one before,
+  // and SPY_CONTROL must read 0 from the first write until the last capture ends, at the port
+  // (a read at the earliest time after the last write) and at the bridge. The words read back
+  // are then those of the last capture.
   localparam int SPY_REARM_WORDS = 257;
 
   bit spy_rearm_watch = 1'b0;
@@ -1119,12 +1121,11 @@ module tb_top #(
 
 `ifndef TB_NO_INTERNALS
   logic [1:0] spy_writing, spy_waiting;
+  logic [1:0] spy_writing_before = 2'b00;
   logic [1:0] spy_captured_before = 2'b00;
   assign spy_writing = {dut.shell.spy_right.writing, dut.shell.spy_left.writing};
   assign spy_waiting = {dut.shell.spy_right.trigger_sync != dut.shell.spy_right.trigger_seen,
                         dut.shell.spy_left.trigger_sync != dut.shell.spy_left.trigger_seen};
-
-  logic [1:0] spy_writing_before = 2'b00;
 
   function automatic void spy_watch(input int side);
     if (spy_rearm_watch && spy_writing[side] && !spy_writing_before[side] && spy_starts[side] < 4) begin
@@ -1150,10 +1151,10 @@ module tb_top #(
   end
 `endif
 
-  task automatic spy_rearm(input bit first, input logic [23:0] zero_taps);
+  task automatic spy_rearm(input bit first, input int again, input logic [23:0] zero_taps);
     logic [15:0] data;
     logic [7:0] response;
-    real second_ps;
+    real write_ps [4];
     bit ok;
     if (first) begin
       reg_read(SPY_POINTER, data);
@@ -1176,18 +1177,24 @@ module tb_top #(
 
     spy_capturing = 1'b1;
     spy_rearm_watch = 1'b1;
-    spy_issue_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
-                   + SCK_PS / 2 + 39 * SCK_PS;
-    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, spy_issue_ps, 1'b1, data, response);
-    second_ps = $realtime + SCK_PS / 2 + 39 * SCK_PS;
-    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, second_ps, 1'b0, data, response);
-    if (response !== 8'h01)
-      fail($sformatf("second arming write of SPY_CONTROL answers %02h, expected 01", response));
-    spy_defer_ps = SPY_REARM_WORDS * WORD_PS;
-    reg_read(SPY_CONTROL, data);
-    if (data !== 16'h0000)
-      fail($sformatf("SPY_CONTROL reads %04h while the second capture runs, expected 0000", data));
-    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 6.0 * EVENT_PS, "second spy capture finished on both sides", ok);
+    for (int k = 0; k <= again; k++) begin
+      write_ps[k] = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+                    + SCK_PS / 2 + 39 * SCK_PS;
+      spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps[k], 1'b1, data, response);
+    end
+    spy_issue_ps = write_ps[0];
+    spy_defer_ps = again * SPY_REARM_WORDS * WORD_PS;
+    spi_timed(1'b1, SPY_CONTROL[14:0], 16'h0000, $realtime + SCK_PS / 2 + 15 * SCK_PS, 1'b0, data, response);
+    if (response !== 8'h01 || data !== 16'h0000)
+      fail($sformatf("SPY_CONTROL read at the earliest time after the last arming write answers %02h with %04h, expected 01 with 0000 while a capture runs",
+                     response, data));
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 8.0 * EVENT_PS, "last spy capture finished on both sides", ok);
+`ifndef TB_NO_INTERNALS
+    // the watch runs to the end of the last capture, even where SPY_CONTROL reads 3 before it
+    for (int k = 0; k < 2 * SPY_WORDS && !(spy_starts[0] > again && spy_starts[1] > again); k++)
+      #(WORD_PS);
+    #(SPY_WORDS * WORD_PS + 100000.0);
+`endif
     spy_capturing = 1'b0;
     spy_rearm_watch = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
@@ -1196,27 +1203,30 @@ module tb_top #(
 
 `ifndef TB_NO_INTERNALS
     for (int side = 0; side < 2; side++) begin
-      string name;
-      real gap;
+      string name, starts;
+      bit spaced;
       name = side ? "right" : "left";
-      gap = spy_starts[side] == 2 ? (spy_start_ps[side][1] - spy_start_ps[side][0]) / WORD_PS : -1.0;
-      $display("[%0.0f ns] spy %s side: second arming write issued %0.1f ns after the first, %0d captures started (%0.1f and %0.1f ns after the first write), %0.1f words apart, start held while capturing %0d, SPY_CONTROL set %0d times",
-               $realtime / 1000.0, name, (second_ps - spy_issue_ps) / 1000.0, spy_starts[side],
-               (spy_start_ps[side][0] - spy_issue_ps) / 1000.0, (spy_start_ps[side][1] - spy_issue_ps) / 1000.0,
-               gap, spy_held[side], spy_finished[side]);
-      if (spy_starts[side] != 2 || !spy_held[side])
-        fail($sformatf("spy %s side: %0d captures started, start held while capturing %0d; the second write must reach the side during the first capture and start one more",
-                       name, spy_starts[side], spy_held[side]));
-      else if (gap < SPY_REARM_WORDS - 0.5 || gap > SPY_REARM_WORDS + 0.5)
-        fail($sformatf("spy %s side: second capture started %0.1f words after the first, expected %0d",
-                       name, gap, SPY_REARM_WORDS));
+      starts = "";
+      spaced = 1'b1;
+      for (int k = 0; k < spy_starts[side]; k++) begin
+        starts = {starts, $sformatf(" %0.1f", (spy_start_ps[side][k] - spy_issue_ps) / 1000.0)};
+        if (k > 0 && ((spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS < SPY_REARM_WORDS - 0.5
+                      || (spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS > SPY_REARM_WORDS + 0.5))
+          spaced = 1'b0;
+      end
+      $display("[%0.0f ns] spy %s side: arming writes issued %0.1f ns apart, captures started at%0s ns after the first, a start held while capturing %0d, SPY_CONTROL bit set %0d times at the bridge",
+               $realtime / 1000.0, name, (write_ps[1] - write_ps[0]) / 1000.0, starts, spy_held[side],
+               spy_finished[side]);
+      if (spy_starts[side] != again + 1 || !spy_held[side] || !spaced)
+        fail($sformatf("spy %s side: %0d captures started at%0s ns, start held while capturing %0d; expected %0d, each %0d words after the one before",
+                       name, spy_starts[side], starts, spy_held[side], again + 1, SPY_REARM_WORDS));
       if (spy_finished[side] != 1)
-        fail($sformatf("spy %s side: SPY_CONTROL bit set %0d times between the first write and the end of the second capture, expected once",
+        fail($sformatf("spy %s side: SPY_CONTROL bit set %0d times at the bridge between the first arming write and the end of the last capture, expected once, at that end",
                        name, spy_finished[side]));
     end
 `endif
-    $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns and again at %0.1f ns, finished on both sides",
-             $realtime / 1000.0, spy_issue_ps / 1000.0, second_ps / 1000.0);
+    $display("[%0.0f ns] spy capture armed by %0d writes from %0.1f ns, finished on both sides",
+             $realtime / 1000.0, again + 1, spy_issue_ps / 1000.0);
   endtask
 
   task automatic spy_read(input int pointer, input int count);
@@ -1361,7 +1371,7 @@ module tb_top #(
     wait (spy_busy);
     case (spy_command)
       "spy_arm": spy_arm(spy_a[0], spy_b[23:0]);
-      "spy_rearm": spy_rearm(spy_a[0], spy_b[23:0]);
+      "spy_rearm": spy_rearm(spy_a[0], spy_a >> 1, spy_b[23:0]);
       "spy_read": spy_read(spy_a, spy_b);
       "spy_refused": spy_refused(spy_a, spy_b[0]);
       "spy_check": spy_check(spy_a[23:0]);

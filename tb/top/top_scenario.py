@@ -100,9 +100,10 @@ RELEASE_TIMED_TRANSFERS = 3
 SPY_GROUPS = 6
 SPY_WORDS = 256
 SPY_ARM_TRANSFERS = 5
-# an arming write cut short after its issuing edge, then a second one at the earliest time, which
-# lands while the first capture runs; the second capture runs once the first has ended
-SPY_REARM_TRANSFERS = 2
+# arming writes cut short after their issuing edges, each at the earliest time after the one
+# before, so each later one lands while a capture runs; the last capture ends about 2.2 us after
+# each write
+SPY_REARM_TRANSFERS = 3
 
 
 def run_model(map_path, scenario):
@@ -691,8 +692,10 @@ class Scenario:
                 for j in range(OUT_LANES):
                     self.mode[n][j] = MODE_FREE
         time_ps = arm_ps - WRITE_ISSUE_PS
-        command = "spy_rearm" if item.get("rearm") else "spy_arm"
-        self.at(time_ps, "%s %d %06x" % (command, int(not self.spy_armed), zero_taps))
+        # a re-armed capture carries the count of later arming writes above the first-arming flag
+        again = int(item.get("rearm", 0))
+        command = "spy_rearm" if again else "spy_arm"
+        self.at(time_ps, "%s %x %06x" % (command, int(not self.spy_armed) | again << 1, zero_taps))
         self.spy_armed = True
         time_ps += transfers(command) * TRANSFER_PS
         if side:
