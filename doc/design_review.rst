@@ -5,7 +5,8 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
+architecture, rows 10 to 13 in the revised plan, row 14 in the first full-size runs and rows 15
+and 16 in the top-level scenarios of lost lanes and spy captures. The last
 column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -233,3 +234,40 @@ every run passed.
        sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
+   * - 15
+     - A phase step of half a bit inside a frame (at frame bit 200, in cell 25) leaves that frame's
+       marker good, so the lane stays LOCKED and its cells 0 to 46 are delivered before the CRC
+       fails. The cells after the step are sampled in the eye closure and enter the sort with
+       wrong energies, so the bins that they feed differ from the undisturbed event (on output
+       lanes 5 and 6 for input lane 5 of variant A), and the event carries ``crc_error``.
+     - minor
+     - None in the design. A CRC failure is known only at the frame end, after the cells have
+       entered the sort, so the rule of :doc:`specification` stands: the event carries
+       ``crc_error``, the lane is masked from the next event until it has sent ``GOOD_FRAMES``
+       good frames, and the downstream board must treat an event with ``crc_error`` as suspect.
+     - Top-level scenario ``lane_phase_jump_mid_frame`` (steps of 0.5 and 0.6 bit at frame bit 200
+       on lane 5 and on lane 23 of A or 21 of B) passes on both variants at commit ee4f133, with
+       the bins fed by the lane's cells from the step on left free in that event and every other
+       bin exact. Compared in full, the event fails in the status and in the payload of output
+       lanes 5 and 6 only. Relock times beside the bound in ``runs/lost_lanes.md``.
+   * - 16
+     - Three ``SPY_CONTROL`` start writes, each cut short after its issuing edge and issued 1.70 µs
+       after the one before at 25 MHz, so the second and third reach each side during a capture.
+       A ``SPY_CONTROL`` read at the earliest time after the third returns 0003 while the second
+       capture is still stored and a third waits, and a host that then reads the buffer can get
+       words of two captures. The flag compares the parity of the synchronized done toggle with
+       the start toggle, and every second command brings the start toggle back to the value of
+       the last finished capture. The flag reads finished from each re-arming command to the end
+       of the running capture. After a single re-arm that is about 0.5 µs, which ends before the
+       earliest read can sample it.
+     - minor
+     - The spy buffer keeps the flag in a core flop that is cleared in the cycle in which the start
+       toggle changes and set only when the synchronized done toggle changes to the value of the
+       start toggle (about ten lines in ``rtl/shell/spy_buffer.sv``). Not made, because the shell
+       is locked. With that change in a copy of the tree, ``spy_rearm`` and ``spy_capture`` pass
+       on both variants.
+     - Top-level scenario ``spy_rearm`` (one and two re-arming writes), a listed miss on both
+       variants at commit ee4f133: the bridge sees the flag set 2 and 3 times instead of once,
+       and the port read after the third write returns 0003. The deferred capture itself is as
+       :doc:`interface` states, 257 words after the one before, read back and placed in the
+       serial stream. ``runs/spy_rearm.md``.

@@ -286,9 +286,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - A start command that reaches a side while it stores a capture does not restart it. The side
        stores the rest of the running capture and starts the next one 257 words after the start
        of the running one (one word is not stored). The buffer then holds only the later capture,
-       which starts about 10 to 60 words after the issuing edge of the later command at 25 MHz, so it can
-       start after that command's answer is loaded. The side's bit of ``SPY_CONTROL`` reads 0 from
-       the first command until the later capture has ended. A start command can reach a running
+       which starts about 10 to 60 words after the issuing edge of the later command at 25 MHz,
+       so it can start after that command's answer is loaded. The side's bit of ``SPY_CONTROL``
+       reads 0 from the first command until the later capture has ended. A start command can reach a running
        capture only after a write cut short after its issuing edge, which lets the next write be
        issued 1.70 µs later at 25 MHz, inside the 2.13 µs of 256 words. Two whole transfers are
        at least 2.34 µs apart. A capture can meet only one later command, because two more need

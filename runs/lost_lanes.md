@@ -1,0 +1,79 @@
+# Lost lanes on both sides, at ee4f133
+
+The relock scenarios `lane_phase_jump` and `lane_reset_relock` measure lane 5, on the left side.
+From commit ee4f133 they also run on the last lane of the right side, lane 23 in variant A and
+lane 21 in variant B (which has no receiver on lanes 22 and 23), and a phase step can land inside
+a frame. The timed lane reset and the lane stop have right-side forms on the same lanes. The figures below are from the full
+top-level run at ee4f133,
+`tb/top/run_top.py --selftest --variants a b --length ci --build build/top --latency 1118 --jobs 4`
+(the command of `make test-top` with four jobs), with the receiver `rtl/part/link_rx.sv` of that
+commit. The relock bound is the specification's at that commit (`RELOCK_BOUND_WORDS` in
+`tb/top/top_scenario.py`), 5,391 words after a lane reset and 6,170 after a loss of lock. A
+change of the receiver's acquisition will move both the times and the bound, so they must be
+measured again with it.
+
+The run took 58 min with the machine shared (load average about 45 on 15 cores), most of it in
+the ten Verilator builds. All 29 scenarios, 42 runs a variant, ended as follows: the stub
+self-test passed, 80 runs passed, the 4 runs of `spy_rearm` failed as their listed miss
+(`runs/spy_rearm.md`), and the latency was 1,118 bit times on all 78 runs that measure it.
+
+Every run in the table passed: the lane was masked until its first delivered event and exact from then
+on, every other lane was exact in every event, and the latency was 1,118 bit times with 0 ps of
+skew between output lanes. Each lane carries 60 ps of edge jitter. The relock time is the
+testbench's `RELOCK` line, from the release of the receiver reset (lane reset) or from the first
+bit of the frame whose marker the receiver misses (phase step) to the write of the first
+delivered cell into the elastic buffer.
+
+| Scenario and run | Case | Lane A / B | A (words) | B (words) | Bound (words) |
+|---|---|---|---:|---:|---:|
+| `lane_reset_relock` | lane reset, closure at tap 0 | 5 / 5 | 4,607 | 4,511 | 5,391 |
+| `lane_reset_relock_right` | the same | 23 / 21 | 4,511 | 4,703 | 5,391 |
+| `lane_phase_jump_closure` | step of 0.5 bit between frames, rescan | 5 / 5 | 4,334 | 4,430 | 6,170 |
+| `lane_phase_jump_right_closure` | the same | 23 / 21 | 4,334 | 4,334 | 6,170 |
+| `lane_phase_jump_eye` | step of 0.6 bit between frames, HUNT at the old tap | 5 / 5 | 398 | 302 | 6,170 |
+| `lane_phase_jump_right_eye` | the same | 23 / 21 | 302 | 302 | 6,170 |
+| `lane_phase_jump_mid_frame_closure_left` | step of 0.5 bit at frame bit 200, rescan | 5 / 5 | 4,430 | 4,814 | 6,170 |
+| `lane_phase_jump_mid_frame_closure_right` | the same | 23 / 21 | 4,526 | 4,430 | 6,170 |
+| `lane_phase_jump_mid_frame_eye_left` | step of 0.6 bit at frame bit 200, HUNT | 5 / 5 | 398 | 302 | 6,170 |
+| `lane_phase_jump_mid_frame_eye_right` | the same | 23 / 21 | 494 | 302 | 6,170 |
+
+The longest lane reset took 4,703 words (87% of its bound) and the longest loss of lock 4,814
+words (78%). The times differ by whole frames between lanes and variants, because each lane's
+jitter and cell data differ and a judged tap costs two or three frames. The specification's
+table at 7baa39d gives 4,416 words for the lane reset of lane 5 in B, one frame less than
+today's 4,511.
+
+```
+b/lane_phase_jump_mid_frame_closure_left:
+RELOCK lane 5: clean signal at 145928.1 ns, left LOCKED at 145987.5 ns, first delivered cell written at 186045.8 ns, 4814.1 words (50.15 events), bound 6170 words
+b/lane_reset_relock_right:
+RELOCK lane 21: clean signal at 147637.5 ns, left LOCKED at 147645.8 ns, first delivered cell written at 186829.2 ns, 4703.0 words (48.99 events), bound 5391 words
+```
+
+A step inside a frame leaves the marker of that frame good, so the lane stays LOCKED through it.
+The cells before the step are delivered as sent, the cells after it are sampled at the new phase,
+and the CRC fails at the frame end. With a step of 0.6 bit the sampling point stays in the eye
+and slips by one bit, and the next marker is found one bit later in HUNT. With half a bit it lies
+in the closure, HUNT gives no good frame for 8 frames, and the lane scans again. In the event of
+the stepped frame the testbench leaves free the fields of every bin that takes a cell of the
+lane from the step on, and the status flags, and compares everything else. Compared in full,
+that event of `lane_phase_jump_mid_frame_closure_left` in A (event 180, the same binary with the
+care mask of that event set to the whole frame) fails in the status (`crc_error`) and in the
+payload of output lanes 5 and 6 only, which shows that the step does reach the bins of that event
+and that the rest of the compare is live:
+
+```
+ERROR event 180 differs: status 0010, expected 0000 on lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; payload on lanes 5 (bit 80) 6 (bit 16);
+```
+ The relock counts from
+the next frame, as the specification defines it. From the step itself it is 46 words longer.
+
+The right-side forms of the other lost-lane scenarios passed too: `lane_reset_first_word_right`
+(a timed `LANE_RESET_HI` release of lanes 22 and 23 in A, 20 and 21 in B, with the first word of
+a frame sampled in the first word cycle after the receiver leaves reset) and `lane_stop_right`
+(lane 23 or 21 stops inside a cell for four events and later sends a frame cut inside its CRC,
+with its CRC error and lock loss counted on that lane only).
+
+Not tested: the 39 and 87 tap brackets of the bound, a lane with its eye above tap 83 (the DELAYF
+model loses edges there), steps inside the marker or the crossing number, and lanes other than 5,
+21 and 23 (each side runs its lanes from one word clock and one receiver design).
