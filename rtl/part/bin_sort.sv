@@ -186,9 +186,9 @@ module bin_sort
       key_out <= merged;
   end
 
-  // discarded energy, the total of the input keys less the total of the kept keys. Both totals
-  // wrap at SUM_BITS, which leaves the difference exact, because it never exceeds the bin size
-  // times the largest energy (15,240 in the largest bin)
+  // discarded energy, the total of the input keys less the total of the kept keys. The input
+  // total and the difference wrap at SUM_BITS, which leaves the difference exact, because it never
+  // exceeds the bin size times the largest energy (15,240 in the largest bin)
   localparam int INPUT_BITS = ENERGY_BITS + $clog2(W);
   localparam int TREE_STAGES = SUM_LATENCY - 1;
   localparam int ADD_LEVELS = $clog2(K);
