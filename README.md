@@ -128,7 +128,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** Variant A fills 87% of the logic cells (72,575 of 83,640 at f059461, 88.2% of the partition region) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit; the eye scan was not reduced, since both variants closed without it.
 5. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps), so no lane with its eye above that is tested, and the eye-scan paths for a best run at the top of the tap range (and the middle pass, which may be unreachable with 128 taps of 25 ps against a 2.08 ns bit; not proven) are uncovered.
-6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock) holds only for an eye closure under 8 taps and an acquisition within its 4 frames. A marker pattern that drifts through the cell data from frame to frame can make every acquisition attempt time out, so there is no hard bound then. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. A phase step in mid-frame, lanes other than lane 5 and the 39 and 87 tap brackets of the bound are not tested.
+6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset and 6,170 after a loss of lock when every search covers the frame within its time-out, 23,255 and 32,582 for any cell data) holds only for an eye closure under 8 taps. Cell data that carries a whole false frame in every event has no bound. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. A phase step in mid-frame, lanes other than lane 5 and the 39 and 87 tap brackets of the bound are not tested.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
 8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move, during a word_right reset, or is armed again during a capture.

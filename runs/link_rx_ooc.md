@@ -31,6 +31,9 @@ limit check is seen to fail.
 | 955ce81 | one successor adder on the picked reference | 465 (36) | 277 | 226.3, 224.1, 218.4, 220.6 |
 | 8cfa4c8 | eye scan that waits for the delay and finds a 5-tap closure | 772 (89) | 359 | 190.6, 191.6, 178.5, 177.9 |
 | 10f0f4c | scan run widths and tap steps in units of 4 and 8 taps | 732 (77) | 348 | 193.6, 189.8, 186.7, 195.5 |
+| 32d3896 | marker search in one direction, time-out held for false candidates | 766 (81) | 356 | 204.8, 193.8, 199.2, 181.0 |
+| 250a5c8 | time-out waits for 96 searched words and no tracked candidate | 773 (89) | 356 | 196.7, 199.8, 196.5, 179.5 |
+| 72d576d | time-out waits for 97 searched words | 765 (89) | 356 | 186.7, 191.4, 197.8, 184.2 |
 
 LUT4 and FF are from `stat` after `synth_ecp5`, with a CCU2C counted as two LUT4s (10f0f4c: 578
 LUT4 cells and 77 CCU2C). Fmax is the routed figure for `clk_word` at the 120 MHz constraint. Every
@@ -160,3 +163,43 @@ every lane is first locked at event 59, against event 124 before the new scan. A
 the settle bench `tb_link_rx_settle`, which drives the receiver through the shell's tap adapter.
 With `+fault` it holds the receiver's settle flag, so frames are judged while the delay still
 moves, and the bench fails.
+
+## Marker search
+
+Without a frame phase a marker pattern in the cell data is a candidate that costs a frame before
+its CRC fails. A pattern that drifts a word per frame, or one in every cell byte, could use up the
+4-frame acquisition and 8-frame HUNT time-outs of 10f0f4c again and again. From 32d3896 on the
+search resumes after a failed candidate in the word after the candidate's own word, so it moves
+through the frame in one direction. 32d3896 held the time-out while a candidate was tracked until
+96 words were searched. Candidates from bit errors at a tap in the eye closure then lengthened
+every failing attempt, and the top-level `lane_reset_relock` of variant B rose from 4,416 to 5,279
+words against its pattern-free bound of 5,391. 72d576d instead lets the time-out end an attempt
+only after 97 searched words, the whole frame and its first word again. An attempt that meets at
+most 2 false candidates (6 in HUNT) then ends at its time-out, and any other ends within 9,315
+words. 250a5c8 waited for 96 words and for no tracked candidate, which could still hold a
+time-out by up to a frame.
+
+The count of searched words, its compare, the coverage flag and the two time-out compares, now
+`>=` instead of `==`, cost 9 LUT4 cells, 12 CCU2Cs and 8 flip-flops per receiver at 72d576d, 33
+LUT4s counted as in the table, or about 790 LUT4s and 190 flip-flops on variant A. None of the
+new logic is on the worst path of any seed. Seed 4 is the slowest (184.2 MHz), on a path from
+the frame-end flag through the scan verdict into the clock enable of `best_place`, which existed
+before:
+
+```
+clk-to-q  0.40  0.40 Source at_end_TRELLIS_FF_Q.Q
+   logic  0.18  1.44 Source at_end_LUT4_D.F
+   logic  0.18  2.43 Source run_valid_LUT4_B.F
+   logic  0.18  3.01 Source scan_timeout_LUT4_B_Z_LUT4_D_2_Z_LUT4_Z.F
+   logic  0.18  3.95 Source same_best_LUT4_C_Z_LUT4_Z.F
+   logic  0.18  4.86 Source same_best_LUT4_C_Z_LUT4_D_1.F
+   setup  0.00  5.43 Source best_place_TRELLIS_FF_Q_5.CE
+1.29 ns logic, 4.14 ns routing
+Max frequency for clock 'clk_word': 184.16 MHz (PASS at 120.00 MHz)
+```
+
+All rows from 10f0f4c on were made with the same tools on the same machine, four seeds side by
+side: `make ooc-rx RX_OOC_SOURCE=<receiver of 10f0f4c>` gave 193.6, 189.8, 186.7 and 195.5 MHz,
+the figures of its row, and `make ooc-rx` at each later commit. LUT4 and FF are from `stat` after
+`synth_ecp5` (72d576d: 587 LUT4 cells and 89 CCU2C). The full device was not placed and routed
+again for this change.
