@@ -5,11 +5,11 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
-column names the test or run that shows the fix, and says where none exists yet or where it has
-not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
-variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
-every run passed.
+architecture, rows 10 to 13 in the revised plan, row 14 in the first full-size runs and row 15 in
+the receiver's acquisition rules after the first release. The last column names the test or run
+that shows the fix, and says where none exists yet or where it has not run on the design. "The
+top-level run" is every scenario of ``tests/cases/top`` on both variants at commit 2ddf73d
+(``make test-top``, ``tb/top/run_top.py --latency 1118``), in which every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,30 @@ every run passed.
        sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
+   * - 15
+     - The cells of a lane carry the marker pattern one word further on in every frame. Without a
+       frame phase the receiver takes the pattern as a candidate, finds its CRC bad a frame later
+       and then finds the same pattern in the next word, up to 83 frames in a row. HUNT gave up
+       after 8 frames and an acquisition tap after 4, so every attempt that started ahead of the
+       pattern timed out, and nothing bounded how many did. The pattern in every cell byte costs
+       up to 42 frames per search the same way. The relock bound of 6,170 words held only for
+       cells without the pattern.
+     - major
+     - After a failed candidate the search resumes in the next word and moves through the frame in
+       one direction. The time-out ends an attempt only after the search has covered all 96 word
+       positions and the first one again, so a good tap always finds the true marker, and an
+       attempt with at most 2 false candidates (6 in HUNT) ends at its time-out. The bound for
+       any cell data is 32,582 words after a loss of lock and 23,255 after a lane reset. Cells
+       that carry a whole false frame in every event have no bound, as the specification states.
+       The receiver grows by 33 LUT4s and 8 flip-flops and meets 184 to 198 MHz out of context
+       (``runs/link_rx_ooc.md``).
+     - ``tb_link_rx`` in ``make test-rx`` at 72d576d: the pattern in every cell byte and drifting
+       a word per frame, after a lane reset with the closure at tap 0 and after a loss of lock at
+       a good tap and into the closure, longest 8,751 words. With the word skip removed the
+       fixed-pattern cases after a loss of lock never relock and the bench fails. The receiver of
+       10f0f4c also relocked in these cases, because some of its attempts started behind the
+       pattern, so no case here shows the old failure itself. Top-level scenario
+       ``lane_marker_relock`` (pattern in every byte and drifting, step of half a bit into the
+       closure and of 0.6 bit) passes on both variants in ``make test-top`` at 72d576d, longest
+       relock 8,462 words against 32,582, every other lane exact and the latency at 1,118 bit
+       times. The receiver of 10f0f4c also passed it on variant A (5,102 to 5,582 words).

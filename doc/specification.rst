@@ -242,18 +242,18 @@ full move down. Alignment goes through four states.
 State         Behaviour
 ============= ===================================================================================
 SCAN          First acquires the frame phase at taps 0, 8, 16 and up, each tried for up to 4
-              frames (marker and good CRC). From 16 taps below the acquired tap it then judges
-              every eighth tap, with the marker accepted only in the three words around the
-              expected frame head. A tap without a marker there is bad as soon as that window has
-              passed. A run of good taps ends at a bad tap or where the marker moves by a bit.
-              When no tap failed, the taps halfway between are judged too. Each edge of the
-              longest run is then moved outwards by 4 and then 2 taps where those are good (by
-              2 only after the halfway taps), and the tap halfway between the two edges is
-              taken. The lane then enters HUNT, or scans again if no tap was good.
+              frames (marker and good CRC, see `Marker search`_). From 16 taps below the acquired
+              tap it then judges every eighth tap, with the marker accepted only in the three
+              words around the expected frame head. A tap without a marker there is bad as soon
+              as that window has passed. A run of good taps ends at a bad tap or where the marker
+              moves by a bit. When no tap failed, the taps halfway between are judged too. Each
+              edge of the longest run is then moved outwards by 4 and then 2 taps where those are
+              good (by 2 only after the halfway taps), and the tap halfway between the two edges
+              is taken. The lane then enters HUNT, or scans again if no tap was good.
 HUNT          Searches for the marker (bit slip) in the window of the scan and checks the CRC at
               the frame end. The first frame with a marker and a good CRC enters PROBATION and
               counts as good frame 1. After 8 frames without success the receiver returns to
-              SCAN.
+              SCAN. Without a frame phase the search follows `Marker search`_.
 PROBATION     Frames are written with valid = 0. After ``GOOD_FRAMES`` consecutive good frames
               (marker, CRC and crossing sequence all good) the next frame is delivered and the
               lane is LOCKED.
@@ -263,12 +263,41 @@ LOCKED        Each frame is delivered. Its marker is checked at the expected pos
 The marker pattern overlaps no shifted copy of itself, so cell data cannot imitate it inside the
 three-word window.
 
-A relock after a loss of lock starts in HUNT at the current tap, searches all four bit positions
-of every word, and skips a candidate that failed its CRC one frame earlier, so a marker pattern
-repeated in the cells of every event cannot hold the lane. Reset (of the lane or of its word
-domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is missing at the
-expected position returns the lane to HUNT and counts a lock loss. CRC, sequence and window
-errors are counted only for frames that arrive while the lane is LOCKED.
+A relock after a loss of lock starts in HUNT at the current tap without a frame phase. Reset (of
+the lane or of its word domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is
+missing at the expected position returns the lane to HUNT and counts a lock loss. CRC, sequence and
+window errors are counted only for frames that arrive while the lane is LOCKED.
+
+
+Marker search
+-------------
+
+Without a frame phase (acquisition in SCAN, and HUNT after a loss of lock) the receiver searches
+all four bit positions of every word. The first marker pattern found is a candidate. The receiver
+tracks it for one frame and checks its CRC at the frame end, and a good CRC gives the frame phase.
+After a candidate with a bad CRC the search resumes, one frame on, in the word that follows the
+candidate's own word. The word before it and the candidate's word stay closed for that frame.
+Neither can hold the true marker, because a marker pattern in the data starts at least 8 bits from
+the true marker. The search therefore moves through the 96 word positions of the frame in one
+direction, and at a good tap it finds the true marker among the first 96 words it searches,
+whatever the cells carry.
+
+The time-out of an attempt (4 frames in SCAN, 8 in HUNT) ends it only after the search has
+passed all 96 word positions and searched the first one again. False candidates therefore cannot
+use up the time-out before the true marker is reached, and the true marker's own frame has ended
+by then. A candidate takes 96 words in which no word is searched, so the 97th searched word comes
+at most 96 + 96 x 96 = 9,312 words after the first. An attempt therefore ends at most 9,315 words
+after it starts, which is 8,932 words after the time-out of an acquisition attempt and 8,548
+after that of HUNT. An acquisition attempt that meets at most 2 false candidates, and HUNT with at
+most 6, ends at its time-out. At a good tap a marker pattern in the data can start only in the 93
+words that lie 8 to 376 bits after the true marker, so at most 93 candidates fail there.
+
+No bound holds for cell data that contains a whole frame at another bit position in every event:
+a marker pattern, 12 bits that continue the crossing sequence and, 368 bits on, a CRC that is good
+over the 384 bits from the pattern. The CRC field of such a frame lies in the cells of the next
+frame when the pattern starts at frame bit 36 to 336. No receiver can tell it from the true frame,
+and the lane can lock at that position. It is masked there only if the false frame starts outside
+the arrival window.
 
 
 Errors while locked
@@ -403,9 +432,19 @@ probation (1 frame) and the write of cell 0            104            104
 total                                                  5,391          6,170
 ====================================================== ============== ==============
 
-The longest relock time of a lane is 6,170 words (51.4 µs, 64.3 events) after a loss of lock and
-5,391 words (44.9 µs, 56.2 events) after a lane reset. Every further good frame that
-``GOOD_FRAMES`` asks for adds 96 words.
+When every search without a frame phase covers the frame within its time-out, the longest relock
+time of a lane is 6,170 words (51.4 µs, 64.3 events) after a loss of lock and 5,391 words (44.9 µs,
+56.2 events) after a lane reset. Every further good frame that ``GOOD_FRAMES`` asks for adds 96
+words.
+
+False candidates come from marker patterns in the cells and, at a tap in the eye closure, from bit
+errors. A search without a frame phase then ends at most 8,932 words after the time-out of an
+acquisition attempt and 8,548 words after that of HUNT (see `Marker search`_). The longest path has
+three such searches after a loss of lock (HUNT at the old tap and acquisition at taps 0 and 8) and
+two after a lane reset. For any cell data the longest relock time is therefore 32,582 words
+(6,170 + 8,548 + 2 x 8,932, or 271.5 µs and 339.4 events) after a loss of lock and 23,255 words
+(5,391 + 2 x 8,932, or 193.8 µs and 242.2 events) after a lane reset. Cell data that carries a
+whole false frame in every event is excluded, as `Marker search`_ explains.
 
 After a reset the copy of the shell's stepping starts from tap 127, whatever the tap was, so the
 first row of a lane reset is always 265 words (127 taps of 2 words and 11 more). The shell moves
@@ -416,20 +455,18 @@ reset of the word domain also resets the shell's tap adapter and has the same fi
 loss of lock the copy is exact, and the move from the old tap takes 2 words per tap and at most 12
 more.
 
-The bound holds under these conditions:
+Both bounds hold under these conditions:
 
 * The eye closure is narrower than 8 taps of 25 ps. At most one of the acquisition taps 0, 8 and
   16 then fails. The sweep spans 3 ns, more than a bit, so a tap fails or the marker moves during
   it and the halfway taps are not judged.
-* The first good acquisition tap finds the frame within its 4 frames. Before the frame phase is
-  known, a marker pattern in the cell data is taken as a candidate and costs a frame before its
-  CRC fails, and a tap that loses all 4 frames that way is judged bad.
+* A good acquisition tap finds the frame, after at most 93 false candidates.
 * After a loss of lock the old tap gives no good frame for 8 frames, as the eye closure does after
   a phase step of half a bit. An old tap that gives good frames relocks in HUNT and keeps its tap,
-  3 frames after the missed marker and one frame more for every candidate taken from the cell
-  data. An old tap that gives good frames only some of the time can hold the lane in HUNT and
-  probation without limit, because HUNT returns to the scan only after 8 frames without a good
-  one and probation has no time-out.
+  3 frames after the missed marker and one frame more for every false candidate. An old tap that
+  gives good frames only some of the time can hold the lane in HUNT and probation without limit,
+  because HUNT returns to the scan only after 8 frames without a good one and probation has no
+  time-out.
 
 The top-level scenarios measure the relock of lane 5 with 60 ps of edge jitter at commit 7baa39d
 (``tb/top/run_top.py --variants a b --length ci --latency 1118 --tests lane_phase_jump
@@ -454,6 +491,52 @@ bad in one frame instead of good in two, and because acquisition at tap 8 took 1
 closure near tap 36. That run moves down from tap 42, acquires at tap 0 and refines the upper edge
 only. The longest case after a loss of lock needs the old tap near 83 and the new closure at tap 0,
 which the simulation cannot reach because taps above 79 fail there.
+
+The receiver testbench (``tb_link_rx`` in ``make test-rx``) relocks with the marker pattern in
+every cell byte (fixed) and with one pattern that moves a word further on in every frame from bit
+20 to bit 348 (drifting). It measures a lane reset with the eye closure at taps 0 to 2, and a loss
+of lock both at a good old tap and with the old tap moved into a new closure, against the bounds
+for any cell data. The drifting cases start at three points of the drift, except the good old tap,
+where the pattern is at bit 20 in the frame whose marker is missed. At commit 72d576d every case
+passed, with these relock times (the longest of the three starting points where there are three):
+
+============ ============ ================== ===========================
+Pattern      Lane reset   Loss, good old tap Loss, old tap in a closure
+             (words)      (words)            (words)
+============ ============ ================== ===========================
+fixed        8,751        4,331              4,811
+drifting     4,719        8,267              5,003
+============ ============ ================== ===========================
+
+At the good old tap HUNT tracks 41 false candidates with the fixed pattern and 82 with the
+drifting one before it finds the true marker, 96 words each. In the other cases the acquiring
+search started behind part of the pattern, which the bound does not assume. With the word skip
+removed from the receiver, every earlier case still passes, but the search finds the same
+fixed-pattern candidate again in every frame, the two fixed-pattern cases after a loss of lock
+never relock and the testbench fails.
+
+The top-level scenario ``lane_marker_relock`` puts the marker pattern into the cells of lane 5 from
+20 events before the phase step of ``lane_phase_jump``, in every byte (``fixed``) or drifting a
+word per frame (``drift``), and checks the relock against the bound for any cell data. The step is
+half a bit, into the closure, except in ``drift_eye``, where it is 0.6 bit and HUNT relocks at the
+old tap after 52 false candidates in A and 53 in B. In ``make test-top`` at commit 72d576d
+(``tb/top/run_top.py --selftest --variants a b --length ci --latency 1118``) every run passed, with
+the lane masked until its first delivered event, every other lane exact and the latency at 1,118
+bit times:
+
+================================= ========================================== ========== ==========
+Run                               Case                                       A (words)  B (words)
+================================= ========================================== ========== ==========
+``lane_marker_relock_fixed``      pattern in every byte, step into closure   8,462      8,462
+``lane_marker_relock_drift``      drifting pattern, step into closure        8,462      8,462
+``lane_marker_relock_drift_eye``  drifting pattern, step of 0.6 bit          5,390      5,390
+================================= ========================================== ========== ==========
+
+With the step into the closure the pattern makes the relock 43 frames longer in A and 42 in B. In
+the same ``make test-top`` the scenarios without the pattern measured 4,607 and 4,511 words
+(``lane_reset_relock``), 4,334 and 4,430 (``lane_phase_jump_closure``) and 398 and 302
+(``lane_phase_jump_eye``), against the bounds of 5,391 and 6,170 words. Only the lane reset of
+variant B differs from the figures above, by one frame.
 
 
 Event timing
