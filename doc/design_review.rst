@@ -292,3 +292,29 @@ every run passed.
        and the port read after the third write returns 0003. The deferred capture itself is as
        :doc:`interface` states, 257 words after the one before, read back and placed in the
        serial stream. ``runs/spy_rearm.md``.
+     - The cells of a lane carry the marker pattern one word further on in every frame. Without a
+       frame phase the receiver takes the pattern as a candidate, finds its CRC bad a frame later
+       and then finds the same pattern in the next word, up to 83 frames in a row. HUNT gave up
+       after 8 frames and an acquisition tap after 4, so every attempt that started ahead of the
+       pattern timed out, and nothing bounded how many did. The pattern in every cell byte costs
+       up to 42 frames per search the same way. The relock bound of 6,170 words held only for
+       cells without the pattern.
+     - major
+     - After a failed candidate the search resumes in the next word and moves through the frame in
+       one direction. The time-out ends an attempt only after the search has covered all 96 word
+       positions and the first one again, so a good tap always finds the true marker, and an
+       attempt with at most 2 false candidates (6 in HUNT) ends at its time-out. The bound for
+       any cell data is 32,582 words after a loss of lock and 23,255 after a lane reset. Cells
+       that carry a whole false frame in every event have no bound, as the specification states.
+       The receiver grows by 33 LUT4s and 8 flip-flops and meets 184 to 198 MHz out of context
+       (``runs/link_rx_ooc.md``).
+     - ``tb_link_rx`` in ``make test-rx`` at 72d576d: the pattern in every cell byte and drifting
+       a word per frame, after a lane reset with the closure at tap 0 and after a loss of lock at
+       a good tap and into the closure, longest 8,751 words. With the word skip removed the
+       fixed-pattern cases after a loss of lock never relock and the bench fails. The receiver of
+       10f0f4c also relocked in these cases, because some of its attempts started behind the
+       pattern, so no case here shows the old failure itself. Top-level scenario
+       ``lane_marker_relock`` (pattern in every byte and drifting, step of half a bit into the
+       closure and of 0.6 bit) passes on both variants in ``make test-top`` at 72d576d, longest
+       relock 8,462 words against 32,582, every other lane exact and the latency at 1,118 bit
+       times. The receiver of 10f0f4c also passed it on variant A (5,102 to 5,582 words).
