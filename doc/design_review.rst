@@ -292,6 +292,7 @@ every run passed.
        and the port read after the third write returns 0003. The deferred capture itself is as
        :doc:`interface` states, 257 words after the one before, read back and placed in the
        serial stream. ``runs/spy_rearm.md``.
+   * - 18
      - The cells of a lane carry the marker pattern one word further on in every frame. Without a
        frame phase the receiver takes the pattern as a candidate, finds its CRC bad a frame later
        and then finds the same pattern in the next word, up to 83 frames in a row. HUNT gave up
