@@ -223,8 +223,11 @@ for name, cell in ctx.cells:
         continue
     key = keys[name]
     if name.startswith("$PACKER_"):
-        # the constant drivers are shared, and are kept out of the shell areas
-        ctx.constrainCellToRegion(name, "partition")
+        # the constant drivers are shared, and are kept out of the locked shell areas. A run that
+        # places the shell leaves them free, because with the partition region 92% full the
+        # legaliser found no site for the driver within the partition (variant A at d62250b)
+        if mode == "locked":
+            ctx.constrainCellToRegion(name, "partition")
         continue
     if name in shell_cells:
         if mode == "locked":
