@@ -12,7 +12,7 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell lint-shell check-constraints synth pack pnr check-timing check-crossings check-shell-placement
+.PHONY: test-shell test-delayf lint-shell check-constraints synth pack pnr check-timing check-crossings check-shell-placement
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
@@ -21,13 +21,25 @@ lint-shell:
 	verilator --lint-only -Wall -Wno-ZERODLY --timing --timescale-override 1ps/1fs --top-module tpg_shell \
 	  rtl/shell/lint_waivers.vlt $(ECP5_MODELS) rtl/mem/mem_sdp_2clk.sv $(SHELL_RTL)
 
+# every edge of a pulse train through the delay line model at every tap, in both simulators
+test-delayf:
+	mkdir -p $(SHELL_BUILD)
+	iverilog -g2012 -o $(SHELL_BUILD)/delayf -s tb_delayf sim/ecp5/DELAYF.v tb/unit/shell/tb_delayf.sv
+	vvp -n $(SHELL_BUILD)/delayf > $(SHELL_BUILD)/delayf_icarus.log
+	grep -q '^PASS tb_delayf' $(SHELL_BUILD)/delayf_icarus.log || { tail -30 $(SHELL_BUILD)/delayf_icarus.log; exit 1; }
+	verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module tb_delayf -Mdir $(SHELL_BUILD)/delayf_obj -o tb \
+	  sim/ecp5/DELAYF.v tb/unit/shell/tb_delayf.sv > $(SHELL_BUILD)/delayf_build.log
+	$(SHELL_BUILD)/delayf_obj/tb > $(SHELL_BUILD)/delayf_verilator.log
+	grep -q '^PASS tb_delayf' $(SHELL_BUILD)/delayf_verilator.log || { tail -30 $(SHELL_BUILD)/delayf_verilator.log; exit 1; }
+
 # power-on cases: left slips, right slips, pll align edge, expect failure, right trim steps,
 # left ALIGNWD ignored; ffffffff restarts off every time; 2 and 14 steps put the right word clock 521 ps behind and ahead (inside
 # the 700 ps tolerance), 3 and 13 steps 781 ps (outside)
 POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0:14:0 0:0:0:1:3:0 \
   0:0:0:1:13:0 ffffffff:ffffffff:0:0:14:0 ffffffff:ffffffff:0:0:2:0
 
-test-shell: check-constraints
+test-shell: check-constraints test-delayf
 	mkdir -p $(SHELL_BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
 	  tests/test_shell_placement.py

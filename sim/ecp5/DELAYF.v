@@ -33,7 +33,31 @@ module DELAYF #(
       end
     end
 
-  always @(A)
-    Z <= #(tap * TAP_PS) A;
+  // Edges in flight are queued with their due times and leave in order. An intra-assignment
+  // delay (Z <= #d A) is not used because Verilator suspends the process for the delay and
+  // drops every edge that arrives meanwhile, which is any bit shorter than the delay.
+  localparam integer DEPTH = 8;
+
+  realtime due [0:DEPTH-1];
+  reg level [0:DEPTH-1];
+  integer first = 0;
+  integer count = 0;
+
+  always @(A) begin
+    if (count == DEPTH)
+      $fatal(1, "DELAYF %m: more than %0d edges in flight", DEPTH);
+    due[(first + count) % DEPTH] = $realtime + tap * TAP_PS;
+    level[(first + count) % DEPTH] = A;
+    count = count + 1;
+  end
+
+  always begin
+    wait (count != 0);
+    if (due[first] > $realtime)
+      #(due[first] - $realtime);
+    Z <= level[first];
+    first = (first + 1) % DEPTH;
+    count = count - 1;
+  end
 
 endmodule
