@@ -67,6 +67,9 @@ module tb_top #(
   real jump_ps [LANES];
   int jump_period [LANES];
   real jitter_ps [LANES];
+  int eye_tap_low [LANES];
+  int eye_tap_high [LANES];
+  int eye_run_high [LANES];
   real first_bit_ps [LANES][MAX_PERIODS];
   bit loaded = 0;
 
@@ -186,6 +189,20 @@ module tb_top #(
         jump_period[lane] = period;
         jump_ps[lane] = step;
         jitter_ps[lane] = jitter;
+      end
+      $fclose(fd);
+    end
+
+    // eye scan results that the scenario expects
+    for (int i = 0; i < LANES; i++)
+      eye_tap_low[i] = -1;
+    fd = $fopen({dir, "/eyes.txt"}, "r");
+    if (fd != 0) begin
+      int low, high, run_high;
+      while ($fscanf(fd, "%d %d %d %d", lane, low, high, run_high) == 4) begin
+        eye_tap_low[lane] = low;
+        eye_tap_high[lane] = high;
+        eye_run_high[lane] = run_high;
       end
       $fclose(fd);
     end
@@ -531,6 +548,7 @@ module tb_top #(
     if (!ok)
       fail($sformatf("lanes %06h not locked in time (locked %02h%04h)", lanes, high[7:0], low));
     $display("[%0.0f ns] lanes locked %02h%04h", $realtime / 1000.0, high[7:0], low);
+    eye_check();
 
     // reference lane and crossing trim from a measure; registers at their reset value are not
     // written, to keep the start-up short
@@ -1039,6 +1057,46 @@ module tb_top #(
 `else
   int applied_tap [LANES] = '{default: 0};
 `endif
+
+  // tap and best run of the eye scan of each lane that the scenario names
+`ifndef TB_NO_INTERNALS
+  int eye_tap [LANES];
+  int eye_best_low [LANES];
+  int eye_best_high [LANES];
+  for (genvar lane = 0; lane < LANES; lane++) begin : eye_probe
+    if (tpg_map_pkg::LANE_PRESENT[lane]) begin : present
+      assign eye_tap[lane] = dut.partition.lane[lane].receiver.rx.delay_tap;
+      assign eye_best_low[lane] = dut.partition.lane[lane].receiver.rx.best_low;
+      assign eye_best_high[lane] = dut.partition.lane[lane].receiver.rx.best_high;
+    end else begin : absent
+      assign eye_tap[lane] = -1;
+      assign eye_best_low[lane] = -1;
+      assign eye_best_high[lane] = -1;
+    end
+  end
+`endif
+
+  task automatic eye_check();
+    for (int lane = 0; lane < LANES; lane++)
+      if (eye_tap_low[lane] >= 0) begin
+`ifdef TB_NO_INTERNALS
+        fail($sformatf("lane %0d: the eye scan cannot be checked without the design hierarchy", lane));
+`else
+        $display("[%0.0f ns] lane %0d eye scan: best run taps %0d to %0d, tap %0d, delay line at tap %0d",
+                 $realtime / 1000.0, lane, eye_best_low[lane], eye_best_high[lane], eye_tap[lane],
+                 applied_tap[lane]);
+        if (applied_tap[lane] != eye_tap[lane])
+          fail($sformatf("lane %0d: delay line at tap %0d, receiver at tap %0d", lane, applied_tap[lane],
+                         eye_tap[lane]));
+        if (eye_tap[lane] < eye_tap_low[lane] || eye_tap[lane] > eye_tap_high[lane])
+          fail($sformatf("lane %0d: eye scan chose tap %0d, expected %0d to %0d", lane, eye_tap[lane],
+                         eye_tap_low[lane], eye_tap_high[lane]));
+        if (eye_run_high[lane] >= 0 && eye_best_high[lane] != eye_run_high[lane])
+          fail($sformatf("lane %0d: best run ends at tap %0d, expected %0d", lane, eye_best_high[lane],
+                         eye_run_high[lane]));
+`endif
+      end
+  endtask
 
   function automatic longint frame_of(input longint index);
     return index >= 0 ? index / FRAME_BITS : -((FRAME_BITS - 1 - index) / FRAME_BITS);

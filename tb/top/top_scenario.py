@@ -822,6 +822,18 @@ class Scenario:
                 for lane, (period, step_ps, jitter) in sorted(self.disturb.items()):
                     handle.write("%d %d %d %d\n" % (lane, period, int(round(step_ps)), int(round(jitter))))
 
+        # eye scan results expected at the start-up lock: the lane's tap and the top of its best run
+        eyes = self.case.get("eyes", {})
+        if eyes:
+            with open(out / "eyes.txt", "w") as handle:
+                for lane, item in sorted(eyes.items()):
+                    if not self.present[int(lane)]:
+                        raise ValueError("eye of lane %d, which variant %s does not have" % (lane, self.variant))
+                    low, high = item["tap"]
+                    handle.write("%d %d %d %d\n" % (int(lane), int(low), int(high), int(item.get("run_high", -1))))
+        elif (out / "eyes.txt").exists():
+            (out / "eyes.txt").unlink()
+
         # host commands in time order after the start-up
         lines = ["startup %d %d %04x %04x" % ((self.ref_lane, self.slot_offset & 0x3F)
                                               + lane_mask_words(self.startup_lanes()))]
