@@ -42,6 +42,7 @@ module DELAYF #(
   reg level [0:DEPTH-1];
   integer first = 0;
   integer count = 0;
+  event pushed;
 
   always @(A) begin
     if (count == DEPTH)
@@ -49,10 +50,12 @@ module DELAYF #(
     due[(first + count) % DEPTH] = $realtime + tap * TAP_PS;
     level[(first + count) % DEPTH] = A;
     count = count + 1;
+    -> pushed;
   end
 
   always begin
-    wait (count != 0);
+    if (count == 0)
+      @(pushed);
     if (due[first] > $realtime)
       #(due[first] - $realtime);
     Z <= level[first];
