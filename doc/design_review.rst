@@ -5,7 +5,8 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
+architecture, rows 10 to 13 in the revised plan, row 14 in the first full-size runs and rows
+15 and 16 in top-level runs with lanes sampling above one bit of delay. The last
 column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -233,3 +234,42 @@ every run passed.
        sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
+   * - 15
+     - The DELAYF model delayed each edge with an intra-assignment delay. Verilator suspends that
+       process for the delay and drops every edge that arrives meanwhile, so from tap 84 (more
+       than one bit) a pulse train lost edges and those taps were judged bad. No lane's best run
+       reached the top of the sweep, and the eye-scan paths above one bit of delay (a best run
+       ending at tap 120, the lower edge refined alone, a chosen tap above 83) never ran. The pass
+       over the halfway taps needs a sweep from tap 0 to tap 120 in one run, which a sweep of
+       3,000 ps against a 2,083 ps bit cannot give, so it can never run either.
+     - major
+     - The model queues every edge with its due time and releases the edges in order, so any
+       number up to 8 can be in flight at any tap. The halfway pass needs taps shorter than
+       17.4 ps (arithmetic in the eye centering section of :doc:`specification`) and is to be
+       removed from ``link_rx`` with its state (``MIDDLE``, ``sweep_clear``, ``edge_wide``,
+       ``longer_before``). That change has not been made.
+     - ``tb/unit/shell/tb_delayf.sv`` (``make test-delayf``, part of ``make test-shell``) steps
+       the tap from 0 to 127 and back with single-bit pulses at 480 Mb/s and checks the level and
+       delay of every edge to 0.5 ps in Icarus and Verilator. The old model failed it in Verilator
+       on taps 84 to 127 (88 of 257 settings) and passed it in Icarus. Top-level scenario
+       ``eye_high`` checks the eye scan of left lane 3 and right lane 16 (best runs from taps 48,
+       62 and 54 to tap 120, taps 84, 91 and 87), every frame exact against the model at 1,118
+       bit times on both variants at commit 7b50a7c (the relock run of :doc:`specification`).
+       With the old model the lanes of variant A chose taps 20 to 27 and the scenario failed. The
+       new model moves the reference lane's sampling in ``word_boundary`` (row 12) by a bit
+       between input shifts of 2,090 and 2,060 ps, so that scenario now shifts the inputs 2,090
+       and 2,020 ps.
+   * - 16
+     - A best run that reaches tap 120 keeps tap 120 as its upper edge, because the sweep stops
+       there and only the lower edge of such a run is refined. Of two runs of equal length the
+       upper one is taken. In the model, the eye of ``eye_high_high_centre`` spans taps 47 to 125
+       and the lanes sample at tap 84, 2.3 taps (58 ps) below its middle. An eye that ends at
+       tap 127 is sampled up to 3.5 taps (88 ps) low, against the centering error of 1.5 taps
+       (38 ps) in the input lane budget of :doc:`timing_budgets`.
+     - minor
+     - Refine the upper edge of such a run at tap 124 and then 122 or 126, as for any other run,
+       by dropping the top-of-range test of the sweep's last step in ``link_rx``. Not made. Until
+       then the budget's centering error holds only for runs that end below tap 120, and the
+       88 ps leave 248 ps of the 298 ps margin on each side.
+     - ``eye_high`` checks that both lanes' best runs end at tap 120. No scenario checks the
+       chosen tap against the middle of the eye.

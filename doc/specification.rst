@@ -263,6 +263,32 @@ LOCKED        Each frame is delivered. Its marker is checked at the expected pos
 The marker pattern overlaps no shifted copy of itself, so cell data cannot imitate it inside the
 three-word window.
 
+The pass over the halfway taps is never reached with the device's delay line. The sweep from tap
+0 to tap 120 moves the sampling point by 120 x 25 ps = 3,000 ps, which is 1.44 bits of 2,083 ps.
+Every sweep therefore crosses at least one closure, where a tap fails or the marker moves by a
+bit, so no sweep gives one run from tap 0 to tap 120, which is what the halfway pass needs. A
+closure that lies between two judged taps is found all the same, because the marker moves by a bit
+across it. The pass would need taps shorter than 2,083 / 120 = 17.4 ps, 30% below the nominal
+25 ps. Its logic (``MIDDLE`` in ``link_rx``) is still in the RTL, and no scenario covers it.
+
+The sweep ends at tap 120, so a best run that reaches it keeps tap 120 as its upper edge and only
+its lower edge is refined. Of two runs of equal length, the upper one is taken. A lane whose
+closure lies between taps 44 and 60 then samples at taps 83 to 91 (2,075 to 2,275 ps). When
+its eye ends near tap 127, the chosen tap can be up to 3.5 taps (88 ps) below the middle of the
+eye, more than the centering error of 1.5 taps in the input lane budget of
+:doc:`timing_budgets`. The ``eye_high`` scenarios place left lane 3 and right lane 16 in this
+range. At commit 7b50a7c (the run named under `Relock time`_), both variants gave the same
+result, with every frame exact against the model:
+
+========================== ====== ================ ===========
+Run                        Lane   Best run (taps)  Tap
+========================== ====== ================ ===========
+``eye_high_high_centre``   3      48 to 120        84
+``eye_high_high_centre``   16     48 to 120        84
+``eye_high_top``           3      62 to 120        91
+``eye_high_top``           16     54 to 120        87
+========================== ====== ================ ===========
+
 A relock after a loss of lock starts in HUNT at the current tap, searches all four bit positions
 of every word, and skips a candidate that failed its CRC one frame earlier, so a marker pattern
 repeated in the cells of every event cannot hold the lane. Reset (of the lane or of its word
@@ -431,29 +457,32 @@ The bound holds under these conditions:
   probation without limit, because HUNT returns to the scan only after 8 frames without a good
   one and probation has no time-out.
 
-The top-level scenarios measure the relock of lane 5 with 60 ps of edge jitter at commit 7baa39d
-(``tb/top/run_top.py --variants a b --length ci --latency 1118 --tests lane_phase_jump
-lane_reset_relock``). Each run passed, with the lane masked until its first delivered event,
-every other lane exact and the latency at 1,118 bit times.
+The top-level scenarios measure the relock of lane 5 with 60 ps of edge jitter at commit 7b50a7c
+(``tb/top/run_top.py --coverage --variants a b --length ci --latency 1118``, every scenario but
+``side_phase``). Each run passed, with the lane masked until its first delivered event, every
+other lane exact and the latency at 1,118 bit times.
 
 =========================== ================================================ ========== ==========
 Scenario                    Case                                             A (words)  B (words)
 =========================== ================================================ ========== ==========
-``lane_reset_relock``       lane reset, closure at tap 0                     4,608      4,416
-``lane_phase_jump_closure`` step of half a bit, old tap in the new closure   4,334      4,430
+``lane_reset_relock``       lane reset, closure at tap 0                     4,895      4,703
+``lane_phase_jump_closure`` step of half a bit, old tap in the new closure   4,622      4,814
 ``lane_phase_jump_eye``     step of 0.6 bit, relock in HUNT at the old tap   398        302
 =========================== ================================================ ========== ==========
 
-The long forms (``--length long``, 300 events, other cell data) measured 4,608 and 4,704, 4,430
-and 4,526, and 398 and 302 words.
+At commit 7baa39d, with a DELAYF model that lost edges beyond about 79 taps with this jitter, the
+same runs measured 4,608 and 4,416, 4,334 and 4,430, and 398 and 302 words, and the long forms
+(``--length long``, 300 events, other cell data) 4,608 and 4,704, 4,430 and 4,526, and 398 and 302
+words. The long forms were not run with the present model.
 
-The lane reset follows the path of the table. It stays below the bound because the DELAYF model
-loses edges beyond about 79 taps with this jitter, so tap 80 fails and taps 88 to 120 are judged
-bad in one frame instead of good in two, and because acquisition at tap 8 took 177 words instead of
-384. After the loss of lock the old tap must lie in the new closure, which in simulation puts that
-closure near tap 36. That run moves down from tap 42, acquires at tap 0 and refines the upper edge
-only. The longest case after a loss of lock needs the old tap near 83 and the new closure at tap 0,
-which the simulation cannot reach because taps above 79 fail there.
+The lane reset follows the path of the table, with the lower edge refined at taps 4 and 6 and the
+centre at tap 44. It stays below the bound because acquisition at tap 8 took 206 words instead of
+414 and some taps were judged in one frame instead of two (taps 82 and 6 in A, and taps 88, 84
+and 82 in B, where 88 and 84 failed). After the loss of lock the old tap 42 must lie in the new
+closure, which puts that closure near tap 40. That run acquires at tap 0 and its best run goes
+from tap 48 to the top of the sweep, so only its lower edge is refined (taps 44 and 46) and the
+lane relocks at tap 84. The longest case after a loss of lock needs the old tap near 83 and the
+new closure at tap 0. The present model allows it, but no scenario sets it up.
 
 
 Event timing
