@@ -7,9 +7,6 @@ crossings, resources and pins) and its budgets were recomputed. Every fault belo
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture, rows 10 to 13 in the revised plan, and row 14 and the later rows in the full-size
 runs, the top-level scenarios and their records. The last
-   * - 19
-architecture, rows 10 to 13 in the revised plan, row 14 in the first full-size runs and rows
-15 and 16 in top-level runs with lanes sampling above one bit of delay. The last
 column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -238,7 +235,6 @@ every run passed.
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
    * - 15
-<<<<<<< HEAD
      - Hold across the clock crossings was never checked, because nextpnr relates no two clocks of
        the design. The core to word captures (settings, handshake requests, phase probe) and the
        word to core captures have their hold edge at the launch edge. A routed path of 0.45 ns into
@@ -323,7 +319,7 @@ every run passed.
        closure and of 0.6 bit) passes on both variants in ``make test-top`` at 72d576d, longest
        relock 8,462 words against 32,582, every other lane exact and the latency at 1,118 bit
        times. The receiver of 10f0f4c also passed it on variant A (5,102 to 5,582 words).
-=======
+   * - 19
      - The DELAYF model delayed each edge with an intra-assignment delay. Verilator suspends that
        process for the delay and drops every edge that arrives meanwhile, so from tap 84 (more
        than one bit) a pulse train lost edges and those taps were judged bad. No lane's best run
@@ -348,7 +344,7 @@ every run passed.
        new model moves the reference lane's sampling in ``word_boundary`` (row 12) by a bit
        between input shifts of 2,090 and 2,060 ps, so that scenario now shifts the inputs 2,090
        and 2,020 ps.
-   * - 16
+   * - 20
      - A best run that reaches tap 120 keeps tap 120 as its upper edge, because the sweep stops
        there and only the lower edge of such a run is refined. Of two runs of equal length the
        upper one is taken. In the model, the eye of ``eye_high_high_centre`` spans taps 47 to 125
@@ -362,4 +358,3 @@ every run passed.
        88 ps leave 248 ps of the 298 ps margin on each side.
      - ``eye_high`` checks that both lanes' best runs end at tap 120. No scenario checks the
        chosen tap against the middle of the eye.
->>>>>>> delay-model
