@@ -61,3 +61,12 @@ ooc-sort:
 
 TEST_TARGETS += test-sort
 LINT_TARGETS += lint-sort
+
+# discarded-energy sum at the bin_sort boundary, against the committed network packages
+.PHONY: test-sum
+
+test-sum:
+	rm -rf $(SORT_BUILD)/sum
+	sh tb/unit/sort/run_sum.sh $(CURDIR) $(abspath $(SORT_BUILD))/sum
+
+TEST_TARGETS += test-sum
