@@ -123,6 +123,7 @@ def scenario(case, variant, length, out):
 
 RESULT = re.compile(r"^TEST (\S+): (PASS|FAIL)(.*)$")
 LATENCY = re.compile(r"^LATENCY (-?\d+) bit times .* lane skew ([-\d.]+) ps")
+EARLY = re.compile(r"^EARLY LATENCY (-?\d+) bit times from lane (\d+) .* half (\d)$")
 
 
 def simulate(binary, out, name, extra, timeout, latency):
@@ -264,6 +265,15 @@ def main():
         rate = re.search(r"^RATE .*, ([\d.]+ events per 48 core cycles)$", Path(log).read_text(errors="replace"), re.M)
         if rate:
             reason += "; %s" % rate.group(1)
+        if case.get("early_edge"):
+            early = [EARLY.match(line) for line in Path(log).read_text(errors="replace").splitlines()]
+            early = [match for match in early if match]
+            if early:
+                reason += "; early edge lane %s: %s bit times with half %s" % (
+                    early[-1].group(2), early[-1].group(1), early[-1].group(3))
+            else:
+                verdict = "FAIL"
+                reason += "; no latency from the early window edge"
         if case.get("expect") == "fail":
             # a planted difference must fail the compare on its event and nowhere else
             text = Path(log).read_text(errors="replace")

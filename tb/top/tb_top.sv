@@ -48,6 +48,14 @@ module tb_top #(
   real relock_lost_ps = -1.0;
   real relock_done_ps = -1.0;
 
+  // latency from a lane at the early edge of the arrival window, in one event after it was moved
+  // there; the stated figure depends on the half-word phase that the start-up resync chose
+  int early_lane = -1;
+  int early_event;
+  int early_period;
+  int early_latency [2];
+  int resync_half = -1;
+
   // power-on refused: the status that the sequencer must report instead of releasing
   bit expect_refused = 0;
   int refused_clock_status;
@@ -159,6 +167,11 @@ module tb_top #(
         $fatal(1, "+relock_lane without +relock_bound");
       $readmemh({dir, "/expect_masked.hex"}, masked_mem, 0, OUT_LANES * event_count - 1);
     end
+    if ($value$plusargs("early_lane=%d", early_lane))
+      if (!$value$plusargs("early_event=%d", early_event) || !$value$plusargs("early_period=%d", early_period)
+          || !$value$plusargs("early_latency0=%d", early_latency[0])
+          || !$value$plusargs("early_latency1=%d", early_latency[1]))
+        $fatal(1, "+early_lane without +early_event, +early_period and +early_latency0/1");
 
     fd = $fopen({dir, "/lanes.txt"}, "r");
     if (fd == 0)
@@ -559,6 +572,7 @@ module tb_top #(
     reg_read(16'h0002, data);
     $display("[%0.0f ns] resync done: STATUS %04h, half %0d, crossing phase %0d", $realtime / 1000.0,
              data, data[7], data[9:8]);
+    resync_half = int'(data[7]);
     startup_done_ps = $realtime;
     if ($realtime > start_ps + (first_event - 4) * EVENT_PS)
       fail($sformatf("start-up finished at event %0d, after the first compared event %0d",
@@ -1457,6 +1471,28 @@ module tb_top #(
     return rate_edges;
   endfunction
 
+  task automatic check_early_latency(input real latest);
+    real t_ref, t_early;
+    int measured;
+    if (early_event < 0 || early_event >= event_count || early_period < 0 || early_period >= periods
+        || resync_half < 0) begin
+      fail("early edge latency: event, period or resync phase not known");
+      return;
+    end
+    t_ref = first_bit_ps[ref_lane][first_event + early_event];
+    t_early = first_bit_ps[early_lane][early_period];
+    if (t_ref == 0.0 || t_early == 0.0) begin
+      fail($sformatf("early edge latency: no first bit of lane %0d or of the reference lane", early_lane));
+      return;
+    end
+    measured = int'($floor((t_ref + latest - t_early) / BIT_PS + 0.5));
+    $display("EARLY LATENCY %0d bit times from lane %0d in event %0d, %0.1f words before the reference lane, half %0d",
+             measured, early_lane, first_event + early_event, (t_ref - t_early) / WORD_PS, resync_half);
+    if (measured != early_latency[resync_half])
+      fail($sformatf("latency %0d bit times from lane %0d at the early window edge, stated %0d with half %0d",
+                     measured, early_lane, early_latency[resync_half], resync_half));
+  endtask
+
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
     int last_bit, mismatched_events, compared, cut_frames;
@@ -1515,6 +1551,8 @@ module tb_top #(
       fail($sformatf("no stated latency to check the measured %0d against", measured_latency));
     else if (measured_latency != expected_latency)
       fail($sformatf("latency %0d bit times, stated %0d", measured_latency, expected_latency));
+    if (early_lane >= 0)
+      check_early_latency(latest);
 
     // every event, every lane at the position fixed above; one line per event that differs
     mismatched_events = 0;

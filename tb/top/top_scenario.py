@@ -83,6 +83,9 @@ HUNT_SETTLE = 14
 # delivered cell, after a lane reset and after a loss of lock
 RELOCK_BOUND_WORDS = {"lane_reset_relock": 5391, "phase_jump": 6170}
 
+# first word of the arrival window before slot zero (WINDOW_EARLY core cycles)
+EARLY_EDGE_WORDS = 4
+
 # output frame of an event, from the first input bit of the reference lane, about 2.9 events
 OUT_END_PS = 2.95 * EVENT_PS
 
@@ -235,8 +238,17 @@ class Scenario:
                         for phase, shift in zip(self.phase, self.shift)]
         self.arrival_at = {}
 
-    def energies(self, lane):
+    def energies(self, lane, period=0):
         profile = self.case.get("energy", "mixed")
+        if profile == "sums":
+            # full scale, random, all zero and random below half scale in turn, by event, so that
+            # every sum changes from one event to the next and reaches its largest value
+            step = (period + self.shift[lane]) % 4
+            if step == 0:
+                return [127] * CELLS
+            if step == 2:
+                return [0] * CELLS
+            return [self.rng.randrange(128 if step == 1 else 64) for _ in range(CELLS)]
         result = []
         for _ in range(CELLS):
             draw = self.rng.random()
@@ -268,7 +280,7 @@ class Scenario:
     def finish_frames(self):
         for lane in range(LANES):
             for m in range(self.periods):
-                energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane)
+                energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane, m)
                 frame = build_input_frame(self.xing(m + self.xing_skip[lane][m]), energies)
                 if self.errors[lane][m]:
                     frame = flip_bits(frame, self.errors[lane][m])
@@ -729,6 +741,12 @@ class Scenario:
         for (lane, m), bits in self.dropouts.items():
             idle = ((1 << bits) - 1) if self.idle_level else 0
             self.frames[lane][m] = put_bits(self.frames[lane][m], 0, bits, idle)
+        layout = self.case.get("layout")
+        if layout and self.map.get("field_layout") != layout:
+            raise ValueError("the case needs the %s layout, the map has %s"
+                             % (layout, self.map.get("field_layout")))
+        if self.case.get("sums_change"):
+            self.check_sums_change()
 
         scenario = self.model_events()
         plant = self.case.get("plant")
@@ -868,12 +886,59 @@ class Scenario:
         if self.relock:
             plusargs["relock_lane"] = self.relock[0]
             plusargs["relock_bound"] = self.relock[3]
+        early = self.case.get("early_edge")
+        if early:
+            lane = int(early["lane"])
+            n = self.first + int(early["at"])
+            if self.lane_arrival(lane, n) != -EARLY_EDGE_WORDS:
+                raise ValueError("lane %d is not at the early window edge in event %d" % (lane, n))
+            plusargs.update({"early_lane": lane, "early_event": n - self.first,
+                             "early_period": n - self.shift[lane],
+                             "early_latency0": int(early["latency"][0]),
+                             "early_latency1": int(early["latency"][1])})
         (out / "plusargs.txt").write_text(" ".join("+%s=%d" % item for item in plusargs.items()) + "\n")
         info = {"case": self.case.get("name"), "variant": self.variant, "length": self.length,
                 "first": self.first, "events": self.count, "periods": self.periods,
                 "ref_lane": self.ref_lane, "slot_offset": self.slot_offset,
                 "latency_group": self.case.get("latency_group", "ref0")}
         (out / "info.json").write_text(json.dumps(info, indent=1) + "\n")
+
+    def discarded_sums(self, n):
+        # each bin's total energy less its kept energy, from the lane frames and the map alone
+        energy = {}
+        for lane in range(LANES):
+            m = n - self.shift[lane]
+            enabled = self.present[lane] and (self.enable[n] >> lane) & 1
+            sending = 0 <= m < self.periods and self.nbits[lane][m] == FRAME_BITS
+            for cell in range(CELLS):
+                value = 0
+                if enabled and sending:
+                    value = (self.frames[lane][m] >> (FRAME_BITS - 27 - 7 * cell)) & 0x7F
+                energy[(lane, cell)] = value
+        sums = []
+        for b in self.map["bins"]:
+            values = sorted((energy[(c["lane"], c["cell"])] for c in b["cells"]), reverse=True)
+            sums.append(sum(values[b["budget"]:]))
+        return sums
+
+    def check_sums_change(self):
+        # every bin that drops cells must change its sum from each compared event to the next,
+        # and every bin must reach its full-scale sum
+        previous = None
+        peak = [0] * len(self.map["bins"])
+        for n in range(self.first, self.first + self.count):
+            sums = self.discarded_sums(n)
+            peak = [max(a, b) for a, b in zip(peak, sums)]
+            if previous:
+                same = [b["index"] for b, old, new in zip(self.map["bins"], previous, sums)
+                        if b["budget"] < b["size"] and old == new]
+                if same:
+                    raise ValueError("bins %s have the same sum in events %d and %d" % (same, n - 1, n))
+            previous = sums
+        short = [b["index"] for b, value in zip(self.map["bins"], peak)
+                 if value != 127 * (b["size"] - b["budget"])]
+        if short:
+            raise ValueError("bins %s never reach their full-scale sum" % short)
 
     def startup_lanes(self):
         # lanes that must be locked before the start-up resync: present and sending at the start
