@@ -39,8 +39,8 @@ module EHXPLLL #(
   parameter INTFB_WAKE = "DISABLED",
   // model only: reference rising edges until lock
   parameter integer LOCK_CYCLES = 40,
-  // model only: the output dividers start on reference edge LOCK_CYCLES + ALIGN_EDGE, which picks
-  // the reference edges that a slower output (CLKOS at 60 MHz) coincides with
+  // model only: the output dividers start on the reference edge after edge LOCK_CYCLES + ALIGN_EDGE,
+  // which picks the reference edges that a slower output (CLKOS at 60 MHz) coincides with
   parameter integer ALIGN_EDGE = 0
 ) (
   input CLKI, CLKFB,
@@ -83,18 +83,21 @@ module EHXPLLL #(
   integer edges = 0;
   reg running = 1'b0;
 
+  // running and period are nonblocking because the vco below reads them on the same reference
+  // edge. Blocking, they left the start edge to the simulator's process order, and Icarus started
+  // the vco one reference edge before Verilator, with the core clock in the other parity.
   always @(posedge CLKI or posedge RST)
     if (RST) begin
       edges = 0;
-      running = 1'b0;
+      running <= 1'b0;
       LOCK = 1'b0;
     end else begin
       if (edges > 0)
-        period = $realtime - last_edge;
+        period <= $realtime - last_edge;
       last_edge = $realtime;
       edges = edges + 1;
       if (edges == LOCK_CYCLES + ALIGN_EDGE)
-        running = 1'b1;
+        running <= 1'b1;
       if (edges == LOCK_CYCLES + ALIGN_EDGE + 4)
         LOCK = 1'b1;
     end
