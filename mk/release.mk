@@ -69,4 +69,14 @@ fourstate-a:
 fourstate-b:
 	$(MAKE) --no-print-directory fourstate VARIANT=b
 
-RELEASE_TARGETS += coverage netlist-smoke-a netlist-smoke-b fourstate-a fourstate-b test-top-long
+# basic and word_boundary up to the end of start-up in Verilator and in Icarus, both variants. A
+# difference in the reference lane arrival or in half fails, and so does a planted Verilator run
+# of basic whose pll model starts the vco one reference edge early unless it differs
+SIM_COMPARE_BUILD := $(BUILD)/sim_compare
+
+.PHONY: sim-compare
+sim-compare:
+	$(PYTHON) tb/top/sim_compare.py --variants a b --tests basic word_boundary --build $(SIM_COMPARE_BUILD) \
+	  --jobs $(RELEASE_JOBS) --plant
+
+RELEASE_TARGETS += coverage netlist-smoke-a netlist-smoke-b fourstate-a fourstate-b test-top-long sim-compare

@@ -563,6 +563,12 @@ module tb_top #(
     if ($realtime > start_ps + (first_event - 4) * EVENT_PS)
       fail($sformatf("start-up finished at event %0d, after the first compared event %0d",
                      int'(($realtime - start_ps) / EVENT_PS), first_event));
+
+    // simulator comparison: arrival and half are known here
+    if ($test$plusargs("startup_only")) begin
+      $display("TEST %s: %s (start-up only)", test_name, failures == 0 ? "PASS" : "FAIL");
+      $finish;
+    end
   endtask
 
   int retime_lanes [LANES];
