@@ -22,8 +22,11 @@ fi
 
 # HeAP, because the static placer does not start block RAM legalisation while the RAM overlap
 # stays above 15% (variant A), and it keeps region constraints only from legalisation on
+# The legaliser's attempt limit is the cell count squared over 8, taken in a 32-bit int. Above
+# 46,341 cells it wraps, and where it wraps negative nextpnr falls back to 10,000 attempts, too few
+# at this fill (both variants at d62250b failed on an expansion flop), so the limit is switched off
 exec nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$flow/../constraints/tpg.lpf" \
-  --placer heap --seed "$seed" \
+  --placer heap --placer-heap-cell-placement-timeout 0 --seed "$seed" \
   --report "$report" --detailed-timing-report \
   $stage "$@"
