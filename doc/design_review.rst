@@ -358,3 +358,67 @@ every run passed.
        88 ps leave 248 ps of the 298 ps margin on each side.
      - ``eye_high`` checks that both lanes' best runs end at tap 120. No scenario checks the
        chosen tap against the middle of the eye.
+   * - 21
+     - Later change. With each sum placed right after its bin's cells, the sum of B's bin 8 sits at
+       container bits 1,752 to 1,765 and crosses into lane 5, whose byte 0 the packer reads in slot
+       89 (``SORT_DONE`` + 3), a slot before the sum is valid. Lane 5 sends six bits of the previous
+       event's sum beside eight bits of the current one under a good CRC. B's bins 15 and 17 cross
+       the same way, and A's bin 18 and B's bins 22 and 25 start in byte 1, read in slot 90. A
+       check on the cycle of a field's first bit passes this layout.
+     - major
+     - The rule is per bit. The earliest payload byte that carries any bit of a sum field is read
+       no earlier than ``SORT_DONE`` + ``SUM_LATENCY`` (4), and no sum field crosses a lane
+       boundary. Both constants are in ``tpg_timing_pkg``. The generator places each sum at the
+       first field boundary after its bin's cells that meets both rules, so B's sums of bins 8, 15
+       and 17 move past one cell field and no padding is needed, and it refuses any layout that
+       breaks a rule. The generator report gives the tightest sum (0 slots, A bin 18 and B bins 8,
+       15, 17, 22 and 25).
+     - ``tests/test_mapgen.py``: ``test_sum_in_byte_zero_is_refused``,
+       ``test_sum_crossing_a_lane_is_refused``, ``test_naive_sums_layout_is_refused`` (B's bin 8 at
+       bits 1,752 to 1,765) and ``test_committed_maps_meet_the_rules``. ``tb_bin_sum`` in ``make
+       test-sum`` checks the sum over its whole window and fails with the window one cycle early
+       or late. Top-level scenario ``sums_energies``, whose sums change in every bin from event to
+       event, exact on both variants (576 frames each) at c331f39, and every other scenario with
+       the sums layout in the top-level run.
+   * - 22
+     - Later change. Seed 4 of variant A at release 1.0 missed ``clk_word_left`` by 0.180 ns on the
+       slot-zero pulse, captured near the center and routed 3.85 ns to the left word counter and
+       read position beside the output buffers. The sums add about 2,600 LUT4 positions to A, so
+       the margin would not come back by itself.
+     - major
+     - The captured pulse passes one more word flop, which the placer puts beside the counter, and
+       the reload comes a word later and loads 1, so the count and every output word stay as they
+       were. After a word domain reset the output resumes one word later in its frame (frame bit
+       60, 56 with ``half``) than before (56, 52), as :doc:`specification` states.
+     - Top-level scenarios ``word_left_reset``, ``word_right_reset``, ``word_left_first_word``,
+       ``word_right_first_word``, ``side_phase`` and ``powerup_edge`` pass on both variants at
+       1,118 bit times with the sums RTL (sums-rtl run at ebef5bc). The place-and-route figures are
+       in the release record.
+   * - 23
+     - Found in the first place-and-route of the later change. The shell was synthesized in one
+       yosys process with the partition and kept as one module. With the shell sources unchanged,
+       the sums and the receiver change renamed and remapped 906 of its 2,192 cells (1,079 LUT4s
+       against 1,068 in B), because yosys orders cells by a hash state that the partition's
+       names change. The locked placement then refused every run. Release 1.0 had the same
+       netlist in both variants only because its two partitions left that state alike.
+     - major
+     - The shell is synthesized in a yosys process of its own (``flow/synth_shell.tcl``) and read
+       back as a netlist while the partition is synthesized around it as a box. The netlist of the
+       shell is then the same for every partition, and the placement of release 1.0, which
+       belonged to its old netlist, was written again from a run of A.
+     - The shell netlists of A and B at d62250b are byte-identical, and both differ from the
+       netlist of release 1.0 (the shell sources changed only in the spy buffer, row 17). The
+       shell check compares every routed run with ``flow/shell_placement.json`` (release record).
+   * - 24
+     - Found in the same runs. nextpnr's legaliser allows the cell count squared over 8 attempts
+       per cell, computed in a 32-bit integer. Above 46,341 cells the product wraps, and when it
+       wraps negative nextpnr falls back to 10,000 attempts. Release 1.0 (about 118,000 cells in A)
+       wrapped to a positive limit of about 64 million. With the sums both variants wrap negative,
+       and every run of A and B failed to legalise an expansion flip-flop after 10,001 attempts,
+       B at 77% fill.
+     - major
+     - ``flow/nextpnr.sh`` switches the limit off (``--placer-heap-cell-placement-timeout 0``). A run
+       that cannot legalise then ends at the run time-out of ``make pnr-seeds`` (4 hours) and is
+       reported as failed.
+     - The runs of the release record legalise on every seed. Release 1.0's netlist of B on the
+       same tools gave 145,993,616 attempts per cell, and B at d62250b gave 10,000.
