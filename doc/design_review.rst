@@ -330,9 +330,11 @@ every run passed.
      - major
      - The model queues every edge with its due time and releases the edges in order, so any
        number up to 8 can be in flight at any tap. The halfway pass needs taps shorter than
-       17.4 ps (arithmetic in the eye centering section of :doc:`specification`) and is to be
-       removed from ``link_rx`` with its state (``MIDDLE``, ``sweep_clear``, ``edge_wide``,
-       ``longer_before``). That change has not been made.
+       17.4 ps (arithmetic in the eye centering section of :doc:`specification`). It is kept,
+       because taps that short over process, voltage and temperature are not ruled out. Removed,
+       it would save 140 LUT4s a receiver (625 against 765 out of context, 4 seeds at 6cf2e8f),
+       and ``tb_link_rx_settle`` would lock at tap 121 after 44 frames instead of tap 93 after 77
+       and no longer catch its planted fault.
      - ``tb/unit/shell/tb_delayf.sv`` (``make test-delayf``, part of ``make test-shell``) steps
        the tap from 0 to 127 and back with single-bit pulses at 480 Mb/s and checks the level and
        delay of every edge to 0.5 ps in Icarus and Verilator. The old model failed it in Verilator
@@ -343,7 +345,8 @@ every run passed.
        With the old model the lanes of variant A chose taps 20 to 27 and the scenario failed. The
        new model moves the reference lane's sampling in ``word_boundary`` (row 12) by a bit
        between input shifts of 2,090 and 2,060 ps, so that scenario now shifts the inputs 2,090
-       and 2,020 ps.
+       and 2,020 ps. The halfway pass runs only in the unit tests ``tb_link_rx_settle`` and
+       ``tb_rx_chain``, whose lane models do not move the sampling across a closure.
    * - 20
      - A best run that reaches tap 120 keeps tap 120 as its upper edge, because the sweep stops
        there and only the lower edge of such a run is refined. Of two runs of equal length the

@@ -331,7 +331,10 @@ Every sweep therefore crosses at least one closure, where a tap fails or the mar
 bit, so no sweep gives one run from tap 0 to tap 120, which is what the halfway pass needs. A
 closure that lies between two judged taps is found all the same, because the marker moves by a bit
 across it. The pass would need taps shorter than 2,083 / 120 = 17.4 ps, 30% below the nominal
-25 ps. Its logic (``MIDDLE`` in ``link_rx``) is still in the RTL, and no scenario covers it.
+25 ps. Its logic (``MIDDLE`` in ``link_rx``) is kept, because taps that short over process,
+voltage and temperature are not ruled out. No top-level scenario reaches it. The receiver unit
+tests ``tb_link_rx_settle`` and ``tb_rx_chain`` run it, since their lane models do not move the
+sampling across a closure.
 
 The sweep ends at tap 120, so a best run that reaches it keeps tap 120 as its upper edge and only
 its lower edge is refined. Of two runs of equal length, the upper one is taken. A lane whose
