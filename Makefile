@@ -23,8 +23,8 @@ test:
 RELEASE_PARALLEL ?= 4
 release:
 	$(MAKE) --no-print-directory -j2 release-netlist-a release-netlist-b
-	$(MAKE) --no-print-directory -k -j$(RELEASE_PARALLEL) $(filter pnr-seeds,$(RELEASE_TARGETS)) \
-	  $(filter-out pnr-seeds,$(RELEASE_TARGETS))
+	$(MAKE) --no-print-directory -k -j$(RELEASE_PARALLEL) $(filter pnr-seeds sim-compare,$(RELEASE_TARGETS)) \
+	  $(filter-out pnr-seeds sim-compare,$(RELEASE_TARGETS))
 
 .PHONY: release-netlist-a release-netlist-b
 release-netlist-a release-netlist-b: release-netlist-%:

@@ -77,6 +77,6 @@ SIM_COMPARE_BUILD := $(BUILD)/sim_compare
 .PHONY: sim-compare
 sim-compare:
 	$(PYTHON) tb/top/sim_compare.py --variants a b --tests basic word_boundary --build $(SIM_COMPARE_BUILD) \
-	  --jobs $(RELEASE_JOBS) --plant
+	  --jobs 4 --plant
 
 RELEASE_TARGETS += coverage netlist-smoke-a netlist-smoke-b fourstate-a fourstate-b test-top-long sim-compare
