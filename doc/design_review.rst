@@ -5,7 +5,8 @@ Design review
 Before design work, concrete cases were worked through the plan (rates, buffer depths, clock
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
-architecture, rows 10 to 13 in the revised plan and row 14 in the first full-size runs. The last
+architecture, rows 10 to 13 in the revised plan, row 14 in the first full-size runs and row 15
+in a comparison of the two simulators. The last
 column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -233,3 +234,31 @@ every run passed.
        sent whole with a good CRC. With the complement removed from ``tx_frame`` the scenario
        failed on the two cut events, and with the zeroing following the reset into the CRC bytes
        it failed on event 22.
+   * - 15
+     - On the same ``basic`` stimulus Icarus measured the reference lane at arrival 58 with
+       ``half`` 1 and Verilator at arrival 57 with ``half`` 0 (variant A). The PLL model set its
+       vco start flag with a blocking assignment on the reference edge on which its vco process
+       reads the flag. Icarus ran the assignment first and started the vco on that edge, Verilator
+       ran the vco process first and started it one reference edge later. The core clock then met
+       the reference edges of the other parity, which moved the crossing phase, the arrival and
+       ``half``, and the four-state run checked another clock phase than every Verilator run.
+     - major
+     - The start flag and the measured reference period are assigned nonblocking in
+       ``sim/ecp5/EHXPLLL.v``, so both simulators start the vco on the reference edge after edge
+       ``LOCK_CYCLES + ALIGN_EDGE``, where Verilator started it before. No RTL changed. Traces of
+       both simulators then give the same clock edges, resets and receiver states to the
+       femtosecond over the first 11.7 µs, and the Verilator trace is unchanged.
+     - ``make sim-compare`` in ``make release`` runs ``basic`` and both runs of ``word_boundary``
+       to the end of start-up in Verilator and Icarus on both variants, and fails on any
+       difference in arrival or ``half``. It also builds Verilator with the vco started one
+       reference edge early and fails unless ``basic`` then differs. That build gives arrival 58,
+       ``half`` 1 and STATUS 01b0 on variant A, the Icarus figures from before the fix. At commit
+       e798f5f Icarus gives arrival 57 and ``half`` 0 on ``basic`` in both variants (``make
+       fourstate-a``, ``-b``) and on ``word_boundary`` after, as Verilator does. ``word_boundary``
+       before still differs (Icarus 57, Verilator 56, ``half`` 0 in both), and every Icarus run of
+       variant A reports its lanes locked one status poll later. Both point at the DELAYF model,
+       whose delayed assignment takes the input at the end of the delay in Verilator and at its
+       start in Icarus, so the two disagree above one bit of delay (taps 84 to 127), which the
+       lane scans visit. The check fails on that run and stays in as a listed miss. ``make
+       sim-compare`` was not run end to end (variant B ``word_boundary`` and the check's own
+       Icarus run of ``basic`` A, which reached its time-out of one hour, are missing).

@@ -55,6 +55,7 @@ distribution packages and checks that the FPGA tools are present.
     make coverage             # line coverage of the RTL by the top-level testbench, both variants
     make netlist-smoke-a      # basic scenario on the synthesized netlist of A (and -b)
     make fourstate-a          # four-state run of the whole design in Icarus (and -b)
+    make sim-compare          # basic and word_boundary start-up in Verilator and Icarus, compared
     make test-top-long        # long top-level runs, the longest 1,000 events
     make maps                 # regenerate maps and packages (only if the inputs' content changed)
 
@@ -63,8 +64,9 @@ constraint, timing, shell placement and fault-runner tests, every unit testbench
 testbench on both variants, synthesis and nextpnr packing of both variants, and the planted
 faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
 then runs `pnr-seeds`, `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`,
-`fourstate-b` and `test-top-long`, four at a time (`RELEASE_PARALLEL`), and fails if any of them
-fails. Synthesis reruns only when the content of its inputs or the yosys version changes.
+`fourstate-b`, `test-top-long` and `sim-compare`, four at a time (`RELEASE_PARALLEL`), and fails
+if any of them fails. Synthesis reruns only when the content of its inputs or the yosys version
+changes.
 
 ## Status
 
@@ -132,7 +134,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
 8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move, during a word_right reset, or is armed again during a capture.
-10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 1,620 and 1,550 ps). Icarus and Verilator give a different reference-lane arrival (58 against 57) and `half` on the same stimulus; the cause was not found, and only the four-state check runs in Icarus.
+10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 1,620 and 1,550 ps). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 15). `make sim-compare` compares both simulators on `basic` and `word_boundary`, and still fails on `word_boundary` before (Icarus 57, Verilator 56), most likely because the DELAYF model's delayed assignment differs between the simulators above one bit of delay (runs/simulator_agreement.md). It was not run end to end. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset.
 12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
 13. **Later change not built.** The packer and the model carry 14-bit discarded-energy fields (tested with the `--sums` layouts), but the accumulators in the sort units are not built and neither variant has been closed with them.
