@@ -93,7 +93,7 @@ def parse(log):
             "phase": int(resync.group(3)), "status": resync.group(1).lower()}, verdict
 
 
-def simulate(command, out, name, timeout, need_pass=True):
+def simulate(command, out, name, timeout):
     log = out / ("%s.log" % name)
     code, seconds = run_top.run(command, log, timeout)
     result, verdict = parse(log)
@@ -101,10 +101,10 @@ def simulate(command, out, name, timeout, need_pass=True):
         return None, "time-out after %.0f s, see %s" % (seconds, log)
     if code != 0:
         return None, "exit %s, see %s" % (code, log)
-    if result is None:
-        return None, "no arrival or resync line, see %s" % log
-    if need_pass and verdict != "PASS":
-        return None, "testbench verdict %s, see %s" % (verdict, log)
+    if result is None or verdict is None:
+        return None, "no arrival, resync or result line, see %s" % log
+    result["verdict"] = verdict
+    result["log"] = log
     return result, "%.0f s" % seconds
 
 
@@ -177,7 +177,7 @@ def main():
         binary, note = build_planted(variant, build_dir / "plant", max(1, 4 // args.jobs), 3600)
         if binary is None:
             return None, "planted build: " + note
-        return simulate([str(binary)] + plusargs, out, "verilator_plant", args.timeout, False)
+        return simulate([str(binary)] + plusargs, out, "verilator_plant", args.timeout)
 
     # each pair is reported as it ends, because an Icarus start-up takes tens of minutes
     reference = {}
@@ -192,12 +192,19 @@ def main():
                 continue
             reference[(variant, name)] = results["verilator"]
             verilator, icarus = results["verilator"], results["icarus"]
-            if (verilator["arrival"], verilator["half"]) == (icarus["arrival"], icarus["half"]):
-                print("PASS %s: %s in both" % (label, describe(verilator)), flush=True)
-            else:
+            # a run that misses its own expectations fails as well, once the pair is compared
+            refused = ["%s FAIL, see %s" % (simulator, result["log"]) for simulator, result in results.items()
+                       if result["verdict"] != "PASS"]
+            if (verilator["arrival"], verilator["half"]) != (icarus["arrival"], icarus["half"]):
                 print("FAIL %s: Verilator %s, Icarus %s" % (label, describe(verilator), describe(icarus)),
                       flush=True)
                 failed += 1
+            elif refused:
+                print("FAIL %s: %s in both, but %s" % (label, describe(verilator), "; ".join(refused)),
+                      flush=True)
+                failed += 1
+            else:
+                print("PASS %s: %s in both" % (label, describe(verilator)), flush=True)
         plant_outcome = plant_future.result() if plant_future else None
 
     if args.plant:

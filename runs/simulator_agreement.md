@@ -87,6 +87,13 @@ stays in and fails on that run until the DELAYF model agrees in both simulators.
 `basic` A reached the one-hour time-out of that version (an Icarus start-up took over an hour with
 the machine at a load of 40 to 60), so the default time-out is now three hours. The Icarus runs of
 `word_boundary` A were left to finish and are the figures above, and variant B `word_boundary` was
-not run in Icarus. The planted Verilator build and run were made with the script's own functions.
+not run in Icarus. The script was then run on `word_boundary` of variant A with `--plant`, with
+those two Icarus logs taken as they were in place of running vvp again (the Verilator runs and
+the planted build ran). It failed as it should on the run that differs:
+
+    FAIL sim-compare/a/word_boundary_before: Verilator arrival 56, half 0 (crossing phase 0, STATUS 0030), Icarus arrival 57, half 0 (crossing phase 0, STATUS 0030)
+    PASS sim-compare/a/word_boundary_after: arrival 57, half 0 (crossing phase 0, STATUS 0030) in both
+    PASS sim-compare/plant/a/word_boundary_before: the vco started one reference edge early is caught, arrival 57, half 1 (crossing phase 1, STATUS 01b0) against arrival 56, half 0 (crossing phase 0, STATUS 0030)
+    sim-compare: 1 failed
 IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw
 differently. No run was seen to hit that window, but it is not excluded.
