@@ -67,7 +67,11 @@ Reference lane 0, arrival and `half` after the resync. Verilator from `sim_compa
 
 `make test-top` (run as `tb/top/run_top.py --selftest --variants a b --length ci --latency 1118
 --jobs 2`) passed every run on both variants, 1,118 bit times on all 54 latency runs, as before
-the fix. The four-state runs passed on both variants after the fix (no unknown output over 100 events,
+the fix. `make test-shell` passed (Icarus power-on cases, the PLL phase test in both simulators, gearing
+and host port); the core clock now rises on reference edges of parity 1 with `ALIGN_EDGE` 0 and
+of parity 0 with `ALIGN_EDGE` 1, the reverse of Icarus before the fix, so both parities stay
+covered. The planted `basic` run was built by the script's `build_planted` and run by hand with the
+plusargs of the script. The four-state runs passed on both variants after the fix (no unknown output over 100 events,
 the planted unknown on `spi_miso` caught). Their power-on ends at 3,162 ns, 8.3 ns later than at
 cf5bd9c, because the vco now starts on the later edge in Icarus too.
 
