@@ -425,3 +425,31 @@ every run passed.
        reported as failed.
      - The runs of the release record legalise on every seed. Release 1.0's netlist of B on the
        same tools gave 145,993,616 attempts per cell, and B at d62250b gave 10,000.
+   * - 25
+     - On the same ``basic`` stimulus Icarus measured the reference lane at arrival 58 with
+       ``half`` 1 and Verilator at arrival 57 with ``half`` 0 (variant A). The PLL model set its
+       vco start flag with a blocking assignment on the reference edge on which its vco process
+       reads the flag. Icarus ran the assignment first and started the vco on that edge, Verilator
+       ran the vco process first and started it one reference edge later. The core clock then met
+       the reference edges of the other parity, which moved the crossing phase, the arrival and
+       ``half``, and the four-state run checked another clock phase than every Verilator run.
+     - major
+     - The start flag and the measured reference period are assigned nonblocking in
+       ``sim/ecp5/EHXPLLL.v``, so both simulators start the vco on the reference edge after edge
+       ``LOCK_CYCLES + ALIGN_EDGE``, where Verilator started it before. No RTL changed. Traces of
+       both simulators then give the same clock edges, resets and receiver states to the
+       femtosecond over the first 11.7 µs, and the Verilator trace is unchanged.
+     - ``make sim-compare`` in ``make release`` runs ``basic`` and both runs of ``word_boundary``
+       to the end of start-up in Verilator and Icarus on both variants, and fails on any
+       difference in arrival or ``half``. It also builds Verilator with the vco started one
+       reference edge early and fails unless ``basic`` then differs. That build gives arrival 58,
+       ``half`` 1 and STATUS 01b0 on variant A, the Icarus figures from before the fix. At commit
+       e798f5f Icarus gives arrival 57 and ``half`` 0 on ``basic`` in both variants (``make
+       fourstate-a``, ``-b``) and on ``word_boundary`` after, as Verilator does. ``word_boundary``
+       before still differs (Icarus 57, Verilator 56, ``half`` 0 in both), and every Icarus run of
+       variant A reports its lanes locked one status poll later. Both point at the DELAYF model,
+       whose delayed assignment takes the input at the end of the delay in Verilator and at its
+       start in Icarus, so the two disagree above one bit of delay (taps 84 to 127), which the
+       lane scans visit. The check fails on that run and stays in as a listed miss. ``make
+       sim-compare`` was not run end to end (variant B ``word_boundary`` and the check's own
+       Icarus run of ``basic`` A, which reached its time-out of one hour, are missing).
