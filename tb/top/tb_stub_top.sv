@@ -86,6 +86,8 @@ module tb_stub_top (
       return {variant_number != 0 ? 4'hB : 4'hA, 12'h001};
     if (address == 15'h7F03)
       return 16'h0007;
+    if (address == 15'h0007)
+      return 16'h0001;
     if (address == 15'h000C)
       return 16'hFFFF;
     if (address == 15'h000D)
@@ -105,7 +107,7 @@ module tb_stub_top (
         shift_out[55:32] = 24'h0;
         if (!shift_in[15])
           shift_out[31:16] = 16'h0000;
-        shift_out[15:0] = (shift_in[14:0] == 15'h0007 || (shift_in[14:0] >= 15'h1000 && shift_in[14:0] != 15'h7F03)) ?
+        shift_out[15:0] = (shift_in[14:0] == 15'h000F || (shift_in[14:0] >= 15'h1000 && shift_in[14:0] != 15'h7F03)) ?
           16'h0003 : 16'h0001;
       end
       if (count == 40 && !shift_in[39]) begin
