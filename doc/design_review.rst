@@ -284,14 +284,14 @@ every run passed.
      - minor
      - The spy buffer keeps the flag in a core flop that is cleared in the cycle in which the start
        toggle changes and set only when the synchronized done toggle changes to the value of the
-       start toggle (about ten lines in ``rtl/shell/spy_buffer.sv``). Not made, because the shell
-       is locked. With that change in a copy of the tree, ``spy_rearm`` and ``spy_capture`` pass
-       on both variants.
-     - Top-level scenario ``spy_rearm`` (one and two re-arming writes), a listed miss on both
-       variants at commit ee4f133: the bridge sees the flag set 2 and 3 times instead of once,
-       and the port read after the third write returns 0003. The deferred capture itself is as
-       :doc:`interface` states, 257 words after the one before, read back and placed in the
-       serial stream. ``runs/spy_rearm.md``.
+       start toggle (``rtl/shell/spy_buffer.sv``, d62250b). The shell was placed again for the
+       later change (row 23), so the fix went in with it.
+     - Top-level scenario ``spy_rearm`` (one and two re-arming writes) failed on both variants at
+       commit ee4f133: the bridge saw the flag set 2 and 3 times instead of once, and the port
+       read after the third write returned 0003. With the fix, ``spy_rearm_once``,
+       ``spy_rearm_twice`` and the three ``spy_capture`` runs pass on both variants in the CI run
+       at 1fb6258. The deferred capture itself is as :doc:`interface` states, 257 words after the
+       one before, read back and placed in the serial stream. ``runs/spy_rearm.md``.
    * - 18
      - The cells of a lane carry the marker pattern one word further on in every frame. Without a
        frame phase the receiver takes the pattern as a candidate, finds its CRC bad a frame later

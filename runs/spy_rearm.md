@@ -64,3 +64,10 @@ on the netlist. Two start commands inside one capture cannot come through the po
 below (they need 3.40 µs), and the fix, like the present buffer, would read finished after such a
 pair. A `SPY_DATA` read during a capture returns whatever the memory holds, which
 doc/interface.rst does not specify.
+
+## Fix
+
+The shell was placed again for the discarded-energy sums (doc/design_review.rst, row 23), so the
+fix above went into `rtl/shell/spy_buffer.sv` at d62250b, and `spy_rearm` is no longer a listed
+miss. In the CI run at 1fb6258 (`.ci/run` on a clean clone), `spy_rearm_once`,
+`spy_rearm_twice` and the three `spy_capture` runs passed on both variants.
