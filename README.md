@@ -4,10 +4,13 @@ FPGA prototype of the binning-and-sorting partition of a calorimeter trigger ASI
 LFE5U-85F (speed grade 8, CABGA554). Per event (800 ns), 24 module links at 480 Mb/s bring 48
 seven-bit cell energies each. Every cell is routed through a fixed map into a projective bin, each
 bin is ranked by a truncating Batcher odd-even merge network down to its budget, the kept cells'
-local identifiers are expanded into 13-bit global addresses through double-banked tables, and up
-to 280 cells go out on 16 lanes at a fixed latency. Two variants (A: 24 modules into 24 bins of 8
-to 120 cells; B: 20 modules into 28 bins of 4 to 96 cells) are built from one parameterized source
-over one fixed shell.
+local identifiers are expanded into 13-bit global addresses through double-banked tables, and the
+kept cells go out on 16 lanes at a fixed latency. Since release 2.0 the output carries 260 cells
+and the discarded energy of every bin (the total energy of its cells less that of its kept cells,
+14 bits) in place of the 20 lowest-ranked cells of the 280 of release 1.0, whose cells-only
+layout stays a generator option. Two variants (A: 24 modules into 24 bins of 8 to 120 cells; B:
+20 modules into 28 bins of 4 to 96 cells) are built from one parameterized source over one fixed
+shell.
 
 ## Documents
 
