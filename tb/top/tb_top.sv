@@ -53,7 +53,8 @@ module tb_top #(
   int early_lane = -1;
   int early_event;
   int early_period;
-  int early_latency [2];
+  int early_latency_full;
+  int early_latency_half;
   int resync_half = -1;
 
   // power-on refused: the status that the sequencer must report instead of releasing
@@ -173,8 +174,8 @@ module tb_top #(
     end
     if ($value$plusargs("early_lane=%d", early_lane))
       if (!$value$plusargs("early_event=%d", early_event) || !$value$plusargs("early_period=%d", early_period)
-          || !$value$plusargs("early_latency0=%d", early_latency[0])
-          || !$value$plusargs("early_latency1=%d", early_latency[1]))
+          || !$value$plusargs("early_latency0=%d", early_latency_full)
+          || !$value$plusargs("early_latency1=%d", early_latency_half))
         $fatal(1, "+early_lane without +early_event, +early_period and +early_latency0/1");
 
     fd = $fopen({dir, "/lanes.txt"}, "r");
@@ -1687,9 +1688,9 @@ module tb_top #(
     measured = int'($floor((t_ref + latest - t_early) / BIT_PS + 0.5));
     $display("EARLY LATENCY %0d bit times from lane %0d in event %0d, %0.1f words before the reference lane, half %0d",
              measured, early_lane, first_event + early_event, (t_ref - t_early) / WORD_PS, resync_half);
-    if (measured != early_latency[resync_half])
+    if (measured != (resync_half ? early_latency_half : early_latency_full))
       fail($sformatf("latency %0d bit times from lane %0d at the early window edge, stated %0d with half %0d",
-                     measured, early_lane, early_latency[resync_half], resync_half));
+                     measured, early_lane, resync_half ? early_latency_half : early_latency_full, resync_half));
   endtask
 
   task automatic check_frames();
