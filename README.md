@@ -130,15 +130,15 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 
 1. **Place and route margins.** The sign-off is met (runs/release_f059461.md), but the word clocks of variant A pass with 0.13 to 0.80 ns of slack and seed 4 of A misses clk_word_left by 0.180 ns. Its path is the slot-zero pulse, taken from the core clock on the falling word edge near the center (its crossing bound is half a word less the skew, 3.26 ns) and routed 3.85 ns to the left word timing beside the output buffers; the same path missed on seed 2 of B at 2301863 and 6b86249. A register stage between the word timing and the output buffers would remove the long route; that is an RTL change and was not made. The shell strips are two columns wide, so each lane's delay-line adapter spreads over 6 to 35 rows (lane 11: rows 59 to 93). With the shell placed from a run of B, lane 15's adapter (18 rows) was the worst clk_word_right path of every A run and failed two of four seeds (runs/pnr_seeds_2301863.md); the shell is now placed from a run of A, which uses every lane. Earlier, with the shell lock not restoring each flip-flop's data input, all four A runs failed routing (runs/pnr_seeds_6b86249.md).
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
-3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, hold is analysed only inside each clock, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
+3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** Variant A fills 87% of the logic cells (72,575 of 83,640 at f059461, 88.2% of the partition region) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit; the eye scan was not reduced, since both variants closed without it.
-5. **Primitive models.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model loses edges under Verilator for delays longer than one bit (about 83 taps), so no lane with its eye above that is tested, and the eye-scan paths for a best run at the top of the tap range (and the middle pass, which may be unreachable with 128 taps of 25 ps against a 2.08 ns bit; not proven) are uncovered.
+5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model now keeps every edge at all 128 taps (`make test-delayf`), and `eye_high` runs lanes with their best run at the top of the sweep on both sides. The halfway pass of the eye scan cannot be reached with taps of 25 ps (it needs taps below 17.4 ps); it is kept in case the taps are that short over process, voltage and temperature, and only the receiver unit tests run it. A best run that reaches tap 120 is refined at its lower edge only, so an eye that ends near tap 127 can be sampled up to 3.5 taps (88 ps) below its middle, against the 1.5-tap centering error of the input budget (doc/design_review.rst, row 20); the fix is an RTL change in `link_rx` and was not made.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset and 6,170 after a loss of lock when every search covers the frame within its time-out, 23,255 and 32,582 for any cell data) holds only for an eye closure under 8 taps. Cell data that carries a whole false frame in every event has no bound. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. Phase steps between and inside frames and lane resets relock within the bound on lane 5 and on lane 23 (21 in B) (runs/lost_lanes.md); the 39 and 87 tap brackets of the bound are not tested.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
 8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
-9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A capture armed again while it runs is deferred as doc/interface.rst states, but `SPY_CONTROL` reads finished from the re-arming write to the end of the running capture, so a read right after three cut arming writes returns 0003 during a capture. The scenario `spy_rearm` is a listed miss; its fix is in the locked shell (runs/spy_rearm.md).
-10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 1,620 and 1,550 ps). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 15). `make sim-compare` compares both simulators on `basic` and `word_boundary`, and still fails on `word_boundary` before (Icarus 57, Verilator 56), most likely because the DELAYF model's delayed assignment differs between the simulators above one bit of delay (runs/simulator_agreement.md). It was not run end to end. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently.
+9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A re-arm arriving in the last word of a capture and a `SPY_DATA` read during a capture are not tested, and the latter is not specified.
+10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset.
 12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
-13. **Later change not built.** The packer and the model carry 14-bit discarded-energy fields (tested with the `--sums` layouts), but the accumulators in the sort units are not built and neither variant has been closed with them.
+13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
 14. **CI time.** The CI run at 458a0e5 took 15.7 min on an unloaded machine (25 min at 2ddf73d beside release runs), inside the 20-minute aim with little room; the top-level testbench (13 min) and the synthesis of both variants for the pack check (about 15 min each, side by side) are the longest steps.
