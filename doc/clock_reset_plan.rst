@@ -83,11 +83,11 @@ Left edge clocks can only come from the left-corner PLLs, the left clock pins or
 right side likewise, so one PLL cannot clock both sides.
 
 The reference route is part of the locked shell placement (see :doc:`floorplan`), so its delay is
-the same in every run. It reaches the left PLL 0.250 ns and the DCCA of the right PLL 3.158 ns
+the same in every run. It reaches the left PLL 0.250 ns and the DCCA of the right PLL 3.314 ns
 after the pin, in the run that wrote ``flow/shell_placement.json``. The synthesis flow sets the
-trim to 5 steps (1.302 ns), which puts the right edge clock 3.158 - 0.250 + 1.302 - 4.167 =
-0.043 ns behind its target, against 0.303 ns with 6 steps and 0.217 ns ahead with 4. Before the
-shell was locked the route moved between 3.14 and 3.46 ns from run to run. Every place-and-route
+trim to 4 steps (1.042 ns), which puts the right edge clock 3.314 - 0.250 + 1.042 - 4.167 =
+-0.061 ns, 0.061 ns ahead of its target, against 0.199 ns behind with 5 steps. Before the shell
+was locked the route moved between 3.14 and 3.46 ns from run to run. Every place-and-route
 run records both reference delays in its ``clock_delays.json``.
 
 

@@ -62,13 +62,15 @@ period. A carry chain goes where its cells on a word clock go.
 =============== ============ ============ ======
 Area            TRELLIS_COMB TRELLIS_FF   DP16KD
 =============== ============ ============ ======
-``shell_left``  759 of 1,360 256 of 1,360 2 of 2
-``shell_right`` 748 of 1,360 256 of 1,360 2 of 2
-``shell_top``   447 of 896   239 of 896   0
+``shell_left``  761 of 1,360 256 of 1,360 2 of 2
+``shell_right`` 761 of 1,360 256 of 1,360 2 of 2
+``shell_top``   454 of 896   244 of 896   0
 =============== ============ ============ ======
 
 The fill is that of the run of variant A that wrote ``flow/shell_placement.json``
-(``runs/shell_placement_a.md``); the shell netlist, and so the fill, is the same in both variants.
+(``runs/shell_placement_sums.md``). The shell is synthesized in a yosys process of its own
+(``flow/synth_shell.tcl``) and read back as a netlist, so the netlist, and with it the fill, is
+the same in both variants and after any change of the partition.
 The shell is placed from a run of variant A because A uses all 24 input lanes, so every gearing
 adapter's timing is seen in that run. With the placement from a run of B, the adapter of lane 15
 lay on 18 rows of the two-column strip, and its path from the receiver was the worst
@@ -188,9 +190,9 @@ With the shell locked and the reference route kept, the reference reaches the le
 *d_left* and the DCCA of the right PLL after *d_right* in every run. The right word clock lags its
 target by *d_right* − *d_left* + *n* × 0.2604 ns − 4.167 ns, where *n* is ``RIGHT_PHASE_STEPS``.
 
-In the locked placement *d_left* is 0.250 ns and *d_right* 3.158 ns, so 5 steps leave the right
-edge clock 0.043 ns behind its target (see :doc:`clock_reset_plan`). The trim is applied by
-``flow/synth.tcl``. The default of ``RIGHT_PHASE_STEPS`` in ``rtl/shell/tpg_top.sv`` stays 0,
+In the locked placement *d_left* is 0.250 ns and *d_right* 3.314 ns, so 4 steps leave the right
+edge clock 0.061 ns ahead of its target (see :doc:`clock_reset_plan`). The trim is applied by
+``flow/synth_shell.tcl``. The default of ``RIGHT_PHASE_STEPS`` in ``rtl/shell/tpg_top.sv`` stays 0,
 because the simulation models deliver the reference to both PLLs at once.
 
 

@@ -1046,7 +1046,7 @@ hold on every clock                       no violation reported in those runs, a
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
-right PLL trim                            5 steps, 0.043 ns behind its target with the locked reference route (3.158 ns to the right PLL)
+right PLL trim                            4 steps, 0.061 ns ahead of its target with the locked reference route (3.314 ns to the right PLL)
 lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
 sums layout on the device                 not closed yet, the clock figures above were taken with the cells-only layout of release 1.0
 ========================================= =====================================================================================================================

@@ -95,12 +95,12 @@ Term                                                       ns          Source
 period                                                     25.0
 jitter at the pin, peak to peak                            0.4         assumed
 pin to the left PLL                                        0.250       routed, locked
-pin to the right PLL, over the DCCA                        3.158       routed, locked
-difference                                                 2.908
-right PLL trim, 5 steps of 0.260 ns                        1.302
-right edge clock against its target, after the trim        0.043       difference plus trim less 4.167
+pin to the right PLL, over the DCCA                        3.314       routed, locked
+difference                                                 3.064
+right PLL trim, 4 steps of 0.260 ns                        1.042
+right edge clock against its target, after the trim        -0.061      difference plus trim less 4.167
 limit of the divider phase check for a certain release     0.7         specification
-margin                                                     0.657
+margin                                                     0.639
 ========================================================== =========== ===================
 
 Routed figures are those of the locked reference route in ``flow/shell_placement.json``, from

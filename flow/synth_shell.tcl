@@ -2,9 +2,9 @@ yosys -import
 
 set datdir [exec yosys-config --datdir]
 
-# right pll trim: 5 steps of 260 ps, so that the right edge clock ends 43 ps behind its target
-# after the locked reference route (0.250 ns to the left pll, 3.158 ns to the right one)
-read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=5 {*}$::env(SHELL_SOURCES)
+# right pll trim: 4 steps of 260 ps, so that the right edge clock ends 61 ps ahead of its target
+# after the locked reference route (0.250 ns to the left pll, 3.314 ns to the right one)
+read_slang -v $datdir/ecp5/cells_bb.v --top tpg_shell -G RIGHT_PHASE_STEPS=4 {*}$::env(SHELL_SOURCES)
 hierarchy -top tpg_shell
 
 synth_ecp5 -nowidelut -top tpg_shell

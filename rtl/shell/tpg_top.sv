@@ -21,7 +21,7 @@ module tpg_top #(
   logic [14:0] reg_addr;
   logic [15:0] reg_wdata, reg_rdata;
 
-  // the synthesis flow elaborates the shell on its own and sets the trim there (5 steps), so the
+  // the synthesis flow elaborates the shell on its own and sets the trim there (4 steps), so the
   // shell is an external module without parameters when this file is read
 `ifdef SYNTHESIS
   tpg_shell shell (
