@@ -77,3 +77,30 @@ with its CRC error and lock loss counted on that lane only).
 Not tested: the 39 and 87 tap brackets of the bound, a lane with its eye above tap 83 (the DELAYF
 model loses edges there), steps inside the marker or the crossing number, and lanes other than 5,
 21 and 23 (each side runs its lanes from one word clock and one receiver design).
+
+## Again with the final receiver and delay-line model, at 1fb6258
+
+The figures above were taken before the marker search resumed after a false candidate and before
+the DELAYF model kept every edge above one bit of delay. The CI run at 1fb6258 (`.ci/run` on a
+clean clone, `make test-top`) ran every lost-lane scenario again on both variants, and all passed
+with every other lane exact and 1,118 bit times. Relock time in words, from the clean signal (the
+next frame for a step inside a frame) to the first delivered cell, as each run's `RELOCK` line
+gives it:
+
+| Case | Lane A / B | A | B | Bound |
+|---|---|---:|---:|---:|
+| lane reset, left | 5 / 5 | 4,895 | 4,703 | 5,391 |
+| lane reset, right | 23 / 21 | 4,895 | 4,991 | 5,391 |
+| step into the closure between frames, left | 5 / 5 | 4,622 | 4,814 | 6,170 |
+| step into the closure between frames, right | 23 / 21 | 4,622 | 4,718 | 6,170 |
+| step within the eye between frames, left | 5 / 5 | 398 | 302 | 6,170 |
+| step within the eye between frames, right | 23 / 21 | 302 | 302 | 6,170 |
+| step into the closure inside a frame, left | 5 / 5 | 4,814 | 5,198 | 6,170 |
+| step into the closure inside a frame, right | 23 / 21 | 4,718 | 4,910 | 6,170 |
+| step within the eye inside a frame, left | 5 / 5 | 398 | 302 | 6,170 |
+| step within the eye inside a frame, right | 23 / 21 | 494 | 302 | 6,170 |
+| marker pattern in every cell byte, step into the closure | 5 / 5 | 8,654 | 8,654 | 32,582 |
+| marker pattern drifting a word per frame, step into the closure | 5 / 5 | 8,942 | 8,942 | 32,582 |
+| marker pattern drifting, step within the eye | 5 / 5 | 5,390 | 5,390 | 32,582 |
+
+The marker cases use the bound for any cell data. Every figure is inside its bound.
