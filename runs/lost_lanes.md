@@ -91,16 +91,16 @@ gives it:
 |---|---|---:|---:|---:|
 | lane reset, left | 5 / 5 | 4,895 | 4,703 | 5,391 |
 | lane reset, right | 23 / 21 | 4,895 | 4,991 | 5,391 |
-| step into the closure between frames, left | 5 / 5 | 4,622 | 4,814 | 6,170 |
-| step into the closure between frames, right | 23 / 21 | 4,622 | 4,718 | 6,170 |
-| step within the eye between frames, left | 5 / 5 | 398 | 302 | 6,170 |
-| step within the eye between frames, right | 23 / 21 | 302 | 302 | 6,170 |
-| step into the closure inside a frame, left | 5 / 5 | 4,814 | 5,198 | 6,170 |
-| step into the closure inside a frame, right | 23 / 21 | 4,718 | 4,910 | 6,170 |
-| step within the eye inside a frame, left | 5 / 5 | 398 | 302 | 6,170 |
-| step within the eye inside a frame, right | 23 / 21 | 494 | 302 | 6,170 |
-| marker pattern in every cell byte, step into the closure | 5 / 5 | 8,654 | 8,654 | 32,582 |
-| marker pattern drifting a word per frame, step into the closure | 5 / 5 | 8,942 | 8,942 | 32,582 |
-| marker pattern drifting, step within the eye | 5 / 5 | 5,390 | 5,390 | 32,582 |
+| half-bit step between frames, left | 5 / 5 | 4,622 | 4,814 | 6,170 |
+| half-bit step between frames, right | 23 / 21 | 4,622 | 4,718 | 6,170 |
+| 0.6-bit step between frames, left | 5 / 5 | 398 | 302 | 6,170 |
+| 0.6-bit step between frames, right | 23 / 21 | 302 | 302 | 6,170 |
+| half-bit step inside a frame, left | 5 / 5 | 4,814 | 5,198 | 6,170 |
+| half-bit step inside a frame, right | 23 / 21 | 4,718 | 4,910 | 6,170 |
+| 0.6-bit step inside a frame, left | 5 / 5 | 398 | 302 | 6,170 |
+| 0.6-bit step inside a frame, right | 23 / 21 | 494 | 302 | 6,170 |
+| marker pattern in every cell byte, half-bit step | 5 / 5 | 8,654 | 8,654 | 32,582 |
+| marker pattern drifting a word per frame, half-bit step | 5 / 5 | 8,942 | 8,942 | 32,582 |
+| marker pattern drifting, 0.6-bit step | 5 / 5 | 5,390 | 5,390 | 32,582 |
 
 The marker cases use the bound for any cell data. Every figure is inside its bound.
