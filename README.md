@@ -74,27 +74,25 @@ changes.
 ## Status
 
 Figures name the commit and the run that made them. "CI run" means `.ci/run` on a clean clone
-with an empty HOME.
+with an empty HOME. The design is built, tested and closed with the sums layout since release 2.0.
 
 | Deliverable | State | Evidence |
 |---|---|---|
-| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name | doc/*.rst |
-| Geometry, map generator, maps, generator report | done for both variants; bad geometry gives a clear error (10 cases) | `make test-map`; doc/generator_report.rst |
-| Bit-exact model | done, 101 tests (CRC check value, brute-force sort with ties, 14-bit fields, lock sequences, every slot edge of a frame cut by a core reset) | `make test-model` |
-| Bin sort unit | done; largest variant-A units 128.7 to 138.9 MHz out of context on four seeds (aim 80 MHz) | runs/sort_ooc.md |
-| Link receiver | done; 186.7 to 195.5 MHz out of context on four seeds at 10f0f4c (aim 160 MHz) | runs/link_rx_ooc.md |
-| Shell, pins, primitive models | done; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database | `make check-constraints`, doc/pin_plan.rst |
-| Top-level testbench | 22 scenarios, 30 runs a variant, every one passing on both variants in the CI run at 458a0e5, with the stub self-test (4 planted testbench faults caught); spy capture and read-back of every group, resets with an access at the earliest cycle of each port, lost lanes relocking within the stated time, frames cut by a core reset marked | `make test-top` |
-| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 54 latency runs of the CI run at 458a0e5 and of `make test-top-long` at f059461 (both variants, both PLL edges, every resync and reset, the reference lane either side of a word boundary); 1,138 (or 1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 25 rows, rows 21 to 25 for the later change and the findings of its closure | doc/*.rst |
+| Geometry, map generator, maps, generator report | sums layout by default (260 kept ranks, 24 or 28 sum fields, A 5,536 and B 5,592 of 5,632 bits), cells-only layout of release 1.0 with `--layout cells`; a layout that puts a sum bit in a payload byte read before the sum is valid, or a sum across a lane boundary, is refused (tested); bad geometry gives a clear error (11 cases) | `make test-map`; doc/generator_report.rst |
+| Bit-exact model | done, 116 tests, the sums computed from the cells of every event (masked and absent lanes, blank and cut frames, full-budget bins) | `make test-model` |
+| Bin sort unit with its sum | largest unit of each variant with its accumulator and tree out of context on four seeds at 80 MHz: A 140.3 to 145.6 MHz, B 139.9 to 143.8 MHz at c003bb5; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_sums_ooc.md, `make test-sum` |
+| Link receiver | marker search resumes after a false candidate, so a lane relocks within 32,582 words after a loss of lock for any cell data but a whole false frame in every event; 184.2 to 197.8 MHz out of context on four seeds at 72d576d (aim 160 MHz) | runs/link_rx_ooc.md, `make test-rx` |
+| Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
+| Top-level testbench | 33 scenarios, 49 runs a variant, every one passing on both variants in the CI run at 1fb6258 except the stub self-test, which 14a359a fixed (`run_top.py --selftest --tests basic` passed there); sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top` |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of the CI run at 1fb6258 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
-| Rates | 1,000 events on each variant, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles), in `make release` at f059461 | `make test-top-long`, runs/release_f059461.md |
-| Line coverage | 90.9% of the RTL line points (93.0% without the 31 that no simulation counts), every uncovered group with its reason, in `make release` at f059461 (the same figures as at 2ddf73d, whose RTL and testbench are those of f059461) | `make coverage`, runs/coverage_2ddf73d.md, runs/release_f059461.md |
-| Gate netlist | basic passes on the synthesized netlist of both variants (latency 1,118 bit times) in `make release` at f059461 | `make netlist-smoke-a`, `-b` |
-| Four-state run | no X or Z on any output lane or `spi_miso` after power-on over 100 events, both variants, Icarus, in `make release` at f059461 | `make fourstate-a`, `-b` |
+| Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), CI run at 1fb6258 | runs/lost_lanes.md |
+| Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` compares Icarus and Verilator on `basic` and `word_boundary` | @@SIMCOMPARE@@ |
+| Rates, coverage, gate netlist, four-state | see the release 2.0 section | runs/@@RELEASE@@ |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 500f4f4: 19 targets passed, 0 failed, 15.6 min wall with the package installation, nothing else running (458a0e5: the same, 15.7 min) | `.ci/run` |
-| Place and route, committed flow | HeAP, shell locked to `flow/shell_placement.json` (placed from a run of A, `runs/shell_placement_a.md`), partition in its regions, right PLL trim 5 steps. `make release` at f059461: every clock met with no hold violation, every crossing inside its bound with the run's skew, the shell on the committed sites in all eight runs and the bitstream packed, on seeds 1 (committed), 2 and 3 of A (core 79.80, 78.66, 79.23 MHz; word_left 121.92 to 132.82, word_right 125.77 to 130.11 MHz) and on all four seeds of B (core 79.33 to 79.77, word_left 126.90 to 132.64, word_right 127.10 to 133.26 MHz); seed 4 of A missed clk_word_left by 0.180 ns (117.48 MHz) | runs/release_f059461.md, `make pnr-seeds` |
-| Place and route, earlier | at 2301863 (shell placed from B, trim 4 steps) A missed clk_word_right on seeds 1 and 3 on lane 15's delay-line adapter; at 6b86249 every A run failed routing on a locked shell flip-flop (both with `make pnr-seeds` of those commits) | runs/pnr_seeds_2301863.md, runs/pnr_seeds_6b86249.md |
+| CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45; @@CI@@ | `.ci/run` |
+| Place and route | see the release 2.0 section; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md) | runs/@@RELEASE@@, `make pnr-seeds` |
 
 ## Release 1.0
 
