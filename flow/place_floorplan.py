@@ -195,6 +195,10 @@ if mode == "locked":
         net = port_net(cell, other)
         if net is None:
             continue
+        # a constant reaches DI only from a driver in the same slice, which the placed run may have
+        # had there; with the drivers kept out of the shell areas it stays on M, or routing fails
+        if net.name in ("$PACKER_VCC_NET", "$PACKER_GND_NET"):
+            continue
         ctx.disconnectPort(cell.name, other)
         if wanted not in [item.first for item in each(cell.ports)]:
             cell.addInput(wanted)
