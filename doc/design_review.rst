@@ -453,3 +453,14 @@ every run passed.
        lane scans visit. The check fails on that run and stays in as a listed miss. ``make
        sim-compare`` was not run end to end (variant B ``word_boundary`` and the check's own
        Icarus run of ``basic`` A, which reached its time-out of one hour, are missing).
+   * - 26
+     - Found in the release runs of the later change. The run that placed the shell had put the
+       constant driver ``$PACKER_VCC`` in the slice of the right gearing reset synchronizer's first
+       flip-flop, which took its constant 1 on DI from that driver. The shell lock restores every
+       flip-flop's data input of the placed run, but keeps the constant drivers out of the shell
+       areas, so that DI could be reached from no LUT, and every run of B failed routing on that
+       arc (``Failed to find a route for arc 55 of net $PACKER_VCC_NET``).
+     - major
+     - The shell lock leaves a flip-flop whose data net is a constant on M, from the fabric, and
+       restores DI or M only for the other flip-flops.
+     - The release record (``make pnr-seeds`` at a4af977).
