@@ -136,7 +136,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A re-arm arriving in the last word of a capture and a `SPY_DATA` read during a capture are not tested, and the latter is not specified.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
-11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset.
+11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
 12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
-14. **CI time.** The CI run at 458a0e5 took 15.7 min on an unloaded machine (25 min at 2ddf73d beside release runs), inside the 20-minute aim with little room; the top-level testbench (13 min) and the synthesis of both variants for the pack check (about 15 min each, side by side) are the longest steps.
+14. **CI time.** The CI run at 1fb6258 took 25.9 min (1,551 s) beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, against the 20-minute aim; no CI run on an unloaded machine was made with the sums layout (release 1.0: 15.7 min unloaded). The top-level testbench, now 49 runs a variant (23.6 min in that run), and the synthesis of both variants for the pack check (about 25 min each there) are the longest steps.
