@@ -94,6 +94,29 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45; @@CI@@ | `.ci/run` |
 | Place and route | see the release 2.0 section; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md) | runs/@@RELEASE@@, `make pnr-seeds` |
 
+## Release 2.0 (not made yet)
+
+Release 2.0 needs `make release` to pass from a clean checkout with the sums layout. It has not
+passed yet. `make release` ran from a clean clone of e7796db (runs/release_checks_e7796db.md):
+every run of `pnr-seeds` failed or was stopped, because the shell lock forced a constant-fed
+shell flip-flop onto an input that only its own slice could drive (doc/design_review.rst, row 26;
+fixed at a4af977). `pnr-seeds` was started again at a4af977 on the same netlists and had not
+finished when this record was written. The other release checks of that run are in the record.
+
+| Target of the requirements | State with the sums layout | Run |
+|---|---|---|
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | open. The run of A that placed the shell (shell free in its areas, seed 2) met every clock: core 78.02 MHz, word 132.63 / 134.57 MHz, no hold violation, at 92.5% fill of the partition region; no run with the shell locked has finished | runs/shell_placement_sums.md |
+| every clock crossing listed, synchronized and bounded in the routed delays, hold included | met in that run, hold across the crossings checked from the traced shortest paths | the same |
+| identical shell placement in both variants | one shell netlist for both variants (synthesized on its own); the placement of release 1.0 could not be kept and was written again from a run of A | runs/shell_placement_sums.md |
+| last output bit within 96 crossings (1,152 bit times), same count in both variants and on every run | 1,118 bit times from the reference lane on all 92 latency runs, 1,138 or 1,142 from a lane at the early window edge | CI run at 1fb6258 |
+| a lost lane is masked and relocks without disturbing the others or the latency | every lost-lane run inside its bound on lanes 5 and 23 (21 in B), with steps inside frames and marker patterns in the cells | runs/lost_lanes.md |
+| smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` in the run at e7796db |
+| the same start-up in Icarus and Verilator | @@SIMCMP@@ | `make sim-compare` in the run at e7796db |
+| testbench covers 90% of the RTL lines | @@COV@@ | `make coverage` in the run at e7796db |
+| no unknown control output after reset (four-state) | @@FS@@ | `make fourstate-a`, `-b` in the run at e7796db |
+| one event every 48 core cycles on all lanes, every frame exact, 1,000 events | @@LONG@@ | `make test-top-long` in the run at e7796db |
+| bitstream packs | packed for every routed run of release 1.0; with the sums only `pack-a`/`pack-b` of CI (packing without placement) | CI run at 1fb6258 |
+
 ## Release 1.0
 
 Release 1.0 is commit f059461 with its documents and run records: `make release` ran once from a
