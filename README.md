@@ -115,7 +115,7 @@ finished when this record was written. The other release checks of that run are 
 | testbench covers 90% of the RTL lines | @@COV@@ | `make coverage` in the run at e7796db |
 | no unknown control output after reset (four-state) | @@FS@@ | `make fourstate-a`, `-b` in the run at e7796db |
 | one event every 48 core cycles on all lanes, every frame exact, 1,000 events | @@LONG@@ | `make test-top-long` in the run at e7796db |
-| bitstream packs | packed for every routed run of release 1.0; with the sums only `pack-a`/`pack-b` of CI (packing without placement) | CI run at 1fb6258 |
+| bitstream packs | `ecppack` packed the routed run of A that placed the shell (2,143,299 bytes); no locked run has finished | runs/shell_placement_sums.md |
 
 ## Release 1.0
 

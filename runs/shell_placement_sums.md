@@ -69,3 +69,6 @@ The reference reaches the left PLL in 0.250 ns and the DCCA of the right PLL in 
 in the placement of release 1.0). With 5 steps the right edge clock would end 3.314 - 0.250 +
 1.302 - 4.167 = 0.199 ns behind its target, with 4 steps 0.061 ns ahead, so the trim is now
 4 steps.
+
+`ecppack --input tpg_top.config --bit tpg_top.bit` packed the routed design of this run (exit 0,
+2,143,299 bytes, 7 s).
