@@ -1048,5 +1048,5 @@ latency *L_ref* on the device             1,118 bit times in simulation with the
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
 right PLL trim                            4 steps, 0.061 ns ahead of its target with the locked reference route (3.314 ns to the right PLL)
 lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
-sums layout on the device                 not closed yet, the clock figures above were taken with the cells-only layout of release 1.0
+sums layout on the device                 not closed yet with the shell locked; the run that placed the shell again (A, shell free, seed 2) met every clock
 ========================================= =====================================================================================================================
