@@ -72,3 +72,9 @@ in the placement of release 1.0). With 5 steps the right edge clock would end 3.
 
 `ecppack --input tpg_top.config --bit tpg_top.bit` packed the routed design of this run (exit 0,
 2,143,299 bytes, 7 s).
+
+![variant A, shell free in its areas, seed 2](pnr_a_regions_seed2_e8034f1.png)
+
+Red is the sort and expansion units, green the receivers, blue the frame builder, purple the
+control registers, grey the shell, black the I/O cells and orange the cells that nextpnr adds
+(`scripts/placement_picture.py`).
