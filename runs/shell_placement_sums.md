@@ -75,6 +75,6 @@ in the placement of release 1.0). With 5 steps the right edge clock would end 3.
 
 ![variant A, shell free in its areas, seed 2](pnr_a_regions_seed2_e8034f1.png)
 
-Red is the sort and expansion units, green the receivers, blue the frame builder, purple the
-control registers, grey the shell, black the I/O cells and orange the cells that nextpnr adds
-(`scripts/placement_picture.py`).
+Red is the sort and expansion units, green the receivers, orange the frame builder and packer,
+cyan the crossbar, magenta the event timing, purple the control registers and grey the shell
+(`scripts/placement_picture.py` prints the whole legend).
