@@ -31,6 +31,6 @@ run (the synthesis inputs are the same files, so the content stamp did not synth
 | `coverage` | passed: 1,310 of 1,402 line points, 93.4% after the 31 that no simulation can count (91.4% with them), minimum 90%; the zeroed copy failed the report. Every scenario passed on both variants, 1,118 bit times on all 92 latency runs. One uncovered group had no recorded reason (the stop of the sort unit's input count, reached only with a gap between events; reason added after the run). Report in runs/coverage_e7796db.md |
 | `netlist-smoke-a`, `netlist-smoke-b` | passed: `basic` on the synthesized netlist of both variants, 1,118 bit times |
 | `fourstate-a` | passed: no unknown value on `tx_p` or `spi_miso` over 100 events after power-on (7,723 checks), and the run with an unknown planted on `spi_miso` failed |
-| `fourstate-b` | @@FSB@@ |
+| `fourstate-b` | passed, and the planted unknown failed |
 | `test-top-long` | @@LONG@@ |
 
