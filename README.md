@@ -88,34 +88,35 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of the CI run at 1fb6258 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), CI run at 1fb6258 | runs/lost_lanes.md |
-| Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` compares Icarus and Verilator on `basic` and `word_boundary` | @@SIMCOMPARE@@ |
-| Rates, coverage, gate netlist, four-state | see the release 2.0 section | runs/@@RELEASE@@ |
+| Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at e7796db |
+| Rates, coverage, gate netlist, four-state | passed in `make release` at e7796db; see the release 2.0 section | runs/release_checks_e7796db.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45; @@CI@@ | `.ci/run` |
-| Place and route | see the release 2.0 section; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md) | runs/@@RELEASE@@, `make pnr-seeds` |
+| CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45 | `.ci/run` |
+| Place and route | B met on seeds 1, 2 and 3 at a4af977; A not finished; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md); see the release 2.0 section | runs/release_checks_e7796db.md, `make pnr-seeds` |
 
 ## Release 2.0 (not made yet)
 
-Release 2.0 needs `make release` to pass from a clean checkout with the sums layout. It has not
-passed yet. `make release` ran from a clean clone of e7796db (runs/release_checks_e7796db.md):
-every run of `pnr-seeds` failed or was stopped, because the shell lock forced a constant-fed
-shell flip-flop onto an input that only its own slice could drive (doc/design_review.rst, row 26;
-fixed at a4af977). `pnr-seeds` was started again at a4af977 on the same netlists and had not
-finished when this record was written. The other release checks of that run are in the record.
+Release 2.0 needs `make release` to pass from a clean checkout with the sums layout, and it has
+not passed yet. `make release` ran from a clean clone of e7796db (runs/release_checks_e7796db.md).
+Every check but place and route passed there. `pnr-seeds` failed, because the shell lock forced a
+constant-fed shell flip-flop onto an input that only its own slice could drive (fixed at a4af977,
+doc/design_review.rst, row 26). `make pnr-seeds` then ran again at a4af977 on the same netlists:
+B met the sign-off on seeds 1 (committed), 2 and 3, with seed 4 still routing when the session's runs ended, and no run of A had finished (all four were routing or placing).
 
 | Target of the requirements | State with the sums layout | Run |
 |---|---|---|
-| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | open. The run of A that placed the shell (shell free in its areas, seed 2) met every clock: core 78.02 MHz, word 132.63 / 134.57 MHz, no hold violation, at 92.5% fill of the partition region; no run with the shell locked has finished | runs/shell_placement_sums.md |
-| every clock crossing listed, synchronized and bounded in the routed delays, hold included | met in that run, hold across the crossings checked from the traced shortest paths | the same |
-| identical shell placement in both variants | one shell netlist for both variants (synthesized on its own); the placement of release 1.0 could not be kept and was written again from a run of A | runs/shell_placement_sums.md |
-| last output bit within 96 crossings (1,152 bit times), same count in both variants and on every run | 1,118 bit times from the reference lane on all 92 latency runs, 1,138 or 1,142 from a lane at the early window edge | CI run at 1fb6258 |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | B met: seeds 1, 2, 3 (core 79.03, 78.18, 77.94 MHz; word_left 133.60 to 138.64, word_right 135.85 to 141.30 MHz), no hold violation. A open: no run with the shell locked finished (placement of A took 60 to 120 minutes). The run of A that placed the shell (shell free, seed 2) met every clock (core 78.02, word 132.63 / 134.57 MHz) | `make pnr-seeds` at a4af977, runs/release_checks_e7796db.md, runs/shell_placement_sums.md |
+| every clock crossing listed, synchronized and bounded in the routed delays | met in every finished run, hold across the crossings included (worst +0.430 ns, core to word_right, B seed 2) | the same |
+| identical shell placement in both variants | 2,836 shell cells and 5 kept routes on the committed sites in every finished run; one shell netlist for both variants. The placement of release 1.0 could not be kept (runs/shell_placement_sums.md) | the same |
+| bitstream packs | every finished run | the same |
+| last output bit within 96 crossings (1,152 bit times), same count in both variants and on every run | 1,118 bit times from the reference lane on all 92 latency runs, 1,138 or 1,142 from a lane at the early window edge | `make coverage` at e7796db, CI run at 1fb6258 |
 | a lost lane is masked and relocks without disturbing the others or the latency | every lost-lane run inside its bound on lanes 5 and 23 (21 in B), with steps inside frames and marker patterns in the cells | runs/lost_lanes.md |
-| smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` in the run at e7796db |
-| the same start-up in Icarus and Verilator | @@SIMCMP@@ | `make sim-compare` in the run at e7796db |
-| testbench covers 90% of the RTL lines | @@COV@@ | `make coverage` in the run at e7796db |
-| no unknown control output after reset (four-state) | @@FS@@ | `make fourstate-a`, `-b` in the run at e7796db |
-| one event every 48 core cycles on all lanes, every frame exact, 1,000 events | @@LONG@@ | `make test-top-long` in the run at e7796db |
-| bitstream packs | `ecppack` packed the routed run of A that placed the shell (2,143,299 bytes); no locked run has finished | runs/shell_placement_sums.md |
+| one event every 48 core cycles on all lanes, every frame exact, 1,000 events | 1,000 events of `basic` a variant, 16,000 frames exact, 47,952 core cycles for 999 event periods; every other scenario in its long form | `make test-top-long` at e7796db |
+| testbench covers 90% of the RTL lines | 91.4% (93.4% without the 31 line points that no simulation counts) | `make coverage` at e7796db, runs/coverage_e7796db.md |
+| smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` at e7796db |
+| no unknown control output after reset (four-state) | none on any output lane or `spi_miso` over 100 events, both variants | `make fourstate-a`, `-b` at e7796db |
+| the same start-up in Icarus and Verilator | arrival and `half` equal on `basic` and both runs of `word_boundary`, both variants; the planted early vco caught | `make sim-compare` at e7796db |
+| about 48,000 LUTs a variant (estimate) | A: 75,963 logic cells of 83,640 after packing (92.5% of the partition region); B: 63,476 (76.8%), 97 DP16KD | runs/release_checks_e7796db.md, runs/partition_synth_sums.md |
 
 ## Release 1.0
 
@@ -149,10 +150,10 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Place and route margins.** The sign-off is met (runs/release_f059461.md), but the word clocks of variant A pass with 0.13 to 0.80 ns of slack and seed 4 of A misses clk_word_left by 0.180 ns. Its path is the slot-zero pulse, taken from the core clock on the falling word edge near the center (its crossing bound is half a word less the skew, 3.26 ns) and routed 3.85 ns to the left word timing beside the output buffers; the same path missed on seed 2 of B at 2301863 and 6b86249. A register stage between the word timing and the output buffers would remove the long route; that is an RTL change and was not made. The shell strips are two columns wide, so each lane's delay-line adapter spreads over 6 to 35 rows (lane 11: rows 59 to 93). With the shell placed from a run of B, lane 15's adapter (18 rows) was the worst clk_word_right path of every A run and failed two of four seeds (runs/pnr_seeds_2301863.md); the shell is now placed from a run of A, which uses every lane. Earlier, with the shell lock not restoring each flip-flop's data input, all four A runs failed routing (runs/pnr_seeds_6b86249.md).
+1. **Closure of the sums layout.** B met the sign-off at a4af977 on seeds 1 (committed), 2 and 3 (word clocks with 0.85 to 1.26 ns of slack); its seed 4 and every run of A were still routing or placing when the session's runs ended, so A is not closed with the sums and release 2.0 is not made (runs/release_checks_e7796db.md). A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (review row 24) its first legalisation takes 20 to 70 minutes, so a run of A takes about two hours beside seven others. The only run of A on the new shell placement that finished, the one that placed the shell (shell free, seed 2), met every clock (core 78.02, word 132.63 / 134.57 MHz). At release 1.0 the word clocks of A passed with 0.13 to 0.80 ns and seed 4 missed clk_word_left by 0.180 ns on the slot-zero pulse route, which is now registered beside the counter (review row 22). The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
-4. **Resources above the customer's estimate.** Variant A fills 87% of the logic cells (72,575 of 83,640 at f059461, 88.2% of the partition region) against 48,420 LUTs estimated: the sort networks about 34,500 LUT4 (estimate 21,600), the receivers with their eye scan about 732 each (estimate 320), the expansion units about 6,400 (estimate 1,440). Nothing was cut to fit; the eye scan was not reduced, since both variants closed without it.
+4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).
 5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model now keeps every edge at all 128 taps (`make test-delayf`), and `eye_high` runs lanes with their best run at the top of the sweep on both sides. The halfway pass of the eye scan cannot be reached with taps of 25 ps (it needs taps below 17.4 ps); it is kept in case the taps are that short over process, voltage and temperature, and only the receiver unit tests run it. A best run that reaches tap 120 is refined at its lower edge only, so an eye that ends near tap 127 can be sampled up to 3.5 taps (88 ps) below its middle, against the 1.5-tap centering error of the input budget (doc/design_review.rst, row 20); the fix is an RTL change in `link_rx` and was not made.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset and 6,170 after a loss of lock when every search covers the frame within its time-out, 23,255 and 32,582 for any cell data) holds only for an eye closure under 8 taps. Cell data that carries a whole false frame in every event has no bound. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. Phase steps between and inside frames and lane resets relock within the bound on lane 5 and on lane 23 (21 in B) (runs/lost_lanes.md); the 39 and 87 tap brackets of the bound are not tested.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
@@ -160,6 +161,8 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A re-arm arriving in the last word of a capture and a `SPY_DATA` read during a capture are not tested, and the latter is not specified.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
-12. **Coverage.** 90.9% of the RTL line points at 2ddf73d. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure. The register read-backs and writes that no scenario makes, the right PLL losing lock after power-on and the acknowledge time-out are among the 26 uncovered groups (runs/coverage_2ddf73d.md).
+12. **Coverage.** 91.4% of the RTL line points at e7796db (93.4% without the 31 that no simulation counts), 25 uncovered groups (runs/coverage_e7796db.md). One group had no recorded reason in that run, the stop of the sort unit's input count, which only a gap between events reaches; the reason was added after it. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
 14. **CI time.** The CI run at 1fb6258 took 25.9 min (1,551 s) beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, against the 20-minute aim; no CI run on an unloaded machine was made with the sums layout (release 1.0: 15.7 min unloaded). The top-level testbench, now 49 runs a variant (23.6 min in that run), and the synthesis of both variants for the pack check (about 25 min each there) are the longest steps.
+15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants and any later partition change. The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
+16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
