@@ -423,8 +423,10 @@ every run passed.
      - ``flow/nextpnr.sh`` switches the limit off (``--placer-heap-cell-placement-timeout 0``). A run
        that cannot legalise then ends at the run time-out of ``make pnr-seeds`` (4 hours) and is
        reported as failed.
-     - The runs of the release record legalise on every seed. Release 1.0's netlist of B on the
-       same tools gave 145,993,616 attempts per cell, and B at d62250b gave 10,000.
+     - The run of A that placed the shell and every run of ``make pnr-seeds`` at a4af977 got past
+       legalisation; B's seeds 1, 2 and 3 routed and met the sign-off
+       (``runs/release_checks_e7796db.md``). Release 1.0's netlist of B on the same tools gave
+       145,993,616 attempts per cell, and B at d62250b gave 10,000.
    * - 25
      - On the same ``basic`` stimulus Icarus measured the reference lane at arrival 58 with
        ``half`` 1 and Verilator at arrival 57 with ``half`` 0 (variant A). The PLL model set its
@@ -463,4 +465,6 @@ every run passed.
      - major
      - The shell lock leaves a flip-flop whose data net is a constant on M, from the fabric, and
        restores DI or M only for the other flip-flops.
-     - The release record (``make pnr-seeds`` at a4af977).
+     - ``make pnr-seeds`` at a4af977: seeds 1, 2 and 3 of B routed with the shell locked and met
+       every clock, the crossing check and the shell check (``runs/release_checks_e7796db.md``).
+       The runs of A had not finished when this was written.
