@@ -173,14 +173,16 @@ region overfills, and the largest networks are not forced into a corner.
 ========= ============================= ============================ ==============
 Variant   TRELLIS_COMB in ``partition`` TRELLIS_FF in ``partition``  DP16KD
 ========= ============================= ============================ ==============
-A         70,619 of 80,024 (88.2%)      44,625 of 80,024 (55.8%)     89 of 204
-B         57,850 of 80,024 (72.3%)      38,028 of 80,024 (47.5%)     93 of 204
+A         73,985 of 80,024 (92.5%)      45,779 of 80,024 (57.2%)     89 of 204
+B         61,498 of 80,024 (76.8%)      39,485 of 80,024 (49.3%)     93 of 204
 ========= ============================= ============================ ==============
 
-The figures are those that the hook writes next to the report (``report_floorplan.txt``) in the
-runs of ``make pnr-seeds`` at f059461 (``runs/release_f059461.md``). Both variants met every clock
-on the committed seed and on at least one other there: A on seeds 1 to 3 at 88.2% (seed 4 missed
-clk_word_left by 0.180 ns), B on all four.
+The figures are those of the sums layout that the hook writes in the runs of ``make pnr-seeds``
+at a4af977 (``runs/release_checks_e7796db.md``). B met every clock there on seeds 1 (committed),
+2 and 3. No locked run of A had finished; the run of A that placed the shell met every clock at
+92.5% (``runs/shell_placement_sums.md``). With the cells-only layout of release 1.0 A filled
+88.2% and B 72.3%, and both met every clock on the committed seed and at least one other
+(``runs/release_f059461.md``).
 
 
 Right PLL trim
