@@ -23,7 +23,7 @@ placement or routing. The shell lock now leaves a flip-flop fed by a constant on
 doc/design_review.rst, row 26), and `make pnr-seeds` ran again at a4af977 on the netlists of this
 run (the synthesis inputs are the same files, so the content stamp did not synthesize again):
 the place-and-route figures below are from that run. Runs still placing or routing when the
-session's runs ended are marked as not finished; they have no figure.
+runs were stopped at 17:10 are marked as not finished; they have no figure.
 
 | Variant | Seed | clk_core MHz (slack ns) | clk_word_left MHz (slack ns) | clk_word_right MHz (slack ns) | Hold | Crossings, hold included | Shell placement | Bitstream |
 |---|---|---|---|---|---|---|---|---|
