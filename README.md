@@ -92,7 +92,7 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Rates, coverage, gate netlist, four-state | passed in `make release` at e7796db; see the release 2.0 section | runs/release_checks_e7796db.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45 | `.ci/run` |
-| Place and route | B met on seeds 1, 2 and 3 at a4af977; A not finished; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md); see the release 2.0 section | runs/release_checks_e7796db.md, `make pnr-seeds` |
+| Place and route | B met on all four seeds at a4af977; A: seed 3 met every clock but failed the shell check, the others did not finish; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md); see the release 2.0 section | runs/release_checks_e7796db.md, `make pnr-seeds` |
 
 ## Release 2.0 (not made yet)
 
@@ -101,11 +101,11 @@ not passed yet. `make release` ran from a clean clone of e7796db (runs/release_c
 Every check but place and route passed there. `pnr-seeds` failed, because the shell lock forced a
 constant-fed shell flip-flop onto an input that only its own slice could drive (fixed at a4af977,
 doc/design_review.rst, row 26). `make pnr-seeds` then ran again at a4af977 on the same netlists:
-B met the sign-off on seeds 1 (committed), 2 and 3, with seed 4 still routing when the runs were stopped at 17:10, and no run of A had finished (all four were routing or placing).
+B met the sign-off on all four seeds. Of A only seed 3 finished: every clock met (core 77.46, word 129.47 / 133.30 MHz) and every crossing inside its bound, but the constant-fed shell flip-flop of that fix left its committed site, so the shell check failed; seeds 1, 2 and 4 were still routing when the runs were stopped.
 
 | Target of the requirements | State with the sums layout | Run |
 |---|---|---|
-| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | B met: seeds 1, 2, 3 (core 79.03, 78.18, 77.94 MHz; word_left 133.60 to 138.64, word_right 135.85 to 141.30 MHz), no hold violation. A open: no run with the shell locked finished (placement of A took 60 to 120 minutes). The run of A that placed the shell (shell free, seed 2) met every clock (core 78.02, word 132.63 / 134.57 MHz) | `make pnr-seeds` at a4af977, runs/release_checks_e7796db.md, runs/shell_placement_sums.md |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | B met on all four seeds (core 77.10 to 79.03 MHz; word_left 133.60 to 138.64, word_right 135.85 to 141.30 MHz), no hold violation. A open: seed 3 met every clock (core 77.46, word 129.47 / 133.30 MHz) but failed the shell check on one flip-flop; seeds 1 (committed), 2 and 4 did not finish. The run of A that placed the shell (shell free, seed 2) met every clock (core 78.02, word 132.63 / 134.57 MHz) | `make pnr-seeds` at a4af977, runs/release_checks_e7796db.md, runs/shell_placement_sums.md |
 | every clock crossing listed, synchronized and bounded in the routed delays | met in every finished run, hold across the crossings included (worst +0.430 ns, core to word_right, B seed 2) | the same |
 | identical shell placement in both variants | 2,836 shell cells and 5 kept routes on the committed sites in every finished run; one shell netlist for both variants. The placement of release 1.0 could not be kept (runs/shell_placement_sums.md) | the same |
 | bitstream packs | every finished run | the same |
@@ -150,7 +150,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Closure of the sums layout.** B met the sign-off at a4af977 on seeds 1 (committed), 2 and 3 (word clocks with 0.85 to 1.26 ns of slack); its seed 4 and every run of A were still routing or placing when the runs were stopped at 17:10, so A is not closed with the sums and release 2.0 is not made (runs/release_checks_e7796db.md). A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (review row 24) its first legalisation takes 20 to 70 minutes, so a run of A takes about two hours beside seven others. The only run of A on the new shell placement that finished, the one that placed the shell (shell free, seed 2), met every clock (core 78.02, word 132.63 / 134.57 MHz). At release 1.0 the word clocks of A passed with 0.13 to 0.80 ns and seed 4 missed clk_word_left by 0.180 ns on the slot-zero pulse route, which is now registered beside the counter (review row 22). The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
+1. **Closure of the sums layout.** B met the sign-off at a4af977 on all four seeds (word clocks with 0.85 to 1.26 ns of slack). Of A only seed 3 finished, meeting every clock but with one constant-fed shell flip-flop off its committed site; seeds 1, 2 and 4 were still routing when the runs were stopped, so A is not closed with the sums and release 2.0 is not made (runs/release_checks_e7796db.md). A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (review row 24) its first legalisation takes 20 to 70 minutes, so a run of A takes about two hours beside seven others. The only run of A on the new shell placement that finished, the one that placed the shell (shell free, seed 2), met every clock (core 78.02, word 132.63 / 134.57 MHz). At release 1.0 the word clocks of A passed with 0.13 to 0.80 ns and seed 4 missed clk_word_left by 0.180 ns on the slot-zero pulse route, which is now registered beside the counter (review row 22). The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).

@@ -23,17 +23,17 @@ placement or routing. The shell lock now leaves a flip-flop fed by a constant on
 doc/design_review.rst, row 26), and `make pnr-seeds` ran again at a4af977 on the netlists of this
 run (the synthesis inputs are the same files, so the content stamp did not synthesize again):
 the place-and-route figures below are from that run. Runs still placing or routing when the
-runs were stopped at 17:10 are marked as not finished; they have no figure.
+runs were stopped at 17:17 are marked as not finished; they have no figure.
 
 | Variant | Seed | clk_core MHz (slack ns) | clk_word_left MHz (slack ns) | clk_word_right MHz (slack ns) | Hold | Crossings, hold included | Shell placement | Bitstream |
 |---|---|---|---|---|---|---|---|---|
 | b | 1 (committed) | 79.03 (+4.013) | 138.64 (+1.119) | 140.79 (+1.229) | none reported | pass | pass | pass |
 | b | 2 | 78.18 (+3.876) | 136.65 (+1.014) | 135.85 (+0.971) | none reported | pass | pass | pass |
 | b | 3 | 77.94 (+3.836) | 133.60 (+0.847) | 141.30 (+1.255) | none reported | pass | pass | pass |
-| b | 4 | not finished | | | | | | |
+| b | 4 | 77.10 (+3.696) | 137.51 (+1.060) | 136.11 (+0.985) | none reported | pass | pass | pass |
 | a | 1 (committed) | not finished | | | | | | |
 | a | 2 | not finished | | | | | | |
-| a | 3 | not finished | | | | | | |
+| a | 3 | 77.46 (+3.757) | 129.47 (+0.608) | 133.30 (+0.830) | none reported | pass | FAIL: `shell.gearing_right_reset.meta` at X122/Y8 instead of X123/Y7 | pass |
 | a | 4 | not finished | | | | | | |
 
 The figures come from `scripts/check_timing.py`, `scripts/check_crossings.py` and
@@ -62,3 +62,8 @@ now without an attempt limit, ran 20 to 70 minutes at 92.5% fill.
 | `fourstate-b` | passed, and the planted unknown failed |
 | `test-top-long` | passed: every scenario in its long form on both variants, 1,118 bit times on all 92 latency runs; `basic` ran 1,000 events, 16,000 frames exact, 47,952 core cycles for 999 event periods (one event every 48 core cycles) |
 
+
+Seed 3 of A met every clock and the crossing check, but one shell flip-flop left its committed
+site: `shell.gearing_right_reset.meta`, the constant-fed flip-flop of the fix at a4af977, sat at
+X122/Y8 instead of X123/Y7. Its site is set from the file, so nextpnr moved it during placement;
+why was not found. Seeds 1, 2 and 4 of A were still routing when the runs were stopped.
