@@ -27,6 +27,7 @@ def note(text):
 
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "DP16KD"}
+CONSTANT_NETS = ("$PACKER_VCC_NET", "$PACKER_GND_NET")
 
 
 def each(container):
@@ -176,6 +177,7 @@ for name, cell in ctx.cells:
 shell_cells = {name for name, key in keys.items() if is_shell(key)}
 
 note(f"variant {variant}, shell {mode}")
+locked_drivers = set()
 if mode == "locked":
     with open(os.path.join(flow, "shell_placement.json")) as handle:
         record = json.load(handle)
@@ -195,9 +197,9 @@ if mode == "locked":
         net = port_net(cell, other)
         if net is None:
             continue
-        # a constant reaches DI only from a driver in the same slice, which the placed run may have
-        # had there; with the drivers kept out of the shell areas it stays on M, or routing fails
-        if net.name in ("$PACKER_VCC_NET", "$PACKER_GND_NET"):
+        # a constant reaches DI only from its driver in the same slice, so a flip-flop that the
+        # packer left on M from a constant stays there
+        if net.name in CONSTANT_NETS:
             continue
         ctx.disconnectPort(cell.name, other)
         if wanted not in [item.first for item in each(cell.ports)]:
@@ -206,6 +208,25 @@ if mode == "locked":
         cell.setParam("SD", "1" if wanted == "DI" else "0")
         rewired += 1
     note(f"{rewired} shell flip-flops moved to the data input of the placed run")
+
+    # The packer ties the constant driver to one flip-flop that it feeds on DI, and the placer moves
+    # that flip-flop with its driver whatever its own site. When the flip-flop is a shell cell, the
+    # driver is locked to the LUT beside the flip-flop's site.
+    sites = set(placement.values())
+    for key, name in sorted(by_key.items()):
+        cell = ctx.cells[name]
+        net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
+        if net is None or net.name not in CONSTANT_NETS:
+            continue
+        site = re.fullmatch(r"(X\d+/Y\d+/SLICE[A-D])\.FF([01])", placement[key])
+        driver = net.driver.cell
+        lut = f"{site.group(1)}.K{site.group(2)}" if site else None
+        if lut is None or lut in sites or driver.name in locked_drivers:
+            raise SystemExit(f"place_floorplan: {name} takes {net.name} on DI, and its slice has no free "
+                             f"LUT for the driver at {placement[key]}")
+        driver.setAttr("BEL", lut)
+        locked_drivers.add(driver.name)
+        note(f"{driver.name} locked to {lut}, beside {key}")
 
     for key, name in sorted(by_key.items()):
         cell = ctx.cells[name]
@@ -219,6 +240,16 @@ if mode == "locked":
         cell.setAttr("BEL", placement[key])
     note(f"{len(by_key)} shell cells locked from flow/shell_placement.json")
 
+# a constant driver tied to a shell flip-flop goes to that flip-flop's area in a run that places the shell
+driver_areas = {}
+if mode == "regions":
+    for name in sorted(shell_cells):
+        cell = ctx.cells[name]
+        net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
+        if net is not None and net.name in CONSTANT_NETS:
+            driver_areas[net.driver.cell.name] = shell_area(keys[name], cell)
+            note(f"{net.driver.cell.name} kept in {driver_areas[net.driver.cell.name]}, beside {keys[name]}")
+
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
 chain_area = {}
@@ -227,10 +258,11 @@ for name, cell in ctx.cells:
         continue
     key = keys[name]
     if name.startswith("$PACKER_"):
-        # the constant drivers are shared, and are kept out of the locked shell areas. A run that
-        # places the shell leaves them free, because with the partition region 92% full the
-        # legaliser found no site for the driver within the partition (variant A at d62250b)
-        if mode == "locked":
+        # the constant drivers are shared and stay out of the shell areas unless locked beside a
+        # shell flip-flop
+        if name in driver_areas:
+            ctx.constrainCellToRegion(name, driver_areas[name])
+        elif name not in locked_drivers:
             ctx.constrainCellToRegion(name, "partition")
         continue
     if name in shell_cells:
