@@ -463,8 +463,13 @@ every run passed.
        areas, so that DI could be reached from no LUT, and every run of B failed routing on that
        arc (``Failed to find a route for arc 55 of net $PACKER_VCC_NET``).
      - major
-     - The shell lock leaves a flip-flop whose data net is a constant on M, from the fabric, and
-       restores DI or M only for the other flip-flops.
-     - ``make pnr-seeds`` at a4af977: seeds 1, 2 and 3 of B routed with the shell locked and met
-       every clock, the crossing check and the shell check (``runs/release_checks_e7796db.md``).
-       The runs of A had not finished when this was written.
+     - The shell lock leaves a flip-flop whose data net is a constant on the input that the packer
+       gave it, and restores DI or M only for the other flip-flops. The packer ties the constant
+       driver to one flip-flop fed on DI and the placer moves that flip-flop with it, which took the
+       same synchronizer flip-flop off its site in seed 3 of A at a4af977. The lock now puts the
+       driver on the LUT beside such a shell flip-flop's committed site (``doc/floorplan.rst``).
+     - ``make pnr-seeds`` at a4af977: all four seeds of B routed with the shell locked and met
+       every clock, the crossing check and the shell check; seed 3 of A failed the shell check on
+       that flip-flop (``runs/release_checks_e7796db.md``). With the driver locked, the hook puts
+       ``$PACKER_VCC`` at X123/Y7/SLICEA.K0 on the netlist of A and stops on a copy of the file
+       that gives that LUT to a shell carry cell.

@@ -98,9 +98,18 @@ LUT in its own slice, or M, from the fabric. nextpnr's packer pairs a LUT that f
 with either of them, and the choice depends on the rest of the design. Without this step a locked
 flip-flop can be left waiting for a LUT placed in another slice on an input that only its own
 slice's LUT can drive, and routing fails on that arc, as in all four runs of variant A at 6b86249
-(``runs/pnr_seeds_6b86249.md``). Before routing ``flow/lock_routes.py`` binds the kept routes with
-locked strength. The constant
-drivers (``$PACKER_GND``, ``$PACKER_VCC``) are shared with the partition and are not locked.
+(``runs/pnr_seeds_6b86249.md``). A flip-flop whose data is a constant is left on the input that
+the packer gave it, because a constant reaches DI only from its own driver. Before routing
+``flow/lock_routes.py`` binds the kept routes with locked strength.
+
+The constant drivers (``$PACKER_GND``, ``$PACKER_VCC``) are shared with the partition and are
+kept in the partition region. The packer ties each driver to one flip-flop that it feeds on DI, and
+the placer moves that flip-flop with its driver, whatever the flip-flop's own site. When that
+flip-flop is a shell cell, the hook locks the driver to the LUT beside the flip-flop's committed
+site, and stops the run if the file gives that LUT to another shell cell. In a run that places the
+shell, such a driver is kept in the flip-flop's shell area instead. In variant A the packer ties
+``$PACKER_VCC`` to ``shell.gearing_right_reset.meta``, the first flip-flop of the right gearing
+reset synchronizer, and in variant B to no shell flip-flop (netlists of a4af977).
 
 ``scripts/check_shell_placement.py`` compares the shell sites and the kept routes of routed netlists
 and of the committed file, and fails on any difference. ``make pnr`` runs it against the file, and
