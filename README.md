@@ -91,7 +91,7 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at e7796db |
 | Rates, coverage, gate netlist, four-state | passed in `make release` at e7796db; see the release 2.0 section | runs/release_checks_e7796db.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 1fb6258: 19 targets passed and `test-top` failed only in its stub self-test (fixed at 14a359a), 25.9 min wall beside a place-and-route run at a load average of 30 to 45 | `.ci/run` |
+| CI | CI run at 3ab6974: passed in 16.2 min (972 s) wall. The CI run at 1fb6258 took 25.9 min beside a place-and-route run at a load average of 30 to 45, and its stub self-test failure is fixed at 14a359a | `.ci/run` |
 | Place and route | B met on all four seeds at a4af977; A: seed 3 met every clock but failed the shell check, the others did not finish; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md); see the release 2.0 section | runs/release_checks_e7796db.md, `make pnr-seeds` |
 
 ## Release 2.0 (not made yet)
@@ -163,6 +163,6 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
 12. **Coverage.** 91.4% of the RTL line points at e7796db (93.4% without the 31 that no simulation counts), 25 uncovered groups (runs/coverage_e7796db.md). One group had no recorded reason in that run, the stop of the sort unit's input count, which only a gap between events reaches; the reason was added after it. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
-14. **CI time.** The CI run at 1fb6258 took 25.9 min (1,551 s) beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, against the 20-minute aim; no CI run on an unloaded machine was made with the sums layout (release 1.0: 15.7 min unloaded). The top-level testbench, now 49 runs a variant (23.6 min in that run), and the synthesis of both variants for the pack check (about 25 min each there) are the longest steps.
-15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants and any later partition change. The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
+14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
+15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants and any later partition change. The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.

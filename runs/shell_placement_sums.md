@@ -35,7 +35,8 @@ nextpnr computes its attempt limit as the square of the cell count over 8 in a 3
 netlist of B at release 1.0 gets 145,993,616 attempts per cell on the same tools, the sums netlists
 of both variants 10,000, and a run of B at 77% fill failed like A. `flow/nextpnr.sh` now switches
 the limit off (`--placer-heap-cell-placement-timeout 0`), and a run that cannot legalise ends at the
-run time-out instead. The constant drivers are left free in a run that places the shell.
+run time-out instead. The constant drivers were left free in a run that placed the shell (since
+bbd8a96 they stay in the partition region unless the packer ties one to a shell flip-flop, doc/floorplan.rst).
 
 The run that wrote the file placed the netlist of A as synthesized at d62250b, with the flow of
 e8034f1, on seed 2 (seed 1 of the same mode was stopped in routing once seed 2 had given the file):
