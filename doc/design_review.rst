@@ -389,14 +389,16 @@ every run passed.
        read position beside the output buffers. The sums add about 2,600 LUT4 positions to A, so
        the margin would not come back by itself.
      - major
-     - The captured pulse passes one more word flop, which the placer puts beside the counter, and
+     - The captured pulse passes one more word flop, meant to sit beside the counter, and
        the reload comes a word later and loads 1, so the count and every output word stay as they
        were. After a word domain reset the output resumes one word later in its frame (frame bit
        60, 56 with ``half``) than before (56, 52), as :doc:`specification` states.
      - Top-level scenarios ``word_left_reset``, ``word_right_reset``, ``word_left_first_word``,
        ``word_right_first_word``, ``side_phase`` and ``powerup_edge`` pass on both variants at
-       1,118 bit times with the sums RTL (sums-rtl run at ebef5bc). The place-and-route figures are
-       in the release record.
+       1,118 bit times with the sums RTL (run at ebef5bc). ``make release`` at bbd8a96:
+       clk_word_left met on all four seeds of A (123.84 to 133.28 MHz), but on seed 1 the placer
+       left the flop 44 columns from the counter, and the pulse is the worst path of that clock
+       (+0.257 ns, ``runs/release_bbd8a96.md``). Nothing keeps the flop beside the counter.
    * - 23
      - Found in the first place-and-route of the later change. The shell was synthesized in one
        yosys process with the partition and kept as one module. With the shell sources unchanged,
@@ -472,4 +474,5 @@ every run passed.
        every clock, the crossing check and the shell check; seed 3 of A failed the shell check on
        that flip-flop (``runs/release_checks_e7796db.md``). With the driver locked, the hook puts
        ``$PACKER_VCC`` at X123/Y7/SLICEA.K0 on the netlist of A and stops on a copy of the file
-       that gives that LUT to a shell carry cell.
+       that gives that LUT to a shell carry cell. ``make release`` at bbd8a96: all eight runs
+       routed, met every clock and passed the shell check (``runs/release_bbd8a96.md``).

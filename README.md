@@ -78,45 +78,48 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 
 | Deliverable | State | Evidence |
 |---|---|---|
-| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 25 rows, rows 21 to 25 for the later change and the findings of its closure | doc/*.rst |
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 26 rows, rows 21 to 26 for the later change and the findings of its closure | doc/*.rst |
 | Geometry, map generator, maps, generator report | sums layout by default (260 kept ranks, 24 or 28 sum fields, A 5,536 and B 5,592 of 5,632 bits), cells-only layout of release 1.0 with `--layout cells`; a layout that puts a sum bit in a payload byte read before the sum is valid, or a sum across a lane boundary, is refused (tested); bad geometry gives a clear error (11 cases) | `make test-map`; doc/generator_report.rst |
 | Bit-exact model | done, 116 tests, the sums computed from the cells of every event (masked and absent lanes, blank and cut frames, full-budget bins) | `make test-model` |
 | Bin sort unit with its sum | largest unit of each variant with its accumulator and tree out of context on four seeds at 80 MHz: A 140.3 to 145.6 MHz, B 139.9 to 143.8 MHz at c003bb5; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_sums_ooc.md, `make test-sum` |
 | Link receiver | marker search resumes after a false candidate, so a lane relocks within 32,582 words after a loss of lock for any cell data but a whole false frame in every event; 184.2 to 197.8 MHz out of context on four seeds at 72d576d (aim 160 MHz) | runs/link_rx_ooc.md, `make test-rx` |
 | Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
-| Top-level testbench | 33 scenarios, 49 runs a variant, every one passing on both variants in the CI run at 1fb6258 except the stub self-test, which 14a359a fixed (`run_top.py --selftest --tests basic` passed there); sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top` |
-| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of the CI run at 1fb6258 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Top-level testbench | 33 scenarios, 49 runs a variant, every one passing on both variants in the CI run at 3ab6974 and in their long form in `make release` at bbd8a96; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of `make test-top-long` and of `make coverage` at bbd8a96 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), CI run at 1fb6258 | runs/lost_lanes.md |
-| Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at e7796db |
-| Rates, coverage, gate netlist, four-state | passed in `make release` at e7796db; see the release 2.0 section | runs/release_checks_e7796db.md |
+| Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at bbd8a96 |
+| Rates, coverage, gate netlist, four-state | passed in `make release` at bbd8a96; see the release 2.0 section | runs/release_bbd8a96.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | CI run at 3ab6974: passed in 16.2 min (972 s) wall. The CI run at 1fb6258 took 25.9 min beside a place-and-route run at a load average of 30 to 45, and its stub self-test failure is fixed at 14a359a | `.ci/run` |
-| Place and route | B met on all four seeds at a4af977; A: seed 3 met every clock but failed the shell check, the others did not finish; the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md); see the release 2.0 section | runs/release_checks_e7796db.md, `make pnr-seeds` |
+| Place and route | both variants met on all four seeds at bbd8a96 with the shell locked (A core 76.65 to 78.26 MHz, word 123.84 to 135.30 MHz; B core 77.10 to 79.03 MHz, word 133.60 to 141.30 MHz); the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md) | runs/release_bbd8a96.md, `make pnr-seeds` |
 
-## Release 2.0 (not made yet)
+## Release 2.0
 
-Release 2.0 needs `make release` to pass from a clean checkout with the sums layout, and it has
-not passed yet. `make release` ran from a clean clone of e7796db (runs/release_checks_e7796db.md).
-Every check but place and route passed there. `pnr-seeds` failed, because the shell lock forced a
-constant-fed shell flip-flop onto an input that only its own slice could drive (fixed at a4af977,
-doc/design_review.rst, row 26). `make pnr-seeds` then ran again at a4af977 on the same netlists:
-B met the sign-off on all four seeds. Of A only seed 3 finished: every clock met (core 77.46, word 129.47 / 133.30 MHz) and every crossing inside its bound, but the constant-fed shell flip-flop of that fix left its committed site, so the shell check failed; seeds 1, 2 and 4 were still routing when the runs were stopped.
+Release 2.0 is commit bbd8a96: `make release` ran from a clean clone of bbd8a96 with the sums
+layout and passed (exit status 0, 122 min on 15 cores), with every check below
+(runs/release_bbd8a96.md). The RTL, testbench and models are those of e7796db; later commits
+changed the shell lock of the flow (a4af977, bbd8a96), documents and run records. Every check but
+place and route had also passed in `make release` at e7796db (runs/release_checks_e7796db.md).
 
-| Target of the requirements | State with the sums layout | Run |
+| Target of the requirements | Figure with the sums layout | Run |
 |---|---|---|
-| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | B met on all four seeds (core 77.10 to 79.03 MHz; word_left 133.60 to 138.64, word_right 135.85 to 141.30 MHz), no hold violation. A open: seed 3 met every clock (core 77.46, word 129.47 / 133.30 MHz) but failed the shell check on one flip-flop; seeds 1 (committed), 2 and 4 did not finish. The run of A that placed the shell (shell free, seed 2) met every clock (core 78.02, word 132.63 / 134.57 MHz) | `make pnr-seeds` at a4af977, runs/release_checks_e7796db.md, runs/shell_placement_sums.md |
-| every clock crossing listed, synchronized and bounded in the routed delays | met in every finished run, hold across the crossings included (worst +0.430 ns, core to word_right, B seed 2) | the same |
-| identical shell placement in both variants | 2,836 shell cells and 5 kept routes on the committed sites in every finished run; one shell netlist for both variants. The placement of release 1.0 could not be kept (runs/shell_placement_sums.md) | the same |
-| bitstream packs | every finished run | the same |
-| last output bit within 96 crossings (1,152 bit times), same count in both variants and on every run | 1,118 bit times from the reference lane on all 92 latency runs, 1,138 or 1,142 from a lane at the early window edge | `make coverage` at e7796db, CI run at 1fb6258 |
-| a lost lane is masked and relocks without disturbing the others or the latency | every lost-lane run inside its bound on lanes 5 and 23 (21 in B), with steps inside frames and marker patterns in the cells | runs/lost_lanes.md |
-| one event every 48 core cycles on all lanes, every frame exact, 1,000 events | 1,000 events of `basic` a variant, 16,000 frames exact, 47,952 core cycles for 999 event periods; every other scenario in its long form | `make test-top-long` at e7796db |
-| testbench covers 90% of the RTL lines | 91.4% (93.4% without the 31 line points that no simulation counts) | `make coverage` at e7796db, runs/coverage_e7796db.md |
-| smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` at e7796db |
-| no unknown control output after reset (four-state) | none on any output lane or `spi_miso` over 100 events, both variants | `make fourstate-a`, `-b` at e7796db |
-| the same start-up in Icarus and Verilator | arrival and `half` equal on `basic` and both runs of `word_boundary`, both variants; the planted early vco caught | `make sim-compare` at e7796db |
-| about 48,000 LUTs a variant (estimate) | A: 75,963 logic cells of 83,640 after packing (92.5% of the partition region); B: 63,476 (76.8%), 97 DP16KD | runs/release_checks_e7796db.md, runs/partition_synth_sums.md |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported, no allow-fail option | met on all four seeds of both variants, no hold violation reported. A: core 76.65 to 78.26 MHz, word_left 123.84 to 133.28, word_right 131.15 to 135.30 MHz; on seed 1 (committed) 76.68, 123.84 (+0.257 ns) and 131.15 MHz. B: core 77.10 to 79.03, word_left 133.60 to 138.64, word_right 135.85 to 141.30 MHz; on seed 1 79.03, 138.64 and 140.79 MHz | `make pnr-seeds` in `make release` at bbd8a96 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing listed with its synchronizer and inside its bound in all eight runs, skew from each run's routed clock offsets (word_left +0.250 ns, word_right +0.189 ns); hold across the crossings positive everywhere, worst +0.299 ns (core to word_left, B seed 3) | the same |
+| identical shell placement in both variants | 2,836 shell cells and 5 kept routes on the committed sites in the eight routed runs; one shell netlist for both variants. The placement of release 1.0 could not be kept (known issue 15) | the same |
+| bitstream packs | all eight runs | the same |
+| last output bit within 96 crossings (1,152 bit times), same count in both variants and on every run | 1,118 bit times from the reference lane on all 92 latency runs of both variants, 1,138 or 1,142 from a lane at the early window edge | `make test-top-long` and `make coverage` at bbd8a96 |
+| at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | the same |
+| one event every 48 core cycles on all lanes, every frame exact, 1,000 events | 1,000 events of `basic` a variant, 16,000 frames exact, 47,952 core cycles for 999 event periods; every other scenario in its long form | `make test-top-long` at bbd8a96 |
+| a lost lane is masked and relocks without disturbing the others or the latency | every lost-lane run inside its bound on lanes 5 and 23 (21 in B), with steps inside frames and marker patterns in the cells | runs/lost_lanes.md (CI run at 1fb6258); the same scenarios in `make test-top-long` at bbd8a96 |
+| discarded-energy sums | every frame of every scenario compared with the model on both variants, `sums_energies` changing every bin's sum from event to event with the largest bins at full scale (15,240 in A, 12,192 in B); sort units with accumulator and tree out of context at 80 MHz, A 140.3 to 145.6, B 139.9 to 143.8 MHz on four seeds | `make test-top-long` at bbd8a96, runs/sort_sums_ooc.md |
+| testbench covers 90% of the RTL lines | 91.4% (93.4% without the 31 line points that no simulation counts), 25 uncovered groups, each with its reason | `make coverage` at bbd8a96, runs/coverage_bbd8a96.md |
+| smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` at bbd8a96 |
+| no unknown control output after reset (four-state) | none on any output lane or `spi_miso` over 100 events, both variants; the planted unknown fails | `make fourstate-a`, `-b` at bbd8a96 |
+| the same start-up in Icarus and Verilator | arrival and `half` equal on `basic` and both runs of `word_boundary`, both variants; the planted early vco caught | `make sim-compare` at bbd8a96 |
+| every port has its pin and I/O standard | 45 ports, with pair, bank, VCCIO and termination | `make check-constraints` in the CI run at 3ab6974 |
+| a timing budget for each external interface, assumed figures marked | input lanes, output lanes, reference, SPI port | doc/timing_budgets.rst |
+| about 48,000 LUTs a variant (estimate) | A: 75,963 logic cells of 83,640 after packing (92.5% of the partition region), 93 DP16KD; B: 63,476 (76.8%), 97 DP16KD; per unit against release 1.0 in runs/partition_synth_sums.md | `make release` at bbd8a96, known issue 4 |
 
 ## Release 1.0
 
@@ -150,7 +153,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Closure of the sums layout.** B met the sign-off at a4af977 on all four seeds (word clocks with 0.85 to 1.26 ns of slack). Of A only seed 3 finished, meeting every clock but with one constant-fed shell flip-flop off its committed site; seeds 1, 2 and 4 were still routing when the runs were stopped, so A is not closed with the sums and release 2.0 is not made (runs/release_checks_e7796db.md). A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (review row 24) its first legalisation takes 20 to 70 minutes, so a run of A takes about two hours beside seven others. The only run of A on the new shell placement that finished, the one that placed the shell (shell free, seed 2), met every clock (core 78.02, word 132.63 / 134.57 MHz). At release 1.0 the word clocks of A passed with 0.13 to 0.80 ns and seed 4 missed clk_word_left by 0.180 ns on the slot-zero pulse route, which is now registered beside the counter (review row 22). The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
+1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter; a region for it or a register whose data input comes from logic at the counter would. In the other seven runs the worst clk_word_left path is in a receiver. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).
@@ -161,7 +164,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A re-arm arriving in the last word of a capture and a `SPY_DATA` read during a capture are not tested, and the latter is not specified.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
-12. **Coverage.** 91.4% of the RTL line points at e7796db (93.4% without the 31 that no simulation counts), 25 uncovered groups (runs/coverage_e7796db.md). One group had no recorded reason in that run, the stop of the sort unit's input count, which only a gap between events reaches; the reason was added after it. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
+12. **Coverage.** 91.4% of the RTL line points at bbd8a96 (93.4% without the 31 that no simulation counts), 25 uncovered groups, each with its reason (runs/coverage_bbd8a96.md). Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
 15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants and any later partition change. The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
