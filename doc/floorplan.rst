@@ -186,11 +186,10 @@ A         73,985 of 80,024 (92.5%)      45,779 of 80,024 (57.2%)     89 of 204
 B         61,498 of 80,024 (76.8%)      39,485 of 80,024 (49.3%)     93 of 204
 ========= ============================= ============================ ==============
 
-The figures are those of the sums layout that the hook writes in the runs of ``make pnr-seeds``
-at a4af977 (``runs/release_checks_e7796db.md``). B met every clock there on seeds 1 (committed),
-2 and 3. No locked run of A had finished; the run of A that placed the shell met every clock at
-92.5% (``runs/shell_placement_sums.md``). With the cells-only layout of release 1.0 A filled
-88.2% and B 72.3%, and both met every clock on the committed seed and at least one other
+The figures are those of the sums layout that the hook writes in the runs of ``make release`` at
+bbd8a96 (``runs/release_bbd8a96.md``), where both variants met every clock on all four seeds with
+the shell locked. With the cells-only layout of release 1.0 A filled 88.2% and B 72.3%, and both
+met every clock on the committed seed and at least one other
 (``runs/release_f059461.md``).
 
 
@@ -219,17 +218,18 @@ also applies region constraints only from its legalisation on.
 Placement pictures
 ==================
 
-The placements of both variants on the committed seed 1, from ``make release`` at f059461
-(``runs/release_f059461.md``), are ``runs/pnr_a_seed1_f059461.png`` and
-``runs/pnr_b_seed1_f059461.png``. Red is the sort and expansion units, green the receivers, blue the
-frame builder, purple the control registers, grey the shell, black the I/O cells and orange the
-cells that nextpnr renames without their hierarchy (carry chains among them). The crossbar is cyan
-in A and magenta in B, and the event timing the reverse.
+The placements of both variants on the committed seed 1 with the sums layout, from ``make
+release`` at bbd8a96 (``runs/release_bbd8a96.md``), are ``runs/pnr_a_seed1_bbd8a96.png`` and
+``runs/pnr_b_seed1_bbd8a96.png``. Red is the sort and expansion units, green the receivers, purple
+the control registers, grey the shell and black the I/O cells. In A orange is the frame builder,
+blue the cells that nextpnr renames without their hierarchy (carry chains among them), cyan the
+crossbar and magenta the event timing. In B blue and orange swap, and so do cyan and magenta. The
+pictures of release 1.0 are ``runs/pnr_a_seed1_f059461.png`` and ``runs/pnr_b_seed1_f059461.png``.
 
 Variant A:
 
-.. image:: ../runs/pnr_a_seed1_f059461.png
+.. image:: ../runs/pnr_a_seed1_bbd8a96.png
 
 Variant B:
 
-.. image:: ../runs/pnr_b_seed1_f059461.png
+.. image:: ../runs/pnr_b_seed1_bbd8a96.png

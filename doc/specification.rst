@@ -1039,14 +1039,14 @@ Open figures
 ========================================= =====================================================================================================================
 Figure or part                            Status
 ========================================= =====================================================================================================================
-60 MHz core and 120 MHz word clocks       met by the committed flow with the shell locked (``make release`` at f059461, ``runs/release_f059461.md``): A on
-                                          seeds 1 (committed), 2 and 3, core 79.80 MHz and word 132.82 / 130.11 MHz on seed 1, seed 4 missing clk_word_left
-                                          by 0.180 ns; B on all four seeds, core 79.33 MHz and word 126.90 / 132.12 MHz on seed 1
+60 MHz core and 120 MHz word clocks       met by the committed flow with the sums layout and the shell locked (``make release`` at bbd8a96,
+                                          ``runs/release_bbd8a96.md``): both variants on all four seeds; on seed 1 A gives core 76.68 MHz and word
+                                          123.84 / 131.15 MHz, B core 79.03 MHz and word 138.64 / 140.79 MHz
 hold on every clock                       no violation reported in those runs, analysed inside each clock edge only (no clock pair is related)
 latency *L_ref* on the device             1,118 bit times in simulation with the primitive models, not measured on the device
 *G_in*, *G_out*                           taken from the primitive models, not from the device
 CLKDIVF ``ALIGNWD``                       one slip per rising edge assumed from the model, not measured on the device
 right PLL trim                            4 steps, 0.061 ns ahead of its target with the locked reference route (3.314 ns to the right PLL)
 lane skew with the right side offset      260 ps at 260 ps behind and 521 ps at 521 ps ahead in simulation at d27c6c1 (8,073 ps at bf135d5, before the falling-edge pulse sample)
-sums layout on the device                 not closed yet with the shell locked; the run that placed the shell again (A, shell free, seed 2) met every clock
+sums layout on the device                 closed in simulation and place and route only, not measured on the device
 ========================================= =====================================================================================================================
