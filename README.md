@@ -112,7 +112,7 @@ place and route had also passed in `make release` at e7796db (runs/release_check
 | at most one word of skew between output lanes | 0 ps in phase, at most 521 ps with the right side offset | the same |
 | one event every 48 core cycles on all lanes, every frame exact, 1,000 events | 1,000 events of `basic` a variant, 16,000 frames exact, 47,952 core cycles for 999 event periods; every other scenario in its long form | `make test-top-long` at bbd8a96 |
 | a lost lane is masked and relocks without disturbing the others or the latency | every lost-lane run inside its bound on lanes 5 and 23 (21 in B), with steps inside frames and marker patterns in the cells | runs/lost_lanes.md (CI run at 1fb6258); the same scenarios in `make test-top-long` at bbd8a96 |
-| discarded-energy sums | every frame of every scenario compared with the model on both variants, `sums_energies` changing every bin's sum from event to event with the largest bins at full scale (15,240 in A, 12,192 in B); sort units with accumulator and tree out of context at 80 MHz, A 140.3 to 145.6, B 139.9 to 143.8 MHz on four seeds | `make test-top-long` at bbd8a96, runs/sort_sums_ooc.md |
+| discarded-energy sums | every frame of every scenario compared with the model on both variants, `sums_energies` changing every bin's sum from event to event, with events at full scale on every lane that put each bin at its largest sum; sort units with accumulator and tree out of context at 80 MHz, A 140.3 to 145.6, B 139.9 to 143.8 MHz on four seeds | `make test-top-long` at bbd8a96, runs/sort_sums_ooc.md |
 | testbench covers 90% of the RTL lines | 91.4% (93.4% without the 31 line points that no simulation counts), 25 uncovered groups, each with its reason | `make coverage` at bbd8a96, runs/coverage_bbd8a96.md |
 | smoke test passes on the synthesized netlist | `basic` passes on both variants at 1,118 bit times | `make netlist-smoke-a`, `-b` at bbd8a96 |
 | no unknown control output after reset (four-state) | none on any output lane or `spi_miso` over 100 events, both variants; the planted unknown fails | `make fourstate-a`, `-b` at bbd8a96 |
