@@ -153,7 +153,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter; a region for it or a register whose data input comes from logic at the counter would. In the other seven runs the worst clk_word_left path is in a receiver. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
+1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter. In the other seven runs the worst clk_word_left path is in a receiver. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).
