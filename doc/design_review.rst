@@ -475,4 +475,7 @@ every run passed.
        that flip-flop (``runs/release_checks_e7796db.md``). With the driver locked, the hook puts
        ``$PACKER_VCC`` at X123/Y7/SLICEA.K0 on the netlist of A and stops on a copy of the file
        that gives that LUT to a shell carry cell. ``make release`` at bbd8a96: all eight runs
-       routed, met every clock and passed the shell check (``runs/release_bbd8a96.md``).
+       routed, met every clock and passed the shell check (``runs/release_bbd8a96.md``). On a
+       trial netlist of A with a changed word timing the packer tied the driver to
+       ``shell.power_on_n``, whose LUT holds another shell cell, and the hook stopped every run of
+       A. That case is open (README, known issue 17).

@@ -109,7 +109,9 @@ flip-flop is a shell cell, the hook locks the driver to the LUT beside the flip-
 site, and stops the run if the file gives that LUT to another shell cell. In a run that places the
 shell, such a driver is kept in the flip-flop's shell area instead. In variant A the packer ties
 ``$PACKER_VCC`` to ``shell.gearing_right_reset.meta``, the first flip-flop of the right gearing
-reset synchronizer, and in variant B to no shell flip-flop (runs of bbd8a96).
+reset synchronizer, and in variant B to no shell flip-flop (runs of bbd8a96). The pick depends on
+the netlist of the partition, so a partition change can tie the driver to a shell flip-flop whose
+LUT holds another shell cell. The hook then stops, and the shell must be placed again.
 
 ``scripts/check_shell_placement.py`` compares the shell sites and the kept routes of routed netlists
 and of the committed file, and fails on any difference. ``make pnr`` runs it against the file, and

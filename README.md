@@ -153,7 +153,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter. In the other seven runs the worst clk_word_left path is in a receiver. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
+1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter. In the other seven runs the worst clk_word_left path is in a receiver. A word timing that registers the reload from the edge of the retimed pulse, proven equivalent to the released module by induction in yosys, was synthesized as a trial, but every place-and-route run of A stopped in the shell lock on its netlist (known issue 17), so it is not in the release. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).
@@ -167,5 +167,6 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 12. **Coverage.** 91.4% of the RTL line points at bbd8a96 (93.4% without the 31 that no simulation counts), 25 uncovered groups, each with its reason (runs/coverage_bbd8a96.md). Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
-15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants and any later partition change. The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
+15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants; a later partition change can still need the shell placed again (known issue 17). The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
+17. **Shell lock and the constant driver.** nextpnr's packer ties the constant driver `$PACKER_VCC` to one flip-flop that takes the constant on DI, and the placer moves that flip-flop with the driver, so the shell lock puts the driver on the LUT beside that flip-flop's committed site (doc/floorplan.rst). Which flip-flop the packer picks changes with the partition's netlist: in A at bbd8a96 it is `shell.gearing_right_reset.meta`, whose LUT is free, in B no shell flip-flop, but on the trial netlist of A with the registered reload (known issue 1) it was `shell.power_on_n`, whose LUT holds another shell cell, and the hook stopped every run of A with `shell.power_on_n_TRELLIS_FF_Q takes $PACKER_VCC_NET on DI, and its slice has no free LUT for the driver`. A lasting fix needs the shell placed again, with the LUT beside every constant-fed shell flip-flop left free or with no shell flip-flop fed by a constant on DI; it was not made.
