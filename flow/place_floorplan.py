@@ -176,6 +176,15 @@ for name, cell in ctx.cells:
     keys[name] = key
 shell_cells = {name for name, key in keys.items() if is_shell(key)}
 
+# The packer ties a constant driver to one flip-flop that it feeds on DI, and the placer moves that
+# flip-flop with its driver whatever its own site. The rewiring below never touches these.
+tied_to_constant = []
+for name in sorted(shell_cells):
+    cell = ctx.cells[name]
+    net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
+    if net is not None and net.name in CONSTANT_NETS:
+        tied_to_constant.append((name, net))
+
 note(f"variant {variant}, shell {mode}")
 locked_drivers = set()
 if mode == "locked":
@@ -209,15 +218,10 @@ if mode == "locked":
         rewired += 1
     note(f"{rewired} shell flip-flops moved to the data input of the placed run")
 
-    # The packer ties the constant driver to one flip-flop that it feeds on DI, and the placer moves
-    # that flip-flop with its driver whatever its own site. When the flip-flop is a shell cell, the
-    # driver is locked to the LUT beside the flip-flop's site.
+    # the driver tied to a shell flip-flop is locked to the LUT beside the flip-flop's site
     sites = set(placement.values())
-    for key, name in sorted(by_key.items()):
-        cell = ctx.cells[name]
-        net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
-        if net is None or net.name not in CONSTANT_NETS:
-            continue
+    for name, net in tied_to_constant:
+        key = keys[name]
         site = re.fullmatch(r"(X\d+/Y\d+/SLICE[A-D])\.FF([01])", placement[key])
         driver = net.driver.cell
         lut = f"{site.group(1)}.K{site.group(2)}" if site else None
@@ -243,12 +247,9 @@ if mode == "locked":
 # a constant driver tied to a shell flip-flop goes to that flip-flop's area in a run that places the shell
 driver_areas = {}
 if mode == "regions":
-    for name in sorted(shell_cells):
-        cell = ctx.cells[name]
-        net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
-        if net is not None and net.name in CONSTANT_NETS:
-            driver_areas[net.driver.cell.name] = shell_area(keys[name], cell)
-            note(f"{net.driver.cell.name} kept in {driver_areas[net.driver.cell.name]}, beside {keys[name]}")
+    for name, net in tied_to_constant:
+        driver_areas[net.driver.cell.name] = shell_area(keys[name], ctx.cells[name])
+        note(f"{net.driver.cell.name} kept in {driver_areas[net.driver.cell.name]}, beside {keys[name]}")
 
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
