@@ -129,6 +129,10 @@ def shell_area(key, cell):
         return "shell_left" if int(lane.group(2)) < limit else "shell_right"
     if token.startswith("sequencer"):
         return "shell_top"
+    # a spy buffer keeps its core flops beside it, because its crossings are timed to half a word
+    spy = re.match(r"spy_(left|right)$", token)
+    if spy:
+        return f"shell_{spy.group(1)}"
     if cell.type == "TRELLIS_FF":
         return clock_side(port_net(cell, "CLK")) or "shell_top"
     if cell.type == "DP16KD":
@@ -176,17 +180,19 @@ for name, cell in ctx.cells:
     keys[name] = key
 shell_cells = {name for name, key in keys.items() if is_shell(key)}
 
-# The packer ties a constant driver to one flip-flop that it feeds on DI, and the placer moves that
-# flip-flop with its driver whatever its own site. The rewiring below never touches these.
-tied_to_constant = []
+# The packer ties its constant driver to a flip-flop that takes the constant, and the placer moves
+# that flip-flop with the driver whatever its own site. The shell takes its constants from LUTs of
+# its own, so a shell flip-flop on a packer constant is a netlist the locked placement cannot serve.
 for name in sorted(shell_cells):
     cell = ctx.cells[name]
-    net = port_net(cell, "DI") if cell.type == "TRELLIS_FF" else None
-    if net is not None and net.name in CONSTANT_NETS:
-        tied_to_constant.append((name, net))
+    if cell.type != "TRELLIS_FF":
+        continue
+    for port in ("DI", "M"):
+        net = port_net(cell, port)
+        if net is not None and net.name in CONSTANT_NETS:
+            raise SystemExit(f"place_floorplan: shell flip-flop {name} takes {net.name} on {port}")
 
 note(f"variant {variant}, shell {mode}")
-locked_drivers = set()
 if mode == "locked":
     with open(os.path.join(flow, "shell_placement.json")) as handle:
         record = json.load(handle)
@@ -206,10 +212,6 @@ if mode == "locked":
         net = port_net(cell, other)
         if net is None:
             continue
-        # a constant reaches DI only from its driver in the same slice, so a flip-flop that the
-        # packer left on M from a constant stays there
-        if net.name in CONSTANT_NETS:
-            continue
         ctx.disconnectPort(cell.name, other)
         if wanted not in [item.first for item in each(cell.ports)]:
             cell.addInput(wanted)
@@ -217,20 +219,6 @@ if mode == "locked":
         cell.setParam("SD", "1" if wanted == "DI" else "0")
         rewired += 1
     note(f"{rewired} shell flip-flops moved to the data input of the placed run")
-
-    # the driver tied to a shell flip-flop is locked to the LUT beside the flip-flop's site
-    sites = set(placement.values())
-    for name, net in tied_to_constant:
-        key = keys[name]
-        site = re.fullmatch(r"(X\d+/Y\d+/SLICE[A-D])\.FF([01])", placement[key])
-        driver = net.driver.cell
-        lut = f"{site.group(1)}.K{site.group(2)}" if site else None
-        if lut is None or lut in sites or driver.name in locked_drivers:
-            raise SystemExit(f"place_floorplan: {name} takes {net.name} on DI, and its slice has no free "
-                             f"LUT for the driver at {placement[key]}")
-        driver.setAttr("BEL", lut)
-        locked_drivers.add(driver.name)
-        note(f"{driver.name} locked to {lut}, beside {key}")
 
     for key, name in sorted(by_key.items()):
         cell = ctx.cells[name]
@@ -244,13 +232,6 @@ if mode == "locked":
         cell.setAttr("BEL", placement[key])
     note(f"{len(by_key)} shell cells locked from flow/shell_placement.json")
 
-# a constant driver tied to a shell flip-flop goes to that flip-flop's area in a run that places the shell
-driver_areas = {}
-if mode == "regions":
-    for name, net in tied_to_constant:
-        driver_areas[net.driver.cell.name] = shell_area(keys[name], ctx.cells[name])
-        note(f"{net.driver.cell.name} kept in {driver_areas[net.driver.cell.name]}, beside {keys[name]}")
-
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
 chain_area = {}
@@ -259,12 +240,8 @@ for name, cell in ctx.cells:
         continue
     key = keys[name]
     if name.startswith("$PACKER_"):
-        # the constant drivers are shared and stay out of the shell areas unless locked beside a
-        # shell flip-flop
-        if name in driver_areas:
-            ctx.constrainCellToRegion(name, driver_areas[name])
-        elif name not in locked_drivers:
-            ctx.constrainCellToRegion(name, "partition")
+        # the constant drivers serve the partition only, so they stay out of the shell areas
+        ctx.constrainCellToRegion(name, "partition")
         continue
     if name in shell_cells:
         if mode == "locked":

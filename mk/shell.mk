@@ -42,7 +42,7 @@ POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0
 test-shell: check-constraints test-delayf
 	mkdir -p $(SHELL_BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
-	  tests/test_shell_placement.py
+	  tests/test_shell_placement.py tests/test_shell_constants.py
 	set -e; for case in $(POWER_ON_CASES); do \
 	  set -- $$(echo $$case | tr : ' '); \
 	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
@@ -90,7 +90,10 @@ $(PNR_BUILD)/tpg_top.json: $(PNR_BUILD)/synth_inputs.sha256
 	PART_SOURCES="$(PART_SOURCES)" SHELL_SOURCES="$(SHELL_SOURCES)" \
 	  JSON=$@ STAT=$(PNR_BUILD)/synth_stat.txt yosys -q -l $(PNR_BUILD)/synth.log -c flow/synth.tcl
 
+# no shell flip-flop may take a constant, or the packer ties its constant driver to it and the
+# locked shell placement cannot be kept
 pack: $(PNR_BUILD)/tpg_top.json
+	$(PYTHON) scripts/check_shell_constants.py $<
 	flow/nextpnr.sh $< $(PNR_BUILD)/pack_report.json --pack-only -l $(PNR_BUILD)/pack.log
 
 # a timing failure still leaves the routed design, so the bitstream and the checks run and the

@@ -80,9 +80,7 @@ def test_stub_list_follows_committed_list():
     with open(os.path.join(CASES, "stub.yaml")) as handle:
         stub = yaml.safe_load(handle)
     kept = [entry for entry in committed["crossings"]
-            if (entry["from"], entry["to"]) not in {("posedge clk_core", "negedge clk_word_left"),
-                                                    ("posedge clk_core", "negedge clk_word_right"),
-                                                    ("negedge clk_ref", "posedge clk_core")}]
+            if (entry["from"], entry["to"]) != ("negedge clk_ref", "posedge clk_core")]
     assert stub["crossings"] == kept, "run tests/cases/crossings/make_cases.py"
     assert {key: stub[key] for key in ("clocks", "skew", "nets", "hold")} == \
         {key: committed[key] for key in ("clocks", "skew", "nets", "hold")}

@@ -12,7 +12,6 @@ module word_timing
   logic pulse_sampled;
   logic pulse_captured;
   logic pulse_delayed;
-  logic pulse_previous;
   logic reload;
 
   // fixed-phase capture of the core pulse, not synchronized. the falling word edge samples it
@@ -25,13 +24,13 @@ module word_timing
   always_ff @(posedge clk_word)
     pulse_captured <= pulse_sampled;
 
-  // one more word flop, placed beside the counter, takes the long route from the capture near
-  // the core out of the reload and read position logic
-  always_ff @(posedge clk_word)
+  // the rising edge of the captured pulse is registered, so the long route from the capture
+  // near the core ends in a flop and never feeds the count or read position logic. the pulse
+  // is seen in words 0 and 1, so the reload lands in word 1 and loads 1
+  always_ff @(posedge clk_word) begin
     pulse_delayed <= pulse_captured;
-
-  // the delayed pulse is seen in words 0 and 1, so its first word reloads the counter to 1
-  assign reload = pulse_delayed && !pulse_previous;
+    reload <= rst_word_n && pulse_captured && !pulse_delayed;
+  end
 
   // the next count is an output too, so a consumer can register what it derives from the count
   always_comb
@@ -45,14 +44,10 @@ module word_timing
       word_count_next = word_count + 7'd1;
 
   always_ff @(posedge clk_word)
-    if (!rst_word_n) begin
-      pulse_previous <= 1'b1;
+    if (!rst_word_n)
       count_valid <= 1'b0;
-    end else begin
-      pulse_previous <= pulse_delayed;
-      if (reload)
-        count_valid <= 1'b1;
-    end
+    else if (reload)
+      count_valid <= 1'b1;
 
   always_ff @(posedge clk_word)
     word_count <= word_count_next;

@@ -4,6 +4,12 @@ module shell_reset_sync (
   output logic rst_n
 );
 
+  // the first flop takes its one from a lut of its own, so that nextpnr's packer never ties its
+  // constant driver to a shell flop and drags that flop out of its locked site
+  logic one;
+
+  (* keep *) LUT4 #(.INIT(16'hFFFF)) tie_high (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(one));
+
   logic meta = 1'b0;
   logic stable = 1'b0;
 
@@ -12,7 +18,7 @@ module shell_reset_sync (
       meta <= 1'b0;
       stable <= 1'b0;
     end else begin
-      meta <= 1'b1;
+      meta <= one;
       stable <= meta;
     end
 

@@ -20,9 +20,22 @@ module spy_buffer #(
   logic trigger_sync, trigger_seen, done_toggle, writing;
   logic [ADDR_BITS-1:0] write_addr;
 
+  // both directions cross on a falling word edge, half a word from every core edge, so their
+  // hold does not depend on the word clock phase that the divider check accepts. each buffer
+  // keeps a core copy of the trigger of its own, kept apart from the other buffer's, so the
+  // half-word path starts beside the buffer
+  logic trigger_local = 1'b0;
+  logic trigger_sampled = 1'b0;
+
+  (* keep *) always_ff @(posedge clk_core)
+    trigger_local <= trigger_toggle;
+
+  always_ff @(negedge clk_word)
+    trigger_sampled <= trigger_local;
+
   shell_sync trigger_synchronizer (
     .clk(clk_word),
-    .d(trigger_toggle),
+    .d(trigger_sampled),
     .q(trigger_sync)
   );
 
@@ -61,11 +74,15 @@ module spy_buffer #(
     .read_data(read_data)
   );
 
+  logic done_launch = 1'b0;
   logic done_sync;
+
+  always_ff @(negedge clk_word)
+    done_launch <= done_toggle;
 
   shell_sync done_synchronizer (
     .clk(clk_core),
-    .d(done_toggle),
+    .d(done_launch),
     .q(done_sync)
   );
 

@@ -59,11 +59,13 @@ module tpg_shell #(
   logic [3:0] power_on_count = '0;
   logic power_on_n = 1'b0;
 
-  always_ff @(posedge clk_ref)
+  // the release is the count's own end state, not a constant, so no shell flop takes the
+  // packer's constant driver
+  always_ff @(posedge clk_ref) begin
     if (power_on_count != 4'hF)
       power_on_count <= power_on_count + 4'd1;
-    else
-      power_on_n <= 1'b1;
+    power_on_n <= power_on_count == 4'hF;
+  end
 
   logic ref_toggle_flop = 1'b0;
 

@@ -46,9 +46,10 @@ def cell_models():
 
 def netlist_sources(pattern, variant):
     # gate netlist on the installed cell models; the clock and I/O primitives and the block RAM
-    # are black boxes there, so the project's models stand in for them
+    # are black boxes there, so the project's models stand in for them; LUT4 is among the cell
+    # models, so the project's own is left out
     sources = [cell_models() / name for name in ("common_sim.vh", "ccu2c_sim.vh")]
-    sources += sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    sources += sorted(p for p in (ROOT / "sim" / "ecp5").glob("*.v") if p.name != "LUT4.v")
     sources += [ROOT / "tb" / "netlist" / "DP16KD.v", ROOT / pattern.format(variant=variant)]
     return sources, [p for p in sources if not p.exists()]
 

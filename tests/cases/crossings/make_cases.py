@@ -137,11 +137,10 @@ write("clock_delays_hold_mismatch.json", {**delays(), "hold": traced(
 write("clock_delays_hold_error.json", {**delays(), "hold": {"error": "FileNotFoundError: cells.json"}})
 
 # crossing list of the shell around the unit-test stub (make pnr-seeds SHELL_STUB=1): the committed
-# list without the crossings that only the partition makes
+# list without the crossing that only the partition makes
 with open(os.path.join(HERE, "..", "..", "..", "flow", "crossings.yaml")) as handle:
     committed = yaml.safe_load(handle)
-partition_only = {("posedge clk_core", "negedge clk_word_left"), ("posedge clk_core", "negedge clk_word_right"),
-                  ("negedge clk_ref", "posedge clk_core")}
+partition_only = {("negedge clk_ref", "posedge clk_core")}
 committed["crossings"] = [entry for entry in committed["crossings"]
                           if (entry["from"], entry["to"]) not in partition_only]
 with open(os.path.join(HERE, "stub.yaml"), "w") as handle:

@@ -1,0 +1,33 @@
+module word_timing_miter
+  import tpg_timing_pkg::*;
+(
+  input  logic clk_word,
+  input  logic rst_word_n,
+  input  logic slot_zero_pulse,
+  output logic same
+);
+
+  logic [6:0] count_new, count_old, next_new, next_old;
+  logic valid_new, valid_old;
+
+  word_timing current (
+    .clk_word,
+    .rst_word_n,
+    .slot_zero_pulse,
+    .word_count(count_new),
+    .word_count_next(next_new),
+    .count_valid(valid_new)
+  );
+
+  word_timing_released released (
+    .clk_word,
+    .rst_word_n,
+    .slot_zero_pulse,
+    .word_count(count_old),
+    .word_count_next(next_old),
+    .count_valid(valid_old)
+  );
+
+  assign same = count_new == count_old && next_new == next_old && valid_new == valid_old;
+
+endmodule
