@@ -232,6 +232,30 @@ if mode == "locked":
         cell.setAttr("BEL", placement[key])
     note(f"{len(by_key)} shell cells locked from flow/shell_placement.json")
 
+# a run that places the shell again keeps the pins, I/O cells and clock sites of the committed
+# placement, and moves only the fabric
+if mode == "regions":
+    with open(os.path.join(flow, "shell_placement.json")) as handle:
+        committed = json.load(handle)["cells"]
+    fixed = 0
+    for name in sorted(shell_cells):
+        cell = ctx.cells[name]
+        if cell.type in FABRIC:
+            continue
+        site = committed.get(keys[name])
+        if site is None:
+            raise SystemExit(f"place_floorplan: {name} has no site in flow/shell_placement.json")
+        if cell.bel is not None:
+            if str(cell.bel) == site:
+                fixed += 1
+                continue
+            if cell.belStrength == STRENGTH_USER:
+                raise SystemExit(f"place_floorplan: {name} is constrained to {cell.bel}, not {site}")
+            ctx.unbindBel(cell.bel)
+        cell.setAttr("BEL", site)
+        fixed += 1
+    note(f"{fixed} shell I/O and clock cells kept on the sites of flow/shell_placement.json")
+
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
 chain_area = {}
