@@ -98,33 +98,35 @@ LUT in its own slice, or M, from the fabric. nextpnr's packer pairs a LUT that f
 with either of them, and the choice depends on the rest of the design. Without this step a locked
 flip-flop can be left waiting for a LUT placed in another slice on an input that only its own
 slice's LUT can drive, and routing fails on that arc, as in all four runs of variant A at 6b86249
-(``runs/pnr_seeds_6b86249.md``). A flip-flop whose data is a constant is left on the input that
-the packer gave it, because a constant reaches DI only from its own driver. Before routing
-``flow/lock_routes.py`` binds the kept routes with locked strength.
+(``runs/pnr_seeds_6b86249.md``). Before routing ``flow/lock_routes.py`` binds the kept routes with
+locked strength.
 
-The constant drivers (``$PACKER_GND``, ``$PACKER_VCC``) are shared with the partition and are
-kept in the partition region. The packer ties each driver to one flip-flop that it feeds on DI, and
-the placer moves that flip-flop with its driver, whatever the flip-flop's own site. When that
-flip-flop is a shell cell, the hook locks the driver to the LUT beside the flip-flop's committed
-site, and stops the run if the file gives that LUT to another shell cell. In a run that places the
-shell, such a driver is kept in the flip-flop's shell area instead. In variant A the packer ties
-``$PACKER_VCC`` to ``shell.gearing_right_reset.meta``, the first flip-flop of the right gearing
-reset synchronizer, and in variant B to no shell flip-flop (runs of bbd8a96). The pick depends on
-the netlist of the partition, so a partition change can tie the driver to a shell flip-flop whose
-LUT holds another shell cell. The hook then stops, and the shell must be placed again.
+No shell flip-flop takes a constant. nextpnr's packer builds one constant driver for each of GND
+and VCC (``$PACKER_GND``, ``$PACKER_VCC``), ties it to a flip-flop that the constant feeds on DI,
+and the placer then moves that flip-flop with its driver, whatever the flip-flop's own site. Which
+flip-flop is picked depends on the whole netlist, so a partition change could tie the driver to a
+locked shell flip-flop and move it. The first flip-flop of each shell reset synchronizer therefore
+takes its one from a kept LUT4 of its own (``tie_high``, INIT 16'hFFFF), which the packer pairs
+with that flip-flop and which is placed and locked with the shell, and ``power_on_n`` is loaded
+from its count. ``scripts/check_shell_constants.py`` flattens each synthesized netlist and fails
+when a shell flip-flop takes a constant on DI or M, also through a port of the shell. ``make pack``
+runs it on both variants, and the hook stops a run on such a netlist. The constant drivers serve
+the partition only and are kept in the partition region.
 
 ``scripts/check_shell_placement.py`` compares the shell sites and the kept routes of routed netlists
 and of the committed file, and fails on any difference. ``make pnr`` runs it against the file, and
 ``make check-shell-placement`` compares both routed variants with it.
 
-To place the shell again, a variant is run with the shell free in its areas and the file is written
-from the result::
+To place the shell again, a variant is run with the shell fabric free in its areas and the file is
+written from the result. Such a run keeps the pins, I/O cells and clock sites of the committed file
+and binds its reference route, so the right PLL trim does not change::
 
     SHELL_PLACEMENT=regions VARIANT=a flow/nextpnr.sh build/pnr/a/tpg_top.json report.json \
       tpg_top.config --post-route flow/clock_delays.py
     flow/shell_placement.py tpg_top_routed.json --source "<commit>, variant A, seed 1"
 
-The right PLL trim is then set again from the new reference route (see `Right PLL trim`_).
+The right PLL trim would have to be set again only if the reference route were changed (see
+`Right PLL trim`_).
 
 
 Partition regions

@@ -129,9 +129,11 @@ def shell_area(key, cell):
         return "shell_left" if int(lane.group(2)) < limit else "shell_right"
     if token.startswith("sequencer"):
         return "shell_top"
-    # a spy buffer keeps its core flops beside it, because its crossings are timed to half a word
+    # a spy buffer keeps the core flops of its crossings beside it, because they are timed to half
+    # a word; its read path stays under the host port
     spy = re.match(r"spy_(left|right)$", token)
-    if spy:
+    crossing = re.match(r"shell\.spy_(left|right)\.(trigger_local|done_synchronizer\.)", key)
+    if spy and crossing and cell.type == "TRELLIS_FF":
         return f"shell_{spy.group(1)}"
     if cell.type == "TRELLIS_FF":
         return clock_side(port_net(cell, "CLK")) or "shell_top"
