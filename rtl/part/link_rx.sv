@@ -335,11 +335,10 @@ module link_rx
 
   // lock state. The scan acquires the frame phase in steps of 8 taps, then judges every eighth
   // tap from just below the acquired one inside the phase window. A run of good taps ends at a
-  // bad tap or where the marker moves by a bit, which is a closure crossed between two taps. If
-  // no tap failed, the taps halfway between are judged as well, because the range is longer
-  // than a bit and a closure of 5 taps (120 ps) can lie between two steps of 8. Each edge of the
-  // longest run is then moved outwards by 4 and 2 taps (or by 2) where those taps are good
-  typedef enum logic [2:0] {ACQUIRE, SWEEP, MIDDLE, EDGE_HIGH, EDGE_LOW} pass_t;
+  // bad tap or where the marker moves by a bit, which is a closure crossed between two taps.
+  // Each edge of the longest run is then moved outwards by 4 and 2 taps where those taps are
+  // good, the upper one up to tap 126 when the run reaches the top of the sweep
+  typedef enum logic [1:0] {ACQUIRE, SWEEP, EDGE_HIGH, EDGE_LOW} pass_t;
 
   pass_t       pass;
   logic [6:0]  free_word;
@@ -354,9 +353,6 @@ module link_rx
   logic [4:0]  best_width;
   logic [4:0]  width_here;
   logic        longer_here;
-  logic        longer_before;
-  logic        sweep_clear;
-  logic        edge_wide;
   logic        edge_fine;
   logic [6:0]  centre;
   logic        verdict_good;
@@ -380,7 +376,6 @@ module link_rx
     best_width <= best_high[6:2] - best_low[6:2];
     width_here <= delay_tap[6:2] - run_low[6:2];
     longer_here <= !best_valid || width_here >= best_width;
-    longer_before <= !best_valid || width_here > best_width;
     same_run <= found_place == run_place;
     same_best <= found_place == best_place;
   end
@@ -464,8 +459,6 @@ module link_rx
                   run_low <= delay_tap;
                   run_place <= found_place;
                   run_valid <= 1'b1;
-                  if (run_valid)
-                    sweep_clear <= 1'b0;
                   if (!best_valid) begin
                     best_low <= delay_tap;
                     best_high <= delay_tap;
@@ -474,26 +467,6 @@ module link_rx
                   end
                 end else begin
                   run_valid <= 1'b0;
-                  sweep_clear <= 1'b0;
-                end
-
-              // the taps 4 apart on either side are known good
-              MIDDLE:
-                if (verdict_good && same_run) begin
-                  if (longer_here) begin
-                    best_low <= run_low;
-                    best_high <= delay_tap;
-                    best_place <= run_place;
-                    best_valid <= 1'b1;
-                  end
-                end else begin
-                  if (longer_before) begin
-                    best_low <= run_low;
-                    best_high <= {delay_tap[6:2] - 5'd1, 2'b00};
-                    best_place <= run_place;
-                    best_valid <= 1'b1;
-                  end
-                  run_low <= {delay_tap[6:2] + 5'd1, 2'b00};
                 end
 
               EDGE_HIGH:
@@ -519,7 +492,6 @@ module link_rx
                 pass <= SWEEP;
                 run_valid <= 1'b0;
                 best_valid <= 1'b0;
-                sweep_clear <= delay_tap[6:4] == '0;
                 delay_tap <= delay_tap[6:4] == '0 ? 7'd0 : {delay_tap[6:3] - 4'd2, 3'b000};
               end else if (&delay_tap[6:3]) begin
                 delay_tap <= '0;
@@ -534,40 +506,11 @@ module link_rx
                 pass <= ACQUIRE;
                 phase_known <= 1'b0;
                 delay_tap <= '0;
-              end else if (sweep_clear) begin
-                pass <= MIDDLE;
-                run_low <= '0;
-                best_valid <= 1'b0;
-                delay_tap <= 7'd4;
               end else begin
-                edge_wide <= 1'b1;
+                // sweep taps are multiples of 8, so the upper edge steps stay within tap 126
+                pass <= EDGE_HIGH;
                 edge_fine <= 1'b0;
-                if (!(&best_high[6:3])) begin
-                  pass <= EDGE_HIGH;
-                  delay_tap <= {best_high[6:2] + 5'd1, 2'b00};
-                end else if (best_low != '0) begin
-                  pass <= EDGE_LOW;
-                  delay_tap <= {best_low[6:2] - 5'd1, 2'b00};
-                end else begin
-                  state <= SCAN_CENTER;
-                end
-              end
-
-            MIDDLE:
-              if (!(&delay_tap[6:3])) begin
-                delay_tap <= {delay_tap[6:3] + 4'd1, delay_tap[2:0]};
-              end else begin
-                edge_wide <= 1'b0;
-                edge_fine <= 1'b1;
-                if (!(&best_high[6:3])) begin
-                  pass <= EDGE_HIGH;
-                  delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
-                end else if (best_low != '0) begin
-                  pass <= EDGE_LOW;
-                  delay_tap <= {best_low[6:1] - 6'd1, 1'b0};
-                end else begin
-                  state <= SCAN_CENTER;
-                end
+                delay_tap <= {best_high[6:2] + 5'd1, 2'b00};
               end
 
             EDGE_HIGH:
@@ -576,8 +519,8 @@ module link_rx
                 delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
               end else if (best_low != '0) begin
                 pass <= EDGE_LOW;
-                edge_fine <= !edge_wide;
-                delay_tap <= edge_wide ? {best_low[6:2] - 5'd1, 2'b00} : {best_low[6:1] - 6'd1, 1'b0};
+                edge_fine <= 1'b0;
+                delay_tap <= {best_low[6:2] - 5'd1, 2'b00};
               end else begin
                 state <= SCAN_CENTER;
               end

@@ -481,6 +481,16 @@ module tb_link_rx;
     check($sformatf("low eye: tap %0d, expected 14", delay_tap), delay_tap == 7'd14);
     report_case("low eye");
 
+    // eyes that reach the top of the sweep, within 1.5 taps of their middle
+    for (int top = 121; top <= 127; top += 3) begin
+      start_case(top % 4, 3, top - 77, top);
+      wait_delivery($sformatf("eye to tap %0d", top), 80);
+      wait_frames(4);
+      check($sformatf("eye %0d to %0d: tap %0d, middle %0.1f", top - 77, top, delay_tap, top - 38.5),
+            2 * int'(delay_tap) >= 2 * top - 80 && 2 * int'(delay_tap) <= 2 * top - 74);
+      report_case($sformatf("eye to tap %0d", top));
+    end
+
     // window edges
     start_case(2, -4, 20, 127);
     wait_delivery("window -4", 80);

@@ -77,10 +77,13 @@ module tb_link_rx_settle;
     return frame;
   endfunction
 
-  // eye model: the data reaches rx_word DATA_LAG words after the delay moved, and a tap inside
-  // the setup and hold window (5 taps, narrower than the coarse step) flips a quarter of the bits
+  // eye model: the data reaches rx_word DATA_LAG words after the delay moved, a tap inside the
+  // setup and hold window (5 taps, narrower than the coarse step) flips a quarter of the bits,
+  // and a tap above it samples the data one bit later, as a delay line longer than a bit does
   logic [6:0]   tap_history [32];
   logic [383:0] frame;
+  logic [3:0]   sent;
+  logic [3:0]   last_sent = '0;
   int           frame_number = -1;
   int           stable_words = 0;
 
@@ -100,6 +103,10 @@ module tb_link_rx_settle;
       frame = build_frame(frame_number);
     end
     word = cycle < 6 ? 4'd0 : frame[383 - 4 * position -: 4];
+    sent = word;
+    if (tap_history[DATA_LAG] !== 7'bx && int'(tap_history[DATA_LAG]) > BAD_HIGH)
+      word = {last_sent[0], word[3:1]};
+    last_sent = sent;
     if (tap_history[DATA_LAG] !== 7'bx && int'(tap_history[DATA_LAG]) >= BAD_LOW &&
         int'(tap_history[DATA_LAG]) <= BAD_HIGH)
       for (int i = 0; i < 4; i++)
