@@ -360,6 +360,7 @@ module link_rx
   logic        same_run;
   logic        same_best;
   logic [3:0]  good_count;
+  logic        missed;
   logic        enough_good;
   logic        single_good;
   logic [6:0]  head_arrival;
@@ -405,6 +406,7 @@ module link_rx
       tracking <= 1'b0;
       frame_word <= '0;
       good_count <= '0;
+      missed <= 1'b0;
       arrival <= '0;
       arrival_valid <= 1'b0;
       run_valid <= 1'b0;
@@ -537,6 +539,7 @@ module link_rx
 
         SCAN_CENTER: begin
           state <= HUNT;
+          missed <= 1'b0;
           timer <= '0;
           {hunt_timeout, scan_timeout} <= '0;
           settled <= 1'b0;
@@ -569,6 +572,8 @@ module link_rx
             tracking <= 1'b0;
           end
 
+        // the second failed frame since the scan or the last lock scans again, because a tap
+        // that passes only some frames would otherwise hold the lane here without limit
         PROBATION:
           if (head && !head_ok) begin
             state <= HUNT;
@@ -578,6 +583,13 @@ module link_rx
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
+            missed <= 1'b1;
+            if (missed) begin
+              state <= SCAN_SETTLE;
+              pass <= ACQUIRE;
+              delay_tap <= '0;
+              settled <= 1'b0;
+            end
           end else if (head_ok) begin
             arrival <= count4;
             arrival_valid <= counted4;
@@ -590,10 +602,23 @@ module link_rx
                 state <= LOCKED;
             end else begin
               good_count <= '0;
+              missed <= 1'b1;
+              if (missed) begin
+                state <= SCAN_SETTLE;
+                pass <= ACQUIRE;
+                phase_known <= 1'b0;
+                timer <= '0;
+                {hunt_timeout, scan_timeout} <= '0;
+                delay_tap <= '0;
+                settled <= 1'b0;
+                tracking <= 1'b0;
+                arrival_valid <= 1'b0;
+              end
             end
           end
 
-        LOCKED:
+        LOCKED: begin
+          missed <= 1'b0;
           if (head && !head_ok) begin
             state <= HUNT;
             phase_known <= 1'b0;
@@ -618,6 +643,7 @@ module link_rx
             else if (!sequence_good)
               sequence_error <= !sequence_error;
           end
+        end
 
         default:
           state <= SCAN_SETTLE;

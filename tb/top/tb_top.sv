@@ -80,6 +80,10 @@ module tb_top #(
   int eye_tap_low [LANES];
   int eye_tap_high [LANES];
   int eye_run_high [LANES];
+  int marginal_period [LANES];
+  int marginal_every [LANES];
+  int marginal_tap_low [LANES];
+  int marginal_tap_high [LANES];
   real first_bit_ps [LANES][MAX_PERIODS];
   bit loaded = 0;
 
@@ -211,6 +215,21 @@ module tb_top #(
       $fclose(fd);
     end
 
+    // taps at which a lane fails one frame in marginal_every from marginal_period on
+    for (int i = 0; i < LANES; i++)
+      marginal_every[i] = 0;
+    fd = $fopen({dir, "/marginal.txt"}, "r");
+    if (fd != 0) begin
+      int period, every, low, high;
+      while ($fscanf(fd, "%d %d %d %d %d", lane, period, every, low, high) == 5) begin
+        marginal_period[lane] = period;
+        marginal_every[lane] = every;
+        marginal_tap_low[lane] = low;
+        marginal_tap_high[lane] = high;
+      end
+      $fclose(fd);
+    end
+
     // eye scan results that the scenario expects
     for (int i = 0; i < LANES; i++)
       eye_tap_low[i] = -1;
@@ -273,6 +292,8 @@ module tb_top #(
         frame = frame_mem[lane * periods + m];
         count = nbits_mem[lane * periods + m];
         base = start_ps + m * EVENT_PS + lane_phase[lane];
+        if (marginal_frame(lane, m))
+          frame[FRAME_BITS - 1 - 200] = ~frame[FRAME_BITS - 1 - 200];
         for (int i = 0; i < FRAME_BITS; i++) begin
           logic value;
           value = (i < count) ? frame[FRAME_BITS - 1 - i] : idle_level[0];
@@ -1084,6 +1105,16 @@ module tb_top #(
 `else
   int applied_tap [LANES] = '{default: 0};
 `endif
+
+  // a cell bit of every marginal_every-th frame is flipped while the delay line sits in the
+  // marginal taps, so the frame keeps its marker and fails its CRC
+  function automatic bit marginal_frame(input int lane, input int period);
+    if (marginal_every[lane] <= 0 || period < marginal_period[lane])
+      return 1'b0;
+    if ((period - marginal_period[lane]) % marginal_every[lane] != 0)
+      return 1'b0;
+    return applied_tap[lane] >= marginal_tap_low[lane] && applied_tap[lane] <= marginal_tap_high[lane];
+  endfunction
 
   // tap and best run of the eye scan of each lane that the scenario names
 `ifndef TB_NO_INTERNALS

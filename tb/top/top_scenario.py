@@ -84,6 +84,9 @@ HUNT_SETTLE = 14
 # data, the marker pattern included
 RELOCK_BOUND_WORDS = {"lane_reset_relock": 5391, "phase_jump": 6170}
 RELOCK_BOUND_ANY_DATA_WORDS = {"lane_reset_relock": 23255, "phase_jump": 32582}
+# after a loss of lock where the old tap passes only some frames, so the lane scans again from
+# probation
+RELOCK_BOUND_MARGINAL_WORDS = {"phase_jump": 7130}
 
 # marker pattern in the cells: every byte from frame bit 20 on, or one pattern a word further on in
 # every frame from bit 20 to bit 348
@@ -288,6 +291,7 @@ class Scenario:
         self.care_clear = {}
         self.relock = None
         self.marker_cells = {}
+        self.marginal = {}
         self.relock_bounds = RELOCK_BOUND_WORDS
 
     def xing(self, event):
@@ -374,6 +378,16 @@ class Scenario:
             for lane in lanes:
                 self.marker_cells[lane] = (event - self.shift[lane], item["pattern"])
             self.relock_bounds = RELOCK_BOUND_ANY_DATA_WORDS
+            return
+
+        if kind == "marginal":
+            # from event at on, the testbench fails one frame in every of the lane while its delay
+            # line is inside the taps, and the relock is held to the bound for such a tap
+            low, high = item["taps"]
+            for lane in lanes:
+                self.marginal[lane] = (event - self.shift[lane], int(item["every"]), int(low), int(high))
+            self.relock_bounds = {key: value + 3 * 96 * (self.good_frames - 2)
+                                  for key, value in RELOCK_BOUND_MARGINAL_WORDS.items()}
             return
 
         if kind == "xing_error":
@@ -913,6 +927,13 @@ class Scenario:
                 for lane, (period, step_ps, jitter, step_bit) in sorted(self.disturb.items()):
                     handle.write("%d %d %d %d %d\n" % (lane, period, int(round(step_ps)), int(round(jitter)),
                                                          step_bit))
+
+        if self.marginal:
+            with open(out / "marginal.txt", "w") as handle:
+                for lane, (period, every, low, high) in sorted(self.marginal.items()):
+                    handle.write("%d %d %d %d %d\n" % (lane, period, every, low, high))
+        elif (out / "marginal.txt").exists():
+            (out / "marginal.txt").unlink()
 
         # eye scan results expected at the start-up lock: the lane's tap and the top of its best run
         eyes = self.case.get("eyes", {})
