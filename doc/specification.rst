@@ -308,51 +308,63 @@ SCAN          First acquires the frame phase at taps 0, 8, 16 and up, each tried
               tap it then judges every eighth tap, with the marker accepted only in the three
               words around the expected frame head. A tap without a marker there is bad as soon
               as that window has passed. A run of good taps ends at a bad tap or where the marker
-              moves by a bit. When no tap failed, the taps halfway between are judged too. Each
-              edge of the longest run is then moved outwards by 4 and then 2 taps where those are
-              good (by 2 only after the halfway taps), and the tap halfway between the two edges
-              is taken. The lane then enters HUNT, or scans again if no tap was good.
+              moves by a bit. Each edge of the longest run is then moved outwards by 4 and then 2
+              taps where those are good, the upper edge of a run that reaches tap 120 up to tap
+              126, and the tap halfway between the two edges is taken. The lane then enters HUNT,
+              or scans again if no tap was good.
 HUNT          Searches for the marker (bit slip) in the window of the scan and checks the CRC at
               the frame end. The first frame with a marker and a good CRC enters PROBATION and
               counts as good frame 1. After 8 frames without success the receiver returns to
               SCAN. Without a frame phase the search follows `Marker search`_.
 PROBATION     Frames are written with valid = 0. After ``GOOD_FRAMES`` consecutive good frames
               (marker, CRC and crossing sequence all good) the next frame is delivered and the
-              lane is LOCKED.
+              lane is LOCKED. The second failed frame in PROBATION since the lane left SCAN or
+              LOCKED returns it to SCAN (see `Relock time`_).
 LOCKED        Each frame is delivered. Its marker is checked at the expected position.
 ============= ===================================================================================
 
 The marker pattern overlaps no shifted copy of itself, so cell data cannot imitate it inside the
 three-word window.
 
-The pass over the halfway taps is never reached with the device's delay line. The sweep from tap
-0 to tap 120 moves the sampling point by 120 x 25 ps = 3,000 ps, which is 1.44 bits of 2,083 ps.
-Every sweep therefore crosses at least one closure, where a tap fails or the marker moves by a
-bit, so no sweep gives one run from tap 0 to tap 120, which is what the halfway pass needs. A
-closure that lies between two judged taps is found all the same, because the marker moves by a bit
-across it. The pass would need taps shorter than 2,083 / 120 = 17.4 ps, 30% below the nominal
-25 ps. Its logic (``MIDDLE`` in ``link_rx``) is kept, because taps that short over process,
-voltage and temperature are not ruled out. No top-level scenario reaches it. The receiver unit
-tests ``tb_link_rx_settle`` and ``tb_rx_chain`` run it, since their lane models do not move the
-sampling across a closure.
+The sweep judges only every eighth tap. From tap 0 to tap 120 it moves the sampling point by
+120 x 25 ps = 3,000 ps, which is 1.44 bits of 2,083 ps, so it always crosses a closure, where a tap
+fails or the marker moves by a bit. A closure that lies between two judged taps is found all the
+same, because the marker moves by a bit across it. A sweep with no failed tap and no moved marker
+would need taps shorter than 2,083 / 120 = 17.4 ps, and only then would a closure narrower than 8
+taps go unseen. The input lane budget of :doc:`timing_budgets` already needs taps of at least
+24.7 ps, so that the range spans a bit and an eye, and the speed 8 timing database of Project
+Trellis gives the delay line no figure that would contradict it (it has no DELAYF entry). The
+receiver therefore judges no taps between the sweep steps.
 
-The sweep ends at tap 120, so a best run that reaches it keeps tap 120 as its upper edge and only
-its lower edge is refined. Of two runs of equal length, the upper one is taken. A lane whose
-closure lies between taps 44 and 60 then samples at taps 83 to 91 (2,075 to 2,275 ps). When
-its eye ends near tap 127, the chosen tap can be up to 3.5 taps (88 ps) below the middle of the
-eye, more than the centering error of 1.5 taps in the input lane budget of
-:doc:`timing_budgets`. The ``eye_high`` scenarios place left lane 3 and right lane 16 in this
-range. At commit 7b50a7c (the run named under `Relock time`_), both variants gave the same
-result, with every frame exact against the model:
+A best run that reaches the top of the sweep has its upper edge refined like any other, at tap
+124 and then at tap 122 or 126. Each edge of the best run is then known to 2 taps, and the chosen
+tap lies within the centering error of 1.5 taps of the middle of the eye, also for an eye that
+ends at any tap from 120 to 127. For an eye that runs past tap 127, the middle of its part in the
+range is taken. Of two runs of equal length, the upper one is taken. The ``eye_high`` scenarios
+check the chosen tap against the middle of the eye, found from the lane phase (the eye covers the
+taps more than 2.4 taps from a closure, see the scenario). At commit 236d640
+(``tb/top/run_top.py --variants a b --length ci --latency 1118``), both variants gave the same
+result, with every frame exact against the model and the latency at 1,118 bit times:
 
-========================== ====== ================ ===========
-Run                        Lane   Best run (taps)  Tap
-========================== ====== ================ ===========
-``eye_high_high_centre``   3      48 to 120        84
-``eye_high_high_centre``   16     48 to 120        84
-``eye_high_top``           3      62 to 120        91
-``eye_high_top``           16     54 to 120        87
-========================== ====== ================ ===========
+========================== ====== ============ ====== =============== ==== ===================
+Run                        Lane   Eye (taps)   Middle Best run (taps) Tap  Before the change
+========================== ====== ============ ====== =============== ==== ===================
+``eye_high_high_centre``   3, 16  47 to 125    86     48 to 124       86   84
+``eye_high_top``           3      61 to 127    94     62 to 126       94   91
+``eye_high_top``           16     53 to 127    90     54 to 126       90   87
+``eye_high_ends``          3, 16  44 to 121    82.5   44 to 120       82   82
+``eye_high_ends``          4      47 to 124    85.5   48 to 124       86   84
+``eye_high_ends``          17     47 to 124    85.5   46 to 124       85   83
+``eye_high_ends``          5, 18  50 to 127    88.5   50 to 126       88   85
+========================== ====== ============ ====== =============== ==== ===================
+
+The eye and its middle are those of the scenario's lane model, and the last column is the tap
+that the receiver of commit cd06d69 chose in the same runs. It failed the check on every lane of
+the table but lanes 3, 4 and 16 of ``eye_high_ends``. The right lane 17 found tap 46 good, one
+tap below the scenario's eye, so the calibration of the right side differs from that of the left
+by up to a tap. The receiver testbench (``tb_link_rx`` in ``make test-rx``) checks eyes of 78 taps
+that end at taps 121, 124 and 127 in the same way and finds taps 82, 86 and 88. The receiver of
+commit cd06d69 took tap 85 for the eye that ends at tap 127 and failed it.
 
 A relock after a loss of lock starts in HUNT at the current tap without a frame phase. Reset (of
 the lane or of its word domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is
@@ -500,33 +512,49 @@ window, or where that window passes without a marker, and the search must be arm
 window opens. The copy of the shell's stepping takes 2 words per tap and 13 more before the
 search starts. A judged tap therefore takes two frames when the delay line moves by up to 39 taps
 to reach it, three frames up to 87 taps and four frames beyond. A tap judged before the frame
-phase is known takes at most its 4 frames (384 words).
+phase is known takes at most its 4 frames (384 words). The scan moves the delay line by at most
+82 taps to a judged tap and by at most 41 taps to the chosen tap, so no tap of the scan takes four
+frames. A best run lies in one eye, which is a bit less the sampling window of the input register
+(75 taps with the 200 ps of the input lane budget, 78 with the 120 ps of the IDDRX2F model). Its
+sweep taps therefore span at most 72 taps, and its edges are judged at most 6 taps above and 4
+taps below them. The longest move, from tap 86 to tap 4, follows an eye whose closure lies near
+tap 4.
 
 The longest relock follows an eye whose closure lies at tap 0, and one bit higher at tap 83.
 Acquisition fails at tap 0 and succeeds at tap 8, the sweep judges all 16 taps from 0 to 120, the
 upper edge is refined at taps 84 and 82 and the lower edge at taps 4 and 2, and the centre is tap
 42. With ``GOOD_FRAMES`` = 2 the steps take:
 
-====================================================== ============== ==============
-Step                                                   Lane reset     Loss of lock
-                                                       (words)        (words)
-====================================================== ============== ==============
-missed marker found at the frame head                  0              10
-HUNT at the old tap, 8 frames without a good frame     0              768
-delay line to tap 0 and settling                       265            266
-acquisition fails at tap 0 (4 frames)                  384            384
-move to tap 8 and acquisition within 4 frames          414            414
-sweep of taps 0 to 120 (16 taps of 2 frames)           3,072          3,072
-edges at taps 84, 82, 4 and 2 (2, 2, 3 and 2 frames)   864            864
-move to tap 42 and HUNT (3 frames)                     288            288
-probation (1 frame) and the write of cell 0            104            104
-total                                                  5,391          6,170
-====================================================== ============== ==============
+====================================================== ========== ========== ==========
+Step                                                   Lane reset Loss of    Marginal
+                                                       (words)    lock       old tap
+                                                                  (words)    (words)
+====================================================== ========== ========== ==========
+missed marker found at the frame head                  0          10         10
+HUNT at the old tap, 8 frames without a good frame     0          768        0
+HUNT and probation at the old tap, 2 x (8 + 1) frames  0          0          1,728
+delay line to tap 0 and settling                       265        266        266
+acquisition fails at tap 0 (4 frames)                  384        384        384
+move to tap 8 and acquisition within 4 frames          414        414        414
+sweep of taps 0 to 120 (16 taps of 2 frames)           3,072      3,072      3,072
+edges at taps 84, 82, 4 and 2 (2, 2, 3 and 2 frames)   864        864        864
+move to tap 42 and HUNT (3 frames)                     288        288        288
+probation (1 frame) and the write of cell 0            104        104        104
+total                                                  5,391      6,170      7,130
+====================================================== ========== ========== ==========
 
 When every search without a frame phase covers the frame within its time-out, the longest relock
 time of a lane is 6,170 words (51.4 µs, 64.3 events) after a loss of lock and 5,391 words (44.9 µs,
-56.2 events) after a lane reset. Every further good frame that ``GOOD_FRAMES`` asks for adds 96
-words.
+56.2 events) after a lane reset.
+
+An old tap that passes only some frames (a marginal old tap) gives HUNT a good frame and then fails
+in probation. A visit to HUNT ends within 8 frames, with a good frame or by its time-out, and a
+failed frame in probation follows at most ``GOOD_FRAMES`` - 1 good frames, or the lane is LOCKED.
+The first failed frame keeps the lane in probation or, when its marker is missing, returns it to
+HUNT. The second failed frame sends the lane to the scan from tap 0, as the HUNT time-out does, so
+the lane leaves the old tap within 2 x (8 + 1) = 18 frames. The longest relock time after a loss of
+lock is then 7,130 words (59.4 µs, 74.3 events). Every further good frame that ``GOOD_FRAMES`` asks
+for adds 96 words after a lane reset or a loss of lock and 288 words with a marginal old tap.
 
 False candidates come from marker patterns in the cells and, at a tap in the eye closure, from bit
 errors. A search without a frame phase then ends at most 8,932 words after the time-out of an
@@ -534,8 +562,10 @@ acquisition attempt and 8,548 words after that of HUNT (see `Marker search`_). T
 three such searches after a loss of lock (HUNT at the old tap and acquisition at taps 0 and 8) and
 two after a lane reset. For any cell data the longest relock time is therefore 32,582 words
 (6,170 + 8,548 + 2 x 8,932, or 271.5 µs and 339.4 events) after a loss of lock and 23,255 words
-(5,391 + 2 x 8,932, or 193.8 µs and 242.2 events) after a lane reset. Cell data that carries a
-whole false frame in every event is excluded, as `Marker search`_ explains.
+(5,391 + 2 x 8,932, or 193.8 µs and 242.2 events) after a lane reset. With a marginal old tap both
+visits to HUNT can meet false candidates, which gives 42,090 words (7,130 + 2 x 8,548 + 2 x 8,932,
+or 350.8 µs and 438.4 events). Cell data that carries a whole false frame in every event is
+excluded, as `Marker search`_ explains.
 
 After a reset the copy of the shell's stepping starts from tap 127, whatever the tap was, so the
 first row of a lane reset is always 265 words (127 taps of 2 words and 11 more). The shell moves
@@ -546,18 +576,23 @@ reset of the word domain also resets the shell's tap adapter and has the same fi
 loss of lock the copy is exact, and the move from the old tap takes 2 words per tap and at most 12
 more.
 
-Both bounds hold under these conditions:
+The bounds hold under these conditions:
 
 * The eye closure is narrower than 8 taps of 25 ps. At most one of the acquisition taps 0, 8 and
-  16 then fails. The sweep spans 3 ns, more than a bit, so a tap fails or the marker moves during
-  it and the halfway taps are not judged.
+  16 then fails.
 * A good acquisition tap finds the frame, after at most 93 false candidates.
 * After a loss of lock the old tap gives no good frame for 8 frames, as the eye closure does after
-  a phase step of half a bit. An old tap that gives good frames relocks in HUNT and keeps its tap,
-  3 frames after the missed marker and one frame more for every false candidate. An old tap that
-  gives good frames only some of the time can hold the lane in HUNT and probation without limit,
-  because HUNT returns to the scan only after 8 frames without a good one and probation has no
-  time-out.
+  a phase step of half a bit, or it is a marginal old tap (third column). An old tap that gives
+  good frames relocks in HUNT and keeps its tap, 3 frames after the missed marker and one frame
+  more for every false candidate.
+* The tap chosen by the scan passes every frame. The scan judges each tap on one frame, so it can
+  take a tap that passes only some frames as good and place an edge of the best run at the outer
+  end of such taps. The chosen tap still passes every frame when, at each end of the eye, the taps
+  that pass only some frames are no more than the taps that pass every frame. Otherwise the lane
+  can scan again after probation, and no bound holds.
+* A tap that fails one frame in ``GOOD_FRAMES`` + 1 or more is kept: the lane locks between its
+  failed frames, counts a CRC error for each and returns to LOCKED after ``GOOD_FRAMES`` good frames
+  in probation.
 
 The top-level scenarios measure the relock of lane 5 with 60 ps of edge jitter at commit 7b50a7c
 (``tb/top/run_top.py --coverage --variants a b --length ci --latency 1118``, every scenario but
@@ -582,9 +617,11 @@ centre at tap 44. It stays below the bound because acquisition at tap 8 took 206
 414 and some taps were judged in one frame instead of two (taps 82 and 6 in A, and taps 88, 84
 and 82 in B, where 88 and 84 failed). After the loss of lock the old tap 42 must lie in the new
 closure, which puts that closure near tap 40. That run acquires at tap 0 and its best run goes
-from tap 48 to the top of the sweep, so only its lower edge is refined (taps 44 and 46) and the
-lane relocks at tap 84. The longest case after a loss of lock needs the old tap near 83 and the
-new closure at tap 0. The present model allows it, but no scenario sets it up.
+from tap 48 to the top of the sweep. Its upper edge is now refined as well (taps 124 and 122,
+both bad) before the lower edge (taps 44 and 46), and the lane relocks at tap 84, four frames
+later than before (5,006 words in both variants at commit 236d640, see the lost-lanes record in
+``runs/``). The longest case after a loss of lock needs the old tap near 83 and the new closure at
+tap 0. The present model allows it, but no scenario sets it up.
 
 The receiver testbench (``tb_link_rx`` in ``make test-rx``) relocks with the marker pattern in
 every cell byte (fixed) and with one pattern that moves a word further on in every frame from bit
@@ -631,6 +668,30 @@ the same ``make test-top`` the scenarios without the pattern measured 4,607 and 
 (``lane_reset_relock``), 4,334 and 4,430 (``lane_phase_jump_closure``) and 398 and 302
 (``lane_phase_jump_eye``), against the bounds of 5,391 and 6,170 words. Only the lane reset of
 variant B differs from the figures above, by one frame.
+
+The scenario ``lane_marginal_tap`` steps lane 5 by 0.6 bit, as ``lane_phase_jump_eye`` does, and
+the testbench fails every third frame of the lane while its delay line is at taps 34 to 48, around
+the old tap 42, with ``GOOD_FRAMES`` = 3 (bound 7,418 words). ``lane_reset_brackets`` relocks lane
+5 after a lane reset without jitter, with a move of 39 taps to the chosen tap (closure near tap
+48.6) and with the scan's longest move, 82 taps (closure near tap 4.9). At commit 236d640
+(``tb/top/run_top.py --variants a b --length ci --latency 1118``) every run passed, with the lane
+masked until its first delivered event, every other lane exact and the latency at 1,118 bit times.
+Relock times and bounds are in words:
+
+==================================== ======================================== ====== ====== ======
+Run                                  Case                                     A      B      Bound
+==================================== ======================================== ====== ====== ======
+``lane_marginal_tap``                marginal old tap, ``GOOD_FRAMES`` = 3    5,582  4,814  7,418
+``lane_reset_brackets_bracket_39``   lane reset, 39-tap move to the tap       4,415  4,607  5,391
+``lane_reset_brackets_bracket_87``   lane reset, 82-tap move to an edge tap   4,415  4,415  5,391
+==================================== ======================================== ====== ====== ======
+
+In ``lane_marginal_tap`` the lane scans again after its second failed frame in probation and
+relocks at tap 81 in A and 76 in B. The receiver of commit cd06d69 stayed in probation at tap 42
+and was never delivered again, so that run failed. In ``bracket_39`` the tap reached by the
+39-tap move was judged in two frames. In ``bracket_87`` the 82-tap move from tap 86 to tap 4 took
+two frames, because tap 86 failed where the phase window passed, early in its frame, and the
+40-tap move to tap 46 took three.
 
 
 Event timing

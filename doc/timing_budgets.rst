@@ -37,14 +37,14 @@ drift of data against edge clock after the scan            150         assumed
 margin on each side of the sampling point                  298         half eye less the three terms
 ========================================================== =========== ===================
 
-The scan locates each edge of the good run to 2 taps, so the true centre lies within 1 tap of
-the midpoint of the two found edges, and the midpoint itself is rounded down to a whole tap. With
-25 ps per tap (assumed) the centering error is at most 1.5 taps, 38 ps. A tap is judged on up to 4
+The scan locates each edge of the good run to 2 taps, also the upper edge of a run that reaches
+the top of the sweep, so the true centre lies within 1 tap of the midpoint of the two found
+edges, and the midpoint itself is rounded down to a whole tap. With 25 ps per tap (assumed) the centering error is at most 1.5 taps, 38 ps. A tap is judged on up to 4
 frames, about 1,500 bits, so the scan sees the eye at a bit error ratio near 1e-3 rather than
 1e-12. For random jitter of 10 ps rms (assumed) the eye seen at 1e-12 is 2 x (7.03 - 3.09) x 10 =
 79 ps narrower, 40 ps on each side. A locked lane does not scan again, so drift with temperature
-and supply after the scan comes out of the margin. A lane that loses lock rescans only after a
-lane or domain reset.
+and supply after the scan comes out of the margin. A lane scans again only after a reset, a HUNT
+time-out or a second failed frame in probation.
 
 The delay line must span one UI plus the eye opening, so that a complete eye lies inside the tap
 range whatever the phase of the lane. At 25 ps per tap the range is 127 x 25 = 3,175 ps against

@@ -34,6 +34,8 @@ limit check is seen to fail.
 | 32d3896 | marker search in one direction, time-out held for false candidates | 766 (81) | 356 | 204.8, 193.8, 199.2, 181.0 |
 | 250a5c8 | time-out waits for 96 searched words and no tracked candidate | 773 (89) | 356 | 196.7, 199.8, 196.5, 179.5 |
 | 72d576d | time-out waits for 97 searched words | 765 (89) | 356 | 186.7, 191.4, 197.8, 184.2 |
+| a6831d6 | halfway pass removed, upper edge refined at the top of the sweep | 630 (83) | 352 | not placed |
+| 236d640 | second failed frame in probation scans again | 649 (83) | 353 | 222.6, 220.8, 207.0, 211.2 |
 
 LUT4 and FF are from `stat` after `synth_ecp5`, with a CCU2C counted as two LUT4s (10f0f4c: 578
 LUT4 cells and 77 CCU2C). Fmax is the routed figure for `clk_word` at the 120 MHz constraint. Every
@@ -203,3 +205,21 @@ side: `make ooc-rx RX_OOC_SOURCE=<receiver of 10f0f4c>` gave 193.6, 189.8, 186.7
 the figures of its row, and `make ooc-rx` at each later commit. LUT4 and FF are from `stat` after
 `synth_ecp5` (72d576d: 587 LUT4 cells and 89 CCU2C). The full device was not placed and routed
 again for this change.
+
+## Halfway pass and relock from probation
+
+The pass over the taps halfway between the sweep steps needed a sweep without a failed tap or a
+moved marker from tap 0 to tap 120, which taps of 17.4 ps or more never give (eye centering
+section of the specification). a6831d6 removes it, together with its run bookkeeping (the flag of
+a clean sweep, the second width compare and the choice between wide and fine edge steps), and
+refines the upper edge of a run that reaches tap 120 like any other. The receiver went from 765
+to 630 LUT4 positions (587 LUT4 cells and 89 CCU2Cs before, 464 and 83 after) and from 356 to 352
+flip-flops, 135 LUT4 positions less, or about 3,240 on variant A. 236d640 adds the flag of a
+failed frame in probation and the return from probation to the scan, 19 LUT4 positions and one
+flip-flop. The synthesis figures come from the synthesis step of `make ooc-rx` (yosys 0.69,
+`synth_ecp5 -nowidelut`, `stat`), run on the receiver of cd06d69, on that of a6831d6 and on that
+of 236d640. `make ooc-rx` at 236d640 (nextpnr-ecp5 0.11.1, four seeds side by side) passed, every
+seed above 160 MHz, with 751 TRELLIS_COMB cells and 353 flip-flops placed. The slowest seed (3) ends
+in a path from `tracking` through the frame-end decode and the sequence verdict, which existed
+before. The receiver of a6831d6 was synthesized but not placed.
+
