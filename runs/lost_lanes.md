@@ -195,4 +195,10 @@ passed at the same commit.
 Not tested: a marginal tap range that covers the middle of the new eye (the bound then does not
 hold, as the specification states), a marginal tap with one failed frame in `GOOD_FRAMES` + 1 or
 more (the lane then stays locked with CRC errors), and the marginal case after a lane reset. The
-long forms (`--length long`) of the new scenarios were not run.
+long forms of the other lost-lane scenarios were not run with this receiver.
+
+The long forms of the new scenarios (`--length long`, 300 events, other cell data; the same
+command with `--length long --tests eye_high lane_marginal_tap lane_reset_brackets`) passed at
+236d640 on both variants, all 12 runs at 1,118 bit times, with the same taps in `eye_high` and
+these relock times (A / B, words): `lane_marginal_tap` 4,814 / 5,102 against 7,418, and both
+`lane_reset_brackets` runs 4,415 / 4,415 against 5,391.
