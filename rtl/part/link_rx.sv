@@ -335,11 +335,10 @@ module link_rx
 
   // lock state. The scan acquires the frame phase in steps of 8 taps, then judges every eighth
   // tap from just below the acquired one inside the phase window. A run of good taps ends at a
-  // bad tap or where the marker moves by a bit, which is a closure crossed between two taps. If
-  // no tap failed, the taps halfway between are judged as well, because the range is longer
-  // than a bit and a closure of 5 taps (120 ps) can lie between two steps of 8. Each edge of the
-  // longest run is then moved outwards by 4 and 2 taps (or by 2) where those taps are good
-  typedef enum logic [2:0] {ACQUIRE, SWEEP, MIDDLE, EDGE_HIGH, EDGE_LOW} pass_t;
+  // bad tap or where the marker moves by a bit, which is a closure crossed between two taps.
+  // Each edge of the longest run is then moved outwards by 4 and 2 taps where those taps are
+  // good, the upper one up to tap 126 when the run reaches the top of the sweep
+  typedef enum logic [1:0] {ACQUIRE, SWEEP, EDGE_HIGH, EDGE_LOW} pass_t;
 
   pass_t       pass;
   logic [6:0]  free_word;
@@ -354,9 +353,6 @@ module link_rx
   logic [4:0]  best_width;
   logic [4:0]  width_here;
   logic        longer_here;
-  logic        longer_before;
-  logic        sweep_clear;
-  logic        edge_wide;
   logic        edge_fine;
   logic [6:0]  centre;
   logic        verdict_good;
@@ -364,6 +360,7 @@ module link_rx
   logic        same_run;
   logic        same_best;
   logic [3:0]  good_count;
+  logic        missed;
   logic        enough_good;
   logic        single_good;
   logic [6:0]  head_arrival;
@@ -380,7 +377,6 @@ module link_rx
     best_width <= best_high[6:2] - best_low[6:2];
     width_here <= delay_tap[6:2] - run_low[6:2];
     longer_here <= !best_valid || width_here >= best_width;
-    longer_before <= !best_valid || width_here > best_width;
     same_run <= found_place == run_place;
     same_best <= found_place == best_place;
   end
@@ -410,6 +406,7 @@ module link_rx
       tracking <= 1'b0;
       frame_word <= '0;
       good_count <= '0;
+      missed <= 1'b0;
       arrival <= '0;
       arrival_valid <= 1'b0;
       run_valid <= 1'b0;
@@ -464,8 +461,6 @@ module link_rx
                   run_low <= delay_tap;
                   run_place <= found_place;
                   run_valid <= 1'b1;
-                  if (run_valid)
-                    sweep_clear <= 1'b0;
                   if (!best_valid) begin
                     best_low <= delay_tap;
                     best_high <= delay_tap;
@@ -474,26 +469,6 @@ module link_rx
                   end
                 end else begin
                   run_valid <= 1'b0;
-                  sweep_clear <= 1'b0;
-                end
-
-              // the taps 4 apart on either side are known good
-              MIDDLE:
-                if (verdict_good && same_run) begin
-                  if (longer_here) begin
-                    best_low <= run_low;
-                    best_high <= delay_tap;
-                    best_place <= run_place;
-                    best_valid <= 1'b1;
-                  end
-                end else begin
-                  if (longer_before) begin
-                    best_low <= run_low;
-                    best_high <= {delay_tap[6:2] - 5'd1, 2'b00};
-                    best_place <= run_place;
-                    best_valid <= 1'b1;
-                  end
-                  run_low <= {delay_tap[6:2] + 5'd1, 2'b00};
                 end
 
               EDGE_HIGH:
@@ -519,7 +494,6 @@ module link_rx
                 pass <= SWEEP;
                 run_valid <= 1'b0;
                 best_valid <= 1'b0;
-                sweep_clear <= delay_tap[6:4] == '0;
                 delay_tap <= delay_tap[6:4] == '0 ? 7'd0 : {delay_tap[6:3] - 4'd2, 3'b000};
               end else if (&delay_tap[6:3]) begin
                 delay_tap <= '0;
@@ -534,40 +508,11 @@ module link_rx
                 pass <= ACQUIRE;
                 phase_known <= 1'b0;
                 delay_tap <= '0;
-              end else if (sweep_clear) begin
-                pass <= MIDDLE;
-                run_low <= '0;
-                best_valid <= 1'b0;
-                delay_tap <= 7'd4;
               end else begin
-                edge_wide <= 1'b1;
+                // sweep taps are multiples of 8, so the upper edge steps stay within tap 126
+                pass <= EDGE_HIGH;
                 edge_fine <= 1'b0;
-                if (!(&best_high[6:3])) begin
-                  pass <= EDGE_HIGH;
-                  delay_tap <= {best_high[6:2] + 5'd1, 2'b00};
-                end else if (best_low != '0) begin
-                  pass <= EDGE_LOW;
-                  delay_tap <= {best_low[6:2] - 5'd1, 2'b00};
-                end else begin
-                  state <= SCAN_CENTER;
-                end
-              end
-
-            MIDDLE:
-              if (!(&delay_tap[6:3])) begin
-                delay_tap <= {delay_tap[6:3] + 4'd1, delay_tap[2:0]};
-              end else begin
-                edge_wide <= 1'b0;
-                edge_fine <= 1'b1;
-                if (!(&best_high[6:3])) begin
-                  pass <= EDGE_HIGH;
-                  delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
-                end else if (best_low != '0) begin
-                  pass <= EDGE_LOW;
-                  delay_tap <= {best_low[6:1] - 6'd1, 1'b0};
-                end else begin
-                  state <= SCAN_CENTER;
-                end
+                delay_tap <= {best_high[6:2] + 5'd1, 2'b00};
               end
 
             EDGE_HIGH:
@@ -576,8 +521,8 @@ module link_rx
                 delay_tap <= {best_high[6:1] + 6'd1, 1'b0};
               end else if (best_low != '0) begin
                 pass <= EDGE_LOW;
-                edge_fine <= !edge_wide;
-                delay_tap <= edge_wide ? {best_low[6:2] - 5'd1, 2'b00} : {best_low[6:1] - 6'd1, 1'b0};
+                edge_fine <= 1'b0;
+                delay_tap <= {best_low[6:2] - 5'd1, 2'b00};
               end else begin
                 state <= SCAN_CENTER;
               end
@@ -594,6 +539,7 @@ module link_rx
 
         SCAN_CENTER: begin
           state <= HUNT;
+          missed <= 1'b0;
           timer <= '0;
           {hunt_timeout, scan_timeout} <= '0;
           settled <= 1'b0;
@@ -626,6 +572,8 @@ module link_rx
             tracking <= 1'b0;
           end
 
+        // the second failed frame since the scan or the last lock scans again, because a tap
+        // that passes only some frames would otherwise hold the lane here without limit
         PROBATION:
           if (head && !head_ok) begin
             state <= HUNT;
@@ -635,6 +583,13 @@ module link_rx
             tracking <= 1'b0;
             arrival_valid <= 1'b0;
             lock_loss <= !lock_loss;
+            missed <= 1'b1;
+            if (missed) begin
+              state <= SCAN_SETTLE;
+              pass <= ACQUIRE;
+              delay_tap <= '0;
+              settled <= 1'b0;
+            end
           end else if (head_ok) begin
             arrival <= count4;
             arrival_valid <= counted4;
@@ -647,10 +602,23 @@ module link_rx
                 state <= LOCKED;
             end else begin
               good_count <= '0;
+              missed <= 1'b1;
+              if (missed) begin
+                state <= SCAN_SETTLE;
+                pass <= ACQUIRE;
+                phase_known <= 1'b0;
+                timer <= '0;
+                {hunt_timeout, scan_timeout} <= '0;
+                delay_tap <= '0;
+                settled <= 1'b0;
+                tracking <= 1'b0;
+                arrival_valid <= 1'b0;
+              end
             end
           end
 
-        LOCKED:
+        LOCKED: begin
+          missed <= 1'b0;
           if (head && !head_ok) begin
             state <= HUNT;
             phase_known <= 1'b0;
@@ -675,6 +643,7 @@ module link_rx
             else if (!sequence_good)
               sequence_error <= !sequence_error;
           end
+        end
 
         default:
           state <= SCAN_SETTLE;
