@@ -81,12 +81,18 @@ DATABASE = os.path.join(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/d
                         "ECP5", "timing", "speed_8", "cells.json")
 COMB_INPUTS = {"A", "B", "C", "D", "M", "F1", "FXA", "FXB", "FCI"}
 FLOP_INPUTS = ("DI", "M", "CE", "LSR")
+# clock tree cells and global network pips; the crossing check assumes their spread while the
+# database holds none of them
+TREE_CELLS = ("DCC", "ECLKSYNC", "CLKDIV", "PLL")
+TREE_PIPS = ("glb", "spine", "branch", "hpbx", "vprx", "eclk", "dcc", "pll")
 
 
 def database_figures(path):
     with open(path) as handle:
         cells = json.load(handle)
-    arcs, holds = {}, {}
+    with open(os.path.join(os.path.dirname(path), "interconnect.json")) as handle:
+        pips = json.load(handle)
+    arcs, holds, setups = {}, {}, {}
     for cell in ("SLOGICB", "SCCU2C"):
         for entry in cells[cell]:
             if entry["type"] == "IOPath":
@@ -94,6 +100,9 @@ def database_figures(path):
             elif entry["type"] == "SetupHold" and cell == "SLOGICB":
                 pin = entry["pin"].rstrip("01")
                 holds[pin] = max(holds.get(pin, 0), entry["hold"][2])
+                setups[pin] = max(setups.get(pin, 0), entry["setup"][2])
+    tree = sorted([name for name in cells if any(kind in name.upper() for kind in TREE_CELLS)]
+                  + [name for name in pips if any(kind in name.lower() for kind in TREE_PIPS)])
 
     # the split cells of nextpnr; a carry cell takes the smaller figure of its two positions
     comb = {}
@@ -116,6 +125,8 @@ def database_figures(path):
     take(("FCI", "FCO"), 0)
     return {"clock_to_out_ps": arcs[("SLOGICB", "CLK", "Q0")],
             "hold_ps": {pin: holds[pin] for pin in FLOP_INPUTS},
+            "setup_ps": {pin: setups[pin] for pin in FLOP_INPUTS},
+            "tree": tree,
             "comb_ps": comb}
 
 
@@ -273,7 +284,8 @@ def hold_paths(figures):
             endpoints.append(record)
     comb = {f"{source}>{target}": delay for (source, target), delay in sorted(figures["comb_ps"].items())}
     return {"database": DATABASE,
-            "figures": {"clock_to_out_ps": figures["clock_to_out_ps"], "hold_ps": figures["hold_ps"], "comb_ps": comb},
+            "figures": {"clock_to_out_ps": figures["clock_to_out_ps"], "hold_ps": figures["hold_ps"],
+                        "setup_ps": figures["setup_ps"], "clock_tree_entries": figures["tree"], "comb_ps": comb},
             "endpoints": endpoints, "asynchronous_resets": asynchronous, "route_mismatches": mismatches[:20],
             "route_mismatch_count": len(mismatches)}
 

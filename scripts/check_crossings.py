@@ -19,6 +19,7 @@ class ReportError(Exception):
 
 
 FEEDBACK_OUTPUTS = {"INT_OP": "CLKOP", "INT_OS": "CLKOS", "INT_OS2": "CLKOS2", "INT_OS3": "CLKOS3"}
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def clock_name(event):
@@ -69,6 +70,10 @@ def load_list(path):
             raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} has a window but no skew side")
         if not entry.get("captures") or not entry.get("synchronizer"):
             raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} names no synchronizer or capture cells")
+        enabled = entry.get("enabled")
+        if enabled is not None and (enabled.get("edges") not in ("capture", "launch") or not enabled.get("cells")):
+            raise ReportError(f"{path}: crossing {key[0]} -> {key[1]}: an enable needs edges (capture or launch) "
+                              f"and the cells it gates")
         crossings[key] = entry
     nets = {entry["net"]: entry for entry in data.get("nets") or []}
     if not crossings:
@@ -94,7 +99,26 @@ def load_hold(path):
         if side is not None and side not in data["skew"]["sides"]:
             raise ReportError(f"{path}: hold clock {clock} names the unknown skew side {side!r}")
         periods[clock] = Fraction(1000) / Fraction(str(rates[clock]))
-    return {"sides": sides, "periods": periods}
+    spread = hold.get("tree_spread_ns") or {}
+    if set(spread) != set(sides):
+        raise ReportError(f"{path}: the hold section must give tree_spread_ns for exactly the clocks {sorted(sides)}")
+    assertion = hold.get("enable_assertion")
+    if assertion is None or not assertion.get("file") or not assertion.get("block"):
+        raise ReportError(f"{path}: the hold section names no enable_assertion (file and block)")
+    return {"sides": sides, "periods": periods, "reference": hold["reference"],
+            "spread": {clock: float(value) for clock, value in spread.items()},
+            "spread_source": hold.get("tree_spread_source", ""), "assertion": assertion}
+
+
+def assertion_found(assertion):
+    """The testbench block that proves the crossing enables, looked up in its file."""
+    path = os.path.join(ROOT, assertion["file"])
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError:
+        return False
+    return re.search(r"\bbegin\s*:\s*" + re.escape(assertion["block"]) + r"\b", text) is not None
 
 
 # routed clock arrival
@@ -247,9 +271,10 @@ def crossing_endpoints(report):
 
 # hold between related clocks
 
-def hold_separation(launch, capture, periods):
+def hold_separation(launch, capture, periods, gated=None, reference=None):
     """Least time from a launch edge back to the last capture edge at or before it, in the planned
-    phase, where every rising edge of the slower clock meets a rising edge of the faster one."""
+    phase, where every rising edge of the slower clock meets a rising edge of the faster one. A
+    gated side ('launch' or 'capture') uses only its edges that meet no edge of the reference clock."""
     def edges(event):
         edge, clock = event.split(" ")
         return (periods[clock] / 2 if edge == "negedge" else Fraction(0)), periods[clock]
@@ -258,11 +283,28 @@ def hold_separation(launch, capture, periods):
     capture_first, capture_period = edges(capture)
     common = Fraction(math.lcm(launch_period.numerator, capture_period.numerator),
                       math.gcd(launch_period.denominator, capture_period.denominator))
+    if gated is not None:
+        common = Fraction(math.lcm(common.numerator, periods[reference].numerator),
+                          math.gcd(common.denominator, periods[reference].denominator))
+
+    def between(time):
+        return gated is None or time % periods[reference] != 0
+
+    captures = [capture_first + step * capture_period for step in range(-1, int(common / capture_period) + 1)]
+    if gated == "capture":
+        captures = [time for time in captures if between(time)]
     separations = []
     for step in range(int(common / launch_period)):
         launch_time = launch_first + step * launch_period
-        hold_edge = capture_first + math.floor((launch_time - capture_first) / capture_period) * capture_period
+        if gated == "launch" and not between(launch_time):
+            continue
+        if gated == "capture":
+            hold_edge = max(time for time in captures if time <= launch_time)
+        else:
+            hold_edge = capture_first + math.floor((launch_time - capture_first) / capture_period) * capture_period
         separations.append(launch_time - hold_edge)
+    if not separations:
+        raise ReportError(f"{launch} -> {capture}: no launch edge left by the enable")
     return float(min(separations))
 
 
@@ -294,7 +336,41 @@ def report_minimums(report):
     return least, pairs
 
 
-def hold_margins(report, crossings, delays, hold, offsets):
+def window_extremes(skew, hold, by_name, figures):
+    """Largest word clock lag and lead against clk_core that the divider phase check accepts at
+    any load: the probe arrival at slow routing and the setup time of the probe flop, where it
+    still reads the planned phase, widened by the spread of both global clock trees."""
+    setups, entries = figures.get("setup_ps"), figures.get("clock_tree_entries")
+    if setups is None or entries is None:
+        raise ReportError("the clock delays give no setup times or clock tree entries (run the current "
+                          "flow/clock_delays.py)")
+    if entries:
+        raise ReportError(f"the timing database holds clock tree figures ({', '.join(entries[:5])}), so the "
+                          f"assumed tree spread of the hold section must be bounded from them")
+    clocks = {side: clock for clock, side in hold["sides"].items() if side is not None}
+    extremes, lines = {}, []
+    for side, entry in skew["sides"].items():
+        if side not in clocks:
+            raise ReportError(f"skew side {side} has no clock in the hold section")
+        spread = hold["spread"][hold["reference"]] + hold["spread"][clocks[side]]
+        extremes[side] = {}
+        for direction, net in (("lag", entry["to_word"]), ("lead", entry["to_core"])):
+            item = by_name.get(net)
+            if item is None or not item.get("endpoints"):
+                raise ReportError(f"probe net {net} not in the detailed net timings")
+            arrival = max(delay_range(endpoint["delay"])[1] for endpoint in item["endpoints"])
+            ports = {re.sub(r"\d+$", "", endpoint["port"]) for endpoint in item["endpoints"]}
+            if not ports <= set(setups):
+                raise ReportError(f"probe net {net}: no setup time for port(s) {sorted(ports - set(setups))}")
+            setup = max(setups[port] for port in ports) / 1000.0
+            extremes[side][direction] = arrival + setup + spread
+            lines.append(f"window {side}: accepted {direction} {extremes[side][direction]:.3f} ns = probe "
+                         f"{net} {arrival:.3f} + setup {setup:.3f} + tree spread {spread:.3f} "
+                         f"({hold['spread_source'] or 'assumed'})")
+    return extremes, lines
+
+
+def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=None):
     errors, lines = [], []
     found = delays.get("hold")
     if not found:
@@ -304,16 +380,35 @@ def hold_margins(report, crossings, delays, hold, offsets):
     if found.get("route_mismatch_count"):
         raise ReportError(f"{found['route_mismatch_count']} routed delays summed from the pips differ from "
                           f"nextpnr's, for example {found['route_mismatches'][0]}")
-    clocks = hold["sides"]
+    sides = hold["sides"]
+    clocks = sides
 
     def offset(clock):
-        return 0.0 if clocks[clock] is None else offsets[clocks[clock]]
+        return 0.0 if sides[clock] is None else offsets[sides[clock]]
 
     def related(event):
         return event != "<async>" and event.split(" ")[1] in clocks
 
+    extremes, window_lines = window_extremes(skew, hold, by_name, found.get("figures") or {})
+    lines += window_lines
+    probes = {net for entry in skew["sides"].values() for net in (entry["to_word"], entry["to_core"])}
+    reference = hold["reference"]
+    credited_assertion = assertion_found(hold["assertion"])
+    for (launch, capture), listed in sorted(crossings.items()):
+        if listed.get("enabled") and not credited_assertion:
+            errors.append(f"hold: {launch} -> {capture} declares an enable, but {hold['assertion']['file']} has no "
+                          f"block {hold['assertion']['block']}, so its hold separation is not credited")
+
+    def gating(launch, capture, cell, launch_cell):
+        enabled = crossings[(launch, capture)].get("enabled")
+        if not enabled or not credited_assertion:
+            return None
+        name = cell if enabled["edges"] == "capture" else launch_cell
+        return enabled["edges"] if any(pattern_regex(pattern).match(name) for pattern in enabled["cells"]) else None
+
     least, pairs = report_minimums(report)
     worst, covered, asynchronous = {}, defaultdict(set), 0
+    extreme_worst, credited = {}, defaultdict(int)
     for endpoint in found["endpoints"]:
         key = (endpoint["cell"], endpoint["port"])
         capture = clock_name(endpoint["capture"])
@@ -333,11 +428,26 @@ def hold_margins(report, crossings, delays, hold, offsets):
             if (launch, capture) not in crossings:
                 errors.append(f"hold: unlisted crossing {launch} -> {capture} into {key[0]}.{key[1]}")
                 continue
-            separation = hold_separation(launch, capture, hold["periods"])
+            launch_cell = entry["path"][0].split(" ")[0].rsplit(".", 1)[0]
+            gated = gating(launch, capture, endpoint["cell"], launch_cell)
+            credited[(launch, capture)] += gated is not None
+            separation = hold_separation(launch, capture, hold["periods"], gated, reference)
             skew = offset(launch.split(" ")[1]) - offset(capture.split(" ")[1])
             margin = separation + float(entry["min_ns"]) + skew - float(endpoint["hold_ns"])
             if (launch, capture) not in worst or margin < worst[(launch, capture)][0]:
                 worst[(launch, capture)] = (margin, separation, skew, endpoint, entry)
+
+            # the same input with the word clock at the far end of the accepted phase window
+            launch_clock, capture_clock = launch.split(" ")[1], capture.split(" ")[1]
+            if endpoint["net"] in probes or reference not in (launch_clock, capture_clock) \
+                    or launch_clock == capture_clock:
+                continue
+            side = clocks[capture_clock if launch_clock == reference else launch_clock]
+            direction = "lag" if launch_clock == reference else "lead"
+            extreme = extremes[side][direction]
+            margin = separation + float(entry["min_ns"]) - extreme - float(endpoint["hold_ns"])
+            if (launch, capture) not in extreme_worst or margin < extreme_worst[(launch, capture)][0]:
+                extreme_worst[(launch, capture)] = (margin, separation, direction, extreme, endpoint, entry)
 
     for (launch, capture), listed in sorted(crossings.items()):
         if not (related(launch) and related(capture)):
@@ -358,6 +468,22 @@ def hold_margins(report, crossings, delays, hold, offsets):
         if margin < 0:
             errors.append(f"hold: crossing {launch} -> {capture}: margin {margin:+.3f} ns at {where} (path "
                           f"{shortest:.3f} ns, separation {separation:.3f} ns, offset {skew:+.3f} ns)")
+        if listed.get("enabled"):
+            lines.append(f"{'':>28}{credited[(launch, capture)]} input(s) gated on the {listed['enabled']['edges']} "
+                         f"side, credited with the edges between core edges")
+            if credited_assertion and not credited[(launch, capture)]:
+                errors.append(f"hold: {launch} -> {capture} declares an enable, but no traced path matches its cells")
+        if (launch, capture) in extreme_worst:
+            margin, separation, direction, extreme, endpoint, entry = extreme_worst[(launch, capture)]
+            where = f"{endpoint['cell']}.{endpoint['port']}"
+            lines.append(f"{'':>28}at the accepted {direction} of {extreme:.3f} ns: worst margin {margin:+.3f} ns at "
+                         f"{where}, separation {separation:.3f}, shortest path {float(entry['min_ns']):.3f}  "
+                         f"{'ok' if margin >= 0 else 'NEGATIVE'}")
+            if margin < 0:
+                errors.append(f"hold: crossing {launch} -> {capture}: margin {margin:+.3f} ns at {where} with the word "
+                              f"clock at the accepted {direction} of {extreme:.3f} ns (path {float(entry['min_ns']):.3f} "
+                              f"ns, separation {separation:.3f} ns), so the phase check may release the side "
+                              f"with this hold broken")
 
     # every capture input that nextpnr shows for a related pair must have its traced minimum
     for (launch, capture), keys in sorted(pairs.items()):
@@ -452,7 +578,7 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
     if hold:
         if not skew:
             raise ReportError("the hold check needs the clock offsets of the skew section")
-        hold_errors, hold_lines = hold_margins(report, crossings, delays, hold, offsets)
+        hold_errors, hold_lines = hold_margins(report, crossings, delays, hold, offsets, skew, by_name)
         errors += hold_errors
         lines += hold_lines
 

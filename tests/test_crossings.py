@@ -119,6 +119,31 @@ def test_bad_hold_fails(report, delays, code, message):
     assert message in result.stderr
 
 
+WINDOW_LIST = os.path.join(CASES, "list_window.yaml")
+
+
+def test_window_extremes_with_enabled_crossings():
+    result = run("hold_window.json", WINDOW_LIST, "--clock-delays", os.path.join(CASES, "clock_delays_hold_window.json"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "window word_left: accepted lag 1.500 ns = probe shell.sequencer.probe[0] 0.900 + setup 0.000" in result.stdout
+    assert "at the accepted lag of 1.500 ns: worst margin +7.301 ns at partition.side[0].settings_sync.meta" in result.stdout
+    assert "at the accepted lead of 1.620 ns: worst margin +7.181 ns at partition.locked_sync.meta" in result.stdout
+    assert "at the accepted lag of 1.500 ns: worst margin +3.336 ns at pulse_sampled" in result.stdout
+
+
+@pytest.mark.parametrize("crossing_list, delays, code, message", [
+    ("list_window.yaml", "clock_delays_hold_window_ungated.json", 1,
+     "margin -1.152 ns at partition.locked_sync.meta_TRELLIS_FF_Q.M with the word clock at the accepted lead of 1.620 ns"),
+    ("list_window_no_assertion.yaml", "clock_delays_hold_window.json", 1, "has no block crossing_nowhere"),
+    ("list_window.yaml", "clock_delays_hold_tree.json", 2, "the timing database holds clock tree figures (DCCA)"),
+    ("list_window.yaml", "clock_delays_hold_no_setup.json", 2, "the clock delays give no setup times"),
+])
+def test_bad_window_fails(crossing_list, delays, code, message):
+    result = run("hold_window.json", os.path.join(CASES, crossing_list), "--clock-delays", os.path.join(CASES, delays))
+    assert result.returncode == code, result.stdout + result.stderr
+    assert message in result.stderr
+
+
 def test_probe_floor_from_traced_minimum():
     result = run("hold_good.json", HOLD_LIST, "--clock-delays", os.path.join(CASES, "clock_delays_hold_short.json"))
     assert "always accepted up to 0.450 ns lag" in result.stdout
@@ -133,6 +158,10 @@ def test_hold_separations():
     assert check_crossings.hold_separation("posedge clk_word_left", "posedge clk_core", periods) == 0.0
     assert abs(check_crossings.hold_separation("posedge clk_core", "negedge clk_word_left", periods) - 4.1667) < 1e-3
     assert abs(check_crossings.hold_separation("negedge clk_word_left", "posedge clk_core", periods) - 4.1667) < 1e-3
+    for launch, capture, gated in (("posedge clk_core", "posedge clk_word_left", "capture"),
+                                   ("posedge clk_word_left", "posedge clk_core", "launch")):
+        separation = check_crossings.hold_separation(launch, capture, periods, gated, "clk_core")
+        assert abs(separation - 8.3333) < 1e-3
 
 
 def test_hold_paths_traced_in_nextpnr(tmp_path):

@@ -81,10 +81,29 @@ hold_list["clocks"] = [{"clock": "clk_core", "mhz": 60.0}, {"clock": "clk_word_l
 hold_list["crossings"].append({"from": "posedge clk_core", "to": "negedge clk_word_left", "window_ns": 4.167,
                                "skew": "word_left", "method": "test", "synchronizer": "falling-edge sample",
                                "captures": ["pulse_sampled*"]})
-hold_list["hold"] = {"reference": "clk_core", "clocks": {"clk_word_left": "word_left"}}
-with open(os.path.join(HERE, "list_hold.yaml"), "w") as handle:
-    handle.write(f"# {NOTE}\n")
-    yaml.safe_dump(hold_list, handle, sort_keys=False, width=120)
+hold_list["hold"] = {"reference": "clk_core", "clocks": {"clk_word_left": "word_left"},
+                     "tree_spread_ns": {"clk_core": 0.3, "clk_word_left": 0.3}, "tree_spread_source": "test",
+                     "enable_assertion": {"file": "tb/top/tb_top.sv", "block": "crossing_watch"}}
+
+
+def write_list(name, data):
+    with open(os.path.join(HERE, name), "w") as handle:
+        handle.write(f"# {NOTE}\n")
+        yaml.safe_dump(data, handle, sort_keys=False, width=120)
+
+
+write_list("list_hold.yaml", hold_list)
+
+# window cases: a core-to-word setting captured only between core edges, and a lock level launched
+# towards the core only between core edges, each declared with its enable
+window_list = copy.deepcopy(hold_list)
+window_list["crossings"][0]["captures"].append("partition.side[*].settings_sync.*")
+window_list["crossings"][0]["enabled"] = {"edges": "capture", "cells": ["partition.side[*].settings_sync.meta*"]}
+window_list["crossings"][1]["captures"].append("partition.locked_sync.*")
+window_list["crossings"][1]["enabled"] = {"edges": "launch", "cells": ["partition.lane[*].receiver.locked_launch*"]}
+write_list("list_window.yaml", window_list)
+window_list["hold"]["enable_assertion"]["block"] = "crossing_nowhere"
+write_list("list_window_no_assertion.yaml", window_list)
 
 case = copy.deepcopy(skew_case)
 case["detailed_net_timings"].append(net("partition.side[0].words.slot_zero_pulse", "partition.timing.pulse_TRELLIS_FF_Q",
@@ -100,6 +119,15 @@ uncovered["detailed_net_timings"].append(net("partition.setting", "partition.set
                                              "b_setting_TRELLIS_FF_Q", "DI", "posedge $glbnet$clk_word_left", [1.5, 1.6]))
 write("hold_uncovered.json", uncovered)
 
+window = copy.deepcopy(case)
+window["detailed_net_timings"].append(net("partition.half", "partition.timing.half_TRELLIS_FF_Q", "posedge $glbnet$clk_core",
+                                          "partition.side[0].settings_sync.meta_TRELLIS_FF_Q", "M",
+                                          "posedge $glbnet$clk_word_left", [0.8, 0.9]))
+window["detailed_net_timings"].append(net("partition.locked_word", "partition.lane[0].receiver.locked_launch_TRELLIS_FF_Q",
+                                          "posedge $glbnet$clk_word_left", "partition.locked_sync.meta_TRELLIS_FF_Q", "M",
+                                          "posedge $glbnet$clk_core", [0.8, 0.9]))
+write("hold_window.json", window)
+
 
 def endpoint(cell, port, capture, launch, fast_ps, slow_ps, hold_ps, net_name, source):
     route = fast_ps - 329
@@ -109,7 +137,7 @@ def endpoint(cell, port, capture, launch, fast_ps, slow_ps, hold_ps, net_name, s
                                   "path": [f"{source}.Q clock-to-out 329", f"{source}.Q -> {cell}.{port} route {route}"]}}}
 
 
-def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, **extra):
+def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, window=None, tree=(), **extra):
     core, word, fall = "posedge $glbnet$clk_core", "posedge $glbnet$clk_word_left", "negedge $glbnet$clk_word_left"
     endpoints = [endpoint("b", "M", word, core, short, shortest_slow, 231, "shell.sequencer.probe[0]",
                           "shell.sequencer.probe_TRELLIS_FF_Q"),
@@ -121,7 +149,14 @@ def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, **e
     if related_unlisted:
         endpoints.append(endpoint("partition.timing.arrival_TRELLIS_FF_Q", "DI", core, fall, 700, 900, 232,
                                   "partition.timing.word_value", "partition.word_value_TRELLIS_FF_Q"))
-    return {"database": "speed 8 cells", "figures": {"clock_to_out_ps": 329}, "endpoints": endpoints,
+    if window:
+        endpoints.append(endpoint("partition.side[0].settings_sync.meta_TRELLIS_FF_Q", "M", word, core, 700, 800, 232,
+                                  "partition.half", "partition.timing.half_TRELLIS_FF_Q"))
+        endpoints.append(endpoint("partition.locked_sync.meta_TRELLIS_FF_Q", "M", core, word, 700, 800, 232,
+                                  "partition.locked_word", window))
+    figures = {"clock_to_out_ps": 329, "setup_ps": {"DI": 0, "M": 0, "CE": 0, "LSR": 287},
+               "clock_tree_entries": list(tree)}
+    return {"database": "speed 8 cells", "figures": figures, "endpoints": endpoints,
             "asynchronous_resets": 0, "route_mismatches": [], "route_mismatch_count": 0, **extra}
 
 
@@ -135,6 +170,13 @@ write("clock_delays_hold_unlisted.json", {**delays(), "hold": traced(related_unl
 write("clock_delays_hold_mismatch.json", {**delays(), "hold": traced(
     route_mismatch_count=1, route_mismatches=["shell.sequencer.probe[0] -> b.M: 180 ps summed, 190 ps from nextpnr"])})
 write("clock_delays_hold_error.json", {**delays(), "hold": {"error": "FileNotFoundError: cells.json"}})
+write("clock_delays_hold_window.json", {**delays(), "hold": traced(window="partition.lane[0].receiver.locked_launch_TRELLIS_FF_Q")})
+# planted fault: the lock level launched by the receiver flop on every word edge
+write("clock_delays_hold_window_ungated.json", {**delays(), "hold": traced(window="partition.lane[0].receiver.rx.locked_TRELLIS_FF_Q")})
+write("clock_delays_hold_tree.json", {**delays(), "hold": traced(tree=["DCCA"])})
+old = traced()
+del old["figures"]["setup_ps"]
+write("clock_delays_hold_no_setup.json", {**delays(), "hold": old})
 
 # crossing list of the shell around the unit-test stub (make pnr-seeds SHELL_STUB=1): the committed
 # list without the crossing that only the partition makes
