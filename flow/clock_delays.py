@@ -242,6 +242,23 @@ def hold_paths(figures):
             stack.pop()
         return arrivals[start]
 
+    # every launching flop of each clock in the logic cone of a driver output, so that the check can
+    # tell whether all of them are gated and not only the one on the shortest path
+    def launch_cells(start):
+        found, seen, stack = {}, set(), [start]
+        while stack:
+            key = stack.pop()
+            if key in seen:
+                continue
+            seen.add(key)
+            cell, port = key
+            if cells[cell]["type"] == "TRELLIS_FF" and port == "Q" and "CLK" in cells[cell]["ports"]:
+                found.setdefault(domain(cell), set()).add(cell)
+                continue
+            stack.extend(drivers[cells[cell]["ports"][source]] for source, _ in arcs_into(cell, port)
+                         if cells[cell]["ports"][source] in drivers)
+        return found
+
     def path(item, clock):
         steps = []
         while item is not None:
@@ -276,11 +293,13 @@ def hold_paths(figures):
             if port == "LSR" and entry["srmode"] == "ASYNC":
                 record["asynchronous"] = True
                 asynchronous += 1
+            launchers = launch_cells(source)
             for clock, (early, _) in sorted(found.items()):
                 if clock.split(" ", 1)[1] == capture.split(" ", 1)[1]:
                     continue
                 steps = path(source, clock) + [f"{source[0]}.{source[1]} -> {name}.{port} route {fast}"]
-                record["launches"][clock] = {"min_ns": early / 1000.0, "path": steps}
+                record["launches"][clock] = {"min_ns": early / 1000.0, "path": steps,
+                                             "cells": sorted(launchers.get(clock, ()))}
             endpoints.append(record)
     comb = {f"{source}>{target}": delay for (source, target), delay in sorted(figures["comb_ps"].items())}
     return {"database": DATABASE,

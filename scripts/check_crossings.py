@@ -399,12 +399,21 @@ def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=No
             errors.append(f"hold: {launch} -> {capture} declares an enable, but {hold['assertion']['file']} has no "
                           f"block {hold['assertion']['block']}, so its hold separation is not credited")
 
-    def gating(launch, capture, cell, launch_cell):
+    # a gated capture is named by its cell, a gated launch by every launching flop of the clock
+    def gating(launch, capture, cell, entry):
         enabled = crossings[(launch, capture)].get("enabled")
         if not enabled or not credited_assertion:
             return None
-        name = cell if enabled["edges"] == "capture" else launch_cell
-        return enabled["edges"] if any(pattern_regex(pattern).match(name) for pattern in enabled["cells"]) else None
+        if enabled["edges"] == "capture":
+            names = [cell]
+        elif "cells" in entry:
+            names = entry["cells"]
+        else:
+            raise ReportError(f"{cell}: the traced path from {launch} names no launching cells (run the current "
+                              f"flow/clock_delays.py)")
+        matched = names and all(any(pattern_regex(pattern).match(name) for pattern in enabled["cells"])
+                                for name in names)
+        return enabled["edges"] if matched else None
 
     least, pairs = report_minimums(report)
     worst, covered, asynchronous = {}, defaultdict(set), 0
@@ -428,8 +437,7 @@ def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=No
             if (launch, capture) not in crossings:
                 errors.append(f"hold: unlisted crossing {launch} -> {capture} into {key[0]}.{key[1]}")
                 continue
-            launch_cell = entry["path"][0].split(" ")[0].rsplit(".", 1)[0]
-            gated = gating(launch, capture, endpoint["cell"], launch_cell)
+            gated = gating(launch, capture, endpoint["cell"], entry)
             credited[(launch, capture)] += gated is not None
             separation = hold_separation(launch, capture, hold["periods"], gated, reference)
             skew = offset(launch.split(" ")[1]) - offset(capture.split(" ")[1])

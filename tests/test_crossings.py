@@ -135,6 +135,8 @@ def test_window_extremes_with_enabled_crossings():
     ("list_window.yaml", "clock_delays_hold_window_ungated.json", 1,
      "margin -1.152 ns at partition.locked_sync.meta_TRELLIS_FF_Q.M with the word clock at the accepted lead of 1.620 ns"),
     ("list_window_no_assertion.yaml", "clock_delays_hold_window.json", 1, "has no block crossing_nowhere"),
+    ("list_window.yaml", "clock_delays_hold_window_beside.json", 1,
+     "margin -1.152 ns at partition.locked_sync.meta_TRELLIS_FF_Q.M with the word clock at the accepted lead"),
     ("list_window.yaml", "clock_delays_hold_tree.json", 2, "the timing database holds clock tree figures (DCCA)"),
     ("list_window.yaml", "clock_delays_hold_no_setup.json", 2, "the clock delays give no setup times"),
 ])
@@ -194,3 +196,4 @@ def test_hold_paths_traced_in_nextpnr(tmp_path):
             assert parts["clock-to-out"] == hold["figures"]["clock_to_out_ps"]
             assert abs(sum(parts.values()) / 1000 - launch["min_ns"]) < 0.002
     assert check_crossings.path_parts(found[("gated_TRELLIS_FF_Q", "DI")]["launches"]["posedge clk_slow"]["path"])["logic"] > 0
+    assert found[("back_TRELLIS_FF_Q", "M")]["launches"]["posedge clk_fast"]["cells"]

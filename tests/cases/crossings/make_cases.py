@@ -129,15 +129,16 @@ window["detailed_net_timings"].append(net("partition.locked_word", "partition.la
 write("hold_window.json", window)
 
 
-def endpoint(cell, port, capture, launch, fast_ps, slow_ps, hold_ps, net_name, source):
+def endpoint(cell, port, capture, launch, fast_ps, slow_ps, hold_ps, net_name, source, also=()):
     route = fast_ps - 329
     return {"cell": cell, "port": port, "capture": capture, "net": net_name, "hold_ns": hold_ps / 1000,
             "nextpnr_min_ns": slow_ps / 1000,
             "launches": {launch: {"min_ns": fast_ps / 1000,
-                                  "path": [f"{source}.Q clock-to-out 329", f"{source}.Q -> {cell}.{port} route {route}"]}}}
+                                  "path": [f"{source}.Q clock-to-out 329", f"{source}.Q -> {cell}.{port} route {route}"],
+                                  "cells": [source] + list(also)}}}
 
 
-def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, window=None, tree=(), **extra):
+def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, window=None, tree=(), beside=(), **extra):
     core, word, fall = "posedge $glbnet$clk_core", "posedge $glbnet$clk_word_left", "negedge $glbnet$clk_word_left"
     endpoints = [endpoint("b", "M", word, core, short, shortest_slow, 231, "shell.sequencer.probe[0]",
                           "shell.sequencer.probe_TRELLIS_FF_Q"),
@@ -153,7 +154,7 @@ def traced(short=720, shortest_slow=800, pulse=True, related_unlisted=False, win
         endpoints.append(endpoint("partition.side[0].settings_sync.meta_TRELLIS_FF_Q", "M", word, core, 700, 800, 232,
                                   "partition.half", "partition.timing.half_TRELLIS_FF_Q"))
         endpoints.append(endpoint("partition.locked_sync.meta_TRELLIS_FF_Q", "M", core, word, 700, 800, 232,
-                                  "partition.locked_word", window))
+                                  "partition.locked_word", window, beside))
     figures = {"clock_to_out_ps": 329, "setup_ps": {"DI": 0, "M": 0, "CE": 0, "LSR": 287},
                "clock_tree_entries": list(tree)}
     return {"database": "speed 8 cells", "figures": figures, "endpoints": endpoints,
@@ -174,6 +175,9 @@ write("clock_delays_hold_window.json", {**delays(), "hold": traced(window="parti
 # planted fault: the lock level launched by the receiver flop on every word edge
 write("clock_delays_hold_window_ungated.json", {**delays(), "hold": traced(window="partition.lane[0].receiver.rx.locked_TRELLIS_FF_Q")})
 write("clock_delays_hold_tree.json", {**delays(), "hold": traced(tree=["DCCA"])})
+# planted fault: the gated launch is the shortest path, but an ungated flop reaches the same input
+write("clock_delays_hold_window_beside.json", {**delays(), "hold": traced(
+    window="partition.lane[0].receiver.locked_launch_TRELLIS_FF_Q", beside=["partition.lane[0].receiver.rx.locked_TRELLIS_FF_Q"])})
 old = traced()
 del old["figures"]["setup_ps"]
 write("clock_delays_hold_no_setup.json", {**delays(), "hold": old})
