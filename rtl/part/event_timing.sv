@@ -138,9 +138,10 @@ module event_timing
   logic ref_synced, ref_older, ref_oldest;
 
   sync_bit ref_sync (
-    .clk (clk_core),
-    .d   (ref_toggle),
-    .q   (ref_synced)
+    .clk    (clk_core),
+    .enable (1'b1),
+    .d      (ref_toggle),
+    .q      (ref_synced)
   );
 
   always_ff @(posedge clk_core) begin
@@ -168,9 +169,10 @@ module event_timing
   logic [23:0] locked_now;
 
   sync_bit #(.WIDTH(2)) ack_sync (
-    .clk (clk_core),
-    .d   ({measure_ack_right, measure_ack_left}),
-    .q   ({ack_right_synced, ack_left_synced})
+    .clk    (clk_core),
+    .enable (1'b1),
+    .d      ({measure_ack_right, measure_ack_left}),
+    .q      ({ack_right_synced, ack_left_synced})
   );
 
   assign left_done = ack_left_synced == measure_req_left;

@@ -9,9 +9,10 @@ module sync_toggle (
   logic seen;
 
   sync_bit sync (
-    .clk (clk),
-    .d   (toggle_in),
-    .q   (synced)
+    .clk    (clk),
+    .enable (1'b1),
+    .d      (toggle_in),
+    .q      (synced)
   );
 
   // load the synchronized level during reset, so a release never reports an event

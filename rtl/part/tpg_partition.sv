@@ -108,6 +108,15 @@ module tpg_partition
     .resync_refused
   );
 
+  // core phase toggle, read by each word domain on its falling edge
+  logic core_toggle;
+
+  always_ff @(posedge clk_core)
+    if (!rst_por_core_n)
+      core_toggle <= 1'b0;
+    else
+      core_toggle <= !core_toggle;
+
   // word domains, index 0 left and 1 right
   logic [1:0]       clk_word;
   logic [1:0]       rst_word_n;
@@ -115,6 +124,8 @@ module tpg_partition
   logic [1:0][6:0]  word_count_next;
   logic [1:0][6:0]  read_position;
   logic [1:0]       count_valid;
+  logic [1:0]       cross_enable;
+  logic [1:0]       status_launch_n;
   logic [1:0]       half_word;
   logic [1:0][3:0]  good_frames_word;
   logic [1:0][SIDE_LANES-1:0] lane_reset_word;
@@ -152,6 +163,34 @@ module tpg_partition
     assign rst_timing_n[s] = timing_reset_n;
     assign rst_status_n[s] = status_reset_n;
 
+    // Crossings with the core are captured and launched only on the word edges between two core
+    // edges, so that their hold separation is a full word at any phase the divider check accepts.
+    // The core toggle is sampled half a word after each core edge, so its retimed copy changes on
+    // exactly those word edges, and cross_enable is high in each word that ends on one.
+    logic toggle_sampled;
+    logic toggle_captured;
+    logic toggle_previous;
+    logic enable;
+    logic status_launch;
+
+    always_ff @(negedge clk_word[s])
+      toggle_sampled <= core_toggle;
+
+    always_ff @(posedge clk_word[s]) begin
+      toggle_captured <= toggle_sampled;
+      toggle_previous <= toggle_captured;
+      enable <= toggle_captured != toggle_previous;
+    end
+
+    assign cross_enable[s] = enable;
+
+    // status reset copy for the core
+    always_ff @(posedge clk_word[s])
+      if (enable)
+        status_launch <= status_reset_n;
+
+    assign status_launch_n[s] = status_launch;
+
     word_timing words (
       .clk_word(clk_word[s]),
       .rst_word_n(rst_timing_n[s]),
@@ -164,6 +203,7 @@ module tpg_partition
     // quasi-static host settings
     sync_bit #(.WIDTH(1 + 4 + SIDE_LANES)) settings_sync (
       .clk(clk_word[s]),
+      .enable(cross_enable[s]),
       .d({half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
       .q({half_word[s], good_frames_word[s], lane_reset_word[s]})
     );
@@ -190,6 +230,7 @@ module tpg_partition
 
     sync_snapshot #(.WIDTH(96)) arrival_snapshot (
       .clk(clk_word[s]),
+      .enable(cross_enable[s]),
       .rst_n(rst_status_n[s]),
       .request(measure_request_word[s]),
       .data_in(arrival_now),
@@ -219,6 +260,10 @@ module tpg_partition
       logic [20:0] buffer_write_data;
       logic [5:0]  buffer_read_addr;
       logic [20:0] buffer_read_data;
+      logic        locked_rx;
+      logic [3:0]  toggle_rx;
+      logic        locked_launch;
+      logic [3:0]  toggle_launch;
 
       always_ff @(posedge clk_word[SIDE])
         rx_rst_n <= rst_word_n[SIDE] && !lane_reset_word[SIDE][l % SIDE_LANES];
@@ -234,14 +279,25 @@ module tpg_partition
         .buf_we(buffer_write),
         .buf_addr(buffer_write_addr),
         .buf_wdata(buffer_write_data),
-        .locked(locked_word[l]),
+        .locked(locked_rx),
         .arrival(arrival_lane[l*7 +: 7]),
         .arrival_valid(arrival_valid_lane[l]),
-        .crc_error(crc_toggle[l]),
-        .lock_loss(lock_loss_toggle[l]),
-        .window_error(window_toggle[l]),
-        .sequence_error(sequence_toggle[l])
+        .crc_error(toggle_rx[0]),
+        .lock_loss(toggle_rx[1]),
+        .window_error(toggle_rx[2]),
+        .sequence_error(toggle_rx[3])
       );
+
+      // the receiver launches its lock level and event toggles on any word edge, so they are
+      // launched again into the core on the edges between core edges
+      always_ff @(posedge clk_word[SIDE])
+        if (cross_enable[SIDE]) begin
+          locked_launch <= locked_rx;
+          toggle_launch <= toggle_rx;
+        end
+
+      assign locked_word[l] = locked_launch;
+      assign {sequence_toggle[l], window_toggle[l], lock_loss_toggle[l], crc_toggle[l]} = toggle_launch;
 
       lane_buffer #(.WIDTH(21), .DEPTH(64)) buffer (
         .clk_word(clk_word[SIDE]),
@@ -286,6 +342,7 @@ module tpg_partition
   // lane status into the core
   sync_bit #(.WIDTH(NUM_LANES)) locked_sync (
     .clk(clk_core),
+    .enable(1'b1),
     .d(locked_word),
     .q(lane_locked)
   );
@@ -297,7 +354,8 @@ module tpg_partition
 
   sync_bit #(.WIDTH(2)) domain_reset_sync (
     .clk(clk_core),
-    .d(~rst_status_n),
+    .enable(1'b1),
+    .d(~status_launch_n),
     .q(domain_reset_core)
   );
 

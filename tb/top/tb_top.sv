@@ -688,6 +688,84 @@ module tb_top #(
   end
 `endif
 
+  // Crossings with the core: once a side is released, its crossing enable must be high exactly on
+  // the word edges between two core edges, and every gated crossing register (the word-side
+  // capture of core settings and requests, and every launch towards the core) may change only
+  // on those edges. This is the proof behind the full word of hold separation that the crossing
+  // check gives these registers.
+  int crossing_edges [2] = '{0, 0};
+
+`ifndef TB_NO_INTERNALS
+  for (genvar side = 0; side < 2; side++) begin : crossing_watch
+    localparam int SIDE_LANES = LANES / 2;
+    logic clock, released, enable;
+    logic [1 + 4 + SIDE_LANES - 1:0] settings_meta;
+    logic request_meta, acknowledge, status;
+    logic [95:0] snapshot;
+    logic [5 * SIDE_LANES - 1:0] lane_launch;
+    logic [1 + 4 + SIDE_LANES + 1 + 1 + 1 + 96 + 5 * SIDE_LANES - 1:0] gated, gated_before;
+    bit between_before = 0;
+    bit started = 0;
+
+    assign clock = side ? dut.clk_word_right : dut.clk_word_left;
+    assign released = side ? dut.rst_word_right_n : dut.rst_word_left_n;
+    assign enable = dut.partition.cross_enable[side];
+    assign settings_meta = dut.partition.side[side].settings_sync.meta;
+    assign request_meta = dut.partition.side[side].arrival_snapshot.sync.meta;
+    assign acknowledge = dut.partition.measure_ack_word[side];
+    assign snapshot = dut.partition.arrival_word[side];
+    assign status = dut.partition.status_launch_n[side];
+    assign lane_launch = {dut.partition.locked_word[side * SIDE_LANES +: SIDE_LANES],
+                          dut.partition.crc_toggle[side * SIDE_LANES +: SIDE_LANES],
+                          dut.partition.sequence_toggle[side * SIDE_LANES +: SIDE_LANES],
+                          dut.partition.lock_loss_toggle[side * SIDE_LANES +: SIDE_LANES],
+                          dut.partition.window_toggle[side * SIDE_LANES +: SIDE_LANES]};
+    assign gated = {settings_meta, request_meta, acknowledge, status, snapshot, lane_launch};
+
+    // the values read at an edge are those of the word that the edge ends
+    always @(posedge clock) begin
+      real phase;
+      bit between;
+      if (released === 1'b1 && core_period_ps > 0.0) begin
+        phase = $realtime - core_edge_ps;
+        phase = phase - core_period_ps * $floor(phase / core_period_ps);
+        between = phase > core_period_ps / 4.0 && phase < 3.0 * core_period_ps / 4.0;
+        if (enable !== between)
+          fail($sformatf("word_%0s edge %0.3f ns after a core edge: crossing enable %b", side ? "right" : "left",
+                         phase / 1000.0, enable));
+        if (started && !between_before && gated !== gated_before)
+          fail($sformatf("word_%0s: a gated crossing register changed on a word edge that meets a core edge",
+                         side ? "right" : "left"));
+        crossing_edges[side]++;
+        started = 1;
+      end else begin
+        started = 0;
+      end
+      between_before = between;
+      gated_before = gated;
+    end
+  end
+
+  // planted fault: the right side enables every word edge, as an ungated crossing would; the run
+  // must fail on it and stops once it has
+  initial
+    if ($test$plusargs("crossing_fault")) begin
+      force dut.partition.side[1].enable = 1'b1;
+      wait (failures > 0);
+      $display("TEST %s: FAIL (%0d errors, planted crossing enable)", test_name, failures);
+      $finish;
+    end
+`endif
+
+  task automatic crossing_report();
+`ifndef TB_NO_INTERNALS
+    $display("CROSSING edges checked: %0d left, %0d right", crossing_edges[0], crossing_edges[1]);
+    for (int side = 0; side < 2; side++)
+      if (crossing_edges[side] == 0)
+        fail($sformatf("no word_%0s edge checked against the core edges", side ? "right" : "left"));
+`endif
+  endtask
+
   function automatic real core_edge_time(input longint index);
     return core_edge_ps + (index - core_edges) * core_period_ps;
   endfunction
@@ -2017,6 +2095,7 @@ module tb_top #(
       fill_bits(j, int'(($realtime - out_phase[j]) / BIT_PS) - 1);
     check_frames();
     relock_report();
+    crossing_report();
     if (failures == 0)
       $display("TEST %s: PASS", test_name);
     else

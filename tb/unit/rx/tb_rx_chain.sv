@@ -110,6 +110,7 @@ module tb_rx_chain;
 
   sync_snapshot #(.WIDTH(96)) arrival_snapshot (
     .clk         (clk_word),
+    .enable      (1'b1),
     .rst_n       (rst_word_n),
     .request     (measure_req_left),
     .data_in     (stamps),
@@ -118,9 +119,10 @@ module tb_rx_chain;
   );
 
   sync_bit #(.WIDTH(LANES)) locked_sync (
-    .clk (clk_core),
-    .d   (locked_word),
-    .q   (locked_core[LANES-1:0])
+    .clk    (clk_core),
+    .enable (1'b1),
+    .d      (locked_word),
+    .q      (locked_core[LANES-1:0])
   );
 
   assign locked_core[23:LANES] = '0;

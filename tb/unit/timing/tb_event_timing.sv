@@ -117,6 +117,7 @@ module timing_bench #(
 
   sync_snapshot #(.WIDTH(96)) left_snapshot (
     .clk         (clk_word),
+    .enable      (1'b1),
     .rst_n       (rst_word_left_n),
     .request     (measure_req_left),
     .data_in     (stamps_left),
@@ -126,6 +127,7 @@ module timing_bench #(
 
   sync_snapshot #(.WIDTH(96)) right_snapshot (
     .clk         (clk_word),
+    .enable      (1'b1),
     .rst_n       (rst_word_right_n),
     .request     (measure_req_right),
     .data_in     (stamps_right),
