@@ -285,6 +285,13 @@ def main():
                 planted, "caught" if caught else "not caught as expected", ", ".join(differing) or "none")
             verdict = "PASS" if caught else "FAIL"
             measured = None
+        if case.get("expect_error"):
+            # a planted design fault: the run must fail with the named error
+            text = Path(log).read_text(errors="replace")
+            caught = verdict == "FAIL" and case["expect_error"] in text
+            reason = "planted fault %s (%s)" % ("caught" if caught else "not caught as expected", reason)
+            verdict = "PASS" if caught else "FAIL"
+            measured = None
         if case.get("listed_miss"):
             # a known fault of the design: it must still fail, and is reported as a miss with its cause
             if verdict == "FAIL":
@@ -306,7 +313,7 @@ def main():
     # latency must be identical on every run with the same register values
     groups = {}
     for label, measured, case in results:
-        if case.get("expect") == "fail" or case.get("power_on"):
+        if case.get("expect") == "fail" or case.get("power_on") or case.get("expect_error"):
             continue
         groups.setdefault(case.get("latency_group", "ref0"), []).append((label, measured))
     for group, members in sorted(groups.items()):
