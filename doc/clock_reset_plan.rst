@@ -122,17 +122,24 @@ clock lags the core clock by less than the core-to-word probe delay and leads it
 word-to-core probe delay. An offset of up to 0.7 ns either way is therefore always accepted, an
 offset of up to 2.0 ns is accepted or refused depending on the routed delays (0.85 to 1.36 ns in
 the first routes), and a larger one is refused. The right PLL trim must hold the right word clock
-within 0.7 ns of the core clock.
+within 0.7 ns of the core clock. The hold check of the crossings takes the far end of this window
+from each routed run (see `Hold across crossings`_).
 
 In simulation each probe net carries the 0.7 ns minimum delay. The power-on cases of ``make
 test-shell`` expect a right word clock 521 ps behind or ahead to be released in the planned phase
 and one 781 ps behind or ahead to be refused with ``PHASE_STATUS`` = 0x18A1. A top-level run that
 expects a refusal checks ``CLOCK_STATUS`` = 0x000B and ``PHASE_STATUS`` = 0x18A1 exactly, and that
-every partition register answers ``8'h02`` and the output lanes stay still. The ``side_phase`` runs at commit 7b5ef77 release the right side 260 ps behind and 521 ps ahead
-and refuse it 1.823 ns behind and 1.042 ns ahead, in both variants. An earlier refusal at 521 ps
-ahead came from the PLL model, which in Verilator inverted a CLKOP shifted by more than half its
-period. The dividers are never restarted by
-a domain reset.
+every partition register answers ``8'h02`` and the output lanes stay still. The dividers are never
+restarted by a domain reset.
+
+The ``side_phase`` runs bracket the window of the simulation. In the top-level run at 67e9cb6
+(``tb/top/run_top.py --selftest --variants a b --length ci --jobs 4 --latency 1118``, every run of
+both variants passed) the right side was released 260 ps and 521 ps behind and 521 ps ahead, with
+every compared frame equal to the model and the latency at 1,118 bit times, and refused 781 ps and
+1.823 ns behind and 1.042 ns ahead. The 260 ps and 1.823 ns runs were then dropped from CI, because
+the 521 ps and 781 ps runs lie closer to the edge of the window and each trim setting costs a build
+of the testbench. An earlier refusal at 521 ps ahead came from the PLL model, which in Verilator
+inverted a CLKOP shifted by more than half its period.
 
 
 Timing analysis
@@ -195,10 +202,11 @@ cell delays of the clock tree.
 ============================== =================================================================================================== =================== ============== ==============
 Crossing                       Method                                                                                              Bound               A              B
 ============================== =================================================================================================== =================== ============== ==============
-core to word_left              output buffer read a word ahead, quasi-static settings                                              8.333 less skew     2.329          1.943
+core to word_left              output buffer read a word ahead, quasi-static settings captured between core edges                  8.333 less skew     2.329          1.943
 core to word_right             as core to word_left, across two PLLs                                                               8.333 less skew     1.965          2.437
-core to falling word edge      slot-zero pulse, sampled half a word (4.17 ns) after launch, then two rising-edge word flops        4.167 less skew
-word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes            8.333 less skew     2.213          1.654
+core to falling word edge      slot-zero pulse and core phase toggle, sampled half a word (4.17 ns) after launch                   4.167 less skew
+word_left to core              elastic buffer written a word ahead of the read edge, two-flop synchronizers, handshakes,           8.333 less skew     2.213          1.654
+                               every partition launch between core edges
 word_right to core             as word_left to core, across two PLLs                                                               8.333 less skew     2.023          1.960
 SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
 core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037
@@ -243,34 +251,113 @@ Hold across crossings
 
 ``clk_core`` and the word clocks come from one reference, so every crossing between them has a
 fixed hold edge. In the planned phase, which the divider phase check enforces at power-on, every
-rising edge of ``clk_core`` meets a rising edge of each word clock. The hold edge of a launch is the
-last capture edge at or before it. Data launched on an edge must not reach the capture flop before
-the hold time after that capture edge, or the flop takes it one capture cycle early.
+rising edge of ``clk_core`` meets a rising edge of each word clock, and every other word edge lies
+half way between two core edges. The hold edge of a launch is the last capture edge at or before
+it. Data launched on an edge must not reach the capture flop before the hold time after that
+capture edge, or the flop takes it one capture cycle early.
+
+The partition crosses only on the word edges between two core edges. Its word-side registers of a
+crossing take a new value only while ``cross_enable`` of their side is high, which is in the word
+that ends on such an edge:
+
+=============================================================== ============= ==================================
+Registers                                                       Direction     Gated
+=============================================================== ============= ==================================
+``side[s].settings_sync`` first flop                            core to word  capture
+``side[s].arrival_snapshot.sync`` first flop                    core to word  capture
+``side[s].arrival_snapshot`` acknowledge and data               word to core  launch, reset included
+``side[s].status_launch``                                       word to core  launch, copy of the status reset
+``lane[l].receiver.locked_launch`` and ``toggle_launch``        word to core  launch, copy of the receiver's
+                                                                              lock level and event toggles
+=============================================================== ============= ==================================
+
+The receiver launches its lock level and event toggles on any word edge, so one gated word flop
+per signal launches them again. ``domain_reset_sync`` reads the gated copy of the status reset,
+which changes no later than the gated toggles that the same reset clears, so the domain reset still
+reaches the core first.
+
+``cross_enable`` is derived from a core toggle (``core_toggle``, inverted on every core edge from
+the release of ``rst_por_core_n``). Each side samples it on the falling word edge, half a word after
+the core edge that launched it, registers it twice on the rising edge and sets ``cross_enable``
+where the two registered copies differ. The word count would give the same phase only after the
+first reload that follows each word domain reset, because before it the count starts from the
+release of the reset synchronizer, itself a crossing from the core without separation. The
+toggle is right from the release of ``rst_por_core_n`` on, through word domain resets, grid jumps
+and a dropped slot-zero pulse, at the cost of one core flop, four word flops per side and one more
+capture on the falling word edge with the separation of the slot-zero pulse.
+
+In the planned phase the gating keeps the setup window of each crossing at one word and moves no
+output bit. A setting reaches the word domain on the same word edge as before, and an event
+toggle, lock level, status reset or acknowledge reaches the core at most one core cycle later.
+The top-level testbench asserts the gating: once a side is released, ``cross_enable`` must be high
+exactly on the word edges between two core edges, and every register of the table must keep its
+value on the other word edges (block ``crossing_watch`` of ``tb/top/tb_top.sv``, in Verilator and
+Icarus). The ``side_phase_crossing_fault`` run forces the right enable high and must fail on it.
+In the top-level run at 67e9cb6 the block checked every word edge of both sides after their
+release in each of the 96 runs that release both sides, and the planted run failed on it in both
+variants.
 
 ========================= ========================================= ====================================== ==========
 Crossing                  Launch edge                               Hold edge                              Separation
 ========================= ========================================= ====================================== ==========
-core to word              ``clk_core`` rising                       word rising edge at the same instant   0
+core to word, gated       ``clk_core`` rising                       word rising edge half a word earlier   8.333
 core to falling word edge ``clk_core`` rising                       word falling edge half a word earlier  4.167
-word to core              word rising edge on a ``clk_core`` edge   that ``clk_core`` edge                 0
+word to core, gated       word rising edge between two core edges   ``clk_core`` edge half a word earlier  8.333
+phase probes              ``clk_core`` or word rising edge          rising edge at the same instant        0
 ========================= ========================================= ====================================== ==========
 
-The separation is in ns. A word edge half way between two core edges launches 8.333 ns after its
-hold edge, so the word to core row is set by the word edge that meets a core edge. The margin of a
-capture input is the separation plus the shortest routed path into it (clock-to-out, routing and
-logic), less the delay of the capture clock behind the launch clock, less the hold time.
+The separation is in ns. The margin of a capture input is the separation plus the shortest routed
+path into it (clock-to-out, routing and logic), less the delay of the capture clock behind the
+launch clock, less the hold time. The crossing list declares the gated registers of each crossing
+(``enabled`` in ``flow/crossings.yaml``), and the check credits the gated separation only to a
+capture cell of that list or to an input whose launching flops of the word clock all belong to it,
+and only while the ``crossing_watch`` block exists. The shell's own crossings are not gated.
+Its reset synchronizers take the core level on their asynchronous reset inputs and are left out,
+the spy buffers cross on the falling word edge, and the ``probe`` flops of the phase check have no
+separation, because their capture edge is what the check measures. The crossings from
+``clk_ref`` into ``clk_core`` pass two-flop synchronizers and are not in the hold check, and
+``spi_sck`` is related to no other clock.
 
-The core to word crossings (quasi-static settings, handshake requests, the ``probe`` flops of the
-phase check) and the word to core crossings (event toggles, lock levels, the acknowledge and the
-arrivals it releases, ``probe_back``) have no separation. Their margin rests on the routed minimum
-alone, and a word clock that lags ``clk_core`` takes it from the core to word paths and gives it to
-the word to core paths. The slot-zero pulse is sampled on the falling word edge, so its hold edge
-lies half a word before the launch. A side is released only with its word clock less than 1.6 ns
-late (the probe bound), so this margin is at least 4.167 - 1.6 - 0.232 = 2.335 ns before any path
-delay. The check still reads its routed minimum. The asynchronous
-reset inputs of the reset synchronizers are left out, because their release is timed in their own
-clock. The crossings from ``clk_ref`` into ``clk_core`` pass two-flop synchronizers and are not in
-the hold check, and ``spi_sck`` is related to no other clock.
+Each margin is taken twice. The first takes the routed clock offset of the side. The second takes
+the word clock at the far end of the window that the phase check accepts, because the routed
+offset leaves out delays that the device has. The check reads a lag as planned while the core
+probe arrives at the word flop after its setup window, so the largest accepted lag at the probe
+flops is the core-to-word probe arrival at slow routing plus the setup time of the probe flop, and
+the largest accepted lead is the word-to-core probe arrival plus setup in the same way. The PLL,
+ECLKSYNCB, CLKDIVF and DCCA delays are common to every load of a clock, so they cancel between the
+probe flops and any other flop. The spread of each global tree between loads does not cancel, and
+the window is widened by the spread of the core tree and of the word tree. Core to word inputs are
+checked at the lag, word to core inputs at the lead, and the probes are left out.
+
+================================ ========== ===============================================================
+Figure                           ns         Source
+================================ ========== ===============================================================
+setup time, M and DI inputs      0          SLOGICB in the speed 8 database
+spread of a global clock tree    0.3        assumed, for each of ``clk_core`` and the two word clocks
+DCCA, ECLKSYNCB, CLKDIVF, PLL    none       the database has no entry for these cells and no global, spine
+                                            or branch pip, and nextpnr gives the global network no delay
+================================ ========== ===============================================================
+
+The post-route hook records every clock tree entry that the database holds, and the check stops if
+one appears, so that the assumed spread is then bounded from the database. In the run of variant
+A, seed 1, of ``make release`` at bbd8a96 (``runs/release_bbd8a96.md``) the probe arrivals give
+these windows:
+
+============ =========================== ======================== ========= ========
+Side         Core to word probe arrival  Word to core probe       Lag       Lead
+============ =========================== ======================== ========= ========
+word_left    1.220                       1.008                    1.820     1.608
+word_right   1.053                       0.913                    1.653     1.513
+============ =========================== ======================== ========= ========
+
+Lag and lead add 0.6 ns of tree spread to the arrival. With the crossings of that run, launched
+and captured on coincident edges, the shortest word to core paths of 0.637 ns (left) and 0.633 ns
+(right) give 0.637 - 1.608 - 0.232 = -1.203 ns and 0.633 - 1.513 - 0.232 = -1.112 ns at the lead,
+so the phase check could release a side with their hold broken. With the gating, the separation
+is 8.333 ns, and no path shorter than a clock-to-out of 0.329 ns exists, so every gated margin is
+at least 8.333 + 0.329 - 1.820 - 0.232 = 6.610 ns and every falling-edge margin at least 4.167 +
+0.329 - 1.820 - 0.232 = 2.444 ns at these windows. The gated design has not been placed and routed
+yet, so no routed margin of it is given here.
 
 The post-route hook ``flow/clock_delays.py`` finds every flop input that a flop of another clock
 reaches through logic, and traces the shortest path from each launching clock over the routed pips.
@@ -295,11 +382,14 @@ pip                             per pip    nextpnr's fast delay (interconnect mi
 
 The crossing check reads the hook's paths from ``clock_delays.json``, the routed clock offset of
 each side (see above) and the report. It fails on a negative margin, on a capture input of a
-related pair in the report that has no traced path, on a listed crossing without a traced path and
-on a traced pair that is not listed. ``tests/cases/crossings`` plants a path 0.27 ns shorter and a
-word clock 0.3 ns later, and each makes the check fail. The margin assumes the database figures, no
-clock jitter, a divided word clock with a 50% duty cycle and no skew inside a global clock tree.
-The clock offset leaves out what is listed above. Paths launched by block RAM or I/O registers are
+related pair in the report that has no traced path, on a listed crossing without a traced path, on
+a traced pair that is not listed, on a negative margin at the far end of the accepted window, on a
+declared enable without its testbench block or without a matching traced input, and on a timing
+database that holds a clock tree figure. ``tests/cases/crossings`` plants a path 0.27 ns shorter, a
+word clock 0.3 ns later, a lock level launched without the enable (alone and beside a gated
+launch), a missing testbench block and a database with a DCCA figure, and each makes the check
+fail. The margin assumes the database figures, no clock jitter, a divided word clock with a 50% duty
+cycle and the assumed tree spread. The clock offset leaves out what is listed above. Paths launched by block RAM or I/O registers are
 not traced (a block RAM clock-to-out is at least 4.07 ns in the database).
 
 In the variant B run of ``make pnr VARIANT=b`` at 159c12d (seed 1, ``clock_delays.json`` and
@@ -320,9 +410,8 @@ word_right to core            ``partition.lane_events[21].window_sync`` (M)     
 ============================= ================================================= ======== ======== ========
 
 Path is the shortest routed path (clock-to-out 0.329 ns and routing, no logic on any of these),
-offset is the routed delay of the word clock behind ``clk_core``, all in ns. The core to word
-margins are smaller than the offset window that the phase check always accepts (0.763 ns lag on the
-left, 0.786 ns on the right), so a word clock that lags by more than about 0.53 ns on the device,
-through the global trees and clock-tree cells that the offset leaves out, would break hold on those
-crossings while the side is still released. Variant A and the other seeds have not been run with
-the hold check.
+offset is the routed delay of the word clock behind ``clk_core``, all in ns. These crossings had no
+separation at that commit and are now gated, except the probe. A routed run of the gated design
+passes the check only with every line ``at the accepted lag`` or ``at the accepted lead`` positive
+and with gated inputs credited on each of the four posedge crossings between ``clk_core`` and a word
+clock.
