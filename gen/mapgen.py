@@ -808,6 +808,13 @@ def render_report(mappings):
            "(lane, hold) sources per port and then the least hold. Only if neither succeeds does it "
            "fill each cycle with the oldest waiting cells. The method column names the one used.",
            "",
+           "The compare-exchange counts of a bin are those of its block sort, group sort and merge "
+           "together. In a bin of width 2 or more, the block sort orders the keys of each cycle "
+           "once, before they enter the group windows, which slide by one cycle, so the group sort "
+           "only merges sorted blocks. The LUT4 estimate counts 42 per full and 28 per "
+           "single-output compare-exchange and 31 for the event counters, and leaves out the "
+           "discarded-energy sum.",
+           "",
            "Field table", "-----------", "",
            f"The geometry gives the budgets of the cells-only layout of release 1.0. The sums layout "
            f"removes {SUM_CELLS_REMOVED} ranks, one at a time from the bin with the largest "

@@ -4,6 +4,12 @@
 Each bin sorts a group of G = P*W keys (the keys of P schedule cycles) with a
 Batcher odd-even merge sort and merges the sorted group into its running list
 of K keys with a Batcher odd-even merge that keeps only the upper K outputs.
+The group is taken every cycle from a window that slides by one cycle, so
+each cycle's W keys pass P windows.  Where it is cheaper, the W keys of a
+cycle are sorted once by a block network before they enter the window, each
+cycle takes a block of next_pow2(W) wires, and the group sort starts at the
+Batcher round that merges blocks; the rounds inside a block would only sort
+the same keys again in each window.
 Networks are built on a power-of-two number of wires.  Missing inputs are
 constant zero keys, which rank below every real key, so a compare-exchange
 with a constant input is either dropped or becomes a plain move.  A second,
@@ -21,6 +27,8 @@ tie, so the rule is checked rather than assumed.
 """
 
 import argparse
+import functools
+import itertools
 import json
 import math
 import os
@@ -46,6 +54,9 @@ MIN = 2
 MOVE = 3
 MODE_NAMES = {FULL: "full", MAX: "max", MIN: "min", MOVE: "move"}
 
+# most 0/1 group inputs tried for idle compare-exchanges; larger groups keep them all
+CLASS_LIMIT = 256
+
 LEVEL_BITS = 5
 POS_BITS = 7
 ENTRY_BITS = LEVEL_BITS + 2 + 2 * POS_BITS
@@ -55,13 +66,17 @@ def next_pow2(n):
     return 1 << max(0, (n - 1).bit_length())
 
 
-def batcher_levels(n, merge_only=False):
-    """Odd-even merge sort levels for n = 2**k wires, max to the lower index."""
+def batcher_levels(n, merge_only=False, first_round=1):
+    """Odd-even merge sort levels for n = 2**k wires, max to the lower index.
+
+    Rounds that merge blocks smaller than first_round are left out, so the
+    input must arrive sorted in blocks of first_round wires.
+    """
     assert n >= 1 and n & (n - 1) == 0
     levels = []
     p = 1
     while p < n:
-        if not merge_only or 2 * p == n:
+        if (not merge_only or 2 * p == n) and p >= first_round:
             k = p
             while k >= 1:
                 level = []
@@ -211,6 +226,90 @@ def sort_network(group, keep):
     return Network(n, ops, live, group, min(group, keep))
 
 
+def group_wires(width, depth, block):
+    """Wire of every group key (cycle-major, port-minor) and the group's wire count."""
+    if block == 1:
+        return list(range(width * depth)), next_pow2(max(width * depth, 2))
+    return [c * block + p for c in range(depth) for p in range(width)], next_pow2(depth) * block
+
+
+def class_inputs(width, depth, block):
+    """Every 0/1 group input on its wires, each cycle sorted when there is a block sort."""
+    wires, n = group_wires(width, depth, block)
+    if block > 1:
+        cycles = [[1] * ones + [0] * (width - ones) for ones in range(width + 1)]
+        patterns = ([bit for cycle in pick for bit in cycle]
+                    for pick in itertools.product(cycles, repeat=depth))
+    else:
+        patterns = itertools.product((0, 1), repeat=width * depth)
+    inputs = []
+    for bits in patterns:
+        vector = [0] * n
+        for wire, bit in zip(wires, bits):
+            vector[wire] = bit
+        inputs.append(vector)
+    return inputs
+
+
+def drop_idle(n, levels, constant, outputs, inputs):
+    """Leave out every compare-exchange that changes no needed output on any input of the class.
+
+    The class is closed under thresholds, so by the 0-1 principle the network still gives the
+    upper outputs of a sort on every input of the class, which are unique.
+    """
+    expected = [sorted(vector, reverse=True)[:outputs] for vector in inputs]
+    levels = [list(level) for level in levels]
+    for index in range(len(levels)):
+        for pair in list(levels[index]):
+            trial = [list(level) for level in levels]
+            trial[index].remove(pair)
+            try:
+                ops, _ = prune(n, trial, constant, range(outputs))
+            except AssertionError:
+                continue
+            if all(simulate(n, ops, vector)[:outputs] == result
+                   for vector, result in zip(inputs, expected)):
+                levels = trial
+    return prune(n, [level for level in levels if level], constant, range(outputs))
+
+
+@functools.lru_cache(maxsize=None)
+def group_network(width, depth, keep, block):
+    """Group sort of depth cycles of width keys, each cycle sorted in its own block."""
+    wires, n = group_wires(width, depth, block)
+    constant = sorted(set(range(n)) - set(wires))
+    outputs = min(width * depth, keep)
+    levels = batcher_levels(n, first_round=block)
+    size = (width + 1) ** depth if block > 1 else 2 ** (width * depth)
+    if size <= CLASS_LIMIT:
+        ops, live = drop_idle(n, levels, constant, outputs, class_inputs(width, depth, block))
+    else:
+        ops, live = prune(n, levels, constant, range(outputs))
+    return Network(n, ops, live, width * depth, outputs)
+
+
+def block_network(width, block, group):
+    """Sort of one cycle's keys, only the block positions that the group sort reads."""
+    if block == 1:
+        return Network(1, [], [set()], 1, 1)
+    needed = sorted({w % block for w in group.live[0]})
+    ops, live = prune(block, batcher_levels(block), range(width, block), needed)
+    return Network(block, ops, live, width, width)
+
+
+def run_group(gsort, block_net, width, depth, block, keys):
+    """Group sort of keys (cycle-major) with the block sort in front, as the unit builds it."""
+    wires, n = group_wires(width, depth, block)
+    layout = [0] * n
+    for c in range(depth):
+        cycle = keys[c * width:(c + 1) * width]
+        if block > 1:
+            cycle = block_net.run(cycle)[:width]
+        for p in range(width):
+            layout[wires[c * width + p]] = cycle[p]
+    return gsort.run(layout)[:gsort.outputs]
+
+
 def merge_network(budget, group):
     """Odd-even merge of the list (wires 0..K-1) and a sorted group.
 
@@ -229,29 +328,43 @@ def sort_stages(net):
     return max(1, math.ceil(net.depth / LEVELS_PER_STAGE))
 
 
-def evaluate(size, budget, width, depth):
+def block_stages(net):
+    return math.ceil(net.depth / LEVELS_PER_STAGE)
+
+
+def evaluate(size, budget, width, depth, block=None):
+    """Costs of one bin; without a block size, the cheaper of no block sort and next_pow2(W)."""
+    if block is None:
+        plans = [evaluate(size, budget, width, depth, b) for b in sorted({1, next_pow2(width)})]
+        fitting = [p for p in plans if p["feasible"]] or plans
+        return min(fitting, key=lambda p: (p["lut4_estimate"], p["block"]))
     group = depth * width
     kept = min(group, budget)
-    gsort = sort_network(group, budget)
+    gsort = group_network(width, depth, budget, block)
+    presort = block_network(width, block, gsort)
     merge = merge_network(budget, kept)
     stages = sort_stages(gsort)
+    presort_stages = block_stages(presort)
     lead = SORT_LATENCY - SLOT_CYCLES
-    pad = lead - depth - stages
-    cx_full = gsort.cx_full + merge.cx_full
-    cx_single = gsort.cx_single + merge.cx_single
+    pad = lead - depth - stages - presort_stages
+    cx_full = presort.cx_full + gsort.cx_full + merge.cx_full
+    cx_single = presort.cx_single + gsort.cx_single + merge.cx_single
     lut4 = LUT4_FULL * cx_full + LUT4_SINGLE * cx_single + LUT4_CONTROL
+    live_block = sum(len(presort.live[c + 1]) for c in presort.stage_cuts(presort_stages))
     live_sort = sum(len(gsort.live[c + 1]) for c in gsort.stage_cuts(stages))
     live_merge = sum(len(merge.live[c + 1]) for c in merge.stage_cuts(depth))
-    ff = KEY_BITS * (width * (max(pad, 0) + 1) + width * (depth - 1) + live_sort + kept
+    front = width + live_block if block > 1 else 0
+    ff = KEY_BITS * (front + width * (max(pad, 0) + 1) + width * (depth - 1) + live_sort + kept
                      + live_merge + 2 * budget) + 15
     return {
-        "size": size, "budget": budget, "width": width, "depth": depth,
+        "size": size, "budget": budget, "width": width, "depth": depth, "block": block,
         "group_size": group, "group_kept": kept,
         "cx_full": cx_full, "cx_single": cx_single,
+        "block_cx_full": presort.cx_full, "block_cx_single": presort.cx_single,
         "sort_cx_full": gsort.cx_full, "sort_cx_single": gsort.cx_single,
         "merge_cx_full": merge.cx_full, "merge_cx_single": merge.cx_single,
-        "sort_levels": gsort.depth, "merge_levels": merge.depth,
-        "sort_stages": stages, "pad_cycles": pad,
+        "block_levels": presort.depth, "sort_levels": gsort.depth, "merge_levels": merge.depth,
+        "block_stages": presort_stages, "sort_stages": stages, "pad_cycles": pad,
         "lut4_estimate": lut4, "ff_estimate": ff,
         "feasible": merge.depth <= LEVELS_PER_STAGE * depth and pad >= 0,
     }
@@ -319,10 +432,13 @@ def emit_package(configs, source):
     nets = []
     for width, budget, depth in configs:
         group = width * depth
-        gsort = sort_network(group, budget)
+        block = evaluate(budget, budget, width, depth)["block"]
+        gsort = group_network(width, depth, budget, block)
+        presort = block_network(width, block, gsort)
         merge = merge_network(budget, min(group, budget))
         nets.append((width, budget, depth, network_tables(gsort, sort_stages(gsort)),
-                     network_tables(merge, depth)))
+                     network_tables(merge, depth),
+                     network_tables(presort, max(1, block_stages(presort))), block))
 
     lines = [f"// generated by gen/sortnet.py from {source}; do not edit",
              "package tpg_sortnet_pkg;", ""]
@@ -335,7 +451,8 @@ def emit_package(configs, source):
     lines.append(f"  localparam logic [NUM_NETS*8-1:0] NET_WIDTH = {sv_vector([n[0] for n in nets], 8)};")
     lines.append(f"  localparam logic [NUM_NETS*8-1:0] NET_BUDGET = {sv_vector([n[1] for n in nets], 8)};")
     lines.append(f"  localparam logic [NUM_NETS*8-1:0] NET_DEPTH = {sv_vector([n[2] for n in nets], 8)};")
-    for tag, index in (("SORT", 3), ("MERGE", 4)):
+    lines.append(f"  localparam logic [NUM_NETS*8-1:0] NET_BLOCK = {sv_vector([n[6] for n in nets], 8)};")
+    for tag, index in (("SORT", 3), ("MERGE", 4), ("BLOCK", 5)):
         tables = [n[index] for n in nets]
         table_offsets, live_offsets = [], []
         cx_total = live_total = 0
@@ -383,12 +500,12 @@ def load_bins(path):
 
 
 def report(plans):
-    head = f"{'bin':>4} {'size':>5} {'K':>3} {'W':>2} {'P':>3} {'G':>3} {'full':>5} {'single':>6} " \
+    head = f"{'bin':>4} {'size':>5} {'K':>3} {'W':>2} {'P':>3} {'G':>3} {'B':>2} {'full':>5} {'single':>6} " \
            f"{'levels':>9} {'pad':>4} {'LUT4':>6} {'FF':>6}"
     rows = [head]
     for index, plan in plans:
         rows.append(f"{index:>4} {plan['size']:>5} {plan['budget']:>3} {plan['width']:>2} "
-                    f"{plan['depth']:>3} {plan['group_size']:>3} {plan['cx_full']:>5} "
+                    f"{plan['depth']:>3} {plan['group_size']:>3} {plan['block']:>2} {plan['cx_full']:>5} "
                     f"{plan['cx_single']:>6} {plan['sort_levels']:>4}/{plan['merge_levels']:<4} "
                     f"{plan['pad_cycles']:>4} {plan['lut4_estimate']:>6} {plan['ff_estimate']:>6}")
     total_lut = sum(p["lut4_estimate"] for _, p in plans)

@@ -72,3 +72,38 @@ test-sum:
 	sh tb/unit/sort/run_sum.sh $(CURDIR) $(abspath $(SORT_BUILD))/sum
 
 TEST_TARGETS += test-sum
+
+# the unit against its form before the block sort (SORT_EQUIV_REF), proven equivalent in yosys for
+# networks of every width, then once more on packages with a compare-exchange left out of every
+# group sort, which must fail; outside CI, because the wider group sorts take minutes each
+.PHONY: equiv-sort
+SORT_EQUIV_REF ?= cd06d69
+SORT_EQUIV_CONFIGS ?= a,2,6,2 a,1,12,3 b,2,21,3 a,3,20,3 a,4,21,3
+SORT_EQUIV_PLANT ?= a,2,6,2 b,2,21,3
+
+equiv-sort:
+	rm -rf $(SORT_BUILD)/equiv
+	mkdir -p $(SORT_BUILD)/equiv/plant/a $(SORT_BUILD)/equiv/plant/b
+	sh tb/unit/sort/run_equiv.sh $(CURDIR) $(abspath $(SORT_BUILD))/equiv/proof $(SORT_EQUIV_REF) $(CURDIR)/rtl/gen \
+	  $(SORT_EQUIV_CONFIGS)
+	for v in a b; do \
+	  $(PYTHON) tb/unit/sort/plant_package.py --map maps/variant_$$v.json \
+	    --package $(SORT_BUILD)/equiv/plant/$$v/tpg_sortnet_pkg.sv > /dev/null || exit 1; \
+	done
+	if sh tb/unit/sort/run_equiv.sh $(CURDIR) $(abspath $(SORT_BUILD))/equiv/planted $(SORT_EQUIV_REF) \
+	  $(abspath $(SORT_BUILD))/equiv/plant $(SORT_EQUIV_PLANT) > $(SORT_BUILD)/equiv/planted.txt; then \
+	  cat $(SORT_BUILD)/equiv/planted.txt; echo "equiv-sort: a planted difference was proven equal"; exit 1; \
+	fi
+	cat $(SORT_BUILD)/equiv/planted.txt
+	test $$(grep -c 'not proven (exit 1), .*are unproven' $(SORT_BUILD)/equiv/planted.txt) = $(words $(SORT_EQUIV_PLANT))
+
+# every bin sort configuration of both variants out of context, hierarchy kept, three times: whole,
+# without the sum output and with only the control left, which splits each unit into networks
+# (compare and multiplexer), data registers, control and sum; outside CI
+.PHONY: sort-cost
+
+sort-cost:
+	rm -rf $(SORT_BUILD)/cost
+	mkdir -p $(SORT_BUILD)/cost
+	$(PYTHON) scripts/sort_cost.py --out $(SORT_BUILD)/cost --jobs $(JOBS) > $(SORT_BUILD)/cost/report.txt
+	cat $(SORT_BUILD)/cost/report.txt

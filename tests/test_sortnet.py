@@ -65,16 +65,28 @@ def drop_one(net, mode=None):
 
 
 def run_bin(plan, cycles, rng=None):
-    """Group sort and truncating merge over one event of key cycles."""
-    width, depth, budget = plan["width"], plan["depth"], plan["budget"]
-    gsort = sortnet.sort_network(width * depth, budget)
+    """Block sort, group sort and truncating merge over one event of key cycles."""
+    width, depth, budget, block = plan["width"], plan["depth"], plan["budget"], plan["block"]
+    gsort = sortnet.group_network(width, depth, budget, block)
+    presort = sortnet.block_network(width, block, gsort)
     merge = sortnet.merge_network(budget, min(width * depth, budget))
     kept = [0] * budget
     for start in range(0, len(cycles), depth):
         group = [k for cycle in cycles[start:start + depth] for k in cycle]
-        ranked = gsort.run(group)[:gsort.outputs]
+        ranked = sortnet.run_group(gsort, presort, width, depth, block, group)
         kept = merge_top(merge, budget, ranked, kept)
     return kept
+
+
+def group_zero_one_failure(width, depth, keep, block, gsort=None, presort=None):
+    """0-1 principle for the block sort and the group sort together."""
+    gsort = gsort or sortnet.group_network(width, depth, keep, block)
+    presort = presort or sortnet.block_network(width, block, gsort)
+    for bits in itertools.product((0, 1), repeat=width * depth):
+        out = sortnet.run_group(gsort, presort, width, depth, block, list(bits))
+        if out != sorted(bits, reverse=True)[:gsort.outputs]:
+            return bits
+    return None
 
 
 SMALL = [1, 2, 3, 5, 7, 8, 9, 12]
@@ -141,13 +153,55 @@ def test_event_top_k(size, budget, width):
         assert run_bin(plan, cycles) == expected
 
 
+@pytest.mark.parametrize("width,depth,keep", [(2, 2, 6), (2, 3, 20), (3, 3, 20), (3, 3, 4), (4, 3, 21),
+                                               (4, 2, 3), (3, 2, 30), (2, 3, 1)])
+def test_block_sort_zero_one(width, depth, keep):
+    block = sortnet.next_pow2(width)
+    assert group_zero_one_failure(width, depth, keep, block) is None
+
+
+def test_block_sort_check_fails_on_broken_network():
+    gsort = sortnet.group_network(3, 3, 20, 4)
+    presort = sortnet.block_network(3, 4, gsort)
+    assert group_zero_one_failure(3, 3, 20, 4, presort=drop_one(presort)) is not None
+    assert group_zero_one_failure(3, 3, 20, 4, gsort=drop_one(gsort)) is not None
+
+
+def test_block_sort_saves_repeated_compares():
+    # the per-cycle sort runs once instead of once in each of the P windows
+    for width, depth in [(2, 3), (3, 3), (4, 3), (2, 2)]:
+        plain = sortnet.evaluate(120, 20, width, depth, 1)
+        blocked = sortnet.evaluate(120, 20, width, depth, sortnet.next_pow2(width))
+        repeated = (depth - 1) * (blocked["block_cx_full"] + blocked["block_cx_single"])
+        assert repeated > 0
+        assert plain["cx_full"] + plain["cx_single"] - blocked["cx_full"] - blocked["cx_single"] >= repeated
+        assert blocked["pad_cycles"] >= 0
+
+
+def test_idle_compare_exchanges_left_out():
+    wires, n = sortnet.group_wires(3, 3, 4)
+    constant = sorted(set(range(n)) - set(wires))
+    batcher, _ = sortnet.prune(n, sortnet.batcher_levels(n, first_round=4), constant, range(9))
+    kept = sortnet.group_network(3, 3, 20, 4)
+    assert sum(1 for ops in batcher for op in ops if op[2] != sortnet.MOVE) == 19
+    assert kept.cx_full + kept.cx_single == 18
+    # with a class that holds only the empty group every compare-exchange looks idle
+    empty = sortnet.drop_idle(n, sortnet.batcher_levels(n, first_round=4), constant, 9, [[0] * n])[0]
+    dropped = sortnet.Network(n, empty, kept.live, 9, 9)
+    assert group_zero_one_failure(3, 3, 20, 4, gsort=dropped) is not None
+
+
 def test_largest_bin_counts():
     plan = sortnet.plan_bin(120, 30, 3)
     assert plan["depth"] == 3
     assert plan["group_size"] == 9
-    assert (plan["cx_full"], plan["cx_single"]) == (96, 9)
-    assert plan["lut4_estimate"] == 96 * 42 + 9 * 28 + sortnet.LUT4_CONTROL
-    assert (plan["sort_levels"], plan["merge_levels"]) == (10, 6)
+    assert plan["block"] == 4
+    assert (plan["block_cx_full"], plan["sort_cx_full"] + plan["merge_cx_full"]) == (3, 86)
+    assert (plan["cx_full"], plan["cx_single"]) == (89, 9)
+    assert plan["lut4_estimate"] == 89 * 42 + 9 * 28 + sortnet.LUT4_CONTROL
+    assert (plan["block_levels"], plan["sort_levels"], plan["merge_levels"]) == (3, 7, 6)
+    plain = sortnet.evaluate(120, 30, 3, 3, 1)
+    assert (plain["cx_full"], plain["cx_single"], plain["sort_levels"]) == (96, 9, 10)
 
 
 @pytest.mark.parametrize("size,budget,width", [(120, 30, 3), (8, 1, 1), (96, 30, 4), (20, 5, 1),

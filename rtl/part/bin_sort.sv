@@ -35,6 +35,16 @@ module bin_sort
   localparam logic [31:0] SORT_X = SORT_CUTS[NET*32 +: 32];
   localparam int SORT_STAGES = count_ones(SORT_X) + 1;
 
+  // block sort network, one cycle's keys ahead of the delay chain
+  localparam int BLOCK = int'(NET_BLOCK[NET*8 +: 8]);
+  localparam int BLOCK_N = int'(BLOCK_WIRES[NET*8 +: 8]);
+  localparam int BLOCK_L = int'(BLOCK_LEVELS[NET*8 +: 8]);
+  localparam int BLOCK_C = int'(BLOCK_COUNT[NET*16 +: 16]);
+  localparam int BLOCK_T = int'(BLOCK_OFFSET[NET*16 +: 16]);
+  localparam int BLOCK_V = int'(BLOCK_LIVE_OFFSET[NET*16 +: 16]);
+  localparam logic [31:0] BLOCK_X = BLOCK_CUTS[NET*32 +: 32];
+  localparam int BLOCK_STAGES = BLOCK > 1 ? count_ones(BLOCK_X) + 1 : 0;
+
   // merge network
   localparam int MERGE_N = int'(MERGE_WIRES[NET*8 +: 8]);
   localparam int MERGE_L = int'(MERGE_LEVELS[NET*8 +: 8]);
@@ -48,8 +58,9 @@ module bin_sort
   // list leaves the loop exactly at SORT_LATENCY; PAD delay cycles at the
   // input make up the difference in every bin
   localparam int LEAD = SORT_LATENCY - SLOT_CYCLES;
-  localparam int PAD = LEAD - P - SORT_STAGES;
+  localparam int PAD = LEAD - P - SORT_STAGES - BLOCK_STAGES;
   localparam int CHAIN = PAD + P;
+  localparam int SPAN = BLOCK > 1 ? BLOCK : W;
 
   if (FOUND < 0) begin : no_network
     $error("bin_sort: tpg_sortnet_pkg has no network for this W, K and P");
@@ -60,21 +71,63 @@ module bin_sort
   if (count_ones(MERGE_X) != P - 1 || SLOT_CYCLES % P != 0) begin : bad_loop
     $error("bin_sort: merge register stages do not match P");
   end
+  if (BLOCK > 1 && (BLOCK < W || SORT_N < P * BLOCK)) begin : bad_block
+    $error("bin_sort: block sort does not match W");
+  end
+
+  // block sort, each cycle's keys sorted once before they pass the P group windows
+  wire [W*KEY_BITS-1:0] chain_in;
+
+  if (BLOCK > 1) begin : presort
+    logic [W*KEY_BITS-1:0] key_q;
+    wire [BLOCK_N*KEY_BITS-1:0] block_keys;
+
+    always_ff @(posedge clk) key_q <= key_in;
+
+    assign block_keys[W*KEY_BITS-1:0] = key_q;
+    if (BLOCK_N > W) begin : block_pad
+      assign block_keys[BLOCK_N*KEY_BITS-1:W*KEY_BITS] = '0;
+    end
+
+    sort_network #(
+      .WIRES(BLOCK_N),
+      .OUTPUTS(W),
+      .LEVELS(BLOCK_L),
+      .COUNT(BLOCK_C),
+      .LEVEL_BITS(NET_LEVEL_BITS),
+      .POS_BITS(NET_POS_BITS),
+      .TABLE(BLOCK_TABLE[BLOCK_T*NET_ENTRY_BITS +: BLOCK_C*NET_ENTRY_BITS]),
+      .LIVE(BLOCK_LIVE[BLOCK_V +: (BLOCK_L+1)*BLOCK_N]),
+      .CUTS(BLOCK_X)
+    ) block_sort (
+      .clk,
+      .keys_in(block_keys),
+      .keys_out(chain_in)
+    );
+  end else begin : direct_in
+    assign chain_in = key_in;
+  end
 
   // input delay and group collection
   logic [CHAIN*W*KEY_BITS-1:0] chain;
 
   if (CHAIN > 1) begin : delay
-    always_ff @(posedge clk) chain <= {chain[(CHAIN-1)*W*KEY_BITS-1:0], key_in};
+    always_ff @(posedge clk) chain <= {chain[(CHAIN-1)*W*KEY_BITS-1:0], chain_in};
   end else begin : direct
-    always_ff @(posedge clk) chain <= key_in;
+    always_ff @(posedge clk) chain <= chain_in;
   end
 
+  // cycle c of the group takes wires c*SPAN and up, the rest of its span is zero
   wire [SORT_N*KEY_BITS-1:0] group_keys;
 
-  assign group_keys[G*KEY_BITS-1:0] = chain[PAD*W*KEY_BITS +: G*KEY_BITS];
-  if (SORT_N > G) begin : group_pad
-    assign group_keys[SORT_N*KEY_BITS-1:G*KEY_BITS] = '0;
+  for (genvar c = 0; c < P; c++) begin : group_cycle
+    assign group_keys[c*SPAN*KEY_BITS +: W*KEY_BITS] = chain[(PAD+c)*W*KEY_BITS +: W*KEY_BITS];
+    if (SPAN > W) begin : span_pad
+      assign group_keys[(c*SPAN+W)*KEY_BITS +: (SPAN-W)*KEY_BITS] = '0;
+    end
+  end
+  if (SORT_N > P * SPAN) begin : group_pad
+    assign group_keys[SORT_N*KEY_BITS-1:P*SPAN*KEY_BITS] = '0;
   end
 
   wire [KEPT*KEY_BITS-1:0] sort_result;
