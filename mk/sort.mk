@@ -75,11 +75,12 @@ TEST_TARGETS += test-sum
 
 # the unit against its form before the block sort (SORT_EQUIV_REF), proven equivalent in yosys for
 # networks of every width, then once more on packages with a compare-exchange left out of every
-# group sort, which must fail; outside CI, because the wider group sorts take minutes each
+# group sort, which must fail. Width 3 is proven on 0/1 keys (the fifth field), because SAT on
+# their full 14-bit group sorts did not end within 19 minutes. Outside CI.
 .PHONY: equiv-sort
 SORT_EQUIV_REF ?= cd06d69
-SORT_EQUIV_CONFIGS ?= a,2,6,2 a,1,12,3 b,2,21,3 a,3,20,3 a,4,21,3
-SORT_EQUIV_PLANT ?= a,2,6,2 b,2,21,3
+SORT_EQUIV_CONFIGS ?= a,2,6,2 a,1,12,3 b,2,21,3 a,4,21,3 a,4,21,3,01 a,3,20,3,01 a,3,21,3,01
+SORT_EQUIV_PLANT ?= a,2,6,2 b,2,21,3 a,3,20,3,01
 
 equiv-sort:
 	rm -rf $(SORT_BUILD)/equiv

@@ -24,25 +24,59 @@ done
 # sorted_q is the first matched point; the front has no feedback, so equiv_simple proves
 # sorted_q from key_in over the front's depth (at most LEAD + 1 cycles), and equiv_induct the
 # merge loop, bank and sum
+# a configuration with a fifth field 01 is proven on keys whose lower 13 bits are zero, that is on
+# 0/1 keys; both fronts are comparator networks, so by the 0-1 principle that covers every key,
+# and it keeps the SAT problem of the wide group sorts small
 for config in "$@"; do
-  IFS=, read -r v w k p <<CONFIG
+  IFS=, read -r v w k p mode <<CONFIG
 $config
 CONFIG
-  name="${v}_w${w}_k${k}_p${p}"
+  name="${v}_w${w}_k${k}_p${p}${mode:+_$mode}"
   echo "$name" >> "$out/names"
+  ref_sources="$repo/rtl/part/tpg_timing_pkg.sv $out/ref/tpg_sortnet_ref_pkg_$v.sv $out/ref/sort_network_ref.sv $out/ref/bin_sort_ref.sv"
+  new_sources="$repo/rtl/part/tpg_timing_pkg.sv $packages/$v/tpg_sortnet_pkg.sv $repo/rtl/part/sort_network.sv $repo/rtl/part/bin_sort.sv"
+  if [ "$mode" = 01 ]; then
+    for side in ref new; do
+      unit=bin_sort; [ $side = ref ] && unit=bin_sort_ref
+      cat > "$out/${name}_$side.sv" <<WRAPPER
+module zero_one_$side (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            start,
+  input  logic [$w-1:0]       bits,
+  output logic [$k*14-1:0]    key_out,
+  output logic            done,
+  output logic [13:0]     discarded
+);
+  logic [$w*14-1:0] key_in;
+  for (genvar i = 0; i < $w; i++) begin : key
+    assign key_in[i*14 +: 14] = {bits[i], 13'b0};
+  end
+  $unit #(.W($w), .K($k), .P($p)) unit (.clk, .rst_n, .start, .key_in, .key_out, .done, .discarded);
+endmodule
+WRAPPER
+    done
+    gold=zero_one_ref; gate=zero_one_new; inner=unit.
+    read_ref="read_slang $ref_sources $out/${name}_ref.sv --top $gold"
+    read_new="read_slang $new_sources $out/${name}_new.sv --top $gate"
+  else
+    gold=bin_sort_ref; gate=bin_sort; inner=
+    read_ref="read_slang $ref_sources --top $gold -G W=$w -G K=$k -G P=$p"
+    read_new="read_slang $new_sources --top $gate -G W=$w -G K=$k -G P=$p"
+  fi
   cat > "$out/$name.ys" <<SCRIPT
-read_slang $repo/rtl/part/tpg_timing_pkg.sv $out/ref/tpg_sortnet_ref_pkg_$v.sv $out/ref/sort_network_ref.sv $out/ref/bin_sort_ref.sv --top bin_sort_ref -G W=$w -G K=$k -G P=$p
-read_slang $repo/rtl/part/tpg_timing_pkg.sv $packages/$v/tpg_sortnet_pkg.sv $repo/rtl/part/sort_network.sv $repo/rtl/part/bin_sort.sv --top bin_sort -G W=$w -G K=$k -G P=$p
+$read_ref
+$read_new
 proc
 setattr -mod -unset top *
 flatten
 opt_clean -purge
-rename -hide bin_sort_ref/w:chain* bin_sort_ref/w:group_keys* bin_sort_ref/w:sort_result bin_sort_ref/w:group_sort.* bin_sort_ref/c:chain* bin_sort_ref/c:group_sort.*
-rename -hide bin_sort/w:chain* bin_sort/w:group_keys* bin_sort/w:sort_result bin_sort/w:group_sort.* bin_sort/c:chain* bin_sort/c:group_sort.*
-rename -hide bin_sort/w:presort.* bin_sort/w:block_sort.* bin_sort/c:presort.* bin_sort/c:block_sort.*
-equiv_make bin_sort_ref bin_sort equiv
+rename -hide $gold/w:${inner}chain* $gold/w:${inner}group_keys* $gold/w:${inner}sort_result $gold/w:${inner}group_sort.* $gold/c:${inner}chain* $gold/c:${inner}group_sort.*
+rename -hide $gate/w:${inner}chain* $gate/w:${inner}group_keys* $gate/w:${inner}sort_result $gate/w:${inner}group_sort.* $gate/c:${inner}chain* $gate/c:${inner}group_sort.*
+rename -hide $gate/w:${inner}presort.* $gate/w:${inner}block_sort.* $gate/c:${inner}presort.* $gate/c:${inner}block_sort.*
+equiv_make $gold $gate equiv
 hierarchy -top equiv
-equiv_simple -seq 16 w:sorted_q %ci1 t:\$equiv %i
+equiv_simple -seq 16 w:${inner}sorted_q %ci1 t:\$equiv %i
 equiv_simple
 equiv_induct
 equiv_status -assert
