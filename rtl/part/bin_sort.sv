@@ -35,6 +35,15 @@ module bin_sort
   localparam logic [31:0] SORT_X = SORT_CUTS[NET*32 +: 32];
   localparam int SORT_STAGES = count_ones(SORT_X) + 1;
 
+  // merge network
+  localparam int MERGE_N = int'(MERGE_WIRES[NET*8 +: 8]);
+  localparam int MERGE_L = int'(MERGE_LEVELS[NET*8 +: 8]);
+  localparam int MERGE_C = int'(MERGE_COUNT[NET*16 +: 16]);
+  localparam int MERGE_T = int'(MERGE_OFFSET[NET*16 +: 16]);
+  localparam int MERGE_V = int'(MERGE_LIVE_OFFSET[NET*16 +: 16]);
+  localparam logic [31:0] MERGE_X = MERGE_CUTS[NET*32 +: 32];
+  localparam int HALF = MERGE_N / 2;
+
   // block sort network, one cycle's keys ahead of the delay chain
   localparam int BLOCK = int'(NET_BLOCK[NET*8 +: 8]);
   localparam int BLOCK_N = int'(BLOCK_WIRES[NET*8 +: 8]);
@@ -44,15 +53,6 @@ module bin_sort
   localparam int BLOCK_V = int'(BLOCK_LIVE_OFFSET[NET*16 +: 16]);
   localparam logic [31:0] BLOCK_X = BLOCK_CUTS[NET*32 +: 32];
   localparam int BLOCK_STAGES = BLOCK > 1 ? count_ones(BLOCK_X) + 1 : 0;
-
-  // merge network
-  localparam int MERGE_N = int'(MERGE_WIRES[NET*8 +: 8]);
-  localparam int MERGE_L = int'(MERGE_LEVELS[NET*8 +: 8]);
-  localparam int MERGE_C = int'(MERGE_COUNT[NET*16 +: 16]);
-  localparam int MERGE_T = int'(MERGE_OFFSET[NET*16 +: 16]);
-  localparam int MERGE_V = int'(MERGE_LIVE_OFFSET[NET*16 +: 16]);
-  localparam logic [31:0] MERGE_X = MERGE_CUTS[NET*32 +: 32];
-  localparam int HALF = MERGE_N / 2;
 
   // the first group reaches the merge LEAD cycles after start, so the last
   // list leaves the loop exactly at SORT_LATENCY; PAD delay cycles at the
