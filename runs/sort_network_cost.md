@@ -20,7 +20,8 @@ flip-flops the pipeline stages. The sum is the difference of the first two runs,
 registers (delay chain, group register, list and output bank) that of the last two. Totals weight
 each configuration by its number of bins. The release figures come from the same script run on an
 export of cd06d69 (`scripts/sort_cost.py --repo <export of cd06d69>`), the later ones from
-`make sort-cost` at 0b39294.
+`make sort-cost` at 0b39294. Commit 0eb65fa only moves the block sort's parameter declarations
+below those of the merge and gives the same netlist.
 
 ```
 make sort-cost PYTHON=/usr/bin/python3 JOBS=2
@@ -140,6 +141,10 @@ a 3,20,3 (0/1 keys). It did: 42, 56 and 7 cells unproven.
 `make test-sort` (68 generator tests, among them the 0/1 check of block and group sorts together
 and a planted missing compare-exchange in each, and the unit testbench on 13 bins in Verilator and
 the largest in Icarus against the Python reference) and `make test-sum` passed at 0b39294.
+`make lint`, `make test-map` (45 tests and the crossbar testbenches), `make test-model` (116
+tests), `make test-partition-late-lanes` (the partition of both variants against vectors of the
+bit-exact model) and fault row 3 of the planted-fault table (`scripts/faults.py run --only 3`,
+caught by `make test-sort`) passed at 0eb65fa.
 
 ## Full partition synthesis
 
