@@ -271,7 +271,10 @@ network. An unused crossbar slot has key 0 and never displaces a real cell with 
 
 Each sort unit collects the keys of *P_b* consecutive cycles, sorts the group with a Batcher
 odd-even merge sort and merges it into a running list of *K_b* keys. The merge computes only its
-upper *K_b* outputs, so the weakest keys are dropped at every merge. The list loop is cut into
+upper *K_b* outputs, so the weakest keys are dropped at every merge. The group is taken every
+cycle from a window that slides by one cycle, so in a bin of width 2 or more the keys of each
+cycle are sorted once as they arrive (the block sort), and the group sort starts at the Batcher
+round that merges these sorted cycles. The list loop is cut into
 *P_b* register stages (*P_b* divides 48). Every bin is padded to one common sort latency
 (``SORT_LATENCY``), the same in both variants.
 
