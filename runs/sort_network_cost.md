@@ -144,7 +144,14 @@ the largest in Icarus against the Python reference) and `make test-sum` passed a
 `make lint`, `make test-map` (45 tests and the crossbar testbenches), `make test-model` (116
 tests), `make test-partition-late-lanes` (the partition of both variants against vectors of the
 bit-exact model) and fault row 3 of the planted-fault table (`scripts/faults.py run --only 3`,
-caught by `make test-sort`) passed at 0eb65fa.
+caught by `make test-sort`) passed at 0eb65fa. The top-level testbench was run once at 0eb65fa with
+`tb/top/run_top.py --selftest --variants a b --length ci --jobs 2`, by mistake without the
+`--latency 1118` that `make test-top` passes, so every scenario that measures latency reported
+FAIL for having no stated latency; each of them measured 1,118 bit times, the release figure
+(1,138 and 1,142 from the early window edge). The planted-cell scenarios and the self-tests
+passed. Scenarios of B that had not finished at the time of this record, and the spy scenarios
+that reached the time-out of the run at a machine load of 33 to 45, are unchecked, and
+`make test-top` was not run again.
 
 ## Full partition synthesis
 
