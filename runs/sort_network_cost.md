@@ -149,9 +149,9 @@ caught by `make test-sort`) passed at 0eb65fa. The top-level testbench was run o
 `--latency 1118` that `make test-top` passes, so every scenario that measures latency reported
 FAIL for having no stated latency; each of them measured 1,118 bit times, the release figure
 (1,138 and 1,142 from the early window edge). The planted-cell scenarios and the self-tests
-passed. Scenarios of B that had not finished at the time of this record, and the spy scenarios
-that reached the time-out of the run at a machine load of 33 to 45, are unchecked, and
-`make test-top` was not run again.
+passed. Four scenarios of B (`spy_capture_word_right`, `spy_rearm_once`, `spy_rearm_twice` and
+`sums_energies`) reached the run's time-out at a machine load of 33 to 45, the run was stopped
+before its last scenarios of B, and `make test-top` was not run again, so those are unchecked.
 
 ## Full partition synthesis
 
