@@ -1695,7 +1695,7 @@ module tb_top #(
 
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
-    int last_bit, mismatched_events, compared, cut_frames;
+    int last_bit, mismatched_events, compared, cut_frames, partial_passing;
     string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
@@ -1758,6 +1758,7 @@ module tb_top #(
     mismatched_events = 0;
     compared = 0;
     cut_frames = 0;
+    partial_passing = 0;
     relock_masked_events = 0;
     relock_window_events = 0;
     for (int n = 0; n < event_count; n++) begin
@@ -1796,6 +1797,13 @@ module tb_top #(
           if (crc16(got) === got[15:0] && frame_equal(got, masked_mem[n * OUT_LANES + j], care))
             relock_masked++;
           continue;
+        end
+        // a frame other than the expected one that the downstream check would still accept
+        if (mode_mem[n * OUT_LANES + j] <= MODE_RESUME && crc16(got) === got[15:0]
+            && !frame_equal(got, want, care)) begin
+          partial_passing++;
+          $display("ERROR output lane %0d in event %0d: a frame other than the expected one passes the CRC",
+                   j, first_event + n);
         end
         if (mode_mem[n * OUT_LANES + j] != MODE_EXACT) begin
           string problem;
@@ -1875,6 +1883,9 @@ module tb_top #(
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events (%0d expected cut by a core reset), %0d events with differences",
              compared, event_count, cut_frames, mismatched_events);
+    $display("PARTIAL %0d frames differ from the expected frame and pass the CRC", partial_passing);
+    if (partial_passing > 0)
+      fail($sformatf("%0d frames that differ from the expected frame pass the CRC", partial_passing));
     if (relock_window_events > 0) begin
       $display("RELOCK events: %0d in the window, %0d with the lane masked, first delivered event %0d",
                relock_window_events, relock_masked_events, relock_first_event);
