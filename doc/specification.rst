@@ -962,12 +962,13 @@ counters from the next slot-zero pulse.
      - Event timing, slot crossing number, ``half``, control registers, counters, lane masks,
        both table banks, active bank, frame transmission, word domains and receivers.
    * - word_left (``RESET`` bit 1)
-     - Word counter (``count_valid`` = 0 until the next slot-zero pulse), receivers of lanes 0 to
-       11 (back to SCAN, tap 0, toggles kept), read side of output lanes 0 to 7 (zeros sent).
-     - Core, word_right, registers, counters, buffer contents, dividers and PLLs.
+     - Receivers of lanes 0 to 11 (back to SCAN, tap 0, toggles kept).
+     - Word counter and read side of output lanes 0 to 7 (reset only up to the first release
+       after a core power-on reset), core, word_right, registers, counters, buffer contents,
+       dividers and PLLs.
    * - word_right (``RESET`` bit 2)
-     - The same for lanes 12 to 23 and output lanes 8 to 15.
-     - Core, word_left, registers, counters, buffer contents, dividers and PLLs.
+     - The same for lanes 12 to 23.
+     - The same for output lanes 8 to 15, and word_left.
    * - lane *L* (``LANE_RESET``)
      - Receiver *L* (back to SCAN). Its buffer is swept invalid and its cells are masked.
      - Every other lane, the word counter, all core state.
@@ -978,8 +979,9 @@ counters from the next slot-zero pulse.
 Inside the partition every word domain reset passes one more flop of its word clock before use.
 Each receiver has its own flop, which also takes the synchronized ``LANE_RESET`` bit, and two more
 serve the word counter with the output buffers and the arrival snapshot with the reset flag that
-the core synchronizes for the error counters. This keeps every route from the shell's reset flop
-short. All units of a domain therefore enter and leave the reset one word after
+the core synchronizes for the error counters. The flop of the word counter also takes the core
+power-on reset through the settings synchronizer of the domain. This keeps every route from the
+shell's reset flop short. All units of a domain therefore enter and leave the reset one word after
 ``rst_word_left_n`` or ``rst_word_right_n`` changes at the boundary, and a receiver enters and
 leaves a lane reset one word after the synchronizer. The rules below count from the reset as the
 units see it. The core datapath reset and the power-on reset have no added flop.

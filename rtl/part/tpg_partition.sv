@@ -134,16 +134,23 @@ module tpg_partition
   // Each domain reset passes one more word flop before use, one per lane next to its receiver
   // and two kept copies for the counter and output side and for the status side, so that no
   // shell flop drives a whole side. Every unit of the domain sees the reset a word after the port.
+  // The counter and output side takes the domain reset only up to its first release after a
+  // core power-on reset, so a host reset of the domain never cuts an output frame.
   logic [1:0] rst_timing_n;
   logic [1:0] rst_status_n;
+  logic [1:0] powered_word;
 
   for (genvar s = 0; s < 2; s++) begin : side
     logic timing_reset_n;
     logic status_reset_n;
+    logic output_started;
+
+    always_ff @(posedge clk_word[s])
+      output_started <= powered_word[s] && (output_started || rst_word_n[s]);
 
     (* keep *)
     always_ff @(posedge clk_word[s])
-      timing_reset_n <= rst_word_n[s];
+      timing_reset_n <= rst_word_n[s] || output_started;
 
     (* keep *)
     always_ff @(posedge clk_word[s])
@@ -161,11 +168,11 @@ module tpg_partition
       .count_valid(count_valid[s])
     );
 
-    // quasi-static host settings
-    sync_bit #(.WIDTH(1 + 4 + SIDE_LANES)) settings_sync (
+    // quasi-static host settings and the core power-on reset
+    sync_bit #(.WIDTH(2 + 4 + SIDE_LANES)) settings_sync (
       .clk(clk_word[s]),
-      .d({half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
-      .q({half_word[s], good_frames_word[s], lane_reset_word[s]})
+      .d({rst_por_core_n, half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
+      .q({powered_word[s], half_word[s], good_frames_word[s], lane_reset_word[s]})
     );
 
     // Output buffer read position of the side, registered once next to the word counter. Byte k

@@ -43,6 +43,9 @@ WRITE_ISSUE_PS = 40 * SCK_PS
 READ_ISSUE_PS = 16 * SCK_PS
 TRANSFER_PS = 57 * SCK_PS + 20000.0 + 2 * SCK_PS
 
+# frame bits that a word domain resuming in the middle of a frame replaced with zeros
+BLIND_BITS = 60
+
 # status nibble and CRC of the output frame
 STATUS_FLAGS_BITS = (13, 14)
 CRC_BITS = range(368, 384)
@@ -68,9 +71,6 @@ CMD_CLEAR = 8
 
 # frame structure of an output lane in one event, beyond the bit mask of care.hex
 MODE_EXACT = 0
-MODE_CUT = 3          # expected bits, then zeros to the end (word domain reset in the frame)
-MODE_ZERO = 4         # all zeros (word domain in reset)
-MODE_RESUME = 5       # zeros, then the expected bits to the end (word counter reloaded in the frame)
 MODE_RELOCK = 8       # the expected frames or those with the relocking lane masked (relock window)
 MODE_FREE = 15
 
@@ -262,6 +262,9 @@ class Scenario:
             if step == 2:
                 return [0] * CELLS
             return [self.rng.randrange(128 if step == 1 else 64) for _ in range(CELLS)]
+        if profile == "sparse":
+            # few cells a lane, so that most bins keep every nonzero cell and send a zero sum
+            return [self.rng.randrange(1, 128) if self.rng.random() < 0.06 else 0 for _ in range(CELLS)]
         result = []
         for _ in range(CELLS):
             draw = self.rng.random()
@@ -289,6 +292,9 @@ class Scenario:
         self.relock = None
         self.marker_cells = {}
         self.relock_bounds = RELOCK_BOUND_WORDS
+        self.blind_heads = []
+        self.blind_lanes = []
+        self.energy_override = {}
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -297,6 +303,8 @@ class Scenario:
         for lane in range(LANES):
             for m in range(self.periods):
                 energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane, m)
+                for cell, value in self.energy_override.get((lane, m), {}).items():
+                    energies[cell] = value
                 if lane in self.marker_cells and m >= self.marker_cells[lane][0]:
                     first, pattern = self.marker_cells[lane]
                     energies = self.plant_marker(energies, pattern, m - first)
@@ -515,7 +523,6 @@ class Scenario:
             release_ps = self.event_time(event + length, 5)
             in_lanes = [lane for lane in (range(0, 12) if side == "left" else range(12, 24))
                         if self.present[lane]]
-            out_lanes = range(0, 8) if side == "left" else range(8, 16)
             locked = sum(1 << lane for lane in in_lanes)
             self.at(assert_ps - WRITE_ISSUE_PS, "reset %d" % bit)
             self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS,
@@ -530,13 +537,7 @@ class Scenario:
                 self.set_quiet(lane, first, event + length + settle - self.shift[lane])
                 for n in range(event, event + length + 1):
                     self.lane_reset[n][lane] = True
-            # output lanes of the domain send zeros from the reset on and resume at word 0 of
-            # the first slot-zero pulse after the release, in the middle of a frame
-            for j in out_lanes:
-                self.mode[event - 2][j] = MODE_CUT
-                for n in range(event - 1, event + length - 1):
-                    self.mode[n][j] = MODE_ZERO
-                self.mode[event + length - 1][j] = MODE_RESUME
+            # the output lanes of the domain keep sending whole frames through the reset
             return
 
         if kind == "lane_reset":
@@ -654,6 +655,15 @@ class Scenario:
             if item.get("jitter_ps"):
                 self.disturb[lane] = (-1, 0.0, float(item["jitter_ps"]), 0)
             self.relock_window(lane, event, release_event, self.relock_bounds[kind])
+            return
+
+        if kind == "blind_head":
+            # the first 60 bits of one output lane's frame in the event, the part that a resume
+            # in the middle of the frame replaces with zeros, are made a multiple of the CRC
+            # polynomial, so such a partial frame would pass the CRC downstream
+            if self.blind_heads:
+                raise ValueError("one blind head per scenario, it sets the crossing numbers")
+            self.blind_heads.append((event, item["side"]))
             return
 
         if kind == "spy":
@@ -809,7 +819,12 @@ class Scenario:
             if item.get("variants") and self.variant not in item["variants"]:
                 continue
             self.action(item)
+        draws = self.rng.getstate()
         self.finish_frames()
+        if self.blind_heads:
+            self.make_blind_heads()
+            self.rng.setstate(draws)
+            self.finish_frames()
         for (lane, m), bits in self.dropouts.items():
             idle = ((1 << bits) - 1) if self.idle_level else 0
             self.frames[lane][m] = put_bits(self.frames[lane][m], 0, bits, idle)
@@ -819,6 +834,8 @@ class Scenario:
                              % (layout, self.map.get("field_layout")))
         if self.case.get("sums_change"):
             self.check_sums_change()
+        if self.case.get("sums_all_kept"):
+            self.check_sums_all_kept()
 
         scenario = self.model_events()
         plant = self.case.get("plant")
@@ -839,6 +856,11 @@ class Scenario:
                 raise ValueError("the planted cell does not change the output of event %d" % n)
         (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
         outputs = run_model(self.map_path, scenario)
+        for n, j in self.blind_lanes:
+            frame = outputs[n].frames[j]
+            resumed = frame & ((1 << (FRAME_BITS - BLIND_BITS)) - 1)
+            if resumed == frame or crc16_bits(resumed >> 16, FRAME_BITS - 16) != frame & 0xFFFF:
+                raise ValueError("output lane %d of event %d would not pass its CRC without its head" % (j, n))
         expected = {}
         with open(out / "model_frames.txt", "w") as handle:
             for n, output in enumerate(outputs):
@@ -1025,6 +1047,88 @@ class Scenario:
                  if value != 127 * (b["size"] - b["budget"])]
         if short:
             raise ValueError("bins %s never reach their full-scale sum" % short)
+
+    def make_blind_heads(self):
+        # the head of one output lane of the side shows two ranks of one bin whose cells the event
+        # delivers: the upper one and every rank above it at full scale, the lower one at a lower
+        # energy, and zeros elsewhere. The crossing number and the cells are chosen so that the
+        # head is a multiple of the CRC polynomial
+        outputs = run_model(self.map_path, self.model_events())
+        payload = self.map.get("lane_payload_bits", 352)
+        head = BLIND_BITS - 16
+        mask = (1 << head) - 1
+
+        def syndrome(word, offset):
+            shift = head - 20 - offset
+            placed = (word << shift if shift >= 0 else word >> -shift) & mask
+            return crc16_bits(placed, BLIND_BITS, init=0)
+
+        def search(n, j, status, delivered):
+            low = j * payload
+            inside = [f for f in self.map["fields"]
+                      if f["offset"] < low + head and f["offset"] + f["width"] > low]
+            for chosen in inside:
+                entry = self.map["bins"][chosen["bin"]]
+                ranks = {f["rank"]: f["offset"] - low for f in self.map["fields"]
+                         if f["kind"] == "cell" and f["bin"] == chosen["bin"]}
+                upper = min(f["rank"] for f in inside if f["kind"] == "cell" and f["bin"] == chosen["bin"])
+                if chosen["kind"] != "cell" or chosen["rank"] != upper or upper + 2 > entry["budget"]:
+                    continue
+                cells = sorted((c for c in entry["cells"] if delivered[c["lane"]]), key=lambda c: c["local_id"])
+                if len(cells) < upper + 2:
+                    continue
+                # ranks above the upper one take the cells of lowest local identifier
+                fillers = cells[:upper]
+                rest = cells[upper:]
+                energies = {syndrome(e << 13, ranks[upper + 1]): e for e in range(1, 127)}
+                top = [syndrome(127 << 13 | c["global_address"], ranks[upper]) for c in rest]
+                second = [syndrome(c["global_address"], ranks[upper + 1]) for c in rest]
+                for k in range(3564):
+                    xing = (self.xing(n) + k) % 3564
+                    header = crc16_bits(((xing << 4) | status) << head, BLIND_BITS, init=0)
+                    for a in range(len(rest)):
+                        for b in range(len(rest)):
+                            e = energies.get(header ^ top[a] ^ second[b]) if a != b else None
+                            if e:
+                                values = {id(c): 127 for c in fillers}
+                                values[id(rest[a])] = 127
+                                values[id(rest[b])] = e
+                                return inside, values, xing
+            return None
+
+        self.blind_lanes = []
+        for n, side in self.blind_heads:
+            for j in (range(0, 8) if side == "left" else range(8, 16)):
+                found = search(n, j, outputs[n].status, outputs[n].delivered)
+                if found:
+                    break
+            if not found:
+                raise ValueError("no blind head on the %s side in event %d" % (side, n))
+            inside, values, xing = found
+            self.first_xing = (xing - 32 * n) % 3564
+            for f in inside:
+                for cell in self.map["bins"][f["bin"]]["cells"]:
+                    m = n - self.shift[cell["lane"]]
+                    self.energy_override.setdefault((cell["lane"], m), {})[cell["cell"]] = values.get(id(cell), 0)
+            self.blind_lanes.append((n, j))
+
+    def check_sums_all_kept(self):
+        # every bin must, in some compared event, keep all of its nonzero cells, at least one
+        kept = set()
+        for n in range(self.first, self.first + self.count):
+            sums = self.discarded_sums(n)
+            for b, value in zip(self.map["bins"], sums):
+                nonzero = 0
+                for c in b["cells"]:
+                    m = n - self.shift[c["lane"]]
+                    if 0 <= m < self.periods and self.nbits[c["lane"]][m] == FRAME_BITS \
+                            and (self.enable[n] >> c["lane"]) & 1:
+                        nonzero += (self.frames[c["lane"]][m] >> (FRAME_BITS - 27 - 7 * c["cell"])) & 0x7F != 0
+                if value == 0 and 0 < nonzero <= b["budget"]:
+                    kept.add(b["index"])
+        missing = [b["index"] for b in self.map["bins"] if b["index"] not in kept]
+        if missing:
+            raise ValueError("bins %s never keep all of their nonzero cells" % missing)
 
     def startup_lanes(self):
         # lanes that must be locked before the start-up resync: present and sending at the start
