@@ -296,6 +296,20 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        issued 1.70 µs later at 25 MHz, inside the 2.13 µs of 256 words. Two whole transfers are
        at least 2.34 µs apart. A capture can meet only one later command, because two more need
        3.40 µs.
+   * - spy capture start in the last word of a running capture
+     - A start command that reaches a side in the word in which it stores word 255 of a capture,
+       or in the word after, starts the next capture in that word after, 257 words after the
+       start of the running one, exactly as a command that reaches it earlier. The running
+       capture ends whole, and the side's bit of ``SPY_CONTROL`` stays 0 until the later capture
+       has ended, because the end of the running capture carries the count of the earlier
+       command. A command that reaches the side later starts its capture in the word it arrives.
+   * - ``SPY_DATA`` read against a running capture
+     - The read is answered ``8'h01`` and advances the pointer as at any other time, and it does
+       not disturb the capture. The data is defined per side only while that side's bit of
+       ``SPY_CONTROL`` reads 1. During a capture the bits of a side are those of the running
+       capture where it has already stored the word, those of the earlier capture where it has
+       not, and undefined where the two meet in the same word, because the buffer is read on the
+       core clock and written on the word clock with no ordering between them.
 
 
 Access during and after reset
