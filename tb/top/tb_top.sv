@@ -430,8 +430,16 @@ module tb_top #(
   int expected_ref_arrival = -1;
   real input_shift_ps = 0.0;
 
+  // grid move of a resync: compared events from grid_event on sit grid_words later
+  int grid_event = -1;
+  int grid_words = 0;
+
   initial begin
     int value;
+    if ($value$plusargs("grid_event=%d", value))
+      grid_event = value;
+    if ($value$plusargs("grid_words=%d", value))
+      grid_words = value;
     if ($value$plusargs("xing_trim=%d", value))
       fixed_trim = value;
     if ($value$plusargs("expect_ref_arrival=%d", value))
@@ -1610,7 +1618,14 @@ module tb_top #(
   localparam logic [3:0] MODE_CUT = 4'h3;
   localparam logic [3:0] MODE_ZERO = 4'h4;
   localparam logic [3:0] MODE_RESUME = 4'h5;
+  localparam logic [3:0] MODE_MARKED = 4'h6;
+  localparam logic [3:0] MODE_GRID = 4'h7;
   localparam logic [3:0] MODE_RELOCK = 4'h8;
+
+  // a frame with a good CRC that carries data: anything but a blank frame with a zero payload
+  function automatic bit passes_with_data(input logic [FRAME_BITS-1:0] got);
+    return crc16(got) === got[15:0] && !(got[371] === 1'b1 && got[367:16] === '0);
+  endfunction
 
   function automatic string structure_error(input logic [3:0] mode, input logic [FRAME_BITS-1:0] got,
                                             input logic [FRAME_BITS-1:0] want,
@@ -1695,7 +1710,8 @@ module tb_top #(
 
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
-    int last_bit, mismatched_events, compared, cut_frames, partial_passing;
+    int last_bit, mismatched_events, compared, cut_frames, partial_passing, marked_frames;
+    int grid_bits;
     string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
@@ -1759,6 +1775,7 @@ module tb_top #(
     compared = 0;
     cut_frames = 0;
     partial_passing = 0;
+    marked_frames = 0;
     relock_masked_events = 0;
     relock_window_events = 0;
     for (int n = 0; n < event_count; n++) begin
@@ -1783,6 +1800,46 @@ module tb_top #(
         if (care === {FRAME_BITS{1'b0}})
           continue;
         last_bit = int'($floor((t_in + lane_latency[j] - out_phase[j]) / BIT_PS + 0.5)) - 1;
+        grid_bits = grid_event >= 0 ? 4 * grid_words : 0;
+        if (grid_event >= 0 && n >= grid_event)
+          last_bit += grid_bits;
+
+        // around a grid move the downstream board may count on either grid: a frame that passes
+        // the CRC there must be a blank one, and the frame cut by the move must be whole or marked
+        if (mode_mem[n * OUT_LANES + j] inside {MODE_MARKED, MODE_GRID}) begin
+          logic [FRAME_BITS-1:0] moved;
+          bit moved_clean;
+          received(j, last_bit + grid_bits, moved, moved_clean);
+          received(j, last_bit, got, clean);
+          compared++;
+          if (moved_clean && passes_with_data(moved)) begin
+            partial_passing++;
+            $display("ERROR output lane %0d at event %0d on the new grid: a frame with data passes the CRC",
+                     j, first_event + n);
+          end
+          if (!clean) begin
+            event_bad = 1;
+            lanes_missing = {lanes_missing, $sformatf(" %0d", j)};
+          end else if (mode_mem[n * OUT_LANES + j] == MODE_GRID) begin
+            if (passes_with_data(got)) begin
+              partial_passing++;
+              $display("ERROR output lane %0d at event %0d on the old grid: a frame with data passes the CRC",
+                       j, first_event + n);
+            end
+          end else if (crc16(got) === got[15:0] && frame_equal(got, want, care)) begin
+            ;
+          end else if (got[15:0] === ~crc16(got) && got[383:372] === want[383:372]) begin
+            marked_frames++;
+          end else begin
+            event_bad = 1;
+            lanes_structure = {lanes_structure, $sformatf(" %0d (cut by the grid move, neither whole nor marked%s)",
+                                                          j, crc16(got) === got[15:0] ? ", passes the CRC" : "")};
+            if (crc16(got) === got[15:0])
+              partial_passing++;
+          end
+          continue;
+        end
+
         received(j, last_bit, got, clean);
         compared++;
         if (!clean) begin
@@ -1883,6 +1940,9 @@ module tb_top #(
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events (%0d expected cut by a core reset), %0d events with differences",
              compared, event_count, cut_frames, mismatched_events);
+    if (grid_event >= 0)
+      $display("GRID moved %0d words from event %0d, %0d frames cut by the move and marked",
+               grid_words, first_event + grid_event, marked_frames);
     $display("PARTIAL %0d frames differ from the expected frame and pass the CRC", partial_passing);
     if (partial_passing > 0)
       fail($sformatf("%0d frames that differ from the expected frame pass the CRC", partial_passing));

@@ -54,6 +54,7 @@ CRC_BITS = range(368, 384)
 REG_COMMAND = 0x0001
 REG_STATUS = 0x0002
 REG_REF_LANE = 0x0003
+REG_SLOT_OFFSET = 0x0004
 REG_GOOD_FRAMES = 0x0006
 REG_LANE_ENABLE_LO = 0x0008
 REG_LANE_ENABLE_HI = 0x0009
@@ -71,6 +72,8 @@ CMD_CLEAR = 8
 
 # frame structure of an output lane in one event, beyond the bit mask of care.hex
 MODE_EXACT = 0
+MODE_MARKED = 6       # the expected frame, or one that carries the complement of its own CRC (grid move)
+MODE_GRID = 7         # not compared; on the old and the new grid it passes the CRC only as a blank frame
 MODE_RELOCK = 8       # the expected frames or those with the relocking lane masked (relock window)
 MODE_FREE = 15
 
@@ -214,6 +217,7 @@ class Scenario:
         self.unseeded = [n < self.first for n in range(self.periods)]
 
         self.commands = []
+        self.grid_move = None
         self.spy_armed = False
         self.spy_end_ps = 0.0
         self.lane_setup()
@@ -484,6 +488,34 @@ class Scenario:
             self.blank[event - 1] = True
             self.blank[event] = True
             self.unseeded[event] = True
+            return
+
+        if kind == "grid_move":
+            # SLOT_OFFSET moves by k core cycles, then a resync lands at slot 20 of the event before
+            # the jump, which loads slot k (48 + k for a negative k). The output grid moves 2k words
+            # earlier. The frame on the wire at the jump (two events back) is cut, so it must come
+            # whole or marked. With k > 0 the old grid's last event is stretched to the new slot
+            # zero and the next reference frame falls outside every window, so three events pass
+            # without a comparable frame, two with k < 0
+            step = int(item["offset"])
+            offset = self.slot_offset + step
+            land = self.event_time(event - 1, 20)
+            self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
+            self.write_at(land, REG_COMMAND, CMD_RESYNC)
+            self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_check")
+            settled = event + (2 if step > 0 else 1)
+            for n in range(event - 1, settled):
+                self.blank[n] = True
+                self.unseeded[n] = True
+            for j in range(OUT_LANES):
+                self.mode[event - 2][j] = MODE_MARKED
+                for n in range(event - 1, settled):
+                    self.mode[n][j] = MODE_GRID
+            for lane in range(LANES):
+                self.arrival_at[(lane, event)] = self.lane_arrival(lane, event) + 2 * step
+            if self.grid_move:
+                raise ValueError("one grid move per scenario")
+            self.grid_move = (settled, -2 * step)
             return
 
         if kind == "resync_refused":
@@ -991,6 +1023,9 @@ class Scenario:
                 raise ValueError("power_on outcome %r not understood" % power_on.get("outcome"))
             plusargs["refused_clock_status"] = int(power_on["clock_status"])
             plusargs["refused_phase_status"] = int(power_on["phase_status"])
+        if self.grid_move:
+            plusargs["grid_event"] = self.grid_move[0] - self.first
+            plusargs["grid_words"] = self.grid_move[1]
         if self.relock:
             plusargs["relock_lane"] = self.relock[0]
             plusargs["relock_bound"] = self.relock[3]
