@@ -49,6 +49,7 @@ module tpg_partition
   logic                 measure_done;
   logic                 resync_done;
   logic                 resync_refused;
+  logic                 regrid;
   logic                 measure_req_left;
   logic                 measure_req_right;
   logic                 measure_ack_left;
@@ -116,6 +117,8 @@ module tpg_partition
   logic [1:0][6:0]  read_position;
   logic [1:0]       count_valid;
   logic [1:0]       half_word;
+  logic [1:0]       regrid_word;
+  logic [1:0]       read_holding;
   logic [1:0][3:0]  good_frames_word;
   logic [1:0][SIDE_LANES-1:0] lane_reset_word;
   logic [1:0]       measure_request_word;
@@ -168,11 +171,11 @@ module tpg_partition
       .count_valid(count_valid[s])
     );
 
-    // quasi-static host settings and the core power-on reset
-    sync_bit #(.WIDTH(2 + 4 + SIDE_LANES)) settings_sync (
+    // quasi-static host settings, the core power-on reset and the grid move of a resync
+    sync_bit #(.WIDTH(3 + 4 + SIDE_LANES)) settings_sync (
       .clk(clk_word[s]),
-      .d({rst_por_core_n, half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
-      .q({powered_word[s], half_word[s], good_frames_word[s], lane_reset_word[s]})
+      .d({rst_por_core_n, regrid, half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
+      .q({powered_word[s], regrid_word[s], half_word[s], good_frames_word[s], lane_reset_word[s]})
     );
 
     // Output buffer read position of the side, registered once next to the word counter. Byte k
@@ -182,12 +185,40 @@ module tpg_partition
     localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
 
     logic [6:0] read_shifted;
+    logic [6:0] read_target;
+    logic [6:0] read_continued;
+    logic       read_moved;
+    logic       read_finishing;
+    logic       position_valid;
 
     assign read_shifted = word_count_next[s] + 7'(EVENT_WORDS - READ_WORD) - 7'(half_word[s]);
+    assign read_target = read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
+                                                         : read_shifted;
+    assign read_continued = read_position[s] == 7'(EVENT_WORDS - 1) ? '0 : read_position[s] + 7'd1;
+
+    // A grid move (a reload that moves the count, half changing or regrid) lets the frame on the
+    // wire finish on its own position count, which the core also keeps. Zeros are then sent up to
+    // the first frame start of the new grid after regrid falls. Position 0 is the last nibble.
+    assign read_moved = read_finishing || (position_valid && count_valid[s] && !read_holding[s]
+                        && (read_target != read_continued || regrid_word[s]));
 
     always_ff @(posedge clk_word[s])
-      read_position[s] <= read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
-                                                          : read_shifted;
+      if (!rst_timing_n[s]) begin
+        position_valid <= 1'b0;
+        read_finishing <= 1'b0;
+        read_holding[s] <= 1'b0;
+      end else begin
+        position_valid <= count_valid[s];
+        if (read_holding[s]) begin
+          read_holding[s] <= regrid_word[s] || read_target != '0;
+        end else if (read_moved) begin
+          read_finishing <= read_position[s] != '0;
+          read_holding[s] <= read_position[s] == '0;
+        end
+      end
+
+    always_ff @(posedge clk_word[s])
+      read_position[s] <= read_moved && read_position[s] != '0 ? read_continued : read_target;
 
     logic [95:0] arrival_now;
     for (genvar i = 0; i < SIDE_LANES; i++) begin : arrival_lane_pack
@@ -508,7 +539,8 @@ module tpg_partition
     .payload,
     .out_byte,
     .out_index,
-    .out_valid
+    .out_valid,
+    .regrid
   );
 
   for (genvar j = 0; j < OUT_LANES; j++) begin : out_lane
@@ -522,7 +554,7 @@ module tpg_partition
       .clk_word(clk_word[SIDE]),
       .rst_word_n(rst_timing_n[SIDE]),
       .position(read_position[SIDE]),
-      .count_valid(count_valid[SIDE]),
+      .count_valid(count_valid[SIDE] && !read_holding[SIDE]),
       .tx_word(tx_word[j*4 +: 4])
     );
   end

@@ -18,7 +18,8 @@ module tx_frame
 
   output logic [OUT_LANES*8-1:0] out_byte,
   output logic [5:0]             out_index,
-  output logic                   out_valid
+  output logic                   out_valid,
+  output logic                   regrid
 );
 
   localparam int FRAME_BYTES = FRAME_BITS / 8;
@@ -71,7 +72,47 @@ module tx_frame
   logic                  next_valid;
   logic                  next_first;
 
-  assign load = slot == LOAD_SLOT;
+  // A resync jump that moves slot zero finishes the frame in progress on its own byte count, with
+  // its payload zeroed and its CRC complemented. Loads are ignored until that frame ends, and zero
+  // bytes follow until the next load, so no frame of either grid is cut. regrid holds the output
+  // read side at zeros from the end of that frame on the wire. It falls at the first slot zero
+  // after the frame ends, so the first frame start that the read side takes is of a later load.
+  logic last_slot;
+  logic grid_jump;
+  logic completing;
+  logic idle_zero;
+  logic silent;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      last_slot <= 1'b0;
+    else
+      last_slot <= slot == CAPTURE_SLOT;
+
+  assign grid_jump = last_slot && slot != '0;
+  assign load = slot == LOAD_SLOT && !grid_jump && (!completing || following_first);
+  assign silent = (idle_zero || (completing && following_first)) && !load;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      completing <= 1'b0;
+      idle_zero <= 1'b0;
+      regrid <= 1'b0;
+    end else if (grid_jump) begin
+      completing <= 1'b1;
+      idle_zero <= 1'b0;
+      regrid <= 1'b1;
+    end else begin
+      if (completing && following_first) begin
+        completing <= 1'b0;
+        idle_zero <= !load;
+      end else if (load) begin
+        idle_zero <= 1'b0;
+      end
+      if (slot == '0 && !completing)
+        regrid <= 1'b0;
+    end
+
   assign next_valid = load || out_valid;
   assign next_index = load || !out_valid ? '0 : following_index;
   assign next_first = load || following_first;
@@ -124,12 +165,12 @@ module tx_frame
       frame_xing <= event_xing[3:0];
       frame_status <= header_status;
       frame_zero <= header_status[3];
-    end else if (!core_active && (following_second || following_payload))
+    end else if ((!core_active || grid_jump) && (following_second || following_payload))
       frame_zero <= 1'b1;
 
-  // A frame whose header left with blank = 0 and whose payload a core reset then zeroed is sent
-  // with its CRC complemented, so the downstream check rejects it. frame_zero stops following the
-  // reset after the last payload byte, so both CRC bytes take the same decision.
+  // A frame whose header left with blank = 0 and whose payload a core reset or a jump then zeroed
+  // is sent with its CRC complemented, so the downstream check rejects it. frame_zero stops
+  // following the reset after the last payload byte, so both CRC bytes take the same decision.
   logic frame_cut;
 
   assign frame_cut = frame_zero && !frame_status[3];
@@ -161,7 +202,9 @@ module tx_frame
         out_byte[j*8 +: 8] <= '0;
         crc <= 16'hFFFF;
       end else if (next_valid) begin
-        if (next_first) begin
+        if (silent) begin
+          out_byte[j*8 +: 8] <= '0;
+        end else if (next_first) begin
           out_byte[j*8 +: 8] <= event_xing[11:4];
           crc <= crc_first;
         end else begin

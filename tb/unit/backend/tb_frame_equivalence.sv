@@ -1,7 +1,9 @@
 // the frame builder against its previous one-step form, cycle by cycle, with slot counter jumps
 // from slot 47, core datapath resets at any cycle and header inputs that change every cycle. The
 // previous form has no cut marking, so its CRC bytes are complemented here wherever a frame
-// should carry it.
+// should carry it. It also restarts its frame at the first load after a jump that moves slot
+// zero, so from such a jump to the first load that the frame builder takes the builder is checked
+// on its own rules instead.
 module tb_frame_equivalence;
   import tpg_timing_pkg::*;
   import tpg_map_pkg::*;
@@ -34,8 +36,10 @@ module tb_frame_equivalence;
   tx_frame frame (
     .clk, .rst_n, .slot, .core_active, .slot_xing, .xing_valid,
     .blank_request(status[3]), .lane_masked(status[2]), .crc_error(status[1]), .bank(status[0]),
-    .payload_index, .payload, .out_byte, .out_index, .out_valid
+    .payload_index, .payload, .out_byte, .out_index, .out_valid, .regrid
   );
+
+  logic regrid;
 
   packer reference_pack (
     .cells, .sums({NUM_BINS*SUM_BITS{1'b0}}), .payload_index(reference_index), .payload(reference_payload)
@@ -55,6 +59,16 @@ module tb_frame_equivalence;
   int frames = 0;
   int hold = 0;
 
+  // grid move state, see the checks below
+  bit moving = 0;
+  bit finishing = 0;
+  bit move_header_blank;
+  int moves = 0;
+  int move_marked = 0;
+  int move_blank = 0;
+  int last_index;
+  logic [15:0] own_crc [OUT_LANES];
+
   initial begin
     fault = $test$plusargs("fault");
     unmarked = $test$plusargs("unmarked");
@@ -64,9 +78,13 @@ module tb_frame_equivalence;
       cycle++;
       rst_n = cycle > 3;
       if (slot == 6'd47) begin
-        if ($urandom_range(0, 15) == 0) begin
+        if ($urandom_range(0, 15) == 0 && !moving && cycle > 100) begin
           slot = 6'($urandom_range(0, 47));
           jumps++;
+          if (slot != '0) begin
+            moving = 1;
+            moves++;
+          end
         end else
           slot = '0;
       end else
@@ -90,8 +108,10 @@ module tb_frame_equivalence;
     end
     $display("frames: %0d cut and marked (%0d from the header cycle, %0d with the reset ended before the CRC), %0d with a reset in the CRC bytes only, %0d blank inside a reset",
              cut_frames, header_cuts, released_cuts, crc_only_frames, inside_frames);
+    $display("moves: %0d, %0d frames cut by a move and marked, %0d blank", moves, move_marked, move_blank);
     if (errors == 0 && frames > 1000 && jumps > 100 && cut_frames > 100 && header_cuts > 0
-        && released_cuts > 0 && crc_only_frames > 0 && inside_frames > 0)
+        && released_cuts > 0 && crc_only_frames > 0 && inside_frames > 0 && move_marked > 20
+        && move_blank > 0)
       $display("PASS tb_frame_equivalence: %0d cycles, %0d frames, %0d slot jumps", CYCLES, frames, jumps);
     else
       $display("FAIL tb_frame_equivalence: %0d errors, %0d frames, %0d slot jumps", errors, frames, jumps);
@@ -152,8 +172,66 @@ module tb_frame_equivalence;
   assign expected_byte = reference_byte ^ {OUT_LANES*8{expect_cut && !unmarked && reference_valid
                                                       && reference_out_index >= 6'd46}};
 
-  always @(negedge clk)
-    if (rst_n) begin
+  function automatic logic [15:0] crc_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] next;
+    next = crc;
+    for (int i = 7; i >= 0; i--)
+      next = {next[14:0], 1'b0} ^ ((next[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    return next;
+  endfunction
+
+  task automatic move_error(input string text);
+    if (errors < 10)
+      $display("FAIL cycle %0d slot %0d: %s", cycle, slot, text);
+    errors++;
+  endtask
+
+  // grid move: the frame on the wire at the jump runs on to byte 47 with zero payload from byte 10
+  // and the complement of the CRC over its own bytes (the CRC itself with a blank header), then
+  // zero bytes follow up to the first load taken after it, where the compare resumes
+  always @(negedge clk) begin
+    bit was_moving;
+    was_moving = moving;
+    if (rst_n && moving && !finishing && frame.grid_jump) begin
+      finishing = 1;
+      last_index = int'(out_index) - 1;
+    end
+    if (rst_n && out_valid) begin
+      for (int j = 0; j < OUT_LANES; j++)
+        own_crc[j] = out_index == 6'd0 ? crc_byte(16'hFFFF, seen_byte[j*8 +: 8])
+                   : out_index <= 6'd45 ? crc_byte(own_crc[j], seen_byte[j*8 +: 8]) : own_crc[j];
+      if (out_index == 6'd1)
+        move_header_blank = seen_byte[3];
+      if (moving && finishing) begin
+        if (int'(out_index) != last_index + 1)
+          move_error($sformatf("byte %0d follows byte %0d in the frame cut by a move", out_index, last_index));
+        if (out_index >= 6'd10 && !regrid)
+          move_error("regrid low in the frame cut by a move");
+        if (out_index >= 6'd10 && out_index <= 6'd45 && seen_byte !== '0)
+          move_error($sformatf("payload byte %0d of the frame cut by a move is not zero", out_index));
+        for (int j = 0; j < OUT_LANES; j++) begin
+          logic [15:0] want;
+          want = move_header_blank ? own_crc[j] : ~own_crc[j];
+          if (out_index == 6'd46 && seen_byte[j*8 +: 8] !== want[15:8]
+              || out_index == 6'd47 && seen_byte[j*8 +: 8] !== want[7:0])
+            move_error($sformatf("lane %0d CRC byte %0d of the frame cut by a move, blank %0d", j, out_index,
+                                 move_header_blank));
+        end
+        if (out_index == 6'd47) begin
+          finishing = 0;
+          move_marked += int'(!move_header_blank);
+          move_blank += int'(move_header_blank);
+        end
+      end else if (moving && seen_byte !== '0)
+        move_error("a byte other than zero after the frame cut by a move, before the next load");
+      last_index = int'(out_index);
+    end
+    if (moving && !finishing && frame.load)
+      moving = 0;
+    if (rst_n && !moving && slot == 6'd1 && regrid)
+      move_error("regrid high in slot 1 with no move running");
+
+    if (rst_n && !was_moving) begin
       if (out_valid && out_index == 6'd47)
         frames++;
       if ({seen_byte, out_index, out_valid} !== {expected_byte, reference_out_index, reference_valid}) begin
@@ -164,5 +242,6 @@ module tb_frame_equivalence;
         errors++;
       end
     end
+  end
 
 endmodule
