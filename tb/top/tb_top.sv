@@ -1238,10 +1238,20 @@ module tb_top #(
   end
 `endif
 
-  task automatic spy_rearm(input bit first, input int again, input logic [23:0] zero_taps);
+  // With spacing_cycles set, each later write is issued that many core periods after the one
+  // before, at the same phase to the core clock, so its start reaches each side 2 spacing_cycles
+  // words after the one before. A start that arrives within the running capture (up to the word
+  // that stores word 255) is held and starts the next capture 257 words after it; a later one
+  // starts its capture in the word it arrives.
+  localparam real CORE_PS = 1.0e6 / 60.0;
+
+  task automatic spy_rearm(input bit first, input int again, input logic [23:0] zero_taps,
+                           input int spacing_cycles);
     logic [15:0] data;
     logic [7:0] response;
     real write_ps [4];
+    int expect_words;
+    bit expect_held;
     bit ok;
     if (first) begin
       reg_read(SPY_POINTER, data);
@@ -1267,10 +1277,17 @@ module tb_top #(
     for (int k = 0; k <= again; k++) begin
       write_ps[k] = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
                     + SCK_PS / 2 + 39 * SCK_PS;
+      if (k > 0 && spacing_cycles > 0) begin
+        if (write_ps[k] > write_ps[k - 1] + spacing_cycles * CORE_PS)
+          fail($sformatf("spy arming writes cannot be %0d core cycles apart on the SPI port", spacing_cycles));
+        write_ps[k] = write_ps[k - 1] + spacing_cycles * CORE_PS;
+      end
       spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps[k], 1'b1, data, response);
     end
+    expect_held = spacing_cycles == 0 || 2 * spacing_cycles < SPY_REARM_WORDS;
+    expect_words = expect_held ? SPY_REARM_WORDS : 2 * spacing_cycles;
     spy_issue_ps = write_ps[0];
-    spy_defer_ps = again * SPY_REARM_WORDS * WORD_PS;
+    spy_defer_ps = expect_held ? again * SPY_REARM_WORDS * WORD_PS : write_ps[again] - write_ps[0];
     spi_timed(1'b1, SPY_CONTROL[14:0], 16'h0000, $realtime + SCK_PS / 2 + 15 * SCK_PS, 1'b0, data, response);
     if (response !== 8'h01 || data !== 16'h0000)
       fail($sformatf("SPY_CONTROL read at the earliest time after the last arming write answers %02h with %04h, expected 01 with 0000 while a capture runs",
@@ -1297,16 +1314,16 @@ module tb_top #(
       spaced = 1'b1;
       for (int k = 0; k < spy_starts[side]; k++) begin
         starts = {starts, $sformatf(" %0.1f", (spy_start_ps[side][k] - spy_issue_ps) / 1000.0)};
-        if (k > 0 && ((spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS < SPY_REARM_WORDS - 0.5
-                      || (spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS > SPY_REARM_WORDS + 0.5))
+        if (k > 0 && ((spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS < expect_words - 0.5
+                      || (spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS > expect_words + 0.5))
           spaced = 1'b0;
       end
       $display("[%0.0f ns] spy %s side: arming writes issued %0.1f ns apart, captures started at%0s ns after the first, a start held while capturing %0d, SPY_CONTROL bit set %0d times at the bridge",
                $realtime / 1000.0, name, (write_ps[1] - write_ps[0]) / 1000.0, starts, spy_held[side],
                spy_finished[side]);
-      if (spy_starts[side] != again + 1 || !spy_held[side] || !spaced)
-        fail($sformatf("spy %s side: %0d captures started at%0s ns, start held while capturing %0d; expected %0d, each %0d words after the one before",
-                       name, spy_starts[side], starts, spy_held[side], again + 1, SPY_REARM_WORDS));
+      if (spy_starts[side] != again + 1 || spy_held[side] != expect_held || !spaced)
+        fail($sformatf("spy %s side: %0d captures started at%0s ns, start held while capturing %0d; expected %0d, each %0d words after the one before, held %0d",
+                       name, spy_starts[side], starts, spy_held[side], again + 1, expect_words, expect_held));
       if (spy_finished[side] != 1)
         fail($sformatf("spy %s side: SPY_CONTROL bit set %0d times at the bridge between the first arming write and the end of the last capture, expected once, at that end",
                        name, spy_finished[side]));
@@ -1314,6 +1331,100 @@ module tb_top #(
 `endif
     $display("[%0.0f ns] spy capture armed by %0d writes from %0.1f ns, finished on both sides",
              $realtime / 1000.0, again + 1, spy_issue_ps / 1000.0);
+  endtask
+
+  // A SPY_DATA read at the earliest time after a cut-short arming write reaches the buffer while
+  // the capture runs. It must be answered 8'h01 and advance the pointer, and its bits must be
+  // those of the running capture where the side has stored the word at least a word before the
+  // read, those of the earlier capture where it stores it at least a word after, and are not
+  // checked where the two meet. The class that the scenario aims at must be the one seen.
+  bit peek_watch = 1'b0;
+  int peek_class = -1;
+  int peek_address;
+  bit peek_started [2];
+
+`ifndef TB_NO_INTERNALS
+  always @(posedge dut.clk_core)
+    if (peek_watch) begin
+      for (int side = 0; side < 2; side++)
+        if (spy_writing[side])
+          peek_started[side] = 1'b1;
+      if (dut.shell.spy_read && peek_class < 0) begin
+        int side, stored;
+        side = dut.shell.spy_group >= 3;
+        peek_address = dut.shell.spy_word;
+        stored = side ? dut.shell.spy_right.write_addr : dut.shell.spy_left.write_addr;
+        if (!spy_writing[side])
+          peek_class = peek_started[side] ? 1 : 0;
+        else if (peek_address + 1 < stored)
+          peek_class = 1;
+        else if (peek_address > stored + 1)
+          peek_class = 0;
+        else
+          peek_class = 2;
+      end
+    end
+`endif
+
+  task automatic spy_peek(input int command, input logic [23:0] zero_taps);
+    logic [15:0] earlier, during, later, data;
+    logic [7:0] response;
+    real write_ps;
+    int pointer, aim;
+    bit ok;
+    pointer = command & 16'h07FF;
+    aim = (command >> 16) & 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+    reg_write(SPY_POINTER, pointer[15:0]);
+    reg_read(SPY_DATA, earlier);
+    reg_write(SPY_POINTER, pointer[15:0]);
+
+    spy_capturing = 1'b1;
+    peek_class = -1;
+    peek_started = '{1'b0, 1'b0};
+    peek_watch = 1'b1;
+    write_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps, 1'b1, data, response);
+    spi_timed(1'b1, SPY_DATA[14:0], 16'h0000,
+              ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS) + SCK_PS / 2 + 15 * SCK_PS,
+              1'b0, during, response);
+    spy_issue_ps = write_ps;
+    spy_defer_ps = 0.0;
+    if (response !== 8'h01)
+      fail($sformatf("SPY_DATA read during a capture answers %02h, expected 01", response));
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 4.0 * EVENT_PS, "spy capture finished on both sides", ok);
+    peek_watch = 1'b0;
+    spy_capturing = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (spy_tap_moved[lane])
+        fail($sformatf("lane %0d delay moved during the capture, so its words cannot be placed", lane));
+    reg_read(SPY_POINTER, data);
+    if (data !== 16'(pointer + 1))
+      fail($sformatf("SPY_POINTER reads %04h after a SPY_DATA read during a capture from %04h, expected %04h",
+                     data, pointer, 16'(pointer + 1)));
+    reg_write(SPY_POINTER, pointer[15:0]);
+    reg_read(SPY_DATA, later);
+    $display("[%0.0f ns] SPY_DATA read of word %03h during a capture: %04h, earlier capture %04h, this capture %04h, word %0s",
+             $realtime / 1000.0, pointer, during, earlier, later,
+             peek_class == 1 ? "stored before the read" : peek_class == 0 ? "stored after the read"
+             : peek_class == 2 ? "stored with the read" : "not read during the capture");
+    if (peek_class != aim)
+      fail($sformatf("SPY_DATA read of word %03h during a capture: class %0d, the scenario aims at %0d", pointer,
+                     peek_class, aim));
+    else if (peek_class == 1 && during !== later)
+      fail($sformatf("SPY_DATA read of a word already stored: %04h, the capture holds %04h", during, later));
+    else if (peek_class == 0 && during !== earlier)
+      fail($sformatf("SPY_DATA read of a word not yet stored: %04h, the earlier capture held %04h", during, earlier));
+    else if (earlier === later)
+      fail($sformatf("word %03h is %04h in both captures, so the read cannot tell them apart", pointer, later));
   endtask
 
   task automatic spy_read(input int pointer, input int count);
@@ -1458,7 +1569,8 @@ module tb_top #(
     wait (spy_busy);
     case (spy_command)
       "spy_arm": spy_arm(spy_a[0], spy_b[23:0]);
-      "spy_rearm": spy_rearm(spy_a[0], spy_a >> 1, spy_b[23:0]);
+      "spy_rearm": spy_rearm(spy_a[0], spy_a[7:1], spy_b[23:0], spy_a[15:8]);
+      "spy_peek": spy_peek(spy_a, spy_b[23:0]);
       "spy_read": spy_read(spy_a, spy_b);
       "spy_refused": spy_refused(spy_a, spy_b[0]);
       "spy_check": spy_check(spy_a[23:0]);
@@ -1832,8 +1944,9 @@ module tb_top #(
             marked_frames++;
           end else begin
             event_bad = 1;
-            lanes_structure = {lanes_structure, $sformatf(" %0d (cut by the grid move, neither whole nor marked%s)",
-                                                          j, crc16(got) === got[15:0] ? ", passes the CRC" : "")};
+            lanes_structure = {lanes_structure, $sformatf(" %0d (cut by the grid move, neither whole nor marked%0s)",
+                                                          j, crc16(got) === got[15:0] ? string'(", passes the CRC")
+                                                                                      : string'(""))};
             if (crc16(got) === got[15:0])
               partial_passing++;
           end

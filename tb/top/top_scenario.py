@@ -117,6 +117,9 @@ SPY_ARM_TRANSFERS = 5
 # before, so each later one lands while a capture runs; the last capture ends about 2.2 us after
 # each write
 SPY_REARM_TRANSFERS = 3
+# a read of the earlier capture, the arming write with a SPY_DATA read at once, polls, and the
+# pointer and the word read again
+SPY_PEEK_TRANSFERS = 10
 
 
 def run_model(map_path, scenario):
@@ -170,6 +173,8 @@ def transfers(command):
         return int(words[2], 16) + 2
     if words[0] == "spy_refused":
         return 4
+    if words[0] == "spy_peek":
+        return SPY_PEEK_TRANSFERS
     return 1
 
 
@@ -492,30 +497,33 @@ class Scenario:
 
         if kind == "grid_move":
             # SLOT_OFFSET moves by k core cycles, then a resync lands at slot 20 of the event before
-            # the jump, which loads slot k (48 + k for a negative k). The output grid moves 2k words
-            # earlier. The frame on the wire at the jump (two events back) is cut, so it must come
-            # whole or marked. With k > 0 the old grid's last event is stretched to the new slot
-            # zero and the next reference frame falls outside every window, so three events pass
-            # without a comparable frame, two with k < 0
+            # the jump, which loads slot k (48 + k for a negative k), and the output grid moves 2k
+            # words earlier. The frame on the wire at the jump (two events back) is cut, so it must
+            # come whole or marked. The last event of the old grid and the event after it are not
+            # compared, only checked on both grids; the next one is compared at the new position.
+            # With k from 1 to 23 the stretched last event reads the next reference frame and seeds
+            # the crossing number, so that event is never sent. Every lane must stay inside the
+            # window on both grids, so the arrivals seen by the receivers do not change
             step = int(item["offset"])
             offset = self.slot_offset + step
             land = self.event_time(event - 1, 20)
             self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
             self.write_at(land, REG_COMMAND, CMD_RESYNC)
             self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_check")
-            settled = event + (2 if step > 0 else 1)
-            for n in range(event - 1, settled):
+            for n in (event - 1, event):
                 self.blank[n] = True
                 self.unseeded[n] = True
             for j in range(OUT_LANES):
                 self.mode[event - 2][j] = MODE_MARKED
-                for n in range(event - 1, settled):
+                for n in (event - 1, event):
                     self.mode[n][j] = MODE_GRID
-            for lane in range(LANES):
-                self.arrival_at[(lane, event)] = self.lane_arrival(lane, event) + 2 * step
+            arrivals = [self.lane_arrival(lane, event) + 2 * step
+                        for lane in range(LANES) if self.present[lane]]
+            if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
+                raise ValueError("a lane leaves the arrival window after the grid move")
             if self.grid_move:
                 raise ValueError("one grid move per scenario")
-            self.grid_move = (settled, -2 * step)
+            self.grid_move = (event + 1, -2 * step)
             return
 
         if kind == "resync_refused":
@@ -755,6 +763,8 @@ class Scenario:
             read = read[self.length]
         if read == "all":
             return [(0, SPY_GROUPS * SPY_WORDS)]
+        if read == "none":
+            return []
         if read != "ends":
             raise ValueError("spy read %r not understood" % read)
         chunks = [(0, 16)]
@@ -784,16 +794,26 @@ class Scenario:
         # a re-armed capture carries the count of later arming writes above the first-arming flag
         again = int(item.get("rearm", 0))
         command = "spy_rearm" if again else "spy_arm"
-        self.at(time_ps, "%s %x %06x" % (command, int(not self.spy_armed) | again << 1, zero_taps))
+        flags = int(not self.spy_armed) | again << 1 | int(item.get("spacing_cycles", 0)) << 8
+        if item.get("peek"):
+            # a SPY_DATA read of one word while the capture runs, after an earlier capture
+            if not self.spy_armed or again:
+                raise ValueError("a read during a capture needs an earlier capture and no re-arm")
+            peek = item["peek"]
+            command = "spy_peek"
+            flags = int(peek["group"]) * SPY_WORDS + int(peek["word"]) | {"old": 0, "new": 1}[peek["holds"]] << 16
+        self.at(time_ps, "%s %x %06x" % (command, flags, zero_taps))
         self.spy_armed = True
         time_ps += transfers(command) * TRANSFER_PS
         if side:
             self.at(time_ps, "reset_release %d" % bit)
             time_ps += 2 * TRANSFER_PS
-        for pointer, count in self.spy_chunks(item):
+        chunks = self.spy_chunks(item)
+        for pointer, count in chunks:
             self.at(time_ps, "spy_read %03x %x" % (pointer, count))
             time_ps += (count + 2) * TRANSFER_PS
-        self.at(time_ps - 1, "spy_check %06x 0" % absent, attached=True)
+        if chunks:
+            self.at(time_ps - 1, "spy_check %06x 0" % absent, attached=True)
         self.spy_end_ps = max(self.spy_end_ps, time_ps)
 
     def spy_refused(self, event):
