@@ -334,7 +334,8 @@ Access during and after reset
      - ``8'h02`` in the release cycle, served from the next cycle.
    * - word_left, word_right
      - Registers are served. The lanes of the domain read not locked, and a measure reports them
-       as not valid after 255 core cycles.
+       as not valid after 255 core cycles. The output lanes of the domain keep sending whole
+       frames on the same grid (from the first release after power-on).
      - Served. The lanes lock again after a full SCAN.
    * - lane *L*
      - Registers are served. Lane *L* reads not locked and its cells are masked.
@@ -413,7 +414,12 @@ sum     14     24 (A), 28 (B)        336, 392    total energy of the bin's cells
 Every field is sent most significant bit first. A sum field always lies within one lane and never
 in payload byte 0 of a lane. A blank frame carries zero in every field. A frame cut by a core
 datapath reset carries its fields up to the cut, zeros after it and the complemented CRC (see
-`Output lanes across a core datapath reset`_).
+`Output lanes across a core datapath reset`_). A resync that moves slot zero moves the frame grid
+of every output lane by the same number of words. The frame on the wire at the jump is sent to its
+end on the old grid with frame bits 0 to 79 of the event, zeros up to bit 367 and the complemented
+CRC (unless it is blank). Zeros follow up to the first whole frame of the new grid.
+Every frame that leaves in a move is therefore whole, marked or all zero, on either grid, and the
+rules are given in the Resync section of :doc:`specification`.
 
 
 Output lanes across a core datapath reset

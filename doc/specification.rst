@@ -731,11 +731,35 @@ and never on which other lanes are locked.
    every lane is masked and every output frame is ``blank``.
 
 A jump that moves slot zero moves the output frame grid once, by the same number of words. The
-frame being sent at the jump is cut short or stretched and fails its CRC downstream. Every frame
-whose header is built after the jump is sent ``blank``, up to and including that of the first event
-of the new grid, whose crossing number is seeded only during its own read. Headers are built in
-slot 39, so these are two frames, or three when the counter loads a slot from 1 to 39 and a header
-is built once more before the new slot 0. No other frame is blank.
+events in the pipeline at the jump are sent ``blank``, and so is the first event of the new grid
+when its crossing number is seeded only during its own read. When the counter loads a slot before
+``READ_START``, the stretched last event of the old grid reads the next reference frame itself and
+seeds the crossing number, so the first event of the new grid is sent with its data (the load of
+slot 10 in ``grid_move``). No other frame is blank.
+
+No frame of either grid is cut without a mark. The frame builder sees the jump as slot 47 followed
+by a slot other than 0. The frame it is sending then (frame byte 9 in that cycle) runs on to its
+byte 47 on its own byte count, with frame bits 0 to 79 as without the jump, zeros from bit 80 to
+367 and the complemented CRC, as a frame cut by a core datapath reset. A frame with a blank header
+keeps its valid CRC. A header load (slot 39) that falls before that frame ends is ignored, and zero
+bytes are written from its end to the next load.
+
+The flag ``regrid`` is set at the jump and cleared at the first slot 0 after the cut frame ends. It
+reaches each word domain through the settings synchronizer. An output read side also takes any
+change of its read position as a grid move, whether a reload that moves the word count or a change
+of ``half``. On a grid move it sends the frame on the wire to its last nibble on its own position
+count, which the frame builder keeps as well, then sends zeros, and takes up the new position at the
+first frame start after it sees ``regrid`` low. That slot 0 is the first of the new grid when the
+counter loads a slot from 1 to 8, and the second otherwise, so in the second case the frame of the
+first load after the cut frame is not sent. That frame is one of the blank ones. A change of
+``half`` alone leaves the frame builder as it is. The read side then finishes the frame on the wire
+and resumes at the next frame start of the new position, which is one frame later when ``half``
+goes from 1 to 0.
+
+On the wire every frame of either grid in a move is therefore whole, marked by its complemented CRC
+or all zero, and an all-zero frame fails the CRC check. ``grid_move`` shows this on both variants
+for loads of slot 10 and 46, and the unit bench ``tb_frame_equivalence`` checks the frame builder
+across random jumps from slot 47.
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
@@ -1015,11 +1039,14 @@ only in slots 133 to 135                         sent as without the reset, vali
                                                  is blank)
 ================================================ ===================================================
 
-During a reset of a word domain, and until the first slot-zero pulse after it reloads the word
-counter, the output lanes of that domain send zeros. Sending resumes in the middle of a frame, with
-frame bit 60 (56 with ``half``) on ``tx_word`` in word 3, and the first whole frame starts in word
-84 + ``half``. The reload from the second pulse flop makes this one nibble later than a direct
-capture would, and every later word is the same.
+A host reset of a word domain resets only its receivers and arrival snapshot. The word counter
+and the output read side take the domain reset only up to its first release after a core power-on
+reset, so the output lanes of the domain keep sending whole frames on the same grid and at the same
+latency through a later one. After power-on the output lanes send zeros until the first slot-zero
+pulse reloads the word counter. Sending then starts in the middle of a frame, with frame bit 60 (56
+with ``half``) on ``tx_word`` in word 3, and the first whole frame starts in word 84 + ``half``.
+The reload from the second pulse flop makes this one nibble later than a direct capture would, and
+every later word is the same.
 
 No port accepts a transfer while the logic behind it is in reset. A partition register access
 during a core datapath reset, or in the cycle of its release, gets the error response. A lane in
