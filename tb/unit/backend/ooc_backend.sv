@@ -19,7 +19,8 @@ module ooc_backend
   output logic [NUM_BINS*ADDRESS_BITS-1:0]       host_rdata,
   output logic [OUT_LANES*8-1:0]                 out_byte,
   output logic [5:0]                             out_index,
-  output logic                                   out_valid
+  output logic                                   out_valid,
+  output logic                                   regrid
 );
 
   logic [5:0]                                   slot_q;
@@ -96,7 +97,8 @@ module ooc_backend
     .payload,
     .out_byte,
     .out_index,
-    .out_valid
+    .out_valid,
+    .regrid
   );
 
 endmodule

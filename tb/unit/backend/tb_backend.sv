@@ -133,6 +133,7 @@ module tb_backend;
   logic [OUT_LANES*8-1:0] out_byte;
   logic [5:0] out_index;
   logic out_valid;
+  logic regrid;
 
   packer pack (.cells, .sums, .payload_index, .payload);
 
@@ -140,7 +141,7 @@ module tb_backend;
     .clk, .rst_n, .slot, .core_active(rst_n),
     .slot_xing(info[15:4]), .xing_valid(info[3]), .blank_request(status_info[2]),
     .lane_masked(status_info[1]), .crc_error(status_info[0]), .bank(active_bank),
-    .payload_index, .payload, .out_byte, .out_index, .out_valid
+    .payload_index, .payload, .out_byte, .out_index, .out_valid, .regrid
   );
 
   // register operations
@@ -185,6 +186,14 @@ module tb_backend;
   // output frames: header byte 0 of event e leaves at OUT_START
   logic [383:0] frame_shift [OUT_LANES];
   int frame_event;
+
+  // the slot counter never jumps here, so the read sides must never be told of a grid move
+  always @(posedge clk)
+    if (rst_n && regrid) begin
+      if (errors < 10)
+        $display("FAIL: regrid high in cycle %0d without a jump", cycle);
+      errors++;
+    end
 
   always @(posedge clk) begin
     if (out_valid) begin
