@@ -1427,6 +1427,76 @@ module tb_top #(
       fail($sformatf("word %03h is %04h in both captures, so the read cannot tell them apart", pointer, later));
   endtask
 
+  // A capture while the delay lines move: the arming write is cut short after its issuing edge and
+  // a word domain reset is issued at the earliest time after it, so the delay lines of that side
+  // walk toward tap 0 while the capture runs. The words stored are rx_word through the delay as it
+  // stands, so spy_check places each lane of that side by the words taken before its tap first
+  // moved and lets the later words lie as much later in the stream as the delay has shrunk.
+  int spy_moved_word [LANES] = '{default: -1};
+  int spy_tap_low [LANES];
+
+`ifndef TB_NO_INTERNALS
+  function automatic void tap_watch(input int lane, input int stored);
+    if (spy_capturing && spy_writing[lane / 12]) begin
+      if (applied_tap[lane] != spy_tap[lane] && spy_moved_word[lane] < 0)
+        spy_moved_word[lane] = stored;
+      if (applied_tap[lane] < spy_tap_low[lane])
+        spy_tap_low[lane] = applied_tap[lane];
+    end
+  endfunction
+
+  always @(posedge dut.clk_word_left)
+    for (int lane = 0; lane < 12; lane++)
+      tap_watch(lane, dut.shell.spy_left.write_addr);
+
+  always @(posedge dut.clk_word_right)
+    for (int lane = 12; lane < LANES; lane++)
+      tap_watch(lane, dut.shell.spy_right.write_addr);
+`endif
+
+  task automatic spy_moving(input bit first, input int reset_bit, input logic [23:0] zero_taps);
+    logic [15:0] data;
+    logic [7:0] response;
+    real write_ps, reset_ps;
+    bit ok;
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      spy_moved_word[lane] = -1;
+      spy_tap_low[lane] = spy_tap[lane];
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+
+    spy_capturing = 1'b1;
+    write_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps, 1'b1, data, response);
+    reset_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, RESET_ADDRESS[14:0], 16'(reset_bit), reset_ps, 1'b1, data, response);
+    spy_issue_ps = write_ps;
+    spy_defer_ps = 0.0;
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 4.0 * EVENT_PS, "spy capture finished on both sides", ok);
+    spy_capturing = 1'b0;
+    begin
+      int moved;
+      moved = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (spy_moved_word[lane] >= 0) begin
+          moved++;
+          $display("  spy lane %2d: delay moved from tap %0d in capture word %0d, down to tap %0d", lane,
+                   spy_tap[lane], spy_moved_word[lane], spy_tap_low[lane]);
+        end
+      if (moved == 0)
+        fail("no delay line moved during the capture, so the case tests nothing");
+    end
+    $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns, reset %0d written %0.1f ns later, finished on both sides",
+             $realtime / 1000.0, write_ps / 1000.0, reset_bit, (reset_ps - write_ps) / 1000.0);
+  endtask
+
   task automatic spy_read(input int pointer, input int count);
     logic [15:0] data;
     reg_write(SPY_POINTER, pointer[15:0]);
@@ -1458,7 +1528,7 @@ module tb_top #(
                      pointer[10:8], pointer[15:0]));
   endtask
 
-  task automatic spy_check(input logic [23:0] absent);
+  task automatic spy_check(input logic [23:0] absent, input bit moving);
     bit stream [SPY_BITS];
     real placed [LANES];
     bit found [LANES];
@@ -1485,6 +1555,70 @@ module tb_top #(
                - lane_shift_bits[lane];
       for (int b = 0; b < SPY_BITS; b++)
         stream[b] = sent_bit(lane, origin + b);
+
+      // a lane whose delay moved: placed by the words before the move, and every later word read
+      // back must lie at most as many bits later as the delay shrank, never earlier than the word
+      // before it
+      if (moving && spy_moved_word[lane] >= 0) begin
+        int limit, late, before_words, place_hits, shift, last_shift, crossed, bad;
+        limit = spy_moved_word[lane];
+        late = int'($ceil((spy_tap[lane] - spy_tap_low[lane]) * TAP_PS / BIT_PS));
+        before_words = 0;
+        for (int k = 0; k < limit; k++)
+          before_words += spy_read_back[group * SPY_WORDS + k];
+        if (before_words < 8) begin
+          fail($sformatf("spy lane %0d: %0d words read back before its delay moved, too few to place it", lane,
+                         before_words));
+          continue;
+        end
+        place_hits = 0;
+        for (int offset = 0; offset + 4 * SPY_WORDS + 4 * late <= SPY_BITS; offset++) begin
+          wrong = 0;
+          for (int k = 0; k < limit && wrong == 0; k++)
+            if (spy_read_back[group * SPY_WORDS + k]
+                && spy_word[group * SPY_WORDS + k][nibble +: 4] !== {stream[offset + 4 * k], stream[offset + 4 * k + 1],
+                                                                      stream[offset + 4 * k + 2], stream[offset + 4 * k + 3]})
+              wrong++;
+          if (wrong == 0) begin
+            place_hits++;
+            best = offset;
+          end
+        end
+        if (place_hits != 1) begin
+          fail($sformatf("spy lane %0d: %0d stretches of the sent stream match the words before its delay moved",
+                         lane, place_hits));
+          continue;
+        end
+        last_shift = 0;
+        crossed = 0;
+        bad = -1;
+        for (int k = limit; k < SPY_WORDS && bad < 0; k++) begin
+          if (!spy_read_back[group * SPY_WORDS + k])
+            continue;
+          for (shift = last_shift; shift <= late; shift++)
+            if (spy_word[group * SPY_WORDS + k][nibble +: 4] === {stream[best + shift + 4 * k], stream[best + shift + 4 * k + 1],
+                                                                  stream[best + shift + 4 * k + 2], stream[best + shift + 4 * k + 3]})
+              break;
+          if (shift > late)
+            bad = k;
+          else begin
+            crossed += shift != last_shift;
+            last_shift = shift;
+          end
+        end
+        if (bad >= 0)
+          fail($sformatf("spy lane %0d: word %0d read back lies in no place of the sent stream from %0d to %0d bits after the words before its delay moved (tap %0d down to %0d from word %0d)",
+                         lane, bad, last_shift, late, spy_tap[lane], spy_tap_low[lane], limit));
+        else begin
+          found[lane] = 1'b1;
+          placed[lane] = sent_ps(lane, origin + best) + spy_tap[lane] * TAP_PS;
+          $display("  spy lane %2d: %0d words before the delay moved match from bit %0d of frame %0d, tap %0d; later words up to %0d bits later, %0d steps seen",
+                   lane, before_words, (origin + best) - frame_of(origin + best) * FRAME_BITS, frame_of(origin + best),
+                   spy_tap[lane], last_shift, crossed);
+        end
+        continue;
+      end
+
       hits = 0;
       best = 0;
       best_wrong = SPY_WORDS + 1;
@@ -1573,7 +1707,8 @@ module tb_top #(
       "spy_peek": spy_peek(spy_a, spy_b[23:0]);
       "spy_read": spy_read(spy_a, spy_b);
       "spy_refused": spy_refused(spy_a, spy_b[0]);
-      "spy_check": spy_check(spy_a[23:0]);
+      "spy_check": spy_check(spy_a[23:0], spy_b[0]);
+      "spy_moving": spy_moving(spy_a[0], spy_a[15:8], spy_b[23:0]);
       default: $fatal(1, "unknown command %s", spy_command);
     endcase
     spy_busy = 1'b0;

@@ -175,6 +175,8 @@ def transfers(command):
         return 4
     if words[0] == "spy_peek":
         return SPY_PEEK_TRANSFERS
+    if words[0] == "spy_moving":
+        return SPY_ARM_TRANSFERS + 1
     return 1
 
 
@@ -795,6 +797,18 @@ class Scenario:
         again = int(item.get("rearm", 0))
         command = "spy_rearm" if again else "spy_arm"
         flags = int(not self.spy_armed) | again << 1 | int(item.get("spacing_cycles", 0)) << 8
+        moving = item.get("moving")
+        if moving:
+            # the arming write and a cut-short reset of one word domain right after it, so that the
+            # delay lines of that side walk toward tap 0 during the capture; the frames from the
+            # one on the wire at the reset are not compared, and the reset is released afterwards
+            bit = 2 if moving == "left" else 4
+            command = "spy_moving"
+            flags = int(not self.spy_armed) | bit << 8
+            n = int((time_ps + WRITE_ISSUE_PS - START_PS) // EVENT_PS)
+            for k in range(n - 2, self.first + self.count):
+                for j in range(OUT_LANES):
+                    self.mode[k][j] = MODE_FREE
         if item.get("peek"):
             # a SPY_DATA read of one word while the capture runs, after an earlier capture
             if not self.spy_armed or again:
@@ -805,7 +819,7 @@ class Scenario:
         self.at(time_ps, "%s %x %06x" % (command, flags, zero_taps))
         self.spy_armed = True
         time_ps += transfers(command) * TRANSFER_PS
-        if side:
+        if side or moving:
             self.at(time_ps, "reset_release %d" % bit)
             time_ps += 2 * TRANSFER_PS
         chunks = self.spy_chunks(item)
@@ -813,7 +827,7 @@ class Scenario:
             self.at(time_ps, "spy_read %03x %x" % (pointer, count))
             time_ps += (count + 2) * TRANSFER_PS
         if chunks:
-            self.at(time_ps - 1, "spy_check %06x 0" % absent, attached=True)
+            self.at(time_ps - 1, "spy_check %06x %d" % (absent, int(bool(moving))), attached=True)
         self.spy_end_ps = max(self.spy_end_ps, time_ps)
 
     def spy_refused(self, event):
