@@ -649,8 +649,9 @@ after the core edge that launched it, retimes it on the next rising edge and reg
 beside the word counter. A word clock up to 2.0 ns early or late against the core clock therefore
 takes the pulse in the same word. Each word domain reloads its word counter from the pulse every
 event, one word after a direct capture would, and loads 1, so word 0 is still the word that starts
-with slot 0. After a reset of the word domain, ``count_valid`` is low until the first pulse reloads
-the counter, and the lanes of that domain are masked until then.
+with slot 0. Until the first pulse after the first release of the word domain reset that follows
+a core power-on reset, ``count_valid`` is low and the lanes of that domain are masked. A later host
+reset of the domain leaves the counter running (see Resets).
 
 
 Pipeline schedule
