@@ -417,9 +417,9 @@ datapath reset carries its fields up to the cut, zeros after it and the compleme
 `Output lanes across a core datapath reset`_). A resync that moves slot zero moves the frame grid
 of every output lane by the same number of words. The frame on the wire at the jump is sent to its
 end on the old grid with frame bits 0 to 79 of the event, zeros up to bit 367 and the complemented
-CRC (unless it is blank). Zeros follow up to the first whole frame of the new grid.
-Every frame that leaves in a move is therefore whole, marked or all zero, on either grid, and the
-rules are given in the Resync section of :doc:`specification`.
+CRC (unless it is blank). Zeros follow up to the first whole frame of the new grid, so every frame
+sent in a move is whole, marked or all zero. The rules are given in the Resync section of
+:doc:`specification`.
 
 
 Output lanes across a core datapath reset
