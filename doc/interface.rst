@@ -296,6 +296,11 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        issued 1.70 µs later at 25 MHz, inside the 2.13 µs of 256 words. Two whole transfers are
        at least 2.34 µs apart. A capture can meet only one later command, because two more need
        3.40 µs.
+   * - core datapath reset against a resync jump
+     - A frame that either cuts is sent with a zero payload from the first cut and its CRC
+       complemented, unless its header is blank. The loads that the jump makes the frame builder
+       ignore stay ignored, and the output read sides follow the jump alone, because the reset
+       reaches neither the slot counter nor the word domains.
    * - spy capture start in the last word of a running capture
      - A start command that reaches a side in the word in which it stores word 255 of a capture,
        or in the word after, starts the next capture in that word after, 257 words after the
