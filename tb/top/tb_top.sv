@@ -1388,7 +1388,8 @@ module tb_top #(
 
     spy_capturing = 1'b1;
     peek_class = -1;
-    peek_started = '{1'b0, 1'b0};
+    peek_started[0] = 1'b0;
+    peek_started[1] = 1'b0;
     peek_watch = 1'b1;
     write_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
                + SCK_PS / 2 + 39 * SCK_PS;
@@ -1432,7 +1433,11 @@ module tb_top #(
   // walk toward tap 0 while the capture runs. The words stored are rx_word through the delay as it
   // stands, so spy_check places each lane of that side by the words taken before its tap first
   // moved and lets the later words lie as much later in the stream as the delay has shrunk.
-  int spy_moved_word [LANES] = '{default: -1};
+  int spy_moved_word [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      spy_moved_word[lane] = -1;
   int spy_tap_low [LANES];
 
 `ifndef TB_NO_INTERNALS
@@ -2053,7 +2058,7 @@ module tb_top #(
 
         // around a grid move the downstream board may count on either grid: a frame that passes
         // the CRC there must be a blank one, and the frame cut by the move must be whole or marked
-        if (mode_mem[n * OUT_LANES + j] inside {MODE_MARKED, MODE_GRID}) begin
+        if (mode_mem[n * OUT_LANES + j] == MODE_MARKED || mode_mem[n * OUT_LANES + j] == MODE_GRID) begin
           logic [FRAME_BITS-1:0] moved;
           bit moved_clean;
           received(j, last_bit + grid_bits, moved, moved_clean);
