@@ -330,11 +330,11 @@ every run passed.
      - major
      - The model queues every edge with its due time and releases the edges in order, so any
        number up to 8 can be in flight at any tap. The halfway pass needs taps shorter than
-       17.4 ps (arithmetic in the eye centering section of :doc:`specification`). It is kept,
-       because taps that short over process, voltage and temperature are not ruled out. Removed,
-       it would save 140 LUT4s a receiver (625 against 765 out of context, 4 seeds at 6cf2e8f),
-       and ``tb_link_rx_settle`` would lock at tap 121 after 44 frames instead of tap 93 after 77
-       and no longer catch its planted fault.
+       17.4 ps (arithmetic in the eye centering section of :doc:`specification`), and the input
+       lane budget already needs at least 24.7 ps a tap, so the pass is removed (a6831d6). Out of
+       context the receiver went from 765 to 630 LUT4 positions (``runs/link_rx_ooc.md``).
+       ``tb_link_rx_settle`` now moves its data by a bit above its closure, as a delay line
+       longer than a bit does, locks at tap 94 after 48 frames and still fails with ``+fault``.
      - ``tb/unit/shell/tb_delayf.sv`` (``make test-delayf``, part of ``make test-shell``) steps
        the tap from 0 to 127 and back with single-bit pulses at 480 Mb/s and checks the level and
        delay of every edge to 0.5 ps in Icarus and Verilator. The old model failed it in Verilator
@@ -355,12 +355,15 @@ every run passed.
        tap 127 is sampled up to 3.5 taps (88 ps) low, against the centering error of 1.5 taps
        (38 ps) in the input lane budget of :doc:`timing_budgets`.
      - minor
-     - Refine the upper edge of such a run at tap 124 and then 122 or 126, as for any other run,
-       by dropping the top-of-range test of the sweep's last step in ``link_rx``. Not made. Until
-       then the budget's centering error holds only for runs that end below tap 120, and the
-       88 ps leave 248 ps of the 298 ps margin on each side.
-     - ``eye_high`` checks that both lanes' best runs end at tap 120. No scenario checks the
-       chosen tap against the middle of the eye.
+     - The upper edge of such a run is refined at tap 124 and then 122 or 126, as for any other
+       run, by dropping the top-of-range test of the sweep's last step in ``link_rx`` (a6831d6).
+       Each edge is then known to 2 taps, and the centering error of 1.5 taps holds for every run.
+     - ``eye_high`` checks the chosen tap against the middle of the lane model's eye within
+       1.5 taps: runs ``high_centre``, ``top`` and ``ends``, the last with left lanes 3, 4 and 5
+       and right lanes 16, 17 and 18 whose eyes end at taps 121, 124 and 127. All pass on both
+       variants at 236d640, every frame exact at 1,118 bit times (tap 88 for an eye of taps 50 to
+       127). The receiver of cd06d69 fails it on both variants (tap 85). ``tb_link_rx`` checks the
+       same three eye ends, and the receiver of cd06d69 fails it at 127.
    * - 21
      - Later change. With each sum placed right after its bin's cells, the sum of B's bin 8 sits at
        container bits 1,752 to 1,765 and crosses into lane 5, whose byte 0 the packer reads in slot
@@ -398,7 +401,8 @@ every run passed.
        1,118 bit times with the sums RTL (run at ebef5bc). ``make release`` at bbd8a96:
        clk_word_left met on all four seeds of A (123.84 to 133.28 MHz), but on seed 1 the placer
        left the flop 44 columns from the counter, and the pulse is the worst path of that clock
-       (+0.257 ns, ``runs/release_bbd8a96.md``). Nothing keeps the flop beside the counter.
+       (+0.257 ns, ``runs/release_bbd8a96.md``). Nothing keeps the flop beside the counter; row 28
+       registers the reload.
    * - 23
      - Found in the first place-and-route of the later change. The shell was synthesized in one
        yosys process with the partition and kept as one module. With the shell sources unchanged,
@@ -478,4 +482,109 @@ every run passed.
        routed, met every clock and passed the shell check (``runs/release_bbd8a96.md``). On a
        trial netlist of A with a changed word timing the packer tied the driver to
        ``shell.power_on_n``, whose LUT holds another shell cell, and the hook stopped every run of
-       A. That case is open (README, known issue 17).
+       A. Row 27 removes the cause.
+   * - 27
+     - Found in the trial of a registered reload (row 22). nextpnr's packer ties its constant driver
+       to a flip-flop that takes the constant on DI, and the placer moves that flip-flop with the
+       driver. Which flip-flop is picked depends on the whole netlist: in A at bbd8a96 a gearing
+       reset synchronizer, whose LUT was free, and on the trial netlist ``shell.power_on_n``, whose
+       LUT held a shell cell, so the shell lock stopped every run of A. Any partition change could
+       break the locked shell.
+     - major
+     - No shell flip-flop takes a constant. The first flip-flop of each reset synchronizer takes
+       its one from a kept LUT4 of its own (``tie_high``), which the packer pairs with it and which
+       is placed with the shell, and ``power_on_n`` is loaded from its count. The hook loses its
+       constant-driver cases and stops on a shell flip-flop that takes a packer constant.
+       ``scripts/check_shell_constants.py`` checks every synthesized netlist in ``make pack``. The
+       shell was placed again with its pins, I/O cells, clock sites and reference route kept.
+     - ``tests/test_shell_constants.py``: a shell with its own constant passes, a planted constant
+       and a constant through a shell port fail. RESULTS_27
+   * - 28
+     - The slot-zero pulse register of row 22 still fed the reload and read position logic, so
+       clk_word_left of A on the committed seed of release 2.0 passed by +0.257 ns only because of
+       where the placer put that register (3.58 ns of routing ahead of the logic).
+     - major
+     - ``word_timing`` registers the rising edge of the captured pulse into ``reload``, so the long
+       route ends in a flop and the count and read position logic start from a local register.
+       The outputs are unchanged on every cycle after reset.
+     - ``make prove-word-timing``: the module equals the released one by k-induction in yosys (the
+       shared falling-edge capture made a rising-edge flop in both copies), and a planted copy
+       whose reload is not held in reset fails. RESULTS_28
+   * - 29
+     - The divider phase check releases a side while its word clock lags ``clk_core`` by less than
+       the core-to-word probe arrival plus the probe flop's setup time, or leads it by less than the
+       word-to-core probe arrival plus setup. The partition's core-to-word captures
+       (``settings_sync``, the arrival snapshot request) and word-to-core launches (receiver lock
+       levels and event toggles, status reset, snapshot acknowledge and data) crossed on coincident
+       rising edges with no hold separation. In A, seed 1 of ``make release`` at bbd8a96, the
+       shortest word-to-core path of 0.637 ns has a hold margin of -1.203 ns at the accepted lead
+       of 1.608 ns (probe arrival 1.008 ns and 0.3 ns assumed on each global tree), and the margin
+       is already negative at a lead of 0.41 ns. The crossing check used only the routed offset.
+     - major
+     - The partition crosses only on the word edges between two core edges. Each side samples a
+       core toggle on the falling word edge and derives ``cross_enable``. The first flops of
+       ``settings_sync`` and of the snapshot request take data only on enabled edges, and the
+       acknowledge, the snapshot data and gated copies of the status reset and of every receiver
+       lock level and event toggle change only on them. The hold separation becomes 8.333 ns both
+       ways, the setup window stays one word, and no output bit moves in the planned phase. The
+       crossing list declares each gated register set, and the check credits 8.333 ns only to
+       those cells (a gated launch only when every launching flop in the input's cone is gated)
+       and only while the testbench block ``crossing_watch`` exists. The check also takes every
+       non-probe hold margin between ``clk_core`` and a word clock at the far end of the accepted
+       window (probe arrival at slow routing, setup and tree spread) and fails on a negative one.
+       The spy buffers cross on the falling word edge in both directions.
+     - ``tests/test_crossings.py``: an ungated lock-level launch (alone, and beside a shorter gated
+       one) fails at the accepted lead, a missing ``crossing_watch`` block fails, and a database
+       with a DCCA figure and clock delays without setup times stop the check. Top-level run at
+       67e9cb6 (``run_top.py --selftest --variants a b --length ci --latency 1118``): every run of
+       both variants passed, ``crossing_watch`` checked every word edge of both sides after
+       release, ``side_phase`` releases a right word clock 521 ps behind with every frame exact
+       and refuses one 781 ps behind with ``PHASE_STATUS`` = 0x18A1, and a planted enable forced
+       high fails on the assertion. RESULTS_29
+   * - 30
+     - Found in the per-unit accounting of the sort networks. The group sort takes its group from
+       a window of P cycles that slides by one cycle, so the compare-exchanges that order a cycle's
+       own keys ran again in each of the P windows on the same keys, 41 compare-exchanges in A at
+       cd06d69, and one more in each group sort of width 3 or 4 never changed a kept output. The
+       sort units of A took 36,573 LUT4 positions out of context, against 21,600 in the customer's
+       estimate and 32,160 in the generator's model, which matches the networks to the LUT and
+       leaves out the sum logic (4,376).
+     - minor
+     - A block sort orders each cycle's keys once ahead of the delay chain, the group sort starts
+       at the Batcher round that merges blocks, and the delay chain is shortened by the block
+       sort's stages, so the sort latency is unchanged. The generator leaves out a group-sort
+       compare-exchange that changes no kept output on any 0/1 input with sorted blocks. Every
+       output bit is unchanged, and nothing was cut to meet the estimate, which the sort units
+       still exceed (34,721 in A).
+     - ``make equiv-sort``: the unit proven equal in yosys to that of cd06d69 for the
+       configurations (variant, W, K, P) a 2,6,2, a 1,12,3, b 2,21,3 and a 4,21,3 on 14-bit keys,
+       and a 3,20,3, a 3,21,3 and a 4,21,3 on 0/1 keys (the 14-bit proof of width 3 did not end
+       in 19 minutes); packages with a compare-exchange left out of every group sort fail it.
+       ``make test-sort``, ``make test-sum``, ``make ooc-sort`` (seeds 1 and 2), ``make sort-cost``
+       and ``make synth-partition`` in ``runs/sort_network_cost.md``.
+   * - 31
+     - After a loss of lock the old tap passes only some frames, for example one frame in three
+       with GOOD_FRAMES = 3 (lane 5 after a 0.6-bit step, old tap 42). HUNT finds a good frame,
+       probation fails before three good frames in a row, and the failed frame neither ends
+       probation nor counts toward a rescan, so the lane stays in probation for good and is never
+       delivered again.
+     - major
+     - The second failed frame in probation since the lane left SCAN or LOCKED sends it to the scan
+       from tap 0, as the HUNT time-out does (236d640, one flip-flop and about 19 LUT4s). The relock
+       bound with a marginal old tap is 7,130 words (GOOD_FRAMES = 2, 288 more for each further
+       good frame), 42,090 for any cell data.
+     - ``lane_marginal_tap`` (testbench ``marginal`` action: a cell bit of every third frame
+       flipped while the delay line is at taps 34 to 48): at 236d640 the lane relocks in 5,582
+       (A) and 4,814 (B) words against 7,418, every other lane exact, 1,118 bit times. The
+       receiver of cd06d69 fails it on both variants.
+   * - 32
+     - The relock bound counts two frames for a judged tap reached by a move of up to 39 taps and
+       three up to 87 taps. No scenario moved the delay line by 39 taps, or by the longest move of
+       the scan, to a judged tap.
+     - minor
+     - None needed in the RTL. The scan moves at most 82 taps to a judged tap and 41 to the
+       chosen tap, so no judged tap takes four frames (:doc:`specification`).
+     - ``lane_reset_brackets`` at 236d640: ``bracket_39`` (39-tap move to tap 89) and
+       ``bracket_87`` (82-tap move from tap 86 to tap 4) relock in 4,415 and 4,607 words (A and B)
+       and 4,415 and 4,415 words against 5,391. With a bound of 4,414 words ``bracket_39`` of A
+       fails.

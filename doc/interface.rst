@@ -296,6 +296,25 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        issued 1.70 µs later at 25 MHz, inside the 2.13 µs of 256 words. Two whole transfers are
        at least 2.34 µs apart. A capture can meet only one later command, because two more need
        3.40 µs.
+   * - core datapath reset against a resync jump
+     - A frame that either cuts is sent with a zero payload from the first cut and its CRC
+       complemented, unless its header is blank. The loads that the jump makes the frame builder
+       ignore stay ignored, and the output read sides follow the jump alone, because the reset
+       reaches neither the slot counter nor the word domains.
+   * - spy capture start in the last word of a running capture
+     - A start command that reaches a side in the word in which it stores word 255 of a capture,
+       or in the word after, starts the next capture in that word after, 257 words after the
+       start of the running one, exactly as a command that reaches it earlier. The running
+       capture ends whole, and the side's bit of ``SPY_CONTROL`` stays 0 until the later capture
+       has ended, because the end of the running capture carries the count of the earlier
+       command. A command that reaches the side later starts its capture in the word it arrives.
+   * - ``SPY_DATA`` read against a running capture
+     - The read is answered ``8'h01`` and advances the pointer as at any other time, and it does
+       not disturb the capture. The data is defined per side only while that side's bit of
+       ``SPY_CONTROL`` reads 1. During a capture the bits of a side are those of the running
+       capture where it has already stored the word, those of the earlier capture where it has
+       not, and undefined where the two meet in the same word, because the buffer is read on the
+       core clock and written on the word clock with no ordering between them.
 
 
 Access during and after reset
@@ -320,7 +339,8 @@ Access during and after reset
      - ``8'h02`` in the release cycle, served from the next cycle.
    * - word_left, word_right
      - Registers are served. The lanes of the domain read not locked, and a measure reports them
-       as not valid after 255 core cycles.
+       as not valid after 255 core cycles. The output lanes of the domain keep sending whole
+       frames on the same grid (from the first release after power-on).
      - Served. The lanes lock again after a full SCAN.
    * - lane *L*
      - Registers are served. Lane *L* reads not locked and its cells are masked.
@@ -399,7 +419,12 @@ sum     14     24 (A), 28 (B)        336, 392    total energy of the bin's cells
 Every field is sent most significant bit first. A sum field always lies within one lane and never
 in payload byte 0 of a lane. A blank frame carries zero in every field. A frame cut by a core
 datapath reset carries its fields up to the cut, zeros after it and the complemented CRC (see
-`Output lanes across a core datapath reset`_).
+`Output lanes across a core datapath reset`_). A resync that moves slot zero moves the frame grid
+of every output lane by the same number of words. The frame on the wire at the jump is sent to its
+end on the old grid with frame bits 0 to 79 of the event, zeros up to bit 367 and the complemented
+CRC (unless it is blank). Zeros follow up to the first whole frame of the new grid, so every frame
+sent in a move is whole, marked or all zero. The rules are given in the Resync section of
+:doc:`specification`.
 
 
 Output lanes across a core datapath reset

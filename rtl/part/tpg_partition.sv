@@ -49,6 +49,7 @@ module tpg_partition
   logic                 measure_done;
   logic                 resync_done;
   logic                 resync_refused;
+  logic                 regrid;
   logic                 measure_req_left;
   logic                 measure_req_right;
   logic                 measure_ack_left;
@@ -127,6 +128,8 @@ module tpg_partition
   logic [1:0]       cross_enable;
   logic [1:0]       status_launch_n;
   logic [1:0]       half_word;
+  logic [1:0]       regrid_word;
+  logic [1:0]       read_holding;
   logic [1:0][3:0]  good_frames_word;
   logic [1:0][SIDE_LANES-1:0] lane_reset_word;
   logic [1:0]       measure_request_word;
@@ -145,16 +148,39 @@ module tpg_partition
   // Each domain reset passes one more word flop before use, one per lane next to its receiver
   // and two kept copies for the counter and output side and for the status side, so that no
   // shell flop drives a whole side. Every unit of the domain sees the reset a word after the port.
+  // The counter and output side takes the domain reset only up to its first release after a
+  // core power-on reset, so a host reset of the domain never cuts an output frame.
   logic [1:0] rst_timing_n;
   logic [1:0] rst_status_n;
+  logic [1:0] powered_word;
 
   for (genvar s = 0; s < 2; s++) begin : side
     logic timing_reset_n;
     logic status_reset_n;
+    logic output_started;
+    logic powered_meta;
+    logic powered;
+
+    // The core power-on reset is asserted at once and released through two word flops. The
+    // core toggle that enables the other crossings stops while it is asserted, so it cannot go
+    // through the gated settings.
+    always_ff @(posedge clk_word[s] or negedge rst_por_core_n)
+      if (!rst_por_core_n) begin
+        powered_meta <= 1'b0;
+        powered <= 1'b0;
+      end else begin
+        powered_meta <= 1'b1;
+        powered <= powered_meta;
+      end
+
+    assign powered_word[s] = powered;
+
+    always_ff @(posedge clk_word[s])
+      output_started <= powered_word[s] && (output_started || rst_word_n[s]);
 
     (* keep *)
     always_ff @(posedge clk_word[s])
-      timing_reset_n <= rst_word_n[s];
+      timing_reset_n <= rst_word_n[s] || output_started;
 
     (* keep *)
     always_ff @(posedge clk_word[s])
@@ -200,12 +226,12 @@ module tpg_partition
       .count_valid(count_valid[s])
     );
 
-    // quasi-static host settings
-    sync_bit #(.WIDTH(1 + 4 + SIDE_LANES)) settings_sync (
+    // quasi-static host settings and the grid move of a resync
+    sync_bit #(.WIDTH(2 + 4 + SIDE_LANES)) settings_sync (
       .clk(clk_word[s]),
       .enable(cross_enable[s]),
-      .d({half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
-      .q({half_word[s], good_frames_word[s], lane_reset_word[s]})
+      .d({regrid, half, good_frames, lane_reset[s*SIDE_LANES +: SIDE_LANES]}),
+      .q({regrid_word[s], half_word[s], good_frames_word[s], lane_reset_word[s]})
     );
 
     // Output buffer read position of the side, registered once next to the word counter. Byte k
@@ -215,12 +241,40 @@ module tpg_partition
     localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
 
     logic [6:0] read_shifted;
+    logic [6:0] read_target;
+    logic [6:0] read_continued;
+    logic       read_moved;
+    logic       read_finishing;
+    logic       position_valid;
 
     assign read_shifted = word_count_next[s] + 7'(EVENT_WORDS - READ_WORD) - 7'(half_word[s]);
+    assign read_target = read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
+                                                         : read_shifted;
+    assign read_continued = read_position[s] == 7'(EVENT_WORDS - 1) ? '0 : read_position[s] + 7'd1;
+
+    // A grid move (a reload that moves the count, half changing or regrid) lets the frame on the
+    // wire finish on its own position count, which the core also keeps. Zeros are then sent up to
+    // the first frame start of the new grid after regrid falls. Position 0 is the last nibble.
+    assign read_moved = read_finishing || (position_valid && count_valid[s] && !read_holding[s]
+                        && (read_target != read_continued || regrid_word[s]));
 
     always_ff @(posedge clk_word[s])
-      read_position[s] <= read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
-                                                          : read_shifted;
+      if (!rst_timing_n[s]) begin
+        position_valid <= 1'b0;
+        read_finishing <= 1'b0;
+        read_holding[s] <= 1'b0;
+      end else begin
+        position_valid <= count_valid[s];
+        if (read_holding[s]) begin
+          read_holding[s] <= regrid_word[s] || read_target != '0;
+        end else if (read_moved) begin
+          read_finishing <= read_position[s] != '0;
+          read_holding[s] <= read_position[s] == '0;
+        end
+      end
+
+    always_ff @(posedge clk_word[s])
+      read_position[s] <= read_moved && read_position[s] != '0 ? read_continued : read_target;
 
     logic [95:0] arrival_now;
     for (genvar i = 0; i < SIDE_LANES; i++) begin : arrival_lane_pack
@@ -559,7 +613,8 @@ module tpg_partition
     .payload,
     .out_byte,
     .out_index,
-    .out_valid
+    .out_valid,
+    .regrid
   );
 
   for (genvar j = 0; j < OUT_LANES; j++) begin : out_lane
@@ -573,7 +628,7 @@ module tpg_partition
       .clk_word(clk_word[SIDE]),
       .rst_word_n(rst_timing_n[SIDE]),
       .position(read_position[SIDE]),
-      .count_valid(count_valid[SIDE]),
+      .count_valid(count_valid[SIDE] && !read_holding[SIDE]),
       .tx_word(tx_word[j*4 +: 4])
     );
   end

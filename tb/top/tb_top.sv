@@ -451,8 +451,16 @@ module tb_top #(
   int expected_ref_arrival = -1;
   real input_shift_ps = 0.0;
 
+  // grid move of a resync: compared events from grid_event on sit grid_words later
+  int grid_event = -1;
+  int grid_words = 0;
+
   initial begin
     int value;
+    if ($value$plusargs("grid_event=%d", value))
+      grid_event = value;
+    if ($value$plusargs("grid_words=%d", value))
+      grid_words = value;
     if ($value$plusargs("xing_trim=%d", value))
       fixed_trim = value;
     if ($value$plusargs("expect_ref_arrival=%d", value))
@@ -1339,10 +1347,20 @@ module tb_top #(
   end
 `endif
 
-  task automatic spy_rearm(input bit first, input int again, input logic [23:0] zero_taps);
+  // With spacing_cycles set, each later write is issued that many core periods after the one
+  // before, at the same phase to the core clock, so its start reaches each side 2 spacing_cycles
+  // words after the one before. A start that arrives within the running capture (up to the word
+  // that stores word 255) is held and starts the next capture 257 words after it; a later one
+  // starts its capture in the word it arrives.
+  localparam real CORE_PS = 1.0e6 / 60.0;
+
+  task automatic spy_rearm(input bit first, input int again, input logic [23:0] zero_taps,
+                           input int spacing_cycles);
     logic [15:0] data;
     logic [7:0] response;
     real write_ps [4];
+    int expect_words;
+    bit expect_held;
     bit ok;
     if (first) begin
       reg_read(SPY_POINTER, data);
@@ -1368,10 +1386,17 @@ module tb_top #(
     for (int k = 0; k <= again; k++) begin
       write_ps[k] = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
                     + SCK_PS / 2 + 39 * SCK_PS;
+      if (k > 0 && spacing_cycles > 0) begin
+        if (write_ps[k] > write_ps[k - 1] + spacing_cycles * CORE_PS)
+          fail($sformatf("spy arming writes cannot be %0d core cycles apart on the SPI port", spacing_cycles));
+        write_ps[k] = write_ps[k - 1] + spacing_cycles * CORE_PS;
+      end
       spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps[k], 1'b1, data, response);
     end
+    expect_held = spacing_cycles == 0 || 2 * spacing_cycles < SPY_REARM_WORDS;
+    expect_words = expect_held ? SPY_REARM_WORDS : 2 * spacing_cycles;
     spy_issue_ps = write_ps[0];
-    spy_defer_ps = again * SPY_REARM_WORDS * WORD_PS;
+    spy_defer_ps = expect_held ? again * SPY_REARM_WORDS * WORD_PS : write_ps[again] - write_ps[0];
     spi_timed(1'b1, SPY_CONTROL[14:0], 16'h0000, $realtime + SCK_PS / 2 + 15 * SCK_PS, 1'b0, data, response);
     if (response !== 8'h01 || data !== 16'h0000)
       fail($sformatf("SPY_CONTROL read at the earliest time after the last arming write answers %02h with %04h, expected 01 with 0000 while a capture runs",
@@ -1398,16 +1423,16 @@ module tb_top #(
       spaced = 1'b1;
       for (int k = 0; k < spy_starts[side]; k++) begin
         starts = {starts, $sformatf(" %0.1f", (spy_start_ps[side][k] - spy_issue_ps) / 1000.0)};
-        if (k > 0 && ((spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS < SPY_REARM_WORDS - 0.5
-                      || (spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS > SPY_REARM_WORDS + 0.5))
+        if (k > 0 && ((spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS < expect_words - 0.5
+                      || (spy_start_ps[side][k] - spy_start_ps[side][k - 1]) / WORD_PS > expect_words + 0.5))
           spaced = 1'b0;
       end
       $display("[%0.0f ns] spy %s side: arming writes issued %0.1f ns apart, captures started at%0s ns after the first, a start held while capturing %0d, SPY_CONTROL bit set %0d times at the bridge",
                $realtime / 1000.0, name, (write_ps[1] - write_ps[0]) / 1000.0, starts, spy_held[side],
                spy_finished[side]);
-      if (spy_starts[side] != again + 1 || !spy_held[side] || !spaced)
-        fail($sformatf("spy %s side: %0d captures started at%0s ns, start held while capturing %0d; expected %0d, each %0d words after the one before",
-                       name, spy_starts[side], starts, spy_held[side], again + 1, SPY_REARM_WORDS));
+      if (spy_starts[side] != again + 1 || spy_held[side] != expect_held || !spaced)
+        fail($sformatf("spy %s side: %0d captures started at%0s ns, start held while capturing %0d; expected %0d, each %0d words after the one before, held %0d",
+                       name, spy_starts[side], starts, spy_held[side], again + 1, expect_words, expect_held));
       if (spy_finished[side] != 1)
         fail($sformatf("spy %s side: SPY_CONTROL bit set %0d times at the bridge between the first arming write and the end of the last capture, expected once, at that end",
                        name, spy_finished[side]));
@@ -1415,6 +1440,175 @@ module tb_top #(
 `endif
     $display("[%0.0f ns] spy capture armed by %0d writes from %0.1f ns, finished on both sides",
              $realtime / 1000.0, again + 1, spy_issue_ps / 1000.0);
+  endtask
+
+  // A SPY_DATA read at the earliest time after a cut-short arming write reaches the buffer while
+  // the capture runs. It must be answered 8'h01 and advance the pointer, and its bits must be
+  // those of the running capture where the side has stored the word at least a word before the
+  // read, those of the earlier capture where it stores it at least a word after, and are not
+  // checked where the two meet. The class that the scenario aims at must be the one seen.
+  bit peek_watch = 1'b0;
+  int peek_class = -1;
+  int peek_address;
+  bit peek_started [2];
+
+`ifndef TB_NO_INTERNALS
+  always @(posedge dut.clk_core)
+    if (peek_watch) begin
+      for (int side = 0; side < 2; side++)
+        if (spy_writing[side])
+          peek_started[side] = 1'b1;
+      if (dut.shell.spy_read && peek_class < 0) begin
+        int side, stored;
+        side = dut.shell.spy_group >= 3;
+        peek_address = dut.shell.spy_word;
+        stored = side ? dut.shell.spy_right.write_addr : dut.shell.spy_left.write_addr;
+        if (!spy_writing[side])
+          peek_class = peek_started[side] ? 1 : 0;
+        else if (peek_address + 1 < stored)
+          peek_class = 1;
+        else if (peek_address > stored + 1)
+          peek_class = 0;
+        else
+          peek_class = 2;
+      end
+    end
+`endif
+
+  task automatic spy_peek(input int command, input logic [23:0] zero_taps);
+    logic [15:0] earlier, during, later, data;
+    logic [7:0] response;
+    real write_ps;
+    int pointer, aim;
+    bit ok;
+    pointer = command & 16'h07FF;
+    aim = (command >> 16) & 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+    reg_write(SPY_POINTER, pointer[15:0]);
+    reg_read(SPY_DATA, earlier);
+    reg_write(SPY_POINTER, pointer[15:0]);
+
+    spy_capturing = 1'b1;
+    peek_class = -1;
+    peek_started[0] = 1'b0;
+    peek_started[1] = 1'b0;
+    peek_watch = 1'b1;
+    write_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps, 1'b1, data, response);
+    spi_timed(1'b1, SPY_DATA[14:0], 16'h0000,
+              ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS) + SCK_PS / 2 + 15 * SCK_PS,
+              1'b0, during, response);
+    spy_issue_ps = write_ps;
+    spy_defer_ps = 0.0;
+    if (response !== 8'h01)
+      fail($sformatf("SPY_DATA read during a capture answers %02h, expected 01", response));
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 4.0 * EVENT_PS, "spy capture finished on both sides", ok);
+    peek_watch = 1'b0;
+    spy_capturing = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (spy_tap_moved[lane])
+        fail($sformatf("lane %0d delay moved during the capture, so its words cannot be placed", lane));
+    reg_read(SPY_POINTER, data);
+    if (data !== 16'(pointer + 1))
+      fail($sformatf("SPY_POINTER reads %04h after a SPY_DATA read during a capture from %04h, expected %04h",
+                     data, pointer, 16'(pointer + 1)));
+    reg_write(SPY_POINTER, pointer[15:0]);
+    reg_read(SPY_DATA, later);
+    $display("[%0.0f ns] SPY_DATA read of word %03h during a capture: %04h, earlier capture %04h, this capture %04h, word %0s",
+             $realtime / 1000.0, pointer, during, earlier, later,
+             peek_class == 1 ? "stored before the read" : peek_class == 0 ? "stored after the read"
+             : peek_class == 2 ? "stored with the read" : "not read during the capture");
+    if (peek_class != aim)
+      fail($sformatf("SPY_DATA read of word %03h during a capture: class %0d, the scenario aims at %0d", pointer,
+                     peek_class, aim));
+    else if (peek_class == 1 && during !== later)
+      fail($sformatf("SPY_DATA read of a word already stored: %04h, the capture holds %04h", during, later));
+    else if (peek_class == 0 && during !== earlier)
+      fail($sformatf("SPY_DATA read of a word not yet stored: %04h, the earlier capture held %04h", during, earlier));
+    else if (earlier === later)
+      fail($sformatf("word %03h is %04h in both captures, so the read cannot tell them apart", pointer, later));
+  endtask
+
+  // A capture while the delay lines move: the arming write is cut short after its issuing edge and
+  // a word domain reset is issued at the earliest time after it, so the delay lines of that side
+  // walk toward tap 0 while the capture runs. The words stored are rx_word through the delay as it
+  // stands, so spy_check places each lane of that side by the words taken before its tap first
+  // moved and lets the later words lie as much later in the stream as the delay has shrunk.
+  int spy_moved_word [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      spy_moved_word[lane] = -1;
+  int spy_tap_low [LANES];
+
+`ifndef TB_NO_INTERNALS
+  function automatic void tap_watch(input int lane, input int stored);
+    if (spy_capturing && spy_writing[lane / 12]) begin
+      if (applied_tap[lane] != spy_tap[lane] && spy_moved_word[lane] < 0)
+        spy_moved_word[lane] = stored;
+      if (applied_tap[lane] < spy_tap_low[lane])
+        spy_tap_low[lane] = applied_tap[lane];
+    end
+  endfunction
+
+  always @(posedge dut.clk_word_left)
+    for (int lane = 0; lane < 12; lane++)
+      tap_watch(lane, dut.shell.spy_left.write_addr);
+
+  always @(posedge dut.clk_word_right)
+    for (int lane = 12; lane < LANES; lane++)
+      tap_watch(lane, dut.shell.spy_right.write_addr);
+`endif
+
+  task automatic spy_moving(input bit first, input int reset_bit, input logic [23:0] zero_taps);
+    logic [15:0] data;
+    logic [7:0] response;
+    real write_ps, reset_ps;
+    bit ok;
+    for (int lane = 0; lane < LANES; lane++) begin
+      spy_tap[lane] = applied_tap[lane];
+      spy_tap_moved[lane] = 1'b0;
+      spy_moved_word[lane] = -1;
+      spy_tap_low[lane] = spy_tap[lane];
+      if (zero_taps[lane] && spy_tap[lane] != 0)
+        fail($sformatf("lane %0d delay at tap %0d when the capture is armed, expected 0", lane, spy_tap[lane]));
+    end
+    for (int k = 0; k < SPY_GROUPS * SPY_WORDS; k++)
+      spy_read_back[k] = 1'b0;
+
+    spy_capturing = 1'b1;
+    write_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, SPY_CONTROL[14:0], 16'h0001, write_ps, 1'b1, data, response);
+    reset_ps = ($realtime > cs_rise_ps + 2 * SCK_PS ? $realtime : cs_rise_ps + 2 * SCK_PS)
+               + SCK_PS / 2 + 39 * SCK_PS;
+    spi_timed(1'b0, RESET_ADDRESS[14:0], 16'(reset_bit), reset_ps, 1'b1, data, response);
+    spy_issue_ps = write_ps;
+    spy_defer_ps = 0.0;
+    reg_poll(SPY_CONTROL, 16'hFFFF, 16'h0003, 4.0 * EVENT_PS, "spy capture finished on both sides", ok);
+    spy_capturing = 1'b0;
+    begin
+      int moved;
+      moved = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (spy_moved_word[lane] >= 0) begin
+          moved++;
+          $display("  spy lane %2d: delay moved from tap %0d in capture word %0d, down to tap %0d", lane,
+                   spy_tap[lane], spy_moved_word[lane], spy_tap_low[lane]);
+        end
+      if (moved == 0)
+        fail("no delay line moved during the capture, so the case tests nothing");
+    end
+    $display("[%0.0f ns] spy capture armed by a write issued at %0.1f ns, reset %0d written %0.1f ns later, finished on both sides",
+             $realtime / 1000.0, write_ps / 1000.0, reset_bit, (reset_ps - write_ps) / 1000.0);
   endtask
 
   task automatic spy_read(input int pointer, input int count);
@@ -1448,7 +1642,7 @@ module tb_top #(
                      pointer[10:8], pointer[15:0]));
   endtask
 
-  task automatic spy_check(input logic [23:0] absent);
+  task automatic spy_check(input logic [23:0] absent, input bit moving);
     bit stream [SPY_BITS];
     real placed [LANES];
     bit found [LANES];
@@ -1475,6 +1669,70 @@ module tb_top #(
                - lane_shift_bits[lane];
       for (int b = 0; b < SPY_BITS; b++)
         stream[b] = sent_bit(lane, origin + b);
+
+      // a lane whose delay moved: placed by the words before the move, and every later word read
+      // back must lie at most as many bits later as the delay shrank, never earlier than the word
+      // before it
+      if (moving && spy_moved_word[lane] >= 0) begin
+        int limit, late, before_words, place_hits, shift, last_shift, crossed, bad;
+        limit = spy_moved_word[lane];
+        late = int'($ceil((spy_tap[lane] - spy_tap_low[lane]) * TAP_PS / BIT_PS));
+        before_words = 0;
+        for (int k = 0; k < limit; k++)
+          before_words += spy_read_back[group * SPY_WORDS + k];
+        if (before_words < 8) begin
+          fail($sformatf("spy lane %0d: %0d words read back before its delay moved, too few to place it", lane,
+                         before_words));
+          continue;
+        end
+        place_hits = 0;
+        for (int offset = 0; offset + 4 * SPY_WORDS + 4 * late <= SPY_BITS; offset++) begin
+          wrong = 0;
+          for (int k = 0; k < limit && wrong == 0; k++)
+            if (spy_read_back[group * SPY_WORDS + k]
+                && spy_word[group * SPY_WORDS + k][nibble +: 4] !== {stream[offset + 4 * k], stream[offset + 4 * k + 1],
+                                                                      stream[offset + 4 * k + 2], stream[offset + 4 * k + 3]})
+              wrong++;
+          if (wrong == 0) begin
+            place_hits++;
+            best = offset;
+          end
+        end
+        if (place_hits != 1) begin
+          fail($sformatf("spy lane %0d: %0d stretches of the sent stream match the words before its delay moved",
+                         lane, place_hits));
+          continue;
+        end
+        last_shift = 0;
+        crossed = 0;
+        bad = -1;
+        for (int k = limit; k < SPY_WORDS && bad < 0; k++) begin
+          if (!spy_read_back[group * SPY_WORDS + k])
+            continue;
+          for (shift = last_shift; shift <= late; shift++)
+            if (spy_word[group * SPY_WORDS + k][nibble +: 4] === {stream[best + shift + 4 * k], stream[best + shift + 4 * k + 1],
+                                                                  stream[best + shift + 4 * k + 2], stream[best + shift + 4 * k + 3]})
+              break;
+          if (shift > late)
+            bad = k;
+          else begin
+            crossed += shift != last_shift;
+            last_shift = shift;
+          end
+        end
+        if (bad >= 0)
+          fail($sformatf("spy lane %0d: word %0d read back lies in no place of the sent stream from %0d to %0d bits after the words before its delay moved (tap %0d down to %0d from word %0d)",
+                         lane, bad, last_shift, late, spy_tap[lane], spy_tap_low[lane], limit));
+        else begin
+          found[lane] = 1'b1;
+          placed[lane] = sent_ps(lane, origin + best) + spy_tap[lane] * TAP_PS;
+          $display("  spy lane %2d: %0d words before the delay moved match from bit %0d of frame %0d, tap %0d; later words up to %0d bits later, %0d steps seen",
+                   lane, before_words, (origin + best) - frame_of(origin + best) * FRAME_BITS, frame_of(origin + best),
+                   spy_tap[lane], last_shift, crossed);
+        end
+        continue;
+      end
+
       hits = 0;
       best = 0;
       best_wrong = SPY_WORDS + 1;
@@ -1559,10 +1817,12 @@ module tb_top #(
     wait (spy_busy);
     case (spy_command)
       "spy_arm": spy_arm(spy_a[0], spy_b[23:0]);
-      "spy_rearm": spy_rearm(spy_a[0], spy_a >> 1, spy_b[23:0]);
+      "spy_rearm": spy_rearm(spy_a[0], spy_a[7:1], spy_b[23:0], spy_a[15:8]);
+      "spy_peek": spy_peek(spy_a, spy_b[23:0]);
       "spy_read": spy_read(spy_a, spy_b);
       "spy_refused": spy_refused(spy_a, spy_b[0]);
-      "spy_check": spy_check(spy_a[23:0]);
+      "spy_check": spy_check(spy_a[23:0], spy_b[0]);
+      "spy_moving": spy_moving(spy_a[0], spy_a[15:8], spy_b[23:0]);
       default: $fatal(1, "unknown command %s", spy_command);
     endcase
     spy_busy = 1'b0;
@@ -1719,7 +1979,14 @@ module tb_top #(
   localparam logic [3:0] MODE_CUT = 4'h3;
   localparam logic [3:0] MODE_ZERO = 4'h4;
   localparam logic [3:0] MODE_RESUME = 4'h5;
+  localparam logic [3:0] MODE_MARKED = 4'h6;
+  localparam logic [3:0] MODE_GRID = 4'h7;
   localparam logic [3:0] MODE_RELOCK = 4'h8;
+
+  // a frame with a good CRC that carries data: anything but a blank frame with a zero payload
+  function automatic bit passes_with_data(input logic [FRAME_BITS-1:0] got);
+    return crc16(got) === got[15:0] && !(got[371] === 1'b1 && got[367:16] === '0);
+  endfunction
 
   function automatic string structure_error(input logic [3:0] mode, input logic [FRAME_BITS-1:0] got,
                                             input logic [FRAME_BITS-1:0] want,
@@ -1804,7 +2071,8 @@ module tb_top #(
 
   task automatic check_frames();
     real t_in, end_ps, latest, earliest, skew;
-    int last_bit, mismatched_events, compared, cut_frames;
+    int last_bit, mismatched_events, compared, cut_frames, partial_passing, marked_frames;
+    int grid_bits;
     string bad_list;
     bit clean, found, event_bad;
     logic [FRAME_BITS-1:0] got, want, care;
@@ -1867,6 +2135,8 @@ module tb_top #(
     mismatched_events = 0;
     compared = 0;
     cut_frames = 0;
+    partial_passing = 0;
+    marked_frames = 0;
     relock_masked_events = 0;
     relock_window_events = 0;
     for (int n = 0; n < event_count; n++) begin
@@ -1891,6 +2161,47 @@ module tb_top #(
         if (care === {FRAME_BITS{1'b0}})
           continue;
         last_bit = int'($floor((t_in + lane_latency[j] - out_phase[j]) / BIT_PS + 0.5)) - 1;
+        grid_bits = grid_event >= 0 ? 4 * grid_words : 0;
+        if (grid_event >= 0 && n >= grid_event)
+          last_bit += grid_bits;
+
+        // around a grid move the downstream board may count on either grid: a frame that passes
+        // the CRC there must be a blank one, and the frame cut by the move must be whole or marked
+        if (mode_mem[n * OUT_LANES + j] == MODE_MARKED || mode_mem[n * OUT_LANES + j] == MODE_GRID) begin
+          logic [FRAME_BITS-1:0] moved;
+          bit moved_clean;
+          received(j, last_bit + grid_bits, moved, moved_clean);
+          received(j, last_bit, got, clean);
+          compared++;
+          if (moved_clean && passes_with_data(moved)) begin
+            partial_passing++;
+            $display("ERROR output lane %0d at event %0d on the new grid: a frame with data passes the CRC",
+                     j, first_event + n);
+          end
+          if (!clean) begin
+            event_bad = 1;
+            lanes_missing = {lanes_missing, $sformatf(" %0d", j)};
+          end else if (mode_mem[n * OUT_LANES + j] == MODE_GRID) begin
+            if (passes_with_data(got)) begin
+              partial_passing++;
+              $display("ERROR output lane %0d at event %0d on the old grid: a frame with data passes the CRC",
+                       j, first_event + n);
+            end
+          end else if (crc16(got) === got[15:0] && frame_equal(got, want, care)) begin
+            ;
+          end else if (got[15:0] === ~crc16(got) && got[383:372] === want[383:372]) begin
+            marked_frames++;
+          end else begin
+            event_bad = 1;
+            lanes_structure = {lanes_structure, $sformatf(" %0d (cut by the grid move, neither whole nor marked%0s)",
+                                                          j, crc16(got) === got[15:0] ? string'(", passes the CRC")
+                                                                                      : string'(""))};
+            if (crc16(got) === got[15:0])
+              partial_passing++;
+          end
+          continue;
+        end
+
         received(j, last_bit, got, clean);
         compared++;
         if (!clean) begin
@@ -1905,6 +2216,13 @@ module tb_top #(
           if (crc16(got) === got[15:0] && frame_equal(got, masked_mem[n * OUT_LANES + j], care))
             relock_masked++;
           continue;
+        end
+        // a frame other than the expected one that the downstream check would still accept
+        if (mode_mem[n * OUT_LANES + j] <= MODE_RESUME && crc16(got) === got[15:0]
+            && !frame_equal(got, want, care)) begin
+          partial_passing++;
+          $display("ERROR output lane %0d in event %0d: a frame other than the expected one passes the CRC",
+                   j, first_event + n);
         end
         if (mode_mem[n * OUT_LANES + j] != MODE_EXACT) begin
           string problem;
@@ -1984,6 +2302,12 @@ module tb_top #(
       $display("events with differences:%s%s", bad_list, mismatched_events > 64 ? " ..." : "");
     $display("compared %0d frames of %0d events (%0d expected cut by a core reset), %0d events with differences",
              compared, event_count, cut_frames, mismatched_events);
+    if (grid_event >= 0)
+      $display("GRID moved %0d words from event %0d, %0d frames cut by the move and marked",
+               grid_words, first_event + grid_event, marked_frames);
+    $display("PARTIAL %0d frames differ from the expected frame and pass the CRC", partial_passing);
+    if (partial_passing > 0)
+      fail($sformatf("%0d frames that differ from the expected frame pass the CRC", partial_passing));
     if (relock_window_events > 0) begin
       $display("RELOCK events: %0d in the window, %0d with the lane masked, first delivered event %0d",
                relock_window_events, relock_masked_events, relock_first_event);

@@ -43,6 +43,9 @@ WRITE_ISSUE_PS = 40 * SCK_PS
 READ_ISSUE_PS = 16 * SCK_PS
 TRANSFER_PS = 57 * SCK_PS + 20000.0 + 2 * SCK_PS
 
+# frame bits that a word domain resuming in the middle of a frame replaced with zeros
+BLIND_BITS = 60
+
 # status nibble and CRC of the output frame
 STATUS_FLAGS_BITS = (13, 14)
 CRC_BITS = range(368, 384)
@@ -51,6 +54,7 @@ CRC_BITS = range(368, 384)
 REG_COMMAND = 0x0001
 REG_STATUS = 0x0002
 REG_REF_LANE = 0x0003
+REG_SLOT_OFFSET = 0x0004
 REG_GOOD_FRAMES = 0x0006
 REG_LANE_ENABLE_LO = 0x0008
 REG_LANE_ENABLE_HI = 0x0009
@@ -68,9 +72,8 @@ CMD_CLEAR = 8
 
 # frame structure of an output lane in one event, beyond the bit mask of care.hex
 MODE_EXACT = 0
-MODE_CUT = 3          # expected bits, then zeros to the end (word domain reset in the frame)
-MODE_ZERO = 4         # all zeros (word domain in reset)
-MODE_RESUME = 5       # zeros, then the expected bits to the end (word counter reloaded in the frame)
+MODE_MARKED = 6       # the expected frame, or one that carries the complement of its own CRC (grid move)
+MODE_GRID = 7         # not compared; on the old and the new grid it passes the CRC only as a blank frame
 MODE_RELOCK = 8       # the expected frames or those with the relocking lane masked (relock window)
 MODE_FREE = 15
 
@@ -117,6 +120,9 @@ SPY_ARM_TRANSFERS = 5
 # before, so each later one lands while a capture runs; the last capture ends about 2.2 us after
 # each write
 SPY_REARM_TRANSFERS = 3
+# a read of the earlier capture, the arming write with a SPY_DATA read at once, polls, and the
+# pointer and the word read again
+SPY_PEEK_TRANSFERS = 10
 
 
 def run_model(map_path, scenario):
@@ -170,6 +176,10 @@ def transfers(command):
         return int(words[2], 16) + 2
     if words[0] == "spy_refused":
         return 4
+    if words[0] == "spy_peek":
+        return SPY_PEEK_TRANSFERS
+    if words[0] == "spy_moving":
+        return SPY_ARM_TRANSFERS + 1
     return 1
 
 
@@ -217,6 +227,7 @@ class Scenario:
         self.unseeded = [n < self.first for n in range(self.periods)]
 
         self.commands = []
+        self.grid_move = None
         self.spy_armed = False
         self.spy_end_ps = 0.0
         self.lane_setup()
@@ -265,6 +276,9 @@ class Scenario:
             if step == 2:
                 return [0] * CELLS
             return [self.rng.randrange(128 if step == 1 else 64) for _ in range(CELLS)]
+        if profile == "sparse":
+            # few cells a lane, so that most bins keep every nonzero cell and send a zero sum
+            return [self.rng.randrange(1, 128) if self.rng.random() < 0.06 else 0 for _ in range(CELLS)]
         result = []
         for _ in range(CELLS):
             draw = self.rng.random()
@@ -293,6 +307,9 @@ class Scenario:
         self.marker_cells = {}
         self.marginal = {}
         self.relock_bounds = RELOCK_BOUND_WORDS
+        self.blind_heads = []
+        self.blind_lanes = []
+        self.energy_override = {}
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -301,6 +318,8 @@ class Scenario:
         for lane in range(LANES):
             for m in range(self.periods):
                 energies = [0] * CELLS if self.quiet[lane][m] else self.energies(lane, m)
+                for cell, value in self.energy_override.get((lane, m), {}).items():
+                    energies[cell] = value
                 if lane in self.marker_cells and m >= self.marker_cells[lane][0]:
                     first, pattern = self.marker_cells[lane]
                     energies = self.plant_marker(energies, pattern, m - first)
@@ -492,6 +511,37 @@ class Scenario:
             self.unseeded[event] = True
             return
 
+        if kind == "grid_move":
+            # SLOT_OFFSET moves by k core cycles, then a resync lands at slot 20 of the event before
+            # the jump, which loads slot k (48 + k for a negative k), and the output grid moves 2k
+            # words earlier. The frame on the wire at the jump (two events back) is cut, so it must
+            # come whole or marked. The last event of the old grid and the event after it are not
+            # compared, only checked on both grids; the next one is compared at the new position.
+            # With k from 1 to 23 the stretched last event reads the next reference frame and seeds
+            # the crossing number, so that event is never sent. Every lane must stay inside the
+            # window on both grids, so the arrivals seen by the receivers do not change
+            step = int(item["offset"])
+            offset = self.slot_offset + step
+            land = self.event_time(event - 1, 20)
+            self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
+            self.write_at(land, REG_COMMAND, CMD_RESYNC)
+            self.at(land - WRITE_ISSUE_PS + TRANSFER_PS, "resync_check")
+            for n in (event - 1, event):
+                self.blank[n] = True
+                self.unseeded[n] = True
+            for j in range(OUT_LANES):
+                self.mode[event - 2][j] = MODE_MARKED
+                for n in (event - 1, event):
+                    self.mode[n][j] = MODE_GRID
+            arrivals = [self.lane_arrival(lane, event) + 2 * step
+                        for lane in range(LANES) if self.present[lane]]
+            if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
+                raise ValueError("a lane leaves the arrival window after the grid move")
+            if self.grid_move:
+                raise ValueError("one grid move per scenario")
+            self.grid_move = (event + 1, -2 * step)
+            return
+
         if kind == "resync_refused":
             # a resync on a reference lane that is not locked is refused and changes nothing
             lane = int(item["ref_lane"])
@@ -529,7 +579,6 @@ class Scenario:
             release_ps = self.event_time(event + length, 5)
             in_lanes = [lane for lane in (range(0, 12) if side == "left" else range(12, 24))
                         if self.present[lane]]
-            out_lanes = range(0, 8) if side == "left" else range(8, 16)
             locked = sum(1 << lane for lane in in_lanes)
             self.at(assert_ps - WRITE_ISSUE_PS, "reset %d" % bit)
             self.at(assert_ps - WRITE_ISSUE_PS + TRANSFER_PS,
@@ -544,13 +593,7 @@ class Scenario:
                 self.set_quiet(lane, first, event + length + settle - self.shift[lane])
                 for n in range(event, event + length + 1):
                     self.lane_reset[n][lane] = True
-            # output lanes of the domain send zeros from the reset on and resume at word 0 of
-            # the first slot-zero pulse after the release, in the middle of a frame
-            for j in out_lanes:
-                self.mode[event - 2][j] = MODE_CUT
-                for n in range(event - 1, event + length - 1):
-                    self.mode[n][j] = MODE_ZERO
-                self.mode[event + length - 1][j] = MODE_RESUME
+            # the output lanes of the domain keep sending whole frames through the reset
             return
 
         if kind == "lane_reset":
@@ -670,6 +713,15 @@ class Scenario:
             self.relock_window(lane, event, release_event, self.relock_bounds[kind])
             return
 
+        if kind == "blind_head":
+            # the first 60 bits of one output lane's frame in the event, the part that a resume
+            # in the middle of the frame replaces with zeros, are made a multiple of the CRC
+            # polynomial, so such a partial frame would pass the CRC downstream
+            if self.blind_heads:
+                raise ValueError("one blind head per scenario, it sets the crossing numbers")
+            self.blind_heads.append((event, item["side"]))
+            return
+
         if kind == "spy":
             self.spy_capture(item, event)
             return
@@ -727,6 +779,8 @@ class Scenario:
             read = read[self.length]
         if read == "all":
             return [(0, SPY_GROUPS * SPY_WORDS)]
+        if read == "none":
+            return []
         if read != "ends":
             raise ValueError("spy read %r not understood" % read)
         chunks = [(0, 16)]
@@ -756,16 +810,38 @@ class Scenario:
         # a re-armed capture carries the count of later arming writes above the first-arming flag
         again = int(item.get("rearm", 0))
         command = "spy_rearm" if again else "spy_arm"
-        self.at(time_ps, "%s %x %06x" % (command, int(not self.spy_armed) | again << 1, zero_taps))
+        flags = int(not self.spy_armed) | again << 1 | int(item.get("spacing_cycles", 0)) << 8
+        moving = item.get("moving")
+        if moving:
+            # the arming write and a cut-short reset of one word domain right after it, so that the
+            # delay lines of that side walk toward tap 0 during the capture; the frames from the
+            # one on the wire at the reset are not compared, and the reset is released afterwards
+            bit = 2 if moving == "left" else 4
+            command = "spy_moving"
+            flags = int(not self.spy_armed) | bit << 8
+            n = int((time_ps + WRITE_ISSUE_PS - START_PS) // EVENT_PS)
+            for k in range(n - 2, self.first + self.count):
+                for j in range(OUT_LANES):
+                    self.mode[k][j] = MODE_FREE
+        if item.get("peek"):
+            # a SPY_DATA read of one word while the capture runs, after an earlier capture
+            if not self.spy_armed or again:
+                raise ValueError("a read during a capture needs an earlier capture and no re-arm")
+            peek = item["peek"]
+            command = "spy_peek"
+            flags = int(peek["group"]) * SPY_WORDS + int(peek["word"]) | {"old": 0, "new": 1}[peek["holds"]] << 16
+        self.at(time_ps, "%s %x %06x" % (command, flags, zero_taps))
         self.spy_armed = True
         time_ps += transfers(command) * TRANSFER_PS
-        if side:
+        if side or moving:
             self.at(time_ps, "reset_release %d" % bit)
             time_ps += 2 * TRANSFER_PS
-        for pointer, count in self.spy_chunks(item):
+        chunks = self.spy_chunks(item)
+        for pointer, count in chunks:
             self.at(time_ps, "spy_read %03x %x" % (pointer, count))
             time_ps += (count + 2) * TRANSFER_PS
-        self.at(time_ps - 1, "spy_check %06x 0" % absent, attached=True)
+        if chunks:
+            self.at(time_ps - 1, "spy_check %06x %d" % (absent, int(bool(moving))), attached=True)
         self.spy_end_ps = max(self.spy_end_ps, time_ps)
 
     def spy_refused(self, event):
@@ -823,7 +899,12 @@ class Scenario:
             if item.get("variants") and self.variant not in item["variants"]:
                 continue
             self.action(item)
+        draws = self.rng.getstate()
         self.finish_frames()
+        if self.blind_heads:
+            self.make_blind_heads()
+            self.rng.setstate(draws)
+            self.finish_frames()
         for (lane, m), bits in self.dropouts.items():
             idle = ((1 << bits) - 1) if self.idle_level else 0
             self.frames[lane][m] = put_bits(self.frames[lane][m], 0, bits, idle)
@@ -833,6 +914,8 @@ class Scenario:
                              % (layout, self.map.get("field_layout")))
         if self.case.get("sums_change"):
             self.check_sums_change()
+        if self.case.get("sums_all_kept"):
+            self.check_sums_all_kept()
 
         scenario = self.model_events()
         plant = self.case.get("plant")
@@ -853,6 +936,11 @@ class Scenario:
                 raise ValueError("the planted cell does not change the output of event %d" % n)
         (out / "model_scenario.json").write_text(json.dumps(scenario) + "\n")
         outputs = run_model(self.map_path, scenario)
+        for n, j in self.blind_lanes:
+            frame = outputs[n].frames[j]
+            resumed = frame & ((1 << (FRAME_BITS - BLIND_BITS)) - 1)
+            if resumed == frame or crc16_bits(resumed >> 16, FRAME_BITS - 16) != frame & 0xFFFF:
+                raise ValueError("output lane %d of event %d would not pass its CRC without its head" % (j, n))
         expected = {}
         with open(out / "model_frames.txt", "w") as handle:
             for n, output in enumerate(outputs):
@@ -990,6 +1078,9 @@ class Scenario:
                 raise ValueError("power_on outcome %r not understood" % power_on.get("outcome"))
             plusargs["refused_clock_status"] = int(power_on["clock_status"])
             plusargs["refused_phase_status"] = int(power_on["phase_status"])
+        if self.grid_move:
+            plusargs["grid_event"] = self.grid_move[0] - self.first
+            plusargs["grid_words"] = self.grid_move[1]
         if self.relock:
             plusargs["relock_lane"] = self.relock[0]
             plusargs["relock_bound"] = self.relock[3]
@@ -1046,6 +1137,88 @@ class Scenario:
                  if value != 127 * (b["size"] - b["budget"])]
         if short:
             raise ValueError("bins %s never reach their full-scale sum" % short)
+
+    def make_blind_heads(self):
+        # the head of one output lane of the side shows two ranks of one bin whose cells the event
+        # delivers: the upper one and every rank above it at full scale, the lower one at a lower
+        # energy, and zeros elsewhere. The crossing number and the cells are chosen so that the
+        # head is a multiple of the CRC polynomial
+        outputs = run_model(self.map_path, self.model_events())
+        payload = self.map.get("lane_payload_bits", 352)
+        head = BLIND_BITS - 16
+        mask = (1 << head) - 1
+
+        def syndrome(word, offset):
+            shift = head - 20 - offset
+            placed = (word << shift if shift >= 0 else word >> -shift) & mask
+            return crc16_bits(placed, BLIND_BITS, init=0)
+
+        def search(n, j, status, delivered):
+            low = j * payload
+            inside = [f for f in self.map["fields"]
+                      if f["offset"] < low + head and f["offset"] + f["width"] > low]
+            for chosen in inside:
+                entry = self.map["bins"][chosen["bin"]]
+                ranks = {f["rank"]: f["offset"] - low for f in self.map["fields"]
+                         if f["kind"] == "cell" and f["bin"] == chosen["bin"]}
+                upper = min(f["rank"] for f in inside if f["kind"] == "cell" and f["bin"] == chosen["bin"])
+                if chosen["kind"] != "cell" or chosen["rank"] != upper or upper + 2 > entry["budget"]:
+                    continue
+                cells = sorted((c for c in entry["cells"] if delivered[c["lane"]]), key=lambda c: c["local_id"])
+                if len(cells) < upper + 2:
+                    continue
+                # ranks above the upper one take the cells of lowest local identifier
+                fillers = cells[:upper]
+                rest = cells[upper:]
+                energies = {syndrome(e << 13, ranks[upper + 1]): e for e in range(1, 127)}
+                top = [syndrome(127 << 13 | c["global_address"], ranks[upper]) for c in rest]
+                second = [syndrome(c["global_address"], ranks[upper + 1]) for c in rest]
+                for k in range(3564):
+                    xing = (self.xing(n) + k) % 3564
+                    header = crc16_bits(((xing << 4) | status) << head, BLIND_BITS, init=0)
+                    for a in range(len(rest)):
+                        for b in range(len(rest)):
+                            e = energies.get(header ^ top[a] ^ second[b]) if a != b else None
+                            if e:
+                                values = {id(c): 127 for c in fillers}
+                                values[id(rest[a])] = 127
+                                values[id(rest[b])] = e
+                                return inside, values, xing
+            return None
+
+        self.blind_lanes = []
+        for n, side in self.blind_heads:
+            for j in (range(0, 8) if side == "left" else range(8, 16)):
+                found = search(n, j, outputs[n].status, outputs[n].delivered)
+                if found:
+                    break
+            if not found:
+                raise ValueError("no blind head on the %s side in event %d" % (side, n))
+            inside, values, xing = found
+            self.first_xing = (xing - 32 * n) % 3564
+            for f in inside:
+                for cell in self.map["bins"][f["bin"]]["cells"]:
+                    m = n - self.shift[cell["lane"]]
+                    self.energy_override.setdefault((cell["lane"], m), {})[cell["cell"]] = values.get(id(cell), 0)
+            self.blind_lanes.append((n, j))
+
+    def check_sums_all_kept(self):
+        # every bin must, in some compared event, keep all of its nonzero cells, at least one
+        kept = set()
+        for n in range(self.first, self.first + self.count):
+            sums = self.discarded_sums(n)
+            for b, value in zip(self.map["bins"], sums):
+                nonzero = 0
+                for c in b["cells"]:
+                    m = n - self.shift[c["lane"]]
+                    if 0 <= m < self.periods and self.nbits[c["lane"]][m] == FRAME_BITS \
+                            and (self.enable[n] >> c["lane"]) & 1:
+                        nonzero += (self.frames[c["lane"]][m] >> (FRAME_BITS - 27 - 7 * c["cell"])) & 0x7F != 0
+                if value == 0 and 0 < nonzero <= b["budget"]:
+                    kept.add(b["index"])
+        missing = [b["index"] for b in self.map["bins"] if b["index"] not in kept]
+        if missing:
+            raise ValueError("bins %s never keep all of their nonzero cells" % missing)
 
     def startup_lanes(self):
         # lanes that must be locked before the start-up resync: present and sending at the start
