@@ -395,7 +395,8 @@ every run passed.
      - The captured pulse passes one more word flop, meant to sit beside the counter, and
        the reload comes a word later and loads 1, so the count and every output word stay as they
        were. After a word domain reset the output resumes one word later in its frame (frame bit
-       60, 56 with ``half``) than before (56, 52), as :doc:`specification` states.
+       60, 56 with ``half``) than before (56, 52), as :doc:`specification` states. Since row 33 this
+       holds after power-on only, because a later word domain reset leaves the output running.
      - Top-level scenarios ``word_left_reset``, ``word_right_reset``, ``word_left_first_word``,
        ``word_right_first_word``, ``side_phase`` and ``powerup_edge`` pass on both variants at
        1,118 bit times with the sums RTL (run at ebef5bc). ``make release`` at bbd8a96:
@@ -588,3 +589,46 @@ every run passed.
        ``bracket_87`` (82-tap move from tap 86 to tap 4) relock in 4,415 and 4,607 words (A and B)
        and 4,415 and 4,415 words against 5,391. With a bound of 4,414 words ``bracket_39`` of A
        fails.
+   * - 33
+     - A host reset of word_left or word_right while a frame is on the wire. The domain's output
+       lanes sent zeros from the reset and resumed at frame bit 60 (56 with ``half``) of a frame
+       after the first slot-zero pulse. The resumed frame keeps its CRC, so it passes the
+       downstream check whenever its zeroed head is a multiple of the CRC polynomial, and the frame
+       cut at the assertion passes whenever the CRC register is zero at the cut.
+     - major
+     - The word counter and output read side of a domain take the domain reset only up to its
+       first release after a core power-on reset (``output_started``). A host reset of a domain
+       resets its receivers and arrival snapshot only, and the output lanes keep sending whole
+       frames on the same grid and latency.
+     - ``word_reset_partial`` (left and right): the scenario makes the resumed frame of an output
+       lane a multiple of the polynomial, and the testbench counts frames that differ from the
+       expected frame and pass the CRC. The old RTL fails it on A (``PARTIAL 1``, lanes 2 and 8,
+       event 185; B not run on the old RTL). The fixed RTL passes on both variants (5ddc32f, and
+       the CI set of the top level at ed2cdcc). RESULTS_33
+   * - 34
+     - A resync jump that moves slot zero restarts the core's frame sequence at the new load slot,
+       before the word counter reloads when the new slot is 1 to 39, so the frame on the wire mixes
+       bytes of two frames and then jumps. Nothing marked it.
+     - major
+     - At a jump the frame in progress runs to its end with a zero payload from byte 10 and its
+       CRC complemented, header loads are ignored until it ends, and ``regrid`` is set. Each output
+       read side takes ``regrid``, a reload that moves its read position or a change of ``half``
+       as a grid move, sends the frame on the wire to its end on its own count, then zeros up to
+       the first frame start of the new grid. Only blank frames are left unsent.
+     - ``grid_move`` (load slot 10, output 20 words earlier, and load slot 46, 4 words later): the
+       frame cut by the jump must be whole or carry its complemented CRC, and every frame of
+       either grid that passes the CRC during the move must be blank. The old RTL fails it on A
+       (event 176 neither whole nor marked on all 16 lanes), and the fixed RTL passes on both
+       variants (5ddc32f). ``tb_frame_equivalence`` checks the frame builder's rules from each jump
+       to the next load it takes. A move of ``half`` alone is not simulated.
+   * - 35
+     - What a ``SPY_DATA`` read during a capture returns and what a start command in the last word
+       of a capture does were not specified, and no capture ran while delay lines moved.
+     - minor
+     - Specified from the RTL in :doc:`interface` (concurrent requests). The RTL is unchanged.
+     - ``spy_during`` (a word already stored reads as the running capture's, one not yet stored as
+       the earlier capture's), ``spy_rearm_last_word`` (a start reaching each side in the word that
+       stores word 255 is held, and the next capture starts 257 words after the first),
+       ``spy_rearm_after_end`` (one core cycle later: not held, 258 words) and
+       ``spy_capture_moving_taps`` (the left delay lines walk from tap 30 to 3 during a capture),
+       passing on A at 4c9e93a, ``spy_capture`` on B. RESULTS_35

@@ -109,14 +109,19 @@ module tpg_partition
     .resync_refused
   );
 
-  // core phase toggle, read by each word domain on its falling edge
+  // core phase toggle, read by each word domain on its falling edge, and a registered copy of the
+  // power-on reset that only resets the word-domain synchronizers asynchronously
   logic core_toggle;
+  logic por_word_reset_n;
 
   always_ff @(posedge clk_core)
-    if (!rst_por_core_n)
+    if (!rst_por_core_n) begin
       core_toggle <= 1'b0;
-    else
+      por_word_reset_n <= 1'b0;
+    end else begin
       core_toggle <= !core_toggle;
+      por_word_reset_n <= 1'b1;
+    end
 
   // word domains, index 0 left and 1 right
   logic [1:0]       clk_word;
@@ -164,8 +169,8 @@ module tpg_partition
     // The core power-on reset is asserted at once and released through two word flops. The
     // core toggle that enables the other crossings stops while it is asserted, so it cannot go
     // through the gated settings.
-    always_ff @(posedge clk_word[s] or negedge rst_por_core_n)
-      if (!rst_por_core_n) begin
+    always_ff @(posedge clk_word[s] or negedge por_word_reset_n)
+      if (!por_word_reset_n) begin
         powered_meta <= 1'b0;
         powered <= 1'b0;
       end else begin

@@ -155,18 +155,19 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 
 1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter. In the other seven runs the worst clk_word_left path is in a receiver. A word timing that registers the reload from the edge of the retimed pulse, proven equivalent to the released module by induction in yosys, was synthesized as a trial, but every place-and-route run of A stopped in the shell lock on its netlist (known issue 17), so it is not in the release. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
-3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database). The core-to-word hold margins (about +0.25 ns on B at 159c12d) are smaller than the lag that the power-on phase check accepts (0.76 to 0.79 ns), so a word clock more than about 0.5 ns later on the device than in the routed offset would break hold while its side is released; the routed offset leaves out the clock trees. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
-4. **Resources above the customer's estimate.** With the sums, variant A packs into 75,963 logic cells of 83,640 (92.5% of the partition region) and B into 63,476 (76.8%), against 48,420 LUTs estimated. In synthesis the sum logic, about 326 LUT4 and 139 flip-flops in the largest sort unit and about twice the plan's estimate, and the receivers' marker search add about 2,600 LUT4 positions to A (runs/partition_synth_sums.md). The sort networks take about 36,500 LUT4 positions (estimate 21,600), the receivers with their eye scan about 790 each (estimate 320). Nothing was cut to fit; removing the unreachable halfway pass of the eye scan would save 140 LUT4 a receiver but is not done (known issue 5).
-5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model now keeps every edge at all 128 taps (`make test-delayf`), and `eye_high` runs lanes with their best run at the top of the sweep on both sides. The halfway pass of the eye scan cannot be reached with taps of 25 ps (it needs taps below 17.4 ps); it is kept in case the taps are that short over process, voltage and temperature, and only the receiver unit tests run it. A best run that reaches tap 120 is refined at its lower edge only, so an eye that ends near tap 127 can be sampled up to 3.5 taps (88 ps) below its middle, against the 1.5-tap centering error of the input budget (doc/design_review.rst, row 20); the fix is an RTL change in `link_rx` and was not made.
-6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset and 6,170 after a loss of lock when every search covers the frame within its time-out, 23,255 and 32,582 for any cell data) holds only for an eye closure under 8 taps. Cell data that carries a whole false frame in every event has no bound. A tap that passes only some frames can hold a lane in HUNT and PROBATION without a rescan. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. Phase steps between and inside frames and lane resets relock within the bound on lane 5 and on lane 23 (21 in B) (runs/lost_lanes.md); the 39 and 87 tap brackets of the bound are not tested.
+3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts; the gated design has not been placed and routed, so its routed margins and the names under which the check credits the gated cells are not yet confirmed by a run. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
+4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. PNR_FILL
+5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model keeps every edge at all 128 taps (`make test-delayf`). The eye scan no longer has a halfway pass, because it needs taps below 17.4 ps and the input budget needs at least 24.7 ps; the tap length itself is assumed (25 ps), since neither the project's references nor the speed 8 Trellis database give one. The eye middle that `eye_high` checks against comes from the lane phase through a calibration found from chosen taps, so a side's eye can differ from it by up to a tap. The Trellis speed 8 database gives the IDDRX2F a DI setup of 284 ps and a hold of 98 ps against ECLK, 382 ps against the 200 ps sampling window assumed in the input budget, which would take 91 ps from each side's margin and widen the closure beyond what the models use; the budget and the models were not changed.
+6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock and 7,130 when the old tap passes only some frames, when every search covers the frame within its time-out; 23,255, 32,582 and 42,090 for any cell data) holds only for an eye closure under 8 taps, and for the marginal case only when the taps that pass only some frames at each end of the eye are no more than those that pass every frame. Cell data that carries a whole false frame in every event has no bound. A tap that fails one frame in GOOD_FRAMES + 1 or more is kept, with a CRC error for each failed frame. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. The model does not follow the rescan from probation (it folds the scan into HUNT), so a scenario with two failed frames in probation outside a relock window would differ from it. Phase steps, lane resets, a marginal old tap and the 39-tap and longest (82-tap) moves relock within their bounds (runs/lost_lanes.md); the long forms of the older lost-lane scenarios were not run with this receiver.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
-8. **Cut frames.** A frame cut by a core datapath reset is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A frame cut by a word domain reset or a resync jump carries no such marking. The marking is shown in simulation only.
-9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). Every lane sat at one tap, so a placement error under one bit is not measured. No capture runs while delay lines move. A re-arm arriving in the last word of a capture and a `SPY_DATA` read during a capture are not tested, and the latter is not specified.
+8. **Cut frames.** A frame cut by a core datapath reset or by a resync jump that moves slot zero is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A host reset of a word domain no longer cuts frames: it resets the domain's receivers only, and the output lanes keep sending whole frames (`word_reset_partial`). Across a grid move each output lane finishes the frame on the wire on the old grid, sends zeros and starts again at a frame start of the new grid, so every frame that leaves is whole, marked or all zero (`grid_move`, loads of slot 10 and 46 only). A move of `half` alone (resync that keeps slot zero) follows the same read-side rule but is not simulated. The marking is shown in simulation only, and the new read-side logic (a 7-bit compare and multiplexer after the word count) has not been through place and route.
+9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). A SPY_DATA read during a capture (`spy_during`), a start command reaching a side in the word that stores word 255 and one core cycle later (`spy_rearm_last_word`, `spy_rearm_after_end`) and a capture while the left delay lines walk toward tap 0 (`spy_capture_moving_taps`) are tested; the first three read back no capture in the short form. In the moving-tap case a word after the first tap move is only required to lie in the sent stream no earlier than the word before it and at most as many bits later as the delay shrank, not at the exact bit that each tap gives. The case where a start command reaches a side in the word after word 255 cannot be produced from the SPI port, because every start reaches a side on the same word parity.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
 12. **Coverage.** 91.4% of the RTL line points at bbd8a96 (93.4% without the 31 that no simulation counts), 25 uncovered groups, each with its reason (runs/coverage_bbd8a96.md). Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
-13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the value of a sum after a reset before the next sum is due, and a bin of A that keeps all its cells are not tested. After a word domain reset the output now resumes one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; steady output is unchanged.
+13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
 15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants; a later partition change can still need the shell placed again (known issue 17). The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
 17. **Shell lock and the constant driver.** nextpnr's packer ties the constant driver `$PACKER_VCC` to one flip-flop that takes the constant on DI, and the placer moves that flip-flop with the driver, so the shell lock puts the driver on the LUT beside that flip-flop's committed site (doc/floorplan.rst). Which flip-flop the packer picks changes with the partition's netlist: in A at bbd8a96 it is `shell.gearing_right_reset.meta`, whose LUT is free, in B no shell flip-flop, but on the trial netlist of A with the registered reload (known issue 1) it was `shell.power_on_n`, whose LUT holds another shell cell, and the hook stopped every run of A with `shell.power_on_n_TRELLIS_FF_Q takes $PACKER_VCC_NET on DI, and its slice has no free LUT for the driver`. A lasting fix needs the shell placed again, with the LUT beside every constant-fed shell flip-flop left free or with no shell flip-flop fed by a constant on DI; it was not made.
+18. **Sort savings not made.** In bins of 32 cells or fewer the upper identifier bits of a key are copies of one valid bit (about 255 LUT4 positions in A and 480 in B, estimated), but carrying one copy would make the sort unit rely on a rule of the crossbar's identifiers that it cannot check. One merge compare-exchange in the configurations 1,12,3 and 1,14,3 never swaps on sorted lists, but the loop phases that are never read carry unsorted lists after a power-up, so its removal cannot be proven on the unit by induction. The event counters are the same in every sort unit (32 LUT4 each, 768 in A) and can be shared only by a change of the partition top level. The width-3 sort units are proven equal to the released ones on 0/1 keys only (the 14-bit proof did not end in 19 minutes); by the 0-1 principle this covers every key, but it is not a direct proof.
