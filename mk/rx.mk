@@ -66,19 +66,22 @@ ooc-rx:
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
 
-# the registered reload of word_timing against the released module, by induction; the planted
-# copy (reload not held in reset) must fail
+# the registered reload of word_timing against the released module, by induction; a planted
+# copy of the module whose reload is not held in reset must fail
 WORD_TIMING_PROOF := tests/cases/word_timing
 .PHONY: prove-word-timing
 
 prove-word-timing:
 	mkdir -p $(RX_BUILD)
+	sed 's/reload <= rst_word_n \&\& pulse_captured/reload <= pulse_captured/' rtl/part/word_timing.sv \
+	  > $(RX_BUILD)/word_timing_planted.sv
+	! cmp -s rtl/part/word_timing.sv $(RX_BUILD)/word_timing_planted.sv
 	yosys -q -l $(RX_BUILD)/prove_word_timing.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv \
 	  $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv --top word_timing_miter; \
 	  script $(WORD_TIMING_PROOF)/prove.ys"
 	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_word_timing.log
 	if yosys -q -l $(RX_BUILD)/prove_word_timing_planted.log -p "read_slang rtl/part/tpg_timing_pkg.sv \
-	  $(WORD_TIMING_PROOF)/planted.sv $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv \
+	  $(RX_BUILD)/word_timing_planted.sv $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv \
 	  --top word_timing_miter; script $(WORD_TIMING_PROOF)/prove.ys" > /dev/null 2>&1; then \
 	  echo "prove-word-timing: the planted reload was proven equal"; exit 1; fi
 	grep -q "model found for base case: FAIL\|failed" $(RX_BUILD)/prove_word_timing_planted.log
