@@ -167,7 +167,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 12. **Coverage.** 91.4% of the RTL line points at bbd8a96 (93.4% without the 31 that no simulation counts), 25 uncovered groups, each with its reason (runs/coverage_bbd8a96.md). Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
-15. **Shell placement of release 1.0 not kept.** The committed placement is that of a new run of A (runs/shell_placement_sums.md), because the release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions, and the fix of the spy buffer's finished flag (doc/design_review.rst, row 17) changed the shell sources. The shell is now synthesized in a process of its own, so the same netlist and placement serve both variants; a later partition change can still need the shell placed again (known issue 17). The pins, areas and clock sites are unchanged; the reference now reaches the right PLL in 3.314 ns (3.158 ns before) and the trim is 4 steps.
+15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
-17. **Shell lock and the constant driver.** nextpnr's packer ties the constant driver `$PACKER_VCC` to one flip-flop that takes the constant on DI, and the placer moves that flip-flop with the driver, so the shell lock puts the driver on the LUT beside that flip-flop's committed site (doc/floorplan.rst). Which flip-flop the packer picks changes with the partition's netlist: in A at bbd8a96 it is `shell.gearing_right_reset.meta`, whose LUT is free, in B no shell flip-flop, but on the trial netlist of A with the registered reload (known issue 1) it was `shell.power_on_n`, whose LUT holds another shell cell, and the hook stopped every run of A with `shell.power_on_n_TRELLIS_FF_Q takes $PACKER_VCC_NET on DI, and its slice has no free LUT for the driver`. A lasting fix needs the shell placed again, with the LUT beside every constant-fed shell flip-flop left free or with no shell flip-flop fed by a constant on DI; it was not made.
+17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement served SHELLRUNS. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
 18. **Sort savings not made.** In bins of 32 cells or fewer the upper identifier bits of a key are copies of one valid bit (about 255 LUT4 positions in A and 480 in B, estimated), but carrying one copy would make the sort unit rely on a rule of the crossbar's identifiers that it cannot check. One merge compare-exchange in the configurations 1,12,3 and 1,14,3 never swaps on sorted lists, but the loop phases that are never read carry unsorted lists after a power-up, so its removal cannot be proven on the unit by induction. The event counters are the same in every sort unit (32 LUT4 each, 768 in A) and can be shared only by a change of the partition top level. The width-3 sort units are proven equal to the released ones on 0/1 keys only (the 14-bit proof did not end in 19 minutes); by the 0-1 principle this covers every key, but it is not a direct proof.
