@@ -222,18 +222,19 @@ also applies region constraints only from its legalisation on.
 Placement pictures
 ==================
 
-The placements of both variants on the committed seed 1 with the sums layout, from ``make
-release`` at bbd8a96 (``runs/release_bbd8a96.md``), are ``runs/pnr_a_seed1_bbd8a96.png`` and
-``runs/pnr_b_seed1_bbd8a96.png``. Red is the sort and expansion units, green the receivers, purple
+The placements of both variants on the committed seed 1 with the sums layout and the shell placed
+again, from ``make release`` at 0553d48 (``runs/release_0553d48.md``), are
+``runs/pnr_a_seed1_0553d48.png`` and ``runs/pnr_b_seed1_0553d48.png``. Red is the sort and expansion units, green the receivers, purple
 the control registers, grey the shell and black the I/O cells. In A orange is the frame builder,
 blue the cells that nextpnr renames without their hierarchy (carry chains among them), cyan the
 crossbar and magenta the event timing. In B blue and orange swap, and so do cyan and magenta. The
-pictures of release 1.0 are ``runs/pnr_a_seed1_f059461.png`` and ``runs/pnr_b_seed1_f059461.png``.
+pictures of release 2.0 are ``runs/pnr_a_seed1_bbd8a96.png`` and ``runs/pnr_b_seed1_bbd8a96.png``, those
+of release 1.0 ``runs/pnr_a_seed1_f059461.png`` and ``runs/pnr_b_seed1_f059461.png``.
 
 Variant A:
 
-.. image:: ../runs/pnr_a_seed1_bbd8a96.png
+.. image:: ../runs/pnr_a_seed1_0553d48.png
 
 Variant B:
 
-.. image:: ../runs/pnr_b_seed1_bbd8a96.png
+.. image:: ../runs/pnr_b_seed1_0553d48.png

@@ -61,6 +61,8 @@ distribution packages and checks that the FPGA tools are present.
     make sim-compare          # basic and word_boundary start-up in Verilator and Icarus, compared
     make test-top-long        # long top-level runs, the longest 1,000 events
     make maps                 # regenerate maps and packages (only if the inputs' content changed)
+    make sort-cost            # every bin sort configuration out of context, split into networks, control, registers and sum
+    make equiv-sort           # bin sort proven equal to the release 2.0 unit in yosys, with planted differences
 
 `make test` runs the lint of every unit in Verilator, Icarus and yosys, the generator, model,
 constraint, timing, shell placement and fault-runner tests, every unit testbench, the top-level
@@ -78,21 +80,39 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 
 | Deliverable | State | Evidence |
 |---|---|---|
-| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 26 rows, rows 21 to 26 for the later change and the findings of its closure | doc/*.rst |
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 35 rows, rows 21 to 26 for the later change and the findings of its closure, rows 27 to 35 for the fixes of release 2.1 | doc/*.rst |
 | Geometry, map generator, maps, generator report | sums layout by default (260 kept ranks, 24 or 28 sum fields, A 5,536 and B 5,592 of 5,632 bits), cells-only layout of release 1.0 with `--layout cells`; a layout that puts a sum bit in a payload byte read before the sum is valid, or a sum across a lane boundary, is refused (tested); bad geometry gives a clear error (11 cases) | `make test-map`; doc/generator_report.rst |
 | Bit-exact model | done, 116 tests, the sums computed from the cells of every event (masked and absent lanes, blank and cut frames, full-budget bins) | `make test-model` |
-| Bin sort unit with its sum | largest unit of each variant with its accumulator and tree out of context on four seeds at 80 MHz: A 140.3 to 145.6 MHz, B 139.9 to 143.8 MHz at c003bb5; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_sums_ooc.md, `make test-sum` |
-| Link receiver | marker search resumes after a false candidate, so a lane relocks within 32,582 words after a loss of lock for any cell data but a whole false frame in every event; 184.2 to 197.8 MHz out of context on four seeds at 72d576d (aim 160 MHz) | runs/link_rx_ooc.md, `make test-rx` |
-| Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants; every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
-| Top-level testbench | 33 scenarios, 49 runs a variant, every one passing on both variants in the CI run at 3ab6974 and in their long form in `make release` at bbd8a96; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
+| Bin sort unit with its sum | each cycle's keys sorted once by a block sort ahead of the delay chain since 0b39294, proven equal to the release 2.0 unit (`make equiv-sort`); largest unit of each variant out of context at 80 MHz: A 140.71 and 142.39 MHz, B 144.61 and 142.27 MHz on seeds 1 and 2; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_network_cost.md, runs/sort_sums_ooc.md, `make test-sum` |
+| Link receiver | eye centred within 1.5 taps for eyes ending at taps 120 to 127, no halfway pass, rescan after the second failed frame in probation (relock within 7,130 words from a marginal old tap); 207.0 to 222.6 MHz out of context on four seeds at 236d640 (aim 160 MHz), 649 LUT4 positions | runs/link_rx_ooc.md, runs/lost_lanes.md, `make test-rx` |
+| Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants, with no flip-flop on a constant (checked on both netlists by `make pack`); every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
+| Top-level testbench | 39 scenarios, 65 runs a variant, every one passing on both variants in `make test` on a clean clone of fa83f80 (1,118 bit times on all 122 latency runs); eyes ending at taps 121 to 127, a marginal old tap, the relock brackets, word domain resets and grid moves with partial frames counted, spy reads and starts that meet a capture, sums cases, a word clock 521 ps behind released and 781 ps behind refused, and a planted crossing enable caught; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
 | Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of `make test-top-long` and of `make coverage` at bbd8a96 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), CI run at 1fb6258 | runs/lost_lanes.md |
 | Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at bbd8a96 |
 | Rates, coverage, gate netlist, four-state | passed in `make release` at bbd8a96; see the release 2.0 section | runs/release_bbd8a96.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | CI run at 3ab6974: passed in 16.2 min (972 s) wall. The CI run at 1fb6258 took 25.9 min beside a place-and-route run at a load average of 30 to 45, and its stub self-test failure is fixed at 14a359a | `.ci/run` |
-| Place and route | both variants met on all four seeds at bbd8a96 with the shell locked (A core 76.65 to 78.26 MHz, word 123.84 to 135.30 MHz; B core 77.10 to 79.03 MHz, word 133.60 to 141.30 MHz); the shell is placed again from a run of A for the sums (runs/shell_placement_sums.md) | runs/release_bbd8a96.md, `make pnr-seeds` |
+| CI | `make test` (JOBS=15, empty HOME) on a clean clone of fa83f80: 21 passed, 0 failed, 20.6 min wall beside the release's synthesis and two place-and-route runs; the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
+| Place and route | at 0553d48 with the shell placed again and locked: A seeds 1 and 4 and B seeds 1 to 3 met every clock (A core 78.37 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 129.02 to 134.32 MHz), the others had not finished; both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
+
+## Release 2.1 (candidate, not complete)
+
+The candidate is commit 0553d48 with the crossing list of 5f7c395. `make release` ran from a clean
+clone of 0553d48 and had not ended when the figures below were read; its place and route cannot
+pass, because the crossing list of 0553d48 misses one synthesized flop name (runs/release_0553d48.md).
+A clean `make release` of the final commit is still to be run.
+
+| Target | Figure | Run |
+|---|---|---|
+| shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists of fa83f80: none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (trim 4 steps before and after); the one committed placement locked the shell of the sums layout of A (seeds 1 and 4) and B (seeds 1 to 3) of 0553d48 and of the cells-only layout of B at ddb195d, every shell cell on its site | runs/shell_placement_0553d48.md, runs/release_0553d48.md |
+| every word clock +0.5 ns or more | missed on A seed 1: clk_word_left +0.126 ns, limited by the output read side's grid-move detection (known issue 1); the other finished runs +0.581 to +1.286 ns; the slot-zero pulse is in no worst path | runs/release_0553d48.md |
+| hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in every finished run (gated crossings +7.21 ns or more, falling-edge crossings +2.99 ns or more, 0.3 ns assumed on each global tree) | runs/release_0553d48.md, doc/clock_reset_plan.rst |
+| sort networks against their estimate | 34,701 LUT4 positions in A (36,552 at release 2.0) against 21,600, every output bit unchanged and proven in yosys; A's partition region 86.3% full (92.5%) | runs/sort_network_cost.md, runs/release_0553d48.md |
+| 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | A seeds 1 and 4, B seeds 1 to 3 met every clock with no hold violation reported; A core 78.37 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 129.02 to 134.32 MHz | runs/release_0553d48.md |
+| eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
+| smoke test on the gate netlist, simulator agreement | passed on both variants | `make release` at 0553d48 |
+| coverage, four-state, long runs | not finished | |
 
 ## Release 2.0
 
@@ -153,10 +173,10 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Closure of the sums layout.** Both variants met the sign-off on all four seeds at bbd8a96 (runs/release_bbd8a96.md), but clk_word_left of A on the committed seed passes with only +0.257 ns. Its worst path is the slot-zero pulse from the word-domain register that was added to take the long route out of the reload logic (doc/design_review.rst, row 22). The placer left that register 44 columns from the word counter, so 3.58 ns of routing still precede the reload and read position logic (3.85 ns when seed 4 missed by 0.180 ns at release 1.0). Nothing in the flow keeps the register beside the counter. In the other seven runs the worst clk_word_left path is in a receiver. A word timing that registers the reload from the edge of the retimed pulse, proven equivalent to the released module by induction in yosys, was synthesized as a trial, but every place-and-route run of A stopped in the shell lock on its netlist (known issue 17), so it is not in the release. A's partition fills 92.5% of its region (88.2% at release 1.0), and with the legaliser's attempt limit off (known issue 16) its placement takes 25 to 42 minutes and a run of A about 1.5 hours beside seven others. The shell strips are two columns wide, so each lane's delay-line adapter spreads over many rows.
+1. **Word clock margin of A.** The registered reload (doc/design_review.rst, row 28) took the slot-zero pulse out of every worst word path, but on the committed seed of A at 0553d48 clk_word_left passes with only +0.126 ns, against the aim of +0.5 ns (runs/release_0553d48.md). The limiting path is the output read side's grid-move detection added for cut frames (row 34): from the word counter through its next count, the read target and its comparison with the continued read position into the clock enable of `read_finishing`, 8.21 ns with 2.81 ns of logic in about ten levels. The same path now limits the word clocks of B (+0.58 to +0.89 ns). Registering the grid-move decision a word ahead, from the next count, would take it out; it was not done. Seeds 2 and 3 of A and seed 4 of B of that release run had not finished. A's partition fills 86.3% of its region (92.5% at release 2.0), and a run of A took about 70 minutes beside seven others (legaliser attempt limit off, known issue 16).
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts; the gated design has not been placed and routed, so its routed margins and the names under which the check credits the gated cells are not yet confirmed by a run. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
-4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. PNR_FILL
+4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,081 logic cells (86.3% of the partition region) and B into 60,493 (73.1%) at 0553d48 (runs/release_0553d48.md).
 5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model keeps every edge at all 128 taps (`make test-delayf`). The eye scan no longer has a halfway pass, because it needs taps below 17.4 ps and the input budget needs at least 24.7 ps; the tap length itself is assumed (25 ps), since neither the project's references nor the speed 8 Trellis database give one. The eye middle that `eye_high` checks against comes from the lane phase through a calibration found from chosen taps, so a side's eye can differ from it by up to a tap. The Trellis speed 8 database gives the IDDRX2F a DI setup of 284 ps and a hold of 98 ps against ECLK, 382 ps against the 200 ps sampling window assumed in the input budget, which would take 91 ps from each side's margin and widen the closure beyond what the models use; the budget and the models were not changed.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock and 7,130 when the old tap passes only some frames, when every search covers the frame within its time-out; 23,255, 32,582 and 42,090 for any cell data) holds only for an eye closure under 8 taps, and for the marginal case only when the taps that pass only some frames at each end of the eye are no more than those that pass every frame. Cell data that carries a whole false frame in every event has no bound. A tap that fails one frame in GOOD_FRAMES + 1 or more is kept, with a CRC error for each failed frame. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. The model does not follow the rescan from probation (it folds the scan into HUNT), so a scenario with two failed frames in probation outside a relock window would differ from it. Phase steps, lane resets, a marginal old tap and the 39-tap and longest (82-tap) moves relock within their bounds (runs/lost_lanes.md); the long forms of the older lost-lane scenarios were not run with this receiver.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
@@ -169,5 +189,5 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
-17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement served SHELLRUNS. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
+17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of A (seeds 1 and 4) and B (seeds 1 to 3) at 0553d48 and of the cells-only layout of B at ddb195d (seed 1), each with every shell cell on its committed site; the cells-only layout of A and A with the release 2.0 word timing were not run to the end on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
 18. **Sort savings not made.** In bins of 32 cells or fewer the upper identifier bits of a key are copies of one valid bit (about 255 LUT4 positions in A and 480 in B, estimated), but carrying one copy would make the sort unit rely on a rule of the crossbar's identifiers that it cannot check. One merge compare-exchange in the configurations 1,12,3 and 1,14,3 never swaps on sorted lists, but the loop phases that are never read carry unsorted lists after a power-up, so its removal cannot be proven on the unit by induction. The event counters are the same in every sort unit (32 LUT4 each, 768 in A) and can be shared only by a change of the partition top level. The width-3 sort units are proven equal to the released ones on 0/1 keys only (the 14-bit proof did not end in 19 minutes); by the 0-1 principle this covers every key, but it is not a direct proof.
