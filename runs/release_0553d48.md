@@ -24,17 +24,19 @@ crossing check of that list was run on the same routed outputs (column Crossings
 | Variant | Seed | clk_core MHz | clk_word_left MHz (slack ns) | clk_word_right MHz (slack ns) | Hold | Crossings (list of 5f7c395) | Worst hold margin at the window's far end (ns) | Shell placement | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|
 | a | 1 (committed) | 78.83 | 121.86 (+0.126) | 141.92 (+1.286) | none reported | pass | +3.000 (spy), gated +7.212 | pass | packed |
-| a | 4 | 78.37 | 136.22 (+0.991) | 136.05 (+0.982) | none reported | pass | +2.994 (core phase toggle) | pass | packed |
+| a | 2 | 77.92 | 130.84 (+0.689) | 134.63 (+0.904) | none reported | pass | +2.868 (core phase toggle), gated +7.212 | pass | packed |
+| a | 4 | 78.37 | 136.22 (+0.991) | 136.05 (+0.982) | none reported | pass | +2.994 (core phase toggle), gated +7.212 | pass | packed |
 | b | 1 (committed) | 74.60 | 133.01 (+0.814) | 133.80 (+0.858) | none reported | pass | +3.000 (spy), gated +7.220 | pass | packed |
 | b | 2 | 78.11 | 133.80 (+0.858) | 130.02 (+0.641) | none reported | pass | +3.000, gated +7.216 | pass | packed |
 | b | 3 | 79.45 | 134.32 (+0.887) | 129.02 (+0.581) | none reported | pass | +3.000, gated +7.219 | pass | packed |
+| b | 4 | 76.58 | 128.22 (+0.533) | 132.31 (+0.774) | none reported | pass | +3.000, gated +7.212 | pass | packed |
 
-Seeds 2 and 3 of A and seed 4 of B were still routing. Every finished run met every clock,
+Seed 3 of A was still routing. Every finished run met every clock,
 reported no hold violation, passed `check_timing` and the shell check (2,858 shell cells and 5
 routes on the committed sites), and packed its bitstream. The accepted window is 1.574 ns lag and
 1.522 ns lead on the left, 1.704 ns and 1.514 ns on the right (probe arrival, no setup figure,
 0.3 ns assumed on each global tree). Every core and word hold margin at those extremes is positive:
-the gated partition crossings +7.21 ns or more, the falling-edge crossings +2.99 ns or more. The
+the gated partition crossings +7.21 ns or more, the falling-edge crossings +2.86 ns or more. The
 routed-offset margins are +0.320 ns or more. A packs into 71,081 logic cells (69,088 of 80,024 in
 the partition region, 86.3%, against 92.5% at release 2.0) and B into 60,493 (73.1%, against 76.8%).
 Placement of A took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887 and 1,007 s.
@@ -44,13 +46,13 @@ Placement of A took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887
 | Variant | Seed | clk_word_left 2.0 MHz (slack ns) | clk_word_left 2.1 MHz (slack ns) | clk_word_right 2.0 MHz (slack ns) | clk_word_right 2.1 MHz (slack ns) | Worst word path at 0553d48 |
 |---|---|---|---|---|---|---|
 | a | 1 (committed) | 123.84 (+0.257) | 121.86 (+0.126) | 131.15 (+0.707) | 141.92 (+1.286) | left: `side[0].words.word_count` into `side[0].read_finishing`; right: a receiver |
-| a | 2 | 133.28 (+0.829) | not finished | 131.44 (+0.724) | not finished | |
+| a | 2 | 133.28 (+0.829) | 130.84 (+0.689) | 131.44 (+0.724) | 134.63 (+0.904) | both: `side[s].words.word_count` |
 | a | 3 | 133.00 (+0.813) | not finished | 132.50 (+0.785) | not finished | |
 | a | 4 | 128.82 (+0.569) | 136.22 (+0.991) | 135.30 (+0.941) | 136.05 (+0.982) | left: a receiver's delay tap; right: `side[1].words.word_count` |
 | b | 1 (committed) | 138.64 (+1.119) | 133.01 (+0.814) | 140.79 (+1.229) | 133.80 (+0.858) | both: `side[s].words.word_count` |
 | b | 2 | 136.65 (+1.014) | 133.80 (+0.858) | 135.85 (+0.971) | 130.02 (+0.641) | both: `side[s].words.word_count` |
 | b | 3 | 133.60 (+0.847) | 134.32 (+0.887) | 141.30 (+1.255) | 129.02 (+0.581) | both: `side[s].words.word_count` |
-| b | 4 | 137.51 (+1.060) | not finished | 136.11 (+0.985) | not finished | |
+| b | 4 | 137.51 (+1.060) | 128.22 (+0.533) | 136.11 (+0.985) | 132.31 (+0.774) | both: `side[s].words.word_count` |
 
 The slot-zero pulse is no longer in any worst word path: the registered reload took it out. The
 aim of +0.5 ns on every word clock is missed on seed 1 of A. The limiting path is the grid-move
@@ -62,8 +64,8 @@ enable of `read_finishing`:
     ...             word_count_next (carry), read target (carry), compare, 5 LUT levels
     setup           partition.side[0].read_finishing_TRELLIS_FF_Q.CE   8.21 ns, 2.81 logic, 5.40 routing
 
-The same path now limits the word clocks of B (0.58 to 0.89 ns of slack, 0.97 to 1.26 ns at
-release 2.0). Registering the grid-move decision one word ahead, from the next count, would take
+The same path now limits the word clocks of B (0.53 to 0.89 ns of slack, 0.97 to 1.26 ns at
+release 2.0) and of A seed 2. Registering the grid-move decision one word ahead, from the next count, would take
 it out; that was not done.
 
 ## Other release targets
@@ -72,12 +74,12 @@ it out; that was not done.
 |---|---|
 | `make sim-compare` | passed: arrival and `half` the same in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants |
 | `make netlist-smoke-a`, `-b` | `basic` passes on the gate netlist of each variant, 1,118 bit times, 1.0000 events per 48 core cycles |
-| `make coverage`, `fourstate-a`, `-b`, `test-top-long` | still running when this record was written |
+| `make fourstate-a` | no unknown value on the output lanes or `spi_miso` after power-on; the run with an unknown planted on `spi_miso` fails as it must |
+| `make coverage`, `fourstate-b`, `test-top-long` | still running when this record was written |
 
 ## Not checked
 
-Seeds 2 and 3 of A and seed 4 of B, coverage, the four-state runs and the long top-level runs of
-this release had not finished. The bitstreams were not loaded on a board.
+Seed 3 of A, coverage and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
 
 ![variant A, seed 1](pnr_a_seed1_0553d48.png)
 
