@@ -176,7 +176,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 
 1. **Word clock margin of A.** The registered reload (doc/design_review.rst, row 28) took the slot-zero pulse out of every worst word path, but on the committed seed of A at 0553d48 clk_word_left passes with only +0.126 ns, against the aim of +0.5 ns (runs/release_0553d48.md). The limiting path is the output read side's grid-move detection added for cut frames (row 34): from the word counter through its next count, the read target and its comparison with the continued read position into the clock enable of `read_finishing`, 8.21 ns with 2.81 ns of logic in about ten levels. The same path now limits the word clocks of B (+0.53 to +0.89 ns) and of A seed 2. Registering the grid-move decision a word ahead, from the next count, would take it out; it was not done. Seed 3 of A of that release run had not finished. A's partition fills 86.3% of its region (92.5% at release 2.0), and a run of A took about 70 minutes beside seven others (legaliser attempt limit off, known issue 16).
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
-3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts. The check credits the gated cells by name: the release run of 0553d48 needed two synthesized names added to the list (5f7c395), and a later partition change can need that again. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
+3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts. The check lists capture cells and credits gated cells by name, so a synthesized name can be missed: the gated event toggles were added from a trace of the synthesized netlists before the release run (fa83f80), and the second power-on flop after that run failed on it (5f7c395). A later partition change can need such a name again. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,081 logic cells (86.3% of the partition region) and B into 60,493 (73.1%) at 0553d48 (runs/release_0553d48.md).
 5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model keeps every edge at all 128 taps (`make test-delayf`). The eye scan no longer has a halfway pass, because it needs taps below 17.4 ps and the input budget needs at least 24.7 ps; the tap length itself is assumed (25 ps), since neither the project's references nor the speed 8 Trellis database give one. The eye middle that `eye_high` checks against comes from the lane phase through a calibration found from chosen taps, so a side's eye can differ from it by up to a tap. The Trellis speed 8 database gives the IDDRX2F a DI setup of 284 ps and a hold of 98 ps against ECLK, 382 ps against the 200 ps sampling window assumed in the input budget, which would take 91 ps from each side's margin and widen the closure beyond what the models use; the budget and the models were not changed.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock and 7,130 when the old tap passes only some frames, when every search covers the frame within its time-out; 23,255, 32,582 and 42,090 for any cell data) holds only for an eye closure under 8 taps, and for the marginal case only when the taps that pass only some frames at each end of the eye are no more than those that pass every frame. Cell data that carries a whole false frame in every event has no bound. A tap that fails one frame in GOOD_FRAMES + 1 or more is kept, with a CRC error for each failed frame. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. The model does not follow the rescan from probation (it folds the scan into HUNT), so a scenario with two failed frames in probation outside a relock window would differ from it. Phase steps, lane resets, a marginal old tap and the 39-tap and longest (82-tap) moves relock within their bounds (runs/lost_lanes.md); the long forms of the older lost-lane scenarios were not run with this receiver.
