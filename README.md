@@ -94,7 +94,7 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Rates, coverage, gate netlist, four-state | passed in `make release` at bbd8a96; see the release 2.0 section | runs/release_bbd8a96.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | `make test` (JOBS=15, empty HOME) on a clean clone of fa83f80: 21 passed, 0 failed, 20.6 min wall beside the release's synthesis and two place-and-route runs; the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
-| Place and route | at 0553d48 with the shell placed again and locked: A seeds 1, 2 and 4 and B seeds 1 to 4 met every clock (A core 77.92 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 128.22 to 134.32 MHz), seed 3 of A had not finished; both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
+| Place and route | at 0553d48 with the shell placed again and locked: all four seeds of both variants met every clock (A core 76.42 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 128.22 to 134.32 MHz); both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
 
 ## Release 2.1 (candidate, not complete)
 
@@ -105,11 +105,11 @@ A clean `make release` of the final commit is still to be run.
 
 | Target | Figure | Run |
 |---|---|---|
-| shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists of fa83f80: none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (trim 4 steps before and after); the one committed placement locked the shell of the sums layout of A (seeds 1, 2 and 4) and B (seeds 1 to 4) of 0553d48 and of the cells-only layout of B at ddb195d, every shell cell on its site | runs/shell_placement_0553d48.md, runs/release_0553d48.md |
-| every word clock +0.5 ns or more | missed on A seed 1: clk_word_left +0.126 ns, limited by the output read side's grid-move detection (known issue 1); the other finished runs +0.533 to +1.286 ns; the slot-zero pulse is in no worst path | runs/release_0553d48.md |
+| shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists of fa83f80: none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (trim 4 steps before and after); the one committed placement locked the shell of the sums layout of both variants on all four seeds of 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1, every clock met), every shell cell on its site | runs/shell_placement_0553d48.md, runs/release_0553d48.md |
+| every word clock +0.5 ns or more | missed on A seeds 1 and 3: clk_word_left +0.126 and +0.420 ns, limited by the output read side's grid-move detection (known issue 1); the other word clocks of the eight runs +0.533 to +1.286 ns; the slot-zero pulse is in no worst path | runs/release_0553d48.md |
 | hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in every finished run (gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more, 0.3 ns assumed on each global tree) | runs/release_0553d48.md, doc/clock_reset_plan.rst |
 | sort networks against their estimate | 34,701 LUT4 positions in A (36,552 at release 2.0) against 21,600, every output bit unchanged and proven in yosys; A's partition region 86.3% full (92.5%) | runs/sort_network_cost.md, runs/release_0553d48.md |
-| 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | A seeds 1, 2 and 4 and B seeds 1 to 4 met every clock with no hold violation reported; A core 77.92 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 128.22 to 134.32 MHz; seed 3 of A had not finished | runs/release_0553d48.md |
+| 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | all four seeds of both variants met every clock with no hold violation reported; A core 76.42 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 128.22 to 134.32 MHz | runs/release_0553d48.md |
 | eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
 | smoke test on the gate netlist, simulator agreement | passed on both variants | `make release` at 0553d48 |
 | four-state | passed on A | `make release` at 0553d48 |
@@ -174,7 +174,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Word clock margin of A.** The registered reload (doc/design_review.rst, row 28) took the slot-zero pulse out of every worst word path, but on the committed seed of A at 0553d48 clk_word_left passes with only +0.126 ns, against the aim of +0.5 ns (runs/release_0553d48.md). The limiting path is the output read side's grid-move detection added for cut frames (row 34): from the word counter through its next count, the read target and its comparison with the continued read position into the clock enable of `read_finishing`, 8.21 ns with 2.81 ns of logic in about ten levels. The same path now limits the word clocks of B (+0.53 to +0.89 ns) and of A seed 2. Registering the grid-move decision a word ahead, from the next count, would take it out; it was not done. Seed 3 of A of that release run had not finished. A's partition fills 86.3% of its region (92.5% at release 2.0), and a run of A took about 70 minutes beside seven others (legaliser attempt limit off, known issue 16).
+1. **Word clock margin of A.** The registered reload (doc/design_review.rst, row 28) took the slot-zero pulse out of every worst word path, but on the committed seed of A at 0553d48 clk_word_left passes with only +0.126 ns, against the aim of +0.5 ns (runs/release_0553d48.md). The limiting path is the output read side's grid-move detection added for cut frames (row 34): from the word counter through its next count, the read target and its comparison with the continued read position into the clock enable of `read_finishing`, 8.21 ns with 2.81 ns of logic in about ten levels. On seed 3 of A the same path leaves +0.420 ns, and it now limits the word clocks of B (+0.53 to +0.89 ns) and of A seed 2. Registering the grid-move decision a word ahead, from the next count, would take it out; it was not done. A's partition fills 86.3% of its region (92.5% at release 2.0), and a run of A took about 70 minutes beside seven others (legaliser attempt limit off, known issue 16).
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts. The check lists capture cells and credits gated cells by name, so a synthesized name can be missed: the gated event toggles were added from a trace of the synthesized netlists before the release run (fa83f80), and the second power-on flop after that run failed on it (5f7c395). A later partition change can need such a name again. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,081 logic cells (86.3% of the partition region) and B into 60,493 (73.1%) at 0553d48 (runs/release_0553d48.md).
@@ -190,5 +190,5 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
-17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of A (seeds 1, 2 and 4) and B (seeds 1 to 4) at 0553d48 and of the cells-only layout of B at ddb195d (seed 1), each with every shell cell on its committed site; the cells-only layout of A and A with the release 2.0 word timing were not run to the end on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
+17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1), each with every shell cell on its committed site and every clock met; A with the release 2.0 word timing was not run on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
 18. **Sort savings not made.** In bins of 32 cells or fewer the upper identifier bits of a key are copies of one valid bit (about 255 LUT4 positions in A and 480 in B, estimated), but carrying one copy would make the sort unit rely on a rule of the crossbar's identifiers that it cannot check. One merge compare-exchange in the configurations 1,12,3 and 1,14,3 never swaps on sorted lists, but the loop phases that are never read carry unsorted lists after a power-up, so its removal cannot be proven on the unit by induction. The event counters are the same in every sort unit (32 LUT4 each, 768 in A) and can be shared only by a change of the partition top level. The width-3 sort units are proven equal to the released ones on 0/1 keys only (the 14-bit proof did not end in 19 minutes); by the 0-1 principle this covers every key, but it is not a direct proof.

@@ -25,13 +25,14 @@ crossing check of that list was run on the same routed outputs (column Crossings
 |---|---|---|---|---|---|---|---|---|---|
 | a | 1 (committed) | 78.83 | 121.86 (+0.126) | 141.92 (+1.286) | none reported | pass | +3.000 (spy), gated +7.212 | pass | packed |
 | a | 2 | 77.92 | 130.84 (+0.689) | 134.63 (+0.904) | none reported | pass | +2.868 (core phase toggle), gated +7.212 | pass | packed |
+| a | 3 | 76.42 | 126.39 (+0.420) | 130.99 (+0.698) | none reported | pass | +3.000 (spy), gated +7.212 | pass | packed |
 | a | 4 | 78.37 | 136.22 (+0.991) | 136.05 (+0.982) | none reported | pass | +2.994 (core phase toggle), gated +7.212 | pass | packed |
 | b | 1 (committed) | 74.60 | 133.01 (+0.814) | 133.80 (+0.858) | none reported | pass | +3.000 (spy), gated +7.220 | pass | packed |
 | b | 2 | 78.11 | 133.80 (+0.858) | 130.02 (+0.641) | none reported | pass | +3.000, gated +7.216 | pass | packed |
 | b | 3 | 79.45 | 134.32 (+0.887) | 129.02 (+0.581) | none reported | pass | +3.000, gated +7.219 | pass | packed |
 | b | 4 | 76.58 | 128.22 (+0.533) | 132.31 (+0.774) | none reported | pass | +3.000, gated +7.212 | pass | packed |
 
-Seed 3 of A was still routing. Every finished run met every clock,
+Every run met every clock,
 reported no hold violation, passed `check_timing` and the shell check (2,858 shell cells and 5
 routes on the committed sites), and packed its bitstream. The accepted window is 1.574 ns lag and
 1.522 ns lead on the left, 1.704 ns and 1.514 ns on the right (probe arrival, no setup figure,
@@ -39,7 +40,7 @@ routes on the committed sites), and packed its bitstream. The accepted window is
 the gated partition crossings +7.21 ns or more, the falling-edge crossings +2.86 ns or more. The
 routed-offset margins are +0.320 ns or more. A packs into 71,081 logic cells (69,088 of 80,024 in
 the partition region, 86.3%, against 92.5% at release 2.0) and B into 60,493 (73.1%, against 76.8%).
-Placement of A took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887 and 1,007 s.
+Placement of A (seeds 1 and 4) took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887 and 1,007 s.
 
 ## Word clocks against release 2.0
 
@@ -47,7 +48,7 @@ Placement of A took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887
 |---|---|---|---|---|---|---|
 | a | 1 (committed) | 123.84 (+0.257) | 121.86 (+0.126) | 131.15 (+0.707) | 141.92 (+1.286) | left: `side[0].words.word_count` into `side[0].read_finishing`; right: a receiver |
 | a | 2 | 133.28 (+0.829) | 130.84 (+0.689) | 131.44 (+0.724) | 134.63 (+0.904) | both: `side[s].words.word_count` |
-| a | 3 | 133.00 (+0.813) | not finished | 132.50 (+0.785) | not finished | |
+| a | 3 | 133.00 (+0.813) | 126.39 (+0.420) | 132.50 (+0.785) | 130.99 (+0.698) | both: `side[s].words.word_count` |
 | a | 4 | 128.82 (+0.569) | 136.22 (+0.991) | 135.30 (+0.941) | 136.05 (+0.982) | left: a receiver's delay tap; right: `side[1].words.word_count` |
 | b | 1 (committed) | 138.64 (+1.119) | 133.01 (+0.814) | 140.79 (+1.229) | 133.80 (+0.858) | both: `side[s].words.word_count` |
 | b | 2 | 136.65 (+1.014) | 133.80 (+0.858) | 135.85 (+0.971) | 130.02 (+0.641) | both: `side[s].words.word_count` |
@@ -55,7 +56,7 @@ Placement of A took 2,200 and 1,906 s (HeAP) and 833 and 890 s (SA), routing 887
 | b | 4 | 137.51 (+1.060) | 128.22 (+0.533) | 136.11 (+0.985) | 132.31 (+0.774) | both: `side[s].words.word_count` |
 
 The slot-zero pulse is no longer in any worst word path: the registered reload took it out. The
-aim of +0.5 ns on every word clock is missed on seed 1 of A. The limiting path is the grid-move
+aim of +0.5 ns on every word clock is missed on seeds 1 and 3 of A (+0.126 and +0.420 ns). The limiting path is the grid-move
 detection of the output read side that the fix of row 34 added, from the word counter through its
 next count, the read target and its comparison with the continued read position into the clock
 enable of `read_finishing`:
@@ -65,7 +66,7 @@ enable of `read_finishing`:
     setup           partition.side[0].read_finishing_TRELLIS_FF_Q.CE   8.21 ns, 2.81 logic, 5.40 routing
 
 The same path now limits the word clocks of B (0.53 to 0.89 ns of slack, 0.97 to 1.26 ns at
-release 2.0) and of A seed 2. Registering the grid-move decision one word ahead, from the next count, would take
+release 2.0) and of A seeds 2 and 3. Registering the grid-move decision one word ahead, from the next count, would take
 it out; that was not done.
 
 ## Other release targets
@@ -79,7 +80,7 @@ it out; that was not done.
 
 ## Not checked
 
-Seed 3 of A, coverage and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
+Coverage, the four-state run of B and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
 
 ![variant A, seed 1](pnr_a_seed1_0553d48.png)
 

@@ -61,5 +61,15 @@ and a receiver's scan logic, 7.39 ns), and the worst core path is the spy read p
 
 The 22 new cells are the eight `tie_high` LUTs and the spy buffers' new flip-flops, less cells that
 synthesis merged. `check_shell_placement` passes on the routed netlist of seed 3 against the file.
-The same file then locked the shell of the cells-only layout of A, whose partition netlist differs
-from the one placed here (`2858 shell cells locked from flow/shell_placement.json`).
+The same file then locked the shell of partition netlists other than the one placed here: the
+sums layout of both variants at 0553d48 on four seeds each (runs/release_0553d48.md), and the
+cells-only layout of release 1.0 for A and B, generated with `mapgen.build_map(..., "cells")` and
+`gen/sortnet.py` into a copy of ddb195d and run on seed 1 with the flow of 5f7c395:
+
+| Layout | Variant | clk_core MHz | clk_word_left MHz | clk_word_right MHz | Shell check |
+|---|---|---|---|---|---|
+| cells only (ddb195d) | A | 78.47 | 138.12 | 135.61 | pass, 2,858 cells and 5 routes |
+| cells only (ddb195d) | B | 79.17 | 130.19 | 139.30 | pass |
+
+Both met every clock with no hold violation reported. Their crossing check fails only at the far
+end of the accepted window, because the partition of ddb195d predates the gated crossings.
