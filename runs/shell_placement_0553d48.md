@@ -64,7 +64,7 @@ synthesis merged. `check_shell_placement` passes on the routed netlist of seed 3
 The same file then locked the shell of partition netlists other than the one placed here: the
 sums layout of both variants at 0553d48 on four seeds each (runs/release_0553d48.md), and the
 cells-only layout of release 1.0 for A and B, generated with `mapgen.build_map(..., "cells")` and
-`gen/sortnet.py` into a copy of ddb195d and run on seed 1 with the flow of 5f7c395:
+`gen/sortnet.py` into a copy of ddb195d and run on seed 1 with the flow of 0553d48:
 
 | Layout | Variant | clk_core MHz | clk_word_left MHz | clk_word_right MHz | Shell check |
 |---|---|---|---|---|---|
