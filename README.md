@@ -107,7 +107,7 @@ A clean `make release` of the final commit is still to be run.
 |---|---|---|
 | shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists of fa83f80: none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (trim 4 steps before and after); the one committed placement locked the shell of the sums layout of both variants on all four seeds of 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1, every clock met), every shell cell on its site | runs/shell_placement_0553d48.md, runs/release_0553d48.md |
 | every word clock +0.5 ns or more | missed on A seeds 1 and 3: clk_word_left +0.126 and +0.420 ns, limited by the output read side's grid-move detection (known issue 1); the other word clocks of the eight runs +0.533 to +1.286 ns; the slot-zero pulse is in no worst path | runs/release_0553d48.md |
-| hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in every finished run (gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more, 0.3 ns assumed on each global tree) | runs/release_0553d48.md, doc/clock_reset_plan.rst |
+| hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in all eight runs (gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more, 0.3 ns assumed on each global tree) | runs/release_0553d48.md, doc/clock_reset_plan.rst |
 | sort networks against their estimate | 34,701 LUT4 positions in A (36,552 at release 2.0) against 21,600, every output bit unchanged and proven in yosys; A's partition region 86.3% full (92.5%) | runs/sort_network_cost.md, runs/release_0553d48.md |
 | 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | all four seeds of both variants met every clock with no hold violation reported; A core 76.42 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 128.22 to 134.32 MHz | runs/release_0553d48.md |
 | eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
