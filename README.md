@@ -113,7 +113,8 @@ A clean `make release` of the final commit is still to be run.
 | eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
 | smoke test on the gate netlist, simulator agreement | passed on both variants | `make release` at 0553d48 |
 | four-state | passed on A | `make release` at 0553d48 |
-| coverage, four-state of B, long runs | not finished | |
+| testbench covers 90% of the RTL lines | 94.2% (96.2% without the 31 line points that no simulation counts), every group with its reason after one was added | runs/coverage_0553d48.md |
+| four-state of B, long runs | not finished | |
 
 ## Release 2.0
 
@@ -185,7 +186,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). A SPY_DATA read during a capture (`spy_during`), a start command reaching a side in the word that stores word 255 and one core cycle later (`spy_rearm_last_word`, `spy_rearm_after_end`) and a capture while the left delay lines walk toward tap 0 (`spy_capture_moving_taps`) are tested; the first three read back no capture in the short form. In the moving-tap case a word after the first tap move is only required to lie in the sent stream no earlier than the word before it and at most as many bits later as the delay shrank, not at the exact bit that each tap gives. The case where a start command reaches a side in the word after word 255 cannot be produced from the SPI port, because every start reaches a side on the same word parity.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
-12. **Coverage.** 91.4% of the RTL line points at bbd8a96 (93.4% without the 31 that no simulation counts), 25 uncovered groups, each with its reason (runs/coverage_bbd8a96.md). Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
+12. **Coverage.** 94.2% of the RTL line points at 0553d48 (96.2% without the 31 that no simulation counts), 21 uncovered groups, each with its reason (runs/coverage_0553d48.md; one reason was added after the release run). The rescan from probation on a second missing marker is not simulated. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
 14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.

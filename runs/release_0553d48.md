@@ -76,11 +76,12 @@ it out; that was not done.
 | `make sim-compare` | passed: arrival and `half` the same in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants |
 | `make netlist-smoke-a`, `-b` | `basic` passes on the gate netlist of each variant, 1,118 bit times, 1.0000 events per 48 core cycles |
 | `make fourstate-a` | no unknown value on the output lanes or `spi_miso` after power-on; the run with an unknown planted on `spi_miso` fails as it must |
-| `make coverage`, `fourstate-b`, `test-top-long` | still running when this record was written |
+| `make coverage` | every scenario passed on both variants, 1,118 bit times on all 122 latency runs; 94.2% of 1,454 line points (96.2% after the 31 that no simulation counts), minimum 90%; 21 uncovered groups. The report of the release run found one group without a reason (the rescan on a second missing marker in probation, `link_rx.sv` 588 to 591); the reason was added afterwards and the report written again from the same coverage data (runs/coverage_0553d48.md) |
+| `make fourstate-b`, `test-top-long` | still running when this record was written |
 
 ## Not checked
 
-Coverage, the four-state run of B and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
+The four-state run of B and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
 
 ![variant A, seed 1](pnr_a_seed1_0553d48.png)
 
