@@ -93,7 +93,7 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at bbd8a96 |
 | Rates, coverage, gate netlist, four-state | passed in `make release` at bbd8a96; see the release 2.0 section | runs/release_bbd8a96.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | `make test` (JOBS=15, empty HOME) on a clean clone of fa83f80: 21 passed, 0 failed, 20.6 min wall beside the release's synthesis and two place-and-route runs; the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
+| CI | `make test` (JOBS=15, empty HOME) on a clean clone of c175131: 21 passed, 0 failed, 18.1 min wall beside the release run's coverage and long simulations (20.6 min at fa83f80 beside its synthesis and place and route); the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
 | Place and route | at 0553d48 with the shell placed again and locked: all four seeds of both variants met every clock (A core 76.42 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 128.22 to 134.32 MHz); both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
 
 ## Release 2.1 (candidate, not complete)
@@ -188,7 +188,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
 12. **Coverage.** 94.2% of the RTL line points at 0553d48 (96.2% without the 31 that no simulation counts), 21 uncovered groups, each with its reason (runs/coverage_0553d48.md; one reason was added after the release run). The rescan from probation on a second missing marker is not simulated. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
-14. **CI time.** The CI run at 3ab6974 took 16.2 min (972 s), inside the 20-minute aim; at 1fb6258, beside a place-and-route run and simulations at a load average of 30 to 45 on 15 cores, it took 25.9 min. The top-level testbench, 49 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine.
+14. **CI time.** `make test` on a clean clone of c175131 took 18.1 min (21 passed) beside the release run's coverage and long simulations, and 20.6 min at fa83f80 beside synthesis and place and route; the CI run at 3ab6974 took 16.2 min (972 s) on an idle machine. The top-level testbench, now 65 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine and stays near the 20-minute aim.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
 17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1), each with every shell cell on its committed site and every clock met; A with the release 2.0 word timing was not run on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
