@@ -99,8 +99,9 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 ## Release 2.1 (candidate, not complete)
 
 The candidate is commit 0553d48 with the crossing list of 5f7c395. `make release` ran from a clean
-clone of 0553d48 and had not ended when the figures below were read; its place and route cannot
-pass, because the crossing list of 0553d48 misses one synthesized flop name (runs/release_0553d48.md).
+clone of 0553d48 and ended after 125 min with every target passed but `pnr-seeds`, whose sign-off
+failed because the crossing list of 0553d48 misses one synthesized flop name; with the list of
+5f7c395 the same routed runs pass (runs/release_0553d48.md).
 A clean `make release` of the final commit is still to be run.
 
 | Target | Figure | Run |
@@ -112,9 +113,9 @@ A clean `make release` of the final commit is still to be run.
 | 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | all four seeds of both variants met every clock with no hold violation reported; A core 76.42 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 128.22 to 134.32 MHz | runs/release_0553d48.md |
 | eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
 | smoke test on the gate netlist, simulator agreement | passed on both variants | `make release` at 0553d48 |
-| four-state | passed on A | `make release` at 0553d48 |
+| four-state | passed on both variants, no unknown output over 100 events | `make release` at 0553d48 |
 | testbench covers 90% of the RTL lines | 94.2% (96.2% without the 31 line points that no simulation counts), every group with its reason after one was added | runs/coverage_0553d48.md |
-| four-state of B, long runs | not finished | |
+| long runs, every frame exact | every scenario in its long form on both variants, `basic` 16,000 frames of 1,000 events exact, 1,118 bit times on all 122 latency runs | `make test-top-long` in `make release` at 0553d48 |
 
 ## Release 2.0
 

@@ -5,9 +5,8 @@
 the fixes of rows 27 to 35 of doc/design_review.rst: no constant-fed shell flip-flop and the shell
 placed again (runs/shell_placement_0553d48.md), the registered reload, the partition's crossings
 gated to the word edges between core edges, the block sort, the receiver's eye centering and
-rescan, every cut frame marked and the spy and sums cases. The figures below were read from the
-release folder while it was still running; runs not listed had not finished when this record was
-written, and the release did not reach its end in this record.
+rescan, every cut frame marked and the spy and sums cases. It ended after 125 min with exit status 2: every target passed but
+`pnr-seeds`, whose sign-off failed on the crossing list as below.
 
 The crossing check of the release uses the list of 0553d48, which misses the name that synthesis
 gives the second power-on flop of each side (`partition.side[s].output_started_LUT4_*_Z_TRELLIS_FF_Q`,
@@ -75,13 +74,14 @@ it out; that was not done.
 |---|---|
 | `make sim-compare` | passed: arrival and `half` the same in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants |
 | `make netlist-smoke-a`, `-b` | `basic` passes on the gate netlist of each variant, 1,118 bit times, 1.0000 events per 48 core cycles |
-| `make fourstate-a` | no unknown value on the output lanes or `spi_miso` after power-on; the run with an unknown planted on `spi_miso` fails as it must |
+| `make fourstate-a`, `-b` | no unknown value on the output lanes or `spi_miso` over 100 events after power-on (9,874 checks on A, 9,872 on B); the run with an unknown planted on `spi_miso` fails as it must |
 | `make coverage` | every scenario passed on both variants, 1,118 bit times on all 122 latency runs; 94.2% of 1,454 line points (96.2% after the 31 that no simulation counts), minimum 90%; 21 uncovered groups. The report of the release run found one group without a reason (the rescan on a second missing marker in probation, `link_rx.sv` 588 to 591); the reason was added afterwards and the report written again from the same coverage data (runs/coverage_0553d48.md) |
-| `make fourstate-b`, `test-top-long` | still running when this record was written |
+| `make test-top-long` | every scenario in its long form on both variants, 1,118 bit times on all 122 latency runs; `basic` compares 16,000 frames of 1,000 events on each variant with no difference and no partial frame passing the CRC, 47,952 core cycles for 999 event periods |
 
 ## Not checked
 
-The four-state run of B and the long top-level runs of this release had not finished. The bitstreams were not loaded on a board.
+`make release` did not end with exit status 0, so this is not a clean release. The bitstreams were
+not loaded on a board.
 
 ![variant A, seed 1](pnr_a_seed1_0553d48.png)
 
