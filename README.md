@@ -87,11 +87,11 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Link receiver | eye centred within 1.5 taps for eyes ending at taps 120 to 127, no halfway pass, rescan after the second failed frame in probation (relock within 7,130 words from a marginal old tap); 207.0 to 222.6 MHz out of context on four seeds at 236d640 (aim 160 MHz), 649 LUT4 positions | runs/link_rx_ooc.md, runs/lost_lanes.md, `make test-rx` |
 | Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants, with no flip-flop on a constant (checked on both netlists by `make pack`); every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
 | Top-level testbench | 39 scenarios, 65 runs a variant, every one passing on both variants in `make test` on a clean clone of fa83f80 (1,118 bit times on all 122 latency runs); eyes ending at taps 121 to 127, a marginal old tap, the relock brackets, word domain resets and grid moves with partial frames counted, spy reads and starts that meet a capture, sums cases, a word clock 521 ps behind released and 781 ps behind refused, and a planted crossing enable caught; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
-| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 92 latency runs of `make test-top-long` and of `make coverage` at bbd8a96 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 122 latency runs of `make test-top-long` and of `make coverage` in `make release` at 0553d48 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge at bbd8a96, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
-| Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), CI run at 1fb6258 | runs/lost_lanes.md |
+| Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), a marginal old tap relocked within 7,130 words and the 39-tap and longest scan moves within 5,391 (236d640) | runs/lost_lanes.md |
 | Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at bbd8a96 |
-| Rates, coverage, gate netlist, four-state | passed in `make release` at bbd8a96; see the release 2.0 section | runs/release_bbd8a96.md |
+| Rates, coverage, gate netlist, four-state | passed in `make release` at 0553d48 (coverage 94.2%); see the release 2.1 section | runs/release_0553d48.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
 | CI | `make test` (JOBS=15, empty HOME) on a clean clone of c175131: 21 passed, 0 failed, 18.1 min wall beside the release run's coverage and long simulations (20.6 min at fa83f80 beside its synthesis and place and route); the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
 | Place and route | at 0553d48 with the shell placed again and locked: all four seeds of both variants met every clock (A core 76.42 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 128.22 to 134.32 MHz); both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
