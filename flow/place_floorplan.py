@@ -194,11 +194,23 @@ for name in sorted(shell_cells):
         if net is not None and net.name in CONSTANT_NETS:
             raise SystemExit(f"place_floorplan: shell flip-flop {name} takes {net.name} on {port}")
 
+
+def place_at(name, cell, site):
+    if cell.bel is not None:
+        if str(cell.bel) == site:
+            return
+        # the packer binds the global buffers itself; the pins are bound by the constraints
+        if cell.belStrength == STRENGTH_USER:
+            raise SystemExit(f"place_floorplan: {name} is constrained to {cell.bel}, not {site}")
+        ctx.unbindBel(cell.bel)
+    cell.setAttr("BEL", site)
+
+
 note(f"variant {variant}, shell {mode}")
+with open(os.path.join(flow, "shell_placement.json")) as handle:
+    record = json.load(handle)
+placement = record["cells"]
 if mode == "locked":
-    with open(os.path.join(flow, "shell_placement.json")) as handle:
-        record = json.load(handle)
-    placement = record["cells"]
     by_key = {keys[name]: name for name in shell_cells}
     missing = sorted(set(by_key) - set(placement))
     extra = sorted(set(placement) - set(by_key))
@@ -223,38 +235,21 @@ if mode == "locked":
     note(f"{rewired} shell flip-flops moved to the data input of the placed run")
 
     for key, name in sorted(by_key.items()):
-        cell = ctx.cells[name]
-        if cell.bel is not None:
-            if str(cell.bel) == placement[key]:
-                continue
-            # the packer binds the global buffers itself; the pins are bound by the constraints
-            if cell.belStrength == STRENGTH_USER:
-                raise SystemExit(f"place_floorplan: {name} is constrained to {cell.bel}, not {placement[key]}")
-            ctx.unbindBel(cell.bel)
-        cell.setAttr("BEL", placement[key])
+        place_at(name, ctx.cells[name], placement[key])
     note(f"{len(by_key)} shell cells locked from flow/shell_placement.json")
 
 # a run that places the shell again keeps the pins, I/O cells and clock sites of the committed
 # placement, and moves only the fabric
 if mode == "regions":
-    with open(os.path.join(flow, "shell_placement.json")) as handle:
-        committed = json.load(handle)["cells"]
     fixed = 0
     for name in sorted(shell_cells):
         cell = ctx.cells[name]
         if cell.type in FABRIC:
             continue
-        site = committed.get(keys[name])
+        site = placement.get(keys[name])
         if site is None:
             raise SystemExit(f"place_floorplan: {name} has no site in flow/shell_placement.json")
-        if cell.bel is not None:
-            if str(cell.bel) == site:
-                fixed += 1
-                continue
-            if cell.belStrength == STRENGTH_USER:
-                raise SystemExit(f"place_floorplan: {name} is constrained to {cell.bel}, not {site}")
-            ctx.unbindBel(cell.bel)
-        cell.setAttr("BEL", site)
+        place_at(name, cell, site)
         fixed += 1
     note(f"{fixed} shell I/O and clock cells kept on the sites of flow/shell_placement.json")
 
