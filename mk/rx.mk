@@ -1,9 +1,10 @@
 RX_BUILD := $(BUILD)/rx
 RX_RTL := rtl/part/tpg_timing_pkg.sv rtl/mem/mem_sdp_2clk.sv rtl/part/crc16.sv \
   rtl/part/sync_bit.sv rtl/part/sync_toggle.sv rtl/part/sync_snapshot.sv \
-  rtl/part/word_timing.sv rtl/part/link_rx.sv rtl/part/lane_buffer.sv \
+  rtl/part/word_timing.sv rtl/part/read_pointer.sv rtl/part/link_rx.sv rtl/part/lane_buffer.sv \
   rtl/part/unpacker.sv rtl/part/event_timing.sv
-RX_UNITS := crc16 sync_bit sync_toggle sync_snapshot word_timing link_rx lane_buffer unpacker event_timing
+RX_UNITS := crc16 sync_bit sync_toggle sync_snapshot word_timing read_pointer link_rx lane_buffer unpacker \
+  event_timing
 RX_BENCHES := tb/unit/rx/tb_crc16.sv tb/unit/rx/tb_link_rx.sv tb/unit/rx/tb_link_rx_settle.sv \
   tb/unit/rx/tb_rx_chain.sv tb/unit/timing/tb_event_timing.sv
 # the settle bench moves the delay through the shell's own tap adapter
@@ -84,7 +85,31 @@ prove-word-timing:
 	  $(RX_BUILD)/word_timing_planted.sv $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv \
 	  --top word_timing_miter; script $(WORD_TIMING_PROOF)/prove.ys" > /dev/null 2>&1; then \
 	  echo "prove-word-timing: the planted reload was proven equal"; exit 1; fi
-	grep -q "model found for base case: FAIL\|failed" $(RX_BUILD)/prove_word_timing_planted.log
+	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_word_timing_planted.log
 	@echo "prove-word-timing: equal to the released module, planted copy refused"
 
 TEST_TARGETS += prove-word-timing
+
+# the read position of the output word domains against the released read side, by induction; a
+# planted copy that keeps the position stepping on when half changes must fail with a counterexample
+READ_POINTER_PROOF := tests/cases/read_pointer
+READ_POINTER_SOURCES := rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv
+.PHONY: prove-read-pointer
+
+prove-read-pointer:
+	mkdir -p $(RX_BUILD)
+	sed 's/step_moved = half != half_previous;/step_moved = 1'"'"'b0;/' rtl/part/read_pointer.sv \
+	  > $(RX_BUILD)/read_pointer_planted.sv
+	! cmp -s rtl/part/read_pointer.sv $(RX_BUILD)/read_pointer_planted.sv
+	yosys -q -l $(RX_BUILD)/prove_read_pointer.log -p "read_slang $(READ_POINTER_SOURCES) rtl/part/read_pointer.sv \
+	  $(READ_POINTER_PROOF)/released.sv $(READ_POINTER_PROOF)/miter.sv --top read_pointer_miter; \
+	  script $(READ_POINTER_PROOF)/prove.ys"
+	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_read_pointer.log
+	if yosys -q -l $(RX_BUILD)/prove_read_pointer_planted.log -p "read_slang $(READ_POINTER_SOURCES) \
+	  $(RX_BUILD)/read_pointer_planted.sv $(READ_POINTER_PROOF)/released.sv $(READ_POINTER_PROOF)/miter.sv \
+	  --top read_pointer_miter; script $(READ_POINTER_PROOF)/prove.ys" > /dev/null 2>&1; then \
+	  echo "prove-read-pointer: the planted half step was proven equal"; exit 1; fi
+	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_read_pointer_planted.log
+	@echo "prove-read-pointer: equal to the released read side, planted copy refused"
+
+TEST_TARGETS += prove-read-pointer

@@ -127,7 +127,7 @@ module tpg_partition
   logic [1:0]       clk_word;
   logic [1:0]       rst_word_n;
   logic [1:0][6:0]  word_count;
-  logic [1:0][6:0]  word_count_next;
+  logic [1:0]       count_reload;
   logic [1:0][6:0]  read_position;
   logic [1:0]       count_valid;
   logic [1:0]       cross_enable;
@@ -227,8 +227,8 @@ module tpg_partition
       .rst_word_n(rst_timing_n[s]),
       .slot_zero_pulse,
       .word_count(word_count[s]),
-      .word_count_next(word_count_next[s]),
-      .count_valid(count_valid[s])
+      .count_valid(count_valid[s]),
+      .reload(count_reload[s])
     );
 
     // quasi-static host settings and the grid move of a resync
@@ -243,43 +243,17 @@ module tpg_partition
     // is written at the core edge that starts word 2 OUT_START + 2 + 2k and read one word later,
     // so the first word of a frame leaves 4 words after the start of slot OUT_START. A copy in
     // every buffer put the counter's reload on a path to eight buffers across the side.
-    localparam int READ_WORD = (2 * OUT_START + 2) % EVENT_WORDS;
-
-    logic [6:0] read_shifted;
-    logic [6:0] read_target;
-    logic [6:0] read_continued;
-    logic       read_moved;
-    logic       read_finishing;
-    logic       position_valid;
-
-    assign read_shifted = word_count_next[s] + 7'(EVENT_WORDS - READ_WORD) - 7'(half_word[s]);
-    assign read_target = read_shifted >= 7'(EVENT_WORDS) ? read_shifted - 7'(EVENT_WORDS)
-                                                         : read_shifted;
-    assign read_continued = read_position[s] == 7'(EVENT_WORDS - 1) ? '0 : read_position[s] + 7'd1;
-
-    // A grid move (a reload that moves the count, half changing or regrid) lets the frame on the
-    // wire finish on its own position count, which the core also keeps. Zeros are then sent up to
-    // the first frame start of the new grid after regrid falls. Position 0 is the last nibble.
-    assign read_moved = read_finishing || (position_valid && count_valid[s] && !read_holding[s]
-                        && (read_target != read_continued || regrid_word[s]));
-
-    always_ff @(posedge clk_word[s])
-      if (!rst_timing_n[s]) begin
-        position_valid <= 1'b0;
-        read_finishing <= 1'b0;
-        read_holding[s] <= 1'b0;
-      end else begin
-        position_valid <= count_valid[s];
-        if (read_holding[s]) begin
-          read_holding[s] <= regrid_word[s] || read_target != '0;
-        end else if (read_moved) begin
-          read_finishing <= read_position[s] != '0;
-          read_holding[s] <= read_position[s] == '0;
-        end
-      end
-
-    always_ff @(posedge clk_word[s])
-      read_position[s] <= read_moved && read_position[s] != '0 ? read_continued : read_target;
+    read_pointer #(.READ_WORD((2 * OUT_START + 2) % EVENT_WORDS)) reads (
+      .clk_word(clk_word[s]),
+      .rst_word_n(rst_timing_n[s]),
+      .reload(count_reload[s]),
+      .word_count(word_count[s]),
+      .count_valid(count_valid[s]),
+      .half(half_word[s]),
+      .regrid(regrid_word[s]),
+      .position(read_position[s]),
+      .holding(read_holding[s])
+    );
 
     logic [95:0] arrival_now;
     for (genvar i = 0; i < SIDE_LANES; i++) begin : arrival_lane_pack

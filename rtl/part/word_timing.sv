@@ -5,14 +5,14 @@ module word_timing
   input  logic       rst_word_n,
   input  logic       slot_zero_pulse,
   output logic [6:0] word_count,
-  output logic [6:0] word_count_next,
-  output logic       count_valid
+  output logic       count_valid,
+  output logic       reload
 );
 
   logic pulse_sampled;
   logic pulse_captured;
   logic pulse_delayed;
-  logic reload;
+  logic [6:0] word_count_next;
 
   // fixed-phase capture of the core pulse, not synchronized. the falling word edge samples it
   // half a word after the core edge that launched it, so a word clock up to about 2 ns early or
@@ -32,7 +32,7 @@ module word_timing
     reload <= rst_word_n && pulse_captured && !pulse_delayed;
   end
 
-  // the next count is an output too, so a consumer can register what it derives from the count
+  // the reload is an output too, so that a consumer can follow the count with its own registers
   always_comb
     if (!rst_word_n)
       word_count_next = '0;

@@ -7,7 +7,7 @@ module word_timing_miter
   output logic same
 );
 
-  logic [6:0] count_new, count_old, next_new, next_old;
+  logic [6:0] count_new, count_old, next_old;
   logic valid_new, valid_old;
 
   word_timing current (
@@ -15,8 +15,8 @@ module word_timing_miter
     .rst_word_n,
     .slot_zero_pulse,
     .word_count(count_new),
-    .word_count_next(next_new),
-    .count_valid(valid_new)
+    .count_valid(valid_new),
+    .reload()
   );
 
   word_timing_released released (
@@ -28,6 +28,7 @@ module word_timing_miter
     .count_valid(valid_old)
   );
 
-  assign same = count_new == count_old && next_new == next_old && valid_new == valid_old;
+  // the next count of the released module is the count of the current one a word later
+  assign same = count_new == count_old && valid_new == valid_old;
 
 endmodule

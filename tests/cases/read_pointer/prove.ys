@@ -1,0 +1,14 @@
+# read_pointer against the released read side, read in beforehand with the miter and
+# word_timing. The falling-edge capture of word_timing is turned into a rising-edge flop to give
+# sat a single clock. Three reset cycles flush the pulse pipeline, after which the position and
+# the holding flag must agree on every word. The step also carries the finishing and
+# position-valid flops of the two sides and the count range, which the induction needs and
+# which hold in every reachable state.
+hierarchy -top read_pointer_miter
+proc
+flatten
+opt_clean
+select -assert-count 1 t:$dff r:CLK_POLARITY=0 %i
+setparam -set CLK_POLARITY 1 t:$dff r:CLK_POLARITY=0 %i
+select -assert-none t:$dff r:CLK_POLARITY=0 %i
+sat -tempinduct -prove same 1 -prove count_in_range 1 -prove current.finishing released.read_finishing -prove current.position_valid released.position_valid -seq 4 -set-at 1 rst_word_n 0 -set-at 2 rst_word_n 0 -set-at 3 rst_word_n 0 -maxsteps 12 -verify
