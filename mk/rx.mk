@@ -67,49 +67,34 @@ ooc-rx:
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
 
-# the registered reload of word_timing against the released module, by induction; a planted
-# copy of the module whose reload is not held in reset must fail
-WORD_TIMING_PROOF := tests/cases/word_timing
-.PHONY: prove-word-timing
+# a unit against its released copy by induction in yosys, and a planted copy of the unit that
+# must fail with a counterexample. $(1) names the unit and its folder under tests/cases (released
+# copy, miter <unit>_miter, sat script, planted edit), $(2) the sources read ahead of it
+define prove_released
+	mkdir -p $(RX_BUILD)
+	sed -f tests/cases/$(1)/planted.sed rtl/part/$(1).sv > $(RX_BUILD)/$(1)_planted.sv
+	! cmp -s rtl/part/$(1).sv $(RX_BUILD)/$(1)_planted.sv
+	yosys -q -l $(RX_BUILD)/prove_$(1).log -p "read_slang $(2) rtl/part/$(1).sv \
+	  tests/cases/$(1)/released.sv tests/cases/$(1)/miter.sv --top $(1)_miter; \
+	  script tests/cases/$(1)/prove.ys"
+	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_$(1).log
+	if yosys -q -l $(RX_BUILD)/prove_$(1)_planted.log -p "read_slang $(2) $(RX_BUILD)/$(1)_planted.sv \
+	  tests/cases/$(1)/released.sv tests/cases/$(1)/miter.sv --top $(1)_miter; \
+	  script tests/cases/$(1)/prove.ys" > /dev/null 2>&1; then \
+	  echo "prove $(1): the planted copy was proven equal"; exit 1; fi
+	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_$(1)_planted.log
+	@echo "prove $(1): equal to the released module, planted copy refused"
+endef
+
+# the registered reload of word_timing; the planted copy does not hold its reload in reset
+.PHONY: prove-word-timing prove-read-pointer
 
 prove-word-timing:
-	mkdir -p $(RX_BUILD)
-	sed 's/reload <= rst_word_n \&\& pulse_captured/reload <= pulse_captured/' rtl/part/word_timing.sv \
-	  > $(RX_BUILD)/word_timing_planted.sv
-	! cmp -s rtl/part/word_timing.sv $(RX_BUILD)/word_timing_planted.sv
-	yosys -q -l $(RX_BUILD)/prove_word_timing.log -p "read_slang rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv \
-	  $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv --top word_timing_miter; \
-	  script $(WORD_TIMING_PROOF)/prove.ys"
-	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_word_timing.log
-	if yosys -q -l $(RX_BUILD)/prove_word_timing_planted.log -p "read_slang rtl/part/tpg_timing_pkg.sv \
-	  $(RX_BUILD)/word_timing_planted.sv $(WORD_TIMING_PROOF)/released.sv $(WORD_TIMING_PROOF)/miter.sv \
-	  --top word_timing_miter; script $(WORD_TIMING_PROOF)/prove.ys" > /dev/null 2>&1; then \
-	  echo "prove-word-timing: the planted reload was proven equal"; exit 1; fi
-	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_word_timing_planted.log
-	@echo "prove-word-timing: equal to the released module, planted copy refused"
+	$(call prove_released,word_timing,rtl/part/tpg_timing_pkg.sv)
 
-TEST_TARGETS += prove-word-timing
-
-# the read position of the output word domains against the released read side, by induction; a
-# planted copy that keeps the position stepping on when half changes must fail with a counterexample
-READ_POINTER_PROOF := tests/cases/read_pointer
-READ_POINTER_SOURCES := rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv
-.PHONY: prove-read-pointer
-
+# the read position of the output word domains; the planted copy keeps the position stepping on
+# when half changes
 prove-read-pointer:
-	mkdir -p $(RX_BUILD)
-	sed 's/step_moved = half != half_previous;/step_moved = 1'"'"'b0;/' rtl/part/read_pointer.sv \
-	  > $(RX_BUILD)/read_pointer_planted.sv
-	! cmp -s rtl/part/read_pointer.sv $(RX_BUILD)/read_pointer_planted.sv
-	yosys -q -l $(RX_BUILD)/prove_read_pointer.log -p "read_slang $(READ_POINTER_SOURCES) rtl/part/read_pointer.sv \
-	  $(READ_POINTER_PROOF)/released.sv $(READ_POINTER_PROOF)/miter.sv --top read_pointer_miter; \
-	  script $(READ_POINTER_PROOF)/prove.ys"
-	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_read_pointer.log
-	if yosys -q -l $(RX_BUILD)/prove_read_pointer_planted.log -p "read_slang $(READ_POINTER_SOURCES) \
-	  $(RX_BUILD)/read_pointer_planted.sv $(READ_POINTER_PROOF)/released.sv $(READ_POINTER_PROOF)/miter.sv \
-	  --top read_pointer_miter; script $(READ_POINTER_PROOF)/prove.ys" > /dev/null 2>&1; then \
-	  echo "prove-read-pointer: the planted half step was proven equal"; exit 1; fi
-	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_read_pointer_planted.log
-	@echo "prove-read-pointer: equal to the released read side, planted copy refused"
+	$(call prove_released,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv)
 
-TEST_TARGETS += prove-read-pointer
+TEST_TARGETS += prove-word-timing prove-read-pointer
