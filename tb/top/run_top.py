@@ -2,6 +2,7 @@
 """Build and run the top-level testbench on both variants and print one result line per test.
 
     python3 tb/top/run_top.py [--variants a b] [--length ci|long] [--tests NAME ...] [--selftest]
+                              [--replace FILE ...]
 
 Exit status 1 on any FAIL, crash, time-out or missing result line.
 """
@@ -26,6 +27,10 @@ VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ps/1fs", "-Wno-fatal
                    "--top-module", "tb_top"]
 
 
+# copies of design files, by file name, that stand in for the committed ones (a planted fault)
+REPLACE = {}
+
+
 def design_sources(variant):
     part = ROOT / "rtl" / "part"
     sources = [part / "tpg_timing_pkg.sv"]
@@ -36,7 +41,10 @@ def design_sources(variant):
     sources += sorted((ROOT / "sim" / "ecp5").glob("*.v"))
     missing = [p for p in (part / "tpg_partition.sv", ROOT / "rtl" / "shell" / "tpg_top.sv")
                if not p.exists()]
-    return sources, missing
+    names = {p.name for p in sources}
+    missing += [Path(name) for name in REPLACE if name not in names]
+    missing += [p for p in REPLACE.values() if not p.exists()]
+    return [REPLACE.get(p.name, p) for p in sources], missing
 
 
 def cell_models():
@@ -200,7 +208,11 @@ def main():
                         help="build with line coverage, each run writes coverage.dat in its folder")
     parser.add_argument("--netlist", help="gate netlist in place of the RTL, {variant} in the path")
     parser.add_argument("--build-timeout", type=int, default=3600, help="per build, seconds")
+    parser.add_argument("--replace", nargs="*", default=[],
+                        help="copies of design files that stand in for those of the same name")
     args = parser.parse_args()
+    for path in args.replace:
+        REPLACE[Path(path).name] = Path(path).resolve()
     if args.netlist:
         NETLIST.append(args.netlist)
         # gcc at -O2 took over an hour on the flat netlist's largest file, so it compiles at -O0
@@ -293,8 +305,14 @@ def main():
             verdict = "PASS" if caught else "FAIL"
             measured = None
         if case.get("listed_miss"):
-            # a known fault of the design: it must still fail, and is reported as a miss with its cause
-            if verdict == "FAIL":
+            # a known fault of the design: it must still fail, and is reported as a miss with its
+            # cause; with miss_error, every error line must end with that text
+            errors = [line.rstrip() for line in Path(log).read_text(errors="replace").splitlines()
+                      if "ERROR" in line]
+            other = [line for line in errors if not line.endswith(case.get("miss_error", ""))]
+            if verdict == "FAIL" and case.get("miss_error") and (other or not errors):
+                reason = "fails beyond its listed miss; " + reason
+            elif verdict == "FAIL":
                 verdict, reason = "MISS", "listed miss, %s; %s" % (case["listed_miss"].strip(), reason)
             else:
                 verdict, reason = "FAIL", "listed miss passes, take it off the list; " + reason

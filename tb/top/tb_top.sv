@@ -510,6 +510,56 @@ module tb_top #(
     reg_write(16'h0002, 16'h000B);
   endtask
 
+  // every resync as the event timing unit takes it: the slot before and after the load, the
+  // slot-zero pulse of that slot 47 and half on both sides of the load
+  int resync_slot_before = -1;
+  int resync_slot_after = -1;
+  int resync_half_before = -1;
+  int resync_half_after = -1;
+  bit resync_pulse;
+  real resync_jump_ps = -1.0;
+
+`ifndef TB_NO_INTERNALS
+  int slot_last = -1;
+  int half_last = -1;
+  bit pulse_last;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.partition.timing.resync_done === 1'b1) begin
+      resync_slot_before = slot_last;
+      resync_slot_after = int'(dut.partition.timing.slot);
+      resync_half_before = half_last;
+      resync_half_after = int'(dut.partition.timing.half);
+      resync_pulse = pulse_last;
+      resync_jump_ps = $realtime;
+    end
+    slot_last = int'(dut.partition.timing.slot);
+    half_last = int'(dut.partition.timing.half);
+    pulse_last = dut.partition.timing.slot_zero_pulse === 1'b1;
+  end
+`endif
+
+  // a move of half alone: the last resync, near its nominal slot 47, loaded slot 0 after slot 47
+  // with the slot-zero pulse kept, and half went from half_from to half_to
+  task automatic half_jump_check(input int half_from, input int half_to, input real nominal_ps);
+`ifdef TB_NO_INTERNALS
+    fail("half move: the slot counter cannot be observed in this build");
+`else
+    $display("[%0.0f ns] resync load %0.1f words from its nominal slot 47: slot %0d to %0d, slot-zero pulse %0d, half %0d to %0d",
+             $realtime / 1000.0, (resync_jump_ps - nominal_ps) / WORD_PS, resync_slot_before,
+             resync_slot_after, resync_pulse, resync_half_before, resync_half_after);
+    if (resync_jump_ps < 0.0 || resync_jump_ps - nominal_ps > 8.0 * WORD_PS
+        || nominal_ps - resync_jump_ps > 8.0 * WORD_PS)
+      fail($sformatf("half move: no resync load within 8 words of %0.0f ns", nominal_ps / 1000.0));
+    else if (resync_slot_before != 47 || resync_slot_after != 0 || !resync_pulse)
+      fail($sformatf("half move: the slot counter jumped (slot %0d to %0d, slot-zero pulse %0d)",
+                     resync_slot_before, resync_slot_after, resync_pulse));
+    if (resync_half_before != half_from || resync_half_after != half_to)
+      fail($sformatf("half move: half went from %0d to %0d, expected %0d to %0d", resync_half_before,
+                     resync_half_after, half_from, half_to));
+`endif
+  endtask
+
   // a word clock outside the divider check tolerance: the sequencer must give up, keep every
   // domain in reset and say so, and the output lanes stay still
   int out_toggles = 0;
@@ -1873,6 +1923,10 @@ module tb_top #(
       end
       else if (command == "resync_check")
         resync_check();
+      else if (command == "half_jump_check") begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        half_jump_check(a, b, c);
+      end
       else if (command == "resync_refused_check") begin
         // the refusal is sticky and the slot crossing number stays valid; REF_LANE goes back
         void'($fscanf(fd, "%d", a));
@@ -1982,6 +2036,7 @@ module tb_top #(
   localparam logic [3:0] MODE_MARKED = 4'h6;
   localparam logic [3:0] MODE_GRID = 4'h7;
   localparam logic [3:0] MODE_RELOCK = 4'h8;
+  localparam logic [3:0] MODE_HALF = 4'h9;
 
   // a frame with a good CRC that carries data: anything but a blank frame with a zero payload
   function automatic bit passes_with_data(input logic [FRAME_BITS-1:0] got);
@@ -2028,6 +2083,108 @@ module tb_top #(
 
   real lane_latency [OUT_LANES];
   int measured_latency;
+
+  // last bit of the frame of compared event n on output lane j, on the grid before a move
+  function automatic int frame_last_bit(input int j, input int n);
+    return int'($floor((first_bit_ps[ref_lane][first_event + n] + lane_latency[j] - out_phase[j]) / BIT_PS + 0.5)) - 1;
+  endfunction
+
+  // Move of half alone on output lane j, events first to last: the stream from the start of the
+  // first frame on the old grid to the end of the last on the new one must consist of whole or
+  // marked frames, each at the old or new position of its own event, and zeros. The order found
+  // is compared with the specification's: the first frame whole on the old grid, zeros, and the
+  // frames from the next frame start of the new grid whole. A frame at either position that
+  // passes the CRC must be the whole one.
+  task automatic half_move_stream(input int j, input int first, input int last, output string problem,
+                                  output string found, output string stated, output int passing);
+    int k, start, stop, zeros, end_bit, wrong;
+    bit clean, matched;
+    logic [FRAME_BITS-1:0] got, want, care;
+    string tried;
+
+    problem = "";
+    found = "";
+    stated = "";
+    passing = 0;
+    start = frame_last_bit(j, first) - (FRAME_BITS - 1);
+    stop = frame_last_bit(j, last) + 4 * grid_words;
+    k = start;
+    zeros = 0;
+    while (k <= stop && problem == "") begin
+      matched = 0;
+      tried = "";
+      for (int m = first; m <= last && !matched; m++)
+        for (int moved = 0; moved < 2 && !matched; moved++) begin
+          end_bit = frame_last_bit(j, m) + moved * 4 * grid_words;
+          if (end_bit - (FRAME_BITS - 1) != k || end_bit > stop)
+            continue;
+          received(j, end_bit, got, clean);
+          want = expect_mem[m * OUT_LANES + j];
+          care = care_mem[m * OUT_LANES + j];
+          if (clean && crc16(got) === got[15:0] && frame_equal(got, want, care))
+            matched = 1;
+          else if (clean && got[15:0] === ~crc16(got) && got[383:372] === want[383:372])
+            matched = 1;
+          if (!matched) begin
+            wrong = -1;
+            for (int i = 0; i < FRAME_BITS; i++)
+              if (care[i] && got[i] !== want[i])
+                wrong = FRAME_BITS - 1 - i;
+            tried = $sformatf("the frame of event %0d on the %0s grid is neither whole nor marked (first wrong bit %0d)",
+                              first_event + m, moved ? "new" : "old", wrong);
+          end
+          if (matched) begin
+            if (zeros > 0)
+              found = {found, $sformatf(" %0d zero bits,", zeros)};
+            found = {found, $sformatf(" %0d %0s on the %0s grid,", first_event + m,
+                                      crc16(got) === got[15:0] ? "whole" : "marked", moved ? "new" : "old")};
+            zeros = 0;
+            k = end_bit + 1;
+          end
+        end
+      if (!matched) begin
+        if (k >= out_last[j] || !out_good[j][k])
+          problem = $sformatf("bit %0d from the start of event %0d missing or off the bit grid", k - start,
+                              first_event + first);
+        else if (out_bits[j][k] && tried != "")
+          problem = tried;
+        else if (out_bits[j][k])
+          problem = $sformatf("bit %0d from the start of event %0d neither in a whole or marked frame nor zero",
+                              k - start, first_event + first);
+        else begin
+          zeros++;
+          k++;
+        end
+      end
+    end
+    if (zeros > 0)
+      found = {found, $sformatf(" %0d zero bits,", zeros)};
+
+    // the order that the specification gives
+    stated = $sformatf(" %0d whole on the old grid,", first_event + first);
+    k = frame_last_bit(j, first) + 1;
+    for (int m = first + 1; m <= last; m++) begin
+      end_bit = frame_last_bit(j, m) + 4 * grid_words;
+      if (end_bit - (FRAME_BITS - 1) < k)
+        continue;
+      if (end_bit - (FRAME_BITS - 1) > k)
+        stated = {stated, $sformatf(" %0d zero bits,", end_bit - (FRAME_BITS - 1) - k)};
+      stated = {stated, $sformatf(" %0d whole on the new grid,", first_event + m)};
+      k = end_bit + 1;
+    end
+
+    // what a downstream board counting on either grid would accept
+    for (int m = first; m <= last; m++)
+      for (int moved = 0; moved < 2; moved++) begin
+        received(j, frame_last_bit(j, m) + moved * 4 * grid_words, got, clean);
+        if (clean && crc16(got) === got[15:0]
+            && !frame_equal(got, expect_mem[m * OUT_LANES + j], care_mem[m * OUT_LANES + j])) begin
+          passing++;
+          $display("ERROR output lane %0d at event %0d on the %0s grid: a frame other than the expected one passes the CRC",
+                   j, first_event + m, moved ? "new" : "old");
+        end
+      end
+  endtask
 
   // core clock edges, for the event rate
   int rate_edges = 0;
@@ -2141,7 +2298,9 @@ module tb_top #(
     relock_window_events = 0;
     for (int n = 0; n < event_count; n++) begin
       string lanes_xing, lanes_status, lanes_payload, lanes_crc, lanes_missing, status_text;
-      string lanes_structure, relock_text;
+      string lanes_structure, relock_text, lanes_half;
+      string half_found [OUT_LANES];
+      string half_error [OUT_LANES];
       event_bad = 0;
       relock_lanes = 0;
       relock_delivered = 0;
@@ -2153,6 +2312,11 @@ module tb_top #(
       lanes_crc = "";
       lanes_missing = "";
       lanes_structure = "";
+      lanes_half = "";
+      for (int j = 0; j < OUT_LANES; j++) begin
+        half_found[j] = "";
+        half_error[j] = "";
+      end
       status_text = "";
       t_in = first_bit_ps[ref_lane][first_event + n];
       for (int j = 0; j < OUT_LANES; j++) begin
@@ -2164,6 +2328,26 @@ module tb_top #(
         grid_bits = grid_event >= 0 ? 4 * grid_words : 0;
         if (grid_event >= 0 && n >= grid_event)
           last_bit += grid_bits;
+
+        if (mode_mem[n * OUT_LANES + j] == MODE_HALF) begin
+          string problem, found, stated;
+          int last, passing;
+          compared++;
+          if (n > 0 && mode_mem[(n - 1) * OUT_LANES + j] == MODE_HALF)
+            continue;
+          last = n;
+          while (last + 1 < event_count && mode_mem[(last + 1) * OUT_LANES + j] == MODE_HALF)
+            last++;
+          half_move_stream(j, n, last, problem, found, stated, passing);
+          partial_passing += passing;
+          half_found[j] = found.substr(1, found.len() - 2);
+          if (problem != "")
+            half_error[j] = problem;
+          else if (found != stated)
+            half_error[j] = $sformatf("%0s, where the specification gives%0s", half_found[j],
+                                      stated.substr(0, stated.len() - 2));
+          continue;
+        end
 
         // around a grid move the downstream board may count on either grid: a frame that passes
         // the CRC there must be a blank one, and the frame cut by the move must be whole or marked
@@ -2252,6 +2436,28 @@ module tb_top #(
         end
       end
 
+      // half move, one line for the lanes that agree
+      for (int j = 0; j < OUT_LANES; j++) begin
+        string lanes;
+        if (half_found[j] == "" && half_error[j] == "")
+          continue;
+        lanes = "";
+        for (int k = j; k < OUT_LANES; k++)
+          if (k == j || (half_found[k] == half_found[j] && half_error[k] == half_error[j]
+                         && (half_found[k] != "" || half_error[k] != ""))) begin
+            lanes = {lanes, $sformatf(" %0d", k)};
+            if (k > j) begin
+              half_found[k] = "";
+              half_error[k] = "";
+            end
+          end
+        $display("HALF event %0d, lanes%0s: %0s", first_event + n, lanes, half_found[j]);
+        if (half_error[j] != "") begin
+          event_bad = 1;
+          lanes_half = {lanes_half, lanes, " (", half_error[j], ")"};
+        end
+      end
+
       // relock window: the event matches on every lane either the frames with the relocking lane
       // delivered or those with it masked, and once delivered the lane is not masked again
       if (relock_lanes > 0) begin
@@ -2289,6 +2495,8 @@ module tb_top #(
             text = {text, " status", status_text, " on lanes", lanes_status, ";"};
           if (lanes_payload != "")
             text = {text, " payload on lanes", lanes_payload, ";"};
+          if (lanes_half != "")
+            text = {text, " half move on lanes", lanes_half, ";"};
           if (lanes_structure != "")
             text = {text, " reset frame on lanes", lanes_structure, ";"};
           fail(text);

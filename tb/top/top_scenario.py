@@ -75,6 +75,7 @@ MODE_EXACT = 0
 MODE_MARKED = 6       # the expected frame, or one that carries the complement of its own CRC (grid move)
 MODE_GRID = 7         # not compared; on the old and the new grid it passes the CRC only as a blank frame
 MODE_RELOCK = 8       # the expected frames or those with the relocking lane masked (relock window)
+MODE_HALF = 9         # a move of half alone: whole frames on either position, marked frames or zeros
 MODE_FREE = 15
 
 # the relock of a lane after a long outage can run a full SCAN: 16 taps of up to 4 frames, then
@@ -540,6 +541,49 @@ class Scenario:
             if self.grid_move:
                 raise ValueError("one grid move per scenario")
             self.grid_move = (event + 1, -2 * step)
+            return
+
+        if kind == "half_move":
+            # REF_LANE moves to a lane that arrives a whole number of crossings from the reference
+            # lane and SLOT_OFFSET moves with it, so the new slot zero word lies one word from the
+            # old one and only half changes. The resync lands at slot 20 of the event before the
+            # jump as in resync, so that event and the next are blank. The frame on the wire at
+            # the jump and both blank events are checked as one stream of whole frames, marked
+            # frames and zeros, and the next event is compared one word later or earlier
+            lane = int(item["lane"])
+            offset = int(item["offset"])
+            before, after = (int(value) for value in item["half"])
+            words = (self.phase[lane] - self.phase[self.ref_lane]) / WORD_PS
+            if not self.present[lane] or self.drift[lane][0] or abs(words - round(words)) > 1e-6 \
+                    or round(words) % 3:
+                raise ValueError("lane %d does not arrive a whole number of crossings from lane %d"
+                                 % (lane, self.ref_lane))
+            step = round(words) - 2 * (offset - self.slot_offset)
+            if {before, after} != {0, 1} or step != after - before:
+                raise ValueError("REF_LANE %d with SLOT_OFFSET %d moves slot zero by %d words, not from half %d to %d"
+                                 % (lane, offset, step, before, after))
+            land = self.event_time(event - 1, 20)
+            self.at(land - WRITE_ISSUE_PS - 3 * TRANSFER_PS, "read %04x %04x 0080 01" % (REG_STATUS, before << 7))
+            self.write_at(land - 2 * TRANSFER_PS, REG_REF_LANE, lane)
+            self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
+            self.write_at(land, REG_COMMAND, CMD_RESYNC)
+            check_ps = land - WRITE_ISSUE_PS + TRANSFER_PS
+            self.at(check_ps, "resync_check")
+            self.at(check_ps + 1, "read %04x %04x 0080 01" % (REG_STATUS, after << 7), attached=True)
+            self.at(check_ps + 2, "half_jump_check %d %d %d" % (before, after, round(self.event_time(event - 1, 47))),
+                    attached=True)
+            self.blank[event - 1] = True
+            self.blank[event] = True
+            self.unseeded[event] = True
+            for n in (event - 2, event - 1, event):
+                for j in range(OUT_LANES):
+                    self.mode[n][j] = MODE_HALF
+            arrivals = [self.lane_arrival(other, event) for other in range(LANES) if self.present[other]]
+            if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
+                raise ValueError("a lane lies outside the arrival window")
+            if self.grid_move:
+                raise ValueError("one grid move per scenario")
+            self.grid_move = (event + 1, after - before)
             return
 
         if kind == "resync_refused":
