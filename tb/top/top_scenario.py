@@ -55,6 +55,7 @@ REG_COMMAND = 0x0001
 REG_STATUS = 0x0002
 REG_REF_LANE = 0x0003
 REG_SLOT_OFFSET = 0x0004
+REG_XING_TRIM = 0x0005
 REG_GOOD_FRAMES = 0x0006
 REG_LANE_ENABLE_LO = 0x0008
 REG_LANE_ENABLE_HI = 0x0009
@@ -545,26 +546,35 @@ class Scenario:
 
         if kind == "half_move":
             # REF_LANE moves to a lane that arrives a whole number of crossings from the reference
-            # lane and SLOT_OFFSET moves with it, so the new slot zero word lies one word from the
-            # old one and only half changes. The resync lands at slot 20 of the event before the
-            # jump as in resync, so that event and the next are blank. The frame on the wire at
-            # the jump and both blank events are checked as one stream of whole frames, marked
-            # frames and zeros, and the next event is compared one word later or earlier
-            lane = int(item["lane"])
+            # lane, or XING_TRIM goes from the start-up value 0 to 3, and SLOT_OFFSET moves with
+            # it, so the new slot zero word lies one word from the old one and only half changes.
+            # The resync lands at slot 20 of the event before the jump as in resync, so that event
+            # and the next are blank. The frame on the wire at the jump and both blank events are
+            # checked as one stream of whole frames, marked frames and zeros, and the next event
+            # is compared one word later or earlier
             offset = int(item["offset"])
             before, after = (int(value) for value in item["half"])
-            words = (self.phase[lane] - self.phase[self.ref_lane]) / WORD_PS
-            if not self.present[lane] or self.drift[lane][0] or abs(words - round(words)) > 1e-6 \
-                    or round(words) % 3:
-                raise ValueError("lane %d does not arrive a whole number of crossings from lane %d"
-                                 % (lane, self.ref_lane))
+            if "trim" in item:
+                # a trim of 3 from 0 keeps the rounding and takes 3 words off the rounded arrival
+                if int(item["trim"]) != 3:
+                    raise ValueError("only a XING_TRIM of 3 after the start-up trim of 0 keeps the rounding")
+                setting = (REG_XING_TRIM, 3)
+                words = -3
+            else:
+                lane = int(item["lane"])
+                words = (self.phase[lane] - self.phase[self.ref_lane]) / WORD_PS
+                if not self.present[lane] or self.drift[lane][0] or abs(words - round(words)) > 1e-6 \
+                        or round(words) % 3:
+                    raise ValueError("lane %d does not arrive a whole number of crossings from lane %d"
+                                     % (lane, self.ref_lane))
+                setting = (REG_REF_LANE, lane)
             step = round(words) - 2 * (offset - self.slot_offset)
             if {before, after} != {0, 1} or step != after - before:
-                raise ValueError("REF_LANE %d with SLOT_OFFSET %d moves slot zero by %d words, not from half %d to %d"
-                                 % (lane, offset, step, before, after))
+                raise ValueError("SLOT_OFFSET %d with register %04x at %d moves slot zero by %d words, not from half %d to %d"
+                                 % (offset, setting[0], setting[1], step, before, after))
             land = self.event_time(event - 1, 20)
             self.at(land - WRITE_ISSUE_PS - 3 * TRANSFER_PS, "read %04x %04x 0080 01" % (REG_STATUS, before << 7))
-            self.write_at(land - 2 * TRANSFER_PS, REG_REF_LANE, lane)
+            self.write_at(land - 2 * TRANSFER_PS, *setting)
             self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
             self.write_at(land, REG_COMMAND, CMD_RESYNC)
             check_ps = land - WRITE_ISSUE_PS + TRANSFER_PS
