@@ -361,11 +361,11 @@ and captured on coincident edges, the shortest word to core paths of 0.637 ns (l
 so the phase check could release a side with their hold broken. With the gating, the separation
 is 8.333 ns, and no path shorter than a clock-to-out of 0.329 ns exists, so every gated margin is
 at least 8.333 + 0.329 - 1.820 - 0.232 = 6.610 ns and every falling-edge margin at least 4.167 +
-0.329 - 1.820 - 0.232 = 2.444 ns at these windows. In the release run of 0553d48, checked with the
-crossing list of 5f7c395, the windows were 1.574 ns lag and 1.522 ns lead on the left and 1.704 ns
-and 1.514 ns on the right, and the worst margins at their far ends were +7.212 ns on a gated
-crossing and +2.868 ns on a falling-edge one, in seven runs of both variants
-(``runs/release_0553d48.md``).
+0.329 - 1.820 - 0.232 = 2.444 ns at these windows. In the release run of 0575d7c the windows were
+1.574 ns lag and 1.522 ns lead on the left and 1.704 ns and 1.514 ns on the right in every run,
+and the worst margins at their far ends over the eight runs were +7.212 ns on a gated crossing and
++2.868 ns on a falling-edge one (``runs/release_0575d7c.md``), as in the release candidate at
+0553d48.
 
 The post-route hook ``flow/clock_delays.py`` finds every flop input that a flop of another clock
 reaches through logic, and traces the shortest path from each launching clock over the routed pips.

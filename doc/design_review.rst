@@ -510,7 +510,7 @@ every run passed.
        The outputs are unchanged on every cycle after reset.
      - ``make prove-word-timing``: the module equals the released one by k-induction in yosys (the
        shared falling-edge capture made a rising-edge flop in both copies), and a planted copy
-       whose reload is not held in reset fails. ``make release`` at 0553d48: the slot-zero pulse is in no worst word path. The aim of +0.5 ns on every word clock is missed on seeds 1 and 3 of A (clk_word_left +0.126 and +0.420 ns), now limited by the read side's grid-move detection of row 34 (README, known issue 1).
+       whose reload is not held in reset fails. ``make release`` at 0553d48: the slot-zero pulse is in no worst word path. The aim of +0.5 ns on every word clock is missed on seeds 1 and 3 of A (clk_word_left +0.126 and +0.420 ns), then limited by the read side's grid-move detection of row 34, which row 36 took out.
    * - 29
      - The divider phase check releases a side while its word clock lags ``clk_core`` by less than
        the core-to-word probe arrival plus the probe flop's setup time, or leads it by less than the
@@ -620,7 +620,7 @@ every run passed.
        either grid that passes the CRC during the move must be blank. The old RTL fails it on A
        (event 176 neither whole nor marked on all 16 lanes), and the fixed RTL passes on both
        variants (5ddc32f). ``tb_frame_equivalence`` checks the frame builder's rules from each jump
-       to the next load it takes. A move of ``half`` alone is not simulated.
+       to the next load it takes. A move of ``half`` alone is in row 37.
    * - 35
      - What a ``SPY_DATA`` read during a capture returns and what a start command in the last word
        of a capture does were not specified, and no capture ran while delay lines moved.
@@ -632,3 +632,35 @@ every run passed.
        ``spy_rearm_after_end`` (one core cycle later: not held, 258 words) and
        ``spy_capture_moving_taps`` (the left delay lines walk from tap 30 to 3 during a capture),
        passing on A at 4c9e93a, ``spy_capture`` on B. In ``make test`` on a clean clone of fa83f80 they pass on both variants.
+   * - 36
+     - The grid-move detection of row 34 took the next word count (increment, reload multiplexer
+       and a modulo subtraction) ahead of its compare with the continued read position, so it
+       became the worst path of a word clock in each of the eight runs at 0553d48 (8.21 ns, +0.126 ns on
+       clk_word_left of A seed 1) and missed the aim of +0.5 ns on every word clock.
+     - major
+     - ``read_pointer`` keeps the counting targets of both halves in registers loaded from the
+       count, and tells a grid move from the reload, the count and ``half`` of this word and the
+       last. The position and holding outputs are unchanged on every cycle after reset.
+     - ``make prove-read-pointer``: equal to the released read side by k-induction in yosys, both
+       driven by one ``word_timing``, with ``half`` and ``regrid`` free on every word; a planted
+       copy that ignores a change of ``half`` gives a counterexample. ``make release`` at 0575d7c:
+       every word clock of the eight runs +0.653 ns or more, the read side in no worst path of A
+       (runs/release_0575d7c.md).
+   * - 37
+     - A resync that changes ``half`` alone had never been simulated. From ``half`` 0 to 1 each
+       output lane finishes the frame on the wire whole but starts again one frame after the next
+       frame start of the new position (388 zero bits instead of 4), so one more blank frame is
+       left unsent than the specification states. The hold that ``read_pointer`` sets in the last
+       word of the old frame is released only when the read target next reaches 0, which it
+       already is in that word. Sending the single zero word would also need the output buffers to
+       blank one word without dropping the read of the next, which their registered read-valid
+       flag does not allow.
+     - minor
+     - None in the RTL. No frame with data is lost or cut. The move from 1 to 0 follows the
+       specification.
+     - ``half_move`` (both directions, by ``REF_LANE`` and by ``XING_TRIM`` with ``SLOT_OFFSET``),
+       with a testbench assertion that the slot counter loaded slot 0 after slot 47 and that
+       ``half`` changed: the moves from 1 to 0 pass on both variants in the CI and long forms, the
+       moves from 0 to 1 are listed misses that accept only this error. A ``read_pointer`` copy
+       that ignores the half change fails all four runs, while ``grid_move`` passes with it
+       (runs/half_move.md).

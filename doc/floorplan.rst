@@ -186,13 +186,13 @@ region overfills, and the largest networks are not forced into a corner.
 ========= ============================= ============================ ==============
 Variant   TRELLIS_COMB in ``partition`` TRELLIS_FF in ``partition``  DP16KD
 ========= ============================= ============================ ==============
-A         73,985 of 80,024 (92.5%)      45,779 of 80,024 (57.2%)     89 of 204
-B         61,498 of 80,024 (76.8%)      39,485 of 80,024 (49.3%)     93 of 204
+A         69,163 of 80,024 (86.4%)      45,793 of 80,024 (57.2%)     89 of 204
+B         58,544 of 80,024 (73.2%)      39,757 of 80,024 (49.7%)     93 of 204
 ========= ============================= ============================ ==============
 
 The figures are those of the sums layout that the hook writes in the runs of ``make release`` at
-bbd8a96 (``runs/release_bbd8a96.md``), where both variants met every clock on all four seeds with
-the shell locked. With the cells-only layout of release 1.0 A filled 88.2% and B 72.3%, and both
+0575d7c (``runs/release_0575d7c.md``), where both variants met every clock on all four seeds with
+the shell locked. At release 2.0 (bbd8a96), before the block sort, A filled 92.5% and B 76.8%. With the cells-only layout of release 1.0 A filled 88.2% and B 72.3%, and both
 met every clock on the committed seed and at least one other
 (``runs/release_f059461.md``).
 
@@ -223,18 +223,19 @@ Placement pictures
 ==================
 
 The placements of both variants on the committed seed 1 with the sums layout and the shell placed
-again, from ``make release`` at 0553d48 (``runs/release_0553d48.md``), are
-``runs/pnr_a_seed1_0553d48.png`` and ``runs/pnr_b_seed1_0553d48.png``. Red is the sort and expansion units, green the receivers, purple
+again, from ``make release`` at 0575d7c (``runs/release_0575d7c.md``), are
+``runs/pnr_a_seed1_0575d7c.png`` and ``runs/pnr_b_seed1_0575d7c.png``. Red is the sort and expansion units, green the receivers, purple
 the control registers, grey the shell and black the I/O cells. In A orange is the frame builder,
 blue the cells that nextpnr renames without their hierarchy (carry chains among them), cyan the
-crossbar and magenta the event timing. In B blue and orange swap, and so do cyan and magenta. The
-pictures of release 2.0 are ``runs/pnr_a_seed1_bbd8a96.png`` and ``runs/pnr_b_seed1_bbd8a96.png``, those
+crossbar and magenta the event timing. In B blue and orange swap, and so do cyan and magenta. Those
+of the release 2.1 candidate are ``runs/pnr_a_seed1_0553d48.png`` and ``runs/pnr_b_seed1_0553d48.png``, those
+of release 2.0 ``runs/pnr_a_seed1_bbd8a96.png`` and ``runs/pnr_b_seed1_bbd8a96.png`` and those
 of release 1.0 ``runs/pnr_a_seed1_f059461.png`` and ``runs/pnr_b_seed1_f059461.png``.
 
 Variant A:
 
-.. image:: ../runs/pnr_a_seed1_0553d48.png
+.. image:: ../runs/pnr_a_seed1_0575d7c.png
 
 Variant B:
 
-.. image:: ../runs/pnr_b_seed1_0553d48.png
+.. image:: ../runs/pnr_b_seed1_0575d7c.png

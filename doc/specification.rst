@@ -823,8 +823,10 @@ goes from 1 to 0.
 
 On the wire every frame of either grid in a move is therefore whole, marked by its complemented CRC
 or all zero, and an all-zero frame fails the CRC check. ``grid_move`` shows this on both variants
-for loads of slot 10 and 46, and the unit bench ``tb_frame_equivalence`` checks the frame builder
-across random jumps from slot 47.
+for loads of slot 10 and 46, ``half_move`` for moves of ``half`` alone, and the unit bench
+``tb_frame_equivalence`` checks the frame builder across random jumps from slot 47. The RTL
+resumes a move of ``half`` from 0 to 1 one frame later than stated above, with one more all-zero
+frame (:doc:`design_review`, row 37).
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
