@@ -499,7 +499,7 @@ every run passed.
        ``scripts/check_shell_constants.py`` checks every synthesized netlist in ``make pack``. The
        shell was placed again with its pins, I/O cells, clock sites and reference route kept.
      - ``tests/test_shell_constants.py``: a shell with its own constant passes, a planted constant
-       and a constant through a shell port fail. ``make pack`` on both netlists of fa83f80: none of the 763 shell flip-flops takes a constant. With the shell placed again (``runs/shell_placement_0553d48.md``), the one committed placement locked the shell of both variants on all four seeds in ``make release`` at 0553d48 and of the cells-only layout of A and B at ddb195d, every shell cell on its committed site and every clock met (``runs/release_0553d48.md``).
+       and a constant through a shell port fail. ``make pack`` on both netlists of fa83f80: none of the 763 shell flip-flops takes a constant. With the shell placed again (``runs/shell_placement_0553d48.md``), the one committed placement locked the shell of both variants on all four seeds in ``make release`` at 0553d48 and of the cells-only layout of A and B at ddb195d, every shell cell on its committed site and every clock met (``runs/release_0553d48.md``), and again on all four seeds of both variants at 0575d7c (``runs/release_0575d7c.md``).
    * - 28
      - The slot-zero pulse register of row 22 still fed the reload and read position logic, so
        clk_word_left of A on the committed seed of release 2.0 passed by +0.257 ns only because of
@@ -541,7 +541,7 @@ every run passed.
        both variants passed, ``crossing_watch`` checked every word edge of both sides after
        release, ``side_phase`` releases a right word clock 521 ps behind with every frame exact
        and refuses one 781 ps behind with ``PHASE_STATUS`` = 0x18A1, and a planted enable forced
-       high fails on the assertion. ``make release`` at 0553d48 with the crossing list of 5f7c395, all four seeds of both variants: every hold margin at the far end of the accepted window positive, gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more. The ungated partition of fb2cf52 fails the same check in the shell-placing runs (-1.11 to -1.17 ns, ``runs/shell_placement_0553d48.md``).
+       high fails on the assertion. ``make release`` at 0553d48 with the crossing list of 5f7c395, all four seeds of both variants: every hold margin at the far end of the accepted window positive, gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more, and the same in ``make release`` at 0575d7c (+7.212 and +2.868 ns). The ungated partition of fb2cf52 fails the same check in the shell-placing runs (-1.11 to -1.17 ns, ``runs/shell_placement_0553d48.md``).
    * - 30
      - Found in the per-unit accounting of the sort networks. The group sort takes its group from
        a window of P cycles that slides by one cycle, so the compare-exchanges that order a cycle's

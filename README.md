@@ -63,11 +63,12 @@ distribution packages and checks that the FPGA tools are present.
     make maps                 # regenerate maps and packages (only if the inputs' content changed)
     make sort-cost            # every bin sort configuration out of context, split into networks, control, registers and sum
     make equiv-sort           # bin sort proven equal to the release 2.0 unit in yosys, with planted differences
+    make prove-read-pointer   # output read pointer proven equal to the released read side in yosys (prove-word-timing likewise)
 
 `make test` runs the lint of every unit in Verilator, Icarus and yosys, the generator, model,
 constraint, timing, shell placement and fault-runner tests, every unit testbench, the top-level
-testbench on both variants, synthesis and nextpnr packing of both variants, and the planted
-faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
+testbench on both variants, synthesis and nextpnr packing of both variants, the induction proofs
+of the word timing and the read pointer against their released units, and the planted faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
 then runs `pnr-seeds`, `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`,
 `fourstate-b`, `test-top-long` and `sim-compare`, four at a time (`RELEASE_PARALLEL`), and fails
 if any of them fails. Synthesis reruns only when the content of its inputs or the yosys version
@@ -80,42 +81,45 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 
 | Deliverable | State | Evidence |
 |---|---|---|
-| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 35 rows, rows 21 to 26 for the later change and the findings of its closure, rows 27 to 35 for the fixes of release 2.1 | doc/*.rst |
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 37 rows, rows 21 to 26 for the later change and the findings of its closure, rows 27 to 37 for the fixes of release 2.1 | doc/*.rst |
 | Geometry, map generator, maps, generator report | sums layout by default (260 kept ranks, 24 or 28 sum fields, A 5,536 and B 5,592 of 5,632 bits), cells-only layout of release 1.0 with `--layout cells`; a layout that puts a sum bit in a payload byte read before the sum is valid, or a sum across a lane boundary, is refused (tested); bad geometry gives a clear error (11 cases) | `make test-map`; doc/generator_report.rst |
 | Bit-exact model | done, 116 tests, the sums computed from the cells of every event (masked and absent lanes, blank and cut frames, full-budget bins) | `make test-model` |
 | Bin sort unit with its sum | each cycle's keys sorted once by a block sort ahead of the delay chain since 0b39294, proven equal to the release 2.0 unit (`make equiv-sort`); largest unit of each variant out of context at 80 MHz: A 140.71 and 142.39 MHz, B 144.61 and 142.27 MHz on seeds 1 and 2; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_network_cost.md, runs/sort_sums_ooc.md, `make test-sum` |
 | Link receiver | eye centred within 1.5 taps for eyes ending at taps 120 to 127, no halfway pass, rescan after the second failed frame in probation (relock within 7,130 words from a marginal old tap); 207.0 to 222.6 MHz out of context on four seeds at 236d640 (aim 160 MHz), 649 LUT4 positions | runs/link_rx_ooc.md, runs/lost_lanes.md, `make test-rx` |
 | Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants, with no flip-flop on a constant (checked on both netlists by `make pack`); every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
-| Top-level testbench | 39 scenarios, 65 runs a variant, every one passing on both variants in `make test` on a clean clone of fa83f80 (1,118 bit times on all 122 latency runs); eyes ending at taps 121 to 127, a marginal old tap, the relock brackets, word domain resets and grid moves with partial frames counted, spy reads and starts that meet a capture, sums cases, a word clock 521 ps behind released and 781 ps behind refused, and a planted crossing enable caught; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
-| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 122 latency runs of `make test-top-long` and of `make coverage` in `make release` at 0553d48 (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge at bbd8a96, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
+| Top-level testbench | 40 scenarios, 69 runs a variant, in `make test` on a clean clone of 8b4126d every one passing on both variants but the two `half_move` runs from `half` 0 to 1, listed misses that resume one frame late (known issue 8); 1,118 bit times on all 130 latency runs; eyes ending at taps 121 to 127, a marginal old tap, the relock brackets, word domain resets and grid moves with partial frames counted, spy reads and starts that meet a capture, sums cases, a word clock 521 ps behind released and 781 ps behind refused, and a planted crossing enable caught; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
+| Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 122 latency runs of `make test-top-long` and of `make coverage` in `make release` at 0575d7c (both variants, both PLL edges, every resync and reset); 1,138 (1,142 with `half`) from a lane at the early window edge at bbd8a96, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B), a marginal old tap relocked within 7,130 words and the 39-tap and longest scan moves within 5,391 (236d640) | runs/lost_lanes.md |
 | Simulator agreement | the PLL model's vco start no longer depends on process order; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at bbd8a96 |
-| Rates, coverage, gate netlist, four-state | passed in `make release` at 0553d48 (coverage 94.2%); see the release 2.1 section | runs/release_0553d48.md |
+| Rates, coverage, gate netlist, four-state | passed in `make release` at 0575d7c (coverage 94.1%); see the release 2.1 section | runs/release_0575d7c.md |
 | Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
-| CI | `make test` (JOBS=15, empty HOME) on a clean clone of c175131: 21 passed, 0 failed, 18.1 min wall beside the release run's coverage and long simulations (20.6 min at fa83f80 beside its synthesis and place and route); the CI run at 3ab6974 took 16.2 min on an idle machine | `.ci/run` |
-| Place and route | at 0553d48 with the shell placed again and locked: all four seeds of both variants met every clock (A core 76.42 to 78.83 MHz, word 121.86 to 141.92 MHz; B core 74.60 to 79.45 MHz, word 128.22 to 134.32 MHz); both variants met on all four seeds at bbd8a96 (release 2.0) | runs/release_0553d48.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
+| CI | `.ci/run` on a clean clone of 8b4126d with an empty HOME on an idle machine: 22 passed, 0 failed, 18.4 min (1,102 s) wall, package installation included (18.1 min for `make test` at c175131 beside a release run) | `.ci/run` |
+| Place and route | at 0575d7c with the shell locked: all four seeds of both variants met every clock, every word clock by +0.653 ns or more (A core 77.38 to 79.45 MHz, word 130.23 to 145.14 MHz; B core 76.83 to 79.16 MHz, word 137.48 to 152.46 MHz); both variants met on all four seeds at 0553d48 and at bbd8a96 (release 2.0) | runs/release_0575d7c.md, runs/shell_placement_0553d48.md, runs/release_bbd8a96.md |
 
-## Release 2.1 (candidate, not complete)
+## Release 2.1
 
-The candidate is commit 0553d48 with the crossing list of 5f7c395. `make release` ran from a clean
-clone of 0553d48 and ended after 125 min with every target passed but `pnr-seeds`, whose sign-off
-failed because the crossing list of 0553d48 misses one synthesized flop name; with the list of
-5f7c395 the same routed runs pass (runs/release_0553d48.md).
-A clean `make release` of the final commit is still to be run.
+Release 2.1 is commit 0575d7c: `make release` ran from a clean clone of 0575d7c with an empty build
+folder and passed (exit status 0, 105 min on 15 cores), with every check below
+(runs/release_0575d7c.md). Later commits added the `half_move` scenario and its testbench checks,
+a coverage reason, the proof recipe and documents; the RTL is that of 0575d7c. A release run of the
+candidate at 0553d48, before the read pointer, had passed every target but its place-and-route
+sign-off, which failed on a crossing-list name (runs/release_0553d48.md).
 
 | Target | Figure | Run |
 |---|---|---|
-| shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists of fa83f80: none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (trim 4 steps before and after); the one committed placement locked the shell of the sums layout of both variants on all four seeds of 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1, every clock met), every shell cell on its site | runs/shell_placement_0553d48.md, runs/release_0553d48.md |
-| every word clock +0.5 ns or more | missed on A seeds 1 and 3: clk_word_left +0.126 and +0.420 ns, limited by the output read side's grid-move detection (known issue 1); the other word clocks of the eight runs +0.533 to +1.286 ns; the slot-zero pulse is in no worst path | runs/release_0553d48.md |
-| hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in all eight runs (gated crossings +7.21 ns or more, falling-edge crossings +2.86 ns or more, 0.3 ns assumed on each global tree) | runs/release_0553d48.md, doc/clock_reset_plan.rst |
-| sort networks against their estimate | 34,701 LUT4 positions in A (36,552 at release 2.0) against 21,600, every output bit unchanged and proven in yosys; A's partition region 86.3% full (92.5%) | runs/sort_network_cost.md, runs/release_0553d48.md |
-| 60 MHz core, 120 MHz word clocks, committed seed and one other, both variants | all four seeds of both variants met every clock with no hold violation reported; A core 76.42 to 78.83, word 121.86 to 141.92 MHz; B core 74.60 to 79.45, word 128.22 to 134.32 MHz | runs/release_0553d48.md |
-| eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` on a clean clone of fa83f80 (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants) | `make test` at fa83f80; runs/lost_lanes.md |
-| smoke test on the gate netlist, simulator agreement | passed on both variants | `make release` at 0553d48 |
-| four-state | passed on both variants, no unknown output over 100 events | `make release` at 0553d48 |
-| testbench covers 90% of the RTL lines | 94.2% (96.2% without the 31 line points that no simulation counts), every group with its reason after one was added | runs/coverage_0553d48.md |
-| long runs, every frame exact | every scenario in its long form on both variants, `basic` 16,000 frames of 1,000 events exact, 1,118 bit times on all 122 latency runs | `make test-top-long` in `make release` at 0553d48 |
+| shell placement that no partition change can break | no shell flip-flop takes a constant (`make pack` on both netlists, none of 763); the shell placed again with its pins, I/O cells, clock sites and reference route kept (0.250 and 3.314 ns, trim 4 steps before and after); the one committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and again at 0575d7c, and of the cells-only layout of A and B at ddb195d (seed 1), every shell cell on its site and every clock met | runs/shell_placement_0553d48.md, runs/release_0575d7c.md, runs/release_0553d48.md |
+| every word clock +0.5 ns or more | met: +0.653 ns or more on every word clock of the eight runs (A clk_word_left 130.23 to 137.84 MHz, clk_word_right 135.59 to 145.14; B 143.29 to 148.99 and 137.48 to 152.46); on the committed seed of A +1.042 and +1.302 ns (+0.257 and +0.707 at release 2.0). The read pointer keeps the next count out of the grid-move decision, proven equal to the released read side (`make prove-read-pointer`) | runs/release_0575d7c.md |
+| hold over the whole accepted phase | every core and word hold margin positive at the far end of the accepted window in all eight runs (gated crossings +7.212 ns or more, falling-edge crossings +2.868 ns or more, 0.3 ns assumed on each global tree); a word clock 521 ps behind released and exact, 781 ps behind refused | runs/release_0575d7c.md, doc/clock_reset_plan.rst |
+| sort networks against their estimate | 34,701 LUT4 positions in A (36,552 at release 2.0) against 21,600, every output bit unchanged and proven in yosys; A's partition region 86.4% full (92.5%) | runs/sort_network_cost.md, runs/release_0575d7c.md |
+| 60 MHz core, 120 MHz word clocks, hold too, committed seed and one of three others, both variants, all four reported | met on all four seeds of both variants, no hold violation reported; A core 77.38 to 79.45 MHz, B 76.83 to 79.16 MHz | `make pnr-seeds` in `make release` at 0575d7c |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing listed with its synchronizer and inside its bound in all eight runs | the same |
+| bitstream packs | all eight runs | the same |
+| last output bit within 96 crossings (1,152 bit times), one event every 48 core cycles, every frame exact | 1,118 bit times on all 122 latency runs; `basic` 16,000 frames of 1,000 events exact on each variant, 47,952 core cycles for 999 event periods; every scenario in its long form | `make test-top-long` and `make coverage` at 0575d7c |
+| testbench covers 90% of the RTL lines | 94.1% of 1,490 line points (96.1% without the 31 that no simulation counts), every group with its reason after one was added | runs/coverage_0575d7c.md |
+| smoke test on the gate netlist, simulator agreement | `basic` passes on the gate netlist of both variants at 1,118 bit times; arrival and `half` equal in Icarus and Verilator | `make release` at 0575d7c |
+| no unknown control output after reset (four-state) | none on any output lane or `spi_miso` over 100 events, both variants; the planted unknown fails | the same |
+| eye centering, relock liveness, cut frames, spy requests, sums cases | passed in `make test` and in the long runs (`eye_high`, `lane_marginal_tap`, `lane_reset_brackets`, `word_reset_partial`, `grid_move`, `spy_during`, `spy_rearm`, `spy_capture`, `sums_cases`, both variants); a move of `half` alone from 1 to 0 passes, from 0 to 1 resumes one frame late (listed miss, known issue 8) | `make test-top-long` at 0575d7c; runs/half_move.md |
 
 ## Release 2.0
 
@@ -176,21 +180,21 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Word clock margin of A.** The registered reload (doc/design_review.rst, row 28) took the slot-zero pulse out of every worst word path, but on the committed seed of A at 0553d48 clk_word_left passes with only +0.126 ns, against the aim of +0.5 ns (runs/release_0553d48.md). The limiting path is the output read side's grid-move detection added for cut frames (row 34): from the word counter through its next count, the read target and its comparison with the continued read position into the clock enable of `read_finishing`, 8.21 ns with 2.81 ns of logic in about ten levels. On seed 3 of A the same path leaves +0.420 ns, and it now limits the word clocks of B (+0.53 to +0.89 ns) and of A seed 2. Registering the grid-move decision a word ahead, from the next count, would take it out; it was not done. A's partition fills 86.3% of its region (92.5% at release 2.0), and a run of A took about 70 minutes beside seven others (legaliser attempt limit off, known issue 16).
+1. **Word clock margin.** At 0575d7c every word clock of the eight release runs passes with +0.653 ns or more (runs/release_0575d7c.md). The read pointer (doc/design_review.rst, row 36) took the output read side's grid-move decision, the worst word path at 0553d48 (8.21 ns, +0.126 ns on the committed seed of A), out of every worst path of A. The worst word paths of A are now in the receivers (a delay tap into the shell's tap adapter, 7.68 ns on seed 2 of A, 2.03 ns of it logic) and the output buffers' block RAM reads into `tx_word` (7.38 ns, 4.44 ns of logic), and in B the read pointer's position input (6.85 ns) is still the worst path of one clock on seeds 2 and 4. A's partition fills 86.4% of its region, and the placement of A (HeAP and SA) took 51 and 55 minutes on seeds 1 and 4 beside seven other runs (legaliser attempt limit off, known issue 16).
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts. The check lists capture cells and credits gated cells by name, so a synthesized name can be missed: the gated event toggles were added from a trace of the synthesized netlists before the release run (fa83f80), and the second power-on flop after that run failed on it (5f7c395). A later partition change can need such a name again. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
-4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,081 logic cells (86.3% of the partition region) and B into 60,493 (73.1%) at 0553d48 (runs/release_0553d48.md).
+4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,156 logic cells (86.4% of the partition region) and B into 60,537 (73.2%) at 0575d7c (runs/release_0575d7c.md).
 5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model keeps every edge at all 128 taps (`make test-delayf`). The eye scan no longer has a halfway pass, because it needs taps below 17.4 ps and the input budget needs at least 24.7 ps; the tap length itself is assumed (25 ps), since neither the project's references nor the speed 8 Trellis database give one. The eye middle that `eye_high` checks against comes from the lane phase through a calibration found from chosen taps, so a side's eye can differ from it by up to a tap. The Trellis speed 8 database gives the IDDRX2F a DI setup of 284 ps and a hold of 98 ps against ECLK, 382 ps against the 200 ps sampling window assumed in the input budget, which would take 91 ps from each side's margin and widen the closure beyond what the models use; the budget and the models were not changed.
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock and 7,130 when the old tap passes only some frames, when every search covers the frame within its time-out; 23,255, 32,582 and 42,090 for any cell data) holds only for an eye closure under 8 taps, and for the marginal case only when the taps that pass only some frames at each end of the eye are no more than those that pass every frame. Cell data that carries a whole false frame in every event has no bound. A tap that fails one frame in GOOD_FRAMES + 1 or more is kept, with a CRC error for each failed frame. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. The model does not follow the rescan from probation (it folds the scan into HUNT), so a scenario with two failed frames in probation outside a relock window would differ from it. Phase steps, lane resets, a marginal old tap and the 39-tap and longest (82-tap) moves relock within their bounds (runs/lost_lanes.md); the long forms of the older lost-lane scenarios were not run with this receiver.
 7. **Register access right after a host core reset.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and of the bridge are not tested at their first cycle.
-8. **Cut frames.** A frame cut by a core datapath reset or by a resync jump that moves slot zero is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A host reset of a word domain no longer cuts frames: it resets the domain's receivers only, and the output lanes keep sending whole frames (`word_reset_partial`). Across a grid move each output lane finishes the frame on the wire on the old grid, sends zeros and starts again at a frame start of the new grid, so every frame that leaves is whole, marked or all zero (`grid_move`, loads of slot 10 and 46 only). A move of `half` alone (resync that keeps slot zero) follows the same read-side rule but is not simulated. The marking is shown in simulation only, and the new read-side logic (a 7-bit compare and multiplexer after the word count) has not been through place and route.
+8. **Cut frames.** A frame cut by a core datapath reset or by a resync jump that moves slot zero is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A host reset of a word domain no longer cuts frames: it resets the domain's receivers only, and the output lanes keep sending whole frames (`word_reset_partial`). Across a grid move each output lane finishes the frame on the wire on the old grid, sends zeros and starts again at a frame start of the new grid, so every frame that leaves is whole, marked or all zero (`grid_move`, loads of slot 10 and 46 only). A move of `half` alone (`half_move`, by `REF_LANE` or by `XING_TRIM` with `SLOT_OFFSET`) keeps every output frame whole or all zero on both variants, and the output after it is exact one word later or earlier. From `half` 0 to 1 each output lane starts again one frame later than the specification states (388 zero bits instead of 4, one more blank frame left unsent), because the read pointer's hold set in the last word of the old frame ends only when its target next reaches 0, and a single zero word would also need the output buffers to blank one word without dropping the read of the next; those two runs are listed misses (doc/design_review.rst, row 37; runs/half_move.md). The half change always reaches the read side about 16 words into the frame on the wire. A resync that moves slot zero and changes `half` at once, a half move during a word domain reset or with one word clock behind the other, and half moves in Icarus or on the gate netlist are not simulated, and `half_move` is in none of the runs of `make release` at 0575d7c. The marking is shown in simulation only.
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). A SPY_DATA read during a capture (`spy_during`), a start command reaching a side in the word that stores word 255 and one core cycle later (`spy_rearm_last_word`, `spy_rearm_after_end`) and a capture while the left delay lines walk toward tap 0 (`spy_capture_moving_taps`) are tested; the first three read back no capture in the short form. In the moving-tap case a word after the first tap move is only required to lie in the sent stream no earlier than the word before it and at most as many bits later as the delay shrank, not at the exact bit that each tap gives. The case where a start command reaches a side in the word after word 255 cannot be produced from the SPI port, because every start reaches a side on the same word parity.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF model move the sampling point (input shifts of 2,090 and 2,020 ps with the corrected DELAYF model). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (doc/design_review.rst, row 25). `make sim-compare` compares both simulators on `basic` and `word_boundary` in the release. IDDRX2F draws `$random` for an edge inside its setup or hold window, which the two simulators draw differently; no run was seen to hit that window.
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
-12. **Coverage.** 94.2% of the RTL line points at 0553d48 (96.2% without the 31 that no simulation counts), 21 uncovered groups, each with its reason (runs/coverage_0553d48.md; one reason was added after the release run). The rescan from probation on a second missing marker is not simulated. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
+12. **Coverage.** 94.1% of the RTL line points at 0575d7c (96.1% without the 31 that no simulation counts), 22 uncovered groups, each with its reason (runs/coverage_0575d7c.md; the reason for the read pointer's counts of a word in which `half` has just fallen was added after the release run, and the later `half_move` runs make that change). The rescan from probation on a second missing marker is not simulated. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
-14. **CI time.** `make test` on a clean clone of c175131 took 18.1 min (21 passed) beside the release run's coverage and long simulations, and 20.6 min at fa83f80 beside synthesis and place and route; the CI run at 3ab6974 took 16.2 min (972 s) on an idle machine. The top-level testbench, now 65 runs a variant, and the synthesis of both variants for the pack check are the longest steps, so CI time grows with the load of the machine and stays near the 20-minute aim.
+14. **CI time.** `.ci/run` on a clean clone of 8b4126d took 18.4 min (1,102 s, 22 passed) on an otherwise idle machine, against 16.2 min at 3ab6974; `make test` with JOBS=6 took 36.7 min at 0575d7c beside a release run. The Verilator lint of the partition and backend (about 6 min each with 15 jobs), the unit testbenches of the backend (16 min), the synthesis of both variants for the pack check (18 min) and the top-level testbench (17 min, 69 runs a variant) are the longest steps, so CI time grows with the load of the machine and stays near the 20-minute aim.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
-17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and of the cells-only layout of A and B at ddb195d (seed 1), each with every shell cell on its committed site and every clock met; A with the release 2.0 word timing was not run on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
+17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and at 0575d7c, whose partitions differ in the read side, and of the cells-only layout of A and B at ddb195d (seed 1), each with every shell cell on its committed site and every clock met; A with the release 2.0 word timing was not run on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
 18. **Sort savings not made.** In bins of 32 cells or fewer the upper identifier bits of a key are copies of one valid bit (about 255 LUT4 positions in A and 480 in B, estimated), but carrying one copy would make the sort unit rely on a rule of the crossbar's identifiers that it cannot check. One merge compare-exchange in the configurations 1,12,3 and 1,14,3 never swaps on sorted lists, but the loop phases that are never read carry unsorted lists after a power-up, so its removal cannot be proven on the unit by induction. The event counters are the same in every sort unit (32 LUT4 each, 768 in A) and can be shared only by a change of the partition top level. The width-3 sort units are proven equal to the released ones on 0/1 keys only (the 14-bit proof did not end in 19 minutes); by the 0-1 principle this covers every key, but it is not a direct proof.
