@@ -369,6 +369,17 @@ class Scenario:
     def write_at(self, land_ps, address, data, response=1):
         self.at(land_ps - WRITE_ISSUE_PS, "write %04x %04x %02x" % (address, data, response))
 
+    def move_grid(self, event, arrival_words, output_words):
+        # one move a scenario, every lane inside the window after it; the output is compared
+        # output_words later from the event after the move
+        arrivals = [self.lane_arrival(lane, event) + arrival_words
+                    for lane in range(LANES) if self.present[lane]]
+        if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
+            raise ValueError("a lane leaves the arrival window after the grid move")
+        if self.grid_move:
+            raise ValueError("one grid move per scenario")
+        self.grid_move = (event + 1, output_words)
+
     def set_quiet(self, lane, first, last, status_free=True):
         for m in range(max(first, 0), min(last, self.periods)):
             self.quiet[lane][m] = True
@@ -535,13 +546,7 @@ class Scenario:
                 self.mode[event - 2][j] = MODE_MARKED
                 for n in (event - 1, event):
                     self.mode[n][j] = MODE_GRID
-            arrivals = [self.lane_arrival(lane, event) + 2 * step
-                        for lane in range(LANES) if self.present[lane]]
-            if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
-                raise ValueError("a lane leaves the arrival window after the grid move")
-            if self.grid_move:
-                raise ValueError("one grid move per scenario")
-            self.grid_move = (event + 1, -2 * step)
+            self.move_grid(event, 2 * step, -2 * step)
             return
 
         if kind == "half_move":
@@ -588,12 +593,7 @@ class Scenario:
             for n in (event - 2, event - 1, event):
                 for j in range(OUT_LANES):
                     self.mode[n][j] = MODE_HALF
-            arrivals = [self.lane_arrival(other, event) for other in range(LANES) if self.present[other]]
-            if min(arrivals) < -EARLY_EDGE_WORDS or max(arrivals) > 24:
-                raise ValueError("a lane lies outside the arrival window")
-            if self.grid_move:
-                raise ValueError("one grid move per scenario")
-            self.grid_move = (event + 1, after - before)
+            self.move_grid(event, 0, after - before)
             return
 
         if kind == "resync_refused":

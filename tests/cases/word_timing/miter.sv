@@ -7,7 +7,7 @@ module word_timing_miter
   output logic same
 );
 
-  logic [6:0] count_new, count_old, next_old;
+  logic [6:0] count_new, count_old;
   logic valid_new, valid_old;
 
   word_timing current (
@@ -24,7 +24,7 @@ module word_timing_miter
     .rst_word_n,
     .slot_zero_pulse,
     .word_count(count_old),
-    .word_count_next(next_old),
+    .word_count_next(),
     .count_valid(valid_old)
   );
 
