@@ -12,7 +12,7 @@ module sync_bit #(
   // flop has a full word of hold separation from the core launch
   (* async_reg = "true" *) logic [WIDTH-1:0] meta;
 
-  always_ff @(posedge clk) begin
+  (* crossing = "capture" *) always_ff @(posedge clk) begin
     if (enable)
       meta <= d;
     q <= meta;

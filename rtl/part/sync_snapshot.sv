@@ -23,7 +23,7 @@ module sync_snapshot #(
   // data_out changes only in the cycle the acknowledge flips, so the requester samples it after
   // synchronizing the acknowledge without a further check. The reset is taken on enabled edges
   // too, because acknowledge and data_out are launched into the other clock
-  always_ff @(posedge clk)
+  (* crossing = "launch" *) always_ff @(posedge clk)
     if (enable) begin
       if (!rst_n) begin
         acknowledge <= 1'b0;

@@ -169,7 +169,7 @@ module tpg_partition
     // The core power-on reset is asserted at once and released through two word flops. The
     // core toggle that enables the other crossings stops while it is asserted, so it cannot go
     // through the gated settings.
-    always_ff @(posedge clk_word[s] or negedge por_word_reset_n)
+    (* crossing = "capture" *) always_ff @(posedge clk_word[s] or negedge por_word_reset_n)
       if (!por_word_reset_n) begin
         powered_meta <= 1'b0;
         powered <= 1'b0;
@@ -204,7 +204,7 @@ module tpg_partition
     logic enable;
     logic status_launch;
 
-    always_ff @(negedge clk_word[s])
+    (* crossing = "capture" *) always_ff @(negedge clk_word[s])
       toggle_sampled <= core_toggle;
 
     always_ff @(posedge clk_word[s]) begin
@@ -216,7 +216,7 @@ module tpg_partition
     assign cross_enable[s] = enable;
 
     // status reset copy for the core
-    always_ff @(posedge clk_word[s])
+    (* crossing = "launch" *) always_ff @(posedge clk_word[s])
       if (enable)
         status_launch <= status_reset_n;
 
@@ -323,7 +323,7 @@ module tpg_partition
 
       // the receiver launches its lock level and event toggles on any word edge, so they are
       // launched again into the core on the edges between core edges
-      always_ff @(posedge clk_word[SIDE])
+      (* crossing = "launch" *) always_ff @(posedge clk_word[SIDE])
         if (cross_enable[SIDE]) begin
           locked_launch <= locked_rx;
           toggle_launch <= toggle_rx;

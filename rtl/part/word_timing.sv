@@ -18,7 +18,7 @@ module word_timing
   // half a word after the core edge that launched it, so a word clock up to about 2 ns early or
   // late still takes it in the same word; a rising-edge capture would take it a word early as
   // soon as the word clock lags by more than the path's minimum delay
-  always_ff @(negedge clk_word)
+  (* crossing = "capture" *) always_ff @(negedge clk_word)
     pulse_sampled <= slot_zero_pulse;
 
   always_ff @(posedge clk_word)

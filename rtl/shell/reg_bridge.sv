@@ -72,7 +72,7 @@ module reg_bridge (
   assign shell_target = request_addr[14:8] == ADDR_SHELL_ID[14:8];
   assign spy_data_read = !request_write && request_addr == ADDR_SPY_DATA && spy_group < SPY_GROUPS;
 
-  always_ff @(posedge clk)
+  (* crossing = "launch" *) always_ff @(posedge clk)
     if (!rst_n) begin
       // take the toggle as already served, so a request older than the reset is not replayed
       last_request <= request_sync;

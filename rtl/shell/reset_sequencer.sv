@@ -48,17 +48,17 @@ module reset_sequencer #(
   (* keep *) logic probe_right_a = 1'b0, probe_right_b = 1'b0;
 
 `ifdef SYNTHESIS
-  always_ff @(posedge clk_word_left) begin
+  (* crossing = "capture" *) always_ff @(posedge clk_word_left) begin
     probe_left_a <= probe[0];
     probe_left_b <= probe_left_a;
   end
 
-  always_ff @(posedge clk_word_right) begin
+  (* crossing = "capture" *) always_ff @(posedge clk_word_right) begin
     probe_right_a <= probe[1];
     probe_right_b <= probe_right_a;
   end
 
-  always_ff @(posedge clk_core)
+  (* crossing = "capture" *) always_ff @(posedge clk_core)
     probe_back <= {probe_right_b, probe_left_b};
 `else
   // the check reads a word clock offset as planned only while it is below the probe path delay,

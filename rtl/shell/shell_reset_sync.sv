@@ -13,7 +13,7 @@ module shell_reset_sync (
   logic meta = 1'b0;
   logic stable = 1'b0;
 
-  always_ff @(posedge clk or negedge arst_n)
+  (* crossing = "capture" *) always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) begin
       meta <= 1'b0;
       stable <= 1'b0;

@@ -10,7 +10,7 @@ module shell_sync #(
   (* async_reg = "true" *) logic [WIDTH-1:0] meta = INIT;
   (* async_reg = "true" *) logic [WIDTH-1:0] stable = INIT;
 
-  always_ff @(posedge clk) begin
+  (* crossing = "capture" *) always_ff @(posedge clk) begin
     meta <= d;
     stable <= meta;
   end

@@ -51,7 +51,7 @@ module spi_slave (
   assign request_addr = addr;
   assign request_wdata = wdata;
 
-  always_ff @(posedge spi_sck or negedge rst_n)
+  (* crossing = "launch" *) always_ff @(posedge spi_sck or negedge rst_n)
     if (!rst_n) begin
       frame_read <= 1'b0;
       frame_addr <= '0;
@@ -80,7 +80,7 @@ module spi_slave (
   // answer toggle seen through two falling edges
   (* async_reg = "true" *) logic answer_meta = 1'b0, answer_seen = 1'b0;
 
-  always_ff @(negedge spi_sck or negedge rst_n)
+  (* crossing = "capture" *) always_ff @(negedge spi_sck or negedge rst_n)
     if (!rst_n) begin
       answer_meta <= 1'b0;
       answer_seen <= 1'b0;

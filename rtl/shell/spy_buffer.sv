@@ -30,7 +30,7 @@ module spy_buffer #(
   (* keep *) always_ff @(posedge clk_core)
     trigger_local <= trigger_toggle;
 
-  always_ff @(negedge clk_word)
+  (* crossing = "capture" *) always_ff @(negedge clk_word)
     trigger_sampled <= trigger_local;
 
   shell_sync trigger_synchronizer (

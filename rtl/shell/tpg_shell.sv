@@ -61,7 +61,7 @@ module tpg_shell #(
 
   // the release is the count's own end state, not a constant, so no shell flop takes the
   // packer's constant driver
-  always_ff @(posedge clk_ref) begin
+  (* crossing = "launch" *) always_ff @(posedge clk_ref) begin
     if (power_on_count != 4'hF)
       power_on_count <= power_on_count + 4'd1;
     power_on_n <= power_on_count == 4'hF;
