@@ -242,13 +242,63 @@ one nibble later in the frame. The
 lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no
 timing arc through them, so their write-ahead margin rests on the design alone.
 
-The list with each synchronizer and its capture cells is kept in ``flow/crossings.yaml``. The
-crossing check reads the routed report and the clock delays of the same run. It fails on a clock
-pair that is not listed, a capture cell outside the listed synchronizers of its pair, a path over
-its bound, a routed clock offset outside the window that the phase check always accepts, a listed
-crossing missing from the report or a missing report section. The worst path of a pair is the one
-that nextpnr reports. The detailed net timings list every capture cell but name one launch clock per
-net, so a cell reached from several clocks is checked against every listed capture of its clock.
+Crossing marks
+--------------
+
+Every register that takes a crossing is marked in the RTL by an attribute of its ``always_ff``
+block, which synthesis copies onto each flip-flop that the block makes:
+
+===================================== ==================================================================
+Attribute                             Registers
+===================================== ==================================================================
+``crossing = "capture"``              every stage of ``sync_bit``, ``shell_sync`` and ``shell_reset_sync``;
+                                      ``powered_meta`` and ``powered``; the falling-edge samples
+                                      ``pulse_sampled``, ``toggle_sampled`` and ``trigger_sampled``; the
+                                      phase probes; the SPI answer synchronizer
+``crossing = "launch"``               ``status_launch``, the receivers' ``locked_launch`` and
+                                      ``toggle_launch``, ``sync_snapshot``'s acknowledge and data (all
+                                      gated by ``cross_enable``); the SPI request registers and the
+                                      bridge's answer registers (held by their handshakes); the
+                                      configuration power-on release ``power_on_n``
+===================================== ==================================================================
+
+The attribute sits on the line of the ``always_ff`` keyword, so no source line moves. A mark
+covers every register of its block, and the list says which of them may cross. Synthesis keeps
+the attribute on the flip-flop cell but may drop the names of its output nets, and it names a
+cell after any net beside it (the receivers' ``toggle_launch`` flops are named after the
+``sync_toggle`` input that they drive). The list therefore names a register by the RTL nets that
+its output drives, or by the net at its data input where synthesis dropped them all (the second
+flop of ``shell_reset_sync`` and ``powered``), never by a cell name.
+
+``flow/crossings.yaml`` gives for each pair of clock edges its captures and launches. The listing
+check (``scripts/crossing_netlist.py``, run by ``make pack`` on each variant as soon as its netlist
+is written, about 10 s) reads the synthesized netlist of the whole design with the shell netlist
+inside it. It traces every clock input through DCCA and ECLKSYNCB to a PLL output, a CLKDIVF
+output or a port, and names the clock by the listed clock name that one of those nets carries.
+The two edges of one clock are one clock. For every flip-flop (and the SCLK side of the gearing
+registers) it follows the data, clock enable and set or reset inputs back through LUT4, CCU2C and
+DELAYF cells to flip-flops, block RAM outputs and ports. A register that a register or block RAM
+output of another clock reaches must be a marked capture that the pair lists, or every such
+source must be a marked launch that the pair lists or a block RAM. Ports other than clocks are
+launches of ``<async>`` by their port name. The check fails on an unlisted pair, on a crossing
+register that is neither, on a marked register that no RTL net names, on a listed pair that the
+netlist does not have, and on a netlist it cannot read or a clock it cannot trace. The output of a
+DP16KD belongs to the clock of its port, or of the reading port for a 36-bit read.
+
+Block RAM written on one clock and read on another (lane, output and spy buffers) has no timing
+arc. The listing check reports each such RAM and accepts the registers that read it on their own
+clock, so the write-ahead margin rests on the design, as described above.
+
+The routed crossing check reads the routed report, the clock delays of the same run and the
+netlist that was placed. It accepts a routed capture cell of a pair only where the listing check
+accepts that register, and a capture that is no register (``ECLKSYNCB``, ``CLKDIVF`` or the MISO
+pin) by its instance or port name. It fails on a clock pair that is not listed, a capture cell that
+is not accepted, a path over its bound, a routed clock offset outside the window that the phase
+check always accepts, a listed crossing missing from the report, a missing report section, a
+routed flip-flop that is not in the netlist or a netlist that fails the listing check. The worst
+path of a pair is the one that nextpnr reports. The detailed net timings list every capture cell
+but name one launch clock per net, so a cell reached from several clocks is checked against every
+listed pair of its clock.
 
 
 Hold across crossings
@@ -315,8 +365,8 @@ The separation is in ns. The margin of a capture input is the separation plus th
 path into it (clock-to-out, routing and logic), less the delay of the capture clock behind the
 launch clock, less the hold time. The crossing list declares the gated registers of each crossing
 (``enabled`` in ``flow/crossings.yaml``), and the check credits the gated separation only to a
-capture cell of that list or to an input whose launching flops of the word clock all belong to it,
-and only while the ``crossing_watch`` block exists. The shell's own crossings are not gated.
+marked capture of that list or to an input whose launching flops of the word clock are all marked
+launches of that list, and only while the ``crossing_watch`` block exists. The shell's own crossings are not gated.
 Its reset synchronizers take the core level on their asynchronous reset inputs and are left out,
 the spy buffers cross on the falling word edge, and the ``probe`` flops of the phase check have no
 separation, because their capture edge is what the check measures. The crossings from

@@ -12,7 +12,8 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell test-delayf lint-shell check-constraints synth pack pnr check-timing check-crossings check-shell-placement
+.PHONY: test-shell test-delayf lint-shell check-constraints synth pack pnr check-timing check-crossings check-crossing-netlist \
+  check-shell-placement
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
@@ -42,7 +43,7 @@ POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0
 test-shell: check-constraints test-delayf
 	mkdir -p $(SHELL_BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
-	  tests/test_shell_placement.py tests/test_shell_constants.py
+	  tests/test_crossing_netlist.py tests/test_shell_placement.py tests/test_shell_constants.py
 	set -e; for case in $(POWER_ON_CASES); do \
 	  set -- $$(echo $$case | tr : ' '); \
 	  iverilog -g2012 -o $(SHELL_BUILD)/power_on -s tb_power_on \
@@ -91,9 +92,11 @@ $(PNR_BUILD)/tpg_top.json: $(PNR_BUILD)/synth_inputs.sha256
 	  JSON=$@ STAT=$(PNR_BUILD)/synth_stat.txt yosys -q -l $(PNR_BUILD)/synth.log -c flow/synth.tcl
 
 # no shell flip-flop may take a constant, or the packer ties its constant driver to it and the
-# locked shell placement cannot be kept
+# locked shell placement cannot be kept. Every clock crossing of the netlist must be listed and
+# marked before any placement is run on it.
 pack: $(PNR_BUILD)/tpg_top.json
 	$(PYTHON) scripts/check_shell_constants.py $<
+	$(PYTHON) scripts/crossing_netlist.py $<
 	flow/nextpnr.sh $< $(PNR_BUILD)/pack_report.json --pack-only -l $(PNR_BUILD)/pack.log
 
 # a timing failure still leaves the routed design, so the bitstream and the checks run and the
@@ -104,7 +107,8 @@ pnr: $(PNR_BUILD)/tpg_top.json
 	  $(PNR_BUILD)/tpg_top.config -l $(PNR_BUILD)/pnr.log --post-route flow/clock_delays.py || status=1; \
 	$(PYTHON) scripts/check_timing.py $(PNR_BUILD)/pnr.log || status=1; \
 	ecppack --input $(PNR_BUILD)/tpg_top.config --bit $(PNR_BUILD)/tpg_top.bit || status=1; \
-	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json || status=1; \
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json \
+	  --netlist $< || status=1; \
 	$(PYTHON) scripts/check_shell_placement.py $(PNR_BUILD)/tpg_top_routed.json --placement flow/shell_placement.json || status=1; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_BUILD)/tpg_top_routed.json $(PNR_BUILD)/placement.png || status=1; \
 	exit $$status
@@ -113,7 +117,11 @@ check-timing:
 	$(PYTHON) scripts/check_timing.py $(PNR_BUILD)/pnr.log
 
 check-crossings:
-	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json
+	$(PYTHON) scripts/check_crossings.py $(PNR_BUILD)/report.json --clock-delays $(PNR_BUILD)/clock_delays.json \
+	  --netlist $(PNR_BUILD)/tpg_top.json
+
+check-crossing-netlist: $(PNR_BUILD)/tpg_top.json
+	$(PYTHON) scripts/crossing_netlist.py $<
 
 # both variants routed: the shell must sit on the committed sites in each
 check-shell-placement:

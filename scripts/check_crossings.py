@@ -13,6 +13,8 @@ from fractions import Fraction
 
 import yaml
 
+import crossing_netlist
+
 
 class ReportError(Exception):
     pass
@@ -68,8 +70,8 @@ def load_list(path):
             raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} needs exactly one of bound_ns and window_ns")
         if "window_ns" in entry and "skew" not in entry:
             raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} has a window but no skew side")
-        if not entry.get("captures") or not entry.get("synchronizer"):
-            raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} names no synchronizer or capture cells")
+        if not (entry.get("captures") or entry.get("launches")) or not entry.get("synchronizer"):
+            raise ReportError(f"{path}: crossing {key[0]} -> {key[1]} names no synchronizer, captures or launches")
         enabled = entry.get("enabled")
         if enabled is not None and (enabled.get("edges") not in ("capture", "launch") or not enabled.get("cells")):
             raise ReportError(f"{path}: crossing {key[0]} -> {key[1]}: an enable needs edges (capture or launch) "
@@ -119,6 +121,44 @@ def assertion_found(assertion):
     except OSError:
         return False
     return re.search(r"\bbegin\s*:\s*" + re.escape(assertion["block"]) + r"\b", text) is not None
+
+
+class Selection:
+    """Which routed cells the list accepts. With a netlist, a register is accepted where the netlist
+    check accepts it, by its crossing mark and RTL names, and a cell that is no register (a clock
+    cell or an I/O) by its instance or port name. Without one, the list's patterns are matched
+    against the cell names of the report, as in the hand-made cases of tests/cases/crossings."""
+
+    def __init__(self, crossings, netlist=None):
+        self.crossings = crossings
+        self.netlist = netlist
+        if netlist is not None:
+            clocks = sorted({part.split(" ")[-1] for key in crossings for part in key if part != "<async>"})
+            errors, _, self.found, self.accepted = crossing_netlist.check(netlist, crossings, clocks)
+            if errors:
+                raise ReportError(f"the netlist check fails ({len(errors)} problem(s)), for example {errors[0]}")
+
+    def register(self, cell):
+        if self.netlist is None:
+            return None
+        if cell in self.found.registers:
+            return cell
+        if cell not in self.netlist.cells and re.search(r"_TRELLIS_FF", cell):
+            raise ReportError(f"routed cell {cell} is not in the netlist, so its marks are unknown")
+        return None
+
+    def captures(self, key, cell):
+        register = self.register(cell)
+        if register is not None:
+            return register in self.accepted.get(key, ())
+        return any(pattern_regex(pattern).match(cell) for pattern in self.crossings[key].get("captures") or [])
+
+    def marked(self, patterns, cell, role):
+        register = self.register(cell)
+        if self.netlist is None:
+            return any(pattern_regex(pattern).match(cell) for pattern in patterns)
+        return register is not None and self.found.registers[register]["mark"] == role \
+            and crossing_netlist.matches(patterns, self.found.rtl_names(register))
 
 
 # routed clock arrival
@@ -370,7 +410,7 @@ def window_extremes(skew, hold, by_name, figures):
     return extremes, lines
 
 
-def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=None):
+def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=None, selection=None):
     errors, lines = [], []
     found = delays.get("hold")
     if not found:
@@ -411,8 +451,8 @@ def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=No
         else:
             raise ReportError(f"{cell}: the traced path from {launch} names no launching cells (run the current "
                               f"flow/clock_delays.py)")
-        matched = names and all(any(pattern_regex(pattern).match(name) for pattern in enabled["cells"])
-                                for name in names)
+        role = "capture" if enabled["edges"] == "capture" else "launch"
+        matched = names and all(selection.marked(enabled["cells"], name, role) for name in names)
         return enabled["edges"] if matched else None
 
     least, pairs = report_minimums(report)
@@ -507,8 +547,9 @@ def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=No
     return errors, lines
 
 
-def check(report, crossings, nets, skew=None, delays=None, hold=None):
+def check(report, crossings, nets, skew=None, delays=None, hold=None, selection=None):
     errors, lines = [], []
+    selection = selection or Selection(crossings)
     for section in ("critical_paths", "fmax", "detailed_net_timings"):
         if section not in report:
             raise ReportError(f"report has no '{section}' section (run nextpnr with --detailed-timing-report)")
@@ -554,16 +595,9 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
         if worst[key] > bound:
             errors.append(f"crossing {source} -> {sink}: worst path {worst[key]:.3f} ns exceeds its bound {bound:.3f} ns")
 
-        patterns = [(pattern, pattern_regex(pattern)) for pattern in listed["captures"]]
-        counts = dict.fromkeys(listed["captures"], 0)
-        stray = []
-        for cell, _ in endpoints.get(key, []):
-            match = next((pattern for pattern, regex in patterns if regex.match(cell)), None)
-            if match is None:
-                stray.append(cell)
-            else:
-                counts[match] += 1
-        lines.append(f"{'':>28}capture cells: " + ", ".join(f"{pattern} {count}" for pattern, count in counts.items()))
+        cells = sorted({cell for cell, _ in endpoints.get(key, [])})
+        stray = [cell for cell in cells if not selection.captures(key, cell)]
+        lines.append(f"{'':>28}capture cells: {len(cells) - len(stray)} accepted, {len(stray)} not")
         if stray:
             errors.append(f"crossing {source} -> {sink}: {len(stray)} capture cell(s) outside the listed "
                           f"synchronizers: {', '.join(sorted(stray)[:5])}")
@@ -574,9 +608,8 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
 
     # a cell reached from more than one launch clock must be a listed capture of its clock
     for capture, cells in sorted(shared.items()):
-        regexes = [pattern_regex(pattern) for key, listed in crossings.items() if key[1] == capture
-                   for pattern in listed["captures"]]
-        stray = sorted(cell for cell in cells if not any(regex.match(cell) for regex in regexes))
+        keys = [key for key in crossings if key[1] == capture]
+        stray = sorted(cell for cell in cells if not any(selection.captures(key, cell) for key in keys))
         lines.append(f"{'':>28}{len(cells)} cells reached from more than one launch clock into {capture}, "
                      f"{len(cells) - len(stray)} of them listed captures")
         if stray:
@@ -586,7 +619,7 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None):
     if hold:
         if not skew:
             raise ReportError("the hold check needs the clock offsets of the skew section")
-        hold_errors, hold_lines = hold_margins(report, crossings, delays, hold, offsets, skew, by_name)
+        hold_errors, hold_lines = hold_margins(report, crossings, delays, hold, offsets, skew, by_name, selection)
         errors += hold_errors
         lines += hold_lines
 
@@ -619,6 +652,10 @@ def main(argv=None):
     parser.add_argument("report", help="nextpnr --report JSON of a routed design")
     parser.add_argument("--list", default=os.path.join(root, "flow", "crossings.yaml"))
     parser.add_argument("--clock-delays", help="clock_delays.json of the same run (default: beside the report)")
+    parser.add_argument("--netlist", help="synthesized netlist of the same run, whose crossing marks select the "
+                                          "cells (default: tpg_top.json beside the report)")
+    parser.add_argument("--cell-names", action="store_true",
+                        help="match the list's patterns against the report's cell names, for reports without a netlist")
     args = parser.parse_args(argv)
 
     try:
@@ -631,8 +668,12 @@ def main(argv=None):
             path = args.clock_delays or os.path.join(os.path.dirname(args.report), "clock_delays.json")
             with open(path) as handle:
                 delays = json.load(handle)
-        errors, lines = check(report, crossings, nets, skew, delays, hold)
-    except (OSError, ValueError, KeyError, TypeError, AttributeError, ReportError, yaml.YAMLError) as exc:
+        netlist = None
+        if not args.cell_names:
+            netlist = crossing_netlist.load(args.netlist or os.path.join(os.path.dirname(args.report), "tpg_top.json"))
+        errors, lines = check(report, crossings, nets, skew, delays, hold, Selection(crossings, netlist))
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, ReportError, crossing_netlist.NetlistError,
+            yaml.YAMLError) as exc:
         print(f"check_crossings: cannot check: {exc}", file=sys.stderr)
         return 2
 

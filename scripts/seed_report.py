@@ -34,14 +34,21 @@ def timing_of(run, clocks):
     return result, errors + [f"cannot check: {problem}" for problem in missing], hold
 
 
-def crossings_of(run, crossing_list):
+def crossings_of(run, crossing_list, cell_names=False):
     crossings, nets, skew = check_crossings.load_list(crossing_list)
     hold = check_crossings.load_hold(crossing_list)
     with open(os.path.join(run, "report.json")) as handle:
         report = json.load(handle)
     with open(os.path.join(run, "clock_delays.json")) as handle:
         delays = json.load(handle)
-    errors, lines = check_crossings.check(report, crossings, nets, skew, delays, hold)
+    netlist = None
+    if not cell_names:
+        try:
+            netlist = check_crossings.crossing_netlist.load(os.path.join(os.path.dirname(run), "tpg_top.json"))
+        except check_crossings.crossing_netlist.NetlistError as exc:
+            raise check_crossings.ReportError(str(exc))
+    selection = check_crossings.Selection(crossings, netlist)
+    errors, lines = check_crossings.check(report, crossings, nets, skew, delays, hold, selection)
     skews = [line for line in lines if line.startswith("skew ")]
     return report, delays, errors, lines, skews
 
@@ -60,7 +67,7 @@ def hold_margins(lines):
     return ", ".join(margins)
 
 
-def evaluate(run, crossing_list, clocks):
+def evaluate(run, crossing_list, clocks, cell_names=False):
     """One run: its figures and the causes of its failure."""
     figures = {"clocks": {}, "hold": "", "utilization": {}, "crossings": "", "crossing hold": "", "skew": "",
                "references": {}}
@@ -98,7 +105,7 @@ def evaluate(run, crossing_list, clocks):
         causes.append(f"timing not checked: {exc}")
 
     try:
-        report, delays, errors, lines, skews = crossings_of(run, crossing_list)
+        report, delays, errors, lines, skews = crossings_of(run, crossing_list, cell_names)
         with open(os.path.join(run, "check_crossings.txt"), "w") as handle:
             handle.write("\n".join(lines + [f"check_crossings: {error}" for error in errors]) + "\n")
         for name in RESOURCES:
@@ -136,6 +143,8 @@ def main(argv=None):
     parser.add_argument("--list", default=os.path.join(root, "flow", "crossings.yaml"))
     parser.add_argument("--out", required=True, help="markdown report to write")
     parser.add_argument("--command", default="make pnr-seeds")
+    parser.add_argument("--cell-names", action="store_true",
+                        help="match the list's patterns against the report's cell names, for runs without a netlist")
     args = parser.parse_args(argv)
 
     try:
@@ -151,7 +160,7 @@ def main(argv=None):
             print(f"seed_report: {run} is not a seed<N> folder", file=sys.stderr)
             return 2
         variant, seed = os.path.basename(os.path.dirname(os.path.normpath(run))), int(match.group(1))
-        figures, causes = evaluate(run, args.list, clocks)
+        figures, causes = evaluate(run, args.list, clocks, args.cell_names)
         rows.append((variant, seed, figures, causes))
         verdicts.setdefault(variant, {})[seed] = not causes
 

@@ -12,7 +12,8 @@ SKEW_LIST = os.path.join(CASES, "list_skew.yaml")
 
 
 def run(report, crossing_list=LIST, *options):
-    return subprocess.run([sys.executable, SCRIPT, os.path.join(CASES, report), "--list", crossing_list, *options],
+    return subprocess.run([sys.executable, SCRIPT, os.path.join(CASES, report), "--list", crossing_list, "--cell-names",
+                           *options],
                           capture_output=True, text=True)
 
 
@@ -67,7 +68,7 @@ def test_committed_list_loads():
     import check_crossings
     crossings, nets, skew = check_crossings.load_list(os.path.join(ROOT, "flow", "crossings.yaml"))
     assert ("posedge clk_core", "posedge clk_word_right") in crossings
-    assert all(entry["synchronizer"] and entry["captures"] for entry in crossings.values())
+    assert all(entry["synchronizer"] and (entry.get("captures") or entry.get("launches")) for entry in crossings.values())
     assert set(skew["sides"]) == {"word_left", "word_right"}
     assert nets
     assert all("min_ns" in entry for entry in nets.values())

@@ -38,7 +38,7 @@ def runs(tmp_path):
 def run(tmp_path, folders):
     out = tmp_path / "seeds.md"
     result = subprocess.run([sys.executable, SCRIPT, "--committed", "1", "--list", str(tmp_path / "list.yaml"),
-                             "--out", str(out), *map(str, folders)], capture_output=True, text=True)
+                             "--out", str(out), "--cell-names", *map(str, folders)], capture_output=True, text=True)
     return result, out.read_text() if out.exists() else ""
 
 
