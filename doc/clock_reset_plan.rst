@@ -284,6 +284,13 @@ launches of ``<async>`` by their port name. The check fails on an unlisted pair,
 register that is neither, on a marked register that no RTL net names, on a listed pair that the
 netlist does not have, and on a netlist it cannot read or a clock it cannot trace. The output of a
 DP16KD belongs to the clock of its port, or of the reading port for a 36-bit read.
+``tests/test_crossing_netlist.py`` synthesizes a small design from ``sync_bit`` and
+``sync_toggle``, and the check must fail on a copy with one core register taken straight into the
+word clock, on a ``sync_bit`` copy without its mark, on the netlist with its launch marks deleted,
+on an unlisted pair, and on a missing, cut or untraceable netlist. On the netlists of release 2.1
+with the marks added, which are otherwise identical to the released ones, the routed check
+accepts the same capture cells and credits the same gated inputs as the cell-name list did on all
+eight release runs (``runs/crossing_listing.md``).
 
 Block RAM written on one clock and read on another (lane, output and spy buffers) has no timing
 arc. The listing check reports each such RAM and accepts the registers that read it on their own
