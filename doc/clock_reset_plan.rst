@@ -287,7 +287,9 @@ DP16KD belongs to the clock of its port, or of the reading port for a 36-bit rea
 ``tests/test_crossing_netlist.py`` synthesizes a small design from ``sync_bit`` and
 ``sync_toggle``, and the check must fail on a copy with one core register taken straight into the
 word clock, on a ``sync_bit`` copy without its mark, on the netlist with its launch marks deleted,
-on an unlisted pair, and on a missing, cut or untraceable netlist. On the netlists of release 2.1
+on an unlisted pair, and on a missing, cut or untraceable netlist. The same design is placed and
+routed, and the routed check must pass on it, stop on the netlist with its capture marks turned
+into launch marks, and stop on a routed flip-flop that the netlist does not hold. On the netlists of release 2.1
 with the marks added, which are otherwise identical to the released ones, the routed check
 accepts the same capture cells and credits the same gated inputs as the cell-name list did on all
 eight release runs (``runs/crossing_listing.md``).

@@ -122,3 +122,34 @@ def test_routed_cells_selected_by_marks(good, tmp_path):
     unmarked.write_text(json.dumps(data))
     with pytest.raises(check_crossings.ReportError, match="the netlist check fails"):
         check_crossings.Selection(crossings, crossing_netlist.load(str(unmarked)))
+
+
+def test_routed_check_keyed_by_marks(good, tmp_path):
+    report = tmp_path / "report.json"
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--json", str(good),
+                    "--report", str(report), "--detailed-timing-report", "--textcfg", str(tmp_path / "design.config"),
+                    "-q"], check=True, capture_output=True)
+
+    def routed(netlist, routed_report=report):
+        return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_crossings.py"), str(routed_report),
+                               "--list", LIST, "--netlist", str(netlist)], capture_output=True, text=True)
+
+    result = routed(good)
+    assert result.returncode == 0, result.stdout + result.stderr
+    counted = [line.strip() for line in result.stdout.splitlines() if "capture cells:" in line]
+    assert len(counted) == 6 and all(line.endswith(" accepted, 0 not") for line in counted)
+    assert "capture cells: 4 accepted, 0 not" in counted
+
+    data = json.loads(good.read_text())
+    for cell in data["modules"]["crossing_design"]["cells"].values():
+        if cell["attributes"].get("crossing") == "capture":
+            cell["attributes"]["crossing"] = "launch"
+    relabelled = tmp_path / "relabelled.json"
+    relabelled.write_text(json.dumps(data))
+    result = routed(relabelled)
+    assert result.returncode == 2 and "the netlist check fails" in result.stderr
+
+    renamed = tmp_path / "renamed.json"
+    renamed.write_text(report.read_text().replace("settings_sync.meta_TRELLIS_FF_Q", "settings_sync.first_TRELLIS_FF_Q"))
+    result = routed(good, renamed)
+    assert result.returncode == 2 and "settings_sync.first_TRELLIS_FF_Q is not in the netlist" in result.stderr

@@ -57,7 +57,9 @@ jobs. `tests/test_crossing_netlist.py` synthesizes a small design from the proje
 and `sync_toggle` in about a second, and the check fails on a copy with one core register taken
 straight into the word clock, on a `sync_bit` copy without its mark, on the netlist with its
 launch marks deleted, on a list with the pair moved to the other edge, and on a missing, cut or
-untraceable netlist.
+untraceable netlist. The same design is routed by nextpnr in about 2 s, and the routed check
+accepts all of its capture cells by mark, stops on the netlist with its capture marks turned into
+launch marks, and stops on a routed flip-flop name that the netlist does not hold.
 
 ## Routed check on the release 2.1 runs
 
