@@ -1,0 +1,520 @@
+==============
+Board test kit
+==============
+
+The board test kit proves the partition on the board against detector-module emulators and the
+downstream board. It is a Python package (``kit/`` at the repository root) built on the bit-exact
+model in ``model/``, and it needs only Python 3 with PyYAML. The kit turns an event description
+into one serial stream per input lane for the emulators, the expected frames of every output
+lane and a manifest of the run. It compares what the downstream board captured on the 16 output
+lanes with the expected frames and gives a verdict, and it decodes a spy capture read through the
+host port into each lane's received bits and frames. Every file format described here is format
+version 1.
+
+Commands are run from the repository root.
+
+============================================================================ =============================================
+Command                                                                      Result
+============================================================================ =============================================
+``python3 -m kit vectors --variant a|b EVENTS.yaml -o DIR``                  input streams, expected frames and manifest
+``python3 -m kit compare EXPECTED_DIR CAPTURE_DIR [--report FILE]``          verdict on a capture of the 16 output lanes
+``python3 -m kit spy --variant a|b SPYWORDS.txt -o DIR [--model]``           lane streams and frames of a spy capture
+============================================================================ =============================================
+
+``vectors`` takes the map ``maps/variant_a.json`` or ``maps/variant_b.json`` unless ``--map``
+names another. ``compare`` takes ``EXPECTED_DIR``, the directory that ``vectors`` wrote. Every
+command exits with status 0 when it succeeds and 2 when an input cannot be read or parsed, with a
+message that names the file and line. ``compare`` exits with status 1 when the capture differs
+from the expected frames in any way listed under `Verdict`_.
+
+
+Run time base
+=============
+
+All times of a run are counted in bit times of 1/480 MHz (2.083 ns). Bit time 0 is the first bit
+of the frame of event 0 on the reference lane, as sent by the emulator. The frame of event *n* on
+the reference lane starts at bit time 384 *n*, and on lane *L* at 384 *n* + *d_L*, where *d_L* is
+the lane's start offset. Events before event 0 (the lead-in) have negative bit times.
+
+The latency of event *n* is the bit time at which its last output bit ends, less 384 *n*. It is
+the same for every event and every run with the same register values, and the manifest gives it
+as ``latency_bits``. With ``SLOT_OFFSET`` = 0 it is 1,118 bit times, the figure of the Fixed
+latency section of :doc:`specification`, which holds with the first bit of the reference lane 1.5
+bit times after a rising edge of the crossing reference. Every core cycle of ``SLOT_OFFSET``
+takes 8 bit times off it. The specification's limit is 1,152 bit times (96 crossings).
+
+
+Event description
+=================
+
+The event description is a YAML file. Its first key is ``format`` with the value ``seafloor-tpg
+events 1``. Keys not listed below are refused.
+
+==================== ============ ==================================================================
+Key                  Default      Contents
+==================== ============ ==================================================================
+``format``           (required)   ``seafloor-tpg events 1``
+``events``           (required)   list of events, see below
+``seed``             1            generator seed of every lane and event not given otherwise
+``first_xing``       0            crossing number of event 0, 0 to 3,563
+``lead_events``      256          frames sent on every lane ahead of event 0, at least 20
+``tail_events``      4            frames sent on every lane after the last event
+``reference_lane``   0            ``REF_LANE``, a lane with a receiver in the variant
+``slot_offset``      0            ``SLOT_OFFSET``, -2 to 9 core cycles
+``good_frames``      2            ``GOOD_FRAMES``, 1 to 15
+``idle_level``       0            level of the line where no frame is sent, 0 or 1
+``lanes``            none         lane settings, a mapping from lane number (0 to 23) to settings
+==================== ============ ==================================================================
+
+================== ======= ===========================================================================
+Lane setting       Default Contents
+================== ======= ===========================================================================
+``offset_bits``    0       start offset *d_L* against the reference lane, in bit times
+``enabled``        true    the lane's bit in ``LANE_ENABLE``
+``frame``          data    frame kind of every frame of the lane, lead-in included: ``data``,
+                           ``idle`` or ``absent``
+================== ======= ===========================================================================
+
+Each lane's frames must start inside the arrival window of its event on every grid that the
+resync can give. The vector writer therefore refuses a start offset outside -16 - 8 ``SLOT_OFFSET``
+to 84 - 8 ``SLOT_OFFSET`` bit times, which leaves one word inside each edge of the window. The
+reference lane has offset 0.
+
+Each item of ``events`` describes one event and may carry these keys:
+
+=========== =========================================================================================
+Key         Contents
+=========== =========================================================================================
+``repeat``  number of consecutive events that the item describes, default 1
+``seed``    generator seed of every lane of the event that gives no energies or seed of its own
+``lanes``   a mapping from lane number to the lane's frame in the event, see below
+=========== =========================================================================================
+
+The crossing number of event *n* is (``first_xing`` + 32 *n*) mod 3,564. A lane without an entry
+sends a ``data`` frame from the generator. A lane entry can carry:
+
+============ ==============================================================================================
+Key          Contents
+============ ==============================================================================================
+``frame``    frame kind, default ``data`` (table below)
+``energies`` the 48 energies, cell 0 first, each 0 to 127
+``seed``     generator seed of this lane in this event
+``xing``     crossing number sent instead of the event's, 0 to 4,095
+``bits``     for ``crc_error``: the frame bits to invert (8 to 383); for ``truncated``: the number of
+             frame bits sent (20 to 383)
+``words``    for ``slip``: whole words of idle level inserted ahead of the frame, 1 to 8
+``settle``   events of zero energies after a lost alignment, default 14, or 90 after 7 or more
+             absent frames in a row
+============ ==============================================================================================
+
+============== ==================================================================================
+Frame kind     On the wire
+============== ==================================================================================
+``data``       a whole frame with the given or generated energies and a good CRC
+``idle``       a whole frame with every energy zero and a good CRC, which keeps the lane locked
+``crc_error``  the data frame with the listed bits inverted after the CRC was computed (bit 100,
+               in cell 11, if none is listed)
+``truncated``  the first ``bits`` bits of the data frame, then the idle level to the end of the
+               frame period
+``absent``     no frame: the idle level for the 384 bits of the frame period
+``no_marker``  the data frame with the marker inverted (``8'h43``), so the lane loses alignment
+``slip``       ``words`` x 4 bits of idle level, then the data frame. The lane and all its later
+               frames arrive that much later, and the lane loses alignment
+============== ==================================================================================
+
+With ``repeat``, every event of the item has the same lane entries, and the generator gives each
+event its own energies. The generator gives lane *L* of event *n* with seed *S* the 48 energies
+drawn from Python's ``random.Random(S * 1048576 + (n + 1024) * 32 + L)``. For each cell, a draw of
+``random()`` below 0.25 gives 0, below 0.55 gives ``randrange(1, 8)`` and otherwise
+``randrange(128)``. The lead-in and tail frames are ``idle`` frames.
+
+A frame that loses alignment (``absent``, ``no_marker`` or ``slip``) sends the lane through HUNT,
+and the receiver relocks within the relock time of :doc:`specification` rather than after the
+fixed number of frames that the model assumes. The vector writer therefore sends the next
+``settle`` frames of that lane as ``idle`` frames, and refuses a description that gives them any
+other content. In the events of the loss and of the settle frames, the expected frames leave the
+``lane_masked`` and ``crc_error`` status bits and the CRC field free. A ``truncated`` frame, a
+``crc_error`` frame and a wrong crossing number keep the lane's alignment and are expected exactly,
+with the lane masked for the next ``GOOD_FRAMES`` events as the model gives.
+
+.. code-block:: yaml
+
+   format: seafloor-tpg events 1
+   seed: 5
+   first_xing: 1000
+   lanes:
+     7: {offset_bits: 37}
+     21: {enabled: false}
+   events:
+     - repeat: 10
+     - lanes:
+         3: {frame: crc_error, bits: [140]}
+         9: {xing: 33}
+         12: {energies: [127, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 127]}
+     - lanes:
+         5: {frame: absent}
+     - repeat: 20
+
+
+Vector directory
+================
+
+``vectors`` writes these files into ``DIR``:
+
+============================= ===========================================================================
+File                          Contents
+============================= ===========================================================================
+``manifest.yaml``             the run's settings, see `Manifest`_
+``in/lane_NN.bits``           the serial stream of input lane NN (00 to 23), in the stream format
+``expected/lane_NN.frames``   the expected frames of output lane NN (00 to 15), one line per event
+``expected/fields.txt``       every field of every expected event with its value
+``events.yaml``               a copy of the event description as read
+============================= ===========================================================================
+
+A stream is written for all 24 lanes, including the lanes that have no receiver in variant B
+(10, 11, 22 and 23), so that the spy capture sees them.
+
+
+Stream file
+===========
+
+A stream file holds the bits of one lane in the order in which they are on the wire. The input
+streams of ``vectors`` and the captures read by ``compare`` share the format.
+
+1. Line 1 is exactly ``# seafloor-tpg stream 1``.
+2. Header lines follow, each ``# key value`` with one space after ``#`` and one between key and
+   value. Every header line comes before the first bit line.
+3. The remaining lines carry the bits, characters ``0`` and ``1`` only, the first bit on the wire
+   first. Spaces, tabs and line breaks between bits carry no meaning. The kit writes 96 bits a
+   line. Any other character, a second header block or a missing required key is a parse error.
+
+===================== ======== ===================================================================
+Key                   Required Value
+===================== ======== ===================================================================
+``lane``              yes      lane number, decimal (0 to 23 in, 0 to 15 out)
+``direction``         yes      ``in`` for an input lane, ``out`` for an output lane
+``rate_mbps``         yes      ``480``
+``time_origin_bits``  no       signed decimal bit time of the first bit of the file
+``events``            no       number of events of the run (written by ``vectors``)
+``lead_events``       no       frames ahead of event 0 (written by ``vectors``)
+``source``            no       free text, one line, such as the name of the capturing instrument
+===================== ======== ===================================================================
+
+Other keys are refused. The lane number must match the NN of the file name. An input stream of
+``vectors`` starts with the first bit of the lane's first lead-in frame, so its
+``time_origin_bits`` is *d_L* - 384 ``lead_events``. A capture may start and end at any bit. When
+its files carry ``time_origin_bits``, every one of the 16 must carry it, and ``compare`` then
+gives the latency. Without it, the 16 captures are taken to start at the same instant.
+
+
+Expected frames
+===============
+
+``expected/lane_NN.frames`` starts with the line ``# seafloor-tpg frames 1`` and the header lines
+``# lane NN``, ``# direction out`` and ``# events N``. Every further line holds one event, in
+event order from event 0:
+
+=========== ====================================================================================
+Column      Contents
+=========== ====================================================================================
+1           event number, decimal
+2           the expected 384-bit frame, 96 hex digits, frame bit 0 in the most significant digit
+3           the care mask, 96 hex digits, 1 for every frame bit that is compared
+=========== ====================================================================================
+
+The frame layout, status bits and CRC are those of the Output lane frame section of
+:doc:`specification`. A care mask of all ones asks for the frame exactly. Where the mask clears
+the CRC field (bits 368 to 383), the captured frame must instead carry the good CRC of its own
+bits 0 to 367.
+
+``expected/fields.txt`` starts with ``# seafloor-tpg fields 1`` and then has one line per event
+and field of the variant's field table, with seven columns: event, output lane, first frame bit on
+that lane, width, kind (``cell`` or ``sum``), bin and rank (0 for a sum), and the value in hex. A
+cell field that straddles two lanes is listed once, on the lane of its first bit, and the first
+frame bit can then be followed past bit 367 into the payload of the next lane at bit 16. A sum
+field never straddles.
+
+
+Manifest
+========
+
+``manifest.yaml`` is YAML with these keys:
+
+========================= ===============================================================================
+Key                       Contents
+========================= ===============================================================================
+``format``                ``seafloor-tpg manifest 1``
+``variant``               ``a`` or ``b``
+``map``                   ``file`` (path from the repository root) and ``sha256`` of the map
+``events_file``           ``file`` and ``sha256`` of the event description
+``seeds``                 every generator seed that the run used, in ascending order
+``events``                number of events compared (event 0 to ``events`` - 1)
+``lead_events``           frames ahead of event 0 on every lane
+``tail_events``           frames after the last event on every lane
+``first_xing``            crossing number of event 0
+``reference_lane``        ``REF_LANE``
+``lock_lanes``            lanes that must be locked before the measure, as a hex mask of 24 bits
+``register_writes``       list of ``{address: 0x...., data: 0x....}``, written in order before the
+                          measure
+``resync``                the measure, trim and resync steps, see `Bring-up sequence`_
+``latency_bits``          the fixed latency of every event, see `Run time base`_
+``latency_limit_bits``    1152
+``skew_limit_bits``       4, one word
+``input_lanes``           one entry per input lane, see below
+``output_lanes``          one entry per output lane: ``lane``, ``port``, ``pin``, ``complement``,
+                          ``bank``
+========================= ===============================================================================
+
+=========================== ========================================================================
+Input lane key              Contents
+=========================== ========================================================================
+``lane``                    lane number
+``port``                    top-level port (``rx_p[0]``)
+``pin``, ``complement``     true and complement pin of the LVDS pair
+``bank``                    I/O bank
+``receiver``                true where the variant has a receiver on the lane
+``enabled``                 the lane's ``LANE_ENABLE`` bit
+``start_offset_bits``       *d_L*
+``time_origin_bits``        bit time of the first bit of ``in/lane_NN.bits``
+=========================== ========================================================================
+
+The pins come from ``constraints/pin_plan.yaml`` and the complement pins from the port table of
+:doc:`pin_plan`, which the constraint check compares with the package database.
+
+
+Capture comparer
+================
+
+``compare`` reads ``CAPTURE_DIR/out/lane_NN.bits`` for NN 00 to 15. A missing or unparsable file
+stops it with status 2.
+
+On each lane it finds the frame alignment from the frame structure. Every bit offset from 0 to
+383 is tried, and the offset at which the most frames carry a good CRC, or its complement, wins.
+At least two such frames are needed. The captured frames at that alignment are then matched to
+events by their crossing numbers. The event number that most good frames agree on fixes the event
+of every frame, and frames follow each other at one event per 384 bits. Frames before event 0 or
+after the last event are not compared.
+
+Each expected frame is then counted in one of four classes:
+
+=============== ======================================================================================
+Class           Condition
+=============== ======================================================================================
+exact           every bit under the care mask equals the expected frame (the CRC good where the mask
+                leaves it free)
+marked          the captured CRC is the complement of the CRC of the captured bits 0 to 367, the mark
+                of a frame cut by a core datapath reset or a resync
+different       any other frame that differs under the care mask
+missing         the capture holds no whole frame of the event at the lane's alignment
+=============== ======================================================================================
+
+For a different frame the report names each differing field (crossing number, a status bit,
+cell energy or address bits of a bin and rank, a sum, unused payload bits or the CRC) with its
+first differing frame bit. The first 5 different frames of each lane are listed, and every one is
+counted.
+
+The start of each event's frame is known on every lane as a bit index into its capture. The skew
+of an event is the largest difference of these starts, in bit times, between the 16 lanes, and the
+skew of the run is the largest over the events that all 16 lanes hold. When the captures carry
+``time_origin_bits``, the latency of a lane is the bit time at which the last bit of an event's
+frame ends, less 384 times the event number, and the latency of the run is that of the latest
+lane.
+
+
+Verdict
+-------
+
+``compare`` exits with status 1 if any of these holds, and with 0 otherwise:
+
+* an expected frame on any lane is not exact (different, marked or missing),
+* no alignment is found on a lane,
+* the skew exceeds ``skew_limit_bits`` (4 bit times),
+* the latency is measured and differs from ``latency_bits`` on any event.
+
+It prints one line per lane and a last line ``compare: PASS`` or ``compare: FAIL`` with the
+reasons. With ``--report FILE`` it also writes the result as YAML:
+
+================================ ===================================================================
+Key                              Contents
+================================ ===================================================================
+``format``                       ``seafloor-tpg compare 1``
+``verdict``                      ``pass`` or ``fail``
+``reasons``                      list of the reasons for a fail, empty for a pass
+``events``                       number of expected events per lane
+``skew_bits``                    skew of the run, null if no event is held by all 16 lanes
+``latency_bits``                 latency of the run, null without ``time_origin_bits``
+``expected_latency_bits``        ``latency_bits`` of the manifest
+``lanes``                        one entry per output lane, below
+================================ ===================================================================
+
+================================ ===================================================================
+Lane key                         Contents
+================================ ===================================================================
+``lane``                         output lane
+``alignment_bit``                capture bit index of the first whole frame, null if none found
+``exact``, ``different``,        frame counts of the four classes, which add up to ``events``
+``marked``, ``missing``
+``latency_bits``                 latency of the lane, or null
+``differences``                  up to 5 entries ``{event, fields}``, each field as ``{field, bit,
+                                 expected, captured}`` with bit the first differing frame bit
+================================ ===================================================================
+
+
+Spy decoder
+===========
+
+A spy capture stores 256 words of ``rx_word`` of every input lane (see the Shell registers section
+of :doc:`interface`). The host reads it through ``SPY_DATA`` after writing ``SPY_POINTER``, and
+records the reads in a spy word file:
+
+1. Line 1 is exactly ``# seafloor-tpg spy 1``.
+2. The header line ``# pointer_start 0x...`` gives the value written to ``SPY_POINTER`` before
+   the reads. More ``# key value`` lines may follow and are ignored.
+3. Every further line is one ``SPY_DATA`` read, in read order, as 4 hex digits.
+
+The pointer advances by one per read, from word 255 of a group into word 0 of the next. Read
+*k* of the file is word (``pointer_start`` + *k*) mod 256 of group (``pointer_start`` + *k*) div
+256. Groups 0 to 5 hold lanes 4 *g* to 4 *g* + 3, lane *L* in bits 4 (*L* mod 4) + 3 to 4 (*L*
+mod 4), and bit 3 of that nibble is the earlier bit on the wire. A read beyond group 5 is refused
+by the device, so a file that runs past word 255 of group 5 is a parse error. Reading all 1,536
+words (``pointer_start`` 0x000) gives every lane's whole capture of 1,024 bits.
+
+``spy`` writes into ``DIR``:
+
+====================== ==============================================================================
+File                   Contents
+====================== ==============================================================================
+``lane_NN.bits``       the received bits of lane NN in the stream format (``direction in``), from
+                       the first word read to the first word not read
+``frames.txt``         every whole frame found, one line each
+``summary.yaml``       per lane: words read, bits, ones, marker positions, frames with good and bad
+                       CRC, crossing numbers, and a diagnosis
+``expected/``          with ``--model``, the expected output frames of the captured events, in the
+                       format of `Expected frames`_
+====================== ==============================================================================
+
+The decoder searches every bit position for the marker ``8'hBC`` and takes each one that leaves
+384 bits in the capture as a frame start. ``frames.txt`` starts with ``# seafloor-tpg spy frames
+1`` and has one line per frame with six columns: lane, bit index of the marker in the lane's
+stream, ``good`` or ``bad`` for the CRC, crossing number in decimal, the 48 energies as 84 hex
+digits (cell 0 first, 7 bits each) and the whole frame as 96 hex digits.
+
+With ``--model``, each crossing number that a good frame carries on the reference lane (option
+``--reference-lane``, default 0) makes one event. The good frame of each lane with that crossing
+number is its input, and a lane without one is taken as absent. Every lane is taken to be locked
+with its arrival inside the window and to be enabled (``--lane-enable`` takes a hex mask), and the
+model gives the event's output frames. The expected files number the events from 0 in crossing
+order and cover only the events that a spy capture of 256 words can hold whole, one or two.
+
+=================== ===========================================================================
+Diagnosis           Meaning
+=================== ===========================================================================
+``frames``          at least one frame with a good CRC
+``crc``             markers 384 bits apart, but no frame with a good CRC
+``marker``          markers found, none 384 bits from another and none with a good CRC
+``no_marker``       the line toggles, but no marker is found
+``stuck_0``         every bit is 0
+``stuck_1``         every bit is 1
+``not_read``        no word of the lane's group was read
+=================== ===========================================================================
+
+
+Bring-up sequence
+=================
+
+The emulators start sending the input streams before the host starts the sequence, and the lead-in
+of ``lead_events`` idle frames must last until the resync has completed. At 800 ns per event the
+default 256 frames give 205 µs. Each host access is one SPI transfer of 56 bits (2.24 µs at 25 MHz).
+The downstream board must capture from event 0 on, which leaves the device at bit time
+``latency_bits`` - 384 + 384 *n* for event *n*.
+
+======= ========================================== ========================================================
+Step    Access                                     Condition to go on
+======= ========================================== ========================================================
+1       read ``CLOCK_STATUS`` (0x7F03), repeated   answer ``8'h01`` and bit 2 (power-on done) set
+2       read ``ID`` (0x0000)                       ``0xA001`` for variant A, ``0xB001`` for B
+3       read ``LAYOUT`` (0x0007)                   bit 0 set
+4       every ``register_writes`` entry            answer ``8'h01`` to each
+5       read ``LANE_LOCKED_LO`` and ``_HI``,       every lane of ``lock_lanes`` set
+        repeated
+6       write ``STATUS`` (0x0002) = 0x0023         clears ``resync_done``, ``resync_refused`` and
+                                                   ``measure_done``
+7       write ``COMMAND`` (0x0001) = 0x0002        measure
+8       read ``STATUS``, repeated                  bit 5 (``measure_done``) set
+9       read ``ARRIVAL[REF_LANE]`` (0x0020 +       bit 15 (valid) set, word *a* in bits 6 to 0. Bits 9 and
+        ``REF_LANE``) and ``STATUS``               8 of ``STATUS`` give the crossing phase *p*
+10      write ``XING_TRIM`` (0x0005)               (*a* - *p* - 1) mod 3
+11      write ``COMMAND`` = 0x0001                 resync
+12      read ``STATUS``, repeated                  bits 0 (``resync_done``) and 4 (``xing_valid``) set,
+                                                   bit 1 (``resync_refused``) clear
+13      write ``COMMAND`` = 0x0008                 clears the counters
+======= ========================================== ========================================================
+
+The trim of step 10 gives the rounding of the Resync section of :doc:`specification` one word of
+margin on either side of the measured arrival. It is measured once per power-up. The first event
+that the downstream board sees with ``blank`` = 0 follows the resync by a few events, well inside
+the lead-in. The counters can be read after the run (``CRC_ERRORS[L]`` at 0x0040 + *L* and so on)
+and compared with the error frames of the description.
+
+
+When a status does not come
+---------------------------
+
+=============================== ================================================================================
+Symptom                         Meaning and next step
+=============================== ================================================================================
+every answer ``8'h00``          the SPI slave is held in reset: no reference clock on A2, the left PLL not
+                                locked, or the device not configured
+``CLOCK_STATUS`` bit 0 or 1     the left or right PLL has not locked on the 40 MHz reference
+clear
+``CLOCK_STATUS`` bit 3 set      the divider phase check failed on a side after 8 tries. ``PHASE_STATUS``
+                                (0x7F02) gives per side {passed, round trip, tries}, left in bits 7 to 0. A
+                                round trip of 1 means the word clock is off by half a word. The right PLL trim
+                                then holds the right word clock outside the 0.7 ns window
+partition reads answer          the core datapath is in reset, by power-on or by bit 0 of ``RESET``
+``8'h02``                       (0x7F01), which must read 0
+``ID`` wrong                    the image of the other variant is loaded, and the vectors do not apply
+a lane of ``lock_lanes`` not    read a spy capture of the lane (below). A lane needs up to 5,391 words (57
+locked                          events) after a lane reset with idle frames and more with a marker pattern in
+                                its cells. Check ``LANE_RESET`` (0x000A, 0x000B) and the word domain bits of
+                                ``RESET``, which hold receivers in reset while 1
+``measure_done`` not set        a measure or resync was running, and the command was ignored. Write it again
+``ARRIVAL`` valid bit clear     the reference lane had not delineated a frame with a valid word counter, or
+                                its word domain did not answer within 255 core cycles (domain in reset)
+``resync_refused``              ``REF_LANE`` is not a present, locked lane, or the reference arrival is not
+                                valid, or a measure or jump was still running. Repeat from step 5
+``xing_valid`` not set          the reference lane delivered no valid cell 0 after the jump, because it lost
+                                lock or its frames fall outside the window. Check ``WINDOW_ERRORS`` and
+                                ``LOCK_LOSSES`` of the lane
+``blank`` in every frame        the slot crossing number is not seeded (as above) or a core datapath reset is
+                                held
+``lane_masked`` in every frame  a lane of ``LANE_ENABLE`` is not delivered: not locked, outside the window,
+                                or carrying other crossing numbers than the reference lane. ``MASKED_EVENTS``
+                                of each lane shows which
+=============================== ================================================================================
+
+
+Reading a spy capture of a lane that does not lock
+--------------------------------------------------
+
+1. Write ``SPY_CONTROL`` (0x7F04) = 0x0001 to start a capture. It stores the next 256 words of
+   every lane on both sides.
+2. Read ``SPY_CONTROL`` until bits 0 and 1 are both set.
+3. Write ``SPY_POINTER`` (0x7F05) = 0x0000 and read ``SPY_DATA`` (0x7F06) 1,536 times, writing
+   the pointer start and every word to a spy word file.
+4. Run ``python3 -m kit spy --variant a|b FILE -o DIR`` and look up the lane in
+   ``DIR/summary.yaml``.
+
+A stuck line points at the cable, the emulator or the pin pair of the manifest. A line that
+toggles without a marker is sampled at the wrong bit rate or with inverted polarity; an inverted
+pair shows the marker as ``8'h43``, which the summary counts as ``inverted_markers``. Markers
+with bad CRCs point at bit errors, which the receiver's eye scan would fail on every tap, and
+markers that are not 384 bits apart show an emulator that does not send whole frames back to
+back. A lane whose frames decode with good CRCs but that still does not lock is outside the
+arrival window or carries crossing numbers out of sequence, which the crossing numbers in
+``frames.txt`` show. The capture is taken after the input delay line, so a lane that is
+relocking can show the tap moving as a one-bit jump of the marker position.
+
+A capture of a working lane, fed to the model with ``--model``, gives the expected output of the
+captured events, which can be compared with a capture of the output lanes taken at the same time.
