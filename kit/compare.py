@@ -1,0 +1,294 @@
+import hashlib
+from pathlib import Path
+
+import yaml
+
+from model.crc import CCITT_POLY
+from model.tpg_model import load_map
+
+from .pins import ROOT
+from .streams import FRAME_BITS, FormatError, read_frames, read_stream
+
+OUT_LANES = 16
+ORBIT = 3564
+LISTED = 5
+STATUS_NAMES = ("blank", "lane_masked", "crc_error", "bank")
+CRC_FIELD = range(368, 384)
+
+
+def _feed(register, bit):
+    feedback = ((register >> 15) ^ bit) & 1
+    register = (register << 1) & 0xFFFF
+    return register ^ CCITT_POLY if feedback else register
+
+
+def _constants(width=FRAME_BITS, init=0xFFFF):
+    # init carried through a window of width bits and one more, and a bit leaving the window
+    register = init
+    for _ in range(width):
+        register = _feed(register, 0)
+    drift = register ^ _feed(register, 0)
+    leaving = _feed(0, 1)
+    for _ in range(width):
+        leaving = _feed(leaving, 0)
+    # a frame that carries the complement of its CRC leaves this residue
+    marked = 0
+    for bit in range(16):
+        marked = _feed(marked, 1)
+    return drift, leaving, init, marked
+
+
+DRIFT, LEAVING, INIT, MARKED = _constants()
+
+
+def residues(bits, width=FRAME_BITS):
+    # CRC register after every window of width bits, slid one bit at a time: 0 for a frame
+    # with a good CRC, MARKED for one that carries the complement
+    if len(bits) < width:
+        return []
+    register = INIT
+    for bit in bits[:width]:
+        register = _feed(register, bit)
+    result = [register]
+    poly = CCITT_POLY
+    for start in range(len(bits) - width):
+        bit = bits[start + width]
+        feedback = ((register >> 15) ^ bit) & 1
+        register = (register << 1) & 0xFFFF
+        if feedback:
+            register ^= poly
+        register ^= DRIFT
+        if bits[start]:
+            register ^= LEAVING
+        result.append(register)
+    return result
+
+
+def event_of_xing(xing, first_xing):
+    # the event number modulo 891 that carries this crossing number, or None
+    step = (xing - first_xing) % ORBIT
+    if step % 4:
+        return None
+    return (step // 4) * pow(8, -1, ORBIT // 4) % (ORBIT // 4)
+
+
+def field_names(tpg_map):
+    names = []
+    payload = tpg_map.lane_payload_bits
+    container = [None] * tpg_map.container_bits
+    for item in tpg_map.fields:
+        for bit in range(item.width):
+            if item.kind == "sum":
+                name = "bin %d sum" % item.bin
+            elif bit < 7:
+                name = "bin %d rank %d energy" % (item.bin, item.rank)
+            else:
+                name = "bin %d rank %d address" % (item.bin, item.rank)
+            container[item.offset + bit] = name
+    for lane in range(tpg_map.out_lanes):
+        lane_names = ["crossing number"] * 12 + ["status %s" % name for name in STATUS_NAMES]
+        for bit in range(payload):
+            lane_names.append(container[lane * payload + bit] or "unused payload")
+        lane_names += ["CRC"] * 16
+        names.append(lane_names)
+    return names
+
+
+class LaneResult:
+    def __init__(self, lane):
+        self.lane = lane
+        self.alignment = None
+        self.counts = dict(exact=0, different=0, marked=0, missing=0)
+        self.differences = []
+        self.starts = {}
+        self.latency = None
+        self.problem = None
+
+
+def _vote(frames, first_xing, events):
+    votes = {}
+    for k, (frame, residue) in enumerate(frames):
+        if residue != 0:
+            continue
+        base = event_of_xing(frame >> (FRAME_BITS - 12), first_xing)
+        if base is not None:
+            votes[(base - k) % (ORBIT // 4)] = votes.get((base - k) % (ORBIT // 4), 0) + 1
+    if not votes:
+        return None
+    best = max(votes.values())
+    delta = min(value for value, count in votes.items() if count == best)
+    # among the shifts by whole orbits, the one that holds the most expected events
+    choices = []
+    for turns in range(-(len(frames) // 891) - 2, events // 891 + 3):
+        shifted = delta + 891 * turns
+        held = max(0, min(len(frames) + shifted, events) - max(shifted, 0))
+        choices.append((-held, abs(shifted), shifted))
+    return min(choices)[2]
+
+
+def compare_lane(lane, stream, expected, first_xing, names):
+    result = LaneResult(lane)
+    bits = stream.bits
+    sums = residues(bits)
+    counts = [0] * FRAME_BITS
+    for start, residue in enumerate(sums):
+        if residue == 0 or residue == MARKED:
+            counts[start % FRAME_BITS] += 1
+    best = max(counts) if counts else 0
+    if best < 2:
+        result.problem = "no frame alignment: %d frames with a good or marked CRC at the best offset" % best
+        result.counts["missing"] = len(expected)
+        return result
+    offset = counts.index(best)
+    result.alignment = offset
+    frames = []
+    for start in range(offset, len(bits) - FRAME_BITS + 1, FRAME_BITS):
+        frames.append((_int(bits, start), sums[start]))
+    delta = _vote(frames, first_xing, len(expected))
+    if delta is None:
+        result.problem = "no frame with a good CRC carries a crossing number of the run"
+        result.counts["missing"] = len(expected)
+        return result
+
+    for event, frame, care in expected:
+        k = event - delta
+        if not 0 <= k < len(frames):
+            result.counts["missing"] += 1
+            continue
+        result.starts[event] = offset + FRAME_BITS * k
+        captured, residue = frames[k]
+        crc_free = not any((care >> (FRAME_BITS - 1 - bit)) & 1 for bit in CRC_FIELD)
+        diff = (captured ^ frame) & care
+        crc_bad = crc_free and residue != 0
+        if not diff and not crc_bad:
+            result.counts["exact"] += 1
+            continue
+        if residue == MARKED and not _marked(frame):
+            result.counts["marked"] += 1
+        else:
+            result.counts["different"] += 1
+        if len(result.differences) < LISTED:
+            fields = []
+            seen = set()
+            for bit in range(FRAME_BITS):
+                if (diff >> (FRAME_BITS - 1 - bit)) & 1 and names[bit] not in seen:
+                    seen.add(names[bit])
+                    fields.append({"field": names[bit], "bit": bit,
+                                   "expected": (frame >> (FRAME_BITS - 1 - bit)) & 1,
+                                   "captured": (captured >> (FRAME_BITS - 1 - bit)) & 1})
+            if crc_bad:
+                fields.append({"field": "CRC (not good)", "bit": 368,
+                               "expected": None, "captured": captured & 0xFFFF})
+            result.differences.append({"event": event, "marked": residue == MARKED, "fields": fields})
+
+    if stream.time_origin is not None and result.starts:
+        event, start = next(iter(result.starts.items()))
+        result.latency = stream.time_origin + start + FRAME_BITS - FRAME_BITS * event
+    return result
+
+
+DIGITS = bytes.maketrans(b"\x00\x01", b"01")
+
+
+def _int(bits, start):
+    return int(bytes(bits[start:start + FRAME_BITS]).translate(DIGITS), 2)
+
+
+def _marked(frame):
+    return residues(bytes((frame >> (FRAME_BITS - 1 - k)) & 1 for k in range(FRAME_BITS)))[0] == MARKED
+
+
+def load_manifest(directory):
+    path = Path(directory) / "manifest.yaml"
+    try:
+        manifest = yaml.safe_load(path.read_text())
+    except (OSError, yaml.YAMLError) as error:
+        raise FormatError("%s: %s" % (path, error))
+    if not isinstance(manifest, dict) or manifest.get("format") != "seafloor-tpg manifest 1":
+        raise FormatError("%s: not a seafloor-tpg manifest 1" % path)
+    for key in ("variant", "map", "events", "first_xing", "latency_bits", "skew_limit_bits"):
+        if key not in manifest:
+            raise FormatError("%s: key %r missing" % (path, key))
+    return manifest
+
+
+def load_map_checked(manifest):
+    path = ROOT / manifest["map"]["file"]
+    try:
+        data = path.read_bytes()
+    except OSError as error:
+        raise FormatError("map %s: %s" % (path, error))
+    if hashlib.sha256(data).hexdigest() != manifest["map"]["sha256"]:
+        raise FormatError("map %s does not match the sha256 of the manifest" % path)
+    return load_map(str(path))
+
+
+def compare(expected_dir, capture_dir, report_path=None):
+    expected_dir = Path(expected_dir)
+    manifest = load_manifest(expected_dir)
+    names = field_names(load_map_checked(manifest))
+    events = int(manifest["events"])
+
+    expected = [read_frames(expected_dir / "expected" / ("lane_%02d.frames" % j), j) for j in range(OUT_LANES)]
+    for j, rows in enumerate(expected):
+        if len(rows) != events:
+            raise FormatError("expected frames of lane %d hold %d events, the manifest %d" % (j, len(rows), events))
+    streams = [read_stream(Path(capture_dir) / "out" / ("lane_%02d.bits" % j), "out", j) for j in range(OUT_LANES)]
+    timed = [stream.time_origin is not None for stream in streams]
+    if any(timed) and not all(timed):
+        raise FormatError("time_origin_bits on lanes %s only; every capture or none must carry it"
+                          % [j for j in range(OUT_LANES) if timed[j]])
+
+    results = [compare_lane(j, streams[j], expected[j], int(manifest["first_xing"]), names[j])
+               for j in range(OUT_LANES)]
+
+    # skew over the events that every lane holds, on the common time base
+    origins = [stream.time_origin or 0 for stream in streams]
+    common = set(range(events))
+    for result in results:
+        common &= set(result.starts)
+    skew = None
+    for event in sorted(common):
+        times = [origins[j] + results[j].starts[event] for j in range(OUT_LANES)]
+        skew = max(skew or 0, max(times) - min(times))
+    latencies = [result.latency for result in results if result.latency is not None]
+    latency = max(latencies) if latencies and all(timed) else None
+
+    reasons = []
+    for result in results:
+        if result.problem:
+            reasons.append("lane %d: %s" % (result.lane, result.problem))
+        for name in ("different", "marked", "missing"):
+            if result.counts[name] and not result.problem:
+                reasons.append("lane %d: %d %s frames" % (result.lane, result.counts[name], name))
+    if skew is not None and skew > int(manifest["skew_limit_bits"]):
+        reasons.append("skew %d bit times exceeds %d" % (skew, int(manifest["skew_limit_bits"])))
+    if latency is not None and latency != int(manifest["latency_bits"]):
+        reasons.append("latency %d bit times, expected %d" % (latency, int(manifest["latency_bits"])))
+
+    for result in results:
+        print("lane %02d: alignment %s, exact %d, different %d, marked %d, missing %d, latency %s"
+              % (result.lane, "none" if result.alignment is None else result.alignment,
+                 result.counts["exact"], result.counts["different"], result.counts["marked"],
+                 result.counts["missing"], "-" if result.latency is None else result.latency))
+        for item in result.differences:
+            print("  event %d%s: %s" % (item["event"], " (marked)" if item["marked"] else "",
+                                        ", ".join("%s bit %d" % (f["field"], f["bit"]) for f in item["fields"])))
+    print("skew %s bit times, latency %s bit times (expected %d)"
+          % ("-" if skew is None else skew, "-" if latency is None else latency, int(manifest["latency_bits"])))
+    print("compare: %s%s" % ("FAIL" if reasons else "PASS", (" (" + "; ".join(reasons) + ")") if reasons else ""))
+
+    if report_path:
+        report = {
+            "format": "seafloor-tpg compare 1",
+            "verdict": "fail" if reasons else "pass",
+            "reasons": reasons,
+            "events": events,
+            "skew_bits": skew,
+            "latency_bits": latency,
+            "expected_latency_bits": int(manifest["latency_bits"]),
+            "lanes": [{"lane": r.lane, "alignment_bit": r.alignment, **r.counts, "latency_bits": r.latency,
+                       "differences": r.differences} for r in results],
+        }
+        Path(report_path).write_text(yaml.safe_dump(report, sort_keys=False))
+    return 1 if reasons else 0
