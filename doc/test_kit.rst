@@ -411,6 +411,7 @@ order and cover only the events that a spy capture of 256 words can hold whole, 
 Diagnosis           Meaning
 =================== ===========================================================================
 ``frames``          at least one frame with a good CRC
+``inverted``        no frame with a good CRC, but the complement of the bits holds one
 ``crc``             markers 384 bits apart, but no frame with a good CRC
 ``marker``          markers found, none 384 bits from another and none with a good CRC
 ``no_marker``       the line toggles, but no marker is found
@@ -506,9 +507,10 @@ Reading a spy capture of a lane that does not lock
 4. Run ``python3 -m kit spy --variant a|b FILE -o DIR`` and look up the lane in
    ``DIR/summary.yaml``.
 
-A stuck line points at the cable, the emulator or the pin pair of the manifest. A line that
-toggles without a marker is sampled at the wrong bit rate or with inverted polarity; an inverted
-pair shows the marker as ``8'h43``, which the summary counts as ``inverted_markers``. Markers
+A stuck line points at the cable, the emulator or the pin pair of the manifest. A lane
+diagnosed ``inverted`` has the two wires of its pair swapped, and its marker shows as ``8'h43``,
+which the summary counts as ``inverted_markers``. A line that toggles without a marker is sent at
+another bit rate or with another frame format. Markers
 with bad CRCs point at bit errors, which the receiver's eye scan would fail on every tap, and
 markers that are not 384 bits apart show an emulator that does not send whole frames back to
 back. A lane whose frames decode with good CRCs but that still does not lock is outside the

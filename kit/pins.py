@@ -3,13 +3,13 @@ from pathlib import Path
 
 import yaml
 
+from .streams import FormatError
+
 ROOT = Path(__file__).resolve().parents[1]
 
 # the plan has no complement pins; the port table of the pin plan chapter has them, and the
 # constraint check holds that table to the plan and the package database
 PORT_ROW = re.compile(r"``((?:rx|tx)_p\[\d+\])``\s+(in|out)\s+(\S+)\s+(\S+)\s+(AB|CD)\s+(\d+)\s")
-
-from .streams import FormatError
 
 
 def lane_pins(root=ROOT):

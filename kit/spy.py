@@ -96,6 +96,8 @@ def diagnose(bits, markers, frames):
         return "stuck_1"
     if any(parsed.crc_ok for _, _, parsed in frames):
         return "frames"
+    if any(parsed.crc_ok for _, _, parsed in find_frames(bytes(1 - bit for bit in bits))[2]):
+        return "inverted"
     if any(b - a == FRAME_BITS for a in markers for b in markers):
         return "crc"
     if markers:
