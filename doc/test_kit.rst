@@ -135,7 +135,11 @@ fixed number of frames that the model assumes. The vector writer therefore sends
 other content. In the events of the loss and of the settle frames, the expected frames leave the
 ``lane_masked`` and ``crc_error`` status bits and the CRC field free. A ``truncated`` frame, a
 ``crc_error`` frame and a wrong crossing number keep the lane's alignment and are expected exactly,
-with the lane masked for the next ``GOOD_FRAMES`` events as the model gives.
+with the lane masked in probation as the model gives. A wrong crossing number also fails the
+sequence check of the next frame, because the receiver expects the successor of the number it
+received. The receiver returns to SCAN on a second failed frame in probation, which the model does
+not follow, so the vector writer refuses an error frame that comes less than ``GOOD_FRAMES`` + 2
+events after an earlier one on the same lane.
 
 .. code-block:: yaml
 
@@ -257,7 +261,9 @@ Key                       Contents
 ``lock_lanes``            lanes that must be locked before the measure, as a hex mask of 24 bits
 ``register_writes``       list of ``{address: 0x...., data: 0x....}``, written in order before the
                           measure
-``resync``                the measure, trim and resync steps, see `Bring-up sequence`_
+``resync``                the measure, trim and resync steps of `Bring-up sequence`_: ``measure``
+                          and ``command`` as ``{address, data}``, ``arrival`` the address of
+                          ``ARRIVAL[REF_LANE]``, and ``xing_trim`` the address and rule of the trim
 ``latency_bits``          the fixed latency of every event, see `Run time base`_
 ``latency_limit_bits``    1152
 ``skew_limit_bits``       4, one word
@@ -319,7 +325,12 @@ of an event is the largest difference of these starts, in bit times, between the
 skew of the run is the largest over the events that all 16 lanes hold. When the captures carry
 ``time_origin_bits``, the latency of a lane is the bit time at which the last bit of an event's
 frame ends, less 384 times the event number, and the latency of the run is that of the latest
-lane.
+lane. A lane that is later than the others therefore moves the latency even when the skew is
+within its limit.
+
+Each lane is compared at one alignment. A capture that holds a move of the output frame grid
+(a resync with another ``SLOT_OFFSET``, ``REF_LANE`` or ``XING_TRIM``) is compared on the grid
+that holds most frames, and the frames on the other grid count as different or missing.
 
 
 Verdict
@@ -356,8 +367,10 @@ Lane key                         Contents
 ``exact``, ``different``,        frame counts of the four classes, which add up to ``events``
 ``marked``, ``missing``
 ``latency_bits``                 latency of the lane, or null
-``differences``                  up to 5 entries ``{event, fields}``, each field as ``{field, bit,
-                                 expected, captured}`` with bit the first differing frame bit
+``differences``                  up to 5 entries ``{event, marked, fields}``, each field as
+                                 ``{field, bit, expected, captured}`` with bit the first differing
+                                 frame bit and the two bit values there. A CRC that is free but not
+                                 good is listed as field ``CRC (not good)`` with the captured CRC
 ================================ ===================================================================
 
 
@@ -388,8 +401,9 @@ File                   Contents
 ``lane_NN.bits``       the received bits of lane NN in the stream format (``direction in``), from
                        the first word read to the first word not read
 ``frames.txt``         every whole frame found, one line each
-``summary.yaml``       per lane: words read, bits, ones, marker positions, frames with good and bad
-                       CRC, crossing numbers, and a diagnosis
+``summary.yaml``       per lane: first word read, words, bits, ones, marker positions, inverted
+                       markers (``8'h43``), frames with good and bad CRC, crossing numbers of the
+                       good frames, and a diagnosis
 ``expected/``          with ``--model``, the expected output frames of the captured events, in the
                        format of `Expected frames`_
 ====================== ==============================================================================
