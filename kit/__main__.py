@@ -1,10 +1,7 @@
 import argparse
 import sys
-from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-
-from kit.streams import FormatError  # noqa: E402
+from kit.streams import FormatError
 
 
 def main(argv=None):
