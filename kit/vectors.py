@@ -4,7 +4,7 @@ from pathlib import Path
 
 import yaml
 
-from model.frames import FRAME_BITS, build_input_frame, flip_bits, next_xing, truncate_frame
+from model.frames import FRAME_BITS, build_input_frame, flip_bits, truncate_frame
 from model.tpg_model import EventInput, LaneInput, Model, load_map
 
 from .pins import ROOT, lane_pins
