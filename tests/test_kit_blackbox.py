@@ -1,0 +1,392 @@
+import hashlib
+import os
+import random
+import re
+import subprocess
+import sys
+
+import pytest
+import yaml
+
+import kit_loader as loader
+from kit_loader import FRAME_BITS, MARKER, INVERTED_MARKER
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "kit")
+BLACKBOX = os.path.join(CASES, "blackbox")
+
+VECTOR_CASES = {
+    "basic": (os.path.join(CASES, "basic.yaml"), "a"),
+    "errors": (os.path.join(CASES, "errors.yaml"), "a"),
+    "wire_a": (os.path.join(BLACKBOX, "wire_a.yaml"), "a"),
+    "ref_b": (os.path.join(BLACKBOX, "ref_b.yaml"), "b"),
+    "long_absent_a": (os.path.join(BLACKBOX, "long_absent_a.yaml"), "a"),
+}
+
+NO_RECEIVER_B = (10, 11, 22, 23)
+LOSS_KINDS = ("absent", "no_marker", "slip")
+
+
+def run_kit(*arguments):
+    return subprocess.run([sys.executable, "-m", "kit", *arguments], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120)
+
+
+@pytest.fixture(scope="module")
+def vectors(tmp_path_factory):
+    written = {}
+
+    def make(case):
+        if case not in written:
+            path, variant = VECTOR_CASES[case]
+            directory = str(tmp_path_factory.mktemp("vectors_" + case))
+            result = run_kit("vectors", "--variant", variant, path, "-o", directory)
+            assert result.returncode == 0, result.stderr
+            with open(path) as handle:
+                description = yaml.safe_load(handle)
+            written[case] = (directory, description, variant) + loader.load_vectors(directory)
+        return written[case]
+
+    return make
+
+
+# wire reference from the description
+
+def expand_events(description):
+    events = []
+    for item in description["events"]:
+        events.extend([item] * item.get("repeat", 1))
+    return events
+
+
+def lane_setting(description, lane):
+    return (description.get("lanes") or {}).get(lane, {})
+
+
+def reference_wire(description, lane):
+    events = expand_events(description)
+    lead = description.get("lead_events", 256)
+    tail = description.get("tail_events", 4)
+    first_xing = description.get("first_xing", 0)
+    idle = str(description.get("idle_level", 0))
+    lane_kind = lane_setting(description, lane).get("frame", "data")
+
+    frames = []
+    settle = 0
+    absent_run = 0
+    for event in range(-lead, len(events) + tail):
+        xing = loader.xing_of_event(first_xing, event)
+        item = events[event] if 0 <= event < len(events) else {}
+        entry = (item.get("lanes") or {}).get(lane, {})
+        if lane_kind != "data":
+            kind = lane_kind
+        elif not 0 <= event < len(events):
+            kind = "idle"
+        elif settle and not entry:
+            kind = "idle"
+        else:
+            kind = entry.get("frame", "data")
+        settle = max(settle - 1, 0)
+
+        seed = entry.get("seed", item.get("seed", description.get("seed", 1)))
+        energies = entry.get("energies") or loader.generator_energies(seed, event, lane)
+        data = loader.input_frame(entry.get("xing", xing), energies)
+
+        if kind == "data":
+            wire = data
+        elif kind == "idle":
+            wire = loader.input_frame(xing, [0] * 48)
+        elif kind == "crc_error":
+            wire = list(data)
+            for bit in entry.get("bits", [100]):
+                wire[bit] = "1" if wire[bit] == "0" else "0"
+            wire = "".join(wire)
+        elif kind == "truncated":
+            wire = data[:entry["bits"]] + idle * (FRAME_BITS - entry["bits"])
+        elif kind == "absent":
+            wire = idle * FRAME_BITS
+        elif kind == "no_marker":
+            wire = INVERTED_MARKER + data[8:]
+        elif kind == "slip":
+            wire = idle * (4 * entry["words"]) + data
+
+        absent_run = absent_run + 1 if kind == "absent" else 0
+        if kind in LOSS_KINDS and lane_kind == "data" and 0 <= event < len(events):
+            settle = entry.get("settle", 90 if absent_run >= 7 else 14)
+        frames.append((event, kind, wire))
+    return frames
+
+
+# status bits each case must show, from the receiver rules of the specification
+
+def expected_status(case, description, inputs):
+    events = len(expand_events(description))
+    masked, crc_error, free = set(), set(), set()
+    if case == "errors":
+        masked, crc_error, free = {2, 3, 4}, {2}, set(range(5, events))
+    elif case == "wire_a":
+        # lane 17 is enabled and absent, so every event is masked
+        masked, crc_error, free = set(range(events)), {2}, set(range(4, 19))
+    elif case == "ref_b":
+        masked, crc_error = {3, 4, 5, 6, 7}, {3}
+        header, bits = inputs[0]
+        start = -header["time_origin_bits"] + 8 * FRAME_BITS
+        if not loader.decode_input_frame(bits[start:start + FRAME_BITS])["crc_good"]:
+            masked |= {9, 10, 11}
+            crc_error |= {8}
+    elif case == "long_absent_a":
+        free = set(range(2, 99))
+    return masked, crc_error, free
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_input_stream_headers(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    lead = description.get("lead_events", 256)
+    for lane in range(24):
+        header, bits = inputs[lane]
+        offset = lane_setting(description, lane).get("offset_bits", 0)
+        assert header["lane"] == lane
+        assert header["direction"] == "in"
+        assert header["rate_mbps"] == 480
+        assert header["time_origin_bits"] == offset - FRAME_BITS * lead
+        assert header["events"] == len(expand_events(description))
+        assert header["lead_events"] == lead
+
+
+def wire_difference(description, lane, bits):
+    position = 0
+    for event, kind, wire in reference_wire(description, lane):
+        captured = bits[position:position + len(wire)]
+        if captured != wire:
+            bit = next((index for index, pair in enumerate(zip(captured, wire))
+                        if pair[0] != pair[1]), len(captured))
+            return "lane %d event %d (%s) differs at frame bit %d" % (lane, event, kind, bit)
+        position += len(wire)
+    if position != len(bits):
+        return "lane %d holds %d bits past its last frame" % (lane, len(bits) - position)
+    return None
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_input_streams_match_description(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    for lane in range(24):
+        assert wire_difference(description, lane, inputs[lane][1]) is None
+
+
+def test_wire_check_sees_planted_faults(vectors):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("wire_a")
+    bits = inputs[1][1]
+    crc_error_bit = 22 * FRAME_BITS + 100
+    planted = bits[:crc_error_bit] + "01"[bits[crc_error_bit] == "0"] + bits[crc_error_bit + 1:]
+    assert "event 2 (crc_error)" in wire_difference(description, 1, planted)
+    assert "past its last frame" in wire_difference(description, 1, bits + "0")
+    header, bits = inputs[11]
+    assert "(slip)" in wire_difference(description, 11, bits[:24 * FRAME_BITS] + bits[24 * FRAME_BITS + 4:])
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_input_frame_structure(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    first_xing = description.get("first_xing", 0)
+    for lane in range(24):
+        header, bits = inputs[lane]
+        position = 0
+        for event, kind, wire in reference_wire(description, lane):
+            frame = bits[position + len(wire) - FRAME_BITS:position + len(wire)]
+            position += len(wire)
+            if kind in ("absent", "truncated"):
+                continue
+            decoded = loader.decode_input_frame(frame)
+            marker = 0x43 if kind == "no_marker" else 0xBC
+            assert decoded["marker"] == marker, (lane, event)
+            assert decoded["reserved"] == 0, (lane, event)
+            assert decoded["crc_good"] == (kind != "crc_error"), (lane, event)
+            if kind != "crc_error" and decoded["xing"] != loader.xing_of_event(first_xing, event):
+                entry = (expand_events(description)[event].get("lanes") or {}).get(lane, {})
+                assert decoded["xing"] == entry["xing"], (lane, event)
+            if kind == "idle":
+                assert decoded["energies"] == [0] * 48
+
+
+def test_generator_rule_example():
+    # the same draw gives the same energies in any process
+    assert loader.generator_energies(5, 0, 7) == loader.generator_energies(5, 0, 7)
+    assert loader.crc16("".join(format(byte, "08b") for byte in b"123456789")) == 0x29B1
+
+
+MANIFEST_KEYS = ("format", "variant", "map", "events_file", "seeds", "events", "lead_events",
+                 "tail_events", "first_xing", "reference_lane", "lock_lanes", "register_writes",
+                 "resync", "latency_bits", "latency_limit_bits", "skew_limit_bits", "input_lanes",
+                 "output_lanes")
+INPUT_LANE_KEYS = ("lane", "port", "pin", "complement", "bank", "receiver", "enabled",
+                   "start_offset_bits", "time_origin_bits")
+OUTPUT_LANE_KEYS = ("lane", "port", "pin", "complement", "bank")
+
+
+def sha256_of(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def pin_table():
+    with open(os.path.join(ROOT, "constraints", "pin_plan.yaml")) as handle:
+        ports = {port["port"]: port for port in yaml.safe_load(handle)["ports"]}
+    complements = {}
+    with open(os.path.join(ROOT, "doc", "pin_plan.rst")) as handle:
+        for line in handle:
+            match = re.match(r"``([rt]x_p\[\d+\])``\s+\w+\s+(\w+)\s+(\w+)", line)
+            if match:
+                complements[match.group(1)] = match.group(3)
+    return ports, complements
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_manifest_fields(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    path = VECTOR_CASES[case][0]
+    for key in MANIFEST_KEYS:
+        assert key in manifest, "manifest has no %s" % key
+
+    assert manifest["format"] == "seafloor-tpg manifest 1"
+    assert manifest["variant"] == variant
+    assert manifest["map"]["file"] == "maps/variant_%s.json" % variant
+    assert manifest["map"]["sha256"] == sha256_of(os.path.join(ROOT, manifest["map"]["file"]))
+    assert manifest["events_file"]["sha256"] == sha256_of(path)
+    assert manifest["events"] == len(expand_events(description))
+    assert manifest["lead_events"] == description.get("lead_events", 256)
+    assert manifest["tail_events"] == description.get("tail_events", 4)
+    assert manifest["first_xing"] == description.get("first_xing", 0)
+    assert manifest["reference_lane"] == description.get("reference_lane", 0)
+
+    seeds = {description.get("seed", 1)}
+    for item in expand_events(description):
+        seeds.add(item.get("seed", description.get("seed", 1)))
+        for entry in (item.get("lanes") or {}).values():
+            if "seed" in entry:
+                seeds.add(entry["seed"])
+    assert manifest["seeds"] == sorted(seeds)
+
+    slot_offset = description.get("slot_offset", 0)
+    assert manifest["latency_bits"] == 1118 - 8 * slot_offset
+    assert manifest["latency_limit_bits"] == 1152
+    assert manifest["skew_limit_bits"] == 4
+
+    # register values
+    writes = {write["address"]: write["data"] for write in manifest["register_writes"]}
+    receivers = [lane for lane in range(24) if variant == "a" or lane not in NO_RECEIVER_B]
+    enabled = [lane for lane in receivers if lane_setting(description, lane).get("enabled", True)]
+    enable_mask = sum(1 << lane for lane in enabled)
+    assert writes[0x0008] == enable_mask & 0xFFFF
+    assert writes[0x0009] == enable_mask >> 16
+    assert writes[0x0003] == description.get("reference_lane", 0)
+    assert writes[0x0004] == slot_offset & 0x3F
+    assert writes[0x0006] == description.get("good_frames", 2)
+    resync = manifest["resync"]
+    assert resync["measure"] == {"address": 0x0001, "data": 0x0002}
+    assert resync["command"] == {"address": 0x0001, "data": 0x0001}
+    assert resync["arrival"] == 0x0020 + description.get("reference_lane", 0)
+    assert resync["xing_trim"]["address"] == 0x0005
+
+    # a lane that never sends a frame never locks
+    lock = manifest["lock_lanes"]
+    assert lock >> description.get("reference_lane", 0) & 1
+    for lane in range(24):
+        if lane not in receivers or lane_setting(description, lane).get("frame") == "absent":
+            assert not lock >> lane & 1, "lane %d in lock_lanes" % lane
+
+    ports, complements = pin_table()
+    lead = description.get("lead_events", 256)
+    assert [entry["lane"] for entry in manifest["input_lanes"]] == list(range(24))
+    for entry in manifest["input_lanes"]:
+        lane = entry["lane"]
+        for key in INPUT_LANE_KEYS:
+            assert key in entry, "input lane %d has no %s" % (lane, key)
+        offset = lane_setting(description, lane).get("offset_bits", 0)
+        assert entry["port"] == "rx_p[%d]" % lane
+        assert entry["pin"] == ports[entry["port"]]["site"]
+        assert entry["bank"] == ports[entry["port"]]["bank"]
+        assert entry["complement"] == complements[entry["port"]]
+        assert entry["receiver"] == (lane in receivers)
+        assert entry["enabled"] == (lane in enabled)
+        assert entry["start_offset_bits"] == offset
+        assert entry["time_origin_bits"] == offset - FRAME_BITS * lead
+        assert entry["time_origin_bits"] == inputs[lane][0]["time_origin_bits"]
+    assert [entry["lane"] for entry in manifest["output_lanes"]] == list(range(16))
+    for entry in manifest["output_lanes"]:
+        for key in OUTPUT_LANE_KEYS:
+            assert key in entry
+        assert entry["port"] == "tx_p[%d]" % entry["lane"]
+        assert entry["pin"] == ports[entry["port"]]["site"]
+        assert entry["complement"] == complements[entry["port"]]
+        assert entry["bank"] == ports[entry["port"]]["bank"]
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_expected_frames(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    events = manifest["events"]
+    first_xing = description.get("first_xing", 0)
+    masked, crc_error, free = expected_status(case, description, inputs)
+    free_mask = "1" * 13 + "00" + "1" * 353 + "0" * 16
+
+    for lane in range(16):
+        header, rows = expected[lane]
+        assert header["lane"] == lane and header["direction"] == "out"
+        assert header["events"] == events == len(rows)
+
+    for event in range(events):
+        statuses = {expected[lane][1][event][0][12:16] for lane in range(16)}
+        assert len(statuses) == 1, "event %d has status %s" % (event, statuses)
+        status = statuses.pop()
+        assert status[0] == "0" and status[3] == "0", "event %d blank or bank set" % event
+        if event not in free:
+            assert status[1] == "01"[event in masked], "lane_masked of event %d" % event
+            assert status[2] == "01"[event in crc_error], "crc_error of event %d" % event
+        for lane in range(16):
+            frame, mask = expected[lane][1][event]
+            assert int(frame[:12], 2) == loader.xing_of_event(first_xing, event)
+            assert mask == (free_mask if event in free else "1" * FRAME_BITS), (lane, event)
+            if event not in free:
+                assert loader.output_crc_good(frame), (lane, event)
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_expected_payload_matches_fields(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    events = manifest["events"]
+    per_event = {"a": 260 + 24, "b": 260 + 28}[variant]
+    assert len(fields) == events * per_event
+
+    containers = [["0"] * 5632 for _ in range(events)]
+    covered = [[False] * 5632 for _ in range(events)]
+    for field in fields:
+        assert field["width"] == {"cell": 20, "sum": 14}[field["kind"]]
+        if field["kind"] == "sum":
+            assert field["rank"] == 0
+            assert field["first_bit"] + 13 <= 367, "sum straddles a lane"
+        elif field["value"] >> 13 == 0:
+            assert field["value"] == 0, "zero energy sent with an address"
+        start = 352 * field["lane"] + field["first_bit"] - 16
+        for index, bit in enumerate(loader.bits_of(field["value"], field["width"])):
+            assert not covered[field["event"]][start + index], "fields overlap"
+            covered[field["event"]][start + index] = True
+            containers[field["event"]][start + index] = bit
+
+    for event in range(events):
+        container = "".join(containers[event])
+        for lane in range(16):
+            frame, mask = expected[lane][1][event]
+            assert frame[16:368] == container[352 * lane:352 * lane + 352], (lane, event)
+
+
+@pytest.mark.xfail(strict=True, reason="with SLOT_OFFSET other than 0 the expected frames mask a "
+                   "lane whose start offset the vector writer accepts as inside the window")
+@pytest.mark.parametrize("name", ["window_early_a", "window_late_a"])
+def test_accepted_offsets_are_not_masked(tmp_path, name):
+    result = run_kit("vectors", "--variant", "a", os.path.join(BLACKBOX, name + ".yaml"),
+                     "-o", str(tmp_path))
+    assert result.returncode == 0, result.stderr
+    header, rows = loader.read_frames(os.path.join(str(tmp_path), "expected", "lane_00.frames"))
+    assert [frame[13] for frame, mask in rows] == ["0"] * len(rows)
