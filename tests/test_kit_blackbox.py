@@ -390,3 +390,387 @@ def test_accepted_offsets_are_not_masked(tmp_path, name):
     assert result.returncode == 0, result.stderr
     header, rows = loader.read_frames(os.path.join(str(tmp_path), "expected", "lane_00.frames"))
     assert [frame[13] for frame, mask in rows] == ["0"] * len(rows)
+
+
+# captures of the output lanes
+
+def filler_frame(xing):
+    return loader.with_good_crc(loader.bits_of(xing, 12) + "0" * 372)
+
+
+def lane_capture(rows, first_xing, prefix=0, lead=1, tail=1, suffix=37, seed=0, change=None):
+    noise = random.Random(seed)
+    parts = ["".join(noise.choice("01") for _ in range(prefix))]
+    parts.extend(filler_frame(loader.xing_of_event(first_xing, event)) for event in range(-lead, 0))
+    for event, (frame, mask) in enumerate(rows):
+        if mask[368:] == "0" * 16:
+            frame = loader.with_good_crc(frame)
+        if change:
+            frame = change(event, frame)
+        parts.append(frame)
+    parts.extend(filler_frame(loader.xing_of_event(first_xing, len(rows) + event))
+                 for event in range(tail))
+    parts.append("".join(noise.choice("01") for _ in range(suffix)))
+    return "".join(parts)
+
+
+def write_capture(directory, bits_of_lane, origins=None):
+    for lane, bits in bits_of_lane.items():
+        origin = origins[lane] if origins else None
+        loader.write_stream(os.path.join(directory, "out", "lane_%02d.bits" % lane), lane, bits,
+                            time_origin=origin)
+
+
+def compare(expected_directory, capture_directory):
+    report_path = os.path.join(capture_directory, "report.yaml")
+    result = run_kit("compare", expected_directory, capture_directory, "--report", report_path)
+    report = None
+    if os.path.exists(report_path):
+        with open(report_path) as handle:
+            report = yaml.safe_load(handle)
+    return result, report
+
+
+def flip(bits, index):
+    return bits[:index] + "01"[bits[index] == "0"] + bits[index + 1:]
+
+
+@pytest.fixture(scope="module")
+def basic(vectors):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("basic")
+    rows = {lane: expected[lane][1] for lane in range(16)}
+    return directory, manifest, rows, fields
+
+
+def capture_all(basic, **settings):
+    directory, manifest, rows, fields = basic
+    prefixes = settings.pop("prefixes", {})
+    changes = settings.pop("changes", {})
+    return {lane: lane_capture(rows[lane], manifest["first_xing"], prefix=prefixes.get(lane, 123),
+                               seed=lane, change=changes.get(lane), **settings)
+            for lane in range(16)}
+
+
+def lane_report(report, lane):
+    return next(entry for entry in report["lanes"] if entry["lane"] == lane)
+
+
+def assert_counts(report, lane, exact, different=0, marked=0, missing=0):
+    entry = lane_report(report, lane)
+    assert (entry["exact"], entry["different"], entry["marked"], entry["missing"]) == (
+        exact, different, marked, missing), entry
+
+
+def test_compare_passes_exact_capture_from_any_bit(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic, prefixes={lane: 291 for lane in range(16)})
+
+    # one lane has tabs, spaces and odd line lengths between its bits
+    write_capture(str(tmp_path), bits)
+    path = os.path.join(str(tmp_path), "out", "lane_03.bits")
+    with open(path) as handle:
+        head = [line for line in handle.read().splitlines() if line.startswith("#")]
+    ragged = [" ".join(bits[3][start:start + 53]) + "\t" for start in range(0, len(bits[3]), 53)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(head + ragged) + "\n")
+
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "compare: PASS"
+    assert report["format"] == "seafloor-tpg compare 1"
+    assert report["verdict"] == "pass" and report["reasons"] == []
+    assert report["events"] == manifest["events"]
+    assert report["skew_bits"] == 0
+    assert report["latency_bits"] is None
+    assert report["expected_latency_bits"] == manifest["latency_bits"]
+    for lane in range(16):
+        assert_counts(report, lane, manifest["events"])
+        assert lane_report(report, lane)["alignment_bit"] % FRAME_BITS == 291
+        assert lane_report(report, lane)["differences"] == []
+        assert lane_report(report, lane)["latency_bits"] is None
+
+
+@pytest.mark.parametrize("late_lanes, late_bits, skew, passes", [
+    ((), 0, 0, True),
+    (tuple(range(16)), 1, 0, False),
+    ((13,), 3, 3, False),
+    ((13,), 5, 5, False),
+])
+def test_compare_latency_from_time_origin(basic, tmp_path, late_lanes, late_bits, skew, passes):
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    prefixes = {lane: 50 + 17 * lane for lane in range(16)}
+    origins = {lane: latency - 2 * FRAME_BITS - prefixes[lane] + (late_bits if lane in late_lanes else 0)
+               for lane in range(16)}
+    write_capture(str(tmp_path), capture_all(basic, prefixes=prefixes), origins)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == (0 if passes else 1), result.stdout + result.stderr
+    assert report["skew_bits"] == skew
+    assert report["latency_bits"] == latency + late_bits
+    for lane in range(16):
+        assert_counts(report, lane, manifest["events"])
+        assert lane_report(report, lane)["latency_bits"] == latency + (
+            late_bits if lane in late_lanes else 0)
+    if not passes:
+        assert any("latency" in reason for reason in report["reasons"])
+        assert any("skew" in reason for reason in report["reasons"]) == (skew > 4)
+
+
+@pytest.mark.parametrize("shift, passes", [(0, True), (3, True), (4, True), (-4, True), (5, False),
+                                           (-5, False), (384, False)])
+def test_compare_skew_limit(basic, tmp_path, shift, passes):
+    directory, manifest, rows, fields = basic
+    prefixes = {lane: 400 for lane in range(16)}
+    prefixes[9] += shift
+    write_capture(str(tmp_path), capture_all(basic, prefixes=prefixes))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == (0 if passes else 1), result.stdout + result.stderr
+    assert report["verdict"] == ("pass" if passes else "fail")
+    assert report["skew_bits"] == abs(shift)
+    for lane in range(16):
+        assert_counts(report, lane, manifest["events"])
+    if not passes:
+        assert any("skew" in reason for reason in report["reasons"])
+        assert "compare: FAIL" in result.stdout.splitlines()[-1]
+    else:
+        assert result.stdout.splitlines()[-1] == "compare: PASS"
+
+
+def field_bit(fields, event, lane, kind, part):
+    for field in fields:
+        if (field["event"], field["lane"], field["kind"]) != (event, lane, kind):
+            continue
+        if field["first_bit"] + field["width"] > 368:
+            continue
+        if kind == "sum":
+            return field["first_bit"] + 5, field
+        if field["value"] >> 13:
+            return field["first_bit"] + (2 if part == "energy" else 12), field
+    raise LookupError
+
+
+def straddling_field(fields, event):
+    for field in fields:
+        if field["event"] == event and field["kind"] == "cell" and field["first_bit"] + 20 > 368:
+            return field
+    raise LookupError
+
+
+@pytest.mark.parametrize("kind", ["crossing", "status", "energy", "address", "sum", "unused",
+                                  "straddling", "crc"])
+def test_compare_names_flipped_field(basic, tmp_path, kind):
+    directory, manifest, rows, fields = basic
+    event = 2
+    if kind == "crossing":
+        lane, bit, pattern = 2, 7, r"cross"
+    elif kind == "status":
+        lane, bit, pattern = 2, 13, r"lane_masked"
+    elif kind in ("energy", "address", "sum"):
+        lane = 5 if kind != "sum" else next(field["lane"] for field in fields if field["kind"] == "sum")
+        bit, field = field_bit(fields, event, lane, "sum" if kind == "sum" else "cell", kind)
+        if kind == "sum":
+            pattern = r"(?=.*sum).*\b%d\b" % field["bin"]
+        else:
+            pattern = r"(?=.*%s).*\b%d\b.*\b%d\b" % (kind, field["bin"], field["rank"])
+    elif kind == "unused":
+        lane, bit, pattern = 15, 300, r"unused"
+    elif kind == "straddling":
+        field = straddling_field(fields, event)
+        lane, bit = field["lane"] + 1, 16 + (field["first_bit"] + 20 - 368) - 1
+        pattern = r"(?=.*address).*\b%d\b.*\b%d\b" % (field["bin"], field["rank"])
+    else:
+        lane, bit, pattern = 7, 375, r"CRC"
+
+    def change(number, frame):
+        if number != event:
+            return frame
+        frame = flip(frame, bit)
+        return frame if kind == "crc" else loader.with_good_crc(frame)
+
+    write_capture(str(tmp_path), capture_all(basic, changes={lane: change}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert report["verdict"] == "fail"
+    assert_counts(report, lane, manifest["events"] - 1, different=1)
+    difference = lane_report(report, lane)["differences"][0]
+    assert difference["event"] == event and difference["marked"] is False
+    named = [entry for entry in difference["fields"] if entry["bit"] == bit]
+    assert len(named) == 1, difference
+    original = rows[lane][event][0][bit]
+    assert (named[0]["expected"], named[0]["captured"]) == (int(original), 1 - int(original))
+    assert re.search(pattern, named[0]["field"]), named[0]["field"]
+    for other in range(16):
+        if other != lane:
+            assert_counts(report, other, manifest["events"])
+
+
+def test_compare_counts_every_different_frame_and_lists_five(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    change = lambda number, frame: loader.with_good_crc(flip(frame, 100))
+    write_capture(str(tmp_path), capture_all(basic, changes={4: change}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 4, 0, different=6)
+    assert [entry["event"] for entry in lane_report(report, 4)["differences"]] == [0, 1, 2, 3, 4]
+
+
+def test_compare_marked_frame(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+
+    def cut(number, frame):
+        if number != 3:
+            return frame
+        # a frame cut by a core datapath reset: zeros from the cut, complemented CRC
+        frame = frame[:200] + "0" * 168
+        return frame + loader.bits_of(loader.crc16(frame) ^ 0xFFFF, 16)
+
+    write_capture(str(tmp_path), capture_all(basic, changes={6: cut}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 6, manifest["events"] - 1, marked=1)
+    assert any(entry["event"] == 3 and entry["marked"] for entry in lane_report(report, 6)["differences"])
+    assert any("marked" in reason for reason in report["reasons"])
+
+
+def test_compare_zeroed_frame_is_different_not_missing(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    change = lambda number, frame: "0" * FRAME_BITS if number == 1 else frame
+    write_capture(str(tmp_path), capture_all(basic, changes={11: change}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 11, manifest["events"] - 1, different=1)
+
+
+@pytest.mark.parametrize("end", ["start", "end"])
+def test_compare_missing_frames_of_a_short_capture(basic, tmp_path, end):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic, prefixes={lane: 0 for lane in range(16)}, suffix=0)
+    if end == "start":
+        # the capture begins 100 bits into event 0
+        bits = {lane: stream[FRAME_BITS + 100:] for lane, stream in bits.items()}
+    else:
+        # the capture stops 100 bits before the end of the last event
+        bits = {lane: stream[:-FRAME_BITS - 100] for lane, stream in bits.items()}
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    for lane in range(16):
+        assert_counts(report, lane, manifest["events"] - 1, missing=1)
+
+
+def test_compare_lane_without_alignment(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic)
+    bits[12] = "01" * len(bits[12])
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert lane_report(report, 12)["alignment_bit"] is None
+    assert_counts(report, 12, 0, missing=manifest["events"])
+
+
+def test_compare_lane_shifted_by_a_word_and_a_bit_inside_the_capture(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic, prefixes={lane: 200 for lane in range(16)})
+    # five extra bits in the middle of event 3 move the rest of the lane
+    cut = 200 + FRAME_BITS * 4 + 150
+    bits[8] = bits[8][:cut] + "00000" + bits[8][cut:]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    entry = lane_report(report, 8)
+    assert entry["exact"] == 3 and entry["exact"] + entry["different"] + entry["missing"] == 6
+
+
+def rewrite_lines(path, edit):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    with open(path, "w") as handle:
+        handle.write("\n".join(edit(lines)) + "\n")
+
+
+def bad_character(lines):
+    lines[7] = lines[7][:40] + "x" + lines[7][41:]
+    return lines
+
+
+@pytest.mark.parametrize("fault, edit, line", [
+    ("bad character", bad_character, 8),
+    ("digit 2", lambda lines: lines[:6] + ["2" + lines[6][1:]] + lines[7:], 7),
+    ("no rate", lambda lines: [line for line in lines if "rate_mbps" not in line], None),
+    ("unknown key", lambda lines: lines[:1] + ["# speed 480"] + lines[1:], 2),
+    ("second header", lambda lines: lines[:10] + ["# source scope"] + lines[10:], 11),
+    ("wrong lane", lambda lines: [line.replace("# lane 5", "# lane 6") for line in lines], None),
+    ("wrong title", lambda lines: ["# seafloor-tpg stream 2"] + lines[1:], 1),
+    ("cut in the header", lambda lines: lines[:2], None),
+    ("empty", lambda lines: [], None),
+])
+def test_compare_refuses_unreadable_capture(basic, tmp_path, fault, edit, line):
+    directory, manifest, rows, fields = basic
+    write_capture(str(tmp_path), capture_all(basic))
+    rewrite_lines(os.path.join(str(tmp_path), "out", "lane_05.bits"), edit)
+    result, report = compare(directory, str(tmp_path))
+    message = result.stdout + result.stderr
+    assert result.returncode == 2, message
+    assert "lane_05.bits" in message
+    if line:
+        assert re.search(r"\b%d\b" % line, message), message
+
+
+def test_compare_refuses_missing_lane_file(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic)
+    del bits[15]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 2
+    assert "lane_15.bits" in result.stdout + result.stderr
+
+
+def test_compare_refuses_time_origin_on_some_lanes(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    write_capture(str(tmp_path), capture_all(basic), {lane: 0 for lane in range(16)})
+    rewrite_lines(os.path.join(str(tmp_path), "out", "lane_09.bits"),
+                  lambda lines: [line for line in lines if "time_origin_bits" not in line])
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 2, result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def loss_run(vectors):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("wire_a")
+    return directory, manifest, {lane: expected[lane][1] for lane in range(16)}, fields
+
+
+@pytest.mark.parametrize("change, verdict", [
+    ("good", "exact"),
+    ("status", "exact"),
+    ("bad", "different"),
+    ("complement", "marked"),
+])
+def test_compare_free_crc_and_status(loss_run, tmp_path, change, verdict):
+    directory, manifest, rows, fields = loss_run
+    event = 6
+
+    def edit(number, frame):
+        if number != event:
+            return frame
+        if change == "status":
+            return loader.with_good_crc(flip(flip(frame, 13), 14))
+        if change == "bad":
+            return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0x0100, 16)
+        if change == "complement":
+            return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0xFFFF, 16)
+        return frame
+
+    write_capture(str(tmp_path), capture_all(loss_run, changes={10: edit}))
+    result, report = compare(directory, str(tmp_path))
+    events = manifest["events"]
+    assert result.returncode == (0 if verdict == "exact" else 1), result.stdout + result.stderr
+    counts = {"exact": events - 1, "different": 0, "marked": 0, "missing": 0}
+    counts[verdict] += 1
+    assert_counts(report, 10, **counts)
+    if verdict == "different":
+        difference = lane_report(report, 10)["differences"][0]
+        assert difference["event"] == event
+        assert [entry["field"] for entry in difference["fields"]] == ["CRC (not good)"]
