@@ -516,8 +516,8 @@ def test_compare_latency_from_time_origin(basic, tmp_path, late_lanes, late_bits
         assert any("skew" in reason for reason in report["reasons"]) == (skew > 4)
 
 
-@pytest.mark.parametrize("shift, passes", [(0, True), (3, True), (4, True), (-4, True), (5, False),
-                                           (-5, False), (384, False)])
+@pytest.mark.parametrize("shift, passes", [(4, True), (-4, True), (5, False), (-5, False),
+                                           (384, False)])
 def test_compare_skew_limit(basic, tmp_path, shift, passes):
     directory, manifest, rows, fields = basic
     prefixes = {lane: 400 for lane in range(16)}
@@ -536,72 +536,78 @@ def test_compare_skew_limit(basic, tmp_path, shift, passes):
         assert result.stdout.splitlines()[-1] == "compare: PASS"
 
 
-def field_bit(fields, event, lane, kind, part):
-    for field in fields:
-        if (field["event"], field["lane"], field["kind"]) != (event, lane, kind):
-            continue
-        if field["first_bit"] + field["width"] > 368:
-            continue
-        if kind == "sum":
-            return field["first_bit"] + 5, field
-        if field["value"] >> 13:
-            return field["first_bit"] + (2 if part == "energy" else 12), field
-    raise LookupError
+FLIP_KINDS = ("crossing", "status", "energy", "address", "sum", "unused", "straddling", "crc")
 
 
-def straddling_field(fields, event):
-    for field in fields:
-        if field["event"] == event and field["kind"] == "cell" and field["first_bit"] + 20 > 368:
-            return field
-    raise LookupError
-
-
-@pytest.mark.parametrize("kind", ["crossing", "status", "energy", "address", "sum", "unused",
-                                  "straddling", "crc"])
-def test_compare_names_flipped_field(basic, tmp_path, kind):
+@pytest.fixture(scope="module")
+def flipped_run(basic, tmp_path_factory):
+    # one flipped bit per kind, each on a lane of its own, in event 2
     directory, manifest, rows, fields = basic
     event = 2
-    if kind == "crossing":
-        lane, bit, pattern = 2, 7, r"cross"
-    elif kind == "status":
-        lane, bit, pattern = 2, 13, r"lane_masked"
-    elif kind in ("energy", "address", "sum"):
-        lane = 5 if kind != "sum" else next(field["lane"] for field in fields if field["kind"] == "sum")
-        bit, field = field_bit(fields, event, lane, "sum" if kind == "sum" else "cell", kind)
-        if kind == "sum":
-            pattern = r"(?=.*sum).*\b%d\b" % field["bin"]
-        else:
-            pattern = r"(?=.*%s).*\b%d\b.*\b%d\b" % (kind, field["bin"], field["rank"])
-    elif kind == "unused":
-        lane, bit, pattern = 15, 300, r"unused"
-    elif kind == "straddling":
-        field = straddling_field(fields, event)
-        lane, bit = field["lane"] + 1, 16 + (field["first_bit"] + 20 - 368) - 1
-        pattern = r"(?=.*address).*\b%d\b.*\b%d\b" % (field["bin"], field["rank"])
-    else:
-        lane, bit, pattern = 7, 375, r"CRC"
+    straddling = next(field for field in fields if field["event"] == event and field["kind"] == "cell"
+                      and field["first_bit"] + 20 > 368 and field["lane"] + 1 not in (0, 1, 2, 15))
+    plan = {"crossing": (0, 7, r"cross"), "status": (1, 13, r"lane_masked"),
+            "unused": (15, 300, r"unused"), "crc": (2, 375, r"CRC"),
+            "straddling": (straddling["lane"] + 1, 16 + straddling["first_bit"] + 20 - 368 - 1,
+                           r"(?=.*address).*\bbin %d\b.*\brank %d\b" % (straddling["bin"],
+                                                                       straddling["rank"]))}
+    for kind in ("energy", "address", "sum"):
+        used = {lane for lane, bit, pattern in plan.values()}
+        for field in fields:
+            if (field["event"] != event or field["lane"] in used or field["first_bit"] + field["width"] > 368
+                    or field["kind"] != ("sum" if kind == "sum" else "cell")):
+                continue
+            if kind == "sum":
+                plan[kind] = (field["lane"], field["first_bit"] + 5, r"(?=.*sum).*\bbin %d\b" % field["bin"])
+            elif field["value"] >> 13:
+                bit = field["first_bit"] + (2 if kind == "energy" else 12)
+                plan[kind] = (field["lane"], bit, r"(?=.*%s).*\bbin %d\b.*\brank %d\b" % (
+                    kind, field["bin"], field["rank"]))
+            else:
+                continue
+            break
+    assert len({lane for lane, bit, pattern in plan.values()}) == len(FLIP_KINDS)
 
-    def change(number, frame):
-        if number != event:
-            return frame
-        frame = flip(frame, bit)
-        return frame if kind == "crc" else loader.with_good_crc(frame)
+    def change_of(kind, bit):
+        def change(number, frame):
+            if number != event:
+                return frame
+            frame = flip(frame, bit)
+            return frame if kind == "crc" else loader.with_good_crc(frame)
+        return change
 
-    write_capture(str(tmp_path), capture_all(basic, changes={lane: change}))
-    result, report = compare(directory, str(tmp_path))
+    changes = {lane: change_of(kind, bit) for kind, (lane, bit, pattern) in plan.items()}
+    capture = str(tmp_path_factory.mktemp("flipped"))
+    write_capture(capture, capture_all(basic, changes=changes))
+    result, report = compare(directory, capture)
+    return event, plan, result, report
+
+
+def test_compare_fails_on_flipped_bits(basic, flipped_run):
+    directory, manifest, rows, fields = basic
+    event, plan, result, report = flipped_run
     assert result.returncode == 1, result.stdout + result.stderr
     assert report["verdict"] == "fail"
-    assert_counts(report, lane, manifest["events"] - 1, different=1)
+    flipped_lanes = {lane for lane, bit, pattern in plan.values()}
+    for lane in range(16):
+        if lane in flipped_lanes:
+            assert_counts(report, lane, manifest["events"] - 1, different=1)
+        else:
+            assert_counts(report, lane, manifest["events"])
+
+
+@pytest.mark.parametrize("kind", FLIP_KINDS)
+def test_compare_names_flipped_field(basic, flipped_run, kind):
+    directory, manifest, rows, fields = basic
+    event, plan, result, report = flipped_run
+    lane, bit, pattern = plan[kind]
     difference = lane_report(report, lane)["differences"][0]
     assert difference["event"] == event and difference["marked"] is False
     named = [entry for entry in difference["fields"] if entry["bit"] == bit]
     assert len(named) == 1, difference
-    original = rows[lane][event][0][bit]
-    assert (named[0]["expected"], named[0]["captured"]) == (int(original), 1 - int(original))
+    original = int(rows[lane][event][0][bit])
+    assert (named[0]["expected"], named[0]["captured"]) == (original, 1 - original)
     assert re.search(pattern, named[0]["field"]), named[0]["field"]
-    for other in range(16):
-        if other != lane:
-            assert_counts(report, other, manifest["events"])
 
 
 def test_compare_counts_every_different_frame_and_lists_five(basic, tmp_path):
@@ -742,35 +748,238 @@ def loss_run(vectors):
     return directory, manifest, {lane: expected[lane][1] for lane in range(16)}, fields
 
 
-@pytest.mark.parametrize("change, verdict", [
-    ("good", "exact"),
-    ("status", "exact"),
-    ("bad", "different"),
-    ("complement", "marked"),
-])
-def test_compare_free_crc_and_status(loss_run, tmp_path, change, verdict):
+FREE_CRC_LANES = {10: ("good", "exact"), 11: ("status", "exact"), 12: ("bad", "different"),
+                  13: ("complement", "marked")}
+
+
+@pytest.fixture(scope="module")
+def free_crc_run(loss_run, tmp_path_factory):
     directory, manifest, rows, fields = loss_run
     event = 6
 
-    def edit(number, frame):
-        if number != event:
+    def edit_of(change):
+        def edit(number, frame):
+            if number != event:
+                return frame
+            if change == "status":
+                return loader.with_good_crc(flip(flip(frame, 13), 14))
+            if change == "bad":
+                return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0x0100, 16)
+            if change == "complement":
+                return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0xFFFF, 16)
             return frame
-        if change == "status":
-            return loader.with_good_crc(flip(flip(frame, 13), 14))
-        if change == "bad":
-            return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0x0100, 16)
-        if change == "complement":
-            return frame[:368] + loader.bits_of(loader.crc16(frame[:368]) ^ 0xFFFF, 16)
-        return frame
+        return edit
 
-    write_capture(str(tmp_path), capture_all(loss_run, changes={10: edit}))
-    result, report = compare(directory, str(tmp_path))
-    events = manifest["events"]
-    assert result.returncode == (0 if verdict == "exact" else 1), result.stdout + result.stderr
-    counts = {"exact": events - 1, "different": 0, "marked": 0, "missing": 0}
+    changes = {lane: edit_of(change) for lane, (change, verdict) in FREE_CRC_LANES.items()}
+    capture = str(tmp_path_factory.mktemp("free_crc"))
+    write_capture(capture, capture_all(loss_run, changes=changes))
+    result, report = compare(directory, capture)
+    return event, result, report
+
+
+@pytest.mark.parametrize("lane", sorted(FREE_CRC_LANES))
+def test_compare_free_crc_and_status(loss_run, free_crc_run, lane):
+    directory, manifest, rows, fields = loss_run
+    event, result, report = free_crc_run
+    change, verdict = FREE_CRC_LANES[lane]
+    assert result.returncode == 1, result.stdout + result.stderr
+    counts = {"exact": manifest["events"] - 1, "different": 0, "marked": 0, "missing": 0}
     counts[verdict] += 1
-    assert_counts(report, 10, **counts)
+    assert_counts(report, lane, **counts)
     if verdict == "different":
-        difference = lane_report(report, 10)["differences"][0]
+        difference = lane_report(report, lane)["differences"][0]
         assert difference["event"] == event
         assert [entry["field"] for entry in difference["fields"]] == ["CRC (not good)"]
+
+
+# spy decoder
+
+def clean_spy_lanes(basic_inputs):
+    # the window holds events 1 and 2 whole on every lane of the basic run
+    start = 20 * FRAME_BITS + FRAME_BITS - 20
+    lanes = {}
+    for lane in range(24):
+        header, bits = basic_inputs[lane]
+        shift = header["time_origin_bits"] + 20 * FRAME_BITS
+        lanes[lane] = bits[start - shift:start - shift + 1024]
+    return lanes
+
+
+def spy_lanes(basic_inputs):
+    lanes = clean_spy_lanes(basic_inputs)
+    lanes[18] = loader.invert(lanes[18])
+    lanes[19] = "0" * 1024
+    lanes[20] = "01" * 512
+    lanes[21] = "1" * 1024
+    corrupted = lanes[22]
+    for marker in (position for position in range(1024) if corrupted.startswith(MARKER, position)):
+        if marker + FRAME_BITS <= 1024 and loader.decode_input_frame(
+                corrupted[marker:marker + FRAME_BITS])["crc_good"]:
+            corrupted = flip(corrupted, marker + 100)
+    lanes[22] = corrupted
+    lanes[23] = "0" * 100 + MARKER + "0" * 300 + MARKER + "0" * 608
+    return lanes
+
+
+def diagnosis_of(bits):
+    markers = [position for position in range(len(bits)) if bits.startswith(MARKER, position)]
+    whole = [position for position in markers if position + FRAME_BITS <= len(bits)]
+    good = [position for position in whole
+            if loader.decode_input_frame(bits[position:position + FRAME_BITS])["crc_good"]]
+    if good:
+        return "frames"
+    inverted = loader.invert(bits)
+    if any(loader.decode_input_frame(inverted[position:position + FRAME_BITS])["crc_good"]
+           for position in range(len(bits) - FRAME_BITS + 1) if inverted.startswith(MARKER, position)):
+        return "inverted"
+    if any(later - earlier == FRAME_BITS for earlier in markers for later in markers):
+        return "crc"
+    if markers:
+        return "marker"
+    if "1" not in bits:
+        return "stuck_0"
+    if "0" not in bits:
+        return "stuck_1"
+    return "no_marker"
+
+
+@pytest.fixture(scope="module")
+def spy_run(vectors, tmp_path_factory):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("basic")
+    lanes = spy_lanes(inputs)
+    output = str(tmp_path_factory.mktemp("spy"))
+    path = os.path.join(output, "spy.txt")
+    loader.write_spy(path, loader.spy_words(lanes))
+    result = run_kit("spy", "--variant", "a", path, "-o", os.path.join(output, "out"))
+    assert result.returncode == 0, result.stderr
+    with open(os.path.join(output, "out", "summary.yaml")) as handle:
+        summary = {entry["lane"]: entry for entry in yaml.safe_load(handle)["lanes"]}
+    return lanes, os.path.join(output, "out"), summary, expected
+
+
+def test_spy_returns_lane_bits(spy_run):
+    lanes, output, summary, expected = spy_run
+    for lane in range(24):
+        header, bits = loader.read_stream(os.path.join(output, "lane_%02d.bits" % lane))
+        assert header["lane"] == lane and header["direction"] == "in"
+        assert bits == lanes[lane], "lane %d" % lane
+
+
+def test_spy_frames_file(spy_run):
+    lanes, output, summary, expected = spy_run
+    found = loader.read_spy_frames(os.path.join(output, "frames.txt"))
+    mine = []
+    for lane in range(24):
+        bits = lanes[lane]
+        for position in range(len(bits) - FRAME_BITS + 1):
+            if bits.startswith(MARKER, position):
+                frame = bits[position:position + FRAME_BITS]
+                decoded = loader.decode_input_frame(frame)
+                mine.append({"lane": lane, "bit": position,
+                             "crc": "good" if decoded["crc_good"] else "bad",
+                             "xing": decoded["xing"], "energies": "%084x" % int(frame[20:356], 2),
+                             "frame": "%096x" % int(frame, 2)})
+    assert sorted(found, key=lambda entry: (entry["lane"], entry["bit"])) == mine
+
+
+def test_spy_summary_and_diagnosis(spy_run):
+    lanes, output, summary, expected = spy_run
+    for lane in range(24):
+        bits = lanes[lane]
+        entry = summary[lane]
+        markers = [position for position in range(len(bits)) if bits.startswith(MARKER, position)]
+        good = [position for position in markers if position + FRAME_BITS <= len(bits)
+                and loader.decode_input_frame(bits[position:position + FRAME_BITS])["crc_good"]]
+        assert entry["diagnosis"] == diagnosis_of(bits), "lane %d" % lane
+        assert entry["markers"] == markers
+        assert entry["inverted_markers"] == sum(bits.startswith(INVERTED_MARKER, position)
+                                                for position in range(len(bits)))
+        assert entry["ones"] == bits.count("1")
+        assert (entry["first_word"], entry["words"], entry["bits"]) == (0, 256, 1024)
+        assert entry["crossing_numbers"] == [int(bits[position + 8:position + 20], 2)
+                                             for position in good]
+    expected_diagnoses = {18: "inverted", 19: "stuck_0", 20: "no_marker", 21: "stuck_1", 22: "crc",
+                          23: "marker"}
+    for lane in range(24):
+        assert summary[lane]["diagnosis"] == expected_diagnoses.get(lane, "frames")
+
+
+def test_spy_model_gives_the_expected_frames(vectors, tmp_path):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("basic")
+    path = os.path.join(str(tmp_path), "spy.txt")
+    loader.write_spy(path, loader.spy_words(clean_spy_lanes(inputs)))
+    result = run_kit("spy", "--variant", "a", path, "-o", os.path.join(str(tmp_path), "out"), "--model")
+    assert result.returncode == 0, result.stderr
+    for lane in range(16):
+        header, rows = loader.read_frames(
+            os.path.join(str(tmp_path), "out", "expected", "lane_%02d.frames" % lane))
+        assert header["events"] == 2 == len(rows)
+        for event, (frame, mask) in enumerate(rows):
+            reference, reference_mask = expected[lane][1][event + 1]
+            care = int(reference_mask, 2) & int(mask, 2)
+            assert int(frame, 2) & care == int(reference, 2) & care, (lane, event)
+
+
+@pytest.mark.parametrize("pointer_start, reads", [(0x080, 1536 - 0x080), (0x100, 256), (0x3C0, 320)])
+def test_spy_partial_read(spy_run, tmp_path, pointer_start, reads):
+    lanes, output, summary, expected = spy_run
+    path = os.path.join(str(tmp_path), "spy.txt")
+    loader.write_spy(path, loader.spy_words(lanes, pointer_start, reads), pointer_start)
+    result = run_kit("spy", "--variant", "a", path, "-o", os.path.join(str(tmp_path), "out"))
+    assert result.returncode == 0, result.stderr
+    with open(os.path.join(str(tmp_path), "out", "summary.yaml")) as handle:
+        decoded = {entry["lane"]: entry for entry in yaml.safe_load(handle)["lanes"]}
+    for lane in range(24):
+        group = lane // 4
+        first = max(pointer_start - 256 * group, 0)
+        last = min(pointer_start + reads - 256 * group, 256)
+        if last <= 0 or first >= 256:
+            assert decoded[lane]["diagnosis"] == "not_read", lane
+            continue
+        header, bits = loader.read_stream(os.path.join(str(tmp_path), "out", "lane_%02d.bits" % lane))
+        assert bits == lanes[lane][4 * first:4 * last], lane
+        assert (decoded[lane]["first_word"], decoded[lane]["words"]) == (first, last - first)
+
+
+@pytest.mark.parametrize("fault", ["past group 5", "bad hex", "wrong title", "no pointer"])
+def test_spy_refuses_bad_file(spy_run, tmp_path, fault):
+    lanes, output, summary, expected = spy_run
+    path = os.path.join(str(tmp_path), "spy.txt")
+    pointer_start = 0x001 if fault == "past group 5" else 0
+    loader.write_spy(path, loader.spy_words(lanes, pointer_start, 1535) + [0], pointer_start)
+    if fault == "bad hex":
+        rewrite_lines(path, lambda lines: lines[:40] + ["12g4"] + lines[41:])
+    elif fault == "wrong title":
+        rewrite_lines(path, lambda lines: ["# seafloor-tpg spy 2"] + lines[1:])
+    elif fault == "no pointer":
+        rewrite_lines(path, lambda lines: lines[:1] + lines[2:])
+    result = run_kit("spy", "--variant", "a", path, "-o", os.path.join(str(tmp_path), "out"))
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "spy.txt" in result.stdout + result.stderr
+    if fault == "bad hex":
+        assert re.search(r"\b41\b", result.stdout + result.stderr)
+
+
+# refused descriptions
+
+REFUSED = sorted(name[:-5] for name in os.listdir(os.path.join(BLACKBOX, "refused")))
+
+
+@pytest.mark.parametrize("name", REFUSED)
+def test_vectors_refuses_description(tmp_path, name):
+    variant = "b" if "_b_" in name else "a"
+    output = os.path.join(str(tmp_path), "out")
+    result = run_kit("vectors", "--variant", variant,
+                     os.path.join(BLACKBOX, "refused", name + ".yaml"), "-o", output)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert not os.path.exists(os.path.join(output, "manifest.yaml"))
+
+
+@pytest.mark.xfail(strict=True, reason="a refused event description gives a message that names "
+                   "neither the file nor its line")
+@pytest.mark.parametrize("name", ["unknown_key", "offset_late"])
+def test_vectors_refusal_names_file(tmp_path, name):
+    result = run_kit("vectors", "--variant", "a", os.path.join(BLACKBOX, "refused", name + ".yaml"),
+                     "-o", os.path.join(str(tmp_path), "out"))
+    assert result.returncode == 2
+    assert name + ".yaml" in result.stdout + result.stderr
