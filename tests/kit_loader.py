@@ -84,10 +84,6 @@ def output_crc_good(bits):
     return crc16(bits[:368]) == int(bits[368:384], 2)
 
 
-def output_crc_marked(bits):
-    return crc16(bits[:368]) ^ 0xFFFF == int(bits[368:384], 2)
-
-
 def with_good_crc(bits):
     return bits[:368] + bits_of(crc16(bits[:368]), 16)
 

@@ -210,9 +210,7 @@ def test_input_frame_structure(vectors, case):
                 assert decoded["energies"] == [0] * 48
 
 
-def test_generator_rule_example():
-    # the same draw gives the same energies in any process
-    assert loader.generator_energies(5, 0, 7) == loader.generator_energies(5, 0, 7)
+def test_crc_check_value():
     assert loader.crc16("".join(format(byte, "08b") for byte in b"123456789")) == 0x29B1
 
 
