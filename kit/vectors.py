@@ -68,18 +68,90 @@ def generated_energies(seed, event, lane):
     return energies
 
 
-def _integer(where, value, low, high):
+class Refusal(FormatError):
+    def __init__(self, line, message):
+        super().__init__(message)
+        self.line = line
+
+
+class Mapping(dict):
+    line = 1
+    key_lines = {}
+
+    def line_of(self, key):
+        return self.key_lines.get(key, self.line)
+
+
+class Sequence(list):
+    line = 1
+    item_lines = ()
+
+    def line_of(self, position):
+        return self.item_lines[position] if position < len(self.item_lines) else self.line
+
+
+class DescriptionLoader(yaml.SafeLoader):
+    # keeps the line of every key and item for the refusal messages, and refuses repeated keys,
+    # which PyYAML would otherwise drop without a word
+    def construct_description_mapping(self, node):
+        self.flatten_mapping(node)
+        mapping = Mapping()
+        mapping.line = node.start_mark.line + 1
+        mapping.key_lines = {}
+        for key_node, value_node in node.value:
+            key = self.construct_object(key_node, deep=True)
+            line = key_node.start_mark.line + 1
+            try:
+                repeated = key in mapping
+            except TypeError:
+                raise Refusal(line, "a key must be a plain value, not %r" % (key,))
+            if repeated:
+                raise Refusal(line, "key %r given twice (first on line %d)" % (key, mapping.key_lines[key]))
+            mapping[key] = self.construct_object(value_node, deep=True)
+            mapping.key_lines[key] = line
+        return mapping
+
+    def construct_description_sequence(self, node):
+        sequence = Sequence(self.construct_object(item, deep=True) for item in node.value)
+        sequence.line = node.start_mark.line + 1
+        sequence.item_lines = [item.start_mark.line + 1 for item in node.value]
+        return sequence
+
+
+DescriptionLoader.add_constructor("tag:yaml.org,2002:map", DescriptionLoader.construct_description_mapping)
+DescriptionLoader.add_constructor("tag:yaml.org,2002:seq", DescriptionLoader.construct_description_sequence)
+
+
+def load_description(text):
+    try:
+        return yaml.load(text, Loader=DescriptionLoader)
+    except yaml.MarkedYAMLError as error:
+        mark = error.problem_mark or error.context_mark
+        message = error.problem or error.context
+        if error.context and error.problem and error.context_mark:
+            message += " (%s from line %d)" % (error.context, error.context_mark.line + 1)
+        raise Refusal(mark.line + 1 if mark else 1, "YAML: %s" % message)
+    except yaml.YAMLError as error:
+        raise Refusal(1, "YAML: %s" % error)
+
+
+def _line(item, key, default):
+    return item.line_of(key) if isinstance(item, (Mapping, Sequence)) else default
+
+
+def _integer(where, value, low, high, line):
     if isinstance(value, bool) or not isinstance(value, int) or not low <= value <= high:
-        raise FormatError("%s: %r is not an integer from %d to %d" % (where, value, low, high))
+        raise Refusal(line, "%s: %r is not an integer from %d to %d" % (where, value, low, high))
     return value
 
 
-def _keys(where, item, allowed):
+def _keys(where, item, allowed, line):
     if not isinstance(item, dict):
-        raise FormatError("%s: expected a mapping, got %r" % (where, item))
+        raise Refusal(line, "%s: expected a mapping, got %r" % (where, item))
     unknown = sorted(set(item) - allowed, key=str)
     if unknown:
-        raise FormatError("%s: unknown keys %s" % (where, ", ".join(map(str, unknown))))
+        raise Refusal(min(_line(item, key, line) for key in unknown),
+                      "%s: unknown keys %s" % (where, ", ".join(map(str, unknown))))
 
 
 class Plan:
@@ -94,113 +166,139 @@ class Plan:
 
 
 class Run:
-    def __init__(self, description, variant, map_path):
+    def __init__(self, description, variant, map_path, name="event description"):
         self.variant = variant
         self.map_path = Path(map_path)
         self.map = load_map(str(map_path))
         self.present = self.map.lane_present
-        self.read(description)
+        try:
+            self.read(description)
+        except Refusal as refusal:
+            raise FormatError("%s:%d: %s" % (name, refusal.line, refusal))
 
     def read(self, text):
-        try:
-            data = yaml.safe_load(text)
-        except yaml.YAMLError as error:
-            raise FormatError("event description: %s" % error)
-        _keys("event description", data, TOP_KEYS)
+        data = load_description(text)
+        _keys("event description", data, TOP_KEYS, 1)
         if data.get("format") != EVENTS_TITLE:
-            raise FormatError("event description: format must be %r" % EVENTS_TITLE)
-        self.seed = _integer("seed", data.get("seed", 1), 0, 2 ** 31)
-        self.first_xing = _integer("first_xing", data.get("first_xing", 0), 0, ORBIT - 1)
-        self.lead = _integer("lead_events", data.get("lead_events", 256), MIN_LEAD, 100000)
-        self.tail = _integer("tail_events", data.get("tail_events", 4), 0, 100000)
-        self.reference = _integer("reference_lane", data.get("reference_lane", 0), 0, LANES - 1)
+            raise Refusal(_line(data, "format", 1), "format must be %r" % EVENTS_TITLE)
+
+        def top(key, default, low, high):
+            return _integer(key, data.get(key, default), low, high, _line(data, key, 1))
+
+        self.seed = top("seed", 1, 0, 2 ** 31)
+        self.first_xing = top("first_xing", 0, 0, ORBIT - 1)
+        self.lead = top("lead_events", 256, MIN_LEAD, 100000)
+        self.tail = top("tail_events", 4, 0, 100000)
+        self.reference = top("reference_lane", 0, 0, LANES - 1)
         if not self.present[self.reference]:
-            raise FormatError("reference_lane %d has no receiver in variant %s" % (self.reference, self.variant))
-        self.slot_offset = _integer("slot_offset", data.get("slot_offset", 0), -2, 9)
-        self.good_frames = _integer("good_frames", data.get("good_frames", 2), 1, 15)
-        self.idle_level = _integer("idle_level", data.get("idle_level", 0), 0, 1)
+            raise Refusal(_line(data, "reference_lane", 1), "reference_lane %d has no receiver in variant %s"
+                          % (self.reference, self.variant))
+        self.slot_offset = top("slot_offset", 0, -2, 9)
+        if self.latency() > LATENCY_LIMIT_BITS:
+            raise Refusal(_line(data, "slot_offset", 1), "latency %d bit times exceeds the limit of %d"
+                          % (self.latency(), LATENCY_LIMIT_BITS))
+        self.good_frames = top("good_frames", 2, 1, 15)
+        self.idle_level = top("idle_level", 0, 0, 1)
         self.seeds = {self.seed}
 
         self.offset = [0] * LANES
+        self.offset_line = [1] * LANES
         self.enabled = list(self.present)
         self.lane_kind = ["data"] * LANES
-        for lane, setting in (data.get("lanes") or {}).items():
+        settings = data.get("lanes") or {}
+        if not isinstance(settings, dict):
+            raise Refusal(_line(data, "lanes", 1), "lanes: expected a mapping, got %r" % (settings,))
+        for lane, setting in settings.items():
             where = "lanes %r" % (lane,)
-            lane = _integer(where, lane, 0, LANES - 1)
-            _keys(where, setting, LANE_SETTING_KEYS)
-            self.offset[lane] = _integer(where + " offset_bits", setting.get("offset_bits", 0), -10000, 10000)
+            line = _line(settings, lane, 1)
+            lane = _integer(where, lane, 0, LANES - 1, line)
+            _keys(where, setting, LANE_SETTING_KEYS, line)
+            self.offset_line[lane] = _line(setting, "offset_bits", line)
+            self.offset[lane] = _integer(where + " offset_bits", setting.get("offset_bits", 0), -10000, 10000,
+                                         self.offset_line[lane])
             enabled = setting.get("enabled", True)
             if not isinstance(enabled, bool):
-                raise FormatError("%s enabled: %r is not true or false" % (where, enabled))
+                raise Refusal(_line(setting, "enabled", line), "%s enabled: %r is not true or false" % (where, enabled))
             self.enabled[lane] = enabled and self.present[lane]
             kind = setting.get("frame", "data")
             if kind not in ("data", "idle", "absent"):
-                raise FormatError("%s frame: %r is not data, idle or absent" % (where, kind))
+                raise Refusal(_line(setting, "frame", line), "%s frame: %r is not data, idle or absent" % (where, kind))
             self.lane_kind[lane] = kind
         if self.offset[self.reference]:
-            raise FormatError("the reference lane %d has offset 0, not %d" % (self.reference, self.offset[self.reference]))
+            raise Refusal(self.offset_line[self.reference], "the reference lane %d has offset 0, not %d"
+                          % (self.reference, self.offset[self.reference]))
 
         events = data.get("events")
         if not isinstance(events, list) or not events:
-            raise FormatError("event description: events must be a list of at least one event")
+            raise Refusal(_line(data, "events", 1), "events must be a list of at least one event")
         self.entries = []
         for position, item in enumerate(events):
             where = "events[%d]" % position
-            _keys(where, item or {}, EVENT_KEYS)
-            item = item or {}
-            repeat = _integer(where + " repeat", item.get("repeat", 1), 1, 100000)
+            line = _line(events, position, 1)
+            item = {} if item is None else item
+            _keys(where, item, EVENT_KEYS, line)
+            repeat = _integer(where + " repeat", item.get("repeat", 1), 1, 100000, _line(item, "repeat", line))
             event_seed = item.get("seed")
             if event_seed is not None:
-                self.seeds.add(_integer(where + " seed", event_seed, 0, 2 ** 31))
+                self.seeds.add(_integer(where + " seed", event_seed, 0, 2 ** 31, _line(item, "seed", line)))
             lanes = {}
-            for lane, entry in (item.get("lanes") or {}).items():
-                lane = _integer(where + " lanes", lane, 0, LANES - 1)
-                lanes[lane] = self.entry("%s lane %d" % (where, lane), entry or {})
+            entries = item.get("lanes") or {}
+            if not isinstance(entries, dict):
+                raise Refusal(_line(item, "lanes", line), "%s lanes: expected a mapping, got %r" % (where, entries))
+            for lane, entry in entries.items():
+                entry_line = _line(entries, lane, line)
+                lane = _integer(where + " lanes", lane, 0, LANES - 1, entry_line)
+                lanes[lane] = self.entry("%s lane %d" % (where, lane), {} if entry is None else entry, entry_line)
                 if self.lane_kind[lane] == "absent":
-                    raise FormatError("%s: lane %d is absent for the whole run" % (where, lane))
+                    raise Refusal(entry_line, "%s: lane %d is absent for the whole run" % (where, lane))
             for _ in range(repeat):
-                self.entries.append((event_seed, lanes, where))
+                self.entries.append((event_seed, lanes, where, line))
         self.events = len(self.entries)
         self.plan_lanes()
 
-    def entry(self, where, entry):
-        _keys(where, entry, ENTRY_KEYS)
+    def entry(self, where, entry, line):
+        _keys(where, entry, ENTRY_KEYS, line)
+
+        def at(key):
+            return _line(entry, key, line)
+
         kind = entry.get("frame", "data")
         if kind not in KINDS:
-            raise FormatError("%s: frame %r is not one of %s" % (where, kind, ", ".join(KINDS)))
+            raise Refusal(at("frame"), "%s: frame %r is not one of %s" % (where, kind, ", ".join(KINDS)))
         energies = entry.get("energies")
         if energies is not None:
             if not isinstance(energies, list) or len(energies) != CELLS:
-                raise FormatError("%s: energies must be a list of %d values" % (where, CELLS))
-            energies = [_integer(where + " energy", value, 0, 127) for value in energies]
+                raise Refusal(at("energies"), "%s: energies must be a list of %d values" % (where, CELLS))
+            energies = [_integer(where + " energy", value, 0, 127, at("energies")) for value in energies]
             if kind in ("idle", "absent"):
-                raise FormatError("%s: a %s frame carries no energies" % (where, kind))
+                raise Refusal(at("energies"), "%s: a %s frame carries no energies" % (where, kind))
         if "seed" in entry:
-            self.seeds.add(_integer(where + " seed", entry["seed"], 0, 2 ** 31))
+            self.seeds.add(_integer(where + " seed", entry["seed"], 0, 2 ** 31, at("seed")))
         if "xing" in entry:
-            _integer(where + " xing", entry["xing"], 0, 4095)
+            _integer(where + " xing", entry["xing"], 0, 4095, at("xing"))
         bits = entry.get("bits")
         if kind == "crc_error":
             bits = [CRC_ERROR_BIT] if bits is None else bits
             if not isinstance(bits, list) or not bits:
-                raise FormatError("%s: bits of a crc_error frame must be a list of frame bits" % where)
-            bits = [_integer(where + " bits", bit, 8, FRAME_BITS - 1) for bit in bits]
+                raise Refusal(at("bits"), "%s: bits of a crc_error frame must be a list of frame bits" % where)
+            bits = [_integer(where + " bits", bit, 8, FRAME_BITS - 1, at("bits")) for bit in bits]
         elif kind == "truncated":
-            bits = _integer(where + " bits", bits, 20, FRAME_BITS - 1)
+            bits = _integer(where + " bits", bits, 20, FRAME_BITS - 1, at("bits"))
         elif bits is not None:
-            raise FormatError("%s: bits given for a %s frame" % (where, kind))
+            raise Refusal(at("bits"), "%s: bits given for a %s frame" % (where, kind))
         words = entry.get("words")
         if kind == "slip":
-            words = _integer(where + " words", words, 1, 8)
+            words = _integer(where + " words", words, 1, 8, at("words"))
         elif words is not None:
-            raise FormatError("%s: words given for a %s frame" % (where, kind))
+            raise Refusal(at("words"), "%s: words given for a %s frame" % (where, kind))
         settle = entry.get("settle")
         if settle is not None:
             if kind not in LOSS_KINDS:
-                raise FormatError("%s: settle given for a %s frame, which keeps the alignment" % (where, kind))
-            settle = _integer(where + " settle", settle, 1, 100000)
+                raise Refusal(at("settle"), "%s: settle given for a %s frame, which keeps the alignment"
+                              % (where, kind))
+            settle = _integer(where + " settle", settle, 1, 100000, at("settle"))
         return dict(kind=kind, energies=energies, seed=entry.get("seed"), xing=entry.get("xing"),
-                    bits=bits, words=words or 0, settle=settle, explicit=True)
+                    bits=bits, words=words or 0, settle=settle, explicit=True, line=line)
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % ORBIT
@@ -213,6 +311,12 @@ class Run:
         low = -16 - BITS_PER_CORE_CYCLE * self.slot_offset
         high = 84 - BITS_PER_CORE_CYCLE * self.slot_offset
         for lane in range(LANES):
+            if not low <= self.offset[lane] <= high:
+                raise Refusal(self.offset_line[lane], "lane %d starts %d bits after the reference lane, outside "
+                              "%d to %d with SLOT_OFFSET %d" % (lane, self.offset[lane], low, high,
+                                                                self.slot_offset))
+
+        for lane in range(LANES):
             settle_until = -1
             outage = 0
             last_error = None
@@ -221,7 +325,7 @@ class Run:
                 event = period - self.lead
                 entry = None
                 if 0 <= event < self.events:
-                    event_seed, lanes, where = self.entries[event]
+                    event_seed, lanes, where, line = self.entries[event]
                     entry = lanes.get(lane)
                 if self.lane_kind[lane] != "data":
                     self.plans[lane][period] = Plan(self.lane_kind[lane])
@@ -229,7 +333,7 @@ class Run:
                 if entry is None and 0 <= event < self.events:
                     seed = self.seed if event_seed is None else event_seed
                     entry = dict(kind="data", energies=None, seed=seed, xing=None, bits=None, words=0,
-                                 settle=None, explicit=False)
+                                 settle=None, explicit=False, line=line)
                 if entry is None:
                     self.plans[lane][period] = Plan("idle")
                     continue
@@ -239,8 +343,8 @@ class Run:
                 # settle after a lost alignment: idle frames, or the outage goes on
                 if period <= settle_until and kind not in LOSS_KINDS:
                     if entry["explicit"]:
-                        raise FormatError("%s: the lane settles after a lost alignment until event %d, "
-                                          "so its frame is sent idle" % (place, settle_until - self.lead))
+                        raise Refusal(entry["line"], "%s: the lane settles after a lost alignment until "
+                                      "event %d, so its frame is sent idle" % (place, settle_until - self.lead))
                     self.plans[lane][period] = Plan("idle")
                     self.free.add(event)
                     continue
@@ -248,9 +352,9 @@ class Run:
                 if self.present[lane] and (kind in ERROR_KINDS or entry["xing"] is not None):
                     # a wrong crossing number also fails the next frame's sequence check
                     if last_error is not None and event < last_error + self.good_frames + 2:
-                        raise FormatError("%s: error frame %d events after the one of event %d; the lane "
-                                          "must pass probation first (%d events)"
-                                          % (place, event - last_error, last_error, self.good_frames + 2))
+                        raise Refusal(entry["line"], "%s: error frame %d events after the one of event %d; "
+                                      "the lane must pass probation first (%d events)"
+                                      % (place, event - last_error, last_error, self.good_frames + 2))
                     last_error = event
 
                 energies = entry["energies"]
@@ -271,12 +375,9 @@ class Run:
                 else:
                     outage = 0
                 if not low <= self.offset[lane] + shift <= high:
-                    raise FormatError("%s: lane %d starts %d bits after the reference lane, outside %d to %d "
-                                      "with SLOT_OFFSET %d" % (place, lane, self.offset[lane] + shift, low,
-                                                               high, self.slot_offset))
-            if not low <= self.offset[lane] <= high:
-                raise FormatError("lane %d: offset_bits %d outside %d to %d with SLOT_OFFSET %d"
-                                  % (lane, self.offset[lane], low, high, self.slot_offset))
+                    raise Refusal(entry["line"], "%s: lane %d starts %d bits after the reference lane, outside "
+                                  "%d to %d with SLOT_OFFSET %d" % (place, lane, self.offset[lane] + shift, low,
+                                                                    high, self.slot_offset))
 
     # frames and streams
 
@@ -374,8 +475,6 @@ class Run:
         (out / "events.yaml").write_text(description_text)
 
         latency = self.latency()
-        if latency > LATENCY_LIMIT_BITS:
-            raise FormatError("latency %d bit times exceeds the limit of %d" % (latency, LATENCY_LIMIT_BITS))
         try:
             map_name = self.map_path.resolve().relative_to(ROOT).as_posix()
         except ValueError:
@@ -440,6 +539,6 @@ def write_vectors(variant, description_path, out, map_path=None):
         text = Path(description_path).read_text()
     except OSError as error:
         raise FormatError("%s: cannot read: %s" % (description_path, error))
-    run = Run(text, variant, map_path)
+    run = Run(text, variant, map_path, str(description_path))
     run.write(out, description_path, text)
     return run

@@ -973,11 +973,10 @@ def test_vectors_refuses_description(tmp_path, name):
     assert not os.path.exists(os.path.join(output, "manifest.yaml"))
 
 
-@pytest.mark.xfail(strict=True, reason="a refused event description gives a message that names "
-                   "neither the file nor its line")
-@pytest.mark.parametrize("name", ["unknown_key", "offset_late"])
-def test_vectors_refusal_names_file(tmp_path, name):
+@pytest.mark.parametrize("name, line", [("unknown_key", 3), ("offset_late", 4), ("yaml_syntax", 5),
+                                        ("repeated_key", 5), ("settle_with_data", 8)])
+def test_vectors_refusal_names_file(tmp_path, name, line):
     result = run_kit("vectors", "--variant", "a", os.path.join(BLACKBOX, "refused", name + ".yaml"),
                      "-o", os.path.join(str(tmp_path), "out"))
     assert result.returncode == 2
-    assert name + ".yaml" in result.stdout + result.stderr
+    assert "%s.yaml:%d: " % (name, line) in result.stderr, result.stderr
