@@ -37,6 +37,12 @@ LATENCY_BITS = 1118
 LATENCY_LIMIT_BITS = 1152
 SKEW_LIMIT_BITS = 4
 BITS_PER_CORE_CYCLE = 8
+WORDS_PER_CORE_CYCLE = 2
+
+# word of the reference lane's first bit after slot zero with SLOT_OFFSET 0, as in the
+# specification's latency figure. Resync puts slot zero 2 SLOT_OFFSET words ahead of the
+# reference lane's rounded arrival, so every lane's arrival moves by that much.
+REFERENCE_WORD = 1
 
 # compared status flags and CRC where a lane relocks
 FREE_BITS = (13, 14) + tuple(range(368, 384))
@@ -424,7 +430,8 @@ class Run:
             lanes = []
             for lane in range(LANES):
                 shift[lane] += 4 * self.plans[lane][period].words
-                arrival = (self.offset[lane] + shift[lane]) // 4 + 1
+                arrival = REFERENCE_WORD + WORDS_PER_CORE_CYCLE * self.slot_offset \
+                    + (self.offset[lane] + shift[lane]) // 4
                 lanes.append(LaneInput(window=self.frame(lane, period), arrival=arrival))
             output = model.step(EventInput(lanes=lanes, host_enable=enable, slot_xing=self.xing(event),
                                            xing_valid=True, blank=event < 0, bank=0,

@@ -379,15 +379,44 @@ def test_expected_payload_matches_fields(vectors, case):
             assert frame[16:368] == container[352 * lane:352 * lane + 352], (lane, event)
 
 
-@pytest.mark.xfail(strict=True, reason="with SLOT_OFFSET other than 0 the expected frames mask a "
-                   "lane whose start offset the vector writer accepts as inside the window")
+def lane_masked_flags(directory):
+    header, rows = loader.read_frames(os.path.join(directory, "expected", "lane_00.frames"))
+    return [frame[13] for frame, mask in rows]
+
+
 @pytest.mark.parametrize("name", ["window_early_a", "window_late_a"])
 def test_accepted_offsets_are_not_masked(tmp_path, name):
     result = run_kit("vectors", "--variant", "a", os.path.join(BLACKBOX, name + ".yaml"),
                      "-o", str(tmp_path))
     assert result.returncode == 0, result.stderr
-    header, rows = loader.read_frames(os.path.join(str(tmp_path), "expected", "lane_00.frames"))
-    assert [frame[13] for frame, mask in rows] == ["0"] * len(rows)
+    assert lane_masked_flags(str(tmp_path)) == ["0"] * 2
+
+
+def offset_description(path, slot_offset, offsets):
+    lanes = "".join("  %d: {offset_bits: %d}\n" % (lane, offset) for lane, offset in offsets.items())
+    with open(path, "w") as handle:
+        handle.write("format: seafloor-tpg events 1\nseed: 4\nlead_events: 20\nslot_offset: %d\n"
+                     "lanes:\n%sevents:\n  - repeat: 2\n" % (slot_offset, lanes))
+
+
+@pytest.mark.parametrize("slot_offset", [-2, 0, 3, 9])
+def test_offset_range_follows_slot_offset(tmp_path, slot_offset):
+    low = -16 - 8 * slot_offset
+    high = 84 - 8 * slot_offset
+    path = os.path.join(str(tmp_path), "edges.yaml")
+    offset_description(path, slot_offset, {5: low, 6: low + 3, 7: high, 8: high - 1})
+    result = run_kit("vectors", "--variant", "a", path, "-o", os.path.join(str(tmp_path), "edges"))
+    assert result.returncode == 0, result.stderr
+    assert lane_masked_flags(os.path.join(str(tmp_path), "edges")) == ["0"] * 2
+
+    for offset in (low - 4, low - 1, high + 1, high + 4):
+        path = os.path.join(str(tmp_path), "outside_%d.yaml" % offset)
+        offset_description(path, slot_offset, {5: offset})
+        output = os.path.join(str(tmp_path), "outside_%d" % offset)
+        result = run_kit("vectors", "--variant", "a", path, "-o", output)
+        assert result.returncode == 2, (offset, result.stdout)
+        assert "outside_%d.yaml:6:" % offset in result.stderr
+        assert not os.path.exists(output)
 
 
 # captures of the output lanes
