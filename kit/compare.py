@@ -229,15 +229,17 @@ def compare(expected_dir, capture_dir, report_path=None):
     names = field_names(load_map_checked(manifest))
     events = int(manifest["events"])
 
-    expected = [read_frames(expected_dir / "expected" / ("lane_%02d.frames" % j), j) for j in range(OUT_LANES)]
-    for j, rows in enumerate(expected):
+    expected_paths = [expected_dir / "expected" / ("lane_%02d.frames" % j) for j in range(OUT_LANES)]
+    expected = [read_frames(path, j) for j, path in enumerate(expected_paths)]
+    for path, rows in zip(expected_paths, expected):
         if len(rows) != events:
-            raise FormatError("expected frames of lane %d hold %d events, the manifest %d" % (j, len(rows), events))
-    streams = [read_stream(Path(capture_dir) / "out" / ("lane_%02d.bits" % j), "out", j) for j in range(OUT_LANES)]
+            raise FormatError("%s: %d events, the manifest %d" % (path, len(rows), events))
+    capture_paths = [Path(capture_dir) / "out" / ("lane_%02d.bits" % j) for j in range(OUT_LANES)]
+    streams = [read_stream(path, "out", j) for j, path in enumerate(capture_paths)]
     timed = [stream.time_origin is not None for stream in streams]
     if any(timed) and not all(timed):
-        raise FormatError("time_origin_bits on lanes %s only; every capture or none must carry it"
-                          % [j for j in range(OUT_LANES) if timed[j]])
+        raise FormatError("%s: no time_origin_bits, which %s carries; every capture or none must carry it"
+                          % (capture_paths[timed.index(False)], capture_paths[timed.index(True)].name))
 
     results = [compare_lane(j, streams[j], expected[j], int(manifest["first_xing"]), names[j])
                for j in range(OUT_LANES)]

@@ -106,9 +106,9 @@ def diagnose(bits, markers, frames):
 
 
 def decode(variant, words_path, out, map_path=None, with_model=False, reference=0, enable=None):
+    pointer, words = read_words(words_path)
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
-    pointer, words = read_words(words_path)
 
     summary = []
     frame_lines = ["# seafloor-tpg spy frames 1"]

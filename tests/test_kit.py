@@ -326,7 +326,7 @@ def test_compare_unreadable(tmp_path, basic, capsys):
     path = capture / "out" / "lane_09.bits"
     path.write_text(re.sub(r"# time_origin_bits -?\d+\n", "", path.read_text()))
     assert main(["compare", str(basic), str(capture)]) == 2
-    assert "time_origin_bits on lanes" in capsys.readouterr().err
+    assert "lane_09.bits: no time_origin_bits" in capsys.readouterr().err
 
     capture = make_capture(basic, tmp_path / "dirty")
     path = capture / "out" / "lane_00.bits"

@@ -983,6 +983,7 @@ def test_spy_refuses_bad_file(spy_run, tmp_path, fault):
     result = run_kit("spy", "--variant", "a", path, "-o", os.path.join(str(tmp_path), "out"))
     assert result.returncode == 2, result.stdout + result.stderr
     assert "spy.txt" in result.stdout + result.stderr
+    assert not os.path.exists(os.path.join(str(tmp_path), "out"))
     if fault == "bad hex":
         assert re.search(r"\b41\b", result.stdout + result.stderr)
 
