@@ -23,9 +23,14 @@ Command                                                                      Res
 
 ``vectors`` takes the map ``maps/variant_a.json`` or ``maps/variant_b.json`` unless ``--map``
 names another. ``compare`` takes ``EXPECTED_DIR``, the directory that ``vectors`` wrote. Every
-command exits with status 0 when it succeeds and 2 when an input cannot be read or parsed, with a
-message that names the file and line. ``compare`` exits with status 1 when the capture differs
-from the expected frames in any way listed under `Verdict`_.
+command exits with status 0 when it succeeds and 2 when an input cannot be read, parsed or
+accepted. The message then goes to standard error as the command name, ``error:``, the file name
+and, where the fault lies on one line, the line number (``vectors: error: events.yaml:4: lane 5
+starts 85 bits after the reference lane, outside -16 to 84 with SLOT_OFFSET 0``). An event
+description that is refused, whether for its YAML syntax, a repeated or unknown key or a rule of
+`Event description`_, leaves ``DIR`` untouched, and so does a refused spy word file. ``compare``
+exits with status 1 when the capture differs from the expected frames in any way listed under
+`Verdict`_.
 
 
 Run time base
@@ -77,8 +82,17 @@ Lane setting       Default Contents
 
 Each lane's frames must start inside the arrival window of its event on every grid that the
 resync can give. The vector writer therefore refuses a start offset outside -16 - 8 ``SLOT_OFFSET``
-to 84 - 8 ``SLOT_OFFSET`` bit times, which leaves one word inside each edge of the window. The
-reference lane has offset 0.
+to 84 - 8 ``SLOT_OFFSET`` bit times. The reference lane has offset 0.
+
+The range follows from the Resync section of :doc:`specification`, which places slot zero
+2 ``SLOT_OFFSET`` words ahead of the reference lane's rounded arrival. At the phase of the latency
+figure the reference lane's first bit falls in word 1 + ``half`` after slot zero with
+``SLOT_OFFSET`` = 0 (Fixed latency section), so lane *L* arrives in word 1 + ``half`` +
+2 ``SLOT_OFFSET`` + floor(*d_L* / 4), with *d_L* including the words of every earlier ``slip``.
+The model is given this arrival with ``half`` = 0. The accepted offsets then put every lane in
+words -3 to 22, and the window spans words -4 to 24 (92 to 95 and 0 to 24), so one word is left at
+the early edge and two at the late edge for ``half`` and for a first bit late in the reference
+lane's word.
 
 Each item of ``events`` describes one event and may carry these keys:
 
@@ -90,8 +104,9 @@ Key         Contents
 ``lanes``   a mapping from lane number to the lane's frame in the event, see below
 =========== =========================================================================================
 
-The crossing number of event *n* is (``first_xing`` + 32 *n*) mod 3,564. A lane without an entry
-sends a ``data`` frame from the generator. A lane entry can carry:
+The crossing number of event *n* is (``first_xing`` + 32 *n*) mod 3,564, and the same rule with
+negative *n* and with *n* from ``events`` on gives the lead-in and tail frames their numbers. A
+lane without an entry sends a ``data`` frame from the generator. A lane entry can carry:
 
 ============ ==============================================================================================
 Key          Contents
@@ -119,7 +134,8 @@ Frame kind     On the wire
 ``absent``     no frame: the idle level for the 384 bits of the frame period
 ``no_marker``  the data frame with the marker inverted (``8'h43``), so the lane loses alignment
 ``slip``       ``words`` x 4 bits of idle level, then the data frame. The lane and all its later
-               frames arrive that much later, and the lane loses alignment
+               frames arrive that much later, and the lane loses alignment. The stream grows by
+               the inserted bits, and the tail frames are sent whole
 ============== ==================================================================================
 
 With ``repeat``, every event of the item has the same lane entries, and the generator gives each
@@ -140,6 +156,23 @@ sequence check of the next frame, because the receiver expects the successor of 
 received. The receiver returns to SCAN on a second failed frame in probation, which the model does
 not follow, so the vector writer refuses an error frame that comes less than ``GOOD_FRAMES`` + 2
 events after an earlier one on the same lane.
+
+The model gives these status flags for an error frame in event *n* on an enabled, LOCKED lane, from
+the Errors while locked section of :doc:`specification`:
+
+======================================================= ================ ============================
+Error frame                                             ``crc_error``    ``lane_masked``
+======================================================= ================ ============================
+``crc_error`` or ``truncated``, crossing number intact  event *n*        events *n* + 1 to
+                                                                         *n* + ``GOOD_FRAMES``
+``crc_error`` with an inverted bit in 8 to 19           none             events *n* to
+                                                                         *n* + ``GOOD_FRAMES``
+``xing`` other than the event's                         none             events *n* to
+                                                                         *n* + ``GOOD_FRAMES`` + 1
+======================================================= ================ ============================
+
+A damaged crossing number gives the cells a tag other than the slot crossing number, so they are
+masked in their own event and the event does not carry ``crc_error``.
 
 .. code-block:: yaml
 
@@ -216,8 +249,9 @@ Expected frames
 ===============
 
 ``expected/lane_NN.frames`` starts with the line ``# seafloor-tpg frames 1`` and the header lines
-``# lane NN``, ``# direction out`` and ``# events N``. Every further line holds one event, in
-event order from event 0:
+``# lane N``, ``# direction out`` and ``# events N``, with the numbers in decimal and not padded
+(``# lane 3``). Every further line holds one event, in event order from event 0, with the columns
+separated by one space:
 
 =========== ====================================================================================
 Column      Contents
@@ -233,11 +267,25 @@ the CRC field (bits 368 to 383), the captured frame must instead carry the good 
 bits 0 to 367.
 
 ``expected/fields.txt`` starts with ``# seafloor-tpg fields 1`` and then has one line per event
-and field of the variant's field table, with seven columns: event, output lane, first frame bit on
-that lane, width, kind (``cell`` or ``sum``), bin and rank (0 for a sum), and the value in hex. A
-cell field that straddles two lanes is listed once, on the lane of its first bit, and the first
-frame bit can then be followed past bit 367 into the payload of the next lane at bit 16. A sum
-field never straddles.
+and field, in event order and within an event in the offset order of the variant's field table.
+Its eight columns are separated by one space:
+
+====== ================================================================================
+Column Contents
+====== ================================================================================
+1      event number, decimal
+2      output lane of the field's first bit, decimal
+3      frame bit of the field's first bit on that lane (16 to 367), decimal
+4      width, 20 for a cell and 14 for a sum
+5      kind, ``cell`` or ``sum``
+6      bin, decimal
+7      rank, decimal (0 for a sum)
+8      value in hex without a prefix, the cell word or the sum, most significant bit first
+====== ================================================================================
+
+A cell field that straddles two lanes is listed once, on the lane of its first bit, and its bits
+past frame bit 367 continue in the payload of the next lane from bit 16. A sum field never
+straddles.
 
 
 Manifest
@@ -250,8 +298,10 @@ Key                       Contents
 ========================= ===============================================================================
 ``format``                ``seafloor-tpg manifest 1``
 ``variant``               ``a`` or ``b``
-``map``                   ``file`` (path from the repository root) and ``sha256`` of the map
-``events_file``           ``file`` and ``sha256`` of the event description
+``map``                   ``file`` and ``sha256`` of the map. ``file`` is the path from the repository
+                          root, or the path as given to ``--map`` for a map outside the repository
+``events_file``           ``file``, the name of the event description without its directory, and
+                          ``sha256`` of its text, which ``events.yaml`` holds
 ``seeds``                 every generator seed that the run used, in ascending order
 ``events``                number of events compared (event 0 to ``events`` - 1)
 ``lead_events``           frames ahead of event 0 on every lane
@@ -259,6 +309,10 @@ Key                       Contents
 ``first_xing``            crossing number of event 0
 ``reference_lane``        ``REF_LANE``
 ``lock_lanes``            lanes that must be locked before the measure, as a hex mask of 24 bits
+                          (``0x`` and 6 digits, bit *L* for lane *L*). It holds every lane that has a
+                          receiver in the variant and whose ``frame`` setting is not ``absent``.
+                          Lanes disabled by ``enabled: false`` are included, because their receivers
+                          lock whatever ``LANE_ENABLE`` holds
 ``register_writes``       list of ``{address: 0x...., data: 0x....}``, written in order before the
                           measure
 ``resync``                the measure, trim and resync steps of `Bring-up sequence`_: ``measure``
@@ -315,14 +369,35 @@ different       any other frame that differs under the care mask
 missing         the capture holds no whole frame of the event at the lane's alignment
 =============== ======================================================================================
 
-For a different frame the report names each differing field (crossing number, a status bit,
-cell energy or address bits of a bin and rank, a sum, unused payload bits or the CRC) with its
-first differing frame bit. The first 5 different frames of each lane are listed, and every one is
-counted.
+For a different or marked frame the report names each differing field with its first differing
+frame bit, once per field, in frame bit order. The first 5 such frames of each lane are listed,
+and every one is counted. The field names are:
 
-The start of each event's frame is known on every lane as a bit index into its capture. The skew
-of an event is the largest difference of these starts, in bit times, between the 16 lanes, and the
-skew of the run is the largest over the events that all 16 lanes hold. When the captures carry
+=============================== ===================================================================
+Field                           Frame bits
+=============================== ===================================================================
+``crossing number``             0 to 11
+``status blank``                12
+``status lane_masked``          13
+``status crc_error``            14
+``status bank``                 15
+``bin B rank R energy``         the 7 energy bits of the cell field of bin *B* and rank *R*
+``bin B rank R address``        the 13 address bits of that cell field
+``bin B sum``                   the 14 bits of the sum field of bin *B*
+``unused payload``              payload bits that no field covers
+``CRC``                         368 to 383, where the care mask covers them
+``CRC (not good)``              368 to 383, where the care mask leaves them free and the captured
+                                CRC is not the good CRC of bits 0 to 367
+=============================== ===================================================================
+
+*B* and *R* are decimal (``bin 4 rank 11 address``). A cell field that straddles two lanes has
+the same name on both.
+
+The start of each event's frame is known on every lane as a bit index into its capture. Its bit
+time is that index plus the capture's ``time_origin_bits``, or the index alone when the captures
+carry no origin. The skew of an event is the largest difference of these bit times between the 16
+lanes, so captures with different origins are compared on the run time base, and the skew of the
+run is the largest over the events that all 16 lanes hold. When the captures carry
 ``time_origin_bits``, the latency of a lane is the bit time at which the last bit of an event's
 frame ends, less 384 times the event number, and the latency of the run is that of the latest
 lane. A lane that is later than the others therefore moves the latency even when the skew is
@@ -363,14 +438,18 @@ Key                              Contents
 Lane key                         Contents
 ================================ ===================================================================
 ``lane``                         output lane
-``alignment_bit``                capture bit index of the first whole frame, null if none found
+``alignment_bit``                capture bit index (0 to 383) of the first whole frame at the
+                                 lane's alignment, which can be a frame before event 0, null if
+                                 no alignment is found
 ``exact``, ``different``,        frame counts of the four classes, which add up to ``events``
 ``marked``, ``missing``
 ``latency_bits``                 latency of the lane, or null
 ``differences``                  up to 5 entries ``{event, marked, fields}``, each field as
                                  ``{field, bit, expected, captured}`` with bit the first differing
-                                 frame bit and the two bit values there. A CRC that is free but not
-                                 good is listed as field ``CRC (not good)`` with the captured CRC
+                                 frame bit and the two bit values there. ``marked`` is true for a
+                                 frame with the complemented CRC. The entry ``CRC (not good)`` has
+                                 ``bit`` 368, ``expected`` null and ``captured`` the captured CRC
+                                 as an integer
 ================================ ===================================================================
 
 
@@ -399,20 +478,40 @@ words (``pointer_start`` 0x000) gives every lane's whole capture of 1,024 bits.
 File                   Contents
 ====================== ==============================================================================
 ``lane_NN.bits``       the received bits of lane NN in the stream format (``direction in``), from
-                       the first word read to the first word not read
+                       the first word read to the first word not read. A lane of a group that was
+                       not read has no file
 ``frames.txt``         every whole frame found, one line each
-``summary.yaml``       per lane: first word read, words, bits, ones, marker positions, inverted
-                       markers (``8'h43``), frames with good and bad CRC, crossing numbers of the
-                       good frames, and a diagnosis
+``summary.yaml``       the decoder's findings per lane, see below
 ``expected/``          with ``--model``, the expected output frames of the captured events, in the
                        format of `Expected frames`_
 ====================== ==============================================================================
 
 The decoder searches every bit position for the marker ``8'hBC`` and takes each one that leaves
-384 bits in the capture as a frame start. ``frames.txt`` starts with ``# seafloor-tpg spy frames
-1`` and has one line per frame with six columns: lane, bit index of the marker in the lane's
-stream, ``good`` or ``bad`` for the CRC, crossing number in decimal, the 48 energies as 84 hex
-digits (cell 0 first, 7 bits each) and the whole frame as 96 hex digits.
+384 bits in the capture as a frame start, whatever its CRC. ``frames.txt`` starts with
+``# seafloor-tpg spy frames 1`` and has one line per frame, lane by lane and in bit order, with six
+columns separated by one space: lane, bit index of the marker in the lane's stream, ``good`` or
+``bad`` for the CRC, crossing number in decimal, the 48 energies as 84 hex digits (cell 0 first,
+7 bits each) and the whole frame as 96 hex digits.
+
+``summary.yaml`` is YAML with the keys ``format`` (``seafloor-tpg spy summary 1``),
+``pointer_start`` (an integer) and ``lanes``, a list of 24 entries in lane order with these keys:
+
+==================== ============================================================================
+Lane key             Contents
+==================== ============================================================================
+``lane``             input lane, 0 to 23
+``first_word``       the first word of the lane's group that was read, null if none was
+``words``            words from ``first_word`` up to the first word not read, 0 to 256
+``bits``             4 ``words``, the length of ``lane_NN.bits``
+``ones``             number of 1 bits
+``markers``          bit index of every marker ``8'hBC``, including those too close to the end
+                     to start a whole frame
+``inverted_markers`` number of bit positions that hold ``8'h43``
+``good_frames``      frames with a good CRC
+``bad_frames``       frames with a bad CRC
+``crossing_numbers`` crossing numbers of the good frames, in bit order
+``diagnosis``        one word from the table below
+==================== ============================================================================
 
 With ``--model``, each crossing number that a good frame carries on the reference lane (option
 ``--reference-lane``, default 0) makes one event. The good frame of each lane with that crossing
