@@ -9,7 +9,7 @@ from .frames import (ADDRESS_BITS, CELLS, CELL_WORD_BITS, CONTAINER_BITS, ENERGY
 
 __all__ = ["crc16_ccitt_false", "build_input_frame", "load_map", "TpgMap", "Bin", "Field",
            "LaneInput", "EventInput", "EventOutput", "LaneEntry", "Receiver", "Model",
-           "cell_key", "core_reset_effect", "key_energy", "key_local_id"]
+           "cell_key", "core_reset_effect", "key_energy", "key_local_id", "SCAN_FRAMES"]
 
 NUM_LANES = 24
 TABLE_DEPTH = 128
@@ -31,9 +31,17 @@ OUT_START = 88
 PAYLOAD_START = OUT_START + 2
 PAYLOAD_BYTES = LANE_PAYLOAD_BITS // 8
 
+SCAN = "SCAN"
 HUNT = "HUNT"
 PROBATION = "PROBATION"
 LOCKED = "LOCKED"
+
+# a rescan from probation judges at least 19 taps (acquisition, 16 sweep taps and 2 on the upper
+# edge), each in a phase window of its own, so HUNT can take no frame before the 20th after the
+# failed one
+SCAN_FRAMES = 19
+# HUNT frames without success, the frame whose marker was missed included, before the time-out
+HUNT_FRAMES = 8
 
 
 def cell_key(energy, local_id):
@@ -233,8 +241,9 @@ def _normal_arrival(arrival):
 
 
 class Receiver:
-    # frame-level view of one lane receiver; SCAN is folded into HUNT, so a hunt
-    # succeeds on the first frame with a marker and a good CRC
+    # frame-level view of one lane receiver. The scan after a reset or a HUNT time-out is folded
+    # into HUNT, so a hunt succeeds on the first frame with a marker and a good CRC. The rescan
+    # from probation holds the lane for SCAN_FRAMES frames, the fewest that the scan can take
 
     def __init__(self, poly=CCITT_POLY):
         self.poly = poly
@@ -247,6 +256,9 @@ class Receiver:
         self.good = 0
         self.expected = None
         self.arrival = None
+        self.failed = False
+        self.hunted = 0
+        self.scan_left = 0
 
     def count(self, name):
         self.counters[name] = min(self.counters[name] + 1, COUNTER_MAX)
@@ -255,15 +267,41 @@ class Receiver:
         for name in self.counters:
             self.counters[name] = 0
 
-    def _lose(self):
-        if self.state in (PROBATION, LOCKED):
-            self.count("lock_losses")
+    def _scan(self):
         self.reset()
+        self.state = SCAN
+        self.failed = True
+        self.scan_left = SCAN_FRAMES
+
+    def _fail_in_probation(self):
+        # the second failed frame since the scan or the last lock scans again
+        if self.failed:
+            self._scan()
+        else:
+            self.failed = True
+
+    def _lose(self):
+        self.count("lock_losses")
+        if self.state == PROBATION and self.failed:
+            self._scan()
+            return
+        probation = self.state == PROBATION
+        self.reset()
+        if probation:
+            self.failed = True
+            self.hunted = 1
 
     def receive(self, window, arrival=0, reset=False, good_frames=GOOD_FRAMES_DEFAULT):
         entry = LaneEntry()
         if reset:
             self.reset()
+            return entry
+
+        # every frame of the scan is used up judging taps
+        if self.state == SCAN:
+            self.scan_left -= 1
+            if not self.scan_left:
+                self.reset()
             return entry
 
         arrival = _normal_arrival(arrival)
@@ -277,6 +315,12 @@ class Receiver:
                 self.arrival = arrival
                 if self.good >= good_frames:
                     self.state = LOCKED
+                    self.failed = False
+            else:
+                # the time-out scans again, which ends the count of failed frames
+                self.hunted += 1
+                if self.hunted >= HUNT_FRAMES:
+                    self.failed = False
             return entry
 
         # the receiver looks for the marker where the last frame ended
@@ -305,10 +349,14 @@ class Receiver:
             if not good:
                 self.state = PROBATION
                 self.good = 0
-        else:
-            self.good = self.good + 1 if good else 0
+        elif good:
+            self.good += 1
             if self.good >= good_frames:
                 self.state = LOCKED
+                self.failed = False
+        else:
+            self.good = 0
+            self._fail_in_probation()
         return entry
 
 
