@@ -20,7 +20,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.frames import build_input_frame, flip_bits, frame_hex, put_bits, truncate_frame  # noqa: E402
 from model.crc import crc16_bits  # noqa: E402
-from model.tpg_model import EventInput, LaneInput, Model  # noqa: E402
+from model.tpg_model import SCAN_FRAMES, EventInput, LaneInput, Model  # noqa: E402
 
 LANES = 24
 OUT_LANES = 16
@@ -312,6 +312,7 @@ class Scenario:
         self.blind_heads = []
         self.blind_lanes = []
         self.energy_override = {}
+        self.hunt_frames = []
 
     def xing(self, event):
         return (self.first_xing + 32 * event) % 3564
@@ -420,6 +421,26 @@ class Scenario:
                 self.marginal[lane] = (event - self.shift[lane], int(item["every"]), int(low), int(high))
             self.relock_bounds = {key: value + 3 * 96 * (self.good_frames - 2)
                                   for key, value in RELOCK_BOUND_MARGINAL_WORDS.items()}
+            return
+
+        if kind == "probation_failures":
+            # one lane frame from event at on for each entry: a cell bit or a marker bit flipped,
+            # or a good frame. The model holds the lane for SCAN_FRAMES frames after the second
+            # failure in probation, so the frames are exact up to its relock and in a relock
+            # window from there, counted from the first failure against the marginal bound
+            lane = self.relock_lane(lanes, item)
+            m = event - self.shift[lane]
+            for k, name in enumerate(item["frames"]):
+                if name != "good":
+                    self.errors[lane][m + k] = [{"crc": 200, "marker": 2}[name]]
+                if name == "marker":
+                    # HUNT searches the rest of the frame, so its cells carry no marker pattern
+                    self.energy_override[(lane, m + k)] = dict.fromkeys(range(CELLS), 0)
+                    self.hunt_frames.append((lane, m + k))
+            self.disturb[lane] = (m, 0.0, 0.0, 0)
+            first = event + len(item["frames"]) + SCAN_FRAMES + max(self.good_frames, 1)
+            bound = RELOCK_BOUND_MARGINAL_WORDS["phase_jump"] + 3 * 96 * (self.good_frames - 2)
+            self.relock_window(lane, first, event, bound)
             return
 
         if kind == "xing_error":
@@ -955,6 +976,10 @@ class Scenario:
             self.action(item)
         draws = self.rng.getstate()
         self.finish_frames()
+        for lane, m in self.hunt_frames:
+            stream = self.frames[lane][m] << 8 | self.frames[lane][m + 1] >> (FRAME_BITS - 8)
+            if any(stream >> (FRAME_BITS - start) & 0xFF == MARKER_PATTERN for start in range(1, FRAME_BITS)):
+                raise ValueError("lane %d frame %d carries a marker pattern that HUNT would track" % (lane, m))
         if self.blind_heads:
             self.make_blind_heads()
             self.rng.setstate(draws)
