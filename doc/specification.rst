@@ -371,8 +371,9 @@ commit cd06d69 took tap 85 for the eye that ends at tap 127 and failed it.
 
 A relock after a loss of lock starts in HUNT at the current tap without a frame phase. Reset (of
 the lane or of its word domain) starts in SCAN. In PROBATION, as in LOCKED, a frame whose marker is
-missing at the expected position returns the lane to HUNT and counts a lock loss. CRC, sequence and
-window errors are counted only for frames that arrive while the lane is LOCKED.
+missing at the expected position counts a lock loss and returns the lane to HUNT, or to SCAN when it
+is the second failed frame in PROBATION. CRC, sequence and window errors are counted only for frames
+that arrive while the lane is LOCKED.
 
 
 Marker search
@@ -695,6 +696,54 @@ and was never delivered again, so that run failed. In ``bracket_39`` the tap rea
 39-tap move was judged in two frames. In ``bracket_87`` the 82-tap move from tap 86 to tap 4 took
 two frames, because tap 86 failed where the phase window passed, early in its frame, and the
 40-tap move to tap 46 took three.
+
+
+Receiver in the model
+---------------------
+
+The model follows the receiver frame by frame, with the counters, the mask and the crossing
+sequence of the receiver, but it has no delay line. It takes no time for the scan after a reset
+or a HUNT time-out and locks on the first frames that a good tap would pass, so the receiver can
+still be masked where the model delivers. The testbench compares such a relock in a relock window,
+in which every event must match the frames with the lane delivered or those with it masked, and
+the lane must not be masked again once it is delivered.
+
+The rescan from probation is modelled. The model counts the failed frames in PROBATION since the
+last scan or lock, and the second one sends the lane to SCAN for the next 19 frames, in which the
+lane is masked and no frame is judged. HUNT then takes the 20th frame after the failed one, with a
+new crossing sequence and arrival. The count is cleared when the lane locks, and also when HUNT has
+gone 8 frames without a good frame (the frame whose marker was missed included), because the
+receiver then times out and scans. The scan cannot take fewer than 19 frames. It judges at least
+19 taps (the acquisition at tap 0, the 16 sweep taps from 0 to 120 and two taps above the
+best run), each at the end of a frame or where the phase window passes, and the search of a tap
+is armed only by a word outside the window, so no two taps are judged in one window. An
+acquisition at any other tap adds at least 4 frames for each tap that failed before it. The lane therefore leaves
+the scan no earlier than the model has it, and the testbench compares every event up to the
+model's relock in full.
+
+The scenario ``probation_rescan`` ends the lock of lane 5 with a CRC error and then fails two
+frames in probation, by CRC with a good frame between them (``crc``) or by two lost markers with a
+frame taken by HUNT between them (``marker``). The frames that HUNT searches carry zero cells, and
+the scenario is refused if such a frame holds a marker pattern. The lane leaves the old tap within
+five frames of the first failed frame, inside the 2 x (8 + 1) frames of a marginal old tap, so the
+relock is counted from the first bit of that frame against the bound of 7,130 words. At commit
+f3b6319 (``tb/top/run_top.py --variants a b --tests probation_rescan --latency 1118``, CI and long
+forms) every run passed with no event differing, every event up to the model's relock (event 206
+in ``crc``, 205 in ``marker``) compared in full, the masked events read during the scan inside the
+model's range, the CRC errors and lock losses read after it equal to the model's, and the latency
+at 1,118 bit times. The receiver judged 19 taps in every run and relocked at tap 36 in A and 38 in
+B. Relock times are in words:
+
+========== ===== ===== ======= ======= =====
+Run        A, CI B, CI A, long B, long Bound
+========== ===== ===== ======= ======= =====
+``crc``    4,526 4,526 4,334   4,430   7,130
+``marker`` 4,334 4,334 4,142   4,238   7,130
+========== ===== ===== ======= ======= =====
+
+With the model before the rescan, which delivered the lane again from the third frame after the
+second failure, both runs fail on both variants in events 187 to 205 (``crc``) and 186 to
+204 (``marker``), where the receiver is still scanning, and in the masked-event count.
 
 
 Event timing

@@ -243,7 +243,7 @@ def _normal_arrival(arrival):
 class Receiver:
     # frame-level view of one lane receiver. The scan after a reset or a HUNT time-out is folded
     # into HUNT, so a hunt succeeds on the first frame with a marker and a good CRC. The rescan
-    # from probation holds the lane for SCAN_FRAMES frames, the fewest that the scan can take
+    # from probation holds the lane for SCAN_FRAMES frames, no more than any scan takes
 
     def __init__(self, poly=CCITT_POLY):
         self.poly = poly
