@@ -3,9 +3,9 @@
 Since 236d640 the receiver sends a lane back to the scan from tap 0 on the second failed frame in
 probation since the last scan or lock. The model did not. It restarted the good-frame count on
 every failed frame in probation and went to HUNT on a lost marker, so it delivered the lane again
-from the third frame after the second failure, while the receiver was still scanning. Every
-scenario that failed frames in probation kept them inside a relock window or behind quiet
-frames, so no run showed the difference.
+from the third frame after the second failure, while the receiver was still scanning. No earlier
+scenario failed two frames in probation outside a relock window or quiet frames, so no run showed
+the difference (`lane_marginal_tap` fails them inside its relock window).
 
 The model now counts the failed frames in probation as the receiver does and, on the second, holds
 the lane in SCAN for 19 frames, the fewest in which the scan can judge its 19 taps (derivation in
