@@ -455,10 +455,16 @@ module tb_top #(
   int grid_event = -1;
   int grid_words = 0;
 
+  // a half move that moves slot zero as well: the frame on the wire is cut, and the output
+  // resumes with compared event half_regrid on the new grid
+  int half_regrid = -1;
+
   initial begin
     int value;
     if ($value$plusargs("grid_event=%d", value))
       grid_event = value;
+    if ($value$plusargs("half_regrid=%d", value))
+      half_regrid = value;
     if ($value$plusargs("grid_words=%d", value))
       grid_words = value;
     if ($value$plusargs("xing_trim=%d", value))
@@ -539,9 +545,11 @@ module tb_top #(
   end
 `endif
 
-  // a move of half alone: the last resync, near its nominal slot 47, loaded slot 0 after slot 47
-  // with the slot-zero pulse kept, and half went from half_from to half_to
-  task automatic half_jump_check(input int half_from, input int half_to, input real nominal_ps);
+  // a move of half: the last resync, near its nominal slot 47, loaded slot 0 after slot 47 with the
+  // slot-zero pulse kept (or slot load with the pulse suppressed), and half went from half_from
+  // to half_to
+  task automatic half_jump_check(input int half_from, input int half_to, input real nominal_ps,
+                                 input int load);
 `ifdef TB_NO_INTERNALS
     fail("half move: the slot counter cannot be observed in this build");
 `else
@@ -551,9 +559,9 @@ module tb_top #(
     if (resync_jump_ps < 0.0 || resync_jump_ps - nominal_ps > 8.0 * WORD_PS
         || nominal_ps - resync_jump_ps > 8.0 * WORD_PS)
       fail($sformatf("half move: no resync load within 8 words of %0.0f ns", nominal_ps / 1000.0));
-    else if (resync_slot_before != 47 || resync_slot_after != 0 || !resync_pulse)
-      fail($sformatf("half move: the slot counter jumped (slot %0d to %0d, slot-zero pulse %0d)",
-                     resync_slot_before, resync_slot_after, resync_pulse));
+    else if (resync_slot_before != 47 || resync_slot_after != load || resync_pulse != (load == 0))
+      fail($sformatf("half move: slot %0d to %0d, slot-zero pulse %0d, expected slot 47 to %0d with pulse %0d",
+                     resync_slot_before, resync_slot_after, resync_pulse, load, load == 0));
     if (resync_half_before != half_from || resync_half_after != half_to)
       fail($sformatf("half move: half went from %0d to %0d, expected %0d to %0d", resync_half_before,
                      resync_half_after, half_from, half_to));
@@ -1924,8 +1932,8 @@ module tb_top #(
       else if (command == "resync_check")
         resync_check();
       else if (command == "half_jump_check") begin
-        void'($fscanf(fd, "%d %d %d", a, b, c));
-        half_jump_check(a, b, c);
+        void'($fscanf(fd, "%d %d %d %d", a, b, c, d));
+        half_jump_check(a, b, c, d);
       end
       else if (command == "resync_refused_check") begin
         // the refusal is sticky and the slot crossing number stays valid; REF_LANE goes back
@@ -2161,11 +2169,11 @@ module tb_top #(
       found = {found, $sformatf(" %0d zero bits,", zeros)};
 
     // the order that the specification gives
-    stated = $sformatf(" %0d whole on the old grid,", first_event + first);
+    stated = $sformatf(" %0d %0s on the old grid,", first_event + first, half_regrid >= 0 ? "marked" : "whole");
     k = frame_last_bit(j, first) + 1;
     for (int m = first + 1; m <= last; m++) begin
       end_bit = frame_last_bit(j, m) + 4 * grid_words;
-      if (end_bit - (FRAME_BITS - 1) < k)
+      if (end_bit - (FRAME_BITS - 1) < k || m < half_regrid)
         continue;
       if (end_bit - (FRAME_BITS - 1) > k)
         stated = {stated, $sformatf(" %0d zero bits,", end_bit - (FRAME_BITS - 1) - k)};

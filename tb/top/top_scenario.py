@@ -230,6 +230,7 @@ class Scenario:
 
         self.commands = []
         self.grid_move = None
+        self.half_regrid = None
         self.spy_armed = False
         self.spy_end_ps = 0.0
         self.lane_setup()
@@ -559,6 +560,7 @@ class Scenario:
             # is compared one word later or earlier
             offset = int(item["offset"])
             before, after = (int(value) for value in item["half"])
+            load = int(item.get("load", 0))
             if "trim" in item:
                 # a trim of 3 from 0 keeps the rounding and takes 3 words off the rounded arrival
                 if int(item["trim"]) != 3:
@@ -573,11 +575,26 @@ class Scenario:
                     raise ValueError("lane %d does not arrive a whole number of crossings from lane %d"
                                      % (lane, self.ref_lane))
                 setting = (REG_REF_LANE, lane)
-            step = round(words) - 2 * (offset - self.slot_offset)
-            if {before, after} != {0, 1} or step != after - before:
-                raise ValueError("SLOT_OFFSET %d with register %04x at %d moves slot zero by %d words, not from half %d to %d"
-                                 % (offset, setting[0], setting[1], step, before, after))
-            land = self.event_time(event - 1, 20)
+            zero = (before + round(words) - 2 * (offset - self.slot_offset)) % 96
+            if {before, after} != {0, 1} or zero % 2 != after or (48 - zero // 2) % 48 != load:
+                raise ValueError("SLOT_OFFSET %d with register %04x at %d puts slot zero at word %d, not a load of slot %d from half %d to %d"
+                                 % (offset, setting[0], setting[1], zero, load, before, after))
+
+            # A load of slot 1 to 8 (slot zero 2 to 16 words earlier) or 25 to 47 (2 to 46 words
+            # later) cuts the frame on the wire, and the read side resumes at the first frame start
+            # after it sees regrid low, cleared at the first slot 0 after the cut frame ends. That
+            # slot 0 is the first of the new grid for loads 1 to 8 and the second for 25 to 47, and
+            # both give the frame of event on the new grid. That frame is blank, because for a load
+            # below READ_START it is the stretched last event of the old grid, which was in the
+            # pipeline at the jump, and otherwise its crossing number is seeded in its own read.
+            # Loads 9 to 24 resume a frame later and are not made
+            moved = zero // 2 * 2 if zero < 48 else zero // 2 * 2 - 96
+            if 9 <= load <= 24:
+                raise ValueError("a load of slot %d resumes the output one event after the move" % load)
+
+            # a word domain in reset does not answer the measure, so the resync waits 255 core cycles
+            # for it and arms the jump 6 later; landing at slot 0 five events early arms it near slot 22
+            land = self.event_time(event - 6, 0) if item.get("measure_timeout") else self.event_time(event - 1, 20)
             self.at(land - WRITE_ISSUE_PS - 3 * TRANSFER_PS, "read %04x %04x 0080 01" % (REG_STATUS, before << 7))
             self.write_at(land - 2 * TRANSFER_PS, *setting)
             self.write_at(land - TRANSFER_PS, REG_SLOT_OFFSET, offset & 0x3F)
@@ -585,15 +602,17 @@ class Scenario:
             check_ps = land - WRITE_ISSUE_PS + TRANSFER_PS
             self.at(check_ps, "resync_check")
             self.at(check_ps + 1, "read %04x %04x 0080 01" % (REG_STATUS, after << 7), attached=True)
-            self.at(check_ps + 2, "half_jump_check %d %d %d" % (before, after, round(self.event_time(event - 1, 47))),
-                    attached=True)
+            self.at(check_ps + 2, "half_jump_check %d %d %d %d" % (before, after, round(self.event_time(event - 1, 47)),
+                                                                    load), attached=True)
             self.blank[event - 1] = True
             self.blank[event] = True
             self.unseeded[event] = True
             for n in (event - 2, event - 1, event):
                 for j in range(OUT_LANES):
                     self.mode[n][j] = MODE_HALF
-            self.move_grid(event, 0, after - before)
+            if load:
+                self.half_regrid = event - self.first
+            self.move_grid(event, -moved, moved + after - before)
             return
 
         if kind == "resync_refused":
@@ -1135,6 +1154,8 @@ class Scenario:
         if self.grid_move:
             plusargs["grid_event"] = self.grid_move[0] - self.first
             plusargs["grid_words"] = self.grid_move[1]
+        if self.half_regrid is not None:
+            plusargs["half_regrid"] = self.half_regrid
         if self.relock:
             plusargs["relock_lane"] = self.relock[0]
             plusargs["relock_bound"] = self.relock[3]
