@@ -310,7 +310,11 @@ def main():
             errors = [line.rstrip() for line in Path(log).read_text(errors="replace").splitlines()
                       if "ERROR" in line]
             other = [line for line in errors if not line.endswith(case.get("miss_error", ""))]
-            if verdict == "FAIL" and case.get("miss_error") and (other or not errors):
+            # with miss_first_error only the first error line is fixed, for a fault whose later
+            # errors follow from the first
+            if case.get("miss_first_error") and not (errors and errors[0].endswith(case["miss_first_error"])):
+                other = errors or ["no error line"]
+            if verdict == "FAIL" and (case.get("miss_error") or case.get("miss_first_error")) and (other or not errors):
                 reason = "fails beyond its listed miss; " + reason
             elif verdict == "FAIL":
                 verdict, reason = "MISS", "listed miss, %s; %s" % (case["listed_miss"].strip(), reason)
