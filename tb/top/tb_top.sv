@@ -545,9 +545,8 @@ module tb_top #(
   end
 `endif
 
-  // a move of half: the last resync, near its nominal slot 47, loaded slot 0 after slot 47 with the
-  // slot-zero pulse kept (or slot load with the pulse suppressed), and half went from half_from
-  // to half_to
+  // a move of half: the last resync, near its nominal slot 47, loaded slot load after slot 47, with
+  // the slot-zero pulse kept only for a load of 0, and half went from half_from to half_to
   task automatic half_jump_check(input int half_from, input int half_to, input real nominal_ps,
                                  input int load);
 `ifdef TB_NO_INTERNALS

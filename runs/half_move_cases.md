@@ -1,0 +1,147 @@
+# Half move cases, at 674a22a
+
+Three scenarios extend `half_move` to the cases that it left out. Each moves `half` in traffic
+with a resync whose load comes at slot 47 of event 179, so the frame on the wire is that of event
+178. Every output lane is checked as one stream from the start of event 178 on the old grid to the
+end of event 180 on the new one, every later frame is compared with the model at the new position,
+and frames that differ from the expected one and pass the CRC are counted and must be zero. The
+testbench also asserts the slot counter's load, the slot-zero pulse of the jump's slot 47 and
+`half` on both sides of the load.
+
+| Scenario | Runs | What changes beside `half` |
+|---|---|---|
+| `half_move_regrid` | `rise_later`, `rise_earlier`, `fall_later`, `fall_earlier` | slot zero moves one core cycle, so the counter loads slot 47 or slot 1 |
+| `half_move_word_reset` | `left_rise`, `left_fall`, `right_rise`, `right_fall`, `right_fall_after_measure` | the host holds one word domain in reset from 22 events before the jump to 12 after it |
+| `half_move_side_phase` | `rise`, `fall` | the right edge clock is 2 steps (521 ps) behind, the largest lag the divider check accepts |
+
+## Slot zero and half at once
+
+| Run | Setting | `SLOT_OFFSET` | Load | half | Output |
+|---|---|---:|---:|---|---:|
+| `rise_later` | `REF_LANE` 1, three words after lane 0 | 0 | 47 | 0 to 1 | +3 words |
+| `rise_earlier` | `REF_LANE` 1 | 0 to 2 | 1 | 0 to 1 | -1 word |
+| `fall_later` | `XING_TRIM` 0 to 3 | 0 to -2 | 47 | 1 to 0 | +1 word |
+| `fall_earlier` | `XING_TRIM` 0 to 3 | 0 | 1 | 1 to 0 | -3 words |
+
+The specification gives no output stream for this case, so it was derived from the Resync rules.
+The frame on the wire at the jump is cut and sent to its end on the old position with its CRC
+complemented. The read side takes the change as a grid move and resumes at the first frame start
+after it sees `regrid` low, which is cleared at the first slot 0 after the cut frame ends. After a
+load of slot 47 that is the second slot 0 of the new grid, after a load of slot 1 the first. Both
+give the frame of event 180 on the new grid, and that frame is blank. After the load of slot 47
+the crossing number of event 180 is seeded in its own read. After the load of slot 1 the frame
+at that position belongs to the stretched last event of the old grid, which reads the frame of
+event 180 and seeds the crossing number but was in the pipeline at the jump. The expected stream
+is therefore 178 marked on the old grid, zeros, and 180 whole on the new grid.
+
+A first version of the scenario read the sentence "the first event of the new grid is sent with
+its data" as applying to that frame and expected event 180 with its data after the load of slot 1.
+Both `earlier` runs then failed on both variants with a blank frame of the right crossing number
+(first wrong bit 12, the status nibble) on all 16 lanes. The rule that the events in the pipeline
+at the jump are sent blank covers that frame, so the scenario was corrected, not the RTL. The
+specification would be clearer if it named the first frame sent after a load of slot 1 to 8.
+
+All eight runs pass with the derived stream. The move from 0 to 1 passes here although the move of
+`half` alone from 0 to 1 resumes a frame late, because a grid move holds the read side on `regrid`
+and not on the read target.
+
+```
+[152396 ns] resync load 5.2 words from its nominal slot 47: slot 47 to 47, slot-zero pulse 0, half 0 to 1
+HALF event 178, lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15: 178 marked on the old grid, 396 zero bits, 180 whole on the new grid
+[152396 ns] resync load 4.2 words from its nominal slot 47: slot 47 to 1, slot-zero pulse 0, half 1 to 0
+HALF event 178, lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15: 178 marked on the old grid, 372 zero bits, 180 whole on the new grid
+```
+
+## Word domain in reset
+
+The reference lane and the lane that `REF_LANE` moves to lie in the other domain (lanes 12 and 13
+for a left reset, lane 0 and the trim for a right reset). The domain in reset does not answer the
+measure of the resync, so the resync waits for the 255-cycle time-out and arms the jump 6 cycles
+after it. The command therefore lands at slot 0 of event 174, and the load check confirms that the
+jump still came at slot 47 of event 179. The read side of the domain in reset keeps its counter,
+so every output lane must make the move of `half_move`. The moves from 1 to 0 pass on both sides
+and both variants, and the moves from 0 to 1 fail with exactly the error line of `half_move_rise`.
+
+The run `right_fall_after_measure` makes one more measure before the reset, and its resync landed
+five events early on both variants:
+
+```
+[148063 ns] resync load -475.8 words from its nominal slot 47: slot 47 to 0, slot-zero pulse 1, half 1 to 0
+[148063 ns] ERROR half move: no resync load within 8 words of 144986 ns
+```
+
+The start-up makes one measure and one resync, so the request level of the arrival handshake is
+even when the other runs assert the reset. `sync_snapshot` clears its acknowledge in reset. With
+an odd level the acknowledge is cleared away from the request, and the next request toggles back
+to the cleared level, so the core reads the domain as answered at once, with every lane invalid,
+and the measure ends without its time-out. The arrivals are the same as after a time-out, but the
+jump lands in another event, depending on how many measures and resyncs came before the reset.
+The run stays as a listed miss fixed by its first error line (`miss_first_error`), because every
+later error follows from the early move. The RTL was not changed.
+
+## Right word clock behind
+
+With the right edge clock 521 ps behind, both runs keep the lanes 520.8 ps apart and the latency at
+1,118 bit times. The move from 1 to 0 passes on both variants and the move from 0 to 1 fails with
+the error line of `half_move_rise`, on all 16 lanes, so both word domains move in the same frame.
+
+## Results
+
+Commands, run at 674a22a on both variants in one call each:
+
+    tb/top/run_top.py --variants a b --length ci --tests half_move half_move_regrid \
+      half_move_word_reset half_move_side_phase --jobs 2 --latency 1118 --build build/top/ci
+    tb/top/run_top.py --variants a b --length long --tests half_move half_move_regrid \
+      half_move_word_reset half_move_side_phase --jobs 2 --latency 1118 --build build/top/long
+
+| Runs | A, CI | B, CI | A, long | B, long |
+|---|---|---|---|---|
+| `half_move_regrid` (4) | pass | pass | pass | pass |
+| `half_move_word_reset_left_fall`, `_right_fall` | pass | pass | pass | pass |
+| `half_move_word_reset_left_rise`, `_right_rise` | listed miss | listed miss | listed miss | listed miss |
+| `half_move_word_reset_right_fall_after_measure` | listed miss | listed miss | listed miss | listed miss |
+| `half_move_side_phase_fall` | pass | pass | pass | pass |
+| `half_move_side_phase_rise` | listed miss | listed miss | listed miss | listed miss |
+| `half_move` (4, as in runs/half_move.md) | 2 pass, 2 listed misses | 2 pass, 2 listed misses | 2 pass, 2 listed misses | 2 pass, 2 listed misses |
+
+Every run that measures the latency gave 1,118 bit times (30 runs in each form). No frame that
+differs from the expected one passed the CRC, except in the `after_measure` runs (32 frames on
+each variant, because the move came five events early). The long forms compare 60 events (100 in
+`half_move_word_reset`) and end exactly as the CI forms, each listed miss on its own error line.
+`make test-top-long` runs every scenario of `tests/cases/top`, so the long forms above are part of
+it without a change to the makefile.
+
+The eleven new runs took 84 s of simulation on A and 98 s on B in the CI form, each between 7 and
+11 s, with the machine at a load of about 20. They need no build of their own, because
+`half_move_side_phase` uses the build of `side_phase` with `RIGHT_PHASE_STEPS` = 2. Spread over the
+15 jobs of `make test`, that is about 12 s more wall time for `test-top`. `make test` itself was
+not run.
+
+## Planted faults
+
+Two copies were built in place of the committed files for one run of variant A at 8288200
+(`tb/top/run_top.py --variants a --length ci --tests half_move_regrid half_move_word_reset --jobs
+2 --latency 1118 --build build/scratch/planted/top --replace build/scratch/planted/tx_frame.sv
+build/scratch/planted/tpg_partition.sv`):
+
+| Copy | Change | Outcome |
+|---|---|---|
+| `tx_frame.sv` | `regrid` cleared at the first slot 0 even while the cut frame is still sent | `rise_later` fails, the other three regrid runs pass |
+| `tpg_partition.sv` | the arrival snapshot never reset | all four word reset runs fail, the two listed misses beyond their miss |
+
+```
+FAIL top/a/half_move_regrid_rise_later (... half move on lanes 0 ... 15 (178 marked on the old grid, 12 zero bits, 179 whole on the new grid, 180 whole on the new grid, where the specification gives 178 marked on the old grid, 396 zero bits, 180 whole on the new grid);
+FAIL top/a/half_move_word_reset_right_fall (... half move: no resync load within 8 words of 144986 ns | event 174 differs: ...
+```
+
+The early `regrid` changes nothing after a load of slot 1, whose first slot 0 already follows the
+cut frame. `fall_later` passed with it as well, and why the read side still resumed at event 180
+there was not traced, so only `rise_later` catches this copy.
+
+## Not checked
+
+Loads of slot 9 to 24 resume a frame later and were not made, and neither was a half move with the
+right clock ahead, a release of the word domain reset during the move, or any of these runs in
+Icarus or on the gate netlist. The reason for the early resync after an odd number of handshakes
+was read from the RTL and shown only by the run above, and `make test` and `make release` were not
+run.
