@@ -138,6 +138,17 @@ The early `regrid` changes nothing after a load of slot 1, whose first slot 0 al
 cut frame. `fall_later` passed with it as well, and why the read side still resumed at event 180
 there was not traced, so only `rise_later` catches this copy.
 
+The guard of the new listed miss was checked the same way. With `miss_first_error` set to end in
+144987 ns instead of 144986 ns in a working copy of `half_move_word_reset.yaml`, the
+`after_measure` run of variant A was reported as failing beyond its listed miss, and the stub
+self-test passed with the changed testbench (`tb/top/run_top.py --selftest --variants a --length
+ci --tests half_move_word_reset --jobs 2 --latency 1118 --build build/scratch/firsterror`, at
+9538f7f with that edit).
+
+```
+FAIL top/a/half_move_word_reset_right_fall_after_measure (fails beyond its listed miss; 13 s; half move: no resync load within 8 words of 144986 ns | ...
+```
+
 ## Not checked
 
 Loads of slot 9 to 24 resume a frame later and were not made, and neither was a half move with the
