@@ -741,10 +741,14 @@ module tb_top #(
   longint take_edge = -1;
   bit take_blocked;
   longint request_edge = -1;
+  longint bridge_run_edge = -1;
+  longint reach_edge = -1;
 
 `ifndef TB_NO_INTERNALS
   bit core_low = 1'b1;
   bit gearing_high = 1'b0;
+  bit bridge_low = 1'b1;
+  logic request_before = 1'b0;
 
   always @(posedge dut.clk_core) begin
     if (core_edges > 0)
@@ -764,6 +768,12 @@ module tb_top #(
     end
     if (dut.reg_req === 1'b1)
       request_edge = core_edges;
+    if (dut.shell.bridge.rst_n === 1'b1 && bridge_low)
+      bridge_run_edge = core_edges;
+    bridge_low = dut.shell.bridge.rst_n !== 1'b1;
+    if (dut.shell.bridge.request_sync !== request_before)
+      reach_edge = core_edges;
+    request_before = dut.shell.bridge.request_sync;
   end
 `endif
 
@@ -1183,6 +1193,132 @@ module tb_top #(
              $realtime / 1000.0, first_edge_gap_ps / 1000.0, cs_high_ps / 1000.0);
   endtask
 
+  // power-on releases of the SPI slave (power_on_n, on a reference edge) and of the bridge
+  localparam int POWER_ON_REF_EDGES = 16;
+  localparam int BRIDGE_RELEASE_EDGES = 8;
+
+  longint ref_edges = 0;
+  real ref_edge_ps = 0.0;
+  real spi_release_ps = -1.0;
+  real release_sck_ps = -1.0;
+  int sck_rises = 0;
+  int release_sck_index = -1;
+  logic release_sck_reset;
+
+  always @(posedge ref_clk) begin
+    ref_edges++;
+    ref_edge_ps = $realtime;
+  end
+
+  always @(posedge spi_sck)
+    sck_rises++;
+
+`ifndef TB_NO_INTERNALS
+  always @(posedge dut.shell.spi.rst_n)
+    if (spi_release_ps < 0.0)
+      spi_release_ps = $realtime;
+
+  always @(posedge spi_sck)
+    if (spi_release_ps >= 0.0 && release_sck_index < 0) begin
+      release_sck_ps = $realtime;
+      release_sck_index = sck_rises;
+      release_sck_reset = dut.shell.spi.rst_n;
+    end
+`endif
+
+  // One transfer from the SPI slave's power-on release. SCK is idle while power_on_n rises, and
+  // the crossing list bounds that path to half an SCK period, so CS_N falls on the release and
+  // the first rising edge follows half a period later. With hold set, SCK stays low before the
+  // issuing edge until the request can reach the bridge offset core cycles after the bridge's
+  // release cycle, which is timed from the first core edges.
+  task automatic power_on_port(input bit read, input logic [14:0] address, input logic [15:0] data,
+                               input logic [7:0] want, input bit hold, input int offset);
+    logic [55:0] out_word, in_word;
+    logic [15:0] rdata, back;
+    logic [7:0] response, rule;
+    int issue_cycle, first_index;
+    longint target, reached;
+    real select_ps, issue_ps;
+
+    out_word = {read, address, 8'h00, read ? 16'h0000 : data, 8'h00, 8'h00};
+    in_word = 'x;
+    issue_cycle = read ? 15 : 39;
+    wait (ref_edges == POWER_ON_REF_EDGES - 2);
+    select_ps = ref_edge_ps + 4.0 * REF_HALF_PS;
+    if ($test$plusargs("spi_plant_early"))
+      select_ps -= SCK_PS;
+    #(select_ps - $realtime);
+    first_index = sck_rises + 1;
+    spi_cs_n = 1'b0;
+    spi_mosi = out_word[55];
+    #(SCK_PS / 2);
+
+    for (int c = 0; c < 56; c++) begin
+      if (hold && c == issue_cycle) begin
+        wait (core_edges >= 3);
+        target = BRIDGE_RELEASE_EDGES + offset;
+        if ($test$plusargs("bridge_plant_early"))
+          target--;
+        issue_ps = core_edge_time(target - REQUEST_TAKE_EDGES) + core_period_ps / 2;
+        if (issue_ps < $realtime)
+          fail($sformatf("power-on: issuing edge for bridge cycle %0d due at %0.1f ns, SCK already at %0.1f ns",
+                         offset, issue_ps / 1000.0, $realtime / 1000.0));
+        else
+          #(issue_ps - $realtime);
+      end
+      in_word[55 - c] = spi_miso;
+      spi_sck = 1'b1;
+      #(SCK_PS / 2);
+      spi_sck = 1'b0;
+      if (c < 55)
+        spi_mosi = out_word[54 - c];
+      #(SCK_PS / 2);
+    end
+    #(CS_HOLD_PS - SCK_PS / 2);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SCK_PS);
+    rdata = in_word[31:16];
+    response = in_word[7:0];
+
+    // the SPI slave's first cycle
+    if (spi_release_ps < 0.0 || release_sck_index != first_index || release_sck_reset !== 1'b1
+        || release_sck_ps - spi_release_ps > SCK_PS / 2 + 1.0 || first_edge_count != 0 || first_edge_after != 1)
+      fail($sformatf("power-on: transfer not started in the SPI slave's first cycle after its release at %0.1f ns: first SCK rise after the release is edge %0d of the transfer, %0.1f ns after it, bit count %0d then %0d",
+                     spi_release_ps / 1000.0, release_sck_index - first_index, (release_sck_ps - spi_release_ps) / 1000.0,
+                     first_edge_count, first_edge_after));
+
+    // the cycle in which the request reached the bridge, and the outcome that it gives
+    reached = reach_edge - bridge_run_edge;
+    if (bridge_run_edge != BRIDGE_RELEASE_EDGES)
+      fail($sformatf("power-on: bridge released in core cycle %0d, BRIDGE_RELEASE_EDGES is %0d", bridge_run_edge,
+                     BRIDGE_RELEASE_EDGES));
+    if (reach_edge < 0 || bridge_run_edge < 0)
+      fail("power-on: the request or the bridge release not seen at the bridge");
+    else if (hold && reached != offset)
+      fail($sformatf("power-on: request reached the bridge %0d core cycles after its release cycle, expected %0d",
+                     reached, offset));
+    rule = reach_edge < bridge_run_edge ? 8'h00 : address[14:8] == 7'h7F ? 8'h01 : 8'h02;
+    if (rule !== want)
+      fail($sformatf("power-on: a request %0d core cycles after the bridge's release cycle is answered %02h, the scenario expects %02h",
+                     reached, rule, want));
+    if (response !== want || rdata !== (read && want == 8'h01 ? data : 16'h0000))
+      fail($sformatf("power-on: %0s %04h %0d core cycles after the bridge's release cycle answers %02h with %04h, expected %02h",
+                     read ? "read" : "write", address, reached, response, rdata, want));
+    if (want == 8'h00 ? take_edge >= 0 : take_edge != reach_edge)
+      fail($sformatf("power-on: bridge took the request in core cycle %0d, reached in %0d", take_edge, reach_edge));
+    if (request_edge >= 0)
+      fail($sformatf("power-on: reg_req in core cycle %0d while the core datapath is in reset", request_edge));
+    if (!read && want == 8'h01) begin
+      reg_read({1'b0, address}, back);
+      if (back !== data)
+        fail($sformatf("power-on: %04h reads %04h after the write of %04h", address, back, data));
+    end
+    $display("[%0.0f ns] power-on: first SCK rise %0.1f ns after the SPI slave's release, %0s %04h reached the bridge %0d core cycles after its release cycle (core cycle %0d), answer %02h %04h",
+             $realtime / 1000.0, (release_sck_ps - spi_release_ps) / 1000.0, read ? "read" : "write", address,
+             reached, bridge_run_edge, response, rdata);
+  endtask
+
   // The reset release commands run in a process of their own. Inlined into the command loop
   // they make Verilator split the main process and lose its fork.
   string release_command = "";
@@ -1200,6 +1336,9 @@ module tb_top #(
       case (release_command)
         "reset_release": release_then_read(release_args[0]);
         "power_on_access": power_on_access(release_args[0]);
+        "power_on_port":
+          power_on_port(release_args[0][15], release_args[0][14:0], release_args[1][15:0],
+                        release_args[2][7:0], release_args[2][8], release_args[3]);
         "release_lane", "release_word":
           release_timed(release_command == "release_lane", release_args[0][14:0], release_args[1],
                         release_args[2][23:0], release_args[3]);
@@ -1971,6 +2110,10 @@ module tb_top #(
       else if (command == "power_on_access") begin
         void'($fscanf(fd, "%d", a));
         run_release(command, a, 0, 0, 0);
+      end
+      else if (command == "power_on_port") begin
+        void'($fscanf(fd, "%h %h %h %d", a, b, c, d));
+        run_release(command, a, b, c, d);
       end
       else if (command == "release_timed") begin
         string kind;

@@ -1094,6 +1094,11 @@ class Scenario:
                                               + lane_mask_words(self.startup_lanes()))]
         if "power_on_access" in self.case:
             lines.insert(0, "power_on_access %d" % int(self.case["power_on_access"]))
+        port = self.case.get("power_on_port")
+        if port:
+            lines.insert(0, "power_on_port %04x %04x %03x %d" % (
+                int(port["read"]) << 15 | int(port["address"]), int(port["data"]),
+                int(port.get("hold", 0)) << 8 | int(port["response"]), int(port.get("offset", 0))))
         if self.good_frames != 2:
             lines.append("write %04x %04x 01" % (REG_GOOD_FRAMES, self.good_frames))
         lines.append("write %04x %04x 01" % (REG_COMMAND, CMD_CLEAR))
