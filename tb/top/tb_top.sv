@@ -1314,9 +1314,10 @@ module tb_top #(
       if (back !== data)
         fail($sformatf("power-on: %04h reads %04h after the write of %04h", address, back, data));
     end
-    $display("[%0.0f ns] power-on: first SCK rise %0.1f ns after the SPI slave's release, %0s %04h reached the bridge %0d core cycles after its release cycle (core cycle %0d), answer %02h %04h",
-             $realtime / 1000.0, (release_sck_ps - spi_release_ps) / 1000.0, read ? "read" : "write", address,
-             reached, bridge_run_edge, response, rdata);
+    $display("[%0.0f ns] power-on: SPI slave released at %0.1f ns, first SCK rise %0.1f ns after it; bridge release cycle from %0.1f ns (core cycle %0d); %0s %04h reached the bridge %0d core cycles after its release cycle, answer %02h %04h",
+             $realtime / 1000.0, spi_release_ps / 1000.0, (release_sck_ps - spi_release_ps) / 1000.0,
+             core_edge_time(bridge_run_edge - 1) / 1000.0, bridge_run_edge, read ? "read" : "write", address,
+             reached, response, rdata);
   endtask
 
   // The reset release commands run in a process of their own. Inlined into the command loop
