@@ -1210,21 +1210,22 @@ module tb_top #(
     ref_edge_ps = $realtime;
   end
 
-  always @(posedge spi_sck)
-    sck_rises++;
-
 `ifndef TB_NO_INTERNALS
   always @(posedge dut.shell.spi.rst_n)
     if (spi_release_ps < 0.0)
       spi_release_ps = $realtime;
+`endif
 
-  always @(posedge spi_sck)
+  always @(posedge spi_sck) begin
+    sck_rises++;
+`ifndef TB_NO_INTERNALS
     if (spi_release_ps >= 0.0 && release_sck_index < 0) begin
       release_sck_ps = $realtime;
       release_sck_index = sck_rises;
       release_sck_reset = dut.shell.spi.rst_n;
     end
 `endif
+  end
 
   // One transfer from the SPI slave's power-on release. SCK is idle while power_on_n rises, and
   // the crossing list bounds that path to half an SCK period, so CS_N falls on the release and
