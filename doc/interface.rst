@@ -364,6 +364,18 @@ partition in the first cycle after it. A receiver
 samples ``rx_word`` at every edge of its word clock, at the partition boundary, so the word present
 in its release cycle is the first one it takes.
 
+The SPI slave and the bridge are released only at power-on. The SPI slave's header and request
+registers leave reset when ``power_on_n`` rises on a reference edge, and its bit counter and shift
+registers are cleared by CS_N alone. SCK is related to no clock, so SCK must be low while
+``power_on_n`` rises, and the crossing list bounds the release path to half an SCK period. The
+first SCK cycle after the release therefore begins with a rising edge 20 ns after that reference
+edge at the earliest, with CS_N low from the release. The bridge is released by ``rst_shell_n``,
+two core cycles after the left PLL locks with ``power_on_n`` high. A request reaches the bridge in
+the cycle in which its toggle leaves the bridge's two-flop synchronizer. In reset the bridge
+treats every toggle that it sees as answered with ``8'h00``, so a request that reaches it in the
+last cycle of its reset is never taken. One that reaches it in the release cycle is taken at the
+edge that ends that cycle.
+
 ============================ ================================================================== ==========================
 Reset                        Earliest access through the ports                                  Top-level case
 ============================ ================================================================== ==========================
@@ -376,6 +388,13 @@ word_left, word_right        a frame whose first word is on ``rx_word`` in the f
 lane *L*                     the same, after the release cycle of receiver *L*                  ``lane_reset_first_word``
 SPI (CS_N high)              a transfer whose first rising SCK edge comes half an SCK period    ``spi_first_edge``
                              after CS_N falls, CS_N having been high for 2 SCK periods
+SPI slave, power-on          a transfer whose first rising SCK edge comes half an SCK period    ``power_on_port``
+                             after ``power_on_n`` rises is taken from that edge, and its
+                             request is answered as the bridge row states
+bridge, power-on             a request that reaches the bridge in the last cycle of its reset   ``power_on_port``
+                             is answered ``8'h00``; one that reaches it in the release cycle
+                             or later is served, a partition request with ``8'h02`` and no
+                             ``reg_req`` while the core datapath is in reset
 ============================ ================================================================== ==========================
 
 A host reset of the core datapath ends with a write to ``RESET``, and the same port must carry the
@@ -390,6 +409,15 @@ later one gives 43. The release cycle itself and the cycle after it can be reach
 power-on release, where the port is free. A host release of a word domain or a lane puts no
 such limit on the lanes, because a frame does not need the SPI port.
 
+At power-on the SPI slave and the bridge are released far apart, and a host sees neither release.
+In simulation the left PLL model locks 28 reference cycles after ``power_on_n`` rises, so the
+bridge leaves reset 725 ns after the SPI slave. A read started in the first SCK cycle at 25 MHz is
+issued 15.5 SCK periods (620 ns) after the release and reaches the bridge 5 core cycles before its
+release cycle, so it is answered ``8'h00``, while a write from the same cycle is issued at cycle 39
+and taken. On the device the lock time of the left PLL sets this gap. The SPI slave is static, so
+SCK can be held low between two cycles of a transfer, which lets a request reach the bridge in any
+core cycle around its release.
+
 Each cycle in the table is asserted from the edges seen at the partition and was met on both
 variants at commit 798da5f (``tb/top/run_top.py --selftest --variants a b --length ci``, the
 command of ``make test-top``). The release latencies measured there are 4 core cycles from the
@@ -397,6 +425,11 @@ first core edge after a ``RESET`` write to the release of ``rst_core_n``, 10 wor
 release of a word domain receiver, 12 word cycles from a ``LANE_RESET`` write to the release of
 its receiver (each including the receiver's own reset flop) and 51 core cycles from the start of the divider phase check to the power-on release
 of ``rst_core_n``.
+
+The power-on rows of the SPI slave and the bridge were met on both variants at commit c25b637
+(``tb/top/run_top.py --selftest --variants a b --length ci --jobs 2 --latency 1118``). There
+``power_on_n`` rose at 387.5 ns, the first rising SCK edge came 20.0 ns later, and the bridge's
+release cycle, the eighth cycle of ``clk_core``, began at 1112.5 ns.
 
 
 Output frames
