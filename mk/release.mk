@@ -51,7 +51,7 @@ fourstate:
 	mkdir -p $(FOURSTATE_BUILD)
 	$(PYTHON) tb/top/top_scenario.py tests/cases/top/basic.yaml --variant $(VARIANT) --length ci \
 	  -o $(FOURSTATE_BUILD)/basic > $(FOURSTATE_BUILD)/scenario.log
-	iverilog -g2012 -o $(FOURSTATE_BUILD)/tb.vvp -s tb_top -s fourstate_monitor $(ECP5_MODELS) \
+	iverilog -g2012 -Itb/top -o $(FOURSTATE_BUILD)/tb.vvp -s tb_top -s fourstate_monitor $(ECP5_MODELS) \
 	  $(DESIGN_SOURCES) tb/top/tb_top.sv tb/fourstate/fourstate_monitor.sv
 	vvp -n $(FOURSTATE_BUILD)/tb.vvp +dir=$(FOURSTATE_BUILD)/basic +test=fourstate \
 	  $$(cat $(FOURSTATE_BUILD)/basic/plusargs.txt) +fourstate_events=$(FOURSTATE_EVENTS) > $(FOURSTATE_BUILD)/sim.log

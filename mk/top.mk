@@ -10,8 +10,12 @@ test-top:
 	$(PYTHON) tb/top/run_top.py --selftest --variants a b --length ci --build $(TOP_BUILD) \
 	  $(if $(TOP_LATENCY),--latency $(TOP_LATENCY))
 
+# the board test kit's long form runs even where a scenario fails
 test-top-long:
+	status=0; \
 	$(PYTHON) tb/top/run_top.py --variants a b --length long --build $(TOP_BUILD)/long --jobs $(JOBS) \
-	  $(if $(TOP_LATENCY),--latency $(TOP_LATENCY))
+	  $(if $(TOP_LATENCY),--latency $(TOP_LATENCY)) || status=1; \
+	$(KIT_TOP_LONG) || status=1; \
+	exit $$status
 
 TEST_TARGETS += test-top

@@ -24,7 +24,7 @@ TB = ROOT / "tb" / "top"
 
 VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ps/1fs", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-ZERODLY", "--x-assign", "fast", "-O3", "-CFLAGS", "-O2",
-                   "--top-module", "tb_top"]
+                   "--top-module", "tb_top", "-I" + str(TB)]
 
 
 # copies of design files, by file name, that stand in for the committed ones (a planted fault)

@@ -39,7 +39,7 @@ def build_icarus(variant, out, models, timeout):
         return None, "missing " + ", ".join(str(p) for p in missing)
     binary = out / "tb.vvp"
     log = out / "build.log"
-    command = ["iverilog", "-g2012", "-Wtimescale", "-o", str(binary), "-s", "tb_top"] + [str(p) for p in sources]
+    command = ["iverilog", "-g2012", "-Wtimescale", "-I" + str(run_top.TB), "-o", str(binary), "-s", "tb_top"] + [str(p) for p in sources]
     code, seconds = run_top.run(command, log, timeout)
     text = log.read_text(errors="replace")
     if code != 0:

@@ -130,10 +130,14 @@ module tb_top #(
   end
 
   // configuration
-  initial begin
+  initial begin : configuration
     int fd;
     int lane, phase, amplitude, period;
 
+    if (kit_requested()) begin
+      kit_load();
+      disable configuration;
+    end
     if (!$value$plusargs("dir=%s", dir))
       $fatal(1, "no +dir");
     if (!$value$plusargs("test=%s", test_name))
@@ -2676,5 +2680,7 @@ module tb_top #(
     $display("TEST %s: FAIL (time-out at %0.0f ns)", test_name, $realtime / 1000.0);
     $finish;
   end
+
+`include "kit_io.svh"
 
 endmodule
