@@ -8,7 +8,7 @@ test-kit-top:
 	$(PYTHON) tb/top/run_kit.py --variants a b --length ci --build $(KIT_TOP_BUILD) --jobs $(JOBS)
 
 # run by test-top-long as well
-KIT_TOP_LONG = $(PYTHON) tb/top/run_kit.py --variants a b --length long --build $(KIT_TOP_BUILD)/long --jobs $(JOBS)
+KIT_TOP_LONG = $(PYTHON) tb/top/run_kit.py --variants a b --length long --build $(KIT_TOP_BUILD) --jobs $(JOBS)
 
 test-kit-top-long:
 	$(KIT_TOP_LONG)

@@ -1,5 +1,4 @@
-  // board test kit: lanes driven from the vector writer's streams, the bring-up of its chapter,
-  // output lanes and a spy capture written in its formats
+  // board test kit mode
 
   localparam string KIT_STREAM_TITLE = "# seafloor-tpg stream 1";
   localparam string KIT_WRITES_TITLE = "# seafloor-tpg register writes 1";
