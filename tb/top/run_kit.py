@@ -51,8 +51,9 @@ def result(verdict, label, text):
 
 
 def kit(args, log):
-    return subprocess.run([sys.executable, "-m", "kit"] + [str(a) for a in args], cwd=ROOT,
-                          stdout=open(log, "w"), stderr=subprocess.STDOUT).returncode
+    with open(log, "w") as handle:
+        return subprocess.run([sys.executable, "-m", "kit"] + [str(item) for item in args], cwd=ROOT,
+                              stdout=handle, stderr=subprocess.STDOUT).returncode
 
 
 def register_writes(vectors, out):
