@@ -170,7 +170,7 @@
     if (kit_events <= 0 || kit_lead < 0)
       kit_refuse("the input streams give no events or lead_events");
 
-    // the earliest lane starts half an event or more after time zero
+    // bit time 0 whole events after the base time, so that the first bit of every lane follows it
     latest = 0;
     for (int lane = 0; lane < LANES; lane++)
       if (-kit_origin[lane] > latest)

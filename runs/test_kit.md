@@ -56,6 +56,12 @@ relocked), 500 and 501 (slip), 700 to 703 (lost marker), 804 and 805 (truncated 
 `crc_error` and the CRC free in 143 events after a lost alignment, so those frames are compared
 on every other bit only.
 
+The hook leaves the other runs as they were: `tb/top/run_top.py --variants a --tests basic
+spy_capture core_reset --length ci --jobs 2 --latency 1118` at a95e6c8 passed all 6 runs at 1,118
+bit times, the testbench with the include file compiles in Icarus with the four-state monitor, and
+the stub build passes a Verilator lint. The other variant, the other scenarios, `make fourstate`
+and `make sim-compare` were not run.
+
 `make test-kit-top` took 615 s wall on the shared machine at a load of about 22 on 15 cores, with
 `JOBS=2`. Almost all of it is the two Verilator builds of the testbench, because the target builds
 its own and does not share those of `test-top`. It runs beside `test-top` in `make test`, whose
