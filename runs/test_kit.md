@@ -26,7 +26,7 @@ only.
 
 Commands:
 
-    make test-kit-top PYTHON=/usr/bin/python3 JOBS=2           (a386496)
+    make test-kit-top PYTHON=/usr/bin/python3 JOBS=2           (a386496, again at 7054c80)
     make test-kit-top-long PYTHON=/usr/bin/python3 JOBS=2      (a95e6c8)
 
 | Check | A, 16 events | B, 16 events | A, 1,000 events | B, 1,000 events |
@@ -62,8 +62,8 @@ bit times, the testbench with the include file compiles in Icarus with the four-
 the stub build passes a Verilator lint. The other variant, the other scenarios, `make fourstate`
 and `make sim-compare` were not run.
 
-`make test-kit-top` took 615 s wall on the shared machine at a load of about 22 on 15 cores, with
-`JOBS=2`. Almost all of it is the two Verilator builds of the testbench, because the target builds
+`make test-kit-top` took 615 s wall at a386496 and 647 s at 7054c80, both with every check passed,
+on the shared machine at a load of about 22 on 15 cores, with `JOBS=2`. Almost all of it is the two Verilator builds of the testbench, because the target builds
 its own and does not share those of `test-top`. It runs beside `test-top` in `make test`, whose
 1,014 s in the last CI log are the longest step, so the CI wall time should not grow, but a clean
 `.ci/run` with the target was not made. The long form took 782 s alone. `make release` was not
