@@ -64,6 +64,40 @@ ooc-rx:
 	done; \
 	exit $$failed
 
+# one word domain's read side (word counter, read pointer, the side's eight output buffers) out of
+# context with both clocks at 120 MHz, three seeds side by side, once with the buffers and once
+# with the position ending in flops; every seed must reach READ_OOC_FMAX for the word clock, a
+# third above 120 MHz, because the full device takes that back. A copy of the first log with its
+# Fmax lowered must fail the check.
+READ_OOC_BUILD := $(RX_BUILD)/ooc_read
+READ_OOC_PART ?= rtl/part
+READ_OOC_SEEDS := 1 2 3
+READ_OOC_FMAX ?= 160
+
+.PHONY: ooc-read-side
+
+ooc-read-side:
+	rm -rf $(READ_OOC_BUILD)
+	set -e; for buffers in 1 0; do \
+	  mkdir -p $(READ_OOC_BUILD)/buffers_$$buffers; \
+	  yosys -q -l $(READ_OOC_BUILD)/buffers_$$buffers/synth.log -p "read_slang rtl/part/tpg_timing_pkg.sv \
+	    rtl/mem/mem_sdp_2clk.sv $(addprefix $(READ_OOC_PART)/,word_timing.sv read_pointer.sv out_buffer.sv) \
+	    tb/unit/rx/ooc_read_side.sv --top ooc_read_side -G BUFFERS=$$buffers; \
+	    synth_ecp5 -nowidelut -top ooc_read_side -json $(READ_OOC_BUILD)/buffers_$$buffers/design.json"; \
+	done
+	for buffers in 1 0; do \
+	  for seed in $(READ_OOC_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap --freq 120 \
+	      --json $(READ_OOC_BUILD)/buffers_$$buffers/design.json --seed $$seed \
+	      -l $(READ_OOC_BUILD)/buffers_$$buffers/pnr_s$$seed.log -q & \
+	  done; wait; \
+	done
+	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_word --fmax $(READ_OOC_FMAX) \
+	  $(foreach b,1 0,$(foreach s,$(READ_OOC_SEEDS),$(READ_OOC_BUILD)/buffers_$(b)/pnr_s$(s).log))
+	sed -E "s/(Max frequency for clock '[^']*': )[0-9.]+/\11.00/" $(READ_OOC_BUILD)/buffers_0/pnr_s1.log \
+	  > $(READ_OOC_BUILD)/slow.log
+	! $(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_word --fmax $(READ_OOC_FMAX) $(READ_OOC_BUILD)/slow.log > /dev/null
+
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
 
