@@ -10,6 +10,7 @@ module out_buffer
   input  logic       rst_word_n,
   input  logic [6:0] position,
   input  logic       count_valid,
+  input  logic       blank,
   output logic [3:0] tx_word
 );
 
@@ -39,9 +40,10 @@ module out_buffer
     else
       read_valid <= count_valid;
 
-  // high nibble in odd positions, low nibble in even ones
+  // A blank word still reads its byte, so a single blank word (the new position 0 after half goes
+  // from 0 to 1) leaves the next word its data. High nibble in odd positions, low in even ones.
   always_ff @(posedge clk_word)
-    if (!rst_word_n || !count_valid || !read_valid)
+    if (!rst_word_n || !count_valid || !read_valid || blank)
       tx_word <= '0;
     else
       tx_word <= position[0] ? read_byte[7:4] : read_byte[3:0];

@@ -15,23 +15,23 @@ module read_pointer
   output logic       holding
 );
 
-  // Output buffer read position of a word domain. The position of the next word follows the
-  // count of the next word: target = (next count - READ_WORD - half) mod EVENT_WORDS. A grid move
-  // (a reload that moves the count, half changing, or regrid) lets the frame on the wire finish
-  // on its own position count, which the core also keeps. Zeros are then sent up to the first
-  // frame start of the new grid after regrid falls. Position 0 is the last nibble.
+  // The position of the next word follows the count of the next word, (next count - READ_WORD -
+  // half) mod EVENT_WORDS, and position 0 is the last nibble of a frame. On a grid move (a reload
+  // that moves the count, half changing, or regrid) the frame on the wire finishes on its own
+  // position count and the buffers are blanked (holding) up to and including the first position 0
+  // seen with regrid low, so the next word starts a frame of the new grid. With half going from 0
+  // to 1 that position 0 is the word right after the last nibble of the old frame.
   //
-  // Every term is taken from a register of the word domain, word_timing's count and reload
-  // among them, and never from the next count: the target for a counting word is kept in two
-  // registers (one per half), and a grid move is told from the reload, the count and the half
-  // of this word and the last. The position register holds the last target whenever the move
-  // decision is used (not finishing, not holding), so the target differs from the position
+  // Every decision term comes from a register, never from the next count. The target for a
+  // counting word is kept in two registers (one per half), and the count values that a domain
+  // reset or a reload compares with are kept as flags. Since the position register holds the
+  // last target whenever the move decision is used, the target differs from the position
   // stepped on by one exactly when:
   //   domain reset:  word_count != (half_previous - half - 1) mod EVENT_WORDS
   //   reload:        word_count != (half_previous - half) mod EVENT_WORDS
   //   counting on:   half != half_previous
-  // make prove-read-pointer shows this module equal to the one that computes the target from
-  // the next count (tests/cases/read_pointer/released.sv).
+  // make prove-read-pointer shows this module equal to a reference that computes the target from
+  // the next count (tests/cases/read_pointer/reference.sv).
 
   localparam int SHIFT = EVENT_WORDS - READ_WORD;
 
@@ -77,32 +77,56 @@ module read_pointer
     else
       target = half ? target_odd : target_even;
 
-  // counts at which a domain reset or a reload leaves the position stepping on by one:
-  // (half_previous - half - 1) and (half_previous - half) mod EVENT_WORDS
-  logic [6:0] reset_count;
-  logic [6:0] reload_count;
+  // count flags, loaded from the count of the next word like the targets
+  logic count_last;
+  logic count_before_last;
+  logic count_zero;
+  logic count_one;
+
+  always_ff @(posedge clk_word)
+    if (!rst_word_n) begin
+      count_before_last <= 1'b0;
+      count_last <= 1'b0;
+      count_zero <= 1'b1;
+      count_one <= 1'b0;
+    end else if (reload) begin
+      count_before_last <= 1'b0;
+      count_last <= 1'b0;
+      count_zero <= 1'b0;
+      count_one <= 1'b1;
+    end else begin
+      count_before_last <= word_count == 7'(EVENT_WORDS - 3);
+      count_last <= word_count == 7'(EVENT_WORDS - 2);
+      count_zero <= word_count == 7'(EVENT_WORDS - 1);
+      count_one <= word_count == 7'd0;
+    end
+
+  // whether a domain reset or a reload leaves the position stepping on by one:
+  // word_count at (half_previous - half - 1) and (half_previous - half) mod EVENT_WORDS
+  logic reset_in_step;
+  logic reload_in_step;
 
   always_comb
     case ({half_previous, half})
       2'b01: begin
-        reset_count = wrap(-2);
-        reload_count = wrap(-1);
+        reset_in_step = count_before_last;
+        reload_in_step = count_last;
       end
       2'b10: begin
-        reset_count = wrap(0);
-        reload_count = wrap(1);
+        reset_in_step = count_zero;
+        reload_in_step = count_one;
       end
       default: begin
-        reset_count = wrap(-1);
-        reload_count = wrap(0);
+        reset_in_step = count_last;
+        reload_in_step = count_zero;
       end
     endcase
 
   always_comb
     if (!rst_word_n)
-      step_moved = word_count != reset_count;
+      step_moved = !reset_in_step;
     else if (reload)
-      step_moved = word_count != reload_count;
+      step_moved = !reload_in_step;
     else
       step_moved = half != half_previous;
 
@@ -119,7 +143,7 @@ module read_pointer
     end else begin
       position_valid <= count_valid;
       if (holding) begin
-        holding <= regrid || target != '0;
+        holding <= regrid || position != '0;
       end else if (moved) begin
         finishing <= position != '0;
         holding <= position == '0;

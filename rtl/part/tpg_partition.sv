@@ -607,7 +607,8 @@ module tpg_partition
       .clk_word(clk_word[SIDE]),
       .rst_word_n(rst_timing_n[SIDE]),
       .position(read_position[SIDE]),
-      .count_valid(count_valid[SIDE] && !read_holding[SIDE]),
+      .count_valid(count_valid[SIDE]),
+      .blank(read_holding[SIDE]),
       .tx_word(tx_word[j*4 +: 4])
     );
   end

@@ -81,7 +81,8 @@ module ooc_read_side
         .clk_word,
         .rst_word_n(rst_timing_n),
         .position,
-        .count_valid(count_valid && !holding),
+        .count_valid,
+        .blank(holding),
         .tx_word(tx_word[j*4 +: 4])
       );
     end
