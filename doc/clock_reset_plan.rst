@@ -233,10 +233,11 @@ only the word counter logic, so the long route to the side ends in a flop and no
 and read position logic. The counter reloads from that flop one word later, to 1 instead of 0,
 which leaves the count and every output word of steady operation as they were. The output read
 side of a domain (``read_pointer``) takes no term from the next count either: it keeps the counting
-targets of both halves in registers loaded from the count, and tells a grid move from the reload,
-the count and ``half`` of this word and the last, so that its move decision no longer waits for the
-count's increment, reload multiplexer and modulo subtraction (``make prove-read-pointer`` proves it
-equal to the read side that took the next count). After a word
+targets of both halves and the four count values that a reset or reload compares with in registers
+loaded from the count, and tells a grid move from the reload, those flags and ``half`` of this word
+and the last, so that its move decision no longer waits for the count's increment, reload
+multiplexer and modulo subtraction (``make prove-read-pointer`` proves it and one output buffer
+equal to a read side that takes the next count). After a word
 domain reset the first valid count comes one word later, so the output of that domain resumes
 one nibble later in the frame. The
 lane, output and spy buffers are block RAM written in one clock and read in another. nextpnr has no

@@ -821,12 +821,18 @@ first load after the cut frame is not sent. That frame is one of the blank ones.
 and resumes at the next frame start of the new position, which is one frame later when ``half``
 goes from 1 to 0.
 
+The read position counts the nibbles of a frame and is 0 at the last one. The read side holds its
+output buffers from the word after the last nibble of the frame on the wire up to and including the
+first word at position 0 of the new grid in which it sees ``regrid`` low, and reads on from the next
+word, which starts a frame. A held word is sent as zeros, but its byte is still read, so the word
+after a single held word carries its data. When ``half`` goes from 0 to 1 the new position 0 is the
+word right after the last nibble of the old frame, so the two frames are 4 zero bits apart. When it
+goes from 1 to 0 they are 380 zero bits apart.
+
 On the wire every frame of either grid in a move is therefore whole, marked by its complemented CRC
 or all zero, and an all-zero frame fails the CRC check. ``grid_move`` shows this on both variants
-for loads of slot 10 and 46, ``half_move`` for moves of ``half`` alone, and the unit bench
-``tb_frame_equivalence`` checks the frame builder across random jumps from slot 47. The RTL
-resumes a move of ``half`` from 0 to 1 one frame later than stated above, with one more all-zero
-frame (:doc:`design_review`, row 37).
+for loads of slot 10 and 46, ``half_move`` for moves of ``half`` alone in both directions, and the
+unit bench ``tb_frame_equivalence`` checks the frame builder across random jumps from slot 47.
 
 The slot counter can only move by whole core cycles, so slot zero can only sit on an even word.
 Without correction, an arrival that maps to an odd word would put the output one word earlier on
