@@ -93,3 +93,102 @@ move during a word domain reset or with the right word clock behind, and runs in
 the gate netlist were not made. The testbench compiles in Icarus (fourstate build) but the
 scenario was run in Verilator only. The resync watch reads the event timing unit, so the
 scenario fails on a build without the design hierarchy.
+
+# Resume at the next frame start, at 71e5b27
+
+## Cause and fix
+
+From `half` 0 to 1 the new position 0 is the word right after the last nibble of the old frame.
+`read_pointer` set its hold in that last nibble and ended it only in a word whose next target was
+0, so the hold, which began on the new position 0, ran for a whole frame. Ending the hold one word
+later was not enough on its own, because `out_buffer` registered `count_valid` with the hold
+folded in as its read-valid flag, so a blank word also threw away the byte read for the next one.
+
+The hold now lasts up to and including the first word at position 0 in which `regrid` is low, so
+it ends on the position register and not on the target. The buffers take the hold as a separate
+`blank` input that zeros the word but keeps the read, and `read_valid` follows `count_valid`
+alone. After a long hold (a grid move, or `half` 1 to 0) the output is the same as before, since
+the position 0 word that the old read-valid flag blanked is now blanked by the hold. The hold
+looks at `regrid` one word later than before, which no scenario can see, because `regrid` changes
+within a few words of slot 0 and a frame of the output grid starts in word 83 or 84 of the count.
+
+The count values 94, 95, 0 and 1 that the move decision compares the count with in a reset or
+reload word are now flags loaded from the next count, like the two targets, so the decision no
+longer starts at `word_count`.
+
+## Top level
+
+Commands, on an export of 71e5b27:
+
+    tb/top/run_top.py --variants a b --length ci --jobs 2 --latency 1118
+    tb/top/run_top.py --variants a b --length long --tests half_move grid_move word_reset_partial \
+      --jobs 2 --latency 1118
+
+| Run | before (a76b3dd) A, B | 71e5b27, A, 16 events | B, 16 events | A, 60 events | B, 60 events |
+|---|---|---|---|---|---|
+| `half_move_rise`, `half_move_rise_trim` | listed miss | pass | pass | pass | pass |
+| `half_move_fall`, `half_move_fall_trim` | pass | pass | pass | pass | pass |
+| `grid_move` (2 runs) | pass | pass | pass | pass | pass |
+| `word_reset_partial` (2 runs) | pass | pass | pass | pass | pass |
+| every other CI run | pass | pass | pass | | |
+
+The CI set passed on both variants, 69 runs each with no listed miss, and all 130 latency runs
+measured 1,118 bit times (42 min wall time beside other work). The 16 long runs passed with 1,118
+bit times on every one, each comparing 960 frames of 60 events (7 min). Every lane of the 0 to 1 moves now
+follows the specification, and the 1 to 0 moves are as before:
+
+```
+HALF event 178, lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15: 178 whole on the old grid, 4 zero bits, 179 whole on the new grid, 180 whole on the new grid
+HALF event 178, lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15: 178 whole on the old grid, 380 zero bits, 180 whole on the new grid
+```
+
+## Proof
+
+`make prove-read-pointer` now proves `read_pointer` and one `out_buffer` equal to a reference read
+side (`tests/cases/read_pointer/reference.sv`) that computes the target from the next count as the
+released read side did, with the new hold and blank rule. The frame memory is replaced by one that
+returns a fixed function of its address (both nibbles nonzero), so `tx_word` is compared without
+memory state. The pair is built twice, with the partition's `READ_WORD` of 82 and with 4, which puts
+a frame end a few words after the first reload, so that a hold and its release lie within the
+base case. At b364263 the induction succeeded at length 3, and the planted copy of
+`planted.sed` gave a counterexample at length 4. Copies planted by hand also gave
+counterexamples, each within 8 steps:
+
+| Copy | Result |
+|---|---|
+| `read_pointer`, `step_moved = 1'b0` (planted.sed) | counterexample, length 4 |
+| `read_pointer`, the old hold rule `holding <= regrid \|\| target != '0` | counterexample, length 7 |
+| `read_pointer`, `count_one` loaded from count 1 instead of 0 | counterexample, length 4 |
+| `out_buffer`, `read_valid <= count_valid && !blank` | counterexample, length 8 |
+| `out_buffer`, `blank` left out of the zero condition | counterexample, length 7 |
+
+With `READ_WORD` 82 alone the three hand-planted hold and blank copies were left undecided at
+length 12, because the first frame end after a reload lies about 80 words out, which is why the
+second pair was added. A first version of the reference computed the target in 7 bits, which
+wraps for a `READ_WORD` of 4, and its induction did not close. The word timing proof is unchanged
+and passes with the shared recipe.
+
+## Out of context
+
+`make ooc-read-side` places one word domain's read side (word counter, read pointer and the eight
+output buffers of a side) alone at 120 MHz on seeds 1 to 3, once with the buffers and once with the
+position and holding flag ending in flops. The limit is 160 MHz.
+
+| Build | before (e588ced, RTL of 965c1da) | after (b364263) |
+|---|---|---|
+| with buffers, MHz | 183.32, 183.39, 181.52 | 183.39, 183.12, 183.39 |
+| position into flops, MHz | 193.80, 213.36, 207.73 | 252.91, 225.12, 241.66 |
+| worst path without buffers | `word_count` or `half_previous` into `position` or `finishing`, 6 to 7 LUT steps | count flag or `half` into `position`, 5 LUT steps |
+| cells without buffers | 88 LUT4, 48 FF | 86 LUT4, 52 FF |
+
+With the buffers every seed is limited by the block RAM output into `tx_word` (4.44 ns of cell
+delay), before and after. The full device was not placed and routed, so the 6.85 ns position path
+of B on seeds 2 and 4 has no new figure.
+
+## Not checked
+
+The output of the other scenarios was checked by their own comparisons with the model and their
+move rules, not compared bit for bit with the output of the previous RTL. The gaps listed in the
+first record remain: no resync that moves slot zero and changes `half` at once, no half move
+during a word domain reset or with one word clock behind the other, and no run in Icarus or on
+the gate netlist. Place and route of either variant and `make test` as a whole were not run.
