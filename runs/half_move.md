@@ -187,6 +187,9 @@ of B on seeds 2 and 4 has no new figure.
 
 ## Not checked
 
+`make lint-rx lint-backend lint-partition`, `make test-rx` and `make test-partition-late-lanes`
+(its Verilator builds with 2 jobs instead of 4) passed on the RTL of 71e5b27.
+
 The output of the other scenarios was checked by their own comparisons with the model and their
 move rules, not compared bit for bit with the output of the previous RTL. The gaps listed in the
 first record remain: no resync that moves slot zero and changes `half` at once, no half move
