@@ -823,11 +823,11 @@ goes from 1 to 0.
 
 The read position counts the nibbles of a frame and is 0 at the last one. The read side holds its
 output buffers from the word after the last nibble of the frame on the wire up to and including the
-first word at position 0 of the new grid in which it sees ``regrid`` low, and reads on from the next
-word, which starts a frame. A held word is sent as zeros, but its byte is still read, so the word
-after a single held word carries its data. When ``half`` goes from 0 to 1 the new position 0 is the
-word right after the last nibble of the old frame, so the two frames are 4 zero bits apart. When it
-goes from 1 to 0 they are 380 zero bits apart.
+first word at position 0 of the new grid in which it sees ``regrid`` low and no further move, and
+reads on from the next word, which starts a frame. A held word is sent as zeros, but its byte is
+still read, so the word after a single held word carries its data. When ``half`` goes from 0 to 1
+the new position 0 is the word right after the last nibble of the old frame, so the two frames are 4
+zero bits apart. When it goes from 1 to 0 they are 380 zero bits apart.
 
 On the wire every frame of either grid in a move is therefore whole, marked by its complemented CRC
 or all zero, and an all-zero frame fails the CRC check. ``grid_move`` shows this on both variants

@@ -19,8 +19,9 @@ module read_pointer
   // half) mod EVENT_WORDS, and position 0 is the last nibble of a frame. On a grid move (a reload
   // that moves the count, half changing, or regrid) the frame on the wire finishes on its own
   // position count and the buffers are blanked (holding) up to and including the first position 0
-  // seen with regrid low, so the next word starts a frame of the new grid. With half going from 0
-  // to 1 that position 0 is the word right after the last nibble of the old frame.
+  // seen with regrid low and no further move, so the next word starts a frame of the new grid.
+  // With half going from 0 to 1 that position 0 is the word right after the last nibble of the old
+  // frame.
   //
   // Every decision term comes from a register, never from the next count. The target for a
   // counting word is kept in two registers (one per half), and the count values that a domain
@@ -143,7 +144,7 @@ module read_pointer
     end else begin
       position_valid <= count_valid;
       if (holding) begin
-        holding <= regrid || position != '0;
+        holding <= regrid || position != '0 || step_moved;
       end else if (moved) begin
         finishing <= position != '0;
         holding <= position == '0;

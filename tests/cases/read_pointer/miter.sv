@@ -16,7 +16,8 @@ module read_pointer_miter
   input  logic half,
   input  logic regrid,
   output logic same,
-  output logic count_in_range
+  output logic count_in_range,
+  output logic never_both
 );
 
   logic [6:0] word_count;
@@ -25,6 +26,8 @@ module read_pointer_miter
   logic       reload;
   logic       same_partition;
   logic       same_early;
+  logic       never_both_partition;
+  logic       never_both_early;
 
   word_timing words (
     .clk_word,
@@ -54,7 +57,8 @@ module read_pointer_miter
     .count_valid,
     .half,
     .regrid,
-    .same(same_partition)
+    .same(same_partition),
+    .never_both(never_both_partition)
   );
 
   read_side_pair #(.READ_WORD(READ_WORD_EARLY)) early (
@@ -66,11 +70,13 @@ module read_pointer_miter
     .count_valid,
     .half,
     .regrid,
-    .same(same_early)
+    .same(same_early),
+    .never_both(never_both_early)
   );
 
   assign same = same_partition && same_early;
   assign count_in_range = word_count < 7'(EVENT_WORDS);
+  assign never_both = never_both_partition && never_both_early;
 
 endmodule
 
@@ -87,7 +93,8 @@ module read_side_pair
   input  logic       count_valid,
   input  logic       half,
   input  logic       regrid,
-  output logic       same
+  output logic       same,
+  output logic       never_both
 );
 
   logic [6:0] position_new, position_reference;
@@ -133,5 +140,8 @@ module read_side_pair
 
   assign same = position_new == position_reference && holding_new == holding_reference
                 && tx_new == tx_reference;
+
+  // a side never holds while it finishes a frame
+  assign never_both = !(reference.read_finishing && holding_reference);
 
 endmodule

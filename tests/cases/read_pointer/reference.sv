@@ -1,7 +1,8 @@
 // Reference read side of an output word domain: every term from the next count of word_timing, as
 // in the read side of release 2.1, with the hold of the specification's resume point and the
 // output buffer's nibble selection. The hold lasts up to and including the first position 0 seen
-// with regrid low, and a held word is sent as zeros while its byte is still read.
+// with regrid low and the target stepping on by one, and a held word is sent as zeros while its
+// byte is still read.
 module read_side_reference
   import tpg_timing_pkg::*;
 #(
@@ -41,7 +42,7 @@ module read_side_reference
     end else begin
       position_valid <= count_valid;
       if (holding) begin
-        holding <= regrid || position != '0;
+        holding <= regrid || position != '0 || read_target != read_continued;
       end else if (read_moved) begin
         read_finishing <= position != '0;
         holding <= position == '0;
