@@ -102,27 +102,27 @@ TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
 
 # a unit against its reference by induction in yosys, and a planted copy of the unit that must
-# fail with a counterexample. $(1) names the unit and its folder under tests/cases (reference,
-# miter <unit>_miter, sat script, planted edit, any stand-in module), $(2) the sources read ahead
-# of it. The word timing's reference is the released unit.
+# fail with a counterexample. $(1) names the unit, $(2) the sources read ahead of it, $(3) its
+# folder under tests/cases if not the unit's name (reference, miter <folder>_miter, sat script,
+# planted edit, any stand-in module). The word timing's reference is the released unit.
 define prove_reference
 	mkdir -p $(RX_BUILD)
-	sed -f tests/cases/$(1)/planted.sed rtl/part/$(1).sv > $(RX_BUILD)/$(1)_planted.sv
-	! cmp -s rtl/part/$(1).sv $(RX_BUILD)/$(1)_planted.sv
-	yosys -q -l $(RX_BUILD)/prove_$(1).log -p "read_slang $(2) rtl/part/$(1).sv \
-	  $(wildcard tests/cases/$(1)/*.sv) --top $(1)_miter; \
-	  script tests/cases/$(1)/prove.ys"
-	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_$(1).log
-	if yosys -q -l $(RX_BUILD)/prove_$(1)_planted.log -p "read_slang $(2) $(RX_BUILD)/$(1)_planted.sv \
-	  $(wildcard tests/cases/$(1)/*.sv) --top $(1)_miter; \
-	  script tests/cases/$(1)/prove.ys" > /dev/null 2>&1; then \
-	  echo "prove $(1): the planted copy was proven equal"; exit 1; fi
-	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_$(1)_planted.log
-	@echo "prove $(1): equal to its reference, planted copy refused"
+	sed -f tests/cases/$(or $(3),$(1))/planted.sed rtl/part/$(1).sv > $(RX_BUILD)/$(or $(3),$(1))_planted.sv
+	! cmp -s rtl/part/$(1).sv $(RX_BUILD)/$(or $(3),$(1))_planted.sv
+	yosys -q -l $(RX_BUILD)/prove_$(or $(3),$(1)).log -p "read_slang $(2) rtl/part/$(1).sv \
+	  $(wildcard tests/cases/$(or $(3),$(1))/*.sv) --top $(or $(3),$(1))_miter; \
+	  script tests/cases/$(or $(3),$(1))/prove.ys"
+	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_$(or $(3),$(1)).log
+	if yosys -q -l $(RX_BUILD)/prove_$(or $(3),$(1))_planted.log -p "read_slang $(2) \
+	  $(RX_BUILD)/$(or $(3),$(1))_planted.sv $(wildcard tests/cases/$(or $(3),$(1))/*.sv) --top $(or $(3),$(1))_miter; \
+	  script tests/cases/$(or $(3),$(1))/prove.ys" > /dev/null 2>&1; then \
+	  echo "prove $(or $(3),$(1)): the planted copy was proven equal"; exit 1; fi
+	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_$(or $(3),$(1))_planted.log
+	@echo "prove $(or $(3),$(1)): equal to its reference, planted copy refused"
 endef
 
 # the registered reload of word_timing; the planted copy does not hold its reload in reset
-.PHONY: prove-word-timing prove-read-pointer
+.PHONY: prove-word-timing prove-read-pointer prove-read-side-released
 
 prove-word-timing:
 	$(call prove_reference,word_timing,rtl/part/tpg_timing_pkg.sv)
@@ -133,4 +133,9 @@ prove-word-timing:
 prove-read-pointer:
 	$(call prove_reference,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv rtl/part/out_buffer.sv)
 
-TEST_TARGETS += prove-word-timing prove-read-pointer
+# the same pair against the read side of release 2.1, outside the two cases whose rule changed
+prove-read-side-released:
+	$(call prove_reference,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv rtl/part/out_buffer.sv \
+	  tests/cases/read_pointer/address_memory.sv,read_side_released)
+
+TEST_TARGETS += prove-word-timing prove-read-pointer prove-read-side-released
