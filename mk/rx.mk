@@ -64,37 +64,78 @@ ooc-rx:
 	done; \
 	exit $$failed
 
+# one word domain's read side (word counter, read pointer, the side's eight output buffers) out of
+# context with both clocks at 120 MHz, three seeds side by side, once with the buffers and once
+# with the position ending in flops; every seed must reach READ_OOC_FMAX for the word clock, a
+# third above 120 MHz, because the full device takes that back. A copy of the first log with its
+# Fmax lowered must fail the check.
+READ_OOC_BUILD := $(RX_BUILD)/ooc_read
+READ_OOC_PART ?= rtl/part
+READ_OOC_SEEDS := 1 2 3
+READ_OOC_FMAX ?= 160
+
+.PHONY: ooc-read-side
+
+ooc-read-side:
+	rm -rf $(READ_OOC_BUILD)
+	set -e; for buffers in 1 0; do \
+	  mkdir -p $(READ_OOC_BUILD)/buffers_$$buffers; \
+	  yosys -q -l $(READ_OOC_BUILD)/buffers_$$buffers/synth.log -p "read_slang rtl/part/tpg_timing_pkg.sv \
+	    rtl/mem/mem_sdp_2clk.sv $(addprefix $(READ_OOC_PART)/,word_timing.sv read_pointer.sv out_buffer.sv) \
+	    tb/unit/rx/ooc_read_side.sv --top ooc_read_side -G BUFFERS=$$buffers; \
+	    synth_ecp5 -nowidelut -top ooc_read_side -json $(READ_OOC_BUILD)/buffers_$$buffers/design.json"; \
+	done
+	for buffers in 1 0; do \
+	  for seed in $(READ_OOC_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap --freq 120 \
+	      --json $(READ_OOC_BUILD)/buffers_$$buffers/design.json --seed $$seed \
+	      -l $(READ_OOC_BUILD)/buffers_$$buffers/pnr_s$$seed.log -q & \
+	  done; wait; \
+	done
+	$(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_word --fmax $(READ_OOC_FMAX) \
+	  $(foreach b,1 0,$(foreach s,$(READ_OOC_SEEDS),$(READ_OOC_BUILD)/buffers_$(b)/pnr_s$(s).log))
+	sed -E "s/(Max frequency for clock '[^']*': )[0-9.]+/\11.00/" $(READ_OOC_BUILD)/buffers_0/pnr_s1.log \
+	  > $(READ_OOC_BUILD)/slow.log
+	! $(PYTHON) tb/unit/backend/ooc_fmax.py --clock clk_word --fmax $(READ_OOC_FMAX) $(READ_OOC_BUILD)/slow.log > /dev/null
+
 TEST_TARGETS += test-rx
 LINT_TARGETS += lint-rx
 
-# a unit against its released copy by induction in yosys, and a planted copy of the unit that
-# must fail with a counterexample. $(1) names the unit and its folder under tests/cases (released
-# copy, miter <unit>_miter, sat script, planted edit), $(2) the sources read ahead of it
-define prove_released
+# a unit against its reference by induction in yosys, and a planted copy of the unit that must
+# fail with a counterexample. $(1) names the unit, $(2) the sources read ahead of it, $(3) its
+# folder under tests/cases if not the unit's name (reference, miter <folder>_miter, sat script,
+# planted edit, any stand-in module). The word timing's reference is the released unit.
+define prove_reference
 	mkdir -p $(RX_BUILD)
-	sed -f tests/cases/$(1)/planted.sed rtl/part/$(1).sv > $(RX_BUILD)/$(1)_planted.sv
-	! cmp -s rtl/part/$(1).sv $(RX_BUILD)/$(1)_planted.sv
-	yosys -q -l $(RX_BUILD)/prove_$(1).log -p "read_slang $(2) rtl/part/$(1).sv \
-	  tests/cases/$(1)/released.sv tests/cases/$(1)/miter.sv --top $(1)_miter; \
-	  script tests/cases/$(1)/prove.ys"
-	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_$(1).log
-	if yosys -q -l $(RX_BUILD)/prove_$(1)_planted.log -p "read_slang $(2) $(RX_BUILD)/$(1)_planted.sv \
-	  tests/cases/$(1)/released.sv tests/cases/$(1)/miter.sv --top $(1)_miter; \
-	  script tests/cases/$(1)/prove.ys" > /dev/null 2>&1; then \
-	  echo "prove $(1): the planted copy was proven equal"; exit 1; fi
-	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_$(1)_planted.log
-	@echo "prove $(1): equal to the released module, planted copy refused"
+	sed -f tests/cases/$(or $(3),$(1))/planted.sed rtl/part/$(1).sv > $(RX_BUILD)/$(or $(3),$(1))_planted.sv
+	! cmp -s rtl/part/$(1).sv $(RX_BUILD)/$(or $(3),$(1))_planted.sv
+	yosys -q -l $(RX_BUILD)/prove_$(or $(3),$(1)).log -p "read_slang $(2) rtl/part/$(1).sv \
+	  $(wildcard tests/cases/$(or $(3),$(1))/*.sv) --top $(or $(3),$(1))_miter; \
+	  script tests/cases/$(or $(3),$(1))/prove.ys"
+	grep -q "Induction step proven: SUCCESS" $(RX_BUILD)/prove_$(or $(3),$(1)).log
+	if yosys -q -l $(RX_BUILD)/prove_$(or $(3),$(1))_planted.log -p "read_slang $(2) \
+	  $(RX_BUILD)/$(or $(3),$(1))_planted.sv $(wildcard tests/cases/$(or $(3),$(1))/*.sv) --top $(or $(3),$(1))_miter; \
+	  script tests/cases/$(or $(3),$(1))/prove.ys" > /dev/null 2>&1; then \
+	  echo "prove $(or $(3),$(1)): the planted copy was proven equal"; exit 1; fi
+	grep -q "model found for base case: FAIL" $(RX_BUILD)/prove_$(or $(3),$(1))_planted.log
+	@echo "prove $(or $(3),$(1)): equal to its reference, planted copy refused"
 endef
 
 # the registered reload of word_timing; the planted copy does not hold its reload in reset
-.PHONY: prove-word-timing prove-read-pointer
+.PHONY: prove-word-timing prove-read-pointer prove-read-side-released
 
 prove-word-timing:
-	$(call prove_released,word_timing,rtl/part/tpg_timing_pkg.sv)
+	$(call prove_reference,word_timing,rtl/part/tpg_timing_pkg.sv)
 
-# the read position of the output word domains; the planted copy keeps the position stepping on
+# the read position and one output buffer of an output word domain, the buffer's memory replaced
+# by tests/cases/read_pointer/address_memory.sv; the planted copy keeps the position stepping on
 # when half changes
 prove-read-pointer:
-	$(call prove_released,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv)
+	$(call prove_reference,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv rtl/part/out_buffer.sv)
 
-TEST_TARGETS += prove-word-timing prove-read-pointer
+# the same pair against the read side of release 2.1, outside the two cases whose rule changed
+prove-read-side-released:
+	$(call prove_reference,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv rtl/part/out_buffer.sv \
+	  tests/cases/read_pointer/address_memory.sv,read_side_released)
+
+TEST_TARGETS += prove-word-timing prove-read-pointer prove-read-side-released
