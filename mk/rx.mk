@@ -97,4 +97,33 @@ prove-word-timing:
 prove-read-pointer:
 	$(call prove_released,read_pointer,rtl/part/tpg_timing_pkg.sv rtl/part/word_timing.sv)
 
-TEST_TARGETS += prove-word-timing prove-read-pointer
+# the arrival handshake against a model of the core as requester, over any sequence of power-on
+# resets, domain resets, time-outs and commands. The planted copies clear the acknowledge in a
+# domain reset and toggle the request while one is pending, and each must let the requester take
+# a stale answer
+SNAPSHOT_CASE := tests/cases/sync_snapshot
+SNAPSHOT_BUILD := $(RX_BUILD)/prove_snapshot
+
+.PHONY: prove-snapshot
+
+prove-snapshot:
+	mkdir -p $(SNAPSHOT_BUILD)
+	sed -f $(SNAPSHOT_CASE)/planted_snapshot.sed rtl/part/sync_snapshot.sv > $(SNAPSHOT_BUILD)/sync_snapshot.sv
+	sed -f $(SNAPSHOT_CASE)/planted_requester.sed $(SNAPSHOT_CASE)/handshake.sv > $(SNAPSHOT_BUILD)/handshake.sv
+	! cmp -s rtl/part/sync_snapshot.sv $(SNAPSHOT_BUILD)/sync_snapshot.sv
+	! cmp -s $(SNAPSHOT_CASE)/handshake.sv $(SNAPSHOT_BUILD)/handshake.sv
+	yosys -q -l $(SNAPSHOT_BUILD)/prove.log -p "read_slang rtl/part/sync_bit.sv rtl/part/sync_snapshot.sv \
+	  $(SNAPSHOT_CASE)/handshake.sv --top sync_snapshot_handshake; script $(SNAPSHOT_CASE)/prove.ys"
+	grep -q "Induction step proven: SUCCESS" $(SNAPSHOT_BUILD)/prove.log
+	for copy in snapshot requester; do \
+	  if [ $$copy = snapshot ]; then sources="rtl/part/sync_bit.sv $(SNAPSHOT_BUILD)/sync_snapshot.sv $(SNAPSHOT_CASE)/handshake.sv"; \
+	  else sources="rtl/part/sync_bit.sv rtl/part/sync_snapshot.sv $(SNAPSHOT_BUILD)/handshake.sv"; fi; \
+	  if yosys -q -l $(SNAPSHOT_BUILD)/planted_$$copy.log -p "read_slang $$sources --top sync_snapshot_handshake; \
+	    script $(SNAPSHOT_CASE)/prove_answer.ys" > /dev/null 2>&1; then \
+	    echo "prove-snapshot: the planted $$copy copy passed"; exit 1; fi; \
+	  grep -q "model found for base case: FAIL" $(SNAPSHOT_BUILD)/planted_$$copy.log || \
+	    { echo "prove-snapshot: the planted $$copy copy gave no stale answer"; exit 1; }; \
+	done
+	@echo "prove-snapshot: proven, both planted copies give a stale answer"
+
+TEST_TARGETS += prove-word-timing prove-read-pointer prove-snapshot

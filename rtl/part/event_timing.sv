@@ -261,19 +261,21 @@ module event_timing
               command <= WAIT_ACK;
               for_resync <= 1'b1;
               seed_lane <= ref_lane;
-              measure_req_left <= !measure_req_left;
-              measure_req_right <= !measure_req_right;
+              measure_req_left <= measure_req_left ^ left_done;
+              measure_req_right <= measure_req_right ^ right_done;
               wait_count <= '0;
             end
           end else if (measure) begin
             command <= WAIT_ACK;
             for_resync <= 1'b0;
-            measure_req_left <= !measure_req_left;
-            measure_req_right <= !measure_req_right;
+            measure_req_left <= measure_req_left ^ left_done;
+            measure_req_right <= measure_req_right ^ right_done;
             wait_count <= '0;
           end
 
-        // a side that does not answer in time, such as a word domain in reset, reads as invalid
+        // a side that does not answer in time, such as a word domain in reset, reads as invalid.
+        // Its request stays pending, and the next command waits on it instead of toggling the
+        // level back, which the side would read as no request and the core as answered
         WAIT_ACK: begin
           wait_count <= wait_count + 8'd1;
           if ((left_done && right_done) || wait_count == '1) begin

@@ -154,7 +154,9 @@ module tpg_partition
   // and two kept copies for the counter and output side and for the status side, so that no
   // shell flop drives a whole side. Every unit of the domain sees the reset a word after the port.
   // The counter and output side takes the domain reset only up to its first release after a
-  // core power-on reset, so a host reset of the domain never cuts an output frame.
+  // core power-on reset, so a host reset of the domain never cuts an output frame. The arrival
+  // handshake is cleared by the same reset and only held by the status reset, because the core
+  // keeps its request level through a host reset of the domain.
   logic [1:0] rst_timing_n;
   logic [1:0] rst_status_n;
   logic [1:0] powered_word;
@@ -264,7 +266,8 @@ module tpg_partition
     sync_snapshot #(.WIDTH(96)) arrival_snapshot (
       .clk(clk_word[s]),
       .enable(cross_enable[s]),
-      .rst_n(rst_status_n[s]),
+      .rst_n(rst_timing_n[s]),
+      .hold(!rst_status_n[s]),
       .request(measure_request_word[s]),
       .data_in(arrival_now),
       .acknowledge(measure_ack_word[s]),

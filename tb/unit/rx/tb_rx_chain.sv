@@ -112,6 +112,7 @@ module tb_rx_chain;
     .clk         (clk_word),
     .enable      (1'b1),
     .rst_n       (rst_word_n),
+    .hold        (1'b0),
     .request     (measure_req_left),
     .data_in     (stamps),
     .acknowledge (measure_ack_left),

@@ -118,7 +118,8 @@ module timing_bench #(
   sync_snapshot #(.WIDTH(96)) left_snapshot (
     .clk         (clk_word),
     .enable      (1'b1),
-    .rst_n       (rst_word_left_n),
+    .rst_n       (rst_por_n),
+    .hold        (!rst_word_left_n),
     .request     (measure_req_left),
     .data_in     (stamps_left),
     .acknowledge (measure_ack_left),
@@ -128,7 +129,8 @@ module timing_bench #(
   sync_snapshot #(.WIDTH(96)) right_snapshot (
     .clk         (clk_word),
     .enable      (1'b1),
-    .rst_n       (rst_word_right_n),
+    .rst_n       (rst_por_n),
+    .hold        (!rst_word_right_n),
     .request     (measure_req_right),
     .data_in     (stamps_right),
     .acknowledge (measure_ack_right),
@@ -178,6 +180,23 @@ module timing_bench #(
   task automatic pulse_measure();
     @(posedge clk_core) measure <= 1'b1;
     @(posedge clk_core) measure <= 1'b0;
+  endtask
+
+  // core cycles from a measure command to measure_done, with the right side put into reset one
+  // word after the core takes the command when reset_late is set
+  task automatic timed_measure(input bit reset_late, output int cycles);
+    fork
+      pulse_measure();
+      if (reset_late) begin
+        repeat (2) @(posedge clk_core);
+        #13 rst_word_right_n = 1'b0;
+      end
+    join
+    for (cycles = 1; cycles < 400; cycles++) begin
+      @(posedge clk_core);
+      #1;
+      if (measure_done) break;
+    end
   endtask
 
   // waits for a resync to finish; returns 1 when done, 0 when refused
@@ -348,13 +367,37 @@ module tb_event_timing;
     check("measure lane 3", bench_a.arrival[3*8 +: 8] == (expected_stamp(arrival_time, bench_a.zero_time) ^ 8'(fault)));
     check("measure lane 5", bench_a.arrival[5*8 +: 8] == {1'b1, 7'd77});
     check("measure lane 20", bench_a.arrival[20*8 +: 8] == expected_stamp(other_time, bench_a.zero_time));
-    bench_a.rst_word_right_n = 1'b0;
-    bench_a.pulse_measure();
-    wait (bench_a.measure_done === 1'b1);
-    #1;
-    check("measure with the right side in reset", bench_a.arrival[20*8 +: 8] == 8'h00 &&
-          bench_a.arrival[3*8 +: 8] == expected_stamp(arrival_time, bench_a.zero_time));
-    bench_a.rst_word_right_n = 1'b1;
+    // in a reset of the right side every measure ends at the time-out, at either request level
+    // and when the reset comes just after the command, and the first one after the release is
+    // answered at once
+    begin
+      int cycles;
+      for (int round = 0; round < 3; round++) begin
+        if (round < 2) begin
+          bench_a.rst_word_right_n = 1'b0;
+          bench_a.timed_measure(1'b0, cycles);
+          check($sformatf("measure %0d with the right side in reset ends after %0d cycles", round, cycles),
+                cycles >= 256 && bench_a.arrival[20*8 +: 8] == 8'h00 &&
+                bench_a.arrival[3*8 +: 8] == expected_stamp(arrival_time, bench_a.zero_time));
+          bench_a.timed_measure(1'b0, cycles);
+          check($sformatf("second measure %0d in the same reset ends after %0d cycles", round, cycles),
+                cycles >= 256 && bench_a.arrival[20*8 +: 8] == 8'h00);
+        end else begin
+          bench_a.timed_measure(1'b1, cycles);
+          check($sformatf("measure with the right reset one word after it ends after %0d cycles", cycles),
+                cycles >= 256 && bench_a.arrival[20*8 +: 8] == 8'h00);
+        end
+        repeat (20) @(posedge bench_a.clk_core);
+        bench_a.rst_word_right_n = 1'b1;
+        repeat (20) @(posedge bench_a.clk_core);
+        bench_a.timed_measure(1'b0, cycles);
+        check($sformatf("measure after the release ends after %0d cycles", cycles), cycles < 16);
+        // one more measure, so that the second round starts from the other request level
+        if (round == 0)
+          bench_a.timed_measure(1'b0, cycles);
+        $display("measure round %0d: right request level %b after it", round, bench_a.measure_req_right);
+      end
+    end
     $display("measure checked");
 
     // resync with only the reference lane locked, then seeding and the crossing sequence

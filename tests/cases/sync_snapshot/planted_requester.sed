@@ -1,0 +1,1 @@
+s/        if (done) begin/        if (1'b1) begin/

@@ -1,0 +1,1 @@
+s/if (!rst_n) begin/if (!rst_n || hold) begin/
