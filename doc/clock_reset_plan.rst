@@ -45,8 +45,9 @@ Reset                Clock              Made by                                 
 ``rst_por_core_n``   ``clk_core``       reset sequencer, step 5                    event timing, control registers
 ``rst_core_n``       ``clk_core``       sequencer release and ``RESET`` bit 0,     unpackers, crossbar, sort units, expansion
                                         one flop                                   read pipeline
-``rst_word_left_n``  ``clk_word_left``  sequencer release and ``RESET`` bit 1,     one flop per receiver, one for the word counter
-                                        two-flop synchronizer                      and output buffers, one for the arrival snapshot
+``rst_word_left_n``  ``clk_word_left``  sequencer release and ``RESET`` bit 1,     one flop per receiver, one for the word counter,
+                                        two-flop synchronizer                      output buffers and arrival handshake, one for the
+                                                                                   status launch and the snapshot hold
 ``rst_word_right_n`` ``clk_word_right`` as word_left, ``RESET`` bit 2              as word_left
 shell word resets    word clocks        two-flop synchronizers of the sequencer    spy buffers, delay line adapters
                                         word release

@@ -338,10 +338,11 @@ Access during and after reset
        partition access already issued when the reset asserts is answered ``8'h02``.
      - ``8'h02`` in the release cycle, served from the next cycle.
    * - word_left, word_right
-     - Registers are served. The lanes of the domain read not locked, and a measure reports them
-       as not valid after 255 core cycles. The output lanes of the domain keep sending whole
+     - Registers are served. The lanes of the domain read not locked, and every measure or resync
+       waits 255 core cycles and reports them as not valid. The output lanes of the domain keep sending whole
        frames on the same grid (from the first release after power-on).
-     - Served. The lanes lock again after a full SCAN.
+     - Served. A measure still waiting ends at the release, with the lanes of the domain not valid.
+       The lanes lock again after a full SCAN.
    * - lane *L*
      - Registers are served. Lane *L* reads not locked and its cells are masked.
      - Served. The lane locks again after a full SCAN.

@@ -815,6 +815,15 @@ not answer within 255 core cycles (one in reset, for example) reports all its la
 The host uses the figures once to choose ``REF_LANE``, ``SLOT_OFFSET`` and ``XING_TRIM``. A measure
 never moves the slot counter.
 
+A word domain in reset answers no request and keeps the level of its handshake, which only the
+power-on reset clears. A request left unanswered at the time-out stays pending, and the next
+measure or resync waits for its answer instead of issuing a new one. Every measure while a domain
+is in reset therefore ends after the 255 cycles, however many measures and resyncs came before,
+and so does a resync, whose jump then lands 6 core cycles after the time-out. The domain answers
+a pending request at the release of its reset, with its lanes not valid because they have not
+locked again, so a command still waiting then ends at once. Every later measure is answered as
+usual.
+
 
 Resync
 ------
@@ -1103,9 +1112,9 @@ counters from the next slot-zero pulse.
        both table banks, active bank, frame transmission, word domains and receivers.
    * - word_left (``RESET`` bit 1)
      - Receivers of lanes 0 to 11 (back to SCAN, tap 0, toggles kept).
-     - Word counter and read side of output lanes 0 to 7 (reset only up to the first release
-       after a core power-on reset), core, word_right, registers, counters, buffer contents,
-       dividers and PLLs.
+     - Word counter, read side of output lanes 0 to 7 and the level of the arrival handshake
+       (reset only up to the first release after a core power-on reset), core, word_right,
+       registers, counters, buffer contents, dividers and PLLs.
    * - word_right (``RESET`` bit 2)
      - The same for lanes 12 to 23.
      - The same for output lanes 8 to 15, and word_left.
@@ -1118,8 +1127,8 @@ counters from the next slot-zero pulse.
 
 Inside the partition every word domain reset passes one more flop of its word clock before use.
 Each receiver has its own flop, which also takes the synchronized ``LANE_RESET`` bit, and two more
-serve the word counter with the output buffers and the arrival snapshot with the reset flag that
-the core synchronizes for the error counters. The flop of the word counter also takes the core
+serve the word counter with the output buffers and the arrival handshake, and the reset flag that
+the core synchronizes for the error counters, which also holds the arrival snapshot. The flop of the word counter also takes the core
 power-on reset, which is asserted at once and released through two flops of the word clock, because
 the gated settings synchronizer does not run while that reset holds the core phase toggle. This
 keeps every route from the
@@ -1157,7 +1166,8 @@ only in slots 133 to 135                         sent as without the reset, vali
                                                  is blank)
 ================================================ ===================================================
 
-A host reset of a word domain resets only its receivers and arrival snapshot. The word counter
+A host reset of a word domain resets only its receivers, and its arrival snapshot answers no
+measure until the release (see `Measure`_). The word counter
 and the output read side take the domain reset only up to its first release after a core power-on
 reset, so the output lanes of the domain keep sending whole frames on the same grid and at the same
 latency through a later one. After power-on the output lanes send zeros until the first slot-zero

@@ -64,11 +64,13 @@ distribution packages and checks that the FPGA tools are present.
     make sort-cost            # every bin sort configuration out of context, split into networks, control, registers and sum
     make equiv-sort           # bin sort proven equal to the release 2.0 unit in yosys, with planted differences
     make prove-read-pointer   # output read pointer proven equal to the released read side in yosys (prove-word-timing likewise)
+    make prove-snapshot       # arrival handshake proven against a model of the core as requester, with two planted copies
 
 `make test` runs the lint of every unit in Verilator, Icarus and yosys, the generator, model,
 constraint, timing, shell placement and fault-runner tests, every unit testbench, the top-level
 testbench on both variants, synthesis and nextpnr packing of both variants, the induction proofs
-of the word timing and the read pointer against their released units, and the planted faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
+of the word timing and the read pointer against their released units and of the arrival handshake,
+and the planted faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
 then runs `pnr-seeds`, `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`,
 `fourstate-b`, `test-top-long` and `sim-compare`, four at a time (`RELEASE_PARALLEL`), and fails
 if any of them fails. Synthesis reruns only when the content of its inputs or the yosys version
