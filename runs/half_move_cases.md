@@ -156,3 +156,92 @@ right clock ahead, a release of the word domain reset during the move, or any of
 Icarus or on the gate netlist. The reason for the early resync after an odd number of handshakes
 was read from the RTL and shown only by the run above, and `make test` and `make release` were not
 run.
+
+## Arrival handshake in a word domain reset, at c4ed01c
+
+The early resync of `right_fall_after_measure` had two causes in the handshake. `sync_snapshot`
+cleared its acknowledge in the domain reset, so after an odd number of requests the next one read
+as answered. And the core toggled its request on every command, so a request that the time-out
+had left unanswered was toggled back and also read as answered, at either level, by the second
+measure in one reset.
+
+Both are fixed in registers. The snapshot now takes the counter-side reset flop of its domain
+(`rst_timing_n`, low only up to the first release after a core power-on reset) as its reset, and
+the status reset flop only holds it, so in a host reset it answers nothing and keeps its level. The
+word side gains one input on the load enable of the snapshot's 97 flops and no new flop. The
+acknowledge and data stay in the block marked `launch` and change only on enabled edges. In
+`event_timing` a side's request toggles only when that side has answered its last one, so the next
+command waits on a pending request. Every measure and resync in a word domain reset now ends at the
+time-out, which the Measure section of the specification states (4deb2ad).
+
+| Run, variant A and B | Before (674a22a) | After (c4ed01c) |
+|---|---|---|
+| `half_move_word_reset_right_fall_after_measure` | load 475.8 words early, slot 47 of event 174, listed miss | load 4.2 words from nominal slot 47 of event 179, pass |
+| the other four `half_move_word_reset` runs | 2 pass, 2 listed misses | unchanged |
+
+```
+[152783 ns] resync load 4.2 words from its nominal slot 47: slot 47 to 0, slot-zero pulse 1, half 1 to 0
+PASS top/a/half_move_word_reset_right_fall_after_measure (11 s; 1.0000 events per 48 core cycles, latency 1118 bit times, skew 0 ps)
+PASS top/b/half_move_word_reset_right_fall_after_measure (7 s; 1.0000 events per 48 core cycles, latency 1118 bit times, skew 0 ps)
+```
+
+Its listed-miss entry was taken out of `half_move_word_reset.yaml`.
+
+### Unit bench and proof
+
+`tb_event_timing` now drives its snapshots as the partition does (power-on reset, domain reset as
+hold) and measures with the right side in reset at both request levels, twice in one reset, and
+with the reset asserted one word after the core takes the command. Each must end after at least
+256 core cycles with lane 20 not valid, and the first measure after the release within 16. With
+the old snapshot the measure at the odd level ended after 4 cycles, with the old request toggle
+both second measures did, and with both the reset after the command as well.
+
+`make prove-snapshot` proves the handshake by k-induction in yosys (induction length 3) with a
+model of the core as requester (`tests/cases/sync_snapshot/handshake.sv`). Power-on resets, domain
+resets, time-outs and commands come at any cycle, and the two clocks at any ratio. Every answer
+that the requester takes must carry the number of its latest request, with one level change in
+flight around the loop as the invariant. A copy of the snapshot that clears the acknowledge in a
+domain reset gives a stale answer 11 steps from power-on, and a requester that toggles on every
+command one at 8 steps. The model is of the requester, not `event_timing` itself, and the proof
+ignores the clock relation that the crossing enable keeps.
+
+### Planted copies
+
+The old files, `sync_snapshot.sv`, `event_timing.sv` and `tpg_partition.sv` as on main at cfa4eea,
+were put in place with `--replace` for the same scenario on variant A, and the run fails again
+with its old first error line:
+
+```
+FAIL top/a/half_move_word_reset_right_fall_after_measure (7 s; half move: no resync load within 8 words of 144986 ns | event 174 differs: ...
+```
+
+Each half alone was put back in the same way and the run passes with either, because the other
+half keeps the request pending through the reset. Only the unit bench and the proof tell each half
+apart (`build/planted_snapshot`, old `sync_snapshot.sv` and `tpg_partition.sv`, and
+`build/planted_core`, old `event_timing.sv`, both `top: all passed, 2 listed misses`).
+
+### Results
+
+Commands, at c4ed01c:
+
+    tb/top/run_top.py --variants a b --length ci --tests half_move_word_reset --jobs 2 --latency 1118 --build build/top/ci
+    tb/top/run_top.py --variants a b --length ci --jobs 3 --latency 1118 --build build/top/ci
+    tb/top/run_top.py --variants a --length ci --tests half_move_word_reset --jobs 1 --latency 1118 \
+      --build build/planted_old/top --replace build/planted_old/sync_snapshot.sv \
+      build/planted_old/event_timing.sv build/planted_old/tpg_partition.sv
+    make test-rx lint-rx lint-partition prove-snapshot
+    make pack VARIANT=a
+
+| Check | Result |
+|---|---|
+| top-level CI set, A and B | `top: all passed, 10 listed misses`: 77 pass and 5 listed misses a variant (`half_move_rise`, `half_move_rise_trim`, `half_move_side_phase_rise`, `half_move_word_reset_left_rise`, `_right_rise`), 1,118 bit times on all 156 latency runs, the `crossing_watch` block passing in every run |
+| old files in place, A | `right_fall_after_measure` fails on its old first error line |
+| `make test-rx` | every bench passes and fails with `+fault` |
+| `make prove-snapshot` | proven, both planted copies give a stale answer |
+| `make lint-rx`, `make lint-partition` | clean in Verilator, Icarus and yosys, both variants |
+| `make pack VARIANT=a` | crossing listing passes with the same counts as in runs/crossing_listing.md (word to core 159 registers a side, 63 listed captures and 96 taking listed launches only); 46,556 TRELLIS_FF and 71,186 TRELLIS_COMB after packing |
+
+The CI set took about 32 minutes with the machine at a load of 12 to 15. Variant B was not packed,
+the long forms and `make test` were not run, and no place and route was made, so the word clock
+timing of the changed load enable is not measured. The race of a reset that meets a request in
+flight is covered by the unit bench and the proof only.
