@@ -3,9 +3,10 @@
 // rising edge. Q changes on the ECLK falling edge after that SCLK edge, a quarter word after it.
 module IDDRX2F #(
   parameter GSR = "ENABLED",
-  // model only: a D change this close to a sampling edge gives a random bit
-  parameter real SETUP_PS = 60.0,
-  parameter real HOLD_PS = 60.0
+  // model only: DI setup and hold against ECLK from the speed 8 Trellis timing database
+  // (IOLOGIC:MODE=IDDRX2F), applied to both edges; a D change inside them gives a drawn bit
+  parameter real SETUP_PS = 284.0,
+  parameter real HOLD_PS = 98.0
 ) (
   input D,
   input SCLK,
@@ -21,12 +22,23 @@ module IDDRX2F #(
   reg [5:0] history = 6'b0;
   reg sclk_at_last_fall = 1'b0;
   reg sample;
+  reg [31:0] edges = 32'd0;
   realtime last_change = -1.0e9;
   realtime last_edge = -1.0e9;
 
+  // the bit drawn inside the window is a hash of the edge count, because $random differs between
+  // simulators; a D change at the instant of an edge then draws from the same count whichever
+  // process runs first, as a setup miss or as a hold miss
+  function automatic reg drawn(input [31:0] count);
+    reg [31:0] mixed;
+    mixed = count * 32'h9E3779B1;
+    mixed = mixed ^ (mixed >> 15);
+    drawn = mixed[31];
+  endfunction
+
   always @(D) begin
     if ($realtime - last_edge < HOLD_PS)
-      history[0] = $random & 1;
+      history[0] = drawn(edges);
     last_change = $realtime;
   end
 
@@ -38,9 +50,10 @@ module IDDRX2F #(
         {Q0, Q1, Q2, Q3} = history[4:1];
       sclk_at_last_fall = SCLK;
     end
+    edges = edges + 32'd1;
     sample = D;
     if ($realtime - last_change < SETUP_PS)
-      sample = $random;
+      sample = drawn(edges);
     history = {history[4:0], sample};
     last_edge = $realtime;
   end
