@@ -97,6 +97,8 @@ module tb_gearing;
   integer good [128];
   integer best_start, best_length, run_start, run_length, center;
   real distance;
+  real eye_taps;
+  real centre_distance;
 
   // slip test
   integer slip_position [4];
@@ -144,12 +146,18 @@ module tb_gearing;
       distance = distance - BIT;
     $display("eye: longest good run taps %0d..%0d, centre %0d, bit edge %0.0f ps after a sampling edge",
              best_start, best_start + best_length - 1, center, distance);
-    if (best_length < 70 || best_length > 84 || best_start == 0 || best_start + best_length == 128) begin
-      $display("FAIL: eye width %0d taps, expected an eye with edges of about 78 taps", best_length);
+    // the eye is a bit less the model's setup and hold, and its centre lies half their
+    // difference after the bit centre
+    eye_taps = (BIT - rx.deserializer.SETUP_PS - rx.deserializer.HOLD_PS) / 25.0;
+    centre_distance = (BIT - rx.deserializer.SETUP_PS + rx.deserializer.HOLD_PS) / 2.0;
+    if (best_length < eye_taps - 2.0 || best_length > eye_taps + 2.0 || best_start == 0
+        || best_start + best_length == 128) begin
+      $display("FAIL: eye width %0d taps, expected an eye with edges of about %0.1f taps", best_length, eye_taps);
       failures = failures + 1;
     end
-    if (distance < BIT / 2.0 - 150.0 || distance > BIT / 2.0 + 150.0) begin
-      $display("FAIL: centre tap does not put the bit centre on the sampling edge");
+    if (distance < centre_distance - 50.0 || distance > centre_distance + 50.0) begin
+      $display("FAIL: centre tap puts the next bit edge %0.0f ps after the sampling edge, expected %0.0f",
+               distance, centre_distance);
       failures = failures + 1;
     end
 
