@@ -9,7 +9,9 @@ model's scenario CLI (python3 -m model run), so the testbench itself knows nothi
 import argparse
 import copy
 import json
+import math
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -97,6 +99,37 @@ RELOCK_BOUND_MARGINAL_WORDS = {"phase_jump": 7130}
 # every frame from bit 20 to bit 348
 MARKER_PATTERN = 0xBC
 MARKER_DRIFT_PLACES = 83
+
+# eye of a lane placed by its closure, the tap at which a data edge meets a sampling edge: the
+# input register's window comes from the IDDRX2F model and the tap from the DELAYF model, and a
+# lane's phase gives its closure as (CLOSURE_PS - phase) mod one bit, a calibration found from the
+# taps that lanes of known phase chose
+CLOSURE_PS = -515.0
+CENTERING_TAPS = 1.5
+
+
+def model_parameter(name, parameter):
+    text = (ROOT / "sim" / "ecp5" / (name + ".v")).read_text()
+    match = re.search(r"parameter\s+real\s+%s\s*=\s*([\d.]+)" % parameter, text)
+    if not match:
+        raise ValueError("no %s in the %s model" % (parameter, name))
+    return float(match.group(1))
+
+
+def eye_taps(closure):
+    # good taps lie more than the hold time above a closure and more than the setup time below the
+    # next one, and the chosen tap must lie within the centering error of the middle of the part
+    # of the eye in range
+    tap_ps = model_parameter("DELAYF", "TAP_PS")
+    low = math.floor(closure + model_parameter("IDDRX2F", "HOLD_PS") / tap_ps) + 1
+    high = math.ceil(closure + (BIT_PS - model_parameter("IDDRX2F", "SETUP_PS")) / tap_ps) - 1
+    middle = (low + min(high, 127)) / 2
+    return (low, high), (math.ceil(middle - CENTERING_TAPS), math.floor(middle + CENTERING_TAPS))
+
+
+def closure_phase(closure, bits):
+    return bits * BIT_PS + (CLOSURE_PS - closure * model_parameter("DELAYF", "TAP_PS")) % BIT_PS
+
 
 # first word of the arrival window before slot zero (WINDOW_EARLY core cycles)
 EARLY_EDGE_WORDS = 4
@@ -240,7 +273,10 @@ class Scenario:
     def lane_setup(self):
         timing = self.case.get("lanes", {})
         default_phase = timing.get("phase_ps", "random")
-        phases = timing.get("phase", {})
+        phases = dict(timing.get("phase", {}))
+        for lane, item in self.case.get("eyes", {}).items():
+            if "closure" in item:
+                phases[int(lane)] = closure_phase(float(item["closure"]), int(item["bits"]))
         drift_ps = float(timing.get("drift_ps", 0))
         drift_events = int(timing.get("drift_events", 400))
         low, high = timing.get("random_words", [0, 16])
@@ -1084,7 +1120,7 @@ class Scenario:
                 for lane, item in sorted(eyes.items()):
                     if not self.present[int(lane)]:
                         raise ValueError("eye of lane %d, which variant %s does not have" % (lane, self.variant))
-                    low, high = item["tap"]
+                    low, high = eye_taps(float(item["closure"]))[1] if "closure" in item else item["tap"]
                     handle.write("%d %d %d %d\n" % (int(lane), int(low), int(high), int(item.get("run_high", -1))))
         elif (out / "eyes.txt").exists():
             (out / "eyes.txt").unlink()
