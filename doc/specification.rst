@@ -335,7 +335,7 @@ fails or the marker moves by a bit. A closure that lies between two judged taps 
 same, because the marker moves by a bit across it. A sweep with no failed tap and no moved marker
 would need taps shorter than 2,083 / 120 = 17.4 ps, and only then would a closure narrower than 8
 taps go unseen. The input lane budget of :doc:`timing_budgets` already needs taps of at least
-24.7 ps, so that the range spans a bit and an eye, and the speed 8 timing database of Project
+23.3 ps, so that the range spans a bit and an eye, and the speed 8 timing database of Project
 Trellis gives the delay line no figure that would contradict it (it has no DELAYF entry). The
 receiver therefore judges no taps between the sweep steps.
 
@@ -518,8 +518,8 @@ to reach it, three frames up to 87 taps and four frames beyond. A tap judged bef
 phase is known takes at most its 4 frames (384 words). The scan moves the delay line by at most
 82 taps to a judged tap and by at most 41 taps to the chosen tap, so no tap of the scan takes four
 frames. A best run lies in one eye, which is a bit less the sampling window of the input register
-(75 taps with the 200 ps of the input lane budget, 78 with the 120 ps of the IDDRX2F model). Its
-sweep taps therefore span at most 72 taps, and its edges are judged at most 6 taps above and 4
+(68 taps with the 284 ps setup and 98 ps hold of the IDDRX2F in the input lane budget and its
+model). Its sweep taps therefore span at most 72 taps, and its edges are judged at most 6 taps above and 4
 taps below them. The longest move, from tap 86 to tap 4, follows an eye whose closure lies near
 tap 4.
 
