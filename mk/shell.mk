@@ -12,7 +12,7 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell test-delayf lint-shell check-constraints synth pack pnr check-timing check-crossings check-shell-placement
+.PHONY: test-shell test-delayf test-iddr-window lint-shell check-constraints synth pack pnr check-timing check-crossings check-shell-placement
 
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
@@ -33,13 +33,30 @@ test-delayf:
 	$(SHELL_BUILD)/delayf_obj/tb > $(SHELL_BUILD)/delayf_verilator.log
 	grep -q '^PASS tb_delayf' $(SHELL_BUILD)/delayf_verilator.log || { tail -30 $(SHELL_BUILD)/delayf_verilator.log; exit 1; }
 
+# data edges swept through the IDDRX2F window: outside it the right bit, inside it a drawn bit that
+# must be the same in both simulators
+test-iddr-window:
+	mkdir -p $(SHELL_BUILD)
+	iverilog -g2012 -o $(SHELL_BUILD)/iddr_window -s tb_iddr_window sim/ecp5/IDDRX2F.v tb/unit/shell/tb_iddr_window.sv
+	vvp -n $(SHELL_BUILD)/iddr_window > $(SHELL_BUILD)/iddr_window_icarus.log
+	grep -q '^PASS tb_iddr_window' $(SHELL_BUILD)/iddr_window_icarus.log || { tail -30 $(SHELL_BUILD)/iddr_window_icarus.log; exit 1; }
+	verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module tb_iddr_window -Mdir $(SHELL_BUILD)/iddr_window_obj -o tb \
+	  sim/ecp5/IDDRX2F.v tb/unit/shell/tb_iddr_window.sv > $(SHELL_BUILD)/iddr_window_build.log
+	$(SHELL_BUILD)/iddr_window_obj/tb > $(SHELL_BUILD)/iddr_window_verilator.log
+	grep -q '^PASS tb_iddr_window' $(SHELL_BUILD)/iddr_window_verilator.log || { tail -30 $(SHELL_BUILD)/iddr_window_verilator.log; exit 1; }
+	grep '^offset' $(SHELL_BUILD)/iddr_window_icarus.log > $(SHELL_BUILD)/iddr_window_icarus.bits
+	grep '^offset' $(SHELL_BUILD)/iddr_window_verilator.log > $(SHELL_BUILD)/iddr_window_verilator.bits
+	diff $(SHELL_BUILD)/iddr_window_icarus.bits $(SHELL_BUILD)/iddr_window_verilator.bits > $(SHELL_BUILD)/iddr_window.diff \
+	  || { echo "test-iddr-window: Icarus and Verilator drew different bits"; head $(SHELL_BUILD)/iddr_window.diff; exit 1; }
+
 # power-on cases: left slips, right slips, pll align edge, expect failure, right trim steps,
 # left ALIGNWD ignored; ffffffff restarts off every time; 2 and 14 steps put the right word clock 521 ps behind and ahead (inside
 # the 700 ps tolerance), 3 and 13 steps 781 ps (outside)
 POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0:14:0 0:0:0:1:3:0 \
   0:0:0:1:13:0 ffffffff:ffffffff:0:0:14:0 ffffffff:ffffffff:0:0:2:0
 
-test-shell: check-constraints test-delayf
+test-shell: check-constraints test-delayf test-iddr-window
 	mkdir -p $(SHELL_BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
 	  tests/test_shell_placement.py tests/test_shell_constants.py

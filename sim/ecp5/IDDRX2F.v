@@ -22,23 +22,25 @@ module IDDRX2F #(
   reg [5:0] history = 6'b0;
   reg sclk_at_last_fall = 1'b0;
   reg sample;
-  reg [31:0] edges = 32'd0;
   realtime last_change = -1.0e9;
   realtime last_edge = -1.0e9;
 
-  // the bit drawn inside the window is a hash of the edge count, because $random differs between
-  // simulators; a D change at the instant of an edge then draws from the same count whichever
-  // process runs first, as a setup miss or as a hold miss
-  function automatic reg drawn(input [31:0] count);
+  // the bit drawn inside the window is a hash of the time of its edge, because $random and even
+  // a count of ECLK events differ between simulators (Icarus sees the initial value as an event);
+  // a D change at the instant of an edge then draws the same bit whichever process runs first,
+  // as a setup miss or as a hold miss
+  function automatic reg drawn(input realtime at);
+    reg [63:0] femtoseconds;
     reg [31:0] mixed;
-    mixed = count * 32'h9E3779B1;
+    femtoseconds = at * 1000.0;
+    mixed = (femtoseconds[31:0] ^ femtoseconds[63:32]) * 32'h9E3779B1;
     mixed = mixed ^ (mixed >> 15);
     drawn = mixed[31];
   endfunction
 
   always @(D) begin
     if ($realtime - last_edge < HOLD_PS)
-      history[0] = drawn(edges);
+      history[0] = drawn(last_edge);
     last_change = $realtime;
   end
 
@@ -50,10 +52,9 @@ module IDDRX2F #(
         {Q0, Q1, Q2, Q3} = history[4:1];
       sclk_at_last_fall = SCLK;
     end
-    edges = edges + 32'd1;
     sample = D;
     if ($realtime - last_change < SETUP_PS)
-      sample = drawn(edges);
+      sample = drawn($realtime);
     history = {history[4:0], sample};
     last_edge = $realtime;
   end
