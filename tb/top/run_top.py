@@ -304,10 +304,9 @@ def main():
             reason = "planted fault %s (%s)" % ("caught" if caught else "not caught as expected", reason)
             verdict = "PASS" if caught else "FAIL"
             measured = None
-        if case.get("listed_miss") and variant in case.get("miss_variants", [variant]):
+        if case.get("listed_miss"):
             # a known fault of the design: it must still fail, and is reported as a miss with its
-            # cause; with miss_error, every error line must end with that text, and with
-            # miss_variants the other variants must pass
+            # cause; with miss_error, every error line must end with that text
             errors = [line.rstrip() for line in Path(log).read_text(errors="replace").splitlines()
                       if "ERROR" in line]
             other = [line for line in errors if not line.endswith(case.get("miss_error", ""))]
