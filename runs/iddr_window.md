@@ -169,19 +169,21 @@ above. Before: `make test-top-long` in `make release` at 0575d7c (runs/release_0
 ## Simulator agreement
 
 `make sim-compare` (`tb/top/sim_compare.py --variants a b --tests basic word_boundary --jobs 4
---plant`) was started at dd615e6 on a machine at a load of about 20. Each Icarus start-up took
-about 55 min.
+--plant`) ran at dd615e6 on a machine at a load of 12 to 23. Each Icarus start-up took 38 to 55
+min.
 
     PASS sim-compare/a/basic: arrival 57, half 0 (crossing phase 0, STATUS 0030) in both
     PASS sim-compare/a/word_boundary_after: arrival 57, half 0 (crossing phase 0, STATUS 0030) in both
     PASS sim-compare/a/word_boundary_before: arrival 56, half 0 (crossing phase 0, STATUS 0030) in both
 
     PASS sim-compare/b/basic: arrival 57, half 0 (crossing phase 0, STATUS 0030) in both
+    PASS sim-compare/b/word_boundary_before: arrival 56, half 0 (crossing phase 0, STATUS 0030) in both
+    PASS sim-compare/b/word_boundary_after: arrival 57, half 0 (crossing phase 0, STATUS 0030) in both
+    PASS sim-compare/plant/a/basic: the vco started one reference edge early is caught, arrival 58, half 1 (crossing phase 1, STATUS 01b0) against arrival 57, half 0 (crossing phase 0, STATUS 0030)
+    sim-compare: all passed
 
-The two Icarus runs of `word_boundary` on B had not ended when this record was written, so the
-make target has not yet given its final line, and the planted early vco of `basic` A is reported
-only at the end. Its Verilator run gave arrival 58, `half` 1 (STATUS 01b0, crossing phase 1)
-against arrival 57, `half` 0, so it will be caught.
+The target ended with exit status 0 after 98 min. It compares arrival and `half` only, not the
+taps that each lane chose.
 
 `make test-shell` passed at ae78fd2 (`test-iddr-window`, the gearing testbench with the eye of
 68 taps from taps 24 to 91, `test-delayf`, the power-on cases and the PLL phase test).
