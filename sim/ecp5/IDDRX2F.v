@@ -3,9 +3,10 @@
 // rising edge. Q changes on the ECLK falling edge after that SCLK edge, a quarter word after it.
 module IDDRX2F #(
   parameter GSR = "ENABLED",
-  // model only: a D change this close to a sampling edge gives a random bit
-  parameter real SETUP_PS = 60.0,
-  parameter real HOLD_PS = 60.0
+  // model only: DI setup and hold against ECLK from the speed 8 Trellis timing database
+  // (IOLOGIC:MODE=IDDRX2F), applied to both edges; a D change inside them gives a drawn bit
+  parameter real SETUP_PS = 284.0,
+  parameter real HOLD_PS = 98.0
 ) (
   input D,
   input SCLK,
@@ -24,9 +25,22 @@ module IDDRX2F #(
   realtime last_change = -1.0e9;
   realtime last_edge = -1.0e9;
 
+  // the bit drawn inside the window is a hash of the time of its edge, because $random and even
+  // a count of ECLK events differ between simulators (Icarus sees the initial value as an event);
+  // a D change at the instant of an edge then draws the same bit whichever process runs first,
+  // as a setup miss or as a hold miss
+  function automatic reg drawn(input realtime at);
+    reg [63:0] femtoseconds;
+    reg [31:0] mixed;
+    femtoseconds = at * 1000.0;
+    mixed = (femtoseconds[31:0] ^ femtoseconds[63:32]) * 32'h9E3779B1;
+    mixed = mixed ^ (mixed >> 15);
+    drawn = mixed[31];
+  endfunction
+
   always @(D) begin
     if ($realtime - last_edge < HOLD_PS)
-      history[0] = $random & 1;
+      history[0] = drawn(last_edge);
     last_change = $realtime;
   end
 
@@ -40,7 +54,7 @@ module IDDRX2F #(
     end
     sample = D;
     if ($realtime - last_change < SETUP_PS)
-      sample = $random;
+      sample = drawn($realtime);
     history = {history[4:0], sample};
     last_edge = $realtime;
   end
