@@ -858,7 +858,10 @@ events in the pipeline at the jump are sent ``blank``, and so is the first event
 when its crossing number is seeded only during its own read. When the counter loads a slot before
 ``READ_START``, the stretched last event of the old grid reads the next reference frame itself and
 seeds the crossing number, so the first event of the new grid is sent with its data (the load of
-slot 10 in ``grid_move``). No other frame is blank.
+slot 10 in ``grid_move``). After a load of slot 1 to 8 the read side takes up the new position at
+the first slot 0 of the new grid (below), and the frame sent there is that of the stretched last
+event, which was in the pipeline at the jump and is blank. The event after it is the first sent
+with its data (``half_move_regrid``, load of slot 1). No other frame is blank.
 
 No frame of either grid is cut without a mark. The frame builder sees the jump as slot 47 followed
 by a slot other than 0. The frame it is sending then (frame byte 9 in that cycle) runs on to its
