@@ -203,6 +203,7 @@ Vector directory
 File                          Contents
 ============================= ===========================================================================
 ``manifest.yaml``             the run's settings, see `Manifest`_
+``register_writes.txt``       the register writes of the manifest as plain text, see `Register writes file`_
 ``in/lane_NN.bits``           the serial stream of input lane NN (00 to 23), in the stream format
 ``expected/lane_NN.frames``   the expected frames of output lane NN (00 to 15), one line per event
 ``expected/fields.txt``       every field of every expected event with its value
@@ -341,6 +342,22 @@ Input lane key              Contents
 
 The pins come from ``constraints/pin_plan.yaml`` and the complement pins from the port table of
 :doc:`pin_plan`, which the constraint check compares with the package database.
+
+
+Register writes file
+====================
+
+``register_writes.txt`` holds the ``reference_lane``, ``lock_lanes`` and ``register_writes`` of the
+manifest for a host script or testbench that cannot read YAML. It is written from the same list as
+the manifest and holds nothing else:
+
+1. Line 1 is exactly ``# seafloor-tpg register writes 1``.
+2. Line 2 is ``# reference_lane`` and the lane in decimal (``# reference_lane 0``).
+3. Line 3 is ``# lock_lanes`` and the mask as in the manifest (``# lock_lanes 0xffffff``).
+4. Every further line is one write, in the order of the manifest, as the address and the data in
+   4 lower-case hex digits each, separated by one space (``0006 0002``).
+
+The top-level testbench reads this file in its kit mode (``+kit=DIR``).
 
 
 Capture comparer

@@ -11,6 +11,7 @@ from .pins import ROOT, lane_pins
 from .streams import FormatError, Stream, frame_to_bits, write_frames, write_stream
 
 EVENTS_TITLE = "seafloor-tpg events 1"
+WRITES_TITLE = "# seafloor-tpg register writes 1"
 LANES = 24
 OUT_LANES = 16
 CELLS = 48
@@ -526,6 +527,11 @@ class Run:
             lines.append("  - {lane: %d, port: \"%s\", pin: %s, complement: %s, bank: %d}"
                          % (j, pin["port"], pin["pin"], pin["complement"], pin["bank"]))
         (out / "manifest.yaml").write_text("\n".join(lines) + "\n")
+
+        # the manifest's writes again, for a testbench or host script that reads no YAML
+        writes = [WRITES_TITLE, "# reference_lane %d" % self.reference, "# lock_lanes 0x%06x" % self.lock_lanes()]
+        writes += ["%04x %04x" % pair for pair in self.register_writes()]
+        (out / "register_writes.txt").write_text("\n".join(writes) + "\n")
 
     def write_fields(self, path, outputs):
         payload = self.map.lane_payload_bits

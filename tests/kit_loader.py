@@ -185,6 +185,29 @@ def read_manifest(path):
         return yaml.safe_load(handle)
 
 
+def read_register_writes(path):
+    # as the testbench reads it: the title, reference_lane, lock_lanes, then "aaaa dddd" lines
+    with open(path) as handle:
+        text = handle.read()
+    if not text.endswith("\n"):
+        raise KitFileError("%s: last line not ended" % path)
+    lines = text[:-1].split("\n")
+    if lines[0] != "# seafloor-tpg register writes 1":
+        raise KitFileError("%s:1: not a register writes file" % path)
+    header = {}
+    for number, (key, pattern) in enumerate((("reference_lane", r"\d+"), ("lock_lanes", r"0x[0-9a-f]{6}")), 2):
+        match = re.fullmatch(r"# %s (%s)" % (key, pattern), lines[number - 1] if len(lines) >= number else "")
+        if not match:
+            raise KitFileError("%s:%d: no %s line" % (path, number, key))
+        header[key] = int(match.group(1), 0)
+    writes = []
+    for number, line in enumerate(lines[3:], 4):
+        if not re.fullmatch(r"[0-9a-f]{4} [0-9a-f]{4}", line):
+            raise KitFileError("%s:%d: not a write" % (path, number))
+        writes.append({"address": int(line[:4], 16), "data": int(line[5:], 16)})
+    return header, writes
+
+
 def load_vectors(directory):
     manifest = read_manifest(os.path.join(directory, "manifest.yaml"))
     inputs = {lane: read_stream(os.path.join(directory, "in", "lane_%02d.bits" % lane))

@@ -1,5 +1,6 @@
 import hashlib
 import re
+import sys
 from pathlib import Path
 
 import pytest
@@ -352,3 +353,32 @@ def test_compare_map_identity(tmp_path, basic):
 def test_input_frame_builder_agrees(basic):
     frame, _ = lane_frame(basic, 0, 0)
     assert frame == build_input_frame(1000, generated_energies(5, 0, 0))
+
+
+def test_register_writes_file(basic):
+    manifest = yaml.safe_load((basic / "manifest.yaml").read_text())
+    lines = (basic / "register_writes.txt").read_text().split("\n")
+    assert lines[:3] == ["# seafloor-tpg register writes 1", "# reference_lane 0", "# lock_lanes 0xffffff"]
+    assert lines[3:] == ["%04x %04x" % (item["address"], item["data"]) for item in manifest["register_writes"]] + [""]
+
+
+@pytest.mark.parametrize("keep", [True, False])
+def test_rtl_runner_needs_the_register_writes_file(tmp_path, monkeypatch, capsys, keep):
+    sys.path.insert(0, str(ROOT / "tb" / "top"))
+    import run_kit
+
+    def vectors_only(args, log):
+        code = main([str(item) for item in args])
+        if not keep:
+            (Path(args[-1]) / "register_writes.txt").unlink()
+        return code
+
+    monkeypatch.setattr(run_kit, "DESCRIPTIONS", {"ci": CASES / "basic.yaml"})
+    monkeypatch.setattr(run_kit, "kit", vectors_only)
+    monkeypatch.setattr(run_kit, "build", lambda *args: (None, "build not run"))
+    monkeypatch.setattr(run_kit, "RESULTS", [])
+    run_kit.run_variant("a", "ci", tmp_path, 1)
+    assert run_kit.RESULTS == ["FAIL"]
+    printed = capsys.readouterr().out
+    assert ("build not run" in printed) == keep
+    assert ("wrote no" in printed and "register_writes.txt" in printed) == (not keep)

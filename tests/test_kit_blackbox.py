@@ -2,6 +2,7 @@ import hashlib
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -319,6 +320,38 @@ def test_manifest_fields(vectors, case):
         assert entry["pin"] == ports[entry["port"]]["site"]
         assert entry["complement"] == complements[entry["port"]]
         assert entry["bank"] == ports[entry["port"]]["bank"]
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_register_writes_file(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    header, writes = loader.read_register_writes(os.path.join(directory, "register_writes.txt"))
+    assert header == {"reference_lane": manifest["reference_lane"], "lock_lanes": manifest["lock_lanes"]}
+    assert writes == manifest["register_writes"]
+
+
+def drop_write(lines):
+    return lines[:5] + lines[6:]
+
+
+@pytest.mark.parametrize("fault, edit", [
+    ("wrong title", lambda lines: ["# seafloor-tpg register writes 2"] + lines[1:]),
+    ("no lock_lanes", lambda lines: lines[:2] + lines[3:]),
+    ("upper case", lambda lines: lines[:4] + [lines[4].upper().replace("0000", "A000")] + lines[5:]),
+    ("comment", lambda lines: lines[:4] + ["# the next write"] + lines[4:]),
+    ("dropped write", drop_write),
+    ("changed data", lambda lines: lines[:6] + [lines[6][:5] + "0003"] + lines[7:]),
+])
+def test_register_writes_check_sees_planted_faults(vectors, tmp_path, fault, edit):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("basic")
+    path = os.path.join(str(tmp_path), "register_writes.txt")
+    shutil.copyfile(os.path.join(directory, "register_writes.txt"), path)
+    rewrite_lines(path, edit)
+    try:
+        header, writes = loader.read_register_writes(path)
+    except loader.KitFileError:
+        return
+    assert writes != manifest["register_writes"], fault
 
 
 @pytest.mark.parametrize("case", sorted(VECTOR_CASES))

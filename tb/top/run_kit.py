@@ -26,7 +26,6 @@ from run_top import build, run  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "kit"
 DESCRIPTIONS = {"ci": CASES / "rtl_short.yaml", "long": CASES / "rtl_long.yaml"}
-WRITES_TITLE = "# seafloor-tpg register writes 1"
 FRAME_BITS = 384
 SPY_WORDS = 256
 SPI_READ_PS = 2.36e6
@@ -56,27 +55,12 @@ def kit(args, log):
                               stdout=handle, stderr=subprocess.STDOUT).returncode
 
 
-def register_writes(vectors, out):
-    # the manifest's writes in the testbench's plain form, reformatted and nothing computed
-    given = vectors / "register_writes.txt"
-    if given.exists():
-        return given
-    manifest = yaml.safe_load((vectors / "manifest.yaml").read_text())
-    lines = [WRITES_TITLE, "# reference_lane %d" % int(manifest["reference_lane"]),
-             "# lock_lanes 0x%06x" % int(manifest["lock_lanes"])]
-    lines += ["%04x %04x" % (int(item["address"]), int(item["data"])) for item in manifest["register_writes"]]
-    path = out / "register_writes.txt"
-    path.write_text("\n".join(lines) + "\n")
-    return path
-
-
-def simulate(binary, vectors, out, writes, variant, length, extra=(), timeout=3600):
+def simulate(binary, vectors, out, variant, length, extra=(), timeout=3600):
     (out / "out").mkdir(parents=True, exist_ok=True)
     manifest = yaml.safe_load((vectors / "manifest.yaml").read_text())
     reads = SPY_READS[length]
     spare = int(reads * SPI_READ_PS / EVENT_PS) + 60
-    command = [str(binary), "+kit=%s" % vectors, "+dir=%s" % out, "+kit_writes=%s" % writes,
-               "+test=kit/%s/%s" % (variant, length), "+variant=%d" % (variant == "b"),
+    command = [str(binary), "+kit=%s" % vectors, "+dir=%s" % out, "+test=kit/%s/%s" % (variant, length), "+variant=%d" % (variant == "b"),
                "+kit_tail=%d" % int(manifest["tail_events"]), "+kit_spy_event=%d" % SPY_EVENT,
                "+kit_spy_start=%x" % SPY_START[(length, variant)], "+kit_spy_words=%d" % reads,
                "+watchdog_events=%d" % spare] + list(extra)
@@ -207,7 +191,7 @@ def spy_planted(vectors, out, variant, words_path, lanes, label):
            "check gives %s" % ("; ".join(problems) or "no difference"))
 
 
-def bad_input(binary, vectors, out, writes, variant, length):
+def bad_input(binary, vectors, out, variant, length):
     # an input stream with a character other than 0 and 1 must stop the testbench
     target = out / "planted_input"
     if target.exists():
@@ -217,8 +201,8 @@ def bad_input(binary, vectors, out, writes, variant, length):
     lines = path.read_text().splitlines()
     lines[-2] = lines[-2][:40] + "2" + lines[-2][41:]
     path.write_text("\n".join(lines) + "\n")
-    code, verdict, seconds, errors, log = simulate(binary, target / "vectors", target / "capture", writes, variant,
-                                                   length, timeout=300)
+    code, verdict, seconds, errors, log = simulate(binary, target / "vectors", target / "capture", variant, length,
+                                                   timeout=300)
     caught = code != 0 and verdict == "FAIL" and any("character '2'" in error for error in errors)
     result("PASS" if caught else "FAIL", "kit/%s/%s/planted-input-character" % (variant, length),
            "testbench exit %s, %s" % (code, " | ".join(errors) or "no error line"))
@@ -237,18 +221,20 @@ def run_variant(variant, length, build_dir, jobs):
     if code != 0:
         result("FAIL", label, "vector writer exit %d, see %s" % (code, out / "vectors.log"))
         return
+    if not (vectors / "register_writes.txt").is_file():
+        result("FAIL", label, "the vector writer wrote no %s" % (vectors / "register_writes.txt"))
+        return
     manifest = yaml.safe_load((vectors / "manifest.yaml").read_text())
     events = int(manifest["events"])
-    writes = register_writes(vectors, out)
 
     binary, note = build("kit_" + variant, variant, build_dir, [], {}, jobs, 3600)
     if binary is None:
         result("FAIL", label, note)
         return
-    bad_input(binary, vectors, out, writes, variant, length)
+    bad_input(binary, vectors, out, variant, length)
 
     capture = out / "capture"
-    code, verdict, seconds, errors, log = simulate(binary, vectors, capture, writes, variant, length)
+    code, verdict, seconds, errors, log = simulate(binary, vectors, capture, variant, length)
     if code != 0 or verdict != "PASS":
         result("FAIL", label + "/testbench", "exit %s, %s, %.0f s; %s; see %s"
                % (code, verdict or "no result line", seconds, " | ".join(errors), log))
