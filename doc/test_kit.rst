@@ -118,8 +118,8 @@ Key          Contents
 ``bits``     for ``crc_error``: the frame bits to invert (8 to 383); for ``truncated``: the number of
              frame bits sent (20 to 383)
 ``words``    for ``slip``: whole words of idle level inserted ahead of the frame, 1 to 8
-``settle``   events of zero energies after a lost alignment, default 14, or 90 after 7 or more
-             absent frames in a row
+``settle``   events of zero energies after a lost alignment, default 12 + ``GOOD_FRAMES``, or
+             88 + ``GOOD_FRAMES`` after 7 or more absent frames in a row
 ============ ==============================================================================================
 
 ============== ==================================================================================
@@ -156,6 +156,22 @@ sequence check of the next frame, because the receiver expects the successor of 
 received. The receiver returns to SCAN on a second failed frame in probation, which the model does
 not follow, so the vector writer refuses an error frame that comes less than ``GOOD_FRAMES`` + 2
 events after an earlier one on the same lane.
+
+The settle frames are idle, so the lane adds no cells to their events whether it is delivered or
+masked, and only ``lane_masked`` can differ. The first event after them is compared in full, so
+by then the model and the receiver must both deliver the lane. After a loss in event *n* the model
+takes the first settle frame in HUNT and delivers the lane from event *n* + 1 + ``GOOD_FRAMES``.
+The receiver keeps its old tap, because the line keeps its phase, and HUNT takes its first good
+frame within its 8 frames, the frame of the loss included (Receiver section of
+:doc:`specification`). The receiver therefore delivers the lane from event *n* + 7 +
+``GOOD_FRAMES`` at the latest, and the settle must be at least 6 + ``GOOD_FRAMES`` events. The
+default of 12 + ``GOOD_FRAMES`` leaves 6 events to spare. After 7 or more absent frames in a row
+HUNT can time out and the lane scans. The longest relock after a loss of lock is then 6,170 words
+(64.3 events) with ``GOOD_FRAMES`` = 2, and every further good frame adds one event (Relock time
+section), so the default of 88 + ``GOOD_FRAMES`` leaves about 25 events for a scan that is already
+under way when the line returns. A ``settle`` given in the description is used as given, and
+one shorter than 6 + ``GOOD_FRAMES`` can expect the lane delivered in events where the board still
+relocks.
 
 The model gives these status flags for an error frame in event *n* on an enabled, LOCKED lane, from
 the Errors while locked section of :doc:`specification`:

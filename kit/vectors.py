@@ -27,8 +27,12 @@ LOSS_KINDS = ("absent", "no_marker", "slip")
 ERROR_KINDS = ("crc_error", "truncated")
 
 MIN_LEAD = 20
-SETTLE_SHORT = 14
-SETTLE_LONG = 90
+# settle frames after a lost alignment, on top of GOOD_FRAMES. HUNT at the old tap takes its first
+# good frame within 8 frames of the loss, so the lane is delivered from the loss event + 7 +
+# GOOD_FRAMES at the latest, and 12 leaves 6 frames to spare. After a long outage HUNT can time
+# out, and the scan relocks within 6,170 words (65 events) at GOOD_FRAMES 2.
+SETTLE_HUNT = 12
+SETTLE_SCAN = 88
 LONG_OUTAGE = 7
 CRC_ERROR_BIT = 100
 INVERTED_MARKER = 0x43
@@ -375,7 +379,7 @@ class Run:
                 if kind in LOSS_KINDS:
                     shift += 4 * plan.words
                     outage = outage + 1 if kind == "absent" else 0
-                    settle = entry["settle"] or (SETTLE_LONG if outage >= LONG_OUTAGE else SETTLE_SHORT)
+                    settle = entry["settle"] or self.good_frames + (SETTLE_SCAN if outage >= LONG_OUTAGE else SETTLE_HUNT)
                     if self.present[lane]:
                         settle_until = period + settle
                         self.free.add(event)

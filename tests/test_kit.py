@@ -382,3 +382,43 @@ def test_rtl_runner_needs_the_register_writes_file(tmp_path, monkeypatch, capsys
     printed = capsys.readouterr().out
     assert ("build not run" in printed) == keep
     assert ("wrote no" in printed and "register_writes.txt" in printed) == (not keep)
+
+
+# settle after a lost alignment
+
+def masked_under_full_care(vectors):
+    rows = read_frames(vectors / "expected" / "lane_00.frames", 0)
+    return [event for event, frame, care in rows if care == FULL and parse_output_frame(frame).status & 0x4]
+
+
+def free_events(vectors):
+    return {event for event, frame, care in read_frames(vectors / "expected" / "lane_00.frames", 0) if care != FULL}
+
+
+@pytest.mark.parametrize("good_frames", [1, 2, 5, 15])
+@pytest.mark.parametrize("loss", ["absent", "no_marker", "slip, words: 3"])
+def test_settle_follows_good_frames(tmp_path, good_frames, loss):
+    # the receiver at its old tap is delivered from the loss event + 7 + GOOD_FRAMES at the latest
+    description = tmp_path / "loss.yaml"
+    description.write_text("format: seafloor-tpg events 1\nlead_events: 20\ngood_frames: %d\nevents:\n"
+                           "  - repeat: 2\n  - lanes: {6: {frame: %s}}\n  - repeat: %d\n"
+                           % (good_frames, loss, good_frames + 16))
+    write_vectors("a", description, tmp_path / "vectors")
+    assert masked_under_full_care(tmp_path / "vectors") == []
+    assert free_events(tmp_path / "vectors") == set(range(2, 2 + 13 + good_frames))
+
+
+def test_settle_at_good_frames_15(tmp_path):
+    write_vectors("a", CASES / "settle_good_frames_15.yaml", tmp_path / "vectors")
+    assert masked_under_full_care(tmp_path / "vectors") == []
+    free = free_events(tmp_path / "vectors")
+    assert set(range(2, 2 + 7 + 15)) <= free and set(range(35, 35 + 64 + 15)) <= free
+
+    # the former 14 settle frames leave event 17 compared in full with the lane still in probation
+    text = (CASES / "settle_good_frames_15.yaml").read_text()
+    for kind in ("absent}", "no_marker}", "words: 3}"):
+        text = text.replace(kind, kind[:-1] + ", settle: 14}", 1)
+    short = tmp_path / "short.yaml"
+    short.write_text(text)
+    write_vectors("a", short, tmp_path / "short")
+    assert masked_under_full_care(tmp_path / "short") == [17]

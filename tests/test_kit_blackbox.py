@@ -113,7 +113,7 @@ def reference_wire(description, lane):
 
         absent_run = absent_run + 1 if kind == "absent" else 0
         if kind in LOSS_KINDS and lane_kind == "data" and 0 <= event < len(events):
-            settle = entry.get("settle", 90 if absent_run >= 7 else 14)
+            settle = entry.get("settle", description.get("good_frames", 2) + (88 if absent_run >= 7 else 12))
         frames.append((event, kind, wire))
     return frames
 
