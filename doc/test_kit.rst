@@ -385,9 +385,16 @@ stops it with status 2.
 On each lane it finds the frame alignment from the frame structure. Every bit offset from 0 to
 383 is tried, and the offset at which the most frames carry a good CRC, or its complement, wins.
 At least two such frames are needed. The captured frames at that alignment are then matched to
-events by their crossing numbers. The event number that most good frames agree on fixes the event
-of every frame, and frames follow each other at one event per 384 bits. Frames before event 0 or
-after the last event are not compared.
+events by their crossing numbers, which repeat every 891 events. The event number that most good
+frames agree on selects the repeat, and frames follow each other at one event per 384 bits. Frames
+before event 0 or after the last event are not compared.
+
+A capture can lose frames, so the event count also follows the crossing numbers forward. Two
+frames in a row with good CRCs whose crossing numbers put them later than the count so far move the
+count on to their events, and the events skipped are missing. A single frame with a good CRC moves
+the count only up to the events of the next such pair, so a wrong crossing number in one frame
+makes a different frame. The count never moves back, so frames that come later than their events
+(an inserted or repeated frame period) are compared with the wrong events and count as different.
 
 Each expected frame is then counted in one of four classes:
 
@@ -399,7 +406,9 @@ exact           every bit under the care mask equals the expected frame (the CRC
 marked          the captured CRC is the complement of the CRC of the captured bits 0 to 367, the mark
                 of a frame cut by a core datapath reset or a resync
 different       any other frame that differs under the care mask
-missing         the capture holds no whole frame of the event at the lane's alignment
+missing         the capture holds no frame of the event: the event lies outside the capture, the
+                crossing numbers of the frames around it skip it, or the line stays at one level
+                for the whole frame period and the CRC is neither good nor complemented
 =============== ======================================================================================
 
 For a different or marked frame the report names each differing field with its first differing
@@ -428,7 +437,8 @@ the same name on both.
 
 The start of each event's frame is known on every lane as a bit index into its capture. Its bit
 time is that index plus the capture's ``time_origin_bits``, or the index alone when the captures
-carry no origin. The skew of an event is the largest difference of these bit times between the 16
+carry no origin. A frame after a frame that the capture lost is taken to be 384 bits later than its
+place in the file for every frame lost before it, because the capture, not the line, lost them. The skew of an event is the largest difference of these bit times between the 16
 lanes, so captures with different origins are compared on the run time base, and the skew of the
 run is the largest over the events that all 16 lanes hold. When the captures carry
 ``time_origin_bits``, the latency of a lane is the bit time at which the last bit of an event's
@@ -451,8 +461,10 @@ Verdict
 * the skew exceeds ``skew_limit_bits`` (4 bit times),
 * the latency is measured and differs from ``latency_bits`` on any event.
 
-It prints one line per lane and a last line ``compare: PASS`` or ``compare: FAIL`` with the
-reasons. With ``--report FILE`` it also writes the result as YAML:
+It prints one line per lane, followed by its listed frames and the runs of missing events, and a
+last line ``compare: PASS`` or ``compare: FAIL`` with the reasons. The reason for missing frames
+names their events (``lane 6: 1 missing frames (event 8)``). With ``--report FILE`` it also writes
+the result as YAML:
 
 ================================ ===================================================================
 Key                              Contents
@@ -477,6 +489,8 @@ Lane key                         Contents
 ``exact``, ``different``,        frame counts of the four classes, which add up to ``events``
 ``marked``, ``missing``
 ``latency_bits``                 latency of the lane, or null
+``missing_events``               the first 5 runs of consecutive missing events, each as
+                                 ``{first, last}``
 ``differences``                  up to 5 entries ``{event, marked, fields}``, each field as
                                  ``{field, bit, expected, captured}`` with bit the first differing
                                  frame bit and the two bit values there. ``marked`` is true for a

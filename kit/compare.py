@@ -100,6 +100,7 @@ class LaneResult:
         self.alignment = None
         self.counts = dict(exact=0, different=0, marked=0, missing=0)
         self.differences = []
+        self.missing = []
         self.starts = {}
         self.latency = None
         self.problem = None
@@ -126,6 +127,55 @@ def _vote(frames, first_xing, events):
     return min(choices)[2]
 
 
+def _follow(frames, first_xing, delta):
+    # event of each captured frame, never decreasing from frame to frame. Two frames in a row with
+    # good CRCs give their events, and a single one does so only between the events of such pairs,
+    # so the count steps over frames that the capture lost but not over a bad crossing number
+    period = ORBIT // 4
+    shifts = []
+    for k, (frame, residue) in enumerate(frames):
+        base = event_of_xing(frame >> (FRAME_BITS - 12), first_xing) if residue == 0 else None
+        shifts.append(None if base is None else delta + (base - k - delta + period // 2) % period - period // 2)
+    paired = [shift is not None and shift in (shifts[k - 1] if k else None, shifts[k + 1] if k + 1 < len(shifts) else None)
+              for k, shift in enumerate(shifts)]
+    following = [None] * len(shifts)
+    for k in range(len(shifts) - 2, -1, -1):
+        following[k] = shifts[k + 1] if paired[k + 1] else following[k + 1]
+
+    anchors = []
+    for k, shift in enumerate(shifts):
+        if shift is None or (anchors and shift < anchors[-1][1]):
+            continue
+        if paired[k] or following[k] is None or shift <= following[k]:
+            anchors.append((k, shift))
+    if not anchors:
+        anchors = [(0, delta)]
+    events = []
+    current = anchors[0][1]
+    position = 0
+    for k in range(len(frames)):
+        if position < len(anchors) and anchors[position][0] == k:
+            current = anchors[position][1]
+            position += 1
+        events.append(k + current)
+    return events
+
+
+def _ranges(events):
+    ranges = []
+    for event in events:
+        if ranges and ranges[-1]["last"] == event - 1:
+            ranges[-1]["last"] = event
+        else:
+            ranges.append({"first": event, "last": event})
+    return ranges
+
+
+def _range_text(ranges):
+    return ", ".join("event %d" % item["first"] if item["first"] == item["last"]
+                     else "events %d to %d" % (item["first"], item["last"]) for item in ranges)
+
+
 def compare_lane(lane, stream, expected, first_xing, names):
     result = LaneResult(lane)
     bits = stream.bits
@@ -138,6 +188,7 @@ def compare_lane(lane, stream, expected, first_xing, names):
     if best < 2:
         result.problem = "no frame alignment: %d frames with a good or marked CRC at the best offset" % best
         result.counts["missing"] = len(expected)
+        result.missing = _ranges([event for event, frame, care in expected])
         return result
     offset = counts.index(best)
     result.alignment = offset
@@ -148,15 +199,26 @@ def compare_lane(lane, stream, expected, first_xing, names):
     if delta is None:
         result.problem = "no frame with a good CRC carries a crossing number of the run"
         result.counts["missing"] = len(expected)
+        result.missing = _ranges([event for event, frame, care in expected])
         return result
 
+    # frames that the capture lost are taken as lost by the instrument, so the frames after them
+    # keep the time of their events
+    events = _follow(frames, first_xing, delta)
+    held = {event: k for k, event in enumerate(events)}
+
+    missing = []
     for event, frame, care in expected:
-        k = event - delta
-        if not 0 <= k < len(frames):
-            result.counts["missing"] += 1
+        k = held.get(event)
+        if k is None:
+            missing.append(event)
             continue
-        result.starts[event] = offset + FRAME_BITS * k
         captured, residue = frames[k]
+        # a frame period in which the line stays at one level carries no frame
+        if residue not in (0, MARKED) and captured in (0, (1 << FRAME_BITS) - 1):
+            missing.append(event)
+            continue
+        result.starts[event] = offset + FRAME_BITS * (event - events[0])
         crc_free = not any((care >> (FRAME_BITS - 1 - bit)) & 1 for bit in CRC_FIELD)
         diff = (captured ^ frame) & care
         crc_bad = crc_free and residue != 0
@@ -180,6 +242,8 @@ def compare_lane(lane, stream, expected, first_xing, names):
                 fields.append({"field": "CRC (not good)", "bit": 368,
                                "expected": None, "captured": captured & 0xFFFF})
             result.differences.append({"event": event, "marked": residue == MARKED, "fields": fields})
+    result.counts["missing"] = len(missing)
+    result.missing = _ranges(missing)
 
     if stream.time_origin is not None and result.starts:
         event, start = next(iter(result.starts.items()))
@@ -262,7 +326,8 @@ def compare(expected_dir, capture_dir, report_path=None):
             reasons.append("lane %d: %s" % (result.lane, result.problem))
         for name in ("different", "marked", "missing"):
             if result.counts[name] and not result.problem:
-                reasons.append("lane %d: %d %s frames" % (result.lane, result.counts[name], name))
+                reasons.append("lane %d: %d %s frames%s" % (result.lane, result.counts[name], name,
+                               " (%s)" % _range_text(result.missing[:LISTED]) if name == "missing" else ""))
     if skew is not None and skew > int(manifest["skew_limit_bits"]):
         reasons.append("skew %d bit times exceeds %d" % (skew, int(manifest["skew_limit_bits"])))
     if latency is not None and latency != int(manifest["latency_bits"]):
@@ -276,6 +341,8 @@ def compare(expected_dir, capture_dir, report_path=None):
         for item in result.differences:
             print("  event %d%s: %s" % (item["event"], " (marked)" if item["marked"] else "",
                                         ", ".join("%s bit %d" % (f["field"], f["bit"]) for f in item["fields"])))
+        if result.missing:
+            print("  missing: %s" % _range_text(result.missing[:LISTED]))
     print("skew %s bit times, latency %s bit times (expected %d)"
           % ("-" if skew is None else skew, "-" if latency is None else latency, int(manifest["latency_bits"])))
     print("compare: %s%s" % ("FAIL" if reasons else "PASS", (" (" + "; ".join(reasons) + ")") if reasons else ""))
@@ -290,7 +357,7 @@ def compare(expected_dir, capture_dir, report_path=None):
             "latency_bits": latency,
             "expected_latency_bits": int(manifest["latency_bits"]),
             "lanes": [{"lane": r.lane, "alignment_bit": r.alignment, **r.counts, "latency_bits": r.latency,
-                       "differences": r.differences} for r in results],
+                       "differences": r.differences, "missing_events": r.missing[:LISTED]} for r in results],
         }
         Path(report_path).write_text(yaml.safe_dump(report, sort_keys=False))
     return 1 if reasons else 0

@@ -267,10 +267,14 @@ def test_compare_missing(tmp_path, basic):
 
 
 def test_compare_lost_frame_in_the_middle(tmp_path, basic):
+    # the line stays at 0 for the frame period of event 2
     capture = make_capture(basic, tmp_path / "capture", change=lambda j, n, frame: None if n == 2 else frame)
     status, report = verdict(tmp_path, basic, capture)
     assert status == 1
-    assert all((lane["different"], lane["exact"]) == (1, 5) for lane in report["lanes"])
+    assert all((lane["missing"], lane["exact"]) == (1, 5) for lane in report["lanes"])
+    assert all(lane["missing_events"] == [{"first": 2, "last": 2}] for lane in report["lanes"])
+    assert "lane 0: 1 missing frames (event 2)" in report["reasons"]
+    assert report["skew_bits"] == 0 and report["latency_bits"] == 1118
 
 
 @pytest.mark.parametrize("bits, origin, reasons", [
@@ -422,3 +426,21 @@ def test_settle_at_good_frames_15(tmp_path):
     short.write_text(text)
     write_vectors("a", short, tmp_path / "short")
     assert masked_under_full_care(tmp_path / "short") == [17]
+
+
+def test_rtl_runner_planted_captures_on_a_model_capture(tmp_path, monkeypatch, capsys):
+    # the planted captures of the RTL run, here on a capture made from the expected frames
+    sys.path.insert(0, str(ROOT / "tb" / "top"))
+    import run_kit
+
+    vectors = tmp_path / "vectors"
+    write_vectors("a", CASES / "rtl_short.yaml", vectors)
+    capture = make_capture(vectors, tmp_path / "capture")
+    out = tmp_path / "out"
+    out.mkdir()
+    assert compare(vectors, capture, out / "compare.yaml") == 0
+    monkeypatch.setattr(run_kit, "RESULTS", [])
+    run_kit.planted_captures(vectors, capture, out, "model", 16)
+    printed = capsys.readouterr().out
+    assert run_kit.RESULTS == ["PASS"] * 5, printed
+    assert "lane 10: 1 missing frames (event 8)" in printed and "lane 6: 1 missing frames (event 8)" in printed

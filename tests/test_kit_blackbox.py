@@ -698,13 +698,70 @@ def test_compare_marked_frame(basic, tmp_path):
     assert any("marked" in reason for reason in report["reasons"])
 
 
-def test_compare_zeroed_frame_is_different_not_missing(basic, tmp_path):
+@pytest.mark.parametrize("level", "01")
+def test_compare_frame_period_held_at_one_level_is_missing(basic, tmp_path, level):
     directory, manifest, rows, fields = basic
-    change = lambda number, frame: "0" * FRAME_BITS if number == 1 else frame
+    change = lambda number, frame: level * FRAME_BITS if number == 1 else frame
     write_capture(str(tmp_path), capture_all(basic, changes={11: change}))
     result, report = compare(directory, str(tmp_path))
     assert result.returncode == 1
-    assert_counts(report, 11, manifest["events"] - 1, different=1)
+    assert_counts(report, 11, manifest["events"] - 1, missing=1)
+    assert lane_report(report, 11)["missing_events"] == [{"first": 1, "last": 1}]
+    assert lane_report(report, 11)["differences"] == []
+    assert report["reasons"] == ["lane 11: 1 missing frames (event 1)"]
+
+
+def delete_frame(lane_bits, event, prefix=123, lead=1):
+    start = prefix + FRAME_BITS * (lead + event)
+    return lane_bits[:start] + lane_bits[start + FRAME_BITS:]
+
+
+@pytest.mark.parametrize("event", [0, 2, 4])
+def test_compare_frame_deleted_from_the_capture_is_missing(basic, tmp_path, event):
+    # the rest of the lane comes 384 bits early in the file, which is no skew on the wire
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    bits = capture_all(basic)
+    bits[7] = delete_frame(bits[7], event)
+    origins = {lane: latency - 2 * FRAME_BITS - 123 for lane in range(16)}
+    write_capture(str(tmp_path), bits, origins)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1, result.stdout
+    for lane in range(16):
+        if lane == 7:
+            assert_counts(report, lane, manifest["events"] - 1, missing=1)
+        else:
+            assert_counts(report, lane, manifest["events"])
+    assert lane_report(report, 7)["missing_events"] == [{"first": event, "last": event}]
+    assert report["skew_bits"] == 0 and report["latency_bits"] == latency
+    assert report["reasons"] == ["lane 7: 1 missing frames (event %d)" % event]
+    assert "missing: event %d" % event in result.stdout
+
+
+def test_compare_two_frames_deleted_and_one_held(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic)
+    bits[3] = delete_frame(delete_frame(bits[3], 4), 1)
+    held = 123 + FRAME_BITS * 3
+    bits[3] = bits[3][:held] + "0" * FRAME_BITS + bits[3][held + FRAME_BITS:]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 3, manifest["events"] - 3, missing=3)
+    assert lane_report(report, 3)["missing_events"] == [{"first": 1, "last": 1}, {"first": 3, "last": 4}]
+    assert report["skew_bits"] == 0
+
+
+def test_compare_lone_frame_with_another_crossing_number_is_different(basic, tmp_path):
+    # a crossing number that a single frame carries with a good CRC does not move the count
+    directory, manifest, rows, fields = basic
+    other = loader.bits_of(loader.xing_of_event(manifest["first_xing"], 4), 12)
+    change = lambda number, frame: loader.with_good_crc(other + frame[12:]) if number == 2 else frame
+    write_capture(str(tmp_path), capture_all(basic, changes={5: change}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 5, manifest["events"] - 1, different=1)
+    assert lane_report(report, 5)["differences"][0]["fields"][0]["field"] == "crossing number"
 
 
 @pytest.mark.parametrize("end", ["start", "end"])

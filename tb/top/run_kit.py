@@ -106,8 +106,19 @@ def planted_captures(vectors, capture, out, label, events):
     def drop(bits, start=frame_start(report, capture, 6, middle)):
         return bytes(bits[:start]) + bytes(FRAME_BITS) + bytes(bits[start + FRAME_BITS:])
 
+    # the capture instrument loses one frame, so the rest of the lane comes 384 bits early
+    def delete(bits, start=frame_start(report, capture, 10, middle)):
+        return bytes(bits[:start]) + bytes(bits[start + FRAME_BITS:])
+
     def cut(bits, start=frame_start(report, capture, 9, middle) + 200):
         return bytes(bits[:start])
+
+    def missing_only(r, lane, ranges):
+        return (lane_count(r, lane, "missing") == sum(last - first + 1 for first, last in ranges)
+                and lane_count(r, lane, "exact") == events - lane_count(r, lane, "missing")
+                and lane_entry(r, lane)["missing_events"] == [{"first": first, "last": last} for first, last in ranges]
+                and all(lane_count(r, j, "exact") == events for j in range(16) if j != lane)
+                and r["skew_bits"] == 0 and r["latency_bits"] == r["expected_latency_bits"])
 
     # each with the reason that the comparer must give, read from its report
     cases = [
@@ -116,11 +127,11 @@ def planted_captures(vectors, capture, out, label, events):
                  for d in lane_entry(r, 3)["differences"])),
         ("shifted_lane", 12, shift, lambda r: r["skew_bits"] == 5
          and any("skew 5 bit times exceeds 4" in reason for reason in r["reasons"])),
-        ("missing_frame", 6, drop, lambda r: lane_count(r, 6, "exact") == events - 1
-         and [d["event"] for d in lane_entry(r, 6)["differences"]] == [middle]
-         and all(lane_count(r, j, "exact") == events for j in range(16) if j != 6)),
-        ("truncated_file", 9, cut, lambda r: lane_count(r, 9, "missing") == events - middle
-         and lane_count(r, 9, "exact") == middle),
+        ("missing_frame", 6, drop, lambda r: missing_only(r, 6, [(middle, middle)])
+         and r["reasons"] == ["lane 6: 1 missing frames (event %d)" % middle]),
+        ("deleted_frame", 10, delete, lambda r: missing_only(r, 10, [(middle, middle)])
+         and r["reasons"] == ["lane 10: 1 missing frames (event %d)" % middle]),
+        ("truncated_file", 9, cut, lambda r: missing_only(r, 9, [(middle, events - 1)])),
     ]
     for name, lane, change, reason in cases:
         target = plant(capture, out, name, lane, change)
