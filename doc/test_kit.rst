@@ -153,9 +153,9 @@ other content. In the events of the loss and of the settle frames, the expected 
 ``crc_error`` frame and a wrong crossing number keep the lane's alignment and are expected exactly,
 with the lane masked in probation as the model gives. A wrong crossing number also fails the
 sequence check of the next frame, because the receiver expects the successor of the number it
-received. The receiver returns to SCAN on a second failed frame in probation, which the model does
-not follow, so the vector writer refuses an error frame that comes less than ``GOOD_FRAMES`` + 2
-events after an earlier one on the same lane.
+received. The receiver returns to SCAN on a second failed frame in probation, and its scan can
+take far longer than the 19 frames that the model gives it, so the vector writer refuses an error
+frame that comes less than ``GOOD_FRAMES`` + 2 events after an earlier one on the same lane.
 
 The settle frames are idle, so the lane adds no cells to their events whether it is delivered or
 masked, and only ``lane_masked`` can differ. The first event after them is compared in full, so
@@ -389,12 +389,16 @@ events by their crossing numbers, which repeat every 891 events. The event numbe
 frames agree on selects the repeat, and frames follow each other at one event per 384 bits. Frames
 before event 0 or after the last event are not compared.
 
-A capture can lose frames, so the event count also follows the crossing numbers forward. Two
-frames in a row with good CRCs whose crossing numbers put them later than the count so far move the
-count on to their events, and the events skipped are missing. A single frame with a good CRC moves
-the count only up to the events of the next such pair, so a wrong crossing number in one frame
-makes a different frame. The count never moves back, so frames that come later than their events
-(an inserted or repeated frame period) are compared with the wrong events and count as different.
+A capture can lose frames, so the event count also follows the crossing numbers, forward and back
+from the frames of the most common event. Two frames in a row with good CRCs whose crossing numbers
+put them up to 8 events further on than the count so far (further back, going back) move the count
+to their events, and the events skipped are missing. A single frame with a good CRC moves the count
+only as far as the next such pair, so a wrong crossing number in one frame makes a different frame.
+The count never moves the other way, so frames that come later than their events (an inserted or
+repeated frame period) are compared with the wrong events and count as different. A loss of more
+than 8 frames in one place, and frames of another crossing sequence, such as those ahead of a
+resync, are not followed. Frames ahead of the run whose sequence lies up to 8 events behind that of
+the run are taken as frames before a loss, and then move the time of the run.
 
 Each expected frame is then counted in one of four classes:
 

@@ -12,6 +12,8 @@ from .streams import FRAME_BITS, FormatError, read_frames, read_stream
 OUT_LANES = 16
 ORBIT = 3564
 LISTED = 5
+# the most frames that a capture is taken to lose in one place
+LOST_LIMIT = 8
 STATUS_NAMES = ("blank", "lane_masked", "crc_error", "bank")
 CRC_FIELD = range(368, 384)
 
@@ -128,28 +130,42 @@ def _vote(frames, first_xing, events):
 
 
 def _follow(frames, first_xing, delta):
-    # event of each captured frame, never decreasing from frame to frame. Two frames in a row with
-    # good CRCs give their events, and a single one does so only between the events of such pairs,
-    # so the count steps over frames that the capture lost but not over a bad crossing number
+    # event of each captured frame, never decreasing from frame to frame. The count starts from the
+    # frames at the most common event shift and follows the crossing numbers forward and back from
+    # there. Two frames in a row with good CRCs give their events, a single one only between the
+    # events of such pairs, and a step of more than LOST_LIMIT frames is not taken, so a capture
+    # that lost frames is followed but a wrong crossing number or another crossing sequence is not
     period = ORBIT // 4
     shifts = []
     for k, (frame, residue) in enumerate(frames):
         base = event_of_xing(frame >> (FRAME_BITS - 12), first_xing) if residue == 0 else None
         shifts.append(None if base is None else delta + (base - k - delta + period // 2) % period - period // 2)
-    paired = [shift is not None and shift in (shifts[k - 1] if k else None, shifts[k + 1] if k + 1 < len(shifts) else None)
+    last = len(shifts) - 1
+    paired = [shift is not None and shift in (shifts[k - 1] if k else None, shifts[k + 1] if k < last else None)
               for k, shift in enumerate(shifts)]
-    following = [None] * len(shifts)
-    for k in range(len(shifts) - 2, -1, -1):
-        following[k] = shifts[k + 1] if paired[k + 1] else following[k + 1]
+    start = next((k for k in range(len(shifts)) if paired[k] and shifts[k] == delta),
+                 next((k for k in range(len(shifts)) if shifts[k] == delta), None))
+    if start is None:
+        return [k + delta for k in range(len(frames))]
 
-    anchors = []
-    for k, shift in enumerate(shifts):
-        if shift is None or (anchors and shift < anchors[-1][1]):
-            continue
-        if paired[k] or following[k] is None or shift <= following[k]:
+    def walk(order, step):
+        # step is +1 forward and -1 back; a single frame stops at the shift of the next pair
+        anchors = []
+        current = delta
+        for k in order:
+            shift = shifts[k]
+            if shift is None or not 0 <= step * (shift - current) <= LOST_LIMIT:
+                continue
+            if not paired[k]:
+                pair = next((shifts[j] for j in range(k + step, len(shifts) if step > 0 else -1, step)
+                             if paired[j] and 0 <= step * (shifts[j] - current) <= LOST_LIMIT), None)
+                if pair is not None and step * (shift - pair) > 0:
+                    continue
+            current = shift
             anchors.append((k, shift))
-    if not anchors:
-        anchors = [(0, delta)]
+        return anchors
+
+    anchors = sorted(walk(range(start - 1, -1, -1), -1) + [(start, delta)] + walk(range(start + 1, len(shifts)), 1))
     events = []
     current = anchors[0][1]
     position = 0

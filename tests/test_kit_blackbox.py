@@ -752,6 +752,58 @@ def test_compare_two_frames_deleted_and_one_held(basic, tmp_path):
     assert report["skew_bits"] == 0
 
 
+@pytest.mark.parametrize("other", [-100, 100, 500])
+def test_compare_capture_that_starts_on_another_crossing_sequence(basic, tmp_path, other):
+    # frames ahead of the run from a crossing sequence that the resync then replaced
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    ahead = "".join(filler_frame(loader.xing_of_event(manifest["first_xing"], other + event)) for event in range(3))
+    bits = {lane: stream[:123] + ahead + stream[123:] for lane, stream in capture_all(basic).items()}
+    origins = {lane: latency - 5 * FRAME_BITS - 123 for lane in range(16)}
+    write_capture(str(tmp_path), bits, origins)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert report["skew_bits"] == 0 and report["latency_bits"] == latency
+
+
+def test_compare_capture_that_starts_on_a_sequence_just_behind(basic, tmp_path):
+    # the limit of the rule above: a sequence up to 8 events behind is taken as frames before a loss
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    ahead = "".join(filler_frame(loader.xing_of_event(manifest["first_xing"], -6 + event)) for event in range(3))
+    bits = {lane: stream[:123] + ahead + stream[123:] for lane, stream in capture_all(basic).items()}
+    write_capture(str(tmp_path), bits, {lane: latency - 5 * FRAME_BITS - 123 for lane in range(16)})
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert report["latency_bits"] == latency + 2 * FRAME_BITS and report["skew_bits"] == 0
+    assert all(lane_report(report, lane)["exact"] == manifest["events"] for lane in range(16))
+
+
+@pytest.fixture(scope="module")
+def long_run(vectors):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("long_absent_a")
+    return directory, manifest, {lane: expected[lane][1] for lane in range(16)}, fields
+
+
+@pytest.mark.parametrize("lost", [8, 9])
+def test_compare_frames_lost_in_one_place_up_to_the_limit(long_run, tmp_path, lost):
+    directory, manifest, rows, fields = long_run
+    events = manifest["events"]
+    bits = capture_all(long_run)
+    start = 123 + FRAME_BITS * (1 + 80)
+    bits[2] = bits[2][:start] + bits[2][start + lost * FRAME_BITS:]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    if lost == 8:
+        assert_counts(report, 2, events - 8, missing=8)
+        assert lane_report(report, 2)["missing_events"] == [{"first": 80, "last": 87}]
+        assert report["skew_bits"] == 0
+    else:
+        # more frames than a capture is taken to lose: the rest of the lane is a frame grid of its own
+        assert_counts(report, 2, 80, different=events - 80 - lost + 1, missing=lost - 1)
+
+
 def test_compare_lone_frame_with_another_crossing_number_is_different(basic, tmp_path):
     # a crossing number that a single frame carries with a good CRC does not move the count
     directory, manifest, rows, fields = basic
