@@ -72,3 +72,42 @@ with `atoi`, and in Verilator no lane ever locked. Icarus refuses such an array 
 negative `time_origin_bits` as 0 through `atoi`. With one queue and an offset per lane, and the
 numbers read with `$sscanf`, every lane locked. Which of the two changes mattered in Verilator
 was not isolated.
+
+## Register writes file, settle rule and missing frames, at 2f9b3c6 and 2b4d7b2
+
+The vector writer now writes `register_writes.txt` itself, and `tb/top/run_kit.py` no longer
+makes its own copy from manifest.yaml. The runner fails before the build when the file is
+missing, and the testbench reads it from the vector directory. The comparer now classes a frame
+period in which the output line stays at one level, and a frame that the capture lost, as a
+missing frame of its event and names the event. Frames after a lost frame keep the time of their
+events, so a deleted frame gives no skew. A fifth planted capture deletes the frame of the middle
+event from lane 10. The default settle after a lost alignment became 12 + `GOOD_FRAMES`, which is
+14 at the `GOOD_FRAMES` of 2 that both descriptions use, so their vectors are byte for byte those of
+main (diff -r of rtl_short and rtl_long written before and after).
+
+Commands:
+
+    make test-kit-top PYTHON=/usr/bin/python3 JOBS=2          (2f9b3c6, 770 s; again at 2b4d7b2, 23 s)
+    make test-kit-top-long PYTHON=/usr/bin/python3 JOBS=2     (2b4d7b2, 141 s)
+    make test-kit PYTHON=/usr/bin/python3                     (2b4d7b2, 202 passed in 58 s)
+
+| Planted capture | Before (a386496) | After, short form | After, long form |
+|---|---|---|---|
+| one flipped bit (lane 3) | 1 different frame | 1 different frame | 1 different frame |
+| lane 12 shifted by a word and a bit | skew 5, latency 1,123 | skew 5, latency 1,123 | skew 5, latency 1,123 |
+| lane 6 held at 0 for a frame period | 1 different frame | 1 missing frame (event 8) | 1 missing frame (event 500) |
+| frame of the middle event deleted (lane 10) | not planted (by hand: 8 different frames, skew 384) | 1 missing frame (event 8), skew 0, latency 1,118 | 1 missing frame (event 500), skew 0, latency 1,118 |
+| truncated file (lane 9) | 8 missing frames | 8 missing (events 8 to 15) | 500 missing (events 500 to 999) |
+
+Both variants gave the same lines in both forms, with every frame of the unplanted dump exact,
+latency 1,118 bit times and skew 0. The run at 2b4d7b2 reused the testbench builds of the run at
+2f9b3c6, because the RTL and the testbench did not change, so its time is the simulations and the
+Python steps only. Between the two commits the comparer gained the start from the most common
+event and the limit of 8 lost frames in one place. The first form took a capture that starts on
+another crossing sequence as frames before a loss and failed it, which three black-box tests
+showed before the change.
+
+The settle rule was not run on the RTL at a `GOOD_FRAMES` other than 2. Its figure comes from the
+HUNT time-out of the specification and is checked against the model only
+(`test_settle_at_good_frames_15`, where 14 settle frames leave event 17 expected masked).
+`.ci/run` and `make release` were not run.
