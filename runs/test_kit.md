@@ -103,9 +103,9 @@ Both variants gave the same lines in both forms, with every frame of the unplant
 latency 1,118 bit times and skew 0. The run at 2b4d7b2 reused the testbench builds of the run at
 2f9b3c6, because the RTL and the testbench did not change, so its time is the simulations and the
 Python steps only. Between the two commits the comparer gained the start from the most common
-event and the limit of 8 lost frames in one place. The first form took a capture that starts on
-another crossing sequence as frames before a loss and failed it, which three black-box tests
-showed before the change.
+event and the limit of 8 lost frames in one place. The first form followed the frames at the
+start of a capture wherever their crossing numbers led, so a capture that starts on another
+crossing sequence failed, which three black-box tests showed before the change.
 
 The settle rule was not run on the RTL at a `GOOD_FRAMES` other than 2. Its figure comes from the
 HUNT time-out of the specification and is checked against the model only
