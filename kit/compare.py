@@ -148,24 +148,31 @@ def _follow(frames, first_xing, delta):
     if start is None:
         return [k + delta for k in range(len(frames))]
 
-    def walk(order, step):
-        # step is +1 forward and -1 back; a single frame stops at the shift of the next pair
+    # shift of the nearest pair after and before every frame
+    after = [None] * len(shifts)
+    before = [None] * len(shifts)
+    for k in range(last - 1, -1, -1):
+        after[k] = shifts[k + 1] if paired[k + 1] else after[k + 1]
+    for k in range(1, len(shifts)):
+        before[k] = shifts[k - 1] if paired[k - 1] else before[k - 1]
+
+    def walk(order, step, pairs):
+        # step is +1 forward and -1 back; a single frame goes no further than the next pair
         anchors = []
         current = delta
         for k in order:
             shift = shifts[k]
             if shift is None or not 0 <= step * (shift - current) <= LOST_LIMIT:
                 continue
-            if not paired[k]:
-                pair = next((shifts[j] for j in range(k + step, len(shifts) if step > 0 else -1, step)
-                             if paired[j] and 0 <= step * (shifts[j] - current) <= LOST_LIMIT), None)
-                if pair is not None and step * (shift - pair) > 0:
-                    continue
+            if not paired[k] and pairs[k] is not None and 0 <= step * (pairs[k] - current) <= LOST_LIMIT \
+                    and step * (shift - pairs[k]) > 0:
+                continue
             current = shift
             anchors.append((k, shift))
         return anchors
 
-    anchors = sorted(walk(range(start - 1, -1, -1), -1) + [(start, delta)] + walk(range(start + 1, len(shifts)), 1))
+    anchors = sorted(walk(range(start - 1, -1, -1), -1, before) + [(start, delta)]
+                     + walk(range(start + 1, len(shifts)), 1, after))
     events = []
     current = anchors[0][1]
     position = 0
