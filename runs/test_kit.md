@@ -73,7 +73,7 @@ negative `time_origin_bits` as 0 through `atoi`. With one queue and an offset pe
 numbers read with `$sscanf`, every lane locked. Which of the two changes mattered in Verilator
 was not isolated.
 
-## Register writes file, settle rule and missing frames, at 2f9b3c6 and 2b4d7b2
+## Register writes file, settle rule and missing frames, at 2f9b3c6 and 976aa8e
 
 The vector writer now writes `register_writes.txt` itself, and `tb/top/run_kit.py` no longer
 makes its own copy from manifest.yaml. The runner fails before the build when the file is
@@ -87,9 +87,9 @@ main (diff -r of rtl_short and rtl_long written before and after).
 
 Commands:
 
-    make test-kit-top PYTHON=/usr/bin/python3 JOBS=2          (2f9b3c6, 770 s; again at 2b4d7b2, 23 s)
-    make test-kit-top-long PYTHON=/usr/bin/python3 JOBS=2     (2b4d7b2, 141 s)
-    make test-kit PYTHON=/usr/bin/python3                     (2b4d7b2, 202 passed in 58 s)
+    make test-kit-top PYTHON=/usr/bin/python3 JOBS=2          (2f9b3c6, 770 s; 2b4d7b2 and 976aa8e, 23 and 19 s)
+    make test-kit-top-long PYTHON=/usr/bin/python3 JOBS=2     (2b4d7b2 and 976aa8e, 141 and 136 s)
+    make test-kit PYTHON=/usr/bin/python3                     (976aa8e, 202 passed in 60 s)
 
 | Planted capture | Before (a386496) | After, short form | After, long form |
 |---|---|---|---|
@@ -99,11 +99,12 @@ Commands:
 | frame of the middle event deleted (lane 10) | not planted (by hand: 8 different frames, skew 384) | 1 missing frame (event 8), skew 0, latency 1,118 | 1 missing frame (event 500), skew 0, latency 1,118 |
 | truncated file (lane 9) | 8 missing frames | 8 missing (events 8 to 15) | 500 missing (events 500 to 999) |
 
-Both variants gave the same lines in both forms, with every frame of the unplanted dump exact,
-latency 1,118 bit times and skew 0. The run at 2b4d7b2 reused the testbench builds of the run at
-2f9b3c6, because the RTL and the testbench did not change, so its time is the simulations and the
-Python steps only. Between the two commits the comparer gained the start from the most common
-event and the limit of 8 lost frames in one place. The first form followed the frames at the
+Every run gave these lines on both variants, with every frame of the unplanted dump exact,
+latency 1,118 bit times and skew 0. The later runs reused the testbench builds of the run at
+2f9b3c6, because the RTL and the testbench did not change, so their times are the simulations and
+the Python steps only. After 2f9b3c6 the comparer gained the start from the most common event and
+the limit of 8 lost frames in one place (2b4d7b2), and a linear search for the nearest pair of good
+frames (976aa8e). The first form followed the frames at the
 start of a capture wherever their crossing numbers led, so a capture that starts on another
 crossing sequence failed, which three black-box tests showed before the change.
 
