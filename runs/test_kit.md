@@ -82,8 +82,8 @@ period in which the output line stays at one level, and a frame that the capture
 missing frame of its event and names the event. Frames after a lost frame keep the time of their
 events, so a deleted frame gives no skew. A fifth planted capture deletes the frame of the middle
 event from lane 10. The default settle after a lost alignment became 12 + `GOOD_FRAMES`, which is
-14 at the `GOOD_FRAMES` of 2 that both descriptions use, so their vectors are byte for byte those of
-main (diff -r of rtl_short and rtl_long written before and after).
+14 at the `GOOD_FRAMES` of 2 that both descriptions use, so their vectors are byte for byte those
+written at 10cc70b apart from the new file (diff -r of rtl_short and rtl_long before and after).
 
 Commands:
 
