@@ -118,8 +118,8 @@ Key          Contents
 ``bits``     for ``crc_error``: the frame bits to invert (8 to 383); for ``truncated``: the number of
              frame bits sent (20 to 383)
 ``words``    for ``slip``: whole words of idle level inserted ahead of the frame, 1 to 8
-``settle``   events of zero energies after a lost alignment, default 14, or 90 after 7 or more
-             absent frames in a row
+``settle``   events of zero energies after a lost alignment, default 12 + ``GOOD_FRAMES``, or
+             88 + ``GOOD_FRAMES`` after 7 or more absent frames in a row
 ============ ==============================================================================================
 
 ============== ==================================================================================
@@ -153,9 +153,25 @@ other content. In the events of the loss and of the settle frames, the expected 
 ``crc_error`` frame and a wrong crossing number keep the lane's alignment and are expected exactly,
 with the lane masked in probation as the model gives. A wrong crossing number also fails the
 sequence check of the next frame, because the receiver expects the successor of the number it
-received. The receiver returns to SCAN on a second failed frame in probation, which the model does
-not follow, so the vector writer refuses an error frame that comes less than ``GOOD_FRAMES`` + 2
-events after an earlier one on the same lane.
+received. The receiver returns to SCAN on a second failed frame in probation, and its scan can
+take far longer than the 19 frames that the model gives it, so the vector writer refuses an error
+frame that comes less than ``GOOD_FRAMES`` + 2 events after an earlier one on the same lane.
+
+The settle frames are idle, so the lane adds no cells to their events whether it is delivered or
+masked, and only ``lane_masked`` can differ. The first event after them is compared in full, so
+by then the model and the receiver must both deliver the lane. After a loss in event *n* the model
+takes the first settle frame in HUNT and delivers the lane from event *n* + 1 + ``GOOD_FRAMES``.
+The receiver keeps its old tap, because the line keeps its phase, and HUNT takes its first good
+frame within its 8 frames, the frame of the loss included (Receiver section of
+:doc:`specification`). The receiver therefore delivers the lane from event *n* + 7 +
+``GOOD_FRAMES`` at the latest, and the settle must be at least 6 + ``GOOD_FRAMES`` events. The
+default of 12 + ``GOOD_FRAMES`` leaves 6 events to spare. After 7 or more absent frames in a row
+HUNT can time out and the lane scans. The longest relock after a loss of lock is then 6,170 words
+(64.3 events) with ``GOOD_FRAMES`` = 2, and every further good frame adds one event (Relock time
+section), so the default of 88 + ``GOOD_FRAMES`` leaves about 25 events for a scan that is already
+under way when the line returns. A ``settle`` given in the description is used as given, and
+one shorter than 6 + ``GOOD_FRAMES`` can expect the lane delivered in events where the board still
+relocks.
 
 The model gives these status flags for an error frame in event *n* on an enabled, LOCKED lane, from
 the Errors while locked section of :doc:`specification`:
@@ -203,6 +219,7 @@ Vector directory
 File                          Contents
 ============================= ===========================================================================
 ``manifest.yaml``             the run's settings, see `Manifest`_
+``register_writes.txt``       the register writes of the manifest as plain text, see `Register writes file`_
 ``in/lane_NN.bits``           the serial stream of input lane NN (00 to 23), in the stream format
 ``expected/lane_NN.frames``   the expected frames of output lane NN (00 to 15), one line per event
 ``expected/fields.txt``       every field of every expected event with its value
@@ -343,6 +360,22 @@ The pins come from ``constraints/pin_plan.yaml`` and the complement pins from th
 :doc:`pin_plan`, which the constraint check compares with the package database.
 
 
+Register writes file
+====================
+
+``register_writes.txt`` holds the ``reference_lane``, ``lock_lanes`` and ``register_writes`` of the
+manifest for a host script or testbench that cannot read YAML. It is written from the same list as
+the manifest and holds nothing else:
+
+1. Line 1 is exactly ``# seafloor-tpg register writes 1``.
+2. Line 2 is ``# reference_lane`` and the lane in decimal (``# reference_lane 0``).
+3. Line 3 is ``# lock_lanes`` and the mask as in the manifest (``# lock_lanes 0xffffff``).
+4. Every further line is one write, in the order of the manifest, as the address and the data in
+   4 lower-case hex digits each, separated by one space (``0006 0002``).
+
+The top-level testbench reads this file in its kit mode (``+kit=DIR``).
+
+
 Capture comparer
 ================
 
@@ -352,9 +385,20 @@ stops it with status 2.
 On each lane it finds the frame alignment from the frame structure. Every bit offset from 0 to
 383 is tried, and the offset at which the most frames carry a good CRC, or its complement, wins.
 At least two such frames are needed. The captured frames at that alignment are then matched to
-events by their crossing numbers. The event number that most good frames agree on fixes the event
-of every frame, and frames follow each other at one event per 384 bits. Frames before event 0 or
-after the last event are not compared.
+events by their crossing numbers, which repeat every 891 events. The event number that most good
+frames agree on selects the repeat, and frames follow each other at one event per 384 bits. Frames
+before event 0 or after the last event are not compared.
+
+A capture can lose frames, so the event count also follows the crossing numbers, forward and back
+from the frames of the most common event. Two frames in a row with good CRCs whose crossing numbers
+put them up to 8 events further on than the count so far (further back, going back) move the count
+to their events, and the events skipped are missing. A single frame with a good CRC moves the count
+only as far as the next such pair, so a wrong crossing number in one frame makes a different frame.
+The count never moves the other way, so frames that come later than their events (an inserted or
+repeated frame period) are compared with the wrong events and count as different. A loss of more
+than 8 frames in one place, and frames of another crossing sequence, such as those ahead of a
+resync, are not followed. Frames ahead of the run whose sequence lies up to 8 events behind that of
+the run are taken as frames before a loss, and then move the time of the run.
 
 Each expected frame is then counted in one of four classes:
 
@@ -366,7 +410,9 @@ exact           every bit under the care mask equals the expected frame (the CRC
 marked          the captured CRC is the complement of the CRC of the captured bits 0 to 367, the mark
                 of a frame cut by a core datapath reset or a resync
 different       any other frame that differs under the care mask
-missing         the capture holds no whole frame of the event at the lane's alignment
+missing         the capture holds no frame of the event: the event lies outside the capture, the
+                crossing numbers of the frames around it skip it, or the line stays at one level
+                for the whole frame period and the CRC is neither good nor complemented
 =============== ======================================================================================
 
 For a different or marked frame the report names each differing field with its first differing
@@ -395,7 +441,8 @@ the same name on both.
 
 The start of each event's frame is known on every lane as a bit index into its capture. Its bit
 time is that index plus the capture's ``time_origin_bits``, or the index alone when the captures
-carry no origin. The skew of an event is the largest difference of these bit times between the 16
+carry no origin. A frame after a frame that the capture lost is taken to be 384 bits later than its
+place in the file for every frame lost before it, because the capture, not the line, lost them. The skew of an event is the largest difference of these bit times between the 16
 lanes, so captures with different origins are compared on the run time base, and the skew of the
 run is the largest over the events that all 16 lanes hold. When the captures carry
 ``time_origin_bits``, the latency of a lane is the bit time at which the last bit of an event's
@@ -418,8 +465,10 @@ Verdict
 * the skew exceeds ``skew_limit_bits`` (4 bit times),
 * the latency is measured and differs from ``latency_bits`` on any event.
 
-It prints one line per lane and a last line ``compare: PASS`` or ``compare: FAIL`` with the
-reasons. With ``--report FILE`` it also writes the result as YAML:
+It prints one line per lane, followed by its listed frames and the runs of missing events, and a
+last line ``compare: PASS`` or ``compare: FAIL`` with the reasons. The reason for missing frames
+names their events (``lane 6: 1 missing frames (event 8)``). With ``--report FILE`` it also writes
+the result as YAML:
 
 ================================ ===================================================================
 Key                              Contents
@@ -444,6 +493,8 @@ Lane key                         Contents
 ``exact``, ``different``,        frame counts of the four classes, which add up to ``events``
 ``marked``, ``missing``
 ``latency_bits``                 latency of the lane, or null
+``missing_events``               the first 5 runs of consecutive missing events, each as
+                                 ``{first, last}``
 ``differences``                  up to 5 entries ``{event, marked, fields}``, each field as
                                  ``{field, bit, expected, captured}`` with bit the first differing
                                  frame bit and the two bit values there. ``marked`` is true for a

@@ -12,6 +12,8 @@ from .streams import FRAME_BITS, FormatError, read_frames, read_stream
 OUT_LANES = 16
 ORBIT = 3564
 LISTED = 5
+# the most frames that a capture is taken to lose in one place
+LOST_LIMIT = 8
 STATUS_NAMES = ("blank", "lane_masked", "crc_error", "bank")
 CRC_FIELD = range(368, 384)
 
@@ -100,6 +102,7 @@ class LaneResult:
         self.alignment = None
         self.counts = dict(exact=0, different=0, marked=0, missing=0)
         self.differences = []
+        self.missing = []
         self.starts = {}
         self.latency = None
         self.problem = None
@@ -126,6 +129,76 @@ def _vote(frames, first_xing, events):
     return min(choices)[2]
 
 
+def _follow(frames, first_xing, delta):
+    # event of each captured frame, never decreasing from frame to frame. The count starts from the
+    # frames at the most common event shift and follows the crossing numbers forward and back from
+    # there. Two frames in a row with good CRCs give their events, a single one only between the
+    # events of such pairs, and a step of more than LOST_LIMIT frames is not taken, so a capture
+    # that lost frames is followed but a wrong crossing number or another crossing sequence is not
+    period = ORBIT // 4
+    shifts = []
+    for k, (frame, residue) in enumerate(frames):
+        base = event_of_xing(frame >> (FRAME_BITS - 12), first_xing) if residue == 0 else None
+        shifts.append(None if base is None else delta + (base - k - delta + period // 2) % period - period // 2)
+    last = len(shifts) - 1
+    paired = [shift is not None and shift in (shifts[k - 1] if k else None, shifts[k + 1] if k < last else None)
+              for k, shift in enumerate(shifts)]
+    start = next((k for k in range(len(shifts)) if paired[k] and shifts[k] == delta),
+                 next((k for k in range(len(shifts)) if shifts[k] == delta), None))
+    if start is None:
+        return [k + delta for k in range(len(frames))]
+
+    # shift of the nearest pair after and before every frame
+    after = [None] * len(shifts)
+    before = [None] * len(shifts)
+    for k in range(last - 1, -1, -1):
+        after[k] = shifts[k + 1] if paired[k + 1] else after[k + 1]
+    for k in range(1, len(shifts)):
+        before[k] = shifts[k - 1] if paired[k - 1] else before[k - 1]
+
+    def walk(order, step, pairs):
+        # step is +1 forward and -1 back; a single frame goes no further than the next pair
+        anchors = []
+        current = delta
+        for k in order:
+            shift = shifts[k]
+            if shift is None or not 0 <= step * (shift - current) <= LOST_LIMIT:
+                continue
+            if not paired[k] and pairs[k] is not None and 0 <= step * (pairs[k] - current) <= LOST_LIMIT \
+                    and step * (shift - pairs[k]) > 0:
+                continue
+            current = shift
+            anchors.append((k, shift))
+        return anchors
+
+    anchors = sorted(walk(range(start - 1, -1, -1), -1, before) + [(start, delta)]
+                     + walk(range(start + 1, len(shifts)), 1, after))
+    events = []
+    current = anchors[0][1]
+    position = 0
+    for k in range(len(frames)):
+        if position < len(anchors) and anchors[position][0] == k:
+            current = anchors[position][1]
+            position += 1
+        events.append(k + current)
+    return events
+
+
+def _ranges(events):
+    ranges = []
+    for event in events:
+        if ranges and ranges[-1]["last"] == event - 1:
+            ranges[-1]["last"] = event
+        else:
+            ranges.append({"first": event, "last": event})
+    return ranges
+
+
+def _range_text(ranges):
+    return ", ".join("event %d" % item["first"] if item["first"] == item["last"]
+                     else "events %d to %d" % (item["first"], item["last"]) for item in ranges)
+
+
 def compare_lane(lane, stream, expected, first_xing, names):
     result = LaneResult(lane)
     bits = stream.bits
@@ -138,6 +211,7 @@ def compare_lane(lane, stream, expected, first_xing, names):
     if best < 2:
         result.problem = "no frame alignment: %d frames with a good or marked CRC at the best offset" % best
         result.counts["missing"] = len(expected)
+        result.missing = _ranges([event for event, frame, care in expected])
         return result
     offset = counts.index(best)
     result.alignment = offset
@@ -148,15 +222,26 @@ def compare_lane(lane, stream, expected, first_xing, names):
     if delta is None:
         result.problem = "no frame with a good CRC carries a crossing number of the run"
         result.counts["missing"] = len(expected)
+        result.missing = _ranges([event for event, frame, care in expected])
         return result
 
+    # frames that the capture lost are taken as lost by the instrument, so the frames after them
+    # keep the time of their events
+    events = _follow(frames, first_xing, delta)
+    held = {event: k for k, event in enumerate(events)}
+
+    missing = []
     for event, frame, care in expected:
-        k = event - delta
-        if not 0 <= k < len(frames):
-            result.counts["missing"] += 1
+        k = held.get(event)
+        if k is None:
+            missing.append(event)
             continue
-        result.starts[event] = offset + FRAME_BITS * k
         captured, residue = frames[k]
+        # a frame period in which the line stays at one level carries no frame
+        if residue not in (0, MARKED) and captured in (0, (1 << FRAME_BITS) - 1):
+            missing.append(event)
+            continue
+        result.starts[event] = offset + FRAME_BITS * (event - events[0])
         crc_free = not any((care >> (FRAME_BITS - 1 - bit)) & 1 for bit in CRC_FIELD)
         diff = (captured ^ frame) & care
         crc_bad = crc_free and residue != 0
@@ -180,6 +265,8 @@ def compare_lane(lane, stream, expected, first_xing, names):
                 fields.append({"field": "CRC (not good)", "bit": 368,
                                "expected": None, "captured": captured & 0xFFFF})
             result.differences.append({"event": event, "marked": residue == MARKED, "fields": fields})
+    result.counts["missing"] = len(missing)
+    result.missing = _ranges(missing)
 
     if stream.time_origin is not None and result.starts:
         event, start = next(iter(result.starts.items()))
@@ -262,7 +349,8 @@ def compare(expected_dir, capture_dir, report_path=None):
             reasons.append("lane %d: %s" % (result.lane, result.problem))
         for name in ("different", "marked", "missing"):
             if result.counts[name] and not result.problem:
-                reasons.append("lane %d: %d %s frames" % (result.lane, result.counts[name], name))
+                reasons.append("lane %d: %d %s frames%s" % (result.lane, result.counts[name], name,
+                               " (%s)" % _range_text(result.missing[:LISTED]) if name == "missing" else ""))
     if skew is not None and skew > int(manifest["skew_limit_bits"]):
         reasons.append("skew %d bit times exceeds %d" % (skew, int(manifest["skew_limit_bits"])))
     if latency is not None and latency != int(manifest["latency_bits"]):
@@ -276,6 +364,8 @@ def compare(expected_dir, capture_dir, report_path=None):
         for item in result.differences:
             print("  event %d%s: %s" % (item["event"], " (marked)" if item["marked"] else "",
                                         ", ".join("%s bit %d" % (f["field"], f["bit"]) for f in item["fields"])))
+        if result.missing:
+            print("  missing: %s" % _range_text(result.missing[:LISTED]))
     print("skew %s bit times, latency %s bit times (expected %d)"
           % ("-" if skew is None else skew, "-" if latency is None else latency, int(manifest["latency_bits"])))
     print("compare: %s%s" % ("FAIL" if reasons else "PASS", (" (" + "; ".join(reasons) + ")") if reasons else ""))
@@ -290,7 +380,7 @@ def compare(expected_dir, capture_dir, report_path=None):
             "latency_bits": latency,
             "expected_latency_bits": int(manifest["latency_bits"]),
             "lanes": [{"lane": r.lane, "alignment_bit": r.alignment, **r.counts, "latency_bits": r.latency,
-                       "differences": r.differences} for r in results],
+                       "differences": r.differences, "missing_events": r.missing[:LISTED]} for r in results],
         }
         Path(report_path).write_text(yaml.safe_dump(report, sort_keys=False))
     return 1 if reasons else 0

@@ -11,6 +11,7 @@ from .pins import ROOT, lane_pins
 from .streams import FormatError, Stream, frame_to_bits, write_frames, write_stream
 
 EVENTS_TITLE = "seafloor-tpg events 1"
+WRITES_TITLE = "# seafloor-tpg register writes 1"
 LANES = 24
 OUT_LANES = 16
 CELLS = 48
@@ -26,8 +27,12 @@ LOSS_KINDS = ("absent", "no_marker", "slip")
 ERROR_KINDS = ("crc_error", "truncated")
 
 MIN_LEAD = 20
-SETTLE_SHORT = 14
-SETTLE_LONG = 90
+# settle frames after a lost alignment, on top of GOOD_FRAMES. HUNT at the old tap takes its first
+# good frame within 8 frames of the loss, so the lane is delivered from the loss event + 7 +
+# GOOD_FRAMES at the latest, and 12 leaves 6 frames to spare. After a long outage HUNT can time
+# out, and the scan relocks within 6,170 words (65 events) at GOOD_FRAMES 2.
+SETTLE_HUNT = 12
+SETTLE_SCAN = 88
 LONG_OUTAGE = 7
 CRC_ERROR_BIT = 100
 INVERTED_MARKER = 0x43
@@ -374,7 +379,7 @@ class Run:
                 if kind in LOSS_KINDS:
                     shift += 4 * plan.words
                     outage = outage + 1 if kind == "absent" else 0
-                    settle = entry["settle"] or (SETTLE_LONG if outage >= LONG_OUTAGE else SETTLE_SHORT)
+                    settle = entry["settle"] or self.good_frames + (SETTLE_SCAN if outage >= LONG_OUTAGE else SETTLE_HUNT)
                     if self.present[lane]:
                         settle_until = period + settle
                         self.free.add(event)
@@ -526,6 +531,11 @@ class Run:
             lines.append("  - {lane: %d, port: \"%s\", pin: %s, complement: %s, bank: %d}"
                          % (j, pin["port"], pin["pin"], pin["complement"], pin["bank"]))
         (out / "manifest.yaml").write_text("\n".join(lines) + "\n")
+
+        # the manifest's writes again, for a testbench or host script that reads no YAML
+        writes = [WRITES_TITLE, "# reference_lane %d" % self.reference, "# lock_lanes 0x%06x" % self.lock_lanes()]
+        writes += ["%04x %04x" % pair for pair in self.register_writes()]
+        (out / "register_writes.txt").write_text("\n".join(writes) + "\n")
 
     def write_fields(self, path, outputs):
         payload = self.map.lane_payload_bits

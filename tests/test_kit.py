@@ -1,5 +1,6 @@
 import hashlib
 import re
+import sys
 from pathlib import Path
 
 import pytest
@@ -266,10 +267,14 @@ def test_compare_missing(tmp_path, basic):
 
 
 def test_compare_lost_frame_in_the_middle(tmp_path, basic):
+    # the line stays at 0 for the frame period of event 2
     capture = make_capture(basic, tmp_path / "capture", change=lambda j, n, frame: None if n == 2 else frame)
     status, report = verdict(tmp_path, basic, capture)
     assert status == 1
-    assert all((lane["different"], lane["exact"]) == (1, 5) for lane in report["lanes"])
+    assert all((lane["missing"], lane["exact"]) == (1, 5) for lane in report["lanes"])
+    assert all(lane["missing_events"] == [{"first": 2, "last": 2}] for lane in report["lanes"])
+    assert "lane 0: 1 missing frames (event 2)" in report["reasons"]
+    assert report["skew_bits"] == 0 and report["latency_bits"] == 1118
 
 
 @pytest.mark.parametrize("bits, origin, reasons", [
@@ -352,3 +357,90 @@ def test_compare_map_identity(tmp_path, basic):
 def test_input_frame_builder_agrees(basic):
     frame, _ = lane_frame(basic, 0, 0)
     assert frame == build_input_frame(1000, generated_energies(5, 0, 0))
+
+
+def test_register_writes_file(basic):
+    manifest = yaml.safe_load((basic / "manifest.yaml").read_text())
+    lines = (basic / "register_writes.txt").read_text().split("\n")
+    assert lines[:3] == ["# seafloor-tpg register writes 1", "# reference_lane 0", "# lock_lanes 0xffffff"]
+    assert lines[3:] == ["%04x %04x" % (item["address"], item["data"]) for item in manifest["register_writes"]] + [""]
+
+
+@pytest.mark.parametrize("keep", [True, False])
+def test_rtl_runner_needs_the_register_writes_file(tmp_path, monkeypatch, capsys, keep):
+    sys.path.insert(0, str(ROOT / "tb" / "top"))
+    import run_kit
+
+    def vectors_only(args, log):
+        code = main([str(item) for item in args])
+        if not keep:
+            (Path(args[-1]) / "register_writes.txt").unlink()
+        return code
+
+    monkeypatch.setattr(run_kit, "DESCRIPTIONS", {"ci": CASES / "basic.yaml"})
+    monkeypatch.setattr(run_kit, "kit", vectors_only)
+    monkeypatch.setattr(run_kit, "build", lambda *args: (None, "build not run"))
+    monkeypatch.setattr(run_kit, "RESULTS", [])
+    run_kit.run_variant("a", "ci", tmp_path, 1)
+    assert run_kit.RESULTS == ["FAIL"]
+    printed = capsys.readouterr().out
+    assert ("build not run" in printed) == keep
+    assert ("wrote no" in printed and "register_writes.txt" in printed) == (not keep)
+
+
+# settle after a lost alignment
+
+def masked_under_full_care(vectors):
+    rows = read_frames(vectors / "expected" / "lane_00.frames", 0)
+    return [event for event, frame, care in rows if care == FULL and parse_output_frame(frame).status & 0x4]
+
+
+def free_events(vectors):
+    return {event for event, frame, care in read_frames(vectors / "expected" / "lane_00.frames", 0) if care != FULL}
+
+
+@pytest.mark.parametrize("good_frames", [1, 2, 5, 15])
+@pytest.mark.parametrize("loss", ["absent", "no_marker", "slip, words: 3"])
+def test_settle_follows_good_frames(tmp_path, good_frames, loss):
+    # the receiver at its old tap is delivered from the loss event + 7 + GOOD_FRAMES at the latest
+    description = tmp_path / "loss.yaml"
+    description.write_text("format: seafloor-tpg events 1\nlead_events: 20\ngood_frames: %d\nevents:\n"
+                           "  - repeat: 2\n  - lanes: {6: {frame: %s}}\n  - repeat: %d\n"
+                           % (good_frames, loss, good_frames + 16))
+    write_vectors("a", description, tmp_path / "vectors")
+    assert masked_under_full_care(tmp_path / "vectors") == []
+    assert free_events(tmp_path / "vectors") == set(range(2, 2 + 13 + good_frames))
+
+
+def test_settle_at_good_frames_15(tmp_path):
+    write_vectors("a", CASES / "settle_good_frames_15.yaml", tmp_path / "vectors")
+    assert masked_under_full_care(tmp_path / "vectors") == []
+    free = free_events(tmp_path / "vectors")
+    assert set(range(2, 2 + 7 + 15)) <= free and set(range(35, 35 + 64 + 15)) <= free
+
+    # the former 14 settle frames leave event 17 compared in full with the lane still in probation
+    text = (CASES / "settle_good_frames_15.yaml").read_text()
+    for kind in ("absent}", "no_marker}", "words: 3}"):
+        text = text.replace(kind, kind[:-1] + ", settle: 14}", 1)
+    short = tmp_path / "short.yaml"
+    short.write_text(text)
+    write_vectors("a", short, tmp_path / "short")
+    assert masked_under_full_care(tmp_path / "short") == [17]
+
+
+def test_rtl_runner_planted_captures_on_a_model_capture(tmp_path, monkeypatch, capsys):
+    # the planted captures of the RTL run, here on a capture made from the expected frames
+    sys.path.insert(0, str(ROOT / "tb" / "top"))
+    import run_kit
+
+    vectors = tmp_path / "vectors"
+    write_vectors("a", CASES / "rtl_short.yaml", vectors)
+    capture = make_capture(vectors, tmp_path / "capture")
+    out = tmp_path / "out"
+    out.mkdir()
+    assert compare(vectors, capture, out / "compare.yaml") == 0
+    monkeypatch.setattr(run_kit, "RESULTS", [])
+    run_kit.planted_captures(vectors, capture, out, "model", 16)
+    printed = capsys.readouterr().out
+    assert run_kit.RESULTS == ["PASS"] * 5, printed
+    assert "lane 10: 1 missing frames (event 8)" in printed and "lane 6: 1 missing frames (event 8)" in printed

@@ -2,6 +2,7 @@ import hashlib
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -112,7 +113,7 @@ def reference_wire(description, lane):
 
         absent_run = absent_run + 1 if kind == "absent" else 0
         if kind in LOSS_KINDS and lane_kind == "data" and 0 <= event < len(events):
-            settle = entry.get("settle", 90 if absent_run >= 7 else 14)
+            settle = entry.get("settle", description.get("good_frames", 2) + (88 if absent_run >= 7 else 12))
         frames.append((event, kind, wire))
     return frames
 
@@ -319,6 +320,38 @@ def test_manifest_fields(vectors, case):
         assert entry["pin"] == ports[entry["port"]]["site"]
         assert entry["complement"] == complements[entry["port"]]
         assert entry["bank"] == ports[entry["port"]]["bank"]
+
+
+@pytest.mark.parametrize("case", sorted(VECTOR_CASES))
+def test_register_writes_file(vectors, case):
+    directory, description, variant, manifest, inputs, expected, fields = vectors(case)
+    header, writes = loader.read_register_writes(os.path.join(directory, "register_writes.txt"))
+    assert header == {"reference_lane": manifest["reference_lane"], "lock_lanes": manifest["lock_lanes"]}
+    assert writes == manifest["register_writes"]
+
+
+def drop_write(lines):
+    return lines[:5] + lines[6:]
+
+
+@pytest.mark.parametrize("fault, edit", [
+    ("wrong title", lambda lines: ["# seafloor-tpg register writes 2"] + lines[1:]),
+    ("no lock_lanes", lambda lines: lines[:2] + lines[3:]),
+    ("upper case", lambda lines: lines[:4] + [lines[4].upper().replace("0000", "A000")] + lines[5:]),
+    ("comment", lambda lines: lines[:4] + ["# the next write"] + lines[4:]),
+    ("dropped write", drop_write),
+    ("changed data", lambda lines: lines[:6] + [lines[6][:5] + "0003"] + lines[7:]),
+])
+def test_register_writes_check_sees_planted_faults(vectors, tmp_path, fault, edit):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("basic")
+    path = os.path.join(str(tmp_path), "register_writes.txt")
+    shutil.copyfile(os.path.join(directory, "register_writes.txt"), path)
+    rewrite_lines(path, edit)
+    try:
+        header, writes = loader.read_register_writes(path)
+    except loader.KitFileError:
+        return
+    assert writes != manifest["register_writes"], fault
 
 
 @pytest.mark.parametrize("case", sorted(VECTOR_CASES))
@@ -665,13 +698,122 @@ def test_compare_marked_frame(basic, tmp_path):
     assert any("marked" in reason for reason in report["reasons"])
 
 
-def test_compare_zeroed_frame_is_different_not_missing(basic, tmp_path):
+@pytest.mark.parametrize("level", "01")
+def test_compare_frame_period_held_at_one_level_is_missing(basic, tmp_path, level):
     directory, manifest, rows, fields = basic
-    change = lambda number, frame: "0" * FRAME_BITS if number == 1 else frame
+    change = lambda number, frame: level * FRAME_BITS if number == 1 else frame
     write_capture(str(tmp_path), capture_all(basic, changes={11: change}))
     result, report = compare(directory, str(tmp_path))
     assert result.returncode == 1
-    assert_counts(report, 11, manifest["events"] - 1, different=1)
+    assert_counts(report, 11, manifest["events"] - 1, missing=1)
+    assert lane_report(report, 11)["missing_events"] == [{"first": 1, "last": 1}]
+    assert lane_report(report, 11)["differences"] == []
+    assert report["reasons"] == ["lane 11: 1 missing frames (event 1)"]
+
+
+def delete_frame(lane_bits, event, prefix=123, lead=1):
+    start = prefix + FRAME_BITS * (lead + event)
+    return lane_bits[:start] + lane_bits[start + FRAME_BITS:]
+
+
+@pytest.mark.parametrize("event", [0, 2, 4])
+def test_compare_frame_deleted_from_the_capture_is_missing(basic, tmp_path, event):
+    # the rest of the lane comes 384 bits early in the file, which is no skew on the wire
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    bits = capture_all(basic)
+    bits[7] = delete_frame(bits[7], event)
+    origins = {lane: latency - 2 * FRAME_BITS - 123 for lane in range(16)}
+    write_capture(str(tmp_path), bits, origins)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1, result.stdout
+    for lane in range(16):
+        if lane == 7:
+            assert_counts(report, lane, manifest["events"] - 1, missing=1)
+        else:
+            assert_counts(report, lane, manifest["events"])
+    assert lane_report(report, 7)["missing_events"] == [{"first": event, "last": event}]
+    assert report["skew_bits"] == 0 and report["latency_bits"] == latency
+    assert report["reasons"] == ["lane 7: 1 missing frames (event %d)" % event]
+    assert "missing: event %d" % event in result.stdout
+
+
+def test_compare_two_frames_deleted_and_one_held(basic, tmp_path):
+    directory, manifest, rows, fields = basic
+    bits = capture_all(basic)
+    bits[3] = delete_frame(delete_frame(bits[3], 4), 1)
+    held = 123 + FRAME_BITS * 3
+    bits[3] = bits[3][:held] + "0" * FRAME_BITS + bits[3][held + FRAME_BITS:]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 3, manifest["events"] - 3, missing=3)
+    assert lane_report(report, 3)["missing_events"] == [{"first": 1, "last": 1}, {"first": 3, "last": 4}]
+    assert report["skew_bits"] == 0
+
+
+@pytest.mark.parametrize("other", [-100, 100, 500])
+def test_compare_capture_that_starts_on_another_crossing_sequence(basic, tmp_path, other):
+    # frames ahead of the run from a crossing sequence that the resync then replaced
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    ahead = "".join(filler_frame(loader.xing_of_event(manifest["first_xing"], other + event)) for event in range(3))
+    bits = {lane: stream[:123] + ahead + stream[123:] for lane, stream in capture_all(basic).items()}
+    origins = {lane: latency - 5 * FRAME_BITS - 123 for lane in range(16)}
+    write_capture(str(tmp_path), bits, origins)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert report["skew_bits"] == 0 and report["latency_bits"] == latency
+
+
+def test_compare_capture_that_starts_on_a_sequence_just_behind(basic, tmp_path):
+    # the limit of the rule above: a sequence up to 8 events behind is taken as frames before a loss
+    directory, manifest, rows, fields = basic
+    latency = manifest["latency_bits"]
+    ahead = "".join(filler_frame(loader.xing_of_event(manifest["first_xing"], -6 + event)) for event in range(3))
+    bits = {lane: stream[:123] + ahead + stream[123:] for lane, stream in capture_all(basic).items()}
+    write_capture(str(tmp_path), bits, {lane: latency - 5 * FRAME_BITS - 123 for lane in range(16)})
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert report["latency_bits"] == latency + 2 * FRAME_BITS and report["skew_bits"] == 0
+    assert all(lane_report(report, lane)["exact"] == manifest["events"] for lane in range(16))
+
+
+@pytest.fixture(scope="module")
+def long_run(vectors):
+    directory, description, variant, manifest, inputs, expected, fields = vectors("long_absent_a")
+    return directory, manifest, {lane: expected[lane][1] for lane in range(16)}, fields
+
+
+@pytest.mark.parametrize("lost", [8, 9])
+def test_compare_frames_lost_in_one_place_up_to_the_limit(long_run, tmp_path, lost):
+    directory, manifest, rows, fields = long_run
+    events = manifest["events"]
+    bits = capture_all(long_run)
+    start = 123 + FRAME_BITS * (1 + 80)
+    bits[2] = bits[2][:start] + bits[2][start + lost * FRAME_BITS:]
+    write_capture(str(tmp_path), bits)
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    if lost == 8:
+        assert_counts(report, 2, events - 8, missing=8)
+        assert lane_report(report, 2)["missing_events"] == [{"first": 80, "last": 87}]
+        assert report["skew_bits"] == 0
+    else:
+        # more frames than a capture is taken to lose: the rest of the lane is a frame grid of its own
+        assert_counts(report, 2, 80, different=events - 80 - lost + 1, missing=lost - 1)
+
+
+def test_compare_lone_frame_with_another_crossing_number_is_different(basic, tmp_path):
+    # a crossing number that a single frame carries with a good CRC does not move the count
+    directory, manifest, rows, fields = basic
+    other = loader.bits_of(loader.xing_of_event(manifest["first_xing"], 4), 12)
+    change = lambda number, frame: loader.with_good_crc(other + frame[12:]) if number == 2 else frame
+    write_capture(str(tmp_path), capture_all(basic, changes={5: change}))
+    result, report = compare(directory, str(tmp_path))
+    assert result.returncode == 1
+    assert_counts(report, 5, manifest["events"] - 1, different=1)
+    assert lane_report(report, 5)["differences"][0]["fields"][0]["field"] == "crossing number"
 
 
 @pytest.mark.parametrize("end", ["start", "end"])
