@@ -6,8 +6,8 @@ Before design work, concrete cases were worked through the plan (rates, buffer d
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture, rows 10 to 13 in the revised plan, and row 14 and the later rows in the full-size
-runs, the top-level scenarios and their records. The last
-column names the test or run that shows the fix, and says where none exists yet or where it has
+runs, the top-level scenarios, the proofs, the tests of the board test kit and their records. The
+last column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
 every run passed.
@@ -588,7 +588,7 @@ every run passed.
      - ``lane_reset_brackets`` at 236d640: ``bracket_39`` (39-tap move to tap 89) and
        ``bracket_87`` (82-tap move from tap 86 to tap 4) relock in 4,415 and 4,607 words (A and B)
        and 4,415 and 4,415 words against 5,391. With a bound of 4,414 words ``bracket_39`` of A
-       fails.
+       fails. With the IDDRX2F window of row 41 the two moves are 33 and 66 taps (row 42).
    * - 33
      - A host reset of word_left or word_right while a frame is on the wire. The domain's output
        lanes sent zeros from the reset and resumed at frame bit 60 (56 with ``half``) of a frame
@@ -641,26 +641,288 @@ every run passed.
      - ``read_pointer`` keeps the counting targets of both halves in registers loaded from the
        count, and tells a grid move from the reload, the count and ``half`` of this word and the
        last. The position and holding outputs are unchanged on every cycle after reset.
-     - ``make prove-read-pointer``: equal to the released read side by k-induction in yosys, both
-       driven by one ``word_timing``, with ``half`` and ``regrid`` free on every word; a planted
-       copy that ignores a change of ``half`` gives a counterexample. ``make release`` at 0575d7c:
-       every word clock of the eight runs +0.653 ns or more, the read side in no worst path of A
-       (runs/release_0575d7c.md).
+     - ``make prove-read-pointer`` at 0575d7c: equal to the released read side by k-induction in
+       yosys, both driven by one ``word_timing``, with ``half`` and ``regrid`` free on every word; a
+       planted copy that ignores a change of ``half`` gives a counterexample. Since row 37 the
+       comparison with the released read side is ``make prove-read-side-released``. ``make
+       release`` at 0575d7c: every word clock of the eight runs +0.653 ns or more, the read side in
+       no worst path of A (runs/release_0575d7c.md).
    * - 37
      - A resync that changes ``half`` alone had never been simulated. From ``half`` 0 to 1 each
-       output lane finishes the frame on the wire whole but starts again one frame after the next
-       frame start of the new position (388 zero bits instead of 4), so one more blank frame is
-       left unsent than the specification states. The hold that ``read_pointer`` sets in the last
-       word of the old frame is released only when the read target next reaches 0, which it
-       already is in that word. Sending the single zero word would also need the output buffers to
-       blank one word without dropping the read of the next, which their registered read-valid
-       flag does not allow.
+       output lane finished the frame on the wire whole but started again one frame after the next
+       frame start of the new position (388 zero bits instead of 4), so one more blank frame was
+       left unsent than the specification states. The hold that ``read_pointer`` set in the last
+       word of the old frame was released only when the read target next reached 0, which it
+       already was in that word. A single zero word also needed the output buffers to blank one
+       word without dropping the read of the next, which their registered read-valid flag did not
+       allow. The released read side and the proof reference of row 36 had the same hold.
      - minor
-     - None in the RTL. No frame with data is lost or cut. The move from 1 to 0 follows the
-       specification.
+     - ``read_pointer`` holds the output buffers up to and including the first word at position 0
+       seen with ``regrid`` low and no further move, so the hold ends on the position register
+       instead of the next target (71e5b27, completed by row 38). ``out_buffer`` takes the hold as
+       a separate ``blank`` input that zeros the word but keeps its read, and its read-valid flag
+       follows ``count_valid`` alone. A move from 0 to 1 then sends 4 zero bits and resumes with
+       the blank frame of the next event on the new grid. Every other move sends what it sent
+       before, because the position 0 word that the old read-valid flag blanked is now blanked by
+       the hold.
      - ``half_move`` (both directions, by ``REF_LANE`` and by ``XING_TRIM`` with ``SLOT_OFFSET``),
-       with a testbench assertion that the slot counter loaded slot 0 after slot 47 and that
-       ``half`` changed: the moves from 1 to 0 pass on both variants in the CI and long forms, the
-       moves from 0 to 1 are listed misses that accept only this error. A ``read_pointer`` copy
-       that ignores the half change fails all four runs, while ``grid_move`` passes with it
-       (runs/half_move.md).
+       with a testbench assertion on the slot counter's load and ``half``: all four runs pass on
+       both variants in the CI and long forms at 51d8c0a (event 178 whole on the old grid, 4 zero
+       bits, 179 and 180 whole on the new grid, on all 16 lanes), and the whole CI set of the top
+       level passes with 1,118 bit times on all 130 latency runs (runs/half_move.md).
+       ``half_move_word_reset`` (either word domain held in reset across the move),
+       ``half_move_side_phase`` (right word clock 521 ps behind) and ``half_move_regrid`` (slot
+       zero and ``half`` moved at once, loads of slot 47 and 1) pass on both variants with the
+       four ``half_move`` runs in the CI form at 8e805c9 (``run_top.py --tests half_move
+       half_move_regrid half_move_word_reset half_move_side_phase``, 30 runs, no listed miss,
+       1,118 bit times on all 30 latency runs), every move from 0 to 1 with 4 zero bits
+       (runs/half_move_cases.md). ``make prove-read-pointer`` proves ``read_pointer`` and one
+       ``out_buffer`` equal to a reference read side with the new hold and blank rule, and the old
+       hold rule and a blank that drops the next read each give a counterexample. ``make
+       prove-read-side-released`` proves the pair equal to the read side of release 2.1 outside
+       the two changed cases (a hold beginning where the target is position 0, ``regrid``
+       changing at a held position 0). A ``read_pointer`` copy that ignores the half change failed
+       all four ``half_move`` runs at a76b3dd and gives a counterexample to both proofs.
+   * - 38
+     - Found by ``make prove-read-side-released``. The hold of row 37 as first written (71e5b27)
+       ended at the first position 0 seen with ``regrid`` low. A reload that moves the count or a
+       change of ``half`` landing in that last held word would have resumed the output at the new
+       target in mid-frame, without a mark, where the released read side held again. No scenario
+       makes this case, and the top-level runs passed with it.
+     - major
+     - The hold also stays on when a move is seen in the word at position 0 that would end it
+       (51d8c0a), so the output waits for the next frame start of the new position.
+     - ``make prove-read-pointer``: the copy of 71e5b27 gives a counterexample at length 7.
+       ``make prove-read-side-released`` proves the fixed pair at induction length 3 (95385ef) and
+       leaves the copy of 71e5b27 undecided at length 12 (runs/half_move.md). Both proofs pass at
+       8e805c9. The case itself is not simulated.
+   * - 39
+     - A resync issued while the host holds a word domain in reset landed five events early when
+       the request level of the arrival handshake was odd at the reset (one more measure or resync
+       since power-on than the start-up's one of each). ``sync_snapshot`` cleared its acknowledge
+       in the domain reset, so the next request toggled back to the cleared level and the core
+       read the domain as answered at once, with every lane invalid. A second measure in one reset
+       read as answered at either level, because the core toggled its request back after the
+       time-out. ``half_move_word_reset_right_fall_after_measure`` loaded slot 47 of event 174
+       instead of 179 on both variants.
+     - minor
+     - The snapshot's handshake is cleared only by its domain's copy of the core power-on reset,
+       and the domain's status reset only holds it, with no answer and its level kept. The core
+       toggles a side's request only when that side has answered the last one, so a request left
+       pending by the time-out is waited on again (c4ed01c). Every measure and resync during a
+       word domain reset ends at the 255-cycle time-out, and a command still waiting at the
+       release ends with the domain's answer, as the Measure section of :doc:`specification`
+       states.
+     - ``half_move_word_reset_right_fall_after_measure`` passes on both variants at c4ed01c (load
+       4.2 words from its nominal slot 47 of event 179), and the files from before the fix fail it
+       again. ``tb_event_timing`` in ``make test-rx`` (measures in a right reset at both request
+       levels, two in one reset, a reset one word after the command) fails with either old half.
+       ``make prove-snapshot`` proves the handshake by k-induction against a model of the core as
+       requester, and a snapshot that clears its acknowledge in reset and a requester that toggles
+       on every command each give a stale answer. Either half alone makes the top-level run pass,
+       so only the unit bench and the proof tell them apart (runs/half_move_cases.md).
+   * - 40
+     - The Resync section of :doc:`specification` says that after a load before ``READ_START``
+       the first event of the new grid is sent with its data. After a load of slot 1 to 8 the read
+       side resumes at the first slot 0 of the new grid, and the frame sent there is that of the
+       stretched last event of the old grid. That event read the next reference frame and seeded
+       the crossing number, but it was in the pipeline at the jump, so its frame is blank. The
+       ``earlier`` runs of ``half_move_regrid``, first written from the sentence, expected that
+       frame with data and failed on both variants (first wrong bit 12, the status nibble, on all
+       16 lanes).
+     - minor
+     - None in the RTL, which follows the rule that the events in the pipeline at the jump are
+       sent ``blank``. The scenario expects the blank frame. The sentence is still in the Resync
+       section, which does not yet name the first frame sent after a load of slot 1 to 8.
+     - ``half_move_regrid_rise_earlier`` and ``half_move_regrid_fall_earlier`` pass on both
+       variants in the CI and long forms at 674a22a (runs/half_move_cases.md).
+   * - 41
+     - The input lane budget assumed a 200 ps sampling window for the IDDRX2F, and its model used
+       60 ps of setup and 60 ps of hold. The speed 8 Trellis database gives DI a setup of 284 ps
+       and a hold of 98 ps against the rising ECLK edge (``IOLOGIC:MODE=IDDRX2F``), 382 ps in all,
+       so the margin on each side of the sampling point is 207 ps, not 298 ps.
+     - major
+     - The budget takes both figures from the database and derives the margin again, with the
+       sampling edge 93 ps after the middle of the data eye (10ce276). The model uses the same
+       figures on both ECLK edges (cdaa60f), which makes an eye 68 taps. The gearing testbench
+       takes its eye of 68.1 taps from the model's parameters, ``eye_high`` places its lanes by
+       closure and derives each expected tap from the model (5ea5927), and ``word_boundary``
+       shifts its inputs 2,160 and 2,240 ps, either side of the step between 2,190 and 2,210 ps.
+     - :doc:`timing_budgets`. ``tb_gearing`` in ``make test-shell`` passes at ae78fd2, and a
+       model copy whose hold check used the setup time fails it. With the old expectations
+       ``eye_high`` failed on both variants (tap 83 chosen, 85 to 87 expected). Every eye,
+       centering, lost-lane, ``word_boundary``, window edge and drift run passes on both variants
+       in the CI and long forms at dd615e6, with 1,118 bit times on every latency run
+       (runs/iddr_window.md). The database has no figure for the falling ECLK edge, which is taken
+       equal to the rising one.
+   * - 42
+     - With the window of row 41 the closure is 15.3 taps wide. It covers both acquisition taps 0
+       and 8 for a closure between taps 4.1 and 11.4 (1.7 and 13.8 with 60 ps of jitter), so
+       acquisition fails twice, where the derivation of the relock bounds allows one failure (a
+       closure under 8 taps). Lane resets with such closures relock in 5,183 to 5,375 words
+       against 5,391 with the committed model, and in up to 5,567 words with the model's earlier
+       draw inside the window (95d396f). With a 68-tap eye ``lane_reset_brackets`` no longer
+       reaches the 39-tap and 82-tap moves of row 32 (33 and 66 taps).
+     - major
+     - None yet. The lane reset, loss-of-lock and marginal-tap bounds must be derived again for a
+       closure wider than 8 taps (up to three failed acquisitions with 60 ps of jitter), or the
+       acquisition taps must be spaced beyond the closure, which changes ``link_rx``. Listed in
+       the known issues of the README.
+     - ``lane_reset_relock``, ``lane_reset_relock_right`` and ``lane_reset_brackets_bracket_87``
+       pass on both variants in the CI and long forms at dd615e6, at least 16 words inside the
+       bound. With the draw of 95d396f four of these runs were over it by up to 176 words
+       (runs/iddr_window.md).
+   * - 43
+     - The IDDRX2F model drew ``$random`` for a data edge inside its setup or hold window, which
+       Icarus and Verilator draw differently, so a run that hits the window could differ between
+       the simulators. A hash of a count of ECLK events (cdaa60f) still differed in 56 of 152
+       drawn bits, because Icarus sees the initial value of ECLK as an event.
+     - minor
+     - The drawn bit is a hash of the time of its sampling edge (dd615e6), the same in both
+       simulators whichever process runs first.
+     - ``make test-iddr-window`` in ``make test-shell`` sweeps data edges from 400 ps before to
+       200 ps after the sampling edge in both simulators: all 152 drawn bits are equal (again at
+       8e805c9), the ``$random`` model differs in 78 and the count model in 56. ``make
+       sim-compare`` passed on both variants at dd615e6 and caught the planted early vco
+       (runs/iddr_window.md).
+   * - 44
+     - With the window of row 41 the 0.6-bit steps of ``lane_phase_jump``, its right and
+       mid-frame forms, ``lane_marker_relock`` and ``lane_marginal_tap`` left the old tap less
+       than a tap from the new closure's window, inside the lane's 60 ps of jitter. Every run meant
+       to relock in HUNT at the old tap scanned again (4,622 to 5,102 words), so that path went
+       untested.
+     - minor
+     - Steps of 0.7 bit, which leave the old tap about 9 taps from the window (c9ecbd5).
+     - The same scenarios relock in HUNT at the old tap again (302 to 494 words) on both variants
+       in the CI and long forms at dd615e6, and ``lane_marginal_tap`` leaves tap 39 from
+       probation for tap 72 (runs/iddr_window.md).
+   * - 45
+     - nextpnr gives the I/O buffer cell no delay, so the LVCMOS33 buffers of the SPI pins were in
+       no budget figure. With the database's 0.970 ns from pad to PADDI and 2.193 ns from PADDO to
+       pad, the MOSI and CS_N setup margin is 5.5 ns (6.5 ns before) and the MISO margin at the
+       host 4.5 ns (7.7 ns before).
+     - minor
+     - Buffer rows in the SPI budget of :doc:`timing_budgets` (10ce276). The insertion delay of
+       SCK beyond its input buffer is still in no figure, because the database has no global
+       clock network.
+     - None. The budget is arithmetic on the database and on routed figures of
+       ``runs/pnr_a_seed1.md``, and no check reads it.
+   * - 46
+     - The crossing list named synthesized cells. Synthesis named the second power-on flop of each
+       side after the LUT it feeds (``output_started_LUT4_*_Z_TRELLIS_FF_Q``) and the gated event
+       toggles after the ``sync_toggle`` input they drive, so a partition change that moved such a
+       name failed only the routed crossing check, after place and route (release candidate at
+       0553d48).
+     - major
+     - Every synchronizer stage and every gated or held launch carries ``crossing = "capture"`` or
+       ``"launch"`` on its ``always_ff`` block, which synthesis copies onto each of its
+       flip-flops (e552146). ``flow/crossings.yaml`` names registers by their RTL nets, and
+       ``scripts/crossing_netlist.py`` checks every register that a register of another clock
+       reaches on the synthesized netlist of each variant in ``make pack`` (432c442). The routed
+       check accepts a capture cell only where the netlist check does.
+     - ``tests/test_crossing_netlist.py`` in ``make test-shell``: an unmarked crossing, a
+       ``sync_bit`` copy without its mark, a netlist with its launch marks deleted, a pair moved
+       to the other edge and a missing, cut or untraceable netlist each fail, and the routed check
+       of the same small design stops on relabelled marks and on a routed flip-flop missing from
+       the netlist. ``make pack`` passes on both variants at e552146 (7.8 s for A), and the
+       netlist of release 2.1, which has no marks, fails with 527 problems. The marked netlists
+       equal those of release 2.1 apart from source locations and marks, and the eight routed runs
+       of release 2.1 give the same verdict, capture cells and gated inputs with the new check
+       (runs/crossing_listing.md). No place and route of the marked netlists has run.
+   * - 47
+     - The model restarted the good-frame count on a failed frame in probation and went to HUNT on
+       a lost marker, while the receiver scans again from tap 0 on the second failed frame in
+       probation (row 31). When a CRC error ends the lock of lane 5 at event 180 and two more
+       frames fail in probation (by CRC at events 182 and 184, or by lost markers at 181 and 183),
+       the model delivered the lane from the third frame after the second failure. Every frame of
+       events 187 to 205 (186 to 204) and the ``MASKED_EVENTS`` read during the scan differed from
+       the receiver.
+     - major
+     - The model counts the failed frames in probation since the last scan or lock as ``link_rx``
+       does, and the second one sends the lane to SCAN for 19 frames, the fewest in which the scan
+       judges its 19 taps, and then to HUNT (ecc6d61). A lock, or 8 frames of HUNT without a good
+       frame, clears the count. The scan after a reset or a HUNT time-out stays folded into HUNT,
+       and the testbench compares such a relock in a relock window.
+     - ``probation_rescan`` (``crc`` and ``marker``) passes on both variants in the CI and long
+       forms at f3b6319 with no event differing, relocking in 4,142 to 4,526 words against 7,130,
+       and the old model fails all four CI runs. ``tests/test_model_rescan.py`` (11 tests, 9 of
+       which fail on the old model). The scenario files of every other run are unchanged
+       (runs/probation_rescan.md).
+   * - 48
+     - The power-on releases of the SPI slave (``power_on_n``, asynchronous to SCK) and of the
+       bridge (``rst_shell_n``) had never been exercised at their first cycle, so the bridge's
+       answers to a request in its last reset cycle (8'h00) and in its release cycle (served) were
+       not shown.
+     - minor
+     - None in the RTL. :doc:`interface` gives the first cycles after both releases, the first
+       rising SCK edge 20 ns after ``power_on_n`` (the bound of the release path) and the
+       bridge's rule.
+     - ``power_on_port`` (seven runs a variant, two of them planted runs that must fail) passes on
+       both variants at c25b637, with a transfer from the SPI slave's first SCK cycle and
+       requests in the bridge's last reset cycle, its release cycle and the cycle after, each
+       asserted at the design. A ``spi_slave`` copy that loses the first two SCK edges and a
+       ``reg_bridge`` copy one cycle late inside fail it (runs/spi_first_cycle.md).
+   * - 49
+     - A read in progress when ``power_on_n`` rises, with its cycle 15 before the release and its
+       cycle 39 after it, is issued as a write of its data field to address 0x0000, because
+       ``power_on_n`` resets the SPI slave's header registers while only CS_N clears its bit
+       counter. With the bridge out of reset it is answered 8'h02 with zero data, which
+       :doc:`interface` does not allow for a shell register.
+     - minor
+     - None, because a fix changes the shell, whose placement is locked (clearing the bit counter
+       on ``power_on_n`` too, or refusing a transfer whose CS_N fell before the release). With the
+       reference running from configuration no transfer can reach the case, since cycle 15 comes
+       at least 600 ns after configuration and the release at 400 ns. It needs a reference that
+       starts more than about 200 ns after configuration and a left PLL locked by cycle 39. The
+       write lands on the read-only ``ID`` while the core datapath is in reset.
+     - Traced once on variant A with the reference started 30 periods late (``+ref_delay=30``) in
+       a testbench copy that is not committed (runs/spi_first_cycle.md). No committed run makes
+       the case.
+   * - 50
+     - With ``slot_offset`` other than 0 the board test kit's vector writer accepted lane start
+       offsets near the edges of its range (-16 - 8 ``SLOT_OFFSET`` to 84 - 8 ``SLOT_OFFSET``
+       bits) but expected the lane masked in every event, because the model was given each lane's
+       arrival without the reference lane's place in the window (2 ``SLOT_OFFSET`` words). With
+       ``slot_offset: 3`` a lane at -40 bits was expected with ``lane_masked`` in every event.
+     - major
+     - The model is given the arrival 1 + 2 ``SLOT_OFFSET`` + floor(offset / 4) words after slot
+       zero (ccc7ee6), so the accepted offsets fall in words -3 to 22 of the -4 to 24 window at
+       every ``SLOT_OFFSET``.
+     - ``test_accepted_offsets_are_not_masked`` and ``test_offset_range_follows_slot_offset`` in
+       ``make test-kit``, for ``SLOT_OFFSET`` -2, 0, 3 and 9 (both ends unmasked, 1 and 4 bits
+       outside refused). The old arrival fails 5 of the 6.
+   * - 51
+     - A refused event description exited with status 2 but with a message that named neither the
+       file nor the line, a YAML syntax error named a line of ``<unicode string>``, and a key given
+       twice was accepted with its last value. Two refusals of the comparer named only lanes, and
+       the spy decoder left an output folder behind for a refused word file.
+     - minor
+     - Every refusal of the vector writer reads ``vectors: error: FILE:LINE: ...`` from the YAML
+       node marks, and a repeated key is refused (2815b91). The comparer names the file in both
+       refusals, and the spy decoder creates its output only after the word file is read
+       (f54cfee).
+     - ``test_vectors_refusal_names_file`` (five cases with their lines) and
+       ``test_vectors_refuses_description`` (ten cases, ``repeated_key`` accepted before the fix)
+       in ``make test-kit``. The test of refused spy files fails 4 of 4 without the change.
+   * - 52
+     - After a lost alignment the vector writer sends 14 settle frames (90 after 7 or more absent
+       frames) whatever ``GOOD_FRAMES`` is. The model relocks on the first settle frame and then
+       needs ``GOOD_FRAMES`` frames of probation, so with ``good_frames: 15`` and lane 5 absent in
+       event 2, event 17 is expected with ``lane_masked`` under a full care mask. The receiver
+       relocks later than the model, so with ``GOOD_FRAMES`` near 12 or more the first events after
+       the settle frames can differ from a board in ``lane_masked`` and in the lane's cells.
+     - minor
+     - None yet. The default settle must cover the HUNT relock and ``GOOD_FRAMES`` frames of
+       probation. Until then a loss case must keep ``good_frames`` at 2 or give ``settle``.
+     - ``python3 -m kit vectors`` at 8e805c9 on a short description gives event 17 with
+       ``lane_masked`` and a full care mask. No test holds the case, and it was not run on the RTL.
+   * - 53
+     - An output lane that sends no frame for one frame period (line at 0) is reported by the
+       kit's comparer as one different frame, because its missing class covers only events that
+       the capture does not hold. A frame deleted from a capture gives 8 different frames and a
+       skew of 384 bit times. Both fail, but the reason can mislead at bring-up.
+     - minor
+     - None yet. A frame period without a marker and with neither a good nor a complemented CRC
+       would be classed as missing.
+     - ``planted-missing_frame`` in ``make test-kit-top`` fails as one different frame on both
+       variants at a386496 and 7054c80. The deleted frame was tried by hand (runs/test_kit.md).

@@ -245,3 +245,23 @@ The CI set took about 32 minutes with the machine at a load of 12 to 15. Variant
 the long forms and `make test` were not run, and no place and route was made, so the word clock
 timing of the changed load enable is not measured. The race of a reset that meets a request in
 flight is covered by the unit bench and the proof only.
+
+## Every half move at 8e805c9
+
+With the read side of 51d8c0a and the handshake of c4ed01c on main, the listed misses of
+`half_move_word_reset` and `half_move_side_phase` were taken out (8e805c9). Every half-move
+scenario was then run in the CI form on both variants:
+
+    tb/top/run_top.py --variants a b --length ci --tests half_move half_move_regrid \
+      half_move_word_reset half_move_side_phase --jobs 2 --latency 1118 --build build/top/ci
+
+All 30 runs passed with no listed miss (`top: all passed`), with 1,118 bit times on all 30 latency
+runs and 521 ps of skew in the `side_phase` runs. Every move from `half` 0 to 1 (`half_move_rise`,
+`_rise_trim`, `half_move_word_reset_left_rise`, `_right_rise`, `half_move_side_phase_rise`, each
+on A and B) gave the stream of the specification:
+
+```
+HALF event 178, lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15: 178 whole on the old grid, 4 zero bits, 179 whole on the new grid, 180 whole on the new grid
+```
+
+The long forms, `make test` and the planted copies were not run again at this commit.
