@@ -189,7 +189,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 5. **Primitive models and the eye scan.** *G_in* (2 words) and *G_out* (2.25 words) in the latency come from the behavioural models, not the device. `ALIGNWD` slipping CLKDIVF by one edge cycle per rising edge is taken from the model. The DELAYF model keeps every edge at all 128 taps (`make test-delayf`). The IDDRX2F model and the input lane budget use the DI setup of 284 ps and hold of 98 ps against ECLK from the speed 8 Trellis database (`IOLOGIC:MODE=IDDRX2F`), which gives them for the rising edge only, and they are applied to both edges. An eye is then 68 taps, and the margin is 207 ps on each side of the sampling point, against 298 ps with the 200 ps window assumed before (doc/design_review.rst, row 41). The eye scan has no halfway pass, because it needs taps below 17.4 ps and the input budget needs at least 23.3 ps. The tap length itself is assumed (25 ps), since neither the project's references nor the database give one. `eye_high` derives each eye and its middle from the lane's closure, the model's setup and hold and the DELAYF tap, through a calibration of lane phase to closure found from chosen taps, so a side's eye can differ from it by up to a tap (runs/iddr_window.md).
 6. **Receiver relock.** The relock bound of the specification (5,391 words after a lane reset, 6,170 after a loss of lock and 7,130 when the old tap passes only some frames, when every search covers the frame within its time-out; 23,255, 32,582 and 42,090 for any cell data) is derived for an eye closure under 8 taps, and for the marginal case only when the taps that pass only some frames at each end of the eye are no more than those that pass every frame. With the IDDRX2F window of known issue 5 the closure is 15.3 taps wide, so that condition holds for no lane, and acquisition can fail at taps 0 and 8 (and at 16 with 60 ps of jitter). Lane resets then relock in 5,183 to 5,375 words against 5,391 at dd615e6, and in up to 5,567 words with the model's earlier draw inside the window, so the bounds are not shown to hold with the database window and must be derived again (doc/design_review.rst, row 42). With a 68-tap eye `lane_reset_brackets` no longer reaches its 39-tap and 82-tap moves. Cell data that carries a whole false frame in every event has no bound. A tap that fails one frame in GOOD_FRAMES + 1 or more is kept, with a CRC error for each failed frame. After every lane or domain reset the receiver assumes the delay line is at tap 127 and waits 265 words. The model follows the rescan from probation, with the lane masked for 19 frames, a lower bound of the scan, and folds the scan after a reset or a HUNT time-out into HUNT. It therefore relocks a lane no later than the receiver, and every relock after such a scan is compared in a relock window (`probation_rescan`, runs/probation_rescan.md). Every lost-lane scenario ran in its long form with this receiver in `make release` at 0575d7c, with the window assumed then, and the lost-lane scenarios ran in both forms with the database window at dd615e6, all passing (runs/iddr_window.md).
 7. **Register access after a host core reset and at power-on.** The SPI port cannot carry a request sooner than 740 ns after the write that releases the core datapath, so after a host release the first partition read is taken 42 core cycles after the release cycle (arithmetic in doc/interface.rst). The release cycle and the cycle after it are reached at the power-on release, timed in the testbench from the start of the divider phase check, which a host cannot see. The power-on releases of the SPI slave and the bridge are tested at their first cycle (`power_on_port`, both variants, runs/spi_first_cycle.md), timed from the reference edges and the first core edges with SCK held low before the issuing edge. In simulation the bridge leaves reset 725 ns after the SPI slave, so a read started in the SPI slave's first cycle at 25 MHz is answered 8'h00. On the device the lock time of the left PLL sets that gap, and it was not measured. A read whose cycle 15 comes before `power_on_n` rises and whose cycle 39 comes after it is issued as a write of its data field to address 0x0000, because only CS_N clears the SPI slave's bit counter, and with the bridge out of reset it is answered 8'h02 with zero data (doc/design_review.rst, row 49). With the reference running from configuration no transfer can reach this case. A fix needs a change of the locked shell, so the shell RTL is unchanged.
-8. **Cut frames.** A frame cut by a core datapath reset or by a resync jump that moves slot zero is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A host reset of a word domain no longer cuts frames: it resets the domain's receivers only, and the output lanes keep sending whole frames (`word_reset_partial`). Across a grid move each output lane finishes the frame on the wire on the old grid, sends zeros and starts again at a frame start of the new grid, so every frame that leaves is whole, marked or all zero (`grid_move`, loads of slot 10 and 46). A move of `half` alone resumes at the next frame start of the new position, after 4 zero bits from `half` 0 to 1 and after 380 from 1 to 0 (`half_move`, doc/design_review.rst, rows 37 and 38). The moves behave the same with either word domain held in reset (`half_move_word_reset`) and with the right word clock 521 ps behind (`half_move_side_phase`). A resync that moves slot zero by one core cycle and changes `half` at once (`half_move_regrid`, loads of slot 47 and 1) sends the frame on the wire marked, then zeros, and resumes with the blank frame of the second event after it (runs/half_move.md, runs/half_move_cases.md). The half change always reaches the read side about 16 words into the frame on the wire. Loads of slot 9 to 24 with a half change, half moves with the right clock ahead or with a domain reset released during the move, and half moves in Icarus or on the gate netlist are not simulated. No scenario lands a reload or half change in the last held word, which the proofs alone cover. The half-move scenarios are in none of the runs of `make release` at 0575d7c (release run pending). The marking is shown in simulation only.
+8. **Cut frames.** A frame cut by a core datapath reset or by a resync jump that moves slot zero is marked by its complemented CRC, so the downstream board must discard frames that fail the check. A host reset of a word domain no longer cuts frames: it resets the domain's receivers only, and the output lanes keep sending whole frames (`word_reset_partial`). Across a grid move each output lane finishes the frame on the wire on the old grid, sends zeros and starts again at a frame start of the new grid, so every frame that leaves is whole, marked or all zero (`grid_move`, loads of slot 10 and 46). A move of `half` alone resumes at the next frame start of the new position, after 4 zero bits from `half` 0 to 1 and after 380 from 1 to 0 (`half_move`, doc/design_review.rst, rows 37 and 38). The moves behave the same with either word domain held in reset (`half_move_word_reset`) and with the right word clock 521 ps behind (`half_move_side_phase`). A resync that moves slot zero by one core cycle and changes `half` at once (`half_move_regrid`, loads of slot 47 and 1) sends the frame on the wire marked, then zeros, and resumes with the blank frame of the second event after it. Every half-move run passes on both variants in the CI form at 8e805c9 (runs/half_move.md, runs/half_move_cases.md). The half change always reaches the read side about 16 words into the frame on the wire. Loads of slot 9 to 24 with a half change, half moves with the right clock ahead or with a domain reset released during the move, and half moves in Icarus or on the gate netlist are not simulated. No scenario lands a reload or half change in the last held word, which the proofs alone cover. The half-move scenarios are in none of the runs of `make release` at 0575d7c (release run pending). The marking is shown in simulation only.
 9. **Spy buffer tests.** CI compares 32 of the 256 words of each group (the long runs compare all). A SPY_DATA read during a capture (`spy_during`), a start command reaching a side in the word that stores word 255 and one core cycle later (`spy_rearm_last_word`, `spy_rearm_after_end`) and a capture while the left delay lines walk toward tap 0 (`spy_capture_moving_taps`) are tested; the first three read back no capture in the short form. In the moving-tap case a word after the first tap move is only required to lie in the sent stream no earlier than the word before it and at most as many bits later as the delay shrank, not at the exact bit that each tap gives. The case where a start command reaches a side in the word after word 255 cannot be produced from the SPI port, because every start reaches a side on the same word parity.
 10. **Scenarios tuned to the models.** `word_boundary` depends on where the receiver and the DELAYF and IDDRX2F models put the sampling point. With the 284/98 ps window the receiver moves its sampling by one bit between input shifts of 2,190 and 2,210 ps on both variants, and the runs use 2,160 and 2,240 ps. The 0.7-bit steps of the lost-lane scenarios that relock in HUNT at the old tap are chosen for the same window, because 0.6 bit left the old tap less than a tap from the new closure's window (doc/design_review.rst, row 44). Icarus gave a different reference-lane arrival than Verilator (58 against 57) and another `half` on `basic` until the PLL model's vco start no longer depended on the simulator's process order (row 25). The IDDRX2F model draws the bit for a data edge inside its setup or hold window from a hash of the time of the sampling edge, so both simulators draw the same bit whichever process runs first (`make test-iddr-window`, 152 drawn bits, row 43). `make sim-compare` compares only arrival and `half` of `basic` and `word_boundary` in both simulators, and it passed on both variants at dd615e6 with the planted early vco caught (runs/iddr_window.md).
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
