@@ -732,8 +732,8 @@ every run passed.
        16 lanes).
      - minor
      - None in the RTL, which follows the rule that the events in the pipeline at the jump are
-       sent ``blank``. The scenario expects the blank frame. The sentence is still in the Resync
-       section, which does not yet name the first frame sent after a load of slot 1 to 8.
+       sent ``blank``. The scenario expects the blank frame, and the Resync section names the first
+       frame sent after a load of slot 1 to 8 (blank) and the first with data (the event after it).
      - ``half_move_regrid_rise_earlier`` and ``half_move_regrid_fall_earlier`` pass on both
        variants in the CI and long forms at 674a22a (runs/half_move_cases.md).
    * - 41
@@ -912,17 +912,26 @@ every run passed.
        relocks later than the model, so with ``GOOD_FRAMES`` near 12 or more the first events after
        the settle frames can differ from a board in ``lane_masked`` and in the lane's cells.
      - minor
-     - None yet. The default settle must cover the HUNT relock and ``GOOD_FRAMES`` frames of
-       probation. Until then a loss case must keep ``good_frames`` at 2 or give ``settle``.
-     - ``python3 -m kit vectors`` at 8e805c9 on a short description gives event 17 with
-       ``lane_masked`` and a full care mask. No test holds the case, and it was not run on the RTL.
+     - The default settle is 12 + ``GOOD_FRAMES`` frames (88 + ``GOOD_FRAMES`` after 7 or more
+       absent frames in a row). HUNT at the old tap delivers the lane from the loss event + 7 +
+       ``GOOD_FRAMES`` at the latest, so 6 frames are to spare, and the scan after a long outage
+       relocks within 6,170 words at ``GOOD_FRAMES`` 2 plus one event per further good frame
+       (69c9886). Vectors at ``GOOD_FRAMES`` 2 are unchanged. A shorter ``settle`` given in a
+       description is still taken as given.
+     - ``test_settle_follows_good_frames`` (``GOOD_FRAMES`` 1, 2, 5 and 15 with absent, no_marker and
+       slip frames) and ``test_settle_at_good_frames_15``, where the former 14 frames give event 17
+       masked under a full care mask. On the RTL only at ``GOOD_FRAMES`` 2.
    * - 53
      - An output lane that sends no frame for one frame period (line at 0) is reported by the
        kit's comparer as one different frame, because its missing class covers only events that
        the capture does not hold. A frame deleted from a capture gives 8 different frames and a
        skew of 384 bit times. Both fail, but the reason can mislead at bring-up.
      - minor
-     - None yet. A frame period without a marker and with neither a good nor a complemented CRC
-       would be classed as missing.
-     - ``planted-missing_frame`` in ``make test-kit-top`` fails as one different frame on both
-       variants at a386496 and 7054c80. The deleted frame was tried by hand (runs/test_kit.md).
+     - A frame period in which the line stays at one level, with neither a good nor a complemented
+       CRC, is a missing frame, and the event count follows the crossing numbers, so the events
+       of deleted frames are missing and later frames keep their time (2f9b3c6, 2b4d7b2, 976aa8e).
+       The reason names the events and the report lists them in ``missing_events``. A loss of more
+       than 8 frames in one place is not followed.
+     - ``planted-missing_frame`` and ``planted-deleted_frame`` in ``make test-kit-top`` give
+       ``1 missing frames (event 8)`` on both variants at 976aa8e; seven comparer tests of
+       ``make test-kit`` fail on the former comparer (runs/test_kit.md).
