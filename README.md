@@ -24,6 +24,7 @@ shell.
 | [doc/floorplan.rst](doc/floorplan.rst) | shell areas, partition regions, locked shell, placement pictures |
 | [doc/design_review.rst](doc/design_review.rst) | review table: failing case, severity, fix, test or run |
 | [doc/generator_report.rst](doc/generator_report.rst) | per-bin sizes and cost estimates of the map and sort network generator |
+| [doc/test_kit.rst](doc/test_kit.rst) | board test kit: event description, stream, expected frame, register writes, manifest, compare report and spy file formats (version 1), bring-up sequence from power-on to the first compared event |
 
 runs/ holds the records of the runs that decided something, failed ones included.
 
@@ -39,6 +40,7 @@ runs/ holds the records of the runs that decided something, failed ones included
 | rtl/shell/, constraints/ | the shell (PLLs, gearing, reset sequencing, SPI bridge, spy buffers) and the pin plan |
 | sim/ecp5/ | behavioural models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F and ODDRX2F |
 | model/ | bit-exact Python model |
+| kit/ | board test kit on the model: vector writer, capture comparer, spy decoder |
 | tb/unit/, tb/top/, tb/netlist/, tb/fourstate/ | unit testbenches, the top-level testbench, the gate netlist and four-state harnesses |
 | tests/ | pytest suites, test cases written by the project (tests/cases/) and the planted-fault table |
 | flow/ | synthesis, place and route, floorplan and shell placement, crossing list |
@@ -63,18 +65,36 @@ distribution packages and checks that the FPGA tools are present.
     make maps                 # regenerate maps and packages (only if the inputs' content changed)
     make sort-cost            # every bin sort configuration out of context, split into networks, control, registers and sum
     make equiv-sort           # bin sort proven equal to the release 2.0 unit in yosys, with planted differences
-    make prove-read-pointer   # output read pointer proven equal to the released read side in yosys (prove-word-timing likewise)
+    make prove-read-pointer   # output read pointer and one output buffer proven equal to a reference that takes the next count (prove-word-timing likewise)
+    make prove-read-side-released  # the same pair against the read side of release 2.1, outside the two changed cases
     make prove-snapshot       # arrival handshake proven against a model of the core as requester, with two planted copies
+    make test-kit             # unit and black-box tests of the board test kit
+    make test-kit-top         # the kit on the RTL, both variants: vectors, testbench, comparer with planted captures, spy decoder
+    make test-kit-top-long    # the same with 1,000 events and lost lanes (run by test-top-long)
 
 `make test` runs the lint of every unit in Verilator, Icarus and yosys, the generator, model,
 constraint, timing, shell placement and fault-runner tests, every unit testbench, the top-level
-testbench on both variants, synthesis and nextpnr packing of both variants, the induction proofs
-of the word timing and the read pointer against their released units and of the arrival handshake,
-and the planted faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
+testbench on both variants, the board test kit on its own and on the RTL of both variants,
+synthesis, the crossing listing of the synthesized netlist and nextpnr packing of both variants,
+the induction proofs of the word timing, the read side and the arrival handshake, and the planted
+faults. It ends with a line `ci: N passed, M failed`. `make release` synthesizes both variants,
 then runs `pnr-seeds`, `coverage`, `netlist-smoke-a`, `netlist-smoke-b`, `fourstate-a`,
 `fourstate-b`, `test-top-long` and `sim-compare`, four at a time (`RELEASE_PARALLEL`), and fails
 if any of them fails. Synthesis reruns only when the content of its inputs or the yosys version
 changes.
+
+## Board test kit
+
+The board test kit (`kit/`, doc/test_kit.rst) takes an event description to the serial streams of
+the 24 input lanes for the detector-module emulators, the expected frames of the 16 output lanes,
+the register writes and a manifest with the pin pairs, and gives a verdict on a capture of the
+output lanes. Commands run from the repository root.
+
+| Command | Result |
+|---|---|
+| `python3 -m kit vectors --variant a\|b EVENTS.yaml -o DIR` | input streams (`DIR/in/lane_NN.bits`), expected frames, `register_writes.txt`, `manifest.yaml` |
+| `python3 -m kit compare DIR CAPTURE_DIR [--report FILE]` | per lane exact, different, marked and missing frames, skew and latency; exit 1 on any miss, 2 on an unreadable input |
+| `python3 -m kit spy --variant a\|b SPYWORDS.txt -o DIR [--model]` | received bits, frames and a diagnosis per input lane from SPY_DATA reads; with `--model` the expected output of the captured events |
 
 ## Status
 
