@@ -963,12 +963,13 @@ With *r* = (*a* - ``XING_TRIM`` - *p*) mod 3, and the first bit at position *s* 
 *L_ref* contains neither ``half`` nor *p*, so it is the same on every power-up. The board fixes *a*
 and *s* relative to the crossing grid, and the host chooses ``XING_TRIM`` so that *r* = 1.
 
-With ``REF_LANE`` = 0, ``SLOT_OFFSET`` = 0 and the first bit of the reference lane 1.5 bit times
-after a reference rising edge, the latency is
+With ``REF_LANE`` = 0 and ``SLOT_OFFSET`` = 0, and the first bit of the reference lane at its pin
+7.25 bit times after a reference rising edge (1.25 bit times after a falling edge), the latency is
 
-   *L_ref* = 1,118 bit times (279.375 words, 93.2 crossings)
+   *L_ref* = 1,118 bit times (93.2 crossings)
 
-from the first input bit of the reference lane to the last output bit of the same event. The figure
+from the first input bit of the reference lane to the last output bit of the same event. The
+testbench measures 1,117.75 bit times and rounds to whole bit times. The figure
 is the top-level testbench measurement, first at commit c619e1a (scenarios ``basic`` and
 ``powerup_edge`` of both variants) and again on every scenario of both variants that sent frames
 at commit bf135d5. It was the same on every run, with ``half`` = 0 in ``basic`` and 1 in
@@ -976,6 +977,50 @@ at commit bf135d5. It was the same on every run, with ``half`` = 0 in ``basic`` 
 reference lane then sits 1 + ``half`` words after slot zero, so a lane at the early edge of the
 window starts 5 + ``half`` words before it and its latency is 1,138 or 1,142 bit times (94.8 or
 95.2 crossings), within the limit of 1,152.
+
+
+Latency against input phase
+---------------------------
+
+The output leaves at a fixed phase to the crossing reference, so *L_ref* falls by one bit time for
+every bit time by which the first bit of the reference lane arrives later, until that bit is
+measured in the first word of the next crossing. The rounded arrival then moves by one crossing
+and *L_ref* rises by 12 bit times. With *t* the time in bit times from a reference rising edge to
+the first bit of the reference lane at its pin, and the step at *t_step*, the latency before
+rounding is
+
+   *L_ref* = 1,125 - *t* bit times for *t_step* < *t* <= *t_step* + 12
+
+and 12 bit times less below *t_step*. With ``XING_TRIM`` set for *r* = 1, the step lies where the
+receiver moves the sampling of the first bit from the last bit of a word with (*a* - *p*) mod 3 = 0
+to the first bit of the next word. The behavioural models of IDDRX2F and DELAYF put it at
+*t_step* = 6.2 bit times, because the inputs of ``word_boundary`` give arrival 56 at 6.175 and 57
+at 6.213 bit times. The figure of 1,118 bit times therefore holds only about one bit time above
+the step. The device's step is not known from the models. A board whose host finds ``XING_TRIM``
+= 2 with the first bit at 7.25 bit times samples that bit before the step, and its latency is
+1,106 bit times.
+
+The top-level scenario ``latency_phase`` moves every input lane by whole bit times against the
+reference and takes ``XING_TRIM`` from each run's own arrival. The table gives its runs and
+``basic`` on variant A at commit 8e805c9. The position *s* is not observed but follows from the
+sampling step. The arrival *a* and ``half`` depend on the reference edge that the PLL locked to,
+and ``latency_phase`` runs the case of 3.25 bit times with the other one as well.
+
+======= ==== ==== =============== ============= ======== ================
+*t*     *a*  *s*  (*a* - *p*)     ``XING_TRIM`` ``half`` *L_ref*
+(bits)            mod 3                                  (bit times)
+======= ==== ==== =============== ============= ======== ================
+0.25    55   2    2               1             1        1,112.75
+1.25    55   3    2               1             1        1,111.75
+3.25    56   1    0               2             1        1,108.75
+5.25    56   3    0               2             1        1,107.75
+6.25    57   0    1               0             0        1,118.75
+7.25    57   1    1               0             0        1,117.75
+10.25   58   0    2               1             0        1,114.75
+11.25   58   1    2               1             0        1,113.75
+======= ==== ==== =============== ============= ======== ================
+
+The crossing phase *p* was 2 at the measure in every run.
 
 
 Output lane skew

@@ -1,6 +1,6 @@
 TOP_BUILD := $(BUILD)/top
 # output bit times from the first input bit of reference lane 0 to the last output bit of the
-# same event, with that bit 1.25 bit times after a reference rising edge; measured by test-top on
+# same event, with that bit 7.25 bit times after a reference rising edge; measured by test-top on
 # both variants, to be stated in the specification
 TOP_LATENCY ?= 1118
 
