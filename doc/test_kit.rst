@@ -44,9 +44,14 @@ the lane's start offset. Events before event 0 (the lead-in) have negative bit t
 The latency of event *n* is the bit time at which its last output bit ends, less 384 *n*. It is
 the same for every event and every run with the same register values, and the manifest gives it
 as ``latency_bits``. With ``SLOT_OFFSET`` = 0 it is 1,118 bit times, the figure of the Fixed
-latency section of :doc:`specification`, which holds with the first bit of the reference lane 1.5
-bit times after a rising edge of the crossing reference. Every core cycle of ``SLOT_OFFSET``
-takes 8 bit times off it. The specification's limit is 1,152 bit times (96 crossings).
+latency section of :doc:`specification`, which holds with the first bit of the reference lane
+7.25 bit times after a rising edge of the crossing reference, as in the RTL proof of this kit. At
+another phase *t* the latency counted from that bit is 1,125 - *t* bit times above the receiver's
+sampling step and 12 bit times less below it (Latency against input phase section of
+:doc:`specification`), so the rounded figure is 1,118 only with the first bit 6.5 to 7.5 bit
+times after the edge. The vector writer has no input for the board's phase, so on a board at
+another phase the comparer reports a latency difference on every event. Every core cycle of ``SLOT_OFFSET`` takes 8
+bit times off the latency. The specification's limit is 1,152 bit times (96 crossings).
 
 
 Event description
