@@ -935,3 +935,17 @@ every run passed.
      - ``planted-missing_frame`` and ``planted-deleted_frame`` in ``make test-kit-top`` give
        ``1 missing frames (event 8)`` on both variants at 976aa8e; seven comparer tests of
        ``make test-kit`` fail on the former comparer (runs/test_kit.md).
+   * - 54
+     - The Fixed latency section stated 1,118 bit times with the reference lane's first bit 1.5 bit
+       times after a reference rising edge, and the kit chapter took that phase for
+       ``latency_bits``. Every top-level run puts that bit 7.25 bit times after a rising edge (1.25
+       after a falling edge). With the behavioural models the latency counted from that bit is
+       1,125 - *t* bit times above the receiver's sampling step at *t* = 6.2 bit times and 12 less
+       below it, so at 1.5 bit times a board runs about 1,111.5 bit times, not 1,118.
+     - minor
+     - The Fixed latency section states the phase of the testbench, and a new section, Latency
+       against input phase, gives the latency against the phase with a table of runs; the kit
+       chapter says where ``latency_bits`` holds. The RTL is unchanged.
+     - ``latency_phase`` (8 runs a variant, input moved by -7 to +4 bit times, one with the other
+       PLL lock parity): 1,106 bit times from the unmoved first bit below the step and 1,118 above
+       it on both variants at b5a7561, arrival and ``XING_TRIM`` as tabulated.
