@@ -1002,9 +1002,10 @@ the step. The device's step is not known from the models. A board whose host fin
 
 The top-level scenario ``latency_phase`` moves every input lane by whole bit times against the
 reference and takes ``XING_TRIM`` from each run's own arrival. The table gives its runs and
-``basic`` on variant A at commit b5a7561; variant B gave the same latencies. The position *s* is not observed but follows from the
-sampling step. The arrival *a* and ``half`` depend on the reference edge that the PLL locked to,
-and ``latency_phase`` runs the case of 3.25 bit times with the other one as well.
+``basic`` on variant A at commit b5a7561; variant B gave the same latencies after rounding. The
+position *s* is not observed but follows from the sampling step. The arrival *a* and ``half`` depend
+on the reference edge that the PLL locked to, and ``latency_phase`` runs the case of 3.25 bit times
+with the other one as well.
 
 ======= ==== ==== =============== ============= ======== ================
 *t*     *a*  *s*  (*a* - *p*)     ``XING_TRIM`` ``half`` *L_ref*

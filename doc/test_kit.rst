@@ -50,8 +50,8 @@ another phase *t* the latency counted from that bit is 1,125 - *t* bit times abo
 sampling step and 12 bit times less below it (Latency against input phase section of
 :doc:`specification`), so the rounded figure is 1,118 only with the first bit 6.5 to 7.5 bit
 times after the edge. The vector writer has no input for the board's phase, so on a board at
-another phase the comparer reports a latency difference on every event. Every core cycle of ``SLOT_OFFSET`` takes 8
-bit times off the latency. The specification's limit is 1,152 bit times (96 crossings).
+another phase the comparer reports a latency difference on every event. Every core cycle of
+``SLOT_OFFSET`` takes 8 bit times off the latency. The specification's limit is 1,152 bit times (96 crossings).
 
 
 Event description

@@ -229,7 +229,7 @@ Not in release 1.0: the later change (discarded-energy sums, known issue 13).
 
 Each item is a missed target, an unchecked figure, a part not built or a weakness, with its reason.
 
-1. **Word clock margin.** At b5a7561 every word clock of the eight release runs passes with +0.715 ns or more (+0.653 ns at 0575d7c; runs/release_b5a7561.md). The worst word paths are now almost all routing inside the receivers (a tracking or scan state into the delay tap's enable or into the shell's tap adapter, 6.9 to 7.6 ns, 1.5 to 2.1 ns of it logic); the read pointer's position input is the worst path of one clock on one run (A seed 3 left, 7.25 ns, +1.089 ns) and an output buffer's block RAM read into `tx_word` on one other (B seed 3 right). A's partition fills 86.3% of its region, and the placement of A (HeAP and SA) took 33 to 48 minutes per seed beside seven other runs (legaliser attempt limit off, known issue 16). The core of B seed 2 reached 72.14 MHz (a slot counter into the crossbar's key register reset, 11.56 ns of routing), 4.7 MHz below every other run of releases 2.1 and 2.2 but +2.805 ns against 60 MHz.
+1. **Word clock margin.** At b5a7561 every word clock of the eight release runs passes with +0.715 ns or more (+0.653 ns at 0575d7c; runs/release_b5a7561.md). The worst word paths are now almost all routing inside the receivers (a tracking or scan state into the delay tap's enable or into the shell's tap adapter, 6.9 to 7.6 ns, 1.5 to 2.1 ns of it logic); the read pointer's position input is the worst path of one clock on one run (A seed 3 left, 7.25 ns, +1.089 ns) and an output buffer's block RAM read into `tx_word` on one other (B seed 3 right). A's partition fills 86.3% of its region, and the placement of A (HeAP and SA) took 34 to 48 minutes per seed beside seven other runs (legaliser attempt limit off, known issue 16). The core of B seed 2 reached 72.14 MHz (a slot counter into the crossbar's key register reset, 11.56 ns of routing), 4.7 MHz below every other run of releases 2.1 and 2.2 but +2.805 ns against 60 MHz.
 2. **Static placer and side regions.** nextpnr's static placer never legalised variant A's block RAM (14 pairs of expansion banks stacked on one site, RAM overlap stuck at 15.1% against its 15% gate) and, after the reset and read-path changes, did not converge on B either; the flow uses HeAP (runs/placer_static_stall.md). HeAP's first legalisation of A did not end with its bins on their sides and the shell locked, so A keeps only its receivers and word timing on their sides and its bins are free in the partition region (doc/floorplan.rst). Why that legalisation does not end was not found.
 3. **Timing model of nextpnr.** nextpnr-ecp5 0.11.1 gives the global clock network no delay and relates no two clocks of this design, so clock insertion and skew are in no reported path, and every crossing is bounded by `scripts/check_crossings.py` with the skew taken from the divider probe arrivals of the run. Hold across the crossings is bounded from the shortest routed path that the post-route hook traces (fast pip delays, clock-to-out 0.329 ns and hold 0.232 ns from the speed 8 database), once at the routed clock offset and once with the word clock at the far end of the window that the phase check accepts. That window adds an assumed 0.3 ns spread for each global clock tree, because the speed 8 database has no figure for DCCA, ECLKSYNCB, CLKDIVF, the PLL or any global, spine or branch pip; the figure is not from a data sheet. The partition's crossings with the core are captured and launched only on the word edges between core edges (8.333 ns of hold separation), which the top-level testbench asserts. Every synchronizer stage and every gated or held launch is marked in the RTL (`crossing = "capture"` or `"launch"` on its `always_ff` block), and `make pack` checks every crossing of each synthesized netlist against `flow/crossings.yaml` by those marks and the RTL net names in about 8 s, before any placement, so no synthesized cell name is listed (doc/design_review.rst, row 46; runs/crossing_listing.md). The gating that a mark claims is asserted by `crossing_watch` in the top-level testbench and not checked on the netlist, because synthesis can merge a clock enable into a LUT. A mark covers every register of its block, so for the SPI bridge's one state block the list, not the mark, says which register may launch into `spi_sck`. The control inputs of ECLKSYNCB, CLKDIVF and DELAYF are not registers and are bounded only in the routed check. The marked netlists were placed and routed in `make release` at b5a7561, and the routed check passed on all eight runs. The phase probes keep no separation by design. Asynchronous reset inputs, block RAM and I/O launches, the clk_ref crossings and clock jitter are not in the hold check. Block RAM crossings (lane, output and spy buffers) have no timing arc and rest on the design's write-ahead margins. The SPI pin paths are bounded with 10 ns assumed for host and board.
 4. **Resources above the customer's estimate.** With the sums, variant A packed into 75,963 logic cells of 83,640 (92.5% of the partition region) at release 2.0 and B into 63,476 (76.8%), against 48,420 LUTs estimated. The sort networks take 34,701 LUT4 positions in A (36,552 at release 2.0) and 27,901 in B (28,408) in synthesis, against 21,600 estimated. Their compare and multiplexer logic follows the generator's model of 42 LUT4 per full and 28 per single-output compare-exchange to the LUT, the sum logic adds about 4,400 and the event counters about 800 (runs/sort_network_cost.md). Sorting each cycle's keys once, instead of once in each group window, saved 1,851 LUT4 positions in A and 507 in B without changing any output bit (doc/design_review.rst, row 30). The receivers take about 650 LUT4 positions each out of context (estimate 320) after the halfway pass of the eye scan was removed (runs/link_rx_ooc.md). Nothing was cut to fit. After the block sort and the receiver change A packs into 71,156 logic cells (86.4% of the partition region) and B into 60,537 (73.2%) at 0575d7c (runs/release_0575d7c.md).
