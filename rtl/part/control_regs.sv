@@ -193,11 +193,10 @@ module control_regs
       table_write[b] = write_now && hit_table && 32'(addr_bin) == b;
 
   // counters in one memory, address {kind, lane}; a sweep clears them after power-on and on command
-  // one flag pair per {kind, lane} address, lanes 24 to 31 unused
+  // one pending count per {kind, lane} address, lanes 24 to 31 unused
   localparam int COUNTERS = COUNTER_KINDS * 32;
 
-  logic [COUNTERS-1:0] pending_low;
-  logic [COUNTERS-1:0] pending_high;
+  logic [COUNTERS-1:0][2:0] pending;
   logic [COUNTERS-1:0] event_pulse;
 
   assign event_pulse = {(32 - NUM_LANES)'(0), masked_event, (32 - NUM_LANES)'(0), window_error_event,
@@ -226,18 +225,18 @@ module control_regs
   logic [4:0] scan_lane;
   logic       scan_issue;
   logic [6:0] scan_index;
-  logic [1:0] scan_amount;
+  logic [2:0] scan_amount;
   logic       update_valid;
   logic [6:0] update_addr;
-  logic [1:0] update_amount;
+  logic [2:0] update_amount;
   logic [15:0] counter_rdata;
   logic [15:0] counter_wdata;
   logic [15:0] counter_sum;
 
   assign host_counter_read = request && !request_write && hit_counter;
   assign scan_index = {scan_kind, scan_lane};
-  assign scan_amount = {pending_high[scan_index], pending_low[scan_index]};
-  assign scan_issue = !sweeping && !host_counter_read && scan_amount != 2'd0;
+  assign scan_amount = pending[scan_index];
+  assign scan_issue = !sweeping && !host_counter_read && scan_amount != 3'd0;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -251,29 +250,27 @@ module control_regs
         scan_lane <= scan_lane + 5'd1;
     end
 
-  // pending increments per counter, saturating at 3
-  logic [COUNTERS-1:0] pending_low_next;
-  logic [COUNTERS-1:0] pending_high_next;
+  // pending increments per counter, saturating at 7. A counter reports at most once an event
+  // (48 core cycles) and is drained at most 96 core cycles after the sweep ends (128 + 96 after a
+  // clear command), one more for each host counter read in between, so it holds at most 5 reports
+  logic [COUNTERS-1:0][2:0] pending_next;
 
   always @*
     for (int i = 0; i < COUNTERS; i++) begin
-      logic [1:0] count;
-      count = {pending_high[i], pending_low[i]};
+      logic [2:0] count;
+      count = pending[i];
       if (scan_issue && 32'(scan_index) == i)
-        count = 2'd0;
-      if (event_pulse[i] && count != 2'd3)
-        count = count + 2'd1;
-      {pending_high_next[i], pending_low_next[i]} = count;
+        count = 3'd0;
+      if (event_pulse[i] && count != 3'd7)
+        count = count + 3'd1;
+      pending_next[i] = count;
     end
 
   always_ff @(posedge clk)
-    if (!rst_n || clear_command) begin
-      pending_low <= '0;
-      pending_high <= '0;
-    end else begin
-      pending_low <= pending_low_next;
-      pending_high <= pending_high_next;
-    end
+    if (!rst_n || clear_command)
+      pending <= '0;
+    else
+      pending <= pending_next;
 
   always_ff @(posedge clk)
     if (!rst_n || clear_command)

@@ -781,7 +781,9 @@ class Scenario:
             return
 
         if kind == "clear_counters":
-            self.write_at(self.event_time(event, -10), REG_COMMAND, CMD_CLEAR)
+            # the model clears before the event; slot (core cycles from the event's start) puts the
+            # command between the reports that the model gives to the events on either side of it
+            self.write_at(self.event_time(event, float(item.get("slot", -10))), REG_COMMAND, CMD_CLEAR)
             self.clears.add(event)
             return
 
