@@ -290,6 +290,11 @@ for name in regions:
     text = ", ".join(f"{kind} {demand[name][kind]} of {capacity[name][kind]}"
                      f" ({100.0 * demand[name][kind] / max(1, capacity[name][kind]):.1f}%)" for kind in sorted(FABRIC))
     note(f"region {name}: {text}")
+# a pinned region holds exactly the flop that its crossing bound names, so a renamed flop stops the run
+for name in plan.get("pinned", []):
+    used = sum(demand[name].values())
+    if used != 1:
+        raise SystemExit(f"place_floorplan: pinned region {name} takes {used} cells, not 1")
 part = [name for name in plan["regions"]]
 for kind in sorted(FABRIC):
     used = sum(demand[name][kind] for name in part)

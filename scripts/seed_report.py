@@ -50,7 +50,24 @@ def crossings_of(run, crossing_list, cell_names=False):
     selection = check_crossings.Selection(crossings, netlist)
     errors, lines = check_crossings.check(report, crossings, nets, skew, delays, hold, selection)
     skews = [line for line in lines if line.startswith("skew ")]
-    return report, delays, errors, lines, skews
+    return report, delays, errors, lines, skews, reported_figures(crossings, lines)
+
+
+def reported_figures(crossings, lines):
+    """Routed worst path and bound of each crossing that the list marks with report: <name>."""
+    figures = {}
+    for (source, sink), entry in crossings.items():
+        name = entry.get("report")
+        if not name:
+            continue
+        pattern = re.compile(rf"\s*{re.escape(source)} -> {re.escape(sink)}\s+(\S+) ns  bound\s+(\S+) ns")
+        found = [pattern.match(line) for line in lines]
+        found = [match for match in found if match]
+        if len(found) != 1:
+            raise check_crossings.ReportError(f"no routed figure of the reported crossing {name} "
+                                              f"({source} -> {sink}) in the crossing check")
+        figures[name] = (float(found[0].group(1)), float(found[0].group(2)))
+    return figures
 
 
 def hold_margins(lines):
@@ -70,7 +87,7 @@ def hold_margins(lines):
 def evaluate(run, crossing_list, clocks, cell_names=False):
     """One run: its figures and the causes of its failure."""
     figures = {"clocks": {}, "hold": "", "utilization": {}, "crossings": "", "crossing hold": "", "skew": "",
-               "references": {}}
+               "references": {}, "reported": {}}
     causes = []
 
     status_file = os.path.join(run, "nextpnr.status")
@@ -105,7 +122,7 @@ def evaluate(run, crossing_list, clocks, cell_names=False):
         causes.append(f"timing not checked: {exc}")
 
     try:
-        report, delays, errors, lines, skews = crossings_of(run, crossing_list, cell_names)
+        report, delays, errors, lines, skews, figures["reported"] = crossings_of(run, crossing_list, cell_names)
         with open(os.path.join(run, "check_crossings.txt"), "w") as handle:
             handle.write("\n".join(lines + [f"check_crossings: {error}" for error in errors]) + "\n")
         for name in RESOURCES:
@@ -178,7 +195,8 @@ def main(argv=None):
             failures.append(f"variant {variant}: none of the other seeds {', '.join(map(str, others))} passes")
 
     header = ["Variant", "Seed"] + [f"{clock} MHz (slack ns)" for clock in CLOCKS] + [
-        "Hold", "Logic cells", "FF", "DP16KD", "Crossings", "Crossing hold margin (ns)", "Skew (routed offset, limit)",
+        "Hold", "Logic cells", "FF", "DP16KD", "Crossings", "Routed crossing paths (ns, bound)",
+        "Crossing hold margin (ns)", "Skew (routed offset, limit)",
         "Reference to PLL (ns)",
         "Shell placement", "Bitstream", "Result"]
     table = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
@@ -194,7 +212,9 @@ def main(argv=None):
         for name in RESOURCES:
             used, available = figures["utilization"].get(name, (None, None))
             cells.append(f"{used:,} ({100 * used / available:.0f}%)" if used is not None else "")
-        cells += [figures["crossings"], figures["crossing hold"], figures["skew"],
+        cells += [figures["crossings"],
+                  ", ".join(f"{name} {delay:.3f} ({bound:.3f})" for name, (delay, bound) in figures["reported"].items()),
+                  figures["crossing hold"], figures["skew"],
                   ", ".join(f"{name} {delay:.3f}" for name, delay in figures["references"].items()),
                   figures.get("shell placement", ""), figures.get("bitstream", ""),
                   "pass" if not causes else "FAIL: " + "; ".join(cause.replace("|", "/") for cause in causes[:3])
@@ -220,7 +240,9 @@ def main(argv=None):
         "each capture input (fast pip delays, clock-to-out and logic from the speed 8 timing database), the "
         "separation of launch and hold edges, the routed clock offset of the side and the database hold time. "
         "The crossing hold column gives the worst margin of each crossing (fall: the falling word edge "
-        "captures). Every run packs its bitstream and compares its shell cells with the committed placement.",
+        "captures). The routed crossing paths are the worst routed paths of the crossings that the list marks "
+        "for this report, with their bounds. Every run packs its bitstream and compares its shell cells with the "
+        "committed placement.",
         "",
     ]
     try:

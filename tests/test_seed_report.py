@@ -115,3 +115,33 @@ def test_unpacked_or_moved_shell_fails(runs):
     result, report = run(tmp_path, folders)
     assert "a seed 2: FAIL: bitstream not checked" in result.stdout
     assert "b seed 3: FAIL: shell placement differs" in result.stdout
+
+
+def mark_reported(tmp_path, source, sink, name):
+    path = tmp_path / "list.yaml"
+    crossing_list = yaml.safe_load(path.read_text())
+    entries = [entry for entry in crossing_list["crossings"] if (entry["from"], entry["to"]) == (source, sink)]
+    if entries:
+        entries[0]["report"] = name
+    else:
+        crossing_list["crossings"].append({"from": source, "to": sink, "bound_ns": 1.0, "report": name,
+                                           "method": "test", "synchronizer": "none", "launches": ["x"]})
+    path.write_text(yaml.safe_dump(crossing_list))
+
+
+def test_reported_crossing_in_table(runs):
+    tmp_path, folders = runs
+    mark_reported(tmp_path, "posedge clk_word_left", "posedge clk_core", "word_to_core")
+    result, report = run(tmp_path, folders)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Routed crossing paths (ns, bound)" in report
+    rows = [line for line in report.splitlines() if line.startswith("| a | 1 (committed) |")]
+    assert len(rows) == 1 and "| word_to_core " in rows[0], report
+
+
+def test_reported_crossing_without_figure_fails(runs):
+    tmp_path, folders = runs
+    mark_reported(tmp_path, "negedge clk_ref", "posedge clk_core", "ref_toggle")
+    result, report = run(tmp_path, folders)
+    assert result.returncode == 1
+    assert "no routed figure of the reported crossing ref_toggle" in report
