@@ -117,6 +117,12 @@ A partition target that has not answered 15 core cycles after ``reg_req`` gets `
 that arrives after the read data was loaded would give zero data with ``8'h01``, which the budget
 above rules out at SCK frequencies up to 25 MHz.
 
+The answers are defined only while the reference runs. With the reference stopped after power-on,
+which stops ``clk_core`` and the word clocks, an access may be answered ``8'h01`` with stale data,
+a write may take effect when the reference returns, and the answer to the first access after it
+returns is undefined. Once ``CLOCK_STATUS`` reads 0x0007 again, a measure and a resync bring the
+output back at the same latency.
+
 =========================================================== =================
 CS_N timing                                                 Minimum
 =========================================================== =================
@@ -145,14 +151,14 @@ Address                Name                 Access  Reset         Contents
 0x0003                 ``REF_LANE``         RW      0             [4:0] reference lane
 0x0004                 ``SLOT_OFFSET``      RW      0             [5:0] two's complement, -24 to 23 core cycles
 0x0005                 ``XING_TRIM``        RW      0             [1:0] words, 0 to 2
-0x0006                 ``GOOD_FRAMES``      RW      2             [3:0], 1 to 15
+0x0006                 ``GOOD_FRAMES``      RW      2             [3:0], 1 to 15; a new value applies at once, also to a lane in PROBATION
 0x0007                 ``LAYOUT``           RO                    bit 0 = 1 when the image carries the sums layout
 0x0008                 ``LANE_ENABLE_LO``   RW      present lanes lanes 0 to 15
 0x0009                 ``LANE_ENABLE_HI``   RW      present lanes [7:0] lanes 16 to 23
 0x000A                 ``LANE_RESET_LO``    RW      0             lanes 0 to 15, reset held while 1
 0x000B                 ``LANE_RESET_HI``    RW      0             [7:0] lanes 16 to 23
-0x000C                 ``LANE_LOCKED_LO``   RO                    lanes 0 to 15
-0x000D                 ``LANE_LOCKED_HI``   RO                    [7:0] lanes 16 to 23
+0x000C                 ``LANE_LOCKED_LO``   RO                    lanes 0 to 15, 1 while the lane's receiver is LOCKED (0 in SCAN, HUNT and PROBATION)
+0x000D                 ``LANE_LOCKED_HI``   RO                    [7:0] lanes 16 to 23, 1 while the lane's receiver is LOCKED (0 in SCAN, HUNT and PROBATION)
 0x000E                 ``SLOT_XING``        RO                    [11:0] slot crossing number
 0x0010                 ``EVENT_COUNT_LO``   RO                    [15:0], reading it latches the high half
 0x0011                 ``EVENT_COUNT_HI``   RO                    [31:16] as latched
@@ -277,7 +283,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - counter clear against increment
      - The clear zeroes all counters over the next 128 core cycles, during which counter reads
        return zero. An event reported in the cycle of the clear command is lost. Events reported
-       during the clear are held, up to 3 per counter, and added afterwards.
+       during the clear are held, up to 3 per counter, and added within 225 core cycles of the
+       command, one more for each counter read in between. Every event reported after the clear
+       command counts.
    * - sticky bit set against write-1 clear
      - The set wins.
    * - ``EVENT_COUNT`` or ``SWAP_EVENT`` low read against increment

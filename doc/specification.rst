@@ -126,6 +126,10 @@ Bit   Name             Set when
 0     ``bank``         expansion table bank used for the event
 ===== ================ =====================================================================
 
+In a blank frame ``lane_masked`` and ``crc_error`` follow the masking rules, so ``lane_masked`` is
+set while the slot crossing number is not seeded; both are free in an event read during a core
+datapath reset.
+
 
 CRC and crossing number
 -----------------------
@@ -1004,7 +1008,7 @@ The top-level scenario ``latency_phase`` moves every input lane by whole bit tim
 reference and takes ``XING_TRIM`` from each run's own arrival. The table gives its runs and
 ``basic`` on variant A at commit b5a7561; variant B gave the same latencies after rounding. The
 position *s* is not observed but follows from the sampling step. The arrival *a* and ``half`` depend
-on the reference edge that the PLL locked to, and ``latency_phase`` runs the case of 3.25 bit times
+on the reference edge that the PLL locked to, and ``latency_phase`` runs the case of 4.25 bit times
 with the other one as well.
 
 ======= ==== ==== =============== ============= ======== ================
@@ -1013,7 +1017,7 @@ with the other one as well.
 ======= ==== ==== =============== ============= ======== ================
 0.25    55   2    2               1             1        1,112.75
 1.25    55   3    2               1             1        1,111.75
-3.25    56   1    0               2             1        1,108.75
+4.25    56   2    0               2             1        1,108.75
 5.25    56   3    0               2             1        1,107.75
 6.25    57   0    1               0             0        1,118.75
 7.25    57   1    1               0             0        1,117.75
@@ -1137,8 +1141,10 @@ synchronizer. A lane reports at most one error of each kind per frame (96 words)
 lost in the crossing. A crossing sequence error counts in ``CRC_ERRORS``, and a frame with both
 errors counts once. Errors reported while the lane or its word domain is in reset, and for 8 core
 cycles after, are not counted. The counters keep counting in blank events, but the unpackers are
-held in a core datapath reset, so ``MASKED_EVENTS`` does not count the events read during one. The clear
-command sets every counter to zero. The register map and the host responses are in :doc:`interface`.
+held in a core datapath reset, so ``MASKED_EVENTS`` does not count the events read during one. The
+counters are updated in turn, each once in 96 core cycles, so a report is added to its counter
+within 97 core cycles, one more for each counter read in between. The clear command sets every
+counter to zero. The register map and the host responses are in :doc:`interface`.
 
 
 Resets

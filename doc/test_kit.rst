@@ -636,6 +636,11 @@ Symptom                         Meaning and next step
 =============================== ================================================================================
 every answer ``8'h00``          the SPI slave is held in reset: no reference clock on A2, the left PLL not
                                 locked, or the device not configured
+``8'h00`` and ``8'h01`` in turn the reference stopped after power-on. Answers are defined only while the
+                                reference runs: an access may be answered ``8'h01`` with stale data, a write
+                                may take effect when the reference returns, and the answer to the first
+                                access after it returns is undefined. Once ``CLOCK_STATUS`` reads 0x0007
+                                again, a measure and a resync bring the output back at the same latency
 ``CLOCK_STATUS`` bit 0 or 1     the left or right PLL has not locked on the 40 MHz reference
 clear
 ``CLOCK_STATUS`` bit 3 set      the divider phase check failed on a side after 8 tries. ``PHASE_STATUS``

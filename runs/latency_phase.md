@@ -11,8 +11,8 @@ grid: 1,106 bit times below the receiver's sampling step and 1,118 above it.
 |---|---|---|---|---|---|---|
 | phase_0 | -7 | 0.25 | 55 | 1 | 278.187 | 1,106 |
 | phase_1 | -6 | 1.25 | 55 | 1 | 277.938 | 1,106 |
-| phase_3 | -3 | 3.25 | 56 | 2 | 277.188 | 1,106 |
-| phase_3_late_reference | -3 | 3.25, other PLL lock parity | 53 | 2 | 277.188 | 1,106 |
+| phase_3 | -3 | 4.25 | 56 | 2 | 277.188 | 1,106 |
+| phase_3_late_reference | -3 | 4.25, other PLL lock parity | 53 | 2 | 277.188 | 1,106 |
 | phase_5 | -2 | 5.25 | 56 | 2 | 276.938 | 1,106 |
 | phase_6 | -1 | 6.25 | 57 | 0 | 279.687 | 1,118 |
 | basic | 0 | 7.25 | 57 | 0 | 279.438 | 1,118 |
