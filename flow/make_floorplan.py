@@ -29,11 +29,13 @@ SIDE_SHARE = 0.75
 LEFT_RX_LANES = 12
 LEFT_TX_LANES = 8
 
-# partition flops pinned beside the shell flop that they capture from another clock, because the
-# crossing bounds their routed path: the first ref_toggle flop takes the toggle (X60/Y9 in
-# flow/shell_placement.json) in at most 1.667 ns (flow/crossings.yaml)
+# partition flops pinned to a site beside the shell flop that they capture from another clock,
+# because the crossing bounds their routed path: the first ref_toggle flop takes the toggle
+# (X60/Y9 in flow/shell_placement.json; row 10 has no logic tiles) in at most 1.667 ns
+# (flow/crossings.yaml). A site, not a small region: HeAP's legalisation of both variants did not
+# end in 65 minutes with a region of the ten tiles X58 to X62, Y10 and Y11
 PINNED = {
-    "partition.timing.ref_sync.meta": ("ref_capture", [[58, 10, 62, 11]]),
+    "partition.timing.ref_sync.meta": "X60/Y11/SLICEA.FF0",
 }
 
 
@@ -56,8 +58,7 @@ SIDES = {"a": "receivers", "b": "bins"}
 def variant_plan(map_path, sides):
     with open(map_path) as handle:
         plan = json.load(handle)
-    assign = {prefix: region for prefix, (region, _) in PINNED.items()}
-    pinned = {region: rects for region, rects in PINNED.values()}
+    assign = {}
     bins = []
     for lane, present in enumerate(plan["lane_present"]):
         if present:
@@ -81,16 +82,13 @@ def variant_plan(map_path, sides):
         assign[f"partition.bin[{entry['index']}]."] = side
         bins.append({"bin": entry["index"], "size": entry["size"], "left_share": round(left, 3), "side": side[5:]})
     if sides == "receivers":
-        kept = {prefix: side for prefix, side in assign.items()
-                if prefix.startswith("partition.lane[") or prefix in PINNED}
+        kept = {prefix: side for prefix, side in assign.items() if prefix.startswith("partition.lane[")}
         # word timing of each side, which reloads that side's output buffers
         kept["partition.side[0]."] = "part_left"
         kept["partition.side[1]."] = "part_right"
         regions = {name: rects for name, rects in side_regions().items() if name != "part_center"}
-        return {"regions": dict(regions, **pinned, partition=PARTITION), "assign": kept, "pinned": sorted(pinned),
-                "bins": bins}
-    return {"regions": dict(side_regions(), **pinned, partition=PARTITION), "assign": assign, "pinned": sorted(pinned),
-            "bins": bins}
+        return {"regions": dict(regions, partition=PARTITION), "assign": kept, "bins": bins}
+    return {"regions": dict(side_regions(), partition=PARTITION), "assign": assign, "bins": bins}
 
 
 def main(argv=None):
@@ -103,6 +101,7 @@ def main(argv=None):
         "generated": "by flow/make_floorplan.py from maps/variant_a.json and maps/variant_b.json; do not edit",
         "shell": SHELL,
         "reserved": RESERVED,
+        "pinned": PINNED,
         "variants": {},
     }
     for variant in ("a", "b"):

@@ -253,6 +253,17 @@ if mode == "regions":
         fixed += 1
     note(f"{fixed} shell I/O and clock cells kept on the sites of flow/shell_placement.json")
 
+# partition flops pinned to a site, each the one flip-flop that its key names, so a renamed flop
+# stops the run
+pinned = set()
+for prefix, site in sorted(floorplan.get("pinned", {}).items()):
+    found = [name for name, key in keys.items() if key.startswith(prefix) and name not in shell_cells]
+    if len(found) != 1 or ctx.cells[found[0]].type != "TRELLIS_FF":
+        raise SystemExit(f"place_floorplan: pinned {prefix} names {len(found)} cells, not one flip-flop")
+    place_at(found[0], ctx.cells[found[0]], site)
+    pinned.add(found[0])
+    note(f"{found[0]} pinned to {site}")
+
 # constraints and fill
 demand = {name: {kind: 0 for kind in FABRIC} for name in regions}
 chain_area = {}
@@ -260,6 +271,8 @@ for name, cell in ctx.cells:
     if cell.type not in FABRIC:
         continue
     key = keys[name]
+    if name in pinned:
+        continue
     if name.startswith("$PACKER_"):
         # the constant drivers serve the partition only, so they stay out of the shell areas
         ctx.constrainCellToRegion(name, "partition")
@@ -290,11 +303,6 @@ for name in regions:
     text = ", ".join(f"{kind} {demand[name][kind]} of {capacity[name][kind]}"
                      f" ({100.0 * demand[name][kind] / max(1, capacity[name][kind]):.1f}%)" for kind in sorted(FABRIC))
     note(f"region {name}: {text}")
-# a pinned region holds exactly the flop that its crossing bound names, so a renamed flop stops the run
-for name in plan.get("pinned", []):
-    used = sum(demand[name].values())
-    if used != 1:
-        raise SystemExit(f"place_floorplan: pinned region {name} takes {used} cells, not 1")
 part = [name for name in plan["regions"]]
 for kind in sorted(FABRIC):
     used = sum(demand[name][kind] for name in part)
