@@ -211,9 +211,9 @@ word_left to core              elastic buffer written a word ahead of the read e
 word_right to core             as word_left to core, across two PLLs                                                               8.333 less skew     2.023          1.960
 SCK to core                    request toggle through two core flops, held address and data                                        15.0                6.948          4.534
 core to SCK falling edge       answer toggle through two falling SCK edges, held answer                                            20.0                2.037
-SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns assumed for board and host             10.0                7.483
-SCK to MISO pin                host samples on the next rising edge, 10 ns assumed for board and host                              10.0                5.302
-reference falling edge to core ``ref_toggle`` through two core flops                                                               15.0                0.918          0.941
+SPI pins to SCK                MOSI and CS_N, host launches half an SCK period ahead, 10 ns left for host, board and input buffer  10.0                7.483
+SCK to MISO pin                host samples on the next rising edge; half period less board, buffers, host setup, SCK insertion    7.837               1.737          1.777
+reference falling edge to core ``ref_toggle`` through two core flops, the first pinned under the toggle flop                       1.667               0.927          0.927
 reference to core              configuration power-on release into a reset synchronizer                                            15.0                1.879
 reference to SCK               configuration power-on release, SCK idle                                                            20.0
 core to ECLKSYNCB and CLKDIVF  stop and divider reset, each level held 8 core cycles                                               16.667 less skew    4.827          4.181
@@ -222,10 +222,12 @@ divider probes                 arrival (clock-to-out and routing), under half an
 
 Bounds and delays are in ns. Columns A and B give the worst routed path of the first full
 place-and-route of each variant (seed 1, commit 80ae537, ``runs/pnr_a_seed1.md`` and
-``runs/pnr_b_seed1.md``), where the crossing check passed against the bounds of that commit.
-Blank cells were not reported in those records. At that commit the slot-zero pulse was captured on
-the rising word edge and counted in the core to word rows, so the falling-edge row has no routed
-figure yet. The skew of a run is the larger probe arrival of its side (of both sides for the core to
+``runs/pnr_b_seed1.md``), where the crossing check passed against the bounds of that commit, except
+in the MISO and ``ref_toggle`` rows, which give the worst of the four seeds of each variant in
+``make pnr-seeds`` at 719cb4a (``runs/release_719cb4a.md``; the seed report gives both paths for
+every run). Blank cells were not reported in those records. At that commit the slot-zero pulse was
+captured on the rising word edge and counted in the core to word rows, so the falling-edge row has
+no routed figure yet. The skew of a run is the larger probe arrival of its side (of both sides for the core to
 ECLKSYNCB row). The probe figures are arrivals (clock-to-out and routing), not routing alone. Paths
 between the two edges of one clock (the SCK rising to falling edge path of the MISO shift, the
 slot-zero pulse retimed on the rising word edge) are timed by nextpnr against half the period. The

@@ -949,3 +949,59 @@ every run passed.
      - ``latency_phase`` (8 runs a variant, input moved by -7 to +4 bit times, one with the other
        PLL lock parity): 1,106 bit times from the unmoved first bit below the step and 1,118 above
        it on both variants at b5a7561, arrival and ``XING_TRIM`` as tabulated.
+   * - 55
+     - After a counter clear a lane that reports in every event lost one report after the clear
+       in most trials (6 counted of 7 window errors on six lanes in ``counter_clear``). The pending
+       increment of each counter saturated at 3, and after a clear a counter is drained up to
+       128 + 95 core cycles after the command, in which a lane that reports once an event reports
+       4 or 5 times.
+     - major
+     - The pending increment of each counter saturates at 7 (``control_regs.sv``); a counter holds
+       at most 5 reports after a clear. The interface states when a held report is added.
+     - ``counter_clear`` (six lanes 26 to 31 words late, window errors and masked events read
+       exactly after each clear) passes on both variants; with the former ``control_regs.sv`` all
+       12 reads are one short on A (runs/counter_clear.md).
+   * - 56
+     - The crossing list bounded the ``ref_toggle`` path (falling reference edge to the first
+       ``ref_sync`` flop) at 15 ns, while its budget allows 1.667 ns (4.167 ns to the nearest core
+       edge less 2.0 ns of core clock insertion and 0.5 ns of jitter). A routed 5 ns path passed
+       and can move the crossing phase from 2 to 0, and with it slot zero and every output lane by
+       one word, so the latency could differ between variants, seeds or power-ups. No release
+       record reported the path.
+     - major
+     - The bound is 1.667 ns, the floorplan binds the first ``ref_sync`` flop to X60/Y11, under
+       the toggle flop at X60/Y9, and the seed report gives the routed path of every run.
+     - ``make pnr-seeds`` at 719cb4a: 0.927 ns on all eight runs, in the new column of the seed report
+       (runs/release_719cb4a.md); ``test_reported_crossing_without_figure_fails`` in ``make test``.
+   * - 57
+     - The crossing list bounded the falling SCK edge to ``spi_miso`` at 10 ns, but the budget's
+       own terms (SCK board delay and input buffer, MISO buffer and board delay, host setup)
+       leave 9.837 ns of the 20 ns half period before the SCK insertion delay, so a routed 9.9 ns
+       passed and left the host -0.063 ns at 25 MHz.
+     - minor
+     - The bound is 7.837 ns, the 9.837 ns less 2.0 ns of SCK insertion delay (assumed, as for
+       the core clock), and the seed report gives the routed path of every run.
+     - ``make pnr-seeds`` at 719cb4a: 1.512 to 1.777 ns on the eight runs, in the seed report
+       (runs/release_719cb4a.md).
+   * - 58
+     - The shell's lint waiver switched ``SYNCASYNCNET`` off for every file and signal, with a
+       reason that names only ``spi_cs_n``. It also hid ``tpg_shell.word_release``, which clk_core
+       samples into ``word_left_run`` and ``word_right_run`` and which is the asynchronous reset
+       of the word-clock synchronizers of the shell.
+     - minor
+     - One waiver for ``spi_cs_n`` and one for ``word_release``, each with its reason:
+       ``word_release`` is a clk_core flop output with no logic after it. The shell RTL is
+       unchanged, so the locked placement stands.
+     - ``make lint-shell`` without the waivers warns on exactly these two nets and passes with
+       them.
+   * - 59
+     - With the reference stopped after power-on (``clk_core`` and the word clocks stopped, the
+       PLL lock output high) a host polling at 25 MHz sees ``8'h00`` and ``8'h01`` in turn: a
+       request that nothing answers leaves the request and answer toggles unequal and the next
+       request makes them equal. An ``8'h01`` read carries stale data and an ``8'h01`` write is
+       not performed. The interface and the kit's symptom table said ``8'h01`` means done.
+     - minor
+     - The requirements set no behaviour for a stopped reference; the interface and the kit's
+       symptom table state that the answers are defined only while the reference runs, and how
+       the output comes back. The RTL is unchanged.
+     - None: a documented limit. No scenario stops the reference.

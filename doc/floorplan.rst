@@ -151,14 +151,15 @@ Region          Tiles           Contents in variant B                           
 ``part_right``  X 40 to 122     lanes 12 to 23, output lanes 8 to 15, right-fed   lanes 12 to 23, right word
                                 bins                                              timing
 ``part_center`` X 30 to 96      bins fed from both sides                          (not used)
-``ref_capture`` X 58 to 62,     the first ``ref_sync`` flop of the event timing   the same
-                Y 10 and 11
 ``partition``   X 4 to 122      everything else                                   everything else
 =============== =============== ================================================= ==============================
 
-``ref_capture`` holds the one flop that takes ``ref_toggle`` from the shell's toggle flop at X60/Y9,
-because the crossing check bounds that routed path at 1.667 ns (:doc:`timing_budgets`, reference
-clock). The hook stops the run if the region takes any other number of cells than one.
+One partition flop has a fixed site: the first ``ref_sync`` flop of the event timing, which takes
+``ref_toggle`` from the shell's toggle flop at X60/Y9, is bound to X60/Y11/SLICEA.FF0 (row 10 has no
+logic tiles), because the crossing check bounds that routed path at 1.667 ns (:doc:`timing_budgets`,
+reference clock). ``flow/floorplan.json`` lists it under ``pinned``, and the hook stops the run if
+the key names other than one flip-flop. A region of the ten tiles X 58 to 62, Y 10 and 11 instead
+left HeAP's first legalisation of both variants unfinished after 65 minutes.
 
 The side regions overlap by 47 columns. Variant A does not keep its bins on their sides: with the
 bins on their sides too and the shell locked, HeAP's first strict legalisation of A (88% of the

@@ -155,22 +155,27 @@ buffer of A2 (921 to 970 ps in the database), so it is in neither the difference
 
 The ``ref_toggle`` flop changes on the falling reference edge, 12.5 ns after the rising edge. The
 core edges fall 0, 16.67 and 33.33 ns after a rising edge that starts a crossing pair, so the
-nearest core edge is 4.17 ns from a toggle. The crossing phase is measured the same way on every
+nearest core edge is 4.167 ns from a toggle. The crossing phase is measured the same way on every
 power-up as long as the toggle reaches the first core flop more than its setup time before that
 edge and more than its hold time after the edge before. The slice flop of the database
 (``SLOGICB``) has a setup of 0 ps and a hold of 196 to 232 ps at its M and DI inputs, so the jitter
 keeps the whole allowance of 0.5 ns that was assumed for setup and jitter together. The core
-clock insertion delay stays assumed, because the database has no global clock network.
+clock insertion delay stays assumed, because the database has no global clock network. What is
+left, 1.667 ns, is the bound of the routed path in the crossing check (``flow/crossings.yaml``),
+which every run of ``make pnr`` and ``make pnr-seeds`` must meet and the seed report gives for
+each run. The floorplan binds the first ``ref_sync`` flop to X60/Y11/SLICEA.FF0, under the toggle
+flop at X60/Y9 (row 10 has no logic tiles).
 
 ========================================================== =========== ===================
 Term                                                       ns          Source
 ========================================================== =========== ===================
-toggle to the nearest core edge                            4.17
-toggle flop to the first core flop, routed                 0.941       routed
+toggle to the nearest core edge                            4.167
 core clock insertion delay against the reference route     2.0         assumed
 setup of the first core flop                               0.0         speed 8 database
 core clock jitter                                          0.5         assumed
-margin                                                     0.73
+bound of that routed path in the crossing check            1.667       ``flow/crossings.yaml``
+toggle flop to the first core flop, routed, worst run      0.927       routed, 719cb4a
+margin                                                     0.740
 ========================================================== =========== ===================
 
 
@@ -199,26 +204,30 @@ Term                                                       ns          Source
 half SCK period                                            20.0
 SCK board delay from the host to the device                1.0         assumed
 SCK input buffer, LVCMOS33                                 0.970       speed 8 database
-falling SCK edge to the MISO pin, routed                   5.302       routed
+SCK insertion delay, input buffer to the MISO flop         2.0         assumed
+falling SCK edge to the MISO pin, routed, worst run        1.777       routed, 719cb4a
 MISO output buffer, LVCMOS33                               2.193       speed 8 database
 MISO board delay back to the host                          1.0         assumed
 host setup                                                 5.0         assumed
-margin of MISO at the host                                 4.5
+margin of MISO at the host                                 6.060
 ========================================================== =========== ===================
 
-The routed figures are the worst paths of the SPI pin rows of the crossing check in
-``runs/pnr_a_seed1.md``. MOSI and CS_N change 20 ns after the rising edge that samples them, so
-their hold margin is close to 20 ns less the SCK insertion delay. nextpnr gives the pin paths
-only as unconstrained input and output paths, so these rows are bounded in the crossing check
-(10 ns each, which leaves 10 ns for the I/O buffers, the host and the board) rather than timed against the clock.
-nextpnr also gives the I/O buffer cell no delay, so every routed pin path ends at the buffer.
-The buffer rows are the largest of the three figures of the database's ``PIO:IOTYPE=LVCMOS33``
-entry, 921 to 970 ps from the pad to PADDI and 1,819 to 2,193 ps from PADDO to the pad. Its ECP5
-model gives the global clock network no delay (see :doc:`clock_reset_plan`), and the database has
-none either, so the insertion delay of SCK from the input buffer of A12 to the registers is in
-none of these figures. It delays the sampling edge, which adds to the MOSI margin and takes the
-same amount from the MISO margin. The SCK input buffer is counted in the MISO margin only, where
-it takes margin.
+The routed MOSI and CS_N figure is the worst path of the SPI pin rows of the crossing check in
+``runs/pnr_a_seed1.md``; the MISO figure is the worst of the eight runs of ``make pnr-seeds`` at
+719cb4a (``runs/release_719cb4a.md``). MOSI and CS_N change 20 ns after the rising edge that samples
+them, so their hold margin is close to 20 ns less the SCK insertion delay. nextpnr gives the pin
+paths only as unconstrained input and output paths, so these rows are bounded in the crossing check
+rather than timed against the clock: MOSI and CS_N at 10 ns, which leaves 10 ns for the host, the
+board and the input buffer (6.970 ns in the first table), and MISO at 7.837 ns, which is the half
+period less every other term of the second table, so any path that meets the bound leaves the host
+its setup. nextpnr also gives the I/O buffer cell no delay, so every routed pin path ends at the
+buffer. The buffer rows are the largest of the three figures of the database's
+``PIO:IOTYPE=LVCMOS33`` entry, 921 to 970 ps from the pad to PADDI and 1,819 to 2,193 ps from PADDO
+to the pad. Its ECP5 model gives the global clock network no delay (see :doc:`clock_reset_plan`),
+and the database has none either, so the insertion delay of SCK from the input buffer of A12 to the
+registers is in no routed figure. It is assumed at 2.0 ns, as for the core clock. It delays the
+sampling edge, which adds to the MOSI margin and is left out of it, and it delays the MISO launch,
+which the second table counts.
 
 A register access must also complete within the transfer. The bridge loads the read data on the
 falling edge of SCK cycle 23, 6.5 SCK periods (260 ns) after the request is issued, and a
