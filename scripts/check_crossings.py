@@ -547,7 +547,9 @@ def hold_margins(report, crossings, delays, hold, offsets, skew=None, by_name=No
     return errors, lines
 
 
-def check(report, crossings, nets, skew=None, delays=None, hold=None, selection=None):
+def check(report, crossings, nets, skew=None, delays=None, hold=None, selection=None, figures=None):
+    """Errors and report lines of one routed run; figures, if given, receives the worst routed path and
+    the bound of every listed crossing found in the report, by (source, sink)."""
     errors, lines = [], []
     selection = selection or Selection(crossings)
     for section in ("critical_paths", "fmax", "detailed_net_timings"):
@@ -589,6 +591,8 @@ def check(report, crossings, nets, skew=None, delays=None, hold=None, selection=
         else:
             bound = float(listed["bound_ns"])
             basis = "fixed"
+        if figures is not None:
+            figures[key] = (worst[key], bound)
         status = "ok" if worst[key] <= bound else "OVER"
         lines.append(f"{source:>24} -> {sink:<24} {worst[key]:7.3f} ns  bound {bound:6.3f} ns ({basis})  {status}")
         lines.append(f"{'':>28}synchronizer: {listed['synchronizer']}")

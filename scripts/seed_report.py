@@ -48,26 +48,24 @@ def crossings_of(run, crossing_list, cell_names=False):
         except check_crossings.crossing_netlist.NetlistError as exc:
             raise check_crossings.ReportError(str(exc))
     selection = check_crossings.Selection(crossings, netlist)
-    errors, lines = check_crossings.check(report, crossings, nets, skew, delays, hold, selection)
-    skews = [line for line in lines if line.startswith("skew ")]
-    return report, delays, errors, lines, skews, reported_figures(crossings, lines)
-
-
-def reported_figures(crossings, lines):
-    """Routed worst path and bound of each crossing that the list marks with report: <name>."""
     figures = {}
-    for (source, sink), entry in crossings.items():
+    errors, lines = check_crossings.check(report, crossings, nets, skew, delays, hold, selection, figures)
+    skews = [line for line in lines if line.startswith("skew ")]
+    return report, delays, errors, lines, skews, reported_figures(crossings, figures)
+
+
+def reported_figures(crossings, figures):
+    """Routed worst path and bound of each crossing that the list marks with report: <name>."""
+    reported = {}
+    for key, entry in crossings.items():
         name = entry.get("report")
         if not name:
             continue
-        pattern = re.compile(rf"\s*{re.escape(source)} -> {re.escape(sink)}\s+(\S+) ns  bound\s+(\S+) ns")
-        found = [pattern.match(line) for line in lines]
-        found = [match for match in found if match]
-        if len(found) != 1:
+        if key not in figures:
             raise check_crossings.ReportError(f"no routed figure of the reported crossing {name} "
-                                              f"({source} -> {sink}) in the crossing check")
-        figures[name] = (float(found[0].group(1)), float(found[0].group(2)))
-    return figures
+                                              f"({key[0]} -> {key[1]}) in the crossing check")
+        reported[name] = figures[key]
+    return reported
 
 
 def hold_margins(lines):
