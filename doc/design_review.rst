@@ -6,7 +6,8 @@ Before design work, concrete cases were worked through the plan (rates, buffer d
 crossings, resources and pins) and its budgets were recomputed. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows 1 to 9 were found in the
 architecture, rows 10 to 13 in the revised plan, and row 14 and the later rows in the full-size
-runs, the top-level scenarios, the proofs, the tests of the board test kit and their records. The
+runs, the top-level scenarios, the proofs, the tests of the board test kit, planted faults and
+their records. The
 last column names the test or run that shows the fix, and says where none exists yet or where it has
 not run on the design. "The top-level run" is every scenario of ``tests/cases/top`` on both
 variants at commit 2ddf73d (``make test-top``, ``tb/top/run_top.py --latency 1118``), in which
@@ -1005,3 +1006,17 @@ every run passed.
        symptom table state that the answers are defined only while the reference runs, and how
        the output comes back. The RTL is unchanged.
      - None: a documented limit. No scenario stops the reference.
+   * - 60
+     - A shift register that CS_N does not clear passed every test. The SPI tests compared only the
+       read data and the response of full transfers, and in those the last falling edges shift the
+       register empty. After a read cut short in its read data or response the next transfer shifts
+       out the stale bits in cycles 0 to 15, and MISO can stay high between transfers.
+     - minor
+     - ``tb_host_port`` compares MISO with zero outside the read data and the response of every
+       full transfer and while CS_N is high (1 ns after it rises and before it falls), and cuts
+       reads short after 30 and 52 SCK cycles. The interface states that MISO is low while CS_N is
+       high. The RTL is unchanged.
+     - ``make test-host-port`` (in ``make test-shell``) passes; with the clear of ``shift_out``
+       dropped from ``spi_slave.sv`` it fails three checks, where the former testbench passed.
+       The dropped clear is row 5 of the planted-fault table, in ``make faults``
+       (runs/spi_shift_clear.md).

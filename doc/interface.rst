@@ -131,8 +131,10 @@ last SCK edge to CS_N high                                  20 ns
 CS_N high time between transfers                            2 SCK periods
 =========================================================== =================
 
-CS_N high clears only the bit counter and the shift register. A transfer cut short before cycle 16
-(read) or cycle 40 (write) issues nothing. A request already issued completes in the core even if
+CS_N high clears only the bit counter and the shift register, and MISO is driven low while CS_N is
+high. A transfer cut short therefore leaves no bit for the next one to shift out, and the MISO line
+cannot be shared with another device. A transfer cut short before cycle 16 (read) or cycle 40
+(write) issues nothing. A request already issued completes in the core even if
 CS_N rises before its response is shifted out.
 
 

@@ -12,7 +12,7 @@ PART_SOURCES = rtl/part/tpg_timing_pkg.sv $(sort $(wildcard rtl/gen/$(VARIANT)/*
 SHELL_SOURCES := rtl/mem/mem_sdp_2clk.sv $(filter-out rtl/shell/tpg_top.sv,$(SHELL_RTL))
 DESIGN_SOURCES = $(PART_SOURCES) $(SHELL_RTL)
 
-.PHONY: test-shell test-delayf test-iddr-window lint-shell check-constraints synth pack pnr check-timing check-crossings \
+.PHONY: test-shell test-delayf test-iddr-window test-host-port lint-shell check-constraints synth pack pnr check-timing check-crossings \
   check-crossing-netlist check-shell-placement
 
 check-constraints:
@@ -57,7 +57,7 @@ test-iddr-window:
 POWER_ON_CASES := 3:1:0:0:0:0 1:3:1:0:0:0 ffffffff:0:0:1:0:1 1:3:0:0:2:0 1:3:0:0:14:0 0:0:0:1:3:0 \
   0:0:0:1:13:0 ffffffff:ffffffff:0:0:14:0 ffffffff:ffffffff:0:0:2:0
 
-test-shell: check-constraints test-delayf test-iddr-window
+test-shell: check-constraints test-delayf test-iddr-window test-host-port
 	mkdir -p $(SHELL_BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_constraints.py tests/test_crossings.py \
 	  tests/test_crossing_netlist.py tests/test_shell_placement.py tests/test_shell_constants.py
@@ -85,10 +85,14 @@ test-shell: check-constraints test-delayf test-iddr-window
 	  rtl/shell/lane_rx_gearing.sv rtl/shell/lane_tx_gearing.sv tb/unit/shell/tb_gearing.sv
 	vvp -n $(SHELL_BUILD)/gearing > $(SHELL_BUILD)/gearing.log
 	grep -q '^PASS tb_gearing' $(SHELL_BUILD)/gearing.log || { cat $(SHELL_BUILD)/gearing.log; exit 1; }
+	@echo "test-shell: all shell tests passed"
+
+# register accesses through the SPI port of tpg_top, with the partition stub
+test-host-port:
+	mkdir -p $(SHELL_BUILD)
 	iverilog -g2012 -o $(SHELL_BUILD)/host_port -s tb_host_port $(SHELL_UNIT) tb/unit/shell/tb_host_port.sv
 	vvp -n $(SHELL_BUILD)/host_port > $(SHELL_BUILD)/host_port.log
 	grep -q '^PASS tb_host_port' $(SHELL_BUILD)/host_port.log || { cat $(SHELL_BUILD)/host_port.log; exit 1; }
-	@echo "test-shell: all shell tests passed"
 
 # synthesis and packing; the partition top must exist, SHELL_STUB=1 packs the shell around the test stub
 synth: $(PNR_BUILD)/tpg_top.json

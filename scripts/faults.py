@@ -80,6 +80,13 @@ def half_frequency(text):
     return text[:match.start(1)] + f"{value:g}" + text[match.end(1):]
 
 
+def drop_statement(text):
+    match = re.match(r"(\s*)[\w.\[\]:'+-]+\s*<?=[^=].*;\s*$", text.rstrip("\n"))
+    if not match:
+        return None
+    return match.group(1) + ";" + ("\n" if text.endswith("\n") else "")
+
+
 OPERATORS = {
     "eq-ne": swap_eq,
     "and-or": swap_logic,
@@ -88,6 +95,7 @@ OPERATORS = {
     "io-type": io_type,
     "freq-half": half_frequency,
     "swap-site": None,
+    "drop-statement": drop_statement,
 }
 
 
@@ -113,7 +121,8 @@ def mutate(lines, index, operator):
     return out
 
 
-# operators that fit each kind of file; draw picks one of them when none is named
+# operators that fit each kind of file; draw picks one of them when none is named, and
+# drop-statement is for rows written by hand
 KIND_OPERATORS = {
     ".sv": ["eq-ne", "and-or", "const-inc", "invert-if"],
     ".lpf": ["io-type", "freq-half", "swap-site"],

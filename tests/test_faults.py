@@ -56,3 +56,12 @@ def test_empty_table_fails(tmp_path):
     table.write_text("id,file,line,operator,original,check\n")
     result = run(table, tmp_path / "work")
     assert result.returncode != 0
+
+
+def test_drop_statement_keeps_indent():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import faults
+    assert faults.mutate(["    if (spi_cs_n)\n", "      shift_out <= '0;\n"], 1, "drop-statement") == \
+        ["    if (spi_cs_n)\n", "      ;\n"]
+    assert faults.mutate(["    if (spi_cs_n)\n"], 0, "drop-statement") is None
+    assert faults.mutate(["  assign spi_miso = shift_out[15];\n"], 0, "drop-statement") is None

@@ -26,6 +26,15 @@ module tb_host_port;
 
   integer failures = 0;
 
+  // miso of the last transfer, and miso samples taken high while cs_n is high
+  reg [55:0] miso_bits;
+  integer idle_high = 0;
+
+  task automatic sample_idle;
+    if (spi_miso !== 1'b0)
+      idle_high++;
+  endtask
+
   task automatic transfer(input bit read, input [14:0] addr, input [15:0] wdata,
                           input integer stop_after, output [15:0] rdata, output [7:0] response);
     reg [55:0] out_bits, in_bits;
@@ -33,6 +42,7 @@ module tb_host_port;
     begin
       out_bits = {read, addr, 8'h00, wdata, 16'h0000};
       in_bits = '0;
+      sample_idle();
       spi_cs_n = 1'b0;
       for (i = 0; i < 56 && i < stop_after; i++) begin
         spi_mosi = out_bits[55 - i];
@@ -45,7 +55,11 @@ module tb_host_port;
       // cs_n rises 20 ns after the last edge, then stays high for two sck periods
       #20000.0;
       spi_cs_n = 1'b1;
-      #(2.0 * SCK_PERIOD);
+      #1000.0;
+      sample_idle();
+      #(2.0 * SCK_PERIOD - 1000.0);
+      sample_idle();
+      miso_bits = in_bits;
       rdata = in_bits[31:16];
       response = in_bits[7:0];
     end
@@ -57,6 +71,12 @@ module tb_host_port;
     reg [7:0] response;
     begin
       transfer(read, addr, wdata, 56, rdata, response);
+      // miso is 0 outside the read data and the response
+      if (miso_bits[55:32] !== '0 || miso_bits[15:8] !== '0 || (!read && rdata !== '0)) begin
+        $display("FAIL: %s %h: miso %h outside the read data and response", read ? "read" : "write",
+                 addr, miso_bits);
+        failures++;
+      end
       if (response !== expect_response || (read && rdata !== expect_data)) begin
         $display("FAIL: %s %h: data %h response %h, expected %h %h", read ? "read" : "write", addr,
                  rdata, response, expect_data, expect_response);
@@ -105,6 +125,13 @@ module tb_host_port;
     transfer(1, 15'h0006, 0, 10, rdata, response);
     expect_access(0, 15'h0006, 16'h00AB, 0, 8'h01);
     expect_access(1, 15'h0006, 0, 16'h00AB, 8'h01);
+
+    // reads cut short in the read data and in the response leave nothing to shift out
+    transfer(1, 15'h0005, 0, 30, rdata, response);
+    expect_access(1, 15'h0006, 0, 16'h00AB, 8'h01);
+    transfer(1, 15'h0005, 0, 52, rdata, response);
+    expect_access(0, 15'h0006, 16'h00CD, 0, 8'h01);
+    expect_access(1, 15'h0006, 0, 16'h00CD, 8'h01);
 
     // core datapath reset: partition refused, shell served, no replay after release
     requests_before = dut.partition.requests;
@@ -169,6 +196,12 @@ module tb_host_port;
     expect_access(1, 15'h7F05, 0, 16'h0051, 8'h01);
     expect_access(0, 15'h7F05, 16'h0520, 0, 8'h01);
     expect_access(1, 15'h7F06, 0, 16'hF0F0, 8'h01);
+
+    // miso is low while cs_n is high
+    if (idle_high != 0) begin
+      $display("FAIL: miso high at %0d samples with cs_n high", idle_high);
+      failures++;
+    end
 
     if (failures == 0)
       $display("PASS tb_host_port");
