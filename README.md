@@ -103,19 +103,19 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 
 | Deliverable | State | Evidence |
 |---|---|---|
-| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 59 rows, rows 21 to 26 for the later change and the findings of its closure, rows 27 to 36 for the fixes of release 2.1, rows 37 to 54 for those of release 2.2, rows 55 to 59 for those of release 2.3 | doc/*.rst |
+| Specification, interface, pin and bank plan, clock and reset plan, timing budgets, floorplan, design review | written as a reference manual, in step with the RTL at the commits they name; the review table has 60 rows, rows 21 to 26 for the later change and the findings of its closure, rows 27 to 36 for the fixes of release 2.1, rows 37 to 54 for those of release 2.2, rows 55 to 59 for those of release 2.3, row 60 for the SPI port testbench after it | doc/*.rst |
 | Geometry, map generator, maps, generator report | sums layout by default (260 kept ranks, 24 or 28 sum fields, A 5,536 and B 5,592 of 5,632 bits), cells-only layout of release 1.0 with `--layout cells`; a layout that puts a sum bit in a payload byte read before the sum is valid, or a sum across a lane boundary, is refused (tested); bad geometry gives a clear error (11 cases) | `make test-map`; doc/generator_report.rst |
 | Bit-exact model | done, 127 tests, the receiver's rescan from probation modelled as the receiver does it, the sums computed from the cells of every event (masked and absent lanes, blank and cut frames, full-budget bins) | `make test-model` |
 | Bin sort unit with its sum | each cycle's keys sorted once by a block sort ahead of the delay chain since 0b39294, proven equal to the release 2.0 unit (`make equiv-sort`); largest unit of each variant out of context at 80 MHz: A 140.71 and 142.39 MHz, B 144.61 and 142.27 MHz on seeds 1 and 2; the sum checked over its whole window on 7 bins (`tb_bin_sum`) | runs/sort_network_cost.md, runs/sort_sums_ooc.md, `make test-sum` |
 | Link receiver | eye centred within 1.5 taps for eyes ending at taps 120 to 127, no halfway pass, rescan after the second failed frame in probation (relock within 7,130 words from a marginal old tap, a bound not shown to hold with the database IDDRX2F window, known issue 6); 207.0 to 222.6 MHz out of context on four seeds at 236d640 (aim 160 MHz), 649 LUT4 positions | runs/link_rx_ooc.md, runs/lost_lanes.md, `make test-rx` |
-| Shell, pins, primitive models | shell synthesized on its own, one netlist for both variants, with no flip-flop on a constant (checked on both netlists by `make pack`); every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
+| Shell, pins, primitive models | SPI port of `tpg_top` tested with full transfers and transfers cut short in the header, the data and the response, MISO compared with zero outside the read data and the response and while CS_N is high (`make test-host-port`, runs/spi_shift_clear.md); shell synthesized on its own, one netlist for both variants, with no flip-flop on a constant (checked on both netlists by `make pack`); every port has its pin, pair, bank, VCCIO, I/O standard and termination, checked against the pin plan, the LPF and the package database; DELAYF model keeps every edge at all 128 taps | `make test-host-port`, `make check-constraints`, `make test-delayf`, doc/pin_plan.rst |
 | Top-level testbench | 47 scenarios, 98 runs a variant; in `make release` at 4f692cb every one passed on both variants in `make coverage` and in its long form, the 15 half-move runs, `latency_phase` and `counter_clear` included, with 1,118 bit times on all 168 latency runs (runs/release_719cb4a.md). Error counters read exactly after a clear (`counter_clear`), Eyes ending at taps 121 to 127, a marginal old tap, the relock brackets, word domain resets and grid moves with partial frames counted, half moves with a resync, a domain reset and a lagging word clock, spy reads and starts that meet a capture, sums cases, two failed frames in probation against the model, SPI accesses in the first cycle after each power-on release, a word clock 521 ps behind released and 781 ps behind refused, and a planted crossing enable caught; sums that change in every bin from event to event, lanes with their eye at the top of the delay range on both sides, lost lanes on both sides with steps inside a frame, marker patterns in the cell data, spy captures in a word_right reset and re-armed during a capture | `make test-top`, `make test-top-long` |
 | Fixed latency | 1,118 output bit times from the first bit of the reference lane to the last output bit on all 168 latency runs of `make test-top-long` and of `make coverage` in `make release` at 4f692cb (both variants, both PLL edges, every resync and reset), with that bit 7.25 bit times after a reference rising edge; 1,106 bit times on the same crossing grid with it 0.25 to 5.25 bit times after the edge, below the receiver's sampling step (`latency_phase`, runs/latency_phase.md); 1,138 (1,142 with `half`) from a lane at the early window edge at bbd8a96, against the 1,152 limit; from simulation with the primitive models | `make test-top`, doc/specification.rst |
 | Lane-to-lane skew | 0 ps in phase, 260 ps with the right side 260 ps behind, 521 ps ahead (limit one word, 8.33 ns); simulation | `make test-top` |
 | Relock of a lost lane | every lost-lane run inside the specification's bound on lane 5 and lane 23 (21 in B) with the database IDDRX2F window at dd615e6 and in `make release` at b5a7561 and at 4f692cb; lane resets relock in 5,183 to 5,375 words against the bound of 5,391, which is not shown to hold for that window (known issue 6) | runs/lost_lanes.md, runs/iddr_window.md |
 | Simulator agreement | the PLL model's vco start no longer depends on process order, and the IDDRX2F model draws a bit inside its window from the time of the sampling edge; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at b5a7561 and at 4f692cb |
 | Rates, coverage, gate netlist, four-state | passed in `make release` at 4f692cb (coverage 94.8% of 1,534 line points, 96.7% without the 31 uncountable ones); see the release 2.3 section | runs/release_719cb4a.md |
-| Planted faults | 4 rows (one in the constraints), all caught | tests/faults/table.csv, `make faults` |
+| Planted faults | 5 rows (one in the constraints, one the dropped CS_N clear of the SPI shift register), all caught by `make faults` at a6f9d91 | tests/faults/table.csv, `make faults` |
 | CI | `.ci/run` on a clean clone of 719cb4a with an empty HOME on an otherwise idle machine: 26 passed, 0 failed, 23.8 min (1,427 s) wall, package installation included, 3.8 min over the 20-minute aim (20.0 min at b783963; the landing run of c646bea took 1,080 s); known issue 14 | `.ci/run` |
 | Place and route | at 719cb4a with the shell locked: all four seeds of both variants met every clock, every word clock by +0.707 ns or more (A core 77.15 to 79.19 MHz, word 131.15 to 147.06 MHz; B core 75.56 to 78.40 MHz, word 131.35 to 147.93 MHz), `ref_toggle` 0.927 ns (bound 1.667) and MISO 1.512 to 1.777 ns (bound 7.837) on every run; both variants met on all four seeds at b5a7561 (release 2.2), 0575d7c (release 2.1) and bbd8a96 (release 2.0) | runs/release_719cb4a.md, runs/release_b5a7561.md, runs/release_0575d7c.md, runs/release_bbd8a96.md |
 | Board test kit | vector writer, capture comparer and spy decoder (doc/test_kit.rst); 202 tests in `make test-kit`; on the RTL of both variants in `make test` (16 events) and in `make release` at 4f692cb (1,000 events with lost lanes): every frame exact, latency 1,118 bit times as the manifest states, skew 0, five planted captures failing with their reasons, the spy capture decoded bit for bit | runs/test_kit.md, runs/release_719cb4a.md |
