@@ -116,7 +116,7 @@ with an empty HOME. The design is built, tested and closed with the sums layout 
 | Simulator agreement | the PLL model's vco start no longer depends on process order, and the IDDRX2F model draws a bit inside its window from the time of the sampling edge; `make sim-compare` found the same arrival and `half` in Icarus and Verilator on `basic` and both runs of `word_boundary`, both variants, and caught the planted early vco | `make sim-compare` in `make release` at b5a7561 and at 4f692cb |
 | Rates, coverage, gate netlist, four-state | passed in `make release` at 4f692cb (coverage 94.8% of 1,534 line points, 96.7% without the 31 uncountable ones); see the release 2.3 section | runs/release_719cb4a.md |
 | Planted faults | 5 rows (one in the constraints, one the dropped CS_N clear of the SPI shift register), all caught by `make faults` at a6f9d91 | tests/faults/table.csv, `make faults` |
-| CI | `.ci/run` on a clean clone of 719cb4a with an empty HOME on an otherwise idle machine: 26 passed, 0 failed, 23.8 min (1,427 s) wall, package installation included, 3.8 min over the 20-minute aim (20.0 min at b783963; the landing run of c646bea took 1,080 s); known issue 14 | `.ci/run` |
+| CI | `.ci/run` on a clean clone of fe9bddd with an empty HOME on an otherwise idle machine: 26 passed, 0 failed, 11.7 min (699 s) wall, package installation included, within the 20-minute aim; at 719cb4a the same run took 23.8 min (1,427 s) and the landing run of e5a03f0 1,125 s, so the time moves with the machine; known issue 14 | `.ci/run` |
 | Place and route | at 719cb4a with the shell locked: all four seeds of both variants met every clock, every word clock by +0.707 ns or more (A core 77.15 to 79.19 MHz, word 131.15 to 147.06 MHz; B core 75.56 to 78.40 MHz, word 131.35 to 147.93 MHz), `ref_toggle` 0.927 ns (bound 1.667) and MISO 1.512 to 1.777 ns (bound 7.837) on every run; both variants met on all four seeds at b5a7561 (release 2.2), 0575d7c (release 2.1) and bbd8a96 (release 2.0) | runs/release_719cb4a.md, runs/release_b5a7561.md, runs/release_0575d7c.md, runs/release_bbd8a96.md |
 | Board test kit | vector writer, capture comparer and spy decoder (doc/test_kit.rst); 202 tests in `make test-kit`; on the RTL of both variants in `make test` (16 events) and in `make release` at 4f692cb (1,000 events with lost lanes): every frame exact, latency 1,118 bit times as the manifest states, skew 0, five planted captures failing with their reasons, the spy capture decoded bit for bit | runs/test_kit.md, runs/release_719cb4a.md |
 
@@ -268,7 +268,7 @@ Each item is a missed target, an unchecked figure, a part not built or a weaknes
 11. **Gate netlist and four-state runs.** The netlist run is after synthesis only, without routing or delays, uses the project's own DP16KD model, and runs `basic` only. The four-state run checks the output pins over 100 events and compares no frames and makes no host reset. Icarus takes the RTL's time unit from the models that are compiled first; `make sim-compare` fails when a source is left without one, the four-state target does not check it.
 12. **Coverage.** 94.8% of 1,534 RTL line points at 4f692cb (96.7% of 1,503 without the 31 that no simulation counts), 18 uncovered groups, each with its reason (runs/coverage_4f692cb.md), against 94.8% of 1,537 and 18 groups at b5a7561. The receiver's rescan from probation on a second missing marker is counted since `probation_rescan_marker`. Verilator gives continuous assignments no line point, so logic written with `assign` is not in the figure.
 13. **Later change.** The sums are built, simulated and closed with the figures of the release 2.0 section. The sum logic costs about 326 LUT4 and 139 flip-flops in the largest sort unit, about twice the plan's per-unit estimate, and the receivers' marker search 33 LUT4 each, so the partition of A grew by about 2,600 LUT4 positions in synthesis (runs/partition_synth_sums.md). Idle gaps between events, the sums of the events after a core datapath reset and bins that keep all their nonzero cells are compared with the model in `sums_cases` (three runs a variant). After power-on the output starts one word later in its frame (frame bit 60, 56 with `half`) because of the slot-zero pulse register; a later word domain reset no longer stops the output.
-14. **CI time.** `.ci/run` on a clean clone of 719cb4a took 23.8 min (1,427 s, 26 passed) on an otherwise idle machine, 3.8 min over the 20-minute aim, against 20.0 min (1,201 s) at b783963; the landing run of c646bea took 1,080 s, so the figure moves with the machine. The longest steps run side by side, 15 at a time on 15 cores: the top-level testbench (1,321 s, 98 runs a variant, `counter_clear` new), synthesis and packing of each variant (`pack-a` 1,319 s, `pack-b` 1,227 s), the backend's unit testbenches (1,134 s) and the board test kit on the RTL (`test-kit-top`, 862 s, two Verilator builds of its own). Sharing the testbench builds of `test-top` with `test-kit-top` would take most of the kit's time off; it was not done, and the aim is missed.
+14. **CI time.** `.ci/run` on a clean clone of 719cb4a took 23.8 min (1,427 s, 26 passed) on an otherwise idle machine, 3.8 min over the 20-minute aim, against 20.0 min (1,201 s) at b783963; the landing run of e5a03f0 took 1,125 s and the same run on a clean clone of fe9bddd 699 s (longest steps `pack-a` 679 s, `pack-b` 654 s, `test-top` 649 s, `faults` 648 s), so the figure moves with the machine and the aim is not met on every machine. The longest steps run side by side, 15 at a time on 15 cores: the top-level testbench (1,321 s, 98 runs a variant, `counter_clear` new), synthesis and packing of each variant (`pack-a` 1,319 s, `pack-b` 1,227 s), the backend's unit testbenches (1,134 s) and the board test kit on the RTL (`test-kit-top`, 862 s, two Verilator builds of its own). Sharing the testbench builds of `test-top` with `test-kit-top` would take most of the kit's time off; it was not done, and the aim is missed.
 15. **Shell placement of earlier releases not kept.** The release 1.0 file belonged to a shell netlist that yosys gave only beside the release 1.0 partitions (runs/shell_placement_sums.md), and the release 2.0 file to a shell with constant-fed flip-flops and spy crossings on the rising word edge. The committed placement is that of a run of A at 4cdee78 on the netlist of fb2cf52, seed 3 (runs/shell_placement_0553d48.md). The pins, I/O cells, areas and clock sites and the reference route are those of release 2.0 (0.250 ns to the left PLL, 3.314 ns to the right one, trim 4 steps). From this placement on the file changes only with a shell source change.
 16. **nextpnr's legaliser limit.** The attempt limit of HeAP's legaliser wraps in a 32-bit integer and fell to 10,000 for both sums netlists, so `flow/nextpnr.sh` switches it off; a run that cannot legalise then ends only at the 4-hour run time-out of `make pnr-seeds`.
 17. **Shell lock evidence.** No shell flip-flop takes a constant, which `make pack` checks on both netlists, so the packer's constant drivers serve the partition only. The committed placement locked the shell of the sums layout of both variants on all four seeds at 0553d48 and at 0575d7c, whose partitions differ in the read side, and of the cells-only layout of A and B at ddb195d (seed 1), each with every shell cell on its committed site and every clock met; A with the release 2.0 word timing was not run on it. A partition netlist that nextpnr packs into a shell cell's slice, or a change of nextpnr's packer, could still stop the lock; the hook then stops with the cell named.
