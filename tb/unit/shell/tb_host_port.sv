@@ -26,8 +26,7 @@ module tb_host_port;
 
   integer failures = 0;
 
-  // miso of the last transfer, and miso samples taken high while cs_n is high
-  reg [55:0] miso_bits;
+  // miso samples taken high while cs_n is high
   integer idle_high = 0;
 
   task automatic sample_idle;
@@ -59,7 +58,13 @@ module tb_host_port;
       sample_idle();
       #(2.0 * SCK_PERIOD - 1000.0);
       sample_idle();
-      miso_bits = in_bits;
+      // miso is 0 outside the read data and the response
+      if (stop_after >= 56 &&
+          (in_bits[55:32] !== '0 || in_bits[15:8] !== '0 || (!read && in_bits[31:16] !== '0))) begin
+        $display("FAIL: %s %h: miso %h outside the read data and response", read ? "read" : "write",
+                 addr, in_bits);
+        failures++;
+      end
       rdata = in_bits[31:16];
       response = in_bits[7:0];
     end
@@ -71,12 +76,6 @@ module tb_host_port;
     reg [7:0] response;
     begin
       transfer(read, addr, wdata, 56, rdata, response);
-      // miso is 0 outside the read data and the response
-      if (miso_bits[55:32] !== '0 || miso_bits[15:8] !== '0 || (!read && rdata !== '0)) begin
-        $display("FAIL: %s %h: miso %h outside the read data and response", read ? "read" : "write",
-                 addr, miso_bits);
-        failures++;
-      end
       if (response !== expect_response || (read && rdata !== expect_data)) begin
         $display("FAIL: %s %h: data %h response %h, expected %h %h", read ? "read" : "write", addr,
                  rdata, response, expect_data, expect_response);
